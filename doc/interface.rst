@@ -1,0 +1,337 @@
+Interface of the phase comparator
+=================================
+
+This is what the neighbours and the host see of ``pcmp``: the ports and their timing, the APB
+registers, the phase stream, the resets, and the outcome wherever two requests meet on one address or
+resource. A testbench can be written from it together with :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - in
+     - 1
+     -
+     - forwarded ADC clocks, 80 MHz
+   * - ``adc_a_rst_n``, ``adc_b_rst_n``
+     - in
+     - 1
+     - async
+     - ADC domain resets, active low
+   * - ``adc_a_data``, ``adc_b_data``
+     - in
+     - 14
+     - own ADC clock
+     - samples, two's complement, one per rising edge
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock from the PLL, 82.5 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``phs_data``
+     - out
+     - 32
+     - ``core_clk``
+     - unwrapped phase difference ``u``
+   * - ``phs_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``phs_data`` holds a word
+   * - ``phs_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the cross-correlator takes the word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB4 controls
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes of a write
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - transfer end and error
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - shift clock, 20 MHz
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - both 0 in ``func``, both 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - ``scan_clk``
+     - scan chains
+
+The ADC inputs are source-synchronous: they are valid 5.0 ns after the rising edge of their clock at
+the pin. The phase stream has 5.5 ns of output and input delay, and APB 10 ns, both counted from the
+mean arrival of their clock at the registers. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and
+every output drives 20 fF. Minimum input and output delays are 0 ns.
+
+Phase stream
+------------
+
+The east port is a valid/ready stream on ``core_clk``. A word is transferred in a cycle in which both
+``phs_valid`` and ``phs_ready`` are 1. While ``phs_valid`` is 1 and ``phs_ready`` is 0, ``phs_valid``
+and ``phs_data`` hold. Words leave at 5 MS/s on average. The cross-correlator may hold ``phs_ready``
+low for up to 7 sample times (1.4 us) without loss. Longer, the output FIFO of 8 words fills and new
+words are dropped and counted (``OUTPUT_DROPS``); the words already queued are kept and sent in order.
+Only a core reset clears the output FIFO, and ``phs_valid`` is 0 while ``core_rst_n`` is low.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. Registers lie from 0x000 to 0x7FF, and the shadow bins
+from 0x800 to 0xFFF. An access to an address that holds no register, a write to a read-only register
+or to the bins, and a write of ``N`` while the engine runs end with ``pslverr`` and change nothing.
+Reads of unmapped addresses return 0. Writes apply ``pstrb`` byte by byte. Register values are those
+after a core reset unless said otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50434D50
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``RUN``: the engine takes samples. Bit 1 ``RESTART``: writing 1 starts a data path
+       restart, and the bit reads 0.
+   * - 0x008
+     - ``NCO_STEP``
+     - RW
+     - 0
+     - NCO phase step per pair
+   * - 0x00C
+     - ``HALF``
+     - RW
+     - 0
+     - bit 0 ``ACTIVE``: the wanted active half. Bit 8 ``PENDING`` (RO): a swap is pending. Bit 9
+       ``SHADOW`` (RO): the half that the host reads at 0x800.
+   * - 0x010
+     - ``STATUS``
+     - W1C
+     - 0
+     - sticky: bit 0 FIFO A overflow, bit 1 FIFO B overflow, bit 2 output drop, bit 3 queue drop,
+       bit 4 even bank saturated, bit 5 odd bank saturated
+   * - 0x014
+     - ``STATE``
+     - RO
+     -
+     - bit 0 engine running, bit 1 engine busy (queue or bank pipelines not empty), bit 2 restart in
+       progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit 5 restart flag of the shadow half
+   * - 0x018
+     - ``FIFO_A_OVERFLOWS``
+     - RO
+     - 0
+     - 16-bit count of samples dropped by FIFO A, cleared by a reset of ADC A or of the core
+   * - 0x01C
+     - ``FIFO_B_OVERFLOWS``
+     - RO
+     - 0
+     - the same for FIFO B
+   * - 0x020
+     - ``OUTPUT_DROPS``
+     - RW
+     - 0
+     - 32-bit count of words dropped by the output FIFO, saturating; a write sets it
+   * - 0x024
+     - ``QUEUE_DROPS``
+     - RW
+     - 0
+     - 32-bit count of samples dropped by the sample queue, saturating; a write sets it
+   * - 0x028
+     - ``N_LO``
+     - RW
+     - 0
+     - n[31:0]; a read also latches n[35:32] for ``N_HI``
+   * - 0x02C
+     - ``N_HI``
+     - RW
+     - 0
+     - bits 3:0 n[35:32] (the latched value on read)
+   * - 0x030, 0x034
+     - ``SWAP_N_LO``, ``SWAP_N_HI``
+     - RO
+     - 0
+     - n of the first sample after the last swap boundary
+   * - 0x038, 0x03C
+     - ``RESTART_N_LO``, ``RESTART_N_HI``
+     - RO
+     - 0
+     - n at the last restart
+   * - 0x040, 0x044
+     - ``COUNT_LO``, ``COUNT_HI``
+     - RO
+     - 0
+     - 64-bit count of samples taken; reading ``COUNT_LO`` latches the high word
+   * - 0x048, 0x04C
+     - ``SWAP_COUNT_LO``, ``SWAP_COUNT_HI``
+     - RO
+     - 0
+     - the count at the last swap boundary
+   * - 0x050, 0x054
+     - ``RESTART_COUNT_LO``, ``RESTART_COUNT_HI``
+     - RO
+     - 0
+     - the count at the last restart
+   * - 0x800 + 8b
+     - bin b, low word
+     - RO
+     - 
+     - bits 31:0 of shadow bin ``b = 8k + (m - 8)``
+   * - 0x804 + 8b
+     - bin b, high word
+     - RO
+     -
+     - bits 63:32 of shadow bin b
+
+A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those bits of n.
+``SWAP_*`` and ``RESTART_*`` change only at their events, which the host sees in ``HALF`` and
+``STATE``. ``COUNT`` and ``N`` run while the engine takes samples, so their two words are read low
+word first.
+
+APB transfers
+-------------
+
+The slave completes every transfer with one cycle of ``pready``. A register access crosses to the
+core through a request and acknowledge handshake, so it takes several pclk cycles. The bridge holds
+one request at a time. ``pslverr`` is given with ``pready`` for the errors listed above and for every
+access while the core is in reset.
+
+Shadow reads and a write of ``HALF`` that changes ``ACTIVE`` wait with ``pready`` low while a swap
+is pending. A read of a shadow bin takes a free read cycle of its bank (at most 16 cycles of waiting,
+then one stall of the bank).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 8 pclk cycles (160 ns)
+     - Clears the data path, the engine's queue, pipelines, fill counts, n, counts and flags, the
+       core registers and the output FIFO. Holds both FIFO write sides flushed until it ends. APB
+       accesses during it end with ``pslverr`` at once, and the bridge's pending request is cleared,
+       so an access answered with ``pslverr`` is never carried out later. The bins keep their
+       content but every valid bit is cleared, so the bins read as zero.
+   * - ``adc_a_rst_n``
+     - 8 cycles of 12.5 ns (100 ns)
+     - Flushes FIFO A on both sides and clears its overflow count. While it is low, the core drops
+       the samples of ADC B. When both ADC domains are out of reset, the data path restarts
+       (:doc:`spec`, Restarts). The bins keep their sums.
+   * - ``adc_b_rst_n``
+     - 8 cycles of 12.5 ns (100 ns)
+     - The same for FIFO B.
+   * - ``presetn``
+     - 8 pclk cycles (160 ns)
+     - Ends the bridge's pclk side and the APB slave, and leaves the core registers as they were. A
+       write that has reached the core side completes there, and only its response is lost. After
+       the reset, the bridge starts no new request until the core side reports that it is idle, so a
+       late acknowledge of the old request is never taken for a new one.
+
+No port accepts a transfer while the logic behind it is in reset: ``pready`` is 0 while ``presetn``
+is low and until the bridge is idle after it; an ADC sample is written only from the third rising
+edge of its clock after its reset ends; ``phs_valid`` is 0 during a core reset. A transfer attempted
+in the first cycle after a reset ends waits (APB) or is not taken (ADC) until the logic behind it
+has left reset. The eight-cycle minimum lengths cover the two-stage synchronizers of every domain
+that a reset reaches, and the bridge's handshake, with margin.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - A host read and an update of the same bin
+     - They never meet: the host reads only the shadow half, and no update writes it except while a
+       swap is pending, when the read waits.
+   * - A change of half while updates are queued or in flight
+     - Queued and in-flight updates go to the old half. The view flips after the last of them is
+       written. A second change waits.
+   * - A repeated write of the current half
+     - Nothing happens.
+   * - Two updates of one bin in consecutive cycles
+     - Each takes the earlier one's sum, in the order of the samples, then of the octaves.
+   * - A read and a write of one SRAM address in one cycle
+     - Never used: the bank pipeline forwards the in-flight sum instead of the read data.
+   * - A host access during a core reset
+     - Ends with ``pslverr`` and is never carried out.
+   * - A host access during or just after ``presetn``
+     - Waits with ``pready`` low until the bridge is idle.
+   * - A full sample queue
+     - The new sample is dropped, counted and flagged. n does not advance.
+   * - A full output FIFO
+     - The new word is dropped, counted and flagged; the engine still takes it.
+   * - A full ADC FIFO
+     - The new sample is dropped, counted and flagged; the host must restart the data path.
+   * - An ADC reset while updates are queued
+     - The queued updates complete before the engine restarts. The bins keep their sums.
+   * - A write of ``NCO_STEP`` while pairs flow
+     - The step changes between two pairs; which pair is first to use it is free.
+   * - A write of ``N`` while the engine runs or is busy
+     - Ends with ``pslverr``; n is unchanged.

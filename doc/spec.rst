@@ -1,0 +1,342 @@
+Phase comparator specification
+==============================
+
+The phase comparator (``pcmp``) measures the phase of a device under test against a reference
+oscillator. Two ADCs deliver 14-bit samples at 80 MS/s, each on its own forwarded clock. The block
+mixes both streams down with one NCO, decimates each I/Q stream by 16 to 5 MS/s, turns each
+decimated pair into a phase with one shared CORDIC, unwraps the difference of the two phases into a
+32-bit word and streams it out to the cross-correlator. The same words feed a multi-tau engine that
+accumulates squared second differences into 256 bins of 64 bits, from which the host computes the
+Allan deviation for tau from 1.6 us to about 6,400 s. The host controls the block and reads the bins
+over APB.
+
+The block is one flat level in sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The
+ports, registers and the order of events that the host and the neighbours see are specified in
+:doc:`interface`. The floorplan, clock trees and power grid are in :doc:`floorplan`. The results of
+the plan's review are in :doc:`design_review`, and the protocol models in :doc:`protocol`.
+
+Data path
+---------
+
+The data path runs on ``core_clk`` (82.5 MHz) from the FIFO outputs on. All widths are two's
+complement unless a word is called unsigned. ``>>>`` is an arithmetic shift right, which rounds
+towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+   * - ``adc_fifo``
+     - ``u_fifo_a``, ``u_fifo_b``
+     - 16 x 14 asynchronous FIFO with Gray pointers, overflow count, and the pairing rule
+   * - ``nco``
+     - ``u_nco``
+     - 32-bit phase accumulator and 16-bit cosine and sine
+   * - ``mixer``
+     - ``u_mixer_a``, ``u_mixer_b``
+     - I and Q products, 18 bits
+   * - ``decimator``
+     - ``u_dec_ai``, ``u_dec_aq``, ``u_dec_bi``, ``u_dec_bq``
+     - polyphase low-pass filter, decimation by 16
+   * - ``cordic``
+     - ``u_cordic``
+     - vectoring CORDIC shared by both channels
+   * - ``phase_diff``
+     - ``u_phase_diff``
+     - difference, unwrap, output FIFO of 8 words
+   * - ``mtau``
+     - ``u_mtau``
+     - multi-tau engine with its eight macros and the restart control
+   * - ``apb_slave``, ``reg_bridge``, ``core_regs``
+     - ``u_apb``, ``u_bridge``, ``u_regs``
+     - host interface
+
+Pairing
+~~~~~~~
+
+A pair is popped when both FIFOs hold a sample, at most once per core cycle, and both FIFOs are popped
+in the same cycle. The k-th pair after a flush of both FIFOs is therefore made of the k-th sample that
+each ADC wrote after the flush, whatever the phases of the two ADC clocks. Because the core runs 3%
+faster than the ADCs, the FIFOs hold at most a few samples in normal operation.
+
+While the data path is stopped (see `Restarts`_), every sample that reaches a FIFO output is popped
+and dropped, so the FIFOs cannot overflow. A FIFO that is full when its ADC writes drops the new
+sample, adds one to its overflow count and sets its sticky status bit. The pairing is then lost, and
+the host must restart the data path.
+
+NCO
+~~~
+
+The phase accumulator ``p`` is 32 bits. It is cleared at a data path restart, and advances by the
+register ``NCO_STEP`` after each pair. Pair k is mixed with ``p = k * NCO_STEP mod 2^32``, where
+``NCO_STEP`` is the value in force when the pair is taken (it is written only while the data path is
+stopped if the host needs a known phase).
+
+The table index is ``a = p[31:22]`` (10 bits), and the quarter-wave table holds 256 words
+
+    ``T[i] = round(32767 * sin(pi * (i + 0.5) / 512))``, for i = 0 to 255.
+
+With ``q = a[9:8]`` and ``i = a[7:0]``, the sine is ``T[i]``, ``T[255 - i]``, ``-T[i]`` and
+``-T[255 - i]`` for q = 0, 1, 2 and 3. The cosine is the sine of ``(a + 256) mod 1024``. Both are
+16-bit words within plus and minus 32767. The half-step offset in the table makes the quarters mirror
+exactly, so no entry is needed for the peak.
+
+Mixers
+~~~~~~
+
+For an ADC sample ``x`` (14 bits) and the pair's cosine ``c`` and sine ``s``, each mixer forms
+
+    ``I = (x * c) >>> 11`` and ``Q = (-(x * s)) >>> 11``,
+
+both 18 bits. The products cannot overflow 18 bits because ``|c|`` and ``|s|`` are at most 32767.
+
+Decimators
+~~~~~~~~~~
+
+Each of the four streams (AI, AQ, BI, BQ) passes a low-pass filter of ``L = 16 * TAPS_PER_BRANCH``
+taps that keeps one output in 16. ``TAPS_PER_BRANCH`` (T) is the sizing parameter and may be 1, 2 or
+3. Throughput does not depend on it. With ``x[i]`` the i-th input since the last data path restart,
+and ``x[i] = 0`` for i below zero, output m is
+
+    ``acc = sum over k = 0 to L-1 of h[k] * x[16m + 15 - k]``
+
+    ``y[m] = saturate18(acc >>> 15)``,
+
+where saturate18 clamps to -131072 and 131071. It is emitted after input ``16m + 15``. The
+coefficients are
+
+    ``g[k] = sinc((k - (L - 1) / 2) / 16) * w[k]``, with the Blackman window
+    ``w[k] = 0.42 - 0.5 cos(2 pi (k + 0.5) / L) + 0.08 cos(4 pi (k + 0.5) / L)``
+
+    ``h[k] = round(32768 * g[k] / (g[0] + ... + g[L-1]))``, 16 bits.
+
+The integers are generated, once for each value of T, by ``model/gen_tables.py`` into the RTL package
+``rtl/pcmp_tables_pkg.sv`` and into the model, so that both use the same words.
+
+In the polyphase form each stream has T multipliers and T accumulators. Input ``16b + p`` of block b
+adds ``h[16t + 15 - p] * x`` to accumulator t, which collects output ``b + t``. After input ``p = 15``
+accumulator 0 is complete and is emitted, the others move down by one place, and the last starts
+from zero.
+
+CORDIC
+~~~~~~
+
+The CORDIC turns each decimated pair (I, Q) into the phase ``phi = angle(I + jQ)`` as a 16-bit
+unsigned word, one turn being 2^16. It serves channel A and then channel B of the same output m, so it
+must deliver two phases per 16 core cycles. The arithmetic is exact and fixed, with 21-bit ``x`` and
+``y`` and a 16-bit ``z`` taken modulo 2^16:
+
+1. ``x = I``, ``y = Q``, ``z = 0``. If ``x < 0``, then ``x = -x``, ``y = -y`` and ``z = 32768``.
+2. For i = 0 to 13: if ``y < 0``, then ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)`` and
+   ``z' = z - A[i]``; otherwise ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)`` and ``z' = z + A[i]``.
+3. ``phi = z``.
+
+The angles are ``A[i] = round(65536 * atan(2^-i) / (2 pi))``: 8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10, 5, 3 and 1. The magnitudes stay below 2^19, so 21 bits leave a guard bit.
+
+Phase difference and unwrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For output m the difference ``d(m) = (phi_A - phi_B) mod 2^16`` is read as a signed 16-bit word. The
+unwrapped word is
+
+    ``u(0) = d(0)``, sign-extended, at the first output after a data path restart, and
+
+    ``u(m) = u(m - 1) + ((d(m) - d(m - 1)) mod 2^16, read as signed)``, modulo 2^32.
+
+Each ``u(m)`` goes to the output FIFO of 8 words (the east port) and, while the engine runs, to the
+engine's sample queue. A full output FIFO drops the word, counts it in ``OUTPUT_DROPS`` and sets the
+sticky status bit; the engine still takes the word. The output FIFO and the word that it offers are
+cleared only by a core reset, never by a restart, so a restart never withdraws an offered word.
+
+Multi-tau engine
+----------------
+
+Octaves and lags
+~~~~~~~~~~~~~~~~
+
+A 36-bit counter ``n`` numbers the samples that the engine takes. Sample n updates octaves 0 to
+``tz(n)``, where tz is the number of trailing zeros of ``n[31:0]``; when ``n[31:0]`` is zero all 32
+octaves are updated. Octave k sees the samples ``x_k(j) = u(j * 2^k)`` with its own index
+``j = n[35:k]``. For each of the lags m = 8 to 15 the update forms
+
+    ``d = x_k(j) - 2 x_k(j - m) + x_k(j - 2m)``, modulo 2^32 and read as signed,
+
+squares the full 32-bit ``d`` (at most 2^62, 63 bits unsigned) and adds the square to the 64-bit bin
+``(k, m)``. A bin saturates at 2^64 - 1, and the first saturation in a bank sets that bank's sticky
+status bit. Tau is ``m * 2^k * 0.2 us``, from 1.6 us (k = 0, m = 8) to 6,442 s (k = 31, m = 15).
+
+Each octave keeps a 5-bit fill count ``f`` of its updates since the last restart, saturating at 30.
+Lag m adds to its bin only when ``f >= 2m``, with f counted before the current update, since only then
+does ``x_k(j - 2m)`` belong to the present run. The count does not depend on n, so it survives the
+wrap of n and a load of n.
+
+The 36-bit n gives octave k the history slot ``n[k+4:k]`` for every k up to 31, and wraps every
+2^36 samples (3.8 hours) without a break in any octave: at the wrap every octave's j steps from its
+largest value to zero, and ``j mod 32`` steps by one. A 32-bit counter would leave octaves 28 to 31
+without slots (design review R1). The host may load n while the engine is stopped, so a short
+simulation can reach the long bursts at 2^28, 2^32 and the wrap.
+
+A separate 64-bit count of the samples taken since the core reset is never loaded. It and n are
+latched at each swap and each restart, so the host can work out the number of terms of every bin
+even across the wrap of n.
+
+History memory
+~~~~~~~~~~~~~~
+
+Each octave keeps its last 32 samples. Slot ``s = j mod 32`` lies in macro ``s mod 4`` (``hist0`` to
+``hist3``) at address ``{k[4:0], s[4:2]}``. An octave update writes ``x_k(j)`` once and reads
+``x_k(j - m)`` and ``x_k(j - 2m)`` for each lag, 16 reads in all. No read of an update touches slot
+``j`` itself (the oldest read is ``j - 30``), so the write may go in any of the update's cycles.
+
+Port 1 of each history macro reads, and port 0 reads or writes. In each cycle the arbiter serves the
+lag steps of the two banks in a fixed priority that alternates every cycle. A lag step's reads use
+port 1 of their macro first and port 0 second. A step whose ports are not all free waits and keeps
+its place. The write of ``x_k(j)`` goes with lag step m = 9, whose reads are in the macros
+``(j - 1) mod 4`` and ``(j - 2) mod 4``, and takes port 0 of macro ``j mod 4``. Steps m = 8 and
+m = 12 read twice from macro ``j mod 4`` and need both of its ports.
+
+Scheduling
+~~~~~~~~~~
+
+The even bank handles octaves 0, 2, ..., 30 and the odd bank 1, 3, ..., 31. Each bank takes the
+octaves of a sample in ascending order, and each octave update takes exactly eight lag steps, one per
+issue cycle, whether or not its history is full, so the timing does not depend on the data. A step
+whose fill count is too small takes its cycle and ports but makes no bin update.
+
+A 16-entry sample queue feeds both banks. Each entry holds ``u``, ``n`` and the active half at the
+time it was queued. Each bank has its own read pointer, and an entry is freed when both banks have
+taken it. A full queue drops the sample, counts it in ``QUEUE_DROPS``, sets the sticky status bit,
+and does not advance n or the 64-bit count. The worst burst, at ``n[31:0] = 0``, gives each bank 16
+octave updates (at least 128 cycles). The reference model measures the peak queue depth with the
+history arbiter and host-read stalls included (:doc:`verification`).
+
+Bin memory and the read-add-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The even bank has the macros ``bin_even_lo`` and ``bin_even_hi`` for the low and high words of its
+bins, the odd bank ``bin_odd_lo`` and ``bin_odd_hi``. The address is ``{half, k[4:1], m - 8}``, where
+``half`` selects the active or the shadow half.
+
+Each bank takes one bin update per core cycle:
+
+1. Issue. The update's address is registered into port 1 of both macros at rising edge t.
+2. Read. The macros give the data after the falling edge, and it is registered at edge t + 1.
+3. Add. The base is chosen, and ``base + square`` is formed in one 64-bit stage, saturating at
+   2^64 - 1, and registered at edge t + 2.
+4. Write. The sum and the address are registered into port 0 of both macros at edge t + 3, and the
+   macros write in that cycle.
+
+The base is the youngest in-flight sum of the same address, half included, among the updates issued
+at t - 1, t - 2 and t - 3; otherwise zero when the bin's valid bit is clear; otherwise the read data.
+The update issued at t - 3 writes at the edge where the update issued at t reads, and the macro gives
+undefined data for a read and a write of one address in one cycle, so that case is forwarded too.
+Updates issued at t - 4 and earlier are in the macro when the read happens. Because the add stays in
+one stage, a saturated sum is all ones when it is forwarded, and a later update keeps it there
+(design review R5 does not arise, and the protocol model shows the split form's fault).
+
+Each bank keeps a valid bit for each bin and half (256 bits a bank, 512 in all). An update of a bin
+whose valid bit is clear adds to zero and sets the bit.
+
+Shadow halves and the swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bin macro is half active and half shadow. The host reads the shadow half and writes the half
+that it wants active (register ``HALF``), so a repeated write does nothing. A change places a boundary
+at the tail of the sample queue: samples queued before it update the old half, and later ones the new
+half, so queued updates are never redirected. When the queue and both banks are idle the change takes
+effect at once.
+
+A bank passes the boundary when it has taken every sample before it, and then clears the valid bits of
+the new active half in that bank. The swap is pending until both banks have written their last update
+of the old half. Only then does the host's view flip, so that the shadow is the old active half, and
+n and the 64-bit count of the first sample after the boundary are latched into ``SWAP_N`` and
+``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half wait with
+``pready`` low. A swap is pending for at most about 200 core cycles after the longest burst.
+
+Host reads
+~~~~~~~~~~
+
+A host read of a shadow bin uses port 1 of the bank's low or high macro in a cycle in which that bank
+issues no update. A read that has waited 16 cycles without such a cycle stalls the bank's issue for
+one cycle and takes it, so its latency is bounded. A shadow bin whose valid bit is clear reads as zero.
+
+Restarts
+--------
+
+A restart of the data path and the engine is needed after a reset of either ADC domain, and when the
+host writes ``CONTROL.RESTART`` (after a FIFO overflow, for example). An engine restart alone follows
+every start of the engine after a stop, with or without a load of n.
+
+A data path restart runs as follows:
+
+1. The data path stops. Samples that reach the FIFO outputs are dropped, and the words inside the
+   data path pipeline are discarded.
+2. The engine finishes every queued sample. The queue and both bank pipelines are then empty, which
+   takes at most about 200 core cycles.
+3. When both ADC domains are out of reset, the fill counts of all 32 octaves are cleared, n and the
+   64-bit count are latched into ``RESTART_N`` and ``RESTART_COUNT``, the active half's restart flag is
+   set, the NCO phase, the mixers, decimators, CORDIC and unwrap start afresh, and the FIFOs are
+   flushed on their read sides. The data path then takes pairs again.
+
+n keeps counting, so a restart never adds a burst, and the bins keep their sums. The output FIFO keeps
+its words. An engine restart alone does steps 2 and 3 for the engine only, and the data path runs on.
+
+A restart flag is kept for each half. It is set when a restart happens while that half is active and
+cleared when the half becomes active at a swap. The host reads the flag of the shadow half to know
+whether its interval holds a restart (design review R9).
+
+Term counts
+~~~~~~~~~~~
+
+Over an interval with no restart, in which the engine took samples with 64-bit counts from ``c0``
+(inclusive) to ``c1`` (exclusive), octave k is updated by every sample whose n is a multiple of 2^k.
+For a run that starts with a restart at count ``r`` and index ``n_r``, the i-th octave-k update after
+the restart is the first with ``f >= 2m`` when ``i = 2m``. The host counts the updates of octave k
+in the interval from the indices, and subtracts the first ``2m - 1`` updates after a restart that lie
+in it. The reference model computes the same count, and the bench compares it with the bins' content
+for the runs of :doc:`verification`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 12.121 ns
+     - data path, engine, core registers, the eight macros, FIFO read sides
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - 12.5 ns
+     - FIFO write sides
+   * - ``pclk``
+     - 20.0 ns
+     - APB slave and the bridge's pclk side
+   * - ``scan_clk``
+     - 50.0 ns
+     - every domain in the shift mode
+
+Each domain's clock passes a clock mux (``pcmp_clock_mux``) that selects ``scan_clk`` when
+``scan_mode`` is 1. Clock gates are ``pcmp_clock_gate`` wrappers around ``sky130_fd_sc_hd__sdlclkp``,
+with ``scan_en`` on the test enable. Every crossing between domains goes through a two-stage
+synchronizer (``pcmp_sync``) or a Gray-coded pointer into one.
+
+Each domain has its own active-low reset port, asserted asynchronously and released through a
+two-stage synchronizer (``pcmp_reset_sync``) in its own domain. In the shift mode every synchronized
+reset is held inactive. What each reset does alone, and its minimum length, is in
+:doc:`interface`. Every clock that a reset reaches must run while it is asserted.
+
+There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+and ``scan_clk`` shifts 16 chains of equal length (within one flop) that cross domains, with a lockup
+latch (``sky130_fd_sc_hd__dlxtn``) at each hop between domains. Every flop is a scan flop.
+
+Sizing
+------
+
+``TAPS_PER_BRANCH`` is set after the first synthesis to come nearest to the planned 37,000 cells.
+The counts per unit are recorded in :doc:`verification` with the run that made them.
