@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Equivalence of a pcmp netlist with its RTL, by gatesyn's reference and eqcheck."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CELL_LIB = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+
+# Scan is compared in the functional mode: the enable held off, the chain outputs left out.
+SCAN_OUTPUTS = ["scan_out"]
+HELD = {"scan_en": 0}
+SCAN_CLOCK = "scan_clk"
+
+# Kinds of findings after which an x of the reference may take any value
+LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+
+
+def drop_outputs(text, names):
+    """Turn output ports of the netlist's top into plain wires."""
+    for name in names:
+        header = re.compile(r"(module\s+\S+\s*\()([^;]*?)(\)\s*;)", re.S)
+        match = header.search(text)
+        ports = [port.strip() for port in match.group(2).split(",")]
+        if name not in ports:
+            sys.exit(f"eqcheck job: the netlist has no port {name}")
+        ports.remove(name)
+        text = text[:match.start(2)] + ", ".join(ports) + text[match.end(2):]
+        declaration = re.compile(r"\boutput\s+((?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(name) + r"\s*;")
+        text, count = declaration.subn(r"wire \1" + name + ";", text, count=1)
+        if count != 1:
+            sys.exit(f"eqcheck job: no output declaration of {name}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--job", required=True, help="job folder, below build/eq")
+    parser.add_argument("--sram-lib", required=True)
+    parser.add_argument("--stages", help="gatesyn's stages of the same synthesis, as hints")
+    parser.add_argument("--threads", default="8")
+    parser.add_argument("--wall", default="7200")
+    args = parser.parse_args()
+
+    with open("design.json") as handle:
+        design = json.load(handle)
+    top = design["top"]
+    clocks = [clock["port"] for clock in design.get("clocks") or []]
+    if SCAN_CLOCK not in clocks:
+        clocks.append(SCAN_CLOCK)
+
+    # eqcheck refuses links and inputs beside the job file
+    job = os.path.realpath(args.job)
+    inputs = os.path.join(job, "in")
+    shutil.rmtree(job, ignore_errors=True)
+    os.makedirs(inputs)
+
+    cell_lib = os.path.join(os.environ["PDK_ROOT"], CELL_LIB)
+    for source, name in ((cell_lib, "cells.lib"), (args.sram_lib, "sram.lib")):
+        shutil.copyfile(source, os.path.join(inputs, name))
+    libraries = ["in/cells.lib", "in/sram.lib"]
+
+    with open(args.netlist) as handle:
+        netlist = drop_outputs(handle.read(), SCAN_OUTPUTS)
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(netlist)
+
+    reference = [
+        "gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
+        "--findings", os.path.join(inputs, "ref.found"), "--threads", args.threads,
+    ]
+    for library in libraries:
+        reference += ["--lib", os.path.join(job, library)]
+    for port in SCAN_OUTPUTS:
+        reference += ["--remove-port", port]
+    for folder in design.get("inc") or []:
+        reference += ["-I", folder]
+    for define in design.get("defines") or []:
+        reference += ["-D", define]
+    reference += design["files"]
+    subprocess.run(reference, check=True)
+
+    kinds = set()
+    with open(os.path.join(inputs, "ref.found")) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                kinds.add(line.split()[0])
+    golden_x = "dont_care" if kinds & LOOSE_FINDINGS else "free"
+    print(f"eqcheck job: reference findings {sorted(kinds)}; golden_x {golden_x}")
+
+    hints = []
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        hints = ["in/stages"]
+
+    def listed(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: {listed(libraries)}",
+        f"clock: {listed(clocks)}",
+        "control_rule: off",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in HELD.items()) + "}",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    if hints:
+        lines.append(f"hints: {listed(hints)}")
+    with open(os.path.join(job, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=job)
+    print(f"eqcheck job: exit {result.returncode} ({'equivalent' if result.returncode == 0 else 'not passed'})")
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
