@@ -154,7 +154,6 @@ if {$option(sdc) ne ""} {
     }
     if {[llength $clocks]} {
         set_clock_uncertainty -setup 0.364 [all_clocks]
-        set_timing_derate -late 1.05 -cell_delay
         set data_inputs [lsearch -all -inline -not -glob [all_inputs] *clk*]
         foreach name $clocks {
             if {[llength $data_inputs]} { set_input_delay 0.0 -clock $name $data_inputs }
@@ -170,6 +169,11 @@ if {$option(sdc) ne ""} {
     set_load 0.020 [all_outputs]
     set_max_transition 0.5 [current_design]
 }
+
+# Room for layout
+# gatesyn spends all spare time on area, so the cells are derated 5% beyond the layout's own derate. The
+# macro keeps its own derate, which is set on its library cell.
+set_timing_derate -late 1.10 -cell_delay
 
 # Build
 synthesize -effort $option(effort) -stages $out/stages

@@ -16,6 +16,7 @@ def unit_row(folder, unit):
                 if match:
                     figures[match.group(1)] = match.group(2)
     estimate = "-"
+    spare = "-"
     latest = "-"
     log = os.path.join(folder, unit, "synth.log")
     if os.path.exists(log):
@@ -27,24 +28,29 @@ def unit_row(folder, unit):
             estimate = met.group(1)
         elif missed:
             estimate = "-" + missed.group(1)
+        speed = re.search(r"FLOW-041\].*?would have some ([\d.]+) ns to spare", text)
+        if speed:
+            spare = speed.group(1)
         path = re.search(r"FLOW-046\] the latest path runs from (\S+) to (\S+?);", text)
         if path:
             latest = f"{path.group(1)} -> {path.group(2)}"
     if not figures:
         return f"{unit:<16} failed (see {os.path.join(folder, unit, 'synth.log')})"
     return (f"{unit:<16} {figures.get('cells', '-'):>8} {figures.get('registers', '-'):>8} "
-            f"{figures.get('area', '-'):>12} {figures.get('worst slack', '-'):>9} {estimate:>9}  {latest}")
+            f"{figures.get('area', '-'):>12} {figures.get('worst slack', '-'):>9} {estimate:>9} {spare:>7}  {latest}")
 
 
 def main():
     folder, units = sys.argv[1], sys.argv[2:]
-    print(f"{'unit':<16} {'cells':>8} {'flops':>8} {'area um2':>12} {'slack':>9} {'estimate':>9}  latest path")
+    print(f"{'unit':<16} {'cells':>8} {'flops':>8} {'area um2':>12} {'slack':>9} {'estimate':>9} {'speed':>7}  latest path")
     for unit in units:
         print(unit_row(folder, unit))
     print()
-    print("slack: ns at ss_100C_1v60 with ideal clocks, 12.121 ns on every clock, 0.364 ns uncertainty, 5% late derate;")
-    print("estimate: the same with gatesyn's estimate of wires, tree and port buffers. SRAM timing is an estimate")
-    print("(typical Liberty only).")
+    print("slack: ns at ss_100C_1v60, 12.121 ns on every clock, 0.364 ns uncertainty, a 10% late derate on cells,")
+    print("ideal clocks and wires by fan-out (gatesyn's report_results).")
+    print("estimate: the slack of the same build with gatesyn's estimate of wires, tree and port buffers, which it")
+    print("builds to; speed: its guess of the slack of a build for speed, which shows the depth of the logic.")
+    print("Paths through the SRAM rest on its typical-only Liberty and are estimates.")
 
 
 if __name__ == "__main__":
