@@ -292,6 +292,17 @@ module host_if_tb;
     if (!presetn && pready) begin
       fail("pready during presetn");
     end
+    if (preset_n && $isunknown({pready, pslverr, prdata})) begin
+      fail("unknown APB output out of presetn");
+    end
+  end
+
+  // No control output of the core registers is unknown out of core reset.
+  always @(posedge core_clk) begin
+    if (core_reset_n && $isunknown({host_restart, engine_run, half_wanted, n_load, bin_read_req, bin_read_index,
+                                    bin_read_high, nco_step, access_done, access})) begin
+      fail("unknown core register control out of core reset");
+    end
   end
 
   // APB master
