@@ -163,12 +163,13 @@ def octave_updates_between(first_n, first_count, end_count, octave):
     return (total - offset - 1) // period + 1
 
 
-def expected_terms(interval_start, interval_end, restarts):
+def expected_terms(interval_start, interval_end, restarts, skipped_per_lag=lambda lag: 2 * lag):
     """Host-side term count of every bin from the indices.
 
     interval_start and interval_end are (n, count) at the swap boundaries. restarts lists (n, count)
     of the restarts inside the interval or before it, in order; the last one before the interval
-    also matters, because its first updates may lie in the interval.
+    also matters, because its first updates may lie in the interval. After a restart the first 2m
+    updates of an octave add nothing to its lag m.
     """
     terms = [0] * BINS
     start_n, start_count = interval_start
@@ -188,6 +189,6 @@ def expected_terms(interval_start, interval_end, restarts):
             before = octave_updates_between(run_n, run_count, low, octave)
             inside = octave_updates_between(low_n, low, high, octave)
             for lag in LAGS:
-                skipped = max(0, 2 * lag - before)
+                skipped = max(0, skipped_per_lag(lag) - before)
                 terms[bin_index(octave, lag)] += max(0, inside - skipped)
     return terms

@@ -1,7 +1,7 @@
 """Host-level model of pcmp: the data path feeding the engine, driven by scenario steps."""
 
 from datapath import MASK32, DataPath
-from engine import Engine
+from engine import Engine, expected_terms
 
 HASH_START = 0x811C9DC5
 HASH_PRIME = 0x01000193
@@ -57,7 +57,6 @@ class Pcmp:
 
     def shadow_terms_from_indices(self):
         """The term count that the host derives from SWAP and RESTART indices."""
-        from engine import expected_terms
         engine = self.engine
         start = self.half_start[engine.shadow]
         end = (engine.swap_n, engine.swap_count)
@@ -66,20 +65,18 @@ class Pcmp:
 
     def check_record(self):
         engine = self.engine
-        flags = (engine.shadow
-                 | int(engine.restart_flag[engine.shadow]) << 1
-                 | int(engine.saturated[0]) << 2
-                 | int(engine.saturated[1]) << 3)
-        header = [
-            len(self.words),
-            self.hash,
-            engine.n,
-            engine.count,
-            engine.swap_n,
-            engine.swap_count,
-            engine.restart_n,
-            engine.restart_count,
-            flags,
-        ]
-        header += [0] * (16 - len(header))
-        return header + engine.shadow_bins() + engine.shadow_terms()
+        return {
+            "words": len(self.words),
+            "hash": self.hash,
+            "n": engine.n,
+            "count": engine.count,
+            "swap_n": engine.swap_n,
+            "swap_count": engine.swap_count,
+            "restart_n": engine.restart_n,
+            "restart_count": engine.restart_count,
+            "shadow": engine.shadow,
+            "shadow_restart_flag": int(engine.restart_flag[engine.shadow]),
+            "status": int(engine.saturated[0]) << 4 | int(engine.saturated[1]) << 5,
+            "bins": engine.shadow_bins(),
+            "terms": engine.shadow_terms(),
+        }

@@ -39,6 +39,7 @@ class Bank:
         self.octave_slot = 0
         self.lag = 8
         self.in_flight = []        # (issue cycle, half, index, sum)
+        self.last_issue = {}
         self.memory = {}
         self.valid = set()
         self.last_old_write = -1
@@ -88,6 +89,7 @@ class Schedule:
         self.saturated = [False, False]
         self.terms = {}
         self.host_done = None
+        self.closest_same_bin = 1 << 30
 
     # Inputs
 
@@ -251,6 +253,10 @@ class Schedule:
         if square is None:
             return
         key = (half, index)
+        previous = bank.last_issue.get(key)
+        if previous is not None:
+            self.closest_same_bin = min(self.closest_same_bin, t - previous)
+        bank.last_issue[key] = t
         base = None
         for issued, other_half, other_index, total in reversed(bank.in_flight):
             if (other_half, other_index) == key and t - issued <= bank.forward_depth:

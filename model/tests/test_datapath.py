@@ -5,6 +5,7 @@ import pathlib
 import random
 import subprocess
 import sys
+import tempfile
 
 import numpy as np
 
@@ -25,9 +26,12 @@ def test_generated_tables_are_current():
     assert result.returncode == 0, result.stderr
 
 
-def test_stale_table_is_reported(tmp_path=None):
-    folder = pathlib.Path(tmp_path or MODEL.parent / "build" / "model" / "stale")
-    folder.mkdir(parents=True, exist_ok=True)
+def test_stale_table_is_reported():
+    with tempfile.TemporaryDirectory() as name:
+        stale_table_check(pathlib.Path(name))
+
+
+def stale_table_check(folder):
     package = folder / "pcmp_tables_pkg.sv"
     tables = folder / "tables.py"
     subprocess.run([sys.executable, str(MODEL / "gen_tables.py"), "--package", str(package),
