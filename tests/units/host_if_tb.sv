@@ -16,6 +16,7 @@ module host_if_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("core_half_ns=%f", core_half_ns));
     void'($urandom(seed));
     #(real'($urandom_range(1000, 0)) / 100.0);
     forever begin

@@ -9,14 +9,14 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# bench name, file list, seeds
+# bench name, file list, then one run per group of plusargs (separated by ;)
 benches=(
-  "sram_model_tb tests/units/sram_model.f 1"
-  "host_if_tb tests/units/host_if.f 1 2 3 4 5 6 7 8"
+  "sram_model_tb|tests/units/sram_model.f|+seed=1"
+  "host_if_tb|tests/units/host_if.f|+seed=1;+seed=2;+seed=3;+seed=4;+seed=5;+seed=6;+seed=7;+seed=8;+seed=9 +core_half_ns=20;+seed=10 +core_half_ns=3;+seed=11 +core_half_ns=9.9"
 )
 
 for entry in "${benches[@]}"; do
-  read -r top list seeds <<<"$entry"
+  IFS='|' read -r top list runs <<<"$entry"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" -Mdir "$build/$top" -j 2 \
       -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" -f "$list" >"$build/$top.build.log" 2>&1; then
@@ -24,13 +24,15 @@ for entry in "${benches[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  for seed in $seeds; do
-    log="$build/$top.seed$seed.log"
-    timeout 300 "$build/$top/V$top" "+seed=$seed" >"$log" 2>&1
+  IFS=';' read -r -a plusargs <<<"$runs"
+  for run in "${!plusargs[@]}"; do
+    log="$build/$top.run$run.log"
+    # shellcheck disable=SC2086
+    timeout 300 "$build/$top/V$top" ${plusargs[$run]} >"$log" 2>&1
     if [ "$(grep -c 'UNIT PASS' "$log")" -eq 1 ] && ! grep -q 'UNIT FAIL\|%Error' "$log"; then
       passed=$((passed + 1))
     else
-      echo "$top seed $seed: failed, see $log"
+      echo "$top ${plusargs[$run]}: failed, see $log"
       failed=$((failed + 1))
     fi
   done
