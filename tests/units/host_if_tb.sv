@@ -832,13 +832,16 @@ module host_if_tb;
     expect_read(12'h008, 32'd0);
     expect_read(12'h000, 32'h50434D50);
     check(core_writes[12'h008] == writes_before, "a write during core reset was performed");
-    // the first access after the core reset has crossed to pclk
+    // an access whose setup phase is the first cycle after the core reset waits and is served
     core_rst_n = 1'b0;
     apb_idle(8);
     core_rst_n = 1'b1;
-    apb_idle(3);
     expect_write(12'h008, 32'h0F0F_0F0F, 4'hF);
     expect_read(12'h008, 32'h0F0F_0F0F);
+    core_rst_n = 1'b0;
+    apb_idle(8);
+    core_rst_n = 1'b1;
+    expect_read(12'h000, 32'h50434D50);
   endtask
 
   // Both clocks keep running while many transfers cross.
