@@ -1,10 +1,9 @@
 // Core-side register file of the host interface.
-// Each access from the bridge is decoded in the cycle of its access pulse. Register
-// reads and writes finish in that cycle. A shadow-bin read waits for any pending swap,
-// then asks the engine for the word and finishes on its acknowledge. A write of HALF
-// that changes the active half while a swap is pending waits for the swap to finish.
-// The response word and error flag are held in flops until the next access finishes,
-// since the APB side reads them across the clock boundary.
+// Each access from the bridge is decoded in the cycle of its access pulse, and register
+// reads and writes finish in that cycle. A shadow-bin read waits for any pending swap and
+// then for the engine's acknowledge, and a write of HALF that changes the active half
+// waits for a pending swap to finish. The response stays in flops until the next access
+// finishes, since the APB side reads it across the clock boundary.
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
