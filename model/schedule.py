@@ -10,7 +10,7 @@ import argparse
 import json
 import math
 
-from engine import FILL_LIMIT, LAGS, MASK64, OCTAVES, bin_index, octaves_of, signed32
+from engine import FILL_LIMIT, MASK64, OCTAVES, bin_index, octaves_of, signed32
 
 QUEUE_DEPTH = 16
 HOST_READ_PATIENCE = 16
@@ -87,7 +87,6 @@ class Schedule:
         self.swap_latency = 0
         self.shadow = 1
         self.saturated = [False, False]
-        self.terms = {}
         self.host_done = None
         self.closest_same_bin = 1 << 30
 
@@ -276,7 +275,6 @@ class Schedule:
         bank.valid.add(key)
         bank.in_flight.append((t, half, index, total))
         bank.updates += 1
-        self.terms[key] = self.terms.get(key, 0) + 1
         if self.swap is not None and half == self.swap["old"]:
             bank.last_old_write = t + 3
 
@@ -301,8 +299,6 @@ class Schedule:
                 bank.passed = True
                 new = 1 - self.swap["old"]
                 bank.valid = {key for key in bank.valid if key[0] != new}
-                for key in [key for key in self.terms if key[0] == new and key[1] >> 3 & 1 == bank.parity]:
-                    del self.terms[key]
         if all(bank.passed for bank in self.banks):
             if all(bank.last_old_write <= self.cycle_number for bank in self.banks):
                 self.swap_latency = max(self.swap_latency, self.cycle_number - self.swap["start"])
@@ -379,6 +375,9 @@ def measure(period=16.5, before=64, after=4096, gaps=(0, 16), options=None):
                     "host_stalls": schedule.host_stalls,
                     "host_latency": schedule.host_latency,
                     "arbiter_stalls": list(schedule.arbiter_stalls),
+                    "busy_cycles": [bank.busy_cycles for bank in schedule.banks],
+                    "bin_updates": [bank.updates for bank in schedule.banks],
+                    "cycles": schedule.cycle_number,
                 })
     return results
 
