@@ -46,3 +46,9 @@ scheme = "reset"
 from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "presetn"]
 modes = ["shift"]
 reason = "in the shift mode the synchronizers' outputs are held released; the ports still reach only their first stages"
+
+# Lockup latches of the scan stitch, one at each hop of a chain between clock domains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a sky130_fd_sc_hd__dlxtn lockup latch holds the shifted bit through the launching clock's high phase at each domain hop"
