@@ -133,8 +133,10 @@ Registers
 Addresses are byte addresses of 32-bit words. Registers lie from 0x000 to 0x7FF, and the shadow bins
 from 0x800 to 0xFFF. An access to an address that holds no register, a write to a read-only register
 or to the bins, and a write of ``N`` while the engine runs end with ``pslverr`` and change nothing.
-Reads of unmapped addresses return 0. Writes apply ``pstrb`` byte by byte. Register values are those
-after a core reset unless said otherwise.
+An address that is not a multiple of 4 also ends with ``pslverr``. Every access that ends with
+``pslverr`` reads 0. Writes apply ``pstrb`` byte by byte. Register values are those after a core reset
+unless said otherwise. A write of a drop counter in the same cycle as a drop takes the written value,
+and a sticky status bit that is cleared in the same cycle as its event stays set.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +165,7 @@ after a core reset unless said otherwise.
    * - 0x00C
      - ``HALF``
      - RW
-     - 0
+     - 0x200
      - bit 0 ``ACTIVE``: the wanted active half. Bit 8 ``PENDING`` (RO): a swap is pending. Bit 9
        ``SHADOW`` (RO): the half that the host reads at 0x800.
    * - 0x010

@@ -104,6 +104,8 @@ and ``x[i] = 0`` for i below zero, output m is
 
     ``y[m] = saturate18(acc >>> 15)``,
 
+    (the sum of ``|h[k]|`` times 2^17 exceeds 2^32 for T = 2 and 3, so ``acc`` needs 34 bits)
+
 where saturate18 clamps to -131072 and 131071. It is emitted after input ``16m + 15``. The
 coefficients are
 
@@ -210,8 +212,10 @@ A 16-entry sample queue feeds both banks. Each entry holds ``u``, ``n`` and the 
 time it was queued. Each bank has its own read pointer, and an entry is freed when both banks have
 taken it. A full queue drops the sample, counts it in ``QUEUE_DROPS``, sets the sticky status bit,
 and does not advance n or the 64-bit count. The worst burst, at ``n[31:0] = 0``, gives each bank 16
-octave updates (at least 128 cycles). The reference model measures the peak queue depth with the
-history arbiter and host-read stalls included (:doc:`verification`).
+octave updates (at least 128 cycles). The same burst comes at ``n[31:0] = 2^31``, where tz is 31.
+The reference model's cycle model, with the history arbiter and host-read stalls included, gives a
+peak of 9 queued samples of 16 at one sample per 16.5 core cycles (10 at one per 16 cycles), reached
+just after ``n = 2^32``, and a host-read latency of at most 17 cycles.
 
 Bin memory and the read-add-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +241,11 @@ Updates issued at t - 4 and earlier are in the macro when the read happens. Beca
 one stage, a saturated sum is all ones when it is forwarded, and a later update keeps it there
 (design review R5 does not arise, and the protocol model shows the split form's fault).
 
+Note that the engine itself never issues two updates of one bin within four cycles. An octave update
+issues eight different bins in a row, so the next update of bin ``(k, m)`` comes eight issue cycles
+or more later. The forwarding is kept because the pipeline must not depend on that spacing, and it
+is tested at the bank level.
+
 Each bank keeps a valid bit for each bin and half (256 bits a bank, 512 in all). An update of a bin
 whose valid bit is clear adds to zero and sets the bit.
 
@@ -252,8 +261,8 @@ effect at once.
 A bank passes the boundary when it has taken every sample before it, and then clears the valid bits of
 the new active half in that bank. The swap is pending until both banks have written their last update
 of the old half. Only then does the host's view flip, so that the shadow is the old active half, and
-n and the 64-bit count of the first sample after the boundary are latched into ``SWAP_N`` and
-``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half wait with
+n and the 64-bit count of the first sample after the boundary, taken when the boundary is placed,
+become visible in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half wait with
 ``pready`` low. A swap is pending for at most about 200 core cycles after the longest burst.
 
 Host reads
@@ -291,13 +300,15 @@ whether its interval holds a restart (design review R9).
 Term counts
 ~~~~~~~~~~~
 
-Over an interval with no restart, in which the engine took samples with 64-bit counts from ``c0``
-(inclusive) to ``c1`` (exclusive), octave k is updated by every sample whose n is a multiple of 2^k.
-For a run that starts with a restart at count ``r`` and index ``n_r``, the i-th octave-k update after
-the restart is the first with ``f >= 2m`` when ``i = 2m``. The host counts the updates of octave k
-in the interval from the indices, and subtracts the first ``2m - 1`` updates after a restart that lie
-in it. The reference model computes the same count, and the bench compares it with the bins' content
-for the runs of :doc:`verification`.
+Bin ``(k, m)`` gains one term from every octave-k update whose fill count is at least ``2m``. After a
+restart the first ``2m`` updates of octave k (counted from zero) add nothing, and every later one adds
+a term. Octave k is updated by every sample whose n is a multiple of 2^k. Over an interval between
+two swaps the host therefore counts the multiples of 2^k among the n of the interval's samples, from
+the latched counts and indices, and takes off the first ``2m`` updates after each restart that lie in
+it. The reference model computes the same count for every bin.
+
+A restart also happens when the engine is started for the first time after a core reset, so the
+restart flag of half 0 is set after the first swap.
 
 Clocks, resets and modes
 ------------------------
