@@ -131,6 +131,9 @@ module adc_fifo_tb;
     if (pair_take[0] !== pair_take[1] || pair_take[0] !== (run && rd_valid == 2'b11)) begin
       error("pair_take disagrees with the pairing rule");
     end
+    if ($isunknown({rd_alive, rd_valid, pair_take, overflow_event, overflow_count[0], overflow_count[1]})) begin
+      error("a control output is unknown");
+    end
     pop[0] = rd_valid[0] && (run ? rd_valid[1] : 1'b1);
     pop[1] = rd_valid[1] && (run ? rd_valid[0] : 1'b1);
     pairs += int'(pair_take[0]);

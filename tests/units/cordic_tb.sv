@@ -160,6 +160,14 @@ module cordic_tb;
     end
   end
 
+  // Controls are never unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown(out_valid)) begin
+      $display("ERROR: out_valid unknown");
+      errors++;
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n && out_valid) begin
       logic [31:0] want;

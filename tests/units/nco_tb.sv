@@ -130,6 +130,14 @@ module nco_tb;
     end
   end
 
+  // Controls are never unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown(out_valid)) begin
+      $display("ERROR: out_valid unknown");
+      errors++;
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n && out_valid) begin
       logic [59:0] want;

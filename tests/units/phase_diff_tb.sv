@@ -144,6 +144,13 @@ module phase_diff_tb;
     $finish;
   end
 
+  // Controls are never unknown once reset has acted
+  always @(negedge clk) begin
+    if (rst_n && $isunknown({sample_valid, phs_valid, drop_event})) begin
+      error("a control output is unknown");
+    end
+  end
+
   // Reference: unwrap, then the FIFO seen from its ports
   always @(posedge clk) begin
     if (rst_n) begin
