@@ -42,7 +42,8 @@ module mixer_tb;
     longint value;
     value = product >>> 11;
     if (value > 131071 || value < -131072) begin
-      $error("reference out of range: %0d", value);
+      $display("ERROR: reference out of range: %0d", value);
+      errors++;
     end
     return 18'(value);
   endfunction
@@ -63,7 +64,7 @@ module mixer_tb;
       0: value = 32767;
       1: value = -32767;
       2: value = 0;
-      3: value = 256 * $signed(8'($urandom));
+      3: value = 256 * (int'($urandom_range(254)) - 127);
       4: value = $urandom_range(255);
       default: value = int'($urandom_range(65534)) - 32767;
     endcase
