@@ -71,6 +71,13 @@ module cordic (
     end
   end
 
+  // A vector may arrive only when the schedule is idle or in its last cycle
+  always @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (slot == 5'd0 || slot == 5'(LAST_SLOT));
+    end
+  end
+
   assign take_b = slot == 5'd1;
   assign loop_back = slot == 5'(STAGES + 1) || slot == 5'(STAGES + 2);
 
