@@ -22,4 +22,5 @@ stop_on_faults place [concat [constraint_faults] [macro_faults] [supply_faults -
 
 write_db $FLOW_DIR/4_place.odb
 write_def $FLOW_DIR/4_place.def
-write_verilog $FLOW_DIR/4_place.v
+# Taps carry no logic, so the netlist for equivalence and simulation leaves them out.
+write_verilog -remove_cells [list $TAP_CELL_NAME] $FLOW_DIR/4_place.v
