@@ -11,10 +11,12 @@ synthesize = rm -rf $(2) && mkdir -p $(2) && \
 	gatesyn $(SYNTH_SCRIPT) top=$(1) out=$(2) sram_lib=$(SRAM_LIB) sram_lef=$(SRAM_LEF) \
 		threads=$(SYNTH_THREADS) $(3) 2>&1 | tee $(2)/synth.log
 
-# $(call equivalence,NETLIST,JOB DIR,STAGES DIR): exit 0 only when eqcheck proves the netlist equal to the RTL
+# $(call equivalence,NETLIST,JOB DIR,STAGES DIR[,UNIT]): exit 0 only when eqcheck proves the netlist equal to the
+# RTL of the design, or of the unit named
 equivalence = mkdir -p $(dir $(2)) && set -o pipefail && \
 	$(PYTHON) $(EQUIV_SCRIPT) --netlist $(1) --job $(2) --sram-lib $(SRAM_LIB) \
-		$(if $(3),--stages $(3)) --threads $(SYNTH_THREADS) --wall $(EQUIV_WALL_S) 2>&1 | tee $(2).log
+		$(if $(3),--stages $(3)) $(if $(4),--unit $(4)) --threads $(SYNTH_THREADS) --wall $(EQUIV_WALL_S) \
+		2>&1 | tee $(2).log
 
 # $(call unit_table,UNITS,DIR): cells, registers, area and slow-corner slack of each unit
 unit_table = $(PYTHON) tools/unit_table.py $(2) $(1)

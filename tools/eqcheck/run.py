@@ -16,7 +16,7 @@ SCAN_OUTPUTS = ["scan_out"]
 HELD = {"scan_en": 0}
 SCAN_CLOCK = "scan_clk"
 
-# Kinds of findings after which an x of the reference may take any value
+# Kinds of findings where an x of the reference may need golden_x: dont_care
 LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
 
@@ -45,14 +45,26 @@ def main():
     parser.add_argument("--stages", help="gatesyn's stages of the same synthesis, as hints")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="7200")
+    parser.add_argument("--unit", help="one unit alone, with its own clock inputs, in place of the design's top")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
+                        help="dont_care lets an x of the RTL match any value; it needs free registers (mode replace)")
     args = parser.parse_args()
 
     with open("design.json") as handle:
         design = json.load(handle)
-    top = design["top"]
-    clocks = [clock["port"] for clock in design.get("clocks") or []]
-    if SCAN_CLOCK not in clocks:
-        clocks.append(SCAN_CLOCK)
+    if args.unit:
+        # A unit reads its own file and the packages, and takes the modules below it from rtl/.
+        top = args.unit
+        sources = [name for name in design["files"] if name.endswith("_pkg.sv")]
+        sources += [f"rtl/{top}.sv", "-y", "rtl", "+libext+.sv"]
+        scan_outputs = []
+    else:
+        top = design["top"]
+        sources = design["files"]
+        scan_outputs = SCAN_OUTPUTS
+        clocks = [clock["port"] for clock in design.get("clocks") or []]
+        if SCAN_CLOCK not in clocks:
+            clocks.append(SCAN_CLOCK)
 
     # eqcheck refuses links and inputs beside the job file
     job = os.path.realpath(args.job)
@@ -66,7 +78,7 @@ def main():
     libraries = ["in/cells.lib", "in/sram.lib"]
 
     with open(args.netlist) as handle:
-        netlist = drop_outputs(handle.read(), SCAN_OUTPUTS)
+        netlist = drop_outputs(handle.read(), scan_outputs)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
 
@@ -76,22 +88,36 @@ def main():
     ]
     for library in libraries:
         reference += ["--lib", os.path.join(job, library)]
-    for port in SCAN_OUTPUTS:
+    for port in scan_outputs:
         reference += ["--remove-port", port]
     for folder in design.get("inc") or []:
         reference += ["-I", folder]
     for define in design.get("defines") or []:
         reference += ["-D", define]
-    reference += design["files"]
+    reference += sources
     subprocess.run(reference, check=True)
+
+    if args.unit:
+        # A unit's clock inputs go by their names (clk, wr_clk, rd_clk, pclk, core_clk).
+        with open(os.path.join(inputs, "ref.v")) as handle:
+            text = handle.read()
+        ports = re.findall(r"\binput\s+(?:\[[^\]]+\]\s*)?(\w+)\s*;", text)
+        clocks = [port for port in ports if "clk" in port]
+        held = {name: value for name, value in HELD.items() if name in ports}
+    else:
+        held = HELD
 
     kinds = set()
     with open(os.path.join(inputs, "ref.found")) as handle:
         for line in handle:
             if line.strip() and not line.startswith("#"):
                 kinds.add(line.split()[0])
-    golden_x = "dont_care" if kinds & LOOSE_FINDINGS else "free"
-    print(f"eqcheck job: reference findings {sorted(kinds)}; golden_x {golden_x}")
+    # The strict job is the default: registers paired, and the netlist agreeing with the RTL whatever an x of
+    # the RTL holds. An x behind a choice that never selects it passes so; one that is reached makes the proof
+    # fail, and only then is the looser job worth a look.
+    print(f"eqcheck job: reference findings {sorted(kinds)}; golden_x {args.golden_x}")
+    if kinds & LOOSE_FINDINGS and args.golden_x == "free":
+        print(f"eqcheck job: the reference holds {sorted(kinds & LOOSE_FINDINGS)}; see in/ref.found if the proof fails")
 
     hints = []
     if args.stages:
@@ -110,14 +136,16 @@ def main():
         f"liberty_files: {listed(libraries)}",
         f"clock: {listed(clocks)}",
         "control_rule: off",
-        "constants: {" + ", ".join(f"{name}: {value}" for name, value in HELD.items()) + "}",
-        f"golden_x: {golden_x}",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.golden_x == "dont_care":
+        lines.append("mode: replace")
     if hints:
         lines.append(f"hints: {listed(hints)}")
     with open(os.path.join(job, "job.yaml"), "w") as handle:
