@@ -59,6 +59,10 @@ EQ_NAME ?= synth
 equiv: $(EQ_NETLIST) $(SRAM_LIB)
 	$(call equivalence,$(EQ_NETLIST),$(EQ_DIR)/$(EQ_NAME),$(SYNTH_REPORTS)/stages)
 
+# A unit's netlist from synth-units against its own RTL
+equiv-unit-%: $(SYNTH_DIR)/units/%/results.txt
+	$(call equivalence,$(SYNTH_DIR)/units/$*/$*.v,$(EQ_DIR)/units/$*,$(SYNTH_DIR)/units/$*/stages,$*)
+
 # Constraints against the synthesized netlist, before any layout
 signoff-early-synth: $(SYNTH_NETLIST) sram-views
 	signoff run signoff/pcmp.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
