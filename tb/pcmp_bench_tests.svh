@@ -1,0 +1,825 @@
+    // Runs of the testbench, included into the class pcmp_bench
+
+    localparam logic [35:0] BELOW_2_28 = 36'h0_1000_0000 - 36'd40;
+    localparam logic [35:0] BELOW_2_32 = 36'h1_0000_0000 - 36'd40;
+    localparam logic [35:0] BELOW_2_36 = 36'h0_0000_0000 - 36'd40;
+
+    task automatic flow_for(int sample_times);
+        #(SAMPLE_TIME * real'(sample_times));
+    endtask
+
+    task automatic wait_samples(int count);
+        int polls;
+      polls = 0;
+      while (samples.size() < count) begin
+        #(SAMPLE_TIME);
+        polls++;
+        if (polls > 4 * count + 100) begin
+          fail($sformatf("the engine took %0d samples, waiting for %0d", samples.size(), count));
+          break;
+        end
+      end
+    endtask
+
+    task automatic pause_and_drain(string what);
+        adc_pause();
+      drain(what);
+      close_search_window();
+    endtask
+
+    // A swap written while words flow: its boundary comes from SWAP_COUNT
+    task automatic swap_in_flow(bit half, string what);
+        logic [63:0] count;
+      set_half(half);
+      wait_swap_done(what);
+      read_wide(ADDR_SWAP_COUNT_LO, count);
+      insert_event(EVENT_SWAP, count, {35'd0, half});
+    endtask
+
+    task automatic record_restart(string what, longint low, longint min_a, longint min_b);
+        logic [63:0] count;
+      wait_restart_done(what);
+      read_wide(ADDR_RESTART_COUNT_LO, count);
+      insert_event(EVENT_RESTART, count);
+      new_searched_segment(what, count, low);
+      segments[segments.size() - 1].min_a = min_a;
+      segments[segments.size() - 1].min_b = min_b;
+      #(4.0 * SAMPLE_TIME);
+      close_search_window();
+    endtask
+
+    // An ADC reset of the given length on one channel (or both), at a random phase
+    task automatic adc_reset(int channel, real length, string what);
+        longint low;
+      longint release_a;
+      longint release_b;
+      low = vif.adc_index[0];
+      if (channel != 1)
+        vif.adc_a_rst_n = 1'b0;
+      if (channel != 0)
+        vif.adc_b_rst_n = 1'b0;
+      #(length);
+      vif.adc_a_rst_n = 1'b1;
+      vif.adc_b_rst_n = 1'b1;
+      release_a = vif.adc_index[0];
+      release_b = vif.adc_index[1];
+      record_restart(what, low, (channel != 1) ? release_a + 2 : 0, (channel != 0) ? release_b + 2 : 0);
+    endtask
+
+    task automatic check_overflows(string what);
+        reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
+      reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_B_OVERFLOWS"});
+      reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'd0, {what, ": QUEUE_DROPS"});
+      reg_expect(ADDR_STATUS, 32'h0000_000B, 32'd0, {what, ": STATUS overflow and drop bits"});
+    endtask
+
+    // Sustained workload
+    task automatic test_workload();
+        int blocks;
+      int first;
+      int delivered;
+      longint unsigned start_cycles;
+      logic [31:0] overflow_a;
+      logic [31:0] overflow_b;
+      real throughput;
+      if (!$value$plusargs("blocks=%d", blocks))
+        blocks = 1024;
+      power_on();
+      exact_start(1'b0, '0, "workload");
+      first = words.size();
+      start_cycles = core_cycles;
+      ready_mode = READY_RANDOM;
+      adc_offer(16 * blocks);
+      drain("workload");
+      ready_mode = READY_HIGH;
+      delivered = words.size() - first;
+      reg_read(ADDR_FIFO_A_OVERFLOWS, overflow_a);
+      reg_read(ADDR_FIFO_B_OVERFLOWS, overflow_b);
+      throughput = real'(delivered) * 16.0 * 100.0 / real'(16 * blocks);
+      $display("FIGURE throughput_pct %0.2f", throughput);
+      $display("FIGURE fifo_overflows %0d", overflow_a[15:0] + overflow_b[15:0]);
+      $display("FIGURE cycles %0d", core_cycles - start_cycles);
+      if (delivered != blocks)
+        fail($sformatf("workload: %0d words delivered for %0d blocks of 16 pairs", delivered, blocks));
+      check_counters_zero("workload");
+      check_indices("workload");
+      swap_paused(1'b1, "workload swap");
+      check_indices("workload after swap");
+      check_shadow("workload");
+      check_segments("workload");
+    endtask
+
+    // Each reset alone in mid-traffic at its minimum length, with an access in the first
+    // cycle after it, then all four together
+    task automatic test_resets();
+        logic [31:0] value;
+      logic [63:0] restart_count;
+      longint low;
+      power_on();
+      check_registers_reset("power-on");
+      exact_start(1'b0, '0, "resets");
+      ready_mode = READY_RANDOM;
+      adc_free_run();
+      flow_for(40);
+
+      // ADC A, then ADC B
+      @(posedge vif.adc_a_clk);
+      #(random_fraction(ADC_PERIOD));
+      adc_reset(0, ADC_RESET_MIN, "ADC A reset");
+      flow_for(30);
+      @(posedge vif.adc_b_clk);
+      #(random_fraction(ADC_PERIOD));
+      adc_reset(1, ADC_RESET_MIN, "ADC B reset");
+      flow_for(30);
+      check_overflows("after the ADC resets");
+
+      // presetn, during a register read; the core must not notice
+      read_wide(ADDR_RESTART_COUNT_LO, restart_count);
+      fork
+        apb_transfer(1'b0, ADDR_NCO_STEP, 32'd0, 4'h0);
+        begin
+          wait_pclk(3);
+          #(random_fraction(PCLK_PERIOD));
+          vif.presetn = 1'b0;
+          #(PRESET_MIN);
+          vif.presetn = 1'b1;
+        end
+      join
+      apb_transfer(1'b0, ADDR_CONTROL, 32'd0, 4'h0, 1'b1);
+      if (apb_aborted || apb_error || apb_rdata[CONTROL_RUN] !== 1'b1)
+        fail($sformatf("first read after presetn: CONTROL %h, error %b, aborted %b", apb_rdata, apb_error, apb_aborted));
+      reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, nco_step, "NCO_STEP after presetn");
+      reg_expect(ADDR_RESTART_COUNT_LO, 32'hFFFF_FFFF, restart_count[31:0], "RESTART_COUNT after presetn");
+      flow_for(10);
+
+      // Swap inside the flow; the shadow's interval holds both restarts
+      swap_in_flow(1'b1, "resets swap");
+      pause_and_drain("resets");
+      check_indices("after the single resets");
+      check_shadow("after the single resets");
+      check_segments("after the single resets");
+
+      // Core reset alone: errors during it, registers and bins cleared after it
+      adc_free_run();
+      flow_for(10);
+      #(random_fraction(PCLK_PERIOD));
+      fork
+        begin
+          vif.core_rst_n = 1'b0;
+          #(CORE_RESET_MIN);
+          vif.core_rst_n = 1'b1;
+          low = vif.adc_index[0];
+          clear_ledger();
+          new_searched_segment("after the core reset", -1, low - 2);
+          apb_transfer(1'b0, ADDR_ID, 32'd0, 4'h0, 1'b1);
+          if (apb_aborted || (!apb_error && apb_rdata !== ID_VALUE))
+            fail($sformatf("first read after the core reset: %h, error %b, aborted %b", apb_rdata, apb_error, apb_aborted));
+        end
+        begin
+          wait_pclk(1);
+          apb_transfer(1'b0, ADDR_ID, 32'd0, 4'h0);
+          if (!apb_error || apb_aborted)
+            fail($sformatf("read during the core reset ended without pslverr (data %h)", apb_rdata));
+          if (vif.core_rst_n !== 1'b0)
+            fail("read during the core reset did not end at once");
+        end
+      join
+      check_registers_reset("after the core reset");
+      check_shadow("after the core reset, half 1");
+      swap_paused(1'b1, "swap after the core reset");
+      check_shadow("after the core reset, half 0");
+      pause_and_drain("after the core reset");
+      check_segments("after the core reset");
+
+      // All four together at their minimum lengths, in mid-traffic
+      clear_ledger();
+      exact_start(1'b0, '0, "before the joint reset");
+      adc_free_run();
+      flow_for(30);
+      check_segments("before the joint reset");
+      #(random_fraction(ADC_PERIOD));
+      vif.core_rst_n = 1'b0;
+      vif.presetn = 1'b0;
+      vif.adc_a_rst_n = 1'b0;
+      vif.adc_b_rst_n = 1'b0;
+      #(ADC_RESET_MIN);
+      vif.adc_a_rst_n = 1'b1;
+      vif.adc_b_rst_n = 1'b1;
+      #(CORE_RESET_MIN - ADC_RESET_MIN);
+      vif.core_rst_n = 1'b1;
+      vif.presetn = 1'b1;
+      low = vif.adc_index[0];
+      clear_ledger();
+      new_searched_segment("after the joint reset", -1, low - 2);
+      apb_transfer(1'b0, ADDR_ID, 32'd0, 4'h0, 1'b1);
+      if (apb_aborted || (!apb_error && apb_rdata !== ID_VALUE))
+        fail($sformatf("first read after the joint reset: %h, error %b", apb_rdata, apb_error));
+      check_registers_reset("after the joint reset");
+      flow_for(10);
+      exact_start(1'b0, '0, "after the joint reset");
+      adc_free_run();
+      flow_for(30);
+      pause_and_drain("end of resets");
+      check_overflows("end of resets");
+      swap_paused(1'b1, "final swap");
+      check_indices("end of resets");
+      check_shadow("end of resets");
+      check_segments("end of resets");
+    endtask
+
+    // presetn in each pclk cycle of a HALF write, then the retry and a shadow read; then
+    // presetn while a shadow read waits for a long swap
+    task automatic test_preset_cycles();
+        int length;
+      bit half;
+      logic [31:0] value;
+      int full_every;
+      if (!$value$plusargs("full_every=%d", full_every))
+        full_every = 4;
+      power_on();
+      exact_start(1'b0, '0, "preset cycles");
+      adc_offer(16 * 24);
+      drain("preset cycles");
+
+      // a repeated write of the current half does nothing, and gives the transfer's length
+      apb_transfer(1'b1, ADDR_HALF, 32'd0, 4'hF);
+      length = apb_cycles;
+      $display("a HALF write takes %0d pclk cycles", length);
+      check_indices("after a repeated HALF write");
+
+      half = 1'b0;
+      for (int cycle = 0; cycle <= length + 1; cycle++) begin
+        half = !half;
+        fork
+          apb_transfer(1'b1, ADDR_HALF, {31'd0, half}, 4'hF);
+          begin
+            @(posedge vif.pclk);
+            repeat (cycle) @(posedge vif.pclk);
+            #(random_fraction(PCLK_PERIOD));
+            vif.presetn = 1'b0;
+            #(PRESET_MIN);
+            vif.presetn = 1'b1;
+          end
+        join
+        if (!apb_aborted && apb_error)
+          fail($sformatf("HALF write cut by presetn in cycle %0d ended with pslverr", cycle));
+        apb_transfer(1'b1, ADDR_HALF, {31'd0, half}, 4'hF, 1'b1);
+        if (apb_aborted || apb_error)
+          fail($sformatf("HALF retry after presetn in cycle %0d: error %b, aborted %b", cycle, apb_error, apb_aborted));
+        add_event(EVENT_SWAP, {35'd0, half});
+        wait_swap_done("HALF retry");
+        check_indices($sformatf("presetn in cycle %0d of a HALF write", cycle));
+        check_shadow($sformatf("presetn in cycle %0d of a HALF write", cycle),
+                     (cycle % full_every == 0 || cycle == length + 1) ? 32 : 2);
+        adc_offer(16 * 2);
+        drain("after a HALF write");
+      end
+
+      // presetn in each cycle of a register write: the write happens or not, never half
+      reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+      apb_transfer(1'b1, ADDR_OUTPUT_DROPS, 32'd0, 4'hF);
+      length = apb_cycles;
+      for (int cycle = 0; cycle <= length + 1; cycle++) begin
+        logic [31:0] pattern;
+        bit completed;
+        pattern = $urandom() | 32'h1;
+        fork
+          apb_transfer(1'b1, ADDR_OUTPUT_DROPS, pattern, 4'hF);
+          begin
+            @(posedge vif.pclk);
+            repeat (cycle) @(posedge vif.pclk);
+            #(random_fraction(PCLK_PERIOD));
+            vif.presetn = 1'b0;
+            #(PRESET_MIN);
+            vif.presetn = 1'b1;
+          end
+        join
+        completed = !apb_aborted && !apb_error;
+        apb_transfer(1'b0, ADDR_OUTPUT_DROPS, 32'd0, 4'h0, 1'b1);
+        if (apb_aborted || apb_error)
+          fail($sformatf("first read after presetn in cycle %0d of a write: error %b", cycle, apb_error));
+        else if (apb_rdata !== pattern && (completed || apb_rdata !== 32'd0))
+          fail($sformatf("presetn in cycle %0d of a write: register reads %h, written %h (completed %b)",
+                         cycle, apb_rdata, pattern, completed));
+        reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+      end
+
+      // presetn while a shadow read waits behind the longest burst's swap
+      for (int variant = 0; variant < 2; variant++) begin
+        bit first_half;
+        int start;
+        engine_stop();
+        engine_start(1'b1, 36'h1_0000_0000 - 36'd24);
+        start = samples.size();
+        adc_offer(16 * 24);
+        drain("before the burst");
+        first_half = !half;
+        adc_offer(16);
+        wait (samples.size() == start + 25);
+        set_half(first_half);
+        add_event(EVENT_SWAP, {35'd0, first_half});
+        fork
+          if (variant == 0)
+            apb_transfer(1'b0, ADDR_BINS, 32'd0, 4'h0);
+          else
+            apb_transfer(1'b1, ADDR_HALF, {31'd0, half}, 4'hF);
+          begin
+            wait_pclk(6);
+            #(random_fraction(PCLK_PERIOD));
+            vif.presetn = 1'b0;
+            #(PRESET_MIN);
+            vif.presetn = 1'b1;
+          end
+        join
+        if (!apb_aborted)
+          $display("the waiting %s ended before presetn", variant == 0 ? "shadow read" : "HALF write");
+        apb_transfer(1'b0, ADDR_ID, 32'd0, 4'h0, 1'b1);
+        if (apb_aborted || apb_error || apb_rdata !== ID_VALUE)
+          fail($sformatf("read of ID after presetn during a waiting access: %h, error %b", apb_rdata, apb_error));
+        reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, nco_step, "NCO_STEP after presetn during a waiting access");
+        wait_swap_done("after presetn during a waiting access");
+        #2000;
+        wait_swap_done("after presetn during a waiting access");
+        reg_read(ADDR_HALF, value);
+        half = first_half;
+        if (variant == 1 && value[HALF_ACTIVE] != first_half) begin
+          $display("the second change of half reached the core before presetn");
+          add_event(EVENT_SWAP, {35'd0, !first_half});
+          half = !first_half;
+        end
+        check_indices("after presetn during a waiting access");
+        check_shadow("after presetn during a waiting access");
+      end
+      check_segments("preset cycles");
+    endtask
+
+    // core_rst_n in each pclk cycle of an APB write and of a read
+    task automatic test_core_reset_cycles();
+        int length;
+      longint low;
+      power_on();
+      apb_transfer(1'b1, ADDR_NCO_STEP, 32'd0, 4'hF);
+      length = apb_cycles;
+      $display("a register write takes %0d pclk cycles", length);
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int cycle = 0; cycle <= length + 1; cycle++) begin
+          logic [31:0] pattern;
+          pattern = $urandom() | 32'h1;
+          fork
+            if (kind == 0)
+              apb_transfer(1'b1, ADDR_NCO_STEP, pattern, 4'hF);
+            else
+              apb_transfer(1'b0, ADDR_ID, 32'd0, 4'h0);
+            begin
+              @(posedge vif.pclk);
+              repeat (cycle) @(posedge vif.pclk);
+              #(random_fraction(PCLK_PERIOD));
+              vif.core_rst_n = 1'b0;
+              #(CORE_RESET_MIN);
+              vif.core_rst_n = 1'b1;
+              low = vif.adc_index[0];
+              clear_ledger();
+              new_searched_segment($sformatf("after the core reset in cycle %0d", cycle), -1, low - 2);
+            end
+          join
+          if (apb_aborted)
+            fail($sformatf("access cut by the core reset in cycle %0d never ended", cycle));
+          if (kind == 1 && !apb_error && apb_rdata !== ID_VALUE)
+            fail($sformatf("read of ID cut by the core reset in cycle %0d returned %h", cycle, apb_rdata));
+          wait (vif.core_rst_n === 1'b1);
+          apb_transfer(1'b0, ADDR_NCO_STEP, 32'd0, 4'h0, 1'b1);
+          if (apb_aborted || (!apb_error && apb_rdata !== 32'd0))
+            fail($sformatf("first read after the core reset in cycle %0d: NCO_STEP %h, error %b",
+                           cycle, apb_rdata, apb_error));
+          #1000;
+          reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, 32'd0, $sformatf("NCO_STEP after the core reset in cycle %0d", cycle));
+          reg_expect(ADDR_CONTROL, 32'h0000_0003, 32'd0, "CONTROL after the core reset");
+          reg_expect(ADDR_HALF, 32'h0000_0301, 32'h0000_0200, "HALF after the core reset");
+          reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, "OUTPUT_DROPS after the core reset");
+        end
+      end
+      check_registers_reset("after the core reset loop");
+      flow_for(8);
+      pause_and_drain("after the core reset loop");
+      check_segments("after the core reset loop");
+      exact_start(1'b0, '0, "after the core reset loop");
+      adc_offer(16 * 40);
+      drain("after the core reset loop");
+      swap_paused(1'b1, "after the core reset loop");
+      check_indices("after the core reset loop");
+      check_shadow("after the core reset loop", 4);
+      check_segments("after the core reset loop");
+    endtask
+
+    // ADC resets right after the longest burst, one ADC cycle later in each round
+    task automatic test_adc_reset_burst();
+        int burst;
+      logic [63:0] count;
+      power_on();
+      exact_start(1'b1, BELOW_2_32, "ADC reset after a burst");
+      ready_mode = READY_RANDOM;
+      for (int round = 0; round < 8; round++) begin
+        if (round > 0) begin
+          pause_and_drain("between rounds");
+          engine_stop();
+          engine_start(1'b1, BELOW_2_32);
+        end
+        burst = samples.size() + 40;
+        adc_free_run();
+        wait_samples(burst + 1);
+        if (round % 2 == 0) begin
+          repeat (round) @(posedge vif.adc_a_clk);
+          #(random_fraction(ADC_PERIOD));
+        end else begin
+          repeat (round) @(posedge vif.adc_b_clk);
+          #(random_fraction(ADC_PERIOD));
+        end
+        adc_reset((round == 7) ? 2 : round % 2, ADC_RESET_MIN, $sformatf("ADC reset in round %0d", round));
+        read_wide(ADDR_RESTART_COUNT_LO, count);
+        if (count <= longint'(burst))
+          fail($sformatf("round %0d: the restart (count %0d) came before the burst sample %0d was done", round, count, burst));
+        wait_samples(samples.size() + 20);
+      end
+      pause_and_drain("ADC reset after a burst");
+      check_overflows("ADC reset after a burst");
+      check_indices("ADC reset after a burst");
+      swap_paused(1'b1, "ADC reset after a burst");
+      check_indices("ADC reset after a burst, swapped");
+      check_shadow("ADC reset after a burst");
+      check_segments("ADC reset after a burst");
+    endtask
+
+    // Loaded counter: the bursts at 2^28 and 2^32 and the wrap at 2^36
+    task automatic test_counter();
+        power_on();
+      exact_start(1'b1, BELOW_2_28, "burst at 2^28");
+      adc_offer(16 * 80);
+      drain("burst at 2^28");
+      check_overflows("burst at 2^28");
+      check_indices("burst at 2^28");
+      swap_paused(1'b1, "burst at 2^28");
+      check_shadow("burst at 2^28");
+
+      engine_stop();
+      engine_start(1'b1, BELOW_2_32);
+      adc_offer(16 * 80);
+      drain("burst at 2^32");
+      check_overflows("burst at 2^32");
+      check_indices("burst at 2^32");
+      swap_paused(1'b0, "burst at 2^32");
+      check_shadow("burst at 2^32");
+
+      // a swap just before the wrap, another after it
+      engine_stop();
+      engine_start(1'b1, BELOW_2_36);
+      adc_offer(16 * 35);
+      drain("before the wrap");
+      swap_paused(1'b1, "before the wrap");
+      check_indices("before the wrap");
+      adc_offer(16 * 45);
+      drain("after the wrap");
+      check_overflows("after the wrap");
+      swap_paused(1'b0, "after the wrap");
+      check_indices("after the wrap");
+      check_shadow("across the wrap");
+      check_segments("counter");
+    endtask
+
+    // Swaps inside the longest burst: shadow reads at once, a second change back to back,
+    // and shadow reads during a burst
+    task automatic test_swap_burst();
+        logic [31:0] low_words [BINS];
+      logic [31:0] high_words [BINS];
+      logic [63:0] count;
+      logic [31:0] value;
+      engine_reference reference;
+      int burst;
+      int mismatches;
+      longint unsigned boundary_low;
+      longint unsigned found;
+      int matching;
+      power_on();
+      exact_start(1'b1, BELOW_2_32, "swap in a burst");
+      ready_mode = READY_RANDOM;
+      adc_free_run();
+
+      // a swap inside the burst, then every shadow bin at once
+      burst = samples.size() + 40;
+      wait_samples(burst + 1);
+      set_half(1'b1);
+      for (int b = 0; b < BINS; b++) begin
+        reg_read(ADDR_BINS + 12'(8 * b), low_words[b]);
+        reg_read(ADDR_BINS + 12'(8 * b + 4), high_words[b]);
+      end
+      reg_read(ADDR_HALF, value);
+      expect_value("HALF after the reads", {value[HALF_SHADOW], value[HALF_PENDING], value[HALF_ACTIVE]}, 3'b001);
+      read_wide(ADDR_SWAP_COUNT_LO, count);
+      if (count <= longint'(burst))
+        fail($sformatf("swap boundary at count %0d, before the end of the burst sample %0d", count, burst));
+      insert_event(EVENT_SWAP, count, 36'd1);
+      reference = new();
+      replay(reference);
+      mismatches = 0;
+      for (int b = 0; b < BINS; b++)
+        if ({high_words[b], low_words[b]} !== reference.shadow_bin(b)) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("shadow read at once after the swap: bin %0d is %h, expected %h", b,
+                           {high_words[b], low_words[b]}, reference.shadow_bin(b)));
+        end
+      $display("shadow read at once after a swap in the burst: boundary at count %0d, %0d terms", count, reference.terms);
+
+      // two changes back to back inside the next burst; the first boundary is searched
+      pause_and_drain("second burst");
+      engine_stop();
+      engine_start(1'b1, BELOW_2_32);
+      adc_free_run();
+      burst = samples.size() + 40;
+      wait_samples(burst + 1);
+      set_half(1'b0);
+      set_half(1'b1);
+      wait_swap_done("back-to-back swaps");
+      read_wide(ADDR_SWAP_COUNT_LO, count);
+      for (int b = 0; b < BINS; b++) begin
+        reg_read(ADDR_BINS + 12'(8 * b), low_words[b]);
+        reg_read(ADDR_BINS + 12'(8 * b + 4), high_words[b]);
+      end
+      found = 0;
+      matching = 0;
+      for (longint unsigned boundary = burst + 1; boundary <= count; boundary++) begin
+        insert_event(EVENT_SWAP, boundary, 36'd0);
+        insert_event(EVENT_SWAP, count, 36'd1);
+        reference = new();
+        replay(reference);
+        mismatches = 0;
+        for (int b = 0; b < BINS; b++)
+          if ({high_words[b], low_words[b]} !== reference.shadow_bin(b))
+            mismatches++;
+        if (mismatches == 0) begin
+          matching++;
+          if (matching == 1)
+            found = boundary;
+        end
+        void'(events.pop_back());
+        for (int e = events.size() - 1; e >= 0; e--)
+          if (events[e].kind == EVENT_SWAP && events[e].count == boundary && events[e].value == 36'd0) begin
+            events.delete(e);
+            break;
+          end
+      end
+      if (matching == 0)
+        fail($sformatf("back-to-back swaps: the shadow matches no first boundary from count %0d to %0d", burst + 1, count));
+      else begin
+        $display("back-to-back swaps: first boundary at count %0d, second at %0d (%0d candidates match)", found, count, matching);
+        insert_event(EVENT_SWAP, found, 36'd0);
+        insert_event(EVENT_SWAP, count, 36'd1);
+      end
+
+      // shadow reads during a burst with no swap pending take their bounded slot
+      pause_and_drain("third burst");
+      engine_stop();
+      engine_start(1'b1, BELOW_2_32);
+      reference = new();
+      replay(reference);
+      adc_free_run();
+      burst = samples.size() + 40;
+      wait_samples(burst + 1);
+      mismatches = 0;
+      for (int b = 0; b < 32; b++) begin
+        logic [63:0] expected;
+        logic [31:0] high;
+        expected = reference.shadow_bin(b);
+        reg_read(ADDR_BINS + 12'(8 * b), value);
+        reg_read(ADDR_BINS + 12'(8 * b + 4), high);
+        if ({high, value} !== expected)
+          mismatches++;
+      end
+      if (mismatches != 0)
+        fail($sformatf("%0d shadow reads during a burst changed", mismatches));
+      pause_and_drain("swap in a burst");
+      check_overflows("swap in a burst");
+      swap_paused(1'b0, "swap in a burst");
+      check_indices("swap in a burst");
+      check_shadow("swap in a burst");
+      check_segments("swap in a burst");
+    endtask
+
+    // Second differences beyond 2^23 reach the bins whole; stop and start restart the engine
+    task automatic test_big_difference();
+        engine_reference reference;
+      stimulus.offset_hz[0] = 1.15e6;
+      stimulus.offset_hz[1] = -1.15e6;
+      stimulus.depth_turns[0] = 0.0;
+      stimulus.depth_turns[1] = 0.0;
+      power_on();
+      exact_start(1'b0, '0, "large second differences");
+      stimulus.turn_index = vif.adc_index[0] + 16 * 300;
+      adc_offer(16 * 600);
+      drain("large second differences");
+      swap_paused(1'b1, "large second differences");
+      check_indices("large second differences");
+      check_shadow("large second differences");
+      reference = new();
+      replay(reference);
+      $display("%0d of %0d terms are 2^46 or more", reference.big_terms, reference.terms);
+      if (reference.big_terms == 0)
+        fail("the stimulus made no second difference beyond 2^23");
+
+      // stop and start without a load: a restart
+      engine_stop();
+      engine_start(1'b0);
+      check_indices("engine restart");
+      adc_offer(16 * 40);
+      drain("engine restart");
+      swap_paused(1'b0, "engine restart");
+      check_indices("engine restart, swapped");
+      check_shadow("engine restart", 8);
+      check_segments("large second differences");
+    endtask
+
+    // phs_ready low for 7 sample times loses nothing; a restart while it is low keeps the
+    // offered word; longer stalls drop new words and keep the order
+    task automatic test_backpressure();
+        logic [31:0] drops;
+      logic [31:0] offered;
+      logic [63:0] count;
+      int first;
+      power_on();
+      exact_start(1'b0, '0, "back-pressure");
+      adc_free_run();
+      flow_for(20);
+      for (int i = 0; i < 3; i++) begin
+        #(random_fraction(SAMPLE_TIME));
+        ready_mode = READY_LOW;
+        #(7.0 * SAMPLE_TIME);
+        ready_mode = READY_HIGH;
+        flow_for(12);
+      end
+      reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, "OUTPUT_DROPS after stalls of 7 sample times");
+
+      // host restart, then an ADC reset, each while a word waits
+      for (int kind = 0; kind < 2; kind++) begin
+        longint low;
+        ready_mode = READY_LOW;
+        wait (vif.phs_valid === 1'b1);
+        @(posedge vif.core_clk);
+        offered = vif.phs_data;
+        low = vif.adc_index[0];
+        if (kind == 0) begin
+          reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
+          #(600);
+          if (vif.phs_valid !== 1'b1 || vif.phs_data !== offered)
+            fail("the offered word changed during a restart");
+          ready_mode = READY_HIGH;
+          record_restart("host restart while phs_ready is low", low, 0, 0);
+        end else begin
+          longint release_a;
+          vif.adc_a_rst_n = 1'b0;
+          #(ADC_RESET_MIN);
+          vif.adc_a_rst_n = 1'b1;
+          release_a = vif.adc_index[0];
+          #(600);
+          if (vif.phs_valid !== 1'b1 || vif.phs_data !== offered)
+            fail("the offered word changed during an ADC reset");
+          ready_mode = READY_HIGH;
+          record_restart("ADC reset while phs_ready is low", low, release_a + 2, 0);
+        end
+        flow_for(20);
+      end
+      reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, "OUTPUT_DROPS after restarts while phs_ready is low");
+      pause_and_drain("back-pressure");
+      swap_paused(1'b1, "back-pressure");
+      check_indices("back-pressure");
+      check_shadow("back-pressure", 8);
+      check_segments("back-pressure");
+
+      // a stall of 20 sample times: dropped words are counted, the engine still takes them
+      adc_free_run();
+      flow_for(10);
+      first = words.size();
+      ready_mode = READY_LOW;
+      #(20.0 * SAMPLE_TIME);
+      ready_mode = READY_HIGH;
+      flow_for(20);
+      pause_and_drain("long stall");
+      reg_read(ADDR_OUTPUT_DROPS, drops);
+      read_wide(ADDR_COUNT_LO, count);
+      $display("a stall of 20 sample times dropped %0d words", drops);
+      if (drops < 10 || drops > 13)
+        fail($sformatf("a stall of 20 sample times dropped %0d words", drops));
+      expect_value("COUNT after the long stall (the engine takes dropped words)", count, samples.size() + drops);
+      reg_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS output drop bit");
+      segments[segments.size() - 1].gap = drops;
+      check_segments("long stall");
+      reg_write(ADDR_STATUS, 32'h0000_0004);
+      reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, "STATUS after clearing the output drop bit");
+      reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+      reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, "OUTPUT_DROPS after it was written");
+    endtask
+
+    // APB error responses, byte strobes, write-one-to-clear and the FIFO overflow count
+    task automatic test_apb_errors();
+        logic [11:0] unmapped [6] = '{12'h058, 12'h05C, 12'h0FC, 12'h100, 12'h400, 12'h7FC};
+      logic [11:0] read_only [14] = '{ADDR_ID, ADDR_STATE, ADDR_FIFO_A_OVERFLOWS, ADDR_FIFO_B_OVERFLOWS,
+                                       ADDR_SWAP_N_LO, ADDR_SWAP_N_HI, ADDR_RESTART_N_LO, ADDR_RESTART_N_HI,
+                                       ADDR_COUNT_LO, ADDR_COUNT_HI, ADDR_SWAP_COUNT_LO, ADDR_SWAP_COUNT_HI,
+                                       ADDR_RESTART_COUNT_LO, ADDR_RESTART_COUNT_HI};
+      logic [11:0] bin_addresses [4] = '{12'h800, 12'h804, 12'hBF8, 12'hFFC};
+      logic [31:0] old_value;
+      logic [31:0] value;
+      power_on();
+      exact_start(1'b0, '0, "APB errors");
+      adc_offer(16 * 24);
+      drain("APB errors");
+      swap_paused(1'b1, "APB errors");
+
+      foreach (unmapped[i]) begin
+        apb_transfer(1'b0, unmapped[i], 32'd0, 4'h0);
+        if (!apb_error || apb_rdata !== 32'd0)
+          fail($sformatf("read of unmapped %h: error %b, data %h", unmapped[i], apb_error, apb_rdata));
+        apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'hF);
+        if (!apb_error)
+          fail($sformatf("write of unmapped %h ended without pslverr", unmapped[i]));
+      end
+      foreach (read_only[i]) begin
+        reg_read(read_only[i], old_value);
+        apb_transfer(1'b1, read_only[i], ~old_value, 4'hF);
+        if (!apb_error)
+          fail($sformatf("write of read-only %h ended without pslverr", read_only[i]));
+        reg_expect(read_only[i], 32'hFFFF_FFFF, old_value, "read-only register after a write");
+      end
+      foreach (bin_addresses[i]) begin
+        apb_transfer(1'b1, bin_addresses[i], 32'h1234_5678, 4'hF);
+        if (!apb_error)
+          fail($sformatf("write of shadow bin word %h ended without pslverr", bin_addresses[i]));
+      end
+      apb_transfer(1'b1, ADDR_N_LO, 32'h0000_1000, 4'hF);
+      if (!apb_error)
+        fail("write of N_LO while the engine runs ended without pslverr");
+      apb_transfer(1'b1, ADDR_N_HI, 32'h0000_0003, 4'hF);
+      if (!apb_error)
+        fail("write of N_HI while the engine runs ended without pslverr");
+      check_indices("after refused writes");
+      check_shadow("after refused writes", 4);
+
+      // byte strobes
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+        reg_write(ADDR_OUTPUT_DROPS, 32'hA5C3_F00F, 4'(1 << lane));
+        reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'hA5C3_F00F & (32'hFF << (8 * lane)),
+                   $sformatf("OUTPUT_DROPS after a write of lane %0d", lane));
+      end
+      reg_write(ADDR_QUEUE_DROPS, 32'h0000_0077);
+      reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'h0000_0077, "QUEUE_DROPS after a write");
+      reg_write(ADDR_QUEUE_DROPS, 32'd0);
+      reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+      reg_write(ADDR_NCO_STEP, 32'h1111_1111, 4'b0110);
+      reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, (nco_step & 32'hFF00_00FF) | 32'h0011_1100, "NCO_STEP after a write of lanes 1 and 2");
+      reg_write(ADDR_NCO_STEP, nco_step);
+      reg_expect(ADDR_CONTROL, 32'h0000_0003, 32'h0000_0001, "CONTROL (RESTART reads 0)");
+
+      // FIFO A overflows while ADC B stands still, and FIFO B the other way
+      for (int channel = 0; channel < 2; channel++) begin
+        vif.adc_stop_at[channel] = vif.adc_index[channel] + 40;
+        vif.adc_run[channel] = 1'b1;
+        wait (!vif.adc_run[channel]);
+        #500;
+        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24,
+                   "overflow count after 40 samples into a stopped pairing");
+        reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS overflow bit");
+        reg_write(ADDR_STATUS, 32'h0000_003C);
+        reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS after writing ones to other bits");
+        reg_write(ADDR_STATUS, 32'(1 << channel));
+        reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, "STATUS after clearing the overflow bit");
+        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24,
+                   "overflow count after the status was cleared");
+        host_restart_paused($sformatf("after an overflow of FIFO %s", channel == 0 ? "A" : "B"));
+        adc_offer(16 * 8);
+        drain("after an overflow");
+      end
+
+      // an ADC reset clears its overflow count
+      adc_free_run();
+      adc_reset(0, ADC_RESET_MIN, "ADC A reset after the overflow");
+      reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, "FIFO_A_OVERFLOWS after an ADC A reset");
+      reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24, "FIFO_B_OVERFLOWS after an ADC A reset");
+      flow_for(10);
+      pause_and_drain("APB errors");
+      check_segments("APB errors");
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
+        "workload": test_workload();
+        "resets": test_resets();
+        "preset_cycles": test_preset_cycles();
+        "core_reset_cycles": test_core_reset_cycles();
+        "adc_reset_burst": test_adc_reset_burst();
+        "counter": test_counter();
+        "swap_burst": test_swap_burst();
+        "big_difference": test_big_difference();
+        "backpressure": test_backpressure();
+        "apb_errors": test_apb_errors();
+        default: fail({"unknown test ", name});
+      endcase
+    endtask

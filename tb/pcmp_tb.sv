@@ -1,0 +1,113 @@
+// Top-level testbench of pcmp, one run per +test=NAME
+`timescale 1ns/1ps
+
+module pcmp_tb;
+  import pcmp_bench_pkg::*;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 50.0;
+
+  pcmp_tb_if   bus ();
+  pcmp_bench   bench;
+  real         core_period;
+  bit          finished;
+  int          failures;
+  logic        scan_clk;
+  logic [15:0] scan_out;
+
+  pcmp dut (
+    .adc_a_clk   (bus.adc_a_clk),
+    .adc_a_rst_n (bus.adc_a_rst_n),
+    .adc_a_data  (bus.adc_a_data),
+    .adc_b_clk   (bus.adc_b_clk),
+    .adc_b_rst_n (bus.adc_b_rst_n),
+    .adc_b_data  (bus.adc_b_data),
+    .core_clk    (bus.core_clk),
+    .core_rst_n  (bus.core_rst_n),
+    .phs_data    (bus.phs_data),
+    .phs_valid   (bus.phs_valid),
+    .phs_ready   (bus.phs_ready),
+    .pclk        (bus.pclk),
+    .presetn     (bus.presetn),
+    .paddr       (bus.paddr),
+    .psel        (bus.psel),
+    .penable     (bus.penable),
+    .pwrite      (bus.pwrite),
+    .pwdata      (bus.pwdata),
+    .pstrb       (bus.pstrb),
+    .prdata      (bus.prdata),
+    .pready      (bus.pready),
+    .pslverr     (bus.pslverr),
+    .scan_clk    (scan_clk),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out)
+  );
+
+  pcmp_port_checks port_checks (
+    .core_clk   (bus.core_clk),
+    .core_rst_n (bus.core_rst_n),
+    .pclk       (bus.pclk),
+    .presetn    (bus.presetn),
+    .psel       (bus.psel),
+    .penable    (bus.penable),
+    .pwrite     (bus.pwrite),
+    .paddr      (bus.paddr),
+    .prdata     (bus.prdata),
+    .pready     (bus.pready),
+    .pslverr    (bus.pslverr),
+    .phs_data   (bus.phs_data),
+    .phs_valid  (bus.phs_valid),
+    .phs_ready  (bus.phs_ready),
+    .checks_on  (bus.checks_on)
+  );
+
+  // Clocks; the ADC clocks come from the bench, which stops and starts them
+  initial begin
+    bus.core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 12.121;
+    forever #(core_period / 2.0) bus.core_clk = ~bus.core_clk;
+  end
+
+  initial begin
+    bus.pclk = 1'b0;
+    #3.1;
+    forever #(PCLK_PERIOD / 2.0) bus.pclk = ~bus.pclk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  initial begin
+    bus.adc_a_clk = 1'b0;
+    bus.adc_b_clk = 1'b0;
+    bus.checks_on = 1'b0;
+    finished = 1'b0;
+    bench = new(bus);
+    bench.main();
+    finished = 1'b1;
+    failures = bench.failures + port_checks.failures;
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  // Watchdog in simulated time
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("limit_ns=%f", limit_ns))
+      limit_ns = 4.0e6;
+    #(limit_ns);
+    if (!finished) begin
+      $display("BENCH FAIL: watchdog at %0t, the run did not end", $time);
+      $finish;
+    end
+  end
+
+endmodule

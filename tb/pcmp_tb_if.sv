@@ -1,0 +1,32 @@
+// Ports of pcmp as the testbench drives and watches them
+`timescale 1ns/1ps
+interface pcmp_tb_if;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        adc_a_clk;
+  logic        adc_a_rst_n;
+  logic [13:0] adc_a_data;
+  logic        adc_b_clk;
+  logic        adc_b_rst_n;
+  logic [13:0] adc_b_data;
+  logic [31:0] phs_data;
+  logic        phs_valid;
+  logic        phs_ready;
+  logic        pclk;
+  logic        presetn;
+  logic [11:0] paddr;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [31:0] pwdata;
+  logic [3:0]  pstrb;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+
+  // ADC sources: running, index of the sample on the pins, last edge before a stop
+  bit          adc_run [2];
+  longint      adc_index [2];
+  longint      adc_stop_at [2];
+  bit          checks_on;
+endinterface
