@@ -808,9 +808,349 @@
       check_segments("APB errors");
     endtask
 
+
+    // Scenarios of the reference model (tests/cases, see its README)
+    localparam int CASE_STEPS = 1024;
+    localparam int CASE_TABLE = 65536;
+    localparam int CASE_WORDS = 4096;
+    localparam int CASE_CHECK_LINES = 272 * 16;
+
+    logic [127:0]    case_steps [CASE_STEPS];
+    logic [13:0]     case_adc_a [CASE_TABLE];
+    logic [13:0]     case_adc_b [CASE_TABLE];
+    logic [32:0]     case_phase_1 [CASE_WORDS];
+    logic [32:0]     case_phase_2 [CASE_WORDS];
+    logic [32:0]     case_phase_3 [CASE_WORDS];
+    logic [63:0]     case_checks [CASE_CHECK_LINES];
+    logic [63:0]     case_bins_1 [CASE_CHECK_LINES];
+    logic [63:0]     case_bins_2 [CASE_CHECK_LINES];
+    logic [63:0]     case_bins_3 [CASE_CHECK_LINES];
+    longint unsigned pairs_streamed;
+    int              case_taps;
+
+    task automatic load_case(string name);
+      string folder;
+      folder = {"tests/cases/", name};
+      foreach (case_steps[i])
+        case_steps[i] = '0;
+      foreach (case_phase_1[i]) begin
+        case_phase_1[i] = 33'h1_0000_0000;
+        case_phase_2[i] = 33'h1_0000_0000;
+        case_phase_3[i] = 33'h1_0000_0000;
+      end
+      foreach (case_checks[i]) begin
+        case_checks[i] = '1;
+        case_bins_1[i] = '1;
+        case_bins_2[i] = '1;
+        case_bins_3[i] = '1;
+      end
+      $readmemh({folder, "/steps.hex"}, case_steps);
+      $readmemh({folder, "/adc_a.hex"}, case_adc_a);
+      $readmemh({folder, "/adc_b.hex"}, case_adc_b);
+      $readmemh({folder, "/phase_t1.hex"}, case_phase_1);
+      $readmemh({folder, "/phase_t2.hex"}, case_phase_2);
+      $readmemh({folder, "/phase_t3.hex"}, case_phase_3);
+      $readmemh({folder, "/checks.hex"}, case_checks);
+      $readmemh({folder, "/bins_t1.hex"}, case_bins_1);
+      $readmemh({folder, "/bins_t2.hex"}, case_bins_2);
+      $readmemh({folder, "/bins_t3.hex"}, case_bins_3);
+      if (case_steps[0][127:120] == 8'd0)
+        fail({"case ", name, " has no steps (", folder, "/steps.hex)"});
+      stimulus.from_table = 1'b1;
+      stimulus.table_a.delete();
+      stimulus.table_b.delete();
+      foreach (case_adc_a[i]) begin
+        stimulus.table_a.push_back(case_adc_a[i]);
+        stimulus.table_b.push_back(case_adc_b[i]);
+      end
+      stimulus.table_length[0] = 0;
+      stimulus.table_length[1] = 0;
+    endtask
+
+    function automatic logic [32:0] case_phase(int t, int index);
+      if (index >= CASE_WORDS)
+        return 33'h1_0000_0000;
+      case (t)
+        1: return case_phase_1[index];
+        2: return case_phase_2[index];
+        default: return case_phase_3[index];
+      endcase
+    endfunction
+
+    function automatic logic [63:0] case_bin_line(int t, int line);
+      case (t)
+        1: return case_bins_1[line];
+        2: return case_bins_2[line];
+        default: return case_bins_3[line];
+      endcase
+    endfunction
+
+    // TAPS_PER_BRANCH is the value whose expected words match every word seen so far
+    function automatic void choose_case_taps(string name);
+      int candidates;
+      if (case_taps != 0 || words.size() == 0)
+        return;
+      candidates = 0;
+      for (int t = 3; t >= 1; t--) begin
+        bit good;
+        good = 1'b1;
+        for (int i = 0; i < words.size() && i < CASE_WORDS; i++)
+          if (case_phase(t, i) !== {1'b0, words[i]}) begin
+            good = 1'b0;
+            break;
+          end
+        if (good) begin
+          case_taps = t;
+          candidates++;
+        end
+      end
+      if (candidates == 0) begin
+        fail($sformatf("case %s: the first %0d east-port words match no TAPS_PER_BRANCH (first word %h, expected %h, %h or %h)",
+                       name, words.size(), words[0], case_phase(1, 0), case_phase(2, 0), case_phase(3, 0)));
+        case_taps = 2;
+      end else
+        $display("case %s: east-port words match TAPS_PER_BRANCH = %0d", name, case_taps);
+    endfunction
+
+    function automatic logic [31:0] word_hash();
+      logic [31:0] hash;
+      hash = 32'h811C_9DC5;
+      foreach (words[i])
+        hash = (hash ^ words[i]) * 32'h0100_0193;
+      return hash;
+    endfunction
+
+    // Core reset, presetn and ADC resets, with the ADC clocks stopped two edges after
+    // their resets end, so that the first sample of the first stream is the first written
+    task automatic case_power_on();
+      vif.core_rst_n = 1'b0;
+      vif.presetn = 1'b0;
+      vif.adc_a_rst_n = 1'b0;
+      vif.adc_b_rst_n = 1'b0;
+      apb_idle();
+      ready_mode = READY_HIGH;
+      adc_free_run();
+      #(random_fraction(ADC_PERIOD));
+      #(CORE_RESET_MIN);
+      vif.core_rst_n = 1'b1;
+      vif.presetn = 1'b1;
+      clear_ledger();
+      #(40.0 + random_fraction(PCLK_PERIOD));
+      vif.adc_a_rst_n = 1'b1;
+      vif.adc_b_rst_n = 1'b1;
+      vif.adc_stop_at[0] = vif.adc_index[0] + 2;
+      vif.adc_stop_at[1] = vif.adc_index[1] + 2;
+      wait (!vif.adc_run[0] && !vif.adc_run[1]);
+      vif.checks_on = 1'b1;
+      reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after power-on");
+      wait_restart_done("power-on");
+      pairs_streamed = 0;
+      case_taps = 0;
+    endtask
+
+    task automatic case_stream(longint count, longint offset);
+      for (int channel = 0; channel < 2; channel++) begin
+        stimulus.stream_base[channel] = vif.adc_index[channel];
+        stimulus.stream_offset[channel] = offset;
+      end
+      vif.adc_a_data = stimulus.sample(0, vif.adc_index[0]);
+      vif.adc_b_data = stimulus.sample(1, vif.adc_index[1]);
+      adc_offer(count);
+      pairs_streamed += count;
+    endtask
+
+    task automatic case_wait_words(string name, longint count);
+      int polls;
+      adc_pause();
+      polls = 0;
+      while (words.size() < count && polls < 400) begin
+        #(SAMPLE_TIME);
+        polls++;
+      end
+      #(4.0 * SAMPLE_TIME);
+      if (longint'(words.size()) != count)
+        fail($sformatf("case %s: %0d east-port words, expected %0d", name, words.size(), count));
+      choose_case_taps(name);
+    endtask
+
+    task automatic case_adc_reset(int channel);
+      vif.adc_stop_at[channel] = -1;
+      vif.adc_run[channel] = 1'b1;
+      #(ADC_PERIOD + random_fraction(ADC_PERIOD));
+      if (channel == 0)
+        vif.adc_a_rst_n = 1'b0;
+      else
+        vif.adc_b_rst_n = 1'b0;
+      #(ADC_RESET_MIN);
+      if (channel == 0)
+        vif.adc_a_rst_n = 1'b1;
+      else
+        vif.adc_b_rst_n = 1'b1;
+      vif.adc_stop_at[channel] = vif.adc_index[channel] + 2;
+      wait (!vif.adc_run[channel]);
+    endtask
+
+    task automatic case_check(string name, int block);
+      int line;
+      int mismatches;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] wide;
+      logic [31:0] value;
+      logic [31:0] state;
+      line = 272 * block;
+      if (line + 271 >= CASE_CHECK_LINES || case_checks[line] !== 64'(block) || case_bin_line(1, line) !== 64'(block))
+        fail($sformatf("case %s: check block %0d is missing from checks.hex or bins_t1.hex", name, block));
+      choose_case_taps(name);
+
+      // shadow reads first: they wait while a swap is pending
+      mismatches = 0;
+      for (int b = 0; b < BINS; b++) begin
+        reg_read(ADDR_BINS + 12'(8 * b), low);
+        reg_read(ADDR_BINS + 12'(8 * b + 4), high);
+        if ({high, low} !== case_bin_line(case_taps, line + 16 + b)) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("case %s check %0d: shadow bin %0d (octave %0d, lag %0d) is %h, the model has %h",
+                           name, block, b, b / 8, b % 8 + 8, {high, low}, case_bin_line(case_taps, line + 16 + b)));
+        end
+      end
+      if (mismatches > 8)
+        fail($sformatf("case %s check %0d: %0d shadow bins differ from the model", name, block, mismatches));
+
+      expect_value($sformatf("case %s check %0d: east-port words", name, block), words.size(), case_checks[line + 1]);
+      expect_value($sformatf("case %s check %0d: word hash", name, block), word_hash(), case_bin_line(case_taps, line + 2));
+      reg_read(ADDR_N_LO, low);
+      reg_read(ADDR_N_HI, high);
+      expect_value($sformatf("case %s check %0d: N", name, block), {high[3:0], low}, case_checks[line + 2]);
+      read_wide(ADDR_COUNT_LO, wide);
+      expect_value($sformatf("case %s check %0d: COUNT", name, block), wide, case_checks[line + 3]);
+      read_wide(ADDR_SWAP_N_LO, wide);
+      expect_value($sformatf("case %s check %0d: SWAP_N", name, block), wide[35:0], case_checks[line + 4]);
+      read_wide(ADDR_SWAP_COUNT_LO, wide);
+      expect_value($sformatf("case %s check %0d: SWAP_COUNT", name, block), wide, case_checks[line + 5]);
+      read_wide(ADDR_RESTART_N_LO, wide);
+      expect_value($sformatf("case %s check %0d: RESTART_N", name, block), wide[35:0], case_checks[line + 6]);
+      read_wide(ADDR_RESTART_COUNT_LO, wide);
+      expect_value($sformatf("case %s check %0d: RESTART_COUNT", name, block), wide, case_checks[line + 7]);
+      reg_read(ADDR_HALF, value);
+      read_state(state);
+      expect_value($sformatf("case %s check %0d: HALF.SHADOW and the shadow's restart flag", name, block),
+                   {state[STATE_RESTARTED], value[HALF_SHADOW]}, case_checks[line + 8]);
+      reg_read(ADDR_STATUS, value);
+      expect_value($sformatf("case %s check %0d: STATUS saturation bits", name, block), value[5:4],
+                   case_bin_line(case_taps, line + 3));
+      $display("case %s check %0d: %0d shadow bins and the indices compared with the model", name, block, BINS);
+    endtask
+
+    task automatic run_case(string name);
+      logic [127:0] step;
+      logic [7:0] opcode;
+      logic [63:0] argument;
+      logic [31:0] length;
+      int compared;
+      logic [31:0] overflow_a;
+      logic [31:0] overflow_b;
+      real throughput;
+      longint unsigned start_cycles;
+      stimulus.from_table = 1'b0;
+      load_case(name);
+      case_power_on();
+      control = 32'd0;
+      start_cycles = core_cycles;
+      for (int i = 0; i < CASE_STEPS; i++) begin
+        step = case_steps[i];
+        opcode = step[127:120];
+        length = step[95:64];
+        argument = step[63:0];
+        if (opcode == 8'h00)
+          break;
+        case (opcode)
+          8'h01, 8'h02: begin
+            stimulus.table_first[opcode - 1] = int'(argument);
+            stimulus.table_length[opcode - 1] = int'(length);
+          end
+          8'h03: case_stream(longint'(argument), longint'(length));
+          8'h04: case_wait_words(name, longint'(argument));
+          8'h05: begin
+            case_wait_words(name, longint'(argument));
+            drain({"case ", name});
+          end
+          8'h06: begin
+            nco_step = argument[31:0];
+            reg_write(ADDR_NCO_STEP, nco_step);
+          end
+          8'h07: begin
+            reg_write(ADDR_N_LO, argument[31:0]);
+            reg_write(ADDR_N_HI, {28'd0, argument[35:32]});
+          end
+          8'h08: begin
+            bit was_running;
+            was_running = control[CONTROL_RUN];
+            control[CONTROL_RUN] = argument[0];
+            reg_write(ADDR_CONTROL, control);
+            if (argument[0] && !was_running)
+              wait_restart_done({"case ", name, ": engine start"});
+          end
+          8'h09: begin
+            if (argument == 64'd0)
+              reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
+            else
+              case_adc_reset(int'(argument) - 1);
+            wait_restart_done({"case ", name, ": restart"});
+          end
+          8'h0A: set_half(argument[0]);
+          8'h0B: case_check(name, int'(argument));
+          default: fail($sformatf("case %s: unknown step %h", name, step));
+        endcase
+      end
+
+      // every east-port word that the model lists
+      choose_case_taps(name);
+      compared = 0;
+      for (int i = 0; i < words.size() && i < CASE_WORDS; i++) begin
+        if (case_phase(case_taps, i) === 33'h1_0000_0000)
+          break;
+        compared++;
+        if (case_phase(case_taps, i) !== {1'b0, words[i]}) begin
+          fail($sformatf("case %s: east-port word %0d is %h, the model has %h", name, i, words[i], case_phase(case_taps, i)));
+          break;
+        end
+      end
+      $display("case %s: %0d east-port words compared with the model, %0d received", name, compared, words.size());
+      if (name == "workload") begin
+        reg_read(ADDR_FIFO_A_OVERFLOWS, overflow_a);
+        reg_read(ADDR_FIFO_B_OVERFLOWS, overflow_b);
+        throughput = real'(words.size()) * 16.0 * 100.0 / real'(pairs_streamed);
+        $display("FIGURE throughput_pct %0.2f", throughput);
+        $display("FIGURE fifo_overflows %0d", overflow_a[15:0] + overflow_b[15:0]);
+        $display("FIGURE cycles %0d", core_cycles - start_cycles);
+        if (pairs_streamed % 16 != 0)
+          fail("the workload offered a part of a 16-pair block");
+      end
+    endtask
+
+    task automatic test_scenario();
+      string list;
+      string name;
+      int start;
+      if (!$value$plusargs("case=%s", list))
+        list = "workload";
+      start = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          name = list.substr(start, i - 1);
+          start = i + 1;
+          if (name.len() != 0)
+            run_case(name);
+        end
+      end
+    endtask
+
     task automatic run_test(string name);
         case (name)
         "workload": test_workload();
+        "scenario": test_scenario();
         "resets": test_resets();
         "preset_cycles": test_preset_cycles();
         "core_reset_cycles": test_core_reset_cycles();

@@ -87,6 +87,7 @@ module pcmp_tb;
     bus.adc_b_clk = 1'b0;
     bus.checks_on = 1'b0;
     finished = 1'b0;
+    $timeformat(-9, 1, " ns", 0);
     bench = new(bus);
     bench.main();
     finished = 1'b1;

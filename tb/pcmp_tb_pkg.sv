@@ -216,6 +216,15 @@ package pcmp_tb_pkg;
     longint          turn_index;
     int unsigned     seed;
 
+    // Table mode: sample i of a stream is entry first + (offset + i) mod length of its table
+    bit              from_table;
+    logic [13:0]     table_a [$];
+    logic [13:0]     table_b [$];
+    int              table_first [2];
+    int              table_length [2];
+    longint          stream_base [2];
+    longint          stream_offset [2];
+
     function new(int unsigned seed_value, logic [31:0] nco_step);
       seed = seed_value;
       carrier_hz = real'(nco_step) / 4294967296.0 * ADC_RATE_HZ;
@@ -228,6 +237,7 @@ package pcmp_tb_pkg;
       amplitude = 5000.0;
       noise_lsb = 3;
       turn_index = -1;
+      from_table = 1'b0;
     endfunction
 
     // Integer hash of (seed, channel, index), so that any sample can be recomputed
@@ -258,6 +268,19 @@ package pcmp_tb_pkg;
     function logic [13:0] sample(int channel, longint index);
       real value;
       int level;
+      longint position;
+      int entry;
+      if (from_table) begin
+        if (table_length[channel] <= 0)
+          return 14'd0;
+        position = (stream_offset[channel] + index - stream_base[channel]) % table_length[channel];
+        if (position < 0)
+          position += table_length[channel];
+        entry = int'(position) + table_first[channel];
+        if (channel == 0)
+          return table_a[entry];
+        return table_b[entry];
+      end
       value = amplitude * $cos(2.0 * PI * phase_turns(channel, index));
       value = value + real'(int'(scramble(channel, index) % (2 * noise_lsb + 1)) - noise_lsb);
       level = round_half_away(value);
