@@ -35,14 +35,14 @@ def unit_row(folder, unit):
         if path:
             latest = f"{path.group(1)} -> {path.group(2)}"
     if not figures:
-        return f"{unit:<16} failed (see {os.path.join(folder, unit, 'synth.log')})"
-    return (f"{unit:<16} {figures.get('cells', '-'):>8} {figures.get('registers', '-'):>8} "
+        return f"{unit:<22} failed (see {os.path.join(folder, unit, 'synth.log')})"
+    return (f"{unit:<22} {figures.get('cells', '-'):>8} {figures.get('registers', '-'):>8} "
             f"{figures.get('area', '-'):>12} {figures.get('worst slack', '-'):>9} {estimate:>9} {spare:>7}  {latest}")
 
 
 def main():
     folder, units = sys.argv[1], sys.argv[2:]
-    print(f"{'unit':<16} {'cells':>8} {'flops':>8} {'area um2':>12} {'slack':>9} {'estimate':>9} {'speed':>7}  latest path")
+    print(f"{'unit':<22} {'cells':>8} {'flops':>8} {'area um2':>12} {'slack':>9} {'estimate':>9} {'speed':>7}  latest path")
     for unit in units:
         print(unit_row(folder, unit))
     print()
