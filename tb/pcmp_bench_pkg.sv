@@ -46,21 +46,21 @@ package pcmp_bench_pkg;
         wait (vif.adc_run[channel]);
         #(ADC_PERIOD / 2.0);
         if (channel == 0)
-          vif.adc_a_clk = 1'b1;
+          vif.adc_a_clk_drive = 1'b1;
         else
-          vif.adc_b_clk = 1'b1;
+          vif.adc_b_clk_drive = 1'b1;
         vif.adc_index[channel]++;
         if (channel == 0)
-          vif.adc_a_data <= stimulus.sample(0, vif.adc_index[0]);
+          vif.adc_a_data_drive = stimulus.sample(0, vif.adc_index[0]);
         else
-          vif.adc_b_data <= stimulus.sample(1, vif.adc_index[1]);
+          vif.adc_b_data_drive = stimulus.sample(1, vif.adc_index[1]);
         if (vif.adc_index[channel] == vif.adc_stop_at[channel])
           vif.adc_run[channel] = 1'b0;
         #(ADC_PERIOD / 2.0);
         if (channel == 0)
-          vif.adc_a_clk = 1'b0;
+          vif.adc_a_clk_drive = 1'b0;
         else
-          vif.adc_b_clk = 1'b0;
+          vif.adc_b_clk_drive = 1'b0;
       end
     endtask
 
@@ -105,17 +105,17 @@ package pcmp_bench_pkg;
       forever begin
         @(posedge vif.core_clk);
         case (ready_mode)
-        READY_HIGH: vif.phs_ready <= 1'b1;
-        READY_LOW: vif.phs_ready <= 1'b0;
+        READY_HIGH: vif.phs_ready_drive = 1'b1;
+        READY_LOW: vif.phs_ready_drive = 1'b0;
         default: begin
           if (stall_left > 0) begin
             stall_left--;
-            vif.phs_ready <= 1'b0;
+            vif.phs_ready_drive = 1'b0;
           end else if ($urandom_range(63) == 0) begin
             stall_left = int'($urandom_range(64, 1));
-            vif.phs_ready <= 1'b0;
+            vif.phs_ready_drive = 1'b0;
           end else begin
-            vif.phs_ready <= 1'b1;
+            vif.phs_ready_drive = 1'b1;
           end
         end
         endcase
@@ -170,7 +170,7 @@ package pcmp_bench_pkg;
     logic [31:0]       nco_step;
 
     task automatic new_exact_segment(string name);
-        segment_t segment;
+      segment_t segment;
       segment.first_word = words.size();
       segment.first_sample = -1;
       segment.exact = 1'b1;
@@ -189,7 +189,7 @@ package pcmp_bench_pkg;
     // A segment whose first word is known by its engine count (RESTART_COUNT) or, for
     // first_sample = -1, is the next word after a core reset
     task automatic new_searched_segment(string name, longint first_sample, longint low);
-        segment_t segment;
+      segment_t segment;
       segment.first_word = (first_sample < 0) ? words.size() : -1;
       segment.first_sample = first_sample;
       segment.exact = 1'b0;
@@ -212,17 +212,17 @@ package pcmp_bench_pkg;
     int          apb_cycles;
 
     task automatic apb_idle();
-        vif.psel <= 1'b0;
-      vif.penable <= 1'b0;
-      vif.pwrite <= 1'b0;
-      vif.pstrb <= 4'h0;
+      vif.psel_drive = 1'b0;
+      vif.penable_drive = 1'b0;
+      vif.pwrite_drive = 1'b0;
+      vif.pstrb_drive = 4'h0;
     endtask
 
     // With immediate set the setup phase starts at once instead of at the next edge, so that
     // a transfer can begin in the first cycle after a reset ends.
     task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                 bit immediate = 1'b0);
-        int cycles;
+      int cycles;
       apb_aborted = 1'b0;
       apb_error = 1'b0;
       apb_rdata = 'x;
@@ -231,12 +231,12 @@ package pcmp_bench_pkg;
         while (vif.presetn !== 1'b1)
           @(posedge vif.pclk);
       end
-      vif.psel <= 1'b1;
-      vif.penable <= 1'b0;
-      vif.pwrite <= write;
-      vif.paddr <= address;
-      vif.pwdata <= write ? data : 32'd0;
-      vif.pstrb <= write ? strobe : 4'h0;
+      vif.psel_drive = 1'b1;
+      vif.penable_drive = 1'b0;
+      vif.pwrite_drive = write;
+      vif.paddr_drive = address;
+      vif.pwdata_drive = write ? data : 32'd0;
+      vif.pstrb_drive = write ? strobe : 4'h0;
       @(posedge vif.pclk);
       cycles = 1;
       if (vif.presetn !== 1'b1) begin
@@ -245,7 +245,7 @@ package pcmp_bench_pkg;
         apb_idle();
         return;
       end
-      vif.penable <= 1'b1;
+      vif.penable_drive = 1'b1;
       forever begin
         @(posedge vif.pclk);
         cycles++;
@@ -269,27 +269,27 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-        apb_transfer(1'b0, address, 32'd0, 4'h0);
+      apb_transfer(1'b0, address, 32'd0, 4'h0);
       if (apb_aborted || apb_error)
         fail($sformatf("read of %h ended with %s", address, apb_aborted ? "no response" : "pslverr"));
       value = apb_rdata;
     endtask
 
     task automatic reg_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobe = 4'hF);
-        apb_transfer(1'b1, address, value, strobe);
+      apb_transfer(1'b1, address, value, strobe);
       if (apb_aborted || apb_error)
         fail($sformatf("write of %h to %h ended with %s", value, address, apb_aborted ? "no response" : "pslverr"));
     endtask
 
     task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
-        logic [31:0] value;
+      logic [31:0] value;
       reg_read(address, value);
       if ((value & mask) !== (expected & mask))
         fail($sformatf("%s (%h) reads %h, expected %h under mask %h", what, address, value, expected, mask));
     endtask
 
     task automatic read_wide(logic [11:0] low_address, output logic [63:0] value);
-        logic [31:0] low;
+      logic [31:0] low;
       logic [31:0] high;
       reg_read(low_address, low);
       reg_read(low_address + 12'd4, high);
@@ -297,7 +297,7 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic read_state(output logic [31:0] value);
-        reg_read(ADDR_STATE, value);
+      reg_read(ADDR_STATE, value);
     endtask
 
     // Engine control
@@ -322,7 +322,7 @@ package pcmp_bench_pkg;
 
     // Waits for the restart to end: no restart in progress and neither ADC in reset
     task automatic wait_restart_done(string what);
-        logic [31:0] state;
+      logic [31:0] state;
       int polls;
       #1000;
       polls = 0;
@@ -340,7 +340,7 @@ package pcmp_bench_pkg;
 
     // Waits until the data path and the engine hold nothing and the stream is empty
     task automatic drain(string what);
-        logic [31:0] state;
+      logic [31:0] state;
       int polls;
       ready_mode_t mode;
       mode = ready_mode;
@@ -362,14 +362,14 @@ package pcmp_bench_pkg;
 
     // A host restart of the data path with the ADCs stopped, so that the first pair is known
     task automatic host_restart_paused(string name);
-        reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
+      reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
       wait_restart_done(name);
       add_event(EVENT_RESTART);
       new_exact_segment(name);
     endtask
 
     task automatic engine_start(bit load, logic [35:0] value = '0);
-        if (load) begin
+      if (load) begin
         reg_write(ADDR_N_LO, value[31:0]);
         reg_write(ADDR_N_HI, {28'd0, value[35:32]});
         add_event(EVENT_LOAD, value);
@@ -382,7 +382,7 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic engine_stop();
-        logic [31:0] state;
+      logic [31:0] state;
       control[CONTROL_RUN] = 1'b0;
       reg_write(ADDR_CONTROL, control);
       taking = 1'b0;
@@ -392,11 +392,11 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic set_half(bit half);
-        reg_write(ADDR_HALF, {31'd0, half});
+      reg_write(ADDR_HALF, {31'd0, half});
     endtask
 
     task automatic wait_swap_done(string what);
-        logic [31:0] half;
+      logic [31:0] half;
       int polls;
       polls = 0;
       forever begin
@@ -413,14 +413,14 @@ package pcmp_bench_pkg;
 
     // A swap written while the flow is stopped takes effect at the current count
     task automatic swap_paused(bit half, string what);
-        set_half(half);
+      set_half(half);
       add_event(EVENT_SWAP, {35'd0, half});
       wait_swap_done(what);
     endtask
 
     // Reference replay from the last core reset
     task automatic replay(engine_reference reference);
-        int next;
+      int next;
       reference.core_reset();
       next = 0;
       for (int c = 0; c <= samples.size(); c++) begin
@@ -441,7 +441,7 @@ package pcmp_bench_pkg;
 
     // Indices and counts at a quiet point, against the reference
     task automatic check_indices(string what);
-        engine_reference reference;
+      engine_reference reference;
       logic [31:0] low;
       logic [31:0] high;
       logic [63:0] wide;
@@ -474,7 +474,7 @@ package pcmp_bench_pkg;
 
     // Every shadow bin against the reference (or only those that a given octave limit holds)
     task automatic check_shadow(string what, int octaves = 32);
-        engine_reference reference;
+      engine_reference reference;
       logic [31:0] low;
       logic [31:0] high;
       logic [63:0] expected;
@@ -523,7 +523,7 @@ package pcmp_bench_pkg;
     endfunction
 
     task automatic resolve_segments();
-        for (int s = 0; s < segments.size(); s++) begin
+      for (int s = 0; s < segments.size(); s++) begin
         if (segments[s].first_word < 0) begin
           if (segments[s].first_sample < longint'(sample_word.size()))
             segments[s].first_word = sample_word[segments[s].first_sample];
@@ -534,7 +534,7 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic check_segments(string what);
-        logic [31:0] expected [$];
+      logic [31:0] expected [$];
       int first;
       int count;
       int needed;
@@ -555,7 +555,7 @@ package pcmp_bench_pkg;
               taps = t;
           end
           if (taps == 0) begin
-            fail($sformatf("%s: segment %s needed the data path at no TAPS_PER_BRANCH", what, segments[s].name));
+            fail($sformatf("%s: segment %s matches the data path at no TAPS_PER_BRANCH", what, segments[s].name));
             taps = 2;
           end
           $display("data path words match TAPS_PER_BRANCH = %0d", taps);
@@ -587,8 +587,18 @@ package pcmp_bench_pkg;
             end
           end
           if (!found) begin
-            fail($sformatf("%s: segment %s (%0d words from word %0d) needed no first pair from ADC index %0d to %0d",
+            fail($sformatf("%s: segment %s (%0d words from word %0d) matches no first pair from ADC index %0d to %0d",
                            what, segments[s].name, count, first, segments[s].low, segments[s].high));
+            // a wider search only to report what the DUT paired
+            for (longint a = segments[s].low - 64; a <= segments[s].high && !found; a++)
+              for (longint b = a + segments[s].b0 - 32; b <= a + segments[s].b0 + 32 && !found; b++) begin
+                datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
+                if (words_match(expected, first, needed)) begin
+                  found = 1'b1;
+                  $display("%s: segment %s matches the first pair at ADC A index %0d, B index %0d",
+                           what, segments[s].name, a, b);
+                end
+              end
             continue;
           end
           $display("%s: segment %s starts at ADC A index %0d, B index %0d (searched %0d to %0d)",
@@ -623,7 +633,7 @@ package pcmp_bench_pkg;
     // Window of a searched segment: from the ADC index at its restart to the index now, and
     // the present distance between the two channels' indices
     task automatic close_search_window();
-        for (int s = 0; s < segments.size(); s++) begin
+      for (int s = 0; s < segments.size(); s++) begin
         if (!segments[s].exact && segments[s].high < 0) begin
           segments[s].high = vif.adc_index[0];
           segments[s].b0 = vif.adc_index[1] - vif.adc_index[0];
@@ -633,7 +643,7 @@ package pcmp_bench_pkg;
 
     // Resets
     task automatic clear_ledger();
-        words.delete();
+      words.delete();
       samples.delete();
       sample_word.delete();
       events.delete();
@@ -644,28 +654,28 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic wait_pclk(int cycles);
-        repeat (cycles) @(posedge vif.pclk);
+      repeat (cycles) @(posedge vif.pclk);
     endtask
 
     // All four resets together at their minimum lengths, from whatever state the DUT holds
     task automatic power_on();
-        vif.core_rst_n = 1'b0;
-      vif.presetn = 1'b0;
-      vif.adc_a_rst_n = 1'b0;
-      vif.adc_b_rst_n = 1'b0;
+      vif.core_rst_n_drive = 1'b0;
+      vif.presetn_drive = 1'b0;
+      vif.adc_a_rst_n_drive = 1'b0;
+      vif.adc_b_rst_n_drive = 1'b0;
       apb_idle();
       adc_free_run();
       #(random_fraction(ADC_PERIOD));
-      vif.core_rst_n = 1'b0;
-      vif.presetn = 1'b0;
-      vif.adc_a_rst_n = 1'b0;
-      vif.adc_b_rst_n = 1'b0;
+      vif.core_rst_n_drive = 1'b0;
+      vif.presetn_drive = 1'b0;
+      vif.adc_a_rst_n_drive = 1'b0;
+      vif.adc_b_rst_n_drive = 1'b0;
       #(ADC_RESET_MIN);
-      vif.adc_a_rst_n = 1'b1;
-      vif.adc_b_rst_n = 1'b1;
+      vif.adc_a_rst_n_drive = 1'b1;
+      vif.adc_b_rst_n_drive = 1'b1;
       #(CORE_RESET_MIN - ADC_RESET_MIN);
-      vif.core_rst_n = 1'b1;
-      vif.presetn = 1'b1;
+      vif.core_rst_n_drive = 1'b1;
+      vif.presetn_drive = 1'b1;
       clear_ledger();
       new_searched_segment("after power-on", -1, vif.adc_index[0]);
       vif.checks_on = 1'b1;
@@ -674,7 +684,7 @@ package pcmp_bench_pkg;
 
     // Stop the ADCs, set the NCO, restart the data path and start the engine
     task automatic exact_start(bit load, logic [35:0] value, string name);
-        adc_pause();
+      adc_pause();
       drain({name, " (pause)"});
       close_search_window();
       nco_step = NCO_STEP_VALUE;
@@ -684,7 +694,7 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic check_registers_reset(string what);
-        reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+      reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
       reg_expect(ADDR_CONTROL, 32'h0000_0003, 32'd0, {what, ": CONTROL"});
       reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, 32'd0, {what, ": NCO_STEP"});
       reg_expect(ADDR_HALF, 32'h0000_0301, 32'h0000_0200, {what, ": HALF"});
@@ -709,7 +719,7 @@ package pcmp_bench_pkg;
     endtask
 
     task automatic check_counters_zero(string what);
-        reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, {what, ": STATUS"});
+      reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, {what, ": STATUS"});
       reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
       reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_B_OVERFLOWS"});
       reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, {what, ": OUTPUT_DROPS"});
@@ -734,21 +744,21 @@ package pcmp_bench_pkg;
       vif.adc_stop_at[0] = -1;
       vif.adc_stop_at[1] = -1;
       adc_start_delay = real'($urandom_range(12400, 100)) / 1000.0;
-      vif.adc_a_data = stimulus.sample(0, 0);
-      vif.adc_b_data = stimulus.sample(1, 0);
+      vif.adc_a_data_drive = stimulus.sample(0, 0);
+      vif.adc_b_data_drive = stimulus.sample(1, 0);
       ready_mode = READY_HIGH;
       stall_left = 0;
-      vif.phs_ready = 1'b1;
-      vif.paddr = 12'd0;
-      vif.pwdata = 32'd0;
-      vif.psel = 1'b0;
-      vif.penable = 1'b0;
-      vif.pwrite = 1'b0;
-      vif.pstrb = 4'h0;
-      vif.core_rst_n = 1'b0;
-      vif.presetn = 1'b0;
-      vif.adc_a_rst_n = 1'b0;
-      vif.adc_b_rst_n = 1'b0;
+      vif.phs_ready_drive = 1'b1;
+      vif.paddr_drive = 12'd0;
+      vif.pwdata_drive = 32'd0;
+      vif.psel_drive = 1'b0;
+      vif.penable_drive = 1'b0;
+      vif.pwrite_drive = 1'b0;
+      vif.pstrb_drive = 4'h0;
+      vif.core_rst_n_drive = 1'b0;
+      vif.presetn_drive = 1'b0;
+      vif.adc_a_rst_n_drive = 1'b0;
+      vif.adc_b_rst_n_drive = 1'b0;
       core_cycles = 0;
       fork
         adc_source(0);

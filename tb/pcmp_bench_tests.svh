@@ -5,11 +5,11 @@
     localparam logic [35:0] BELOW_2_36 = 36'h0_0000_0000 - 36'd40;
 
     task automatic flow_for(int sample_times);
-        #(SAMPLE_TIME * real'(sample_times));
+      #(SAMPLE_TIME * real'(sample_times));
     endtask
 
     task automatic wait_samples(int count);
-        int polls;
+      int polls;
       polls = 0;
       while (samples.size() < count) begin
         #(SAMPLE_TIME);
@@ -22,14 +22,14 @@
     endtask
 
     task automatic pause_and_drain(string what);
-        adc_pause();
+      adc_pause();
       drain(what);
       close_search_window();
     endtask
 
     // A swap written while words flow: its boundary comes from SWAP_COUNT
     task automatic swap_in_flow(bit half, string what);
-        logic [63:0] count;
+      logic [63:0] count;
       set_half(half);
       wait_swap_done(what);
       read_wide(ADDR_SWAP_COUNT_LO, count);
@@ -37,7 +37,7 @@
     endtask
 
     task automatic record_restart(string what, longint low, longint min_a, longint min_b);
-        logic [63:0] count;
+      logic [63:0] count;
       wait_restart_done(what);
       read_wide(ADDR_RESTART_COUNT_LO, count);
       insert_event(EVENT_RESTART, count);
@@ -50,24 +50,24 @@
 
     // An ADC reset of the given length on one channel (or both), at a random phase
     task automatic adc_reset(int channel, real length, string what);
-        longint low;
+      longint low;
       longint release_a;
       longint release_b;
       low = vif.adc_index[0];
       if (channel != 1)
-        vif.adc_a_rst_n = 1'b0;
+        vif.adc_a_rst_n_drive = 1'b0;
       if (channel != 0)
-        vif.adc_b_rst_n = 1'b0;
+        vif.adc_b_rst_n_drive = 1'b0;
       #(length);
-      vif.adc_a_rst_n = 1'b1;
-      vif.adc_b_rst_n = 1'b1;
+      vif.adc_a_rst_n_drive = 1'b1;
+      vif.adc_b_rst_n_drive = 1'b1;
       release_a = vif.adc_index[0];
       release_b = vif.adc_index[1];
       record_restart(what, low, (channel != 1) ? release_a + 2 : 0, (channel != 0) ? release_b + 2 : 0);
     endtask
 
     task automatic check_overflows(string what);
-        reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
+      reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
       reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_B_OVERFLOWS"});
       reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'd0, {what, ": QUEUE_DROPS"});
       reg_expect(ADDR_STATUS, 32'h0000_000B, 32'd0, {what, ": STATUS overflow and drop bits"});
@@ -75,7 +75,7 @@
 
     // Sustained workload
     task automatic test_workload();
-        int blocks;
+      int blocks;
       int first;
       int delivered;
       longint unsigned start_cycles;
@@ -112,7 +112,7 @@
     // Each reset alone in mid-traffic at its minimum length, with an access in the first
     // cycle after it, then all four together
     task automatic test_resets();
-        logic [31:0] value;
+      logic [31:0] value;
       logic [63:0] restart_count;
       longint low;
       power_on();
@@ -140,9 +140,9 @@
         begin
           wait_pclk(3);
           #(random_fraction(PCLK_PERIOD));
-          vif.presetn = 1'b0;
+          vif.presetn_drive = 1'b0;
           #(PRESET_MIN);
-          vif.presetn = 1'b1;
+          vif.presetn_drive = 1'b1;
         end
       join
       apb_transfer(1'b0, ADDR_CONTROL, 32'd0, 4'h0, 1'b1);
@@ -165,9 +165,9 @@
       #(random_fraction(PCLK_PERIOD));
       fork
         begin
-          vif.core_rst_n = 1'b0;
+          vif.core_rst_n_drive = 1'b0;
           #(CORE_RESET_MIN);
-          vif.core_rst_n = 1'b1;
+          vif.core_rst_n_drive = 1'b1;
           low = vif.adc_index[0];
           clear_ledger();
           new_searched_segment("after the core reset", -1, low - 2);
@@ -198,16 +198,16 @@
       flow_for(30);
       check_segments("before the joint reset");
       #(random_fraction(ADC_PERIOD));
-      vif.core_rst_n = 1'b0;
-      vif.presetn = 1'b0;
-      vif.adc_a_rst_n = 1'b0;
-      vif.adc_b_rst_n = 1'b0;
+      vif.core_rst_n_drive = 1'b0;
+      vif.presetn_drive = 1'b0;
+      vif.adc_a_rst_n_drive = 1'b0;
+      vif.adc_b_rst_n_drive = 1'b0;
       #(ADC_RESET_MIN);
-      vif.adc_a_rst_n = 1'b1;
-      vif.adc_b_rst_n = 1'b1;
+      vif.adc_a_rst_n_drive = 1'b1;
+      vif.adc_b_rst_n_drive = 1'b1;
       #(CORE_RESET_MIN - ADC_RESET_MIN);
-      vif.core_rst_n = 1'b1;
-      vif.presetn = 1'b1;
+      vif.core_rst_n_drive = 1'b1;
+      vif.presetn_drive = 1'b1;
       low = vif.adc_index[0];
       clear_ledger();
       new_searched_segment("after the joint reset", -1, low - 2);
@@ -230,7 +230,7 @@
     // presetn in each pclk cycle of a HALF write, then the retry and a shadow read; then
     // presetn while a shadow read waits for a long swap
     task automatic test_preset_cycles();
-        int length;
+      int length;
       bit half;
       logic [31:0] value;
       int full_every;
@@ -256,9 +256,9 @@
             @(posedge vif.pclk);
             repeat (cycle) @(posedge vif.pclk);
             #(random_fraction(PCLK_PERIOD));
-            vif.presetn = 1'b0;
+            vif.presetn_drive = 1'b0;
             #(PRESET_MIN);
-            vif.presetn = 1'b1;
+            vif.presetn_drive = 1'b1;
           end
         join
         if (!apb_aborted && apb_error)
@@ -289,9 +289,9 @@
             @(posedge vif.pclk);
             repeat (cycle) @(posedge vif.pclk);
             #(random_fraction(PCLK_PERIOD));
-            vif.presetn = 1'b0;
+            vif.presetn_drive = 1'b0;
             #(PRESET_MIN);
-            vif.presetn = 1'b1;
+            vif.presetn_drive = 1'b1;
           end
         join
         completed = !apb_aborted && !apb_error;
@@ -326,9 +326,9 @@
           begin
             wait_pclk(6);
             #(random_fraction(PCLK_PERIOD));
-            vif.presetn = 1'b0;
+            vif.presetn_drive = 1'b0;
             #(PRESET_MIN);
-            vif.presetn = 1'b1;
+            vif.presetn_drive = 1'b1;
           end
         join
         if (!apb_aborted)
@@ -355,7 +355,7 @@
 
     // core_rst_n in each pclk cycle of an APB write and of a read
     task automatic test_core_reset_cycles();
-        int length;
+      int length;
       longint low;
       power_on();
       apb_transfer(1'b1, ADDR_NCO_STEP, 32'd0, 4'hF);
@@ -374,9 +374,9 @@
               @(posedge vif.pclk);
               repeat (cycle) @(posedge vif.pclk);
               #(random_fraction(PCLK_PERIOD));
-              vif.core_rst_n = 1'b0;
+              vif.core_rst_n_drive = 1'b0;
               #(CORE_RESET_MIN);
-              vif.core_rst_n = 1'b1;
+              vif.core_rst_n_drive = 1'b1;
               low = vif.adc_index[0];
               clear_ledger();
               new_searched_segment($sformatf("after the core reset in cycle %0d", cycle), -1, low - 2);
@@ -413,7 +413,7 @@
 
     // ADC resets right after the longest burst, one ADC cycle later in each round
     task automatic test_adc_reset_burst();
-        int burst;
+      int burst;
       logic [63:0] count;
       power_on();
       exact_start(1'b1, BELOW_2_32, "ADC reset after a burst");
@@ -451,7 +451,7 @@
 
     // Loaded counter: the bursts at 2^28 and 2^32 and the wrap at 2^36
     task automatic test_counter();
-        power_on();
+      power_on();
       exact_start(1'b1, BELOW_2_28, "burst at 2^28");
       adc_offer(16 * 80);
       drain("burst at 2^28");
@@ -488,7 +488,7 @@
     // Swaps inside the longest burst: shadow reads at once, a second change back to back,
     // and shadow reads during a burst
     task automatic test_swap_burst();
-        logic [31:0] low_words [BINS];
+      logic [31:0] low_words [BINS];
       logic [31:0] high_words [BINS];
       logic [63:0] count;
       logic [31:0] value;
@@ -606,7 +606,7 @@
 
     // Second differences beyond 2^23 reach the bins whole; stop and start restart the engine
     task automatic test_big_difference();
-        engine_reference reference;
+      engine_reference reference;
       stimulus.offset_hz[0] = 1.15e6;
       stimulus.offset_hz[1] = -1.15e6;
       stimulus.depth_turns[0] = 0.0;
@@ -640,7 +640,7 @@
     // phs_ready low for 7 sample times loses nothing; a restart while it is low keeps the
     // offered word; longer stalls drop new words and keep the order
     task automatic test_backpressure();
-        logic [31:0] drops;
+      logic [31:0] drops;
       logic [31:0] offered;
       logic [63:0] count;
       int first;
@@ -674,9 +674,9 @@
           record_restart("host restart while phs_ready is low", low, 0, 0);
         end else begin
           longint release_a;
-          vif.adc_a_rst_n = 1'b0;
+          vif.adc_a_rst_n_drive = 1'b0;
           #(ADC_RESET_MIN);
-          vif.adc_a_rst_n = 1'b1;
+          vif.adc_a_rst_n_drive = 1'b1;
           release_a = vif.adc_index[0];
           #(600);
           if (vif.phs_valid !== 1'b1 || vif.phs_data !== offered)
@@ -719,7 +719,7 @@
 
     // APB error responses, byte strobes, write-one-to-clear and the FIFO overflow count
     task automatic test_apb_errors();
-        logic [11:0] unmapped [6] = '{12'h058, 12'h05C, 12'h0FC, 12'h100, 12'h400, 12'h7FC};
+      logic [11:0] unmapped [6] = '{12'h058, 12'h05C, 12'h0FC, 12'h100, 12'h400, 12'h7FC};
       logic [11:0] read_only [14] = '{ADDR_ID, ADDR_STATE, ADDR_FIFO_A_OVERFLOWS, ADDR_FIFO_B_OVERFLOWS,
                                        ADDR_SWAP_N_LO, ADDR_SWAP_N_HI, ADDR_RESTART_N_LO, ADDR_RESTART_N_HI,
                                        ADDR_COUNT_LO, ADDR_COUNT_HI, ADDR_SWAP_COUNT_LO, ADDR_SWAP_COUNT_HI,
@@ -923,21 +923,21 @@
     // Core reset, presetn and ADC resets, with the ADC clocks stopped two edges after
     // their resets end, so that the first sample of the first stream is the first written
     task automatic case_power_on();
-      vif.core_rst_n = 1'b0;
-      vif.presetn = 1'b0;
-      vif.adc_a_rst_n = 1'b0;
-      vif.adc_b_rst_n = 1'b0;
+      vif.core_rst_n_drive = 1'b0;
+      vif.presetn_drive = 1'b0;
+      vif.adc_a_rst_n_drive = 1'b0;
+      vif.adc_b_rst_n_drive = 1'b0;
       apb_idle();
       ready_mode = READY_HIGH;
       adc_free_run();
       #(random_fraction(ADC_PERIOD));
       #(CORE_RESET_MIN);
-      vif.core_rst_n = 1'b1;
-      vif.presetn = 1'b1;
+      vif.core_rst_n_drive = 1'b1;
+      vif.presetn_drive = 1'b1;
       clear_ledger();
       #(40.0 + random_fraction(PCLK_PERIOD));
-      vif.adc_a_rst_n = 1'b1;
-      vif.adc_b_rst_n = 1'b1;
+      vif.adc_a_rst_n_drive = 1'b1;
+      vif.adc_b_rst_n_drive = 1'b1;
       vif.adc_stop_at[0] = vif.adc_index[0] + 2;
       vif.adc_stop_at[1] = vif.adc_index[1] + 2;
       wait (!vif.adc_run[0] && !vif.adc_run[1]);
@@ -953,8 +953,8 @@
         stimulus.stream_base[channel] = vif.adc_index[channel];
         stimulus.stream_offset[channel] = offset;
       end
-      vif.adc_a_data = stimulus.sample(0, vif.adc_index[0]);
-      vif.adc_b_data = stimulus.sample(1, vif.adc_index[1]);
+      vif.adc_a_data_drive = stimulus.sample(0, vif.adc_index[0]);
+      vif.adc_b_data_drive = stimulus.sample(1, vif.adc_index[1]);
       adc_offer(count);
       pairs_streamed += count;
     endtask
@@ -978,14 +978,14 @@
       vif.adc_run[channel] = 1'b1;
       #(ADC_PERIOD + random_fraction(ADC_PERIOD));
       if (channel == 0)
-        vif.adc_a_rst_n = 1'b0;
+        vif.adc_a_rst_n_drive = 1'b0;
       else
-        vif.adc_b_rst_n = 1'b0;
+        vif.adc_b_rst_n_drive = 1'b0;
       #(ADC_RESET_MIN);
       if (channel == 0)
-        vif.adc_a_rst_n = 1'b1;
+        vif.adc_a_rst_n_drive = 1'b1;
       else
-        vif.adc_b_rst_n = 1'b1;
+        vif.adc_b_rst_n_drive = 1'b1;
       vif.adc_stop_at[channel] = vif.adc_index[channel] + 2;
       wait (!vif.adc_run[channel]);
     endtask
@@ -1148,7 +1148,7 @@
     endtask
 
     task automatic run_test(string name);
-        case (name)
+      case (name)
         "workload": test_workload();
         "scenario": test_scenario();
         "resets": test_resets();

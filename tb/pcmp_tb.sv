@@ -63,6 +63,87 @@ module pcmp_tb;
     .checks_on  (bus.checks_on)
   );
 
+  // The bench class writes each DUT input's _drive copy with a blocking assignment, and
+  // these processes pass it on: at once for clocks and resets, in the NBA region for inputs
+  // that change at a clock edge. Verilator does not wake the DUT's continuous assignments,
+  // nor processes inside the interface, after a write through a virtual interface, but it
+  // does wake a process of this module.
+  always begin
+    bus.adc_a_clk = bus.adc_a_clk_drive;
+    @(bus.adc_a_clk_drive);
+  end
+
+  always begin
+    bus.adc_a_rst_n = bus.adc_a_rst_n_drive;
+    @(bus.adc_a_rst_n_drive);
+  end
+
+  always begin
+    bus.adc_a_data <= bus.adc_a_data_drive;
+    @(bus.adc_a_data_drive);
+  end
+
+  always begin
+    bus.adc_b_clk = bus.adc_b_clk_drive;
+    @(bus.adc_b_clk_drive);
+  end
+
+  always begin
+    bus.adc_b_rst_n = bus.adc_b_rst_n_drive;
+    @(bus.adc_b_rst_n_drive);
+  end
+
+  always begin
+    bus.adc_b_data <= bus.adc_b_data_drive;
+    @(bus.adc_b_data_drive);
+  end
+
+  always begin
+    bus.core_rst_n = bus.core_rst_n_drive;
+    @(bus.core_rst_n_drive);
+  end
+
+  always begin
+    bus.phs_ready <= bus.phs_ready_drive;
+    @(bus.phs_ready_drive);
+  end
+
+  always begin
+    bus.presetn = bus.presetn_drive;
+    @(bus.presetn_drive);
+  end
+
+  always begin
+    bus.paddr <= bus.paddr_drive;
+    @(bus.paddr_drive);
+  end
+
+  always begin
+    bus.psel <= bus.psel_drive;
+    @(bus.psel_drive);
+  end
+
+  always begin
+    bus.penable <= bus.penable_drive;
+    @(bus.penable_drive);
+  end
+
+  always begin
+    bus.pwrite <= bus.pwrite_drive;
+    @(bus.pwrite_drive);
+  end
+
+  always begin
+    bus.pwdata <= bus.pwdata_drive;
+    @(bus.pwdata_drive);
+  end
+
+  always begin
+    bus.pstrb <= bus.pstrb_drive;
+    @(bus.pstrb_drive);
+  end
+
+
   // Clocks; the ADC clocks come from the bench, which stops and starts them
   initial begin
     bus.core_clk = 1'b0;
@@ -83,8 +164,8 @@ module pcmp_tb;
   end
 
   initial begin
-    bus.adc_a_clk = 1'b0;
-    bus.adc_b_clk = 1'b0;
+    bus.adc_a_clk_drive = 1'b0;
+    bus.adc_b_clk_drive = 1'b0;
     bus.checks_on = 1'b0;
     finished = 1'b0;
     $timeformat(-9, 1, " ns", 0);

@@ -29,4 +29,21 @@ interface pcmp_tb_if;
   longint      adc_index [2];
   longint      adc_stop_at [2];
   bit          checks_on;
+
+  // Inputs as the bench writes them; pcmp_tb passes them on to the DUT
+  logic adc_a_clk_drive;
+  logic adc_a_rst_n_drive;
+  logic [13:0] adc_a_data_drive;
+  logic adc_b_clk_drive;
+  logic adc_b_rst_n_drive;
+  logic [13:0] adc_b_data_drive;
+  logic core_rst_n_drive;
+  logic phs_ready_drive;
+  logic presetn_drive;
+  logic [11:0] paddr_drive;
+  logic psel_drive;
+  logic penable_drive;
+  logic pwrite_drive;
+  logic [31:0] pwdata_drive;
+  logic [3:0]  pstrb_drive;
 endinterface

@@ -48,6 +48,8 @@ package pcmp_tb_pkg;
   localparam int STATE_ADC_B_RST  = 4;
   localparam int STATE_RESTARTED  = 5;
 
+  localparam real PI = 3.14159265358979323846;
+  localparam real ADC_RATE_HZ = 80.0e6;
   localparam int BINS = 256;
   localparam longint unsigned BIG_TERM = 64'd1 << 46;
 
@@ -203,8 +205,6 @@ package pcmp_tb_pkg;
   // ADC tones: a carrier near the NCO with a slow phase modulation and a little noise on each
   // channel. An optional turn swaps the two offsets at one sample index, so that the unwrapped
   // phase ramps up and then down and the second differences grow large.
-  localparam real PI = 3.14159265358979323846;
-  localparam real ADC_RATE_HZ = 80.0e6;
 
   class adc_stimulus;
     real             carrier_hz;
