@@ -246,8 +246,10 @@ issues eight different bins in a row, so the next update of bin ``(k, m)`` comes
 or more later. The forwarding is kept because the pipeline must not depend on that spacing, and it
 is tested at the bank level.
 
-Each bank keeps a valid bit for each bin and half (256 bits a bank, 512 in all). An update of a bin
-whose valid bit is clear adds to zero and sets the bit.
+Each bank keeps a valid bit for each bin and half (256 bits a bank, 512 in all). The bit is read and
+set at issue and travels with the update, so an update of a bin whose valid bit is clear adds to zero.
+Forwarding takes precedence over the valid bit and the read data, compares the full address, and never
+takes a step that updates nothing as its source.
 
 Shadow halves and the swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,19 +260,26 @@ at the tail of the sample queue: samples queued before it update the old half, a
 half, so queued updates are never redirected. When the queue and both banks are idle the change takes
 effect at once.
 
-A bank passes the boundary when it has taken every sample before it, and then clears the valid bits of
-the new active half in that bank. The swap is pending until both banks have written their last update
-of the old half. Only then does the host's view flip, so that the shadow is the old active half, and
-n and the 64-bit count of the first sample after the boundary, taken when the boundary is placed,
-become visible in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half wait with
-``pready`` low. A swap is pending for at most about 200 core cycles after the longest burst.
+A bank passes the boundary as soon as it has taken every sample before it, even if no sample follows,
+and then clears the valid bits of the new active half in that bank. A change while the engine is idle
+takes the same path, so ``PENDING`` shows for a few cycles. Each bank reports once per swap, when its
+last old-half write has been captured by the macro, and holds the report until the swap completes.
+The swap is pending until both banks have reported. The host's view flips at the edge that captures
+the last old-half write, and a shadow read is captured no earlier than the next edge. Only one
+boundary exists at a time. When it flips, the shadow becomes the old active half, and n and the 64-bit count of the first sample after the boundary, taken when the boundary is placed,
+become visible in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further
+change of half wait with ``pready`` low. A swap is pending for at most about 200 core cycles after the longest burst.
 
 Host reads
 ~~~~~~~~~~
 
 A host read of a shadow bin uses port 1 of the bank's low or high macro in a cycle in which that bank
-issues no update. A read that has waited 16 cycles without such a cycle stalls the bank's issue for
-one cycle and takes it, so its latency is bounded. A shadow bin whose valid bit is clear reads as zero.
+issues no lag step (a step that updates nothing counts as issued). A read that has waited 16 cycles
+without such a cycle stalls the bank's issue in the 17th cycle and takes it, so its latency is bounded.
+A read that waits for a pending swap is held in the core registers and is not presented to the bank
+meanwhile, so its count does not run and it cannot stall a bank that the swap waits for. Only one host
+read is open at a time. A shadow bin whose valid bit is clear reads as zero without using the macro's
+data.
 
 Restarts
 --------
@@ -293,8 +302,14 @@ A data path restart runs as follows:
 n keeps counting, so a restart never adds a burst, and the bins keep their sums. The output FIFO keeps
 its words. An engine restart alone does steps 2 and 3 for the engine only, and the data path runs on.
 
-A restart flag is kept for each half. It is set when a restart happens while that half is active and
-cleared when the half becomes active at a swap. The host reads the flag of the shadow half to know
+A restart stops queueing at once, and the samples that it drops advance neither n nor the 64-bit
+count. The fill count of an octave is read before the octave's first step and counted up after its
+last. A sample dropped by a full queue also leaves a gap in the history, so a queue drop starts an
+engine restart as well.
+
+A restart flag is kept for each half. The active half's flag is set when a restart begins, and a half
+that becomes active during a restart's drain starts with its flag set. A half's flag is otherwise
+cleared when it becomes active at a swap. The host reads the flag of the shadow half to know
 whether its interval holds a restart (design review R9).
 
 Term counts
