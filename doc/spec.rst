@@ -258,7 +258,7 @@ Each bin macro is half active and half shadow. The host reads the shadow half an
 that it wants active (register ``HALF``), so a repeated write does nothing. A change places a boundary
 at the tail of the sample queue: samples queued before it update the old half, and later ones the new
 half, so queued updates are never redirected. When the queue and both banks are idle the change takes
-effect at once.
+effect within a few cycles.
 
 A bank passes the boundary as soon as it has taken every sample before it, even if no sample follows,
 and then clears the valid bits of the new active half in that bank. A change while the engine is idle
@@ -266,9 +266,10 @@ takes the same path, so ``PENDING`` shows for a few cycles. Each bank reports on
 last old-half write has been captured by the macro, and holds the report until the swap completes.
 The swap is pending until both banks have reported. The host's view flips at the edge that captures
 the last old-half write, and a shadow read is captured no earlier than the next edge. Only one
-boundary exists at a time. When it flips, the shadow becomes the old active half, and n and the 64-bit count of the first sample after the boundary, taken when the boundary is placed,
-become visible in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further
-change of half wait with ``pready`` low. A swap is pending for at most about 200 core cycles after the longest burst.
+boundary exists at a time. When the view flips, the shadow becomes the old active half, and n and the
+64-bit count of the first sample after the boundary, taken when the boundary is placed, become visible
+in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half
+wait with ``pready`` low. A swap is pending for at most about 150 core cycles after the longest burst.
 
 Host reads
 ~~~~~~~~~~
