@@ -10,7 +10,6 @@ source flow/read_constraints.tcl
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
-set_max_fanout $MAX_FANOUT [current_design]
 
 estimate_parasitics -placement
 repair_design

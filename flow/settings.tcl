@@ -76,5 +76,4 @@ set CLOCK_MUX_PATTERN {*.mux}
 set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set TIE_CELL sky130_fd_sc_hd__conb_1
 set FIRST_PLACE_DENSITY 0.60
-set PLACE_DENSITY 0.60
-set MAX_FANOUT 24
+set PLACE_DENSITY 0.50
