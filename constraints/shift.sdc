@@ -42,6 +42,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
+# Functional ports
+# While scan_en = 1 every flop loads its scan data pin, so the functional ports carry nothing that matters. They
+# are timed against scan_clk with the scan ports' budgets, which keeps every path bounded and the ports
+# synchronous to the one clock of this mode.
+set functional_inputs [get_ports {adc_a_data* adc_b_data* phs_ready paddr* psel penable pwrite pwdata* pstrb*}]
+set functional_outputs [get_ports {phs_data* phs_valid prdata* pready pslverr}]
+set_input_delay {*}$outside -max 10.0 $functional_inputs
+set_input_delay {*}$outside -min 0.0 $functional_inputs
+set_output_delay {*}$outside -max 10.0 $functional_outputs
+set_output_delay {*}$outside -min 0.0 $functional_outputs
+
 # Resets
 # Each reset port asserts its domain at once and is released through that domain's synchronizer, so it is
 # asynchronous to scan_clk too: its delay is bounded and hold does not apply.
@@ -49,16 +60,3 @@ set resets [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n presetn}]
 set_max_delay 12.0 -ignore_clock_latency -from $resets
 # Asynchronous reset ports have no hold relation to scan_clk.
 set_false_path -hold -from $resets
-
-# Functional ports
-# While scan_en = 1 every flop loads its scan data pin, so the functional inputs reach no state and the
-# functional outputs carry no data. They are bounded like asynchronous ports.
-set functional_inputs [get_ports {adc_a_data* adc_b_data* phs_ready paddr* psel penable pwrite pwdata* pstrb*}]
-set functional_outputs [get_ports {phs_data* phs_valid prdata* pready pslverr}]
-set_max_delay 12.0 -ignore_clock_latency -from $functional_inputs
-# Functional inputs are unused while shifting: no hold
-set_false_path -hold -from $functional_inputs
-# Functional outputs only follow shifted flops
-set_max_delay 12.0 -ignore_clock_latency -to $functional_outputs
-# Functional outputs are unused while shifting: no hold
-set_false_path -hold -to $functional_outputs

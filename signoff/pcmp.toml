@@ -16,6 +16,18 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 corners = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 
+# Port budgets of the shift mode, which the SDC times against scan_clk. The functional ports carry nothing
+# while scan_en = 1, and take the scan ports' budgets.
+[[timing.port]]
+name = ["scan_in", "adc_a_data", "adc_b_data", "phs_ready", "paddr", "psel", "penable", "pwrite", "pwdata", "pstrb"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out", "phs_data", "phs_valid", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # The SRAM by run-time copies of its views: the LEF with a gate area on each input, the Liberty without the
 # 0.04 ns limit on address and mask pins. Both are built by make.
 [[macro]]
@@ -46,6 +58,33 @@ scheme = "reset"
 from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "presetn"]
 modes = ["shift"]
 reason = "in the shift mode the synchronizers' outputs are held released; the ports still reach only their first stages"
+
+# Gray-coded FIFO pointers and overflow counts, and the bridge's four-phase handshake levels, each into a
+# two-stage pcmp_sync in the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_a.overflow_gray",
+        "u_fifo_b.wr_gray", "u_fifo_b.rd_gray", "u_fifo_b.overflow_gray",
+        "u_bridge.request", "u_bridge.ack", "u_bridge.busy"]
+reason = "Gray pointers and counts change one bit a write; request, ack and busy are levels of a four-phase handshake"
+
+# FIFO words, read on the core side
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.storage[*].word", "u_fifo_b.storage[*].word"]
+reason = "a word is written before the write pointer that covers it moves, and is taken only while the synchronized write pointer (u_wr_pointer_sync) shows it valid"
+
+# APB access fields, read on the core side
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr", "u_apb.write", "u_apb.wdata", "u_apb.strb"]
+reason = "the APB slave holds the fields from before request rises until ack falls; the core acts on them only after the synchronized request (u_request_sync)"
+
+# Register response, read on the APB side
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.err"]
+reason = "the core registers hold the response from before ack rises until request falls; the APB side takes it only after the synchronized ack (u_ack_sync)"
 
 # Lockup latches of the scan stitch, one at each hop of a chain between clock domains
 [[allow]]
