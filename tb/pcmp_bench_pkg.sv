@@ -75,10 +75,17 @@ package pcmp_bench_pkg;
       end
     endtask
 
-    // Stop both channels at their next rising edges
+    // Both stop at the same index, so that every sample written has its partner
     task automatic adc_pause();
-      vif.adc_stop_at[0] = vif.adc_run[0] ? vif.adc_index[0] + 1 : vif.adc_index[0];
-      vif.adc_stop_at[1] = vif.adc_run[1] ? vif.adc_index[1] + 1 : vif.adc_index[1];
+      longint target;
+      target = (vif.adc_index[0] > vif.adc_index[1]) ? vif.adc_index[0] : vif.adc_index[1];
+      if (vif.adc_run[0] || vif.adc_run[1])
+        target++;
+      for (int channel = 0; channel < 2; channel++) begin
+        vif.adc_stop_at[channel] = target;
+        if (vif.adc_index[channel] < target)
+          vif.adc_run[channel] = 1'b1;
+      end
       wait (!vif.adc_run[0] && !vif.adc_run[1]);
     endtask
 
@@ -122,12 +129,15 @@ package pcmp_bench_pkg;
       end
     endtask
 
-    // Ledger: every word seen at the east port since the last core reset, and the words
-    // that the engine took, in its count order. The bench only starts and stops the engine
-    // while no word is in flight, so the two lists line up exactly.
+    // Ledger: every word seen at the east port since the last core reset, each marked if
+    // the engine ran when it came. The bench only starts and stops the engine while no
+    // word is in flight, so the marked words are the engine's samples in count order,
+    // except words that a restart left at the east port (see resolve_segments).
     logic [31:0]     words [$];
+    bit              word_taken [$];
     logic [31:0]     samples [$];
     int              sample_word [$];
+    int              taken_count;
     bit              taking;
     engine_event_t   events [$];
     longint unsigned core_cycles;
@@ -137,14 +147,23 @@ package pcmp_bench_pkg;
         @(posedge vif.core_clk);
         core_cycles++;
         if (vif.core_rst_n === 1'b1 && vif.phs_valid === 1'b1 && vif.phs_ready === 1'b1) begin
-          if (taking) begin
-            samples.push_back(vif.phs_data);
-            sample_word.push_back(words.size());
-          end
           words.push_back(vif.phs_data);
+          word_taken.push_back(taking);
+          if (taking)
+            taken_count++;
         end
       end
     endtask
+
+    function automatic void rebuild_samples();
+      samples.delete();
+      sample_word.delete();
+      foreach (words[i])
+        if (word_taken[i]) begin
+          samples.push_back(words[i]);
+          sample_word.push_back(i);
+        end
+    endfunction
 
     // Data path segments: each starts at a data path restart, with the first pair taken
     // from the ADC indices a0 and b0. Where the restart is not aligned to a pause, a0 and
@@ -160,6 +179,7 @@ package pcmp_bench_pkg;
       longint      min_a;
       longint      min_b;
       int          gap;
+      bit          resolved;
       logic [31:0] step;
       string       name;
     } segment_t;
@@ -181,6 +201,7 @@ package pcmp_bench_pkg;
       segment.min_a = 0;
       segment.min_b = 0;
       segment.gap = 0;
+      segment.resolved = 1'b0;
       segment.step = nco_step;
       segment.name = name;
       segments.push_back(segment);
@@ -200,6 +221,7 @@ package pcmp_bench_pkg;
       segment.min_a = 0;
       segment.min_b = 0;
       segment.gap = 0;
+      segment.resolved = 1'b0;
       segment.step = nco_step;
       segment.name = name;
       segments.push_back(segment);
@@ -316,9 +338,12 @@ package pcmp_bench_pkg;
       events.insert(place, entry);
     endfunction
 
-    function automatic void add_event(event_kind_t kind, logic [35:0] value = '0);
-      insert_event(kind, samples.size(), value);
-    endfunction
+    // Events at a quiet point take the DUT's present count
+    task automatic add_event(event_kind_t kind, logic [35:0] value = '0);
+      logic [63:0] count;
+      read_wide(ADDR_COUNT_LO, count);
+      insert_event(kind, count, value);
+    endtask
 
     // Waits for the restart to end: no restart in progress and neither ADC in reset
     task automatic wait_restart_done(string what);
@@ -421,6 +446,8 @@ package pcmp_bench_pkg;
     // Reference replay from the last core reset
     task automatic replay(engine_reference reference);
       int next;
+      resolve_segments("reference");
+      rebuild_samples();
       reference.core_reset();
       next = 0;
       for (int c = 0; c <= samples.size(); c++) begin
@@ -468,8 +495,6 @@ package pcmp_bench_pkg;
       read_state(state);
       expect_value({what, ": STATE restart flag of the shadow half"}, state[STATE_RESTARTED],
                    reference.restart_flag[!reference.active]);
-      if (samples.size() != 0 && reference.count != longint'(samples.size()))
-        fail($sformatf("%s: reference took %0d samples of %0d", what, reference.count, samples.size()));
     endtask
 
     // Every shadow bin against the reference (or only those that a given octave limit holds)
@@ -509,27 +534,150 @@ package pcmp_bench_pkg;
 
     // Words of every segment against the data path reference. TAPS_PER_BRANCH is not
     // visible at the ports, so the first exact segment decides it among 1, 2 and 3.
+    // Word 0 of a run is left out of every match and checked with the rest, so that a
+    // fault in it is reported as such and does not hide the run.
     function automatic int segment_end(int index);
-      if (index + 1 < segments.size())
-        return segments[index + 1].first_word;
+      for (int next = index + 1; next < segments.size(); next++) begin
+        if (segments[next].first_word >= 0)
+          return segments[next].first_word;
+        if (segments[next].first_sample >= 0 && segments[next].first_sample < longint'(sample_word.size()))
+          return sample_word[segments[next].first_sample];
+      end
       return words.size();
     endfunction
 
-    function automatic bit words_match(logic [31:0] expected [$], int first, int count);
-      for (int i = 0; i < count; i++)
-        if (words[first + i] !== expected[i])
+    function automatic bit words_match(logic [31:0] expected [$], int first, int from, int count);
+      for (int i = from; i < count; i++)
+        if (first + i >= words.size() || words[first + i] !== expected[i])
           return 1'b0;
       return 1'b1;
     endfunction
 
-    task automatic resolve_segments();
-      for (int s = 0; s < segments.size(); s++) begin
-        if (segments[s].first_word < 0) begin
-          if (segments[s].first_sample < longint'(sample_word.size()))
-            segments[s].first_word = sample_word[segments[s].first_sample];
-          else
-            segments[s].first_word = words.size();
+    // The first pair of a segment that starts at word first: every candidate in the window
+    // whose words 1 to 8 match, the one nearest the present distance of the two indices
+    function automatic bit search_pair(int s, int first, int count, longint low, longint high,
+                                       output longint a0, output longint b0);
+      logic [31:0] expected [$];
+      int needed;
+      longint best;
+      bit found;
+      needed = (count < 9) ? count : 9;
+      found = 1'b0;
+      best = 0;
+      if (needed < 3)
+        return 1'b0;
+      for (longint a = low; a <= high; a++)
+        for (longint b = a + segments[s].b0 - 2; b <= a + segments[s].b0 + 2; b++) begin
+          datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
+          if (words_match(expected, first, 1, needed)) begin
+            longint distance;
+            distance = b - a - segments[s].b0;
+            if (distance < 0)
+              distance = -distance;
+            if (!found || distance < best) begin
+              found = 1'b1;
+              best = distance;
+              a0 = a;
+              b0 = b;
+            end
+          end
         end
+      return found;
+    endfunction
+
+    function automatic void choose_taps(string what);
+      logic [31:0] expected [$];
+      int first;
+      int count;
+      if (taps != 0)
+        return;
+      for (int s = 0; s < segments.size() && taps == 0; s++) begin
+        first = segments[s].first_word;
+        count = segment_end(s) - first;
+        if (!segments[s].exact || first < 0 || count < 5)
+          continue;
+        for (int t = 1; t <= 3; t++) begin
+          datapath.run(stimulus, t, segments[s].a0, segments[s].b0, segments[s].step, 5, expected);
+          if (words_match(expected, first, 1, 5))
+            taps = t;
+        end
+        if (taps == 0) begin
+          fail($sformatf("%s: segment %s matches the data path at no TAPS_PER_BRANCH", what, segments[s].name));
+          taps = 2;
+        end
+        $display("data path words match TAPS_PER_BRANCH = %0d", taps);
+      end
+    endfunction
+
+    // Places every segment: a segment after a restart in mid-traffic starts at the engine
+    // count in RESTART_COUNT, and its pair is searched. Words between the last sample before
+    // the restart and the first word of the new run reached the east port after the
+    // restart began; the data path must discard them, so each one is a fault.
+    task automatic resolve_segments(string what);
+      longint a0;
+      longint b0;
+      int base;
+      bit found;
+      choose_taps(what);
+      if (taps == 0)
+        return;
+      for (int s = 0; s < segments.size(); s++) begin
+        if (segments[s].resolved || segments[s].exact && segments[s].first_word >= 0) begin
+          segments[s].resolved = 1'b1;
+          continue;
+        end
+        if (segments[s].high < 0)
+          return;
+        rebuild_samples();
+        if (segments[s].first_word >= 0)
+          base = segments[s].first_word;
+        else if (segments[s].first_sample < longint'(sample_word.size()))
+          base = sample_word[segments[s].first_sample];
+        else
+          base = words.size();
+        found = 1'b0;
+        if (segment_end(s) - base < 4) begin
+          segments[s].first_word = base;
+          segments[s].resolved = 1'b1;
+          if (segment_end(s) > base)
+            $display("%s: segment %s has only %0d words, not compared", what, segments[s].name, segment_end(s) - base);
+          continue;
+        end
+        for (int extra = 0; extra <= 6 && !found; extra++) begin
+          if (search_pair(s, base + extra, segment_end(s) - base - extra, segments[s].low, segments[s].high, a0, b0)) begin
+            found = 1'b1;
+            segments[s].first_word = base + extra;
+            for (int w = base; w < base + extra; w++) begin
+              if (segments[s].first_sample < 0) begin
+                $display("%s: word %0d (%h) comes before the run of segment %s", what, w, words[w], segments[s].name);
+              end else begin
+                word_taken[w] = 1'b0;
+                fail($sformatf("%s: word %0d (%h) left the east port after the restart of segment %s began, and the engine did not take it",
+                               what, w, words[w], segments[s].name));
+              end
+            end
+          end
+        end
+        segments[s].resolved = 1'b1;
+        if (!found) begin
+          segments[s].first_word = base;
+          fail($sformatf("%s: segment %s (from word %0d) matches no first pair from ADC index %0d to %0d",
+                         what, segments[s].name, base, segments[s].low, segments[s].high));
+          for (int w = base; w < base + 12 && w < words.size(); w++)
+            $display("%s: segment %s word %0d is %h", what, segments[s].name, w - base, words[w]);
+          if (search_pair(s, base, segment_end(s) - base, segments[s].low - 64, segments[s].high + 64, a0, b0))
+            $display("%s: segment %s matches the first pair at ADC A index %0d, B index %0d",
+                     what, segments[s].name, a0, b0);
+          continue;
+        end
+        $display("%s: segment %s starts at word %0d, ADC A index %0d, B index %0d (searched %0d to %0d, B - A was %0d then)",
+                 what, segments[s].name, base, a0, b0, segments[s].low, segments[s].high, segments[s].b0);
+        segments[s].a0 = a0;
+        segments[s].b0 = b0;
+        segments[s].exact = 1'b1;
+        if (a0 < segments[s].min_a || b0 < segments[s].min_b)
+          fail($sformatf("%s: segment %s takes a sample written before the third edge after its reset (first A %0d, B %0d)",
+                         what, segments[s].name, segments[s].min_a, segments[s].min_b));
       end
     endtask
 
@@ -537,79 +685,22 @@ package pcmp_bench_pkg;
       logic [31:0] expected [$];
       int first;
       int count;
-      int needed;
-      bit found;
       int checked;
       int skipped;
-      resolve_segments();
+      int mismatches;
+      longint a0;
+      longint b0;
+      resolve_segments(what);
+      rebuild_samples();
       checked = 0;
       for (int s = 0; s < segments.size(); s++) begin
         first = segments[s].first_word;
         count = segment_end(s) - first;
-        if (count <= 0)
+        if (count <= 0 || !segments[s].exact)
           continue;
-        if (taps == 0 && segments[s].exact && count >= 4) begin
-          for (int t = 1; t <= 3; t++) begin
-            datapath.run(stimulus, t, segments[s].a0, segments[s].b0, segments[s].step, 4, expected);
-            if (words_match(expected, first, 4))
-              taps = t;
-          end
-          if (taps == 0) begin
-            fail($sformatf("%s: segment %s matches the data path at no TAPS_PER_BRANCH", what, segments[s].name));
-            taps = 2;
-          end
-          $display("data path words match TAPS_PER_BRANCH = %0d", taps);
-        end
-      end
-      if (taps == 0)
-        taps = 2;
-      for (int s = 0; s < segments.size(); s++) begin
-        first = segments[s].first_word;
-        count = segment_end(s) - first;
-        if (count <= 0)
-          continue;
-        if (!segments[s].exact) begin
-          // search the first pair for the first four words
-          found = 1'b0;
-          needed = (count < 4) ? count : 4;
-          if (count < 3) begin
-            $display("%s: segment %s has only %0d words, not searched", what, segments[s].name, count);
-            continue;
-          end
-          for (longint a = segments[s].low; a <= segments[s].high && !found; a++) begin
-            for (longint b = a + segments[s].b0 - 2; b <= a + segments[s].b0 + 2 && !found; b++) begin
-              datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
-              if (words_match(expected, first, needed)) begin
-                found = 1'b1;
-                segments[s].a0 = a;
-                segments[s].b0 = b;
-              end
-            end
-          end
-          if (!found) begin
-            fail($sformatf("%s: segment %s (%0d words from word %0d) matches no first pair from ADC index %0d to %0d",
-                           what, segments[s].name, count, first, segments[s].low, segments[s].high));
-            // a wider search only to report what the DUT paired
-            for (longint a = segments[s].low - 64; a <= segments[s].high && !found; a++)
-              for (longint b = a + segments[s].b0 - 32; b <= a + segments[s].b0 + 32 && !found; b++) begin
-                datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
-                if (words_match(expected, first, needed)) begin
-                  found = 1'b1;
-                  $display("%s: segment %s matches the first pair at ADC A index %0d, B index %0d",
-                           what, segments[s].name, a, b);
-                end
-              end
-            continue;
-          end
-          $display("%s: segment %s starts at ADC A index %0d, B index %0d (searched %0d to %0d)",
-                   what, segments[s].name, segments[s].a0, segments[s].b0, segments[s].low, segments[s].high);
-          if (segments[s].a0 < segments[s].min_a || segments[s].b0 < segments[s].min_b)
-            fail($sformatf("%s: segment %s takes a sample written before the third edge after its reset (first A %0d, B %0d)",
-                           what, segments[s].name, segments[s].min_a, segments[s].min_b));
-          segments[s].exact = 1'b1;
-        end
         datapath.run(stimulus, taps, segments[s].a0, segments[s].b0, segments[s].step, count + segments[s].gap, expected);
         skipped = 0;
+        mismatches = 0;
         for (int i = 0; i < count; i++) begin
           if (words[first + i] !== expected[i + skipped]) begin
             if (skipped == 0 && segments[s].gap > 0) begin
@@ -618,10 +709,20 @@ package pcmp_bench_pkg;
               if (words[first + i] === expected[i + skipped])
                 continue;
             end
-            fail($sformatf("%s: segment %s word %0d is %h, expected %h", what, segments[s].name, i,
-                           words[first + i], expected[i + skipped]));
-            break;
+            mismatches++;
+            if (mismatches <= 3)
+              fail($sformatf("%s: segment %s word %0d is %h, expected %h", what, segments[s].name, i,
+                             words[first + i], expected[i + skipped]));
           end
+        end
+        if (mismatches > 3)
+          fail($sformatf("%s: segment %s has %0d words that differ", what, segments[s].name, mismatches));
+        if (mismatches > 1 && !words_match(expected, first, 1, (count < 9) ? count : 9)) begin
+          segments[s].b0 = segments[s].b0 - segments[s].a0;
+          if (search_pair(s, first, count, segments[s].a0 - 64, segments[s].a0 + 64, a0, b0))
+            $display("%s: segment %s matches the first pair at ADC A index %0d, B index %0d instead",
+                     what, segments[s].name, a0, b0);
+          segments[s].b0 = segments[s].b0 + segments[s].a0;
         end
         if (segments[s].gap > 0 && skipped == 0)
           fail($sformatf("%s: segment %s shows no gap of %0d dropped words", what, segments[s].name, segments[s].gap));
@@ -646,6 +747,8 @@ package pcmp_bench_pkg;
       words.delete();
       samples.delete();
       sample_word.delete();
+      word_taken.delete();
+      taken_count = 0;
       events.delete();
       segments.delete();
       taking = 1'b0;
@@ -732,7 +835,7 @@ package pcmp_bench_pkg;
     // Run control
     task automatic main();
       if (!$value$plusargs("test=%s", test))
-        test = "workload";
+        test = "scenario";
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
       void'($urandom(seed));

@@ -11,11 +11,11 @@
     task automatic wait_samples(int count);
       int polls;
       polls = 0;
-      while (samples.size() < count) begin
+      while (taken_count < count) begin
         #(SAMPLE_TIME);
         polls++;
         if (polls > 4 * count + 100) begin
-          fail($sformatf("the engine took %0d samples, waiting for %0d", samples.size(), count));
+          fail($sformatf("the engine took %0d samples, waiting for %0d", taken_count, count));
           break;
         end
       end
@@ -66,47 +66,20 @@
       record_restart(what, low, (channel != 1) ? release_a + 2 : 0, (channel != 0) ? release_b + 2 : 0);
     endtask
 
+    // The count of the sample 40 ahead (the burst after a load 40 below it), and the ledger
+    // position at which its word has come
+    task automatic burst_ahead(output longint unsigned count, output int position);
+      logic [63:0] now;
+      read_wide(ADDR_COUNT_LO, now);
+      count = now + 40;
+      position = taken_count + 41;
+    endtask
+
     task automatic check_overflows(string what);
       reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
       reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_B_OVERFLOWS"});
       reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'd0, {what, ": QUEUE_DROPS"});
       reg_expect(ADDR_STATUS, 32'h0000_000B, 32'd0, {what, ": STATUS overflow and drop bits"});
-    endtask
-
-    // Sustained workload
-    task automatic test_workload();
-      int blocks;
-      int first;
-      int delivered;
-      longint unsigned start_cycles;
-      logic [31:0] overflow_a;
-      logic [31:0] overflow_b;
-      real throughput;
-      if (!$value$plusargs("blocks=%d", blocks))
-        blocks = 1024;
-      power_on();
-      exact_start(1'b0, '0, "workload");
-      first = words.size();
-      start_cycles = core_cycles;
-      ready_mode = READY_RANDOM;
-      adc_offer(16 * blocks);
-      drain("workload");
-      ready_mode = READY_HIGH;
-      delivered = words.size() - first;
-      reg_read(ADDR_FIFO_A_OVERFLOWS, overflow_a);
-      reg_read(ADDR_FIFO_B_OVERFLOWS, overflow_b);
-      throughput = real'(delivered) * 16.0 * 100.0 / real'(16 * blocks);
-      $display("FIGURE throughput_pct %0.2f", throughput);
-      $display("FIGURE fifo_overflows %0d", overflow_a[15:0] + overflow_b[15:0]);
-      $display("FIGURE cycles %0d", core_cycles - start_cycles);
-      if (delivered != blocks)
-        fail($sformatf("workload: %0d words delivered for %0d blocks of 16 pairs", delivered, blocks));
-      check_counters_zero("workload");
-      check_indices("workload");
-      swap_paused(1'b1, "workload swap");
-      check_indices("workload after swap");
-      check_shadow("workload");
-      check_segments("workload");
     endtask
 
     // Each reset alone in mid-traffic at its minimum length, with an access in the first
@@ -310,12 +283,12 @@
         int start;
         engine_stop();
         engine_start(1'b1, 36'h1_0000_0000 - 36'd24);
-        start = samples.size();
+        start = taken_count;
         adc_offer(16 * 24);
         drain("before the burst");
         first_half = !half;
         adc_offer(16);
-        wait (samples.size() == start + 25);
+        wait (taken_count == start + 25);
         set_half(first_half);
         add_event(EVENT_SWAP, {35'd0, first_half});
         fork
@@ -413,7 +386,8 @@
 
     // ADC resets right after the longest burst, one ADC cycle later in each round
     task automatic test_adc_reset_burst();
-      int burst;
+      longint unsigned burst;
+      int position;
       logic [63:0] count;
       power_on();
       exact_start(1'b1, BELOW_2_32, "ADC reset after a burst");
@@ -424,9 +398,9 @@
           engine_stop();
           engine_start(1'b1, BELOW_2_32);
         end
-        burst = samples.size() + 40;
+        burst_ahead(burst, position);
         adc_free_run();
-        wait_samples(burst + 1);
+        wait_samples(position);
         if (round % 2 == 0) begin
           repeat (round) @(posedge vif.adc_a_clk);
           #(random_fraction(ADC_PERIOD));
@@ -436,9 +410,9 @@
         end
         adc_reset((round == 7) ? 2 : round % 2, ADC_RESET_MIN, $sformatf("ADC reset in round %0d", round));
         read_wide(ADDR_RESTART_COUNT_LO, count);
-        if (count <= longint'(burst))
+        if (count <= burst)
           fail($sformatf("round %0d: the restart (count %0d) came before the burst sample %0d was done", round, count, burst));
-        wait_samples(samples.size() + 20);
+        wait_samples(taken_count + 20);
       end
       pause_and_drain("ADC reset after a burst");
       check_overflows("ADC reset after a burst");
@@ -493,7 +467,8 @@
       logic [63:0] count;
       logic [31:0] value;
       engine_reference reference;
-      int burst;
+      longint unsigned burst;
+      int position;
       int mismatches;
       longint unsigned boundary_low;
       longint unsigned found;
@@ -501,11 +476,11 @@
       power_on();
       exact_start(1'b1, BELOW_2_32, "swap in a burst");
       ready_mode = READY_RANDOM;
-      adc_free_run();
 
       // a swap inside the burst, then every shadow bin at once
-      burst = samples.size() + 40;
-      wait_samples(burst + 1);
+      burst_ahead(burst, position);
+      adc_free_run();
+      wait_samples(position);
       set_half(1'b1);
       for (int b = 0; b < BINS; b++) begin
         reg_read(ADDR_BINS + 12'(8 * b), low_words[b]);
@@ -514,7 +489,7 @@
       reg_read(ADDR_HALF, value);
       expect_value("HALF after the reads", {value[HALF_SHADOW], value[HALF_PENDING], value[HALF_ACTIVE]}, 3'b001);
       read_wide(ADDR_SWAP_COUNT_LO, count);
-      if (count <= longint'(burst))
+      if (count <= burst)
         fail($sformatf("swap boundary at count %0d, before the end of the burst sample %0d", count, burst));
       insert_event(EVENT_SWAP, count, 36'd1);
       reference = new();
@@ -533,9 +508,9 @@
       pause_and_drain("second burst");
       engine_stop();
       engine_start(1'b1, BELOW_2_32);
+      burst_ahead(burst, position);
       adc_free_run();
-      burst = samples.size() + 40;
-      wait_samples(burst + 1);
+      wait_samples(position);
       set_half(1'b0);
       set_half(1'b1);
       wait_swap_done("back-to-back swaps");
@@ -581,9 +556,9 @@
       engine_start(1'b1, BELOW_2_32);
       reference = new();
       replay(reference);
+      burst_ahead(burst, position);
       adc_free_run();
-      burst = samples.size() + 40;
-      wait_samples(burst + 1);
+      wait_samples(position);
       mismatches = 0;
       for (int b = 0; b < 32; b++) begin
         logic [63:0] expected;
@@ -661,7 +636,7 @@
       for (int kind = 0; kind < 2; kind++) begin
         longint low;
         ready_mode = READY_LOW;
-        wait (vif.phs_valid === 1'b1);
+        wait (vif.phs_valid === 1'b1 && vif.phs_ready === 1'b0);
         @(posedge vif.core_clk);
         offered = vif.phs_data;
         low = vif.adc_index[0];
@@ -707,6 +682,8 @@
       $display("a stall of 20 sample times dropped %0d words", drops);
       if (drops < 10 || drops > 13)
         fail($sformatf("a stall of 20 sample times dropped %0d words", drops));
+      resolve_segments("long stall");
+      rebuild_samples();
       expect_value("COUNT after the long stall (the engine takes dropped words)", count, samples.size() + drops);
       reg_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS output drop bit");
       segments[segments.size() - 1].gap = drops;
@@ -725,6 +702,7 @@
                                        ADDR_COUNT_LO, ADDR_COUNT_HI, ADDR_SWAP_COUNT_LO, ADDR_SWAP_COUNT_HI,
                                        ADDR_RESTART_COUNT_LO, ADDR_RESTART_COUNT_HI};
       logic [11:0] bin_addresses [4] = '{12'h800, 12'h804, 12'hBF8, 12'hFFC};
+    logic [11:0] misaligned [5] = '{12'h009, 12'h00A, 12'h023, 12'h802, 12'hFFF};
       logic [31:0] old_value;
       logic [31:0] value;
       power_on();
@@ -741,7 +719,17 @@
         if (!apb_error)
           fail($sformatf("write of unmapped %h ended without pslverr", unmapped[i]));
       end
-      foreach (read_only[i]) begin
+      foreach (misaligned[i]) begin
+      apb_transfer(1'b0, misaligned[i], 32'd0, 4'h0);
+      if (!apb_error || apb_rdata !== 32'd0)
+        fail($sformatf("read of misaligned %h: error %b, data %h", misaligned[i], apb_error, apb_rdata));
+      apb_transfer(1'b1, misaligned[i], 32'h0000_00FF, 4'hF);
+      if (!apb_error)
+        fail($sformatf("write of misaligned %h ended without pslverr", misaligned[i]));
+    end
+    reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, nco_step, "NCO_STEP after misaligned writes");
+    reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, "OUTPUT_DROPS after misaligned writes");
+    foreach (read_only[i]) begin
         reg_read(read_only[i], old_value);
         apb_transfer(1'b1, read_only[i], ~old_value, 4'hF);
         if (!apb_error)
@@ -1049,6 +1037,7 @@
       logic [63:0] argument;
       logic [31:0] length;
       int compared;
+      int mismatches;
       logic [31:0] overflow_a;
       logic [31:0] overflow_b;
       real throughput;
@@ -1108,15 +1097,19 @@
       // every east-port word that the model lists
       choose_case_taps(name);
       compared = 0;
+      mismatches = 0;
       for (int i = 0; i < words.size() && i < CASE_WORDS; i++) begin
         if (case_phase(case_taps, i) === 33'h1_0000_0000)
           break;
         compared++;
         if (case_phase(case_taps, i) !== {1'b0, words[i]}) begin
-          fail($sformatf("case %s: east-port word %0d is %h, the model has %h", name, i, words[i], case_phase(case_taps, i)));
-          break;
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("case %s: east-port word %0d is %h, the model has %h", name, i, words[i], case_phase(case_taps, i)[31:0]));
         end
       end
+      if (mismatches > 8)
+        fail($sformatf("case %s: %0d east-port words differ from the model", name, mismatches));
       $display("case %s: %0d east-port words compared with the model, %0d received", name, compared, words.size());
       if (name == "workload") begin
         reg_read(ADDR_FIFO_A_OVERFLOWS, overflow_a);
@@ -1149,7 +1142,6 @@
 
     task automatic run_test(string name);
       case (name)
-        "workload": test_workload();
         "scenario": test_scenario();
         "resets": test_resets();
         "preset_cycles": test_preset_cycles();

@@ -34,8 +34,11 @@ module pcmp_port_checks (
       $display("BENCH FAIL %0t: phs_valid or phs_data changed while phs_ready was low", $time);
     end
 
-  // Sampled on both clocks, so a reset shorter than a core cycle is still seen
+  // Sampled at the clock and 1 ps after the reset's falling edge (the asynchronous reset
+  // reaches the outputs in the same time step, after the edge itself)
   always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      #0.001;
     if (checks_on && !core_rst_n && phs_valid !== 1'b0) begin
       failures++;
       $display("BENCH FAIL %0t: phs_valid is %b during the core reset", $time, phs_valid);
@@ -51,6 +54,8 @@ module pcmp_port_checks (
 
   // APB: no completion while presetn is low
   always @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      #0.001;
     if (checks_on && !presetn && pready !== 1'b0) begin
       failures++;
       $display("BENCH FAIL %0t: pready is %b while presetn is low", $time, pready);
@@ -67,6 +72,10 @@ module pcmp_port_checks (
       if (pslverr && !pready) begin
         failures++;
         $display("BENCH FAIL %0t: pslverr without pready", $time);
+      end
+      if (psel && penable && pready && !pwrite && pslverr && prdata !== 32'd0) begin
+        failures++;
+        $display("BENCH FAIL %0t: read of %h ends with pslverr and data %h, not 0", $time, paddr, prdata);
       end
       if (psel && penable && pready && !pwrite && !pslverr && $isunknown(prdata)) begin
         failures++;
