@@ -34,11 +34,31 @@
   ],
   "bench": {
     "top": "pcmp_tb",
-    "files": ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": [],
+    "files": [
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/pcmp_tb_if.sv",
+      "tb/pcmp_tb_pkg.sv",
+      "tb/pcmp_bench_pkg.sv",
+      "tb/pcmp_port_checks.sv",
+      "tb/pcmp_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 30,
+    "plusargs": [
+      "+test=scenario +case=workload",
+      "+test=scenario +case=burst_2p28,burst_2p32,burst_2p36",
+      "+test=scenario +case=restart",
+      "+test=resets +seed=1",
+      "+test=preset_cycles +seed=2",
+      "+test=core_reset_cycles +seed=3",
+      "+test=adc_reset_burst +seed=4",
+      "+test=counter +seed=5",
+      "+test=swap_burst +seed=6",
+      "+test=big_difference +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=apb_errors +seed=9"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

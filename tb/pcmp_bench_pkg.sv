@@ -671,7 +671,7 @@ package pcmp_bench_pkg;
           continue;
         end
         $display("%s: segment %s starts at word %0d, ADC A index %0d, B index %0d (searched %0d to %0d, B - A was %0d then)",
-                 what, segments[s].name, base, a0, b0, segments[s].low, segments[s].high, segments[s].b0);
+                 what, segments[s].name, segments[s].first_word, a0, b0, segments[s].low, segments[s].high, segments[s].b0);
         segments[s].a0 = a0;
         segments[s].b0 = b0;
         segments[s].exact = 1'b1;
