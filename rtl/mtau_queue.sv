@@ -1,24 +1,28 @@
-// Sample queue of the multi-tau engine, sixteen words with one read pointer per bank.
-// Pointers are five bits wide so that a bank sixteen samples behind the tail reads as full.
-// An entry is written only when it is free, which is when both banks have moved past it.
+// Sample queue of the multi-tau engine: sixteen words, each with the active half at the time it
+// was queued, and one read pointer per bank. Pointers are five bits wide so that a bank sixteen
+// samples behind the tail reads as full. An entry is written only when it is free, which is when
+// both banks have moved past it.
 module mtau_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write,
   input  logic [31:0] sample,
+  input  logic        half,
   input  logic [4:0]  even_pointer,
   input  logic [4:0]  odd_pointer,
   output logic [4:0]  write_pointer,
   output logic        full,
   output logic        empty,
   output logic [31:0] even_word,
-  output logic [31:0] odd_word
+  output logic        even_half,
+  output logic [31:0] odd_word,
+  output logic        odd_half
 );
 
   localparam int DEPTH = 16;
 
-  logic [31:0] entry [DEPTH];
+  logic [32:0] entry [DEPTH];
   logic        even_full;
   logic        odd_full;
 
@@ -48,12 +52,12 @@ module mtau_queue (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry[index] <= sample;
+      entry[index] <= {half, sample};
     end
   end
 
   // Read ports
-  assign even_word = entry[even_pointer[3:0]];
-  assign odd_word = entry[odd_pointer[3:0]];
+  assign {even_half, even_word} = entry[even_pointer[3:0]];
+  assign {odd_half, odd_word} = entry[odd_pointer[3:0]];
 
 endmodule

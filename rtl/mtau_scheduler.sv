@@ -12,7 +12,6 @@ module mtau_scheduler #(
   // queue
   input  logic [4:0]  write_pointer,
   output logic [4:0]  read_pointer,
-  output logic        has_sample,
 
   // counter load and restart
   input  logic        n_load,
@@ -45,6 +44,7 @@ module mtau_scheduler #(
   logic [4:0]  fill [16];
   logic [4:0]  k;
   logic [4:0]  lag_distance;
+  logic        has_sample;
   logic [4:0]  near_slot;
   logic [4:0]  far_slot;
   logic        no_octaves;
@@ -85,7 +85,7 @@ module mtau_scheduler #(
   // Octave k + 2 follows when n has two more trailing zeros; bits k + 1 and below are
   // already zero while octave k is updated.
   assign last_lag = lag == 3'd7;
-  assign more_octaves = octave != 4'd15 && !sample_n[k] && !sample_n[k + 5'd1];
+  assign more_octaves = octave != 4'd15 && !sample_n[{1'b0, k}] && !sample_n[{1'b0, k} + 6'd1];
   assign octave_done = issue && last_lag;
   assign sample_done = skip || (octave_done && !more_octaves);
 

@@ -25,7 +25,10 @@ module mtau_square (
   output logic        stage3_update,
   output logic        stage3_host,
   output logic [7:0]  stage3_address,
-  output logic [62:0] square
+  output logic [62:0] square,
+
+  // updates of each half in stages 1 to 3
+  output logic [1:0]  in_flight
 );
 
   typedef logic [62:0] row_t;
@@ -131,6 +134,13 @@ module mtau_square (
     stage2_near <= stage1_near;
     stage2_far <= stage1_far;
     stage2_sample <= stage1_sample;
+  end
+
+  // The half is the top bit of the bin address
+  for (genvar half = 0; half < 2; half++) begin : g_in_flight
+    assign in_flight[half] = (stage1_update && stage1_address[7] == 1'(half))
+                             || (stage2_update && stage2_address[7] == 1'(half))
+                             || (stage3_update && stage3_address[7] == 1'(half));
   end
 
   // Second difference, -2a taken as (~a << 1) + 2

@@ -4,7 +4,7 @@ module mtau_square_tb;
   localparam int STEPS = 6000;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        update = 1'b0;
   logic        host_slot = 1'b0;
   logic [7:0]  address = 8'd0;
@@ -16,6 +16,7 @@ module mtau_square_tb;
   logic        stage3_host;
   logic [7:0]  stage3_address;
   logic [62:0] square;
+  logic [1:0]  in_flight;
 
   mtau_square dut (
     .clk            (clk),
@@ -31,7 +32,8 @@ module mtau_square_tb;
     .stage3_update  (stage3_update),
     .stage3_host    (stage3_host),
     .stage3_address (stage3_address),
-    .square         (square)
+    .square         (square),
+    .in_flight      (in_flight)
   );
 
   always #5 clk = !clk;
@@ -79,8 +81,10 @@ module mtau_square_tb;
     for (int index = 0; index < 8; index++) begin
       history[index] = $urandom;
     end
+    #2;
+    rst_n = 1'b0;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     @(posedge clk);
 
     for (int cycle = 0; cycle < STEPS + 8; cycle++) begin
@@ -124,6 +128,21 @@ module mtau_square_tb;
           history[far] = difference - issued_sample[cycle - 2] + 2 * history[near];
         end
         wanted_square[cycle - 2] = square_of(difference);
+      end
+
+      // Stages 1 to 3 hold the steps of the last three cycles
+      if (cycle >= 3) begin
+        logic [1:0] wanted_flight;
+        wanted_flight = 2'b00;
+        for (int back = 1; back <= 3; back++) begin
+          if (issued_update[cycle - back]) begin
+            wanted_flight[issued_address[cycle - back][7]] = 1'b1;
+          end
+        end
+        if (in_flight !== wanted_flight) begin
+          $display("cycle %0d: in flight %b, expected %b", cycle, in_flight, wanted_flight);
+          errors++;
+        end
       end
 
       // Stage 3 carries the step issued three cycles ago, the square the one issued five ago

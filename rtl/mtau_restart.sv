@@ -1,0 +1,78 @@
+// Restart control of the data path and the engine.
+// A host restart or an ADC domain going into reset stops the data path, and an engine start after a
+// stop restarts the engine alone. Either way the engine takes no sample until the queue and both
+// bank pipelines are empty (and, for the data path, both ADC domains are back). The restart then
+// clears the fill counts, latches the indices and, for the data path, pulses the clear before the
+// data path runs again.
+module mtau_restart (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic adc_a_alive,
+  input  logic adc_b_alive,
+  input  logic host_restart,
+  input  logic engine_run,
+  input  logic engine_busy,
+
+  output logic restart_begin,
+  output logic restart_done,
+  output logic restarting,
+  output logic accepting,
+  output logic datapath_run,
+  output logic datapath_clear
+);
+
+  logic alive;
+  logic settled;
+  logic run_seen;
+  logic datapath_stopped;
+  logic engine_restart;
+  logic engine_start;
+  logic datapath_stop;
+
+  // The alive levels leave reset synchronously but fall at once with an ADC reset. Every use below
+  // is a level that holds for many cycles, so a cycle in which two registers disagree about a fall
+  // is corrected in the next.
+  assign alive = adc_a_alive && adc_b_alive;
+
+  // Triggers
+  assign engine_start = engine_run && !run_seen;
+  assign datapath_stop = host_restart || (settled && !alive);
+  assign restart_begin = (engine_start || datapath_stop) && !restarting;
+  assign restarting = datapath_stopped || engine_restart;
+
+  // The restart ends once nothing is left in the engine
+  assign restart_done = restarting && !engine_busy && (alive || !datapath_stopped);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+      run_seen <= 1'b0;
+      datapath_stopped <= 1'b0;
+      engine_restart <= 1'b0;
+    end else begin
+      run_seen <= engine_run;
+      if (alive) begin
+        settled <= 1'b1;
+      end
+      if (datapath_stop) begin
+        datapath_stopped <= 1'b1;
+      end else if (restart_done) begin
+        datapath_stopped <= 1'b0;
+      end
+      if (engine_start || datapath_stop) begin
+        engine_restart <= 1'b1;
+      end else if (restart_done) begin
+        engine_restart <= 1'b0;
+      end
+    end
+  end
+
+  // Samples are taken while the engine runs and no restart has begun
+  assign accepting = engine_run && run_seen && !restarting && !datapath_stop;
+
+  // The data path starts once both ADC domains have left the core reset, and stops for a restart
+  assign datapath_run = settled && alive && !datapath_stopped;
+  assign datapath_clear = restart_done && datapath_stopped;
+
+endmodule

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Write one scenario of the engine-level testbench of mtau, with the reference model's answers.
+
+The testbench (mtau_engine_tb.sv) carries out the steps in order. Each CHECK compares the shadow
+bins, the indices and the flags with the answer that the functional model in model/engine.py gives
+for the same steps, and the cycle model in model/schedule.py gives the peak queue depth of the
+scenario's longest run of words.
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from engine import BINS, FILL_LIMIT, MASK64, OCTAVES, Engine  # noqa: E402
+from schedule import Schedule, arrival_cycles  # noqa: E402
+
+# Step opcodes, shared with mtau_engine_tb.sv
+LOAD_N = 0x01
+RUN = 0x02
+WORDS = 0x03
+HALF = 0x04
+DRAIN = 0x05
+CHECK = 0x06
+RESTART = 0x07
+ALIVE = 0x08
+PRELOAD = 0x09
+READS = 0x0A
+END = 0x00
+
+N_MASK = (1 << 36) - 1
+
+
+class RecordingEngine(Engine):
+    """The functional engine, noting the last bin of each bank that the latest sample added to."""
+
+    def take(self, u, half=None):
+        self.last_bins = [None, None]
+        super().take(u, half)
+
+    def add(self, half, index, square):
+        self.last_bins[(index >> 3) & 1] = index
+        super().add(half, index, square)
+
+
+class Scenario:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.engine = RecordingEngine()
+        self.engine.last_bins = [None, None]
+        self.steps = []
+        self.words = []
+        self.expected = []
+        self.alive = 3
+        self.datapath_restarts = 0
+        self.runs = []
+        self.continuing = False
+        self.hot = 0
+
+    def step(self, opcode, arg0=0, arg1=0):
+        # A run of words goes on across a change of half or of host reads; other steps end it
+        if opcode not in (WORDS, HALF, READS):
+            self.continuing = False
+        self.steps.append((opcode, arg0, arg1))
+
+    def load_n(self, value):
+        self.engine.load_n(value)
+        self.step(LOAD_N, value)
+
+    def run(self, value):
+        if value and not self.engine.running:
+            self.engine.start()
+        elif not value:
+            self.engine.stop()
+        self.step(RUN, value)
+
+    def take(self, count, period, large=False):
+        """count words, one every period core cycles on average (period given in half cycles)."""
+        first = len(self.words)
+        for _ in range(count):
+            if large:
+                word = self.rng.getrandbits(32)
+            else:
+                # A slow random walk with steps of up to a few thousand, like an unwrapped phase
+                last = self.words[-1] if self.words else 0
+                word = (last + self.rng.randint(-3000, 3000)) & 0xFFFFFFFF
+            self.words.append(word)
+        if not self.continuing:
+            self.runs.append((self.engine.n, []))
+            self.continuing = True
+        self.runs[-1][1].append((first, count, period))
+        if self.engine.running:
+            for word in self.words[first:]:
+                self.engine.take(word)
+        self.step(WORDS, count, period)
+
+    def half(self, value, with_word=False):
+        """A change of half; with_word, the next word comes in the same cycle, after the boundary."""
+        engine = self.engine
+        self.hot = 0
+        if engine.running and engine.active != value and engine.last_bins[0] is not None:
+            # The last bins that the last sample before the boundary adds to
+            self.hot = 1 << 25 | engine.last_bins[0] << 8
+            if engine.last_bins[1] is not None:
+                self.hot |= 1 << 24 | engine.last_bins[1] << 16
+        engine.set_half(value)
+        # The engine model takes a restart as one event; the design sets the flag of a half that
+        # becomes active while a restart drains
+        if self.alive != 3:
+            engine.restart_flag[value] = True
+        if with_word:
+            self.words.append(self.rng.getrandbits(32))
+            if engine.running:
+                engine.take(self.words[-1])
+        self.step(HALF, value, int(with_word))
+
+    def restart(self):
+        self.engine.restart()
+        self.datapath_restarts += 1
+        self.step(RESTART)
+
+    def set_alive(self, value):
+        if self.alive == 3 and value != 3:
+            self.datapath_restarts += 1
+            # The flag of the active half is set as the restart begins
+            self.engine.restart_flag[self.engine.active] = True
+        if self.alive != 3 and value == 3:
+            self.engine.restart()
+        self.alive = value
+        self.step(ALIVE, value)
+
+    def preload(self):
+        """Fill counts at their limit and the history at zero, so every octave adds at once."""
+        self.engine.fill = [FILL_LIMIT] * OCTAVES
+        self.engine.check_history = False
+        self.engine.history = [[None] * 32 for _ in range(OCTAVES)]
+        self.step(PRELOAD)
+
+    def reads(self, value):
+        self.step(READS, value)
+
+    def drain(self):
+        self.step(DRAIN)
+
+    def check(self, flowing=False):
+        """Shadow bins and indices; with flowing, only the bins, read while the next words go in."""
+        engine = self.engine
+        record = [engine.n, engine.count, engine.swap_n, engine.swap_count, engine.restart_n,
+                  engine.restart_count, engine.shadow, int(engine.restart_flag[engine.shadow]),
+                  int(engine.saturated[0]) | int(engine.saturated[1]) << 1, self.datapath_restarts]
+        self.expected.append(record + engine.shadow_bins())
+        # The bins last written before the boundary are read first, as soon as the swap completes
+        arg1 = self.hot | int(flowing)
+        self.hot = 0
+        if flowing:
+            self.steps.append((CHECK, len(self.expected) - 1, arg1))
+        else:
+            self.step(CHECK, len(self.expected) - 1, arg1)
+
+    def model_peak(self):
+        """Peak queue depth over the runs of words in the cycle model, each from an idle engine."""
+        peak = 0
+        for start_n, pieces in self.runs:
+            schedule = Schedule({"n": start_n})
+            arrivals = []
+            start = 0
+            for first, count, period in pieces:
+                cycles = arrival_cycles(count, period / 2, period / 2)
+                arrivals += [(start + cycle, self.words[first + i]) for i, cycle in enumerate(cycles)]
+                start += cycles[-1] + 2
+            next_word = 0
+            for t in range(arrivals[-1][0] + 3000):
+                while next_word < len(arrivals) and arrivals[next_word][0] == t:
+                    schedule.offer(arrivals[next_word][1])
+                    next_word += 1
+                schedule.cycle()
+            peak = max(peak, schedule.peak)
+        return peak
+
+
+def burst(seed, base, period, last, at_once, preload=False):
+    """A long run up to a burst and a swap just after the sample n = base + last.
+
+    The shadow is read as soon as the swap completes, with at_once before the words go on, and
+    else while they go on through the burst."""
+    scenario = Scenario(seed)
+    before = 60 if preload else 560
+    scenario.load_n((base - before) & N_MASK)
+    scenario.run(1)
+    if preload:
+        scenario.preload()
+    scenario.reads(1)
+    scenario.take(before + last + 1, period, large=preload)
+    scenario.half(1, with_word=not at_once)
+    scenario.check(flowing=not at_once)
+    scenario.take(900, period, large=preload)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
+def saturation(seed):
+    """Every octave adds from the first update, with large words, so that bins saturate."""
+    scenario = Scenario(seed)
+    scenario.load_n((1 << 32) - 20)
+    scenario.run(1)
+    scenario.preload()
+    scenario.take(300, 34, large=True)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    scenario.take(60, 33, large=True)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
+def restarts(seed):
+    """Host restart and ADC resets just after bursts, engine stop and start, indices checked."""
+    scenario = Scenario(seed)
+    scenario.load_n((1 << 31) - 30)
+    scenario.run(1)
+    scenario.take(31, 33)
+    scenario.restart()
+    scenario.take(100, 33)
+    # Two swaps without a restart clear the flag of half 0
+    scenario.half(1)
+    scenario.half(0)
+    scenario.drain()
+    scenario.set_alive(1)
+    scenario.half(1)
+    scenario.check(flowing=True)
+    scenario.half(0)
+    scenario.check(flowing=True)
+    scenario.half(1)
+    scenario.set_alive(3)
+    scenario.take(80, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    scenario.take(30, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    scenario.take(40, 33)
+    scenario.run(0)
+    scenario.take(10, 33)
+    scenario.run(1)
+    scenario.take(70, 32)
+    scenario.set_alive(2)
+    scenario.set_alive(0)
+    scenario.set_alive(3)
+    scenario.take(40, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    scenario.take(64, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
+def swap_after_gap(seed):
+    """The last update before the boundary is followed by steps that add nothing (fill count 20),
+    so it is alone in the pipeline when the bank passes; its bin is read first."""
+    scenario = Scenario(seed)
+    scenario.load_n(1001)
+    scenario.run(1)
+    scenario.take(21, 33)
+    scenario.half(1)
+    scenario.check()
+    scenario.take(60, 33)
+    scenario.half(0)
+    scenario.check()
+    return scenario
+
+
+def empty_interval(seed):
+    """Two swaps with no sample between them: the shadow must read zero, not data two swaps back."""
+    scenario = Scenario(seed)
+    scenario.load_n(100)
+    scenario.run(1)
+    scenario.take(200, 33)
+    scenario.half(1)
+    scenario.take(200, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    scenario.take(100, 33)
+    scenario.run(0)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
+SCENARIOS = {
+    "burst_2p32": lambda: burst(32, 1 << 32, 33, 0, True),
+    "burst_2p32_fast": lambda: burst(33, 1 << 32, 32, 0, False),
+    "burst_2p31": lambda: burst(31, 1 << 31, 33, 2, False),
+    "burst_2p36": lambda: burst(36, 1 << 36, 32, 1, True),
+    "burst_preload": lambda: burst(28, 1 << 32, 33, 0, False, preload=True),
+    "saturation": lambda: saturation(7),
+    "restarts": lambda: restarts(5),
+    "empty_interval": lambda: empty_interval(3),
+    "swap_after_gap": lambda: swap_after_gap(9),
+}
+
+
+def write(scenario, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    scenario.step(END)
+    header = "// written by tests/units/mtau_engine_case.py\n"
+    with open(folder / "steps.hex", "w") as handle:
+        handle.write(header)
+        for opcode, arg0, arg1 in scenario.steps:
+            handle.write(f"{opcode:02x}{arg1:016x}{arg0:016x}\n")
+    with open(folder / "words.hex", "w") as handle:
+        handle.write(header)
+        for word in scenario.words or [0]:
+            handle.write(f"{word:08x}\n")
+    with open(folder / "expected.hex", "w") as handle:
+        handle.write(header)
+        for record in scenario.expected:
+            for value in record:
+                handle.write(f"{value & MASK64:016x}\n")
+    (folder / "model_peak.txt").write_text(f"{scenario.model_peak()}\n")
+    assert all(len(record) == 10 + BINS for record in scenario.expected)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("scenario", choices=sorted(SCENARIOS))
+    parser.add_argument("folder", type=pathlib.Path)
+    arguments = parser.parse_args()
+    write(SCENARIOS[arguments.scenario](), arguments.folder)
+
+
+if __name__ == "__main__":
+    main()

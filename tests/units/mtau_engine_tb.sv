@@ -1,0 +1,440 @@
+// Engine-level testbench of mtau against the reference model's answers (mtau_engine_case.py).
+// Inputs are driven just after each rising edge and outputs are looked at on the falling edge.
+// Host reads behave as core_regs makes them: a held request, one at a time, none while a swap
+// waits, and the request dropped at the edge that ends the acknowledge cycle.
+module mtau_engine_tb;
+
+  localparam int MAX_STEPS = 256;
+  localparam int MAX_WORDS = 1 << 14;
+  localparam int RECORD = 266;
+  localparam int MAX_CHECKS = 8;
+
+  localparam logic [7:0] END = 8'h00;
+  localparam logic [7:0] LOAD_N = 8'h01;
+  localparam logic [7:0] RUN = 8'h02;
+  localparam logic [7:0] WORDS = 8'h03;
+  localparam logic [7:0] HALF = 8'h04;
+  localparam logic [7:0] DRAIN = 8'h05;
+  localparam logic [7:0] CHECK = 8'h06;
+  localparam logic [7:0] RESTART = 8'h07;
+  localparam logic [7:0] ALIVE = 8'h08;
+  localparam logic [7:0] PRELOAD = 8'h09;
+  localparam logic [7:0] READS = 8'h0A;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        sample_valid = 1'b0;
+  logic [31:0] sample = 32'd0;
+  logic        adc_a_alive = 1'b1;
+  logic        adc_b_alive = 1'b1;
+  logic        host_restart = 1'b0;
+  logic        engine_run = 1'b0;
+  logic        half_wanted = 1'b0;
+  logic        n_load = 1'b0;
+  logic [35:0] n_load_value = 36'd0;
+  logic        bin_read_req = 1'b0;
+  logic [7:0]  bin_read_index = 8'd0;
+  logic        bin_read_high = 1'b0;
+  logic        bin_read_ack;
+  logic [31:0] bin_read_data;
+  logic        datapath_run;
+  logic        datapath_clear;
+  logic        swap_pending;
+  logic        shadow_half;
+  logic        engine_running;
+  logic        engine_busy;
+  logic        restarting;
+  logic        shadow_restart_flag;
+  logic        queue_drop_event;
+  logic        even_saturated_event;
+  logic        odd_saturated_event;
+  logic [35:0] n;
+  logic [63:0] count;
+  logic [35:0] swap_n;
+  logic [63:0] swap_count;
+  logic [35:0] restart_n;
+  logic [63:0] restart_count;
+
+  mtau dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .sample_valid         (sample_valid),
+    .sample               (sample),
+    .adc_a_alive          (adc_a_alive),
+    .adc_b_alive          (adc_b_alive),
+    .host_restart         (host_restart),
+    .engine_run           (engine_run),
+    .half_wanted          (half_wanted),
+    .n_load               (n_load),
+    .n_load_value         (n_load_value),
+    .bin_read_req         (bin_read_req),
+    .bin_read_index       (bin_read_index),
+    .bin_read_high        (bin_read_high),
+    .bin_read_ack         (bin_read_ack),
+    .bin_read_data        (bin_read_data),
+    .datapath_run         (datapath_run),
+    .datapath_clear       (datapath_clear),
+    .swap_pending         (swap_pending),
+    .shadow_half          (shadow_half),
+    .engine_running       (engine_running),
+    .engine_busy          (engine_busy),
+    .restarting           (restarting),
+    .shadow_restart_flag  (shadow_restart_flag),
+    .queue_drop_event     (queue_drop_event),
+    .even_saturated_event (even_saturated_event),
+    .odd_saturated_event  (odd_saturated_event),
+    .n                    (n),
+    .count                (count),
+    .swap_n               (swap_n),
+    .swap_count           (swap_count),
+    .restart_n            (restart_n),
+    .restart_count        (restart_count)
+  );
+
+  always #5 clk = !clk;
+
+  logic [135:0] steps [MAX_STEPS];
+  logic [31:0]  words [MAX_WORDS];
+  logic [63:0]  expected [RECORD * MAX_CHECKS];
+  logic [63:0]  shadow_image [256];
+  bit           image_known = 1'b1;
+  bit           background_reads = 1'b0;
+  bit           host_busy = 1'b0;
+  bit           inject_fault;
+  int           errors = 0;
+  int           bins_checked = 0;
+  int           background_checked = 0;
+  int           longest_read = 0;
+  int           drops = 0;
+  int           clears = 0;
+  int           queue_peak = 0;
+  int           model_peak = 0;
+  int           next_word = 0;
+  int           cycle = 0;
+  logic [1:0]   saturated = 2'd0;
+
+  task automatic fail(input string message);
+    $display("%0t: %s", $time, message);
+    errors++;
+  endtask
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #1;
+  endtask
+
+  // Monitors
+  always @(negedge clk) begin
+    int even_depth;
+    int odd_depth;
+    cycle++;
+    if (rst_n) begin
+      drops += int'(queue_drop_event);
+      clears += int'(datapath_clear);
+      saturated |= {odd_saturated_event, even_saturated_event};
+      even_depth = int'(5'(dut.u_queue.write_pointer - dut.g_bank[0].u_scheduler.read_pointer));
+      odd_depth = int'(5'(dut.u_queue.write_pointer - dut.g_bank[1].u_scheduler.read_pointer));
+      queue_peak = even_depth > queue_peak ? even_depth : queue_peak;
+      queue_peak = odd_depth > queue_peak ? odd_depth : queue_peak;
+      if (datapath_run && !(adc_a_alive && adc_b_alive)) begin
+        fail("the data path runs while an ADC domain is in reset");
+      end
+      if (datapath_clear && datapath_run) begin
+        fail("the data path is cleared while it runs");
+      end
+      if (bin_read_ack && !bin_read_req) begin
+        fail("an acknowledge without a request");
+      end
+    end
+  end
+
+  // One shadow read, as core_regs makes it
+  task automatic read_bin(input logic [7:0] index, input logic high, output logic [31:0] data);
+    int waited;
+    while (swap_pending || half_wanted == shadow_half) begin
+      next_cycle();
+    end
+    bin_read_req = 1'b1;
+    bin_read_index = index;
+    bin_read_high = high;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      waited++;
+      if (bin_read_ack) begin
+        data = bin_read_data;
+        break;
+      end
+      if (waited > 64) begin
+        fail($sformatf("no acknowledge for bin %0d after 64 cycles", index));
+        data = 32'd0;
+        break;
+      end
+    end
+    longest_read = waited > longest_read ? waited : longest_read;
+    next_cycle();
+    bin_read_req = 1'b0;
+    // core_regs needs a new access before it asks again
+    next_cycle();
+  endtask
+
+  task automatic take_host();
+    while (host_busy) begin
+      next_cycle();
+    end
+    host_busy = 1'b1;
+  endtask
+
+  // Shadow reads in the background, checked against the last image read in full
+  initial begin
+    forever begin
+      next_cycle();
+      if (background_reads && image_known && !host_busy && $urandom_range(0, 3) == 0) begin
+        logic [7:0]  index;
+        logic        high;
+        logic [31:0] data;
+        logic [31:0] wanted;
+        host_busy = 1'b1;
+        index = 8'($urandom);
+        high = 1'($urandom);
+        read_bin(index, high, data);
+        wanted = high ? shadow_image[index][63:32] : shadow_image[index][31:0];
+        // A change of half during the read makes the image stale, and the next check renews it
+        if (image_known && data !== wanted) begin
+          fail($sformatf("background read of bin %0d word %0d gave %h, expected %h", index, high, data,
+                         wanted));
+        end
+        background_checked++;
+        host_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while (engine_busy || restarting || swap_pending || half_wanted == shadow_half) begin
+      next_cycle();
+      waited++;
+      if (waited > 20000) begin
+        fail("the engine never became idle");
+        break;
+      end
+    end
+  endtask
+
+  // Every shadow bin as soon as the swap has completed, then the indices once the engine is idle;
+  // a check made while words flow compares the bins alone
+  task automatic check(input int block, input logic [63:0] options);
+    int base;
+    int order [$];
+    bit flowing;
+    logic [63:0] bin;
+    logic [31:0] low;
+    logic [31:0] high;
+    base = block * RECORD;
+    flowing = options[0];
+    // The last bins written before the boundary come first
+    if (options[25]) begin
+      order.push_back(int'(options[15:8]));
+      if (options[24]) begin
+        order.push_back(int'(options[23:16]));
+      end
+    end
+    for (int index = 0; index < 256; index++) begin
+      order.push_back(index);
+    end
+    take_host();
+    foreach (order[position]) begin
+      int index;
+      index = order[position];
+      read_bin(8'(index), 1'b0, low);
+      read_bin(8'(index), 1'b1, high);
+      bin = {high, low};
+      if (inject_fault && block == 0 && index == 9) begin
+        bin = bin ^ 64'h100;
+      end
+      if (bin !== expected[base + 10 + index]) begin
+        fail($sformatf("check %0d: bin %0d (k %0d, m %0d) is %h, expected %h", block, index, index / 8,
+                       index % 8 + 8, bin, expected[base + 10 + index]));
+      end
+      shadow_image[index] = {high, low};
+      bins_checked++;
+    end
+    image_known = 1'b1;
+    host_busy = 1'b0;
+    // These stay as they are until the next swap
+    if (swap_n !== expected[base + 2][35:0]) fail($sformatf("swap_n %h, expected %h", swap_n, expected[base + 2]));
+    if (swap_count !== expected[base + 3]) fail($sformatf("swap_count %h, expected %h", swap_count, expected[base + 3]));
+    if (shadow_half !== expected[base + 6][0]) fail($sformatf("shadow half %b, expected %h", shadow_half, expected[base + 6]));
+    if (shadow_restart_flag !== expected[base + 7][0]) fail($sformatf("shadow restart flag %b, expected %h", shadow_restart_flag, expected[base + 7]));
+    if (flowing) begin
+      return;
+    end
+    wait_idle();
+    if (n !== expected[base][35:0]) fail($sformatf("n %h, expected %h", n, expected[base]));
+    if (count !== expected[base + 1]) fail($sformatf("count %h, expected %h", count, expected[base + 1]));
+    if (restart_n !== expected[base + 4][35:0]) fail($sformatf("restart_n %h, expected %h", restart_n, expected[base + 4]));
+    if (restart_count !== expected[base + 5]) fail($sformatf("restart_count %h, expected %h", restart_count, expected[base + 5]));
+    if (saturated !== expected[base + 8][1:0]) fail($sformatf("saturated %b, expected %h", saturated, expected[base + 8]));
+    if (clears !== int'(expected[base + 9])) fail($sformatf("%0d data path clears, expected %0d", clears, expected[base + 9]));
+  endtask
+
+  task automatic take_words(input int total, input int period_halves);
+    int start;
+    int arrival;
+    start = cycle;
+    for (int index = 0; index < total; index++) begin
+      arrival = start + ((index + 1) * period_halves) / 2;
+      while (cycle < arrival) begin
+        next_cycle();
+      end
+      sample_valid = 1'b1;
+      sample = words[next_word];
+      next_word++;
+      next_cycle();
+      sample_valid = 1'b0;
+    end
+  endtask
+
+  task automatic preload();
+    // Every fill count at its limit and every history word zero, as the model's preload
+    for (int index = 0; index < 16; index++) begin
+      dut.g_bank[0].u_scheduler.fill[index] = 5'd30;
+      dut.g_bank[1].u_scheduler.fill[index] = 5'd30;
+    end
+    for (int address = 0; address < 256; address++) begin
+      dut.hist0.macro.memory[address] = 32'd0;
+      dut.hist1.macro.memory[address] = 32'd0;
+      dut.hist2.macro.memory[address] = 32'd0;
+      dut.hist3.macro.memory[address] = 32'd0;
+    end
+  endtask
+
+  initial begin
+    string folder;
+    int    handle;
+    int    status;
+    inject_fault = $test$plusargs("inject_fault");
+    if (!$value$plusargs("case=%s", folder)) begin
+      $display("UNIT FAIL: no +case=FOLDER");
+      $finish;
+    end
+    $readmemh({folder, "/steps.hex"}, steps);
+    $readmemh({folder, "/words.hex"}, words);
+    $readmemh({folder, "/expected.hex"}, expected);
+    handle = $fopen({folder, "/model_peak.txt"}, "r");
+    status = $fscanf(handle, "%d", model_peak);
+    $fclose(handle);
+    for (int index = 0; index < 256; index++) begin
+      shadow_image[index] = 64'd0;
+    end
+
+    // The reset must fall, since the registers start from random values
+    #2;
+    rst_n = 1'b0;
+    repeat (4) next_cycle();
+    rst_n = 1'b1;
+    repeat (4) next_cycle();
+
+    for (int index = 0; index < MAX_STEPS; index++) begin
+      logic [7:0]  opcode;
+      logic [63:0] arg0;
+      logic [63:0] arg1;
+      {opcode, arg1, arg0} = steps[index];
+      if (opcode === END) begin
+        break;
+      end
+      case (opcode)
+        LOAD_N: begin
+          wait_idle();
+          n_load = 1'b1;
+          n_load_value = arg0[35:0];
+          next_cycle();
+          n_load = 1'b0;
+        end
+        RUN: begin
+          engine_run = arg0[0];
+          next_cycle();
+          wait_idle();
+        end
+        WORDS: take_words(int'(arg0), int'(arg1));
+        HALF: begin
+          while (swap_pending || half_wanted == shadow_half) begin
+            next_cycle();
+          end
+          // A change waits for a check still reading the shadow
+          while (host_busy) begin
+            next_cycle();
+          end
+          half_wanted = arg0[0];
+          image_known = 1'b0;
+          if (arg1[0]) begin
+            sample_valid = 1'b1;
+            sample = words[next_word];
+            next_word++;
+          end
+          next_cycle();
+          sample_valid = 1'b0;
+        end
+        DRAIN: wait_idle();
+        CHECK: begin
+          if (arg1[0]) begin
+            fork
+              check(int'(arg0), arg1);
+            join_none
+            next_cycle();
+          end else begin
+            check(int'(arg0), arg1);
+          end
+        end
+        RESTART: begin
+          host_restart = 1'b1;
+          next_cycle();
+          host_restart = 1'b0;
+          wait_idle();
+        end
+        ALIVE: begin
+          adc_a_alive = arg0[0];
+          adc_b_alive = arg0[1];
+          repeat (20) next_cycle();
+          if (arg0[1:0] == 2'b11) begin
+            wait_idle();
+          end
+        end
+        PRELOAD: preload();
+        READS: begin
+          background_reads = arg0[0];
+          next_cycle();
+        end
+        default: fail($sformatf("unknown step %h", opcode));
+      endcase
+    end
+    wait fork;
+    wait_idle();
+    repeat (10) next_cycle();
+
+    $display("mtau engine: %0d bins and %0d background reads checked, longest read %0d cycles",
+             bins_checked, background_checked, longest_read);
+    $display("mtau engine: queue peak %0d (cycle model %0d), %0d drops, %0d words", queue_peak, model_peak,
+             drops, next_word);
+    if (drops != 0) fail("the sample queue dropped words");
+    if (queue_peak > model_peak + 1) fail("the queue is deeper than the cycle model's");
+    if (bins_checked == 0) fail("no bin was checked");
+    if (errors != 0) begin
+      $display("UNIT FAIL: %0d errors", errors);
+    end else begin
+      $display("UNIT PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #50ms;
+    $display("UNIT FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
