@@ -36,6 +36,7 @@ sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
 # Whole design, functional constraints
 $(SYNTH_NETLIST): design.json $(DESIGN_FILES) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT)
+	rm -f $@
 	$(call synthesize,pcmp,$(SYNTH_REPORTS),sdc=constraints/func.sdc netlist=$@)
 
 $(SYNTH_SDC): constraints/func.sdc
