@@ -13,6 +13,15 @@
     "rtl/decimator.sv",
     "rtl/cordic.sv",
     "rtl/phase_diff.sv",
+    "rtl/mtau_queue.sv",
+    "rtl/mtau_restart.sv",
+    "rtl/mtau_scheduler.sv",
+    "rtl/mtau_history_arbiter.sv",
+    "rtl/mtau_square.sv",
+    "rtl/mtau_bin_bank.sv",
+    "rtl/mtau_swap.sv",
+    "rtl/mtau_counters.sv",
+    "rtl/mtau.sv",
     "rtl/apb_slave.sv",
     "rtl/reg_bridge.sv",
     "rtl/core_regs.sv",
@@ -20,17 +29,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.121, "target_ns": 12.121},
-    {"port": "adc_a_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "adc_b_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.121,
+      "target_ns": 12.121
+    },
+    {
+      "port": "adc_a_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "adc_b_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "adc_a_rst_n", "active": "low", "sync": false},
-    {"port": "adc_b_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "adc_a_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "adc_b_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcmp_tb",
@@ -42,8 +87,12 @@
       "tb/pcmp_port_checks.sv",
       "tb/pcmp_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
     "plusargs": [
       "+test=scenario +case=workload",
@@ -63,9 +112,19 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/pcmp.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
