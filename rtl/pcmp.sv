@@ -5,7 +5,7 @@
 // multi-tau engine. The host reaches the core registers and shadow bins over APB
 // through the bridge.
 module pcmp #(
-  parameter int TAPS_PER_BRANCH = 2
+  parameter int TAPS_PER_BRANCH = 3
 ) (
   // ADC A and ADC B
   input  logic        adc_a_clk,
