@@ -34,35 +34,13 @@ package pcmp_bench_pkg;
         fail($sformatf("%s is %h, expected %h", what, got, expected));
     endfunction
 
-    // ADC sources. Each channel counts its rising edges, and the count is the index of the
-    // sample on its pins, so sample i is captured at edge i + 1. A channel may be stopped
-    // after a given edge, which lets the bench offer an exact number of pairs and hold
-    // the data path still while it changes the configuration.
+    // ADC sources (driven by pcmp_tb). Each channel counts its rising edges, and sample i
+    // is captured at edge i + 1. A channel may be stopped after a given edge, which lets
+    // the bench offer an exact number of pairs and hold the data path still while it
+    // changes the configuration.
     adc_stimulus stimulus;
     real         adc_start_delay;
 
-    task automatic adc_source(int channel);
-      forever begin
-        wait (vif.adc_run[channel]);
-        #(ADC_PERIOD / 2.0);
-        if (channel == 0)
-          vif.adc_a_clk_drive = 1'b1;
-        else
-          vif.adc_b_clk_drive = 1'b1;
-        vif.adc_index[channel]++;
-        if (channel == 0)
-          vif.adc_a_data_drive = stimulus.sample(0, vif.adc_index[0]);
-        else
-          vif.adc_b_data_drive = stimulus.sample(1, vif.adc_index[1]);
-        if (vif.adc_index[channel] == vif.adc_stop_at[channel])
-          vif.adc_run[channel] = 1'b0;
-        #(ADC_PERIOD / 2.0);
-        if (channel == 0)
-          vif.adc_a_clk_drive = 1'b0;
-        else
-          vif.adc_b_clk_drive = 1'b0;
-      end
-    endtask
 
     task automatic adc_free_run();
       vif.adc_stop_at[0] = -1;
@@ -73,6 +51,22 @@ package pcmp_bench_pkg;
         #(adc_start_delay);
         vif.adc_run[1] = 1'b1;
       end
+    endtask
+
+    // A point far from every edge of both running ADC clocks. A reset that starts or ends
+    // on an ADC edge would leave it open which edge is the first after it, and the bench
+    // counts those edges.
+    task automatic adc_quiet_point();
+      realtime edge_a;
+      realtime offset;
+      @(posedge vif.adc_a_clk);
+      edge_a = $realtime;
+      @(posedge vif.adc_b_clk);
+      offset = $realtime - edge_a;
+      if (ADC_PERIOD - offset > offset)
+        #((ADC_PERIOD - offset) / 2.0);
+      else
+        #(ADC_PERIOD - offset / 2.0);
     endtask
 
     // Both stop at the same index, so that every sample written has its partner
@@ -768,7 +762,7 @@ package pcmp_bench_pkg;
       vif.adc_b_rst_n_drive = 1'b0;
       apb_idle();
       adc_free_run();
-      #(random_fraction(ADC_PERIOD));
+      adc_quiet_point();
       vif.core_rst_n_drive = 1'b0;
       vif.presetn_drive = 1'b0;
       vif.adc_a_rst_n_drive = 1'b0;
@@ -847,8 +841,6 @@ package pcmp_bench_pkg;
       vif.adc_stop_at[0] = -1;
       vif.adc_stop_at[1] = -1;
       adc_start_delay = real'($urandom_range(12400, 100)) / 1000.0;
-      vif.adc_a_data_drive = stimulus.sample(0, 0);
-      vif.adc_b_data_drive = stimulus.sample(1, 0);
       ready_mode = READY_HIGH;
       stall_left = 0;
       vif.phs_ready_drive = 1'b1;
@@ -864,8 +856,6 @@ package pcmp_bench_pkg;
       vif.adc_b_rst_n_drive = 1'b0;
       core_cycles = 0;
       fork
-        adc_source(0);
-        adc_source(1);
         ready_source();
         stream_monitor();
       join_none

@@ -48,11 +48,12 @@
       close_search_window();
     endtask
 
-    // An ADC reset of the given length on one channel (or both), at a random phase
+    // An ADC reset of the given length on one channel (or both), away from the ADC edges
     task automatic adc_reset(int channel, real length, string what);
       longint low;
       longint release_a;
       longint release_b;
+      adc_quiet_point();
       low = vif.adc_index[0];
       if (channel != 1)
         vif.adc_a_rst_n_drive = 1'b0;
@@ -96,12 +97,8 @@
       flow_for(40);
 
       // ADC A, then ADC B
-      @(posedge vif.adc_a_clk);
-      #(random_fraction(ADC_PERIOD));
       adc_reset(0, ADC_RESET_MIN, "ADC A reset");
       flow_for(30);
-      @(posedge vif.adc_b_clk);
-      #(random_fraction(ADC_PERIOD));
       adc_reset(1, ADC_RESET_MIN, "ADC B reset");
       flow_for(30);
       check_overflows("after the ADC resets");
@@ -170,7 +167,7 @@
       adc_free_run();
       flow_for(30);
       check_segments("before the joint reset");
-      #(random_fraction(ADC_PERIOD));
+      adc_quiet_point();
       vif.core_rst_n_drive = 1'b0;
       vif.presetn_drive = 1'b0;
       vif.adc_a_rst_n_drive = 1'b0;
@@ -401,13 +398,7 @@
         burst_ahead(burst, position);
         adc_free_run();
         wait_samples(position);
-        if (round % 2 == 0) begin
-          repeat (round) @(posedge vif.adc_a_clk);
-          #(random_fraction(ADC_PERIOD));
-        end else begin
-          repeat (round) @(posedge vif.adc_b_clk);
-          #(random_fraction(ADC_PERIOD));
-        end
+        repeat (round) @(posedge vif.adc_a_clk);
         adc_reset((round == 7) ? 2 : round % 2, ADC_RESET_MIN, $sformatf("ADC reset in round %0d", round));
         read_wide(ADDR_RESTART_COUNT_LO, count);
         if (count <= burst)
@@ -649,6 +640,7 @@
           record_restart("host restart while phs_ready is low", low, 0, 0);
         end else begin
           longint release_a;
+          adc_quiet_point();
           vif.adc_a_rst_n_drive = 1'b0;
           #(ADC_RESET_MIN);
           vif.adc_a_rst_n_drive = 1'b1;
@@ -919,12 +911,12 @@
       apb_idle();
       ready_mode = READY_HIGH;
       adc_free_run();
-      #(random_fraction(ADC_PERIOD));
-      #(CORE_RESET_MIN);
+      #(CORE_RESET_MIN + random_fraction(ADC_PERIOD));
       vif.core_rst_n_drive = 1'b1;
       vif.presetn_drive = 1'b1;
       clear_ledger();
-      #(40.0 + random_fraction(PCLK_PERIOD));
+      #(40.0);
+      adc_quiet_point();
       vif.adc_a_rst_n_drive = 1'b1;
       vif.adc_b_rst_n_drive = 1'b1;
       vif.adc_stop_at[0] = vif.adc_index[0] + 2;
@@ -942,8 +934,6 @@
         stimulus.stream_base[channel] = vif.adc_index[channel];
         stimulus.stream_offset[channel] = offset;
       end
-      vif.adc_a_data_drive = stimulus.sample(0, vif.adc_index[0]);
-      vif.adc_b_data_drive = stimulus.sample(1, vif.adc_index[1]);
       adc_offer(count);
       pairs_streamed += count;
     endtask
@@ -965,7 +955,11 @@
     task automatic case_adc_reset(int channel);
       vif.adc_stop_at[channel] = -1;
       vif.adc_run[channel] = 1'b1;
-      #(ADC_PERIOD + random_fraction(ADC_PERIOD));
+      if (channel == 0)
+        @(posedge vif.adc_a_clk);
+      else
+        @(posedge vif.adc_b_clk);
+      #(ADC_PERIOD / 2.0);
       if (channel == 0)
         vif.adc_a_rst_n_drive = 1'b0;
       else

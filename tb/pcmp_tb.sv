@@ -4,6 +4,7 @@
 module pcmp_tb;
   import pcmp_bench_pkg::*;
 
+  localparam real ADC_PERIOD  = 12.5;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 50.0;
 
@@ -64,38 +65,18 @@ module pcmp_tb;
   );
 
   // The bench class writes each DUT input's _drive copy with a blocking assignment, and
-  // these processes pass it on: at once for clocks and resets, in the NBA region for inputs
-  // that change at a clock edge. Verilator does not wake the DUT's continuous assignments,
-  // nor processes inside the interface, after a write through a virtual interface, but it
-  // does wake a process of this module.
-  always begin
-    bus.adc_a_clk = bus.adc_a_clk_drive;
-    @(bus.adc_a_clk_drive);
-  end
-
+  // these processes pass it on: at once for resets, in the NBA region for inputs that
+  // change just after a clock edge. Verilator does not wake the DUT's continuous
+  // assignments, nor processes inside the interface, after a write through a virtual
+  // interface, but it does wake a process of this module.
   always begin
     bus.adc_a_rst_n = bus.adc_a_rst_n_drive;
     @(bus.adc_a_rst_n_drive);
   end
 
   always begin
-    bus.adc_a_data <= bus.adc_a_data_drive;
-    @(bus.adc_a_data_drive);
-  end
-
-  always begin
-    bus.adc_b_clk = bus.adc_b_clk_drive;
-    @(bus.adc_b_clk_drive);
-  end
-
-  always begin
     bus.adc_b_rst_n = bus.adc_b_rst_n_drive;
     @(bus.adc_b_rst_n_drive);
-  end
-
-  always begin
-    bus.adc_b_data <= bus.adc_b_data_drive;
-    @(bus.adc_b_data_drive);
   end
 
   always begin
@@ -144,7 +125,41 @@ module pcmp_tb;
   end
 
 
-  // Clocks; the ADC clocks come from the bench, which stops and starts them
+  // ADC sources. Each presents the sample of its index half a period before the rising
+  // edge that captures it. They run here rather than in the bench class, because Verilator
+  // wakes a process on a write through a virtual interface only after the time step's NBA
+  // updates, which would let a clock edge from the class see the data meant for the next.
+  initial begin
+    bus.adc_a_clk = 1'b0;
+    forever begin
+      wait (bus.adc_run[0]);
+      bus.adc_a_data = bench.stimulus.sample(0, bus.adc_index[0]);
+      #(ADC_PERIOD / 2.0);
+      bus.adc_a_clk = 1'b1;
+      bus.adc_index[0] = bus.adc_index[0] + 1;
+      if (bus.adc_index[0] == bus.adc_stop_at[0])
+        bus.adc_run[0] = 1'b0;
+      #(ADC_PERIOD / 2.0);
+      bus.adc_a_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    bus.adc_b_clk = 1'b0;
+    forever begin
+      wait (bus.adc_run[1]);
+      bus.adc_b_data = bench.stimulus.sample(1, bus.adc_index[1]);
+      #(ADC_PERIOD / 2.0);
+      bus.adc_b_clk = 1'b1;
+      bus.adc_index[1] = bus.adc_index[1] + 1;
+      if (bus.adc_index[1] == bus.adc_stop_at[1])
+        bus.adc_run[1] = 1'b0;
+      #(ADC_PERIOD / 2.0);
+      bus.adc_b_clk = 1'b0;
+    end
+  end
+
+  // Clocks
   initial begin
     bus.core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -164,8 +179,6 @@ module pcmp_tb;
   end
 
   initial begin
-    bus.adc_a_clk_drive = 1'b0;
-    bus.adc_b_clk_drive = 1'b0;
     bus.checks_on = 1'b0;
     finished = 1'b0;
     $timeformat(-9, 1, " ns", 0);

@@ -31,12 +31,8 @@ interface pcmp_tb_if;
   bit          checks_on;
 
   // Inputs as the bench writes them; pcmp_tb passes them on to the DUT
-  logic adc_a_clk_drive;
   logic adc_a_rst_n_drive;
-  logic [13:0] adc_a_data_drive;
-  logic adc_b_clk_drive;
   logic adc_b_rst_n_drive;
-  logic [13:0] adc_b_data_drive;
   logic core_rst_n_drive;
   logic phs_ready_drive;
   logic presetn_drive;
