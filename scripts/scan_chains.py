@@ -35,12 +35,26 @@ def plan_chains(flops, core, chains):
     for members in by_domain.values():
         members.sort(key=lambda flop: key((flop["x"], flop["y"])))
 
-    # Domains follow each other in the order in which the path meets their middle, so that each domain is
-    # entered and left once and the few hops between domains stay short.
-    ranked = sorted(flops, key=lambda flop: key((flop["x"], flop["y"])))
-    rank = {flop["instance"]: index for index, flop in enumerate(ranked)}
-    order = sorted(by_domain, key=lambda domain: statistics.median(rank[flop["instance"]] for flop in by_domain[domain]))
-    sequence = [flop for domain in order for flop in by_domain[domain]]
+    # The largest domain runs along the whole path, and each other domain is spliced in whole next to its
+    # nearest flop of it. Every hop then joins the largest domain (the core clock) to another one, a pair
+    # that the functional constraints already bound, and no hop joins two domains that never meet.
+    hub = max(by_domain, key=lambda domain: len(by_domain[domain]))
+    sequence = list(by_domain[hub])
+    taken = set()
+    order = [hub]
+    for domain in sorted(by_domain, key=lambda name: (len(by_domain[name]), name)):
+        if domain == hub:
+            continue
+        first = by_domain[domain][0]
+        distances = sorted(range(len(sequence)), key=lambda index: abs(sequence[index]["x"] - first["x"])
+                           + abs(sequence[index]["y"] - first["y"]))
+        anchor = next(index for index in distances
+                      if sequence[index]["domain"] == hub and index not in taken and index + 1 not in taken)
+        sequence[anchor + 1:anchor + 1] = by_domain[domain]
+        # indices after the splice move on by the domain's length
+        taken = {index if index <= anchor else index + len(by_domain[domain]) for index in taken}
+        taken.update({anchor, anchor + len(by_domain[domain]) + 1})
+        order.append(domain)
 
     result = []
     start = 0
@@ -143,7 +157,7 @@ def main():
 
     lengths = [len(chain) for chain in chains]
     print(f"scan_chains: {len(flops)} flops in {len(chains)} chains of {min(lengths)} to {max(lengths)}, "
-          f"domains {' > '.join(order)}, {hops} lockup latches, {len(buffers)} scan_en buffers")
+          f"{' and '.join(order[1:])} spliced into {order[0]}, {hops} lockup latches, {len(buffers)} scan_en buffers")
 
 
 if __name__ == "__main__":
