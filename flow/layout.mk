@@ -13,7 +13,7 @@ SHIFT_SDC := constraints/shift.sdc
 # the SDC's own helper, which it sources
 SDC_HELPER := /opt/signoff/sdc.tcl
 LAYOUT_PICTURE := doc/layout.png
-LAYOUT_PICTURE_WIDTH := 900
+LAYOUT_PICTURE_WIDTH := 800
 
 layout_views = FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB)
