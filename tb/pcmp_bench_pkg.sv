@@ -850,16 +850,20 @@ package pcmp_bench_pkg;
       vif.penable_drive = 1'b0;
       vif.pwrite_drive = 1'b0;
       vif.pstrb_drive = 4'h0;
-      vif.core_rst_n_drive = 1'b0;
-      vif.presetn_drive = 1'b0;
-      vif.adc_a_rst_n_drive = 1'b0;
-      vif.adc_b_rst_n_drive = 1'b0;
+      vif.core_rst_n_drive = 1'b1;
+      vif.presetn_drive = 1'b1;
+      vif.adc_a_rst_n_drive = 1'b1;
+      vif.adc_b_rst_n_drive = 1'b1;
       core_cycles = 0;
       fork
         ready_source();
         stream_monitor();
       join_none
       $display("test %s, seed %0d", test, seed);
+
+      // The resets fall after the start, so that a two-state start with a reset already low
+      // still sees the edge that its asynchronous reset waits for
+      #1;
       run_test(test);
     endtask
 
