@@ -1,0 +1,146 @@
+# Clock trees: clock muxes amid their sinks, the core clock's trunk from its pin to the core's mux, the trees below
+# the muxes, then timing repair at every corner in both modes against the built tree
+
+source flow/6_scenes.tcl
+source flow/6_reports.tcl
+source $FLOW_DIR/floorplan_plan.tcl
+read_db $FLOW_DIR/5_legal.odb
+read_modes
+define_scenes
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
+set_dont_use $DONT_USE_CELLS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc mux_clock {mux} {
+    set net [[[ord::get_db_block] findInst $mux] findITerm A0]
+    set port [lindex [[$net getNet] getBTerms] 0]
+    return [$port getName]
+}
+
+proc sink_box {clock} {
+    set xs {}
+    set ys {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc place_at {inst x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# clock muxes at the middle of their sinks
+foreach mux [concat [list $CORE_CLOCK_MUX] $DOMAIN_CLOCK_MUXES] {
+    set clock [mux_clock $mux]
+    lassign [sink_box $clock] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    place_at [$block findInst $mux] $x $y
+    puts [format "clock mux %s of %s at (%.1f, %.1f), its sinks within (%.1f, %.1f) (%.1f, %.1f)" $mux $clock $x $y $x0 $y0 $x1 $y1]
+}
+
+# Clock gates at the middle of the registers that they drive, so that the gated branches stay short
+set moved 0
+foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
+    set inst [sta::sta_to_db_inst $gate]
+    set sx 0.0
+    set sy 0.0
+    set loads 0
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr loads
+        }
+    }
+    if {!$loads} continue
+    place_at $inst [expr {$sx / $loads / $dbu}] [expr {$sy / $loads / $dbu}]
+    incr moved
+}
+puts "clock gates placed amid their registers: $moved"
+
+# Core clock trunk
+# The pin stands on the north edge beside the keep-out, far from the sinks. The trunk runs south from the pin to
+# the mux's row, then west to the mux, with a strong buffer at the pin and then at least every TRUNK_SPACING,
+# so that its edges stay sharp at the slow corner.
+set core_port [$block findBTerm [mux_clock $CORE_CLOCK_MUX]]
+set pin_box [[lindex [$core_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set start_y [expr {$core_y1 - $TRUNK_INSET}]
+set mux_box [[$block findInst $CORE_CLOCK_MUX] getBBox]
+set mux_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2.0 / $dbu}]
+set mux_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2.0 / $dbu}]
+set south [expr {$start_y - $mux_y}]
+set west [expr {$pin_x - $mux_x}]
+set length [expr {$south + abs($west)}]
+set stages [expr {int(ceil($length / $TRUNK_SPACING))}]
+set step [expr {$length / $stages}]
+set net [$core_port getNet]
+set trunk {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $step}]
+    if {$along <= $south} {
+        set x $pin_x
+        set y [expr {$start_y - $along}]
+    } else {
+        set x [expr {$pin_x - ($along - $south) * ($west < 0 ? -1 : 1)}]
+        set y $mux_y
+    }
+    set name core_clk_trunk_$stage
+    set made [insert_buffer -net [$net getName] -buffer_cell $TRUNK_BUFFER -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    set buffer [$block findInst [get_full_name $made]]
+    set net [[$buffer findITerm X] getNet]
+    lappend trunk $buffer
+    puts [format "trunk buffer %s at (%.1f, %.1f)" [$buffer getName] $x $y]
+}
+foreach buffer $trunk {
+    set_dont_touch [$buffer getName]
+    set_dont_touch [[[$buffer findITerm X] getNet] getName]
+}
+set_dont_touch [$core_port getName]
+
+set_placement_padding -masters $TIE_CELL -left 1 -right 1
+detailed_placement
+check_placement
+
+# trees below the muxes
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -max_skew $CLOCK_MAX_SKEW
+report_cts -out_file $FLOW_DIR/6_clock.cts.rpt
+
+# The trunk's nets are held only while the tree is built, so that antenna repair may still add diodes to them.
+foreach buffer $trunk { unset_dont_touch [[[$buffer findITerm X] getNet] getName] }
+unset_dont_touch [$core_port getName]
+
+# Port budgets follow the built tree, so both modes' constraints are read again.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_scene_slacks $FLOW_DIR/6_clock.before_repair.slack
+
+# repair at every corner in both modes
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+set cells_before [cell_names]
+repair_timing -hold -hold_margin $HOLD_MARGIN
+report_new_cells $cells_before $FLOW_DIR/6_clock.hold_cells.tsv
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set slacks [report_scene_slacks $FLOW_DIR/6_clock.slack]
+report_utilization $FLOW_DIR/6_clock.area
+report_figures $FLOW_DIR/6_clock.figures clock_tree $slacks - -
+
+write_db $FLOW_DIR/6_clock.odb

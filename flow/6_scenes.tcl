@@ -1,0 +1,23 @@
+# Views at the three corners, and both modes' constraints on the loaded design: one scene per mode and corner
+
+source flow/read_views.tcl
+source flow/6_settings.tcl
+read_liberty $::env(TYPICAL_LIB)
+read_liberty $::env(FAST_LIB)
+set corner_libs [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)]
+set mode_sdc [dict create func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
+
+proc read_modes {} {
+    foreach mode $::SCENE_MODES { read_sdc -mode $mode [dict get $::mode_sdc $mode] }
+}
+
+proc define_scenes {} {
+    foreach mode $::SCENE_MODES {
+        foreach corner $::SCENE_CORNERS {
+            define_scene ${mode}_$corner -mode $mode -liberty [list [dict get $::corner_libs $corner] $::env(SRAM_LIB)]
+        }
+    }
+    set_scene [lindex $::SCENE_MODES 0]_[lindex $::SCENE_CORNERS 0]
+}
+
+proc scene_names {} { lmap scene [get_scenes] { get_name $scene } }

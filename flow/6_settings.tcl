@@ -1,0 +1,33 @@
+# pcmp back-end settings, by stage
+# Plain "set NAME VALUE" lines only, as in settings.tcl.
+
+# corners and modes: setup at the slow corner, hold at all three, both modes
+set SCENE_CORNERS {ss tt ff}
+set SCENE_MODES {func shift}
+
+# clock muxes and the core clock's trunk
+set CORE_CLOCK_MUX u_core_clock_mux.mux
+set DOMAIN_CLOCK_MUXES {u_adc_a_clock_mux.mux u_adc_b_clock_mux.mux u_pclk_mux.mux}
+set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
+set TRUNK_SPACING 2000.0
+set TRUNK_INSET 12.0
+
+# clock tree
+set CLOCK_BUFFERS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set CLOCK_MAX_SKEW 0.25
+set CLOCK_LAYERS met3-met4
+
+# timing repair after the tree
+set SETUP_MARGIN 0.05
+set HOLD_MARGIN 0.05
+
+# global route and antennas
+set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
+set ANTENNA_ITERATIONS 5
+set ANTENNA_MARGIN 30
+# Detailed routing starts only from a route without overflow whose timing is this close to met in every scene.
+set ROUTE_SETUP_LIMIT -0.12
+set ROUTE_HOLD_LIMIT -0.02
+
+# detailed route and fill
+set FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,56 @@
+# Global route on met1 to met4, timing repair on the routes, antenna repair, and the figures that decide whether
+# detailed routing starts
+
+source flow/6_scenes.tcl
+source flow/6_reports.tcl
+source flow/checks.tcl
+source $FLOW_DIR/floorplan_plan.tcl
+read_db $FLOW_DIR/6_clock.odb
+set ::clock_tree_built 1
+read_modes
+define_scenes
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
+set_dont_use $DONT_USE_CELLS
+set_placement_padding -masters $TIE_CELL -left 1 -right 1
+
+file delete $FLOW_DIR/7_route.first.congestion.rpt $FLOW_DIR/7_route.congestion.rpt
+global_route -allow_congestion -congestion_report_file $FLOW_DIR/7_route.first.congestion.rpt -verbose
+set first_overflow [congestion_overflow $FLOW_DIR/7_route.first.congestion.rpt]
+puts "global route: $first_overflow congested gcell edges before repair"
+
+# repair on the routes' parasitics
+estimate_parasitics -global_routing
+report_scene_slacks $FLOW_DIR/7_route.before_repair.slack
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+set cells_before [cell_names]
+repair_timing -hold -hold_margin $HOLD_MARGIN
+report_new_cells $cells_before $FLOW_DIR/7_route.hold_cells.tsv
+detailed_placement
+global_route -end_incremental -congestion_report_file $FLOW_DIR/7_route.congestion.rpt
+
+# antennas
+repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
+check_antennas -report_file $FLOW_DIR/7_route.antenna.rpt
+check_placement
+
+estimate_parasitics -global_routing
+set slacks [report_scene_slacks $FLOW_DIR/7_route.slack]
+report_utilization $FLOW_DIR/7_route.area
+set overflow [congestion_overflow $FLOW_DIR/7_route.congestion.rpt]
+report_figures $FLOW_DIR/7_route.figures global_route $slacks $overflow -
+
+# Detailed routing starts only from a route without overflow whose timing is nearly met.
+lassign [worst_slack $slacks setup] setup_wns
+lassign [worst_slack $slacks hold] hold_wns
+set faults {}
+if {$overflow > 0} { lappend faults "$overflow congested gcell edges, see 7_route.congestion.rpt" }
+if {$setup_wns < $ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns, under $ROUTE_SETUP_LIMIT ns" }
+if {$hold_wns < $ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns, under $ROUTE_HOLD_LIMIT ns" }
+if {[llength $faults]} {
+    write_db $FLOW_DIR/7_route.rejected.odb
+    stop_on_faults global_route $faults
+}
+write_db $FLOW_DIR/7_route.odb

@@ -1,0 +1,98 @@
+# Back end of pcmp from the legal placement: clock trees, global and detailed route, fill, GDS, and the checks of
+# the clock trees and the hold buffers
+
+-include tools/backend.mk
+
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+STREAM_PYTHON ?= $(PYTHON_EXE)
+
+backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+backend_common := flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl
+
+.PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-hold-buffers \
+	backend-check-bad
+
+# 6 clock muxes, the core clock's trunk, the trees, and repair at every corner in both modes
+$(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $(TYPICAL_LIB) $(FAST_LIB) $(SHIFT_SDC) $(backend_common) \
+		flow/6_clock_tree.tcl FORCE
+	@$(content_key)
+
+$(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.key $(LAYOUT_DIR)/5_legal.odb
+	$(backend_env) $(call pnr_stage,flow/6_clock_tree.tcl,$(LAYOUT_DIR)/6_clock.log)
+
+# 7 global route, repair on the routes, antennas; stops on overflow or timing far from met
+$(LAYOUT_DIR)/7_route.key: $(LAYOUT_DIR)/6_clock.key flow/7_global_route.tcl flow/checks.tcl FORCE
+	@$(content_key)
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.key $(LAYOUT_DIR)/6_clock.odb
+	$(backend_env) $(call pnr_stage,flow/7_global_route.tcl,$(LAYOUT_DIR)/7_route.log)
+
+# 8 detailed route and fill
+$(LAYOUT_DIR)/8_route.key: $(LAYOUT_DIR)/7_route.key flow/8_detail_route.tcl FORCE
+	@$(content_key)
+
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.key $(LAYOUT_DIR)/7_route.odb
+	$(backend_env) $(call pnr_stage,flow/8_detail_route.tcl,$(LAYOUT_DIR)/8_route.log)
+
+$(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.v: $(LAYOUT_DIR)/8_route.odb
+
+$(LAYOUT_DIR)/8_route.gds: $(LAYOUT_DIR)/8_route.def scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS) $(LAYOUT_TECH)
+	$(STREAM_PYTHON) scripts/stream_gds.py --def $< --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top pcmp --out $@.tmp
+	mv $@.tmp $@
+
+backend-clock: $(LAYOUT_DIR)/6_clock.odb
+backend-route: $(LAYOUT_DIR)/8_route.odb
+backend-gds: $(LAYOUT_DIR)/8_route.gds
+
+# 9 checks of the routed layout
+# Insertion is the latest arrival of a clock's rising edge at a sink (registers, latches and macro clock pins,
+# late and derated), skew its spread over the sinks, both at every corner.
+CLOCK_TREE_CORNERS := ss tt ff
+CLOCK_TREE_TARGETS := core_clk:3.5:0.6 adc_a_clk:3.0:0.5 adc_b_clk:3.0:0.5 pclk:3.0:0.5
+CLOCK_TREE_MACRO_PINS := core_clk:16
+clock_tree_check = $(PYTHON) scripts/clock_trees.py --corners $(CLOCK_TREE_CORNERS) \
+	$(addprefix --target ,$(CLOCK_TREE_TARGETS)) $(addprefix --macro-pins ,$(CLOCK_TREE_MACRO_PINS))
+
+# Hold buffers carry the repair's own names; each hold repair's new cells are recorded beside its stage.
+HOLD_BUFFER_NAME := ^hold[0-9]+$$
+HOLD_BUFFER_LIMIT_PCT := 8
+NOT_STANDARD_CELLS := *__fill_* *__decap_* *__tapvpwrvgnd_*
+HOLD_RECORDS := $(LAYOUT_DIR)/6_clock.hold_cells.tsv $(LAYOUT_DIR)/7_route.hold_cells.tsv
+hold_buffer_check = $(PYTHON) scripts/hold_buffers.py --name '$(HOLD_BUFFER_NAME)' \
+	--limit-pct $(HOLD_BUFFER_LIMIT_PCT) --not-cells $(foreach pattern,$(NOT_STANDARD_CELLS),'$(pattern)')
+
+$(LAYOUT_DIR)/9_clock_trees.tsv: $(LAYOUT_DIR)/8_route.odb flow/9_clock_trees.tcl $(backend_common)
+	$(backend_env) $(call pnr_stage,flow/9_clock_trees.tcl,$(LAYOUT_DIR)/9_clock_trees.log)
+
+backend-clock-trees: $(LAYOUT_DIR)/9_clock_trees.tsv scripts/clock_trees.py
+	set -o pipefail; $(clock_tree_check) --arrivals $< | tee $(LAYOUT_DIR)/9_clock_trees.txt
+
+backend-hold-buffers: $(LAYOUT_DIR)/8_route.def scripts/hold_buffers.py
+	set -o pipefail; $(hold_buffer_check) --def $< --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --records $(HOLD_RECORDS) \
+		| tee $(LAYOUT_DIR)/9_hold_buffers.txt
+
+backend-checks: backend-clock-trees backend-hold-buffers
+
+# Each check must fail on its bad case and name every fault planted in it: this target passes only then.
+# $(call expect_failure,NAME,COMMAND,CASE)
+expect_failure = set +e; $(2) > $(LAYOUT_DIR)/$(1)_bad.txt 2>&1; status=$$?; set -e; cat $(LAYOUT_DIR)/$(1)_bad.txt; \
+	test $$status -eq 1 || { echo "$(1): the check did not fail (exit $$status)"; exit 1; }; \
+	while IFS= read -r fault; do \
+		grep -qF -- "$$fault" $(LAYOUT_DIR)/$(1)_bad.txt || { echo "$(1): missed '$$fault'"; exit 1; }; \
+	done < $(3)/expected.txt; \
+	echo "$(1): the check failed and named all $$(wc -l < $(3)/expected.txt) planted faults"
+
+CLOCK_TREES_BAD := tests/cases/clock_trees_bad
+HOLD_BUFFERS_BAD := tests/cases/hold_buffers_bad
+
+backend-check-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@$(call expect_failure,clock_trees,$(clock_tree_check) --arrivals $(CLOCK_TREES_BAD)/arrivals.tsv,$(CLOCK_TREES_BAD))
+	@$(call expect_failure,hold_buffers,$(hold_buffer_check) --def $(HOLD_BUFFERS_BAD)/pcmp_bad.def \
+		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/hold_cells.tsv,$(HOLD_BUFFERS_BAD))
