@@ -528,8 +528,9 @@ package pcmp_bench_pkg;
 
     // Words of every segment against the data path reference. TAPS_PER_BRANCH is not
     // visible at the ports, so the first exact segment decides it among 1, 2 and 3.
-    // Word 0 of a run is left out of every match and checked with the rest, so that a
-    // fault in it is reported as such and does not hide the run.
+    // Words 0 to 2 of a run (those that its first pairs reach at three taps a branch) are
+    // left out of every match and checked with the rest, so that a fault in them is
+    // reported as such and does not hide the run.
     function automatic int segment_end(int index);
       for (int next = index + 1; next < segments.size(); next++) begin
         if (segments[next].first_word >= 0)
@@ -548,22 +549,22 @@ package pcmp_bench_pkg;
     endfunction
 
     // The first pair of a segment that starts at word first: every candidate in the window
-    // whose words 1 to 8 match, the one nearest the present distance of the two indices
+    // whose words 3 to 10 match, the one nearest the present distance of the two indices
     function automatic bit search_pair(int s, int first, int count, longint low, longint high,
                                        output longint a0, output longint b0);
       logic [31:0] expected [$];
       int needed;
       longint best;
       bit found;
-      needed = (count < 9) ? count : 9;
+      needed = (count < 11) ? count : 11;
       found = 1'b0;
       best = 0;
-      if (needed < 3)
+      if (needed < 6)
         return 1'b0;
       for (longint a = low; a <= high; a++)
         for (longint b = a + segments[s].b0 - 2; b <= a + segments[s].b0 + 2; b++) begin
           datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
-          if (words_match(expected, first, 1, needed)) begin
+          if (words_match(expected, first, 3, needed)) begin
             longint distance;
             distance = b - a - segments[s].b0;
             if (distance < 0)
@@ -588,11 +589,11 @@ package pcmp_bench_pkg;
       for (int s = 0; s < segments.size() && taps == 0; s++) begin
         first = segments[s].first_word;
         count = segment_end(s) - first;
-        if (!segments[s].exact || first < 0 || count < 5)
+        if (!segments[s].exact || first < 0 || count < 9)
           continue;
         for (int t = 1; t <= 3; t++) begin
-          datapath.run(stimulus, t, segments[s].a0, segments[s].b0, segments[s].step, 5, expected);
-          if (words_match(expected, first, 1, 5))
+          datapath.run(stimulus, t, segments[s].a0, segments[s].b0, segments[s].step, 9, expected);
+          if (words_match(expected, first, 3, 9))
             taps = t;
         end
         if (taps == 0) begin
@@ -630,7 +631,7 @@ package pcmp_bench_pkg;
         else
           base = words.size();
         found = 1'b0;
-        if (segment_end(s) - base < 4) begin
+        if (segment_end(s) - base < 6) begin
           segments[s].first_word = base;
           segments[s].resolved = 1'b1;
           if (segment_end(s) > base)
@@ -655,8 +656,8 @@ package pcmp_bench_pkg;
         segments[s].resolved = 1'b1;
         if (!found) begin
           segments[s].first_word = base;
-          fail($sformatf("%s: segment %s (from word %0d) matches no first pair from ADC index %0d to %0d",
-                         what, segments[s].name, base, segments[s].low, segments[s].high));
+          fail($sformatf("%s: segment %s (from word %0d, engine count %0d) matches no first pair from ADC index %0d to %0d",
+                         what, segments[s].name, base, segments[s].first_sample, segments[s].low, segments[s].high));
           for (int w = base; w < base + 12 && w < words.size(); w++)
             $display("%s: segment %s word %0d is %h", what, segments[s].name, w - base, words[w]);
           if (search_pair(s, base, segment_end(s) - base, segments[s].low - 64, segments[s].high + 64, a0, b0))
@@ -711,7 +712,7 @@ package pcmp_bench_pkg;
         end
         if (mismatches > 3)
           fail($sformatf("%s: segment %s has %0d words that differ", what, segments[s].name, mismatches));
-        if (mismatches > 1 && !words_match(expected, first, 1, (count < 9) ? count : 9)) begin
+        if (mismatches > 3 && !words_match(expected, first, 3, (count < 11) ? count : 11)) begin
           segments[s].b0 = segments[s].b0 - segments[s].a0;
           if (search_pair(s, first, count, segments[s].a0 - 64, segments[s].a0 + 64, a0, b0))
             $display("%s: segment %s matches the first pair at ADC A index %0d, B index %0d instead",

@@ -866,16 +866,16 @@
     endfunction
 
     // TAPS_PER_BRANCH is the value whose expected words match every word seen so far but
-    // the first, which the final comparison checks
+    // the first three, which the final comparison checks
     function automatic void choose_case_taps(string name);
       int candidates;
-      if (case_taps != 0 || words.size() < 2)
+      if (case_taps != 0 || words.size() < 4)
         return;
       candidates = 0;
       for (int t = 3; t >= 1; t--) begin
         bit good;
         good = 1'b1;
-        for (int i = 1; i < words.size() && i < CASE_WORDS; i++)
+        for (int i = 3; i < words.size() && i < CASE_WORDS; i++)
           if (case_phase(t, i) !== {1'b0, words[i]}) begin
             good = 1'b0;
             break;
@@ -886,8 +886,8 @@
         end
       end
       if (candidates == 0) begin
-        fail($sformatf("case %s: the first %0d east-port words match no TAPS_PER_BRANCH (word 1 is %h, expected %h, %h or %h)",
-                       name, words.size(), words[1], case_phase(1, 1), case_phase(2, 1), case_phase(3, 1)));
+        fail($sformatf("case %s: the first %0d east-port words match no TAPS_PER_BRANCH (word 3 is %h, expected %h, %h or %h)",
+                       name, words.size(), words[3], case_phase(1, 3), case_phase(2, 3), case_phase(3, 3)));
         case_taps = 2;
       end else
         $display("case %s: east-port words match TAPS_PER_BRANCH = %0d", name, case_taps);
