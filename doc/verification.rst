@@ -1,0 +1,323 @@
+Verification
+============
+
+The top-level testbench (``tb/pcmp_tb.sv``) drives ``pcmp`` only at its ports and decides every
+result from :doc:`spec` and :doc:`interface`. It is self-checking: each run ends with the line
+``BENCH PASS`` or with one ``BENCH FAIL`` line per fault found, and a watchdog in simulated time
+ends a run that hangs. The same sources run in Verilator (``--binary --timing``, as the sign-off
+runs them) and in the four-state simulator (see ``tools/``).
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/pcmp_tb.sv``
+     - top module: the DUT, the clocks, the two ADC sources, the copies of the DUT's inputs, the
+       run's verdict and the watchdog
+   * - ``tb/pcmp_tb_if.sv``
+     - the port signals and the state of the two ADC sources
+   * - ``tb/pcmp_bench_pkg.sv``
+     - class ``pcmp_bench``: control of the ADC sources, ``phs_ready`` sink, east-port monitor, APB
+       master, register checks and the ledger of words and engine events
+   * - ``tb/pcmp_bench_tests.svh``
+     - the runs, and the interpreter of the reference model's scenarios (``tests/cases``)
+   * - ``tb/pcmp_tb_pkg.sv``
+     - register map, ADC tone generator, and the data path and engine arithmetic of :doc:`spec`
+   * - ``tb/pcmp_port_checks.sv``
+     - assertions at the ports
+   * - ``tb/run_bench.py``
+     - builds the bench in Verilator and runs the runs that ``design.json`` lists
+
+The bench procedures live in a class behind a virtual interface. Verilator inlines every task of a
+module into its callers, and with the bench's tasks in the top module the generated C++ took more
+than half an hour to compile; as class methods they compile in under a minute. Two Verilator
+behaviours shape the top module. It does not wake the DUT's continuous assignments after a write
+through a virtual interface, so the class writes a ``_drive`` copy of each input and a process of
+the top module passes it on. It also wakes such processes only after the time step's NBA updates,
+so the ADC clocks and samples, whose order within a time step matters, come from the top module
+itself: each source presents sample i half a period before the edge that captures it.
+
+How results are checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every word taken at the east port is kept, with the words that the engine took in its count order.
+The bench starts and stops the engine, writes ``NCO_STEP`` and restarts the data path only while both
+ADC clocks are stopped and the pipeline has drained, so the first pair after such a restart is
+known exactly and the engine's samples line up with the east-port words one for one. The ADC clocks
+stop only after whole edges, and every clock runs while its reset is asserted.
+
+Two references check the results. The reference model's scenarios (``tests/cases``, see their
+README) give the expected east-port words, indices and shadow bins, and the ``scenario`` runs replay
+them step by step. The other runs use the bench's own arithmetic, written from :doc:`spec`: a data
+path reference (NCO, mixers, decimators, CORDIC and unwrap) that turns the ADC samples driven into
+the expected words, and an engine reference that replays the engine's samples with the restarts,
+swaps and loads placed at the counts that the DUT reports in ``RESTART_COUNT`` and ``SWAP_COUNT``.
+Both agree with the reference model on the same inputs (words for T = 1, 2 and 3, and bins across
+the wrap of n with a swap and a restart). Resets are placed away from the ADC clock edges, because
+the bench counts the edges after a reset's end and an edge at the same instant would leave it open
+whether it counts. ``TAPS_PER_BRANCH`` cannot be seen at the ports, so each run takes the value (1, 2 or 3) whose
+words match the words received from the fourth on, and holds every word to it.
+
+Where the alignment cannot be predicted from the specification, the bench searches for it and says
+so in its output:
+
+- After an ADC reset or a host restart in mid-traffic, and after a core reset while the ADCs run,
+  the first pair of the new run is unknown. The bench searches the ADC indices from the one at the
+  reset to the one a few sample times after the restart ended, with the B index within two of the
+  A index, for the pair whose words 3 to 10 match (the first three are the ones that the run's
+  first pairs reach, and are compared afterwards with all the others), and then holds the whole run
+  to it. A pair that contains a sample written before the third ADC edge after its reset fails.
+- The new run's first word is the sample at ``RESTART_COUNT``. Words that the east port delivers
+  after the last sample before the restart and ahead of the new run were inside the data path when
+  the restart began; :doc:`spec` (Restarts, step 1) has them discarded, so each one is reported.
+  After a core reset the run may start a few words late (the power-on restart of the ADC domains
+  can cut the first run short); those words are only listed.
+- Two changes of half written back to back inside a burst leave only the second boundary in
+  ``SWAP_COUNT``. The bench tries every count between the burst sample and that boundary for the
+  first one, and passes if one of them gives the shadow bins read.
+
+Runs
+----
+
+The runs that ``design.json`` gives the sign-off are listed below with what they check and which
+finding of :doc:`design_review` they cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - review
+   * - ``+test=scenario +case=workload``
+     - sustained workload of the reference model: 32,768 pairs at full rate, every east-port word, a
+       swap and every shadow bin and index of both halves against the model; prints
+       ``FIGURE throughput_pct`` (words times 16 times 100 over the pairs offered, after the drain)
+       and ``FIGURE fifo_overflows`` (the two FIFO overflow counts read over APB)
+     -
+   * - ``+test=scenario +case=burst_2p28,burst_2p32,burst_2p36``
+     - n loaded below 2^28, 2^32 and 2^36, a swap written while the engine works through the burst,
+       shadow reads at once, then a swap back; words, bins and indices against the model
+     - R1, R2
+   * - ``+test=scenario +case=restart``
+     - host restart and ADC A reset between runs, engine stop and start; words, bins, restart indices
+       and the restart flag against the model
+     - R3, R9
+   * - ``+test=resets``
+     - the four resets together at their minimum lengths from the start state, then each alone in
+       mid-traffic at its minimum length with an access in the first cycle after it ends, then all
+       four together in mid-traffic; register values after a core reset, ``pslverr`` at once during
+       it, bins reading zero after it, registers and stream unchanged by ``presetn``, restart index
+       and flag of the shadow half after ADC resets
+     - R9
+   * - ``+test=preset_cycles``
+     - ``presetn`` in each pclk cycle of a ``HALF`` write, the retry in the first cycle after it and
+       a shadow read (all 256 bins in every fourth cycle and the last, octaves 0 and 1 otherwise); ``presetn`` in each cycle of a register write (the write happens whole or not
+       at all); ``presetn`` while a shadow read and while a second change of half wait behind the
+       swap of the longest burst, then a read of ``ID`` that must not take the stale acknowledge
+     - R4
+   * - ``+test=core_reset_cycles``
+     - ``core_rst_n`` in each pclk cycle of a register write and of a read: the write is never carried
+       out after the reset, the read returns ``ID`` or ``pslverr``, registers hold their reset values
+     - R8
+   * - ``+test=adc_reset_burst``
+     - an ADC reset (A, B, then both) at its minimum length 0 to 7 ADC cycles after the longest burst
+       reached the queue; the restart comes after the queued samples, no queue drop, bins against the
+       engine reference
+     - R3
+   * - ``+test=swap_burst``
+     - a swap inside the longest burst with every shadow bin read at once, two changes of half back
+       to back inside a burst, shadow reads during a burst with no swap pending
+     - R2
+   * - ``+test=big_difference``
+     - phase ramps up and down so that second differences pass 2^23 and reach the bins whole; an
+       engine stop and start is a restart (fill counts cleared, indices latched, flag set)
+     -
+   * - ``+test=backpressure``
+     - ``phs_ready`` low for 7 sample times three times without loss; a host restart and an ADC reset
+       while a word is offered and ``phs_ready`` is low (the word holds); a stall of 20 sample times
+       drops new words, counts them, keeps the order, and the engine still takes the dropped words
+     -
+   * - ``+test=apb_errors``
+     - ``pslverr`` for unmapped addresses (reading 0), read-only registers, bin words and ``N`` while
+       the engine runs, with nothing changed; byte strobes; ``STATUS`` write-one-to-clear; FIFO
+       overflow counts and bits when one ADC runs alone, cleared by that ADC's reset
+     -
+   * - ``+test=counter``
+     - bursts at 2^28 and 2^32 and the wrap at 2^36 with swaps just before and after the wrap;
+       ``N``, ``COUNT`` (64 bits, across the wrap of n), swap and restart indices, bins
+     - R1
+
+Assertions at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/pcmp_port_checks.sv`` holds the checks that need no knowledge of the inside. The two
+concurrent properties use the non-overlapping implication as the SVA overview describes it
+(overview of immediate and concurrent assertions, sections 3.3 and 3.4). The reset and response
+checks are immediate checks in clocked processes: they compare values at one instant, which is
+what an immediate assertion is for, and the reset checks sample 1 ps after the reset's edge so
+that they see the settled value rather than the value within the time step (the comparison of
+immediate, deferred and concurrent assertions, sections 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - offered word holds
+     - ``phs_valid && !phs_ready |=> phs_valid && $stable(phs_data)``
+   * - no word during a core reset
+     - ``phs_valid`` is 0 whenever ``core_rst_n`` is 0
+   * - no APB completion during ``presetn``
+     - ``pready`` is 0 whenever ``presetn`` is 0
+   * - known outputs
+     - ``phs_valid``, ``pready``, ``pslverr`` and offered data are never unknown out of reset; read
+       data is known when a read completes without error
+   * - error with completion
+     - ``pslverr`` only with ``pready``, and a read that ends with ``pslverr`` returns 0
+   * - bench's own APB
+     - a transfer holds address and direction until ``pready``; setup is followed by access
+
+Results
+-------
+
+The runs were made on the RTL as it stood with ``TAPS_PER_BRANCH`` = 3, in Verilator by the
+sign-off and in the four-state simulator, each run on its own:
+
+- ``signoff run signoff/pcmp.toml --only design,bench --out build/signoff-bench`` (Verilator; the
+  12 runs took 22 s together, within the 40 s budget)
+- ``python3 tb/run_bench.py`` (the same build and runs, outside the sign-off)
+- the four-state run and the random start of each run in the simulator, with the file list of
+  ``design.json`` and the kit's cell models (the commands are in ``tools/``)
+
+Verilator starts every register at zero. The four-state run starts them unknown, and the random
+start draws them (two-state, the DUT only, seed 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator
+     - four-state
+     - random start
+   * - ``scenario``, ``workload``
+     - fail (F1)
+     - pass
+     - fail (F5)
+   * - ``scenario``, bursts
+     - fail (F1)
+     - pass
+     - not run
+   * - ``scenario``, ``restart``
+     - fail (F1)
+     - fail (F2)
+     - not run
+   * - ``resets``
+     - fail (F1)
+     - pass
+     - fail (F5)
+   * - ``preset_cycles``
+     - pass
+     - pass
+     - fail (F5)
+   * - ``core_reset_cycles``
+     - pass
+     - pass
+     - pass
+   * - ``adc_reset_burst``
+     - fail (F3)
+     - pass
+     - not run
+   * - ``counter``
+     - pass
+     - pass
+     - not run
+   * - ``swap_burst``
+     - pass
+     - pass
+     - not run
+   * - ``big_difference``
+     - pass
+     - pass
+     - not run
+   * - ``backpressure``
+     - pass
+     - pass
+     - not run
+   * - ``apb_errors``
+     - fail (F4)
+     - fail (F4)
+     - not run
+
+The workload gives ``FIGURE throughput_pct 100.00`` and ``FIGURE fifo_overflows 0`` in both
+simulators (2,048 words for 32,768 pairs offered), but its bins match the reference model only in
+the four-state run. Every failing run stays in the list and is kept open in ``tb/pending`` with its
+cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - case
+     - what is seen at the ports
+   * - F1
+     - every ``scenario`` run, ``resets`` (run after power-on), in Verilator only
+     - From an all-zero start the first words after the power-on reset are wrong, and the bins that
+       take them differ. The first word of the workload is ``0xFFFFFFCC`` where the model has
+       ``0xFFFFFFDE``; it equals the output with the first pair left out of the first decimator
+       output. With Verilator's all-ones or random start (``+verilator+rand+reset+1`` or ``2``) the
+       same build passes, so some state that the first pair meets is set by the start state rather
+       than by the reset.
+   * - F2
+     - ``scenario``, ``restart``, in the four-state run and from a random start
+     - After ``RUN`` = 0 the data path should run on untouched, but from word 768 (the first word
+       streamed with the engine stopped) every word differs from the model, first by about
+       ``0x2E6A`` and then by a fixed ``0x6CFC``.
+   * - F3
+     - ``adc_reset_burst`` with ``+seed=4``, round 7 (both ADC resets together, seven ADC cycles after
+       the burst), in Verilator; seeds 11 to 13 pass
+     - ``RESTART_COUNT`` moves to 535, so the engine restarted, but the east-port words after it
+       go on with the old run instead of starting a new one, and ``COUNT`` ends two samples above the
+       words seen.
+   * - F4
+     - ``apb_errors``, both simulators
+     - FIFO A overflows (count 24 as expected) while ADC B stands still; after the host restart the
+       words do not match the pairs offered, and when ADC B then runs alone for 40 samples FIFO B
+       counts 14 overflows instead of 24, and FIFO A overflows again. The restart leaves FIFO A's
+       samples in place (:doc:`spec`, Restarts, step 3 flushes the FIFOs on their read sides).
+   * - F5
+     - ``resets``, ``preset_cycles`` and the workload from a random start
+     - Right after the power-on reset ``NCO_STEP``, the drop counters, ``N`` and the swap and restart
+       indices read the random start values. The four-state run and starts of all zeros or all ones
+       pass. A likely cause is that an asynchronous reset in RTL acts on a falling edge: a reset
+       synchronizer that starts low gives no edge, and registers behind a clock that does not run
+       during the reset keep their start values. This is not shown to be a fault of the design, but
+       the same start is what the sign-off's netlist simulations use.
+
+One earlier fault is no longer seen on the present RTL: words that left the east port after an ADC
+reset had begun, without the engine taking them.
+
+Not covered
+-----------
+
+- Bins of octaves 28 to 31 never receive a term in a run: a term needs 16 updates of the octave
+  after a restart, 2^32 samples for octave 28. The runs check these octaves' bursts, slots and the
+  empty bins only; the slot arithmetic of every octave across 2^32, 2^35 and the wrap is covered by
+  the reference model's own tests.
+- Saturation of a bin (2^64 - 1) and the banks' saturation bits need about 100,000 words
+  (``tests/cases/saturation``, about 20 ms of simulated time), too long for the sign-off's budget.
+- Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
+  update steps through its eight lags in order), so the forwarding of the bank pipeline is covered
+  by the protocol model only (design review R5).
+- A full sample queue cannot be provoked at the ports (the peak is below 16), so ``QUEUE_DROPS`` is
+  checked only as zero and as a register that a write sets.
+- An ADC sample offered in the first or second edge after an ADC reset is not written; the runs see
+  this only where the search finds the first pair of the new run.
+- ``tests/cases/saturation`` is not among the runs (see above), and no run loads two swaps between
+  reads of ``SWAP_COUNT`` except ``swap_burst``, which searches the first boundary.
+- The passing runs have not yet been held against mutants of the RTL (the sign-off's mutant check
+  was not run), so that they fail on a planted fault is shown only by the faults above.
+- The scan ports are held in the functional mode.
