@@ -51,6 +51,7 @@ module mtau (
 );
 
   logic        restart_begin;
+  logic        busy_now;
   logic        restart_done;
   logic        accepting;
   logic        offered;
@@ -127,7 +128,19 @@ module mtau (
   );
 
   assign engine_running = engine_run && !restarting;
-  assign engine_busy = !queue_empty || square_in_flight != 4'd0 || bin_busy != 2'd0;
+
+  // Registered, so that the end of a drain does not reach the data path's clear through the
+  // queue pointers in one cycle. No sample is taken in the cycle that triggers a restart, so the
+  // registered level is up to date once the restart has begun.
+  assign busy_now = !queue_empty || square_in_flight != 4'd0 || bin_busy != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+    end else begin
+      engine_busy <= busy_now;
+    end
+  end
 
   // Samples taken; a sample that comes with the change of half is the first after the boundary
   assign offered = sample_valid && accepting;

@@ -1,9 +1,9 @@
 // Restart control of the data path and the engine.
-// A host restart or an ADC domain going into reset stops the data path, and an engine start after a
-// stop restarts the engine alone. Either way the engine takes no sample until the queue and both
-// bank pipelines are empty (and, for the data path, both ADC domains are back). The restart then
-// clears the fill counts, latches the indices and, for the data path, pulses the clear before the
-// data path runs again.
+// A host restart or an ADC domain going into reset stops the data path and clears it in the same
+// cycle, so that no word still inside it reaches the east port or the engine. An engine start after
+// a stop restarts the engine alone. Either way the engine takes no further sample until the queue
+// and both bank pipelines are empty (and, for the data path, both ADC domains are back). The restart
+// then clears the fill counts and latches the indices, and the data path runs again.
 module mtau_restart (
   input  logic clk,
   input  logic rst_n,
@@ -68,11 +68,13 @@ module mtau_restart (
     end
   end
 
-  // Samples are taken while the engine runs and no restart has begun
-  assign accepting = engine_run && run_seen && !restarting && !datapath_stop;
+  // Samples are taken while the engine runs and no restart is under way. A word that leaves the
+  // data path in the cycle that stops it was formed before the stop, and the engine takes it.
+  assign accepting = engine_run && run_seen && !restarting;
 
-  // The data path starts once both ADC domains have left the core reset, and stops for a restart
-  assign datapath_run = settled && alive && !datapath_stopped;
-  assign datapath_clear = restart_done && datapath_stopped;
+  // The data path starts once both ADC domains have left the core reset. A restart stops it, and
+  // clears it in its first cycle; nothing enters it until it runs again.
+  assign datapath_run = settled && alive && !datapath_stopped && !datapath_stop;
+  assign datapath_clear = datapath_stop && !datapath_stopped;
 
 endmodule

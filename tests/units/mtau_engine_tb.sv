@@ -113,6 +113,7 @@ module mtau_engine_tb;
   int           next_word = 0;
   int           cycle = 0;
   logic [1:0]   saturated = 2'd0;
+  logic         alive_before = 1'b1;
 
   task automatic fail(input string message);
     $display("%0t: %s", $time, message);
@@ -143,6 +144,15 @@ module mtau_engine_tb;
       if (datapath_clear && datapath_run) begin
         fail("the data path is cleared while it runs");
       end
+      // A data path restart clears the data path in the cycle that starts it
+      if ((host_restart || (alive_before && !(adc_a_alive && adc_b_alive))) && !restarting
+          && !(datapath_clear && !datapath_run)) begin
+        fail("a data path restart that does not stop and clear the data path at once");
+      end
+      if (datapath_clear && !(host_restart || (alive_before && !(adc_a_alive && adc_b_alive)))) begin
+        fail("a data path clear without a restart starting");
+      end
+      alive_before = adc_a_alive && adc_b_alive;
       if (bin_read_ack && !bin_read_req) begin
         fail("an acknowledge without a request");
       end
