@@ -31,8 +31,9 @@ def test_committed_cases_are_current():
     with tempfile.TemporaryDirectory() as name:
         folder = pathlib.Path(name)
         regenerate(folder)
+        # other generators keep their cases beside these; a scenario has a steps file
         assert sorted(path.name for path in folder.iterdir()) == \
-            sorted(path.name for path in CASES.iterdir() if path.is_dir())
+            sorted(path.name for path in CASES.iterdir() if (path / "steps.hex").exists())
         assert not differing_files(folder, CASES)
 
 
