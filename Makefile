@@ -11,18 +11,28 @@ PYTHON ?= python3
 -include $(filter-out flow/synth.mk,$(wildcard flow/*.mk))
 -include protocol/model.mk
 
-.PHONY: help ci tables vectors model-tests bench-signoff
+.PHONY: help ci ci-bench ci-equiv tables vectors model-tests bench-signoff
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
 	@echo "make signoff   full rebuild to GDS and sign-off"
 	@echo "make model     protocol models (outside CI)"
 
+# CI: the bench and mutants by sign-off, the reference model's own tests, the flow through global placement
+# with its checks, equivalence of the placed netlist, and the early sign-off of the placed layout
+ci: ci-bench model-tests layout-ci ci-equiv layout-signoff-early
+
+ci-bench:
+	signoff run signoff/pcmp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+ci-equiv: $(BUILD)/flow/4_place.v
+	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
+
 tables:
 	$(PYTHON) model/gen_tables.py
 
 model-tests:
-	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) model/tests/run_tests.py
 
 bench-signoff:
 	signoff run signoff/pcmp.toml --only lock,design,bench --out $(BUILD)/signoff-bench
