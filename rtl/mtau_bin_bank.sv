@@ -1,10 +1,9 @@
 // Read-add-write pipeline of one bin bank, its valid bits and its host reads.
 // An update's address reaches port 1 of both macros at edge t, the read data is registered at t + 1,
-// the saturating 64-bit sum at t + 2, and port 0 writes it from t + 3. Updates issued at t - 1 to
-// t - 3 are not yet in the macro when an update reads, so the add takes the youngest of their sums
-// that has the same address instead. A host read waits at the bank's issue stage for a cycle in which
-// no step issues, or stalls the issue once after 16 busy cycles, and its slot reaches port 1 three
-// cycles later with the updates.
+// the saturating 64-bit sum at t + 2, and port 0 writes it from t + 3; the add takes the youngest sum
+// of the same address among the updates issued at t - 1 to t - 3, which the macro does not yet hold.
+// A host read takes a cycle in which the bank's scheduler issues no step, or stalls it once after
+// 16 busy cycles, and its slot reaches port 1 three cycles later in step with the updates.
 module mtau_bin_bank (
   input  logic        clk,
   input  logic        rst_n,

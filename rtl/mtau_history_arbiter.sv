@@ -1,9 +1,8 @@
-// History port arbiter of the two banks.
-// Each cycle one bank leads and the other follows, alternating every cycle. A step's two reads take
-// port 1 of their macro, or port 0 when port 1 is already taken, and the write of x(j) with lag 9
-// takes port 0. The leading bank always gets its ports, because one step's accesses never collide
-// (its reads share a macro only for m = 8 and 12, and never touch the macro of its write). The
-// following bank's step issues only if all of its ports are still free, else it waits.
+// History port arbiter of the two banks, which lead in turn, one cycle each.
+// A step's two reads take port 1 of their macro, or port 0 when port 1 is already taken, and the
+// write of x(j) with lag 9 takes port 0. The leading bank always gets its ports, because one step's
+// accesses never collide (its reads share a macro only for m = 8 and 12, and never touch the macro
+// of its write); the following bank's step issues only if all of its ports are still free.
 module mtau_history_arbiter (
   input  logic             clk,
   input  logic             rst_n,

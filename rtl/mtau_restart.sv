@@ -1,9 +1,9 @@
 // Restart control of the data path and the engine.
-// A host restart or an ADC domain going into reset stops the data path and clears it in the same
-// cycle, so that no word still inside it reaches the east port or the engine. An engine start after
-// a stop restarts the engine alone. Either way the engine takes no further sample until the queue
-// and both bank pipelines are empty (and, for the data path, both ADC domains are back). The restart
-// then clears the fill counts and latches the indices, and the data path runs again.
+// A host restart or an ADC domain going into reset stops and clears the data path in one cycle, so
+// that no word still inside it reaches the east port, and an engine start after a stop restarts the
+// engine alone. Either way the engine takes no further sample until the queue and both bank
+// pipelines are empty and, for the data path, both ADC domains are back; the restart then clears
+// the fill counts and latches the indices, and the data path runs again.
 module mtau_restart (
   input  logic clk,
   input  logic rst_n,

@@ -1,8 +1,8 @@
 // Lag-step scheduler of one bank (PARITY 0 takes the even octaves, 1 the odd ones).
-// The bank walks the queue in order. For each sample n it offers eight lag steps for each of its
-// octaves up to tz(n[31:0]), lowest octave first, and a step issues when the history arbiter grants
-// its ports. The sample's entry is left after the last step, or at once when it has no octave of
-// this bank, which costs a cycle. The fill counts of the bank's sixteen octaves live here.
+// For each queued sample n in turn it offers eight lag steps for each of its octaves up to
+// tz(n[31:0]), lowest octave first, and a step issues when the history arbiter grants its ports.
+// A sample without an octave of this bank is passed over in one cycle. The fill counts of the
+// bank's sixteen octaves live here.
 module mtau_scheduler #(
   parameter logic PARITY = 1'b0
 ) (

@@ -1,10 +1,8 @@
 // Second difference and its square for one bank, one step per cycle.
 // An issued step waits two cycles for its history words, forms d = x(j) - 2 x(j - m) + x(j - 2m)
-// modulo 2^32, and squares it over two more stages. The square uses c = d xor sign, so that
-// d^2 = c^2 + sign * (2c + 1) with c below 2^31. c^2 is built from 8-bit digits, and the ten digit
-// products pack into four rows that a carry-save tree adds with the correction row. The bin
-// address of each step and the bank's host-read slots travel alongside and leave at stage 3,
-// where the bin pipeline takes them; the square follows two cycles later.
+// and squares it over two more stages as c^2 + sign * (2c + 1), with c = d xor sign below 2^31 and
+// c^2 built from the products of its 8-bit digits. The bin address and the host-read slots travel
+// alongside and leave at stage 3 for the bin pipeline, two cycles ahead of the square.
 module mtau_square (
   input  logic        clk,
   input  logic        rst_n,
@@ -87,7 +85,7 @@ module mtau_square (
   row_t [1:0]  level2;
   row_t [1:0]  level3;
 
-  // Stage 1 and 2: history read in flight
+  // Step flags of every stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_update <= 1'b0;

@@ -347,6 +347,12 @@ module mtau_engine_tb;
     repeat (4) next_cycle();
     rst_n = 1'b1;
     repeat (4) next_cycle();
+    // In a four-state simulator every output is known once the reset has acted
+    if ($isunknown({bin_read_ack, datapath_run, datapath_clear, swap_pending, shadow_half, engine_running,
+                    engine_busy, restarting, shadow_restart_flag, queue_drop_event, even_saturated_event,
+                    odd_saturated_event, n, count, swap_n, swap_count, restart_n, restart_count})) begin
+      fail("an output is unknown after the reset");
+    end
 
     for (int index = 0; index < MAX_STEPS; index++) begin
       logic [7:0]  opcode;
