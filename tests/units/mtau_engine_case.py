@@ -29,6 +29,7 @@ RESTART = 0x07
 ALIVE = 0x08
 PRELOAD = 0x09
 READS = 0x0A
+FLOOD = 0x0B
 END = 0x00
 
 N_MASK = (1 << 36) - 1
@@ -138,6 +139,11 @@ class Scenario:
         self.engine.check_history = False
         self.engine.history = [[None] * 32 for _ in range(OCTAVES)]
         self.step(PRELOAD)
+
+    def flood(self, count, period):
+        """Words faster than the engine takes them: the testbench checks the drops against n."""
+        self.words += [self.rng.getrandbits(32) for _ in range(count)]
+        self.step(FLOOD, count, period)
 
     def reads(self, value):
         self.step(READS, value)
@@ -281,6 +287,16 @@ def swap_after_gap(seed):
     return scenario
 
 
+def overflow(seed):
+    """A full queue through the burst at 2^32; no bin is compared afterwards."""
+    scenario = Scenario(seed)
+    scenario.load_n((1 << 32) - 8)
+    scenario.run(1)
+    scenario.flood(200, 4)
+    scenario.drain()
+    return scenario
+
+
 def empty_interval(seed):
     """Two swaps with no sample between them: the shadow must read zero, not data two swaps back."""
     scenario = Scenario(seed)
@@ -313,6 +329,7 @@ SCENARIOS = {
     "restarts": lambda: restarts(5),
     "empty_interval": lambda: empty_interval(3),
     "swap_after_gap": lambda: swap_after_gap(9),
+    "overflow": lambda: overflow(4),
 }
 
 

@@ -20,6 +20,7 @@ module mtau_engine_tb;
   localparam logic [7:0] ALIVE = 8'h08;
   localparam logic [7:0] PRELOAD = 8'h09;
   localparam logic [7:0] READS = 8'h0A;
+  localparam logic [7:0] FLOOD = 8'h0B;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -110,6 +111,7 @@ module mtau_engine_tb;
   int           clears = 0;
   int           queue_peak = 0;
   int           model_peak = 0;
+  int           flood_drops = 0;
   int           next_word = 0;
   int           cycle = 0;
   logic [1:0]   saturated = 2'd0;
@@ -308,6 +310,33 @@ module mtau_engine_tb;
     end
   endtask
 
+  // Words faster than the engine can take them: every word is either queued or dropped, and only
+  // the queued ones advance n and the count
+  task automatic flood(input int total, input int period_halves);
+    logic [35:0] n_before;
+    logic [63:0] count_before;
+    int          drops_before;
+    int          peak_before;
+    n_before = n;
+    count_before = count;
+    drops_before = drops;
+    peak_before = queue_peak;
+    queue_peak = 0;
+    take_words(total, period_halves);
+    wait_idle();
+    if (drops == drops_before) fail("the flood dropped nothing");
+    if (queue_peak != 16) fail($sformatf("the flood filled the queue to %0d, not 16", queue_peak));
+    if (36'(n - n_before) != 36'(total - (drops - drops_before))) begin
+      fail($sformatf("n advanced by %0d for %0d words and %0d drops", 36'(n - n_before), total, drops - drops_before));
+    end
+    if (count - count_before != 64'(total - (drops - drops_before))) begin
+      fail("the count does not match the words taken");
+    end
+    $display("mtau engine: the flood of %0d words dropped %0d", total, drops - drops_before);
+    flood_drops += drops - drops_before;
+    queue_peak = peak_before;
+  endtask
+
   task automatic preload();
     // Every fill count at its limit and every history word zero, as the model's preload
     for (int index = 0; index < 16; index++) begin
@@ -420,6 +449,7 @@ module mtau_engine_tb;
           end
         end
         PRELOAD: preload();
+        FLOOD: flood(int'(arg0), int'(arg1));
         READS: begin
           background_reads = arg0[0];
           next_cycle();
@@ -435,9 +465,9 @@ module mtau_engine_tb;
              bins_checked, background_checked, longest_read);
     $display("mtau engine: queue peak %0d (cycle model %0d), %0d drops, %0d words", queue_peak, model_peak,
              drops, next_word);
-    if (drops != 0) fail("the sample queue dropped words");
+    if (drops != flood_drops) fail("the sample queue dropped words");
     if (queue_peak > model_peak + 1) fail("the queue is deeper than the cycle model's");
-    if (bins_checked == 0) fail("no bin was checked");
+    if (bins_checked == 0 && flood_drops == 0) fail("no bin was checked");
     if (errors != 0) begin
       $display("UNIT FAIL: %0d errors", errors);
     end else begin

@@ -29,7 +29,8 @@ BENCHES = {
     "mtau_engine_tb": (ENGINE,
                        [(name, [], name) for name in ("burst_2p32", "burst_2p32_fast", "burst_2p31",
                                                       "burst_2p36", "burst_preload", "saturation",
-                                                      "restarts", "empty_interval", "swap_after_gap")]),
+                                                      "restarts", "empty_interval", "swap_after_gap",
+                                                      "overflow")]),
 }
 
 
