@@ -119,6 +119,7 @@ module mtau (
     .host_restart   (host_restart),
     .engine_run     (engine_run),
     .engine_busy    (engine_busy),
+    .queue_drop     (queue_drop_event),
     .restart_begin  (restart_begin),
     .restart_done   (restart_done),
     .restarting     (restarting),

@@ -1,7 +1,7 @@
 // Restart control of the data path and the engine.
 // A host restart or an ADC domain going into reset stops and clears the data path in one cycle, so
-// that no word still inside it reaches the east port, and an engine start after a stop restarts the
-// engine alone. Either way the engine takes no further sample until the queue and both bank
+// that no word still inside it reaches the east port. An engine start after a stop, and a sample
+// dropped by a full queue, which leaves a gap in the history, restart the engine alone. Either way the engine takes no further sample until the queue and both bank
 // pipelines are empty and, for the data path, both ADC domains are back; the restart then clears
 // the fill counts and latches the indices, and the data path runs again.
 module mtau_restart (
@@ -13,6 +13,7 @@ module mtau_restart (
   input  logic host_restart,
   input  logic engine_run,
   input  logic engine_busy,
+  input  logic queue_drop,
 
   output logic restart_begin,
   output logic restart_done,
@@ -28,6 +29,7 @@ module mtau_restart (
   logic datapath_stopped;
   logic engine_restart;
   logic engine_start;
+  logic engine_trigger;
   logic datapath_stop;
 
   // The alive levels leave reset synchronously but fall at once with an ADC reset. Every use below
@@ -37,8 +39,9 @@ module mtau_restart (
 
   // Triggers
   assign engine_start = engine_run && !run_seen;
+  assign engine_trigger = engine_start || queue_drop;
   assign datapath_stop = host_restart || (settled && !alive);
-  assign restart_begin = (engine_start || datapath_stop) && !restarting;
+  assign restart_begin = (engine_trigger || datapath_stop) && !restarting;
   assign restarting = datapath_stopped || engine_restart;
 
   // The restart ends once nothing is left in the engine
@@ -60,7 +63,7 @@ module mtau_restart (
       end else if (restart_done) begin
         datapath_stopped <= 1'b0;
       end
-      if (engine_start || datapath_stop) begin
+      if (engine_trigger || datapath_stop) begin
         engine_restart <= 1'b1;
       end else if (restart_done) begin
         engine_restart <= 1'b0;

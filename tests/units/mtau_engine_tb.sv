@@ -112,6 +112,7 @@ module mtau_engine_tb;
   int           queue_peak = 0;
   int           model_peak = 0;
   int           flood_drops = 0;
+  int           taken = 0;
   int           next_word = 0;
   int           cycle = 0;
   logic [1:0]   saturated = 2'd0;
@@ -134,6 +135,7 @@ module mtau_engine_tb;
     cycle++;
     if (rst_n) begin
       drops += int'(queue_drop_event);
+      taken += int'(dut.take);
       clears += int'(datapath_clear);
       saturated |= {odd_saturated_event, even_saturated_event};
       even_depth = int'(5'(dut.u_queue.write_pointer - dut.g_bank[0].u_scheduler.read_pointer));
@@ -310,29 +312,33 @@ module mtau_engine_tb;
     end
   endtask
 
-  // Words faster than the engine can take them: every word is either queued or dropped, and only
-  // the queued ones advance n and the count
+  // Words faster than the engine can take them. The first drop restarts the engine, which then
+  // ignores words until it has drained; only the queued words advance n and the count.
   task automatic flood(input int total, input int period_halves);
     logic [35:0] n_before;
     logic [63:0] count_before;
     int          drops_before;
+    int          taken_before;
     int          peak_before;
     n_before = n;
     count_before = count;
     drops_before = drops;
+    taken_before = taken;
     peak_before = queue_peak;
     queue_peak = 0;
     take_words(total, period_halves);
     wait_idle();
     if (drops == drops_before) fail("the flood dropped nothing");
     if (queue_peak != 16) fail($sformatf("the flood filled the queue to %0d, not 16", queue_peak));
-    if (36'(n - n_before) != 36'(total - (drops - drops_before))) begin
-      fail($sformatf("n advanced by %0d for %0d words and %0d drops", 36'(n - n_before), total, drops - drops_before));
+    if (36'(n - n_before) != 36'(taken - taken_before) || count - count_before != 64'(taken - taken_before)) begin
+      fail($sformatf("n advanced by %0d and the count by %0d for %0d words queued", 36'(n - n_before),
+                     count - count_before, taken - taken_before));
     end
-    if (count - count_before != 64'(total - (drops - drops_before))) begin
-      fail("the count does not match the words taken");
+    if (restart_count <= count_before || restart_count > count) begin
+      fail("the queue drop did not restart the engine");
     end
-    $display("mtau engine: the flood of %0d words dropped %0d", total, drops - drops_before);
+    $display("mtau engine: a flood of %0d words, %0d queued and %0d dropped by the full queue", total,
+             taken - taken_before, drops - drops_before);
     flood_drops += drops - drops_before;
     queue_peak = peak_before;
   endtask
