@@ -116,7 +116,7 @@ detailed_placement
 check_placement
 
 # trees below the muxes
-clock_tree_synthesis -buf_list $CLOCK_BUFFERS -max_skew $CLOCK_MAX_SKEW
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -max_skew $CLOCK_MAX_SKEW -load_ratio $CLOCK_LOAD_RATIO
 report_cts -out_file $FLOW_DIR/6_clock.cts.rpt
 
 # The trunk's nets are held only while the tree is built, so that antenna repair may still add diodes to them.

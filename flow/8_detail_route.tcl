@@ -14,6 +14,9 @@ set_dont_use $DONT_USE_CELLS
 detailed_route -output_drc $FLOW_DIR/8_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
+# area before the fill, which would count as cells
+report_utilization $FLOW_DIR/8_route.area
+
 filler_placement $FILL_CELLS
 global_connect
 check_placement
@@ -27,5 +30,4 @@ write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $FLOW_DIR
 
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
 set slacks [report_scene_slacks $FLOW_DIR/8_route.slack]
-report_utilization $FLOW_DIR/8_route.area
 report_figures $FLOW_DIR/8_route.figures detailed_route $slacks - [drc_markers $FLOW_DIR/8_route.check_drc.rpt]
