@@ -37,6 +37,25 @@ def drop_outputs(text, names):
     return text
 
 
+def bypass_lockups(text):
+    """Replace each scan lockup latch by a buffer.
+
+    A lockup latch only passes a chain from one clock domain to the next, and its output reaches only
+    scan data pins and scan_out, which the held scan_en and the dropped outputs take out of the
+    comparison. The RTL has no such latch, so eqcheck would find it unpaired.
+    """
+    cell = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+\s+(scan_lockup_\w+)\s*\((.*?)\);", re.S)
+
+    def buffer(match):
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", match.group(2).strip(), re.S))
+        if set(pins) != {"D", "Q", "GATE_N"}:
+            sys.exit(f"eqcheck job: lockup {match.group(1)} has pins {sorted(pins)}")
+        # an escaped name ends at white space, so keep one after each
+        return f"sky130_fd_sc_hd__buf_1 {match.group(1)} (.A({pins['D']} ), .X({pins['Q']} ));"
+
+    return cell.subn(buffer, text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -79,6 +98,8 @@ def main():
 
     with open(args.netlist) as handle:
         netlist = drop_outputs(handle.read(), scan_outputs)
+    netlist, lockups = bypass_lockups(netlist)
+    print(f"eqcheck job: {lockups} scan lockup latches compared as buffers")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
 
