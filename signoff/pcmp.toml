@@ -1,5 +1,6 @@
 # Sign-off of pcmp, flat, at the top level
-include = "signoff/pcmp.limits.toml"
+# the feed points at the ends of the straps come from the layout flow
+include = ["signoff/pcmp.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 [files]
