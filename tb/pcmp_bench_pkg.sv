@@ -101,6 +101,7 @@ package pcmp_bench_pkg;
     typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
     ready_mode_t ready_mode;
     int          stall_left;
+    int          drain_left;
 
     task automatic ready_source();
       forever begin
@@ -109,9 +110,16 @@ package pcmp_bench_pkg;
         READY_HIGH: vif.phs_ready_drive = 1'b1;
         READY_LOW: vif.phs_ready_drive = 1'b0;
         default: begin
+          // Each stall is followed by 128 ready cycles, so that the output FIFO drains and the
+          // stalls stay inside the interface's no-loss envelope (7 sample times low, then drained).
           if (stall_left > 0) begin
             stall_left--;
             vif.phs_ready_drive = 1'b0;
+            if (stall_left == 0)
+              drain_left = 128;
+          end else if (drain_left > 0) begin
+            drain_left--;
+            vif.phs_ready_drive = 1'b1;
           end else if ($urandom_range(63) == 0) begin
             stall_left = int'($urandom_range(64, 1));
             vif.phs_ready_drive = 1'b0;
@@ -844,6 +852,7 @@ package pcmp_bench_pkg;
       adc_start_delay = real'($urandom_range(12400, 100)) / 1000.0;
       ready_mode = READY_HIGH;
       stall_left = 0;
+      drain_left = 0;
       vif.phs_ready_drive = 1'b1;
       vif.paddr_drive = 12'd0;
       vif.pwdata_drive = 32'd0;
