@@ -21,14 +21,15 @@ it. The runs are named as in :doc:`verification`.
      - serious
      - 36-bit n with slot ``n[k+4:k]`` and tz over the low 32 bits; a 5-bit fill count per octave,
        cleared at a restart; 36-bit load, swap and restart indices.
-     - model test of slots and fill counts across 2^32, 2^35 and 2^36; bench run ``bursts``
+     - model test ``test_r1_slots``; bench runs ``counter`` and ``scenario`` (``burst_2p28``,
+       ``burst_2p32``, ``burst_2p36``)
    * - R2
      - A swap written just after the longest burst: updates of older samples still reach the old
        half, a shadow read misses terms, a second swap clears valid bits of queued updates.
      - serious
      - The host writes the wanted half; the boundary goes to the queue tail; the view flips only
        when both banks are done with the old half; shadow reads and a further change wait.
-     - protocol model of messages; bench run ``swap``
+     - protocol model of messages; bench runs ``swap_burst`` and ``scenario`` (bursts)
    * - R3
      - A short ADC reset just after a full burst: clearing the history at once lets a second
        difference span the restart, flushing the queue splits the banks' halves, clearing n queues a
@@ -36,72 +37,74 @@ it. The runs are named as in :doc:`verification`.
      - serious
      - The engine restarts only with the queue and both pipelines empty, then clears the fill counts;
        n keeps counting.
-     - bench run ``resets``
+     - bench run ``adc_reset_burst``
    * - R4
      - ``presetn`` inside the acknowledge of a swap write that the core has taken: the host retries,
        and a toggling swap would clear the half that was just finished.
      - serious
      - The swap names the wanted half; a write that reached the core completes there.
-     - bench run ``apb_resets``
+     - bench run ``preset_cycles``
    * - R5
      - With the 64-bit add split in two stages, a second update in the shadow of a saturating one
        adds to the unsaturated low word.
      - serious
      - The add stays in one stage, so a forwarded saturated sum is all ones. The split form's fault
        is shown by the protocol model.
-     - protocol model of the bank pipeline; bench run ``saturation``
+     - protocol model of the bank pipeline (``split_add_unflagged``); bank unit testbench
+       (saturation at every distance from 1 to 5). The top-level bench cannot reach a saturated bin
+       in its time budget.
    * - R6
      - Four history macros in R0 with channels on every pin face need 2,180 um along the north edge,
        where 2,135 um lie west of the keep-out.
      - serious
      - The history macros are turned by 90 degrees, with 40 um channels on every pin face.
-     - floorplan check in CI; congestion map at the first global route
+     - floorplan check in CI (``make layout-ci``); congestion at the first global route
    * - R7
      - The core clock enters at the north-east corner, about 3.7 mm from the farthest sink; a stock
        tree at ss is estimated at 4 to 5 ns of insertion against 3.5 ns.
      - serious, fixed in part
      - The target is held at every corner. The trunk is designed for ss from the first floorplan.
-     - tree script on every clock tree run
+     - tree script ``scripts/clock_trees.py`` on every clock tree run
    * - R8
      - A core reset during a pending register write: the host gets ``pslverr`` but the write is
        carried out after the reset.
      - minor
      - The core reset, synchronized into pclk, clears the bridge's pending request.
-     - bench run ``apb_resets``
+     - bench run ``core_reset_cycles``
    * - R9
      - Bins keep their sums across an ADC reset but miss 2m terms per octave, and the host counts
        terms from the swap index alone.
      - minor
      - Restart indices and a restart flag per half.
-     - bench run ``resets``
+     - bench runs ``scenario`` (``restart``) and ``resets``
    * - S1
      - The 36-bit indices wrap within a 5-hour measurement, so the host's term counts are wrong by a
        factor of four.
      - serious
      - A 64-bit count of samples taken, never loaded, latched at each swap and restart.
-     - bench run ``bursts`` (count across the wrap of n)
+     - bench run ``counter`` (``COUNT`` across the wrap of n)
    * - S2
      - Second differences saturated at 24 bits (128 turns) clamp long-tau bins without a flag.
      - serious
      - The full 32-bit difference is squared (63 bits); the 64-bit bins saturate and flag.
-     - bench run ``saturation`` (a difference beyond 2^23)
+     - bench run ``big_difference`` (47 terms beyond 2^23)
    * - S3
      - After ``presetn`` alone, a new access can take the late acknowledge of an old one that waits
        in the core for a pending swap.
      - serious
      - After ``presetn`` the bridge starts no new request until the core side reports idle.
-     - bench run ``apb_resets``
+     - bench run ``preset_cycles`` (``presetn`` during a long-pending access)
    * - S4
      - A data path restart could withdraw a word offered on the east port.
      - serious
      - A restart leaves the output FIFO and its offered word intact; only a core reset clears them.
-     - bench run ``backpressure``
+     - bench run ``backpressure`` (restart while a word is offered)
    * - S5
      - An engine stop and start, or a load of n, keeps the fill counts, so later differences span the
        gap.
      - serious
      - Every start after a stop is a restart.
-     - bench run ``resets``
+     - bench runs ``big_difference`` (stop and start) and ``scenario`` (``restart``)
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC
