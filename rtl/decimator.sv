@@ -75,9 +75,12 @@ module decimator #(
   // Phase and the coefficients of the next input
   assign next_phase = clear ? 4'd0 : phase + 4'd1;
 
+  // The gates also open while rst_n is low. In hardware the reset holds these flops anyway, but a
+  // simulation that starts with rst_n already low sees no falling edge and must reach the reset
+  // branch through a clock edge.
   pcmp_clock_gate u_phase_gate (
     .clk     (clk),
-    .enable  (in_valid || clear),
+    .enable  (in_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (phase_clock)
   );
@@ -147,7 +150,7 @@ module decimator #(
 
   pcmp_clock_gate u_accumulator_gate (
     .clk     (clk),
-    .enable  (product_valid || clear),
+    .enable  (product_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (accumulator_clock)
   );
