@@ -1,0 +1,20 @@
+# The layout tool's own options and commands in the back end's stages (flow/6_* to 9_*), in place of the plain
+# OpenROAD forms that flow/6_scenes.tcl defines
+
+# Trees held to the skew limit, with edges sharper than the libraries' pace
+proc clock_tree_options {} {
+    list -max_skew $::CLOCK_MAX_SKEW -load_ratio $::CLOCK_LOAD_RATIO
+}
+
+proc hold_nets_to_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Repairs keep the buffers at the ports.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
