@@ -12,6 +12,30 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+keep_port_buffers
+
+# A net that carries an instance's name reads as that instance in a SPEF file, and loses its parasitics.
+set instance_names [dict create]
+foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# ports
+# Every input that switches gets a buffer of its own, and the buffers that drive outputs may be sized and
+# joined by repeaters, so that the ports' slew and load limits can be met.
+buffer_ports -inputs -buffer_cell $PORT_BUFFER
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} { unset_dont_touch [[$iterm getInst] getName] }
+    }
+}
 
 proc mux_clock {mux} {
     set net [[[ord::get_db_block] findInst $mux] findITerm A0]
@@ -116,7 +140,7 @@ detailed_placement
 check_placement
 
 # trees below the muxes
-clock_tree_synthesis -buf_list $CLOCK_BUFFERS -max_skew $CLOCK_MAX_SKEW -load_ratio $CLOCK_LOAD_RATIO
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS {*}[clock_tree_options]
 report_cts -out_file $FLOW_DIR/6_clock.cts.rpt
 
 # The trunk's nets are held only while the tree is built, so that antenna repair may still add diodes to them.

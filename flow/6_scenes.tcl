@@ -21,3 +21,21 @@ proc define_scenes {} {
 }
 
 proc scene_names {} { lmap scene [get_scenes] { get_name $scene } }
+
+# Plain forms of what a layout tool may do better; its hooks file replaces them.
+proc clock_tree_options {} { return {} }
+
+proc hold_nets_to_layers {nets layers} {
+    error "hold_nets_to_layers: the router has no layer range for single nets; give the stages a hooks file"
+}
+
+proc keep_port_buffers {} {}
+
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $::FLOW_DIR extracted.spef]
+    write_spef $spef
+    read_spef $spef
+}
+
+if {[info exists ::env(BACKEND_HOOKS)] && $::env(BACKEND_HOOKS) ne ""} { source $::env(BACKEND_HOOKS) }

@@ -5,6 +5,9 @@
 set SCENE_CORNERS {ss tt ff}
 set SCENE_MODES {func shift}
 
+# ports
+set PORT_BUFFER sky130_fd_sc_hd__buf_4
+
 # clock muxes and the core clock's trunk
 set CORE_CLOCK_MUX u_core_clock_mux.mux
 set DOMAIN_CLOCK_MUXES {u_adc_a_clock_mux.mux u_adc_b_clock_mux.mux u_pclk_mux.mux}
@@ -23,6 +26,7 @@ set SETUP_MARGIN 0.05
 set HOLD_MARGIN 0.05
 
 # global route and antennas
+set MACRO_INPUT_LAYERS met1-met3
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_ITERATIONS 5
 set ANTENNA_MARGIN 30

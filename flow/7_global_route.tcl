@@ -14,6 +14,20 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 set_dont_use $DONT_USE_CELLS
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 
+# Nets into the macros' inputs keep below met4 but where they drop onto the pins, which lie on met4: a long met4
+# wire on such a net breaks the side-area antenna rule at the pin, as the sign-off's check counts it, and the
+# router's own check does not see it.
+set macro_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend macro_inputs [[$iterm getNet] getName] }
+    }
+}
+set macro_inputs [lsort -unique $macro_inputs]
+hold_nets_to_layers $macro_inputs $MACRO_INPUT_LAYERS
+puts "nets into macro inputs kept to $MACRO_INPUT_LAYERS: [llength $macro_inputs]"
+
 file delete $FLOW_DIR/7_route.first.congestion.rpt $FLOW_DIR/7_route.congestion.rpt
 global_route -allow_congestion -congestion_report_file $FLOW_DIR/7_route.first.congestion.rpt -verbose
 set first_overflow [congestion_overflow $FLOW_DIR/7_route.first.congestion.rpt]

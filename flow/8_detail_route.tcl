@@ -28,6 +28,6 @@ write_db $FLOW_DIR/8_route.odb
 write_def $FLOW_DIR/8_route.def
 write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $FLOW_DIR/8_route.v
 
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
+extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 set slacks [report_scene_slacks $FLOW_DIR/8_route.slack]
 report_figures $FLOW_DIR/8_route.figures detailed_route $slacks - [drc_markers $FLOW_DIR/8_route.check_drc.rpt]

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_modes
 define_scenes
 source $PLATFORM_DIR/setRC.tcl
-extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -for_timing
+extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 
 proc is_block {cell} { [[sta::sta_to_db_inst $cell] getMaster] isBlock }
 

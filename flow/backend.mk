@@ -11,8 +11,10 @@ SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 STREAM_PYTHON ?= $(PYTHON_EXE)
 
-backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-backend_common := flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl
+backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	BACKEND_HOOKS=$(BACKEND_HOOKS)
+backend_common := flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
+	$(BACKEND_HOOKS)
 
 .PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-hold-buffers \
 	backend-check-bad
