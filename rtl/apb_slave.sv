@@ -71,9 +71,12 @@ module apb_slave (
     end
   end
 
+  // The gate also opens while rst_n is low. The reset holds prdata in hardware, but a
+  // simulation that starts with rst_n already low sees no falling edge and reaches the reset
+  // branch only through a clock edge.
   pcmp_clock_gate u_response_gate (
     .clk     (pclk),
-    .enable  (done),
+    .enable  (done || !rst_n),
     .scan_en (scan_en),
     .gclk    (response_clock)
   );

@@ -272,6 +272,9 @@ module core_regs (
   end
 
   // NCO_STEP, a clock gate per byte lane
+  // This gate and the gates of the drop counters and COUNT_HI also open while rst_n is low. The
+  // reset holds the flops in hardware, but a simulation that starts with rst_n already low sees
+  // no falling edge and reaches the reset branch only through a clock edge.
   for (genvar lane = 0; lane < 4; lane++) begin : g_nco_step
     logic [7:0] step_byte;
 
@@ -279,7 +282,7 @@ module core_regs (
 
     pcmp_clock_gate u_nco_step_gate (
       .clk     (clk),
-      .enable  (nco_step_write[lane]),
+      .enable  (nco_step_write[lane] || !rst_n),
       .scan_en (scan_en),
       .gclk    (nco_step_clock[lane])
     );
@@ -315,7 +318,7 @@ module core_regs (
 
   pcmp_clock_gate u_output_drops_gate (
     .clk     (clk),
-    .enable  (output_drops_write || (output_drop_event && output_drops != 32'hFFFFFFFF)),
+    .enable  (output_drops_write || (output_drop_event && output_drops != 32'hFFFFFFFF) || !rst_n),
     .scan_en (scan_en),
     .gclk    (output_drops_clock)
   );
@@ -332,7 +335,7 @@ module core_regs (
 
   pcmp_clock_gate u_queue_drops_gate (
     .clk     (clk),
-    .enable  (queue_drops_write || (queue_drop_event && queue_drops != 32'hFFFFFFFF)),
+    .enable  (queue_drops_write || (queue_drop_event && queue_drops != 32'hFFFFFFFF) || !rst_n),
     .scan_en (scan_en),
     .gclk    (queue_drops_clock)
   );
@@ -371,7 +374,7 @@ module core_regs (
 
   pcmp_clock_gate u_count_hi_gate (
     .clk     (clk),
-    .enable  (count_latch),
+    .enable  (count_latch || !rst_n),
     .scan_en (scan_en),
     .gclk    (count_hi_clock)
   );

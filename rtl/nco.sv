@@ -33,9 +33,12 @@ module nco (
   logic [13:0] table_b;
 
   // Phase accumulator
+  // The gate also opens while rst_n is low. The reset holds the phase in hardware, but a
+  // simulation that starts with rst_n already low sees no falling edge and reaches the reset
+  // branch only through a clock edge.
   pcmp_clock_gate u_phase_gate (
     .clk     (clk),
-    .enable  (in_valid || clear),
+    .enable  (in_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (phase_clock)
   );

@@ -48,9 +48,12 @@ module phase_diff (
   // Difference and its wrapped change
   assign current_difference = phase_a - phase_b;
 
+  // Both gates also open while rst_n is low. The reset holds the flops in hardware, but a
+  // simulation that starts with rst_n already low sees no falling edge and reaches the reset
+  // branch only through a clock edge.
   pcmp_clock_gate u_difference_gate (
     .clk     (clk),
-    .enable  (in_valid || clear),
+    .enable  (in_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (difference_clock)
   );
@@ -80,7 +83,7 @@ module phase_diff (
   // Unwrap
   pcmp_clock_gate u_unwrap_gate (
     .clk     (clk),
-    .enable  (change_valid || clear),
+    .enable  (change_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (unwrap_clock)
   );
