@@ -9,7 +9,8 @@ module phase_diff_tb;
   localparam int STALL = 7 * 16;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
+  // +reset_at_start holds the reset from time zero, so that it never has a falling edge
+  logic        rst_n = !$test$plusargs("reset_at_start");
   logic        clear = 1'b0;
   logic        in_valid = 1'b0;
   logic [15:0] phase_a = '0;

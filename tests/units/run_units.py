@@ -27,6 +27,10 @@ TESTS = {
     "phase_diff": ("phase_diff_tb", ["rtl/phase_diff.sv"], {}),
 }
 
+# Benches that also run with their reset held low from time zero, which gives the reset no
+# falling edge: flops behind a clock gate then reset only if the gate opens during the reset
+RESET_AT_START = {"nco", "decimator_1", "decimator_2", "decimator_3", "phase_diff"}
+
 
 def build(name, build_root, jobs):
     top, units, parameters = TESTS[name]
@@ -74,14 +78,16 @@ def main():
             print(f"{name}: build failed")
             failures += 1
             continue
+        variants = [[]] + ([["+reset_at_start"]] if name in RESET_AT_START else [])
         for seed in range(1, arguments.seeds + 1):
-            passed, verdict, lines = run(binary, [], seed)
-            print(f"{name} seed {seed}: {verdict}")
-            if not passed:
-                print("\n".join(lines[-20:]))
-                failures += 1
-            else:
-                passes += 1
+            for plusargs in variants:
+                passed, verdict, lines = run(binary, plusargs, seed)
+                print(f"{name} seed {seed}{''.join(' ' + arg for arg in plusargs)}: {verdict}")
+                if not passed:
+                    print("\n".join(lines[-20:]))
+                    failures += 1
+                else:
+                    passes += 1
         # The checker must catch one corrupted expectation
         missed, verdict, lines = run(binary, ["+inject_fault"], 1)
         if missed:
