@@ -106,6 +106,64 @@ it. The runs are named as in :doc:`verification`.
      - Every start after a stop is a restart.
      - bench runs ``big_difference`` (stop and start) and ``scenario`` (``restart``)
 
+A review of the changed specification (the fixes above, the one-stage add and the queue-drop
+restart) added the cases C1 to C7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Two restarts in one interval (two ADC resets, or a restart request retried after a lost
+       response): only the last restart is kept, so bin (27, 15) is counted with 104 terms where it
+       holds 74.
+     - serious
+     - Open. The specification now says that a flagged interval is exact only with one restart. A
+       count of restarts and the first restart's indices per half are the proposed fix.
+     - not covered; listed as open
+   * - C2
+     - Every start of the engine clears the fill counts, so no bench run within its time reaches a
+       term in the octaves from about 16 up, and a wrong history slot there passes the top-level
+       runs.
+     - serious
+     - Open at the top level. The engine's unit testbench preloads the fill counts and checks
+       every octave; a test start that keeps the fill counts is the proposed fix.
+     - engine unit testbench (``tests/units/mtau_engine_tb.sv``)
+   * - C3
+     - The restart flag's rule read in two ways; a swap while an ADC is still in reset could leave
+       the new half unflagged.
+     - minor
+     - The specification now states that a half made active at any time before the restart
+       completes starts flagged, as the RTL does.
+     - bench run ``scenario`` (``restart``)
+   * - C4
+     - ``RESTART_COUNT`` read torn when a restart completes between its two words.
+     - minor
+     - The interface gives the high, low, high read rule.
+     - none
+   * - C5
+     - ``SWAP_N`` after a load of n that follows an idle swap does not give the interval's first n.
+     - minor
+     - The specification states that ``RESTART_N`` governs from a restart at or above
+       ``SWAP_COUNT``.
+     - none
+   * - C6
+     - The forwarding sources of t - 2 and t - 3 were not named as registers.
+     - minor
+     - The specification names the two stages after the sum register.
+     - bank unit testbench (every distance from 1 to 5)
+   * - C7
+     - A data path restart leaves a gap in the east stream that no port or register counts, so the
+       two blocks' streams stay misaligned.
+     - minor
+     - Open. The integration notes say that the cross-correlator must realign after a restart.
+     - not covered; listed as open
+
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC
 and decimator rates, the port budgets, the half-cycle SRAM read (an estimate on the typical-only

@@ -249,7 +249,9 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
 A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those bits of n.
 ``SWAP_*`` and ``RESTART_*`` change only at their events, which the host sees in ``HALF`` and
 ``STATE``. ``COUNT`` and ``N`` run while the engine takes samples, so their two words are read low
-word first.
+word first. A restart can complete between the two reads of ``RESTART_N`` or ``RESTART_COUNT``, so
+the host reads the high word, the low word and the high word again, and repeats if the high word
+changed.
 
 APB transfers
 -------------

@@ -237,7 +237,9 @@ The base is the youngest in-flight sum of the same address, half included, among
 at t - 1, t - 2 and t - 3; otherwise zero when the bin's valid bit is clear; otherwise the read data.
 The update issued at t - 3 writes at the edge where the update issued at t reads, and the macro gives
 undefined data for a read and a write of one address in one cycle, so that case is forwarded too.
-Updates issued at t - 4 and earlier are in the macro when the read happens. Because the add stays in
+Updates issued at t - 4 and earlier are in the macro when the read happens. The bank keeps the
+address and sum of each of the three younger updates in its own registers for this (the sum
+register and two stages after it), since the macro's input registers cannot be read. Because the add stays in
 one stage, a saturated sum is all ones when it is forwarded, and a later update keeps it there
 (design review R5 does not arise, and the protocol model shows the split form's fault).
 
@@ -308,9 +310,18 @@ count. The fill count of an octave is read before the octave's first step and co
 last. A sample dropped by a full queue also leaves a gap in the history, so a queue drop starts an
 engine restart as well.
 
-A restart flag is kept for each half. The active half's flag is set when a restart begins, and a half
-that becomes active during a restart's drain starts with its flag set. A half's flag is otherwise
-cleared when it becomes active at a swap. The host reads the flag of the shadow half to know
+A restart flag is kept for each half. The active half's flag is set when a restart begins and again
+when it completes, and a half that becomes active while a restart is in progress (from its start until
+step 3 is done, waiting for the ADC domains included) starts with its flag set. A half's flag is
+otherwise cleared when it becomes active at a swap.
+
+The host reads ``SWAP_*``, ``RESTART_*`` and the shadow half's flag after every flip of the view and
+before the next change of half. A restart whose ``RESTART_COUNT`` is at or above ``SWAP_COUNT`` lies
+in the shadow interval, and from there on n follows ``RESTART_N`` (a load of n takes effect at the
+restart that the next start makes). Only the last restart is kept, so an interval whose flag is set
+can be term-counted exactly only if it holds one restart; the host knows that from its own
+record of resets and restart requests. The fill window of a restart carries into the following
+intervals until every octave has had 2m updates. The host reads the flag of the shadow half to know
 whether its interval holds a restart (design review R9).
 
 Term counts
