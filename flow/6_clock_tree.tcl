@@ -154,11 +154,15 @@ estimate_parasitics -placement
 report_scene_slacks $FLOW_DIR/6_clock.before_repair.slack
 
 # repair at every corner in both modes
+# The setup repair may add hold buffers too, so the cells of both repairs are recorded for the hold-buffer check.
 repair_design
+file delete $FLOW_DIR/6_clock.repair_cells.tsv
+set cells_before [cell_names]
 repair_timing -setup -setup_margin $SETUP_MARGIN
+report_new_cells $cells_before $FLOW_DIR/6_clock.repair_cells.tsv setup
 set cells_before [cell_names]
 repair_timing -hold -hold_margin $HOLD_MARGIN
-report_new_cells $cells_before $FLOW_DIR/6_clock.hold_cells.tsv
+report_new_cells $cells_before $FLOW_DIR/6_clock.repair_cells.tsv hold
 
 detailed_placement
 check_placement

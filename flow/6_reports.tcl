@@ -43,11 +43,15 @@ proc cell_names {} {
     return $names
 }
 
-proc report_new_cells {before path} {
-    set handle [open $path w]
-    puts $handle "instance\tmaster"
+# Appends the cells that a repair made since the names in before were taken, with the repair's name.
+proc report_new_cells {before path repair} {
+    set fresh [expr {![file exists $path]}]
+    set handle [open $path a]
+    if {$fresh} { puts $handle "instance\tmaster\trepair" }
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before [$inst getName]]} { puts $handle "[$inst getName]\t[[$inst getMaster] getName]" }
+        if {![dict exists $before [$inst getName]]} {
+            puts $handle "[$inst getName]\t[[$inst getMaster] getName]\t$repair"
+        }
     }
     close $handle
 }

@@ -25,6 +25,9 @@ set CLOCK_LAYERS met3-met4
 set SETUP_MARGIN 0.05
 set HOLD_MARGIN 0.05
 
+# scan enable tree, repaired with the port free
+set SCAN_ENABLE_PORT scan_en
+
 # global route and antennas
 set MACRO_INPUT_LAYERS met1-met3
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2

@@ -5,7 +5,7 @@ source flow/6_scenes.tcl
 source flow/6_reports.tcl
 source flow/checks.tcl
 source $FLOW_DIR/floorplan_plan.tcl
-read_db $FLOW_DIR/6_clock.odb
+read_db $FLOW_DIR/7_enable.odb
 set ::clock_tree_built 1
 read_modes
 define_scenes
@@ -38,10 +38,13 @@ estimate_parasitics -global_routing
 report_scene_slacks $FLOW_DIR/7_route.before_repair.slack
 global_route -start_incremental
 repair_design
+file delete $FLOW_DIR/7_route.repair_cells.tsv
+set cells_before [cell_names]
 repair_timing -setup -setup_margin $SETUP_MARGIN
+report_new_cells $cells_before $FLOW_DIR/7_route.repair_cells.tsv setup
 set cells_before [cell_names]
 repair_timing -hold -hold_margin $HOLD_MARGIN
-report_new_cells $cells_before $FLOW_DIR/7_route.hold_cells.tsv
+report_new_cells $cells_before $FLOW_DIR/7_route.repair_cells.tsv hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $FLOW_DIR/7_route.congestion.rpt
 

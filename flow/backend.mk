@@ -3,35 +3,47 @@
 
 -include tools/backend.mk
 
-CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
-SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
-LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+# make reads layout.mk after this file, so the names that it sets are taken at the second expansion of the
+# prerequisites and in the recipes.
+LAYOUT_DIR ?= $(BUILD)/flow
+.SECONDEXPANSION:
+
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TYPICAL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
+LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 STREAM_PYTHON ?= $(PYTHON_EXE)
 
 backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	BACKEND_HOOKS=$(BACKEND_HOOKS)
-backend_common := flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
+backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
 	$(BACKEND_HOOKS)
 
 .PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-hold-buffers \
 	backend-check-bad
 
 # 6 clock muxes, the core clock's trunk, the trees, and repair at every corner in both modes
-$(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $(TYPICAL_LIB) $(FAST_LIB) $(SHIFT_SDC) $(backend_common) \
+$(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $$(TYPICAL_LIB) $$(FAST_LIB) $$(SHIFT_SDC) $$(backend_common) \
 		flow/6_clock_tree.tcl FORCE
 	@$(content_key)
 
 $(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.key $(LAYOUT_DIR)/5_legal.odb
 	$(backend_env) $(call pnr_stage,flow/6_clock_tree.tcl,$(LAYOUT_DIR)/6_clock.log)
 
-# 7 global route, repair on the routes, antennas; stops on overflow or timing far from met
-$(LAYOUT_DIR)/7_route.key: $(LAYOUT_DIR)/6_clock.key flow/7_global_route.tcl flow/checks.tcl FORCE
+# 7 the scan enable tree's slew repair, then global route, repair on the routes, antennas; stops on overflow or
+# timing far from met
+$(LAYOUT_DIR)/7_enable.key: $(LAYOUT_DIR)/6_clock.key flow/7_scan_enable.tcl FORCE
 	@$(content_key)
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.key $(LAYOUT_DIR)/6_clock.odb
+$(LAYOUT_DIR)/7_enable.odb: $(LAYOUT_DIR)/7_enable.key $(LAYOUT_DIR)/6_clock.odb
+	$(backend_env) $(call pnr_stage,flow/7_scan_enable.tcl,$(LAYOUT_DIR)/7_enable.log)
+
+$(LAYOUT_DIR)/7_route.key: $(LAYOUT_DIR)/7_enable.key flow/7_global_route.tcl flow/checks.tcl FORCE
+	@$(content_key)
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/7_route.key $(LAYOUT_DIR)/7_enable.odb
 	$(backend_env) $(call pnr_stage,flow/7_global_route.tcl,$(LAYOUT_DIR)/7_route.log)
 
 # 8 detailed route and fill
@@ -43,7 +55,7 @@ $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.key $(LAYOUT_DIR)/7_route.odb
 
 $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.v: $(LAYOUT_DIR)/8_route.odb
 
-$(LAYOUT_DIR)/8_route.gds: $(LAYOUT_DIR)/8_route.def scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS) $(LAYOUT_TECH)
+$(LAYOUT_DIR)/8_route.gds: $(LAYOUT_DIR)/8_route.def scripts/stream_gds.py $$(CELL_GDS) $$(SRAM_GDS) $$(LAYOUT_TECH)
 	$(STREAM_PYTHON) scripts/stream_gds.py --def $< --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 		--gds $(CELL_GDS) $(SRAM_GDS) --top pcmp --out $@.tmp
 	mv $@.tmp $@
@@ -61,15 +73,15 @@ CLOCK_TREE_MACRO_PINS := core_clk:16
 clock_tree_check = $(PYTHON) scripts/clock_trees.py --corners $(CLOCK_TREE_CORNERS) \
 	$(addprefix --target ,$(CLOCK_TREE_TARGETS)) $(addprefix --macro-pins ,$(CLOCK_TREE_MACRO_PINS))
 
-# Hold buffers carry the repair's own names; each hold repair's new cells are recorded beside its stage.
+# Hold buffers carry the repair's own names; each timing repair's new cells are recorded beside its stage.
 HOLD_BUFFER_NAME := ^hold[0-9]+$$
 HOLD_BUFFER_LIMIT_PCT := 8
 NOT_STANDARD_CELLS := *__fill_* *__decap_* *__tapvpwrvgnd_*
-HOLD_RECORDS := $(LAYOUT_DIR)/6_clock.hold_cells.tsv $(LAYOUT_DIR)/7_route.hold_cells.tsv
+HOLD_RECORDS := $(LAYOUT_DIR)/6_clock.repair_cells.tsv $(LAYOUT_DIR)/7_route.repair_cells.tsv
 hold_buffer_check = $(PYTHON) scripts/hold_buffers.py --name '$(HOLD_BUFFER_NAME)' \
 	--limit-pct $(HOLD_BUFFER_LIMIT_PCT) --not-cells $(foreach pattern,$(NOT_STANDARD_CELLS),'$(pattern)')
 
-$(LAYOUT_DIR)/9_clock_trees.tsv: $(LAYOUT_DIR)/8_route.odb flow/9_clock_trees.tcl $(backend_common)
+$(LAYOUT_DIR)/9_clock_trees.tsv: $(LAYOUT_DIR)/8_route.odb flow/9_clock_trees.tcl $$(backend_common)
 	$(backend_env) $(call pnr_stage,flow/9_clock_trees.tcl,$(LAYOUT_DIR)/9_clock_trees.log)
 
 backend-clock-trees: $(LAYOUT_DIR)/9_clock_trees.tsv scripts/clock_trees.py
@@ -97,4 +109,4 @@ backend-check-bad:
 	@mkdir -p $(LAYOUT_DIR)
 	@$(call expect_failure,clock_trees,$(clock_tree_check) --arrivals $(CLOCK_TREES_BAD)/arrivals.tsv,$(CLOCK_TREES_BAD))
 	@$(call expect_failure,hold_buffers,$(hold_buffer_check) --def $(HOLD_BUFFERS_BAD)/pcmp_bad.def \
-		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/hold_cells.tsv,$(HOLD_BUFFERS_BAD))
+		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/repair_cells.tsv,$(HOLD_BUFFERS_BAD))

@@ -45,22 +45,23 @@ def read_components(path, faults):
 
 
 def read_records(paths, faults):
+    """{instance: repair} of the cells that the timing repairs made"""
     made = {}
     for path in paths:
         try:
             with open(path, newline="") as handle:
                 rows = list(csv.reader(handle, delimiter="\t"))
         except OSError as error:
-            faults.append(f"cannot read the hold repair's record {path}: {error}")
+            faults.append(f"cannot read the repairs' record {path}: {error}")
             continue
-        if not rows or rows[0] != ["instance", "master"]:
-            faults.append(f"{path}: not a record of instance and master")
+        if not rows or rows[0] != ["instance", "master", "repair"]:
+            faults.append(f"{path}: not a record of instance, master and repair")
             continue
         for row in rows[1:]:
-            if len(row) != 2:
+            if len(row) != 3 or row[2] not in ("setup", "hold"):
                 faults.append(f"{path}: unparsed line {row}")
                 continue
-            made[row[0].replace("\\", "")] = path
+            made[row[0].replace("\\", "")] = row[2]
     return made
 
 
@@ -69,7 +70,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--records", nargs="+", required=True,
-                        help="instances that each hold repair added, as the flow recorded them")
+                        help="instances that each timing repair added, as the flow recorded them")
     parser.add_argument("--name", required=True, help="regular expression of the names the hold repair gives")
     parser.add_argument("--not-cells", nargs="*", default=[],
                         help="master patterns left out of the standard-cell area, such as fill and decap")
@@ -82,13 +83,14 @@ def main():
     made = read_records(args.records, faults)
     hold_name = re.compile(args.name)
 
-    # The names must tell the hold buffers: every one the repair made carries such a name, and nothing else does.
-    for instance in sorted(made):
-        if not hold_name.match(instance):
+    # The names must tell the hold buffers: every cell that the hold repair made carries such a name, and every
+    # cell with such a name was made by a timing repair.
+    for instance, repair in sorted(made.items()):
+        if repair == "hold" and not hold_name.match(instance):
             faults.append(f"hold repair made {instance}, whose name is not a hold buffer's: the share cannot be told")
     holds = {instance for instance in components if hold_name.match(instance)}
     for instance in sorted(holds - set(made)):
-        faults.append(f"{instance} is named like a hold buffer, but no hold repair made it: the share cannot be told")
+        faults.append(f"{instance} is named like a hold buffer, but no timing repair made it: the share cannot be told")
 
     cell_area = 0.0
     hold_area = 0.0
@@ -107,9 +109,10 @@ def main():
     if not components or cell_area == 0.0:
         faults.append("no standard cells found")
 
-    gone = len([instance for instance in made if instance not in components])
+    named = [instance for instance in made if hold_name.match(instance)]
+    gone = len([instance for instance in named if instance not in components])
     share = 100.0 * hold_area / cell_area if cell_area else float("nan")
-    print(f"hold buffers: {len(holds)} cells named as such; the hold repairs made {len(made)}, {gone} since removed")
+    print(f"hold buffers: {len(holds)} cells named as such; the repairs made {len(named)}, {gone} since removed")
     print(f"hold buffer area: {hold_area:.1f} um2 of {cell_area:.1f} um2 of standard cells, {share:.2f}%"
           f" (limit {args.limit_pct:g}%)")
     if cell_area and share >= args.limit_pct:
