@@ -23,6 +23,6 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - +0.050 (core_clk)
      - 0
      - not timed
-     - 0 (trial global route)
+     - not routed
      - not run
      - 504,973

@@ -43,6 +43,7 @@ The slow-corner report of the legal placement (``build/flow/5_legal.slack``)::
 
 Timing-driven placement added about 20% of cell area in repair buffers, and core_clk keeps only
 0.05 ns before the clock tree, so the first clock tree run must watch the engine's 64-bit add and the
-second difference, which the synthesis reports as the longest stages. A trial global route of this
-placement had no overflow. Not run here: clock trees, routing, and any timing with propagated clocks
+second difference, which the synthesis reports as the longest stages. A trial global route of the three-tap
+placement on the first outline ended with no overflow at 15.9% usage; the resized outline was not
+routed in this run. Not run here: clock trees, routing, and any timing with propagated clocks
 or extracted parasitics.
