@@ -2,8 +2,10 @@
 // Sixteen 14-bit entries are written on the ADC clock and read on the core clock,
 // with Gray-coded pointers passed through two-stage synchronizers. The read side pops
 // a sample only together with the other channel's FIFO while the data path runs, and
-// drops every sample while it is stopped. Samples that find the FIFO full are counted
-// on the write side in Gray code, and the count is synchronized into the core.
+// drops every sample while it is stopped. A flush at the end of a restart drops what the
+// read side holds at that moment, so that pairing starts afresh. Samples that find the
+// FIFO full are counted on the write side in Gray code, and the count is synchronized
+// into the core.
 module adc_fifo (
   input  logic        wr_clk,
   input  logic        reset_n,
@@ -16,6 +18,7 @@ module adc_fifo (
   output logic [13:0] rd_data,
   input  logic        other_valid,
   input  logic        run,
+  input  logic        flush,
   output logic        pair_take,
   output logic [15:0] overflow_count,
   output logic        overflow_event
@@ -56,6 +59,10 @@ module adc_fifo (
   logic [3:0]  wr_address;
   logic [3:0]  rd_address;
   logic        full;
+  logic        held;
+  logic        flushing;
+  logic [4:0]  flush_end;
+  logic        stale;
   logic        pop;
   logic [15:0] overflow_gray;
   logic [15:0] overflow_gray_at_rd;
@@ -125,18 +132,35 @@ module adc_fifo (
     .q     (wr_gray_at_rd)
   );
 
+  // A flush marks the synchronized write pointer as the end of the stale samples. They are
+  // dropped one a cycle rather than by loading the read pointer, because the read pointer
+  // crosses into the write domain and must keep to one Gray step at a time.
   assign rd_alive = rd_rst_n;
   assign rd_address = 4'(pointer_binary(rd_gray));
-  assign rd_valid = rd_gray != wr_gray_at_rd;
+  assign held = rd_gray != wr_gray_at_rd;
+  assign stale = flushing && rd_gray != flush_end;
+  assign rd_valid = held && !flush && !stale;
   assign rd_data = entry[rd_address];
   assign pair_take = run && rd_valid && other_valid;
-  assign pop = rd_valid && (other_valid || !run);
+  assign pop = stale || (rd_valid && (other_valid || !run));
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_gray <= '0;
     end else if (pop) begin
       rd_gray <= pointer_increment(rd_gray);
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      flushing <= 1'b0;
+      flush_end <= '0;
+    end else if (flush) begin
+      flushing <= 1'b1;
+      flush_end <= wr_gray_at_rd;
+    end else if (!stale) begin
+      flushing <= 1'b0;
     end
   end
 

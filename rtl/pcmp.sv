@@ -128,6 +128,20 @@ module pcmp #(
   logic        fifo_b_overflow_event;
   logic        datapath_run;
   logic        datapath_clear;
+  logic        datapath_ran;
+  logic        fifo_flush;
+
+  // Both FIFOs are flushed in the first cycle that the data path runs after a restart (and
+  // after the core reset), so that the pairs start again from the samples written after it.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      datapath_ran <= 1'b0;
+    end else begin
+      datapath_ran <= datapath_run;
+    end
+  end
+
+  assign fifo_flush = datapath_run && !datapath_ran;
 
   adc_fifo u_fifo_a (
     .wr_clk         (adc_a_clock),
@@ -141,6 +155,7 @@ module pcmp #(
     .rd_data        (fifo_a_data),
     .other_valid    (fifo_b_valid),
     .run            (datapath_run),
+    .flush          (fifo_flush),
     .pair_take      (pair_take),
     .overflow_count (fifo_a_overflow_count),
     .overflow_event (fifo_a_overflow_event)
@@ -158,6 +173,7 @@ module pcmp #(
     .rd_data        (fifo_b_data),
     .other_valid    (fifo_a_valid),
     .run            (datapath_run),
+    .flush          (fifo_flush),
     .pair_take      (),
     .overflow_count (fifo_b_overflow_count),
     .overflow_event (fifo_b_overflow_event)
