@@ -940,7 +940,10 @@
 
     task automatic case_wait_words(string name, longint count);
       int polls;
-      adc_pause();
+      // Pausing stopped streams again would clock the lagging channel up to the other's absolute
+      // count and leave unpaired samples in its FIFO.
+      if (vif.adc_run[0] || vif.adc_run[1])
+        adc_pause();
       polls = 0;
       while (words.size() < count && polls < 400) begin
         #(SAMPLE_TIME);
