@@ -149,9 +149,11 @@ module mtau_bin_bank (
     assign set = read_update && read_stage_address[7:3] == 5'(group);
     assign clear = clear_valid && clear_half == 1'(group >> 4);
 
+    // The gate also opens while rst_n is low, so that a simulation that starts with rst_n
+    // already low still reaches the reset branch.
     pcmp_clock_gate u_gate (
       .clk     (clk),
-      .enable  (set || clear),
+      .enable  (set || clear || !rst_n),
       .scan_en (scan_en),
       .gclk    (group_clock)
     );

@@ -26,10 +26,14 @@ module mtau_counters (
   logic       swap_clock;
   logic [4:0] since_boundary;
 
+  // Every gate below also opens while rst_n is low. The reset holds the flops in hardware, but a
+  // simulation that starts with rst_n already low sees no falling edge and reaches the reset
+  // branch only through a clock edge.
+
   // n, loaded only while the engine is stopped and idle
   pcmp_clock_gate u_n_gate (
     .clk     (clk),
-    .enable  (take || n_load),
+    .enable  (take || n_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (n_clock)
   );
@@ -46,7 +50,7 @@ module mtau_counters (
 
   pcmp_clock_gate u_count_gate (
     .clk     (clk),
-    .enable  (take),
+    .enable  (take || !rst_n),
     .scan_en (scan_en),
     .gclk    (count_clock)
   );
@@ -62,7 +66,7 @@ module mtau_counters (
   // Restart indices
   pcmp_clock_gate u_restart_gate (
     .clk     (clk),
-    .enable  (restart_latch),
+    .enable  (restart_latch || !rst_n),
     .scan_en (scan_en),
     .gclk    (restart_clock)
   );
@@ -92,7 +96,7 @@ module mtau_counters (
 
   pcmp_clock_gate u_swap_gate (
     .clk     (clk),
-    .enable  (swap_complete),
+    .enable  (swap_complete || !rst_n),
     .scan_en (scan_en),
     .gclk    (swap_clock)
   );
