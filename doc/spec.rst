@@ -302,6 +302,10 @@ A data path restart runs as follows:
    set, the NCO phase, the mixers, decimators, CORDIC and unwrap start afresh, and the FIFOs are
    flushed on their read sides. The data path then takes pairs again.
 
+A data path restart lasts at least 8 core cycles from its start, so that the write side of each
+FIFO, which sees the space freed by its read side only through a two-stage synchronizer, has seen it
+before the flush, provided that its ADC clock runs meanwhile.
+
 n keeps counting, so a restart never adds a burst, and the bins keep their sums. The output FIFO keeps
 its words. An engine restart alone does steps 2 and 3 for the engine only, and the data path runs on.
 

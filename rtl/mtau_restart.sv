@@ -31,6 +31,8 @@ module mtau_restart (
   logic engine_start;
   logic engine_trigger;
   logic datapath_stop;
+  logic [2:0] stopped_cycles;
+  logic stopped_long;
 
   // The alive levels leave reset synchronously but fall at once with an ADC reset. Every use below
   // is a level that holds for many cycles, so a cycle in which two registers disagree about a fall
@@ -45,7 +47,22 @@ module mtau_restart (
   assign restarting = datapath_stopped || engine_restart;
 
   // The restart ends once nothing is left in the engine
-  assign restart_done = restarting && !engine_busy && (alive || !datapath_stopped);
+  assign restart_done = restarting && !engine_busy && (!datapath_stopped || (alive && stopped_long));
+
+  // A data path restart keeps the data path stopped for at least 8 cycles from its start. A FIFO
+  // that overflowed sees the space freed by its read side only through the pointer synchronizer,
+  // and its write side drops samples until then, so the flush must come after those drops.
+  assign stopped_long = stopped_cycles == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped_cycles <= 3'd0;
+    end else if (datapath_clear) begin
+      stopped_cycles <= 3'd1;
+    end else if (datapath_stopped && !stopped_long) begin
+      stopped_cycles <= stopped_cycles + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
