@@ -93,11 +93,13 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
 }
 puts "clock gates placed amid their registers: $moved"
 
+set core_clock [mux_clock $CORE_CLOCK_MUX]
+
 # Core clock trunk
 # The pin stands on the north edge beside the keep-out, far from the sinks. The trunk runs south from the pin to
 # the mux's row, then west to the mux, with a strong buffer at the pin and then at least every TRUNK_SPACING,
 # so that its edges stay sharp at the slow corner.
-set core_port [$block findBTerm [mux_clock $CORE_CLOCK_MUX]]
+set core_port [$block findBTerm $core_clock]
 set pin_box [[lindex [$core_port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
@@ -140,7 +142,20 @@ detailed_placement
 check_placement
 
 # trees below the muxes
-clock_tree_synthesis -buf_list $CLOCK_BUFFERS {*}[clock_tree_options]
+# The builder's trees move by up to 0.8 ns of insertion with its slew aim, in no steady direction, so the trees
+# may be built under several aims, and those nearest their targets at the slow corner are kept: the figure is the
+# largest share of its target that a tree's insertion or skew takes.
+proc tree_figure {} {
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach target $::env(CLOCK_TREE_TARGETS) {
+        lassign [split $target :] clock insertion skew
+        lassign [clock_arrivals [lindex $::SCENE_MODES 0]_ss [get_clocks $clock]] earliest latest
+        set worst [expr {max($worst, $latest / $insertion, ($latest - $earliest) / $skew)}]
+    }
+    return $worst
+}
+build_clock_tree $CLOCK_BUFFERS tree_figure
 report_cts -out_file $FLOW_DIR/6_clock.cts.rpt
 
 # The trunk's nets are held only while the tree is built, so that antenna repair may still add diodes to them.

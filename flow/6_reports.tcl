@@ -37,6 +37,33 @@ proc worst_slack {slacks check} {
     return [list $wns $tns]
 }
 
+# The arrival of the transition that the clock's rising edge makes at the pin, early and late.
+proc rise_arrival {scene clock pin} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set mark [string map {( \\( ) \\) ^ \\^} "([get_name $clock] ^)"]
+    foreach edge {r f} {
+        if {[regexp "$mark r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+            if {$rise_late ne "---"} { return [list $rise_early $rise_late] }
+            if {$fall_late ne "---"} { return [list $fall_early $fall_late] }
+        }
+    }
+    return {"" ""}
+}
+
+# earliest and latest arrival of a clock at its sinks in a scene, late and derated, clock gates left out
+proc clock_arrivals {scene clock} {
+    set earliest inf
+    set latest -inf
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+        lassign [rise_arrival $scene $clock $pin] early late
+        if {$late eq ""} continue
+        set earliest [expr {min($earliest, $late)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    return [list $earliest $latest]
+}
+
 proc cell_names {} {
     set names [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }

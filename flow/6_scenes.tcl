@@ -23,7 +23,10 @@ proc define_scenes {} {
 proc scene_names {} { lmap scene [get_scenes] { get_name $scene } }
 
 # Plain forms of what a layout tool may do better; its hooks file replaces them.
-proc clock_tree_options {} { return {} }
+proc build_clock_tree {buffers measure} {
+    clock_tree_synthesis -buf_list $buffers
+    puts [format "clock trees: %.3f" [$measure]]
+}
 
 proc hold_nets_to_layers {nets layers} {
     error "hold_nets_to_layers: the router has no layer range for single nets; give the stages a hooks file"

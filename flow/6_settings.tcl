@@ -18,7 +18,7 @@ set TRUNK_INSET 12.0
 # clock tree
 set CLOCK_BUFFERS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set CLOCK_MAX_SKEW 0.25
-set CLOCK_LOAD_RATIO 0.5
+set CLOCK_LOAD_RATIOS {0.6 0.5 0.55 0.65 0.7 0.8}
 set CLOCK_LAYERS met3-met4
 
 # timing repair after the tree

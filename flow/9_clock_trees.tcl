@@ -1,6 +1,7 @@
 # Clock arrival at every sink of every tree, at each corner of both modes, on the extracted routed layout
 
 source flow/6_scenes.tcl
+source flow/6_reports.tcl
 read_db $FLOW_DIR/8_route.odb
 set ::clock_tree_built 1
 read_modes
@@ -9,19 +10,6 @@ source $PLATFORM_DIR/setRC.tcl
 extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 
 proc is_block {cell} { [[sta::sta_to_db_inst $cell] getMaster] isBlock }
-
-# The arrival of the transition that the clock's rising edge makes at the pin, early and late.
-proc rise_arrival {scene clock pin} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
-    set mark [string map {( \\( ) \\) ^ \\^} "([get_name $clock] ^)"]
-    foreach edge {r f} {
-        if {[regexp "$mark r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
-            if {$rise_late ne "---"} { return [list $rise_early $rise_late] }
-            if {$fall_late ne "---"} { return [list $fall_early $fall_late] }
-        }
-    }
-    return {"" ""}
-}
 
 set table [open $FLOW_DIR/9_clock_trees.tsv w]
 puts $table [join {scene mode corner clock kind pin early_ns late_ns} "\t"]

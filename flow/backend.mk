@@ -17,7 +17,7 @@ LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 STREAM_PYTHON ?= $(PYTHON_EXE)
 
 backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	BACKEND_HOOKS=$(BACKEND_HOOKS)
+	BACKEND_HOOKS=$(BACKEND_HOOKS) CLOCK_TREE_TARGETS="$(CLOCK_TREE_TARGETS)"
 backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
 	$(BACKEND_HOOKS)
 
