@@ -5,6 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pcmp.v"
+def = "build/flow/8_route.def"
+gds = "build/flow/8_route.gds"
 
 # Functional mode first, then scan shift; both at every corner
 [[mode]]
