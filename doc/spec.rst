@@ -381,4 +381,54 @@ Sizing
 ------
 
 ``TAPS_PER_BRANCH`` is set after the first synthesis to come nearest to the planned 37,000 cells.
-The counts per unit are recorded in :doc:`verification` with the run that made them.
+The whole block gave 33,705 cells with two taps per branch and 37,763 with three, so it is 3. The
+netlist of the routed layout has 37,427 cells, 6,721 of them registers. Each step of T moves the count
+by about 4,000 cells, not the 6,500 that the plan estimated, because a tap's multiplier is shared by
+its branch's 16 coefficients.
+
+Each unit synthesized alone at ss_100C_1v60 (registers kept) gives the counts below. Units alone
+do not add up to the whole, since synthesis shares logic across their boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - registers each
+   * - ``adc_fifo``
+     - 2
+     - 738
+     - 322
+   * - ``nco``
+     - 1
+     - 1,369
+     - 154
+   * - ``mixer``
+     - 2
+     - 1,287
+     - 109
+   * - ``decimator`` (T = 3)
+     - 4
+     - 3,045
+     - 315
+   * - ``cordic``
+     - 1
+     - 2,812
+     - 529
+   * - ``phase_diff``
+     - 1
+     - 860
+     - 332
+   * - ``mtau`` (with its eight macros)
+     - 1
+     - 14,847
+     - 3,285
+   * - ``apb_slave``, ``reg_bridge``, ``core_regs``
+     - 1 each
+     - 124, 101, 1,070
+     - 84, 10, 185
+
+The engine is about half again the plan's estimate of 10,000 cells, mainly for its two 32-bit
+squarers (2,773 cells each) and two bin banks (1,874 each), and the data path is about 16,500 cells
+against the plan's 25,600.
