@@ -383,8 +383,7 @@ Sizing
 ``TAPS_PER_BRANCH`` is set after the first synthesis to come nearest to the planned 37,000 cells.
 The whole block gave 33,705 cells with two taps per branch and 37,763 with three, so it is 3. The
 netlist of the routed layout has 37,427 cells, 6,721 of them registers. Each step of T moves the count
-by about 4,000 cells, not the 6,500 that the plan estimated, because a tap's multiplier is shared by
-its branch's 16 coefficients.
+by about 4,000 cells (about 1,000 in each decimator), not the 6,500 that the plan estimated.
 
 Each unit synthesized alone at ss_100C_1v60 (registers kept) gives the counts below. Units alone
 do not add up to the whole, since synthesis shares logic across their boundaries.
@@ -430,5 +429,5 @@ do not add up to the whole, since synthesis shares logic across their boundaries
      - 84, 10, 185
 
 The engine is about half again the plan's estimate of 10,000 cells, mainly for its two 32-bit
-squarers (2,773 cells each) and two bin banks (1,874 each), and the data path is about 16,500 cells
-against the plan's 25,600.
+squarers (2,773 cells each) and two bin banks (1,874 each), and the data path at two taps per branch was
+about 16,500 cells against the plan's 25,600.
