@@ -32,7 +32,7 @@ ci-equiv: $(BUILD)/flow/4_place.v
 
 # Sign-off: the routed layout and its GDS, the project's own checks, then the whole sign-off run
 signoff: signoff-own
-	signoff run signoff/pcmp.toml --out $(BUILD)/signoff
+	signoff run signoff/pcmp.toml --out $(BUILD)/signoff-full
 
 signoff-own: backend-gds backend-checks xcheck
 	$(MAKE) scan-shift
