@@ -321,3 +321,76 @@ Not covered
 - The passing runs have not yet been held against mutants of the RTL (the sign-off's mutant check
   was not run), so that they fail on a planted fault is shown only by the faults above.
 - The scan ports are held in the functional mode.
+
+Own checks
+----------
+
+Two short checks stand beside the testbench. Each has a bad case that it must be seen to fail on,
+and a make target that passes only when it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - bad case
+   * - ``scan-shift``
+     - shift through every chain of a stitched netlist
+     - ``scan-shift-bad`` (``tests/cases/scan_shift_bad``)
+   * - ``xcheck``
+     - no unknown control output of the RTL after reset, in four states
+     - ``xcheck-bad`` (``tests/cases/xcheck_bad``)
+
+``scripts/scan_shift.py`` builds the netlist in Verilator with the kit's cell models
+(``-DFUNCTIONAL``, ``primitives.v``) and the SRAM model of ``tb/models``, from a random start. It
+holds ``scan_mode`` and ``scan_en`` at 1, every reset port inactive, and toggles ``scan_clk`` at
+50 ns. Each chain gets its own pseudo-random stream at ``scan_in``, so that a crossed chain also
+shows. At every falling edge the bench compares ``scan_out`` of each chain with the bit shifted in
+exactly the chain's length in flops earlier (from ``build/flow/scan_chains.txt``, where a lockup latch
+adds no cycle), and it compares every flop and every lockup latch of the list with the bit that its
+place in the chain should hold. The second comparison is what finds two flops that change places,
+because such a pair leaves the length unchanged. Each ``scan_out`` is checked for the 64 bits after
+the longest chain has filled. ``SCAN_SHIFT_NETLIST`` selects the netlist (the placed
+``build/flow/4_place.v`` by default, or the routed one). The flow names each ``scan_en`` buffer like
+the net that it drives, which Verilator refuses, so the script renames those instances in its copy
+of the netlist.
+
+The bad case lists faults that the script plants in a copy of the netlist: a swap of two neighbouring
+flops in chain 3 and a flop left out of chain 9. ``scan-shift-bad`` passes only when the simulation
+ends and exactly those two chains fail.
+
+``xcheck`` runs ``tests/xcheck/pcmp_xcheck_tb.sv`` on the RTL in the four-state simulator (the rule
+is in ``tools/``). The bench starts with every reset low and the clocks running, releases the resets
+one after another, and from one ``pclk`` cycle after the last release samples ``phs_valid`` at every
+``core_clk`` edge, ``pready`` and ``pslverr`` at every ``pclk`` edge, and the tied ``scan_out``. It then
+asserts each reset alone, reads registers after each, and ends with a read that meets a core reset.
+Any unknown sample fails the run, as does a read that gets no ``pready``. The bad case is a patch
+that removes the reset of the output FIFO's waiting count, applied to a copy of ``rtl/`` under
+``build/xcheck``, and ``xcheck-bad`` passes only when the run fails on ``phs_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``scan-shift`` on the placed netlist (16 chains of 420 and 421 flops, six lockups)
+     - pass, every chain and every listed flop and latch
+     - 2 to 3 minutes, nearly all of it the simulator build
+   * - ``scan-shift`` on a routed netlist of an earlier layout, with the chain list of that layout
+     - pass (16 chains of 395 flops)
+     - 2 minutes
+   * - ``scan-shift-bad``
+     - chains 3 and 9 fail (400 and 18,091 wrong bits), the other 14 pass
+     - 2 minutes
+   * - ``xcheck``, seeds 1 to 3
+     - pass, 866 core cycles checked, 33 words and 7 APB transfers
+     - under 1 second
+   * - ``xcheck-bad``
+     - fails on ``phs_valid`` from the first sample on
+     - under 1 second
+
+The shift runs with zero cell delays, so it shows the connection and order of the chains and the
+lockups' function, not hold margins, which are left to the shift mode's timing. A chain list that
+does not belong to the netlist (a lockup name that the netlist lacks) stops the build, and the run
+fails.
