@@ -35,7 +35,7 @@ signoff: signoff-own
 	signoff run signoff/pcmp.toml --out $(BUILD)/signoff-full
 
 signoff-own: backend-gds backend-checks xcheck
-	$(MAKE) scan-shift
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
 tables:
 	$(PYTHON) model/gen_tables.py
