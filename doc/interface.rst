@@ -333,6 +333,10 @@ Where requests meet
      - The new word is dropped, counted and flagged; the engine still takes it.
    * - A full ADC FIFO
      - The new sample is dropped, counted and flagged; the host must restart the data path.
+   * - An ADC clock that stops while its FIFO is full
+     - The write side keeps its full view until two of its clock edges after the clock resumes, so
+       it drops and counts the first two samples then, even after a restart. A restart made while
+       the clock runs (the normal case) is not affected; otherwise the host restarts again.
    * - An ADC reset while updates are queued
      - The queued updates complete before the engine restarts. The bins keep their sums.
    * - A write of ``NCO_STEP`` while pairs flow

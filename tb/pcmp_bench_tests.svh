@@ -774,6 +774,18 @@
         reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24,
                    "overflow count after the status was cleared");
         host_restart_paused($sformatf("after an overflow of FIFO %s", channel == 0 ? "A" : "B"));
+        // The overflowed FIFO's clock stopped while it was full, so its write side drops the first
+        // two samples after the clock resumes (interface, Resets and restarts); a second restart
+        // then pairs the channels afresh.
+        vif.adc_stop_at[channel] = vif.adc_index[channel] + 2;
+        vif.adc_run[channel] = 1'b1;
+        wait (!vif.adc_run[channel]);
+        #500;
+        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd26,
+                   "overflow count after two samples on the resumed clock");
+        reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS overflow bit after the resumed clock");
+        reg_write(ADDR_STATUS, 32'(1 << channel));
+        host_restart_paused($sformatf("again after an overflow of FIFO %s", channel == 0 ? "A" : "B"));
         adc_offer(16 * 8);
         drain("after an overflow");
       end
@@ -782,7 +794,7 @@
       adc_free_run();
       adc_reset(0, ADC_RESET_MIN, "ADC A reset after the overflow");
       reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, "FIFO_A_OVERFLOWS after an ADC A reset");
-      reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24, "FIFO_B_OVERFLOWS after an ADC A reset");
+      reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd26, "FIFO_B_OVERFLOWS after an ADC A reset");
       flow_for(10);
       pause_and_drain("APB errors");
       check_segments("APB errors");
