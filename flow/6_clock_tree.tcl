@@ -9,7 +9,7 @@ read_modes
 define_scenes
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
-set_dont_use $DONT_USE_CELLS
+set_dont_use [concat $DONT_USE_CELLS $BACKEND_DONT_USE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 keep_port_buffers
@@ -25,6 +25,16 @@ foreach net [$block getNets] {
     }
 }
 puts "nets renamed apart from instances: $renamed"
+
+# cells that the rule deck refuses beside others, for their twins of the same footprint
+set swapped 0
+foreach {cell twin} $BACKEND_SWAPS {
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
+        replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+        incr swapped
+    }
+}
+puts "cells swapped for their twins: $swapped"
 
 # ports
 # Every input that switches gets a buffer of its own, and the buffers that drive outputs may be sized and

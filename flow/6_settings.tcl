@@ -5,6 +5,12 @@
 set SCENE_CORNERS {ss tt ff}
 set SCENE_MODES {func shift}
 
+# cells left out beside the placement's own list
+# and2_0 breaks npc.2 against the cell to its left (o21ai, buf_1) in the sign-off's rule deck, and and2_1
+# has the same footprint.
+set BACKEND_DONT_USE {sky130_fd_sc_hd__and2_0}
+set BACKEND_SWAPS {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
 # ports
 set PORT_BUFFER sky130_fd_sc_hd__buf_4
 

@@ -11,7 +11,7 @@ read_modes
 define_scenes
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
-set_dont_use $DONT_USE_CELLS
+set_dont_use [concat $DONT_USE_CELLS $BACKEND_DONT_USE]
 set_placement_padding -masters $TIE_CELL -left 1 -right 1
 
 # Nets into the macros' inputs keep below met4 but where they drop onto the pins, which lie on met4: a long met4

@@ -9,7 +9,7 @@ read_modes
 define_scenes
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
-set_dont_use $DONT_USE_CELLS
+set_dont_use [concat $DONT_USE_CELLS $BACKEND_DONT_USE]
 
 detailed_route -output_drc $FLOW_DIR/8_route.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
