@@ -23,9 +23,8 @@ help:
 # with its checks, equivalence of the placed netlist, and the early sign-off of the placed layout
 ci: ci-bench model-tests layout-ci ci-equiv layout-signoff-early
 
-# Mutants join once every bench run passes (tb/pending lists the one that does not).
 ci-bench:
-	signoff run signoff/pcmp.toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/pcmp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
