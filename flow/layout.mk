@@ -145,3 +145,12 @@ layout-check-bad:
 layout-outline: $(LAYOUT_NETLIST) $(SRAM_LEF)
 	$(layout_python)/floorplan.py size --netlist $(LAYOUT_NETLIST) --lef $(SC_LEF) $(SRAM_LEF) \
 		--settings $(LAYOUT_SETTINGS) --out flow/outline.tcl
+
+# picture of the routed layout, for the README
+$(LAYOUT_DIR)/8_route.png: $(LAYOUT_DIR)/8_route.def flow/image.tcl scripts/shrink_image.py
+	$(layout_views) IMAGE_DEF=$< IMAGE_WIDTH=3600 IMAGE_FILE=$(LAYOUT_DIR)/8_route_large.png \
+		$(call draw_layout,flow/image.tcl,$(LAYOUT_DIR)/8_route_image.log)
+	$(call shrink_image,scripts/shrink_image.py,$(LAYOUT_DIR)/8_route_large.png,$@,$(LAYOUT_PICTURE_WIDTH))
+
+layout-picture-routed: $(LAYOUT_DIR)/8_route.png
+	cp $< $(LAYOUT_PICTURE)
