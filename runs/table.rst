@@ -26,3 +26,66 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - not routed
      - not run
      - 504,973
+   * - :doc:`backend_first_route`, stock slew aim, two taps
+     - e539592
+     - detailed route and fill, propagated clocks
+     - +0.897
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 501,761
+   * - :doc:`backend_first_route`, slew aim 0.5
+     - f7f629f
+     - detailed route and fill
+     - +1.128 (sign-off +1.193)
+     - 0
+     - +0.098 (sign-off +0.093)
+     - 0
+     - 0 (router); sign-off antenna 1, slew 14 pins
+     - 495,680
+   * - :doc:`backend_signoff_trial`, port and antenna fixes
+     - b12543f
+     - detailed route, sign-off trial
+     - +1.170
+     - 0
+     - +0.076
+     - 0
+     - 0 (router); sign-off slew 728 pins
+     - 495,004
+   * - :doc:`backend_signoff_trial`, scan enable repair
+     - e2b9b29
+     - detailed route, sign-off trial (8 checks pass)
+     - +1.163 (sign-off +1.235)
+     - 0
+     - +0.076 (sign-off +0.069)
+     - 0
+     - 0 (router)
+     - 497,567
+   * - :doc:`backend_core_tree`, three taps, slew aim 0.5
+     - e2b9b29
+     - detailed route; core tree 4.085 ns, a miss
+     - +0.969
+     - 0
+     - +0.067
+     - 0
+     - 0 (router)
+     - 549,045
+   * - :doc:`backend_core_tree`, best of six slew aims
+     - fcf416e
+     - detailed route, sign-off trial with DRC
+     - +0.317 (sign-off +0.418)
+     - 0
+     - +0.055 (sign-off +0.050)
+     - 0
+     - 0 (router); deck npc.2 6
+     - 524,905
+   * - :doc:`signoff_first`
+     - a713e41
+     - routed, filled, GDS, whole sign-off
+     - +1.389 (func, ss)
+     - 0
+     - +0.071 (func, ff)
+     - 0
+     - 13 (npc.2)
+     - 535,806

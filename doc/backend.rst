@@ -1,0 +1,241 @@
+Clock trees, routing and the back-end checks
+============================================
+
+The back end takes the legal placement with its scan chains stitched (``build/flow/5_legal.odb``) to a
+routed, filled layout and its GDS. It builds the five clock trees, repairs timing against them at the
+three corners in both modes, routes on met1 to met4 and streams the result. Two checks of our own then
+hold the trees to their insertion and skew targets and the hold buffers to their share of the area.
+The stages are ``flow/6_*.tcl`` to ``flow/9_*.tcl``, their settings are in ``flow/6_settings.tcl``, and
+``flow/backend.mk`` runs them. The floorplan, the pins and the clocking plan that they start from are
+in :doc:`floorplan`.
+
+Every stage loads the same six timing scenes, one for each mode (``func``, ``shift``) at each corner
+(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the constraints of ``constraints/``. Setup is repaired
+and judged at ss, hold at all three corners, and both modes are repaired in the same session, so the
+hops of the scan chains between the domains are repaired together with the functional paths.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - database
+     - what it does
+   * - 6
+     - ``6_clock_tree.tcl``
+     - ``6_clock.odb``
+     - port buffers, clock muxes and gates amid their sinks, the core clock's trunk, the trees,
+       setup and hold repair on estimated wires
+   * - 7
+     - ``7_scan_enable.tcl``
+     - ``7_enable.odb``
+     - slew repair of the scan enable tree with ``scan_en`` switching
+   * - 7
+     - ``7_global_route.tcl``
+     - ``7_route.odb``
+     - global route, repair on the routes, antenna repair, the gate to detailed routing
+   * - 8
+     - ``8_detail_route.tcl``
+     - ``8_route.odb``, ``.def``, ``.v``
+     - detailed route, fill cells, router's rule check, extracted timing
+   * - 8
+     - ``scripts/stream_gds.py``
+     - ``8_route.gds``
+     - GDS from the DEF with the kit's cell and SRAM layouts
+   * - 9
+     - ``9_clock_trees.tcl``, ``scripts/clock_trees.py``, ``scripts/hold_buffers.py``
+     - reports
+     - insertion and skew of every tree at every corner, hold-buffer share
+
+``make backend-route backend-gds backend-checks`` runs them in order, and ``make backend-check-bad``
+shows both checks failing on their bad cases.
+
+Clock trees
+-----------
+
+Each domain's clock passes its ``pcmp_clock_mux``, so the mux is the root of that domain's tree. Stage
+6 places every mux at the middle of the bounding box of its sinks, and every clock gate at the middle
+of the registers that it drives, then legalizes. The tree builder works from each mux with the
+``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` cells and a skew limit of 0.25 ns. The
+inverters take a stage of about 0.2 ns at ss where a buffer takes 0.3 to 0.4 ns.
+
+The builder splits the sinks in two at each level, and its result moves by up to 0.8 ns of core
+insertion with its slew aim, in no steady direction: on one netlist a sharper aim gained 0.1 ns, on
+the next it lost 0.6 ns. The trees are therefore built under six aims (``CLOCK_LOAD_RATIOS``), each
+is measured on estimated wires at ss, and the aim whose worst tree takes the smallest share of its
+targets (insertion or skew, whichever is nearer) is built again and kept. The six builds take about
+80 s.
+
+The core clock enters on the north edge beside the keep-out, at about (2,059, 1,663), and its mux
+stands near the die's centre, at about (1,287, 823). The trunk between them runs 830 um south through
+the corridor east of the history row and 770 um west, about 1.6 mm in all, on met3 and met4 (clock nets
+that reach no register are routed there). One ``clkbuf_16`` at the pin drives the whole trunk. At ss it
+loads it with 0.22 pF and takes 0.45 ns, with an edge of 0.35 ns at the mux. A second buffer half way
+costs a stage of about 0.3 ns and gains less at the mux, since the wire itself adds only some 40 ps,
+so the run with two buffers ended 0.2 ns later. The buffer and its net are held while the tree is
+built, so that the tree builder does not buffer the trunk again.
+
+The latest core registers are those behind the largest clock gates. A typical path at ss, from the
+first routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - ns at ss
+   * - port and trunk buffer
+     - 0.49
+   * - clock mux (``mux2_4``, slow input edge)
+     - 0.54
+   * - five levels of the tree
+     - 1.45
+   * - clock gate (``sdlclkp_4``, 68 registers)
+     - 0.49
+   * - two levels behind the gate
+     - 0.52
+
+The SRAM clock pins are sinks of the core tree like the registers, so each macro is clocked on the
+same level as the registers that feed it. The ADC trees start at muxes in the middle of the FIFO write
+sides and the APB tree under the APB slave. ``scan_clk`` reaches every domain's mux through a small
+tree of its own.
+
+Timing repair
+-------------
+
+After the tree, ``::clock_tree_built`` is set and both modes' constraints are read again, so that the
+port budgets count from the built tree's mean arrival. Setup and hold are then repaired with a margin
+of 0.05 ns each, over all six scenes. Hold repair pads the ADC inputs most, since they are timed from
+the clock at the pin (minimum input delay 0) while their registers see the clock 2.4 ns later at ss.
+
+Every input that switches gets a buffer at its port, and the repairs keep them. Every ``and2_0`` is
+swapped for an ``and2_1`` of the same footprint, and the repairs may not use it, since its left edge
+broke the sign-off deck's npc.2 rule against an ``o21ai`` or ``buf_1`` beside it. Nets that the scan
+stitch named like their buffers get ``_net`` appended, since a SPEF file would read them as the
+instances and lose their parasitics. The buffers that the
+scan stitch put before the ``scan_out`` ports may be sized and followed by repeaters here, since the
+wires from the chains' ends to the south edge are long.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+Both modes hold ``scan_en`` by case analysis, so the timer reads the scan enable tree as constant and
+finds no slew on it, while the sign-off reads it as switching nets. The first routed layout broke the
+0.5 ns slew limit at 728 scan enable pins (1.04 ns at worst). ``7_scan_enable.tcl`` therefore frees
+``scan_en`` in both modes, routes globally and repairs the tree's slew in a session of its own, and
+holds the tree afterwards, so that the later repairs, which see it as constant, leave it alone.
+
+Routing
+-------
+
+Signals use met1 to met4. Nets into the inputs of the SRAM macros are kept to met1 to met3 up to the
+pins, which lie on met4. With long met4 wires they broke the side-area antenna rule at the macro pin
+(a clock net into ``hist3``'s ``clk0`` read 1,722 against 400 in the sign-off's check), which the
+router's own check counted as met. Antennas are repaired after global routing with a margin of 30%.
+
+Detailed routing starts only from a global route without overflow whose worst setup slack over the
+scenes is above -0.12 ns (1% of the core period) and whose worst hold slack is above -0.02 ns.
+Otherwise stage 7 stops and saves ``7_route.rejected.odb``. After detailed routing the rows are filled
+with ``fill_8`` down to ``fill_1``, and no decap, since cells added after routing could break spacing to
+the wires.
+
+The GDS is streamed from the DEF by KLayout with the platform's layer map and the kit's layouts of the
+cells and the SRAM. The top's pin shapes come out of the DEF on the pin datatype (16) only, so they are
+copied to the drawing datatype (20), where a parent layout's wires can join them.
+
+Checks
+------
+
+``scripts/clock_trees.py`` reads the arrival of each clock's rising edge at every sink, late and with
+the constraints' derates, at every corner of both modes, on the extracted routed layout. Sinks are the
+registers, the lockup latches and the SRAM clock pins. Clock gates are nodes of the tree, not sinks.
+Insertion is the latest arrival and skew the spread of the arrivals over the sinks. The check fails
+when a tree misses a target at any corner, when a targeted tree has no sinks or misses a corner, when
+an arrival is missing, when a macro clock pin is reached by no clock, or when the core tree does not
+reach all 16 SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion target
+     - skew target
+   * - ``core_clk``
+     - 3.5 ns
+     - 0.6 ns
+   * - ``adc_a_clk``, ``adc_b_clk``, ``pclk``
+     - 3.0 ns
+     - 0.5 ns
+   * - ``scan_clk``
+     - none (reported)
+     - none (reported)
+
+``scripts/hold_buffers.py`` takes the hold buffers by the names that the timing repair gives them
+(``hold`` and a number) and sums their area over the standard-cell area of the routed DEF (fill, decap
+and taps left out). Each stage records the cells that each of its setup and hold repairs made. The
+share cannot be told, and the check fails, when the hold repair made a cell with another name, or when
+a cell carries such a name that no timing repair made. It also fails on a missing size or record. The
+limit is under 8%.
+
+Both checks must fail on a bad case. ``tests/cases/clock_trees_bad`` holds arrivals with a late and a
+skewed core tree, a skewed ADC tree, a missing corner, a missing arrival, an unclocked macro pin and
+too few macro pins. ``tests/cases/hold_buffers_bad`` holds a small DEF and LEF whose hold buffers take
+46% of the cell area, with a misnamed repair cell, a hold name that no repair made and an unknown cell.
+``make backend-check-bad`` passes only when each check fails and names every planted fault.
+
+Results
+-------
+
+The figures are from ``make backend-route backend-gds backend-checks`` on the three-tap netlist
+(53,384 cells at legal placement), on the layout's own extraction (the platform's rules) unless the
+sign-off is named. Slack at the SRAM pins is an estimate, since the SRAM has a typical view only.
+The runs that led here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - core tree insertion, ss / tt / ff
+     - 3.5 ns
+     - 3.39 / 1.93 / 1.34 ns
+   * - core tree skew, ss / tt / ff
+     - 0.6 ns
+     - 0.45 / 0.22 / 0.14 ns
+   * - ADC trees insertion at ss (A, B)
+     - 3.0 ns
+     - 2.32, 2.36 ns
+   * - ADC trees skew at ss (A, B)
+     - 0.5 ns
+     - 0.12, 0.16 ns
+   * - APB tree insertion and skew at ss
+     - 3.0 ns, 0.5 ns
+     - 1.88, 0.10 ns
+   * - hold buffers
+     - under 8% of cell area
+     - 0.54% (2,879 um2)
+   * - setup WNS, worst scene (func at ss)
+     - not negative
+     - +1.34 ns
+   * - hold WNS, worst scene (func at ff)
+     - not negative
+     - +0.08 ns
+   * - global route overflow, router markers
+     - 0
+     - 0, 0
+   * - cell area (no fill or taps)
+     -
+     - 535,718 um2
+
+The core tree meets its insertion target with about 0.1 ns to spare at ss, and the tree builder's
+result moves by more than that from one netlist to the next, which is why the stage tries several slew
+aims. The largest gated groups set the depth: the squarer's last stage (187 registers), the swap and
+restart indices (100 each) and the bin banks' sums (72 to 74) each need two or three levels behind
+their gate, and the core clock's mux (0.5 to 0.6 ns at ss) and 1.6 mm trunk take about 1 ns before the
+tree starts.
+
+What was not run here: the sign-off's LVS, power and IR checks on this layout, and its logic and
+function checks on the routed netlist.
