@@ -89,3 +89,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 13 (npc.2)
      - 535,806
+   * - :doc:`backend_rule_deck`, and2_0 swapped
+     - c41cf61
+     - GDS, sign-off trial with DRC (9 checks pass)
+     - +1.342 (sign-off +1.426)
+     - 0
+     - +0.077 (sign-off +0.071)
+     - 0
+     - 0 (router), 0 (deck)
+     - 535,718
