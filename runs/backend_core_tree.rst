@@ -2,7 +2,7 @@ Core tree on the three-tap netlist
 ==================================
 
 The netlist at three taps per branch (53,090 cells after placement, 6,117 core clock sinks) went
-through the back end with the settings of the earlier runs, a slew aim at half the libraries' pace.
+through the back end with the settings of the earlier runs, a slew aim of five sixths of the libraries' pace (setting 0.5, against 0.6 for the pace itself).
 The core tree missed its insertion target at ss, 4.085 ns against 3.5 ns:
 
 .. code-block:: text
@@ -18,10 +18,10 @@ on the smaller netlist. Built on this netlist under other aims the core tree cam
 .. list-table::
    :header-rows: 1
 
-   * - slew aim (load ratio)
+   * - slew aim setting (0.6 is the libraries' pace)
      - 0.5
      - 0.55
-     - 0.6 (the libraries' pace)
+     - 0.6
      - 0.65
      - 0.7
      - 0.8

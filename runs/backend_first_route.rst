@@ -11,7 +11,7 @@ without overflow. The core tree, however, came within 6 ps of its insertion targ
 
    * - figure
      - stock slew aim
-     - slew aim at half the libraries' pace
+     - slew aim at 5/6 of the libraries' pace
    * - core tree insertion at ss, routed
      - 3.494 ns
      - 3.466 ns
@@ -43,7 +43,7 @@ The latest core register's clock path at ss, from the first run::
 The trunk and the mux take about 1.0 ns before the tree, and the tree builder splits the rest in
 two at each level, so 5,700 sinks cost five levels above the leaves. Two trunk buffers in place of one
 ended 0.2 ns later on the development database, and a second trial that placed the mux at the pin
-gained nothing. A sharper slew aim (``-load_ratio 0.5``) took the estimated insertion from 3.44 to 3.33
+gained nothing. A slew aim at 5/6 of the libraries' pace took the estimated insertion from 3.44 to 3.33
 ns, and 0.03 ns routed, so it was kept for the next run.
 
 The first global routes overflowed on 1,550 gcell edges, which the router's further rounds cleared.
