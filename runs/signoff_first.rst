@@ -60,3 +60,10 @@ states that such a write side drops two samples when its clock resumes, and the 
 (commit 4046fca); coverage and the gate-level runs then passed (24 of 24), and the mutants ran and caught 23
 of 30 in the whole design and 17 of 20 in control logic. The npc.2 markers, the RTL reader's memory
 cells and the mutant survivors stay in ``signoff/pending``.
+
+A second whole run with ``--record`` followed on the layout rebuilt with the flow of commit c41cf61,
+whose only change is an and2_0 swap for and2_1 against npc.2 (the RTL is unchanged). It passed 26
+checks: DRC was clean, setup +1.425 ns (func, ss), hold +0.071 ns (func, ff), the core tree 3.388 ns
+and 0.451 ns at ss, hold buffers 0.54%. Mutants and the RTL reader stayed open, and the rows of
+``signoff/pending`` for npc.2 and the record, under which nothing failed any more, were removed. Its
+figures are in ``runs/signoff.csv``.

@@ -98,3 +98,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router), 0 (deck)
      - 535,718
+   * - :doc:`signoff_first`, second run with ``--record``
+     - 00af328
+     - routed, filled, GDS, whole sign-off
+     - +1.425 (func, ss)
+     - 0
+     - +0.071 (func, ff)
+     - 0
+     - 0
+     - 535,718

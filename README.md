@@ -15,10 +15,12 @@ edge, turned by 90 degrees, the bin macros along the south edge, and the PLL kee
 
 ## Targets and results
 
-The block is **not signed off**: the whole sign-off run on the routed layout of commit a713e41 gave
-SIGNOFF FAIL, with 23 checks passed. Its misses are in `signoff/pending`. The figures come from that
-run (`runs/signoff_first.rst`) unless the last column says otherwise. Figures through the SRAM macros
-rest on their typical-only Liberty and are estimates.
+The block is **not signed off**. The second whole sign-off run (`signoff run --record`, RTL and
+flow of commit 00af328, whose layout differs from a713e41 only by an and2_0 swap that cleared npc.2)
+passed 26 checks, with only the mutants and the RTL reader open, which `signoff/pending` lists; once
+those rows cover them the verdict is SIGNOFF OPEN. The figures come from that run
+(`runs/signoff_first.rst`, `runs/signoff.csv`). Figures through the SRAM macros rest on their
+typical-only Liberty and are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -27,14 +29,14 @@ rest on their typical-only Liberty and are estimates.
 | bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level (commit 4046fca) | met |
 | coverage | 90% lines and branches | passed (commit 4046fca) | met |
 | mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), 17 of 20 | open |
-| setup, all clocks at ss_100C_1v60, 5% OCV | no negative slack | +1.389 ns (func), +6.943 ns (shift) | met |
+| setup, all clocks at ss_100C_1v60, 5% OCV | no negative slack | +1.425 ns (func), +6.917 ns (shift) | met |
 | hold at ss, tt and ff, both modes | no negative slack | worst +0.071 ns (func, ff) | met |
-| hold buffers | under 8% of cell area | 0.49% (440 cells, 2,640 um2) | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.379 ns, 0.443 ns at ss | met |
+| hold buffers | under 8% of cell area | 0.54% (2,879 um2) | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.388 ns, 0.451 ns at ss | met |
 | ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.36 ns, 0.16 ns (ADC B at ss) | met |
 | static IR drop | 3% per rail or less | 0.85% (estimate, 6 mW per macro) | met |
 | routing, antennas, LVS | clean | 0 router violations, antennas and LVS pass | met |
-| DRC | clean | 13 npc.2 markers | open |
+| DRC | clean | clean (the first run, at a713e41, had 13 npc.2 markers) | met |
 | RTL against the final netlist | proved | the sign-off's RTL reader stops on memory cells; the placed netlist is proved equal to the RTL by the project's equivalence job | open |
 | cells | about 37,000 | 36,980 logic cells at `TAPS_PER_BRANCH` = 3 | met |
 | utilization at the start | 46% | 46.02% | met |
@@ -48,9 +50,8 @@ in 16 balanced chains, placement, clock trees, routing, fill and GDS, and the pr
 (floorplan and scan targets, tree insertion and skew, hold-buffer share, scan shift through every
 chain, four-state reset check).
 
-Open: the mutant survivors, the npc.2 markers, the RTL reader's memory cells, the record of the
-sign-off figures (`runs/signoff.csv`), the abstract LEF, Liberty and SPEF views, RTL freeze, and the
-review cases C1, C2 and C7 of `doc/design_review.rst`.
+Open: the mutant survivors, the RTL reader's memory cells, the abstract LEF, Liberty and SPEF views,
+RTL freeze, and the review cases C1, C2 and C7 of `doc/design_review.rst`.
 
 ## Building and testing
 
