@@ -17,8 +17,9 @@ edge, turned by 90 degrees, the bin macros along the south edge, and the PLL kee
 
 The block is **not signed off**. The second whole sign-off run (`signoff run --record`, RTL and
 flow of commit 00af328, whose layout differs from a713e41 only by an and2_0 swap that cleared npc.2)
-passed 26 checks, with only the mutants and the RTL reader open, which `signoff/pending` lists; once
-those rows cover them the verdict is SIGNOFF OPEN. The figures come from that run
+passed 26 checks, with the mutants and the RTL reader open as `signoff/pending` lists them. Its
+verdict was SIGNOFF FAIL because two rows of that list (npc.2 and the record) no longer matched a
+failure; they have been removed, and no run has been made since. The figures come from that run
 (`runs/signoff_first.rst`, `runs/signoff.csv`). Figures through the SRAM macros rest on their
 typical-only Liberty and are estimates.
 
