@@ -237,6 +237,6 @@ restart indices (100 each) and the bin banks' sums (72 to 74) each need two or t
 their gate, and the core clock's mux (0.5 to 0.6 ns at ss) and 1.6 mm trunk take about 1 ns before the
 tree starts.
 
-The sign-off's placement, antenna, electrical, parasitics, corners, slack, clocks, routing and DRC
-checks passed on this layout (setup slack +1.426 ns, hold slack +0.071 ns, no DRC marker); its other
-checks were not run on it here.
+The sign-off's placement, antenna, electrical, parasitics, corners, slack, clocks, routing, DRC, LVS,
+grid and macro checks passed on this layout (setup slack +1.426 ns, hold slack +0.071 ns, no DRC
+marker); its power, IR, logic and function checks were not run on it here.

@@ -42,6 +42,6 @@ corners, slack, clocks, routing and DRC checks.
      - 535,718 um2
 
 The netlist also changed between the two runs (the RTL moved on), so the slack and area differences
-are not the swap's. The verdict line was ``SIGNOFF PARTIAL`` with all nine checks passed. LVS, the
-grid, power and IR and the logic and function checks were not part of this run; the DRC deck took 27
-minutes.
+are not the swap's. The verdict line was ``SIGNOFF PARTIAL`` with all nine checks passed; the DRC deck
+took 27 minutes. A second partial run on the same layout passed LVS (10 of 10), the grid and the
+macros. Power, IR and the logic and function checks were not run on this layout.
