@@ -22,7 +22,8 @@ module mtau_queue (
 
   localparam int DEPTH = 16;
 
-  logic [32:0] entry [DEPTH];
+  // A packed array of registers, not a memory: each word has its own gated clock.
+  logic [DEPTH-1:0][32:0] entry;
   logic        even_full;
   logic        odd_full;
 
