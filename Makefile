@@ -19,12 +19,13 @@ help:
 	@echo "make signoff   full rebuild to GDS and sign-off"
 	@echo "make model     protocol models (outside CI)"
 
-# CI: the bench and mutants by sign-off, the reference model's own tests, the flow through global placement
-# with its checks, equivalence of the placed netlist, and the early sign-off of the placed layout
-ci: ci-bench model-tests layout-ci ci-equiv layout-signoff-early
+# CI: the bench, coverage and mutants by sign-off, the reference model's own tests, the flow through global
+# placement with its checks, the back-end checks' bad cases, equivalence of the placed netlist, and the early
+# sign-off of the placed layout
+ci: ci-bench model-tests layout-ci backend-check-bad ci-equiv layout-signoff-early
 
 ci-bench:
-	signoff run signoff/pcmp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/pcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed

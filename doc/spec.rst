@@ -215,7 +215,9 @@ and does not advance n or the 64-bit count. The worst burst, at ``n[31:0] = 0``,
 octave updates (at least 128 cycles). The same burst comes at ``n[31:0] = 2^31``, where tz is 31.
 The reference model's cycle model, with the history arbiter and host-read stalls included, gives a
 peak of 9 queued samples of 16 at one sample per 16.5 core cycles (10 at one per 16 cycles), reached
-just after ``n = 2^32``, and a host-read latency of at most 17 cycles.
+just after ``n = 2^32``, and a host read waits at most 17 cycles for its bank's read cycle. The
+macro's read and the return to the core registers come on top, so a read takes up to 22 core cycles
+from request to acknowledge in the engine's unit test.
 
 Bin memory and the read-add-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
