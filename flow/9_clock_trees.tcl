@@ -38,3 +38,55 @@ foreach mode $SCENE_MODES {
     }
 }
 close $table
+
+# Clock network pins, traced from each clock's source ports through buffers, inverters, muxes and gates
+proc passes_clock {master} {
+    regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|inv|clkinv|clkinvlp|mux2|mux2i|sdlclkp|dlclkp)_[0-9]+$} $master
+}
+
+proc clock_network_pins {} {
+    set block [ord::get_db_block]
+    set pins [dict create]
+    set seen [dict create]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            dict set pins [$iterm getName] 1
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![passes_clock [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Slew at every pin of the clock network, worst of rise and fall, at each corner of both modes
+set network [clock_network_pins]
+set table [open $FLOW_DIR/9_clock_slews.tsv w]
+puts $table [join {scene mode corner pin rise_ns fall_ns} "\t"]
+foreach mode $SCENE_MODES {
+    foreach corner $SCENE_CORNERS {
+        set scene ${mode}_$corner
+        foreach name $network {
+            with_output_to_variable text { report_slews -scenes $scene -digits 4 [get_pins $name] }
+            set rise ""
+            set fall ""
+            regexp {\^ \S+:(\S+) v \S+:(\S+)} $text -> rise fall
+            puts $table [join [list $scene $mode $corner $name $rise $fall] "\t"]
+        }
+    }
+}
+close $table

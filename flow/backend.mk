@@ -21,8 +21,8 @@ backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC
 backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
 	$(BACKEND_HOOKS)
 
-.PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-hold-buffers \
-	backend-check-bad
+.PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-clock-slews \
+	backend-hold-buffers backend-check-bad
 
 # 6 clock muxes, the core clock's trunk, the trees, and repair at every corner in both modes
 $(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $$(TYPICAL_LIB) $$(FAST_LIB) $$(SHIFT_SDC) $$(backend_common) \
@@ -87,11 +87,20 @@ $(LAYOUT_DIR)/9_clock_trees.tsv: $(LAYOUT_DIR)/8_route.odb flow/9_clock_trees.tc
 backend-clock-trees: $(LAYOUT_DIR)/9_clock_trees.tsv scripts/clock_trees.py
 	set -o pipefail; $(clock_tree_check) --arrivals $< | tee $(LAYOUT_DIR)/9_clock_trees.txt
 
+# The SDCs limit every net's slew, clock paths included: each clock network pin is held to its mode's limit.
+$(LAYOUT_DIR)/9_clock_slews.tsv: $(LAYOUT_DIR)/9_clock_trees.tsv
+
+clock_slew_check = $(PYTHON) scripts/clock_slews.py --corners $(CLOCK_TREE_CORNERS)
+
+backend-clock-slews: $(LAYOUT_DIR)/9_clock_slews.tsv scripts/clock_slews.py
+	set -o pipefail; $(clock_slew_check) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --slews $< \
+		| tee $(LAYOUT_DIR)/9_clock_slews.txt
+
 backend-hold-buffers: $(LAYOUT_DIR)/8_route.def scripts/hold_buffers.py
 	set -o pipefail; $(hold_buffer_check) --def $< --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --records $(HOLD_RECORDS) \
 		| tee $(LAYOUT_DIR)/9_hold_buffers.txt
 
-backend-checks: backend-clock-trees backend-hold-buffers
+backend-checks: backend-clock-trees backend-clock-slews backend-hold-buffers
 
 # Each check must fail on its bad case and name every fault planted in it: this target passes only then.
 # $(call expect_failure,NAME,COMMAND,CASE)
@@ -103,10 +112,13 @@ expect_failure = set +e; $(2) > $(LAYOUT_DIR)/$(1)_bad.txt 2>&1; status=$$?; set
 	echo "$(1): the check failed and named all $$(wc -l < $(3)/expected.txt) planted faults"
 
 CLOCK_TREES_BAD := tests/cases/clock_trees_bad
+CLOCK_SLEWS_BAD := tests/cases/clock_slews_bad
 HOLD_BUFFERS_BAD := tests/cases/hold_buffers_bad
 
 backend-check-bad:
 	@mkdir -p $(LAYOUT_DIR)
 	@$(call expect_failure,clock_trees,$(clock_tree_check) --arrivals $(CLOCK_TREES_BAD)/arrivals.tsv,$(CLOCK_TREES_BAD))
+	@$(call expect_failure,clock_slews,$(clock_slew_check) --mode func=$(CLOCK_SLEWS_BAD)/func.sdc \
+		--mode shift=$(CLOCK_SLEWS_BAD)/shift.sdc --slews $(CLOCK_SLEWS_BAD)/slews.tsv,$(CLOCK_SLEWS_BAD))
 	@$(call expect_failure,hold_buffers,$(hold_buffer_check) --def $(HOLD_BUFFERS_BAD)/pcmp_bad.def \
 		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/repair_cells.tsv,$(HOLD_BUFFERS_BAD))
