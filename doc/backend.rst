@@ -46,12 +46,14 @@ Stages
      - ``8_route.gds``
      - GDS from the DEF with the kit's cell and SRAM layouts
    * - 9
-     - ``9_clock_trees.tcl``, ``scripts/clock_trees.py``, ``scripts/hold_buffers.py``
+     - ``9_clock_trees.tcl``, ``scripts/clock_trees.py``, ``scripts/clock_slews.py``,
+       ``scripts/hold_buffers.py``
      - reports
-     - insertion and skew of every tree at every corner, hold-buffer share
+     - insertion and skew of every tree and the slew at every clock network pin, at every corner,
+       hold-buffer share
 
 ``make backend-route backend-gds backend-checks`` runs them in order, and ``make backend-check-bad``
-shows both checks failing on their bad cases.
+shows each check failing on its bad case.
 
 Clock trees
 -----------
@@ -172,6 +174,12 @@ reach all 16 SRAM clock pins.
      - none (reported)
      - none (reported)
 
+Both SDCs limit the slew of every net to 0.5 ns, clock paths included. ``9_clock_trees.tcl`` traces the
+clock network from each clock's source port through buffers, inverters, clock muxes and clock gates to
+the sinks, and writes the slew at each of its pins (drivers and loads) at every corner of both modes.
+``scripts/clock_slews.py`` takes each mode's limit from its SDC and fails on a pin over it, on a pin
+without a slew, on a mode and corner with no pins, and on an SDC whose limits leave the clock paths out.
+
 ``scripts/hold_buffers.py`` takes the hold buffers by the names that the timing repair gives them
 (``hold`` and a number) and sums their area over the standard-cell area of the routed DEF (fill, decap
 and taps left out). Each stage records the cells that each of its setup and hold repairs made. The
@@ -179,17 +187,19 @@ share cannot be told, and the check fails, when the hold repair made a cell with
 a cell carries such a name that no timing repair made. It also fails on a missing size or record. The
 limit is under 8%.
 
-Both checks must fail on a bad case. ``tests/cases/clock_trees_bad`` holds arrivals with a late and a
+Each check must fail on a bad case. ``tests/cases/clock_trees_bad`` holds arrivals with a late and a
 skewed core tree, a skewed ADC tree, a missing corner, a missing arrival, an unclocked macro pin and
 too few macro pins. ``tests/cases/hold_buffers_bad`` holds a small DEF and LEF whose hold buffers take
 46% of the cell area, with a misnamed repair cell, a hold name that no repair made and an unknown cell.
+``tests/cases/clock_slews_bad`` holds a slew over the limit, a missing slew, a short row and a shift SDC
+whose only limit is for data paths.
 ``make backend-check-bad`` passes only when each check fails and names every planted fault.
 
 Results
 -------
 
-The figures are from ``make backend-route backend-gds backend-checks`` on the three-tap netlist
-(53,384 cells at legal placement), on the layout's own extraction (the platform's rules) unless the
+The figures are from ``make backend-route backend-gds backend-checks`` on the RTL of commit 7a766ab
+(53,410 cells at legal placement), on the layout's own extraction (the platform's rules) unless the
 sign-off is named. Slack at the SRAM pins is an estimate, since the SRAM has a typical view only.
 The runs that led here are recorded in ``runs/``.
 
@@ -201,34 +211,37 @@ The runs that led here are recorded in ``runs/``.
      - measured
    * - core tree insertion, ss / tt / ff
      - 3.5 ns
-     - 3.39 / 1.93 / 1.34 ns
+     - 3.40 / 1.92 / 1.33 ns
    * - core tree skew, ss / tt / ff
      - 0.6 ns
-     - 0.45 / 0.22 / 0.14 ns
+     - 0.36 / 0.18 / 0.12 ns
    * - ADC trees insertion at ss (A, B)
      - 3.0 ns
-     - 2.32, 2.36 ns
+     - 2.21, 2.16 ns
    * - ADC trees skew at ss (A, B)
      - 0.5 ns
-     - 0.12, 0.16 ns
+     - 0.17, 0.22 ns
    * - APB tree insertion and skew at ss
      - 3.0 ns, 0.5 ns
-     - 1.88, 0.10 ns
+     - 1.43, 0.11 ns
+   * - clock network slew, worst pin at ss / tt / ff
+     - 0.5 ns
+     - 0.313 / 0.202 / 0.155 ns
    * - hold buffers
      - under 8% of cell area
-     - 0.54% (2,879 um2)
+     - 0.44% (2,414 um2)
    * - setup WNS, worst scene (func at ss)
      - not negative
-     - +1.34 ns
+     - +0.48 ns (sign-off +0.618 ns)
    * - hold WNS, worst scene (func at ff)
      - not negative
-     - +0.08 ns
+     - +0.06 ns (sign-off +0.042 ns)
    * - global route overflow, router markers
      - 0
      - 0, 0
    * - cell area (no fill or taps)
      -
-     - 535,718 um2
+     - 550,627 um2
 
 The core tree meets its insertion target with about 0.1 ns to spare at ss, and the tree builder's
 result moves by more than that from one netlist to the next, which is why the stage tries several slew
@@ -237,6 +250,8 @@ restart indices (100 each) and the bin banks' sums (72 to 74) each need two or t
 their gate, and the core clock's mux (0.5 to 0.6 ns at ss) and 1.6 mm trunk take about 1 ns before the
 tree starts.
 
-The sign-off's placement, antenna, electrical, parasitics, corners, slack, clocks, routing, DRC, LVS,
-grid and macro checks passed on this layout (setup slack +1.426 ns, hold slack +0.071 ns, no DRC
-marker); its power, IR, logic and function checks were not run on it here.
+The setup slack of this layout is 0.8 ns below that of the layout before it (RTL of commit 00af328,
+sign-off +1.426 ns), though the two differ only in how the sample queue's entries are declared in
+the RTL, and synthesis gives 37,427 cells for both. The worst path is now in a squarer's last stage (``correction`` to ``square``), which is
+placed and buffered differently, and the cell area grew by 15,000 um2 in the timing repairs. Both
+layouts meet timing. The whole sign-off's figures for this layout are in ``runs/signoff_first.rst``.
