@@ -47,10 +47,10 @@ Stages
      - GDS from the DEF with the kit's cell and SRAM layouts
    * - 9
      - ``9_clock_trees.tcl``, ``scripts/clock_trees.py``, ``scripts/clock_slews.py``,
-       ``scripts/hold_buffers.py``
+       ``scripts/hold_buffers.py``, ``scripts/design_summary.py``
      - reports
      - insertion and skew of every tree and the slew at every clock network pin, at every corner,
-       hold-buffer share
+       hold-buffer share, cell counts and utilization
 
 ``make backend-route backend-gds backend-checks`` runs them in order, and ``make backend-check-bad``
 shows each check failing on its bad case.

@@ -22,7 +22,7 @@ backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6
 	$(BACKEND_HOOKS)
 
 .PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-clock-slews \
-	backend-hold-buffers backend-check-bad
+	backend-hold-buffers backend-summary backend-check-bad
 
 # 6 clock muxes, the core clock's trunk, the trees, and repair at every corner in both modes
 $(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $$(TYPICAL_LIB) $$(FAST_LIB) $$(SHIFT_SDC) $$(backend_common) \
@@ -100,7 +100,12 @@ backend-hold-buffers: $(LAYOUT_DIR)/8_route.def scripts/hold_buffers.py
 	set -o pipefail; $(hold_buffer_check) --def $< --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --records $(HOLD_RECORDS) \
 		| tee $(LAYOUT_DIR)/9_hold_buffers.txt
 
-backend-checks: backend-clock-trees backend-clock-slews backend-hold-buffers
+# cell counts of the synthesized netlist and utilization of the routed layout
+backend-summary: $(LAYOUT_DIR)/8_route.odb scripts/design_summary.py
+	set -o pipefail; $(PYTHON) scripts/design_summary.py --netlist $(LAYOUT_NETLIST) --area $(LAYOUT_DIR)/8_route.area \
+		--macro $(SRAM) | tee $(LAYOUT_DIR)/9_summary.txt
+
+backend-checks: backend-clock-trees backend-clock-slews backend-hold-buffers backend-summary
 
 # Each check must fail on its bad case and name every fault planted in it: this target passes only then.
 # $(call expect_failure,NAME,COMMAND,CASE)
