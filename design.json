@@ -102,11 +102,11 @@
       "+test=preset_cycles +seed=2",
       "+test=core_reset_cycles +seed=3",
       "+test=adc_reset_burst +seed=4",
-      "+test=counter +seed=5",
+      "+test=counter,long_fill +seed=5 +limit_ns=6000000",
       "+test=swap_burst +seed=6",
       "+test=big_difference +seed=7",
       "+test=backpressure +seed=8",
-      "+test=apb_errors +seed=9"
+      "+test=apb_errors,capture +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

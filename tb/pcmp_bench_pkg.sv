@@ -97,6 +97,14 @@ package pcmp_bench_pkg;
       wait (!vif.adc_run[0] && !vif.adc_run[1]);
     endtask
 
+    // Capture mode for a number of scan_clk edges, with both ADC ports driven by pcmp_tb.
+    // The ADC clocks must stand still meanwhile.
+    task automatic capture(int edges);
+      vif.capture_left = edges;
+      wait (vif.capture_left == 0);
+      wait (vif.scan_mode === 1'b0);
+    endtask
+
     // Phase stream sink: always ready, short random stalls, or held low
     typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
     ready_mode_t ready_mode;
@@ -105,7 +113,7 @@ package pcmp_bench_pkg;
 
     task automatic ready_source();
       forever begin
-        @(posedge vif.core_clk);
+        @(posedge vif.stream_clk);
         case (ready_mode)
         READY_HIGH: vif.phs_ready_drive = 1'b1;
         READY_LOW: vif.phs_ready_drive = 1'b0;
@@ -146,7 +154,7 @@ package pcmp_bench_pkg;
 
     task automatic stream_monitor();
       forever begin
-        @(posedge vif.core_clk);
+        @(posedge vif.stream_clk);
         core_cycles++;
         if (vif.core_rst_n === 1'b1 && vif.phs_valid === 1'b1 && vif.phs_ready === 1'b1) begin
           words.push_back(vif.phs_data);
@@ -569,8 +577,16 @@ package pcmp_bench_pkg;
       best = 0;
       if (needed < 6)
         return 1'b0;
+
+      // Most candidates differ in word 3 already, so that word is tried alone first, and the
+      // window's samples are computed once
+      stimulus.keep(0, low, high + 16 * needed);
+      stimulus.keep(1, low + segments[s].b0 - 2, high + segments[s].b0 + 2 + 16 * needed);
       for (longint a = low; a <= high; a++)
         for (longint b = a + segments[s].b0 - 2; b <= a + segments[s].b0 + 2; b++) begin
+          datapath.run(stimulus, taps, a, b, segments[s].step, 4, expected);
+          if (!words_match(expected, first, 3, 4))
+            continue;
           datapath.run(stimulus, taps, a, b, segments[s].step, needed, expected);
           if (words_match(expected, first, 3, needed)) begin
             longint distance;
@@ -585,6 +601,7 @@ package pcmp_bench_pkg;
             end
           end
         end
+      stimulus.forget();
       return found;
     endfunction
 
@@ -837,6 +854,7 @@ package pcmp_bench_pkg;
 
     // Run control
     task automatic main();
+      int first;
       if (!$value$plusargs("test=%s", test))
         test = "scenario";
       if (!$value$plusargs("seed=%d", seed))
@@ -874,7 +892,16 @@ package pcmp_bench_pkg;
       // The resets fall after the start, so that a two-state start with a reset already low
       // still sees the edge that its asynchronous reset waits for
       #1;
-      run_test(test);
+
+      // +test may list several tests, run one after the other
+      first = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          if (i > first)
+            run_test(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
     endtask
 
   endclass

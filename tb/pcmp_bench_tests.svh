@@ -758,21 +758,31 @@
       reg_write(ADDR_NCO_STEP, nco_step);
       reg_expect(ADDR_CONTROL, 32'h0000_0003, 32'h0000_0001, "CONTROL (RESTART reads 0)");
 
-      // FIFO A overflows while ADC B stands still, and FIFO B the other way
-      for (int channel = 0; channel < 2; channel++) begin
+      // FIFO A overflows while ADC B stands still, and FIFO B the other way. FIFO A then
+      // overflows again eight pairs later, where its read pointer differs in Gray bits 2 and 3,
+      // so that the write side's full test sees both values of each.
+      for (int round = 0; round < 3; round++) begin
+        int channel;
+        logic [11:0] counter;
+        logic [31:0] earlier;
+        channel = (round == 1) ? 1 : 0;
+        counter = (channel == 0) ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS;
+        earlier = (round == 2) ? 32'd26 : 32'd0;
+        if (round == 2) begin
+          adc_offer(8);
+          #500;
+        end
         vif.adc_stop_at[channel] = vif.adc_index[channel] + 40;
         vif.adc_run[channel] = 1'b1;
         wait (!vif.adc_run[channel]);
         #500;
-        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24,
-                   "overflow count after 40 samples into a stopped pairing");
+        reg_expect(counter, 32'h0000_FFFF, earlier + 32'd24, "overflow count after 40 samples into a stopped pairing");
         reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS overflow bit");
         reg_write(ADDR_STATUS, 32'h0000_003C);
         reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS after writing ones to other bits");
         reg_write(ADDR_STATUS, 32'(1 << channel));
         reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, "STATUS after clearing the overflow bit");
-        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd24,
-                   "overflow count after the status was cleared");
+        reg_expect(counter, 32'h0000_FFFF, earlier + 32'd24, "overflow count after the status was cleared");
         host_restart_paused($sformatf("after an overflow of FIFO %s", channel == 0 ? "A" : "B"));
         // The overflowed FIFO's clock stopped while it was full, so its write side drops the first
         // two samples after the clock resumes (interface, Resets and restarts); a second restart
@@ -781,8 +791,7 @@
         vif.adc_run[channel] = 1'b1;
         wait (!vif.adc_run[channel]);
         #500;
-        reg_expect(channel == 0 ? ADDR_FIFO_A_OVERFLOWS : ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd26,
-                   "overflow count after two samples on the resumed clock");
+        reg_expect(counter, 32'h0000_FFFF, earlier + 32'd26, "overflow count after two samples on the resumed clock");
         reg_expect(ADDR_STATUS, 32'h0000_0003, 32'(1 << channel), "STATUS overflow bit after the resumed clock");
         reg_write(ADDR_STATUS, 32'(1 << channel));
         host_restart_paused($sformatf("again after an overflow of FIFO %s", channel == 0 ? "A" : "B"));
@@ -798,6 +807,80 @@
       flow_for(10);
       pause_and_drain("APB errors");
       check_segments("APB errors");
+    endtask
+
+
+    // Capture mode: with scan_mode = 1 and scan_en = 0 every domain runs on scan_clk, so the
+    // pairs taken on scan_clk continue the run that the functional mode started, word for word
+    localparam int CAPTURE_WORDS = 12;
+
+    task automatic test_capture();
+      int first;
+      power_on();
+      exact_start(1'b0, '0, "capture");
+      first = words.size();
+      adc_offer(16 * 8);
+      drain("before the capture");
+
+      // 5 pairs beyond whole words stay in the decimators until the ADC clocks resume
+      capture(16 * CAPTURE_WORDS + 5);
+      drain("after the capture");
+      expect_value("words from the pairs taken in the capture mode", words.size() - first, 8 + CAPTURE_WORDS);
+      adc_offer(16 * 4 + 11);
+      drain("capture");
+      expect_value("words of the run through the capture mode", words.size() - first, 8 + CAPTURE_WORDS + 5);
+      check_overflows("capture");
+      check_indices("capture");
+      swap_paused(1'b1, "capture");
+      check_shadow("capture", 4);
+      check_segments("capture");
+    endtask
+
+    // One interval long enough for the first term of octave 10 (its 17th update, at n = 16384).
+    // Octaves 7 to 10 hold sums in half 0 when the swap clears half 1, the restart after it
+    // latches a count with bit 11 set, and a core reset clears every valid bit again.
+    localparam int LONG_SAMPLES = 18432;
+
+    task automatic test_long_fill();
+      engine_reference reference;
+      real delay;
+
+      // Both ADC clocks in phase, which is one of their free phases and leaves the simulator
+      // fewer time steps in this long run
+      delay = adc_start_delay;
+      adc_start_delay = 0.0;
+      power_on();
+      exact_start(1'b0, '0, "long fill");
+      adc_offer(16 * LONG_SAMPLES);
+      drain("long fill");
+      check_overflows("long fill");
+      swap_paused(1'b1, "long fill");
+      check_indices("long fill");
+      check_shadow("long fill");
+      reference = new();
+      replay(reference);
+      if (reference.shadow_bin(8 * 10) == 64'd0 || reference.shadow_bin(8 * 7 + 7) == 64'd0)
+        fail("the long fill left bin (10, 8) or (7, 15) of the reference empty");
+      check_segments("long fill");
+
+      engine_stop();
+      engine_start(1'b0);
+      check_indices("restart after the long fill");
+
+      // core reset with the ADC clocks running; its words are not compared
+      adc_free_run();
+      flow_for(2);
+      #(random_fraction(PCLK_PERIOD));
+      vif.core_rst_n_drive = 1'b0;
+      #(CORE_RESET_MIN);
+      vif.core_rst_n_drive = 1'b1;
+      clear_ledger();
+      new_searched_segment("after the core reset", -1, vif.adc_index[0]);
+      pause_and_drain("after the core reset");
+      check_shadow("long fill, half 1 after the core reset", 11);
+      swap_paused(1'b1, "long fill, after the core reset");
+      check_shadow("long fill, half 0 after the core reset", 11);
+      adc_start_delay = delay;
     endtask
 
 
@@ -1162,6 +1245,8 @@
         "big_difference": test_big_difference();
         "backpressure": test_backpressure();
         "apb_errors": test_apb_errors();
+        "capture": test_capture();
+        "long_fill": test_long_fill();
         default: fail({"unknown test ", name});
       endcase
     endtask

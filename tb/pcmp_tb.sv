@@ -40,14 +40,14 @@ module pcmp_tb;
     .pready      (bus.pready),
     .pslverr     (bus.pslverr),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b0),
+    .scan_mode   (bus.scan_mode),
     .scan_en     (1'b0),
     .scan_in     (16'd0),
     .scan_out    (scan_out)
   );
 
   pcmp_port_checks port_checks (
-    .core_clk   (bus.core_clk),
+    .core_clk   (bus.stream_clk),
     .core_rst_n (bus.core_rst_n),
     .pclk       (bus.pclk),
     .presetn    (bus.presetn),
@@ -158,6 +158,45 @@ module pcmp_tb;
       bus.adc_b_clk = 1'b0;
     end
   end
+
+  // Capture mode (scan_mode = 1, scan_en = 0). Every domain runs on scan_clk, and both ADC
+  // ports present a sample before each of its rising edges, for as many edges as the bench
+  // asks for in capture_left. scan_mode changes only while scan_clk, core_clk and pclk are all
+  // low, so that no clock mux passes a short pulse.
+  task automatic wait_clocks_low();
+    forever begin
+      @(negedge bus.core_clk);
+      if (scan_clk === 1'b0 && bus.pclk === 1'b0) begin
+        #0.5;
+        if (scan_clk === 1'b0 && bus.pclk === 1'b0 && bus.core_clk === 1'b0)
+          return;
+      end
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (bus.capture_left > 0);
+      wait_clocks_low();
+      bus.adc_a_data = bench.stimulus.sample(0, bus.adc_index[0]);
+      bus.adc_b_data = bench.stimulus.sample(1, bus.adc_index[1]);
+      bus.scan_mode = 1'b1;
+      while (bus.capture_left > 0) begin
+        @(posedge scan_clk);
+        bus.adc_index[0] = bus.adc_index[0] + 1;
+        bus.adc_index[1] = bus.adc_index[1] + 1;
+        bus.capture_left = bus.capture_left - 1;
+        @(negedge scan_clk);
+        bus.adc_a_data = bench.stimulus.sample(0, bus.adc_index[0]);
+        bus.adc_b_data = bench.stimulus.sample(1, bus.adc_index[1]);
+      end
+      wait_clocks_low();
+      bus.scan_mode = 1'b0;
+    end
+  end
+
+  always @(bus.core_clk or scan_clk or bus.scan_mode)
+    bus.stream_clk = bus.scan_mode ? scan_clk : bus.core_clk;
 
   // Clocks
   initial begin

@@ -30,6 +30,12 @@ interface pcmp_tb_if;
   longint      adc_stop_at [2];
   bit          checks_on;
 
+  // Capture mode: scan_mode as driven, the scan_clk edges still to take, and the clock of the
+  // DUT's core domain as the bench sees it (core_clk, or scan_clk while scan_mode is 1)
+  logic        scan_mode = 1'b0;
+  int          capture_left = 0;
+  logic        stream_clk;
+
   // Inputs as the bench writes them; pcmp_tb passes them on to the DUT
   logic adc_a_rst_n_drive;
   logic adc_b_rst_n_drive;

@@ -225,6 +225,10 @@ package pcmp_tb_pkg;
     longint          stream_base [2];
     longint          stream_offset [2];
 
+    // Samples kept while a search recomputes the same indices many times
+    longint          kept_first [2];
+    logic [13:0]     kept [2][$];
+
     function new(int unsigned seed_value, logic [31:0] nco_step);
       seed = seed_value;
       carrier_hz = real'(nco_step) / 4294967296.0 * ADC_RATE_HZ;
@@ -265,11 +269,25 @@ package pcmp_tb_pkg;
       return ramp + depth_turns[channel] * $sin(2.0 * PI * rate_hz[channel] * real'(index) / ADC_RATE_HZ);
     endfunction
 
+    function void keep(int channel, longint first, longint last);
+      kept[channel].delete();
+      kept_first[channel] = first;
+      for (longint index = first; index <= last; index++)
+        kept[channel].push_back(sample(channel, index));
+    endfunction
+
+    function void forget();
+      kept[0].delete();
+      kept[1].delete();
+    endfunction
+
     function logic [13:0] sample(int channel, longint index);
       real value;
       int level;
       longint position;
       int entry;
+      if (index >= kept_first[channel] && index - kept_first[channel] < longint'(kept[channel].size()))
+        return kept[channel][index - kept_first[channel]];
       if (from_table) begin
         if (table_length[channel] <= 0)
           return 14'd0;
