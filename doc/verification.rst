@@ -16,8 +16,8 @@ Testbench
    * - file
      - content
    * - ``tb/pcmp_tb.sv``
-     - top module: the DUT, the clocks, the two ADC sources, the copies of the DUT's inputs, the
-       run's verdict and the watchdog
+     - top module: the DUT, the clocks, the two ADC sources and their source in the capture mode,
+       the copies of the DUT's inputs, the run's verdict and the watchdog
    * - ``tb/pcmp_tb_if.sv``
      - the port signals and the state of the two ADC sources
    * - ``tb/pcmp_bench_pkg.sv``
@@ -84,7 +84,8 @@ Runs
 ----
 
 The runs that ``design.json`` gives the sign-off are listed below with what they check and which
-finding of :doc:`design_review` they cover.
+finding of :doc:`design_review` they cover. A run that names two tests carries them out one after
+the other, each from its own power-on reset.
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +142,21 @@ finding of :doc:`design_review` they cover.
        while a word is offered and ``phs_ready`` is low (the word holds); a stall of 20 sample times
        drops new words, counts them, keeps the order, and the engine still takes the dropped words
      -
-   * - ``+test=apb_errors``
+   * - ``+test=apb_errors,capture``
      - ``pslverr`` for unmapped addresses (reading 0), read-only registers, bin words and ``N`` while
        the engine runs, with nothing changed; byte strobes; ``STATUS`` write-one-to-clear; FIFO
-       overflow counts and bits when one ADC runs alone, cleared by that ADC's reset
+       overflow counts and bits when one ADC runs alone, cleared by that ADC's reset, with FIFO A
+       filled a second time eight pairs later, where its read pointer has the other value of Gray
+       bits 2 and 3. Then the capture mode (``scan_mode`` = 1, ``scan_en`` = 0) for 197 edges of
+       ``scan_clk`` in the middle of a run, with both ADC ports driven on that clock: the number of
+       words exact, and the words, indices and bins of the whole run against the references
      -
-   * - ``+test=counter``
+   * - ``+test=counter,long_fill``
      - bursts at 2^28 and 2^32 and the wrap at 2^36 with swaps just before and after the wrap;
-       ``N``, ``COUNT`` (64 bits, across the wrap of n), swap and restart indices, bins
+       ``N``, ``COUNT`` (64 bits, across the wrap of n), swap and restart indices, bins. Then one
+       interval of 18,432 samples from n = 0, long enough for the first terms of octave 10: every
+       shadow bin after the swap that clears the other half, ``RESTART_COUNT`` of the restart that
+       follows (18,432, bit 11 set), and both halves reading zero after a core reset
      - R1
 
 Assertions at the ports
@@ -303,10 +311,12 @@ reset had begun, without the engine taking them.
 Not covered
 -----------
 
-- Bins of octaves 28 to 31 never receive a term in a run: a term needs 16 updates of the octave
-  after a restart, 2^32 samples for octave 28. The runs check these octaves' bursts, slots and the
-  empty bins only; the slot arithmetic of every octave across 2^32, 2^35 and the wrap is covered by
-  the reference model's own tests.
+- Bins of octave 11 and above never receive a term in a run. The first term of octave k needs 16
+  of its updates after a restart, which is 2^(k+4) + 1 samples: 16,385 for octave 10 (the
+  ``long_fill`` test), 32,769 for octave 11 and 2^32 + 1 for octave 28. The runs check these
+  octaves' bursts, slots and empty bins only, so their valid bits are never seen set. The slot
+  arithmetic of every octave across 2^32, 2^35 and the wrap is covered by the reference model's own
+  tests.
 - Saturation of a bin (2^64 - 1) and the banks' saturation bits need about 100,000 words
   (``tests/cases/saturation``, about 20 ms of simulated time), too long for the sign-off's budget.
 - Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
@@ -318,9 +328,13 @@ Not covered
   this only where the search finds the first pair of the new run.
 - ``tests/cases/saturation`` is not among the runs (see above), and no run loads two swaps between
   reads of ``SWAP_COUNT`` except ``swap_burst``, which searches the first boundary.
-- The passing runs have not yet been held against mutants of the RTL (the sign-off's mutant check
-  was not run), so that they fail on a planted fault is shown only by the faults above.
-- The scan ports are held in the functional mode.
+- The sign-off's mutant check caught 27 of the 30 mutants of its draw over all modules and 19 of
+  the 20 in control logic. The survivors lie where no run reaches within the bench's time: the set
+  of the valid bits of octave 21 in half 0, whose first term needs 16 x 2^21 + 1 samples (6.7 s of
+  simulated time), the clear of those of octave 20 in half 0, and the full test of the sample queue
+  and its drop event (see above).
+- ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
+  covered by the scan shift check below.
 
 Own checks
 ----------
