@@ -112,6 +112,11 @@ Ports
      - ``scan_clk``
      - scan chains
 
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (capture), every domain runs on ``scan_clk`` and the
+block works as in ``func`` at that clock's rate, with the ADC inputs taken on ``scan_clk``. The
+synchronized resets are held inactive while ``scan_mode`` is 1, so a reset port has no effect then.
+Capture is not timed by the constraints, since only ``func`` and ``shift`` are signed off.
+
 The ADC inputs are source-synchronous: they are valid 5.0 ns after the rising edge of their clock at
 the pin. The phase stream has 5.5 ns of output and input delay, and APB 10 ns, both counted from the
 mean arrival of their clock at the registers. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and
