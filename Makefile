@@ -31,8 +31,10 @@ ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
 # Sign-off: the routed layout and its GDS, the project's own checks, then the whole sign-off run
+# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: signoff-own
-	signoff run signoff/pcmp.toml --out $(BUILD)/signoff-full
+	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 
 signoff-own: backend-gds backend-checks xcheck
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
