@@ -402,6 +402,7 @@ def check_scan(report, design, settings, chains_path):
         chain.sort()
         net = pins.get(("PIN", f"scan_in[{number}]"))
         previous_domain = None
+        previous_flop = None
         flops_only = [instance for _, kind, instance in chain if kind == "flop"]
         for index, (_, kind, instance) in enumerate(chain):
             component = design.components.get(instance)
@@ -422,7 +423,12 @@ def check_scan(report, design, settings, chains_path):
                     if chain[index - 1][1] != "lockup":
                         faults.append(f"chain {number}: no lockup latch between {previous_domain} and {domain} "
                                       f"before {instance}")
+                    # A lockup latch is transparent in the functional mode, unlike a scan flop's data mux.
+                    if fnmatch.fnmatch(previous_flop, settings["SCAN_FIRST_STAGE_PATTERN"]):
+                        faults.append(f"chain {number}: a synchronizer's first stage, {previous_flop}, "
+                                      f"feeds the hop to {domain}")
                 previous_domain = domain
+                previous_flop = instance
             else:
                 lockups += 1
                 if component.master != settings["SCAN_LOCKUP_CELL"]:

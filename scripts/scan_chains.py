@@ -61,16 +61,25 @@ def plan_chains(flops, core, chains):
     for length in balanced_lengths(len(sequence), chains):
         chain = sequence[start:start + length]
         start += length
-        # A chain must not end on a synchronizer's first stage: its output would reach a port unsynchronized.
-        if chain and chain[-1]["first_stage"]:
-            for index in range(len(chain) - 1, -1, -1):
-                if not chain[index]["first_stage"]:
-                    chain.append(chain.pop(index))
-                    break
-            else:
-                sys.exit("scan_chains: a chain holds only first stages of synchronizers")
-        result.append(chain)
+        result.append(move_first_stages(chain))
     return result, order
+
+
+def move_first_stages(chain):
+    """No synchronizer's first stage may end a chain, where its output would reach a port, or come just before a
+    hop, where the lockup latch, transparent in the functional mode, would be a second load on it. Each such
+    flop swaps places with an earlier flop of its own domain's stretch, so that no hop moves."""
+    for index, flop in enumerate(chain):
+        following = chain[index + 1] if index + 1 < len(chain) else None
+        if not flop["first_stage"] or (following and following["domain"] == flop["domain"]):
+            continue
+        other = index - 1
+        while other >= 0 and chain[other]["domain"] == flop["domain"] and chain[other]["first_stage"]:
+            other -= 1
+        if other < 0 or chain[other]["domain"] != flop["domain"]:
+            sys.exit(f"scan_chains: {flop['instance']} ends a stretch of first stages before a hop or a chain end")
+        chain[index], chain[other] = chain[other], chain[index]
+    return chain
 
 
 def cluster(points, fanout):

@@ -19,7 +19,7 @@ COMPONENTS 46 ;
     - u_core_clock_mux.mux sky130_fd_sc_hd__mux2_4 + PLACED ( 1300000 800000 ) N ;
     - u_adc_a_clock_mux.mux sky130_fd_sc_hd__mux2_4 + PLACED ( 100000 1000000 ) N ;
     - u_core_regs.a sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 600000 700000 ) N ;
-    - u_core_regs.b sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 620000 702720 ) FS ;
+    - u_core_regs.u_sync.stage1 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 620000 702720 ) FS ;
     - u_fifo_a.c sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 640000 700000 ) N ;
     - u_core_regs.r1 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 660000 702720 ) FS ;
     - u_core_regs.r2 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 680000 700000 ) N ;
@@ -225,12 +225,12 @@ NETS 57 ;
     - adc_a_clk ( PIN adc_a_clk ) ( u_adc_a_clock_mux.mux A0 ) + USE SIGNAL ;
     - scan_clk ( PIN scan_clk ) ( u_core_clock_mux.mux A1 ) ( u_adc_a_clock_mux.mux A1 ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( u_core_clock_mux.mux S ) ( u_adc_a_clock_mux.mux S ) + USE SIGNAL ;
-    - core_gclk ( u_core_clock_mux.mux X ) ( u_core_regs.a CLK ) ( u_core_regs.b CLK ) ( u_core_regs.r1 CLK ) ( u_core_regs.r2 CLK ) ( u_core_regs.r3 CLK ) ( u_core_regs.r4 CLK ) ( u_core_regs.r5 CLK ) ( u_core_regs.r6 CLK ) ( u_core_regs.r7 CLK ) ( u_core_regs.r8 CLK ) ( u_core_regs.r9 CLK ) ( u_core_regs.r10 CLK ) ( u_core_regs.r11 CLK ) ( u_core_regs.r12 CLK ) ( u_core_regs.r13 CLK ) ( u_core_regs.r14 CLK ) ( u_core_regs.r15 CLK ) ( u_core_regs.plain CLK ) + USE SIGNAL ;
+    - core_gclk ( u_core_clock_mux.mux X ) ( u_core_regs.a CLK ) ( u_core_regs.u_sync.stage1 CLK ) ( u_core_regs.r1 CLK ) ( u_core_regs.r2 CLK ) ( u_core_regs.r3 CLK ) ( u_core_regs.r4 CLK ) ( u_core_regs.r5 CLK ) ( u_core_regs.r6 CLK ) ( u_core_regs.r7 CLK ) ( u_core_regs.r8 CLK ) ( u_core_regs.r9 CLK ) ( u_core_regs.r10 CLK ) ( u_core_regs.r11 CLK ) ( u_core_regs.r12 CLK ) ( u_core_regs.r13 CLK ) ( u_core_regs.r14 CLK ) ( u_core_regs.r15 CLK ) ( u_core_regs.plain CLK ) + USE SIGNAL ;
     - adc_a_gclk ( u_adc_a_clock_mux.mux X ) ( u_fifo_a.c CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_core_regs.a SCE ) ( u_core_regs.b SCE ) ( u_fifo_a.c SCE ) ( u_core_regs.r1 SCE ) ( u_core_regs.r2 SCE ) ( u_core_regs.r3 SCE ) ( u_core_regs.r4 SCE ) ( u_core_regs.r5 SCE ) ( u_core_regs.r6 SCE ) ( u_core_regs.r7 SCE ) ( u_core_regs.r8 SCE ) ( u_core_regs.r9 SCE ) ( u_core_regs.r10 SCE ) ( u_core_regs.r11 SCE ) ( u_core_regs.r12 SCE ) ( u_core_regs.r13 SCE ) ( u_core_regs.r14 SCE ) ( u_core_regs.r15 SCE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_core_regs.a SCE ) ( u_core_regs.u_sync.stage1 SCE ) ( u_fifo_a.c SCE ) ( u_core_regs.r1 SCE ) ( u_core_regs.r2 SCE ) ( u_core_regs.r3 SCE ) ( u_core_regs.r4 SCE ) ( u_core_regs.r5 SCE ) ( u_core_regs.r6 SCE ) ( u_core_regs.r7 SCE ) ( u_core_regs.r8 SCE ) ( u_core_regs.r9 SCE ) ( u_core_regs.r10 SCE ) ( u_core_regs.r11 SCE ) ( u_core_regs.r12 SCE ) ( u_core_regs.r13 SCE ) ( u_core_regs.r14 SCE ) ( u_core_regs.r15 SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_core_regs.a SCD ) + USE SIGNAL ;
-    - chain_0_1 ( u_core_regs.a Q ) ( u_core_regs.b SCD ) + USE SIGNAL ;
-    - chain_0_2 ( u_core_regs.b Q ) ( u_fifo_a.c SCD ) + USE SIGNAL ;
+    - chain_0_1 ( u_core_regs.a Q ) ( u_core_regs.u_sync.stage1 SCD ) + USE SIGNAL ;
+    - chain_0_2 ( u_core_regs.u_sync.stage1 Q ) ( u_fifo_a.c SCD ) + USE SIGNAL ;
     - chain_0_3 ( u_fifo_a.c Q ) ( scan_out_buffer_0 A ) + USE SIGNAL ;
     - scan_out[0] ( scan_out_buffer_0 X ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_core_regs.r1 SCD ) + USE SIGNAL ;

@@ -18,7 +18,7 @@ module pcmp(core_clk, adc_a_clk, scan_clk, scan_mode, scan_en, scan_in, scan_out
   sky130_fd_sc_hd__mux2_4 \u_core_clock_mux.mux ( );
   sky130_fd_sc_hd__mux2_4 \u_adc_a_clock_mux.mux ( );
   sky130_fd_sc_hd__dfxtp_1 \u_core_regs.a ( );
-  sky130_fd_sc_hd__dfxtp_1 \u_core_regs.b ( );
+  sky130_fd_sc_hd__dfxtp_1 \u_core_regs.u_sync.stage1 ( );
   sky130_fd_sc_hd__dfxtp_1 \u_fifo_a.c ( );
   sky130_fd_sc_hd__dfxtp_1 \u_core_regs.r1 ( );
   sky130_fd_sc_hd__dfxtp_1 \u_core_regs.r2 ( );
