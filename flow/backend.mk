@@ -53,7 +53,10 @@ $(LAYOUT_DIR)/8_route.key: $(LAYOUT_DIR)/7_route.key flow/8_detail_route.tcl FOR
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.key $(LAYOUT_DIR)/7_route.odb
 	$(backend_env) $(call pnr_stage,flow/8_detail_route.tcl,$(LAYOUT_DIR)/8_route.log)
 
+# The detailed route stage writes these beside its database. The recipe makes make read their dates again, so
+# that the GDS and the checks that read them follow a new route in the same make call.
 $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.v: $(LAYOUT_DIR)/8_route.odb
+	@test -f $@ || { echo "$@ was not written by the detailed route stage"; exit 1; }
 
 $(LAYOUT_DIR)/8_route.gds: $(LAYOUT_DIR)/8_route.def scripts/stream_gds.py $$(CELL_GDS) $$(SRAM_GDS) $$(LAYOUT_TECH)
 	$(STREAM_PYTHON) scripts/stream_gds.py --def $< --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \

@@ -74,6 +74,7 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.key $(LAYOUT_DIR)/3_scan.odb
 	$(layout_env) $(call pnr_stage,flow/place.tcl,$(LAYOUT_DIR)/4_place.log)
 
 $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v: $(LAYOUT_DIR)/4_place.odb
+	@test -f $@ || { echo "$@ was not written beside its database"; exit 1; }
 
 # the shift mode's constraints on the same placement
 $(LAYOUT_DIR)/4_place.shift.key: $(LAYOUT_DIR)/4_place.key $(SHIFT_SDC) flow/check_constraints.tcl FORCE
@@ -91,6 +92,7 @@ $(LAYOUT_DIR)/5_legal.odb: $(LAYOUT_DIR)/5_legal.key $(LAYOUT_DIR)/4_place.odb
 	$(layout_env) $(call pnr_stage,flow/legalize.tcl,$(LAYOUT_DIR)/5_legal.log)
 
 $(LAYOUT_DIR)/5_legal.def: $(LAYOUT_DIR)/5_legal.odb
+	@test -f $@ || { echo "$@ was not written beside its database"; exit 1; }
 
 # picture of the legal placement: drawn large, so that the cells show, then scaled down
 $(LAYOUT_DIR)/5_legal.png: $(LAYOUT_DIR)/5_legal.def flow/image.tcl scripts/shrink_image.py
