@@ -433,3 +433,13 @@ do not add up to the whole, since synthesis shares logic across their boundaries
 The engine is about half again the plan's estimate of 10,000 cells, mainly for its two 32-bit
 squarers (2,773 cells each) and two bin banks (1,874 each), and the data path at two taps per branch was
 about 16,500 cells against the plan's 25,600.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7a766ab, after the first full pass to a routed layout and its sign-off
+run. The outline and utilization of :doc:`floorplan` are fixed with it. The last change before the
+freeze declared the sample queue's entries as a packed array, so that the sign-off's RTL reader
+finds registers there and no memory. A later change to ``rtl/`` needs a reason from a sign-off or
+layout report, a review finding or a failing test, and is listed here with that reason. None has
+been made since.
