@@ -107,3 +107,21 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 535,718
+   * - :doc:`signoff_freeze`, first run
+     - c301258
+     - routed, filled, GDS, whole sign-off (crossings failed)
+     - +0.618 (func, ss)
+     - 0
+     - +0.042 (func, ff)
+     - 0
+     - 0
+     - 550,627
+   * - :doc:`signoff_freeze`, second run with ``--record``
+     - 63bf52a
+     - routed, filled, GDS, whole sign-off: SIGNOFF PASS
+     - +1.147 (func, ss)
+     - 0
+     - +0.086 (func, ff)
+     - 0
+     - 0
+     - 536,735
