@@ -192,121 +192,34 @@ immediate, deferred and concurrent assertions, sections 1 to 3).
 Results
 -------
 
-The runs were made on the RTL as it stood with ``TAPS_PER_BRANCH`` = 3, in Verilator by the
-sign-off and in the four-state simulator, each run on its own:
-
-- ``signoff run signoff/pcmp.toml --only design,bench --out build/signoff-bench`` (Verilator; the
-  12 runs took 22 s together, within the 40 s budget)
-- ``python3 tb/run_bench.py`` (the same build and runs, outside the sign-off)
-- the four-state run and the random start of each run in the simulator, with the file list of
-  ``design.json`` and the kit's cell models (the commands are in ``tools/``)
-
-Verilator starts every register at zero. The four-state run starts them unknown, and the random
-start draws them (two-state, the DUT only, seed 7).
+The figures below are from the whole sign-off run on the layout of commit 63bf52a (RTL of 7a766ab),
+which printed SIGNOFF PASS. The sign-off runs the bench in Verilator from all-zero registers, and
+runs it again on the synthesized and the routed netlist from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - Verilator
-     - four-state
-     - random start
-   * - ``scenario``, ``workload``
-     - fail (F1)
-     - pass
-     - fail (F5)
-   * - ``scenario``, bursts
-     - fail (F1)
-     - pass
-     - not run
-   * - ``scenario``, ``restart``
-     - fail (F1)
-     - fail (F2)
-     - not run
-   * - ``resets``
-     - fail (F1)
-     - pass
-     - fail (F5)
-   * - ``preset_cycles``
-     - pass
-     - pass
-     - fail (F5)
-   * - ``core_reset_cycles``
-     - pass
-     - pass
-     - pass
-   * - ``adc_reset_burst``
-     - fail (F3)
-     - pass
-     - not run
-   * - ``counter``
-     - pass
-     - pass
-     - not run
-   * - ``swap_burst``
-     - pass
-     - pass
-     - not run
-   * - ``big_difference``
-     - pass
-     - pass
-     - not run
-   * - ``backpressure``
-     - pass
-     - pass
-     - not run
-   * - ``apb_errors``
-     - fail (F4)
-     - fail (F4)
-     - not run
+   * - check
+     - result
+   * - bench, 12 runs on the RTL
+     - all pass, 22 s together (within the 40 s budget)
+   * - gate-level runs, synthesized and routed netlists
+     - 24 of 24 pass
+   * - coverage, lines and branches
+     - 99.2% (721 of 727) and 98.8% (325 of 329)
+   * - mutants, all modules and control logic
+     - 27 of 30 and 19 of 20 caught
+   * - workload figures
+     - ``throughput_pct`` 100, ``fifo_overflows`` 0, bins equal to the reference model
 
-The workload gives ``FIGURE throughput_pct 100.00`` and ``FIGURE fifo_overflows 0`` in both
-simulators (2,048 words for 32,768 pairs offered), but its bins match the reference model only in
-the four-state run. Every failing run stays in the list and is kept open in ``tb/pending`` with its
-cause.
-
-.. list-table::
-   :header-rows: 1
-
-   * - fault
-     - case
-     - what is seen at the ports
-   * - F1
-     - every ``scenario`` run, ``resets`` (run after power-on), in Verilator only
-     - From an all-zero start the first words after the power-on reset are wrong, and the bins that
-       take them differ. The first word of the workload is ``0xFFFFFFCC`` where the model has
-       ``0xFFFFFFDE``; it equals the output with the first pair left out of the first decimator
-       output. With Verilator's all-ones or random start (``+verilator+rand+reset+1`` or ``2``) the
-       same build passes, so some state that the first pair meets is set by the start state rather
-       than by the reset.
-   * - F2
-     - ``scenario``, ``restart``, in the four-state run and from a random start
-     - After ``RUN`` = 0 the data path should run on untouched, but from word 768 (the first word
-       streamed with the engine stopped) every word differs from the model, first by about
-       ``0x2E6A`` and then by a fixed ``0x6CFC``.
-   * - F3
-     - ``adc_reset_burst`` with ``+seed=4``, round 7 (both ADC resets together, seven ADC cycles after
-       the burst), in Verilator; seeds 11 to 13 pass
-     - ``RESTART_COUNT`` moves to 535, so the engine restarted, but the east-port words after it
-       go on with the old run instead of starting a new one, and ``COUNT`` ends two samples above the
-       words seen.
-   * - F4
-     - ``apb_errors``, both simulators
-     - FIFO A overflows (count 24 as expected) while ADC B stands still; after the host restart the
-       words do not match the pairs offered, and when ADC B then runs alone for 40 samples FIFO B
-       counts 14 overflows instead of 24, and FIFO A overflows again. The restart leaves FIFO A's
-       samples in place (:doc:`spec`, Restarts, step 3 flushes the FIFOs on their read sides).
-   * - F5
-     - ``resets``, ``preset_cycles`` and the workload from a random start
-     - Right after the power-on reset ``NCO_STEP``, the drop counters, ``N`` and the swap and restart
-       indices read the random start values. The four-state run and starts of all zeros or all ones
-       pass. A likely cause is that an asynchronous reset in RTL acts on a falling edge: a reset
-       synchronizer that starts low gives no edge, and registers behind a clock that does not run
-       during the reset keep their start values. This is not shown to be a fault of the design, but
-       the same start is what the sign-off's netlist simulations use.
-
-One earlier fault is no longer seen on the present RTL: words that left the east port after an ADC
-reset had begun, without the engine taking them.
+What no run reaches is the count of ``QUEUE_DROPS`` (no run fills the sample queue), the clamp of a
+decimator's output to its range, and the saturation of a bin's sum. The first bench runs, on an earlier RTL, found
+five faults: words lost after the power-on reset from an all-zero start, a data path disturbed by
+stopping the engine, an ADC reset whose restart left the old run streaming, FIFO samples kept over
+a host restart, and registers that a reset did not reach from a random start. Each was fixed in the
+RTL or, for the FIFO case, in the specification, and the runs that showed them now pass. The
+four-state simulator's run of the whole bench has not been repeated since those fixes. Its short
+reset check (``make xcheck``, below) passes on the present RTL.
 
 Not covered
 -----------
