@@ -128,12 +128,12 @@ restart) added the cases C1 to C7.
      - not covered; listed as open
    * - C2
      - Every start of the engine clears the fill counts, so no bench run within its time reaches a
-       term in the octaves from about 16 up, and a wrong history slot there passes the top-level
-       runs.
+       term in the octaves from 11 up, and a wrong history slot there passes the top-level runs.
      - serious
-     - Open at the top level. The engine's unit testbench preloads the fill counts and checks
-       every octave; a test start that keeps the fill counts is the proposed fix.
-     - engine unit testbench (``tests/units/mtau_engine_tb.sv``)
+     - Open at the top level. The bench's ``long_fill`` test reaches octave 10 (18,432 samples).
+       The engine's unit testbench preloads the fill counts and checks every octave; a test start
+       that keeps the fill counts is the proposed fix.
+     - engine unit testbench (``tests/units/mtau_engine_tb.sv``), bench run ``counter``
    * - C3
      - The restart flag's rule read in two ways; a swap while an ADC is still in reset could leave
        the new half unflagged.
