@@ -107,3 +107,9 @@ min = 100.0
 [[goal]]
 figure = "bench_fifo_overflows"
 max = 0
+
+# outline fixed at RTL freeze: core 2,672.14 x 1,670.08 um at 46% utilization, die 2,692.38 x 1,691.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 4555000
+max = 4555200
