@@ -5,7 +5,7 @@ Floorplan and clocking
 four history macros stand turned in a row along the north edge, west of the keep-out, and the four bin
 macros stand upright in a row along the south edge, split by a gap that takes the APB and test pins.
 The logic fills the middle band between the rows, with the data flowing from the ADC pins on the west
-edge to the phase stream on the east edge. The picture below shows the legal placement.
+edge to the phase stream on the east edge. The picture below shows the routed layout of commit 63bf52a.
 
 .. image:: layout.png
    :width: 100%
@@ -30,8 +30,8 @@ cells), rounds H to whole rows (2.72) and W to whole sites (0.46), and writes th
 frozen with the RTL; later netlists are held to 46% within 1.5 points by the floorplan check, and a
 larger miss means sizing the outline again.
 
-The first synthesis gave 33,697 standard cells of 336,634 um\ :sup:`2`, so H = 1,653.76 and the
-outline is:
+The outline was sized from the synthesis at RTL freeze (commit 7a766ab), which gave 37,495 standard
+cells of 374,437 um\ :sup:`2`, so H = 1,670.08 and the frozen outline is:
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +39,13 @@ outline is:
    * - figure
      - value
    * - core
-     - 2,645.92 x 1,653.76 (5,752 sites by 608 rows), aspect 1.600
+     - 2,672.14 x 1,670.08 (5,809 sites by 614 rows), aspect 1.600
    * - die
-     - 2,666.16 x 1,675.52, the core plus 10.12 (22 sites) at the sides and 10.88 (4 rows) at the ends
+     - 2,692.38 x 1,691.84, the core plus 10.12 (22 sites) at the sides and 10.88 (4 rows) at the ends
    * - keep-out
-     - from (2,084.72, 1,090.72) to the die's corner, 571.3 x 573.9 inside the core
+     - from (2,105.42, 1,101.60) to the die's corner, 576.84 x 579.36 inside the core
    * - core outside the keep-out
-     - 4,047,825 um\ :sup:`2`, of which cells and macros take 46.01%
+     - 4,128,490 um\ :sup:`2`, of which cells and macros take 46.02%
 
 The margin between core and die leaves room for the pins' access and for the straps' ends, which run
 out to the die's edge where the chip's grid feeds them.
@@ -53,7 +53,7 @@ out to the die's edge where the chip's grid feeds them.
 PLL keep-out
 ------------
 
-The keep-out is a square of a third of the core height (551.25) with a 20 halo on its west and south
+The keep-out is a square of a third of the core height (556.69) with a 20 halo on its west and south
 sides, counted from the core's north-east corner and snapped outwards to the site and row grid. It
 runs out to the die's corner. It holds no cell, no signal wire and no strap of this block:
 
@@ -91,8 +91,8 @@ Between two macros of a row the channel is 60, since the two faces that meet the
 pins between them.
 
 The history macros are turned by R90. A row of four in R0 would need 40 + 4 x 479.78 + 3 x 60 + 40 =
-2,179, more than the 2,075 of core west of the keep-out. Turned, the row is 40 + 4 x 397.5 + 3 x 60 =
-1,810 long, and 225 of edge remain between its east channel and the keep-out for the ``core_clk`` pins
+2,179, more than the 2,095 of core west of the keep-out. Turned, the row is 40 + 4 x 397.5 + 3 x 60 =
+1,810 long, and 245 of edge remain between its east channel and the keep-out for the ``core_clk`` pins
 and the trunk. In R90 the face with port 1's address and chip
 select looks north to the core's edge, port 0's address and controls look south to the logic, and the
 data buses look into the channels between the macros. The macros go west to east in index order.
@@ -100,13 +100,13 @@ data buses look into the channels between the macros. The macros go west to east
 The bin macros stay upright (R0), so that ``dout1``, which the read-add-write pipeline registers half
 a cycle after the read, looks north to the logic. Port 0's write data comes round through the side
 channels to the south face. The even bank (``bin_even_lo``, ``bin_even_hi``) stands west of the APB
-gap and the odd bank east of it, and the row is centred on the core, 103 from either side. The APB gap is 400 wide: the 122
+gap and the odd bank east of it, and the row is centred on the core, 116 from either side. The APB gap is 400 wide: the 122
 south pins at about 3.2 each need 390.
 
 Each row's top edge lies 0.8 above a multiple of 6.9 (the router's gcell), which routed cleanly on this
 kit, while 2.5 and 3.6 overflowed. The history row's top edge is the highest such line at least 40
-below the core's north edge (1,622.3, 42.3 below it), and the bin row's the lowest that leaves 40 below
-it (449.3). The middle band between the rows is 693 high.
+below the core's north edge (1,636.1, 44.9 below it), and the bin row's the lowest that leaves 40 below
+it (449.3). The middle band between the rows is 707 high.
 
 .. list-table::
    :header-rows: 1
@@ -117,36 +117,36 @@ it (449.3). The middle band between the rows is 693 high.
      - upper right
    * - ``hist0``
      - R90
-     - 50.12, 1,142.52
-     - 447.62, 1,622.30
+     - 50.12, 1,156.32
+     - 447.62, 1,636.10
    * - ``hist1``
      - R90
-     - 507.62, 1,142.52
-     - 905.12, 1,622.30
+     - 507.62, 1,156.32
+     - 905.12, 1,636.10
    * - ``hist2``
      - R90
-     - 965.12, 1,142.52
-     - 1,362.62, 1,622.30
+     - 965.12, 1,156.32
+     - 1,362.62, 1,636.10
    * - ``hist3``
      - R90
-     - 1,422.62, 1,142.52
-     - 1,820.12, 1,622.30
+     - 1,422.62, 1,156.32
+     - 1,820.12, 1,636.10
    * - ``bin_even_lo``
      - R0
-     - 113.16, 51.80
-     - 592.94, 449.30
+     - 126.50, 51.80
+     - 606.28, 449.30
    * - ``bin_even_hi``
      - R0
-     - 652.94, 51.80
-     - 1,132.72, 449.30
+     - 666.28, 51.80
+     - 1,146.06, 449.30
    * - ``bin_odd_lo``
      - R0
-     - 1,532.72, 51.80
-     - 2,012.50, 449.30
+     - 1,546.06, 51.80
+     - 2,025.84, 449.30
    * - ``bin_odd_hi``
      - R0
-     - 2,072.50, 51.80
-     - 2,552.28, 449.30
+     - 2,085.84, 51.80
+     - 2,565.62, 449.30
 
 Channels and rows
 -----------------
@@ -240,8 +240,8 @@ site apart from their neighbours.
 Clocking plan
 -------------
 
-``core_clk`` enters on the north edge 25 west of the keep-out. Its trunk runs south through the
-225-wide corridor between the history row's east channel and the keep-out, then west along the middle
+``core_clk`` enters on the north edge 27 west of the keep-out. Its trunk runs south through the
+245-wide corridor between the history row's east channel and the keep-out, then west along the middle
 band to the clock mux (``u_core_clock_mux``), which should stand near the die's centre. The tree builder
 works below the mux, with the clock gates next to their registers and the macros' clock pins on the
 same level as the registers that drive them. ``clk0`` sits near the south end of each turned history
