@@ -32,3 +32,61 @@ xcheck-bad:
 		&& ! grep -q 'XCHECK PASS' $(XCHECK_DIR)/bad/sim.log \
 		|| { echo "xcheck-bad: the check did not fail on $(XCHECK_BAD_PATCH), see $(XCHECK_DIR)/bad/sim.log"; exit 1; }
 	@echo "xcheck-bad: PASS (the check failed on the RTL without the reset)"
+
+# The whole top-level bench in Poppy: every run that design.json lists, from unknown registers
+
+BENCH4_DIR := $(BUILD)/bench_four_state
+BENCH4_THREADS ?= 3
+BENCH4_SEED ?= 1
+BENCH4_BAD_RUN := +test=backpressure +seed=8
+BENCH4_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# $(call bench4_files,RTL DIR,FILE LIST): the design's RTL from RTL DIR, then the bench's own files
+bench4_files = $(PYTHON) -c 'import json, pathlib, sys; d = json.load(open("design.json")); \
+	print("\n".join([str(pathlib.Path(sys.argv[1], *pathlib.Path(f).parts[1:])) for f in d["files"]] + d["bench"]["files"]))' \
+	$(1) > $(2)
+
+# $(call bench4_run,OUT DIR,NUMBER,PLUSARGS): one run; OUT DIR/runNUMBER.log, .status (exit) and .seconds
+bench4_run = start=$$(date +%s.%N); \
+	poppy sim -f $(1)/files.f -I tb -v $(XCHECK_CELLS)/primitives.v -v $(XCHECK_CELLS)/sky130_fd_sc_hd.v \
+		-DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --top pcmp_tb --seed $(BENCH4_SEED) \
+		--threads 1 --build-threads $(BENCH4_THREADS) --cache $(1)/cache $(3) +period_ns=$(BENCH4_PERIOD) \
+		> $(1)/run$(2).log 2>&1; echo $$? > $(1)/run$(2).status; \
+	echo "$$(date +%s.%N) - $$start" | bc > $(1)/run$(2).seconds
+
+# A run passes when Poppy exits 0 and prints BENCH PASS once and no BENCH FAIL, as the sign-off reads
+# the bench; a run whose log has no verdict (a build error, a crash) fails.
+bench4_verdict = if [ "$$(cat $(1)/run$(2).status)" = 0 ] && [ "$$(grep -c '^BENCH PASS$$' $(1)/run$(2).log)" = 1 ] \
+		&& ! grep -q '^BENCH FAIL' $(1)/run$(2).log; then echo PASS; else echo FAIL; fi
+
+.PHONY: bench-four-state bench-four-state-bad
+
+bench-four-state:
+	@rm -rf $(BENCH4_DIR) && mkdir -p $(BENCH4_DIR)
+	@$(call bench4_files,rtl,$(BENCH4_DIR)/files.f)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH4_DIR)/runs.txt
+	@# the first run builds the model into the cache that the others share
+	@$(call bench4_run,$(BENCH4_DIR),1,$$(sed -n 1p $(BENCH4_DIR)/runs.txt))
+	@seq 2 $$(wc -l < $(BENCH4_DIR)/runs.txt) | xargs -P $(BENCH4_THREADS) -I NUMBER sh -c \
+		'$(call bench4_run,$(BENCH4_DIR),NUMBER,$$(sed -n NUMBERp $(BENCH4_DIR)/runs.txt))'
+	@failed=0; number=0; while read -r run; do number=$$((number + 1)); \
+		verdict=$$($(call bench4_verdict,$(BENCH4_DIR),$$number)); \
+		unknown=$$(grep -c '^BENCH FAIL.*unknown' $(BENCH4_DIR)/run$$number.log); \
+		printf '%s  %6.1f s  %2d unknown  %s\n' $$verdict $$(cat $(BENCH4_DIR)/run$$number.seconds) $$unknown "$$run"; \
+		grep -h '^BENCH FAIL' $(BENCH4_DIR)/run$$number.log | head -5 | sed 's/^/      /'; \
+		[ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	done < $(BENCH4_DIR)/runs.txt; \
+	echo "bench-four-state: $$((number - failed)) passed, $$failed failed, logs in $(BENCH4_DIR)"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
+
+# Passes only when a bench run fails on the RTL of xcheck-bad's patch with phs_valid unknown
+bench-four-state-bad:
+	@rm -rf $(BENCH4_DIR)-bad && mkdir -p $(BENCH4_DIR)-bad && cp -r rtl $(BENCH4_DIR)-bad/rtl
+	@patch -s -d $(BENCH4_DIR)-bad/rtl -p1 < $(XCHECK_BAD_PATCH)
+	@$(call bench4_files,$(BENCH4_DIR)-bad/rtl,$(BENCH4_DIR)-bad/files.f)
+	@$(call bench4_run,$(BENCH4_DIR)-bad,1,$(BENCH4_BAD_RUN))
+	@grep -h '^BENCH FAIL' $(BENCH4_DIR)-bad/run1.log | head -3
+	@test "$$($(call bench4_verdict,$(BENCH4_DIR)-bad,1))" = FAIL \
+		&& grep -q '^BENCH FAIL.*phase stream unknown' $(BENCH4_DIR)-bad/run1.log \
+		|| { echo "bench-four-state-bad: the bench did not fail on $(XCHECK_BAD_PATCH), see $(BENCH4_DIR)-bad/run1.log"; exit 1; }
+	@echo "bench-four-state-bad: PASS (the bench failed with the output FIFO's count unknown)"
