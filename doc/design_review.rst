@@ -107,7 +107,8 @@ it. The runs are named as in :doc:`verification`.
      - bench runs ``big_difference`` (stop and start) and ``scenario`` (``restart``)
 
 A review of the changed specification (the fixes above, the one-stage add and the queue-drop
-restart) added the cases C1 to C7.
+restart) added the cases C1 to C7. Working the fixes of C1 and C2 through the specification added
+C8.
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +124,25 @@ restart) added the cases C1 to C7.
        response): only the last restart is kept, so bin (27, 15) is counted with 104 terms where it
        holds 74.
      - serious
-     - Open. The specification now says that a flagged interval is exact only with one restart. A
-       count of restarts and the first restart's indices per half are the proposed fix.
-     - not covered; listed as open
+     - Each half keeps a restart record of its interval: the number of restarts completed while it
+       was active (4 bits, stopping at 15) and n and the 64-bit count of the first and the last of
+       them, read for the shadow half from the flip on (``RESTARTS``, ``FIRST_RESTART_*``,
+       ``LAST_RESTART_*``). Term counts are exact with up to two restarts in an interval, and a
+       number of 3 or more tells the host that they are not. The specification gives the rule and
+       works bin (27, 15) through (74 terms). About 410 registers and 900 cells more.
+     - to be named with the top level test
    * - C2
      - Every start of the engine clears the fill counts, so no bench run within its time reaches a
        term in the octaves from 11 up, and a wrong history slot there passes the top-level runs.
      - serious
-     - Open at the top level. The bench's ``long_fill`` test reaches octave 10 (18,432 samples).
-       The engine's unit testbench preloads the fill counts and checks every octave; a test start
-       that keeps the fill counts is the proposed fix.
-     - engine unit testbench (``tests/units/mtau_engine_tb.sv``), bench run ``counter``
+     - ``CONTROL.KEEP_FILL``, for test only: a start after a stop with it set keeps the fill
+       counts, and latches the restart indices and sets the flag as any restart does. It sets
+       ``STATE.FILL_KEPT``, under which the term-count rule does not apply. After the history
+       slots are written (C8), thirty kept starts at n = h * 2^31 - 1 with two samples each fill
+       every octave, and each further one adds a term to all 256 bins. The reference model keeps
+       the same rule.
+     - engine unit testbench (``tests/units/mtau_engine_tb.sv``); at the top level, to be named
+       with the top level test
    * - C3
      - The restart flag's rule read in two ways; a swap while an ADC is still in reset could leave
        the new half unflagged.
@@ -163,6 +172,16 @@ restart) added the cases C1 to C7.
      - minor
      - Open. The integration notes say that the cross-correlator must realign after a restart.
      - not covered; listed as open
+   * - C8
+     - A start that keeps the fill counts after a load of n lets a difference read history slots
+       that no sample wrote since the core reset. At n = h * 2^31 octaves 1 to 26 write only slot 0
+       and read slots 2 to 24, so the macros' power-up content enters their bins, and the bench
+       fails against the model at gate level, where memories start random.
+     - minor (test only)
+     - The specification requires every slot that a difference reads after a kept start to be
+       written since the core reset, and the test writes them first with ordinary starts, which
+       add no terms.
+     - to be named with the top level test
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC

@@ -161,7 +161,9 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - RW
      - 0
      - bit 0 ``RUN``: the engine takes samples. Bit 1 ``RESTART``: writing 1 starts a data path
-       restart, and the bit reads 0.
+       restart, and the bit reads 0. Bit 2 ``KEEP_FILL``, for test only: a write that sets ``RUN``
+       from 0 to 1 with this bit at 1 makes a start that keeps the fill counts (:doc:`spec`, Test
+       start that keeps the fill counts).
    * - 0x008
      - ``NCO_STEP``
      - RW
@@ -184,7 +186,8 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - RO
      -
      - bit 0 engine running, bit 1 engine busy (queue or bank pipelines not empty), bit 2 restart in
-       progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit 5 restart flag of the shadow half
+       progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit 5 restart flag of the shadow half,
+       bit 6 ``FILL_KEPT``: a start has kept the fill counts since the core reset
    * - 0x018
      - ``FIFO_A_OVERFLOWS``
      - RO
@@ -224,7 +227,7 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - ``RESTART_N_LO``, ``RESTART_N_HI``
      - RO
      - 0
-     - n at the last restart
+     - n at the last restart of either half
    * - 0x040, 0x044
      - ``COUNT_LO``, ``COUNT_HI``
      - RO
@@ -239,7 +242,33 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - ``RESTART_COUNT_LO``, ``RESTART_COUNT_HI``
      - RO
      - 0
-     - the count at the last restart
+     - the count at the last restart of either half
+   * - 0x058
+     - ``RESTARTS``
+     - RO
+     - 0
+     - bits 3:0: the number of restarts that completed while the shadow half was active, stopping at
+       15
+   * - 0x05C, 0x060
+     - ``FIRST_RESTART_N_LO``, ``FIRST_RESTART_N_HI``
+     - RO
+     - 0
+     - n at the first of them (bits 3:0 of the high word hold n[35:32])
+   * - 0x064, 0x068
+     - ``FIRST_RESTART_COUNT_LO``, ``FIRST_RESTART_COUNT_HI``
+     - RO
+     - 0
+     - the count at the first of them
+   * - 0x06C, 0x070
+     - ``LAST_RESTART_N_LO``, ``LAST_RESTART_N_HI``
+     - RO
+     - 0
+     - n at the last of them (bits 3:0 of the high word hold n[35:32])
+   * - 0x074, 0x078
+     - ``LAST_RESTART_COUNT_LO``, ``LAST_RESTART_COUNT_HI``
+     - RO
+     - 0
+     - the count at the last of them
    * - 0x800 + 8b
      - bin b, low word
      - RO
@@ -257,6 +286,21 @@ A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those 
 word first. A restart can complete between the two reads of ``RESTART_N`` or ``RESTART_COUNT``, so
 the host reads the high word, the low word and the high word again, and repeats if the high word
 changed.
+
+``RESTARTS``, ``FIRST_RESTART_*`` and ``LAST_RESTART_*`` show the restart record of the half named
+by ``HALF.SHADOW`` and change with it at the flip. A half's record changes only while that half is
+active, so from the flip until the host's next change of ``ACTIVE`` they hold still and their two
+words need no repeated read. With a number of 0 the indices are left from an earlier interval, and
+with a number of 1 the first and the last restart are the same. The core reset clears both records,
+and after it the registers show half 1's empty record.
+
+After each flip (``HALF.PENDING`` back at 0 following a change of ``ACTIVE``), and before its next
+change of ``ACTIVE``, the host reads ``SWAP_N``, ``SWAP_COUNT``, ``STATE`` (bits 5 and 6),
+``RESTARTS``, and the first and last restart's n and count when ``RESTARTS`` is not 0, then the
+shadow bins. The term count of every bin of the closed interval follows from these values and from
+the last restart that the host kept from earlier reads (:doc:`spec`, Term counts). While a swap is
+pending the record registers already show the half that has just become active, whose number starts
+again from 0, so the host reads them only after the flip.
 
 APB transfers
 -------------
@@ -281,11 +325,12 @@ Resets
      - what it does alone
    * - ``core_rst_n``
      - 8 pclk cycles (160 ns)
-     - Clears the data path, the engine's queue, pipelines, fill counts, n, counts and flags, the
-       core registers and the output FIFO. Holds both FIFO write sides flushed until it ends. APB
-       accesses during it end with ``pslverr`` at once, and the bridge's pending request is cleared,
-       so an access answered with ``pslverr`` is never carried out later. The bins keep their
-       content but every valid bit is cleared, so the bins read as zero.
+     - Clears the data path, the engine's queue, pipelines, fill counts, n, counts, flags and
+       restart records, ``FILL_KEPT``, the core registers and the output FIFO. Holds both FIFO
+       write sides flushed until it ends. APB accesses during it end with ``pslverr`` at once, and
+       the bridge's pending request is cleared, so an access answered with ``pslverr`` is never
+       carried out later. The bins keep their content but every valid bit is cleared, so the bins
+       read as zero. The history keeps its content too.
    * - ``adc_a_rst_n``
      - 8 cycles of 12.5 ns (100 ns)
      - Flushes FIFO A on both sides and clears its overflow count. While it is low, the core drops
@@ -344,6 +389,15 @@ Where requests meet
        the clock runs (the normal case) is not affected; otherwise the host restarts again.
    * - An ADC reset while updates are queued
      - The queued updates complete before the engine restarts. The bins keep their sums.
+   * - A restart trigger while a restart is in progress (a retried ``RESTART``, a second ADC reset,
+       a start of the engine)
+     - It joins the restart in progress, which completes once and counts once in ``RESTARTS``.
+   * - A restart that completes in the cycle in which a change of half places its boundary
+     - The restart counts in the old half's record. The new half starts with ``RESTARTS`` at 0 and
+       its restart flag set.
+   * - A start with ``KEEP_FILL`` that joins a restart in progress, or whose restart another trigger
+       joins before it completes
+     - The fill counts are cleared as at any restart, and ``FILL_KEPT`` is not set by it.
    * - A write of ``NCO_STEP`` while pairs flow
      - The step changes between two pairs; which pair is first to use it is free.
    * - A write of ``N`` while the engine runs or is busy

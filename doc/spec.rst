@@ -173,7 +173,8 @@ status bit. Tau is ``m * 2^k * 0.2 us``, from 1.6 us (k = 0, m = 8) to 6,442 s (
 Each octave keeps a 5-bit fill count ``f`` of its updates since the last restart, saturating at 30.
 Lag m adds to its bin only when ``f >= 2m``, with f counted before the current update, since only then
 does ``x_k(j - 2m)`` belong to the present run. The count does not depend on n, so it survives the
-wrap of n and a load of n.
+wrap of n and a load of n. Every restart clears it, except a test start that keeps the fill counts
+(see `Test start that keeps the fill counts`_).
 
 The 36-bit n gives octave k the history slot ``n[k+4:k]`` for every k up to 31, and wraps every
 2^36 samples (3.8 hours) without a break in any octave: at the wrap every octave's j steps from its
@@ -182,8 +183,8 @@ without slots (design review R1). The host may load n while the engine is stoppe
 simulation can reach the long bursts at 2^28, 2^32 and the wrap.
 
 A separate 64-bit count of the samples taken since the core reset is never loaded. It and n are
-latched at each swap and each restart, so the host can work out the number of terms of every bin
-even across the wrap of n.
+latched at each swap and at each restart, into the restart record of the active half, so the host
+can work out the number of terms of every bin even across the wrap of n (see `Term counts`_).
 
 History memory
 ~~~~~~~~~~~~~~
@@ -272,7 +273,8 @@ The swap is pending until both banks have reported. The host's view flips at the
 the last old-half write, and a shadow read is captured no earlier than the next edge. Only one
 boundary exists at a time. When the view flips, the shadow becomes the old active half, and n and the
 64-bit count of the first sample after the boundary, taken when the boundary is placed, become visible
-in ``SWAP_N`` and ``SWAP_COUNT``. While a swap is pending, shadow reads and a further change of half
+in ``SWAP_N`` and ``SWAP_COUNT``, together with the new shadow half's restart flag and restart record.
+While a swap is pending, shadow reads and a further change of half
 wait with ``pready`` low. A swap is pending for at most about 150 core cycles after the longest burst.
 
 Host reads
@@ -300,9 +302,10 @@ A data path restart runs as follows:
 2. The engine finishes every queued sample. The queue and both bank pipelines are then empty, which
    takes at most about 200 core cycles.
 3. When both ADC domains are out of reset, the fill counts of all 32 octaves are cleared, n and the
-   64-bit count are latched into ``RESTART_N`` and ``RESTART_COUNT``, the active half's restart flag is
-   set, the NCO phase, the mixers, decimators, CORDIC and unwrap start afresh, and the FIFOs are
-   flushed on their read sides. The data path then takes pairs again.
+   64-bit count are latched into ``RESTART_N`` and ``RESTART_COUNT`` and into the active half's
+   restart record, the active half's restart flag is set, the NCO phase, the mixers, decimators,
+   CORDIC and unwrap start afresh, and the FIFOs are flushed on their read sides. The data path then
+   takes pairs again.
 
 A data path restart lasts at least 8 core cycles from its start, so that the write side of each
 FIFO, which sees the space freed by its read side only through a two-stage synchronizer, has seen it
@@ -312,36 +315,204 @@ n keeps counting, so a restart never adds a burst, and the bins keep their sums.
 its words. An engine restart alone does steps 2 and 3 for the engine only, and the data path runs on.
 
 A restart stops queueing at once, and the samples that it drops advance neither n nor the 64-bit
-count. The fill count of an octave is read before the octave's first step and counted up after its
-last. A sample dropped by a full queue also leaves a gap in the history, so a queue drop starts an
-engine restart as well.
+count, so the values latched at step 3 are those of the moment the restart began. The fill count of
+an octave is read before the octave's first step and counted up after its last. A sample dropped by a
+full queue also leaves a gap in the history, so a queue drop starts an engine restart as well.
+
+A trigger that comes while a restart is in progress joins it. A retried ``CONTROL.RESTART``, an ADC
+reset during another restart and a start of the engine during a data path restart all end at the one
+step 3 and count as one restart. A restart also completes while the engine is stopped (after an ADC
+reset, for example), and the start that follows is a second restart with no sample between the two.
 
 A restart flag is kept for each half. The active half's flag is set when a restart begins and again
 when it completes, and a half that becomes active while a restart is in progress (from its start until
 step 3 is done, waiting for the ADC domains included) starts with its flag set. A half's flag is
-otherwise cleared when it becomes active at a swap.
+otherwise cleared when it becomes active at a swap. The flag tells the host that its interval saw a
+restart. The term count rests on the restart record below.
 
-The host reads ``SWAP_*``, ``RESTART_*`` and the shadow half's flag after every flip of the view and
-before the next change of half. A restart whose ``RESTART_COUNT`` is at or above ``SWAP_COUNT`` lies
-in the shadow interval, and from there on n follows ``RESTART_N`` (a load of n takes effect at the
-restart that the next start makes). Only the last restart is kept, so an interval whose flag is set
-can be term-counted exactly only if it holds one restart; the host knows that from its own
-record of resets and restart requests. The fill window of a restart carries into the following
-intervals until every octave has had 2m updates. The host reads the flag of the shadow half to know
-whether its interval holds a restart (design review R9).
+Restart records
+~~~~~~~~~~~~~~~
+
+Each half keeps a record of the restarts that complete while it is active, whatever started them (an
+ADC reset, a ``RESTART`` request, a start of the engine or a queue drop). The record holds the
+number of those restarts (4 bits, stopping at 15), and n and the 64-bit count of the first and of the
+last of them. At step 3 the active half's number goes up by one, n and the count are written as its
+last restart, and as its first restart too when the number was zero. When a half becomes active at a
+swap (as its boundary is placed), its number is cleared. Its indices keep their old values until its
+next restart, and the host uses only as many of them as the number says. A boundary placed in the
+cycle in which a restart completes counts as placed after it, so that restart goes to the old half's
+record, and the new half starts with a number of zero and its flag set.
+
+The registers show the record of the shadow half, chosen like its restart flag, so they change at the
+flip together with ``HALF.SHADOW``. A half's record changes only while the half is active, so the
+host reads a closed record from the flip until its next change of half. A restart that begins in one
+interval and completes after its boundary is in the next half's record, at the count where the first
+interval ended, and it takes no term from the first interval although that interval's flag is set.
+
+``RESTART_N`` and ``RESTART_COUNT`` still hold the last restart of either half for a host that
+watches the live interval. The term count does not need them.
 
 Term counts
 ~~~~~~~~~~~
 
-Bin ``(k, m)`` gains one term from every octave-k update whose fill count is at least ``2m``. After a
-restart the first ``2m`` updates of octave k (counted from zero) add nothing, and every later one adds
-a term. Octave k is updated by every sample whose n is a multiple of 2^k. Over an interval between
-two swaps the host therefore counts the multiples of 2^k among the n of the interval's samples, from
-the latched counts and indices, and takes off the first ``2m`` updates after each restart that lie in
-it. The reference model computes the same count for every bin.
+A run is the sequence of samples from one restart to the next. Within a run n steps by one per sample,
+because a load of n takes effect only at the start that follows it, which is a restart. The fill count
+of octave k at a sample is the number of the run's octave-k updates before it (up to 30), so lag m
+adds a term from the run's update number 2m + 1 of octave k on. Octave k is updated by every sample
+whose n is a multiple of 2^k.
 
-A restart also happens when the engine is started for the first time after a core reset, so the
-restart flag of half 0 is set after the first swap.
+We write ``M_k(a, L)`` for the number of multiples of 2^k among the L integers from a on, which is
+``ceil((a + L) / 2^k) - ceil(a / 2^k)``. A run that starts at the restart (``n_r``, ``c_r``) and ends
+at count ``d`` gives bin ``(k, m)`` of the interval from count S up to E the terms
+
+    ``max(0, M_k(n_r, d - c_r) - max(2m, M_k(n_r, a - c_r)))``, with ``a = max(c_r, S)`` and ``d <= E``.
+
+The second ``M_k`` counts the run's updates before the interval, so the part of the run's first 2m
+updates that falls in the interval is taken off. n is used as a plain integer here. The wrap of n does
+not change the result, because 2^k divides 2^36.
+
+The interval of a half runs from S, the ``SWAP_COUNT`` read at the flip that opened it, up to E, the
+``SWAP_COUNT`` read at the flip that closed it (the samples with counts S to E - 1). Its runs are
+these:
+
+* The run carried in, from the last restart before the interval (the last restart of the latest
+  earlier record with a number above zero) to the interval's first restart, or to E if it has none.
+  The host keeps that restart from its earlier reads.
+* With ``RESTARTS`` at 1, the run from the first restart to E.
+* With ``RESTARTS`` at 2, the run from the first restart to the last, and the run from the last to E.
+
+The sum over these runs is the bin's exact term count, and the reference model gives the same count
+for every bin. With ``RESTARTS`` at 3 or more the runs between the first and the last restart are not
+known, and the interval's term counts are not exact. The host then leaves the interval out or marks
+it as inexact. Only the runs before the first and after the last restart are still known. The number
+stops at 15, and the host reads 15 as 15 or more. Nothing else follows from it, since three already
+make the interval inexact. The last restart is always kept, so the run carried into the next
+interval is known and a disturbed interval does not spoil the ones after it.
+
+``SWAP_N`` is not needed for the count. Whenever the run carried in reaches S, ``SWAP_N`` equals
+``n_r + (S - c_r)`` modulo 2^36 of that run, which the host may check. When the interval's first
+restart lies at S (a swap while the engine was stopped, then a load of n and a start, for example), the
+run carried in is empty and n follows the restart's own ``n_r`` (design review C5).
+
+The first start after a core reset is a restart at count 0 with the n loaded before it (0 unless
+loaded). It lies in half 0's record, and the host starts its own record at the core reset with S = 0
+and no run carried in. These rules hold while ``STATE.FILL_KEPT`` is 0, which it always is in an
+instrument (see `Test start that keeps the fill counts`_).
+
+Worked example
+~~~~~~~~~~~~~~
+
+The block has run since a core reset, started at n = 0 and count 0 with no load of n, so n is the
+count modulo 2^36 throughout. The host changes half every hour. The fifth hour's interval began at
+S = 71,999,999,990, and two ADC resets fell in it. After the flip that closes it the host reads the
+following registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - high word, low word
+     - value
+   * - ``SWAP_COUNT``
+     - 0x00000014, 0xF46B03E7
+     - 89,999,999,975 (E)
+   * - ``RESTARTS``
+     -
+     - 2
+   * - ``FIRST_RESTART_N``
+     - 0x1, 0xD6EEC933
+     - 7,900,940,595
+   * - ``FIRST_RESTART_COUNT``
+     - 0x00000011, 0xD6EEC933
+     - 76,620,417,331
+   * - ``LAST_RESTART_N``
+     - 0x3, 0x94E735AC
+     - 15,383,082,412
+   * - ``LAST_RESTART_COUNT``
+     - 0x00000013, 0x94E735AC
+     - 84,102,559,148
+
+No earlier record held a restart after the first start, so the run carried in starts at n = 0 and
+count 0. Octave 27 is updated at every multiple of 2^27 = 134,217,728, and lag 15 skips the first 30
+updates of each run. Bin (27, 15) then counts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - starts at n, count
+     - samples in the interval
+     - octave-27 updates in the interval
+     - updates before the interval
+     - terms
+   * - carried in
+     - 0, 0
+     - 4,620,417,341
+     - 34 (j = 25 to 58)
+     - 537
+     - 34
+   * - first restart
+     - 7,900,940,595, 76,620,417,331
+     - 7,482,141,817
+     - 56 (j = 59 to 114)
+     - 0
+     - 26
+   * - last restart
+     - 15,383,082,412, 84,102,559,148
+     - 5,897,440,827
+     - 44 (j = 115 to 158)
+     - 0
+     - 14
+
+The bin holds 74 terms of the interval's 134 octave-27 updates, where the last restart alone would
+give 104 (design review C1). The reference model's host-side count (``expected_terms`` in
+``model/engine.py``) gives the same 74 from these indices. Had the interval before ended 1,188,493,040 samples (about 4 minutes)
+after a restart, 9 updates of that run would lie before S, its window would take 21 of the 34 in this
+interval, and the bin would hold 53 terms.
+
+Test start that keeps the fill counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Octave k takes its first term after 16 updates, which is 16 * 2^k samples after a restart, so no
+top-level simulation reaches a term in octaves 11 and up with ordinary runs (design review C2). For
+test, ``CONTROL.KEEP_FILL`` makes a start that keeps the fill counts. Its terms join samples of two
+runs in one difference and mean nothing as a measurement, so an instrument never sets it.
+
+A start whose write of ``CONTROL`` sets ``RUN`` from 0 to 1 with ``KEEP_FILL`` at 1 makes an engine
+restart like any other, except that step 3 leaves the fill counts as they are. It latches n and the
+count into ``RESTART_*`` and the active half's record, sets the flag, and takes a load of n made while
+the engine was stopped. When the start joins a restart already in progress, or another trigger joins
+its restart before step 3, the fill counts are cleared as usual. A start that kept the fill counts sets
+``STATE.FILL_KEPT``, which only a core reset clears. While it is set the term counts above do not hold,
+because a run after such a start has no fill window. The reference model follows the same rule, so
+the bins stay exact against it.
+
+A kept start after a load of n breaks the sequence of consecutive j that a fill count otherwise
+guarantees, so a difference can read a history slot that the present run never wrote. A slot written
+since the core reset holds a sample of an earlier run, which the model keeps as well. A slot that no
+sample wrote since the core reset holds whatever the macro held, since neither a core reset nor a
+restart clears the history. Every slot that a difference reads after a kept start must therefore have
+been written since the core reset (design review C8).
+
+A test that fills every octave runs in three steps:
+
+1. Write the slots. An ordinary start at a loaded n = X - 1 followed by two samples writes slot
+   ``X[k+4:k]`` of every octave k up to ``tz(X)``. It clears the fill counts, so these samples add no
+   terms.
+2. Fill the counts. Thirty kept starts, each at a loaded n = h * 2^31 - 1 (h = 1 to 30) and followed
+   by two samples. The second sample has ``n[31:0]`` at 0 or 2^31 and updates all 32 octaves, so after
+   the thirtieth start every fill count stands at 30.
+3. Take terms. Each further kept start (h = 31, 32, 1, 2 and so on) adds a term to all 256 bins.
+   Lag 8 of every octave already takes terms from the seventeenth start of step 2 on.
+
+Loads of the form M * 2^32 - 1 give only 16 values below 2^36, which is why the steps use h * 2^31.
+h = 32 loads 2^36 - 1, whose next sample wraps n to 0 and is again an all-octave sample. At
+n = h * 2^31 octaves 0 to 26 always have ``j mod 32 = 0``, so their differences read slots 2, 4, ...,
+16 and 17 to 24, which steps 2 and 3 never write for them. Step 1 must write these.
+
+Nothing else changes. The slot ``n[k+4:k]`` and the wrap of n are those of any sample, the valid bits
+and the halves do not see a start, and a sample still brings at most 16 octave updates to each bank.
+Every kept start counts in the active half's record, which therefore reads 15 after step 2.
 
 Clocks, resets and modes
 ------------------------
