@@ -1,13 +1,21 @@
-# Hand-off views of the routed pcmp: GDS, netlist, abstract LEF, timing model and parasitics per corner, the
-# per-mode SDC and the pin order, and their check
+# Hand-off views of the routed pcmp: GDS, netlist, abstract LEF, parasitics per corner, constraints and a timing
+# model per mode and corner, and the pin order; their check with the integration trial
 
 VIEWS_DIR := $(BUILD)/views
+VIEWS_RUN := $(VIEWS_DIR)/run
+TRIAL_DIR := $(VIEWS_DIR)/trial
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-VIEW_FILES := pcmp.gds pcmp.v pcmp.lef pcmp_pins.tsv pin_order.cfg $(VIEW_MODES:%=pcmp_%.sdc) \
-	$(VIEW_CORNERS:%=pcmp_%.lib) $(VIEW_CORNERS:%=pcmp_%.spef)
+VIEW_SETS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEW_FILES := pcmp.gds pcmp.v pcmp.lef pcmp_pins.tsv pin_order.cfg $(VIEW_SETS:%=pcmp_%.sdc) \
+	$(VIEW_SETS:%=pcmp_%.lib) $(VIEW_CORNERS:%=pcmp_%.spef)
 
-.PHONY: views views-check views-check-bad
+# mode and corner of a stem such as shift_ff_n40C_1v95
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+
+.PHONY: views views-check views-check-bad views-trial
 
 # streamed layout and routed netlist, as the back end wrote them (the netlist without supply pins)
 $(VIEWS_DIR)/pcmp.gds: $(LAYOUT_DIR)/8_route.gds
@@ -19,53 +27,114 @@ $(VIEWS_DIR)/pcmp.v: $(LAYOUT_DIR)/8_route.v
 	! grep -q -E '\.(VPWR|VGND|VPB|VNB|vccd1|vssd1)\(' $<
 	cp $< $@
 
-# per-mode constraints and the pin order as they stand
-$(VIEWS_DIR)/pcmp_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg
 	mkdir -p $(@D)
 	cp $< $@
 
 # abstract with the keep-out open, and the pins as placed
 $(VIEWS_DIR)/pcmp.lef $(VIEWS_DIR)/pcmp_pins.tsv &: $(LAYOUT_DIR)/8_route.odb flow/10_abstract.tcl $$(SRAM_LEF)
-	mkdir -p $(VIEWS_DIR)/run
-	$(layout_views) VIEWS_DIR=$(VIEWS_DIR) $(call pnr_stage,flow/10_abstract.tcl,$(VIEWS_DIR)/run/abstract.log)
+	mkdir -p $(VIEWS_RUN)
+	$(layout_views) VIEWS_DIR=$(VIEWS_DIR) $(call pnr_stage,flow/10_abstract.tcl,$(VIEWS_RUN)/abstract.log)
 
-# The timing models are written from the functional constraints less set_driving_cell, since the model would
-# count the driver into every arc of the ports.
-MODEL_SDC := $(VIEWS_DIR)/run/model_func.sdc
+# parasitics, one session a corner
+$(VIEWS_DIR)/pcmp_%.spef: $(LAYOUT_DIR)/8_route.odb flow/10_parasitics.tcl $$(call corner_lib,$$*) $$(SRAM_LIB)
+	mkdir -p $(VIEWS_RUN)
+	$(layout_views) CORNER_LIB=$(call corner_lib,$*) SPEF_FILE=$@ \
+		$(call pnr_stage,flow/10_parasitics.tcl,$(VIEWS_RUN)/parasitics_$*.log)
 
-$(MODEL_SDC): $(FUNC_SDC)
+# Each mode's own constraints, with every exception's reason carried along for the writer
+$(VIEWS_RUN)/%.annotated.sdc: constraints/%.sdc scripts/handoff_sdc.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_sdc.py annotate --sdc $< --out $@
+
+# Hand-off constraints, one file a mode and corner. The router reads the mode's constraints on the routed block
+# with its trees built and writes them back; the script resolves the port budgets to numbers, puts the reasons
+# above the exceptions and adds the drivers and loads. The copy is then read back alone, and both readings leave
+# the slack of every port for the check.
+$(VIEWS_DIR)/pcmp_%.sdc: $(LAYOUT_DIR)/8_route.odb $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
+		$(VIEWS_RUN)/$$(call view_mode,$$*).annotated.sdc constraints/$$(call view_mode,$$*).sdc $(SDC_HELPER) \
+		flow/10_constraints.tcl flow/read_constraints.tcl scripts/handoff_sdc.py $$(call corner_lib,$$(call view_corner,$$*))
+	$(layout_views) CORNER_LIB=$(call corner_lib,$(call view_corner,$*)) SPEF_FILE=$(VIEWS_DIR)/pcmp_$(call view_corner,$*).spef \
+		HANDOFF=0 CONSTRAINTS=$(VIEWS_RUN)/$(call view_mode,$*).annotated.sdc WRITTEN_SDC=$(VIEWS_RUN)/$*.written.sdc \
+		ARRIVALS_FILE=$(VIEWS_RUN)/$*.arrivals.tsv FIGURES_FILE=$(VIEWS_RUN)/$*.source.tsv \
+		$(call pnr_stage,flow/10_constraints.tcl,$(VIEWS_RUN)/constraints_$*.log)
+	$(PYTHON) scripts/handoff_sdc.py assemble --written $(VIEWS_RUN)/$*.written.sdc \
+		--source constraints/$(call view_mode,$*).sdc --arrivals $(VIEWS_RUN)/$*.arrivals.tsv \
+		--mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $(VIEWS_RUN)/$*.handoff.sdc
+	$(layout_views) CORNER_LIB=$(call corner_lib,$(call view_corner,$*)) SPEF_FILE=$(VIEWS_DIR)/pcmp_$(call view_corner,$*).spef \
+		HANDOFF=1 CONSTRAINTS=$(VIEWS_RUN)/$*.handoff.sdc FIGURES_FILE=$(VIEWS_RUN)/$*.handoff.tsv \
+		$(call pnr_stage,flow/10_constraints.tcl,$(VIEWS_RUN)/constraints_$*_read_back.log)
+	cp $(VIEWS_RUN)/$*.handoff.sdc $@
+
+# The timing models are written from each mode's constraints less set_driving_cell, since the model would count
+# the driver into every arc of the ports.
+$(VIEWS_RUN)/model_%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@.tmp
 	test $$(grep -c '^set_driving_cell ' $<) -ge 1
 	! grep -q 'driving_cell' $@.tmp
 	mv $@.tmp $@
 
-# one session a corner, with that corner's cell library alone
-$(VIEWS_DIR)/pcmp_%.lib $(VIEWS_DIR)/pcmp_%.spef: $(LAYOUT_DIR)/8_route.odb $(MODEL_SDC) flow/10_timing_model.tcl \
-		$$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib $$(SRAM_LIB)
-	$(layout_views) VIEW_CORNER=$* CORNER_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib MODEL_SDC=$(MODEL_SDC) \
-		SPEF_FILE=$(VIEWS_DIR)/pcmp_$*.spef LIB_FILE=$(VIEWS_DIR)/pcmp_$*.lib \
-		$(call pnr_stage,flow/10_timing_model.tcl,$(VIEWS_DIR)/run/timing_model_$*.log)
+# one session a mode and corner, with that corner's cell library alone
+MODEL_LOG_OUTPUTS := phs_data[0] scan_out[0]
+MODEL_LOG_INPUTS := adc_a_data[0] scan_in[0]
+$(VIEWS_DIR)/pcmp_%.lib: $(LAYOUT_DIR)/8_route.odb $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
+		$(VIEWS_RUN)/model_$$(call view_mode,$$*).sdc $(SDC_HELPER) flow/10_timing_model.tcl \
+		$$(call corner_lib,$$(call view_corner,$$*)) $$(SRAM_LIB)
+	$(layout_views) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+		CORNER_LIB=$(call corner_lib,$(call view_corner,$*)) MODEL_SDC=$(VIEWS_RUN)/model_$(call view_mode,$*).sdc \
+		SPEF_FILE=$(VIEWS_DIR)/pcmp_$(call view_corner,$*).spef LIB_FILE=$@ \
+		LOG_OUTPUTS='$(MODEL_LOG_OUTPUTS)' LOG_INPUTS='$(MODEL_LOG_INPUTS)' \
+		$(call pnr_stage,flow/10_timing_model.tcl,$(VIEWS_RUN)/timing_model_$*.log)
 
 views: $(VIEW_FILES:%=$(VIEWS_DIR)/%)
+
+# kept for reading after the run
+.PRECIOUS: $(VIEWS_RUN)/%.annotated.sdc $(VIEWS_RUN)/model_%.sdc $(TRIAL_DIR)/parent_%.sdc
+
+# Integration trial: a parent with two blocks, placed from the abstract and timed on the models, one session a
+# mode and corner. The parent's files are written by scripts/parent_trial.py from the views.
+$(TRIAL_DIR)/parent.v $(TRIAL_DIR)/placement.tsv &: $(VIEWS_DIR)/pcmp.v $(VIEWS_DIR)/pcmp.lef scripts/parent_trial.py
+	mkdir -p $(TRIAL_DIR)
+	$(PYTHON) scripts/parent_trial.py netlist --netlist $(VIEWS_DIR)/pcmp.v --lef $(VIEWS_DIR)/pcmp.lef \
+		--out $(TRIAL_DIR)/parent.v --placement $(TRIAL_DIR)/placement.tsv
+
+$(TRIAL_DIR)/faces.tsv: $(TRIAL_DIR)/parent.v $(TRIAL_DIR)/placement.tsv flow/10_parent_floorplan.tcl
+	$(layout_views) TRIAL_DIR=$(TRIAL_DIR) BLOCK_LEF=$(VIEWS_DIR)/pcmp.lef \
+		$(call pnr_stage,flow/10_parent_floorplan.tcl,$(TRIAL_DIR)/floorplan.log)
+
+$(TRIAL_DIR)/parent_%.sdc: $(VIEWS_DIR)/pcmp_%.sdc scripts/parent_trial.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/parent_trial.py constraints --sdc $< --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+		--out $@
+
+$(TRIAL_DIR)/%.pins.tsv: $(TRIAL_DIR)/parent.v $(TRIAL_DIR)/parent_%.sdc $(VIEWS_DIR)/pcmp_%.lib \
+		flow/10_parent_timing.tcl flow/read_constraints.tcl
+	$(layout_views) TRIAL_DIR=$(TRIAL_DIR) CORNER_LIB=$(call corner_lib,$(call view_corner,$*)) \
+		BLOCK_LIB=$(VIEWS_DIR)/pcmp_$*.lib PARENT_SDC=$(TRIAL_DIR)/parent_$*.sdc PINS_FILE=$@.tmp \
+		$(call pnr_stage,flow/10_parent_timing.tcl,$(TRIAL_DIR)/timing_$*.log)
+	mv $@.tmp $@
+
+views-trial: $(TRIAL_DIR)/faces.tsv $(VIEW_SETS:%=$(TRIAL_DIR)/%.pins.tsv)
 
 # check of the views
 SPEF_NETS := core_clk adc_a_clk adc_a_data[0] adc_b_data[13] phs_valid phs_data[31] prdata[0] pclk
 CLOCKED_INPUTS := adc_a_data*:adc_a_clk adc_b_data*:adc_b_clk
-REPORT_PORTS := phs_data[0] phs_valid prdata[0]
+REPORT_PORTS := phs_data[0] phs_valid prdata[0] scan_out[0]
 views_check = $(PYTHON) scripts/check_views.py --settings $(LAYOUT_SETTINGS) --layers met1 met2 met3 met4 \
 	--clocked-inputs $(foreach input,$(CLOCKED_INPUTS),'$(input)') --nets $(foreach net,$(SPEF_NETS),'$(net)') \
 	--report-ports $(foreach port,$(REPORT_PORTS),'$(port)')
-views_files = $(foreach file,$(filter-out %.lib %.spef,$(VIEW_FILES)),$(1)/$(file)) \
-	--lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/pcmp_$(corner).lib) \
-	--spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/pcmp_$(corner).spef)
+# $(call views_files,VIEWS,RUN,TRIAL)
+views_files = $(foreach file,$(filter-out %.lib %.spef %.sdc,$(VIEW_FILES)),$(1)/$(file)) \
+	--lib $(foreach set,$(VIEW_SETS),$(set)=$(1)/pcmp_$(set).lib) \
+	--sdc $(foreach set,$(VIEW_SETS),$(set)=$(1)/pcmp_$(set).sdc) \
+	--spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/pcmp_$(corner).spef) \
+	--sdc-figures $(foreach set,$(VIEW_SETS),$(set)=$(2)/$(set).source.tsv,$(2)/$(set).handoff.tsv) \
+	--trial-faces $(3)/faces.tsv --trial-pins $(foreach set,$(VIEW_SETS),$(set)=$(3)/$(set).pins.tsv)
 
-views-check: scripts/check_views.py
-	set -o pipefail; $(views_check) --views $(call views_files,$(VIEWS_DIR)) | tee $(VIEWS_DIR)/check.txt
+views-check: scripts/check_views.py views-trial
+	set -o pipefail; $(views_check) --views $(call views_files,$(VIEWS_DIR),$(VIEWS_RUN),$(TRIAL_DIR)) \
+		| tee $(VIEWS_DIR)/check.txt
 
 # The check must fail on the planted faults and name each of them: this target passes only then.
 VIEWS_BAD := tests/cases/views_bad
@@ -73,7 +142,7 @@ views-check-bad: scripts/check_views.py
 	@mkdir -p $(VIEWS_DIR)
 	@set +e; $(PYTHON) scripts/check_views.py --settings flow/settings.tcl $(VIEWS_BAD)/outline.tcl \
 		--layers met1 met2 met3 met4 --clocked-inputs $(foreach input,$(CLOCKED_INPUTS),'$(input)') --nets core_clk 'adc_a_data[0]' \
-		--views $(call views_files,$(VIEWS_BAD)) > $(VIEWS_DIR)/check_bad.txt 2>&1; \
+		--views $(call views_files,$(VIEWS_BAD),$(VIEWS_BAD)/run,$(VIEWS_BAD)/trial) > $(VIEWS_DIR)/check_bad.txt 2>&1; \
 	status=$$?; set -e; cat $(VIEWS_DIR)/check_bad.txt; \
 	test $$status -eq 1 || { echo "views-check-bad: the check did not fail (exit $$status)"; exit 1; }; \
 	while IFS= read -r fault; do \
