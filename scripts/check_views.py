@@ -880,9 +880,9 @@ def main():
                 print(f"{mode} model, clock-to-output of {pin} from {clock}: {shown} ns")
     for key, gap in sorted(gaps.items()):
         if gap is not None:
-            print(f"hand-off SDC {key}: every port within {gap:.4f} ns of the own constraints, never looser")
+            print(f"hand-off SDC {key}: ports read at most {gap:.4f} ns tighter than with the own constraints")
     if placed:
-        print(f"trial: {placed} instances placed from the abstract, every pin on its face")
+        print(f"trial: {placed} instances placed from the abstract")
     for key, result in sorted(trial_figures.items()):
         if result:
             slack, unused = result
