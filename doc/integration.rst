@@ -2,11 +2,17 @@ Integration notes
 =================
 
 ``pcmp`` is delivered as a hard block for the instrument ASIC, which carries two of them, one per
-reference oscillator. This page is for the chip integrator: what the block needs around it and what
-the hand-off views contain.
+reference oscillator. This page is for the chip integrator: what the block needs around it, what the
+hand-off views contain and how far they have been tried. Figures come from the signed-off layout of
+commit 63bf52a (``runs/signoff_freeze.rst``), and the figures of the views from ``make views
+views-check`` run on a copy of that routed database.
 
-Neighbours
-----------
+Size and neighbours
+-------------------
+
+The outline was frozen at RTL freeze. The core is 2,672.14 x 1,670.08 um and the die, which is the
+abstract's size, is 2,692.38 x 1,691.84 um. The PLL keep-out takes the north-east corner, from
+(2,105.42, 1,101.60) to the die's corner (:doc:`floorplan`, Outline).
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +23,9 @@ Neighbours
    * - west
      - ADC interface (abutting)
      - ``adc_a_*`` in the upper half, ``adc_b_*`` in the lower half
-   * - north, east of the middle
+   * - north, beside the keep-out
      - instrument PLL
-     - ``core_clk`` and ``core_rst_n``, beside the keep-out
+     - ``core_clk`` and ``core_rst_n``
    * - east, below the keep-out
      - cross-correlator
      - ``phs_data``, ``phs_valid``, ``phs_ready``
@@ -27,42 +33,111 @@ Neighbours
      - host controller (across the die) and test controller
      - APB4 and the scan ports
 
-The PLL sits in the block's north-east corner keep-out, a square of one third of the block's height
-plus a 20 um halo. The block puts no cell, signal wire or power strap in it, so the PLL can be placed
-there with its own grid. The exact keep-out and pin positions are in :doc:`floorplan` and in the pin
-order file ``flow/pin_order.cfg``.
+Pins and budgets
+----------------
 
-Clocks and resets
------------------
+Pins on the north and south edges are on met2 and those on the west and east edges on met3. Their
+order and stretches are in the pin order file (``pin_order.cfg`` in the views), and their placed
+centres in ``pcmp_pins.tsv``. Each budget is the delay that the block leaves to the outside of its
+pin. The ADC budgets count from the clock's edge at its pin. The others count from the mean arrival of
+their clock at the block's registers, which the hand-off SDC resolves to a number for each corner.
 
-Every clock enters at its own port and is muxed with ``scan_clk`` inside the block. The chip must hold
-``scan_mode`` and ``scan_en`` at 0 in functional operation. The ADC clocks are forwarded with their
-data; the block times ``adc_x_data`` against the clock at the pin, 5.0 ns after its rising edge. The
-other ports count their delays from the mean arrival of their clock at the block's registers, which the
-Liberty model carries.
+.. list-table::
+   :header-rows: 1
 
-Each reset is asynchronous, active low, and must last at least its minimum length with its clocks
-running (:doc:`interface`, Resets).
+   * - edge
+     - pins
+     - count
+     - budget, functional mode
+   * - west
+     - ``adc_a_clk``, ``adc_a_rst_n``, ``adc_a_data[13:0]``, the same for ADC B
+     - 32
+     - input 5.0 ns max, 0 ns min, after the ADC clock at the pin
+   * - north
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - clock, asynchronous reset
+   * - east
+     - ``phs_data[31:0]``, ``phs_valid``, ``phs_ready``
+     - 34
+     - output and input 5.5 ns max, 0 ns min, on ``core_clk``
+   * - south
+     - APB4 (``pclk``, ``presetn`` and 85 signals), scan (``scan_clk``, ``scan_mode``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``)
+     - 122
+     - APB input and output 10 ns max, 0 ns min, on ``pclk``
 
-After a data path restart (an ADC reset or a host request) the stream goes on with a gap of the
-pairs dropped during the restart, and the unwrap starts again from the first new difference. The
-block does not count the missing words, so the cross-correlator must realign the two blocks' streams
-after each restart, which it can see in ``RESTART_COUNT``.
+In the functional mode the resets are bounded to 12 ns from the pin and have no hold check, and the
+scan ports are bounded the same way, since they carry nothing. In the shift mode every data port, the
+scan ports included, has 10 ns of input or output delay on ``scan_clk``. Every input is assumed to be
+driven by ``sky130_fd_sc_hd__buf_4`` and every output to drive 20 fF.
 
-Power
------
+The keep-out
+------------
 
-The block's grid has met1 rails and met4 and met5 straps. It is fed at the ends of its met5 straps on
-the west and east edges and of its met4 straps on the north and south edges; the chip's grid must
-reach those ends. The static IR drop limit of 3% is shared between the chip's grid and the block's, so
-the chip's part must leave the block's measured drop within it.
+The PLL sits in the keep-out, a square of a third of the core height with a 20 um halo. The block
+puts no cell, signal wire or power strap there. The abstract leaves the keep-out open on every layer,
+so the PLL, its grid and its wiring can go there. Everywhere else the abstract obstructs every layer
+that the block uses (the wells, li1 and met1 to met5) over the whole block, so the parent must route
+nothing across the block outside the keep-out. Switching wires of the parent must stay out of the
+keep-out too, as the block's own do, so that they stay away from the PLL's VCO.
+
+Layers, power and fill
+----------------------
+
+Signals use met1 to met4. The grid has met1 rails along the rows, vertical met4 straps and horizontal
+met5 straps, and stops at the keep-out. The supplies are ``VDD`` and ``VSS``. The block is fed at the
+ends of its met5 straps on the west and east edges and of its met4 straps on the north and south
+edges, which run out to the die's edge. The chip's grid must reach those ends. The feed points are
+listed in ``flow/power_sources.toml``.
+
+Static IR drop in the block was 0.85% on ``VDD`` and 0.80% on ``VSS`` in the sign-off run, fed at
+those points. This is an estimate, because it takes 6 mW for each SRAM macro, as the specification
+asks. The 3% limit is shared between the chip's grid and the block's, since their drops add, so the
+chip's grid may drop at most about 2.1% up to the feed points.
+
+The rows are filled with standard fill cells (``fill_8`` to ``fill_1``) after routing. The block has
+no metal fill, and the sign-off DRC did not check density. Metal fill and density are left to the
+chip, which sees the block as obstructed except in the keep-out.
+
+Clocks, resets and modes
+------------------------
+
+Every clock enters at its own port and passes a clock mux inside the block that selects ``scan_clk``
+when ``scan_mode`` is 1. ``scan_mode`` and ``scan_en`` are static. Both must be held at 0 in
+functional operation and at 1 for scan shift. Capture (``scan_mode`` at 1, ``scan_en`` at 0) runs
+every domain on ``scan_clk`` and is not timed by the constraints. While ``scan_mode`` is 1 the reset
+ports have no effect, so after test every domain must be reset before functional use.
+
+Each reset is asynchronous and active low, is released through a synchronizer in its own domain and
+must last at least its minimum length with its clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 8 ``pclk`` cycles (160 ns)
+   * - ``adc_a_rst_n``, ``adc_b_rst_n``
+     - 8 ADC clock cycles (100 ns)
+   * - ``presetn``
+     - 8 ``pclk`` cycles (160 ns)
+
+What each reset does alone is in :doc:`interface` (Resets). No port accepts a transfer while the logic behind it is
+in reset. An ADC sample is taken from the third rising edge of its clock after its reset ends, and APB
+accesses wait with ``pready`` low until the bridge is idle.
+
+After a data path restart (an ADC reset or a host request) the stream goes on with a gap of the pairs
+dropped during the restart, and the unwrap starts again from the first new difference. The block does
+not count the missing words, so the cross-correlator must realign the two blocks' streams after each
+restart, which it can see in ``RESTART_COUNT``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the routed layout (``build/flow/8_route.odb`` and the
-GDS, DEF and netlist written with it) into ``build/views/``. It takes under half a minute on four
-threads once the layout is routed, and ``make views-check`` then reads the views back.
+``make views`` writes the views of the routed layout (``8_route.odb`` and the GDS and netlist written
+with it) into ``build/views/``. Each mode and corner has its own constraints and timing model.
 
 .. list-table::
    :header-rows: 1
@@ -71,91 +146,137 @@ threads once the layout is routed, and ``make views-check`` then reads the views
      - content
      - made by
    * - ``pcmp.gds``
-     - the streamed layout with the cells' and SRAM's layouts, pins on the drawing datatype too
+     - the streamed layout, with the cells' and SRAM's layouts
      - copy of ``8_route.gds``
    * - ``pcmp.v``
-     - the routed netlist without supply pins, taps and fill
+     - the routed netlist without supply pins
      - copy of ``8_route.v``
    * - ``pcmp.lef``
-     - abstract: signal pins with their antenna figures, supply pins at the straps' ends, obstructions
+     - abstract: signal pins, supply pins at the straps' ends, obstructions with the keep-out cut out
      - ``flow/10_abstract.tcl``
-   * - ``pcmp_pins.tsv``
-     - edge, layer and centre of every signal pin as routed
-     - ``flow/10_abstract.tcl``
-   * - ``pin_order.cfg``
-     - the pin order by edge and stretch
-     - copy of ``flow/pin_order.cfg``
-   * - ``pcmp_ss_100C_1v60.lib``, ``pcmp_tt_025C_1v80.lib``, ``pcmp_ff_n40C_1v95.lib``
-     - timing model of the functional mode: setup and hold at the inputs, clock to output, clock
-       latency to the registers
-     - ``flow/10_timing_model.tcl``, one run per corner
+   * - ``pcmp_pins.tsv``, ``pin_order.cfg``
+     - edge, layer and centre of every pin, and the pin order
+     - ``flow/10_abstract.tcl``, copy of ``flow/pin_order.cfg``
    * - ``pcmp_ss_100C_1v60.spef`` and the same for tt and ff
      - parasitics of every net
-     - ``flow/10_timing_model.tcl``
-   * - ``pcmp_func.sdc``, ``pcmp_shift.sdc``
-     - the constraints of each mode
-     - copies of ``constraints/``
+     - ``flow/10_parasitics.tcl``
+   * - ``pcmp_func_ss_100C_1v60.sdc`` and the same for the other corners and for ``shift``
+     - constraints of one mode that stand alone, with the port budgets resolved for one corner
+     - ``flow/10_constraints.tcl`` and ``scripts/handoff_sdc.py``
+   * - ``pcmp_func_ss_100C_1v60.lib`` and the same for the other corners
+     - timing model of the functional mode
+     - ``flow/10_timing_model.tcl``, one run per corner
+   * - ``pcmp_shift_ss_100C_1v60.lib`` and the same for the other corners
+     - timing model of the shift mode
+     - ``flow/10_timing_model.tcl``, one run per corner
 
-The abstract obstructs every layer that the block uses (the wells, li1 and met1 to met5) over the
-whole block, so the parent routes nothing across it, except in the PLL keep-out. The keep-out is cut
-from every obstruction on every layer, so the PLL and its wiring can go there. Its corners are those
-of the floorplan plan, and the script stops when the obstructions that the floorplan drew do not
-match them. The pins lie at the block's edges inside the obstruction of their layer, as the abstract
-writer leaves them. No parent has been placed or routed against this abstract yet.
+The constraints in ``constraints/`` remain the flow's source. The hand-off SDC of a mode is generated
+from them: the router reads them on the routed block with its clock trees built and writes them back,
+and the script replaces every budget that counts from a register's clock pin by a number against the
+clock, puts each exception's reason above it as a comment, and says in its header what generated it.
+A port budget resolves to the budget plus the arrival of the clock at the mean register, taken late
+for input setup and early for input hold, and the other way round for outputs. For ``core_clk`` at ss
+that arrival is 2.992 ns early and 3.307 ns late. The file is then read back alone on the routed block
+(no helper, no tree flag), and each port's slack is compared with that of the project's own
+constraints. Inputs agree within 0.1 ps. Outputs read up to 0.31 ns tighter (shift at ss), because a
+budget counted from a register's clock pin also gets the common-path credit between that pin and the
+launching register, which a number cannot carry. The hand-off SDC is therefore never looser than
+sign-off.
 
-Each corner's timing model is written in a run of its own, with only that corner's cell library and the
-SRAM's view loaded. With several corners loaded, a fast model has been seen to carry the slow corner's
-clock-to-output, which hides hold misses in the parent. In a trial on a routed layout of this design we
-saw a milder form of the same fault: loaded with the other two, the fast library gave the right delays,
-but the model was labelled with another corner's voltage and temperature. The models are written from
-the functional constraints less ``set_driving_cell`` (a copy in ``build/views/run/``), since the model
-would otherwise count the ``buf_4`` driver into every input arc. The parent's own drivers and the ports'
-input transitions then set those delays. The model writer leaves out exceptions with ``-through`` or
-``-to``, so the ``scan_out`` ports, which the functional constraints only bound, appear as ordinary
-clock-to-output arcs.
+Each timing model is written in a session of its own, with only that corner's cell library and the
+SRAM's view loaded, since with several corners loaded a fast model has been seen to carry the slow
+corner's clock-to-output. The models are written from the mode's constraints less
+``set_driving_cell``, so that the parent's own drivers set the input arcs. The model writer drops
+exceptions with ``-to`` or ``-through``, which is why there is a model per mode.
 
-The SRAM has a typical view only, and that view is loaded at every corner. Every arc and clock
-latency of the ss and ff models that passes through a macro is therefore an estimate.
+- The functional model holds setup and hold at the ADC, phase stream and APB inputs, clock-to-output
+  at their outputs and the clock tree arcs of the four functional clocks. ``scan_out`` appears there
+  as an ordinary clock-to-output arc of the last flop of its chain (``core_clk`` for most chains). In
+  this mode it carries nothing, and the functional SDC only bounds it (12 ns, no hold), which the
+  parent must copy. ``scan_clk`` has no arc in this model.
+- The shift model times every data port on ``scan_clk``: setup and hold at ``scan_in`` and the
+  functional inputs, clock-to-output at ``scan_out`` and the functional outputs. The functional clocks
+  have no arc in this model, since the clock muxes deselect them.
 
-The parasitics come from the same extraction rules as the back end's own timing, the platform's
-``rcx_patterns.rules``, which hold a single nominal model. The three SPEF files therefore carry the
-same resistance and capacitance, and each model is timed on it. Sign-off extracts its own parasitics
-for each corner from the kit's rules.
+For example, ``core_clk`` to ``phs_data[0]`` at 20 fF is 4.741, 2.643 and 1.804 ns at ss, tt and ff
+in the functional models, and ``scan_clk`` to ``scan_out[0]`` is 5.047, 2.742 and 1.852 ns in the
+shift models.
 
-``make views-check`` (``scripts/check_views.py``) fails on a missing or empty view and on a pin table
-that misses a port. A LEF fails when its signal pins differ from the netlist's ports (names or
-directions), when its size is not the die's, when a supply pin or an obstruction on one of met1 to met4
-is missing, and when an obstruction or pin lies in the keep-out. A timing model fails when its pins
-differ from the ports, when its voltage and temperature are not those of its corner, when an ADC data
-input lacks a setup or hold arc to its own clock, or when a clock-to-output arc is not shorter than at
-every slower corner (at 20 fF and the sharpest clock edge). A SPEF fails without a ``*D_NET`` for a few
-named port nets. ``make views-check-bad`` runs the check on the small hand-written views in
-``tests/cases/views_bad`` and passes only when it fails there and names all twelve planted faults.
+The SRAM has a typical view only, and that view is loaded at every corner. Every arc and clock latency
+of the ss and ff models that passes through a macro is therefore an estimate. The parasitics come from
+the flow's extraction rules, which hold one nominal model, so the three SPEF files carry the same
+resistance and capacitance. Sign-off extracts its own parasitics for each corner from the kit's rules.
 
-Figures of the current views, at 20 fF and the sharpest edges (arcs through a macro are estimates):
+The stage keys of the layout flow hash the file names with their contents, so make takes a copy of
+``build/flow`` under another ``BUILD`` for a changed layout and would rebuild it. The views of such a
+copy are built with ``make -o`` on its ``8_route.odb``, ``8_route.gds`` and ``8_route.v``.
+
+Integration trial
+-----------------
+
+``make views-check`` reads every view back and then runs a small integration trial.
+``scripts/parent_trial.py`` writes a parent netlist with two blocks (``u_pcmp_a`` and ``u_pcmp_b``),
+each pin on a parent port of its own, a placement of the two blocks stacked upright 200 um apart, and
+the parent's constraints of each mode and corner, taken from the block's hand-off SDC. The router
+places the blocks from the abstract (``flow/10_parent_floorplan.tcl``), and the check finds every pin
+of both on the face that the pin order gives. The parent is then linked against the timing models
+and timed in one session per mode and corner (``flow/10_parent_timing.tcl``), which lists every block
+pin as a clock, a constant or on a timed path.
+
+The trial passes when the views read and link without error, no block pin is unconstrained, and every
+arc that the hand-off SDC of its mode calls for is in the model. A pin may stay open only where the
+mode's constraints never name it and its model has no arc on it: ``scan_clk`` in the functional mode
+and the four functional clocks in the shift mode. Results on the signed-off layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-   * - ``core_clk`` to ``phs_data[0]``
-     - 4.741 ns
-     - 2.643 ns
-     - 1.804 ns
-   * - ``pclk`` to ``prdata[0]``
-     - 2.762 ns
-     - 1.426 ns
-     - 0.934 ns
-   * - ``adc_a_data[0]`` setup and hold to ``adc_a_clk``
-     - 3.316, -1.968 ns
-     - 1.579, -0.943 ns
-     - 1.066, -0.583 ns
-   * - ``core_clk`` latency, least and most
-     - 3.031, 3.325 ns
-     - 1.757, 1.909 ns
-     - 1.210, 1.317 ns
+   * - mode and corner
+     - worst setup slack at a block pin
+     - worst hold slack at a block pin
+     - unused pins
+   * - func, ss_100C_1v60
+     - 1.115 ns (``adc_b_data[5]``)
+     - 0.573 ns (``pwdata[7]``)
+     - 2
+   * - func, tt_025C_1v80
+     - 3.827 ns (``phs_ready``)
+     - 0.279 ns (``pwdata[7]``)
+     - 2
+   * - func, ff_n40C_1v95
+     - 4.668 ns (``phs_ready``)
+     - 0.160 ns (``pwdata[6]``)
+     - 2
+   * - shift, ss_100C_1v60
+     - 11.309 ns (``adc_a_rst_n``)
+     - 0.274 ns (``pwdata[7]``)
+     - 8
+   * - shift, tt_025C_1v80
+     - 11.633 ns (``adc_a_rst_n``)
+     - 0.166 ns (``pwdata[7]``)
+     - 8
+   * - shift, ff_n40C_1v95
+     - 11.762 ns (``adc_a_rst_n``)
+     - 0.093 ns (``scan_in[0]``)
+     - 8
 
-The abstract has 190 signal pins and two supply pins in 111 kB. Each SPEF holds 56,992 nets.
+At clocked ports the trial's slack is within 0.31 ns of the block's own with its hand-off SDC. This
+is not a sign-off of a parent: the parent has no wires, parasitics, placement of its own logic or
+clock tree, and both blocks see ideal clocks at their pins. It shows that the views read, link and
+constrain every pin, no more.
+
+Known limits
+------------
+
+- A data path restart leaves an uncounted gap in the east stream, as said above (review case C7 in
+  :doc:`design_review`).
+- The models fold the block's clock latency into every arc, so a parent bound with
+  ``-ignore_clock_latency`` does not match the block's own. In the trial the functional ``scan_out``
+  bound reads 3.1 ns tighter and the shift-mode reset bound 3.1 ns looser than in the block at ss. The
+  block's sign-off covers the reset paths from its pins, so the parent should hold its own part of a
+  reset or ``scan_out`` path to its own budget and not rely on the model there.
+- Arcs through the SRAMs and the IR figure are estimates (typical-only SRAM view, 6 mW per macro).
+- The hand-off SDC's output budgets are up to 0.31 ns tighter than sign-off's, as explained above.
+- No parent has been routed against the abstract, and the trial has no parent parasitics.
+
+The README lists what else is open for the block.
