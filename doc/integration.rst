@@ -124,9 +124,9 @@ must last at least its minimum length with its clocks running:
    * - ``presetn``
      - 8 ``pclk`` cycles (160 ns)
 
-What each reset does alone is in :doc:`interface` (Resets). No port accepts a transfer while the logic behind it is
-in reset. An ADC sample is taken from the third rising edge of its clock after its reset ends, and APB
-accesses wait with ``pready`` low until the bridge is idle.
+What each reset does alone is in :doc:`interface` (Resets). No port accepts a transfer while the logic
+behind it is in reset. An ADC sample is taken from the third rising edge of its clock after its reset
+ends, and APB accesses wait with ``pready`` low until the bridge is idle.
 
 After a data path restart (an ADC reset or a host request) the stream goes on with a gap of the pairs
 dropped during the restart, and the unwrap starts again from the first new difference. The block does
