@@ -125,3 +125,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 536,735
+   * - :doc:`hold_closure`, hold by class (report stage of 94b2494)
+     - 63bf52a
+     - routed layout, hold report by class (own extraction)
+     - +1.082 (func, ss)
+     - 0
+     - +0.094 (func, ff, reset removal)
+     - 0
+     - 0 (router)
+     - 536,735
