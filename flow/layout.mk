@@ -21,8 +21,9 @@ layout_env = $(layout_views) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC)
 layout_python = $(PYTHON) scripts
 
 # A stage is redone when the content of its inputs changes: each key holds a digest of its inputs and of the
-# stage before, and is rewritten only when that digest changes.
-content_key = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new && \
+# stage before, of their contents alone (not their paths, so that a copied build folder keeps its keys), and is
+# rewritten only when that digest changes.
+content_key = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 | sha256sum > $@.new && \
 	{ cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 FORCE:
