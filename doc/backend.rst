@@ -129,6 +129,69 @@ finds no slew on it, while the sign-off reads it as switching nets. The first ro
 ``scan_en`` in both modes, routes globally and repairs the tree's slew in a session of its own, and
 holds the tree afterwards, so that the later repairs, which see it as constant, leave it alone.
 
+Hold closure
+------------
+
+Hold is met when every endpoint keeps a positive slack in all six scenes after the 0.05 ns of hold
+uncertainty and the 5% derates that the constraints set. The repairs of stages 6 and 7 aim
+``HOLD_MARGIN`` (0.05 ns) above that. The margin has to cover the gap between the layout's own
+extraction, one RC model for every corner, and the sign-off's, which uses the minimum RC at ff. On
+the layout of 63bf52a that gap was 8 ps on the worst path (+0.094 ns here, +0.086 ns at
+sign-off), so 0.05 ns covers it about six times over. The worst path there is a reset removal check
+that the repair never had to pad.
+
+``make backend-hold-report`` shows where the hold goes. ``flow/11_hold_classes.tcl`` reads the routed
+database of ``LAYOUT_DIR``, extracts it as the checks do and takes every hold endpoint of each scene
+with its worst path. ``scripts/hold_classes.py`` puts each endpoint in a class and writes, for every
+scene, the worst slack of each class and its number of endpoints under 0.1 ns. It also counts the
+hold buffers by class and by the stage that made them, against the budget of under 8% of the cell
+area, and lists the five worst hold paths of each mode at ff and the five worst setup paths of each
+clock at ss, with the clock latencies, data delay and library time of each. The target reads the
+layout as it stands and never rebuilds it, and takes about 20 s on two threads. Its files are
+``LAYOUT_DIR/11_hold_*``, with the text report in ``11_hold_report.txt``.
+
+The classes follow from queries on the path's start and end, never from instance names. A cell's
+domain is the functional clock at its clock pins, the lockup latches are the instances of
+``SCAN_LOCKUP_CELL``, the SRAMs are the memory cells, and the port classes are sets of names of the
+pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints in it
+   * - scan hops through lockup latches
+     - a lockup latch is the start, the end or on the path
+   * - SRAM input pins
+     - a pin of a memory cell
+   * - ADC inputs
+     - paths from ``adc_a_data`` and ``adc_b_data``
+   * - APB and east ports
+     - paths from or to an APB or phase-stream port
+   * - scan ports
+     - paths from ``scan_in`` or to ``scan_out`` (shift only)
+   * - reset removal
+     - removal and recovery checks
+   * - register to register inside a domain
+     - register or macro output to a register or clock gate of the same domain
+   * - register to register across domains
+     - the same between two domains (shift only)
+
+The last class exists because the shift mode runs every domain on ``scan_clk``. The functional
+crossings then reach the data pins that ``scan_en`` deselects, and they are timed between two trees,
+as the sign-off times them. A hold buffer takes the class of the worst hold path through it over the
+six scenes. Exactly one rule must hold for each endpoint and buffer. The stage fails on an endpoint
+that meets none or several, on a port outside the pin order, on an endpoint listed twice, on a hold
+buffer with no hold path, on buffers over the budget and on any report line that it cannot parse.
+``make backend-hold-report-bad`` runs it on ``tests/cases/hold_classes_bad``, an excerpt of a real
+report with eight such faults planted, and passes only when all eight are named.
+
+The SRAM's 10% derate is set on its cell delays, so its hold checks at the input pins keep the
+typical view's library times at every corner. Slack there is an estimate. The figures of the
+signed-off layout are in the run record "Hold closure by class". Every class meets hold at every
+corner, with reset removal the thinnest at +0.094 ns at ff, and the 435 hold buffers take 0.53% of
+the cell area, more than half of it at the ADC inputs.
+
 Routing
 -------
 
