@@ -108,7 +108,7 @@ it. The runs are named as in :doc:`verification`.
 
 A review of the changed specification (the fixes above, the one-stage add and the queue-drop
 restart) added the cases C1 to C7. Working the fixes of C1 and C2 through the specification added
-C8.
+C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +182,70 @@ C8.
        written since the core reset, and the test writes them first with ordinary starts, which
        add no terms.
      - to be named with the top level test
+   * - C9
+     - Restarts with no sample between them use up the record. At power-up the ADC resets end after
+       the core reset, so a data path restart completes with the engine stopped (n 0, count 0), and
+       the first start is a second restart at count 0. One ADC reset in the first hour then makes
+       ``RESTARTS`` 3 and the hour inexact, although its runs are known (bin (27, 15) holds 38 + 37
+       = 75 terms with the reset at count 9,000,000,000 and E at 18,000,000,000). A stop, an ADC
+       reset while stopped and a start do the same in any interval.
+     - minor
+     - A restart that completes with no sample taken since the active half's last restart replaces
+       that restart (its n, and the first restart's n as well when the number is 1) and does not
+       count, because the run between them is empty. One flag, set by every sample taken and
+       cleared at step 3, decides it. The first interval after a core reset then starts with a
+       number of 1.
+     - to be named with the top level test
+   * - C10
+     - A ``CONTROL.RESTART`` whose response is lost to ``presetn`` can be retried only after 160 ns
+       and an idle bridge. With the queue empty and both ADCs running the restart has completed by
+       then (8 core cycles, 97 ns), so the retry is a second restart, with a second gap in the data
+       path and a second count in the record, where Restarts and Where requests meet say that it
+       joins and counts once. The host cannot tell whether the lost write was taken either, since
+       ``RESTART_COUNT`` does not move when no sample was taken since the last restart and the
+       active half's number is not readable.
+     - minor
+     - The specification says that a trigger joins only when it reaches the core before step 3,
+       and that a later retry is a restart of its own. A sticky ``STATUS`` bit set at every step 3
+       lets the host clear it before the write and retry only when neither it nor ``STATE`` bit 2
+       shows that the write was taken.
+     - to be named with the top level test
+   * - C11
+     - The fill test still reads slots that no sample wrote. At n = h * 2^31 - 1 octave 0 has
+       ``j mod 32 = 31`` and reads the odd slots 1 to 15 from the eighth or ninth kept start on. At
+       n = h * 2^31 octaves 27 to 30 have j at multiples of 16, 8, 4 and 2 and read 22, 28, 24 and
+       16 slots that steps 2 and 3 never write (octave 30 every odd slot, from lag 9 on). Step 1
+       must write 530 octave and slot pairs, but is given as one start of two samples, which writes
+       one slot an octave. An odd slot of octave k needs a start with tz(X) = k, so step 1 takes at
+       least 160 such starts, and neither their number nor their X is given. Octave 0 is updated
+       twice a start, so its lag 8 takes terms from the eighth or ninth start, not the seventeenth, and its
+       bins take two terms a start in step 3.
+     - minor (test only)
+     - The specification gives the slots that step 1 must write (every slot that a difference of
+       steps 2 and 3 reads and they do not write, octaves 0 and 27 to 30 included) and the loads
+       that write them. The reference model flags a read of a slot not written since the core
+       reset, so the test fails in RTL simulation as well. The octave 0 figures are corrected.
+     - to be named with the top level test
+   * - C12
+     - The register map gives no read value for the bits above the named fields (``RESTARTS``
+       bits 31:4, the high words of the restart n registers bits 31:4, ``STATE`` bits 31:7,
+       ``CONTROL`` bits 31:3), nor whether ``KEEP_FILL`` is stored. If it reads back, a host that
+       starts with a read, modify and write of ``CONTROL`` after a test makes every later start keep
+       the fill counts. If it does not, a test that sets it in one write and ``RUN`` in the next
+       makes an ordinary start. A testbench can check neither.
+     - minor
+     - Bits outside the named fields read 0 and ignore writes. ``KEEP_FILL`` is not stored and reads
+       0, like ``RESTART``, so only the write that sets ``RUN`` uses it.
+     - to be named with the top level test
+   * - C13
+     - Octaves and lags says that n and the 64-bit count are latched at each swap and at each
+       restart into the active half's restart record, while Restart records writes the record only
+       at step 3. A testbench written from the first expects a swap without a restart to leave
+       ``SWAP_N`` and ``SWAP_COUNT`` in the record.
+     - minor
+     - The sentence names the registers of each event: ``SWAP_N`` and ``SWAP_COUNT`` at a swap,
+       ``RESTART_N``, ``RESTART_COUNT`` and the active half's record at a restart.
+     - none
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC
