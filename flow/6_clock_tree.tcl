@@ -1,5 +1,5 @@
-# Clock trees: clock muxes amid their sinks, the core clock's trunk from its pin to the core's mux, the trees below
-# the muxes, then timing repair at every corner in both modes against the built tree
+# Clock trees: clock muxes amid their sinks, clock gates split amid their loads, the core clock's trunk from its pin
+# to the core's mux, the trees below the muxes, then timing repair at every corner in both modes against the built tree
 
 source flow/6_scenes.tcl
 source flow/6_reports.tcl
@@ -82,26 +82,12 @@ foreach mux [concat [list $CORE_CLOCK_MUX] $DOMAIN_CLOCK_MUXES] {
     puts [format "clock mux %s of %s at (%.1f, %.1f), its sinks within (%.1f, %.1f) (%.1f, %.1f)" $mux $clock $x $y $x0 $y0 $x1 $y1]
 }
 
-# Clock gates at the middle of the registers that they drive, so that the gated branches stay short
-set moved 0
-foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
-    set inst [sta::sta_to_db_inst $gate]
-    set sx 0.0
-    set sy 0.0
-    set loads 0
-    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
-        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-            incr loads
-        }
-    }
-    if {!$loads} continue
-    place_at $inst [expr {$sx / $loads / $dbu}] [expr {$sy / $loads / $dbu}]
-    incr moved
-}
-puts "clock gates placed amid their registers: $moved"
+# The core clock's mux takes a slow edge from the 1.6 mm trunk; the stronger size of the same cell is quicker, and
+# it is held, since the repairs would size it down again.
+replace_cell $CORE_CLOCK_MUX [lindex [get_lib_cells */$CORE_CLOCK_MUX_CELL] 0]
+set_dont_touch $CORE_CLOCK_MUX
+
+source flow/6_gate_clones.tcl
 
 set core_clock [mux_clock $CORE_CLOCK_MUX]
 
@@ -152,9 +138,7 @@ detailed_placement
 check_placement
 
 # trees below the muxes
-# The builder's trees move by up to 0.8 ns of insertion with its slew aim, in no steady direction, so the trees
-# may be built under several aims, and those nearest their targets at the slow corner are kept: the figure is the
-# largest share of its target that a tree's insertion or skew takes.
+# The figure logged is the largest share of its target that a tree's insertion or skew takes at the slow corner.
 proc tree_figure {} {
     estimate_parasitics -placement
     set worst 0.0
@@ -197,3 +181,4 @@ report_utilization $FLOW_DIR/6_clock.area
 report_figures $FLOW_DIR/6_clock.figures clock_tree $slacks - -
 
 write_db $FLOW_DIR/6_clock.odb
+write_verilog -remove_cells [list $TAP_CELL_NAME] $FLOW_DIR/6_clock.v

@@ -16,15 +16,19 @@ set PORT_BUFFER sky130_fd_sc_hd__buf_4
 
 # clock muxes and the core clock's trunk
 set CORE_CLOCK_MUX u_core_clock_mux.mux
+set CORE_CLOCK_MUX_CELL sky130_fd_sc_hd__mux2_8
 set DOMAIN_CLOCK_MUXES {u_adc_a_clock_mux.mux u_adc_b_clock_mux.mux u_pclk_mux.mux}
 set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
 set TRUNK_SPACING 2000.0
 set TRUNK_INSET 12.0
 
-# clock tree
+# clock gates split into clones amid their loads, and the clock tree
+# A clone drives its loads without a buffer: an sdlclkp_4 meets the tree's slew aim (0.16 ns at ss) up to about
+# 27 fF, which is ten register clock pins and the wire of a cluster 60 um across.
+set GATE_CLONE_LOADS 10
+set GATE_CLONE_SPAN 60.0
 set CLOCK_BUFFERS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set CLOCK_MAX_SKEW 0.25
-set CLOCK_LOAD_RATIOS {0.6 0.5 0.55 0.65 0.7 0.8}
 set CLOCK_LAYERS met3-met4
 
 # timing repair after the tree

@@ -24,13 +24,17 @@ backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6
 .PHONY: backend-clock backend-route backend-gds backend-checks backend-clock-trees backend-clock-slews \
 	backend-hold-buffers backend-summary backend-check-bad
 
-# 6 clock muxes, the core clock's trunk, the trees, and repair at every corner in both modes
+# 6 clock muxes, clock gate clones, the core clock's trunk, the trees, and repair at every corner in both modes
 $(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $$(TYPICAL_LIB) $$(FAST_LIB) $$(SHIFT_SDC) $$(backend_common) \
-		flow/6_clock_tree.tcl FORCE
+		flow/6_clock_tree.tcl flow/6_gate_clones.tcl FORCE
 	@$(content_key)
 
 $(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.key $(LAYOUT_DIR)/5_legal.odb
 	$(backend_env) $(call pnr_stage,flow/6_clock_tree.tcl,$(LAYOUT_DIR)/6_clock.log)
+
+# the netlist with the gates' clones, for the equivalence check
+$(LAYOUT_DIR)/6_clock.v: $(LAYOUT_DIR)/6_clock.odb
+	@test -f $@ || { echo "$@ was not written by the clock tree stage"; exit 1; }
 
 # 7 the scan enable tree's slew repair, then global route, repair on the routes, antennas; stops on overflow or
 # timing far from met
