@@ -21,9 +21,9 @@ help:
 	@echo "make model     protocol models (outside CI)"
 
 # CI: the bench, coverage and mutants by sign-off, the reference model's own tests, the flow through global
-# placement with its checks, the back-end and view checks' bad cases, equivalence of the placed netlist, and the early
-# sign-off of the placed layout
-ci: ci-bench model-tests layout-ci backend-check-bad views-check-bad ci-equiv layout-signoff-early
+# placement with its checks, the bad cases of the back-end checks, the hold report and the view check, equivalence
+# of the placed netlist, and the early sign-off of the placed layout
+ci: ci-bench model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv layout-signoff-early
 
 ci-bench:
 	signoff run signoff/pcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -37,7 +37,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-own
 	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 
-signoff-own: backend-gds backend-checks views views-check xcheck
+signoff-own: backend-gds backend-checks backend-hold-report views views-check xcheck
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
 tables:
