@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Builds and runs the unit testbenches in Verilator: ./tests/units/run.sh [BUILD_DIR]
+# Builds and runs the unit testbenches in Verilator: ./tests/units/run.sh [BUILD_DIR [JOBS [TOP...]]]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${1:-build/units}
+jobs=${2:-2}
+selected=("${@:3}")
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 passed=0
@@ -17,8 +19,11 @@ benches=(
 
 for entry in "${benches[@]}"; do
   IFS='|' read -r top list runs <<<"$entry"
+  if [ "${#selected[@]}" -gt 0 ] && [[ ! " ${selected[*]} " =~ " $top " ]]; then
+    continue
+  fi
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" -Mdir "$build/$top" -j 2 \
+      -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" -Mdir "$build/$top" -j "$jobs" \
       -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" -f "$list" >"$build/$top.build.log" 2>&1; then
     echo "$top: build failed, see $build/$top.build.log"
     failed=$((failed + 1))
