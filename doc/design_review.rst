@@ -190,11 +190,12 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        = 75 terms with the reset at count 9,000,000,000 and E at 18,000,000,000). A stop, an ADC
        reset while stopped and a start do the same in any interval.
      - minor
-     - A restart that completes with no sample taken since the active half's last restart replaces
-       that restart (its n, and the first restart's n as well when the number is 1) and does not
-       count, because the run between them is empty. One flag, set by every sample taken and
-       cleared at step 3, decides it. The first interval after a core reset then starts with a
-       number of 1.
+     - The specification (Restart records) now has a restart that completes with no sample taken
+       since the active half's last restart replace that restart's n and count (and the first
+       restart's when the number is 1) without counting, because the run between them is empty. One
+       flag, set by every sample taken and cleared at step 3 and by the core reset, decides it. The
+       power-up case and a stop, ADC reset and start are worked through there, and both leave one
+       restart in the record.
      - to be named with the top level test
    * - C10
      - A ``CONTROL.RESTART`` whose response is lost to ``presetn`` can be retried only after 160 ns
@@ -205,10 +206,11 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        ``RESTART_COUNT`` does not move when no sample was taken since the last restart and the
        active half's number is not readable.
      - minor
-     - The specification says that a trigger joins only when it reaches the core before step 3,
-       and that a later retry is a restart of its own. A sticky ``STATUS`` bit set at every step 3
-       lets the host clear it before the write and retry only when neither it nor ``STATE`` bit 2
-       shows that the write was taken.
+     - The specification (Restarts) and the interface (Where requests meet) now say that a trigger
+       joins only when it reaches the engine before the cycle of step 3, and that a later retry is
+       a restart of its own, which the record folds when no sample came between. ``STATUS`` bit 6,
+       sticky and cleared by writing 1, is set at every step 3. The host clears it before the write
+       and retries only when neither it nor ``STATE`` bit 2 is set (interface, Registers).
      - to be named with the top level test
    * - C11
      - The fill test still reads slots that no sample wrote. At n = h * 2^31 - 1 octave 0 has
@@ -221,10 +223,13 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        twice a start, so its lag 8 takes terms from the eighth or ninth start, not the seventeenth, and its
        bins take two terms a start in step 3.
      - minor (test only)
-     - The specification gives the slots that step 1 must write (every slot that a difference of
-       steps 2 and 3 reads and they do not write, octaves 0 and 27 to 30 included) and the loads
-       that write them. The reference model flags a read of a slot not written since the core
-       reset, so the test fails in RTL simulation as well. The octave 0 figures are corrected.
+     - The specification (Test start that keeps the fill counts) now gives the rule for every
+       slot that an adding step reads after a kept start, leaves step 1's loads to the test, and
+       gives the recomputed figures: the first term of each lag for octave 0 (two updates a start,
+       lag 8 at the ninth start) and for octaves 1 to 31 (lag 8 at the seventeenth) when step 1
+       leaves their counts at zero, one start earlier for those that its last start updated, and
+       the 530 slots (24 of octave 0, 16 of each of octaves 1 to 26, 22, 28, 24 and 16 of octaves
+       27 to 30) that steps 2 and 3 read before writing them.
      - to be named with the top level test
    * - C12
      - The register map gives no read value for the bits above the named fields (``RESTARTS``
@@ -234,8 +239,9 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        the fill counts. If it does not, a test that sets it in one write and ``RUN`` in the next
        makes an ordinary start. A testbench can check neither.
      - minor
-     - Bits outside the named fields read 0 and ignore writes. ``KEEP_FILL`` is not stored and reads
-       0, like ``RESTART``, so only the write that sets ``RUN`` uses it.
+     - The interface (Registers) now says that bits outside the named fields read 0 and ignore
+       writes, and that ``KEEP_FILL`` is not stored and reads 0, like ``RESTART``, so only the write
+       that sets ``RUN`` uses it.
      - to be named with the top level test
    * - C13
      - Octaves and lags says that n and the 64-bit count are latched at each swap and at each
@@ -243,8 +249,9 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        at step 3. A testbench written from the first expects a swap without a restart to leave
        ``SWAP_N`` and ``SWAP_COUNT`` in the record.
      - minor
-     - The sentence names the registers of each event: ``SWAP_N`` and ``SWAP_COUNT`` at a swap,
-       ``RESTART_N``, ``RESTART_COUNT`` and the active half's record at a restart.
+     - The sentence in Octaves and lags now names the registers of each event: ``SWAP_N`` and
+       ``SWAP_COUNT`` alone at a swap, ``RESTART_N``, ``RESTART_COUNT`` and the active half's record
+       at a restart.
      - none
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the

@@ -139,8 +139,9 @@ Addresses are byte addresses of 32-bit words. Registers lie from 0x000 to 0x7FF,
 from 0x800 to 0xFFF. An access to an address that holds no register, a write to a read-only register
 or to the bins, and a write of ``N`` while the engine runs end with ``pslverr`` and change nothing.
 An address that is not a multiple of 4 also ends with ``pslverr``. Every access that ends with
-``pslverr`` reads 0. Writes apply ``pstrb`` byte by byte. Register values are those after a core reset
-unless said otherwise. A write of a drop counter in the same cycle as a drop takes the written value,
+``pslverr`` reads 0. Writes apply ``pstrb`` byte by byte. Bits outside the named fields of a
+register read 0 and ignore writes. Register values are those after a core reset unless said
+otherwise. A write of a drop counter in the same cycle as a drop takes the written value,
 and a sticky status bit that is cleared in the same cycle as its event stays set.
 
 .. list-table::
@@ -163,7 +164,8 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - bit 0 ``RUN``: the engine takes samples. Bit 1 ``RESTART``: writing 1 starts a data path
        restart, and the bit reads 0. Bit 2 ``KEEP_FILL``, for test only: a write that sets ``RUN``
        from 0 to 1 with this bit at 1 makes a start that keeps the fill counts (:doc:`spec`, Test
-       start that keeps the fill counts).
+       start that keeps the fill counts). The bit is not stored and reads 0, so only the write that
+       sets ``RUN`` uses it.
    * - 0x008
      - ``NCO_STEP``
      - RW
@@ -180,7 +182,8 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - W1C
      - 0
      - sticky: bit 0 FIFO A overflow, bit 1 FIFO B overflow, bit 2 output drop, bit 3 queue drop,
-       bit 4 even bank saturated, bit 5 odd bank saturated
+       bit 4 even bank saturated, bit 5 odd bank saturated, bit 6 restart completed (set at step 3
+       of every restart)
    * - 0x014
      - ``STATE``
      - RO
@@ -287,6 +290,12 @@ word first. A restart can complete between the two reads of ``RESTART_N`` or ``R
 the host reads the high word, the low word and the high word again, and repeats if the high word
 changed.
 
+``STATUS`` bit 6 tells a host whether a lost write of ``CONTROL.RESTART`` was taken. The host
+clears the bit before the write. If the response is lost (to ``presetn``), it reads ``STATUS`` and
+``STATE`` once the bridge is idle again, and writes ``RESTART`` again only when neither ``STATUS``
+bit 6 nor ``STATE`` bit 2 is set. Either bit shows a restart that has completed since the clear or
+is in progress, whatever triggered it, so a retry would only add a second restart.
+
 ``RESTARTS``, ``FIRST_RESTART_*`` and ``LAST_RESTART_*`` show the restart record of the half named
 by ``HALF.SHADOW`` and change with it at the flip. A half's record changes only while that half is
 active, so from the flip until the host's next change of ``ACTIVE`` they hold still and their two
@@ -389,9 +398,17 @@ Where requests meet
        the clock runs (the normal case) is not affected; otherwise the host restarts again.
    * - An ADC reset while updates are queued
      - The queued updates complete before the engine restarts. The bins keep their sums.
-   * - A restart trigger while a restart is in progress (a retried ``RESTART``, a second ADC reset,
-       a start of the engine)
+   * - A restart trigger while a restart is in progress (a ``RESTART`` write, a second ADC reset,
+       a start of the engine), up to the cycle before its step 3
      - It joins the restart in progress, which completes once and counts once in ``RESTARTS``.
+   * - A restart trigger in the cycle of step 3 or later (a ``RESTART`` retried after its response
+       was lost to ``presetn``, for example)
+     - It makes a restart of its own. ``STATUS`` bit 6 shows the host whether the first write was
+       taken.
+   * - A restart that completes with no sample taken since the last one, while the active half's
+       record holds a restart (a stop, an ADC reset and a start, for example)
+     - It replaces the active half's last restart, and its first restart as well when the number
+       is 1. The number does not change.
    * - A restart that completes in the cycle in which a change of half places its boundary
      - The restart counts in the old half's record. The new half starts with ``RESTARTS`` at 0 and
        its restart flag set.

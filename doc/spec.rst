@@ -182,8 +182,9 @@ largest value to zero, and ``j mod 32`` steps by one. A 32-bit counter would lea
 without slots (design review R1). The host may load n while the engine is stopped, so a short
 simulation can reach the long bursts at 2^28, 2^32 and the wrap.
 
-A separate 64-bit count of the samples taken since the core reset is never loaded. It and n are
-latched at each swap and at each restart, into the restart record of the active half, so the host
+A separate 64-bit count of the samples taken since the core reset is never loaded. A swap latches
+it and n into ``SWAP_N`` and ``SWAP_COUNT`` and nowhere else. A restart latches them into
+``RESTART_N`` and ``RESTART_COUNT`` and into the active half's restart record. With these the host
 can work out the number of terms of every bin even across the wrap of n (see `Term counts`_).
 
 History memory
@@ -303,9 +304,9 @@ A data path restart runs as follows:
    takes at most about 200 core cycles.
 3. When both ADC domains are out of reset, the fill counts of all 32 octaves are cleared, n and the
    64-bit count are latched into ``RESTART_N`` and ``RESTART_COUNT`` and into the active half's
-   restart record, the active half's restart flag is set, the NCO phase, the mixers, decimators,
-   CORDIC and unwrap start afresh, and the FIFOs are flushed on their read sides. The data path then
-   takes pairs again.
+   restart record, the active half's restart flag and ``STATUS`` bit 6 are set, the NCO phase, the
+   mixers, decimators, CORDIC and unwrap start afresh, and the FIFOs are flushed on their read
+   sides. The data path then takes pairs again.
 
 A data path restart lasts at least 8 core cycles from its start, so that the write side of each
 FIFO, which sees the space freed by its read side only through a two-stage synchronizer, has seen it
@@ -319,10 +320,21 @@ count, so the values latched at step 3 are those of the moment the restart began
 an octave is read before the octave's first step and counted up after its last. A sample dropped by a
 full queue also leaves a gap in the history, so a queue drop starts an engine restart as well.
 
-A trigger that comes while a restart is in progress joins it. A retried ``CONTROL.RESTART``, an ADC
-reset during another restart and a start of the engine during a data path restart all end at the one
-step 3 and count as one restart. A restart also completes while the engine is stopped (after an ADC
-reset, for example), and the start that follows is a second restart with no sample between the two.
+A trigger that reaches the engine while a restart is in progress, up to the cycle before its step 3,
+joins it. An ADC reset during another restart, a start of the engine during a data path restart and a
+``CONTROL.RESTART`` written while a restart is in progress all end at the one step 3 and count as one
+restart. A trigger that comes in the cycle of step 3 or later makes a restart of its own.
+
+This matters for a ``CONTROL.RESTART`` whose response is lost to ``presetn``. The host can retry only
+after the 160 ns of that reset and once the bridge is idle, and a restart with the queue empty and
+both ADCs running has completed by then (8 core cycles, 97 ns). The retry is then a second restart,
+with a second gap in the data path. To avoid it the host clears ``STATUS`` bit 6 before the write and
+retries only when neither that bit nor ``STATE`` bit 2 shows a restart since (:doc:`interface`,
+Registers).
+
+A restart also completes while the engine is stopped (after an ADC reset, for example), and the start
+that follows is a second restart with no sample between the two. The record below folds the two into
+one.
 
 A restart flag is kept for each half. The active half's flag is set when a restart begins and again
 when it completes, and a half that becomes active while a restart is in progress (from its start until
@@ -336,12 +348,21 @@ Restart records
 Each half keeps a record of the restarts that complete while it is active, whatever started them (an
 ADC reset, a ``RESTART`` request, a start of the engine or a queue drop). The record holds the
 number of those restarts (4 bits, stopping at 15), and n and the 64-bit count of the first and of the
-last of them. At step 3 the active half's number goes up by one, n and the count are written as its
-last restart, and as its first restart too when the number was zero. When a half becomes active at a
-swap (as its boundary is placed), its number is cleared. Its indices keep their old values until its
-next restart, and the host uses only as many of them as the number says. A boundary placed in the
-cycle in which a restart completes counts as placed after it, so that restart goes to the old half's
-record, and the new half starts with a number of zero and its flag set.
+last of them.
+
+At step 3 n and the count are written as the active half's last restart. Two restarts with no sample
+taken between them bound an empty run, so the later one replaces the earlier. A restart that completes
+while the active half's number is above zero, with no sample taken since the last step 3, therefore
+leaves the number as it is. Otherwise the number goes up by one. The first restart's n and count are
+written as well when the number is 1 after step 3, which covers a first restart and one that replaces
+the only one. A single flag decides the case. It is set by every sample taken and cleared at every
+step 3 and by the core reset.
+
+When a half becomes active at a swap (as its boundary is placed), its number is cleared, and its
+first restart after that counts whether or not a sample came between. Its indices keep their old
+values until its next restart, and the host uses only as many of them as the number says. A boundary
+placed in the cycle in which a restart completes counts as placed after it, so that restart goes to
+the old half's record, and the new half starts with a number of zero and its flag set.
 
 The registers show the record of the shadow half, chosen like its restart flag, so they change at the
 flip together with ``HALF.SHADOW``. A half's record changes only while the half is active, so the
@@ -351,6 +372,22 @@ interval ended, and it takes no term from the first interval although that inter
 
 ``RESTART_N`` and ``RESTART_COUNT`` still hold the last restart of either half for a host that
 watches the live interval. The term count does not need them.
+
+Two cases show the rule at work (design review C9):
+
+* Power-up. The ADC resets normally end after the core reset. The data path then simply starts,
+  since an ADC reset makes a restart only once both ADC domains have been out of reset together
+  after the core reset. The first start of the engine is half 0's first restart, at count 0 and the
+  n loaded before it. If an ADC domain is reset again before that start, its restart completes with
+  the engine stopped, at count 0, and is half 0's first restart. The first start then follows with
+  no sample since and replaces it. Either way the first interval's record begins with one restart,
+  at count 0 and the start's n.
+* Stop, ADC reset, start. In the middle of an interval the host stops the engine, an ADC reset
+  follows, and the host loads n and starts the engine again. The ADC reset's restart completes with
+  the engine stopped. Samples were taken since the last restart, so it counts. The start finds no
+  sample since, so it replaces that restart with its own n, and the record has gained one restart
+  where it would otherwise have gained two. A start that comes while the ADC domain is still in
+  reset joins that restart, with the same result.
 
 Term counts
 ~~~~~~~~~~~
@@ -491,28 +528,43 @@ A kept start after a load of n breaks the sequence of consecutive j that a fill 
 guarantees, so a difference can read a history slot that the present run never wrote. A slot written
 since the core reset holds a sample of an earlier run, which the model keeps as well. A slot that no
 sample wrote since the core reset holds whatever the macro held, since neither a core reset nor a
-restart clears the history. Every slot that a difference reads after a kept start must therefore have
-been written since the core reset (design review C8).
+restart clears the history. Every slot that a lag step reads after a kept start, in a step that adds
+to its bin, must therefore have been written since the core reset (design review C8 and C11). A step
+that adds nothing reads its slots too, but their content reaches no bin.
 
 A test that fills every octave runs in three steps:
 
-1. Write the slots. An ordinary start at a loaded n = X - 1 followed by two samples writes slot
-   ``X[k+4:k]`` of every octave k up to ``tz(X)``. It clears the fill counts, so these samples add no
-   terms.
+1. Write the slots. Ordinary starts at loaded values of n, each followed by a few samples, write
+   every slot that the differences of steps 2 and 3 read before those steps write it. A sample at n
+   writes slot ``n[k+4:k]`` of every octave k up to ``tz(n)``, so an odd slot of octave k needs a
+   sample of its own with ``tz(n) = k``. These starts clear the fill counts, so their samples add no
+   terms. The loads are the test's own.
 2. Fill the counts. Thirty kept starts, each at a loaded n = h * 2^31 - 1 (h = 1 to 30) and followed
-   by two samples. The second sample has ``n[31:0]`` at 0 or 2^31 and updates all 32 octaves, so after
-   the thirtieth start every fill count stands at 30.
-3. Take terms. Each further kept start (h = 31, 32, 1, 2 and so on) adds a term to all 256 bins.
-   Lag 8 of every octave already takes terms from the seventeenth start of step 2 on.
+   by two samples. The first sample is odd and updates octave 0 alone. The second has ``n[31:0]`` at
+   0 or 2^31 and updates all 32 octaves.
+3. Take terms. Each further kept start (h = 31, 32, 1, 2 and so on) adds a term to every bin of
+   octaves 1 to 31 and two terms to every bin of octave 0.
+
+For an octave whose fill count step 1 leaves at zero the figures are these. Octaves 1 to 31 gain one
+update a start, so lag m takes its first term at start 2m + 1 of step 2 (lag 8 at the seventeenth,
+lag 15 at the first start of step 3), and the count reaches 30 with the thirtieth start. Octave 0
+gains two updates a start, so lag m takes its first two terms at start m + 1 (lag 8 at the ninth,
+lag 15 at the sixteenth), and its count reaches 30 with the fifteenth start. The last start of step 1
+leaves the octaves that its samples updated above zero, and each of them reaches these figures one
+start earlier when that start is followed by two samples (octave 0 then stands at 2, and octaves 1 to
+``tz(X)`` of its second sample X at 1).
 
 Loads of the form M * 2^32 - 1 give only 16 values below 2^36, which is why the steps use h * 2^31.
-h = 32 loads 2^36 - 1, whose next sample wraps n to 0 and is again an all-octave sample. At
-n = h * 2^31 octaves 0 to 26 always have ``j mod 32 = 0``, so their differences read slots 2, 4, ...,
-16 and 17 to 24, which steps 2 and 3 never write for them. Step 1 must write these.
+h = 32 loads 2^36 - 1, whose next sample wraps n to 0 and is again an all-octave sample. With these
+loads, and every fill count at zero after step 1, the adding steps of step 2 and of 34 starts of step
+3 (h = 31 and 32, then 1 to 32) read 530 slots before steps 2 and 3 write them: 24 of octave 0 (slots
+1 to 24), 16 of each of octaves 1 to 26 (slots 2, 4, ..., 16 and 17 to 24), and 22, 28, 24 and 16 of
+octaves 27, 28, 29 and 30. Octave 31 writes every slot that it reads first. Step 1 writes all of
+these.
 
 Nothing else changes. The slot ``n[k+4:k]`` and the wrap of n are those of any sample, the valid bits
 and the halves do not see a start, and a sample still brings at most 16 octave updates to each bank.
-Every kept start counts in the active half's record, which therefore reads 15 after step 2.
+Kept starts count in the active half's record like any other restart.
 
 Clocks, resets and modes
 ------------------------
