@@ -189,6 +189,46 @@ immediate, deferred and concurrent assertions, sections 1 to 3).
    * - bench's own APB
      - a transfer holds address and direction until ``pready``; setup is followed by access
 
+Unit testbenches
+----------------
+
+Each unit is also tested alone, in Verilator, by a testbench in ``tests/units`` that drives its ports
+and checks every output against arithmetic written into the bench, or, for the engine, against the
+reference model's answers. Every bench ends with ``UNIT PASS`` or ``UNIT FAIL``, and each is also run
+once with a planted wrong expectation that it must report. Three runners build and run them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runner
+     - testbenches
+     - runs
+   * - ``run_units.py``
+     - ``sync``, ``adc_fifo``, ``nco``, ``mixer``, ``decimator`` (T = 1, 2 and 3), ``cordic``,
+       ``phase_diff``
+     - two seeds each, and for the NCO, decimators and phase difference also with the reset held
+       low from time zero (37 runs)
+   * - ``run_mtau.py``
+     - ``mtau_square``, ``mtau_bin_bank``, ``mtau_engine``
+     - two and three seeds, and ten engine scenarios that ``mtau_engine_case.py`` writes from the
+       reference model (18 runs)
+   * - ``run.sh``
+     - ``sram_model``, ``host_if``
+     - one run of the SRAM model, eleven of the host interface with three core clock periods
+       (12 runs)
+
+``make units`` (``tests/units/units.mk``) runs the three runners side by side, each with one build
+job, through ``tests/units/run_all.py``. It fails when a runner fails or prints no summary, and when a
+testbench in the folder belongs to no runner, and it ends with the line ``N passed, N failed``. On 3
+threads the 67 runs took 2 min 10 s of wall time (``build/t1/units``), set by the data path runner
+(129 s), against 81 s for the engine and 63 s for the host interface.
+
+``make units-bad`` copies the RTL, the SRAM model, the reference model and ``tests/units`` to its
+build folder, applies ``tests/cases/units_bad/nco_cosine_sign.patch`` (the cosine takes the sine's
+sign, so it is wrong in the second and fourth quadrants) and runs the NCO and SRAM model benches of
+the copy. It passes only when the NCO bench fails and the SRAM model bench passes beside it. It
+passed: the four NCO runs failed and the injected fault was still reported (15 s).
+
 Results
 -------
 
@@ -217,9 +257,142 @@ decimator's output to its range, and the saturation of a bin's sum. The first be
 five faults: words lost after the power-on reset from an all-zero start, a data path disturbed by
 stopping the engine, an ADC reset whose restart left the old run streaming, FIFO samples kept over
 a host restart, and registers that a reset did not reach from a random start. Each was fixed in the
-RTL or, for the FIFO case, in the specification, and the runs that showed them now pass. The
-four-state simulator's run of the whole bench has not been repeated since those fixes. Its short
-reset check (``make xcheck``, below) passes on the present RTL.
+RTL or, for the FIFO case, in the specification, and the runs that showed them now pass.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make bench-four-state`` (the rule is in ``tools/``) runs every run of ``design.json`` in the
+four-state simulator on the RTL of 7a766ab, three at a time. Registers, the SRAM models and the
+bench's own logic variables start unknown, so an X that reaches a port shows in the port checks
+(``phs_valid`` and offered data, ``pready``, ``pslverr``, read data) and in the comparisons, which
+all use ``!==``. All 12 runs passed with no unknown at a checked output (``build/t1/bench_four_state``,
+16 s of wall time), and again with the simulator's seeds 2 and 3. ``make bench-four-state-bad``
+applies the bad case of ``xcheck`` and passes only when the ``backpressure`` run fails on an unknown
+phase stream, which it did from 236 ns on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time (s)
+   * - ``+test=scenario +case=workload``
+     - pass, ``throughput_pct`` 100, ``fifo_overflows`` 0
+     - 2.0
+   * - ``+test=scenario +case=burst_2p28,burst_2p32,burst_2p36``
+     - pass
+     - 1.6
+   * - ``+test=scenario +case=restart``
+     - pass
+     - 1.3
+   * - ``+test=resets +seed=1``
+     - pass
+     - 2.2
+   * - ``+test=preset_cycles +seed=2``
+     - pass
+     - 1.3
+   * - ``+test=core_reset_cycles +seed=3``
+     - pass
+     - 0.5
+   * - ``+test=adc_reset_burst +seed=4``
+     - pass
+     - 1.1
+   * - ``+test=counter,long_fill +seed=5 +limit_ns=6000000``
+     - pass
+     - 10.5
+   * - ``+test=swap_burst +seed=6``
+     - pass
+     - 1.6
+   * - ``+test=big_difference +seed=7``
+     - pass
+     - 0.7
+   * - ``+test=backpressure +seed=8``
+     - pass
+     - 0.4
+   * - ``+test=apb_errors,capture +seed=9``
+     - pass
+     - 0.4
+
+The two simulators order the events of one time step differently, so after a reset the first pair of
+a run can start a few ADC samples apart (index 16 in the four-state run against 18 in Verilator in
+``resets``), and the workload's ``FIGURE cycles`` is 56,208 against 56,219. The bench searches those
+alignments, and every word and bin is then held to the references as in Verilator. The short reset
+check (``make xcheck``, below) also passes on this RTL.
+
+Sample queue depth
+~~~~~~~~~~~~~~~~~~
+
+No stimulus at the ports can fill the 16-entry sample queue, so ``QUEUE_DROPS`` is only ever checked
+as zero. The argument compares the worst work that a bank can be given with the rate at which
+samples arrive, and it covers every way in which a bank can be held back.
+
+Samples arrive at most once every 16 core cycles. The core pops at most one pair of ADC samples a
+cycle, a decimator gives one output per 16 pairs, and the CORDIC and the phase difference have a fixed
+latency. Nothing at the ports changes that: with ADC clocks faster than the core, after a stall of
+``core_clk`` alone (which stops the engine with the data path and leaves at most 16 pairs in each
+FIFO), or in the capture mode where one clock runs everything, samples come exactly 16 cycles apart.
+At the specified rates they come 16.5 cycles apart.
+
+Sample n gives the even bank 8 (floor(tz/2) + 1) lag steps and the odd bank 8 ceil(tz/2) steps, or a
+single cycle when n is odd. Over a long run that is 10.7 and 5.8 cycles a sample, and the longest
+bursts give each bank 128 steps (tz of 32, 31 and, for the even bank, 30). A bank is held back only
+in these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - bound
+   * - history ports taken by the other bank
+     - A bank is refused only when it follows, and it always issues in the next cycle, when it leads.
+       An exhaustive search of the arbiter's port rules (every lag, slot and phase of both banks) gives
+       at most 4 refused cycles during one octave update of the other bank, and 5 with a stall inside it
+   * - host shadow reads
+     - One read is open at a time, and it stalls its bank only after 16 cycles of issued steps, so at
+       most one stall in 17 cycles. Each costs its cycle and at most one more refusal
+   * - a swap
+     - No stall. A bank passes the boundary without waiting, and a shadow read that waits for the
+       swap is held in the registers and never presented to a bank
+   * - a restart
+     - No samples are queued until it ends, which needs an empty queue. n keeps counting, so it adds
+       no burst
+   * - a load of n
+     - Only while the engine is stopped and idle (``N`` answers ``pslverr`` while it is busy), and the
+       start that follows is a restart, so every load begins with an empty queue and two bursts of tz
+       30 or more never meet in one busy period
+   * - a stall of ``core_clk`` alone, the data path's rate
+     - Covered by the arrival bound above
+
+For a sample to be dropped, one bank must have been busy from the start of its busy period at some
+sample b without finishing sample d - 16 when sample d arrives. The M = d - b - 15 samples from b
+then take it more than 16 (M + 15) cycles. Their cycles are at most 8 times the bank's octave updates
+(at most ceil(M / 2^k) of octave k), plus the odd bank's single cycles, the refusals at 4 for each
+octave update of the other bank in the window, and 2 for each host-read stall. That bound stays below
+16 (M + 15) for every busy period of more than 49 samples (even bank) or 43 (odd bank), and for every
+busy period of any length that holds no sample with tz of 21 or more. A drop could therefore only
+come within 65 samples of a sample with tz of 21 or more.
+
+Those windows were run in the engine's cycle model (``model/schedule.py``): 6,240 runs around the
+bursts of tz 32 and 31 with every value of n[35:32] and of tz 21 to 30 with either value of the bit
+above, each started 0, 1, 2, 3 or 64 samples before the burst from an idle engine (as after a load),
+with samples every 16 cycles, every 16.5 and at random every 16 or 17, in both phases of the arbiter,
+without host reads and with a new read as soon as the last one ends, on either bank or both in turn.
+The peak was 10 entries, at n = 9 after the burst at the wrap of n (n = 0), started at the burst,
+with samples every 16 cycles and no host reads. No run dropped a sample. ``python3 tests/units/queue_bound.py`` prints these figures. The engine's unit bench
+measures the RTL's own depth through the same bursts, and it is up to one entry above the model's
+(10 against 9 at 16.5 cycles a sample, 10 against 10 at 16), so the RTL peaks at 11 at most, 5
+entries short of full. The sweep tries these arrival patterns, not every one, and the model asks for
+a host read in the cycle after the last one ends, faster than the registers can.
+
+The survivors 10 and 30 of the mutant check therefore change nothing that the ports can show.
+Survivor 10 (bit 3 of the odd read pointer stuck at 1 in the odd bank's full test) leaves the test
+right whenever bit 3 is 1, and otherwise misses a full queue only when the odd bank is the one 16
+samples behind. Survivor 30 (the drop event stuck at 0) loses the count and the restart of a drop.
+Both need a full queue. The engine's unit bench fills the queue by offering a word every four cycles
+(``overflow``), and it catches survivor 30 (the flood drops nothing and the engine does not restart)
+but not survivor 10: the even bank has at least as much work as the odd bank for every sample, and
+there it is the even bank that is 16 samples behind first.
 
 Not covered
 -----------
@@ -235,8 +408,8 @@ Not covered
 - Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
   update steps through its eight lags in order), so the forwarding of the bank pipeline is covered
   by the protocol model only (design review R5).
-- A full sample queue cannot be provoked at the ports (the peak is below 16), so ``QUEUE_DROPS`` is
-  checked only as zero and as a register that a write sets.
+- A full sample queue cannot be provoked at the ports (the peak is 11 at most, see Sample queue
+  depth), so ``QUEUE_DROPS`` is checked only as zero and as a register that a write sets.
 - An ADC sample offered in the first or second edge after an ADC reset is not written; the runs see
   this only where the search finds the first pair of the new run.
 - ``tests/cases/saturation`` is not among the runs (see above), and no run loads two swaps between
@@ -245,7 +418,7 @@ Not covered
   the 20 in control logic. The survivors lie where no run reaches within the bench's time: the set
   of the valid bits of octave 21 in half 0, whose first term needs 16 x 2^21 + 1 samples (6.7 s of
   simulated time), the clear of those of octave 20 in half 0, and the full test of the sample queue
-  and its drop event (see above).
+  and its drop event, which no port stimulus reaches (see Sample queue depth).
 - ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
   covered by the scan shift check below.
 

@@ -134,3 +134,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router)
      - 536,735
+   * - :doc:`four_state_bench`, whole bench on the RTL
+     - cba609f (RTL 7a766ab)
+     - RTL, 12 of 12 bench runs pass in four states, no unknown output
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
