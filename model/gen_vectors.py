@@ -33,7 +33,9 @@ def step_words(steps):
 def check_block(index, record):
     header = [index, record["words"], record["n"], record["count"], record["swap_n"],
               record["swap_count"], record["restart_n"], record["restart_count"],
-              record["shadow"] | record["shadow_restart_flag"] << 1]
+              record["shadow"] | record["shadow_restart_flag"] << 1 | record["fill_kept"] << 2,
+              record["restarts"], *record["first_restart"], *record["last_restart"],
+              int(record["exact"])]
     return header + [0] * (16 - len(header)) + record["terms"]
 
 
@@ -91,6 +93,8 @@ def main():
             saturated = [saturated_bins(record["bins"]) for record in records]
             if scenario.name == "saturation" and not any(saturated):
                 sys.exit(f"saturation T={taps}: no bin saturates, lengthen the run")
+            if scenario.name == "keep_fill" and not all(all(record["bins"]) for record in records):
+                sys.exit(f"keep_fill T={taps}: a check finds a bin at zero, which hides its valid bit")
             print(f"{scenario.name} T={taps}: {len(words)} words, {len(records)} checks,"
                   f" saturated bins {saturated}, {time.monotonic() - start:.1f} s")
         steps = ", ".join(STEP_NAMES[opcode] for opcode, _, _ in scenario.steps)

@@ -1,7 +1,7 @@
 """Host-level model of pcmp: the data path feeding the engine, driven by scenario steps."""
 
 from datapath import MASK32, DataPath
-from engine import Engine, expected_terms
+from engine import Engine, HostCount
 
 HASH_START = 0x811C9DC5
 HASH_PRIME = 0x01000193
@@ -20,9 +20,8 @@ class Pcmp:
         self.nco_step = 0
         self.words = []
         self.hash = HASH_START
-        # Restart points (n, count) in order, for the host-side term count
-        self.restarts = []
-        self.half_start = [(0, 0), (0, 0)]
+        self.host = HostCount()
+        self.last_terms = [0] * 256
 
     def stream(self, samples_a, samples_b):
         words = self.datapath.push(samples_a, samples_b, self.nco_step)
@@ -39,29 +38,33 @@ class Pcmp:
     def load_n(self, value):
         self.engine.load_n(value)
 
-    def set_run(self, value):
+    def set_run(self, value, keep_fill=False):
         if value and not self.engine.running:
-            self.engine.start()
-            self.restarts.append((self.engine.n, self.engine.count))
+            self.engine.start(keep_fill)
         elif not value:
             self.engine.stop()
 
     def restart(self):
         self.datapath.restart()
         self.engine.restart()
-        self.restarts.append((self.engine.n, self.engine.count))
 
     def set_half(self, value):
-        if self.engine.set_half(value & 1):
-            self.half_start[self.engine.active] = (self.engine.n, self.engine.count)
+        return self.engine.set_half(value & 1)
 
-    def shadow_terms_from_indices(self):
-        """The term count that the host derives from SWAP and RESTART indices."""
+    def host_terms(self, flipped):
+        """The term count that the host derives from the registers after a flip.
+
+        flipped is False for a check with no flip since the last one, which reads the same closed
+        interval again. None where the count is not exact.
+        """
         engine = self.engine
-        start = self.half_start[engine.shadow]
-        end = (engine.swap_n, engine.swap_count)
-        before = [point for point in self.restarts if point[1] <= end[1]]
-        return expected_terms(start, end, before)
+        record = engine.shadow_record
+        registers = (record.number, record.first, record.last)
+        if flipped:
+            self.last_terms = self.host.close(engine.swap_count, registers)
+        if engine.fill_kept:
+            return None
+        return self.last_terms
 
     def check_record(self):
         engine = self.engine
@@ -76,7 +79,12 @@ class Pcmp:
             "restart_count": engine.restart_count,
             "shadow": engine.shadow,
             "shadow_restart_flag": int(engine.restart_flag[engine.shadow]),
-            "status": int(engine.saturated[0]) << 4 | int(engine.saturated[1]) << 5,
+            "fill_kept": int(engine.fill_kept),
+            "restarts": engine.shadow_record.number,
+            "first_restart": engine.shadow_record.first,
+            "last_restart": engine.shadow_record.last,
+            "status": int(engine.saturated[0]) << 4 | int(engine.saturated[1]) << 5
+                      | int(engine.restart_done) << 6,
             "bins": engine.shadow_bins(),
             "terms": engine.shadow_terms(),
         }

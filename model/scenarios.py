@@ -3,7 +3,7 @@
 import math
 import random
 
-from engine import MASK64
+from engine import BINS, LAGS, MASK64, Engine, octaves_of
 from pcmp import Pcmp
 
 ADC_RATE = 80e6
@@ -22,16 +22,25 @@ RUN = 0x08
 RESTART = 0x09
 HALF = 0x0A
 CHECK = 0x0B
+START = 0x0C
 
 STEP_NAMES = {
     END: "END", TABLE_A: "TABLE_A", TABLE_B: "TABLE_B", STREAM: "STREAM", PAUSE: "PAUSE",
     DRAIN: "DRAIN", NCO_STEP: "NCO_STEP", LOAD_N: "LOAD_N", RUN: "RUN", RESTART: "RESTART",
-    HALF: "HALF", CHECK: "CHECK",
+    HALF: "HALF", CHECK: "CHECK", START: "START",
 }
 
 RESTART_HOST = 0
 RESTART_ADC_A = 1
 RESTART_ADC_B = 2
+# STATUS bit 6 cleared, then CONTROL.RESTART written, its response taken away by presetn, and
+# written again at once: a second restart with no sample since the first, which replaces it
+RESTART_RETRY = 3
+# the same while ADC B is held in reset, so that both writes join the reset's restart
+RESTART_RETRY_JOINED = 4
+
+RUN_BIT = 1
+KEEP_FILL_BIT = 4
 
 
 def nco_step_for(frequency):
@@ -111,21 +120,36 @@ class Scenario:
         self.step(CHECK, self.checks)
         self.checks += 1
 
+    def start_at(self, n, words, first=0, keep_fill=False):
+        """Stop, load n, start (keeping the fill counts or not) and send words, engine idle after."""
+        assert 0 < words < 256
+        self.step(START, (n & N_MASK) | int(keep_fill) << 36 | words << 40, first)
+
+
+def stream_samples(scenario, tables, pairs, first):
+    samples = []
+    for table, opcode_table in ((scenario.table_a, TABLE_A), (scenario.table_b, TABLE_B)):
+        start, length = tables[opcode_table]
+        samples.append([table[start + (first + i) % length] for i in range(pairs)])
+    return samples
+
 
 def run(scenario, taps):
     """Execute the steps on the model; returns the east-port words and a record per check."""
     model = Pcmp(taps)
     tables = {TABLE_A: (0, 0), TABLE_B: (0, 0)}
     checks = []
+    flips = 0
     for opcode, arg0, arg1 in scenario.steps:
         if opcode in (TABLE_A, TABLE_B):
             tables[opcode] = (arg0, arg1)
         elif opcode == STREAM:
-            samples = []
-            for table, opcode_table in ((scenario.table_a, TABLE_A), (scenario.table_b, TABLE_B)):
-                start, length = tables[opcode_table]
-                samples.append([table[start + (arg1 + i) % length] for i in range(arg0)])
-            model.stream(*samples)
+            model.stream(*stream_samples(scenario, tables, arg0, arg1))
+        elif opcode == START:
+            model.set_run(0)
+            model.load_n(arg0 & N_MASK)
+            model.set_run(1, keep_fill=bool(arg0 >> 36 & 1))
+            model.stream(*stream_samples(scenario, tables, 16 * (arg0 >> 40 & 0xFF), arg1))
         elif opcode in (PAUSE, DRAIN):
             assert arg0 == len(model.words), (scenario.name, arg0, len(model.words))
         elif opcode == NCO_STEP:
@@ -133,15 +157,24 @@ def run(scenario, taps):
         elif opcode == LOAD_N:
             model.load_n(arg0)
         elif opcode == RUN:
-            model.set_run(arg0)
+            model.set_run(arg0 & RUN_BIT, keep_fill=bool(arg0 & KEEP_FILL_BIT))
         elif opcode == RESTART:
+            if arg0 in (RESTART_RETRY, RESTART_RETRY_JOINED):
+                model.engine.restart_done = False
             model.restart()
+            if arg0 == RESTART_RETRY:
+                model.restart()
         elif opcode == HALF:
-            model.set_half(arg0)
+            flips += int(model.set_half(arg0))
         elif opcode == CHECK:
+            # the host reads the record of every interval, so no flip may pass unchecked
+            assert flips <= 1, f"{scenario.name}: {flips} flips before check {arg0}"
             record = model.check_record()
-            derived = model.shadow_terms_from_indices()
-            assert record["terms"] == derived, f"{scenario.name}: term count from the indices differs"
+            derived = model.host_terms(flips == 1)
+            flips = 0
+            if derived is not None:
+                assert record["terms"] == derived, f"{scenario.name}: host term count differs at check {arg0}"
+            record["exact"] = derived is not None
             checks.append(record)
         elif opcode == END:
             break
@@ -271,15 +304,170 @@ class Builder:
         scenario.phase_limit = self.options.phase_limit
         return scenario
 
+    def runs_between_restarts(self, scenario, words, restarts):
+        """Streams words[0], then each restart of the list followed by the next stream."""
+        sent = self.sent
+        for position, count in enumerate(words):
+            if position > 0:
+                scenario.step(RESTART, restarts[position - 1])
+            scenario.stream(16 * count, 16 * sent)
+            sent += count
+            self.drain(scenario, sent)
+        self.sent = sent
+
+    def two_resets(self):
+        scenario = Scenario("two_resets", "two ADC resets in one interval, three in the next, and"
+                                          " the interval after them")
+        tables = self.tone_tables(scenario, 4, -3)
+        self.start(scenario)
+        scenario.use_tables(*tables)
+        self.sent = 0
+        self.runs_between_restarts(scenario, [96], [])
+        scenario.step(HALF, 1)
+        scenario.check()
+        self.runs_between_restarts(scenario, [60, 80, 50], [RESTART_ADC_A, RESTART_ADC_B])
+        scenario.step(HALF, 0)
+        scenario.check()
+        self.runs_between_restarts(scenario, [30, 24, 20, 12], [RESTART_HOST, RESTART_ADC_A, RESTART_ADC_B])
+        scenario.step(HALF, 1)
+        scenario.check()
+        self.runs_between_restarts(scenario, [90], [])
+        scenario.step(HALF, 0)
+        scenario.check()
+        return scenario
+
+    def restart_retry(self):
+        scenario = Scenario("restart_retry", "restart requests written twice, as after a lost response,"
+                                             " alone and while an ADC reset is in progress")
+        tables = self.tone_tables(scenario, -2, 3)
+        self.start(scenario)
+        scenario.use_tables(*tables)
+        self.sent = 0
+        self.runs_between_restarts(scenario, [64], [])
+        scenario.step(HALF, 1)
+        scenario.check()
+        self.runs_between_restarts(scenario, [50, 70], [RESTART_RETRY])
+        scenario.step(HALF, 0)
+        scenario.check()
+        self.runs_between_restarts(scenario, [40, 50, 36], [RESTART_RETRY_JOINED, RESTART_HOST])
+        scenario.step(HALF, 1)
+        scenario.check()
+
+        # a restart that completes while the engine is stopped, then a load and the start, which
+        # replaces it in the record
+        scenario.step(RUN, 0)
+        scenario.step(RESTART, RESTART_ADC_A)
+        scenario.step(LOAD_N, 5 << 20)
+        scenario.step(RUN, RUN_BIT)
+        self.runs_between_restarts(scenario, [48], [])
+        scenario.step(HALF, 0)
+        scenario.check()
+        return scenario
+
+    def keep_fill(self):
+        scenario = Scenario("keep_fill", "starts that keep the fill counts, so that all 256 bins take"
+                                         " terms, with both halves set and cleared")
+        kept = [(h % 32 + 1) << 31 for h in range(32)]
+        writes = slot_writes(kept + kept[:4])
+
+        # Phase noise keeps the second differences of these scattered samples away from zero
+        pairs = 16 * (sum(samples for _, samples in writes) + len(kept) + 4)
+        device = NoisyTone(self.nco_frequency + 3e3, 6000, seed=3, walk=2e-2)
+        reference = NoisyTone(self.nco_frequency - 2e3, 5700, seed=4, walk=2e-2)
+        scenario.step(NCO_STEP, self.step_value)
+        scenario.use_tables(scenario.add_table("a", device.samples(pairs)),
+                            scenario.add_table("b", reference.samples(pairs)))
+        sent = 0
+
+        # write every history slot that a difference reads after a kept start
+        for load, samples in writes:
+            scenario.start_at(load - samples + 1, samples, 16 * sent)
+            sent += samples
+
+        # fill the counts, then terms in all bins of half 0
+        for load in kept:
+            scenario.start_at(load, 1, 16 * sent, keep_fill=True)
+            sent += 1
+        scenario.step(HALF, 1)
+        scenario.check()
+
+        # terms in half 1, then each half cleared and given one term
+        for load in kept[:2]:
+            scenario.start_at(load, 1, 16 * sent, keep_fill=True)
+            sent += 1
+        scenario.step(HALF, 0)
+        scenario.check()
+        for half, load in ((1, kept[2]), (0, kept[3])):
+            scenario.start_at(load, 1, 16 * sent, keep_fill=True)
+            sent += 1
+            scenario.step(HALF, half)
+            scenario.check()
+        self.drain(scenario, sent)
+        return scenario
+
     def build(self):
         scenarios = [self.workload()]
         scenarios += [self.burst(exponent) for exponent in (28, 32, 36)]
         scenarios.append(self.restart())
         scenarios.append(self.saturation())
+        scenarios += [self.two_resets(), self.restart_retry(), self.keep_fill()]
         for scenario in scenarios:
             scenario.step(END)
             scenario.words = max(arg0 for opcode, arg0, _ in scenario.steps if opcode in (PAUSE, DRAIN))
         return scenarios
+
+
+class SlotReads(Engine):
+    """Engine that notes every history slot read before a sample of this sequence wrote it."""
+
+    def __init__(self):
+        super().__init__()
+        self.check_history = False
+        self.written = set()
+        self.needed = set()
+
+    def octave_update(self, octave, n, u, half):
+        j = n >> octave
+        for lag in LAGS:
+            if self.fill[octave] >= 2 * lag:
+                for distance in (lag, 2 * lag):
+                    slot = (octave, (j - distance) & 31)
+                    if slot not in self.written:
+                        self.needed.add(slot)
+        self.written.add((octave, j & 31))
+        super().octave_update(octave, n, u, half)
+
+
+def slot_writes(kept_loads):
+    """Ordinary starts that write every slot that one sample after each kept load reads.
+
+    Returns (last n, samples) per start, chosen greedily by slots written per unit of time, where
+    a start costs about as much as eight samples.
+    """
+    engine = SlotReads()
+    engine.start()
+    for load in kept_loads:
+        engine.stop()
+        engine.load_n(load)
+        engine.start(keep_fill=True)
+        engine.take(0)
+    needed = engine.needed
+    candidates = []
+    for zeros in range(32):
+        for value in range(1, 32, 2):
+            last = (value << zeros) & N_MASK
+            for samples in (1, 2, 4, 8, 16, 32):
+                written = set()
+                for n in range(last - samples + 1, last + 1):
+                    n &= N_MASK
+                    written |= {(octave, (n >> octave) & 31) for octave in octaves_of(n)}
+                candidates.append((last, samples, frozenset(written)))
+    starts = []
+    while needed:
+        best = max(candidates, key=lambda item: (len(item[2] & needed) / (8 + item[1]), -item[0]))
+        starts.append(best[:2])
+        needed = needed - best[2]
+    return sorted(starts)
 
 
 def saturated_bins(bins):

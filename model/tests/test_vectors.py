@@ -53,28 +53,27 @@ def restarted_run():
     model = Engine()
     model.load_n((1 << 36) - 1500)
     model.start()
-    restarts = [(model.n, model.count)]
+    carried = (model.n, model.count)
     for position, word in enumerate(words):
         if position == 700:
             model.set_half(1)
-            first_interval = (model.swap_n, model.swap_count)
+            start = model.swap_count
         if position in (1200, 2100):
             model.restart()
-            restarts.append((model.n, model.count))
         model.take(word)
     model.set_half(0)
-    return model, first_interval, restarts
+    record = model.shadow_record
+    return model, (start, model.swap_count), carried, (record.number, record.first, record.last)
 
 
-def test_host_term_count_from_indices():
-    model, start, restarts = restarted_run()
-    end = (model.swap_n, model.swap_count)
-    assert expected_terms(start, end, restarts) == model.shadow_terms()
+def test_host_term_count_from_the_registers():
+    model, interval, carried, record = restarted_run()
+    assert record[0] == 2
+    assert expected_terms(interval, carried, record) == model.shadow_terms()
     assert max(model.shadow_terms()) > 0
 
 
 def test_a_term_count_that_skips_2m_minus_1_is_caught():
-    model, start, restarts = restarted_run()
-    end = (model.swap_n, model.swap_count)
-    wrong = expected_terms(start, end, restarts, skipped_per_lag=lambda lag: 2 * lag - 1)
+    model, interval, carried, record = restarted_run()
+    wrong = expected_terms(interval, carried, record, skipped_per_lag=lambda lag: 2 * lag - 1)
     assert wrong != model.shadow_terms()
