@@ -11,6 +11,7 @@ PYTHON ?= python3
 -include $(filter-out flow/synth.mk,$(wildcard flow/*.mk))
 -include protocol/model.mk
 -include tools/xcheck.mk
+-include tests/units/units.mk
 
 .PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff
 
@@ -20,10 +21,10 @@ help:
 	@echo "make views     hand-off views of the routed block (make views-check checks them)"
 	@echo "make model     protocol models (outside CI)"
 
-# CI: the bench, coverage and mutants by sign-off, the reference model's own tests, the flow through global
-# placement with its checks, the bad cases of the back-end checks, the hold report and the view check, equivalence
-# of the placed netlist, and the early sign-off of the placed layout
-ci: ci-bench model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv layout-signoff-early
+# CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
+# through global placement with its checks, the bad cases of the units, the back-end checks, the hold report and
+# the view check, equivalence of the placed netlist, and the early sign-off of the placed layout
+ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv layout-signoff-early
 
 ci-bench:
 	signoff run signoff/pcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -37,7 +38,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-own
 	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
 
-signoff-own: backend-gds backend-checks backend-hold-report views views-check xcheck
+signoff-own: backend-gds backend-checks backend-hold-report views views-check xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
 tables:
