@@ -157,6 +157,9 @@ def main():
         f"liberty_files: {listed(libraries)}",
         f"clock: {listed(clocks)}",
         "control_rule: off",
+        # The clock tree stage splits clock gates into copies amid their registers; each copy takes the gate's own
+        # clock, enable and test enable, and its latch is taken to power up like the gate's.
+        "cloned_gates: allow",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}",
         f"golden_x: {args.golden_x}",
         "coarse_cells: true",
