@@ -59,50 +59,97 @@ Clock trees
 -----------
 
 Each domain's clock passes its ``pcmp_clock_mux``, so the mux is the root of that domain's tree. Stage
-6 places every mux at the middle of the bounding box of its sinks, and every clock gate at the middle
-of the registers that it drives, then legalizes. The tree builder works from each mux with the
-``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` cells and a skew limit of 0.25 ns. The
-inverters take a stage of about 0.2 ns at ss where a buffer takes 0.3 to 0.4 ns.
+6 places every mux at the middle of the bounding box of its sinks. The core clock's mux is sized from
+``mux2_4`` to ``mux2_8``, the same function, and held there, because its input edge comes off the long
+trunk and the repairs would size it down again.
 
-The builder splits the sinks in two at each level, and its result moves by up to 0.8 ns of core
-insertion with its slew aim, in no steady direction: on one netlist a sharper aim gained 0.1 ns, on
-the next it lost 0.6 ns. The trees are therefore built under six aims (``CLOCK_LOAD_RATIOS``), each
-is measured on estimated wires at ss, and the aim whose worst tree takes the smallest share of its
-targets (insertion or skew, whichever is nearer) is built again and kept. The six builds take about
-80 s.
+Clock gates are split by location in ``flow/6_gate_clones.tcl``. The script finds the gates by query
+(``is_clock_gate``), takes the loads of each gate's output with their places, and cuts them across the
+longer side of their box until every cluster holds at most ten loads within 60 um on a side. The gate
+keeps the first cluster, and each other cluster gets a clone that takes the gate's clock, enable and
+test enable. Gate and clones are placed at the middle of their clusters, so each drives its registers
+itself, like a leaf buffer of the tree. An ``sdlclkp_4`` meets the tree's slew aim (0.16 ns at ss) up
+to about 27 fF, which is ten register clock pins and the wire of such a cluster. The script uses no
+instance names, so it follows the netlist. On the RTL of 7a766ab it splits 130 of the 182 gates into
+793 clones. A lockup latch on a gate's output moves with its cluster like a register. The equivalence
+check lets registers take such copies of their gate (see ``tools/README.rst``).
+
+The tree builder then works once from each mux with the ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
+``clkinv_16`` cells, a skew limit of 0.25 ns and the libraries' own slew aim. The inverters take a
+stage of about 0.2 ns at ss where a buffer takes 0.3 to 0.45 ns.
 
 The core clock enters on the north edge beside the keep-out, at about (2,059, 1,663), and its mux
 stands near the die's centre, at about (1,287, 823). The trunk between them runs 830 um south through
 the corridor east of the history row and 770 um west, about 1.6 mm in all, on met3 and met4 (clock nets
 that reach no register are routed there). One ``clkbuf_16`` at the pin drives the whole trunk. At ss it
-loads it with 0.22 pF and takes 0.45 ns, with an edge of 0.35 ns at the mux. A second buffer half way
-costs a stage of about 0.3 ns and gains less at the mux, since the wire itself adds only some 40 ps,
-so the run with two buffers ended 0.2 ns later. The buffer and its net are held while the tree is
-built, so that the tree builder does not buffer the trunk again.
-
-The latest core registers are those behind the largest clock gates. A typical path at ss, from the
-first routed layout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part of the path
-     - ns at ss
-   * - port and trunk buffer
-     - 0.49
-   * - clock mux (``mux2_4``, slow input edge)
-     - 0.54
-   * - five levels of the tree
-     - 1.45
-   * - clock gate (``sdlclkp_4``, 68 registers)
-     - 0.49
-   * - two levels behind the gate
-     - 0.52
+loads it with 0.21 pF and takes 0.44 ns, with an edge of 0.34 ns at the mux. A second buffer half way
+costs a stage of about 0.3 ns and gains less at the mux, since the wire itself adds only some 40 ps.
+A ``clkbuf_16`` just before the mux sharpens its edge to 0.05 ns but costs 0.21 ns more than it saves,
+and a pair of ``clkinv_16`` in place of the trunk buffer leaves the mux 0.1 ns later (both on
+estimated wires). The buffer and its net are held while the tree is built, so that the tree builder
+does not buffer the trunk again.
 
 The SRAM clock pins are sinks of the core tree like the registers, so each macro is clocked on the
 same level as the registers that feed it. The ADC trees start at muxes in the middle of the FIFO write
 sides and the APB tree under the APB slave. ``scan_clk`` reaches every domain's mux through a small
 tree of its own.
+
+Budget of the core tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The path of a late core register at ss, on the routed layout with its own extraction, before (layout of
+63bf52a, gates whole) and after the split (commit 7a3222b, the latest register). The insertion is
+3.44 ns before and 3.47 ns after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - before (ns)
+     - after (ns)
+   * - port and trunk buffer
+     - 0.49
+     - 0.49
+   * - clock mux (``mux2_4``, then ``mux2_8``)
+     - 0.54
+     - 0.55
+   * - tree above the gate
+     - 1.45 (five levels)
+     - 1.99 (four inverters, three buffers)
+   * - clock gate (``sdlclkp_4``)
+     - 0.49
+     - 0.44
+   * - levels behind the gate
+     - 0.52 (two)
+     - none
+
+The split takes the levels out from behind the gates, but the 793 clones are sinks of the tree above
+them, and the builder, which splits its sinks in two at each level, then needs two more levels there.
+The larger mux gains little for the same reason: the builder gave it a root of more than twice the load. The
+result is a tree of one build that meets the specification, where the old structure at the same slew
+aim reached 4.05 ns on estimated wires and needed the best of six aims.
+
+Margins
+~~~~~~~
+
+The specification's limits are 3.5 ns of insertion and 0.6 ns of skew at every corner. The block aims
+at 3.2 ns and 0.45 ns at ss, and keeps 0.3 ns and 0.15 ns as its own margin for what moves the tree
+after a layout is built:
+
+- One level of the tree. The builder halves its sinks at each level, so a netlist that grows past a
+  power of two of leaf clusters gets one more level, and a level costs 0.2 to 0.45 ns at ss (an
+  inverter pair or a buffer in the path reports above). The RTL change to the restart control adds
+  registers to the core tree.
+- The draw of the builder. At a fixed structure and aim the core insertion of the routed layouts moved
+  by 0.07 ns over the last three layouts (3.375, 3.40 and 3.44 ns), and by 0.12 ns on one netlist between two
+  builds that differed in the mux's size alone (on estimated wires).
+- Estimate against route. Insertion on estimated wires after the tree reads 0.14 ns above the routed
+  figure (3.58 against 3.44, and 3.60 against 3.47), and skew up to 0.06 ns below it (0.27 against
+  0.32), so a tree judged at stage 6 must keep that much.
+
+The other corners need no margin of their own: the core tree takes 2.00 ns at tt and 1.39 ns at ff,
+58% and 40% of its time at ss, and its skew scales alike. The routing adds 0.05 to 0.13 ns to the
+builder's own skew, which the 0.15 ns of skew margin covers.
 
 Timing repair
 -------------
