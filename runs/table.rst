@@ -143,3 +143,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - not routed
      - not run
      - RTL only
+   * - :doc:`clock_tree_margin`, gates split into clones, one tree build
+     - 7a3222b
+     - detailed route and fill; core tree 3.465 / 0.411 ns at ss, aim 3.2 ns missed
+     - +0.531 (func, ss)
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - 548,709
