@@ -96,8 +96,8 @@
     "seconds": 30,
     "plusargs": [
       "+test=scenario +case=workload",
-      "+test=scenario +case=burst_2p28,burst_2p32,burst_2p36",
-      "+test=scenario +case=restart",
+      "+test=scenario +case=burst_2p28,burst_2p32,burst_2p36,keep_fill",
+      "+test=scenario +case=restart,two_resets,restart_retry",
       "+test=resets +seed=1",
       "+test=preset_cycles +seed=2",
       "+test=core_reset_cycles +seed=3",

@@ -822,7 +822,7 @@ package pcmp_bench_pkg;
       reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, 32'd0, {what, ": NCO_STEP"});
       reg_expect(ADDR_HALF, 32'h0000_0301, 32'h0000_0200, {what, ": HALF"});
       reg_expect(ADDR_STATUS, 32'h0000_003F, 32'd0, {what, ": STATUS"});
-      reg_expect(ADDR_STATE, 32'h0000_0023, 32'd0, {what, ": STATE"});
+      reg_expect(ADDR_STATE, 32'h0000_0063, 32'd0, {what, ": STATE"});
       reg_expect(ADDR_FIFO_A_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_A_OVERFLOWS"});
       reg_expect(ADDR_FIFO_B_OVERFLOWS, 32'h0000_FFFF, 32'd0, {what, ": FIFO_B_OVERFLOWS"});
       reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'd0, {what, ": OUTPUT_DROPS"});
@@ -839,6 +839,9 @@ package pcmp_bench_pkg;
       reg_expect(ADDR_SWAP_COUNT_HI, 32'hFFFF_FFFF, 32'd0, {what, ": SWAP_COUNT_HI"});
       reg_expect(ADDR_RESTART_COUNT_LO, 32'hFFFF_FFFF, 32'd0, {what, ": RESTART_COUNT_LO"});
       reg_expect(ADDR_RESTART_COUNT_HI, 32'hFFFF_FFFF, 32'd0, {what, ": RESTART_COUNT_HI"});
+      reg_expect(ADDR_RESTARTS, 32'hFFFF_FFFF, 32'd0, {what, ": RESTARTS"});
+      for (logic [11:0] address = ADDR_FIRST_RESTART_N_LO; address <= ADDR_LAST_RESTART_COUNT_HI; address += 12'd4)
+        reg_expect(address, 32'hFFFF_FFFF, 32'd0, $sformatf("%s: restart record word at %h", what, address));
     endtask
 
     task automatic check_counters_zero(string what);

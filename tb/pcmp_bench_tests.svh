@@ -688,11 +688,15 @@
 
     // APB error responses, byte strobes, write-one-to-clear and the FIFO overflow count
     task automatic test_apb_errors();
-      logic [11:0] unmapped [6] = '{12'h058, 12'h05C, 12'h0FC, 12'h100, 12'h400, 12'h7FC};
-      logic [11:0] read_only [14] = '{ADDR_ID, ADDR_STATE, ADDR_FIFO_A_OVERFLOWS, ADDR_FIFO_B_OVERFLOWS,
+      logic [11:0] unmapped [6] = '{12'h07C, 12'h080, 12'h0FC, 12'h100, 12'h400, 12'h7FC};
+      logic [11:0] read_only [23] = '{ADDR_ID, ADDR_STATE, ADDR_FIFO_A_OVERFLOWS, ADDR_FIFO_B_OVERFLOWS,
                                        ADDR_SWAP_N_LO, ADDR_SWAP_N_HI, ADDR_RESTART_N_LO, ADDR_RESTART_N_HI,
                                        ADDR_COUNT_LO, ADDR_COUNT_HI, ADDR_SWAP_COUNT_LO, ADDR_SWAP_COUNT_HI,
-                                       ADDR_RESTART_COUNT_LO, ADDR_RESTART_COUNT_HI};
+                                       ADDR_RESTART_COUNT_LO, ADDR_RESTART_COUNT_HI, ADDR_RESTARTS,
+                                       ADDR_FIRST_RESTART_N_LO, ADDR_FIRST_RESTART_N_HI,
+                                       ADDR_FIRST_RESTART_COUNT_LO, ADDR_FIRST_RESTART_COUNT_HI,
+                                       ADDR_LAST_RESTART_N_LO, ADDR_LAST_RESTART_N_HI,
+                                       ADDR_LAST_RESTART_COUNT_LO, ADDR_LAST_RESTART_COUNT_HI};
       logic [11:0] bin_addresses [4] = '{12'h800, 12'h804, 12'hBF8, 12'hFFC};
     logic [11:0] misaligned [5] = '{12'h009, 12'h00A, 12'h023, 12'h802, 12'hFFF};
       logic [31:0] old_value;
@@ -902,6 +906,8 @@
     logic [63:0]     case_bins_3 [CASE_CHECK_LINES];
     longint unsigned pairs_streamed;
     int              case_taps;
+    host_count       case_host;
+    bit              case_shadow;
 
     task automatic load_case(string name);
       string folder;
@@ -1022,6 +1028,8 @@
       wait_restart_done("power-on");
       pairs_streamed = 0;
       case_taps = 0;
+      case_host = new();
+      case_shadow = 1'b1;
     endtask
 
     task automatic case_stream(longint count, longint offset);
@@ -1071,6 +1079,92 @@
       wait (!vif.adc_run[channel]);
     endtask
 
+    // CONTROL.RESTART whose response presetn takes away once the write is done, then written
+    // again at once. With joined, ADC B is held in reset meanwhile, so both writes join its restart.
+    task automatic case_restart_retry(string name, bit joined);
+      logic [31:0] status;
+      logic [31:0] state;
+      int length;
+
+      // The response is cut one pclk cycle before pready, when the acknowledge is already on its
+      // way through the synchronizer, so that the core has carried the write out. A write of
+      // CONTROL that changes nothing gives the length.
+      apb_transfer(1'b1, ADDR_CONTROL, control, 4'hF);
+      length = apb_cycles;
+      reg_write(ADDR_STATUS, 32'd1 << STATUS_RESTARTED);
+      reg_expect(ADDR_STATUS, 32'd1 << STATUS_RESTARTED, 32'd0, {"case ", name, ": STATUS bit 6 after it was cleared"});
+      if (joined) begin
+        vif.adc_stop_at[1] = -1;
+        vif.adc_run[1] = 1'b1;
+        @(posedge vif.adc_b_clk);
+        #(ADC_PERIOD / 2.0);
+        vif.adc_b_rst_n_drive = 1'b0;
+      end
+      fork
+        apb_transfer(1'b1, ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART), 4'hF);
+        begin
+          @(posedge vif.pclk);
+          repeat (length - 1) @(posedge vif.pclk);
+          #(PCLK_PERIOD / 4.0);
+          vif.presetn_drive = 1'b0;
+          #(PRESET_MIN);
+          vif.presetn_drive = 1'b1;
+        end
+      join
+      if (!apb_aborted)
+        fail({"case ", name, ": presetn did not take the response of the RESTART write away"});
+
+      // the host's view after a lost write: the restart has happened or is under way
+      reg_read(ADDR_STATUS, status);
+      read_state(state);
+      if (!status[STATUS_RESTARTED] && !state[STATE_RESTARTING])
+        fail($sformatf("case %s: after the lost RESTART write neither STATUS bit 6 nor STATE bit 2 is set (%h, %h)",
+                       name, status, state));
+      if (joined && (!state[STATE_RESTARTING] || status[STATUS_RESTARTED]))
+        fail($sformatf("case %s: the restart of the ADC B reset is not in progress (STATUS %h, STATE %h)", name, status, state));
+      reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
+      if (joined) begin
+        @(posedge vif.adc_b_clk);
+        #(ADC_PERIOD / 2.0);
+        vif.adc_b_rst_n_drive = 1'b1;
+        vif.adc_stop_at[1] = vif.adc_index[1] + 2;
+        wait (!vif.adc_run[1]);
+      end
+    endtask
+
+    // Stop, load n, start with or without KEEP_FILL, then send words and wait until the engine
+    // has taken them. The engine is idle when it begins.
+    task automatic case_start(string name, logic [63:0] argument, longint offset);
+      logic [31:0] state;
+      int target;
+      int polls;
+      control[CONTROL_RUN] = 1'b0;
+      reg_write(ADDR_CONTROL, control);
+      reg_write(ADDR_N_LO, argument[31:0]);
+      reg_write(ADDR_N_HI, {28'd0, argument[35:32]});
+      control[CONTROL_RUN] = 1'b1;
+      reg_write(ADDR_CONTROL, control | (32'(argument[36]) << CONTROL_KEEP_FILL));
+      polls = 0;
+      do begin
+        read_state(state);
+        polls++;
+      end while (state[STATE_RESTARTING] && polls < 100);
+      target = words.size() + int'(argument[47:40]);
+      case_stream(16 * longint'(argument[47:40]), offset);
+      polls = 0;
+      while (words.size() < target && polls < 400) begin
+        #(SAMPLE_TIME / 4.0);
+        polls++;
+      end
+      do begin
+        read_state(state);
+        polls++;
+      end while ((state[STATE_BUSY] || state[STATE_RESTARTING]) && polls < 800);
+      if (words.size() != target || state[STATE_BUSY] || state[STATE_RESTARTING])
+        fail($sformatf("case %s: start at n = %h: %0d east-port words of %0d, STATE %h",
+                       name, argument[35:0], words.size(), target, state));
+    endtask
+
     task automatic case_check(string name, int block);
       int line;
       int mismatches;
@@ -1079,6 +1173,7 @@
       logic [63:0] wide;
       logic [31:0] value;
       logic [31:0] state;
+      bit shadow;
       line = 272 * block;
       if (line + 271 >= CASE_CHECK_LINES || case_checks[line] !== 64'(block) || case_bin_line(1, line) !== 64'(block))
         fail($sformatf("case %s: check block %0d is missing from checks.hex or bins_t1.hex", name, block));
@@ -1116,12 +1211,73 @@
       expect_value($sformatf("case %s check %0d: RESTART_COUNT", name, block), wide, case_checks[line + 7]);
       reg_read(ADDR_HALF, value);
       read_state(state);
-      expect_value($sformatf("case %s check %0d: HALF.SHADOW and the shadow's restart flag", name, block),
-                   {state[STATE_RESTARTED], value[HALF_SHADOW]}, case_checks[line + 8]);
+      expect_value($sformatf("case %s check %0d: HALF.SHADOW, the shadow's restart flag and FILL_KEPT", name, block),
+                   {state[STATE_FILL_KEPT], state[STATE_RESTARTED], value[HALF_SHADOW]}, case_checks[line + 8]);
+      expect_value($sformatf("case %s check %0d: STATE bits 31:7", name, block), state[31:7], '0);
+      shadow = value[HALF_SHADOW];
       reg_read(ADDR_STATUS, value);
-      expect_value($sformatf("case %s check %0d: STATUS saturation bits", name, block), value[5:4],
+      expect_value($sformatf("case %s check %0d: STATUS bits 6 to 4", name, block), value & 32'h70,
                    case_bin_line(case_taps, line + 3));
+      reg_read(ADDR_CONTROL, value);
+      expect_value($sformatf("case %s check %0d: CONTROL", name, block), value, control);
+      case_check_record(name, block, line, shadow);
       $display("case %s check %0d: %0d shadow bins and the indices compared with the model", name, block, BINS);
+    endtask
+
+    // The shadow half's restart record, and the host's term count from it
+    task automatic case_check_record(string name, int block, int line, bit shadow);
+      logic [31:0] half;
+      logic [31:0] state;
+      logic [31:0] number;
+      logic [63:0] first_n;
+      logic [63:0] first_count;
+      logic [63:0] last_n;
+      logic [63:0] last_count;
+      logic [63:0] swap_count;
+      bit exact;
+      int mismatches;
+      reg_read(ADDR_RESTARTS, number);
+      expect_value($sformatf("case %s check %0d: RESTARTS", name, block), number, case_checks[line + 9]);
+      read_wide(ADDR_FIRST_RESTART_N_LO, first_n);
+      expect_value($sformatf("case %s check %0d: FIRST_RESTART_N", name, block), first_n, case_checks[line + 10]);
+      read_wide(ADDR_FIRST_RESTART_COUNT_LO, first_count);
+      expect_value($sformatf("case %s check %0d: FIRST_RESTART_COUNT", name, block), first_count, case_checks[line + 11]);
+      read_wide(ADDR_LAST_RESTART_N_LO, last_n);
+      expect_value($sformatf("case %s check %0d: LAST_RESTART_N", name, block), last_n, case_checks[line + 12]);
+      read_wide(ADDR_LAST_RESTART_COUNT_LO, last_count);
+      expect_value($sformatf("case %s check %0d: LAST_RESTART_COUNT", name, block), last_count, case_checks[line + 13]);
+
+      // A check after a flip closes the interval for the host; one without a flip reads it again
+      read_wide(ADDR_SWAP_COUNT_LO, swap_count);
+      read_state(state);
+      reg_read(ADDR_HALF, half);
+      if (half[HALF_SHADOW] != shadow)
+        fail($sformatf("case %s check %0d: the view flipped during the check", name, block));
+      if (shadow != case_shadow) begin
+        exact = case_host.close(swap_count, int'(number[3:0]), first_n[35:0], first_count,
+                                last_n[35:0], last_count);
+        case_shadow = shadow;
+        exact = exact && !state[STATE_FILL_KEPT];
+        expect_value($sformatf("case %s check %0d: the host's count is exact", name, block), exact,
+                     case_checks[line + 14]);
+        if (!exact) begin
+          $display("case %s check %0d: %0s, so the host's term count is not exact", name, block,
+                   state[STATE_FILL_KEPT] ? "FILL_KEPT is set" : $sformatf("RESTARTS is %0d", number));
+        end else begin
+          mismatches = 0;
+          for (int b = 0; b < BINS; b++)
+            if (case_host.terms[b] !== case_checks[line + 16 + b]) begin
+              mismatches++;
+              if (mismatches <= 4)
+                fail($sformatf("case %s check %0d: the host counts %0d terms in bin %0d (octave %0d, lag %0d), the model %0d",
+                               name, block, case_host.terms[b], b, b / 8, b % 8 + 8, case_checks[line + 16 + b]));
+            end
+          if (mismatches > 4)
+            fail($sformatf("case %s check %0d: the host's count differs from the model in %0d bins", name, block, mismatches));
+          $display("case %s check %0d: the host's term count from RESTARTS %0d matches the model in all bins",
+                   name, block, number);
+        end
+      end
     endtask
 
     task automatic run_case(string name);
@@ -1170,19 +1326,22 @@
             bit was_running;
             was_running = control[CONTROL_RUN];
             control[CONTROL_RUN] = argument[0];
-            reg_write(ADDR_CONTROL, control);
+            reg_write(ADDR_CONTROL, control | (32'(argument[CONTROL_KEEP_FILL]) << CONTROL_KEEP_FILL));
             if (argument[0] && !was_running)
               wait_restart_done({"case ", name, ": engine start"});
           end
           8'h09: begin
             if (argument == 64'd0)
               reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
+            else if (argument >= 64'd3)
+              case_restart_retry(name, argument == 64'd4);
             else
               case_adc_reset(int'(argument) - 1);
             wait_restart_done({"case ", name, ": restart"});
           end
           8'h0A: set_half(argument[0]);
           8'h0B: case_check(name, int'(argument));
+          8'h0C: case_start(name, argument, longint'(length));
           default: fail($sformatf("case %s: unknown step %h", name, step));
         endcase
       end

@@ -25,13 +25,23 @@ package pcmp_tb_pkg;
   localparam logic [11:0] ADDR_SWAP_COUNT_HI    = 12'h04C;
   localparam logic [11:0] ADDR_RESTART_COUNT_LO = 12'h050;
   localparam logic [11:0] ADDR_RESTART_COUNT_HI = 12'h054;
+  localparam logic [11:0] ADDR_RESTARTS               = 12'h058;
+  localparam logic [11:0] ADDR_FIRST_RESTART_N_LO     = 12'h05C;
+  localparam logic [11:0] ADDR_FIRST_RESTART_N_HI     = 12'h060;
+  localparam logic [11:0] ADDR_FIRST_RESTART_COUNT_LO = 12'h064;
+  localparam logic [11:0] ADDR_FIRST_RESTART_COUNT_HI = 12'h068;
+  localparam logic [11:0] ADDR_LAST_RESTART_N_LO      = 12'h06C;
+  localparam logic [11:0] ADDR_LAST_RESTART_N_HI      = 12'h070;
+  localparam logic [11:0] ADDR_LAST_RESTART_COUNT_LO  = 12'h074;
+  localparam logic [11:0] ADDR_LAST_RESTART_COUNT_HI  = 12'h078;
   localparam logic [11:0] ADDR_BINS             = 12'h800;
 
   localparam logic [31:0] ID_VALUE = 32'h5043_4D50;
 
   // CONTROL, HALF, STATUS and STATE bits
-  localparam int CONTROL_RUN      = 0;
-  localparam int CONTROL_RESTART  = 1;
+  localparam int CONTROL_RUN       = 0;
+  localparam int CONTROL_RESTART   = 1;
+  localparam int CONTROL_KEEP_FILL = 2;
   localparam int HALF_ACTIVE      = 0;
   localparam int HALF_PENDING     = 8;
   localparam int HALF_SHADOW      = 9;
@@ -41,12 +51,14 @@ package pcmp_tb_pkg;
   localparam int STATUS_QUEUE     = 3;
   localparam int STATUS_SAT_EVEN  = 4;
   localparam int STATUS_SAT_ODD   = 5;
+  localparam int STATUS_RESTARTED = 6;
   localparam int STATE_RUNNING    = 0;
   localparam int STATE_BUSY       = 1;
   localparam int STATE_RESTARTING = 2;
   localparam int STATE_ADC_A_RST  = 3;
   localparam int STATE_ADC_B_RST  = 4;
   localparam int STATE_RESTARTED  = 5;
+  localparam int STATE_FILL_KEPT  = 6;
 
   localparam real PI = 3.14159265358979323846;
   localparam real ADC_RATE_HZ = 80.0e6;
@@ -186,6 +198,77 @@ package pcmp_tb_pkg;
 
     function logic [63:0] shadow_bin(int bin);
       return valid[!active][bin] ? bin_sum[!active][bin] : 64'd0;
+    endfunction
+  endclass
+
+
+  // The host's term count of each closed interval, from the shadow half's restart record
+  // (specification, Term counts). It keeps where its interval began and the run carried in.
+  class host_count;
+    longint unsigned start;
+    bit              carried;
+    longint unsigned carried_n;
+    longint unsigned carried_count;
+    longint unsigned terms [BINS];
+
+    function new();
+      start = 0;
+      carried = 1'b0;
+    endfunction
+
+    // M_k(a, L): the multiples of 2^k among the L integers from a on
+    function longint unsigned multiples(int octave, longint unsigned first, longint unsigned length);
+      longint unsigned round_up;
+      round_up = (64'd1 << octave) - 64'd1;
+      return ((first + length + round_up) >> octave) - ((first + round_up) >> octave);
+    endfunction
+
+    function void add_run(longint unsigned run_n, longint unsigned run_count, longint unsigned run_end,
+                          longint unsigned end_count);
+      longint unsigned first;
+      longint unsigned updates;
+      longint unsigned earlier;
+      longint unsigned skipped;
+      if (run_end > end_count)
+        run_end = end_count;
+      first = (run_count > start) ? run_count : start;
+      if (run_end <= first)
+        return;
+      for (int k = 0; k < 32; k++) begin
+        updates = multiples(k, run_n, run_end - run_count);
+        earlier = multiples(k, run_n, first - run_count);
+        for (int m = 8; m <= 15; m++) begin
+          skipped = (earlier > 64'(2 * m)) ? earlier : 64'(2 * m);
+          if (updates > skipped)
+            terms[8 * k + m - 8] += updates - skipped;
+        end
+      end
+    endfunction
+
+    // The interval closed at end_count; returns 0 when its counts are not exact
+    function bit close(longint unsigned end_count, int number, longint unsigned first_n,
+                       longint unsigned first_count, longint unsigned last_n, longint unsigned last_count);
+      bit exact;
+      foreach (terms[b])
+        terms[b] = 0;
+      exact = number < 3;
+      if (exact) begin
+        if (carried)
+          add_run(carried_n, carried_count, (number > 0) ? first_count : end_count, end_count);
+        if (number == 1)
+          add_run(first_n, first_count, end_count, end_count);
+        if (number == 2) begin
+          add_run(first_n, first_count, last_count, end_count);
+          add_run(last_n, last_count, end_count, end_count);
+        end
+      end
+      start = end_count;
+      if (number > 0) begin
+        carried = 1'b1;
+        carried_n = last_n;
+        carried_count = last_count;
+      end
+      return exact;
     endfunction
   endclass
 
