@@ -505,6 +505,16 @@ package pcmp_bench_pkg;
       read_state(state);
       expect_value({what, ": STATE restart flag of the shadow half"}, state[STATE_RESTARTED],
                    reference.restart_flag[!reference.active]);
+      reg_read(ADDR_RESTARTS, low);
+      expect_value({what, ": RESTARTS"}, low, reference.restarts[!reference.active]);
+      read_wide(ADDR_FIRST_RESTART_N_LO, wide);
+      expect_value({what, ": FIRST_RESTART_N"}, wide, reference.first_n[!reference.active]);
+      read_wide(ADDR_FIRST_RESTART_COUNT_LO, wide);
+      expect_value({what, ": FIRST_RESTART_COUNT"}, wide, reference.first_count[!reference.active]);
+      read_wide(ADDR_LAST_RESTART_N_LO, wide);
+      expect_value({what, ": LAST_RESTART_N"}, wide, reference.last_n[!reference.active]);
+      read_wide(ADDR_LAST_RESTART_COUNT_LO, wide);
+      expect_value({what, ": LAST_RESTART_COUNT"}, wide, reference.last_count[!reference.active]);
     endtask
 
     // Every shadow bin against the reference (or only those that a given octave limit holds)

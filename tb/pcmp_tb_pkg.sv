@@ -99,6 +99,12 @@ package pcmp_tb_pkg;
     longint unsigned swap_count;
     logic [35:0]     restart_n;
     longint unsigned restart_count;
+    int              restarts [2];
+    logic [35:0]     first_n [2];
+    longint unsigned first_count [2];
+    logic [35:0]     last_n [2];
+    longint unsigned last_count [2];
+    bit              sampled;
 
     function new();
       core_reset();
@@ -114,6 +120,7 @@ package pcmp_tb_pkg;
       swap_count = 0;
       restart_n = '0;
       restart_count = 0;
+      sampled = 1'b0;
       for (int k = 0; k < 32; k++) begin
         fill[k] = '0;
         for (int s = 0; s < 32; s++)
@@ -122,6 +129,11 @@ package pcmp_tb_pkg;
       for (int h = 0; h < 2; h++) begin
         restart_flag[h] = 1'b0;
         saturated[h] = 1'b0;
+        restarts[h] = 0;
+        first_n[h] = '0;
+        first_count[h] = 0;
+        last_n[h] = '0;
+        last_count[h] = 0;
         for (int b = 0; b < BINS; b++) begin
           bin_sum[h][b] = '0;
           valid[h][b] = 1'b0;
@@ -129,12 +141,22 @@ package pcmp_tb_pkg;
       end
     endfunction
 
+    // A restart with no sample since the last one replaces it in the active half's record
     function void restart();
       for (int k = 0; k < 32; k++)
         fill[k] = '0;
       restart_n = n;
       restart_count = count;
       restart_flag[active] = 1'b1;
+      if ((restarts[active] == 0 || sampled) && restarts[active] < 15)
+        restarts[active]++;
+      last_n[active] = n;
+      last_count[active] = count;
+      if (restarts[active] == 1) begin
+        first_n[active] = n;
+        first_count[active] = count;
+      end
+      sampled = 1'b0;
     endfunction
 
     function void swap(bit half);
@@ -142,6 +164,7 @@ package pcmp_tb_pkg;
         return;
       active = half;
       restart_flag[half] = 1'b0;
+      restarts[half] = 0;
       for (int b = 0; b < BINS; b++)
         valid[half][b] = 1'b0;
       swap_n = n;
@@ -194,6 +217,7 @@ package pcmp_tb_pkg;
       end
       n = n + 36'd1;
       count++;
+      sampled = 1'b1;
     endfunction
 
     function logic [63:0] shadow_bin(int bin);
