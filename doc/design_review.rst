@@ -130,7 +130,9 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        ``LAST_RESTART_*``). Term counts are exact with up to two restarts in an interval, and a
        number of 3 or more tells the host that they are not. The specification gives the rule and
        works bin (27, 15) through (74 terms). About 410 registers and 900 cells more.
-     - to be named with the top level test
+     - bench run ``scenario`` (``two_resets``, ``restart_retry``: records and the host's term
+       count against the model); the record in every index check of ``resets`` and
+       ``adc_reset_burst``; model test ``test_restart_records`` (the example by enumeration)
    * - C2
      - Every start of the engine clears the fill counts, so no bench run within its time reaches a
        term in the octaves from 11 up, and a wrong history slot there passes the top-level runs.
@@ -141,8 +143,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        slots are written (C8), thirty kept starts at n = h * 2^31 - 1 with two samples each fill
        every octave, and each further one adds a term to all 256 bins. The reference model keeps
        the same rule.
-     - engine unit testbench (``tests/units/mtau_engine_tb.sv``); at the top level, to be named
-       with the top level test
+     - bench run ``scenario`` (``keep_fill``: all 256 bins in both halves); engine unit testbench
+       (``tests/units/mtau_engine_tb.sv``) for the positions of j that the kept starts do not reach
    * - C3
      - The restart flag's rule read in two ways; a swap while an ADC is still in reset could leave
        the new half unflagged.
@@ -181,7 +183,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
      - The specification requires every slot that a difference reads after a kept start to be
        written since the core reset, and the test writes them first with ordinary starts, which
        add no terms.
-     - to be named with the top level test
+     - bench run ``scenario`` (``keep_fill``, also passed with the SRAM model started at random
+       words); model test ``test_restart_records`` (an unwritten slot is refused)
    * - C9
      - Restarts with no sample between them use up the record. At power-up the ADC resets end after
        the core reset, so a data path restart completes with the engine stopped (n 0, count 0), and
@@ -196,7 +199,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        flag, set by every sample taken and cleared at step 3 and by the core reset, decides it. The
        power-up case and a stop, ADC reset and start are worked through there, and both leave one
        restart in the record.
-     - to be named with the top level test
+     - bench run ``scenario`` (``restart_retry``: a stop, ADC reset, load and start, and a repeated
+       write; ``two_resets``: the first interval); model test ``test_restart_records``
    * - C10
      - A ``CONTROL.RESTART`` whose response is lost to ``presetn`` can be retried only after 160 ns
        and an idle bridge. With the queue empty and both ADCs running the restart has completed by
@@ -211,7 +215,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        a restart of its own, which the record folds when no sample came between. ``STATUS`` bit 6,
        sticky and cleared by writing 1, is set at every step 3. The host clears it before the write
        and retries only when neither it nor ``STATE`` bit 2 is set (interface, Registers).
-     - to be named with the top level test
+     - bench run ``scenario`` (``restart_retry``: ``STATUS`` bit 6 after a lost write, the repeated
+       write, and both writes during an ADC reset)
    * - C11
      - The fill test still reads slots that no sample wrote. At n = h * 2^31 - 1 octave 0 has
        ``j mod 32 = 31`` and reads the odd slots 1 to 15 from the eighth or ninth kept start on. At
@@ -230,7 +235,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        leaves their counts at zero, one start earlier for those that its last start updated, and
        the 530 slots (24 of octave 0, 16 of each of octaves 1 to 26, 22, 28, 24 and 16 of octaves
        27 to 30) that steps 2 and 3 read before writing them.
-     - to be named with the top level test
+     - bench run ``scenario`` (``keep_fill``, with one sample a kept start and 522 slots written
+       first)
    * - C12
      - The register map gives no read value for the bits above the named fields (``RESTARTS``
        bits 31:4, the high words of the restart n registers bits 31:4, ``STATE`` bits 31:7,
@@ -242,7 +248,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
      - The interface (Registers) now says that bits outside the named fields read 0 and ignore
        writes, and that ``KEEP_FILL`` is not stored and reads 0, like ``RESTART``, so only the write
        that sets ``RUN`` uses it.
-     - to be named with the top level test
+     - bench run ``scenario`` (every check reads ``CONTROL``, ``STATE`` and the record words whole);
+       writes of the unused bits are not checked
    * - C13
      - Octaves and lags says that n and the 64-bit count are latched at each swap and at each
        restart into the active half's restart record, while Restart records writes the record only
@@ -252,7 +259,7 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
      - The sentence in Octaves and lags now names the registers of each event: ``SWAP_N`` and
        ``SWAP_COUNT`` alone at a swap, ``RESTART_N``, ``RESTART_COUNT`` and the active half's record
        at a restart.
-     - none
+     - bench run ``scenario`` (``two_resets``, an interval with no restart)
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC

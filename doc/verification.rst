@@ -80,6 +80,15 @@ so in its output:
   ``SWAP_COUNT``. The bench tries every count between the burst sample and that boundary for the
   first one, and passes if one of them gives the shadow bins read.
 
+Every index check also reads the shadow half's restart record (``RESTARTS``, ``FIRST_RESTART_*``
+and ``LAST_RESTART_*``). In the bench's own runs the engine reference keeps both halves' records,
+with the rule that a restart after no sample replaces the last one, and the record is compared
+with it. In the scenarios the record is compared with the model, and the bench then does what the
+host does: after each flip it works out the term count of every bin of the closed interval from
+``SWAP_COUNT``, the record and the run carried in from earlier records (:doc:`spec`, Term counts),
+and holds it to the model's count of the terms that each bin actually took. Where ``RESTARTS`` is
+3 or more or ``FILL_KEPT`` is set, the bench checks that the model also calls the count inexact.
+
 Runs
 ----
 
@@ -99,14 +108,20 @@ the other, each from its own power-on reset.
        ``FIGURE throughput_pct`` (words times 16 times 100 over the pairs offered, after the drain)
        and ``FIGURE fifo_overflows`` (the two FIFO overflow counts read over APB)
      -
-   * - ``+test=scenario +case=burst_2p28,burst_2p32,burst_2p36``
+   * - ``+test=scenario +case=burst_2p28,burst_2p32,burst_2p36,keep_fill``
      - n loaded below 2^28, 2^32 and 2^36, a swap written while the engine works through the burst,
-       shadow reads at once, then a swap back; words, bins and indices against the model
-     - R1, R2
-   * - ``+test=scenario +case=restart``
+       shadow reads at once, then a swap back; words, bins and indices against the model. Then
+       ``keep_fill``: starts that keep the fill counts until every bin of all 32 octaves holds
+       terms, with the valid bits of each half seen set and then cleared (see Restart records and
+       the fill test)
+     - R1, R2, C2, C8, C11, C12
+   * - ``+test=scenario +case=restart,two_resets,restart_retry``
      - host restart and ADC A reset between runs, engine stop and start; words, bins, restart indices
-       and the restart flag against the model
-     - R3, R9
+       and the restart flag against the model. Then ``two_resets`` (intervals with one, two, three
+       and no restarts) and ``restart_retry`` (a ``RESTART`` written twice after a lost response,
+       alone and during an ADC reset, and a stop, ADC reset and start): restart records,
+       ``STATUS`` bit 6 and the host's term count against the model
+     - R3, R9, C1, C9, C10, C13
    * - ``+test=resets``
      - the four resets together at their minimum lengths from the start state, then each alone in
        mid-traffic at its minimum length with an access in the first cycle after it ends, then all
@@ -158,6 +173,89 @@ the other, each from its own power-on reset.
        shadow bin after the swap that clears the other half, ``RESTART_COUNT`` of the restart that
        follows (18,432, bit 11 set), and both halves reading zero after a core reset
      - R1
+
+Restart records and the fill test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three scenarios of the reference model cover the restart records and the starts that keep the fill
+counts. Each is a case of its own, from its own power-on, in one of the scenario runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it does
+   * - ``two_resets``
+     - Four intervals: the first start alone, an ADC A reset and an ADC B reset between runs (two
+       restarts), a host restart and both ADC resets (three, so the host's count is inexact), and
+       an interval with no restart that carries in the last reset's run, which began 12 words
+       before it. In the last one the fill window of octave 0 straddles the flip, and the record
+       shows the old indices, which the swap leaves alone.
+   * - ``restart_retry``
+     - ``STATUS`` bit 6 is cleared and ``CONTROL.RESTART`` written. ``presetn`` takes the response
+       away one pclk cycle before ``pready``, when the acknowledge is already in the synchronizer,
+       so the write has been carried out, and ``STATUS`` bit 6 or ``STATE`` bit 2 must show it. The
+       write is repeated at once, which makes a second restart with no sample between, and the
+       record must count one. The same with ADC B held in reset joins both writes to its restart
+       (``STATE`` bit 2 set and ``STATUS`` bit 6 still clear after the first). Last, a stop, an ADC
+       A reset, a load of n and a start leave one restart, at the start's n.
+   * - ``keep_fill``
+     - 200 ordinary starts (262 samples) write every history slot that the later differences
+       read, then 36 starts that keep the fill counts, each at n = h * 2^31 with one word: 32 in
+       half 0, two in half 1, then one in each half after the swap that cleared it. Every one of
+       the four checks finds all 256 bins non-zero, so the valid bits of every octave are seen set
+       in both halves, and the last two show each half's old sums gone.
+
+The specification's fill test takes two samples a kept start (n = h * 2^31 - 1 and h * 2^31). One
+sample does the same for octaves 1 to 31, keeps octave 0 in step with them, and leaves 522 slots
+to write in step 1 instead of 530. ``slot_writes`` in ``model/scenarios.py`` finds those slots and
+the starts that write them, and the model refuses any read of a slot that no sample wrote since the
+core reset. The case also passed with every word of the SRAM model started at a random value, as
+the gate-level runs start it (in a scratch copy of the model).
+
+All 32 octaves thus take terms at the top level, and none rests on the engine's unit testbench for
+its bins or valid bits. What the top level does not reach is part of the slot arithmetic of the
+high octaves. At n = h * 2^31 octaves 0 to 26 always have j mod 32 = 0, so the differences of
+octaves 11 to 26 are taken from that one position, and those of octaves 27 to 30 from j at
+multiples of 16, 8, 4 and 2. The ordinary runs take differences at every position only up to octave
+10 (``long_fill``). A fault in the read slots that shows at other positions of j in octaves 11 to 30
+is therefore found by the engine's unit testbench (preloaded fill counts over consecutive updates)
+and the model's slot tests alone. The write slots are reached at many positions, since step 1 writes
+16 slots of each of these octaves.
+
+Each new case was seen to fail on a fault forced in a scratch copy of the RTL or the bench, which
+was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - forced fault
+     - case that failed
+     - first failures
+   * - ``set`` of the valid bits of octave 21, half 0, held at 0 (the place of survivor 27)
+     - ``keep_fill``
+     - check 0: bins 168 to 175 read 0
+   * - ``clear`` of the valid bits of octave 20, half 0, held at 0 (the place of survivor 107)
+     - ``keep_fill``
+     - check 2: bins 160 to 167 hold the old sums plus the new term
+   * - far history slot of octave 20 off by 4 in the scheduler
+     - ``keep_fill``
+     - check 0: bins 160 to 167 differ from the model
+   * - the record counts a restart that follows no sample
+     - ``restart_retry``
+     - check 1: ``RESTARTS`` 2, the model 1
+   * - the first restart rewritten at every restart
+     - ``two_resets``, ``restart_retry``
+     - ``FIRST_RESTART_N`` and ``FIRST_RESTART_COUNT``, then the host's count in 31 and 26 bins
+   * - the active half's record shown instead of the shadow's
+     - ``two_resets``, ``restart_retry``
+     - check 0: ``RESTARTS`` 0, the model 1
+   * - the bench's host count skips 2m - 1 updates, not 2m
+     - ``two_resets``, ``restart_retry``
+     - check 0: the host's count one above the model's in 21 and 17 bins
+
+The first two record faults also failed ``resets``, ``adc_reset_burst``, ``big_difference`` and
+``backpressure`` through their index checks.
 
 Assertions at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,12 +495,15 @@ there it is the even bank that is 16 samples behind first.
 Not covered
 -----------
 
-- Bins of octave 11 and above never receive a term in a run. The first term of octave k needs 16
-  of its updates after a restart, which is 2^(k+4) + 1 samples: 16,385 for octave 10 (the
-  ``long_fill`` test), 32,769 for octave 11 and 2^32 + 1 for octave 28. The runs check these
-  octaves' bursts, slots and empty bins only, so their valid bits are never seen set. The slot
-  arithmetic of every octave across 2^32, 2^35 and the wrap is covered by the reference model's own
-  tests.
+- Bins of octave 11 and above take terms only after starts that keep the fill counts
+  (``keep_fill``), whose differences join samples of different runs. An ordinary run would need
+  2^(k+4) + 1 samples for the first term of octave k: 16,385 for octave 10 (the ``long_fill``
+  test), 32,769 for octave 11 and 2^32 + 1 for octave 28. The positions of j that the kept starts
+  do not reach are listed under Restart records and the fill test. The slot arithmetic of every
+  octave across 2^32, 2^35 and the wrap is covered by the reference model's own tests.
+- A start with ``KEEP_FILL`` that joins a restart in progress, and a second ADC reset before the
+  first start after power-up, are not run. Writes of ones to the unused bits of ``CONTROL`` are not
+  checked; their read value of 0 is.
 - Saturation of a bin (2^64 - 1) and the banks' saturation bits need about 100,000 words
   (``tests/cases/saturation``, about 20 ms of simulated time), too long for the sign-off's budget.
 - Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
