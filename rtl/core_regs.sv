@@ -32,6 +32,7 @@ module core_regs (
   // engine controls
   output logic        host_restart,
   output logic        engine_run,
+  output logic        keep_fill,
   output logic        half_wanted,
   output logic        n_load,
   output logic [35:0] n_load_value,
@@ -47,6 +48,8 @@ module core_regs (
   input  logic        engine_running,
   input  logic        engine_busy,
   input  logic        restarting,
+  input  logic        restart_event,
+  input  logic        fill_kept,
   input  logic        shadow_restart_flag,
   input  logic        queue_drop_event,
   input  logic        even_saturated_event,
@@ -56,7 +59,12 @@ module core_regs (
   input  logic [35:0] swap_n,
   input  logic [63:0] swap_count,
   input  logic [35:0] restart_n,
-  input  logic [63:0] restart_count
+  input  logic [63:0] restart_count,
+  input  logic [3:0]  restarts,
+  input  logic [35:0] first_restart_n,
+  input  logic [63:0] first_restart_count,
+  input  logic [35:0] last_restart_n,
+  input  logic [63:0] last_restart_count
 );
 
   // register word indices
@@ -82,7 +90,16 @@ module core_regs (
   localparam logic [4:0] SWAP_COUNT_HI = 5'd19;
   localparam logic [4:0] RESTART_COUNT_LO = 5'd20;
   localparam logic [4:0] RESTART_COUNT_HI = 5'd21;
-  localparam logic [4:0] LAST = 5'd21;
+  localparam logic [4:0] RESTARTS = 5'd22;
+  localparam logic [4:0] FIRST_RESTART_N_LO = 5'd23;
+  localparam logic [4:0] FIRST_RESTART_N_HI = 5'd24;
+  localparam logic [4:0] FIRST_RESTART_COUNT_LO = 5'd25;
+  localparam logic [4:0] FIRST_RESTART_COUNT_HI = 5'd26;
+  localparam logic [4:0] LAST_RESTART_N_LO = 5'd27;
+  localparam logic [4:0] LAST_RESTART_N_HI = 5'd28;
+  localparam logic [4:0] LAST_RESTART_COUNT_LO = 5'd29;
+  localparam logic [4:0] LAST_RESTART_COUNT_HI = 5'd30;
+  localparam logic [4:0] LAST = 5'd30;
 
   localparam logic [31:0] BLOCK_ID = 32'h50434D50;
 
@@ -115,8 +132,9 @@ module core_regs (
   logic        response_clock;
   logic        run;
   logic        half_active;
-  logic [5:0]  sticky;
-  logic [5:0]  sticky_events;
+  logic        control_write;
+  logic [6:0]  sticky;
+  logic [6:0]  sticky_events;
   logic [31:0] output_drops;
   logic [31:0] queue_drops;
   logic        output_drops_write;
@@ -173,9 +191,9 @@ module core_regs (
       CONTROL: read_value = {31'd0, run};
       NCO_STEP: read_value = nco_step;
       HALF: read_value = {22'd0, shadow_half, swap_wait, 7'd0, half_active};
-      STATUS: read_value = {26'd0, sticky};
-      STATE: read_value = {26'd0, shadow_restart_flag, !adc_b_alive, !adc_a_alive, restarting, engine_busy,
-                           engine_running};
+      STATUS: read_value = {25'd0, sticky};
+      STATE: read_value = {25'd0, fill_kept, shadow_restart_flag, !adc_b_alive, !adc_a_alive, restarting,
+                           engine_busy, engine_running};
       FIFO_A_OVERFLOWS: read_value = {16'd0, fifo_a_overflow_count};
       FIFO_B_OVERFLOWS: read_value = {16'd0, fifo_b_overflow_count};
       OUTPUT_DROPS: read_value = output_drops;
@@ -192,6 +210,15 @@ module core_regs (
       SWAP_COUNT_HI: read_value = swap_count[63:32];
       RESTART_COUNT_LO: read_value = restart_count[31:0];
       RESTART_COUNT_HI: read_value = restart_count[63:32];
+      RESTARTS: read_value = {28'd0, restarts};
+      FIRST_RESTART_N_LO: read_value = first_restart_n[31:0];
+      FIRST_RESTART_N_HI: read_value = {28'd0, first_restart_n[35:32]};
+      FIRST_RESTART_COUNT_LO: read_value = first_restart_count[31:0];
+      FIRST_RESTART_COUNT_HI: read_value = first_restart_count[63:32];
+      LAST_RESTART_N_LO: read_value = last_restart_n[31:0];
+      LAST_RESTART_N_HI: read_value = {28'd0, last_restart_n[35:32]};
+      LAST_RESTART_COUNT_LO: read_value = last_restart_count[31:0];
+      LAST_RESTART_COUNT_HI: read_value = last_restart_count[63:32];
       default: read_value = 32'd0;
     endcase
   end
@@ -253,16 +280,21 @@ module core_regs (
   end
 
   // CONTROL and HALF
-  assign host_restart = write_now && index == CONTROL && strb[0] && wdata[1];
+  // KEEP_FILL is not stored. It goes to the engine for the one cycle in which RUN first reads 1,
+  // and only when the same write set RUN from 0.
+  assign control_write = write_now && index == CONTROL && strb[0];
+  assign host_restart = control_write && wdata[1];
   assign engine_run = run;
   assign half_wanted = half_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+      keep_fill <= 1'b0;
       half_active <= 1'b0;
     end else begin
-      if (write_now && index == CONTROL && strb[0]) begin
+      keep_fill <= control_write && wdata[0] && wdata[2] && !run;
+      if (control_write) begin
         run <= wdata[0];
       end
       if ((write_now && index == HALF && strb[0]) || half_done) begin
@@ -299,14 +331,14 @@ module core_regs (
   end
 
   // STATUS
-  assign sticky_events = {odd_saturated_event, even_saturated_event, queue_drop_event, output_drop_event,
-                          fifo_b_overflow_event, fifo_a_overflow_event};
+  assign sticky_events = {restart_event, odd_saturated_event, even_saturated_event, queue_drop_event,
+                          output_drop_event, fifo_b_overflow_event, fifo_a_overflow_event};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky <= 6'd0;
+      sticky <= 7'd0;
     end else if (write_now && index == STATUS && strb[0]) begin
-      sticky <= (sticky & ~wdata[5:0]) | sticky_events;
+      sticky <= (sticky & ~wdata[6:0]) | sticky_events;
     end else begin
       sticky <= sticky | sticky_events;
     end

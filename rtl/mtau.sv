@@ -17,6 +17,7 @@ module mtau (
   input  logic        adc_b_alive,
   input  logic        host_restart,
   input  logic        engine_run,
+  input  logic        keep_fill,
   input  logic        half_wanted,
   input  logic        n_load,
   input  logic [35:0] n_load_value,
@@ -38,6 +39,8 @@ module mtau (
   output logic        engine_running,
   output logic        engine_busy,
   output logic        restarting,
+  output logic        restart_event,
+  output logic        fill_kept,
   output logic        shadow_restart_flag,
   output logic        queue_drop_event,
   output logic        even_saturated_event,
@@ -47,12 +50,18 @@ module mtau (
   output logic [35:0] swap_n,
   output logic [63:0] swap_count,
   output logic [35:0] restart_n,
-  output logic [63:0] restart_count
+  output logic [63:0] restart_count,
+  output logic [3:0]  restarts,
+  output logic [35:0] first_restart_n,
+  output logic [63:0] first_restart_count,
+  output logic [35:0] last_restart_n,
+  output logic [63:0] last_restart_count
 );
 
   logic        restart_begin;
   logic        busy_now;
   logic        restart_done;
+  logic        fill_clear;
   logic        accepting;
   logic        offered;
   logic        take;
@@ -118,17 +127,21 @@ module mtau (
     .adc_b_alive    (adc_b_alive),
     .host_restart   (host_restart),
     .engine_run     (engine_run),
+    .keep_fill      (keep_fill),
     .engine_busy    (engine_busy),
     .queue_drop     (queue_drop_event),
     .restart_begin  (restart_begin),
     .restart_done   (restart_done),
     .restarting     (restarting),
+    .fill_clear     (fill_clear),
+    .fill_kept      (fill_kept),
     .accepting      (accepting),
     .datapath_run   (datapath_run),
     .datapath_clear (datapath_clear)
   );
 
   assign engine_running = engine_run && !restarting;
+  assign restart_event = restart_done;
 
   // Registered, so that the end of a drain does not reach the data path's clear through the
   // queue pointers in one cycle. No sample is taken in the cycle that triggers a restart, so the
@@ -150,21 +163,29 @@ module mtau (
   assign queue_half = swap_place ? half_wanted : active_half;
 
   mtau_counters u_counters (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .take          (take),
-    .n_load        (n_load),
-    .n_load_value  (n_load_value),
-    .restart_latch (restart_done),
-    .swap_place    (swap_place),
-    .swap_complete (swap_complete),
-    .n             (n),
-    .count         (count),
-    .swap_n        (swap_n),
-    .swap_count    (swap_count),
-    .restart_n     (restart_n),
-    .restart_count (restart_count)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .take                (take),
+    .n_load              (n_load),
+    .n_load_value        (n_load_value),
+    .restart_latch       (restart_done),
+    .swap_place          (swap_place),
+    .swap_complete       (swap_complete),
+    .half_wanted         (half_wanted),
+    .active_half         (active_half),
+    .shadow_half         (shadow_half),
+    .n                   (n),
+    .count               (count),
+    .swap_n              (swap_n),
+    .swap_count          (swap_count),
+    .restart_n           (restart_n),
+    .restart_count       (restart_count),
+    .restarts            (restarts),
+    .first_restart_n     (first_restart_n),
+    .first_restart_count (first_restart_count),
+    .last_restart_n      (last_restart_n),
+    .last_restart_count  (last_restart_count)
   );
 
   mtau_queue u_queue (
@@ -248,7 +269,7 @@ module mtau (
       .read_pointer  (read_pointer[bank]),
       .n_load        (n_load),
       .n_load_value  (n_load_value),
-      .fill_clear    (restart_done),
+      .fill_clear    (fill_clear),
       .hold          (hold[bank]),
       .request       (request[bank]),
       .grant         (grant[bank]),

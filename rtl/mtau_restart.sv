@@ -3,7 +3,8 @@
 // that no word still inside it reaches the east port. An engine start after a stop, and a sample
 // dropped by a full queue, which leaves a gap in the history, restart the engine alone. Either way the engine takes no further sample until the queue and both bank
 // pipelines are empty and, for the data path, both ADC domains are back; the restart then clears
-// the fill counts and latches the indices, and the data path runs again.
+// the fill counts and latches the indices, and the data path runs again. A test start with
+// KEEP_FILL that no other trigger joins leaves the fill counts as they are.
 module mtau_restart (
   input  logic clk,
   input  logic rst_n,
@@ -12,12 +13,15 @@ module mtau_restart (
   input  logic adc_b_alive,
   input  logic host_restart,
   input  logic engine_run,
+  input  logic keep_fill,
   input  logic engine_busy,
   input  logic queue_drop,
 
   output logic restart_begin,
   output logic restart_done,
   output logic restarting,
+  output logic fill_clear,
+  output logic fill_kept,
   output logic accepting,
   output logic datapath_run,
   output logic datapath_clear
@@ -33,6 +37,7 @@ module mtau_restart (
   logic datapath_stop;
   logic [2:0] stopped_cycles;
   logic stopped_long;
+  logic keep;
 
   // The alive levels leave reset synchronously but fall at once with an ADC reset. Every use below
   // is a level that holds for many cycles, so a cycle in which two registers disagree about a fall
@@ -87,6 +92,27 @@ module mtau_restart (
       end
     end
   end
+
+  // Kept fill counts
+  // keep_fill comes with the first cycle of RUN. Any trigger that joins the restart before its
+  // end makes it an ordinary one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep <= 1'b0;
+      fill_kept <= 1'b0;
+    end else begin
+      if (restart_begin) begin
+        keep <= engine_start && keep_fill && !datapath_stop;
+      end else if (engine_trigger || datapath_stop) begin
+        keep <= 1'b0;
+      end
+      if (restart_done && keep) begin
+        fill_kept <= 1'b1;
+      end
+    end
+  end
+
+  assign fill_clear = restart_done && !keep;
 
   // Samples are taken while the engine runs and no restart is under way. A word that leaves the
   // data path in the cycle that stops it was formed before the stop, and the engine takes it.

@@ -328,6 +328,7 @@ module pcmp #(
   // Multi-tau engine
   logic        host_restart;
   logic        engine_run;
+  logic        keep_fill;
   logic        half_wanted;
   logic        n_load;
   logic [35:0] n_load_value;
@@ -341,6 +342,8 @@ module pcmp #(
   logic        engine_running;
   logic        engine_busy;
   logic        restarting;
+  logic        restart_event;
+  logic        fill_kept;
   logic        shadow_restart_flag;
   logic        queue_drop_event;
   logic        even_saturated_event;
@@ -351,6 +354,11 @@ module pcmp #(
   logic [63:0] swap_count;
   logic [35:0] restart_n;
   logic [63:0] restart_count;
+  logic [3:0]  restarts;
+  logic [35:0] first_restart_n;
+  logic [63:0] first_restart_count;
+  logic [35:0] last_restart_n;
+  logic [63:0] last_restart_count;
 
   mtau u_mtau (
     .clk                  (core_clock),
@@ -362,6 +370,7 @@ module pcmp #(
     .adc_b_alive          (adc_b_alive),
     .host_restart         (host_restart),
     .engine_run           (engine_run),
+    .keep_fill            (keep_fill),
     .half_wanted          (half_wanted),
     .n_load               (n_load),
     .n_load_value         (n_load_value),
@@ -377,6 +386,8 @@ module pcmp #(
     .engine_running       (engine_running),
     .engine_busy          (engine_busy),
     .restarting           (restarting),
+    .restart_event        (restart_event),
+    .fill_kept            (fill_kept),
     .shadow_restart_flag  (shadow_restart_flag),
     .queue_drop_event     (queue_drop_event),
     .even_saturated_event (even_saturated_event),
@@ -386,7 +397,12 @@ module pcmp #(
     .swap_n               (swap_n),
     .swap_count           (swap_count),
     .restart_n            (restart_n),
-    .restart_count        (restart_count)
+    .restart_count        (restart_count),
+    .restarts             (restarts),
+    .first_restart_n      (first_restart_n),
+    .first_restart_count  (first_restart_count),
+    .last_restart_n       (last_restart_n),
+    .last_restart_count   (last_restart_count)
   );
 
   // Host interface
@@ -476,6 +492,7 @@ module pcmp #(
     .output_drop_event     (output_drop_event),
     .host_restart          (host_restart),
     .engine_run            (engine_run),
+    .keep_fill             (keep_fill),
     .half_wanted           (half_wanted),
     .n_load                (n_load),
     .n_load_value          (n_load_value),
@@ -489,6 +506,8 @@ module pcmp #(
     .engine_running        (engine_running),
     .engine_busy           (engine_busy),
     .restarting            (restarting),
+    .restart_event         (restart_event),
+    .fill_kept             (fill_kept),
     .shadow_restart_flag   (shadow_restart_flag),
     .queue_drop_event      (queue_drop_event),
     .even_saturated_event  (even_saturated_event),
@@ -498,7 +517,12 @@ module pcmp #(
     .swap_n                (swap_n),
     .swap_count            (swap_count),
     .restart_n             (restart_n),
-    .restart_count         (restart_count)
+    .restart_count         (restart_count),
+    .restarts              (restarts),
+    .first_restart_n       (first_restart_n),
+    .first_restart_count   (first_restart_count),
+    .last_restart_n        (last_restart_n),
+    .last_restart_count    (last_restart_count)
   );
 
   // The scan stitch rewires these after placement.
