@@ -4,7 +4,8 @@
 The testbench (mtau_engine_tb.sv) carries out the steps in order. Each CHECK compares the shadow
 bins, the indices and the flags with the answer that the functional model in model/engine.py gives
 for the same steps, and the cycle model in model/schedule.py gives the peak queue depth of the
-scenario's longest run of words.
+scenario's longest run of words. The restart records of the halves are kept here by the
+specification's rule (Restart records), beside the model.
 """
 
 import argparse
@@ -15,7 +16,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from engine import BINS, FILL_LIMIT, MASK64, OCTAVES, Engine  # noqa: E402
+from engine import BINS, FILL_LIMIT, MASK64, OCTAVES, Engine, HistoryError  # noqa: E402
 from schedule import Schedule, arrival_cycles  # noqa: E402
 
 # Step opcodes, shared with mtau_engine_tb.sv
@@ -30,21 +31,59 @@ ALIVE = 0x08
 PRELOAD = 0x09
 READS = 0x0A
 FLOOD = 0x0B
+START = 0x0C
 END = 0x00
 
 N_MASK = (1 << 36) - 1
 
 
 class RecordingEngine(Engine):
-    """The functional engine, noting the last bin of each bank that the latest sample added to."""
+    """The functional engine, noting the last bin of each bank that the latest sample added to.
+
+    After a start that kept the fill counts a difference may read a slot of an earlier run, but
+    never one that no sample wrote since the core reset."""
+
+    joined = False
 
     def take(self, u, half=None):
         self.last_bins = [None, None]
         super().take(u, half)
 
+    def read(self, slots, j, distance, period):
+        if not self.joined:
+            return super().read(slots, j, distance, period)
+        entry = slots[(j - distance) & 31]
+        if entry is None:
+            raise HistoryError(f"slot of j - {distance} at j = {j} was never written since the reset")
+        return entry[0]
+
     def add(self, half, index, square):
         self.last_bins[(index >> 3) & 1] = index
         super().add(half, index, square)
+
+
+class Records:
+    """Restart records of both halves, and the flag of a sample taken since the last restart."""
+
+    def __init__(self):
+        self.number = [0, 0]
+        self.first = [(0, 0), (0, 0)]
+        self.last = [(0, 0), (0, 0)]
+        self.sampled = False
+        self.completed = 0
+
+    def restart(self, half, point):
+        self.completed += 1
+        replaces = not self.sampled and self.number[half] > 0
+        if not replaces:
+            self.number[half] = min(self.number[half] + 1, 15)
+        if self.number[half] == 1:
+            self.first[half] = point
+        self.last[half] = point
+        self.sampled = False
+
+    def activate(self, half):
+        self.number[half] = 0
 
 
 class Scenario:
@@ -60,6 +99,8 @@ class Scenario:
         self.runs = []
         self.continuing = False
         self.hot = 0
+        self.records = Records()
+        self.fill_kept = False
 
     def step(self, opcode, arg0=0, arg1=0):
         # A run of words goes on across a change of half or of host reads; other steps end it
@@ -71,12 +112,32 @@ class Scenario:
         self.engine.load_n(value)
         self.step(LOAD_N, value)
 
+    def restart_done(self, keep_fill=False):
+        """Step 3 of any restart, in the model and in the records."""
+        engine = self.engine
+        fill = list(engine.fill)
+        engine.restart()
+        if keep_fill:
+            engine.fill = fill
+            self.fill_kept = True
+        engine.joined = keep_fill
+        self.records.restart(engine.active, (engine.n, engine.count))
+
     def run(self, value):
         if value and not self.engine.running:
-            self.engine.start()
+            self.engine.running = True
+            self.restart_done()
         elif not value:
             self.engine.stop()
         self.step(RUN, value)
+
+    def start(self, keep_fill):
+        """A start with KEEP_FILL given in its first cycle. During a data path restart it joins it."""
+        assert not self.engine.running
+        self.engine.running = True
+        if self.alive == 3:
+            self.restart_done(keep_fill)
+        self.step(START, int(keep_fill), int(self.alive != 3))
 
     def take(self, count, period, large=False):
         """count words, one every period core cycles on average (period given in half cycles)."""
@@ -96,18 +157,26 @@ class Scenario:
         if self.engine.running:
             for word in self.words[first:]:
                 self.engine.take(word)
+            self.records.sampled = self.records.sampled or count > 0
         self.step(WORDS, count, period)
 
-    def half(self, value, with_word=False):
-        """A change of half; with_word, the next word comes in the same cycle, after the boundary."""
+    def half(self, value, with_word=False, alive_after=False, alive_with=False):
+        """A change of half; with_word, the next word comes in the same cycle, after the boundary.
+
+        alive_with and alive_after end a restart that waits for the ADC domains in the cycle of
+        the boundary (it counts in the old half) or in the next one (in the new half)."""
         engine = self.engine
         self.hot = 0
+        if alive_with:
+            assert self.alive != 3
+            self.restart_done()
         if engine.running and engine.active != value and engine.last_bins[0] is not None:
             # The last bins that the last sample before the boundary adds to
             self.hot = 1 << 25 | engine.last_bins[0] << 8
             if engine.last_bins[1] is not None:
                 self.hot |= 1 << 24 | engine.last_bins[1] << 16
-        engine.set_half(value)
+        if engine.set_half(value):
+            self.records.activate(value)
         # The engine model takes a restart as one event; the design sets the flag of a half that
         # becomes active while a restart drains
         if self.alive != 3:
@@ -116,10 +185,16 @@ class Scenario:
             self.words.append(self.rng.getrandbits(32))
             if engine.running:
                 engine.take(self.words[-1])
-        self.step(HALF, value, int(with_word))
+                self.records.sampled = True
+        if alive_after:
+            assert self.alive != 3
+            self.restart_done()
+        if alive_with or alive_after:
+            self.alive = 3
+        self.step(HALF, value, int(with_word) | int(alive_after) << 1 | int(alive_with) << 2)
 
     def restart(self):
-        self.engine.restart()
+        self.restart_done()
         self.datapath_restarts += 1
         self.step(RESTART)
 
@@ -129,7 +204,7 @@ class Scenario:
             # The flag of the active half is set as the restart begins
             self.engine.restart_flag[self.engine.active] = True
         if self.alive != 3 and value == 3:
-            self.engine.restart()
+            self.restart_done()
         self.alive = value
         self.step(ALIVE, value)
 
@@ -157,7 +232,12 @@ class Scenario:
         record = [engine.n, engine.count, engine.swap_n, engine.swap_count, engine.restart_n,
                   engine.restart_count, engine.shadow, int(engine.restart_flag[engine.shadow]),
                   int(engine.saturated[0]) | int(engine.saturated[1]) << 1, self.datapath_restarts]
-        self.expected.append(record + engine.shadow_bins())
+        records = self.records
+        shadow = engine.shadow
+        record_tail = [records.number[shadow], records.first[shadow][0], records.first[shadow][1],
+                       records.last[shadow][0], records.last[shadow][1], int(self.fill_kept),
+                       records.completed]
+        self.expected.append(record + engine.shadow_bins() + record_tail)
         # The bins last written before the boundary are read first, as soon as the swap completes
         arg1 = self.hot | int(flowing)
         self.hot = 0
@@ -319,6 +399,120 @@ def empty_interval(seed):
     return scenario
 
 
+def records(seed):
+    """Restart records of both halves: restarts that count, ones with no sample since the last that
+    replace it (after a stop, an ADC reset and a start, and after a load of n), a first restart
+    after a swap with no sample between, a half with no restart, and a number stopping at 15."""
+    scenario = Scenario(seed)
+    scenario.load_n(500)
+    scenario.run(1)
+    scenario.take(50, 33)
+    scenario.restart()
+    scenario.restart()
+    scenario.take(30, 33)
+    scenario.run(0)
+    scenario.set_alive(2)
+    scenario.set_alive(3)
+    scenario.load_n(7000)
+    scenario.run(1)
+    scenario.take(20, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    # Half 1: one restart, then one with no sample that replaces it, first and last alike
+    scenario.take(10, 33)
+    scenario.run(0)
+    scenario.load_n(90000)
+    scenario.run(1)
+    scenario.run(0)
+    scenario.load_n(123456)
+    scenario.run(1)
+    scenario.take(10, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    # Half 0 with no restart keeps its old indices; a restart then closes half 1 with no sample
+    # after it, and the next half's first restart counts although no sample came between
+    scenario.take(10, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    scenario.take(5, 33)
+    scenario.restart()
+    scenario.half(0)
+    scenario.restart()
+    scenario.take(10, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    # A restart that waits for an ADC domain ends just after a boundary, while the swap is pending,
+    # and counts in the new half; one that ends in the cycle of the boundary counts in the old half
+    scenario.take(10, 33)
+    scenario.set_alive(1)
+    scenario.half(0, alive_after=True)
+    scenario.take(10, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    scenario.set_alive(2)
+    scenario.half(0, alive_with=True)
+    scenario.drain()
+    scenario.check()
+    scenario.take(10, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    # Sixteen restarts with samples between
+    for _ in range(16):
+        scenario.take(2, 33)
+        scenario.restart()
+    scenario.take(3, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
+def keep_fill(seed):
+    """Starts that keep the fill counts: after a stop at the same n, after a load of n that reads
+    only slots written since the reset, and one joined by an ADC reset, which clears them."""
+    scenario = Scenario(seed)
+    scenario.load_n(3000)
+    scenario.run(1)
+    scenario.take(260, 33)
+    scenario.run(0)
+    scenario.start(keep_fill=True)
+    scenario.take(40, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    # n moves on by 1024, so octaves 0 to 5 keep their slot order and the others read older slots
+    scenario.run(0)
+    scenario.load_n(scenario.engine.n + 1024)
+    scenario.start(keep_fill=True)
+    scenario.take(40, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    # A start during an ADC reset joins the data path restart, which clears the fill counts
+    scenario.run(0)
+    scenario.set_alive(1)
+    scenario.start(keep_fill=True)
+    scenario.set_alive(3)
+    scenario.take(60, 33)
+    scenario.half(1)
+    scenario.drain()
+    scenario.check()
+    # An ordinary start after all that
+    scenario.run(0)
+    scenario.start(keep_fill=False)
+    scenario.take(40, 33)
+    scenario.half(0)
+    scenario.drain()
+    scenario.check()
+    return scenario
+
+
 SCENARIOS = {
     "burst_2p32": lambda: burst(32, 1 << 32, 33, 0, True),
     "burst_2p32_fast": lambda: burst(33, 1 << 32, 32, 0, False),
@@ -330,6 +524,8 @@ SCENARIOS = {
     "empty_interval": lambda: empty_interval(3),
     "swap_after_gap": lambda: swap_after_gap(9),
     "overflow": lambda: overflow(4),
+    "records": lambda: records(11),
+    "keep_fill": lambda: keep_fill(12),
 }
 
 
@@ -351,7 +547,8 @@ def write(scenario, folder):
             for value in record:
                 handle.write(f"{value & MASK64:016x}\n")
     (folder / "model_peak.txt").write_text(f"{scenario.model_peak()}\n")
-    assert all(len(record) == 10 + BINS for record in scenario.expected)
+    assert all(len(record) == 10 + BINS + 7 for record in scenario.expected)
+    assert len(scenario.expected) <= 12
 
 
 def main():

@@ -6,8 +6,9 @@ module mtau_engine_tb;
 
   localparam int MAX_STEPS = 256;
   localparam int MAX_WORDS = 1 << 14;
-  localparam int RECORD = 266;
-  localparam int MAX_CHECKS = 8;
+  localparam int RECORD = 273;
+  localparam int RECORDS = 266;
+  localparam int MAX_CHECKS = 12;
 
   localparam logic [7:0] END = 8'h00;
   localparam logic [7:0] LOAD_N = 8'h01;
@@ -21,6 +22,7 @@ module mtau_engine_tb;
   localparam logic [7:0] PRELOAD = 8'h09;
   localparam logic [7:0] READS = 8'h0A;
   localparam logic [7:0] FLOOD = 8'h0B;
+  localparam logic [7:0] START = 8'h0C;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -30,6 +32,7 @@ module mtau_engine_tb;
   logic        adc_b_alive = 1'b1;
   logic        host_restart = 1'b0;
   logic        engine_run = 1'b0;
+  logic        keep_fill = 1'b0;
   logic        half_wanted = 1'b0;
   logic        n_load = 1'b0;
   logic [35:0] n_load_value = 36'd0;
@@ -45,6 +48,8 @@ module mtau_engine_tb;
   logic        engine_running;
   logic        engine_busy;
   logic        restarting;
+  logic        restart_event;
+  logic        fill_kept;
   logic        shadow_restart_flag;
   logic        queue_drop_event;
   logic        even_saturated_event;
@@ -55,6 +60,11 @@ module mtau_engine_tb;
   logic [63:0] swap_count;
   logic [35:0] restart_n;
   logic [63:0] restart_count;
+  logic [3:0]  restarts;
+  logic [35:0] first_restart_n;
+  logic [63:0] first_restart_count;
+  logic [35:0] last_restart_n;
+  logic [63:0] last_restart_count;
 
   mtau dut (
     .clk                  (clk),
@@ -66,6 +76,7 @@ module mtau_engine_tb;
     .adc_b_alive          (adc_b_alive),
     .host_restart         (host_restart),
     .engine_run           (engine_run),
+    .keep_fill            (keep_fill),
     .half_wanted          (half_wanted),
     .n_load               (n_load),
     .n_load_value         (n_load_value),
@@ -81,6 +92,8 @@ module mtau_engine_tb;
     .engine_running       (engine_running),
     .engine_busy          (engine_busy),
     .restarting           (restarting),
+    .restart_event        (restart_event),
+    .fill_kept            (fill_kept),
     .shadow_restart_flag  (shadow_restart_flag),
     .queue_drop_event     (queue_drop_event),
     .even_saturated_event (even_saturated_event),
@@ -90,7 +103,12 @@ module mtau_engine_tb;
     .swap_n               (swap_n),
     .swap_count           (swap_count),
     .restart_n            (restart_n),
-    .restart_count        (restart_count)
+    .restart_count        (restart_count),
+    .restarts             (restarts),
+    .first_restart_n      (first_restart_n),
+    .first_restart_count  (first_restart_count),
+    .last_restart_n       (last_restart_n),
+    .last_restart_count   (last_restart_count)
   );
 
   always #5 clk = !clk;
@@ -113,6 +131,7 @@ module mtau_engine_tb;
   int           model_peak = 0;
   int           flood_drops = 0;
   int           taken = 0;
+  int           restart_events = 0;
   int           next_word = 0;
   int           cycle = 0;
   logic [1:0]   saturated = 2'd0;
@@ -136,6 +155,7 @@ module mtau_engine_tb;
     if (rst_n) begin
       drops += int'(queue_drop_event);
       taken += int'(dut.take);
+      restart_events += int'(restart_event);
       clears += int'(datapath_clear);
       saturated |= {odd_saturated_event, even_saturated_event};
       even_depth = int'(5'(dut.u_queue.write_pointer - dut.g_bank[0].u_scheduler.read_pointer));
@@ -283,6 +303,12 @@ module mtau_engine_tb;
     if (swap_count !== expected[base + 3]) fail($sformatf("swap_count %h, expected %h", swap_count, expected[base + 3]));
     if (shadow_half !== expected[base + 6][0]) fail($sformatf("shadow half %b, expected %h", shadow_half, expected[base + 6]));
     if (shadow_restart_flag !== expected[base + 7][0]) fail($sformatf("shadow restart flag %b, expected %h", shadow_restart_flag, expected[base + 7]));
+    // The shadow half's restart record is closed from the flip on
+    if (restarts !== expected[base + RECORDS][3:0]) fail($sformatf("restarts %0d, expected %0d", restarts, expected[base + RECORDS]));
+    if (first_restart_n !== expected[base + RECORDS + 1][35:0]) fail($sformatf("first restart n %h, expected %h", first_restart_n, expected[base + RECORDS + 1]));
+    if (first_restart_count !== expected[base + RECORDS + 2]) fail($sformatf("first restart count %h, expected %h", first_restart_count, expected[base + RECORDS + 2]));
+    if (last_restart_n !== expected[base + RECORDS + 3][35:0]) fail($sformatf("last restart n %h, expected %h", last_restart_n, expected[base + RECORDS + 3]));
+    if (last_restart_count !== expected[base + RECORDS + 4]) fail($sformatf("last restart count %h, expected %h", last_restart_count, expected[base + RECORDS + 4]));
     if (flowing) begin
       return;
     end
@@ -293,6 +319,8 @@ module mtau_engine_tb;
     if (restart_count !== expected[base + 5]) fail($sformatf("restart_count %h, expected %h", restart_count, expected[base + 5]));
     if (saturated !== expected[base + 8][1:0]) fail($sformatf("saturated %b, expected %h", saturated, expected[base + 8]));
     if (clears !== int'(expected[base + 9])) fail($sformatf("%0d data path clears, expected %0d", clears, expected[base + 9]));
+    if (fill_kept !== expected[base + RECORDS + 5][0]) fail($sformatf("fill kept %b, expected %h", fill_kept, expected[base + RECORDS + 5]));
+    if (restart_events !== int'(expected[base + RECORDS + 6])) fail($sformatf("%0d restarts completed, expected %0d", restart_events, expected[base + RECORDS + 6]));
   endtask
 
   task automatic take_words(input int total, input int period_halves);
@@ -384,8 +412,10 @@ module mtau_engine_tb;
     repeat (4) next_cycle();
     // In a four-state simulator every output is known once the reset has acted
     if ($isunknown({bin_read_ack, datapath_run, datapath_clear, swap_pending, shadow_half, engine_running,
-                    engine_busy, restarting, shadow_restart_flag, queue_drop_event, even_saturated_event,
-                    odd_saturated_event, n, count, swap_n, swap_count, restart_n, restart_count})) begin
+                    engine_busy, restarting, restart_event, fill_kept, shadow_restart_flag, queue_drop_event,
+                    even_saturated_event, odd_saturated_event, n, count, swap_n, swap_count, restart_n,
+                    restart_count, restarts, first_restart_n, first_restart_count, last_restart_n,
+                    last_restart_count})) begin
       fail("an output is unknown after the reset");
     end
 
@@ -426,8 +456,22 @@ module mtau_engine_tb;
             sample = words[next_word];
             next_word++;
           end
+          // Both ADC domains back in the cycle of the boundary, or in the next one, which ends a
+          // waiting restart before the swap completes
+          if (arg1[2]) begin
+            adc_a_alive = 1'b1;
+            adc_b_alive = 1'b1;
+          end
           next_cycle();
           sample_valid = 1'b0;
+          if (arg1[1]) begin
+            adc_a_alive = 1'b1;
+            adc_b_alive = 1'b1;
+          end
+          if (arg1[2:1] != 2'b00) begin
+            next_cycle();
+            wait_idle();
+          end
         end
         DRAIN: wait_idle();
         CHECK: begin
@@ -451,6 +495,16 @@ module mtau_engine_tb;
           adc_b_alive = arg0[1];
           repeat (20) next_cycle();
           if (arg0[1:0] == 2'b11) begin
+            wait_idle();
+          end
+        end
+        // A start whose first cycle carries KEEP_FILL; with arg1 it may join a restart that waits
+        START: begin
+          engine_run = 1'b1;
+          keep_fill = arg0[0];
+          next_cycle();
+          keep_fill = 1'b0;
+          if (!arg1[0]) begin
             wait_idle();
           end
         end
