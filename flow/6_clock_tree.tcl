@@ -89,6 +89,10 @@ set_dont_touch $CORE_CLOCK_MUX
 
 source flow/6_gate_clones.tcl
 
+# The split gates and their clones drive their registers themselves at the size that the split assumes, so they are
+# held, or the tree builder and the repairs size them down and buffer behind them.
+foreach gate $leaf_gates { set_dont_touch $gate }
+
 set core_clock [mux_clock $CORE_CLOCK_MUX]
 
 # Core clock trunk

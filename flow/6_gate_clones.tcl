@@ -47,13 +47,26 @@ proc load_centre {loads} {
     return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
 }
 
-set gates [lmap gate [get_cells -hierarchical -filter "is_clock_gate"] { sta::sta_to_db_inst $gate }]
+# Only the gates of the clocks named are split. The others keep their own buffers behind them, since their trees
+# are short and a clone there only moves their registers later.
+set gates {}
+foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
+    set clocks [lmap clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks] { get_name $clock }]
+    foreach clock $GATE_CLONE_CLOCKS {
+        if {$clock in $clocks} {
+            lappend gates [sta::sta_to_db_inst $gate]
+            break
+        }
+    }
+}
 set kept 0
 set split 0
 set clones 0
+set leaf_gates {}
 foreach inst $gates {
     set loads [gate_loads $inst]
     if {![llength $loads]} continue
+    lappend leaf_gates [$inst getName]
     set clusters [cluster_loads $loads $GATE_CLONE_LOADS $GATE_CLONE_SPAN]
 
     # the first cluster stays on the gate itself
@@ -84,6 +97,7 @@ foreach inst $gates {
             [$iterm getInst] setDoNotTouch $held
         }
         place_at $clone {*}[load_centre $cluster]
+        lappend leaf_gates $name
         incr clones
     }
     puts [format "clock gate %s: %d loads in %d clusters" [$inst getName] [llength $loads] [llength $clusters]]

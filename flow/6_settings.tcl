@@ -23,10 +23,16 @@ set TRUNK_SPACING 2000.0
 set TRUNK_INSET 12.0
 
 # clock gates split into clones amid their loads, and the clock tree
-# A clone drives its loads without a buffer: an sdlclkp_4 meets the tree's slew aim (0.16 ns at ss) up to about
-# 27 fF, which is ten register clock pins and the wire of a cluster 60 um across.
-set GATE_CLONE_LOADS 10
+# A clone drives its loads without a buffer. The sign-off's limit of 0.15 ns on register clock pins at tt binds
+# before the SDC's 0.5 ns at ss: an sdlclkp_4 stage takes about 0.02 ns + 7.3 ps a load + 0.5 ps an um of its
+# cluster's half perimeter at tt, so ten loads within 60 um stay near 0.11 ns. A clkbuf_16 leaf takes 20 loads
+# within 80 um (about 95 fF) at the same slew at tt and at the tree's aim at ss, so the leaf clusters of the other
+# sinks are held to that.
+set GATE_CLONE_CLOCKS {core_clk adc_a_clk adc_b_clk pclk}
+set GATE_CLONE_LOADS 8
 set GATE_CLONE_SPAN 60.0
+set CLOCK_CLUSTER_SIZE 20
+set CLOCK_CLUSTER_DIAMETER 80.0
 set CLOCK_BUFFERS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set CLOCK_MAX_SKEW 0.25
 set CLOCK_LAYERS met3-met4
