@@ -47,8 +47,7 @@ proc load_centre {loads} {
     return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
 }
 
-# Only the gates of the clocks named are split. The others keep their own buffers behind them, since their trees
-# are short and a clone there only moves their registers later.
+# gates of the clocks named
 set gates {}
 foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
     set clocks [lmap clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks] { get_name $clock }]

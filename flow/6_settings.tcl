@@ -24,10 +24,10 @@ set TRUNK_INSET 12.0
 
 # clock gates split into clones amid their loads, and the clock tree
 # A clone drives its loads without a buffer. The sign-off's limit of 0.15 ns on register clock pins at tt binds
-# before the SDC's 0.5 ns at ss: an sdlclkp_4 stage takes about 0.02 ns + 7.3 ps a load + 0.5 ps an um of its
-# cluster's half perimeter at tt, so ten loads within 60 um stay near 0.11 ns. A clkbuf_16 leaf takes 20 loads
-# within 80 um (about 95 fF) at the same slew at tt and at the tree's aim at ss, so the leaf clusters of the other
-# sinks are held to that.
+# before the SDC's 0.5 ns at ss: on estimated wires an sdlclkp_4 stage takes about 0.02 ns, plus 7.3 ps a load and
+# 0.5 ps an um of its cluster's half perimeter, with up to 0.045 ns more on odd clusters, so eight loads within
+# 60 um stay under 0.14 ns at tt. A clkbuf_16 leaf takes 20 loads within 80 um (about 95 fF) at about the same
+# slew at tt and at the tree's own aim at ss, so the leaf clusters of the other sinks are held to that.
 set GATE_CLONE_CLOCKS {core_clk adc_a_clk adc_b_clk pclk}
 set GATE_CLONE_LOADS 8
 set GATE_CLONE_SPAN 60.0
