@@ -3,7 +3,7 @@
 import math
 import random
 
-from engine import BINS, LAGS, MASK64, Engine, octaves_of
+from engine import LAGS, MASK64, Engine, octaves_of
 from pcmp import Pcmp
 
 ADC_RATE = 80e6
@@ -23,11 +23,12 @@ RESTART = 0x09
 HALF = 0x0A
 CHECK = 0x0B
 START = 0x0C
+KEEP_JOINED = 0x0D
 
 STEP_NAMES = {
     END: "END", TABLE_A: "TABLE_A", TABLE_B: "TABLE_B", STREAM: "STREAM", PAUSE: "PAUSE",
     DRAIN: "DRAIN", NCO_STEP: "NCO_STEP", LOAD_N: "LOAD_N", RUN: "RUN", RESTART: "RESTART",
-    HALF: "HALF", CHECK: "CHECK", START: "START",
+    HALF: "HALF", CHECK: "CHECK", START: "START", KEEP_JOINED: "KEEP_JOINED",
 }
 
 RESTART_HOST = 0
@@ -150,6 +151,13 @@ def run(scenario, taps):
             model.load_n(arg0 & N_MASK)
             model.set_run(1, keep_fill=bool(arg0 >> 36 & 1))
             model.stream(*stream_samples(scenario, tables, 16 * (arg0 >> 40 & 0xFF), arg1))
+        elif opcode == KEEP_JOINED:
+            # a start with KEEP_FILL while the engine still works, joined by a host restart: one
+            # ordinary restart, and the engine runs on
+            model.stream(*stream_samples(scenario, tables, arg0, arg1))
+            model.set_run(0)
+            model.engine.running = True
+            model.restart()
         elif opcode in (PAUSE, DRAIN):
             assert arg0 == len(model.words), (scenario.name, arg0, len(model.words))
         elif opcode == NCO_STEP:
@@ -188,6 +196,7 @@ class Builder:
         self.options = options
         self.nco_frequency = options.nco_frequency
         self.step_value = nco_step_for(self.nco_frequency)
+        self.sent = 0
 
     def start(self, scenario, load=None):
         scenario.step(NCO_STEP, self.step_value)
@@ -361,6 +370,18 @@ class Builder:
         scenario.step(RUN, RUN_BIT)
         self.runs_between_restarts(scenario, [48], [])
         scenario.step(HALF, 0)
+        scenario.check()
+
+        # a start with KEEP_FILL during the burst at 2^32, joined by a host restart before it ends,
+        # clears the fill counts and leaves FILL_KEPT at 0
+        before = 40
+        scenario.step(RUN, 0)
+        scenario.step(LOAD_N, (1 << 32) - before)
+        scenario.step(RUN, RUN_BIT)
+        scenario.step(KEEP_JOINED, 16 * (before + 1), 16 * self.sent)
+        self.sent += before + 1
+        self.runs_between_restarts(scenario, [40], [])
+        scenario.step(HALF, 1)
         scenario.check()
         return scenario
 

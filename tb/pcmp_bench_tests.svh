@@ -1091,6 +1091,11 @@
       // CONTROL that changes nothing gives the length.
       apb_transfer(1'b1, ADDR_CONTROL, control, 4'hF);
       length = apb_cycles;
+
+      // ones written to the other sticky bits leave bit 6 alone
+      reg_write(ADDR_STATUS, 32'h0000_003F);
+      reg_expect(ADDR_STATUS, 32'd1 << STATUS_RESTARTED, 32'd1 << STATUS_RESTARTED,
+                 {"case ", name, ": STATUS bit 6 after ones were written to bits 5 to 0"});
       reg_write(ADDR_STATUS, 32'd1 << STATUS_RESTARTED);
       reg_expect(ADDR_STATUS, 32'd1 << STATUS_RESTARTED, 32'd0, {"case ", name, ": STATUS bit 6 after it was cleared"});
       if (joined) begin
@@ -1163,6 +1168,29 @@
       if (words.size() != target || state[STATE_BUSY] || state[STATE_RESTARTING])
         fail($sformatf("case %s: start at n = %h: %0d east-port words of %0d, STATE %h",
                        name, argument[35:0], words.size(), target, state));
+    endtask
+
+    // Words whose last sample gives the engine a long burst, then, while it still works, a stop,
+    // a start with KEEP_FILL and a host restart that joins the start's restart
+    task automatic case_keep_joined(string name, longint pairs, longint offset);
+      logic [31:0] state;
+      int target;
+      int polls;
+      target = words.size() + int'(pairs / 16);
+      case_stream(pairs, offset);
+      polls = 0;
+      while (words.size() < target && polls < 400) begin
+        #(SAMPLE_TIME / 4.0);
+        polls++;
+      end
+      control[CONTROL_RUN] = 1'b0;
+      reg_write(ADDR_CONTROL, control);
+      control[CONTROL_RUN] = 1'b1;
+      reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_KEEP_FILL));
+      read_state(state);
+      if (!state[STATE_BUSY] || !state[STATE_RESTARTING])
+        fail($sformatf("case %s: the start with KEEP_FILL did not wait for the busy engine (STATE %h)", name, state));
+      reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
     endtask
 
     task automatic case_check(string name, int block);
@@ -1342,6 +1370,10 @@
           8'h0A: set_half(argument[0]);
           8'h0B: case_check(name, int'(argument));
           8'h0C: case_start(name, argument, longint'(length));
+          8'h0D: begin
+            case_keep_joined(name, longint'(argument), longint'(length));
+            wait_restart_done({"case ", name, ": joined start"});
+          end
           default: fail($sformatf("case %s: unknown step %h", name, step));
         endcase
       end
