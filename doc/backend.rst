@@ -65,18 +65,25 @@ trunk and the repairs would size it down again.
 
 Clock gates are split by location in ``flow/6_gate_clones.tcl``. The script finds the gates by query
 (``is_clock_gate``), takes the loads of each gate's output with their places, and cuts them across the
-longer side of their box until every cluster holds at most ten loads within 60 um on a side. The gate
+longer side of their box until every cluster holds at most eight loads within 60 um on a side. The gate
 keeps the first cluster, and each other cluster gets a clone that takes the gate's clock, enable and
-test enable. Gate and clones are placed at the middle of their clusters, so each drives its registers
-itself, like a leaf buffer of the tree. An ``sdlclkp_4`` meets the tree's slew aim (0.16 ns at ss) up
-to about 27 fF, which is ten register clock pins and the wire of such a cluster. The script uses no
-instance names, so it follows the netlist. On the RTL of 7a766ab it splits 130 of the 182 gates into
-793 clones. A lockup latch on a gate's output moves with its cluster like a register. The equivalence
-check lets registers take such copies of their gate (see ``tools/README.rst``).
+test enable. Gate and clones are placed at the middle of their clusters and held at ``sdlclkp_4``, and
+the tree builder takes them as leaves of the tree, so each drives its registers itself in place of a
+leaf buffer. Without the hold the builder sizes many of them down to ``sdlclkp_1`` and puts a buffer
+behind them again. The size of a cluster comes from the sign-off's limit of 0.15 ns on register clock
+pins at tt, which binds well before the SDC's 0.5 ns at ss. On estimated wires a clone's stage takes
+about 0.02 ns, plus 7.3 ps for each load and 0.5 ps for each um of the cluster's half perimeter at tt,
+and up to 0.045 ns more on odd clusters, so eight loads within 60 um stay under 0.14 ns. The script uses
+no instance names, so it follows the netlist. On the RTL of 7a766ab it splits 130 of the 182 gates
+into 831 clones, and on the RTL with the restart records (e469096) 125 of 186 gates into 949 clones. A lockup latch on a gate's output moves with its cluster like a register. The
+equivalence check lets registers take such copies of their gate (see ``tools/README.rst``).
 
 The tree builder then works once from each mux with the ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
-``clkinv_16`` cells, a skew limit of 0.25 ns and the libraries' own slew aim. The inverters take a
-stage of about 0.2 ns at ss where a buffer takes 0.3 to 0.45 ns.
+``clkinv_16`` cells, a skew limit of 0.25 ns and the libraries' own slew aim. Its leaf clusters of the
+registers that no gate drives hold at most 20 loads within 80 um, about 95 fF, which a ``clkbuf_16``
+drives at the slew of a clone at tt and at the builder's aim at ss (0.163 ns), so that gated and
+ungated registers end on the same level. The inverters take a stage of about 0.2 ns at ss where a
+buffer takes 0.3 to 0.45 ns.
 
 The core clock enters on the north edge beside the keep-out, at about (2,059, 1,663), and its mux
 stands near the die's centre, at about (1,287, 823). The trunk between them runs 830 um south through
@@ -97,37 +104,44 @@ tree of its own.
 Budget of the core tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The path of a late core register at ss, on the routed layout with its own extraction, before (layout of
-63bf52a, gates whole) and after the split (commit 7a3222b, the latest register). The insertion is
-3.44 ns before and 3.47 ns after.
+The path of the latest core register at ss, on the routed layout with its own extraction, with the
+gates whole (layout of 63bf52a), with clones that the builder could still size and buffer (commit
+7a3222b) and with clones held as leaves of the tree (the present flow). The insertion is 3.44, 3.47
+and 3.18 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - part of the path
-     - before (ns)
-     - after (ns)
+     - gates whole (ns)
+     - clones, first (ns)
+     - clones as leaves (ns)
    * - port and trunk buffer
      - 0.49
      - 0.49
+     - 0.48
    * - clock mux (``mux2_4``, then ``mux2_8``)
      - 0.54
      - 0.55
+     - 0.63
    * - tree above the gate
      - 1.45 (five levels)
-     - 1.99 (four inverters, three buffers)
+     - 1.99 (seven levels)
+     - 1.52 (five levels)
    * - clock gate (``sdlclkp_4``)
      - 0.49
      - 0.44
+     - 0.55
    * - levels behind the gate
      - 0.52 (two)
+     - none on this path
      - none
 
-The split takes the levels out from behind the gates, but the 793 clones are sinks of the tree above
-them, and the builder, which splits its sinks in two at each level, then needs two more levels there.
-The larger mux gains little for the same reason: the builder gave it a root of more than twice the load. The
-result is a tree of one build that meets the specification, where the old structure at the same slew
-aim reached 4.05 ns on estimated wires and needed the best of six aims.
+The first split took the levels out from behind the largest gates, but the builder sized a quarter of
+the gates and clones down and buffered behind them, and balanced the rest against those, so the tree
+above them grew by two levels. With the gates and clones as held leaves, the core tree has 2,814 sinks
+above the gates (1,892 registers that no gate drives, 906 gates and clones, 16 macro clock pins), and
+every register sits six cells below the mux, behind a gate or a leaf buffer.
 
 Margins
 ~~~~~~~

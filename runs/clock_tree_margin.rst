@@ -140,12 +140,235 @@ The netlist of stage 6 (``6_clock.v``, with the 793 clones) is equivalent to the
 first run, without that allowance, ended inconclusive with 794 registers without a partner, the
 clones' latches. The scan shift simulation passes on the routed netlist (16 chains).
 
+Second round: gates as leaves of the tree
+-----------------------------------------
+
+The split left the tree above the gates deeper, and it was not the whole story. Of the 975 gates and
+clones of the kept layout, the builder had sized 265 down to ``sdlclkp_1`` or ``sdlclkp_2`` and put a
+buffer behind each, so 2,002 gated registers still sat one level behind their gate. We counted the
+core tree's sinks above the gates (registers that no gate drives, gate and clone inputs, macro clock
+pins) and the levels from the mux in each structure, built each once at stage 6 in build folder
+``build/ct2`` (netlist and stages 1 to 5 of 63bf52a) and read it on estimated wires at ss as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure (core tree)
+     - sinks above the gates
+     - cells above gates / above ungated registers
+     - gated registers behind a buffer
+     - core insertion / skew at ss, estimated
+   * - kept of the first round (clones of 10 in 60 um, every clock)
+     - 2,778 (1,892 + 870 + 16)
+     - 6 to 8 / 8 to 9
+     - 2,002
+     - 3.601 / 0.435 ns
+   * - clones of 16 in 80 um, core gates only
+     - 2,519 (1,892 + 611 + 16)
+     - 5 to 7 / 6 to 8
+     - 3,234
+     - 3.731 / 0.279 ns
+   * - the same, gates and clones leaves of the tree
+     - 2,519
+     - 5 / 6 to 7
+     - none (172 gates sized to ``sdlclkp_1``)
+     - 3.663 / 0.389 ns
+   * - the same, leaves held at ``sdlclkp_4``, leaf clusters of 16 in 80 um
+     - 2,519
+     - 6 / 7
+     - none
+     - 3.386 / 0.377 ns
+   * - clones of 10 in 60 um, core only, held leaves, leaf clusters of 20 in 80 um
+     - 2,778
+     - 5 / 6
+     - none
+     - 3.352 / 0.270 ns
+   * - clones of 8 in 60 um, every clock, held leaves, leaf clusters of 20 in 80 um (kept)
+     - 2,814 (1,892 + 906 + 16)
+     - 5 / 6
+     - none
+     - 3.325 / 0.261 ns
+
+The count of sinks above the gates moved the depth little. Larger clones took 259 sinks away and
+still gave a tree of the same depth, because the builder sized them down and buffered behind them.
+What took two levels out was marking the split gates and their clones as leaves of the tree and holding
+them at ``sdlclkp_4``, so that the gate stage replaces the leaf buffer. Then every gated and ungated
+register sits six cells below the mux.
+
+Fewer, larger clones are not open to us. With the gates held, the stage of a clone on estimated wires
+fits 0.02 ns + 7.3 ps a load + 0.5 ps an um of half perimeter at tt, with up to 0.045 ns more on odd
+clusters, and the clones of 16 in 80 um put 1,461 register clock pins over the sign-off's 0.15 ns at
+tt (0.24 ns at worst). The SDC's 0.5 ns at ss would allow some 45 loads, but the sign-off's limit at
+tt binds first. Clones of 10 in 60 um still left 49 pins over it (0.164 ns), and the ADC gates kept
+whole left the ADC A tree at 3.007 ns, so the kept structure splits every clock's gates into clones
+of eight loads within 60 um (831 clones, 906 gates and clones in the core tree). The builder's leaf
+clusters of 20 loads within 80 um come from the same stage on a ``clkbuf_16``, about 95 fF at the slew
+of a clone at tt and at the builder's aim at ss (0.163 ns).
+
+Results of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kept structure was routed once (``make BUILD=build/ct2 backend-gds``, six threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, own extraction)
+     - 7a3222b
+     - second round
+   * - core insertion at ss / tt / ff
+     - 3.465 / 2.004 / 1.393 ns
+     - 3.179 / 1.844 / 1.288 ns
+   * - core skew at ss / tt / ff
+     - 0.411 / 0.227 / 0.152 ns
+     - 0.319 / 0.174 / 0.122 ns
+   * - ADC A insertion / skew at ss
+     - 2.392 / 0.175 ns
+     - 2.272 / 0.165 ns
+   * - ADC B insertion / skew at ss
+     - 2.553 / 0.214 ns
+     - 2.430 / 0.135 ns
+   * - APB insertion / skew at ss
+     - 1.365 / 0.108 ns
+     - 1.581 / 0.174 ns
+   * - clock network slew, worst pin at ss / tt / ff
+     - 0.314 / 0.207 / 0.160 ns
+     - 0.311 / 0.215 / 0.179 ns
+   * - register clock pin slew at tt, worst
+     - 0.115 ns
+     - 0.148 ns
+   * - setup WNS, worst scene
+     - +0.531 ns (ADC B FIFO)
+     - +0.569 ns (ADC A FIFO)
+   * - hold WNS, worst scene
+     - +0.049 ns
+     - +0.047 ns
+   * - hold buffers
+     - 0.47% (368)
+     - 0.53% (477)
+   * - cell area
+     - 548,709 um2
+     - 564,918 um2
+
+The core tree meets the block's aims of 3.2 ns and 0.45 ns at ss, by 0.021 ns and 0.131 ns, and every
+tree meets the specification at every corner. ``make backend-checks`` passes. The latest register's
+path is the trunk and mux (1.11 ns), five tree cells (1.52 ns) and the clone (0.55 ns), against seven
+cells and a clone in the first round:
+
+.. code-block:: text
+
+    0.437    0.482 ^ core_clk_trunk_019954/X (sky130_fd_sc_hd__clkbuf_16)
+    0.628    1.110 ^ u_core_clock_mux.mux/X (sky130_fd_sc_hd__mux2_8)
+    0.227    1.337 v clkbuf_1_1_0__00523_/Y (sky130_fd_sc_hd__clkinv_16)
+    0.196    1.533 ^ clkbuf_2_1_0__00523_/Y (sky130_fd_sc_hd__clkinv_16)
+    0.413    1.946 ^ clkbuf_3_2_0__00523_/X (sky130_fd_sc_hd__clkbuf_8)
+    0.340    2.286 v clkbuf_4_4__f__00523_/Y (sky130_fd_sc_hd__clkinv_16)
+    0.339    2.626 ^ clkbuf_leaf_25__00523_/Y (sky130_fd_sc_hd__clkinv_8)
+    0.552    3.177 ^ u_mtau.u_counters.u_swap_gate.gate_clone_11/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+The netlist of stage 6 (831 clones) is equivalent to the RTL of 7a766ab (strict, register by
+register, copies of clock gates allowed). A first run from a checkout whose working files already held
+the restart control's new RTL ended inconclusive, with 1,289 registers without a partner, since its
+reference was the new RTL; the proof was then run from an export of the committed tree. The scan shift
+simulation passes on the routed netlist (16 chains).
+
+Setup loss
+~~~~~~~~~~
+
+The worst setup paths of each clock at ss, on the routed layouts with their own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 63bf52a
+     - 7a3222b
+     - second round
+   * - core_clk
+     - +1.082 (CORDIC stage 4 to 5)
+     - +0.778 (bank 1 scheduler to a history macro's address)
+     - +0.633 (ADC A decimator weight to product)
+   * - adc_a_clk
+     - +1.182 (``adc_a_data[11]`` to the FIFO)
+     - +0.576 (``adc_a_data[0]``)
+     - +0.569 (``adc_a_data[5]``)
+   * - adc_b_clk
+     - +1.110 (``adc_b_data[5]``)
+     - +0.531 (``adc_b_data[2]``)
+     - +0.599 (``adc_b_data[1]``)
+   * - pclk
+     - +6.992
+     - +6.868
+     - +6.985
+
+The ADC paths are the inputs, timed from the clock at the pin with 5.0 ns of maximum and 0 of minimum
+input delay. Hold at ff then needs the data later than the ADC tree's arrival there, and the repair pads
+each input with delay cells that take about 2.5 times as long at ss. In the first round the capture
+clock at ss moved by 0.09 ns (14.642 to 14.729) while the padded data came 0.67 ns later (12.696 to
+13.361, three delay cells and two ``clkdlybuf4s50`` against five and one). In the second round the
+ADC A capture clock is where it was on 63bf52a (1.915 ns after the edge, against 1.919), and the data
+still arrives 0.6 ns later. The ADC trees at ff moved by 0.01 to 0.07 ns in both rounds, so the loss at
+the ADC inputs is the hold repair's padding, whose steps of a delay cell (about 0.45 ns at ff, 1.2 ns
+at ss) follow small changes of the ff arrival, and not the clones or the tree at ss. In the core, the
+worst paths are skew: the second round's worst launches at 3.064 ns behind a clone and captures at
+2.644 ns, so 0.42 ns of skew works against it, 0.24 ns of which comes back as pessimism removal. The
+specification's limit of setup at ss is met by 0.57 ns.
+
+Second netlist
+~~~~~~~~~~~~~~
+
+The restart control's new registers (review cases C1 and C2, commit e469096) landed during the run, so
+build folder ``build/ct2`` was rebuilt from synthesis with the kept structure (``make BUILD=build/ct2
+backend-gds``, 2 min 45 s at six threads). The netlist has 7,134 registers and 186 clock gates, of
+which 125 are split into 949 clones. The core tree has 2,944 sinks above the gates (1,906 registers
+that no gate drives, 1,022 gates and clones, 16 macro clock pins), every register again six cells
+below the mux, and no gated register behind a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, own extraction)
+     - RTL of 7a766ab
+     - RTL of e469096
+   * - core insertion / skew at ss
+     - 3.179 / 0.319 ns
+     - 3.110 / 0.357 ns
+   * - core insertion / skew at tt
+     - 1.844 / 0.174 ns
+     - 1.807 / 0.198 ns
+   * - core insertion / skew at ff
+     - 1.288 / 0.122 ns
+     - 1.262 / 0.140 ns
+   * - ADC A, ADC B, APB insertion at ss
+     - 2.272, 2.430, 1.581 ns
+     - 2.196, 2.489, 1.534 ns
+   * - register clock pin slew at tt, worst
+     - 0.148 ns
+     - 0.151 ns (8 pins over 0.15 ns)
+   * - setup / hold WNS, worst scene
+     - +0.569 / +0.047 ns
+     - +0.679 / +0.106 ns
+   * - hold buffers
+     - 0.53%
+     - 0.47%
+   * - cell area
+     - 564,918 um2
+     - 583,713 um2
+
+Both netlists meet the block's aims for the core tree at ss and the specification at every corner,
+and ``make backend-checks`` passes on both. The second stage-6 netlist (949 clones) is equivalent to
+the RTL of e469096 under the same check. On the second netlist eight register clock pins behind the
+clones of the new record gates (``u_mtau.u_counters.g_record[1]``) read 0.1507 ns at tt, just over the
+sign-off's limit of 0.15 ns.
+
 Not checked
 -----------
 
-The sign-off's timing and clock checks were not run on this layout, so its clock-pin slew at tt
-(0.15 ns at register pins) and its latency figure are open. The setup slack fell by 0.55 ns, and the worst
-paths are now at the ADC FIFOs, whose gates were split too. Its cause was not traced. The structure was not
-run on the netlist with the restart control's new registers. Other aims of the builder were not
-tried, and the figures on estimated wires rest on one build each, so differences under 0.1 ns between
-them are within the builder's draw.
+The sign-off's timing and clock checks were not run on any of these layouts, so its clock-pin slew at
+tt and its latency figure are open. By our own extraction the worst register clock pin at tt takes
+0.148 ns on the first netlist and 0.151 ns on the second, so the clone size leaves no margin to that
+limit and may break it. Seven loads within 60 um, or a smaller span, would give some but was not
+built. The scan shift was simulated on the first netlist's routed layout only. The figures on estimated wires rest on one
+build each, so differences under 0.1 ns between them are within the builder's draw, and the core's
+0.021 ns under the block's aim on the first netlist is within it too. The hold repair's padding at the
+ADC inputs was not bounded by a change of the flow.

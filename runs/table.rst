@@ -152,3 +152,21 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router)
      - 548,709
+   * - :doc:`clock_tree_margin`, gates and clones held as leaves of the tree
+     - 8dfad88
+     - detailed route and fill; core tree 3.179 / 0.319 ns at ss, aim 3.2 ns met
+     - +0.569 (func, ss)
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - 564,918
+   * - :doc:`clock_tree_margin`, the same on the RTL of e469096
+     - 4cd9392
+     - detailed route and fill; core tree 3.110 / 0.357 ns at ss, aim 3.2 ns met
+     - +0.679 (func, ss)
+     - 0
+     - +0.106
+     - 0
+     - 0 (router)
+     - 583,713
