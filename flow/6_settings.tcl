@@ -25,12 +25,13 @@ set TRUNK_INSET 12.0
 # clock gates split into clones amid their loads, and the clock tree
 # A clone drives its loads without a buffer. The sign-off's limit of 0.15 ns on register clock pins at tt binds
 # before the SDC's 0.5 ns at ss: on estimated wires an sdlclkp_4 stage takes about 0.02 ns, plus 7.3 ps a load and
-# 0.5 ps an um of its cluster's half perimeter, with up to 0.045 ns more on odd clusters, so eight loads within
-# 60 um stay under 0.14 ns at tt. A clkbuf_16 leaf takes 20 loads within 80 um (about 95 fF) at about the same
+# 0.5 ps an um of its cluster's half perimeter, with up to 0.045 ns more on odd clusters. Clones of eight loads
+# within 60 um routed at up to 0.151 ns at tt on the netlist with the restart records, so the clones take six
+# loads within 50 um, about 0.025 ns less (two loads and 20 um of half perimeter). A clkbuf_16 leaf takes 20 loads within 80 um (about 95 fF) at about the same
 # slew at tt and at the tree's own aim at ss, so the leaf clusters of the other sinks are held to that.
 set GATE_CLONE_CLOCKS {core_clk adc_a_clk adc_b_clk pclk}
-set GATE_CLONE_LOADS 8
-set GATE_CLONE_SPAN 60.0
+set GATE_CLONE_LOADS 6
+set GATE_CLONE_SPAN 50.0
 set CLOCK_CLUSTER_SIZE 20
 set CLOCK_CLUSTER_DIAMETER 80.0
 set CLOCK_BUFFERS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
