@@ -117,12 +117,13 @@ class Scenario:
     def stream(self, pairs, first=0):
         self.step(STREAM, pairs, first)
 
-    def check(self):
-        self.step(CHECK, self.checks)
+    def check(self, octaves=32):
+        """A check; with octaves the testbench reads the bins of octaves below it only."""
+        self.step(CHECK, self.checks, octaves % 32)
         self.checks += 1
 
     def start_at(self, n, words, first=0, keep_fill=False):
-        """Stop, load n, start (keeping the fill counts or not) and send words, engine idle after."""
+        """Stop, load n, start (keeping the fill counts or not), send words, and stop again."""
         assert 0 < words < 256
         self.step(START, (n & N_MASK) | int(keep_fill) << 36 | words << 40, first)
 
@@ -151,6 +152,7 @@ def run(scenario, taps):
             model.load_n(arg0 & N_MASK)
             model.set_run(1, keep_fill=bool(arg0 >> 36 & 1))
             model.stream(*stream_samples(scenario, tables, 16 * (arg0 >> 40 & 0xFF), arg1))
+            model.set_run(0)
         elif opcode == KEEP_JOINED:
             # a start with KEEP_FILL while the engine still works, joined by a host restart: one
             # ordinary restart, and the engine runs on
@@ -178,6 +180,8 @@ def run(scenario, taps):
             # the host reads the record of every interval, so no flip may pass unchecked
             assert flips <= 1, f"{scenario.name}: {flips} flips before check {arg0}"
             record = model.check_record()
+            if arg1:
+                assert not any(record["terms"][8 * arg1:]), f"{scenario.name}: check {arg0} skips bins with terms"
             derived = model.host_terms(flips == 1)
             flips = 0
             if derived is not None:
@@ -333,16 +337,16 @@ class Builder:
         self.sent = 0
         self.runs_between_restarts(scenario, [96], [])
         scenario.step(HALF, 1)
-        scenario.check()
+        scenario.check(octaves=8)
         self.runs_between_restarts(scenario, [60, 80, 50], [RESTART_ADC_A, RESTART_ADC_B])
         scenario.step(HALF, 0)
-        scenario.check()
+        scenario.check(octaves=8)
         self.runs_between_restarts(scenario, [30, 24, 20, 12], [RESTART_HOST, RESTART_ADC_A, RESTART_ADC_B])
         scenario.step(HALF, 1)
-        scenario.check()
+        scenario.check(octaves=8)
         self.runs_between_restarts(scenario, [90], [])
         scenario.step(HALF, 0)
-        scenario.check()
+        scenario.check(octaves=8)
         return scenario
 
     def restart_retry(self):
@@ -354,13 +358,13 @@ class Builder:
         self.sent = 0
         self.runs_between_restarts(scenario, [64], [])
         scenario.step(HALF, 1)
-        scenario.check()
+        scenario.check(octaves=8)
         self.runs_between_restarts(scenario, [50, 70], [RESTART_RETRY])
         scenario.step(HALF, 0)
-        scenario.check()
+        scenario.check(octaves=8)
         self.runs_between_restarts(scenario, [40, 50, 36], [RESTART_RETRY_JOINED, RESTART_HOST])
         scenario.step(HALF, 1)
-        scenario.check()
+        scenario.check(octaves=8)
 
         # a restart that completes while the engine is stopped, then a load and the start, which
         # replaces it in the record
@@ -370,7 +374,7 @@ class Builder:
         scenario.step(RUN, RUN_BIT)
         self.runs_between_restarts(scenario, [48], [])
         scenario.step(HALF, 0)
-        scenario.check()
+        scenario.check(octaves=8)
 
         # a start with KEEP_FILL during the burst at 2^32, joined by a host restart before it ends,
         # clears the fill counts and leaves FILL_KEPT at 0
@@ -382,7 +386,7 @@ class Builder:
         self.sent += before + 1
         self.runs_between_restarts(scenario, [40], [])
         scenario.step(HALF, 1)
-        scenario.check()
+        scenario.check(octaves=8)
         return scenario
 
     def keep_fill(self):

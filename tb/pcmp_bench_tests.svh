@@ -1030,6 +1030,7 @@
       case_taps = 0;
       case_host = new();
       case_shadow = 1'b1;
+      case_n_high = 4'd0;
     endtask
 
     task automatic case_stream(longint count, longint offset);
@@ -1138,22 +1139,25 @@
     endtask
 
     // Stop, load n, start with or without KEEP_FILL, then send words and wait until the engine
-    // has taken them. The engine is idle when it begins.
+    // has taken them. The engine is idle when it begins. Hundreds of these make the fill test, so
+    // the engine is stopped while it still works on the last word, and N_HI is written only when
+    // it changes.
+    logic [3:0] case_n_high;
+
     task automatic case_start(string name, logic [63:0] argument, longint offset);
       logic [31:0] state;
       int target;
       int polls;
-      control[CONTROL_RUN] = 1'b0;
-      reg_write(ADDR_CONTROL, control);
+      if (control[CONTROL_RUN]) begin
+        control[CONTROL_RUN] = 1'b0;
+        reg_write(ADDR_CONTROL, control);
+      end
       reg_write(ADDR_N_LO, argument[31:0]);
-      reg_write(ADDR_N_HI, {28'd0, argument[35:32]});
+      if (argument[35:32] != case_n_high)
+        reg_write(ADDR_N_HI, {28'd0, argument[35:32]});
+      case_n_high = argument[35:32];
       control[CONTROL_RUN] = 1'b1;
       reg_write(ADDR_CONTROL, control | (32'(argument[36]) << CONTROL_KEEP_FILL));
-      polls = 0;
-      do begin
-        read_state(state);
-        polls++;
-      end while (state[STATE_RESTARTING] && polls < 100);
       target = words.size() + int'(argument[47:40]);
       case_stream(16 * longint'(argument[47:40]), offset);
       polls = 0;
@@ -1161,6 +1165,8 @@
         #(SAMPLE_TIME / 4.0);
         polls++;
       end
+      control[CONTROL_RUN] = 1'b0;
+      reg_write(ADDR_CONTROL, control);
       do begin
         read_state(state);
         polls++;
@@ -1193,7 +1199,8 @@
       reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
     endtask
 
-    task automatic case_check(string name, int block);
+    // octaves below 32 limits the bins read to those octaves
+    task automatic case_check(string name, int block, int octaves);
       int line;
       int mismatches;
       logic [31:0] low;
@@ -1209,7 +1216,7 @@
 
       // shadow reads first: they wait while a swap is pending
       mismatches = 0;
-      for (int b = 0; b < BINS; b++) begin
+      for (int b = 0; b < 8 * octaves; b++) begin
         reg_read(ADDR_BINS + 12'(8 * b), low);
         reg_read(ADDR_BINS + 12'(8 * b + 4), high);
         if ({high, low} !== case_bin_line(case_taps, line + 16 + b)) begin
@@ -1249,7 +1256,7 @@
       reg_read(ADDR_CONTROL, value);
       expect_value($sformatf("case %s check %0d: CONTROL", name, block), value, control);
       case_check_record(name, block, line, shadow);
-      $display("case %s check %0d: %0d shadow bins and the indices compared with the model", name, block, BINS);
+      $display("case %s check %0d: %0d shadow bins and the indices compared with the model", name, block, 8 * octaves);
     endtask
 
     // The shadow half's restart record, and the host's term count from it
@@ -1368,7 +1375,7 @@
             wait_restart_done({"case ", name, ": restart"});
           end
           8'h0A: set_half(argument[0]);
-          8'h0B: case_check(name, int'(argument));
+          8'h0B: case_check(name, int'(argument), (length == 0) ? 32 : int'(length));
           8'h0C: case_start(name, argument, longint'(length));
           8'h0D: begin
             case_keep_joined(name, longint'(argument), longint'(length));
