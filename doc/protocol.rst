@@ -51,12 +51,13 @@ error, and the model checks this at every receiver.
        bit per half, a waiting host read and its wait count
      - takes samples, writes bins, reports its last old-half write, answers host reads
    * - register block
-     - wanted half, host view, pending, reports received, restart flag per half, one host read
-       in progress
+     - wanted half, host view, pending, reports received, restart flag and number of restarts
+       per half, a sample taken since the last restart, one host read in progress
      - takes host requests, holds them while pending, passes shadow reads to a bank
    * - restart control
-     - draining
-     - starts on an ADC reset, completes when the queue and both banks are empty
+     - draining, and whether the restart keeps the fill counts
+     - starts on an ADC reset or on a start that keeps the fill counts, which a later ADC reset
+       joins, and completes when the queue and both banks are empty
    * - host
      - one request at a time
      - writes the wanted half (0 or 1), reads the shadow bin of either bank
@@ -67,9 +68,15 @@ counts n modulo 4, which gives every burst pattern of the design in miniature. E
 one step into one bin per bank and half. A bin counts the steps that add to it, saturating at 2.
 A step adds when the octave's fill count before it is at least 1, which stands for ``f >= 2m``.
 
+Each half keeps the number of restarts that completed while it was active, stopping at 2, which
+stands for the specification's 15. A restart with no sample taken since the last one replaces it and
+leaves the number as it is. A start that keeps the fill counts begins a restart like an ADC reset,
+and it stands for the stop and the start of the engine. An ADC reset that comes while it drains
+joins it, and the restart then clears the fill counts after all.
+
 A reference written from the specification runs alongside. It knows the half that was active when
 each sample was queued, the fill count that each step should see, the sum that each shadow bin must
-hold after a swap, and whether a restart fell in each interval.
+hold after a swap, whether a restart fell in each interval, and each interval's number of restarts.
 
 Checks
 ~~~~~~
@@ -89,6 +96,8 @@ Checks
      - assertion at each read
    * - the restart flag belongs to the shadow interval
      - assertion at each read
+   * - the restart record belongs to the shadow interval
+     - assertion at each read (the number of the half that the host reads)
    * - a change of half waits until the last one is complete
      - assertion when a boundary is placed
    * - the host view is the shadow half
@@ -117,12 +126,16 @@ the source offers a sample only while the queue has room, and the queue depth ag
 burst is left to the reference model's cycle count. The queue has 2 entries instead of 16, and a bank
 has at most 2 updates in flight. The history macros and their port conflicts are left out, but the
 banks step independently in any order, which covers every pattern of stalls. The APB bridge, its
-clock crossing, ``presetn`` and the core reset are left out. The host's restart write, an engine
-start after a stop and a load of n take the same path as an ADC reset and are not modeled apart. The
-swap when the engine is idle takes the same path as any other, with an empty queue in front of the
-boundary. The swap and restart indices and the 64-bit count are left out. The liveness property is
-checked at a smaller size (bins saturating at 1, one update in flight), because its pass takes far
-longer than the search.
+clock crossing, ``presetn`` and the core reset are left out. The host's restart write, an ordinary
+engine start after a stop and a load of n take the same path as an ADC reset and are not modeled
+apart. The swap when the engine is idle takes the same path as any other, with an empty queue in
+front of the boundary. The swap and restart indices, the first and last restart of each record and
+the 64-bit count are left out, and ``STATE.FILL_KEPT`` with them. The liveness property is checked
+at a smaller size (bins saturating at 1, one update in flight), because its pass takes far longer
+than the search. The restart records are checked with bins saturating at 1 (``messages_records``),
+because with bins to 2 the search runs past five minutes. The full-size run and the liveness runs
+leave the records out (``RECORDS`` false), and the liveness runs the start that keeps the fill counts
+as well (``KEPT_STARTS`` false), since neither changes when a sample or a request completes.
 
 The bank pipeline model
 -----------------------
@@ -199,8 +212,8 @@ the bank's own testbench.
 Results
 -------
 
-Measured on the development machine with Rumur 2025.02.02, four threads for design runs and one for
-fault runs.
+Measured on the development machine with Rumur 2025.02.02, three threads for design runs and one for
+fault runs, after the restart records and the start that keeps the fill counts were added.
 
 .. list-table::
    :header-rows: 1
@@ -211,29 +224,34 @@ fault runs.
      - states
      - time (s)
    * - ``messages``
-     - bins to 2, 2 in flight
+     - bins to 2, 2 in flight, no records
      - no error
-     - 16,061,722
-     - 52
+     - 24,235,228
+     - 116
+   * - ``messages_records``
+     - bins to 1, 2 in flight, with records
+     - no error
+     - 24,213,516
+     - 124
    * - ``messages_progress``
      - bins to 1, 1 in flight, liveness
      - no error
      - 2,198,296
-     - 40
+     - 46
    * - ``bank_pipeline``
      - single-stage add, 3 addresses
      - no error
      - 4,492,107
-     - 58
+     - 82
    * - ``bank_pipeline_split``
      - split add with the flag, 2 addresses
      - no error
      - 894,340
-     - 8
+     - 10
 
-The 24 fault runs each report their error, in under 3 s except ``clear_on_next_sample`` (6 s),
-``clear_after_issue`` (19 s) and ``report_dropped`` (150 s, most of it the liveness pass). A full
-``make model`` takes about 7.5 minutes.
+The 27 fault runs each report their error, in under 3 s except ``clear_on_next_sample`` (23 s),
+``clear_after_issue`` (20 s) and ``report_dropped`` (147 s, most of it the liveness pass). A full
+``make model`` takes about 12 minutes.
 
 Rules for the specification
 ---------------------------
@@ -289,6 +307,15 @@ a fault run that shows what happens otherwise.
 16. A shadow bin whose valid bit is clear reads as zero without using the macro data.
 17. Should the add ever be split, forwarding must cover four older updates and carry the saturated
     flag (``split_add_three_deep``, ``split_add_unflagged``).
+18. A restart counts in the record of the half that is active when it completes. A half's number is
+    cleared when its boundary is placed, not when the view flips, because a restart can complete
+    while the swap is pending (``record_cleared_at_flip``).
+19. A restart that completes with no sample taken since the last restart replaces it and does not
+    count, unless the active half's number is zero. One flag, set by each sample taken and cleared
+    at each completion, decides it (``restart_without_sample_counts``).
+20. A start keeps the fill counts only when no other trigger joins its restart. The restart control
+    keeps the choice from the start to the completion, and any trigger that joins clears it
+    (``keep_after_join``).
 
 Counterexamples and their tests
 -------------------------------
@@ -372,6 +399,26 @@ in the top-level testbench and compare every shadow bin and index with the refer
      - a report that comes before the other bank has passed is lost, and the swap never completes
      - Swap with the banks finishing their old half in either order and in the same cycle (after a
        sample with odd n, with n = 2 mod 4, and at the burst). ``PENDING`` must clear every time.
+   * - ``record_cleared_at_flip``
+     - engine
+     - an ADC reset begins a restart, the host changes half, the restart completes while the swap is
+       pending, and the flip clears the record of the half that it counted in
+     - With an ADC domain in reset, write ``HALF`` and let the domain leave reset in the next core
+       cycle. After the next change of half the record must show that restart. In the same cycle as
+       the write, the restart must count in the old half instead (engine unit testbench,
+       ``records``).
+   * - ``restart_without_sample_counts``
+     - engine
+     - two restarts with no sample between them, and the record shows two
+     - Stop the engine, reset an ADC domain, load n and start. The record must gain one restart, at
+       the loaded n (engine unit testbench, ``records``, and the top-level case ``restart_retry``).
+   * - ``keep_after_join``
+     - engine
+     - a start that keeps the fill counts, joined by an ADC reset, keeps them, and a step adds with
+       history from before the restart
+     - Start with ``KEEP_FILL`` while an ADC domain is in reset. The fill counts must be cleared,
+       so the first ``2m`` updates of every octave add nothing (engine unit testbench,
+       ``keep_fill``).
    * - ``report_twice``, ``boundary_not_moved``, ``read_slot_freed_early``
      - engine
      - a second report, a bank taking a sample of the other half, read data with no read open

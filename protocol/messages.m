@@ -5,6 +5,8 @@
 const
   FAULT: 0;
   PROGRESS: false;
+  RECORDS: true;
+  KEPT_STARTS: true;
 
   QUEUE_DEPTH: 2;
   FLIGHT_DEPTH: 2;
@@ -12,6 +14,7 @@ const
   SUM_MAX: 2;
   FILL_MAX: 1;
   FILL_NEED: 1;
+  NUMBER_MAX: 2;
 
 type
   half_t: 0..1;
@@ -26,6 +29,7 @@ type
   flight_count_t: 0..FLIGHT_DEPTH;
   flight_position_t: 0..FLIGHT_DEPTH - 1;
   wait_t: 0..WAIT_LIMIT + 1;
+  number_t: 0..NUMBER_MAX;
   choice_t: 0..3;
 
   sample_t: record
@@ -54,6 +58,7 @@ type
     data: boolean;
     sum: sum_t;
     flag: boolean;
+    number: number_t;
   end;
 
 var
@@ -84,7 +89,10 @@ var
   boundary_at: count_t;
   reported: array [bank_t] of boolean;
   draining: boolean;
+  keep: boolean;
   restart_flag: array [half_t] of boolean;
+  number: array [half_t] of number_t;
+  sampled: boolean;
   reading: boolean;
   read_bank: bank_t;
 
@@ -99,6 +107,9 @@ var
   spec_fill: array [octave_t] of fill_t;
   spec_sum: array [bank_t] of array [half_t] of sum_t;
   spec_flag: array [half_t] of boolean;
+  spec_keep: boolean;
+  spec_number: array [half_t] of number_t;
+  spec_sampled: boolean;
 
 -- Sample n updates octaves 0 to tz(n), all three when n is 0. The even bank
 -- holds octaves 0 and 2, the odd bank octave 1.
@@ -116,6 +127,14 @@ begin
     return SUM_MAX;
   end;
   return sum + 1;
+end;
+
+function number_one(count: number_t): number_t;
+begin
+  if count = NUMBER_MAX then
+    return NUMBER_MAX;
+  end;
+  return count + 1;
 end;
 
 function count_one(count: fill_t): fill_t;
@@ -178,6 +197,9 @@ begin
   else
     restart_flag[half] := draining;
   end;
+  if FAULT != 17 then
+    number[half] := 0;
+  end;
 end;
 
 procedure clear_half(bank: bank_t; half: half_t);
@@ -217,6 +239,8 @@ begin
   pending := false;
   undefine boundary_at;
   draining := false;
+  undefine keep;
+  sampled := false;
   reading := false;
   undefine read_bank;
   undefine host_request;
@@ -224,9 +248,13 @@ begin
   undefine host_asked;
   spec_active := 0;
   spec_index := 0;
+  undefine spec_keep;
+  spec_sampled := false;
   for half: half_t do
     restart_flag[half] := false;
     spec_flag[half] := false;
+    number[half] := 0;
+    spec_number[half] := 0;
   end;
 end;
 
@@ -262,6 +290,10 @@ begin
   queued := queued + 1;
   index := (index + 1) % 4;
   spec_index := (spec_index + 1) % 4;
+  if RECORDS then
+    sampled := true;
+    spec_sampled := true;
+  end;
 end;
 
 rule "adc reset starts a restart"
@@ -269,10 +301,36 @@ rule "adc reset starts a restart"
 ==>
 begin
   draining := true;
+  keep := false;
+  spec_keep := false;
   if FAULT != 8 then
     restart_flag[wanted] := true;
   end;
   spec_flag[spec_active] := true;
+end;
+
+-- A test start with KEEP_FILL stands for a stop and a start of the engine.
+rule "host starts the engine keeping the fill counts"
+  KEPT_STARTS & !draining
+==>
+begin
+  draining := true;
+  keep := true;
+  spec_keep := true;
+  if FAULT != 8 then
+    restart_flag[wanted] := true;
+  end;
+  spec_flag[spec_active] := true;
+end;
+
+rule "adc reset joins the restart"
+  draining & spec_keep
+==>
+begin
+  if FAULT != 18 then
+    keep := false;
+  end;
+  spec_keep := false;
 end;
 
 rule "restart completes"
@@ -282,17 +340,35 @@ begin
   assert queued = 0 & flights[0] = 0 & flights[1] = 0
     "a restart waits for an empty queue and empty banks";
   for octave: octave_t do
-    if FAULT != 12 then
+    if FAULT != 12 & !keep then
       fill[octave] := 0;
     end;
-    spec_fill[octave] := 0;
+    if !spec_keep then
+      spec_fill[octave] := 0;
+    end;
   end;
   if FAULT = 11 then
     index := 0;
   end;
   restart_flag[wanted] := true;
   spec_flag[spec_active] := true;
+
+  -- The record of the half that is active at step 3. A restart with no
+  -- sample since the last one replaces it and does not count.
+  if RECORDS then
+    if FAULT = 19 | sampled | number[wanted] = 0 then
+      number[wanted] := number_one(number[wanted]);
+    end;
+    sampled := false;
+    if spec_sampled | spec_number[spec_active] = 0 then
+      spec_number[spec_active] := number_one(spec_number[spec_active]);
+    end;
+    spec_sampled := false;
+  end;
+
   draining := false;
+  undefine keep;
+  undefine spec_keep;
 end;
 
 -- bank pipelines
@@ -446,6 +522,9 @@ ruleset bank: bank_t do
         "the host view flips only after the last old-half write";
       pending := false;
       view := 1 - wanted;
+      if FAULT = 17 then
+        number[wanted] := 0;
+      end;
       undefine boundary_at;
       for other: bank_t do
         boundary[other] := NoBoundary;
@@ -464,6 +543,7 @@ ruleset bank: bank_t do
     host_response.data := true;
     host_response.sum := read_data[bank];
     host_response.flag := restart_flag[view];
+    host_response.number := number[view];
     undefine read_data[bank];
     reading := false;
     undefine read_bank;
@@ -491,10 +571,12 @@ begin
         spec_sum[bank][spec_active] := 0;
       end;
       spec_flag[spec_active] := draining;
+      spec_number[spec_active] := 0;
     end;
     host_response.data := false;
     undefine host_response.sum;
     undefine host_response.flag;
+    undefine host_response.number;
   else
     read_request[host_request.bank] := view;
     reading := FAULT != 16;
@@ -534,6 +616,8 @@ begin
       "a shadow read returns the whole last interval";
     assert host_response.flag = spec_flag[1 - spec_active]
       "the restart flag belongs to the shadow interval";
+    assert host_response.number = spec_number[1 - spec_active]
+      "the restart record belongs to the shadow interval";
   end;
   undefine host_response;
   undefine host_asked;
