@@ -129,10 +129,13 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        them, read for the shadow half from the flip on (``RESTARTS``, ``FIRST_RESTART_*``,
        ``LAST_RESTART_*``). Term counts are exact with up to two restarts in an interval, and a
        number of 3 or more tells the host that they are not. The specification gives the rule and
-       works bin (27, 15) through (74 terms). About 410 registers and 900 cells more.
+       works bin (27, 15) through (74 terms). About 410 registers and 900 cells more (413 and 866
+       in synthesis).
      - bench run ``scenario`` (``two_resets``, ``restart_retry``: records and the host's term
        count against the model); the record in every index check of ``resets`` and
-       ``adc_reset_burst``; model test ``test_restart_records`` (the example by enumeration)
+       ``adc_reset_burst``; model test ``test_restart_records`` (the example by enumeration);
+       engine unit testbench (``records``: a restart that ends while a swap is pending, and one in
+       the cycle of the boundary); protocol model run ``messages_records``
    * - C2
      - Every start of the engine clears the fill counts, so no bench run within its time reaches a
        term in the octaves from 11 up, and a wrong history slot there passes the top-level runs.
@@ -144,7 +147,9 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        every octave, and each further one adds a term to all 256 bins. The reference model keeps
        the same rule.
      - bench run ``scenario`` (``keep_fill``: all 256 bins in both halves); engine unit testbench
-       (``tests/units/mtau_engine_tb.sv``) for the positions of j that the kept starts do not reach
+       (``tests/units/mtau_engine_tb.sv``) for the positions of j that the kept starts do not reach,
+       and its ``keep_fill`` scenario for a kept start that an ADC reset joins; protocol model fault
+       run ``keep_after_join``
    * - C3
      - The restart flag's rule read in two ways; a swap while an ADC is still in reset could leave
        the new half unflagged.
@@ -200,7 +205,8 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        power-up case and a stop, ADC reset and start are worked through there, and both leave one
        restart in the record.
      - bench run ``scenario`` (``restart_retry``: a stop, ADC reset, load and start, and a repeated
-       write; ``two_resets``: the first interval); model test ``test_restart_records``
+       write; ``two_resets``: the first interval); model test ``test_restart_records``; engine unit
+       testbench (``records``); protocol model fault run ``restart_without_sample_counts``
    * - C10
      - A ``CONTROL.RESTART`` whose response is lost to ``presetn`` can be retried only after 160 ns
        and an idle bridge. With the queue empty and both ADCs running the restart has completed by

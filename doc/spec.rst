@@ -664,5 +664,22 @@ The RTL is frozen at commit 7a766ab, after the first full pass to a routed layou
 run. The outline and utilization of :doc:`floorplan` are fixed with it. The last change before the
 freeze declared the sample queue's entries as a packed array, so that the sign-off's RTL reader
 finds registers there and no memory. A later change to ``rtl/`` needs a reason from a sign-off or
-layout report, a review finding or a failing test, and is listed here with that reason. None has
-been made since.
+layout report, a review finding or a failing test, and is listed here with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - e469096
+     - Restart records per half (``RESTARTS``, ``FIRST_RESTART_*``, ``LAST_RESTART_*``) with the
+       fold of a restart that follows no sample, ``CONTROL.KEEP_FILL`` and ``STATE.FILL_KEPT``, and
+       ``STATUS`` bit 6. The first and the last restart of each half are four clock-gated groups of
+       100 registers, beside the existing groups of ``RESTART_*`` and ``SWAP_*``. Synthesis gives
+       38,293 cells and 7,134 registers, against 37,427 and 6,721 at the freeze.
+     - Design review C1 and C2, and C9, C10 and C12 of the reading that followed them.
+
+The cell counts are those of the synthesized netlist alone. The layout of the freeze has not been
+rebuilt with this change, so the sizes, floorplan figures and sign-off results above still describe
+7a766ab.
