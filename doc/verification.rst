@@ -192,19 +192,25 @@ counts. Each is a case of its own, from its own power-on, in one of the scenario
        before it. In the last one the fill window of octave 0 straddles the flip, and the record
        shows the old indices, which the swap leaves alone.
    * - ``restart_retry``
-     - ``STATUS`` bit 6 is cleared and ``CONTROL.RESTART`` written. ``presetn`` takes the response
-       away one pclk cycle before ``pready``, when the acknowledge is already in the synchronizer,
-       so the write has been carried out, and ``STATUS`` bit 6 or ``STATE`` bit 2 must show it. The
-       write is repeated at once, which makes a second restart with no sample between, and the
-       record must count one. The same with ADC B held in reset joins both writes to its restart
-       (``STATE`` bit 2 set and ``STATUS`` bit 6 still clear after the first). Last, a stop, an ADC
-       A reset, a load of n and a start leave one restart, at the start's n.
+     - Ones written to ``STATUS`` bits 5 to 0 must leave bit 6 set. Bit 6 is then cleared and
+       ``CONTROL.RESTART`` written. ``presetn`` takes the response away one pclk cycle before
+       ``pready``, when the acknowledge is already in the synchronizer, so the write has been
+       carried out, and ``STATUS`` bit 6 or ``STATE`` bit 2 must show it. The write is repeated at
+       once, which makes a second restart with no sample between, and the record must count one.
+       The same with ADC B held in reset joins both writes to its restart (``STATE`` bit 2 set and
+       ``STATUS`` bit 6 still clear after the first). A stop, an ADC A reset, a load of n and a
+       start leave one restart, at the start's n. Last, the engine is stopped and started with
+       ``KEEP_FILL`` while it works through the burst at 2^32, and a host restart joins that start's
+       restart: the fill counts are cleared and ``FILL_KEPT`` stays 0.
    * - ``keep_fill``
      - 200 ordinary starts (262 samples) write every history slot that the later differences
        read, then 36 starts that keep the fill counts, each at n = h * 2^31 with one word: 32 in
        half 0, two in half 1, then one in each half after the swap that cleared it. Every one of
        the four checks finds all 256 bins non-zero, so the valid bits of every octave are seen set
        in both halves, and the last two show each half's old sums gone.
+
+The checks of ``two_resets`` and ``restart_retry`` read the bins of octaves 0 to 7, since the model
+has no term above them (the generator checks this), and the host's count still covers all 256 bins.
 
 The specification's fill test takes two samples a kept start (n = h * 2^31 - 1 and h * 2^31). One
 sample does the same for octaves 1 to 31, keeps octave 0 in step with them, and leaves 522 slots
@@ -253,9 +259,26 @@ was not kept:
    * - the bench's host count skips 2m - 1 updates, not 2m
      - ``two_resets``, ``restart_retry``
      - check 0: the host's count one above the model's in 21 and 17 bins
+   * - ``FILL_KEPT`` set while a kept start's restart is in progress, not at its end (mutant 0 of
+       the draw on the RTL of e469096, which survived before the last step of ``restart_retry``)
+     - ``restart_retry``
+     - check 4: ``FILL_KEPT`` 1, and the host's count called inexact
+   * - a joining trigger leaves the kept start's fill counts alone
+     - ``restart_retry``
+     - check 4: bins 0 to 4 differ from the model
+   * - any write of ``STATUS`` clears bit 6 (mutant 28 of that draw, which survived before the
+       first step of ``restart_retry``)
+     - ``restart_retry``
+     - bit 6 reads 0 after ones were written to bits 5 to 0
 
 The first two record faults also failed ``resets``, ``adc_reset_burst``, ``big_difference`` and
 ``backpressure`` through their index checks.
+
+On the RTL of e469096 the sign-off's bench check passed all 12 runs in 31 s together
+(``build/t2/signoff-mut2``, with the machine nearly idle; the same runs took 37 to 45 s while other
+jobs shared it). Its gate-level check passed all 24 runs on the synthesized netlist and on the
+routed netlist of that RTL, from three random starts and from all ones (``build/t2/signoff-gates``),
+so ``keep_fill`` holds with the macros' random content there too.
 
 Assertions at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,9 +524,10 @@ Not covered
   test), 32,769 for octave 11 and 2^32 + 1 for octave 28. The positions of j that the kept starts
   do not reach are listed under Restart records and the fill test. The slot arithmetic of every
   octave across 2^32, 2^35 and the wrap is covered by the reference model's own tests.
-- A start with ``KEEP_FILL`` that joins a restart in progress, and a second ADC reset before the
-  first start after power-up, are not run. Writes of ones to the unused bits of ``CONTROL`` are not
-  checked; their read value of 0 is.
+- A start with ``KEEP_FILL`` that joins a restart already in progress (rather than one that a
+  later trigger joins), and a second ADC reset before the first start after power-up, are not
+  run. Writes of ones to the unused bits of ``CONTROL`` are not checked, but their read value of 0
+  is.
 - Saturation of a bin (2^64 - 1) and the banks' saturation bits need about 100,000 words
   (``tests/cases/saturation``, about 20 ms of simulated time), too long for the sign-off's budget.
 - Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
@@ -515,11 +539,16 @@ Not covered
   this only where the search finds the first pair of the new run.
 - ``tests/cases/saturation`` is not among the runs (see above), and no run loads two swaps between
   reads of ``SWAP_COUNT`` except ``swap_burst``, which searches the first boundary.
-- The sign-off's mutant check caught 27 of the 30 mutants of its draw over all modules and 19 of
-  the 20 in control logic. The survivors lie where no run reaches within the bench's time: the set
-  of the valid bits of octave 21 in half 0, whose first term needs 16 x 2^21 + 1 samples (6.7 s of
-  simulated time), the clear of those of octave 20 in half 0, and the full test of the sample queue
-  and its drop event, which no port stimulus reaches (see Sample queue depth).
+- The sign-off's mutant check at RTL freeze caught 27 of the 30 mutants of its draw over all
+  modules and 19 of the 20 in control logic. Two of its survivors, the set of the valid bits of
+  octave 21 in half 0 and the clear of those of octave 20 in half 0, are now caught by
+  ``keep_fill``. On the RTL of e469096, whose new lines move the draw by one place, the check with
+  the present bench (``signoff run --only lock,design,bench,mutants``, ``build/t2/signoff-mut2``)
+  caught 29 of 30 over all modules and 20 of 20 in control logic, after the two survivors of its
+  first pass (``FILL_KEPT`` set during a kept start's restart, and a write of ``STATUS`` clearing
+  bit 6) got the last steps of ``restart_retry``. The one that remains is the odd bank's full test
+  in the sample queue (number 11), which no port stimulus reaches (see Sample queue depth). The
+  drop event (survivor 30 at freeze) is no longer in the draw.
 - ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
   covered by the scan shift check below.
 
