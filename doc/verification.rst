@@ -525,9 +525,9 @@ Not covered
   do not reach are listed under Restart records and the fill test. The slot arithmetic of every
   octave across 2^32, 2^35 and the wrap is covered by the reference model's own tests.
 - A start with ``KEEP_FILL`` that joins a restart already in progress (rather than one that a
-  later trigger joins), and a second ADC reset before the first start after power-up, are not
-  run. Writes of ones to the unused bits of ``CONTROL`` are not checked, but their read value of 0
-  is.
+  later trigger joins) is run only by the engine's unit testbench, and a second ADC reset before
+  the first start after power-up by none. Writes of ones to the unused bits of ``CONTROL`` are not
+  checked, but their read value of 0 is.
 - Saturation of a bin (2^64 - 1) and the banks' saturation bits need about 100,000 words
   (``tests/cases/saturation``, about 20 ms of simulated time), too long for the sign-off's budget.
 - Two updates of one bin closer than eight cycles apart do not occur at the ports (every octave
