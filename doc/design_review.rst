@@ -108,7 +108,8 @@ it. The runs are named as in :doc:`verification`.
 
 A review of the changed specification (the fixes above, the one-stage add and the queue-drop
 restart) added the cases C1 to C7. Working the fixes of C1 and C2 through the specification added
-C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
+C8, and a reading of the changed specification for C1 and C2 added C9 to C13. The RTL change for
+C1 and C2 added C14.
 
 .. list-table::
    :header-rows: 1
@@ -266,6 +267,15 @@ C8, and a reading of the changed specification for C1 and C2 added C9 to C13.
        ``SWAP_COUNT`` alone at a swap, ``RESTART_N``, ``RESTART_COUNT`` and the active half's record
        at a restart.
      - bench run ``scenario`` (``two_resets``, an interval with no restart)
+   * - C14
+     - ``STATUS`` bit 6 is set by every restart's step 3, engine restarts alone included. If an
+       engine restart completes between the host's clear and its check after a lost
+       ``CONTROL.RESTART``, the host takes its data path restart as done, and the FIFOs and the data
+       path are not restarted.
+     - minor
+     - The interface now says that the host starts no engine between the clear and its check. The
+       other engine restart, after a queue drop, is ruled out by the sample queue's bound.
+     - none (a property of the host's procedure); the queue bound in :doc:`verification`
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC

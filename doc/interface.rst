@@ -294,7 +294,10 @@ changed.
 clears the bit before the write. If the response is lost (to ``presetn``), it reads ``STATUS`` and
 ``STATE`` once the bridge is idle again, and writes ``RESTART`` again only when neither ``STATUS``
 bit 6 nor ``STATE`` bit 2 is set. Either bit shows a restart that has completed since the clear or
-is in progress, whatever triggered it, so a retry would only add a second restart.
+is in progress, whatever triggered it, so a retry would only add a second restart. Note that an
+engine restart alone sets the bit too, and it restarts neither the data path nor the FIFOs. The host
+therefore starts no engine between the clear and its check. The other engine restart, after a
+sample queue drop, cannot occur at the data path's rate (see :doc:`verification`, Sample queue depth).
 
 ``RESTARTS``, ``FIRST_RESTART_*`` and ``LAST_RESTART_*`` show the restart record of the half named
 by ``HALF.SHADOW`` and change with it at the flip. A half's record changes only while that half is
