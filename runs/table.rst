@@ -170,3 +170,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router)
      - 583,713
+   * - :doc:`signoff_closure`, with ``--record``
+     - fab705a (RTL e469096)
+     - routed, filled, GDS, whole sign-off: SIGNOFF PASS
+     - +0.843 (func, ss)
+     - 0
+     - +0.106 (func, ff)
+     - 0
+     - 0
+     - 575,646
