@@ -10,15 +10,15 @@ core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner.
 
 ![Routed layout of pcmp](doc/layout.png)
 
-The picture is the routed and filled layout of commit 63bf52a: the history macros along the north
+The picture is the routed and filled layout of commit fab705a: the history macros along the north
 edge, turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right.
 
 ## Targets and results
 
-The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 63bf52a
-(RTL frozen at 7a766ab) printed `SIGNOFF PASS pcmp: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`. The figures come from that run and from the project's own checks in the
-same `make signoff` (`runs/signoff_freeze.rst`, `runs/signoff.csv`). There is one level, so the flat
+The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the layout of commit fab705a
+(RTL of e469096) printed `SIGNOFF PASS pcmp: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`. The figures come from that run and from the project's own checks in the same
+`make signoff` (`runs/signoff_closure.rst`, `runs/signoff.csv`). There is one level, so the flat
 timing is the block's own. Figures through the SRAM macros rest on their typical-only Liberty and are
 estimates.
 
@@ -26,57 +26,68 @@ estimates.
 |---|---|---|---|
 | throughput, sustained workload | 100%, no FIFO overflow | `throughput_pct` 100, `fifo_overflows` 0 | met |
 | bins against the reference model | exact | all 256 bins equal after each swap | met |
-| bench runs on RTL and netlists | all pass | 12 of 12 on RTL (22 s), 24 of 24 at gate level | met |
-| coverage | 90% lines and branches | 99.2% lines, 98.8% branches | met |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | met |
-| setup, all clocks at ss_100C_1v60, 5% OCV | no negative slack | +1.147 ns (func), +8.394 ns (shift) | met |
-| hold at ss, tt and ff, both modes | no negative slack | worst +0.086 ns (removal, func, ff) | met |
-| hold buffers | under 8% of cell area | 0.53% (2,840 um2) | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.441 ns, 0.320 ns at ss | met, 0.06 ns to spare |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.427 ns, 0.097 ns (ADC B at ss) | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.402 ns at ss | met |
-| static IR drop | 3% per rail or less | 0.85% VDD, 0.80% VSS (estimate, 6 mW per macro) | met |
+| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | met |
+| coverage | 90% lines and branches | 99.2% lines, 98.9% branches | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one more proved equivalent), 20 of 20 | met |
+| setup, all clocks at ss_100C_1v60, 5% OCV | no negative slack | +0.843 ns (func), +6.540 ns (shift) | met |
+| hold at ss, tt and ff, both modes | no negative slack | worst +0.106 ns (func and shift, ff) | met |
+| hold buffers | under 8% of cell area | 0.47% (2,711 um2) | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.193 ns, 0.317 ns at ss, from one build | met, with the block's own 0.3 ns margin |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.520 ns, 0.170 ns (ADC B at ss) | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.322 ns at ss | met |
+| static IR drop | 3% per rail or less | 0.86% VDD, 0.82% VSS (estimate, 6 mW per macro) | met |
 | routing, antennas, LVS, DRC | clean | 0 router violations, antennas, LVS and DRC pass | met |
-| RTL against the final netlist | proved | passes; 832 of 20,742 points rest on random cycles | met |
-| cells | about 37,000 | 36,980 logic cells at `TAPS_PER_BRANCH` = 3 | met |
-| utilization at the start | 46% | 46.02% (49.96% routed, taps and fill aside) | met |
-| power on the workload | reported | 110.1 mW (estimate) | |
+| RTL against the final netlist | proved | passes; 832 of 21,981 points rest on random cycles | met |
+| cells | about 37,000 | 37,777 logic cells at `TAPS_PER_BRANCH` = 3 | met |
+| utilization at the start | 46% | 46.37% (50.90% routed, taps and fill aside) | met |
+| outline | frozen at RTL freeze | die 2,692.38 x 1,691.84 um | met |
+| power on the workload | reported | 115.3 mW (estimate) | |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 7a766ab (see the specification's last section). A later change
-to `rtl/` needs a reason from a report, a review finding or a failing test.
+RTL freeze was declared at commit 7a766ab. The one change since, for review cases C1 and C2, is
+listed with its reason in the specification's RTL freeze section (commit e469096).
 
 Closed: the specification, interface and review table (`doc/`), the protocol models of the engine's
-update ordering (`make model`), the bit-exact reference model, the RTL at full size, the testbench,
-both modes' constraints, synthesis, the floorplan with its keep-out, macro rows, pins and grid, scan
-in 16 balanced chains, placement, clock trees, routing, fill and GDS, the hand-off views (`make
-views`: abstract LEF with the keep-out open, a timing model and SPEF per corner, netlist, pin order
-and both SDCs), and the project's own checks (floorplan and scan targets, tree insertion and skew,
-clock network slew, hold-buffer share, cell count and utilization, scan shift through every chain,
-four-state reset check, hand-off views).
+update ordering and restart records (`make model`), the bit-exact reference model, the RTL at full
+size, the testbench, both modes' constraints, synthesis, the floorplan with its keep-out, macro rows,
+pins and grid, scan in 16 balanced chains, placement, clock trees built once with the clock gates
+split into clones amid their registers, routing, fill and GDS, the hold report by class
+(`runs/hold_closure.rst`), the hand-off views (`make views`: abstract LEF with the keep-out open,
+stand-alone SDC of each mode and corner, a timing model of each mode and corner, SPEF per corner,
+netlist and pin order, with a trial of two instances in a parent, see `doc/integration.rst`), and
+the project's own checks (floorplan and scan targets, tree insertion and skew, clock network slew,
+hold-buffer share, hold by class, cell count and utilization, scan shift through every chain,
+four-state reset check and four-state run of the bench, hand-off views). Review case C1 (two
+restarts in one interval) is fixed by a restart record for each half, and C2 (no top-level run
+reached the high octaves) by a test start that keeps the fill counts, with which the bench reaches
+terms in all 32 octaves.
 
 Open:
-- the review cases C1 (two restarts in one interval give wrong term counts), C2 (no top-level run
-  reaches the octaves from about 11 up) and C7 (an uncounted gap in the east stream after a restart)
-  of `doc/design_review.rst`;
-- mutant survivors: the sample queue's full test and drop count, which no run can fill, and the
-  valid bits of octaves 20 and 21 (`doc/verification.rst`);
-- the core tree's margin of 0.06 ns at ss, which moves by more than that between layouts;
-- the hand-off views were checked on the signed-off layout, but no parent design has used them yet.
+- review case C7 of `doc/design_review.rst` (an uncounted gap in the east stream after a restart);
+- one mutant survivor, the odd bank's full test in the sample queue, which no stimulus at the ports
+  reaches (`doc/verification.rst`, Sample queue depth);
+- the history slots of octaves 11 to 30 at other positions than those of the keep-fill test are
+  checked by the engine's unit testbench alone;
+- the timing models fold the clock latency into their arcs, so a parent's bound with
+  `-ignore_clock_latency` on a block path differs by about 3 ns (`doc/integration.rst`); the SPEF
+  files of the three corners share one RC model; no parent has been routed against the views;
+- the release run from a clean clone has not been made.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverage and the mutants
-through sign-off, the reference model's tests, synthesis, the layout flow through placement with the
-floorplan and scan check, the bad cases of the project's own checks, the equivalence of the placed
-netlist with the RTL, and the early sign-off of the placed layout.
+through sign-off, the unit testbenches, the reference model's tests, synthesis, the layout flow
+through placement with the floorplan and scan check, the bad cases of the project's own checks, the
+equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
 | `make signoff` | rebuilds to the routed layout, GDS and hand-off views, runs the project's own checks and the whole sign-off |
-| `make views` | the hand-off views of the routed block into `build/views/` |
+| `make views` | the hand-off views of the routed block into `build/views/` (`make views-check` checks them and runs the parent trial) |
+| `make backend-hold-report` | hold slack by class of endpoint at every corner of both modes, on the routed layout |
+| `make units` | the unit testbenches of `tests/units/` |
 | `make synth` | synthesis at ss_100C_1v60 into `build/synth/` |
 | `make layout-place` | floorplan to legal placement into `build/flow/`, with its picture |
 | `make model` | the protocol models (needs Rumur; not part of CI) |
@@ -94,10 +105,10 @@ the rest. `build/` is meant to be a link to a folder outside the checkout.
 | `rtl/` | SystemVerilog RTL, one module per file; `pcmp.sv` is the top |
 | `tb/`, `tests/` | top-level testbench, unit testbenches, own checks, test cases |
 | `model/` | bit-exact reference model and the vector generator |
-| `protocol/` | Murphi models of the engine's update ordering |
+| `protocol/` | Murphi models of the engine's update ordering and restart records |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | synthesis rules, layout stages and their Python helpers, the pin order |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, back end, protocol models, verification, review, integration |
 | `runs/` | table of runs and their records |
