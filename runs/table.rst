@@ -179,3 +179,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 575,646
+   * - :doc:`hold_closure`, hold by class on the layout after closure (report stage of 94b2494)
+     - fab705a (RTL e469096)
+     - routed layout, hold report by class (own extraction)
+     - +0.733 (func, ss, ADC B input)
+     - 0
+     - +0.115 (func and shift, ff, squarer stage 1 to 2)
+     - 0
+     - 0 (router)
+     - 575,646
