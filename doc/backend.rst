@@ -65,7 +65,7 @@ trunk and the repairs would size it down again.
 
 Clock gates are split by location in ``flow/6_gate_clones.tcl``. The script finds the gates by query
 (``is_clock_gate``), takes the loads of each gate's output with their places, and cuts them across the
-longer side of their box until every cluster holds at most eight loads within 60 um on a side. The gate
+longer side of their box until every cluster holds at most six loads within 50 um on a side. The gate
 keeps the first cluster, and each other cluster gets a clone that takes the gate's clock, enable and
 test enable. Gate and clones are placed at the middle of their clusters and held at ``sdlclkp_4``, and
 the tree builder takes them as leaves of the tree, so each drives its registers itself in place of a
@@ -73,9 +73,14 @@ leaf buffer. Without the hold the builder sizes many of them down to ``sdlclkp_1
 behind them again. The size of a cluster comes from the sign-off's limit of 0.15 ns on register clock
 pins at tt, which binds well before the SDC's 0.5 ns at ss. On estimated wires a clone's stage takes
 about 0.02 ns, plus 7.3 ps for each load and 0.5 ps for each um of the cluster's half perimeter at tt,
-and up to 0.045 ns more on odd clusters, so eight loads within 60 um stay under 0.14 ns. The script uses
-no instance names, so it follows the netlist. On the RTL of 7a766ab it splits 130 of the 182 gates
-into 831 clones, and on the RTL with the restart records (e469096) 125 of 186 gates into 949 clones. A lockup latch on a gate's output moves with its cluster like a register. The
+and up to 0.045 ns more on odd clusters. Clusters of eight loads within 60 um, the size before commit
+fab705a, were meant to stay under 0.14 ns, but on the RTL with the restart records (e469096) they
+routed at up to 0.151 ns at tt, with eight register clock pins over the limit. Six loads within 50 um
+take two loads and 20 um of half perimeter off the worst cluster, about 0.025 ns by the same fit. On
+the signed-off layout of fab705a the worst register clock pin reads 0.1235 ns at tt by our own
+extraction and 115.2 ps at sign-off. The script uses no instance names, so it follows the netlist.
+On that layout it splits all 186 gates into 1,279 clones (eight loads within 60 um had split 125 of
+them into 949 clones). A lockup latch on a gate's output moves with its cluster like a register. The
 equivalence check lets registers take such copies of their gate (see ``tools/README.rst``).
 
 The tree builder then works once from each mux with the ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
@@ -106,8 +111,8 @@ Budget of the core tree
 
 The path of the latest core register at ss, on the routed layout with its own extraction, with the
 gates whole (layout of 63bf52a), with clones that the builder could still size and buffer (commit
-7a3222b) and with clones held as leaves of the tree (the present flow). The insertion is 3.44, 3.47
-and 3.18 ns.
+7a3222b) and with clones of eight loads held as leaves of the tree (commit 8dfad88, RTL of 7a766ab).
+The insertion is 3.44, 3.47 and 3.18 ns.
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +144,16 @@ and 3.18 ns.
 
 The first split took the levels out from behind the largest gates, but the builder sized a quarter of
 the gates and clones down and buffered behind them, and balanced the rest against those, so the tree
-above them grew by two levels. With the gates and clones as held leaves, the core tree has 2,814 sinks
-above the gates (1,892 registers that no gate drives, 906 gates and clones, 16 macro clock pins), and
-every register sits six cells below the mux, behind a gate or a leaf buffer.
+above them grew by two levels. With the gates and clones as held leaves, the core tree of 8dfad88 has
+2,814 sinks above the gates (1,892 registers that no gate drives, 906 gates and clones, 16 macro clock
+pins), and every register sits six cells below the mux, behind a gate or a leaf buffer.
+
+The signed-off layout (commit fab705a, RTL of e469096, clones of six loads within 50 um) keeps that
+structure. Its core tree reads 3.193 ns of insertion and 0.317 ns of skew at ss by our own script.
+The sign-off's setup report of that layout shows a register behind a clone six cells below the mux,
+with the port and trunk buffer at 0.48 ns, the mux at 0.54 ns, five tree cells at 1.48 ns and the
+clone at 0.45 ns (``u_dec_ai.accumulator[1][33]``, 2.95 ns at ss without derates). The tree builder
+reports one path depth for all 6,546 sinks of the core tree.
 
 Margins
 ~~~~~~~
@@ -152,8 +164,8 @@ after a layout is built:
 
 - One level of the tree. The builder halves its sinks at each level, so a netlist that grows past a
   power of two of leaf clusters gets one more level, and a level costs 0.2 to 0.45 ns at ss (an
-  inverter pair or a buffer in the path reports above). The RTL change to the restart control adds
-  registers to the core tree.
+  inverter pair or a buffer in the path reports above). The restart records (e469096) added 413
+  registers to the core tree, and the tree kept its depth.
 - The draw of the builder. At a fixed structure and aim the core insertion of the routed layouts moved
   by 0.07 ns over the last three layouts (3.375, 3.40 and 3.44 ns), and by 0.12 ns on one netlist between two
   builds that differed in the mux's size alone (on estimated wires).
@@ -161,9 +173,12 @@ after a layout is built:
   figure (3.58 against 3.44, and 3.60 against 3.47), and skew up to 0.06 ns below it (0.27 against
   0.32), so a tree judged at stage 6 must keep that much.
 
-The other corners need no margin of their own: the core tree takes 2.00 ns at tt and 1.39 ns at ff,
-58% and 40% of its time at ss, and its skew scales alike. The routing adds 0.05 to 0.13 ns to the
-builder's own skew, which the 0.15 ns of skew margin covers.
+The other corners need no margin of their own. On the signed-off layout (fab705a) the core tree
+takes 1.87 ns at tt and 1.31 ns at ff, 58% and 41% of its 3.19 ns at ss, and its skew scales alike.
+That layout meets the block's aims at ss by 7 ps of insertion and 0.13 ns of skew. The 7 ps lie
+within the builder's draw, so what the layout can count on is its 0.31 ns to the specification's
+limit. The routing adds 0.05 to 0.13 ns to the builder's own skew, which the 0.15 ns of skew margin
+covers.
 
 Timing repair
 -------------
@@ -197,9 +212,11 @@ Hold is met when every endpoint keeps a positive slack in all six scenes after t
 uncertainty and the 5% derates that the constraints set. The repairs of stages 6 and 7 aim
 ``HOLD_MARGIN`` (0.05 ns) above that. The margin has to cover the gap between the layout's own
 extraction, one RC model for every corner, and the sign-off's, which uses the minimum RC at ff. On
-the layout of 63bf52a that gap was 8 ps on the worst path (+0.094 ns here, +0.086 ns at
-sign-off), so 0.05 ns covers it about six times over. The worst path there is a reset removal check
-that the repair never had to pad.
+the signed-off layout of fab705a (RTL of e469096) that gap is 9 ps on the worst path (+0.115 ns
+here, +0.106 ns at sign-off) and 16 ps on the worst reset removal (+0.174 ns against +0.158 ns), so
+0.05 ns covers it about three times over. The worst path there is a direct connection between two
+stages of a squarer, with the capture clock 0.136 ns after the launch clock, which the repair never
+had to pad.
 
 ``make backend-hold-report`` shows where the hold goes. ``flow/11_hold_classes.tcl`` reads the routed
 database of ``LAYOUT_DIR``, extracts it as the checks do and takes every hold endpoint of each scene
@@ -249,9 +266,11 @@ report with eight such faults planted, and passes only when all eight are named.
 
 The SRAM's 10% derate is set on its cell delays, so its hold checks at the input pins keep the
 typical view's library times at every corner. Slack there is an estimate. The figures of the
-signed-off layout are in the run record "Hold closure by class". Every class meets hold at every
-corner, with reset removal the thinnest at +0.094 ns at ff, and the 435 hold buffers take 0.53% of
-the cell area, more than half of it at the ADC inputs.
+signed-off layout of fab705a are in the run record "Hold closure by class". Every class meets hold
+at every corner with no endpoint under 0.1 ns. Register to register inside a domain is the thinnest
+at +0.115 ns at ff in both modes, then the scan ports (+0.115 ns, shift), the crossings timed in
+shift (+0.149 ns) and reset removal (+0.174 ns). The 383 hold buffers take 0.47% of the cell area,
+57% of it at the ADC inputs, and no setup repair made any.
 
 Routing
 -------
@@ -322,9 +341,10 @@ whose only limit is for data paths.
 Results
 -------
 
-The figures are from ``make backend-route backend-gds backend-checks`` on the RTL of commit 7a766ab
-(53,410 cells at legal placement), on the layout's own extraction (the platform's rules) unless the
-sign-off is named. Slack at the SRAM pins is an estimate, since the SRAM has a typical view only.
+The figures are from the signed-off layout of commit fab705a (RTL of e469096, 54,243 cells at legal
+placement), read by ``backend-checks`` and ``backend-hold-report`` in the ``make signoff`` call that
+signed it off. They are on the layout's own extraction (the platform's rules) unless the sign-off is
+named. Slack at the SRAM pins is an estimate, since the SRAM has a typical view only.
 The runs that led here are recorded in ``runs/``.
 
 .. list-table::
@@ -335,47 +355,51 @@ The runs that led here are recorded in ``runs/``.
      - measured
    * - core tree insertion, ss / tt / ff
      - 3.5 ns
-     - 3.40 / 1.92 / 1.33 ns
+     - 3.19 / 1.87 / 1.31 ns
    * - core tree skew, ss / tt / ff
      - 0.6 ns
-     - 0.36 / 0.18 / 0.12 ns
+     - 0.32 / 0.17 / 0.12 ns
    * - ADC trees insertion at ss (A, B)
      - 3.0 ns
-     - 2.21, 2.16 ns
+     - 2.24, 2.52 ns
    * - ADC trees skew at ss (A, B)
      - 0.5 ns
-     - 0.17, 0.22 ns
+     - 0.15, 0.17 ns
    * - APB tree insertion and skew at ss
      - 3.0 ns, 0.5 ns
-     - 1.43, 0.11 ns
+     - 1.46, 0.12 ns
    * - clock network slew, worst pin at ss / tt / ff
      - 0.5 ns
-     - 0.313 / 0.202 / 0.155 ns
+     - 0.322 / 0.223 / 0.176 ns
+   * - register clock pin slew at tt
+     - 0.15 ns (sign-off)
+     - 0.1235 ns (sign-off 115.2 ps)
    * - hold buffers
      - under 8% of cell area
-     - 0.44% (2,414 um2)
+     - 0.47% (383 cells, 2,711 um2)
    * - setup WNS, worst scene (func at ss)
      - not negative
-     - +0.48 ns (sign-off +0.618 ns)
-   * - hold WNS, worst scene (func at ff)
+     - +0.733 ns (sign-off +0.843 ns)
+   * - hold WNS, worst scene (func and shift at ff)
      - not negative
-     - +0.06 ns (sign-off +0.042 ns)
+     - +0.115 ns (sign-off +0.106 ns)
    * - global route overflow, router markers
      - 0
      - 0, 0
    * - cell area (no fill or taps)
      -
-     - 550,627 um2
+     - 575,646 um2
 
-The core tree meets its insertion target with about 0.1 ns to spare at ss, and the tree builder's
-result moves by more than that from one netlist to the next, which is why the stage tries several slew
-aims. The largest gated groups set the depth: the squarer's last stage (187 registers), the swap and
-restart indices (100 each) and the bin banks' sums (72 to 74) each need two or three levels behind
-their gate, and the core clock's mux (0.5 to 0.6 ns at ss) and 1.6 mm trunk take about 1 ns before the
-tree starts.
+Every tree is built once, at the libraries' own slew aim. The core tree meets the specification's
+insertion limit with 0.31 ns to spare at ss and the block's aim of 3.2 ns by 7 ps, which is within
+the builder's draw. The gated groups no longer set the depth. Every register hangs six cells below
+the core clock's mux, behind a clone or a leaf buffer, and the mux (0.54 ns at ss) and the 1.6 mm
+trunk take about 1 ns before the tree starts.
 
-The setup slack of this layout is 0.8 ns below that of the layout before it (RTL of commit 00af328,
-sign-off +1.426 ns), though the two differ only in how the sample queue's entries are declared in
-the RTL, and synthesis gives 37,427 cells for both. The worst path is now in a squarer's last stage (``correction`` to ``square``), which is
-placed and buffered differently, and the cell area grew by 15,000 um2 in the timing repairs. Both
-layouts meet timing. The whole sign-off's figures for this layout are in ``runs/signoff_first.rst``.
+The setup slack of the functional mode is 0.30 ns below that of the layout signed off at RTL freeze
+(63bf52a, sign-off +1.147 ns). The worst path is now an ADC B input (``adc_b_data[3]`` to a FIFO
+word), which is timed from the ADC clock at its pin and passes six delay cells of the hold repair,
+6.5 ns of its 8.1 ns at ss. Its padding moves with each build by a step of a delay cell, so this path
+gains nothing from a shorter core tree. The worst core path keeps +0.842 ns here, in a decimator's
+accumulator. The whole sign-off's figures for this layout are in the run record "Sign-off after
+closure".
