@@ -372,3 +372,59 @@ built. The scan shift was simulated on the first netlist's routed layout only. T
 build each, so differences under 0.1 ns between them are within the builder's draw, and the core's
 0.021 ns under the block's aim on the first netlist is within it too. The hold repair's padding at the
 ADC inputs was not bounded by a change of the flow.
+
+Clones of six loads within 50 um
+--------------------------------
+
+Commit fab705a cut the clones to six loads within 50 um, to take the eight pins of the second
+netlist back under the sign-off's 0.15 ns at tt. By the fit above that takes about 0.025 ns off the
+worst clone (two loads and 20 um of half perimeter). The rest of the structure is unchanged. The
+layout of fab705a on the RTL of e469096 was built once and signed off (:doc:`signoff_closure`), and
+the figures below are from the project's own checks in that run (``build/flow``, own extraction).
+All 186 clock gates are split, into 1,279 clones, where eight loads within 60 um split 125 of them
+into 949.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ss, insertion / skew
+     - tt, insertion / skew
+     - ff, insertion / skew
+   * - ``core_clk`` (6,546 sinks, 16 macro pins)
+     - 3.193 / 0.317 ns
+     - 1.865 / 0.174 ns
+     - 1.309 / 0.119 ns
+   * - ``adc_a_clk`` (258 sinks)
+     - 2.237 / 0.149 ns
+     - 1.246 / 0.081 ns
+     - 0.857 / 0.059 ns
+   * - ``adc_b_clk`` (258 sinks)
+     - 2.520 / 0.170 ns
+     - 1.411 / 0.096 ns
+     - 0.974 / 0.070 ns
+   * - ``pclk`` (94 sinks)
+     - 1.462 / 0.117 ns
+     - 0.776 / 0.054 ns
+     - 0.522 / 0.040 ns
+   * - ``scan_clk`` (7,156 sinks, no target)
+     - 4.422 / 0.669 ns
+     - 2.459 / 0.316 ns
+     - 1.673 / 0.195 ns
+
+Against the second netlist with clones of eight, the core tree at ss is 0.083 ns later (3.110 to
+3.193 ns) and 0.040 ns less skewed (0.357 to 0.317 ns), and still meets the block's aims of 3.2 ns
+and 0.45 ns, the insertion by 7 ps only. That is within the builder's draw, so the layout counts on
+its 0.31 ns to the specification. At ss the ADC A tree moved from 2.196 to 2.237 ns, the ADC B tree
+from 2.489 to 2.520 ns and the APB tree from 1.534 to 1.462 ns. Every tree meets the specification at every corner.
+
+The worst register clock pin at tt now reads 0.1235 ns by our own extraction
+(``u_mtau.u_counters.g_record[0].last_n[11]``, behind a clone of a record gate), against 0.151 ns
+before, and 115.2 ps in the sign-off's clock check at the same pin, within its 0.15 ns. At ss and ff
+the same pins read 0.200 and 0.092 ns by our own extraction. The worst clock network pin, a clone's
+clock input, reads 0.322, 0.223 and 0.176 ns at ss, tt and ff, against the SDC's 0.5 ns.
+
+This closes the open item above on the clock-pin slew at tt, with 35 ps of margin at the sign-off's
+reading and 27 ps at ours. The core tree's insertion rose by 0.083 ns in this build, and the ADC
+inputs kept their padding (setup +0.733 ns here, +0.843 ns at sign-off, at ``adc_b_data[3]``). Seven loads within
+60 um were not built.
