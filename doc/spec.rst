@@ -606,9 +606,15 @@ Sizing
 ------
 
 ``TAPS_PER_BRANCH`` is set after the first synthesis to come nearest to the planned 37,000 cells.
-The whole block gave 33,705 cells with two taps per branch and 37,763 with three, so it is 3. The
-netlist of the routed layout has 37,427 cells, 6,721 of them registers. Each step of T moves the count
-by about 4,000 cells (about 1,000 in each decimator), not the 6,500 that the plan estimated.
+The whole block gave 33,705 cells with two taps per branch and 37,763 with three, so it is 3. Each
+step of T moves the count by about 4,000 cells (about 1,000 in each decimator), not the 6,500 that the
+plan estimated.
+
+The signed-off layout (commit fab705a, RTL of e469096) is built from a synthesized netlist of 38,285
+cells besides the eight macros. Of these, 37,777 are logic cells (buffers and ties aside), the
+figure that the sign-off's size check holds, and 7,134 are registers and latches. Placement, the
+clock trees and the timing repairs bring the routed layout to 56,966 standard cells (575,646 um2,
+fill and taps aside).
 
 Each unit synthesized alone at ss_100C_1v60 (registers kept) gives the counts below. Units alone
 do not add up to the whole, since synthesis shares logic across their boundaries.
@@ -655,7 +661,9 @@ do not add up to the whole, since synthesis shares logic across their boundaries
 
 The engine is about half again the plan's estimate of 10,000 cells, mainly for its two 32-bit
 squarers (2,773 cells each) and two bin banks (1,874 each), and the data path at two taps per branch was
-about 16,500 cells against the plan's 25,600.
+about 16,500 cells against the plan's 25,600. The unit counts date from the choice of T and were
+not repeated since. The restart records (e469096) alone added 866 cells and 413 registers to the
+whole block, 400 of the registers in the engine's record groups.
 
 RTL freeze
 ----------
@@ -680,6 +688,7 @@ layout report, a review finding or a failing test, and is listed here with that 
        38,293 cells and 7,134 registers, against 37,427 and 6,721 at the freeze.
      - Design review C1 and C2, and C9, C10 and C12 of the reading that followed them.
 
-The cell counts are those of the synthesized netlist alone. The layout of the freeze has not been
-rebuilt with this change, so the sizes, floorplan figures and sign-off results above still describe
-7a766ab.
+The cell counts in this table are those of the synthesized netlist with its eight macros. The
+layout was rebuilt with this change on the frozen outline and signed off on commit fab705a, so the
+sizes above describe the RTL of e469096. The figures of that sign-off are in the run record
+"Sign-off after closure".
