@@ -4,8 +4,9 @@ Integration notes
 ``pcmp`` is delivered as a hard block for the instrument ASIC, which carries two of them, one per
 reference oscillator. This page is for the chip integrator: what the block needs around it, what the
 hand-off views contain and how far they have been tried. Figures come from the signed-off layout of
-commit 63bf52a (``runs/signoff_freeze.rst``), and the figures of the views from ``make views
-views-check`` run on a copy of that routed database.
+commit fab705a with the RTL of e469096 (run record "Sign-off after closure"), and the figures of the
+views from ``make views views-check``, which rebuilt and checked the views of that layout in the same
+``make signoff`` call.
 
 Size and neighbours
 -------------------
@@ -91,7 +92,7 @@ ends of its met5 straps on the west and east edges and of its met4 straps on the
 edges, which run out to the die's edge. The chip's grid must reach those ends. The feed points are
 listed in ``flow/power_sources.toml``.
 
-Static IR drop in the block was 0.85% on ``VDD`` and 0.80% on ``VSS`` in the sign-off run, fed at
+Static IR drop in the block was 0.86% on ``VDD`` and 0.82% on ``VSS`` in the sign-off run, fed at
 those points. This is an estimate, because it takes 6 mW for each SRAM macro, as the specification
 asks. The 3% limit is shared between the chip's grid and the block's, since their drops add, so the
 chip's grid may drop at most about 2.1% up to the feed points.
@@ -176,9 +177,9 @@ and the script replaces every budget that counts from a register's clock pin by 
 clock, puts each exception's reason above it as a comment, and says in its header what generated it.
 A port budget resolves to the budget plus the arrival of the clock at the mean register, taken late
 for input setup and early for input hold, and the other way round for outputs. For ``core_clk`` at ss
-that arrival is 2.992 ns early and 3.307 ns late. The file is then read back alone on the routed block
+that arrival is 2.755 ns early and 3.045 ns late. The file is then read back alone on the routed block
 (no helper, no tree flag), and each port's slack is compared with that of the project's own
-constraints. Inputs agree within 0.1 ps. Outputs read up to 0.31 ns tighter (shift at ss), because a
+constraints. Inputs agree within 0.1 ps. Outputs read up to 0.30 ns tighter (shift at ss), because a
 budget counted from a register's clock pin also gets the common-path credit between that pin and the
 launching register, which a number cannot carry. The hand-off SDC is therefore never looser than
 sign-off.
@@ -198,8 +199,8 @@ exceptions with ``-to`` or ``-through``, which is why there is a model per mode.
   functional inputs, clock-to-output at ``scan_out`` and the functional outputs. The functional clocks
   have no arc in this model, since the clock muxes deselect them.
 
-For example, ``core_clk`` to ``phs_data[0]`` at 20 fF is 4.741, 2.643 and 1.804 ns at ss, tt and ff
-in the functional models, and ``scan_clk`` to ``scan_out[0]`` is 5.047, 2.742 and 1.852 ns in the
+For example, ``core_clk`` to ``phs_data[0]`` at 20 fF is 4.332, 2.447 and 1.687 ns at ss, tt and ff
+in the functional models, and ``scan_clk`` to ``scan_out[0]`` is 5.551, 3.041 and 2.063 ns in the
 shift models.
 
 The SRAM has a typical view only, and that view is loaded at every corner. Every arc and clock latency
@@ -236,31 +237,35 @@ and the four functional clocks in the shift mode. Results on the signed-off layo
      - worst hold slack at a block pin
      - unused pins
    * - func, ss_100C_1v60
-     - 1.115 ns (``adc_b_data[5]``)
-     - 0.573 ns (``pwdata[7]``)
+     - 0.741 ns (``adc_b_data[3]``)
+     - 0.841 ns (``core_clk``)
      - 2
    * - func, tt_025C_1v80
-     - 3.827 ns (``phs_ready``)
-     - 0.279 ns (``pwdata[7]``)
+     - 3.898 ns (``adc_b_data[8]``)
+     - 0.416 ns (``core_clk``)
      - 2
    * - func, ff_n40C_1v95
-     - 4.668 ns (``phs_ready``)
-     - 0.160 ns (``pwdata[6]``)
+     - 4.875 ns (``phs_ready``)
+     - 0.253 ns (``core_clk``)
      - 2
    * - shift, ss_100C_1v60
-     - 11.309 ns (``adc_a_rst_n``)
-     - 0.274 ns (``pwdata[7]``)
+     - 9.941 ns (``core_rst_n``)
+     - 0.505 ns (``scan_in[0]``)
      - 8
    * - shift, tt_025C_1v80
-     - 11.633 ns (``adc_a_rst_n``)
-     - 0.166 ns (``pwdata[7]``)
+     - 10.924 ns (``core_rst_n``)
+     - 0.217 ns (``scan_in[0]``)
      - 8
    * - shift, ff_n40C_1v95
-     - 11.762 ns (``adc_a_rst_n``)
-     - 0.093 ns (``scan_in[0]``)
+     - 11.313 ns (``core_rst_n``)
+     - 0.115 ns (``scan_in[0]``)
      - 8
 
-At clocked ports the trial's slack is within 0.31 ns of the block's own with its hand-off SDC. This
+In the functional mode the worst hold at a block pin is the output hold of the phase stream
+(``phs_data[23]`` or ``phs_data[25]``), which the trial lists at ``core_clk``, where the model's
+clock-to-output arc starts. The APB inputs follow it, 0.04 to 0.09 ns higher.
+
+At clocked ports the trial's slack is within 0.33 ns of the block's own with its hand-off SDC. This
 is not a sign-off of a parent: the parent has no wires, parasitics, placement of its own logic or
 clock tree, and both blocks see ideal clocks at their pins. It shows that the views read, link and
 constrain every pin, no more.
@@ -272,11 +277,11 @@ Known limits
   :doc:`design_review`).
 - The models fold the block's clock latency into every arc, so a parent bound with
   ``-ignore_clock_latency`` does not match the block's own. In the trial the functional ``scan_out``
-  bound reads 3.1 ns tighter and the shift-mode reset bound 3.1 ns looser than in the block at ss. The
-  block's sign-off covers the reset paths from its pins, so the parent should hold its own part of a
-  reset or ``scan_out`` path to its own budget and not rely on the model there.
+  bound reads up to 2.8 ns tighter and the shift-mode reset bound up to 3.6 ns looser than in the
+  block at ss. The block's sign-off covers the reset paths from its pins, so the parent should hold
+  its own part of a reset or ``scan_out`` path to its own budget and not rely on the model there.
 - Arcs through the SRAMs and the IR figure are estimates (typical-only SRAM view, 6 mW per macro).
-- The hand-off SDC's output budgets are up to 0.31 ns tighter than sign-off's, as explained above.
+- The hand-off SDC's output budgets are up to 0.30 ns tighter than sign-off's, as explained above.
 - No parent has been routed against the abstract, and the trial has no parent parasitics.
 
 The README lists what else is open for the block.
