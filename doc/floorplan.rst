@@ -5,7 +5,7 @@ Floorplan and clocking
 four history macros stand turned in a row along the north edge, west of the keep-out, and the four bin
 macros stand upright in a row along the south edge, split by a gap that takes the APB and test pins.
 The logic fills the middle band between the rows, with the data flowing from the ADC pins on the west
-edge to the phase stream on the east edge. The picture below shows the routed layout of commit 63bf52a.
+edge to the phase stream on the east edge. The picture below shows the routed layout of commit fab705a.
 
 .. image:: layout.png
    :width: 100%
