@@ -95,7 +95,7 @@ Every endpoint fell in exactly one class, and none is under 0.1 ns in any scene.
 register to register inside a domain (15,089 in func, 14,934 to 14,984 in shift). The other classes
 hold 6 scan hops in func and 12 in shift, 404 SRAM pins, 448 ADC inputs, 135 APB and east ports, 32
 scan ports in shift and 2,669 reset pins in func. The reset pins grew by 413 against the layout of
-63bf52a, which is the number of registers that the restart records added. Between 191 and 241
+63bf52a, as many as the registers that the restart records added. Between 191 and 241
 endpoints in shift are reached from another domain, the number depending on which start is worst at
 the corner.
 
