@@ -32,6 +32,7 @@ PRELOAD = 0x09
 READS = 0x0A
 FLOOD = 0x0B
 START = 0x0C
+HELD_FILL = 0x0D
 END = 0x00
 
 N_MASK = (1 << 36) - 1
@@ -220,6 +221,28 @@ class Scenario:
         self.words += [self.rng.getrandbits(32) for _ in range(count)]
         self.step(FLOOD, count, period)
 
+    def held_fill(self, bank, period, after=3):
+        """Words while one bank (0 even, 1 odd) is held back, from an idle engine.
+
+        The held bank stops at the first word that has an octave of its own, and the queue takes
+        16 words from there. The next word finds the held side full and is dropped, which restarts
+        the engine, and the after words that follow during the restart are not taken."""
+        engine = self.engine
+        leading = bank & engine.n & 1
+        queued = leading + 16
+        first = len(self.words)
+        for _ in range(queued + 1 + after):
+            self.words.append((self.words[-1] + self.rng.randint(-3000, 3000)) & 0xFFFFFFFF)
+        for word in self.words[first:first + queued]:
+            engine.take(word)
+        self.records.sampled = True
+        self.restart_done()
+        self.step(HELD_FILL, bank | queued << 8, period | (queued + 1 + after) << 16)
+
+    def held_position(self, bank):
+        """Low four bits of the held bank's read pointer in a held fill started now."""
+        return (self.engine.count + (bank & self.engine.n & 1)) % 16
+
     def reads(self, value):
         self.step(READS, value)
 
@@ -377,6 +400,40 @@ def overflow(seed):
     return scenario
 
 
+def queue_full(seed):
+    """The queue full on the odd bank's side alone, then on the even bank's, each with the held
+    bank's read pointer at all 16 positions. A run of about 100 words before each fill moves the
+    pointers and gives octaves 0 to 2 terms, and the bins of each group are checked.
+
+    The odd bank passes over an odd n, so it is held at a word whose count has the parity of n
+    minus the count. A load of n one further on gives the odd positions."""
+    scenario = Scenario(seed)
+    scenario.load_n(1000)
+    scenario.run(1)
+    plan = [(1, range(0, 16, 2)), (1, range(1, 16, 2)), (0, range(16))]
+    for group, (bank, positions) in enumerate(plan):
+        engine = scenario.engine
+        if bank == 1 and (engine.n - engine.count) % 2 != positions[0] % 2:
+            scenario.run(0)
+            scenario.load_n(engine.n + 1)
+            scenario.run(1)
+        for position in positions:
+            for length in range(96, 128):
+                lead = bank & (engine.n + length) & 1
+                if (engine.count + length + lead) % 16 == position:
+                    break
+            else:
+                raise AssertionError(f"no run length puts bank {bank} at position {position}")
+            scenario.take(length, 33)
+            assert scenario.held_position(bank) == position
+            scenario.held_fill(bank, 33)
+        if group > 0:
+            scenario.half(1 - engine.active)
+            scenario.drain()
+            scenario.check()
+    return scenario
+
+
 def empty_interval(seed):
     """Two swaps with no sample between them: the shadow must read zero, not data two swaps back."""
     scenario = Scenario(seed)
@@ -524,6 +581,7 @@ SCENARIOS = {
     "empty_interval": lambda: empty_interval(3),
     "swap_after_gap": lambda: swap_after_gap(9),
     "overflow": lambda: overflow(4),
+    "queue_full": lambda: queue_full(13),
     "records": lambda: records(11),
     "keep_fill": lambda: keep_fill(12),
 }

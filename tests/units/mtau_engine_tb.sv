@@ -23,6 +23,7 @@ module mtau_engine_tb;
   localparam logic [7:0] READS = 8'h0A;
   localparam logic [7:0] FLOOD = 8'h0B;
   localparam logic [7:0] START = 8'h0C;
+  localparam logic [7:0] HELD_FILL = 8'h0D;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -136,6 +137,13 @@ module mtau_engine_tb;
   int           cycle = 0;
   logic [1:0]   saturated = 2'd0;
   logic         alive_before = 1'b1;
+  logic [31:0]  queued_words [$];
+  int           written = 0;
+  int           passed [2] = '{0, 0};
+  logic [4:0]   pointer_before [2] = '{5'd0, 5'd0};
+  logic         drop_before = 1'b0;
+  logic [1:0]   drop_sides = 2'd0;
+  logic [15:0]  held_positions [2] = '{16'd0, 16'd0};
 
   task automatic fail(input string message);
     $display("%0t: %s", $time, message);
@@ -179,6 +187,74 @@ module mtau_engine_tb;
       alive_before = adc_a_alive && adc_b_alive;
       if (bin_read_ack && !bin_read_req) begin
         fail("an acknowledge without a request");
+      end
+    end
+  end
+
+  // Queue reference
+  // Each bank's side of the queue is counted from the words written and the samples that the bank
+  // has passed, so the queue's five-bit pointer tests are held to plain counts. Every queued word
+  // must reach both banks unchanged, and every word offered to a running engine is either queued
+  // or dropped with a drop event, which starts a restart in the next cycle.
+  always @(negedge clk) begin
+    int         depth [2];
+    logic [1:0] side_full;
+    logic [4:0] pointer [2];
+    logic       offered;
+    if (!rst_n) begin
+      queued_words.delete();
+      written = 0;
+      passed = '{0, 0};
+      pointer_before = '{5'd0, 5'd0};
+      drop_before = 1'b0;
+    end else begin
+      pointer[0] = dut.g_bank[0].u_scheduler.read_pointer;
+      pointer[1] = dut.g_bank[1].u_scheduler.read_pointer;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (pointer[bank] != pointer_before[bank]) begin
+          if (pointer[bank] != 5'(pointer_before[bank] + 5'd1)) begin
+            fail($sformatf("bank %0d read pointer jumped from %0d to %0d", bank, pointer_before[bank],
+                           pointer[bank]));
+          end
+          passed[bank]++;
+        end
+        pointer_before[bank] = pointer[bank];
+        depth[bank] = written - passed[bank];
+        side_full[bank] = depth[bank] == 16;
+        if (depth[bank] > 16) begin
+          fail($sformatf("bank %0d is %0d samples behind the tail, so a word it had not taken was written over",
+                         bank, depth[bank]));
+        end else if (depth[bank] < 0) begin
+          fail($sformatf("bank %0d has passed %0d samples more than were queued", bank, -depth[bank]));
+        end else if (depth[bank] > 0 && dut.bank_word[bank] !== queued_words[passed[bank]]) begin
+          fail($sformatf("bank %0d reads %h as queued word %0d, which was %h", bank, dut.bank_word[bank],
+                         passed[bank], queued_words[passed[bank]]));
+        end
+      end
+      if (dut.u_queue.even_full !== side_full[0] || dut.u_queue.odd_full !== side_full[1]
+          || dut.u_queue.full !== (side_full != 2'b00)) begin
+        fail($sformatf("queue full flags even %b odd %b full %b with the banks %0d and %0d behind",
+                       dut.u_queue.even_full, dut.u_queue.odd_full, dut.u_queue.full, depth[0], depth[1]));
+      end
+      offered = sample_valid && engine_running;
+      if (queue_drop_event !== (offered && side_full != 2'b00)) begin
+        fail($sformatf("drop event %b for a word %s with the banks %0d and %0d behind", queue_drop_event,
+                       offered ? "offered" : "not offered", depth[0], depth[1]));
+      end
+      if (dut.take !== (offered && side_full == 2'b00)) begin
+        fail($sformatf("queue write %b for a word %s with the banks %0d and %0d behind", dut.take,
+                       offered ? "offered" : "not offered", depth[0], depth[1]));
+      end
+      if (drop_before && !restarting) begin
+        fail("a queue drop that starts no restart");
+      end
+      drop_before = queue_drop_event;
+      if (queue_drop_event) begin
+        drop_sides = side_full;
+      end
+      if (dut.take) begin
+        queued_words.push_back(sample);
+        written++;
       end
     end
   end
@@ -371,6 +447,69 @@ module mtau_engine_tb;
     queue_peak = peak_before;
   endtask
 
+  // One bank held back until the queue is full on its side alone. The held bank's pointer stays
+  // put while the other bank keeps up, so the word that finds the held side 16 samples behind is
+  // dropped. Its restart must wait until the held bank, released, has drained the queue. The force
+  // stands for a stall far longer than a host read makes, which only this testbench can give.
+  task automatic held_fill(input int bank, input int total, input int period_halves, input int expected);
+    logic [35:0] n_before;
+    logic [63:0] count_before;
+    logic [35:0] n_full;
+    logic [63:0] count_full;
+    logic [4:0]  position;
+    int          drops_before;
+    int          taken_before;
+    int          restarts_before;
+    int          peak_before;
+    // engine_busy is registered, so it shows the last word of a run only two edges after it
+    repeat (2) next_cycle();
+    wait_idle();
+    n_before = n;
+    count_before = count;
+    drops_before = drops;
+    taken_before = taken;
+    restarts_before = restart_events;
+    peak_before = queue_peak;
+    drop_sides = 2'b00;
+    if (bank == 0) begin
+      force dut.hold[0] = 1'b1;
+    end else begin
+      force dut.hold[1] = 1'b1;
+    end
+    take_words(total, period_halves);
+    position = bank == 0 ? dut.g_bank[0].u_scheduler.read_pointer : dut.g_bank[1].u_scheduler.read_pointer;
+    if (!restarting) fail($sformatf("no restart while bank %0d holds a full queue", bank));
+    if (restart_events != restarts_before) fail("a restart completed while the queue was full");
+    n_full = n;
+    count_full = count;
+    if (bank == 0) begin
+      release dut.hold[0];
+    end else begin
+      release dut.hold[1];
+    end
+    wait_idle();
+    if (drops - drops_before != 1) fail($sformatf("%0d queue drops with bank %0d held, expected 1",
+                                                  drops - drops_before, bank));
+    if (drop_sides != 2'(1 << bank)) fail($sformatf("the drop came with the sides %b full, expected %b",
+                                                    drop_sides, 2'(1 << bank)));
+    if (taken - taken_before != expected) fail($sformatf("%0d words queued with bank %0d held, expected %0d",
+                                                         taken - taken_before, bank, expected));
+    if (36'(n - n_before) != 36'(expected) || count - count_before != 64'(expected) || n != n_full
+        || count != count_full) begin
+      fail($sformatf("n advanced by %0d and the count by %0d for %0d words queued", 36'(n - n_before),
+                     count - count_before, expected));
+    end
+    if (restart_events - restarts_before != 1) fail($sformatf("%0d restarts after the drop, expected 1",
+                                                              restart_events - restarts_before));
+    if (restart_n !== n_full || restart_count !== count_full) begin
+      fail($sformatf("the drop's restart latched n %h and count %h, expected %h and %h", restart_n,
+                     restart_count, n_full, count_full));
+    end
+    held_positions[bank][position[3:0]] = 1'b1;
+    flood_drops += drops - drops_before;
+    queue_peak = peak_before;
+  endtask
+
   task automatic preload();
     // Every fill count at its limit and every history word zero, as the model's preload
     for (int index = 0; index < 16; index++) begin
@@ -510,6 +649,7 @@ module mtau_engine_tb;
         end
         PRELOAD: preload();
         FLOOD: flood(int'(arg0), int'(arg1));
+        HELD_FILL: held_fill(int'(arg0[0]), int'(arg1[47:16]), int'(arg1[15:0]), int'(arg0[31:8]));
         READS: begin
           background_reads = arg0[0];
           next_cycle();
@@ -525,6 +665,10 @@ module mtau_engine_tb;
              bins_checked, background_checked, longest_read);
     $display("mtau engine: queue peak %0d (cycle model %0d), %0d drops, %0d words", queue_peak, model_peak,
              drops, next_word);
+    if (held_positions[0] != 16'd0 || held_positions[1] != 16'd0) begin
+      $display("mtau engine: full on one side alone at read pointers %b (even) and %b (odd), bit per position",
+               held_positions[0], held_positions[1]);
+    end
     if (drops != flood_drops) fail("the sample queue dropped words");
     if (queue_peak > model_peak + 1) fail("the queue is deeper than the cycle model's");
     if (bins_checked == 0 && flood_drops == 0) fail("no bin was checked");

@@ -30,7 +30,7 @@ BENCHES = {
                        [(name, [], name) for name in ("burst_2p32", "burst_2p32_fast", "burst_2p31",
                                                       "burst_2p36", "burst_preload", "saturation",
                                                       "restarts", "empty_interval", "swap_after_gap",
-                                                      "overflow", "records", "keep_fill")]),
+                                                      "overflow", "queue_full", "records", "keep_fill")]),
 }
 
 
