@@ -331,8 +331,8 @@ once with a planted wrong expectation that it must report. Three runners build a
        low from time zero (37 runs)
    * - ``run_mtau.py``
      - ``mtau_square``, ``mtau_bin_bank``, ``mtau_engine``
-     - two and three seeds, and ten engine scenarios that ``mtau_engine_case.py`` writes from the
-       reference model (18 runs)
+     - two and three seeds, and 13 engine scenarios that ``mtau_engine_case.py`` writes from the
+       reference model (21 runs)
    * - ``run.sh``
      - ``sram_model``, ``host_if``
      - one run of the SRAM model, eleven of the host interface with three core clock periods
@@ -513,7 +513,13 @@ samples behind. Survivor 30 (the drop event stuck at 0) loses the count and the 
 Both need a full queue. The engine's unit bench fills the queue by offering a word every four cycles
 (``overflow``), and it catches survivor 30 (the flood drops nothing and the engine does not restart)
 but not survivor 10: the even bank has at least as much work as the odd bank for every sample, and
-there it is the even bank that is 16 samples behind first.
+there it is the even bank that is 16 samples behind first. The ``queue_full`` scenario of that bench
+forces one bank's stall input (far longer than a host read stalls it) until the queue is full on that
+bank's side alone, with the held read pointer at each of its 16 positions, for the odd bank and then
+the even one. In every cycle the bench holds both full flags, the drop event and each word that a
+bank reads to counts of the words queued and of the samples each bank has passed, and each fill must
+drop exactly one word, restart the engine at the n and count of that moment once the held bank has
+drained, and leave the bins equal to the reference model's.
 
 Not covered
 -----------
@@ -548,7 +554,9 @@ Not covered
   first pass (``FILL_KEPT`` set during a kept start's restart, and a write of ``STATUS`` clearing
   bit 6) got the last steps of ``restart_retry``. The one that remains is the odd bank's full test
   in the sample queue (number 11), which no port stimulus reaches (see Sample queue depth). The
-  drop event (survivor 30 at freeze) is no longer in the draw.
+  drop event (survivor 30 at freeze) is no longer in the draw. Number 11 stays a survivor, since the
+  mutant check runs the top-level bench only, but the engine unit bench's ``queue_full`` fails on its
+  change and on the even bank's twin in a copy of the RTL (``build/qu``).
 - ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
   covered by the scan shift check below.
 
