@@ -101,6 +101,7 @@ module host_if_tb;
   logic        output_drop_event = 1'b0;
   logic        host_restart;
   logic        engine_run;
+  logic        keep_fill;
   logic        half_wanted;
   logic        n_load;
   logic [35:0] n_load_value;
@@ -114,6 +115,10 @@ module host_if_tb;
   logic        engine_running = 1'b0;
   logic        engine_busy = 1'b0;
   logic        restarting = 1'b0;
+  logic        restart_pulse = 1'b0;
+  logic        restart_event;
+  bit          restart_with_write = 1'b0;
+  logic        fill_kept = 1'b0;
   logic        shadow_restart_flag = 1'b0;
   logic        queue_drop_pulse = 1'b0;
   logic        queue_drop_event;
@@ -126,6 +131,11 @@ module host_if_tb;
   logic [63:0] swap_count = 64'h3333_4444_5555_6666;
   logic [35:0] restart_n = 36'h7_8888_9999;
   logic [63:0] restart_count = 64'hAAAA_BBBB_CCCC_DDDD;
+  logic [3:0]  shadow_restarts = 4'h9;
+  logic [35:0] first_restart_n = 36'hC_0F1E_2D3C;
+  logic [63:0] first_restart_count = 64'h4B5A_6978_8796_A5B4;
+  logic [35:0] last_restart_n = 36'h3_C3D2_E1F0;
+  logic [63:0] last_restart_count = 64'h0123_4567_89AB_CDEF;
 
   core_regs u_regs (
     .clk (core_clk), .rst_n (core_reset_n), .scan_en (1'b0),
@@ -135,20 +145,24 @@ module host_if_tb;
     .fifo_a_overflow_count (fifo_a_overflow_count), .fifo_b_overflow_count (fifo_b_overflow_count),
     .fifo_a_overflow_event (fifo_a_overflow_event), .fifo_b_overflow_event (fifo_b_overflow_event),
     .output_drop_event (output_drop_event),
-    .host_restart (host_restart), .engine_run (engine_run), .half_wanted (half_wanted),
+    .host_restart (host_restart), .engine_run (engine_run), .keep_fill (keep_fill), .half_wanted (half_wanted),
     .n_load (n_load), .n_load_value (n_load_value),
     .bin_read_req (bin_read_req), .bin_read_index (bin_read_index), .bin_read_high (bin_read_high),
     .bin_read_ack (bin_read_ack), .bin_read_data (bin_read_data),
     .swap_pending (swap_pending), .shadow_half (shadow_half), .engine_running (engine_running),
-    .engine_busy (engine_busy), .restarting (restarting), .shadow_restart_flag (shadow_restart_flag),
+    .engine_busy (engine_busy), .restarting (restarting), .restart_event (restart_event),
+    .fill_kept (fill_kept), .shadow_restart_flag (shadow_restart_flag),
     .queue_drop_event (queue_drop_event), .even_saturated_event (even_saturated_event),
     .odd_saturated_event (odd_saturated_event),
     .n (n), .count (count), .swap_n (swap_n), .swap_count (swap_count),
-    .restart_n (restart_n), .restart_count (restart_count)
+    .restart_n (restart_n), .restart_count (restart_count),
+    .restarts (shadow_restarts), .first_restart_n (first_restart_n), .first_restart_count (first_restart_count),
+    .last_restart_n (last_restart_n), .last_restart_count (last_restart_count)
   );
 
-  // A queue drop can be made to fall in the cycle of a core-side write.
+  // A queue drop or a restart can be made to fall in the cycle of a core-side write.
   assign queue_drop_event = queue_drop_pulse || (drop_with_write && access && write);
+  assign restart_event = restart_pulse || (restart_with_write && access && write);
 
   // Failure accounting
   int checks = 0;
@@ -262,6 +276,24 @@ module host_if_tb;
     end
   end
 
+  // Starts and KEEP_FILL requests. The engine takes the request only in the first cycle of RUN.
+  int unsigned starts = 0;
+  int unsigned keep_requests = 0;
+  logic        run_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    run_before <= engine_run;
+    if (core_reset_n && engine_run && !run_before) begin
+      starts <= starts + 1;
+    end
+    if (core_reset_n && keep_fill) begin
+      keep_requests <= keep_requests + 1;
+      if (!engine_run || run_before) begin
+        fail("KEEP_FILL request outside the first cycle of RUN");
+      end
+    end
+  end
+
   // Core-side accesses, counted by address and direction
   int unsigned core_writes [4096];
   int unsigned core_reads [4096];
@@ -300,8 +332,8 @@ module host_if_tb;
 
   // No control output of the core registers is unknown out of core reset.
   always @(posedge core_clk) begin
-    if (core_reset_n && $isunknown({host_restart, engine_run, half_wanted, n_load, bin_read_req, bin_read_index,
-                                    bin_read_high, nco_step, access_done, access})) begin
+    if (core_reset_n && $isunknown({host_restart, engine_run, keep_fill, half_wanted, n_load, bin_read_req,
+                                    bin_read_index, bin_read_high, nco_step, access_done, access})) begin
       fail("unknown core register control out of core reset");
     end
   end
@@ -426,6 +458,15 @@ module host_if_tb;
     expect_read(12'h04C, 32'h3333_4444);
     expect_read(12'h050, 32'hCCCC_DDDD);
     expect_read(12'h054, 32'hAAAA_BBBB);
+    expect_read(12'h058, 32'h0000_0009);
+    expect_read(12'h05C, 32'h0F1E_2D3C);
+    expect_read(12'h060, 32'h0000_000C);
+    expect_read(12'h064, 32'h8796_A5B4);
+    expect_read(12'h068, 32'h4B5A_6978);
+    expect_read(12'h06C, 32'hC3D2_E1F0);
+    expect_read(12'h070, 32'h0000_0003);
+    expect_read(12'h074, 32'h89AB_CDEF);
+    expect_read(12'h078, 32'h0123_4567);
   endtask
 
   task automatic test_read_write();
@@ -483,8 +524,8 @@ module host_if_tb;
     end
     expect_write(12'h014, 32'h0, 4'h0, 1'b1);
     expect_read(12'h030, 32'h1111_2222);
+    check_record_read_only();
     // unmapped and unaligned addresses
-    expect_read(12'h058, 32'd0, 1'b1);
     expect_read(12'h07C, 32'd0, 1'b1);
     expect_read(12'h080, 32'd0, 1'b1);
     expect_read(12'h400, 32'd0, 1'b1);
@@ -492,6 +533,7 @@ module host_if_tb;
     expect_read(12'h001, 32'd0, 1'b1);
     expect_read(12'h802, 32'd0, 1'b1);
     expect_write(12'h058, 32'h1, 4'hF, 1'b1);
+    expect_write(12'h07C, 32'h1, 4'hF, 1'b1);
     expect_write(12'h00A, 32'h1, 4'hF, 1'b1);
     expect_read(12'h008, 32'h5522_7744);
     // the bins are read-only
@@ -607,6 +649,16 @@ module host_if_tb;
     shadow_restart_flag = 1'b1;
     expect_read(12'h014, 32'h0000_0020);
     shadow_restart_flag = 1'b0;
+    fill_kept = 1'b1;
+    expect_read(12'h014, 32'h0000_0040);
+    fill_kept = 1'b0;
+    expect_read(12'h014, 32'h0000_0000);
+    // every bit at once
+    {engine_running, engine_busy, restarting, shadow_restart_flag, fill_kept} = '1;
+    {adc_a_alive, adc_b_alive} = '0;
+    expect_read(12'h014, 32'h0000_007F);
+    {engine_running, engine_busy, restarting, shadow_restart_flag, fill_kept} = '0;
+    {adc_a_alive, adc_b_alive} = '1;
     expect_read(12'h014, 32'h0000_0000);
   endtask
 
@@ -624,6 +676,210 @@ module host_if_tb;
     end
     counting = 1'b0;
     apb_idle(2);
+  endtask
+
+  // Restart record of the shadow half
+  function automatic logic [31:0] record_word(input logic [11:0] a);
+    case (a)
+      12'h058: record_word = {28'd0, shadow_restarts};
+      12'h05C: record_word = first_restart_n[31:0];
+      12'h060: record_word = {28'd0, first_restart_n[35:32]};
+      12'h064: record_word = first_restart_count[31:0];
+      12'h068: record_word = first_restart_count[63:32];
+      12'h06C: record_word = last_restart_n[31:0];
+      12'h070: record_word = {28'd0, last_restart_n[35:32]};
+      12'h074: record_word = last_restart_count[31:0];
+      default: record_word = last_restart_count[63:32];
+    endcase
+  endfunction
+
+  task automatic expect_record();
+    for (int a = 12'h058; a <= 12'h078; a += 4) begin
+      expect_read(12'(a), record_word(12'(a)));
+    end
+  endtask
+
+  // Every bit of every record word at 0 and at 1, then a random record
+  task automatic test_restart_records();
+    logic [3:0]  saved_restarts;
+    logic [35:0] saved_first_n;
+    logic [63:0] saved_first_count;
+    logic [35:0] saved_last_n;
+    logic [63:0] saved_last_count;
+    saved_restarts = shadow_restarts;
+    saved_first_n = first_restart_n;
+    saved_first_count = first_restart_count;
+    saved_last_n = last_restart_n;
+    saved_last_count = last_restart_count;
+    expect_record();
+    shadow_restarts = ~shadow_restarts;
+    first_restart_n = ~first_restart_n;
+    first_restart_count = ~first_restart_count;
+    last_restart_n = ~last_restart_n;
+    last_restart_count = ~last_restart_count;
+    expect_record();
+    shadow_restarts = '1;
+    first_restart_n = '1;
+    first_restart_count = '1;
+    last_restart_n = '1;
+    last_restart_count = '1;
+    expect_record();
+    shadow_restarts = '0;
+    first_restart_n = '0;
+    first_restart_count = '0;
+    last_restart_n = '0;
+    last_restart_count = '0;
+    expect_record();
+    for (int trial = 0; trial < 4; trial++) begin
+      shadow_restarts = 4'($urandom);
+      first_restart_n = {4'($urandom), 32'($urandom)};
+      first_restart_count = {32'($urandom), 32'($urandom)};
+      last_restart_n = {4'($urandom), 32'($urandom)};
+      last_restart_count = {32'($urandom), 32'($urandom)};
+      expect_record();
+    end
+    shadow_restarts = saved_restarts;
+    first_restart_n = saved_first_n;
+    first_restart_count = saved_first_count;
+    last_restart_n = saved_last_n;
+    last_restart_count = saved_last_count;
+    expect_record();
+  endtask
+
+  // Writes to the record words end with pslverr and change no register or control
+  task automatic check_record_read_only();
+    logic [31:0] saved [5];
+    logic [11:0] kept [5] = '{12'h004, 12'h008, 12'h00C, 12'h020, 12'h024};
+    logic [31:0] saved_step;
+    bit          saved_run;
+    bit          saved_half;
+    int unsigned saved_restart_pulses;
+    int unsigned saved_loads;
+    int unsigned saved_keeps;
+    int unsigned saved_bins;
+    for (int r = 0; r < 5; r++) begin
+      apb_transfer(kept[r], 1'b0, 32'd0, 4'h0);
+      saved[r] = last_rdata;
+    end
+    saved_step = nco_step;
+    saved_run = engine_run;
+    saved_half = half_wanted;
+    saved_restart_pulses = restarts;
+    saved_loads = n_loads;
+    saved_keeps = keep_requests;
+    saved_bins = bin_requests;
+    for (int a = 12'h058; a <= 12'h078; a += 4) begin
+      expect_write(12'(a), 32'hFFFF_FFFF, 4'hF, 1'b1);
+      expect_write(12'(a), 32'h0000_0000, 4'hF, 1'b1);
+    end
+    expect_write(12'h078, 32'h0, 4'h0, 1'b1);
+    wait_core(2);
+    expect_record();
+    for (int r = 0; r < 5; r++) begin
+      expect_read(kept[r], saved[r]);
+    end
+    check(nco_step == saved_step && engine_run == saved_run && half_wanted == saved_half,
+          "a write to a record word changed a control output");
+    check(restarts == saved_restart_pulses && n_loads == saved_loads && keep_requests == saved_keeps
+          && bin_requests == saved_bins, "a write to a record word made a request");
+  endtask
+
+  // Every word address from the end of the record to the bins is unmapped
+  task automatic test_unmapped_sweep();
+    for (int a = 12'h07C; a < 12'h800; a += 4) begin
+      expect_read(12'(a), 32'd0, 1'b1);
+    end
+  endtask
+
+  // STATUS bit 6 is sticky like the others and cleared only by a one in its own place
+  task automatic test_restart_status();
+    expect_write(12'h010, 32'h0000_00FF, 4'h1);
+    expect_read(12'h010, 32'h0000_0000);
+    pulse_event(restart_pulse);
+    expect_read(12'h010, 32'h0000_0040);
+    pulse_event(fifo_a_overflow_event);
+    expect_read(12'h010, 32'h0000_0041);
+    expect_write(12'h010, 32'h0000_003F, 4'h1);
+    expect_read(12'h010, 32'h0000_0040);
+    expect_write(12'h010, 32'hFFFF_FFBF, 4'hF);
+    expect_read(12'h010, 32'h0000_0040);
+    expect_write(12'h010, 32'h0000_0000, 4'hF);
+    expect_read(12'h010, 32'h0000_0040);
+    // W1C needs strobe 0
+    expect_write(12'h010, 32'h0000_0040, 4'hE);
+    expect_read(12'h010, 32'h0000_0040);
+    expect_write(12'h010, 32'h0000_0040, 4'h1);
+    expect_read(12'h010, 32'h0000_0000);
+    // set again after its clear
+    pulse_event(restart_pulse);
+    expect_read(12'h010, 32'h0000_0040);
+    expect_write(12'h010, 32'h0000_00FF, 4'h1);
+    expect_read(12'h010, 32'h0000_0000);
+    // an event in the cycle of its clear keeps the bit set
+    restart_with_write = 1'b1;
+    expect_write(12'h010, 32'h0000_0040, 4'h1);
+    restart_with_write = 1'b0;
+    expect_read(12'h010, 32'h0000_0040);
+    expect_write(12'h010, 32'h0000_0040, 4'h1);
+    expect_read(12'h010, 32'h0000_0000);
+  endtask
+
+  // KEEP_FILL reads 0 and asks for a kept start only with a write that sets RUN from 0 to 1
+  task automatic expect_start(input logic [31:0] d, input logic [3:0] s, input int unsigned wanted_starts,
+                              input int unsigned wanted_keeps, input logic [31:0] wanted_control,
+                              input string message);
+    int unsigned starts_before;
+    int unsigned keeps_before;
+    starts_before = starts;
+    keeps_before = keep_requests;
+    expect_write(12'h004, d, s);
+    wait_core(2);
+    check(starts == starts_before + wanted_starts && keep_requests == keeps_before + wanted_keeps,
+          $sformatf("%s: %0d starts, %0d KEEP_FILL requests", message, starts - starts_before,
+                    keep_requests - keeps_before));
+    check(engine_run == wanted_control[0], $sformatf("%s: RUN output %0d", message, engine_run));
+    expect_read(12'h004, wanted_control);
+  endtask
+
+  task automatic test_keep_fill();
+    int unsigned starts_before;
+    int unsigned keeps_before;
+    logic [31:0] saved_step;
+    expect_write(12'h004, 32'h0000_0000, 4'h1);
+    wait_core(2);
+
+    expect_start(32'h0000_0005, 4'h1, 1, 1, 32'h1, "a start with KEEP_FILL");
+    expect_start(32'h0000_0005, 4'h1, 0, 0, 32'h1, "KEEP_FILL with RUN already set");
+    expect_start(32'h0000_0004, 4'h1, 0, 0, 32'h0, "a stop with KEEP_FILL");
+    expect_start(32'h0000_0004, 4'h1, 0, 0, 32'h0, "KEEP_FILL alone while stopped");
+    expect_start(32'h0000_0005, 4'hE, 0, 0, 32'h0, "a write of CONTROL without strobe 0");
+    expect_start(32'h0000_0001, 4'h1, 1, 0, 32'h1, "an ordinary start");
+    expect_start(32'h0000_0000, 4'h1, 0, 0, 32'h0, "an ordinary stop");
+
+    // bit 2 in another register's data
+    keeps_before = keep_requests;
+    saved_step = nco_step;
+    expect_write(12'h008, 32'hFFFF_FFFF, 4'hF);
+    expect_write(12'h008, saved_step, 4'hF);
+    expect_write(12'h024, 32'h0000_0005, 4'hF);
+    expect_write(12'h024, 32'h0000_0000, 4'hF);
+    wait_core(2);
+    check(keep_requests == keeps_before, "KEEP_FILL request from a write of another register");
+
+    // a second kept start, with every other bit of the word set but RESTART
+    expect_start(32'hFFFF_FFFD, 4'hF, 1, 1, 32'h1, "a second start with KEEP_FILL");
+    expect_start(32'h0000_0000, 4'h1, 0, 0, 32'h0, "a stop");
+
+    // With RESTART in the same write the engine makes an ordinary start of it, so the port may
+    // carry the request or not. The monitor still holds any request to the first cycle of RUN.
+    writes_before = restarts;
+    starts_before = starts;
+    expect_write(12'h004, 32'h0000_0007, 4'h1);
+    wait_core(2);
+    check(restarts == writes_before + 1 && starts == starts_before + 1 && engine_run == 1'b1,
+          "one restart and one start for RUN, RESTART and KEEP_FILL together");
+    expect_read(12'h004, 32'h0000_0001);
+    expect_start(32'h0000_0000, 4'h1, 0, 0, 32'h0, "a stop after RESTART");
   endtask
 
   task automatic test_shadow_reads();
@@ -680,7 +936,7 @@ module host_if_tb;
     check(last_rdata == 32'h0BAD_F00D, "back-to-back read after write");
     apb_transfer(12'h000, 1'b0, 32'd0, 4'h0);
     check(last_rdata == 32'h50434D50, "back-to-back read");
-    apb_transfer(12'h058, 1'b0, 32'd0, 4'h0);
+    apb_transfer(12'h07C, 1'b0, 32'd0, 4'h0);
     check(last_err == 1'b1, "back-to-back error");
     apb_transfer(12'h00C, 1'b0, 32'd0, 4'h0);
     check(last_rdata == 32'h200 && last_err == 1'b0, "back-to-back read after an error");
@@ -874,6 +1130,10 @@ module host_if_tb;
     test_counters();
     test_n_load();
     test_state();
+    test_restart_records();
+    test_restart_status();
+    test_keep_fill();
+    test_unmapped_sweep();
     test_latches();
     test_shadow_reads();
     test_swap();
