@@ -341,8 +341,11 @@ once with a planted wrong expectation that it must report. Three runners build a
 ``make units`` (``tests/units/units.mk``) runs the three runners side by side, each with one build
 job, through ``tests/units/run_all.py``. It fails when a runner fails or prints no summary, and when a
 testbench in the folder belongs to no runner, and it ends with the line ``N passed, N failed``. On 3
-threads the 67 runs took 2 min 10 s of wall time (``build/t1/units``), set by the data path runner
-(129 s), against 81 s for the engine and 63 s for the host interface.
+threads the 70 runs took 2 min 4 s of wall time on the RTL of e469096 (``build/hi/units``), set by the
+data path runner, against about 80 s for the engine and 78 s for the host interface. The host
+interface bench reads every word of the restart records, ``STATE.FILL_KEPT`` and the sticky
+``STATUS`` bit 6, holds the records read-only and every address from 0x07C up unmapped, and checks
+that ``CONTROL.KEEP_FILL`` is not stored and gives its request only with a start.
 
 ``make units-bad`` copies the RTL, the SRAM model, the reference model and ``tests/units`` to its
 build folder, applies ``tests/cases/units_bad/nco_cosine_sign.patch`` (the cosine takes the sine's
