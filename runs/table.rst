@@ -188,3 +188,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router)
      - 575,646
+   * - :doc:`release_1_0`, clean clone, ``make signoff`` and ``--release``
+     - dea76f8
+     - routed, filled, GDS, views, whole sign-off and release: SIGNOFF PASS
+     - +0.843 (func, ss)
+     - 0
+     - +0.106 (func, ff)
+     - 0
+     - 0
+     - 575,646

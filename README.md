@@ -13,14 +13,22 @@ core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner.
 The picture is the routed and filled layout of commit fab705a: the history macros along the north
 edge, turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right.
 
+## Release 1.0
+
+The block is signed off and released. Release 1.0 is commit dea76f8 (`doc/release.rst`). `make
+signoff` from a clean clone of it, with `build/` a link to an empty folder, printed `SIGNOFF PASS
+pcmp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and `signoff run
+signoff/pcmp.toml --release` on that build printed the same verdict and left nothing open
+(`runs/release_1_0.rst`). `make views` builds the hand-off views, and
+`doc/integration.rst` is the integrator's guide to them.
+
 ## Targets and results
 
-The block is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the layout of commit fab705a
-(RTL of e469096) printed `SIGNOFF PASS pcmp: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`. The figures come from that run and from the project's own checks in the same
-`make signoff` (`runs/signoff_closure.rst`, `runs/signoff.csv`). There is one level, so the flat
-timing is the block's own. Figures through the SRAM macros rest on their typical-only Liberty and are
-estimates.
+The figures come from the release run of dea76f8 and from the project's own checks in the same
+`make signoff`. They equal those of the sign-off run after closure (layout of commit fab705a, RTL of
+e469096, `runs/signoff_closure.rst`, `runs/signoff.csv`), whose routed layout the release build
+reproduced byte for byte. There is one level, so the flat timing is the block's own. Figures through
+the SRAM macros rest on their typical-only Liberty and are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -72,7 +80,6 @@ Open:
 - the timing models fold the clock latency into their arcs, so a parent's bound with
   `-ignore_clock_latency` on a block path differs by about 3 ns (`doc/integration.rst`); the SPEF
   files of the three corners share one RC model; no parent has been routed against the views;
-- the release run from a clean clone has not been made.
 
 ## Building and testing
 
