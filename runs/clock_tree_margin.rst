@@ -136,9 +136,9 @@ tree misses the block's own insertion aim by 0.27 ns and meets its skew aim. The
 kept, since the old structure needs the aim sweep to meet 3.5 ns at all.
 
 The netlist of stage 6 (``6_clock.v``, with the 793 clones) is equivalent to the RTL of 7a766ab
-(``tools/eqcheck/run.py``, strict, register by register, with copies of clock gates allowed). The
-first run, without that allowance, ended inconclusive with 794 registers without a partner, the
-clones' latches. The scan shift simulation passes on the routed netlist (16 chains).
+(the equivalence job of ``tools/``, strict, register by register, with copies of clock gates
+allowed). The first run, without that allowance, ended inconclusive with 794 registers without a
+partner, the clones' latches. The scan shift simulation passes on the routed netlist (16 chains).
 
 Second round: gates as leaves of the tree
 -----------------------------------------
