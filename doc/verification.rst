@@ -562,6 +562,11 @@ Not covered
   change and on the even bank's twin in a copy of the RTL (``build/qu``).
 - ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
   covered by the scan shift check below.
+- The host interface unit bench's check of unknown outputs (``keep_fill`` among them) acts only in a
+  four-state simulation, and ``make units`` runs that bench in Verilator alone, so a lost reset of
+  ``keep_fill`` passes the units. It was caught once by running the bench in the four-state
+  simulator. The same bench fails from a random start state even on the present RTL, since its APB
+  monitor judges the outputs before the reset has acted, and the runner never starts it so.
 
 Own checks
 ----------
