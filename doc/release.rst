@@ -4,8 +4,9 @@ Release 1.0
 Release 1.0 of ``pcmp`` is commit dea76f8. It is the block signed off after closure: the RTL of
 commit e469096 (the restart records and the keep-fill start of review cases C1 and C2), the flow of
 commit fab705a (clock gates split into clones held as leaves of a tree built once), and the
-documents, testbenches and hand-off views as they stand at dea76f8. Later commits add only this
-page, the release run's record and the README.
+documents, testbenches and hand-off views as they stand at dea76f8. Later commits change only
+documents: this page, the release run's record, the README and notes in ``doc/verification.rst``
+and ``runs/``.
 
 Sign-off
 --------
