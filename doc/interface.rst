@@ -190,7 +190,8 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      -
      - bit 0 engine running, bit 1 engine busy (queue or bank pipelines not empty), bit 2 restart in
        progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit 5 restart flag of the shadow half,
-       bit 6 ``FILL_KEPT``: a start has kept the fill counts since the core reset
+       bit 6 ``FILL_KEPT``: a start has kept the fill counts since the core reset, bit 7 (from
+       release 1.1) a gap in the east stream is open
    * - 0x018
      - ``FIFO_A_OVERFLOWS``
      - RO
@@ -272,6 +273,14 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - RO
      - 0
      - the count at the last of them
+   * - 0x07C
+     - ``RESTART_GAP``
+     - RO
+     - 0
+     - from release 1.1: bits 27:0 ``SLOTS``, the length in word slots of the last gap that has
+       closed, saturating at 2^28 - 1. Bits 30:28 ``GAPS``, the number of gaps closed since the
+       core reset, modulo 8. Bit 31 ``INEXACT``: ADC A's domain went into reset during that gap, so
+       ``SLOTS`` lacks the samples of the reset (:doc:`spec`, Slot grid and restart gaps)
    * - 0x800 + 8b
      - bin b, low word
      - RO
@@ -314,6 +323,15 @@ the last restart that the host kept from earlier reads (:doc:`spec`, Term counts
 pending the record registers already show the half that has just become active, whose number starts
 again from 0, so the host reads them only after the flip.
 
+``RESTART_GAP`` gives the gaps in the east stream. A gap opens at the core reset and at the stop of
+every data path restart, and closes with the first word after it, while ``STATE`` bit 7 is 1. From
+its opening until it closes the register counts, and it holds still from the close until the next
+stop. The host that sees a restart (``STATUS`` bit 6) waits until ``STATE`` bit 7 is 0 and then reads
+``RESTART_GAP`` once. ``GAPS`` tells it how many gaps have closed since its last read, so a gap that
+closed unread is noticed, although its length is lost. The first gap after the core reset gives the
+slot of the first word. Words between gaps lie in consecutive slots, so word w after a gap lies in
+slot ``s + w``, where s is the slot of that gap's first word.
+
 APB transfers
 -------------
 
@@ -338,7 +356,8 @@ Resets
    * - ``core_rst_n``
      - 8 pclk cycles (160 ns)
      - Clears the data path, the engine's queue, pipelines, fill counts, n, counts, flags and
-       restart records, ``FILL_KEPT``, the core registers and the output FIFO. Holds both FIFO
+       restart records, ``FILL_KEPT``, the core registers and the output FIFO. From release 1.1
+       it also clears the sample numbering of the slot grid and ``RESTART_GAP``, and opens a gap. Holds both FIFO
        write sides flushed until it ends. APB accesses during it end with ``pslverr`` at once, and
        the bridge's pending request is cleared, so an access answered with ``pslverr`` is never
        carried out later. The bins keep their content but every valid bit is cleared, so the bins
@@ -395,6 +414,11 @@ Where requests meet
      - The new word is dropped, counted and flagged; the engine still takes it.
    * - A full ADC FIFO
      - The new sample is dropped, counted and flagged; the host must restart the data path.
+   * - A data path restart that begins before the first word after an earlier one (from release
+       1.1)
+     - Both stops fall in one gap, and ``RESTART_GAP.GAPS`` goes up by one when it closes.
+   * - A word that leaves the data path in the cycle of a stop (from release 1.1)
+     - The word lies before the gap, and the gap begins with the slot after it.
    * - An ADC clock that stops while its FIFO is full
      - The write side keeps its full view until two of its clock edges after the clock resumes, so
        it drops and counts the first two samples then, even after a restart. A restart made while

@@ -62,9 +62,10 @@ each ADC wrote after the flush, whatever the phases of the two ADC clocks. Becau
 faster than the ADCs, the FIFOs hold at most a few samples in normal operation.
 
 While the data path is stopped (see `Restarts`_), every sample that reaches a FIFO output is popped
-and dropped, so the FIFOs cannot overflow. A FIFO that is full when its ADC writes drops the new
-sample, adds one to its overflow count and sets its sticky status bit. The pairing is then lost, and
-the host must restart the data path.
+and dropped, so the FIFOs cannot overflow. From release 1.1 on, the first pairs of a start are popped
+and dropped until channel A is at the start of a slot (`Slot grid and restart gaps`_). A FIFO that is
+full when its ADC writes drops the new sample, adds one to its overflow count and sets its sticky
+status bit. The pairing is then lost, and the host must restart the data path.
 
 NCO
 ~~~
@@ -306,7 +307,8 @@ A data path restart runs as follows:
    64-bit count are latched into ``RESTART_N`` and ``RESTART_COUNT`` and into the active half's
    restart record, the active half's restart flag and ``STATUS`` bit 6 are set, the NCO phase, the
    mixers, decimators, CORDIC and unwrap start afresh, and the FIFOs are flushed on their read
-   sides. The data path then takes pairs again.
+   sides. The data path then takes pairs again, from the start of a slot (from release 1.1, see
+   `Slot grid and restart gaps`_).
 
 A data path restart lasts at least 8 core cycles from its start, so that the write side of each
 FIFO, which sees the space freed by its read side only through a two-stage synchronizer, has seen it
@@ -388,6 +390,69 @@ Two cases show the rule at work (design review C9):
   sample since, so it replaces that restart with its own n, and the record has gained one restart
   where it would otherwise have gained two. A start that comes while the ADC domain is still in
   reset joins that restart, with the same result.
+
+Slot grid and restart gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, the east stream keeps a fixed grid of word slots across restarts, and the host
+can read how many slots each gap in the stream spans. The cross-correlator then realigns the two
+blocks' streams by that number of words.
+
+The block numbers the samples of ADC A in the order in which they reach the core. Every sample that
+FIFO A's read side pops counts once, whether it is taken in a pair, dropped while the data path is
+stopped, or dropped as stale at a flush, and so does every sample that FIFO A drops because it is
+full (one for each step of its overflow count, counted once the count has crossed into the core).
+The numbering starts at 0 at the core reset. Slot s holds the samples numbered 16s to 16s + 15, so
+slots follow each other at 5 MS/s.
+
+Every start of the data path (the first after the core reset, and the one at step 3 of each data
+path restart) takes its first pair into the NCO only when channel A's sample in that pair is the
+first of a slot. The pairs popped before it are dropped, at most 15, which takes at most 0.2 us.
+From then on every pair that the data path takes goes to the NCO, and the pairs of a start's word m
+are those whose channel A samples make up slot ``s0 + m``, where ``s0`` is the slot of its first pair.
+Pair numbers in the NCO and decimator rules above count from that first pair. Channel B's sample is
+paired as before, so a restart can move channel B by one sample against channel A, never by a slot.
+
+A gap is a run of slots that give no word, between two words that leave the data path (a word that
+a full output FIFO then drops still has its slot, and is counted in ``OUTPUT_DROPS``). A gap opens at
+the core reset and at the stop (step 1) of every data path restart, and the first word that leaves
+the data path after it closes it. A stop while a gap is open adds to that gap, so a restart that
+follows another before the first word after it (back to back) makes one gap with it, and restarts
+that join make one stop and one gap. The word that leaves the data path in the cycle of a stop was
+formed before it and lies before the gap. An engine restart alone stops nothing and makes no gap.
+
+The length of a gap is the number of slots from the one after the last word before it up to the one
+before the first word after it. Words taken from the data path but discarded inside it by the stop
+count in the gap, and so does the slot that was filling. The gap that the core reset opens therefore
+gives the slot of the first word since the reset. The length is given in ``RESTART_GAP.SLOTS`` once
+the gap has closed, with the number of gaps closed since the core reset (modulo 8) in
+``RESTART_GAP.GAPS``. ``STATE`` bit 7 is 1 while a gap is open, and the host reads ``RESTART_GAP``
+after it has gone back to 0 (:doc:`interface`, Registers).
+
+Two cases show the rule. A ``CONTROL.RESTART`` in mid-traffic stops the data path while the words of
+slots 1,000 to 1,002 are inside it and slot 1,003 is filling. Words up to that of slot 999 have left,
+so the gap opens with the three discarded words. The restart ends and the flush and the alignment
+drop samples up to the end of slot 1,009, so that the first pair after the restart is the first
+sample of slot 1,010. Its word closes a gap of 10 slots (1,000 to 1,009). If a second restart had
+stopped the data path while the words of slots 1,010 and 1,011 were inside it and slot 1,012 was
+filling, and its first word had been that of slot 1,020, the one gap would span 20 slots.
+
+The count is exact while FIFO A drops no sample between the gap and the start of the run before it
+(``FIFO_A_OVERFLOWS`` unchanged) and ADC A stays out of reset. After a FIFO A overflow the words of
+that run lie off the grid by the samples dropped, and the gap that follows can be short by up to
+``1 + d / 16`` slots for d samples dropped. The host restarts the data path after an overflow in any case, and the run
+after that restart is on the grid again.
+
+The block cannot count the samples of an ADC A reset. While ``adc_a_rst_n`` is low ADC A writes
+nothing, the samples that FIFO A held are lost with its reset, and the write side starts again at the
+third rising edge of ``adc_a_clk`` after the reset ends. A gap in which ADC A's domain goes into
+reset therefore has ``RESTART_GAP.INEXACT`` set, and its length counts only the samples that reached
+the core. The integrator adds the length of the reset in ADC A clock cycles, plus the two cycles of
+its synchronizer and the few samples that FIFO A held (at most 3 in normal operation), and so knows
+the gap to within one slot. An instrument that must realign exactly after an ADC A reset resets
+ADC A of both blocks together, so that both lose the same samples, or finds the last slot by
+correlation. A reset of ADC B alone is counted exactly, because ADC A's samples are dropped and
+numbered meanwhile.
 
 Term counts
 ~~~~~~~~~~~
