@@ -129,10 +129,20 @@ What each reset does alone is in :doc:`interface` (Resets). No port accepts a tr
 behind it is in reset. An ADC sample is taken from the third rising edge of its clock after its reset
 ends, and APB accesses wait with ``pready`` low until the bridge is idle.
 
-After a data path restart (an ADC reset or a host request) the stream goes on with a gap of the pairs
-dropped during the restart, and the unwrap starts again from the first new difference. The block does
-not count the missing words, so the cross-correlator must realign the two blocks' streams after each
-restart, which it can see in ``RESTART_COUNT``.
+After a data path restart (an ADC reset or a host request) the stream goes on with a gap, and the
+unwrap starts again from the first new difference. In release 1.0 the block does not count the
+missing words, so the cross-correlator must realign the two blocks' streams after each restart, which
+it can see in ``RESTART_COUNT``.
+
+From release 1.1 on, every word lies in a slot of 16 samples of ADC A, numbered from the core reset,
+and every run of the data path starts at a slot (:doc:`spec`, Slot grid and restart gaps). The host
+reads the length of each gap in slots from ``RESTART_GAP`` once ``STATE`` bit 7 has gone back to 0, and
+the first gap after the core reset gives the slot of the first word. The cross-correlator numbers each
+block's words by slot and pairs equal slots, so it skips the other block's words that fall in a gap.
+Two blocks whose ADC A samples the same clock and leaves reset in the same cycle number their slots
+alike. A gap in which ADC A was reset is marked ``INEXACT``, because the block cannot count the samples
+of the reset. The integrator then adds the reset's length in ADC A cycles, knows the gap to within one
+slot, and finds the last slot by correlation, or resets ADC A of both blocks together.
 
 Hand-off views
 --------------
@@ -273,8 +283,9 @@ constrain every pin, no more.
 Known limits
 ------------
 
-- A data path restart leaves an uncounted gap in the east stream, as said above (review case C7 in
-  :doc:`design_review`).
+- In release 1.0 a data path restart leaves an uncounted gap in the east stream, as said above
+  (review case C7 in :doc:`design_review`). Release 1.1 counts it, exactly unless ADC A was reset or
+  FIFO A overflowed in the run before it.
 - The models fold the block's clock latency into every arc, so a parent bound with
   ``-ignore_clock_latency`` does not match the block's own. In the trial the functional ``scan_out``
   bound reads up to 2.8 ns tighter and the shift-mode reset bound up to 3.6 ns looser than in the
