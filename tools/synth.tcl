@@ -1,7 +1,7 @@
 # Synthesis of pcmp, or of one unit, at the slow corner
-# Words: top=NAME out=DIR sram_lib=FILE sram_lef=FILE [netlist=FILE] [sdc=FILE] [threads=N] [unit=1]
+# Words: top=NAME out=DIR sram_lib=FILE sram_lef=FILE [netlist=FILE] [sdc=FILE] [threads=N] [unit=1] [design=FILE]
 
-array set option {top "" sdc "" threads 8 unit 0 effort medium}
+array set option {top "" sdc "" threads 8 unit 0 effort medium design design.json}
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: expected key=value, got '$word'" }
     set option($key) $value
@@ -10,7 +10,7 @@ foreach key {out sram_lib sram_lef} {
     if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
 
-# design.json
+# design.json, or another description whose file paths are also relative to the project root
 # A small reader for the project's own description, since the interpreter has no JSON package.
 proc json_skip {text at} {
     while {$at < [string length $text] && [string is space [string index $text $at]]} { incr at }
@@ -66,15 +66,15 @@ proc json_read {text at} {
     }
 }
 
-if {[file exists design.json]} {
-    set handle [open design.json]
+if {[file exists $option(design)]} {
+    set handle [open $option(design)]
     set design [lindex [json_read [read $handle] 0] 0]
     close $handle
 } elseif {$option(unit)} {
     # Units can be built before the design's description lists them.
     set design [dict create files [lsort [glob rtl/*.sv]]]
 } else {
-    error "synth.tcl: design.json is missing"
+    error "synth.tcl: $option(design) is missing"
 }
 if {$option(top) eq ""} { set option(top) [dict get $design top] }
 set top $option(top)

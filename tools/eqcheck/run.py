@@ -64,12 +64,14 @@ def main():
     parser.add_argument("--stages", help="gatesyn's stages of the same synthesis, as hints")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="7200")
+    parser.add_argument("--design", default="design.json",
+                        help="design description; its file paths are relative to the project root")
     parser.add_argument("--unit", help="one unit alone, with its own clock inputs, in place of the design's top")
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
                         help="dont_care lets an x of the RTL match any value; it needs free registers (mode replace)")
     args = parser.parse_args()
 
-    with open("design.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     if args.unit:
         # A unit reads its own file and the packages, and takes the modules below it from rtl/.
