@@ -22,35 +22,39 @@ register, so the registers are exact and the cells are a guess from similar logi
    * - part
      - registers
      - cells (estimate)
-   * - sample number within the slot (4 bits) and the aligned flag
-     - 5
+   * - sample number within the slot (4 bits) and slot number (32 bits)
+     - 36
+     - 70
+   * - word number (32 bits)
+     - 32
+     - 50
+   * - the run's missed slots, taken at its start (32 bits, slot minus word number)
+     - 32
+     - 100
+   * - ``GAP_WORD`` and ``GAP_MISSED`` (32 bits each), ``GAPS`` (3 bits), inexact flag and its copy,
+       open flag, aligned flag
+     - 71
      - 30
-   * - gap length (28 bits, saturating), gaps closed (3 bits), inexact flag, open flag
-     - 33
-     - 160
-   * - words inside the data path (2 bits) and the previous ADC A alive level
-     - 3
-     - 20
    * - overflow step of FIFO A (low bits of the count's change, no register)
      - 0
      - 20
-   * - clock gate of the new registers
+   * - clock gates of the new registers
      - 0
-     - 1
-   * - read of ``RESTART_GAP`` and ``STATE`` bit 7
+     - 4
+   * - read of ``RESTART_GAP``, ``GAP_WORD``, ``GAP_MISSED`` and ``STATE`` bit 7
      - 0
-     - 70
+     - 150
    * - the NCO's input valid held back until the slot starts
      - 0
      - 5
    * - total
-     - 41
-     - about 300
+     - 171
+     - about 600
 
 The registers whose next state changes are the new ones, the core registers' read data and error
 response (``u_regs.rdata``, ``u_regs.err``), the NCO's table valid and the enable of its clock
 gate. The read data's fan-in is the whole read multiplexer of the core registers, so the ECO brings
-that cone in afresh from the new netlist (about 600 cells by the unit's size) and sweeps the old one.
+that cone in afresh from the new netlist (about 700 cells by the unit's size) and sweeps the old one.
 
 Targets
 -------
@@ -64,14 +68,14 @@ The ECO's own targets follow from the estimate. They are goals of its sign-off c
      - target
      - reason
    * - cells added
-     - at most 1,500
-     - 300 new cells and about 600 of the read cone, with room for the scan, clock and timing
+     - at most 2,500
+     - about 600 new cells and 700 of the read cone, with room for the scan, clock and timing
        repairs of the new logic
    * - start cells moved
      - 0
      - the ECO places new cells around the existing ones, which stay locked
    * - nets rerouted
-     - at most 3,000
+     - at most 4,000
      - the nets of the new and replaced cones and of their neighbours that the router must move
    * - every target of release 1.0
      - as in the specification's limits

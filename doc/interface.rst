@@ -277,10 +277,22 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      - ``RESTART_GAP``
      - RO
      - 0
-     - from release 1.1: bits 27:0 ``SLOTS``, the length in word slots of the last gap that has
-       closed, saturating at 2^28 - 1. Bits 30:28 ``GAPS``, the number of gaps closed since the
-       core reset, modulo 8. Bit 31 ``INEXACT``: ADC A's domain went into reset during that gap, so
-       ``SLOTS`` lacks the samples of the reset (:doc:`spec`, Slot grid and restart gaps)
+     - from release 1.1: bits 2:0 ``GAPS``, the number of gaps in the east stream closed since the
+       core reset, modulo 8. Bit 3 ``INEXACT``: ADC A's domain was in reset during the last closed
+       gap, so the slot count lacks the samples of the reset. Bit 4 ``OPEN``: a gap is open, as
+       ``STATE`` bit 7 (:doc:`spec`, Slot grid and restart gaps)
+   * - 0x080
+     - ``GAP_WORD``
+     - RO
+     - 0
+     - from release 1.1: the number of the word that closed the last gap, counting every word that
+       left the data path since the core reset, modulo 2^32
+   * - 0x084
+     - ``GAP_MISSED``
+     - RO
+     - 0
+     - from release 1.1: the slots that gave no word since the core reset, up to the last closed gap,
+       modulo 2^32. Word w from ``GAP_WORD`` on lies in slot ``w + GAP_MISSED``
    * - 0x800 + 8b
      - bin b, low word
      - RO
@@ -323,14 +335,14 @@ the last restart that the host kept from earlier reads (:doc:`spec`, Term counts
 pending the record registers already show the half that has just become active, whose number starts
 again from 0, so the host reads them only after the flip.
 
-``RESTART_GAP`` gives the gaps in the east stream. A gap opens at the core reset and at the stop of
-every data path restart, and closes with the first word after it, while ``STATE`` bit 7 is 1. From
-its opening until it closes the register counts, and it holds still from the close until the next
-stop. The host that sees a restart (``STATUS`` bit 6) waits until ``STATE`` bit 7 is 0 and then reads
-``RESTART_GAP`` once. ``GAPS`` tells it how many gaps have closed since its last read, so a gap that
-closed unread is noticed, although its length is lost. The first gap after the core reset gives the
-slot of the first word. Words between gaps lie in consecutive slots, so word w after a gap lies in
-slot ``s + w``, where s is the slot of that gap's first word.
+``RESTART_GAP``, ``GAP_WORD`` and ``GAP_MISSED`` place the gaps in the east stream. They change only when
+a gap closes, with the first word after a restart (or after the core reset). The host that sees a
+restart (``STATUS`` bit 6) waits until ``RESTART_GAP.OPEN`` is 0, then reads ``RESTART_GAP``,
+``GAP_WORD``, ``GAP_MISSED`` and ``RESTART_GAP`` again, and repeats if ``GAPS`` changed. The gap spans
+the difference of ``GAP_MISSED`` from the value read at the gap before. A change of ``GAPS`` by more
+than one shows a gap that closed unread. The correlator numbers the words it receives from the core
+reset, adds the words that ``OUTPUT_DROPS`` counts where they were dropped, and so finds word
+``GAP_WORD`` in its own count.
 
 APB transfers
 -------------
@@ -357,7 +369,8 @@ Resets
      - 8 pclk cycles (160 ns)
      - Clears the data path, the engine's queue, pipelines, fill counts, n, counts, flags and
        restart records, ``FILL_KEPT``, the core registers and the output FIFO. From release 1.1
-       it also clears the sample numbering of the slot grid and ``RESTART_GAP``, and opens a gap. Holds both FIFO
+       it also clears the numbering of samples and words, ``RESTART_GAP``, ``GAP_WORD`` and
+       ``GAP_MISSED``, and opens a gap. Holds both FIFO
        write sides flushed until it ends. APB accesses during it end with ``pslverr`` at once, and
        the bridge's pending request is cleared, so an access answered with ``pslverr`` is never
        carried out later. The bins keep their content but every valid bit is cleared, so the bins
@@ -366,7 +379,9 @@ Resets
      - 8 cycles of 12.5 ns (100 ns)
      - Flushes FIFO A on both sides and clears its overflow count. While it is low, the core drops
        the samples of ADC B. When both ADC domains are out of reset, the data path restarts
-       (:doc:`spec`, Restarts). The bins keep their sums.
+       (:doc:`spec`, Restarts). The bins keep their sums. From release 1.1 the samples of the
+       reset and those that FIFO A held are not numbered, so the slot grid shifts, and the gap of
+       the restart has ``RESTART_GAP.INEXACT`` set.
    * - ``adc_b_rst_n``
      - 8 cycles of 12.5 ns (100 ns)
      - The same for FIFO B.
@@ -418,7 +433,10 @@ Where requests meet
        1.1)
      - Both stops fall in one gap, and ``RESTART_GAP.GAPS`` goes up by one when it closes.
    * - A word that leaves the data path in the cycle of a stop (from release 1.1)
-     - The word lies before the gap, and the gap begins with the slot after it.
+     - The word belongs to the run that the stop ends, and the gap follows it.
+   * - A stop in the cycle in which a word closes a gap (from release 1.1)
+     - The gap closes with that word and its values are latched, and a new gap opens. The
+       registers keep the closed gap's values until the new gap closes.
    * - An ADC clock that stops while its FIFO is full
      - The write side keeps its full view until two of its clock edges after the clock resumes, so
        it drops and counts the first two samples then, even after a restart. A restart made while

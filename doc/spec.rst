@@ -395,64 +395,80 @@ Slot grid and restart gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.1 on, the east stream keeps a fixed grid of word slots across restarts, and the host
-can read how many slots each gap in the stream spans. The cross-correlator then realigns the two
-blocks' streams by that number of words.
+can read where each gap in the stream lies and how many slots it spans. A cross-correlator that has
+measured once how two blocks' grids lie against each other can then pair their words slot by slot
+after any host restart or ADC B reset.
 
 The block numbers the samples of ADC A in the order in which they reach the core. Every sample that
 FIFO A's read side pops counts once, whether it is taken in a pair, dropped while the data path is
 stopped, or dropped as stale at a flush, and so does every sample that FIFO A drops because it is
-full (one for each step of its overflow count, counted once the count has crossed into the core).
-The numbering starts at 0 at the core reset. Slot s holds the samples numbered 16s to 16s + 15, so
-slots follow each other at 5 MS/s.
+full (each step of its overflow count, counted once the count has crossed into the core). An ADC A
+reset clears the overflow count on both sides together, and that clear is no step. The numbering
+starts at 0 at the core reset. Slot s holds the samples numbered 16s to 16s + 15, so slots follow
+each other at 5 MS/s.
 
 Every start of the data path (the first after the core reset, and the one at step 3 of each data
 path restart) takes its first pair into the NCO only when channel A's sample in that pair is the
 first of a slot. The pairs popped before it are dropped, at most 15, which takes at most 0.2 us.
-From then on every pair that the data path takes goes to the NCO, and the pairs of a start's word m
-are those whose channel A samples make up slot ``s0 + m``, where ``s0`` is the slot of its first pair.
-Pair numbers in the NCO and decimator rules above count from that first pair. Channel B's sample is
-paired as before, so a restart can move channel B by one sample against channel A, never by a slot.
+From then on every pair that the data path takes goes to the NCO. Pair numbers in the NCO and
+decimator rules above count from that first pair. A run is the sequence of words from one start to
+the next stop. Its word m is made of the pairs whose channel A samples make up slot ``s0 + m``, where
+``s0`` is the slot of the run's first pair. Channel B's sample is paired as before, so a restart can
+move channel B by one sample against channel A, never by a slot.
 
-A gap is a run of slots that give no word, between two words that leave the data path (a word that
-a full output FIFO then drops still has its slot, and is counted in ``OUTPUT_DROPS``). A gap opens at
-the core reset and at the stop (step 1) of every data path restart, and the first word that leaves
-the data path after it closes it. A stop while a gap is open adds to that gap, so a restart that
+The block also numbers the words that leave the data path, from 0 at the core reset and modulo 2^32.
+A word that a full output FIFO then drops keeps its number, and is counted in ``OUTPUT_DROPS``.
+Within a run, slot minus word number is the same for every word. We call it the run's missed
+slots, M, since it is the number of slots since the core reset that gave no word. A run that starts
+after the core reset with its first pair in slot 3, for example, has M = 3.
+
+A gap is the run of slots without a word between the last word of one run and the first word of a
+later one. A gap opens at the core reset and at the stop (step 1) of every data path restart, and
+the first word of a run that starts after the opening closes it. Words discarded inside the data
+path by the stop fall in the gap. A stop while a gap is open adds to that gap, so a restart that
 follows another before the first word after it (back to back) makes one gap with it, and restarts
 that join make one stop and one gap. The word that leaves the data path in the cycle of a stop was
-formed before it and lies before the gap. An engine restart alone stops nothing and makes no gap.
+formed before it and belongs to the run that the stop ends. An engine restart alone stops nothing
+and makes no gap.
 
-The length of a gap is the number of slots from the one after the last word before it up to the one
-before the first word after it. Words taken from the data path but discarded inside it by the stop
-count in the gap, and so does the slot that was filling. The gap that the core reset opens therefore
-gives the slot of the first word since the reset. The length is given in ``RESTART_GAP.SLOTS`` once
-the gap has closed, with the number of gaps closed since the core reset (modulo 8) in
-``RESTART_GAP.GAPS``. ``STATE`` bit 7 is 1 while a gap is open, and the host reads ``RESTART_GAP``
-after it has gone back to 0 (:doc:`interface`, Registers).
+When a gap closes, the block latches the number of the word that closes it in ``GAP_WORD`` and the new
+run's M in ``GAP_MISSED``, copies the inexact flag below into ``RESTART_GAP``, and adds one to the count
+of closed gaps in ``RESTART_GAP.GAPS`` (modulo 8). These registers change only then. The gap spans
+``GAP_MISSED`` minus the ``GAP_MISSED`` of the gap before (modulo 2^32) slots, and the first gap after
+the core reset spans M slots, which is the slot of the first word. Word w of the run lies in slot
+``w + GAP_MISSED``. ``RESTART_GAP.OPEN`` and ``STATE`` bit 7 are 1 while a gap is open.
 
-Two cases show the rule. A ``CONTROL.RESTART`` in mid-traffic stops the data path while the words of
-slots 1,000 to 1,002 are inside it and slot 1,003 is filling. Words up to that of slot 999 have left,
-so the gap opens with the three discarded words. The restart ends and the flush and the alignment
-drop samples up to the end of slot 1,009, so that the first pair after the restart is the first
-sample of slot 1,010. Its word closes a gap of 10 slots (1,000 to 1,009). If a second restart had
-stopped the data path while the words of slots 1,010 and 1,011 were inside it and slot 1,012 was
-filling, and its first word had been that of slot 1,020, the one gap would span 20 slots.
+Two cases show the rule. The block has run since the core reset with M = 3, so word 996 lies in slot
+999. A ``CONTROL.RESTART`` stops the data path while the words of slots 1,000 to 1,002 are inside it
+and slot 1,003 is filling. The restart ends, and the flush and the alignment drop samples up to the
+end of slot 1,009, so that the new run's first pair is the first sample of slot 1,010. Its first
+word is word 997, so the new run has M = 1,010 - 997 = 13, and the gap spans 13 - 3 = 10 slots
+(1,000 to 1,009). If a second restart had stopped the data path while the words of slots 1,010 and
+1,011 were inside it, and the run after it had started at slot 1,020, its first word would still be
+word 997, M would be 23 and the one gap would span 20 slots.
 
-The count is exact while FIFO A drops no sample between the gap and the start of the run before it
-(``FIFO_A_OVERFLOWS`` unchanged) and ADC A stays out of reset. After a FIFO A overflow the words of
-that run lie off the grid by the samples dropped, and the gap that follows can be short by up to
-``1 + d / 16`` slots for d samples dropped. The host restarts the data path after an overflow in any case, and the run
-after that restart is on the grid again.
+A host that misses a gap loses only the placement of the words between that gap and the next one it
+reads, because the values of the later gap place every word after it. The sum of the two gaps'
+lengths is then known, not each. A gap longer than 2^32 slots (859 s) is known only modulo 2^32.
 
-The block cannot count the samples of an ADC A reset. While ``adc_a_rst_n`` is low ADC A writes
+The numbering holds through a FIFO A overflow. The words of a run after an overflow lie off the grid
+by the samples dropped, but the host restarts the data path after an overflow in any case, and the
+next run is numbered from the samples that really reached the core, so its words lie on the grid.
+
+The block cannot number the samples of an ADC A reset. While ``adc_a_rst_n`` is low ADC A writes
 nothing, the samples that FIFO A held are lost with its reset, and the write side starts again at the
-third rising edge of ``adc_a_clk`` after the reset ends. A gap in which ADC A's domain goes into
-reset therefore has ``RESTART_GAP.INEXACT`` set, and its length counts only the samples that reached
-the core. The integrator adds the length of the reset in ADC A clock cycles, plus the two cycles of
-its synchronizer and the few samples that FIFO A held (at most 3 in normal operation), and so knows
-the gap to within one slot. An instrument that must realign exactly after an ADC A reset resets
-ADC A of both blocks together, so that both lose the same samples, or finds the last slot by
-correlation. A reset of ADC B alone is counted exactly, because ADC A's samples are dropped and
-numbered meanwhile.
+third rising edge of ``adc_a_clk`` after the reset ends. The slot count then misses those samples,
+and from that reset on, until the next core reset, the grid lies a fraction of a slot away from where
+it lay before, since the number of missing samples is seldom a multiple of 16. A gap during which
+ADC A's domain was in reset in any cycle (its restart's own gap, or a gap that an ADC A reset joins)
+has ``RESTART_GAP.INEXACT`` set. The integrator must then measure the two blocks' grids against each
+other again, by correlation, as it does after power-up. An ADC B reset alone is counted exactly,
+because ADC A's samples are dropped and numbered meanwhile.
+
+Power-up is such a case too. The ADC resets normally end after the core reset, and each block
+numbers its samples from its own ADC A write side's start, which can differ by a sample between two
+blocks whose ADC A share one clock and one reset. The correlator measures that offset once. The grid
+then keeps it through every host restart and ADC B reset.
 
 Term counts
 ~~~~~~~~~~~
