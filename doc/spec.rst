@@ -467,8 +467,9 @@ because ADC A's samples are dropped and numbered meanwhile.
 
 Power-up is such a case too. The ADC resets normally end after the core reset, and each block
 numbers its samples from its own ADC A write side's start, which can differ by a sample between two
-blocks whose ADC A share one clock and one reset. The correlator measures that offset once. The grid
-then keeps it through every host restart and ADC B reset.
+blocks whose ADC A share one clock and one reset. The first gap is then marked inexact too. The
+correlator measures that offset once, and the grid keeps it through every host restart and ADC B
+reset.
 
 Term counts
 ~~~~~~~~~~~
