@@ -2,6 +2,9 @@
 
 from datapath import MASK32, DataPath
 from engine import Engine, HostCount
+from slots import SlotGrid
+
+RELEASES = ("1.0", "1.1")
 
 HASH_START = 0x811C9DC5
 HASH_PRIME = 0x01000193
@@ -12,9 +15,16 @@ def word_hash(value, word):
 
 
 class Pcmp:
-    """State after a core reset. Steps happen with the data path drained (no word in flight)."""
+    """State after a core reset. Steps happen with the data path drained (no word in flight).
 
-    def __init__(self, taps=2):
+    From release 1.1 every start of the data path takes its first pair at the start of a slot of
+    channel A, and the gaps that restarts leave in the east stream are counted. The scenarios end
+    the ADC resets after the core reset, so the first gap is inexact.
+    """
+
+    def __init__(self, taps=2, release="1.0"):
+        assert release in RELEASES
+        self.grid = SlotGrid(adc_a_in_reset=True) if release != "1.0" else None
         self.datapath = DataPath(taps)
         self.engine = Engine()
         self.nco_step = 0
@@ -24,8 +34,14 @@ class Pcmp:
         self.last_terms = [0] * 256
 
     def stream(self, samples_a, samples_b):
+        if self.grid is not None:
+            skipped = self.grid.pairs(len(samples_a))
+            samples_a = samples_a[skipped:]
+            samples_b = samples_b[skipped:]
         words = self.datapath.push(samples_a, samples_b, self.nco_step)
         for word in words:
+            if self.grid is not None:
+                self.grid.word()
             self.words.append(word)
             self.hash = word_hash(self.hash, word)
             if self.engine.running:
@@ -44,7 +60,10 @@ class Pcmp:
         elif not value:
             self.engine.stop()
 
-    def restart(self):
+    def restart(self, adc_a_reset=False):
+        """A data path restart; the pairs of a slot that was filling are lost with the stop."""
+        if self.grid is not None:
+            self.grid.stop(adc_a_reset)
         self.datapath.restart()
         self.engine.restart()
 
@@ -87,4 +106,6 @@ class Pcmp:
                       | int(engine.restart_done) << 6,
             "bins": engine.shadow_bins(),
             "terms": engine.shadow_terms(),
+            "gap_open": int(self.grid.open) if self.grid is not None else 0,
+            "gap_registers": self.grid.registers() if self.grid is not None else (0, 0, 0),
         }

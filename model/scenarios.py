@@ -136,9 +136,9 @@ def stream_samples(scenario, tables, pairs, first):
     return samples
 
 
-def run(scenario, taps):
+def run(scenario, taps, release="1.0"):
     """Execute the steps on the model; returns the east-port words and a record per check."""
-    model = Pcmp(taps)
+    model = Pcmp(taps, release)
     tables = {TABLE_A: (0, 0), TABLE_B: (0, 0)}
     checks = []
     flips = 0
@@ -171,7 +171,7 @@ def run(scenario, taps):
         elif opcode == RESTART:
             if arg0 in (RESTART_RETRY, RESTART_RETRY_JOINED):
                 model.engine.restart_done = False
-            model.restart()
+            model.restart(adc_a_reset=arg0 == RESTART_ADC_A)
             if arg0 == RESTART_RETRY:
                 model.restart()
         elif opcode == HALF:
@@ -430,12 +430,46 @@ class Builder:
         self.drain(scenario, sent)
         return scenario
 
-    def build(self):
+    def slot_grid(self):
+        scenario = Scenario("slot_grid", "runs that end inside a slot, then restarts of every kind,"
+                                         " one restart after another before any word, and their gaps")
+        tables = self.tone_tables(scenario, 3, -4)
+        self.start(scenario)
+        scenario.use_tables(*tables)
+        sent = 0
+        words = 0
+
+        # Most runs leave a part of a slot behind, so the next start drops pairs until channel A
+        # is at a slot again. Runs of 7 and 12 pairs lie wholly in that drop, and one of 10
+        # pairs starts but gives no word, so the restart after each joins its gap.
+        runs = [(16 * 40 + 5, None), (16 * 30, RESTART_HOST), (16 * 20 + 9, RESTART_ADC_B),
+                (16 * 25 + 15, RESTART_ADC_A), (16 * 18 + 9, RESTART_RETRY), (7, RESTART_HOST),
+                (16 * 22 + 6, RESTART_HOST), (12, RESTART_RETRY_JOINED), (10, RESTART_HOST),
+                (16 * 12, RESTART_ADC_A), (16 * 10, RESTART_HOST)]
+        number = 0
+        for pairs, restart in runs:
+            if restart is not None:
+                scenario.step(RESTART, restart)
+            skipped = min(pairs, -number % 16)
+            number += pairs
+            words += (pairs - skipped) // 16
+            scenario.stream(pairs, sent)
+            sent += pairs
+            self.drain(scenario, words)
+            if pairs - skipped >= 16:
+                scenario.check(octaves=4)
+        scenario.step(HALF, 1)
+        scenario.check(octaves=8)
+        return scenario
+
+    def build(self, release="1.0"):
         scenarios = [self.workload()]
         scenarios += [self.burst(exponent) for exponent in (28, 32, 36)]
         scenarios.append(self.restart())
         scenarios.append(self.saturation())
         scenarios += [self.two_resets(), self.restart_retry(), self.keep_fill()]
+        if release != "1.0":
+            scenarios.append(self.slot_grid())
         for scenario in scenarios:
             scenario.step(END)
             scenario.words = max(arg0 for opcode, arg0, _ in scenario.steps if opcode in (PAUSE, DRAIN))

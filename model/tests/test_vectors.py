@@ -22,9 +22,9 @@ def differing_files(generated, committed):
     return differences
 
 
-def regenerate(folder):
-    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", str(folder)],
-                   check=True, capture_output=True)
+def regenerate(folder, release="1.0"):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", str(folder),
+                    "--release", release], check=True, capture_output=True)
 
 
 def test_committed_cases_are_current():
@@ -35,6 +35,16 @@ def test_committed_cases_are_current():
         assert sorted(path.name for path in folder.iterdir()) == \
             sorted(path.name for path in CASES.iterdir() if (path / "steps.hex").exists())
         assert not differing_files(folder, CASES)
+
+
+def test_committed_cases_of_release_1_1_are_current():
+    committed = CASES / "release_1_1"
+    with tempfile.TemporaryDirectory() as name:
+        folder = pathlib.Path(name)
+        regenerate(folder, "1.1")
+        assert sorted(path.name for path in folder.iterdir()) == sorted(path.name for path in committed.iterdir())
+        assert not differing_files(folder, committed)
+        assert (folder / "slot_grid" / "steps.hex").exists()
 
 
 def test_a_changed_case_is_noticed():
