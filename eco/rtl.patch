@@ -29,28 +29,56 @@
      if (!rd_rst_n) begin
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
-@@ -28,6 +28,10 @@
+@@ -28,6 +28,11 @@
    input  logic        fifo_a_overflow_event,
    input  logic        fifo_b_overflow_event,
    input  logic        output_drop_event,
 +  input  logic        gap_open,
-+  input  logic [27:0] gap_slots,
 +  input  logic [2:0]  gaps_closed,
 +  input  logic        gap_inexact,
++  input  logic [31:0] gap_word,
++  input  logic [31:0] gap_missed,
  
    // engine controls
    output logic        host_restart,
-@@ -99,7 +103,8 @@
+@@ -99,7 +104,12 @@
    localparam logic [4:0] LAST_RESTART_N_HI = 5'd28;
    localparam logic [4:0] LAST_RESTART_COUNT_LO = 5'd29;
    localparam logic [4:0] LAST_RESTART_COUNT_HI = 5'd30;
 -  localparam logic [4:0] LAST = 5'd30;
 +  localparam logic [4:0] RESTART_GAP = 5'd31;
-+  localparam logic [4:0] LAST = 5'd31;
++
++  // register word indices from 0x080
++  localparam logic [4:0] GAP_WORD = 5'd0;
++  localparam logic [4:0] GAP_MISSED = 5'd1;
++  localparam logic [4:0] SECOND_LAST = 5'd1;
  
    localparam logic [31:0] BLOCK_ID = 32'h50434D50;
  
-@@ -192,8 +197,8 @@
+@@ -112,6 +122,7 @@
+ 
+   logic [4:0]  index;
+   logic        bin_space;
++  logic        second_page;
+   logic        mapped;
+   logic        writable;
+   logic        n_locked;
+@@ -151,11 +162,12 @@
+   // Decode
+   assign index = addr[6:2];
+   assign bin_space = addr[11];
+-  assign mapped = addr[1:0] == 2'd0 && (bin_space || (addr[10:7] == 4'd0 && index <= LAST));
++  assign second_page = !bin_space && addr[10:7] == 4'd1;
++  assign mapped = addr[1:0] == 2'd0 && (bin_space || addr[10:7] == 4'd0 || (second_page && index <= SECOND_LAST));
+ 
+   always_comb begin
+     case (index)
+-      CONTROL, NCO_STEP, HALF, STATUS, OUTPUT_DROPS, QUEUE_DROPS, N_LO, N_HI: writable = !bin_space;
++      CONTROL, NCO_STEP, HALF, STATUS, OUTPUT_DROPS, QUEUE_DROPS, N_LO, N_HI: writable = !bin_space && !second_page;
+       default: writable = 1'b0;
+     endcase
+   end
+@@ -192,8 +204,8 @@
        NCO_STEP: read_value = nco_step;
        HALF: read_value = {22'd0, shadow_half, swap_wait, 7'd0, half_active};
        STATUS: read_value = {25'd0, sticky};
@@ -61,14 +89,23 @@
        FIFO_A_OVERFLOWS: read_value = {16'd0, fifo_a_overflow_count};
        FIFO_B_OVERFLOWS: read_value = {16'd0, fifo_b_overflow_count};
        OUTPUT_DROPS: read_value = output_drops;
-@@ -219,6 +224,7 @@
+@@ -219,8 +231,16 @@
        LAST_RESTART_N_HI: read_value = {28'd0, last_restart_n[35:32]};
        LAST_RESTART_COUNT_LO: read_value = last_restart_count[31:0];
        LAST_RESTART_COUNT_HI: read_value = last_restart_count[63:32];
-+      RESTART_GAP: read_value = {gap_inexact, gaps_closed, gap_slots};
++      RESTART_GAP: read_value = {27'd0, gap_open, gap_inexact, gaps_closed};
        default: read_value = 32'd0;
      endcase
++    if (second_page) begin
++      case (index)
++        GAP_WORD: read_value = gap_word;
++        GAP_MISSED: read_value = gap_missed;
++        default: read_value = 32'd0;
++      endcase
++    end
    end
+ 
+   // Deferred accesses
 --- a/rtl/pcmp.sv
 +++ b/rtl/pcmp.sv
 @@ -126,6 +126,8 @@
@@ -91,7 +128,7 @@
    );
  
    adc_fifo u_fifo_b (
-@@ -176,7 +180,34 @@
+@@ -176,7 +180,36 @@
      .flush          (fifo_flush),
      .pair_take      (),
      .overflow_count (fifo_b_overflow_count),
@@ -104,9 +141,10 @@
 +  // Slot grid and restart gaps
 +  logic        pair_pass;
 +  logic        gap_open;
-+  logic [27:0] gap_slots;
 +  logic [2:0]  gaps_closed;
 +  logic        gap_inexact;
++  logic [31:0] gap_word;
++  logic [31:0] gap_missed;
 +  logic        sample_valid;
 +
 +  restart_gap u_restart_gap (
@@ -121,13 +159,14 @@
 +    .sample_valid  (sample_valid),
 +    .pair_pass     (pair_pass),
 +    .gap_open      (gap_open),
-+    .gap_slots     (gap_slots),
 +    .gaps_closed   (gaps_closed),
-+    .gap_inexact   (gap_inexact)
++    .gap_inexact   (gap_inexact),
++    .gap_word      (gap_word),
++    .gap_missed    (gap_missed)
    );
  
    // NCO and mixers
-@@ -199,7 +230,7 @@
+@@ -199,7 +232,7 @@
      .scan_en   (scan_en),
      .clear     (datapath_clear),
      .step      (nco_step),
@@ -136,7 +175,7 @@
      .in_a      (fifo_a_data),
      .in_b      (fifo_b_data),
      .out_valid (nco_valid),
-@@ -290,7 +321,6 @@
+@@ -290,7 +323,6 @@
    logic        phase_valid;
    logic [15:0] phase_a;
    logic [15:0] phase_b;
@@ -144,25 +183,26 @@
    logic [31:0] sample;
    logic        output_drop_event;
  
-@@ -490,6 +520,10 @@
+@@ -490,6 +522,11 @@
      .fifo_a_overflow_event (fifo_a_overflow_event),
      .fifo_b_overflow_event (fifo_b_overflow_event),
      .output_drop_event     (output_drop_event),
 +    .gap_open              (gap_open),
-+    .gap_slots             (gap_slots),
 +    .gaps_closed           (gaps_closed),
 +    .gap_inexact           (gap_inexact),
++    .gap_word              (gap_word),
++    .gap_missed            (gap_missed),
      .host_restart          (host_restart),
      .engine_run            (engine_run),
      .keep_fill             (keep_fill),
 --- a/rtl/restart_gap.sv
 +++ b/rtl/restart_gap.sv
-@@ -0,0 +1,126 @@
+@@ -0,0 +1,142 @@
 +// Slot grid on channel A and the gaps that data path restarts leave in the east stream.
-+// Every sample that FIFO A pops or drops as full moves a sample number within the 16-sample
-+// slot, and after every stop the first pair goes to the NCO only at the start of a slot. A gap
-+// opens at the core reset and at every stop. It counts the words that the stop discards and then
-+// every slot boundary until the data path is aligned again, and the next word that leaves closes it.
++// Every sample that FIFO A pops or drops as full advances a sample count of 16-sample slots, and
++// after every stop the first pair goes to the NCO only at the start of a slot. Words that leave
++// the data path are numbered too, so a run's missed slots are its first slot minus the number of
++// its first word. The first word of a run after a stop closes the gap and latches both numbers.
 +module restart_gap (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -175,50 +215,34 @@
 +  input  logic        sample_valid,
 +  output logic        pair_pass,
 +  output logic        gap_open,
-+  output logic [27:0] gap_slots,
 +  output logic [2:0]  gaps_closed,
-+  output logic        gap_inexact
++  output logic        gap_inexact,
++  output logic [31:0] gap_word,
++  output logic [31:0] gap_missed
 +);
 +
-+  localparam logic [27:0] SLOTS_MAX = '1;
-+
 +  logic [3:0]  sample_number;
-+  logic [4:0]  sample_sum;
-+  logic        slot_wrap;
-+  logic        aligned;
-+  logic [3:0]  pair_number;
-+  logic        word_enters;
-+  logic [1:0]  words_inside;
-+  logic [1:0]  words_discarded;
-+  logic        adc_a_was_alive;
-+  logic        adc_a_fall;
++  logic [31:0] slot_number;
 +  logic        grid_clock;
++  logic [31:0] word_number;
++  logic        word_clock;
++  logic        aligned;
++  logic        run_start;
++  logic [31:0] run_missed;
++  logic        run_clock;
++  logic        inexact;
 +  logic        gap_close;
 +  logic        gap_start;
-+  logic        slot_counted;
-+  logic [1:0]  slots_added;
-+  logic [28:0] slots_sum;
-+  logic        gap_clock;
++  logic        flag_clock;
++  logic        record_clock;
 +
-+  // Sample number and alignment
-+  // An overflow step and a pop together move the number by at most 16, so it wraps at most once.
-+  assign sample_sum = {1'b0, sample_number} + 5'(pop) + 5'(overflow_step);
-+  assign slot_wrap = sample_sum[4];
-+  assign pair_pass = pair_take && (aligned || sample_number == 4'd0);
-+
-+  // Words inside the data path
-+  // A word is inside from its 16th pair at the NCO until it leaves as sample_valid, 26 cycles
-+  // later. Sixteen pairs take at least 16 cycles, so at most two words are inside at once.
-+  assign word_enters = pair_pass && pair_number == 4'd15;
-+  assign words_discarded = words_inside - 2'(sample_valid);
-+  assign adc_a_fall = adc_a_was_alive && !adc_a_alive;
-+
-+  // Both gates also open while rst_n is low. The reset holds the flops in hardware, but a
++  // Sample and slot numbers
++  // Every gate here also opens while rst_n is low. The reset holds the flops in hardware, but a
 +  // simulation that starts with rst_n already low sees no falling edge and reaches the reset
 +  // branch only through a clock edge.
 +  pcmp_clock_gate u_grid_gate (
 +    .clk     (clk),
-+    .enable  (pop || overflow_step != 4'd0 || clear || sample_valid || adc_a_alive != adc_a_was_alive || !rst_n),
++    .enable  (pop || overflow_step != 4'd0 || !rst_n),
 +    .scan_en (scan_en),
 +    .gclk    (grid_clock)
 +  );
@@ -226,60 +250,92 @@
 +  always_ff @(posedge grid_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      sample_number <= 4'd0;
-+      aligned <= 1'b0;
-+      pair_number <= 4'd0;
-+      words_inside <= 2'd0;
-+      adc_a_was_alive <= 1'b0;
++      slot_number <= 32'd0;
 +    end else begin
-+      sample_number <= sample_sum[3:0];
-+      adc_a_was_alive <= adc_a_alive;
-+      if (clear) begin
-+        aligned <= 1'b0;
-+        pair_number <= 4'd0;
-+        words_inside <= 2'd0;
-+      end else begin
-+        aligned <= aligned || pair_pass;
-+        pair_number <= pair_number + 4'(pair_pass);
-+        words_inside <= words_inside + 2'(word_enters) - 2'(sample_valid);
-+      end
++      {slot_number, sample_number} <= {slot_number, sample_number} + 36'(pop) + 36'(overflow_step);
 +    end
 +  end
 +
-+  // Gap length, count and flags
-+  // A word that leaves in the cycle of a stop closes the gap that is open and lies before the
-+  // new one, so that stop opens a gap rather than adding to the old.
-+  assign gap_close = gap_open && sample_valid;
-+  assign gap_start = clear && (!gap_open || gap_close);
-+  assign slot_counted = slot_wrap && (clear || (gap_open && !aligned));
-+  assign slots_added = (clear ? words_discarded : 2'd0) + 2'(slot_counted);
-+  assign slots_sum = {1'b0, gap_start ? 28'd0 : gap_slots} + 29'(slots_added);
-+
-+  pcmp_clock_gate u_gap_gate (
++  // Word number
++  pcmp_clock_gate u_word_gate (
 +    .clk     (clk),
-+    .enable  (clear || gap_close || slot_counted || (gap_open && adc_a_fall) || !rst_n),
++    .enable  (sample_valid || !rst_n),
 +    .scan_en (scan_en),
-+    .gclk    (gap_clock)
++    .gclk    (word_clock)
 +  );
 +
-+  always_ff @(posedge gap_clock or negedge rst_n) begin
++  always_ff @(posedge word_clock or negedge rst_n) begin
 +    if (!rst_n) begin
-+      gap_open <= 1'b1;
-+      gap_slots <= 28'd0;
-+      gaps_closed <= 3'd0;
-+      gap_inexact <= 1'b0;
++      word_number <= 32'd0;
 +    end else begin
-+      gap_open <= gap_start || (gap_open && !gap_close);
-+      gap_slots <= slots_sum[28] ? SLOTS_MAX : slots_sum[27:0];
-+      gaps_closed <= gaps_closed + 3'(gap_close);
-+      gap_inexact <= gap_start ? adc_a_fall : gap_inexact || (gap_open && adc_a_fall);
++      word_number <= word_number + 32'd1;
 +    end
 +  end
 +
-+  // The sizing of words_inside rests on these
-+  always @(posedge clk) begin
-+    if (rst_n && !clear) begin
-+      assert (!(word_enters && words_inside == 2'd2 && !sample_valid));
-+      assert (!(sample_valid && words_inside == 2'd0));
++  // Start of a run at a slot
++  // The data path is empty when a run starts, so its first word will take the present word number.
++  assign pair_pass = pair_take && (aligned || sample_number == 4'd0);
++  assign run_start = pair_pass && !aligned;
++
++  pcmp_clock_gate u_run_gate (
++    .clk     (clk),
++    .enable  (run_start || !rst_n),
++    .scan_en (scan_en),
++    .gclk    (run_clock)
++  );
++
++  always_ff @(posedge run_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      run_missed <= 32'd0;
++    end else begin
++      run_missed <= slot_number - word_number;
++    end
++  end
++
++  // Gap flags
++  // A word that leaves in the cycle of a stop belongs to the run that the stop ends. It closes the
++  // gap that is open, and the stop opens a new one.
++  assign gap_close = gap_open && sample_valid;
++  assign gap_start = clear && (!gap_open || gap_close);
++
++  pcmp_clock_gate u_flag_gate (
++    .clk     (clk),
++    .enable  (clear || run_start || gap_close || (gap_open && !adc_a_alive) || !rst_n),
++    .scan_en (scan_en),
++    .gclk    (flag_clock)
++  );
++
++  always_ff @(posedge flag_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      aligned <= 1'b0;
++      gap_open <= 1'b1;
++      inexact <= 1'b0;
++    end else begin
++      aligned <= !clear && (aligned || pair_pass);
++      gap_open <= gap_start || (gap_open && !gap_close);
++      inexact <= gap_start ? !adc_a_alive : inexact || (gap_open && !adc_a_alive);
++    end
++  end
++
++  // Record of the last closed gap
++  pcmp_clock_gate u_record_gate (
++    .clk     (clk),
++    .enable  (gap_close || !rst_n),
++    .scan_en (scan_en),
++    .gclk    (record_clock)
++  );
++
++  always_ff @(posedge record_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      gaps_closed <= 3'd0;
++      gap_inexact <= 1'b0;
++      gap_word <= 32'd0;
++      gap_missed <= 32'd0;
++    end else begin
++      gaps_closed <= gaps_closed + 3'd1;
++      gap_inexact <= inexact;
++      gap_word <= word_number;
++      gap_missed <= run_missed;
 +    end
 +  end
 +
