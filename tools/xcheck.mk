@@ -90,3 +90,43 @@ bench-four-state-bad:
 		&& grep -q '^BENCH FAIL.*phase stream unknown' $(BENCH4_DIR)-bad/run1.log \
 		|| { echo "bench-four-state-bad: the bench did not fail on $(XCHECK_BAD_PATCH), see $(BENCH4_DIR)-bad/run1.log"; exit 1; }
 	@echo "bench-four-state-bad: PASS (the bench failed with the output FIFO's count unknown)"
+
+# The host interface unit bench in Poppy, from unknown registers and from random ones
+
+UNITS4_DIR ?= $(BUILD)/units/four_state
+UNITS4_TREE ?= .
+UNITS4_MODULES := apb_slave reg_bridge core_regs pcmp_reset_sync pcmp_sync pcmp_clock_gate
+
+# One run a word: the start of the units (x for unknown, or random:SEED), then the bench's plusargs
+UNITS4_RUNS := x,+seed=1 x,+seed=2 x,+seed=9,+core_half_ns=20 x,+seed=10,+core_half_ns=3 x,+seed=11,+core_half_ns=9.9 \
+	$(foreach seed,1 2 3 4 5 6 7 8,random:$(seed),+seed=$(seed)) random:9,+seed=9,+core_half_ns=20 \
+	random:10,+seed=10,+core_half_ns=3
+
+# $(call units4_run,NUMBER,TWO-STATE WORDS,PLUSARGS): one run, its log and exit status in UNITS4_DIR
+units4_run = (cd $(UNITS4_TREE) && poppy sim -f tests/units/host_if.f -v $(XCHECK_CELLS)/primitives.v \
+		-v $(XCHECK_CELLS)/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
+		--top host_if_tb --seed $(1) --threads 1 --build-threads 1 --cache $(abspath $(UNITS4_DIR))/cache \
+		$(2) $(3)) > $(UNITS4_DIR)/run$(1).log 2>&1; echo $$? > $(UNITS4_DIR)/run$(1).status
+
+.PHONY: units-four-state
+
+# A run passes when Poppy exits 0 and the bench prints UNIT PASS once and no UNIT FAIL. The last line
+# is the runner summary that tests/units/run_all.py reads.
+units-four-state:
+	@rm -rf $(UNITS4_DIR) && mkdir -p $(UNITS4_DIR)
+	@printf '%s\n' $(UNITS4_RUNS) | tr , ' ' > $(UNITS4_DIR)/runs.txt
+	@passed=0; failed=0; number=0; while read -r start plusargs; do number=$$((number + 1)); \
+		case $$start in x) two= ;; *) two="--two-state=$$start $(UNITS4_MODULES:%=--two-state-module %)" ;; esac; \
+		$(call units4_run,$$number,$$two,$$plusargs); \
+		if [ "$$(cat $(UNITS4_DIR)/run$$number.status)" = 0 ] \
+				&& [ "$$(grep -c '^UNIT PASS$$' $(UNITS4_DIR)/run$$number.log)" = 1 ] \
+				&& ! grep -q 'UNIT FAIL' $(UNITS4_DIR)/run$$number.log; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			echo "host_if_tb $$start $$plusargs: failed, see $(UNITS4_DIR)/run$$number.log"; \
+			grep -h '^ERROR' $(UNITS4_DIR)/run$$number.log | head -3 | sed 's/^/    /'; \
+		fi; \
+	done < $(UNITS4_DIR)/runs.txt; \
+	echo "units: $$passed passed, $$failed failed"; \
+	[ $$number -gt 0 ] && [ $$failed -eq 0 ]
