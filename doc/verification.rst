@@ -313,10 +313,11 @@ immediate, deferred and concurrent assertions, sections 1 to 3).
 Unit testbenches
 ----------------
 
-Each unit is also tested alone, in Verilator, by a testbench in ``tests/units`` that drives its ports
-and checks every output against arithmetic written into the bench, or, for the engine, against the
-reference model's answers. Every bench ends with ``UNIT PASS`` or ``UNIT FAIL``, and each is also run
-once with a planted wrong expectation that it must report. Three runners build and run them:
+Each unit is also tested alone by a testbench in ``tests/units`` that drives its ports and checks
+every output against arithmetic written into the bench, or, for the engine, against the reference
+model's answers. Every bench ends with ``UNIT PASS`` or ``UNIT FAIL``, and each is also run once with
+a planted wrong expectation that it must report. The benches run in Verilator, and the host interface
+bench also runs in the four-state simulator. Four runners build and run them:
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +336,56 @@ once with a planted wrong expectation that it must report. Three runners build a
        reference model (21 runs)
    * - ``run.sh``
      - ``sram_model``, ``host_if``
-     - one run of the SRAM model, eleven of the host interface with three core clock periods
-       (12 runs)
+     - one run of the SRAM model, and twelve of the host interface with three core clock periods,
+       eleven from random registers and one from all ones (13 runs)
+   * - ``units-four-state`` (rule in ``tools/``)
+     - ``host_if``
+     - five runs from unknown registers and ten with the host interface's modules started at random
+       values, with the same core clock periods (15 runs)
 
-``make units`` (``tests/units/units.mk``) runs the three runners side by side, each with one build
+``make units`` (``tests/units/units.mk``) runs the four runners side by side, each with one build
 job, through ``tests/units/run_all.py``. It fails when a runner fails or prints no summary, and when a
 testbench in the folder belongs to no runner, and it ends with the line ``N passed, N failed``. On 3
-threads the 70 runs took 2 min 4 s of wall time on the RTL of e469096 (``build/hi/units``), set by the
-data path runner, against about 80 s for the engine and 78 s for the host interface. The host
-interface bench reads every word of the restart records, ``STATE.FILL_KEPT`` and the sticky
-``STATUS`` bit 6, holds the records read-only and every address from 0x07C up unmapped, and checks
-that ``CONTROL.KEEP_FILL`` is not stored and gives its request only with a start.
+threads the 86 runs took 2 min 22 s of wall time on the RTL of e469096 (``build/h5/units``), set by
+the data path runner, against 98 s for the engine, 90 s for the host interface in Verilator and 5 s
+in four states. The host interface bench reads every word of the restart records,
+``STATE.FILL_KEPT`` and the sticky ``STATUS`` bit 6, holds the records read-only and every address
+from 0x07C up unmapped, and checks that ``CONTROL.KEEP_FILL`` is not stored and gives its request
+only with a start.
+
+Host interface bench from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench holds ``presetn`` and ``core_rst_n`` low from time zero. A reset that starts low has no
+falling edge, so in simulation it acts only at the first edge of the clock behind it, and until then
+the outputs of a random start state can hold anything. The bench's APB monitor, its check of unknown
+outputs and the engine stub's own checks therefore start judging only once each reset has acted,
+which the bench takes to be when the reset has been low at 8 rising edges of ``pclk``. That is the
+minimum length of both resets in the interface specification (Resets), which covers the two-stage
+synchronizers. From that edge on the checks stay on, through every later reset, since a reset in
+mid-run asserts from a known state. The unknown-output checks therefore also hold during a reset,
+not only after it.
+
+Before this rule, 10 of the 12 Verilator runs failed from random registers, at the first ``pclk``
+or core clock edge (``pready outside an access phase``, ``pslverr without pready``, ``KEEP_FILL
+request outside the first cycle of RUN``, ``half changed while a swap is pending``), and so did 15
+of 20 four-state runs with the modules started at random. With it, besides the runs of ``make units``,
+40 more Verilator runs from random registers (bench seeds 1 to 40) and 30 four-state runs with the
+modules started at random values (seeds 1 to 30) passed. A copy of the RTL without the reset of
+``keep_fill`` fails the four-state run from unknown registers with ``unknown core register control
+after core reset has acted`` at 155.5 ns, a fault that Verilator alone does not show.
 
 ``make units-bad`` copies the RTL, the SRAM model, the reference model and ``tests/units`` to its
-build folder, applies ``tests/cases/units_bad/nco_cosine_sign.patch`` (the cosine takes the sine's
-sign, so it is wrong in the second and fourth quadrants) and runs the NCO and SRAM model benches of
-the copy. It passes only when the NCO bench fails and the SRAM model bench passes beside it. It
-passed: the four NCO runs failed and the injected fault was still reported (15 s).
+build folder and applies two planted faults: ``tests/cases/units_bad/nco_cosine_sign.patch`` (the
+cosine takes the sine's sign, so it is wrong in the second and fourth quadrants) and
+``tests/cases/units_bad/apb_pready_reset.patch`` (``presetn`` sets ``pready`` instead of clearing
+it). It runs the NCO, SRAM model and host interface benches of the copy, the last in both
+simulators. It passes only when the NCO bench fails, every Verilator run of the host interface bench
+fails on ``pready``, every four-state run fails and reports ``pready during presetn``, and the SRAM
+model bench passes beside them. It passed in 83 s. The four NCO runs failed, all 12 host interface
+runs in Verilator stopped at 150 ns, the eighth ``pclk`` edge of ``presetn``, and all 15 four-state
+runs failed. A copy with the NCO fault alone fails ``make units-bad``, since the host interface runs
+then pass.
 
 Results
 -------

@@ -44,6 +44,21 @@ module host_if_tb;
     .clk (pclk), .rst_n (preset_n), .d (core_rst_n), .q (core_alive)
   );
 
+  // A reset has acted once it has been low at 8 rising edges of pclk, the minimum length of presetn
+  // and core_rst_n. From a random start state the outputs hold anything until then, because a reset
+  // that is low from time zero has no falling edge and acts only at a clock edge. The monitors judge
+  // from that point on and keep judging through later resets, which assert from a known state.
+  localparam int RESET_CYCLES = 8;
+  int presetn_low_edges = 0;
+  int core_rst_low_edges = 0;
+  bit apb_judged = 1'b0;
+  bit core_judged = 1'b0;
+
+  always @(posedge pclk) begin
+    core_rst_low_edges = core_rst_n ? 0 : core_rst_low_edges + 1;
+    core_judged = core_judged || core_rst_low_edges >= RESET_CYCLES;
+  end
+
   // APB
   logic [11:0] paddr = '0;
   logic        psel = 1'b0;
@@ -227,7 +242,7 @@ module host_if_tb;
       // shadow-bin reads
       bin_read_ack <= 1'b0;
       if (bin_read_req && !bin_busy && !bin_read_ack) begin
-        if (swap_pending || shadow_half == half_wanted) begin
+        if (core_judged && (swap_pending || shadow_half == half_wanted)) begin
           fail("shadow-bin read issued while a swap is pending");
         end
         bin_busy <= 1'b1;
@@ -236,7 +251,8 @@ module host_if_tb;
         bin_high_taken <= bin_read_high;
         bin_requests <= bin_requests + 1;
       end else if (bin_busy) begin
-        if (!bin_read_req || bin_read_index != bin_index_taken || bin_read_high != bin_high_taken) begin
+        if (core_judged
+            && (!bin_read_req || bin_read_index != bin_index_taken || bin_read_high != bin_high_taken)) begin
           fail("shadow-bin request changed before its acknowledge");
         end
         if (bin_wait == 0) begin
@@ -250,7 +266,7 @@ module host_if_tb;
 
       // swap
       if (half_wanted != wanted_seen) begin
-        if (swap_pending) begin
+        if (core_judged && swap_pending) begin
           fail("half changed while a swap is pending");
         end
         wanted_seen <= half_wanted;
@@ -286,7 +302,7 @@ module host_if_tb;
     if (core_reset_n && engine_run && !run_before) begin
       starts <= starts + 1;
     end
-    if (core_reset_n && keep_fill) begin
+    if (core_judged && core_reset_n && keep_fill) begin
       keep_requests <= keep_requests + 1;
       if (!engine_run || run_before) begin
         fail("KEEP_FILL request outside the first cycle of RUN");
@@ -313,28 +329,32 @@ module host_if_tb;
 
   always @(posedge pclk) begin
     pready_before <= pready;
-    if (pready && !(psel && penable)) begin
-      fail("pready outside an access phase");
-    end
-    if (pready && pready_before) begin
-      fail("pready high for two cycles");
-    end
-    if (pslverr && !pready) begin
-      fail("pslverr without pready");
-    end
-    if (!presetn && pready) begin
-      fail("pready during presetn");
-    end
-    if (preset_n && $isunknown({pready, pslverr, prdata})) begin
-      fail("unknown APB output out of presetn");
+    presetn_low_edges = presetn ? 0 : presetn_low_edges + 1;
+    apb_judged = apb_judged || presetn_low_edges >= RESET_CYCLES;
+    if (apb_judged) begin
+      if (pready && !(psel && penable)) begin
+        fail("pready outside an access phase");
+      end
+      if (pready && pready_before) begin
+        fail("pready high for two cycles");
+      end
+      if (pslverr && !pready) begin
+        fail("pslverr without pready");
+      end
+      if (!presetn && pready) begin
+        fail("pready during presetn");
+      end
+      if ($isunknown({pready, pslverr, prdata})) begin
+        fail("unknown APB output after presetn has acted");
+      end
     end
   end
 
-  // No control output of the core registers is unknown out of core reset.
+  // No control output of the core registers is unknown once core reset has acted
   always @(posedge core_clk) begin
-    if (core_reset_n && $isunknown({host_restart, engine_run, keep_fill, half_wanted, n_load, bin_read_req,
-                                    bin_read_index, bin_read_high, nco_step, access_done, access})) begin
-      fail("unknown core register control out of core reset");
+    if (core_judged && $isunknown({host_restart, engine_run, keep_fill, half_wanted, n_load, bin_read_req,
+                                   bin_read_index, bin_read_high, nco_step, access_done, access})) begin
+      fail("unknown core register control after core reset has acted");
     end
   end
 

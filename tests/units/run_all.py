@@ -23,8 +23,9 @@ def shell_benches():
     return re.findall(r'^\s*"(\w+_tb)\|', (HERE / "run.sh").read_text(), re.MULTILINE)
 
 
-def runners(build, jobs, only):
-    """Each runner's command and the testbench tops that it builds; only selects by top."""
+def runners(build, jobs, only, extra=()):
+    """Each runner's command and the testbench tops that it builds; only selects by top, and extra
+    adds runners given as (name, top, shell command)."""
     data_path = {name: top for name, (top, _, _) in run_units.TESTS.items()}
     engine = list(run_mtau.BENCHES)
     host = shell_benches()
@@ -43,6 +44,9 @@ def runners(build, jobs, only):
     if host:
         table.append(("host and SRAM", ["bash", str(HERE / "run.sh"), str(build / "host"), str(jobs),
                                         *host], set(host)))
+    for name, top, command in extra:
+        if not only or top in only:
+            table.append((name, ["bash", "-c", command], {top}))
     return table
 
 
@@ -68,12 +72,14 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=HERE.parents[1] / "build" / "units")
     parser.add_argument("--threads", type=int, default=3, help="runners at once, one build job each")
     parser.add_argument("--only", nargs="*", help="testbench tops to run (default: all)")
+    parser.add_argument("--runner", nargs=3, action="append", default=[], metavar=("NAME", "TOP", "COMMAND"),
+                        help="a further runner: a shell command that runs TOP and prints N passed, N failed")
     arguments = parser.parse_args()
     arguments.build = arguments.build.resolve()
     arguments.build.mkdir(parents=True, exist_ok=True)
 
     # Every testbench in the folder must belong to a runner
-    table = runners(arguments.build, 1, set(arguments.only or []))
+    table = runners(arguments.build, 1, set(arguments.only or []), arguments.runner)
     covered = set().union(*(tops for _, _, tops in runners(arguments.build, 1, set())))
     present = {path.stem for path in HERE.glob("*_tb.sv")}
     missing = sorted(present - covered)
