@@ -4,9 +4,12 @@ XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 XCHECK_SEED ?= 1
 XCHECK_BAD_PATCH := tests/cases/xcheck_bad/no_waiting_count_reset.patch
+# the design description and RTL folder of the check; a patched copy of the sources names its own
+XCHECK_DESIGN ?= design.json
+XCHECK_RTL ?= rtl
 
 # $(call xcheck_run,RTL DIR,OUT DIR): the bench on the RTL in RTL DIR; the exit status lands in OUT DIR/status
-xcheck_run = mkdir -p $(2) && $(PYTHON) tests/xcheck/file_list.py $(1) $(2)/files.f && \
+xcheck_run = mkdir -p $(2) && $(PYTHON) tests/xcheck/file_list.py $(1) $(2)/files.f $(XCHECK_DESIGN) && \
 	{ poppy sim -f $(2)/files.f -v $(XCHECK_CELLS)/primitives.v -v $(XCHECK_CELLS)/sky130_fd_sc_hd.v \
 		-DFUNCTIONAL -DUNIT_DELAY= -nospecify --top pcmp_xcheck_tb --seed $(XCHECK_SEED) \
 		--threads 1 --build-threads 3 --cache $(2)/cache > $(2)/sim.log 2>&1; echo $$? > $(2)/status; }
@@ -14,7 +17,7 @@ xcheck_run = mkdir -p $(2) && $(PYTHON) tests/xcheck/file_list.py $(1) $(2)/file
 .PHONY: xcheck xcheck-bad
 
 xcheck:
-	@$(call xcheck_run,rtl,$(XCHECK_DIR)/rtl)
+	@$(call xcheck_run,$(XCHECK_RTL),$(XCHECK_DIR)/rtl)
 	@grep -h 'XCHECK' $(XCHECK_DIR)/rtl/sim.log | head -20
 	@test "$$(cat $(XCHECK_DIR)/rtl/status)" -eq 0 && test "$$(grep -c 'XCHECK PASS' $(XCHECK_DIR)/rtl/sim.log)" -eq 1 \
 		&& ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/rtl/sim.log \
@@ -39,16 +42,22 @@ BENCH4_DIR := $(BUILD)/bench_four_state
 BENCH4_THREADS ?= 3
 BENCH4_SEED ?= 1
 BENCH4_BAD_RUN := +test=backpressure +seed=8
-BENCH4_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# the design description, RTL folder and bench include folder of the run; a patched copy of the sources names its own
+BENCH4_DESIGN ?= design.json
+BENCH4_RTL ?= rtl
+BENCH4_INCLUDE ?= tb
+BENCH4_PERIOD := $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH4_DESIGN)'))['clocks'][0]['period_ns'])")
 
-# $(call bench4_files,RTL DIR,FILE LIST): the design's RTL from RTL DIR, then the bench's own files
-bench4_files = $(PYTHON) -c 'import json, pathlib, sys; d = json.load(open("design.json")); \
-	print("\n".join([str(pathlib.Path(sys.argv[1], *pathlib.Path(f).parts[1:])) for f in d["files"]] + d["bench"]["files"]))' \
-	$(1) > $(2)
+# $(call bench4_files,RTL DIR,FILE LIST): the design's RTL from RTL DIR, then the bench's own files; files that the
+# description names outside rtl/ are taken as named
+bench4_files = $(PYTHON) -c 'import json, pathlib, sys; d = json.load(open(sys.argv[2])); \
+	moved = lambda f: str(pathlib.Path(sys.argv[1], *pathlib.Path(f).parts[1:])) if pathlib.Path(f).parts[0] == "rtl" else f; \
+	print("\n".join([moved(f) for f in d["files"]] + d["bench"]["files"]))' \
+	$(1) $(BENCH4_DESIGN) > $(2)
 
 # $(call bench4_run,OUT DIR,NUMBER,PLUSARGS): one run; OUT DIR/runNUMBER.log, .status (exit) and .seconds
 bench4_run = start=$$(date +%s.%N); \
-	poppy sim -f $(1)/files.f -I tb -v $(XCHECK_CELLS)/primitives.v -v $(XCHECK_CELLS)/sky130_fd_sc_hd.v \
+	poppy sim -f $(1)/files.f -I $(BENCH4_INCLUDE) -v $(XCHECK_CELLS)/primitives.v -v $(XCHECK_CELLS)/sky130_fd_sc_hd.v \
 		-DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --top pcmp_tb --seed $(BENCH4_SEED) \
 		--threads 1 --build-threads $(BENCH4_THREADS) --cache $(1)/cache $(3) +period_ns=$(BENCH4_PERIOD) \
 		> $(1)/run$(2).log 2>&1; echo $$? > $(1)/run$(2).status; \
@@ -63,8 +72,8 @@ bench4_verdict = if [ "$$(cat $(1)/run$(2).status)" = 0 ] && [ "$$(grep -c '^BEN
 
 bench-four-state:
 	@rm -rf $(BENCH4_DIR) && mkdir -p $(BENCH4_DIR)
-	@$(call bench4_files,rtl,$(BENCH4_DIR)/files.f)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH4_DIR)/runs.txt
+	@$(call bench4_files,$(BENCH4_RTL),$(BENCH4_DIR)/files.f)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH4_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH4_DIR)/runs.txt
 	@# the first run builds the model into the cache that the others share
 	@$(call bench4_run,$(BENCH4_DIR),1,$$(sed -n 1p $(BENCH4_DIR)/runs.txt))
 	@seq 2 $$(wc -l < $(BENCH4_DIR)/runs.txt) | xargs -P $(BENCH4_THREADS) -I NUMBER sh -c \
