@@ -8,7 +8,7 @@ source $FLOW_DIR/floorplan_plan.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
-read_db $FLOW_DIR/8_route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$FLOW_DIR/8_route.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -10,7 +10,7 @@ read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
 read_liberty $::env(CORNER_LIB)
 read_liberty $::env(SRAM_LIB)
-read_db $FLOW_DIR/8_route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$FLOW_DIR/8_route.odb"}]
 read_spef $::env(SPEF_FILE)
 
 # The hand-off copy must stand alone: it is read without the tree flag, which only the project's own

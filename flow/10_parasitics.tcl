@@ -8,7 +8,7 @@ read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
 read_liberty $::env(CORNER_LIB)
 read_liberty $::env(SRAM_LIB)
-read_db $FLOW_DIR/8_route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$FLOW_DIR/8_route.odb"}]
 
 # the flow's own extraction rules
 source $PLATFORM_DIR/setRC.tcl

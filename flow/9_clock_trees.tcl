@@ -2,7 +2,7 @@
 
 source flow/6_scenes.tcl
 source flow/6_reports.tcl
-read_db $FLOW_DIR/8_route.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$FLOW_DIR/8_route.odb"}]
 set ::clock_tree_built 1
 read_modes
 define_scenes

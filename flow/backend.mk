@@ -17,7 +17,7 @@ LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 STREAM_PYTHON ?= $(PYTHON_EXE)
 
 backend_env = $(layout_env) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	BACKEND_HOOKS=$(BACKEND_HOOKS) CLOCK_TREE_TARGETS="$(CLOCK_TREE_TARGETS)"
+	BACKEND_HOOKS=$(BACKEND_HOOKS) CLOCK_TREE_TARGETS="$(CLOCK_TREE_TARGETS)" ROUTED_DB=$(ROUTED_DB)
 backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6_scenes.tcl flow/6_reports.tcl \
 	$(BACKEND_HOOKS)
 
@@ -72,6 +72,12 @@ backend-route: $(LAYOUT_DIR)/8_route.odb
 backend-gds: $(LAYOUT_DIR)/8_route.gds
 
 # 9 checks of the routed layout
+# The checks and the views read the routed layout named here, which another layout of the same floorplan can take.
+ROUTED_DB ?= $(LAYOUT_DIR)/8_route.odb
+ROUTED_DEF ?= $(LAYOUT_DIR)/8_route.def
+ROUTED_NETLIST ?= $(LAYOUT_DIR)/8_route.v
+ROUTED_GDS ?= $(LAYOUT_DIR)/8_route.gds
+
 # Insertion is the latest arrival of a clock's rising edge at a sink (registers, latches and macro clock pins,
 # late and derated), skew its spread over the sinks, both at every corner.
 CLOCK_TREE_CORNERS := ss tt ff
@@ -88,7 +94,7 @@ HOLD_RECORDS := $(LAYOUT_DIR)/6_clock.repair_cells.tsv $(LAYOUT_DIR)/7_route.rep
 hold_buffer_check = $(PYTHON) scripts/hold_buffers.py --name '$(HOLD_BUFFER_NAME)' \
 	--limit-pct $(HOLD_BUFFER_LIMIT_PCT) --not-cells $(foreach pattern,$(NOT_STANDARD_CELLS),'$(pattern)')
 
-$(LAYOUT_DIR)/9_clock_trees.tsv: $(LAYOUT_DIR)/8_route.odb flow/9_clock_trees.tcl $$(backend_common)
+$(LAYOUT_DIR)/9_clock_trees.tsv: $(ROUTED_DB) flow/9_clock_trees.tcl $$(backend_common)
 	$(backend_env) $(call pnr_stage,flow/9_clock_trees.tcl,$(LAYOUT_DIR)/9_clock_trees.log)
 
 backend-clock-trees: $(LAYOUT_DIR)/9_clock_trees.tsv scripts/clock_trees.py
@@ -103,7 +109,7 @@ backend-clock-slews: $(LAYOUT_DIR)/9_clock_slews.tsv scripts/clock_slews.py
 	set -o pipefail; $(clock_slew_check) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --slews $< \
 		| tee $(LAYOUT_DIR)/9_clock_slews.txt
 
-backend-hold-buffers: $(LAYOUT_DIR)/8_route.def scripts/hold_buffers.py
+backend-hold-buffers: $(ROUTED_DEF) scripts/hold_buffers.py
 	set -o pipefail; $(hold_buffer_check) --def $< --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --records $(HOLD_RECORDS) \
 		| tee $(LAYOUT_DIR)/9_hold_buffers.txt
 

@@ -21,7 +21,7 @@ hold_class_files = --endpoints $(1)/$(2)endpoints.tsv --buffers $(1)/$(2)buffers
 # The report reads the routed layout in LAYOUT_DIR as it stands and never rebuilds it, so it runs on a layout
 # whose stages make would otherwise redo, and the stage runs every time.
 backend-hold-report: scripts/hold_classes.py flow/11_hold_classes.tcl
-	@for file in $(LAYOUT_DIR)/8_route.odb $(HOLD_RECORDS); do \
+	@for file in $(ROUTED_DB) $(HOLD_RECORDS); do \
 		test -f $$file || { echo "$$file is missing: route the layout first"; exit 1; }; \
 	done
 	rm -f $(addprefix $(LAYOUT_DIR)/,$(HOLD_OUTPUTS))

@@ -16,7 +16,7 @@ LAYOUT_PICTURE := doc/layout.png
 LAYOUT_PICTURE_WIDTH := 800
 
 layout_views = FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB)
+	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) ROUTED_DB=$(ROUTED_DB)
 layout_env = $(layout_views) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC)
 layout_python = $(PYTHON) scripts
 
@@ -101,13 +101,15 @@ $(LAYOUT_DIR)/5_legal.png: $(LAYOUT_DIR)/5_legal.def flow/image.tcl scripts/shri
 		$(call draw_layout,flow/image.tcl,$(LAYOUT_DIR)/5_legal_image.log)
 	$(call shrink_image,scripts/shrink_image.py,$(LAYOUT_DIR)/5_legal_large.png,$@,$(LAYOUT_PICTURE_WIDTH))
 
-# floorplan and scan targets
+# floorplan and scan targets, on the chain list that the scan stage writes
+LAYOUT_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+LAYOUT_CHAINS_STAGE ?= $(LAYOUT_DIR)/3_scan.odb
 layout_check = $(layout_python)/check_floorplan.py --settings $(LAYOUT_SETTINGS) --order flow/pin_order.cfg \
 	--lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
-$(LAYOUT_DIR)/%.check: $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/3_scan.odb scripts/check_floorplan.py $(LAYOUT_SETTINGS) \
+$(LAYOUT_DIR)/%.check: $(LAYOUT_DIR)/%.def $(LAYOUT_CHAINS_STAGE) scripts/check_floorplan.py $(LAYOUT_SETTINGS) \
 		flow/pin_order.cfg
-	@$(layout_check) --def $< --netlist $(LAYOUT_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt > $@.new; \
+	@$(layout_check) --def $< --netlist $(LAYOUT_NETLIST) --chains $(LAYOUT_CHAINS) > $@.new; \
 		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # feed points of the grid, for sign-off's IR analysis

@@ -18,11 +18,12 @@ corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 .PHONY: views views-check views-check-bad views-trial
 
 # streamed layout and routed netlist, as the back end wrote them (the netlist without supply pins)
-$(VIEWS_DIR)/pcmp.gds: $(LAYOUT_DIR)/8_route.gds
+# ROUTED_DB, ROUTED_GDS and ROUTED_NETLIST (flow/backend.mk) name the routed layout.
+$(VIEWS_DIR)/pcmp.gds: $(ROUTED_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/pcmp.v: $(LAYOUT_DIR)/8_route.v
+$(VIEWS_DIR)/pcmp.v: $(ROUTED_NETLIST)
 	mkdir -p $(@D)
 	! grep -q -E '\.(VPWR|VGND|VPB|VNB|vccd1|vssd1)\(' $<
 	cp $< $@
@@ -32,12 +33,12 @@ $(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg
 	cp $< $@
 
 # abstract with the keep-out open, and the pins as placed
-$(VIEWS_DIR)/pcmp.lef $(VIEWS_DIR)/pcmp_pins.tsv &: $(LAYOUT_DIR)/8_route.odb flow/10_abstract.tcl $$(SRAM_LEF)
+$(VIEWS_DIR)/pcmp.lef $(VIEWS_DIR)/pcmp_pins.tsv &: $(ROUTED_DB) flow/10_abstract.tcl $$(SRAM_LEF)
 	mkdir -p $(VIEWS_RUN)
 	$(layout_views) VIEWS_DIR=$(VIEWS_DIR) $(call pnr_stage,flow/10_abstract.tcl,$(VIEWS_RUN)/abstract.log)
 
 # parasitics, one session a corner
-$(VIEWS_DIR)/pcmp_%.spef: $(LAYOUT_DIR)/8_route.odb flow/10_parasitics.tcl $$(call corner_lib,$$*) $$(SRAM_LIB)
+$(VIEWS_DIR)/pcmp_%.spef: $(ROUTED_DB) flow/10_parasitics.tcl $$(call corner_lib,$$*) $$(SRAM_LIB)
 	mkdir -p $(VIEWS_RUN)
 	$(layout_views) CORNER_LIB=$(call corner_lib,$*) SPEF_FILE=$@ \
 		$(call pnr_stage,flow/10_parasitics.tcl,$(VIEWS_RUN)/parasitics_$*.log)
@@ -51,7 +52,7 @@ $(VIEWS_RUN)/%.annotated.sdc: constraints/%.sdc scripts/handoff_sdc.py
 # with its trees built and writes them back; the script resolves the port budgets to numbers, puts the reasons
 # above the exceptions and adds the drivers and loads. The copy is then read back alone, and both readings leave
 # the slack of every port for the check.
-$(VIEWS_DIR)/pcmp_%.sdc: $(LAYOUT_DIR)/8_route.odb $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
+$(VIEWS_DIR)/pcmp_%.sdc: $(ROUTED_DB) $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
 		$(VIEWS_RUN)/$$(call view_mode,$$*).annotated.sdc constraints/$$(call view_mode,$$*).sdc $(SDC_HELPER) \
 		flow/10_constraints.tcl flow/read_constraints.tcl scripts/handoff_sdc.py $$(call corner_lib,$$(call view_corner,$$*))
 	$(layout_views) CORNER_LIB=$(call corner_lib,$(call view_corner,$*)) SPEF_FILE=$(VIEWS_DIR)/pcmp_$(call view_corner,$*).spef \
@@ -78,7 +79,7 @@ $(VIEWS_RUN)/model_%.sdc: constraints/%.sdc
 # one session a mode and corner, with that corner's cell library alone
 MODEL_LOG_OUTPUTS := phs_data[0] scan_out[0]
 MODEL_LOG_INPUTS := adc_a_data[0] scan_in[0]
-$(VIEWS_DIR)/pcmp_%.lib: $(LAYOUT_DIR)/8_route.odb $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
+$(VIEWS_DIR)/pcmp_%.lib: $(ROUTED_DB) $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*).spef \
 		$(VIEWS_RUN)/model_$$(call view_mode,$$*).sdc $(SDC_HELPER) flow/10_timing_model.tcl \
 		$$(call corner_lib,$$(call view_corner,$$*)) $$(SRAM_LIB)
 	$(layout_views) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
