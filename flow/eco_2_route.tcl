@@ -1,0 +1,438 @@
+# ECO stage 2: repair of the patched logic, incremental route of the changed nets, fill, and the ECO's figures
+
+source flow/6_scenes.tcl
+source flow/6_reports.tcl
+source flow/checks.tcl
+source $::env(START_DIR)/floorplan_plan.tcl
+set start_def $::env(START_DEF)
+set stage_start [clock milliseconds]
+set step_start $stage_start
+set step_times {}
+
+# Plain form of the hold repair; the layout tool's hooks file for the ECO may replace it.
+proc repair_eco_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {$::env(ECO_ROUTE_HOOKS) ne ""} { source $::env(ECO_ROUTE_HOOKS) }
+
+proc step_done {name} {
+    set now [clock milliseconds]
+    lappend ::step_times $name [expr {($now - $::step_start) / 1000.0}]
+    puts [format "step %s: %.1f s" $name [expr {($now - $::step_start) / 1000.0}]]
+    set ::step_start $now
+}
+
+# Cells of the released layout, by name: master, place and orientation, fill left out
+set DEF_ORIENTS {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+
+proc read_start_cells {def} {
+    set cells [dict create]
+    set handle [open $def]
+    set inside 0
+    while {[gets $handle line] >= 0} {
+        if {!$inside} {
+            set inside [string match "COMPONENTS *" $line]
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} break
+        if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} continue
+        if {[string match $::FILL_PATTERN $master]} continue
+        dict set cells [string map {\\ ""} $name] [list $master $x $y [dict get $::DEF_ORIENTS $orient]]
+    }
+    close $handle
+    if {![dict size $cells]} { error "no placed cells in $def" }
+    return $cells
+}
+
+proc cell_state {inst} {
+    lassign [$inst getLocation] x y
+    list [[$inst getMaster] getName] $x $y [$inst getOrient]
+}
+
+# An unchanged start cell has its released master, place and orientation.
+proc unchanged_start_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] eq [cell_state $inst]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+
+proc wire_shape {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set box [$wire getBBox]
+    list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return $destroyed
+}
+
+# read, views and scenes
+set FILL_PATTERN *__fill_*
+set start_cells [read_start_cells $start_def]
+read_db $FLOW_DIR/1_import.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_modes
+define_scenes
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
+set_dont_use [concat $DONT_USE_CELLS $BACKEND_DONT_USE]
+set_placement_padding -masters $TIE_CELL -left 1 -right 1
+keep_port_buffers
+remove_fillers
+step_done read
+
+# Wires as imported, to count the nets that the route changes
+set start_wires [dict create]
+foreach net [signal_nets] { dict set start_wires [$net getName] [wire_shape $net] }
+
+# The import may leave new cells unplaced. Each is put at the middle of the placed cells it connects to, and
+# legalized with the rest.
+set core [$block getCoreArea]
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 50} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+            lassign [$neighbour getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs]} {
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    } else {
+        set x [expr {([$core xMin] + [$core xMax]) / 2}]
+        set y [expr {([$core yMin] + [$core yMax]) / 2}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr unplaced
+}
+puts "import: $unplaced unplaced cells put amid their nets"
+
+# Nets whose pins the import changed lose their wires, so that the incremental route takes them afresh.
+set handle [open $FLOW_DIR/1_import.touched_nets.txt]
+set touched_names [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^\s*(#|$)}]
+close $handle
+set touched {}
+set missing 0
+foreach name $touched_names {
+    set net [$block findNet [string trim $name]]
+    if {$net eq "NULL"} {
+        incr missing
+    } else {
+        lappend touched $net
+    }
+}
+puts "import: [llength $touched] touched nets, $missing no longer in the design, [destroy_wires $touched] wires destroyed"
+
+# Nets into the macros' inputs keep below met4 but where they drop onto the pins, as in release 1.0.
+set macro_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend macro_inputs [[$iterm getNet] getName] }
+    }
+}
+hold_nets_to_layers [lsort -unique $macro_inputs] $MACRO_INPUT_LAYERS
+step_done import
+
+# Timing on the routes: the global routes' estimates, with the sign-off's parasitics of the release in place of
+# them on every net that still has its released wires and cells
+set SPEF_CORNERS {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+set spef_dir $::env(START_SPEF_DIR)
+
+proc time_on_routes {path} {
+    estimate_parasitics -global_routing
+    if {$::spef_dir eq ""} { return [report_scene_slacks $path] }
+    set unchanged [dict create]
+    foreach inst [unchanged_start_cells] { dict set unchanged [$inst getName] 1 }
+    set dropped {}
+    foreach net [signal_nets] {
+        set keep [expr {[$net getWire] ne "NULL"}]
+        foreach iterm [$net getITerms] {
+            if {!$keep} break
+            set keep [dict exists $unchanged [[$iterm getInst] getName]]
+        }
+        if {!$keep} { lappend dropped [string map {\\ ""} [$net getName]] }
+    }
+    set list [file rootname $path].dropped_nets.txt
+    set handle [open $list w]
+    puts $handle [join $dropped "\n"]
+    close $handle
+    foreach {corner spef} $::SPEF_CORNERS {
+        set copy [file rootname $path].$corner.spef
+        puts [exec $::env(PYTHON) scripts/eco_spef.py --spef $::spef_dir/$spef.spef --drop $list --out $copy]
+        foreach mode $::SCENE_MODES { read_spef -corner ${mode}_$corner $copy }
+        file delete $copy
+    }
+    puts "[llength $dropped] nets timed on their global routes"
+    return [report_scene_slacks $path]
+}
+
+# timing of the import before any repair
+global_route -start_incremental
+global_route -end_incremental
+set before [time_on_routes $FLOW_DIR/2_route.before_repair.slack]
+step_done timing_before
+
+# Repair of what the ECO needs
+# Every released cell is held in place and size while the repairs run and the new cells are legalized, so that
+# the repairs size only new cells and buffer the nets that need it, and no start cell moves.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [string map {\\ ""} [$inst getName]]]} { lappend held $inst }
+}
+set held_state [dict create]
+foreach inst $held {
+    dict set held_state [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+}
+puts "repair: [llength $held] released cells held"
+
+set pins_before [dict create]
+foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+
+global_route -start_incremental
+repair_design
+file delete $FLOW_DIR/2_route.repair_cells.tsv
+set names_before [cell_names]
+repair_timing -setup -setup_margin $SETUP_MARGIN
+report_new_cells $names_before $FLOW_DIR/2_route.repair_cells.tsv setup
+set names_before [cell_names]
+repair_eco_hold $HOLD_MARGIN
+report_new_cells $names_before $FLOW_DIR/2_route.repair_cells.tsv hold
+step_done repair
+
+# The held cells stay LOCKED while the new cells are legalized around them.
+detailed_placement
+foreach inst $held {
+    lassign [dict get $held_state [$inst getName]] status dont_touch
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $dont_touch
+}
+check_placement
+step_done placement
+
+# Nets whose pins moved or changed in this stage lose their wires too.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        lappend changed_cells $inst
+    }
+}
+set changed_nets [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
+    }
+}
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed_nets $name $net }
+}
+set destroyed [destroy_wires [dict values $changed_nets]]
+puts "repair: [llength $changed_cells] cells changed or moved, [dict size $changed_nets] nets changed, $destroyed wires destroyed"
+
+file delete $FLOW_DIR/2_route.incremental.congestion.rpt $FLOW_DIR/2_route.congestion.rpt
+global_route -end_incremental -congestion_report_file $FLOW_DIR/2_route.incremental.congestion.rpt
+set incremental_overflow [congestion_overflow $FLOW_DIR/2_route.incremental.congestion.rpt]
+set overflow $incremental_overflow
+
+# The incremental route mends only the gcells of the nets it reroutes. Where it leaves overflow, every net is
+# routed globally once more: the detailed router keeps the wires that are sound, whatever their new guides.
+# The old route's markers are cleared first, since the router copies them into a report of a route that has none.
+if {$overflow > 0} {
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    global_route -congestion_report_file $FLOW_DIR/2_route.congestion.rpt
+    set overflow [congestion_overflow $FLOW_DIR/2_route.congestion.rpt]
+}
+set global [time_on_routes $FLOW_DIR/2_route.global.slack]
+step_done global_route
+
+# Detailed routing starts only from a route without overflow whose timing is nearly met, as in release 1.0.
+lassign [worst_slack $global setup] setup_wns
+lassign [worst_slack $global hold] hold_wns
+set faults {}
+if {$overflow > 0} { lappend faults "$overflow congested gcell edges, see 2_route.congestion.rpt" }
+if {$setup_wns < $ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns at global route, under $ROUTE_SETUP_LIMIT ns" }
+if {$hold_wns < $ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns at global route, under $ROUTE_HOLD_LIMIT ns" }
+if {[llength $faults]} {
+    write_db $FLOW_DIR/2_route.rejected.odb
+    stop_on_faults eco_route $faults
+}
+
+# detailed route, then antenna repair and routing again while violations are left
+proc route_in_detail {report} {
+    detailed_route -output_drc $report -bottom_routing_layer $::MIN_ROUTING_LAYER \
+        -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+}
+
+# The closing notes needed up to three rounds of antenna repair and routing after an ECO.
+set ANTENNA_ROUNDS 3
+route_in_detail $FLOW_DIR/2_route.drc.rpt
+step_done detailed_route
+set antenna_rounds 0
+set antennas [check_antennas -report_file $FLOW_DIR/2_route.antenna_0.rpt]
+while {$antennas > 0 && $antenna_rounds < $ANTENNA_ROUNDS} {
+    incr antenna_rounds
+    repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
+    route_in_detail $FLOW_DIR/2_route.drc.rpt
+    set antennas [check_antennas -report_file $FLOW_DIR/2_route.antenna_$antenna_rounds.rpt]
+}
+step_done antennas
+
+report_utilization $FLOW_DIR/2_route.area
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+set antennas [check_antennas -report_file $FLOW_DIR/2_route.antenna.rpt]
+drt::check_drc -output_file $FLOW_DIR/2_route.check_drc.rpt
+set markers [drc_markers $FLOW_DIR/2_route.check_drc.rpt]
+step_done fill
+
+# Figures against the released layout
+set added 0
+set resized 0
+set moved 0
+set moved_unchanged 0
+set present [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $FILL_PATTERN $master]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    dict set present $name 1
+    if {![dict exists $start_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master x y orient
+    lassign [cell_state $inst] now_master now_x now_y now_orient
+    if {$master ne $start_master} { incr resized }
+    if {[list $x $y $orient] ne [list $now_x $now_y $now_orient]} {
+        incr moved
+        if {[dict exists $held_state [$inst getName]]} { incr moved_unchanged }
+    }
+}
+set removed 0
+foreach name [dict keys $start_cells] { if {![dict exists $present $name]} { incr removed } }
+set rerouted 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_shape $net]} { incr rerouted }
+}
+set repair_cells 0
+if {[file exists $FLOW_DIR/2_route.repair_cells.tsv]} {
+    set handle [open $FLOW_DIR/2_route.repair_cells.tsv]
+    set repair_cells [expr {[llength [split [string trim [read $handle]] "\n"]] - 1}]
+    close $handle
+}
+
+# The router's patches are lost once parasitics are extracted, so the layout is written first.
+write_db $FLOW_DIR/2_route.odb
+write_def $FLOW_DIR/2_route.def
+write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $FLOW_DIR/2_route.v
+step_done write
+
+extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
+set after [report_scene_slacks $FLOW_DIR/2_route.slack]
+step_done timing_after
+
+lassign [worst_slack $after setup] setup_wns setup_tns
+lassign [worst_slack $after hold] hold_wns hold_tns
+set handle [open $FLOW_DIR/2_route.figures w]
+puts $handle "stage eco_route"
+puts $handle [format "setup_wns_ns %.3f" $setup_wns]
+puts $handle [format "setup_tns_ns %.3f" $setup_tns]
+puts $handle [format "hold_wns_ns %.3f" $hold_wns]
+puts $handle [format "hold_tns_ns %.3f" $hold_tns]
+puts $handle "overflow_incremental $incremental_overflow"
+puts $handle "overflow $overflow"
+puts $handle "drc_markers $markers"
+puts $handle "antenna_violations $antennas"
+puts $handle "antenna_rounds $antenna_rounds"
+puts $handle "cells_added $added"
+puts $handle "cells_removed $removed"
+puts $handle "cells_resized $resized"
+puts $handle "cells_moved $moved"
+puts $handle "held_cells_moved $moved_unchanged"
+puts $handle "repair_cells $repair_cells"
+puts $handle "import_unplaced_cells $unplaced"
+puts $handle "import_touched_nets [llength $touched]"
+puts $handle "stage_changed_nets [dict size $changed_nets]"
+puts $handle "nets_rerouted $rerouted"
+foreach {name seconds} $step_times { puts $handle [format "seconds_%s %.1f" $name $seconds] }
+puts $handle [format "seconds_total %.1f" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+close $handle
+
+# slack of every scene: before repair and at global route on the routes' estimates, after on extraction
+# next to the release's own routed figures
+set release [dict create]
+set handle [open $::env(START_DIR)/8_route.slack]
+foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+    lassign $line scene check wns
+    dict set release $scene $check $wns
+}
+close $handle
+set handle [open $FLOW_DIR/2_route.report w]
+puts $handle [format "%-10s %-5s %10s %14s %14s %10s" scene check release before_repair global_route routed]
+foreach scene [scene_names] {
+    foreach check {setup hold} {
+        puts $handle [format "%-10s %-5s %10.3f %14.3f %14.3f %10.3f" $scene $check [dict get $release $scene $check] \
+            [lindex [dict get $before $scene $check] 0] [lindex [dict get $global $scene $check] 0] \
+            [lindex [dict get $after $scene $check] 0]]
+    }
+}
+close $handle
+
+# A layout with rule violations left, a moved held cell or timing far from met is not kept as the stage's result.
+set faults {}
+if {$markers > 0} { lappend faults "$markers rule check markers, see 2_route.check_drc.rpt" }
+if {$antennas > 0} { lappend faults "$antennas antenna violations, see 2_route.antenna.rpt" }
+if {$moved_unchanged > 0} { lappend faults "$moved_unchanged held cells moved" }
+if {$setup_wns < $ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns, under $ROUTE_SETUP_LIMIT ns" }
+if {$hold_wns < $ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns, under $ROUTE_HOLD_LIMIT ns" }
+if {[llength $faults]} {
+    file rename -force $FLOW_DIR/2_route.odb $FLOW_DIR/2_route.rejected.odb
+    file delete $FLOW_DIR/2_route.def $FLOW_DIR/2_route.v
+    stop_on_faults eco_route $faults
+}

@@ -1,0 +1,83 @@
+# Layout of release 1.1 as a functional ECO on the routed database of release 1.0
+
+# Repair of the patched logic, incremental route, fill and GDS
+# The stage reads 1_import.odb, its list of touched nets and its scan chains from ECO_ROUTE_DIR, and the
+# released layout's cells, floorplan data, slack and sign-off parasitics from the runs of release 1.0.
+ECO_ROUTE_DIR ?= $(BUILD)/eco1/flow
+ECO_ROUTE_START_DIR := $(BUILD)/flow
+ECO_ROUTE_START_DEF := $(ECO_ROUTE_START_DIR)/8_route.def
+ECO_ROUTE_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+ECO_ROUTE_SPEF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_ROUTE_SPEFS = $(if $(ECO_ROUTE_SPEF_DIR),$(ECO_ROUTE_SPEF_CORNERS:%=$(ECO_ROUTE_SPEF_DIR)/%.spef))
+ECO_ROUTE_HOOKS := tools/eco_route_hooks.tcl
+ECO_ROUTE_THREADS := 8
+
+eco_route_env = $(backend_env) FLOW_DIR=$(ECO_ROUTE_DIR) START_DIR=$(ECO_ROUTE_START_DIR) \
+	START_DEF=$(ECO_ROUTE_START_DEF) START_SPEF_DIR=$(ECO_ROUTE_SPEF_DIR) ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) \
+	PYTHON=$(PYTHON)
+
+.PHONY: eco-route eco-gds
+
+$(ECO_ROUTE_DIR)/2_route.key: $(ECO_ROUTE_DIR)/1_import.odb $(ECO_ROUTE_DIR)/1_import.touched_nets.txt \
+		$(ECO_ROUTE_START_DEF) $(ECO_ROUTE_START_DIR)/floorplan_plan.tcl $(ECO_ROUTE_START_DIR)/8_route.slack \
+		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
+		$$(SDC_HELPER) $$(backend_common) flow/checks.tcl flow/eco_2_route.tcl scripts/eco_spef.py FORCE
+	@$(content_key)
+
+$(ECO_ROUTE_DIR)/2_route.odb: PNR_THREADS = $(ECO_ROUTE_THREADS)
+$(ECO_ROUTE_DIR)/2_route.odb: $(ECO_ROUTE_DIR)/2_route.key
+	$(eco_route_env) $(call pnr_stage,flow/eco_2_route.tcl,$(ECO_ROUTE_DIR)/2_route.log)
+
+$(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_DIR)/2_route.v: $(ECO_ROUTE_DIR)/2_route.odb
+	@test -f $@ || { echo "$@ was not written by the ECO route stage"; exit 1; }
+
+# streamed as release 1.0's layout is, with the same script and views
+$(ECO_ROUTE_DIR)/2_route.gds: $(ECO_ROUTE_DIR)/2_route.def scripts/stream_gds.py $$(CELL_GDS) $$(SRAM_GDS) $$(LAYOUT_TECH)
+	$(STREAM_PYTHON) scripts/stream_gds.py --def $< --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top pcmp --out $@.tmp
+	mv $@.tmp $@
+
+eco-route: $(ECO_ROUTE_DIR)/2_route.odb
+	@cat $(ECO_ROUTE_DIR)/2_route.figures $(ECO_ROUTE_DIR)/2_route.report
+
+eco-gds: $(ECO_ROUTE_DIR)/2_route.gds
+
+# Release 1.0's own checks on the ECO layout
+# Each check runs through its own recipe with the ECO's files in place of 1.0's, and writes to ECO_ROUTE_CHECKS.
+# The sub-makes take the ECO's layout and chain list as they stand (-o), because with LAYOUT_DIR moved the rules
+# that build them would point at a release build in the wrong folder, and the checks' own outputs are cleared
+# first, so that each runs again on the layout of the day.
+ECO_ROUTE_CHECKS := $(ECO_ROUTE_DIR)/3_checks
+ECO_ROUTE_SOURCE ?= $(BUILD)/eco1/src
+ECO_ROUTE_SYNTH_NETLIST ?= $(BUILD)/eco1/synth/pcmp.v
+ECO_ROUTE_VIEWS ?= $(BUILD)/eco1/views
+ECO_ROUTE_HOLD_RECORDS := $(ECO_ROUTE_START_DIR)/6_clock.repair_cells.tsv $(ECO_ROUTE_START_DIR)/7_route.repair_cells.tsv \
+	$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv
+eco_route_files = $(addprefix $(ECO_ROUTE_DIR)/,2_route.odb 2_route.def 2_route.v 2_route.gds scan_chains.txt)
+eco_route_layout = ROUTED_DB=$(ECO_ROUTE_DIR)/2_route.odb ROUTED_DEF=$(ECO_ROUTE_DIR)/2_route.def \
+	ROUTED_NETLIST=$(ECO_ROUTE_DIR)/2_route.v ROUTED_GDS=$(ECO_ROUTE_DIR)/2_route.gds
+eco_route_make = $(MAKE) --no-print-directory $(addprefix -o ,$(eco_route_files)) $(eco_route_layout)
+
+.PHONY: eco-checks eco-views eco-views-check
+
+eco-checks: $(eco_route_files)
+	rm -rf $(ECO_ROUTE_CHECKS) $(ECO_ROUTE_DIR)/2_route.check && mkdir -p $(ECO_ROUTE_CHECKS)
+	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) HOLD_RECORDS="$(ECO_ROUTE_HOLD_RECORDS)" \
+		backend-clock-trees backend-clock-slews backend-hold-buffers backend-hold-report
+	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_DIR) LAYOUT_NETLIST=$(ECO_ROUTE_SYNTH_NETLIST) \
+		LAYOUT_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.txt LAYOUT_CHAINS_STAGE=$(ECO_ROUTE_DIR)/scan_chains.txt \
+		$(ECO_ROUTE_DIR)/2_route.check
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_ROUTE_DIR)/2_route.v \
+		SCAN_SHIFT_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.txt SCAN_SHIFT_DIR=$(ECO_ROUTE_CHECKS)/scan_shift
+	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(ECO_ROUTE_SOURCE)/design.json XCHECK_RTL=$(ECO_ROUTE_SOURCE)/rtl \
+		XCHECK_DIR=$(ECO_ROUTE_CHECKS)/xcheck
+	$(MAKE) --no-print-directory bench-four-state BENCH4_DESIGN=$(ECO_ROUTE_SOURCE)/design.json \
+		BENCH4_RTL=$(ECO_ROUTE_SOURCE)/rtl BENCH4_INCLUDE=$(ECO_ROUTE_SOURCE)/tb BENCH4_DIR=$(ECO_ROUTE_CHECKS)/bench_four_state
+	$(MAKE) --no-print-directory eco-views-check
+
+# Views of release 1.1, built and checked by release 1.0's recipes; make views keeps building 1.0's
+eco-views: $(eco_route_files)
+	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) views
+
+eco-views-check: eco-views
+	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) views-check
