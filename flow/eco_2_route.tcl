@@ -353,8 +353,11 @@ foreach inst [$block getInsts] {
         if {[dict exists $held_state [$inst getName]]} { incr moved_unchanged }
     }
 }
-set removed 0
-foreach name [dict keys $start_cells] { if {![dict exists $present $name]} { incr removed } }
+set removed {}
+foreach name [dict keys $start_cells] { if {![dict exists $present $name]} { lappend removed $name } }
+set handle [open $FLOW_DIR/2_route.removed_cells.txt w]
+foreach name [lsort $removed] { puts $handle $name }
+close $handle
 set rerouted 0
 foreach net [signal_nets] {
     set name [$net getName]
@@ -391,7 +394,7 @@ puts $handle "drc_markers $markers"
 puts $handle "antenna_violations $antennas"
 puts $handle "antenna_rounds $antenna_rounds"
 puts $handle "cells_added $added"
-puts $handle "cells_removed $removed"
+puts $handle "cells_removed [llength $removed]"
 puts $handle "cells_resized $resized"
 puts $handle "cells_moved $moved"
 puts $handle "held_cells_moved $moved_unchanged"
