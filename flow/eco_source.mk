@@ -25,7 +25,7 @@ eco-source:
 		echo "eco-source: $(ECO_RTL_PATCH) touches files outside rtl/"; exit 1; fi
 	$(call eco_patch,$(ECO_RTL_PATCH))
 	if [ -f $(ECO_TB_PATCH) ]; then $(call eco_patch,$(ECO_TB_PATCH)); fi
-	$(PYTHON) eco/design.py design.json $(ECO_SOURCE) > $(ECO_DESIGN).new
+	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SOURCE) > $(ECO_DESIGN).new
 	mv $(ECO_DESIGN).new $(ECO_DESIGN)
 
 $(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_RTL_PATCH) \
@@ -47,3 +47,34 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Equivalence of the patched netlist with the patched RTL
 eco-equiv: $(ECO_SYNTH_NETLIST) $(SRAM_LIB)
 	$(call equivalence,$(ECO_SYNTH_NETLIST),$(ECO_EQ_DIR)/synth,$(ECO_SYNTH_REPORTS)/stages,,$(ECO_DESIGN))
+
+# Unit testbench of the slot grid in the simulator of the unit benches, on the patched copy
+ECO_UNIT_DIR := $(ECO_SOURCE)/unit
+ECO_UNIT_BAD_PATCH := tests/cases/eco_unit_bad/stop_close.patch
+ECO_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# $(call eco_unit,RTL DIR,BUILD DIR): build and run, the log in BUILD DIR/run.log
+eco_unit = rm -rf $(2) && mkdir -p $(2) && \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+		--build-jobs 2 -Mdir $(2)/obj --top-module restart_gap_tb -o restart_gap_tb \
+		$(1)/pcmp_clock_gate.sv $(1)/restart_gap.sv eco/restart_gap_tb.sv \
+		-v $(ECO_CELLS)/primitives.v -v $(ECO_CELLS)/sky130_fd_sc_hd.v > $(2)/build.log 2>&1 && \
+	{ $(2)/obj/restart_gap_tb > $(2)/run.log 2>&1; true; }
+
+.PHONY: eco-unit eco-unit-bad
+
+eco-unit: $(ECO_DESIGN)
+	$(call eco_unit,$(ECO_SOURCE)/rtl,$(ECO_UNIT_DIR))
+	@grep -v '^- ' $(ECO_UNIT_DIR)/run.log
+	@grep -q '^UNIT PASS' $(ECO_UNIT_DIR)/run.log && ! grep -q '^UNIT FAIL\|^ERROR' $(ECO_UNIT_DIR)/run.log
+
+# Passes only when the bench fails on the slot grid with a planted fault: a stop in the cycle of a
+# closing word that adds to the closed gap instead of opening a new one
+eco-unit-bad: $(ECO_DESIGN)
+	rm -rf $(ECO_UNIT_DIR)-bad && mkdir -p $(ECO_UNIT_DIR)-bad/tree/rtl
+	cp $(ECO_SOURCE)/rtl/pcmp_clock_gate.sv $(ECO_SOURCE)/rtl/restart_gap.sv $(ECO_UNIT_DIR)-bad/tree/rtl/
+	patch -s -d $(ECO_UNIT_DIR)-bad/tree -p1 --fuzz=0 < $(ECO_UNIT_BAD_PATCH)
+	$(call eco_unit,$(ECO_UNIT_DIR)-bad/tree/rtl,$(ECO_UNIT_DIR)-bad/build)
+	@grep -q '^UNIT FAIL' $(ECO_UNIT_DIR)-bad/build/run.log \
+		|| { echo "eco-unit-bad: the bench passed the planted fault, see $(ECO_UNIT_DIR)-bad/build/run.log"; exit 1; }
+	@echo "eco-unit-bad: PASS (the bench failed on $(ECO_UNIT_BAD_PATCH))"
