@@ -203,9 +203,18 @@ proc time_on_routes {path} {
     return [report_scene_slacks $path]
 }
 
+# An incremental route that the congestion stops keeps its database and report for a look, and stops the stage.
+proc end_incremental_route {report} {
+    file delete $report
+    if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+        write_db $::FLOW_DIR/2_route.rejected.odb
+        stop_on_faults eco_route [list "incremental global route failed: $message, see [file tail $report]"]
+    }
+}
+
 # timing of the import before any repair
 global_route -start_incremental
-global_route -end_incremental
+end_incremental_route $FLOW_DIR/2_route.import.congestion.rpt
 set before [time_on_routes $FLOW_DIR/2_route.before_repair.slack]
 step_done timing_before
 
@@ -272,8 +281,8 @@ foreach net [signal_nets] {
 set destroyed [destroy_wires [dict values $changed_nets]]
 puts "repair: [llength $changed_cells] cells changed or moved, [dict size $changed_nets] nets changed, $destroyed wires destroyed"
 
-file delete $FLOW_DIR/2_route.incremental.congestion.rpt $FLOW_DIR/2_route.congestion.rpt
-global_route -end_incremental -congestion_report_file $FLOW_DIR/2_route.incremental.congestion.rpt
+file delete $FLOW_DIR/2_route.congestion.rpt
+end_incremental_route $FLOW_DIR/2_route.incremental.congestion.rpt
 set incremental_overflow [congestion_overflow $FLOW_DIR/2_route.incremental.congestion.rpt]
 set overflow $incremental_overflow
 
