@@ -178,8 +178,12 @@ C1 and C2 added C14.
      - A data path restart leaves a gap in the east stream that no port or register counts, so the
        two blocks' streams stay misaligned.
      - minor
-     - Open. The integration notes say that the cross-correlator must realign after a restart.
-     - not covered; listed as open
+     - Release 1.1 (functional ECO): a slot grid on channel A's samples, every run of the data path
+       started at a slot, and the word number and missed slots of each run latched when its gap
+       closes (``RESTART_GAP``, ``GAP_WORD``, ``GAP_MISSED``). Release 1.0 leaves it open.
+     - release 1.1 bench run ``restart_gap`` (mid-traffic restarts by host write and by each ADC
+       reset, alone, joined and back to back); unit testbench ``eco-unit``; model tests of the
+       slot grid
    * - C8
      - A start that keeps the fill counts after a load of n lets a difference read history slots
        that no sample wrote since the core reset. At n = h * 2^31 octaves 1 to 26 write only slot 0
@@ -276,6 +280,80 @@ C1 and C2 added C14.
      - The interface now says that the host starts no engine between the clear and its check. The
        other engine restart, after a queue drop, is ruled out by the sample queue's bound.
      - none (a property of the host's procedure); the queue bound in :doc:`verification`
+
+The change for C7 in release 1.1 was read by a reviewer who had only the requirements, the changed
+specification and interface, and the ECO's estimate. The first draft counted each gap in one running
+register. The reading found the cases C15 to C21, and the specification was changed before the RTL
+was finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C15
+     - Nothing places a gap in the east stream. With six words queued in the output FIFO behind a
+       low ``phs_ready``, the words after a restart leave back to back with those before it, so the
+       correlator cannot tell which word follows the gap from the port or from a gap length.
+     - serious
+     - Every word that leaves the data path is numbered from the core reset. When a gap closes,
+       ``GAP_WORD`` holds the number of its first word and ``GAP_MISSED`` the run's slot minus word
+       number, so word w lies in slot ``w + GAP_MISSED``.
+     - bench run ``restart_gap`` (``GAP_WORD`` against the words counted at the port);
+       ``eco-unit``
+   * - C16
+     - The draft's gap count ran while a gap was open. A stop between the host's check of the open
+       bit and its read returned a running count as if closed, and a stop in the cycle of a closing
+       word overwrote the closed gap's length at once.
+     - serious
+     - The registers change only when a gap closes, ``RESTART_GAP.OPEN`` sits in the same word as
+       ``GAPS``, and the host reads ``RESTART_GAP`` before and after the other two and repeats on a
+       change. A close and a stop in one cycle latch the closed gap and open the next.
+     - ``eco-unit`` (a stop in the cycle of a closing word); bench run ``restart_gap`` (back to
+       back)
+   * - C17
+     - An ADC A reset loses a number of samples that the block cannot count (the reset's length
+       and the up to 3 that FIFO A held), so the grid moves by a fraction of a slot until the next
+       core reset. Resetting ADC A of both blocks together does not cure it, because the samples
+       held depend on each block's own ADC B phase.
+     - serious
+     - Partly fixed. The specification states the shift, marks the gap ``INEXACT``, and has the
+       integrator measure the two grids against each other again by correlation, as after
+       power-up. Numbering ADC A clock edges in ADC A's own domain would keep the grid, but it
+       changes FIFO A's write side and adds a crossing, and is left for a later release.
+     - bench run ``restart_gap`` (``INEXACT`` and the bound on an ADC A reset's count); open
+   * - C18
+     - After a FIFO A overflow the draft's count depended on how far the filling slot had got, so
+       the run after the restart sat at one of two slot numbers.
+     - minor
+     - The missed slots are taken in the word frame at the start of the run, from the slot numbers
+       that include the dropped samples, so the next run is placed exactly. The reset of the
+       overflow count by an ADC A reset clears both sides of the count together and is no step.
+     - ``eco-unit`` (overflow steps); model tests
+   * - C19
+     - ``INEXACT`` was set when ADC A went into reset during an open gap, but its own stop comes two
+       cycles after the reset is asserted, so the main case was left out.
+     - minor
+     - ``INEXACT`` is set when ADC A's domain is in reset in any cycle while the gap is open, which
+       every ADC A reset of at least 8 cycles reaches.
+     - bench run ``restart_gap`` (ADC A resets); ``eco-unit``
+   * - C20
+     - A word dropped by a full output FIFO keeps its slot but never reaches the correlator, so its
+       own count of words drifts from the block's.
+     - minor
+     - Word numbers include dropped words, and the correlator adds ``OUTPUT_DROPS`` where they
+       occurred.
+     - none at the top level (the bench's restart runs keep ``phs_ready`` high)
+   * - C21
+     - The draft's 28-bit gap count saturated after 53.7 s, with no rule for the host.
+     - minor
+     - Word and slot numbers run modulo 2^32, and the specification says that a gap longer than
+       859 s is known modulo 2^32 only.
+     - model tests (the wraps)
 
 The figures that the readings recomputed and found to hold are the cell estimate (37,100), the
 macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end points, the CORDIC
