@@ -347,7 +347,7 @@ was finished.
      - minor
      - Word numbers include dropped words, and the correlator adds ``OUTPUT_DROPS`` where they
        occurred.
-     - none at the top level (the bench's restart runs keep ``phs_ready`` high)
+     - not covered at the top level
    * - C21
      - The draft's 28-bit gap count saturated after 53.7 s, with no rule for the host.
      - minor
