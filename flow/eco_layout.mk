@@ -1,5 +1,50 @@
 # Layout of release 1.1 as a functional ECO on the routed database of release 1.0
 
+# Import of the patched logic: its cones placed among the held cells of 1.0, the old cones swept, the new flops
+# in the chains and on the clock trees
+ECO_IMPORT_DIR ?= $(BUILD)/eco1/flow
+ECO_IMPORT_NETLIST ?= $(BUILD)/eco1/synth/pcmp.v
+ECO_IMPORT_CHANGED ?= $(BUILD)/eco1/synth/changed_registers.txt
+ECO_IMPORT_REGISTERS ?= $(BUILD)/eco1/synth/pcmp/registers.tsv
+ECO_IMPORT_DESIGN ?= $(BUILD)/eco1/src/design.json
+ECO_IMPORT_STAGES ?= $(BUILD)/eco1/synth/pcmp/stages
+ECO_IMPORT_START := $(LAYOUT_DIR)/8_route.odb
+ECO_IMPORT_PREFIX := eco1
+ECO_IMPORT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# --no-reuse brings every cone in whole
+ECO_IMPORT_PATCH_FLAGS ?=
+
+.PHONY: eco-import eco-import-equiv
+
+# The edit, from the patched netlist and the routed database's own netlist. Registers whose next state differs
+# from the database's on random values are brought in with those of the list, or alone where there is no list.
+$(ECO_IMPORT_DIR)/1_import.edit.tcl: $(ECO_IMPORT_NETLIST) $(wildcard $(ECO_IMPORT_CHANGED)) $(ECO_IMPORT_REGISTERS) \
+		$(LAYOUT_DIR)/8_route.v $(ECO_IMPORT_LIBERTY) $(SRAM_LIB) scripts/eco_patch.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --patched $(ECO_IMPORT_NETLIST) --database $(LAYOUT_DIR)/8_route.v \
+		$(addprefix --changed ,$(wildcard $(ECO_IMPORT_CHANGED))) --registers $(ECO_IMPORT_REGISTERS) --liberty $(ECO_IMPORT_LIBERTY) \
+		--macro-liberty $(SRAM_LIB) --prefix $(ECO_IMPORT_PREFIX) $(ECO_IMPORT_PATCH_FLAGS) --tcl $@.tmp \
+		--cones $(ECO_IMPORT_DIR)/1_import.cones.tsv
+	mv $@.tmp $@
+
+$(ECO_IMPORT_DIR)/1_import.key: $(LAYOUT_DIR)/8_route.key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl FORCE
+	@$(content_key)
+
+$(ECO_IMPORT_DIR)/1_import.odb: $(ECO_IMPORT_DIR)/1_import.key $(ECO_IMPORT_START)
+	$(layout_env) ECO_IMPORT_DIR=$(ECO_IMPORT_DIR) ECO_IMPORT_START=$(ECO_IMPORT_START) \
+		ECO_IMPORT_EDIT=$(ECO_IMPORT_DIR)/1_import.edit.tcl $(call pnr_stage,flow/eco_1_import.tcl,$(ECO_IMPORT_DIR)/1_import.log)
+
+$(ECO_IMPORT_DIR)/1_import.def $(ECO_IMPORT_DIR)/1_import.v $(ECO_IMPORT_DIR)/scan_chains.txt \
+		$(ECO_IMPORT_DIR)/1_import.touched_nets.txt: $(ECO_IMPORT_DIR)/1_import.odb
+	@test -f $@ || { echo "$@ was not written by the import stage"; exit 1; }
+
+eco-import: $(ECO_IMPORT_DIR)/1_import.odb
+	@cat $(ECO_IMPORT_DIR)/1_import.summary.txt
+
+# The imported netlist against the patched RTL, in the functional mode as for release 1.0
+eco-import-equiv: $(ECO_IMPORT_DIR)/1_import.v $(SRAM_LIB)
+	$(call equivalence,$(ECO_IMPORT_DIR)/1_import.v,$(ECO_IMPORT_DIR)/equiv/import,$(ECO_IMPORT_STAGES),,$(ECO_IMPORT_DESIGN))
+
 # Repair of the patched logic, incremental route, fill and GDS
 # The stage reads 1_import.odb, its list of touched nets and its scan chains from ECO_ROUTE_DIR, and the
 # released layout's cells, floorplan data, slack and sign-off parasitics from the runs of release 1.0.
