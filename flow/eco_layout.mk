@@ -27,6 +27,10 @@ $(ECO_IMPORT_DIR)/1_import.edit.tcl: $(ECO_IMPORT_NETLIST) $(wildcard $(ECO_IMPO
 		--cones $(ECO_IMPORT_DIR)/1_import.cones.tsv
 	mv $@.tmp $@
 
+# synthesis writes its register record beside the netlist
+$(ECO_IMPORT_REGISTERS): $(ECO_IMPORT_NETLIST)
+	@test -f $@ || { echo "$@ was not written with the patched netlist"; exit 1; }
+
 $(ECO_IMPORT_DIR)/1_import.key: $(LAYOUT_DIR)/8_route.key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl FORCE
 	@$(content_key)
 
