@@ -498,8 +498,21 @@ def main():
     # changed registers as listed
     listed = set()
     if args.changed:
+        # A plain list of names, or lines of a state (new, changed, gone, sampled), a name and a reason
+        patterns = []
         with open(args.changed) as handle:
-            patterns = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+            for line in handle:
+                words = line.split("\t") if "\t" in line else line.split()
+                words = [word.strip() for word in words]
+                if not words or not words[0] or line.startswith("#"):
+                    continue
+                if words[0] in ("new", "changed", "gone", "sampled") and len(words) > 1:
+                    if words[0] == "gone":
+                        faults.append(f"the list has {words[1]} gone from the patched netlist")
+                    if words[0] in ("new", "changed"):
+                        patterns.append(words[1])
+                else:
+                    patterns.append(words[0])
         listed, unmatched = resolve_names(patterns, patched, cells, read_register_record(args.registers))
         if unmatched:
             faults.append("names of the list that match no register or gate: " + ", ".join(unmatched))
