@@ -226,109 +226,164 @@ foreach inst [$block getInsts] {
     if {[dict exists $start_cells [string map {\\ ""} [$inst getName]]]} { lappend held $inst }
 }
 set held_state [dict create]
-foreach inst $held {
-    dict set held_state [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
-    $inst setDoNotTouch 1
-    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-}
+foreach inst $held { dict set held_state [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]] }
 puts "repair: [llength $held] released cells held"
 
-set pins_before [dict create]
-foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
-set cells_before [dict create]
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
-
-global_route -start_incremental
-repair_design
-file delete $FLOW_DIR/2_route.repair_cells.tsv
-set names_before [cell_names]
-repair_timing -setup -setup_margin $SETUP_MARGIN
-report_new_cells $names_before $FLOW_DIR/2_route.repair_cells.tsv setup
-set names_before [cell_names]
-repair_eco_hold $HOLD_MARGIN
-report_new_cells $names_before $FLOW_DIR/2_route.repair_cells.tsv hold
-step_done repair
-
-# The held cells stay LOCKED while the new cells are legalized around them.
-detailed_placement
-foreach inst $held {
-    lassign [dict get $held_state [$inst getName]] status dont_touch
-    $inst setPlacementStatus $status
-    $inst setDoNotTouch $dont_touch
-}
-check_placement
-step_done placement
-
-# Nets whose pins moved or changed in this stage lose their wires too.
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        lappend changed_cells $inst
+proc hold_start_cells {} {
+    foreach inst $::held {
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
     }
 }
-set changed_nets [dict create]
-foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
+
+proc release_start_cells {} {
+    foreach inst $::held {
+        lassign [dict get $::held_state [$inst getName]] status dont_touch
+        $inst setPlacementStatus $status
+        $inst setDoNotTouch $dont_touch
     }
 }
-foreach net [signal_nets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed_nets $name $net }
-}
-set destroyed [destroy_wires [dict values $changed_nets]]
-puts "repair: [llength $changed_cells] cells changed or moved, [dict size $changed_nets] nets changed, $destroyed wires destroyed"
 
-file delete $FLOW_DIR/2_route.congestion.rpt
-end_incremental_route $FLOW_DIR/2_route.incremental.congestion.rpt
-set incremental_overflow [congestion_overflow $FLOW_DIR/2_route.incremental.congestion.rpt]
-set overflow $incremental_overflow
-
+# One round: repairs in an incremental session, the new cells legalized around the LOCKED held cells, the wires of
+# every net whose pins moved or changed destroyed, and the routes updated; returns the overflow left.
 # The incremental route mends only the gcells of the nets it reroutes. Where it leaves overflow, every net is
 # routed globally once more: the detailed router keeps the wires that are sound, whatever their new guides.
 # The old route's markers are cleared first, since the router copies them into a report of a route that has none.
-if {$overflow > 0} {
-    set markers [$block findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
-    global_route -congestion_report_file $FLOW_DIR/2_route.congestion.rpt
-    set overflow [congestion_overflow $FLOW_DIR/2_route.congestion.rpt]
-}
-set global [time_on_routes $FLOW_DIR/2_route.global.slack]
-step_done global_route
+set changed_nets [dict create]
+set incremental_overflow 0
 
-# Detailed routing starts only from a route without overflow whose timing is nearly met, as in release 1.0.
-lassign [worst_slack $global setup] setup_wns
-lassign [worst_slack $global hold] hold_wns
-set faults {}
-if {$overflow > 0} { lappend faults "$overflow congested gcell edges, see 2_route.congestion.rpt" }
-if {$setup_wns < $ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns at global route, under $ROUTE_SETUP_LIMIT ns" }
-if {$hold_wns < $ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns at global route, under $ROUTE_HOLD_LIMIT ns" }
-if {[llength $faults]} {
-    write_db $FLOW_DIR/2_route.rejected.odb
-    stop_on_faults eco_route $faults
+proc repair_round {name} {
+    set block [ord::get_db_block]
+    hold_start_cells
+    set pins_before [dict create]
+    foreach net [signal_nets] { dict set pins_before [$net getName] [net_pins $net] }
+    set cells_before [dict create]
+    foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+
+    global_route -start_incremental
+    repair_design
+    set names_before [cell_names]
+    repair_timing -setup -setup_margin $::SETUP_MARGIN
+    report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv setup
+    set names_before [cell_names]
+    repair_eco_hold $::HOLD_MARGIN
+    report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv hold
+    step_done ${name}_repair
+
+    detailed_placement
+    release_start_cells
+    check_placement
+
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getName]
+        if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [cell_state $inst]} {
+            lappend changed_cells $inst
+        }
+    }
+    set changed [dict create]
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [signal_nets] {
+        set net_name [$net getName]
+        if {![dict exists $pins_before $net_name] || [dict get $pins_before $net_name] ne [net_pins $net]} {
+            dict set changed $net_name $net
+        }
+    }
+    set destroyed [destroy_wires [dict values $changed]]
+    set ::changed_nets [dict merge $::changed_nets $changed]
+    puts "$name: [llength $changed_cells] cells changed or moved, [dict size $changed] nets changed, $destroyed wires destroyed"
+
+    end_incremental_route $::FLOW_DIR/2_route.$name.incremental.congestion.rpt
+    set overflow [congestion_overflow $::FLOW_DIR/2_route.$name.incremental.congestion.rpt]
+    incr ::incremental_overflow $overflow
+    if {$overflow > 0} {
+        set markers [$block findMarkerCategory "Global route"]
+        if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+        global_route -congestion_report_file $::FLOW_DIR/2_route.$name.congestion.rpt
+        set overflow [congestion_overflow $::FLOW_DIR/2_route.$name.congestion.rpt]
+    }
+    step_done ${name}_global_route
+    return $overflow
 }
 
 # detailed route, then antenna repair and routing again while violations are left
-proc route_in_detail {report} {
-    detailed_route -output_drc $report -bottom_routing_layer $::MIN_ROUTING_LAYER \
-        -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
-}
-
 # The closing notes needed up to three rounds of antenna repair and routing after an ECO.
 set ANTENNA_ROUNDS 3
-route_in_detail $FLOW_DIR/2_route.drc.rpt
-step_done detailed_route
 set antenna_rounds 0
-set antennas [check_antennas -report_file $FLOW_DIR/2_route.antenna_0.rpt]
-while {$antennas > 0 && $antenna_rounds < $ANTENNA_ROUNDS} {
-    incr antenna_rounds
-    repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
-    route_in_detail $FLOW_DIR/2_route.drc.rpt
-    set antennas [check_antennas -report_file $FLOW_DIR/2_route.antenna_$antenna_rounds.rpt]
+
+proc route_in_detail {name} {
+    detailed_route -output_drc $::FLOW_DIR/2_route.drc.rpt -bottom_routing_layer $::MIN_ROUTING_LAYER \
+        -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+    set rounds 0
+    set antennas [check_antennas -report_file $::FLOW_DIR/2_route.$name.antenna_0.rpt]
+    while {$antennas > 0 && $rounds < $::ANTENNA_ROUNDS} {
+        incr rounds
+        repair_antennas $::ANTENNA_DIODE -iterations $::ANTENNA_ITERATIONS -ratio_margin $::ANTENNA_MARGIN
+        detailed_route -output_drc $::FLOW_DIR/2_route.drc.rpt -bottom_routing_layer $::MIN_ROUTING_LAYER \
+            -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+        set antennas [check_antennas -report_file $::FLOW_DIR/2_route.$name.antenna_$rounds.rpt]
+    }
+    incr ::antenna_rounds $rounds
+    step_done ${name}_detailed_route
 }
-step_done antennas
+
+# Detailed routing starts only from a route without overflow whose timing is nearly met, as in release 1.0. A round
+# on the extracted routes is judged by its overflow alone, and its timing after the route.
+proc stop_unless_routable {overflow slacks name} {
+    set setup_wns inf
+    set hold_wns inf
+    if {$slacks ne ""} {
+        lassign [worst_slack $slacks setup] setup_wns
+        lassign [worst_slack $slacks hold] hold_wns
+    }
+    set faults {}
+    if {$overflow > 0} { lappend faults "$overflow congested gcell edges, see 2_route.$name.congestion.rpt" }
+    if {$setup_wns < $::ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns at ${name}_route, under $::ROUTE_SETUP_LIMIT ns" }
+    if {$hold_wns < $::ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns at ${name}_route, under $::ROUTE_HOLD_LIMIT ns" }
+    if {[llength $faults]} {
+        write_db $::FLOW_DIR/2_route.rejected.odb
+        stop_on_faults eco_route $faults
+    }
+}
+
+# first round on the global routes
+file delete $FLOW_DIR/2_route.repair_cells.tsv
+set overflow [repair_round global]
+set global [time_on_routes $FLOW_DIR/2_route.global.slack]
+step_done global_timing
+stop_unless_routable $overflow $global global
+route_in_detail global
+
+# A second round repairs on the extracted routes where they miss, since the global routes' estimates of the new
+# nets can be optimistic where the router had to detour.
+extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
+set first_routed [report_scene_slacks $FLOW_DIR/2_route.first_routed.slack]
+step_done first_extraction
+set routed_rounds 0
+if {[lindex [worst_slack $first_routed setup] 0] < 0 || [lindex [worst_slack $first_routed hold] 0] < 0} {
+    incr routed_rounds
+    set overflow [repair_round routed]
+    stop_unless_routable $overflow "" routed
+    route_in_detail routed
+}
+
+# The router names its new antenna diodes afresh and may take the name of a released cell that the import
+# removed. Such a cell is renamed, so that no new cell passes for a moved start cell.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held_state $name] || ![dict exists $start_cells [string map {\\ ""} $name]]} continue
+    set fresh eco_$name
+    while {[$block findInst $fresh] ne "NULL"} { set fresh eco_$fresh }
+    $inst rename $fresh
+    incr renamed
+}
+puts "$renamed new cells renamed off released names"
 
 report_utilization $FLOW_DIR/2_route.area
 filler_placement $FILL_CELLS
@@ -411,13 +466,15 @@ puts $handle "repair_cells $repair_cells"
 puts $handle "import_unplaced_cells $unplaced"
 puts $handle "import_touched_nets [llength $touched]"
 puts $handle "stage_changed_nets [dict size $changed_nets]"
+puts $handle "routed_repair_rounds $routed_rounds"
+puts $handle "renamed_cells $renamed"
 puts $handle "nets_rerouted $rerouted"
 foreach {name seconds} $step_times { puts $handle [format "seconds_%s %.1f" $name $seconds] }
 puts $handle [format "seconds_total %.1f" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
 close $handle
 
-# slack of every scene: before repair and at global route on the routes' estimates, after on extraction
-# next to the release's own routed figures
+# Slack of every scene next to the release's own routed figures: before repair and at global route on the routes'
+# estimates and the release's parasitics, after the first detailed route and at the end on extraction
 set release [dict create]
 set handle [open $::env(START_DIR)/8_route.slack]
 foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
@@ -426,11 +483,13 @@ foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
 }
 close $handle
 set handle [open $FLOW_DIR/2_route.report w]
-puts $handle [format "%-10s %-5s %10s %14s %14s %10s" scene check release before_repair global_route routed]
+puts $handle [format "%-10s %-5s %10s %14s %14s %14s %10s" scene check release before_repair global_route \
+    first_routed routed]
 foreach scene [scene_names] {
     foreach check {setup hold} {
-        puts $handle [format "%-10s %-5s %10.3f %14.3f %14.3f %10.3f" $scene $check [dict get $release $scene $check] \
-            [lindex [dict get $before $scene $check] 0] [lindex [dict get $global $scene $check] 0] \
+        puts $handle [format "%-10s %-5s %10.3f %14.3f %14.3f %14.3f %10.3f" $scene $check \
+            [dict get $release $scene $check] [lindex [dict get $before $scene $check] 0] \
+            [lindex [dict get $global $scene $check] 0] [lindex [dict get $first_routed $scene $check] 0] \
             [lindex [dict get $after $scene $check] 0]]
     }
 }
