@@ -372,9 +372,10 @@ for {set round 0} {$round < 60} {incr round} {
 foreach inst $added { place_at $inst {*}[dict get $movers [$inst getName]] }
 
 # Legal places with every other cell held
-# The new cells are first spread at the placement's density, with the held cells as obstacles: at the middle of
-# their pins alone, the read multiplexer's cells piled up beside the core registers and asked for nearly three
-# times the routing there.
+# The new cells are first spread at the placement's density, each padded by a site on either side, with the held
+# cells as obstacles. At the middle of their pins alone, the read multiplexer's cells piled up beside the core
+# registers and asked for nearly three times the routing there, and without the padding some edges there still
+# overflowed after detailed routing.
 proc legalize {spread} {
     set held {}
     foreach inst [$::block getInsts] {
@@ -384,7 +385,7 @@ proc legalize {spread} {
         }
     }
     set_placement_padding -masters $::TIE_CELL -left 1 -right 1
-    if {$spread} { global_placement -incremental -skip_io -density $::PLACE_DENSITY }
+    if {$spread} { global_placement -incremental -skip_io -density $::PLACE_DENSITY -pad_left 1 -pad_right 1 }
     detailed_placement
     check_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
