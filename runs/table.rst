@@ -197,3 +197,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 575,646
+   * - :doc:`eco_route`, release 1.1 ECO on the import of e4276a8
+     - 05c978c (RTL 3d4df35)
+     - repaired, incrementally routed, filled, GDS, views, release 1.0's checks
+     - +0.101 (func, ss, new word counter)
+     - 0
+     - +0.081 (shift, ff, scan port)
+     - 0
+     - 0 (router)
+     - 588,142
