@@ -22,10 +22,10 @@ index 5160509..752c8e6 100644
      "timescale": "1ns/1ps"
 diff --git b/tb/pcmp_bench_gaps.svh b/tb/pcmp_bench_gaps.svh
 new file mode 100644
-index 0000000..9d65364
+index 0000000..e754a3b
 --- /dev/null
 +++ b/tb/pcmp_bench_gaps.svh
-@@ -0,0 +1,487 @@
+@@ -0,0 +1,634 @@
 +    // Gaps of the east stream after restarts in mid-traffic, included into the class pcmp_bench
 +
 +    // One gap: the restarts that fell in it, what they did to channel A, and the registers that
@@ -37,6 +37,8 @@ index 0000000..9d65364
 +      int          restarts;
 +      int          adc_a_resets;
 +      longint      lost_low;
++      longint      drops_before;
++      int          first_run;
 +      bit          inexact;
 +      bit          exact_slots;
 +      bit          triggered;
@@ -60,6 +62,8 @@ index 0000000..9d65364
 +    longint      gap_low;
 +    longint      gap_min_a;
 +    longint      gap_min_b;
++    real         gap_second;
++    int          sweep_outcome [2];
 +
 +    function automatic void note_open(real began, bit open, string what);
 +      open_read_t read;
@@ -94,6 +98,8 @@ index 0000000..9d65364
 +      gap.restarts = 0;
 +      gap.adc_a_resets = 0;
 +      gap.lost_low = 0;
++      gap.drops_before = 0;
++      gap.first_run = -1;
 +      gap.inexact = 1'b0;
 +      gap.exact_slots = exact_slots;
 +      gap.triggered = 1'b0;
@@ -138,6 +144,7 @@ index 0000000..9d65364
 +      last = gap_list.size() - 1;
 +      adc_quiet_point();
 +      low_a = vif.adc_index[0];
++      gap_second = $realtime;
 +      gap_trigger($realtime + 60.0);
 +      if (channel != 1)
 +        vif.adc_a_rst_n_drive = 1'b0;
@@ -164,6 +171,7 @@ index 0000000..9d65364
 +    task automatic gap_host_restart(string what);
 +      int last;
 +      last = gap_list.size() - 1;
++      gap_second = $realtime;
 +      reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
 +      gap_trigger($realtime);
 +      gap_list[last].restarts++;
@@ -186,15 +194,18 @@ index 0000000..9d65364
 +      end
 +    endtask
 +
-+    // The restarts of the gap have ended: the engine's count places the run that closes it
++    // The restarts of the gap have ended: the engine's count places the run that closes it. The
++    // engine also took the words that the output FIFO dropped, which the ledger lacks, so after
++    // a drop the count is taken back by them and the engine is no longer replayed.
 +    task automatic gap_restarted(string what);
 +      logic [63:0] count;
 +      int last;
 +      last = gap_list.size() - 1;
 +      read_wide(ADDR_RESTART_COUNT_LO, count);
-+      for (int r = 0; r < gap_list[last].restarts; r++)
-+        insert_event(EVENT_RESTART, count);
-+      new_searched_segment(what, count, gap_low);
++      if (gap_list[last].drops_before == 0)
++        for (int r = 0; r < gap_list[last].restarts; r++)
++          insert_event(EVENT_RESTART, count);
++      new_searched_segment(what, count - gap_list[last].drops_before, gap_low);
 +      segments[segments.size() - 1].min_a = gap_min_a;
 +      segments[segments.size() - 1].min_b = gap_min_b;
 +      gap_list[last].segment = segments.size() - 1;
@@ -299,10 +310,10 @@ index 0000000..9d65364
 +
 +    // The registers of every gap against the slots and word numbers that the ports show. A run's
 +    // first pair is a multiple of 16 samples of channel A after the first sample numbered since
-+    // the core reset, and the east port's words are the block's word numbers, since no word is
-+    // dropped. An ADC A reset takes samples that the block cannot number, so there the bench takes
-+    // the grid from GAP_MISSED and holds the samples lost to those of the reset and its first two
-+    // edges after, plus at most the FIFO's 16 words that it held.
++    // the core reset, and a word's number is its place at the east port plus the words dropped
++    // before it (OUTPUT_DROPS). An ADC A reset takes samples that the block cannot number, so
++    // there the bench takes the grid from GAP_MISSED and holds the samples lost to those of the
++    // reset and its first two edges after, plus at most the FIFO's 16 words that it held.
 +    localparam int FIFO_WORDS = 16;
 +
 +    task automatic check_gaps(string what);
@@ -313,25 +324,34 @@ index 0000000..9d65364
 +      longint lost;
 +      logic [31:0] missed_before;
 +      logic [31:0] drops;
++      int closed;
 +      resolve_segments(what);
 +      rebuild_samples();
 +      reg_read(ADDR_OUTPUT_DROPS, drops);
-+      if (drops != 0)
-+        fail($sformatf("%s: %0d words were dropped at the east port, so the ledger does not number them", what, drops));
++      if (gap_list.size() > 0 && drops != gap_list[gap_list.size() - 1].drops_before)
++        fail($sformatf("%s: %0d words were dropped at the east port, %0d of them before the last gap", what, drops,
++                       gap_list[gap_list.size() - 1].drops_before));
 +      base = grid_base;
 +      missed_before = 32'd0;
++      closed = 0;
 +      for (int g = 0; g < gap_list.size(); g++) begin
 +        int s;
++        int closes;
 +        string name;
 +        name = gap_list[g].name;
 +        s = gap_list[g].segment;
++        closes = 1;
++        if (gap_list[g].first_run >= 0 && s >= 0
++            && segments[s].first_word > segments[gap_list[g].first_run].first_word)
++          closes = 2;
++        closed += closes;
 +        expect_value($sformatf("%s: gap %0d (%s) RESTART_GAP", what, g, name), gap_list[g].restart_gap,
-+                     {27'd0, 1'b0, gap_list[g].inexact, 3'((g + 1) % 8)});
++                     {27'd0, 1'b0, gap_list[g].inexact, 3'(closed % 8)});
 +        if (s < 0 || !segments[s].exact || segments[s].a0 < 0) begin
 +          fail($sformatf("%s: gap %0d (%s): the run that closes it was not placed", what, g, name));
 +          continue;
 +        end
-+        first = segments[s].first_word;
++        first = segments[s].first_word + gap_list[g].drops_before;
 +        expect_value($sformatf("%s: gap %0d (%s) GAP_WORD", what, g, name), gap_list[g].gap_word, first);
 +        offset = segments[s].a0 - base;
 +        if (gap_list[g].exact_slots) begin
@@ -347,12 +367,16 @@ index 0000000..9d65364
 +            fail($sformatf("%s: gap %0d (%s): GAP_MISSED %0d places the run so that ADC A lost %0d samples, outside %0d to %0d",
 +                           what, g, name, gap_list[g].gap_missed, lost, gap_list[g].lost_low,
 +                           gap_list[g].lost_low + FIFO_WORDS * gap_list[g].adc_a_resets));
-+          $display("%s: gap %0d (%s): ADC A lost %0d samples, %0d of them held in FIFO A", what, g, name, lost,
-+                   lost - gap_list[g].lost_low);
++          else
++            $display("%s: gap %0d (%s): ADC A lost %0d samples, %0d of them held in FIFO A", what, g, name, lost,
++                     lost - gap_list[g].lost_low);
 +          base = base + lost;
 +        end
-+        $display("%s: gap %0d (%s) spans %0d slots, closed by word %0d in slot %0d, RESTART_GAP %h",
-+                 what, g, name, 32'(gap_list[g].gap_missed - missed_before), first, slot, gap_list[g].restart_gap);
++        $display("%s: gap %0d (%s) spans %0d slots in %0d gaps, closed by word %0d in slot %0d, RESTART_GAP %h",
++                 what, g, name, 32'(gap_list[g].gap_missed - missed_before), closes, first, slot,
++                 gap_list[g].restart_gap);
++        if (gap_list[g].first_run >= 0)
++          sweep_outcome[closes - 1]++;
 +        missed_before = gap_list[g].gap_missed;
 +      end
 +      check_open_reads(what);
@@ -397,6 +421,7 @@ index 0000000..9d65364
 +      $display("power-up: ADC A numbered from index %0d, ADC B released %0.1f ns later at index %0d",
 +               grid_base, hold, release_b);
 +      new_searched_segment("after the power-up", -1, grid_base);
++      segments[0].placed = 1'b1;
 +      segments[0].min_a = grid_base;
 +      segments[0].min_b = release_b + 2;
 +      gap_list[0].segment = 0;
@@ -406,10 +431,93 @@ index 0000000..9d65364
 +      flow_for(10);
 +    endtask
 +
++    // A stop in each core cycle around the first word of a run. An ADC B reset is released when
++    // channel A is 4 to 7 samples into a slot, so that its run starts at the next slot, and a
++    // second ADC B reset follows, from 11 ns after the run's first word reaches the port to 58 ns
++    // before it in steps of 3 ns. While the stop comes before that word leaves the data path, the
++    // two resets make one gap. From the cycle of the word on, the word closes the first gap and
++    // the second reset opens another (interface, Where requests meet), so GAPS goes up by two.
++    // The first trial, with no second reset, measures when the run's first word reaches the port
++    // after the slot's first sample.
++    localparam int SWEEP_TRIALS = 24;
++
++    task automatic gap_sweep_release(longint base, output real slot_start);
++      longint place;
++      forever begin
++        adc_quiet_point();
++        place = ((vif.adc_index[0] - base) % 16 + 16) % 16;
++        if (place >= 4 && place <= 7)
++          break;
++      end
++      vif.adc_b_rst_n_drive = 1'b1;
++      slot_start = $realtime + ADC_PERIOD * real'(16 - place);
++      gap_min_b = vif.adc_index[1] + 2;
++    endtask
++
++    task automatic gap_sweep();
++      longint base;
++      real slot_start;
++      real first_word;
++      real target;
++      int last;
++      string name;
++
++      // the grid as the last gap placed it
++      resolve_segments("sweep");
++      last = gap_list.size() - 1;
++      base = segments[gap_list[last].segment].a0
++             - 16 * (longint'(gap_list[last].gap_missed) + segments[gap_list[last].segment].first_word
++                     + gap_list[last].drops_before);
++      sweep_outcome[0] = 0;
++      sweep_outcome[1] = 0;
++      first_word = 0.0;
++      for (int trial = 0; trial <= SWEEP_TRIALS; trial++) begin
++        name = $sformatf("second ADC B reset, trial %0d", trial);
++        gap_group(name);
++        last = gap_list.size() - 1;
++        adc_quiet_point();
++        gap_trigger($realtime + 60.0);
++        vif.adc_b_rst_n_drive = 1'b0;
++        #(ADC_RESET_MIN);
++        gap_sweep_release(base, slot_start);
++        #(100.0);
++        new_searched_segment({name, ", first run"}, -1, gap_low);
++        segments[segments.size() - 1].placed = 1'b1;
++        segments[segments.size() - 1].min_b = gap_min_b;
++        if (trial == 0) begin
++          gap_list[last].segment = segments.size() - 1;
++          gap_read(name);
++          first_word = word_time[segments[segments.size() - 1].first_word] - slot_start;
++          $display("sweep: the first word of a run reaches the port %0.1f ns after the slot's first sample", first_word);
++        end else begin
++          gap_list[last].first_run = segments.size() - 1;
++          target = slot_start + first_word + 14.0 - 3.0 * real'(trial);
++          if (target > $realtime)
++            #(target - $realtime);
++          gap_low = vif.adc_index[0];
++          vif.adc_b_rst_n_drive = 1'b0;
++          #(ADC_RESET_MIN);
++          adc_quiet_point();
++          vif.adc_b_rst_n_drive = 1'b1;
++          gap_min_b = vif.adc_index[1] + 2;
++          gap_wait_restart(name);
++          new_searched_segment({name, ", second run"}, -1, gap_low);
++          segments[segments.size() - 1].placed = 1'b1;
++          segments[segments.size() - 1].min_b = gap_min_b;
++          gap_list[last].segment = segments.size() - 1;
++          gap_read(name);
++        end
++        flow_for(4);
++        close_search_window();
++        flow_for(6);
++      end
++    endtask
++
 +    // Restarts in mid-traffic by every trigger, alone, joined and back to back, each followed by
 +    // the host's read of the gap registers; then the words, the engine and every gap at once
 +    task automatic test_restart_gap();
 +      logic [31:0] state;
++      logic [31:0] drops;
 +      gap_power_on();
 +
 +      // a host restart with the ADCs stopped; its first pair is the next that starts a slot
@@ -491,30 +599,69 @@ index 0000000..9d65364
 +      gap_check_back_to_back("ADC B reset, then ADC A reset");
 +      gap_close("ADC B reset, then ADC A reset");
 +
++      // an exact trigger that follows an ADC A reset leaves the gap inexact
++      gap_group("ADC A reset, then host restart");
++      gap_list[gap_list.size() - 1].exact_slots = 1'b0;
++      gap_adc_reset(0, "ADC A reset, then host restart");
++      gap_wait_restart("ADC A reset, then host restart");
++      gap_host_restart("ADC A reset, then host restart");
++      gap_check_back_to_back("ADC A reset, then host restart");
++      gap_close("ADC A reset, then host restart");
++
 +      pause_and_drain("restart gap");
 +      check_overflows("restart gap");
 +      swap_paused(1'b1, "restart gap");
 +      check_indices("restart gap");
 +      check_shadow("restart gap", 8);
++
++      // A stop in the cycle of the word that closes a gap. The engine is stopped meanwhile, so
++      // that no queued burst delays a restart's end and moves its run by a slot.
++      engine_stop();
++      adc_free_run();
++      flow_for(10);
++      gap_sweep();
++      pause_and_drain("sweep");
++      engine_start(1'b0);
++
++      // words that the full output FIFO drops keep their numbers
++      adc_free_run();
++      flow_for(10);
++      ready_mode = READY_LOW;
++      #(20.0 * SAMPLE_TIME);
++      ready_mode = READY_HIGH;
++      flow_for(12);
++      reg_read(ADDR_OUTPUT_DROPS, drops);
++      if (drops == 0)
++        fail("restart gap: a stall of 20 sample times dropped no word");
++      segments[segments.size() - 1].gap = drops;
++      gap_group("host restart after dropped words");
++      gap_list[gap_list.size() - 1].drops_before = drops;
++      gap_host_restart("host restart after dropped words");
++      gap_close("host restart after dropped words");
++      pause_and_drain("restart gap, dropped words");
 +      check_segments("restart gap");
 +      check_gaps("restart gap");
++      $display("restart gap: %0d sweep trials made one gap and %0d two", sweep_outcome[0], sweep_outcome[1]);
++      if (sweep_outcome[0] == 0 || sweep_outcome[1] == 0)
++        fail("restart gap: the sweep did not pass the cycle of the first word");
 +    endtask
 +
 +    // A back-to-back case holds only if no word of the first restart's run reached the port
-+    // before the second trigger; words of the run before may still leave the output FIFO
++    // before the second trigger began (gap_second); words of the run before may still leave
++    // the output FIFO
 +    function automatic void gap_check_back_to_back(string what);
 +      int last;
 +      int late;
 +      last = gap_list.size() - 1;
 +      late = 0;
 +      for (int w = 0; w < words.size(); w++)
-+        if (word_time[w] > gap_list[last].opened + 100.0 && word_time[w] < $realtime - ADC_RESET_MIN)
++        if (word_time[w] > gap_list[last].opened + 100.0 && word_time[w] < gap_second)
 +          late++;
 +      if (late != 0)
 +        fail($sformatf("%s: %0d words reached the east port between the two triggers, so the case is not back to back", what, late));
 +    endfunction
 diff --git a/tb/pcmp_bench_pkg.sv b/tb/pcmp_bench_pkg.sv
-index b5ec2dc..c11dc1a 100644
+index b5ec2dc..2db4ce4 100644
 --- a/tb/pcmp_bench_pkg.sv
 +++ b/tb/pcmp_bench_pkg.sv
 @@ -100,6 +100,7 @@ package pcmp_bench_pkg;
@@ -541,26 +688,28 @@ index b5ec2dc..c11dc1a 100644
            word_taken.push_back(taking);
            if (taking)
              taken_count++;
-@@ -177,7 +180,9 @@ package pcmp_bench_pkg;
+@@ -177,7 +180,10 @@ package pcmp_bench_pkg;
  
      // Data path segments: each starts at a data path restart, with the first pair taken
      // from the ADC indices a0 and b0. Where the restart is not aligned to a pause, a0 and
 -    // b0 are searched for between low and high (the ADC indices around the restart).
 +    // b0 are searched for between low and high (the ADC indices around the restart). After a
 +    // restart at a pause the first pair is the first of a slot of channel A, within 15 pairs
-+    // of the indices at the pause, and the two channels keep their distance (paused).
++    // of the indices at the pause, and the two channels keep their distance (paused). A segment
++    // whose first word is known from the ledger takes no extra words before it (placed).
      typedef struct {
        int          first_word;
        longint      first_sample;
-@@ -190,6 +195,7 @@ package pcmp_bench_pkg;
+@@ -190,6 +196,8 @@ package pcmp_bench_pkg;
        longint      min_b;
        int          gap;
        bit          resolved;
 +      bit          paused;
++      bit          placed;
        logic [31:0] step;
        string       name;
      } segment_t;
-@@ -203,15 +209,16 @@ package pcmp_bench_pkg;
+@@ -203,15 +211,17 @@ package pcmp_bench_pkg;
        segment_t segment;
        segment.first_word = words.size();
        segment.first_sample = -1;
@@ -579,18 +728,20 @@ index b5ec2dc..c11dc1a 100644
        segment.gap = 0;
        segment.resolved = 1'b0;
 +      segment.paused = 1'b1;
++      segment.placed = 1'b1;
        segment.step = nco_step;
        segment.name = name;
        segments.push_back(segment);
-@@ -232,6 +239,7 @@ package pcmp_bench_pkg;
+@@ -232,6 +242,8 @@ package pcmp_bench_pkg;
        segment.min_b = 0;
        segment.gap = 0;
        segment.resolved = 1'b0;
 +      segment.paused = 1'b0;
++      segment.placed = 1'b0;
        segment.step = nco_step;
        segment.name = name;
        segments.push_back(segment);
-@@ -615,6 +623,8 @@ package pcmp_bench_pkg;
+@@ -615,6 +627,8 @@ package pcmp_bench_pkg;
        return found;
      endfunction
  
@@ -599,7 +750,7 @@ index b5ec2dc..c11dc1a 100644
      function automatic void choose_taps(string what);
        logic [31:0] expected [$];
        int first;
-@@ -624,13 +634,14 @@ package pcmp_bench_pkg;
+@@ -624,13 +638,14 @@ package pcmp_bench_pkg;
        for (int s = 0; s < segments.size() && taps == 0; s++) begin
          first = segments[s].first_word;
          count = segment_end(s) - first;
@@ -620,16 +771,16 @@ index b5ec2dc..c11dc1a 100644
          if (taps == 0) begin
            fail($sformatf("%s: segment %s matches the data path at no TAPS_PER_BRANCH", what, segments[s].name));
            taps = 2;
-@@ -673,7 +684,7 @@ package pcmp_bench_pkg;
+@@ -673,7 +688,7 @@ package pcmp_bench_pkg;
              $display("%s: segment %s has only %0d words, not compared", what, segments[s].name, segment_end(s) - base);
            continue;
          end
 -        for (int extra = 0; extra <= 6 && !found; extra++) begin
-+        for (int extra = 0; extra <= (segments[s].paused ? 0 : 6) && !found; extra++) begin
++        for (int extra = 0; extra <= (segments[s].placed ? 0 : 6) && !found; extra++) begin
            if (search_pair(s, base + extra, segment_end(s) - base - extra, segments[s].low, segments[s].high, a0, b0)) begin
              found = 1'b1;
              segments[s].first_word = base + extra;
-@@ -702,6 +713,9 @@ package pcmp_bench_pkg;
+@@ -702,6 +717,9 @@ package pcmp_bench_pkg;
          end
          $display("%s: segment %s starts at word %0d, ADC A index %0d, B index %0d (searched %0d to %0d, B - A was %0d then)",
                   what, segments[s].name, segments[s].first_word, a0, b0, segments[s].low, segments[s].high, segments[s].b0);
@@ -639,7 +790,7 @@ index b5ec2dc..c11dc1a 100644
          segments[s].a0 = a0;
          segments[s].b0 = b0;
          segments[s].exact = 1'b1;
-@@ -759,8 +773,28 @@ package pcmp_bench_pkg;
+@@ -759,8 +777,28 @@ package pcmp_bench_pkg;
          checked += count;
        end
        $display("%s: %0d east-port words compared in %0d segments", what, checked, segments.size());
@@ -668,7 +819,7 @@ index b5ec2dc..c11dc1a 100644
      // Window of a searched segment: from the ADC index at its restart to the index now, and
      // the present distance between the two channels' indices
      task automatic close_search_window();
-@@ -775,6 +809,7 @@ package pcmp_bench_pkg;
+@@ -775,6 +813,7 @@ package pcmp_bench_pkg;
      // Resets
      task automatic clear_ledger();
        words.delete();
@@ -676,7 +827,7 @@ index b5ec2dc..c11dc1a 100644
        samples.delete();
        sample_word.delete();
        word_taken.delete();
-@@ -864,6 +899,7 @@ package pcmp_bench_pkg;
+@@ -864,6 +903,7 @@ package pcmp_bench_pkg;
  
  
      `include "pcmp_bench_tests.svh"
@@ -685,7 +836,7 @@ index b5ec2dc..c11dc1a 100644
      // Run control
      task automatic main();
 diff --git a/tb/pcmp_bench_tests.svh b/tb/pcmp_bench_tests.svh
-index 13e1276..c240a12 100644
+index 13e1276..361a8f6 100644
 --- a/tb/pcmp_bench_tests.svh
 +++ b/tb/pcmp_bench_tests.svh
 @@ -688,15 +688,16 @@
@@ -708,7 +859,31 @@ index 13e1276..c240a12 100644
        logic [11:0] bin_addresses [4] = '{12'h800, 12'h804, 12'hBF8, 12'hFFC};
      logic [11:0] misaligned [5] = '{12'h009, 12'h00A, 12'h023, 12'h802, 12'hFFF};
        logic [31:0] old_value;
-@@ -818,26 +819,44 @@
+@@ -746,13 +747,22 @@
+       check_indices("after refused writes");
+       check_shadow("after refused writes", 4);
+ 
+-      // byte strobes
++      // byte strobes, one lane at a time in each register that takes them
+       for (int lane = 0; lane < 4; lane++) begin
+         reg_write(ADDR_OUTPUT_DROPS, 32'd0);
+         reg_write(ADDR_OUTPUT_DROPS, 32'hA5C3_F00F, 4'(1 << lane));
+         reg_expect(ADDR_OUTPUT_DROPS, 32'hFFFF_FFFF, 32'hA5C3_F00F & (32'hFF << (8 * lane)),
+                    $sformatf("OUTPUT_DROPS after a write of lane %0d", lane));
++        reg_write(ADDR_QUEUE_DROPS, 32'd0);
++        reg_write(ADDR_QUEUE_DROPS, 32'h5A3C_0FF0, 4'(1 << lane));
++        reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'h5A3C_0FF0 & (32'hFF << (8 * lane)),
++                   $sformatf("QUEUE_DROPS after a write of lane %0d", lane));
++        reg_write(ADDR_NCO_STEP, 32'd0);
++        reg_write(ADDR_NCO_STEP, 32'hC33C_A55A, 4'(1 << lane));
++        reg_expect(ADDR_NCO_STEP, 32'hFFFF_FFFF, 32'hC33C_A55A & (32'hFF << (8 * lane)),
++                   $sformatf("NCO_STEP after a write of lane %0d", lane));
+       end
++      reg_write(ADDR_NCO_STEP, nco_step);
+       reg_write(ADDR_QUEUE_DROPS, 32'h0000_0077);
+       reg_expect(ADDR_QUEUE_DROPS, 32'hFFFF_FFFF, 32'h0000_0077, "QUEUE_DROPS after a write");
+       reg_write(ADDR_QUEUE_DROPS, 32'd0);
+@@ -818,26 +828,44 @@
      // pairs taken on scan_clk continue the run that the functional mode started, word for word
      localparam int CAPTURE_WORDS = 12;
  
@@ -756,7 +931,7 @@ index 13e1276..c240a12 100644
      endtask
  
      // One interval long enough for the first term of octave 10 (its 17th update, at n = 16384).
-@@ -911,7 +930,7 @@
+@@ -911,7 +939,7 @@
  
      task automatic load_case(string name);
        string folder;
@@ -765,7 +940,7 @@ index 13e1276..c240a12 100644
        foreach (case_steps[i])
          case_steps[i] = '0;
        foreach (case_phase_1[i]) begin
-@@ -1247,9 +1266,17 @@
+@@ -1247,9 +1275,17 @@
        reg_read(ADDR_HALF, value);
        read_state(state);
        expect_value($sformatf("case %s check %0d: HALF.SHADOW, the shadow's restart flag and FILL_KEPT", name, block),
@@ -785,7 +960,7 @@ index 13e1276..c240a12 100644
        reg_read(ADDR_STATUS, value);
        expect_value($sformatf("case %s check %0d: STATUS bits 6 to 4", name, block), value & 32'h70,
                     case_bin_line(case_taps, line + 3));
-@@ -1445,6 +1472,7 @@
+@@ -1445,6 +1481,7 @@
          "apb_errors": test_apb_errors();
          "capture": test_capture();
          "long_fill": test_long_fill();
