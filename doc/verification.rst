@@ -674,3 +674,161 @@ The shift runs with zero cell delays, so it shows the connection and order of th
 lockups' function, not hold margins, which are left to the shift mode's timing. A chain list that
 does not belong to the netlist (a lockup name that the netlist lacks) stops the build, and the run
 fails.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the slot grid and the gap registers (:doc:`spec`, Slot grid and restart gaps). Its
+testbench is the one above with ``eco/tb.patch`` applied, which ``make eco-source`` does after the
+RTL patch in the copy under ``build/eco1/src``, so ``tb/`` stays as released. The sign-off command
+runs it with a configuration whose design is ``build/eco1/src/design.json``, and the copy's runs
+are the twelve of ``design.json`` with ``slot_grid`` added to the third scenario run and the test
+``restart_gap`` to the ``backpressure`` run.
+
+What changes for the runs of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start of the data path now drops pairs until channel A is at the start of a slot, so the first
+pair after a restart at a pause is no longer the one at the pause. The bench tries the 16 pairs from
+the pause on, with the two channels at the distance at which they stopped, and holds the whole run
+to the one whose words match. Runs after a restart in mid-traffic were searched already, and the
+search window covers the drop. Every run that the bench places must then start a multiple of 16
+samples of channel A after the first run since the core reset. An ADC A reset loses samples that
+the block cannot number, so the run after it starts the grid afresh. This check applies to every
+run of the bench.
+
+The scenarios are read from ``tests/cases/release_1_1``, which the reference model writes for
+release 1.1 (``tests/cases/README.rst``), and every check block compares ``STATE`` bit 7,
+``RESTART_GAP``, ``GAP_WORD`` and ``GAP_MISSED`` with the model. The new scenario ``slot_grid`` has
+runs that end inside a slot, restarts of every kind after them, two runs that lie wholly in the
+drop and one that starts but gives no word. ``apb_errors`` takes 0x07C to 0x084 as read-only
+registers and writes each byte lane of ``NCO_STEP``, ``QUEUE_DROPS`` and ``OUTPUT_DROPS`` alone.
+``capture`` counts the words from the pairs offered after the start's drop.
+
+The capture test also had a fault of its own, which release 1.0 never showed. The capture mode ends
+only when ``scan_clk``, ``core_clk`` and ``pclk`` are low together, and while the bench waited for
+that, a further rising edge of ``scan_clk`` could take the sample on the pins a second time. The
+1.0 runs happened to see no such edge, but with the timing of the 1.1 runs 4 of 12 seeds of
+``apb_errors,capture`` did, on the RTL of either release, and the words after the capture were one
+pair off. The bench now takes a new sample at every edge in the capture mode and counts those that
+pass while it ends.
+
+The restart gap test
+~~~~~~~~~~~~~~~~~~~~
+
+``restart_gap`` restarts the data path while the ADC clocks run and words flow. After each gap it
+reads the registers as a host does. It waits until ``RESTART_GAP.OPEN`` is 0, reads ``RESTART_GAP``,
+``GAP_WORD`` and ``GAP_MISSED``, and reads ``RESTART_GAP`` again. The expected values come from the
+ports alone. The power-up ends ADC A's reset 100 ns after the core reset, so the first sample that
+the block numbers is the one at the third ADC A edge after it, and every index of channel A has a
+known number. A run's first pair (from the searched segment) then gives the run's first slot, and
+the east port's ledger gives the number of its first word, so ``GAP_WORD`` and ``GAP_MISSED`` (slot
+minus word) are exact. Words that the output FIFO drops keep their numbers, and the bench adds
+``OUTPUT_DROPS`` to the ledger's count. Each read of ``STATE`` bit 7 and of ``RESTART_GAP.OPEN`` that
+lies wholly between a gap's opening and the time its first word reached the port must show it open,
+and each one after that word and before the next trigger must show it closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gaps
+     - restarts
+     - the bench expects
+   * - power-up
+     - ADC B held in reset 0.5 to 1.2 us after ADC A, while the block numbers and drops ADC A's
+       samples
+     - ``RESTART_GAP`` 0x10 and the other two 0 before the first word, then ``GAPS`` 1, ``INEXACT``
+       (ADC A was in reset), ``GAP_WORD`` 0 and the first run's slot in ``GAP_MISSED``
+   * - host restart at a pause
+     - ``CONTROL.RESTART`` with the ADC clocks stopped
+     - the run starts at the next pair that begins a slot; exact values
+   * - host restart, ADC B reset
+     - one trigger each, in mid-traffic
+     - exact values, and the registers of the gap before, with ``OPEN`` at 1, while the gap is open
+   * - ADC A reset
+     - one trigger
+     - ``INEXACT``, and a ``GAP_MISSED`` that places the run so that ADC A lost at least the samples
+       of the reset and its two edges after it, and at most 16 more (FIFO A's words)
+   * - joined
+     - a host restart while ADC B is held in reset; ADC A and ADC B resets that overlap
+     - one gap each, exact for the first and ``INEXACT`` for the second
+   * - back to back
+     - host restart, then ADC B reset; ADC B reset, then ADC A reset; ADC A reset, then host
+       restart. The second trigger follows the end of the first restart and comes before the first
+       word of its run
+     - one gap each, ``INEXACT`` for the last two. The bench fails the case if a word of the first
+       run reached the port before the second trigger
+   * - a stop in the cycle of a closing word
+     - 24 trials of an ADC B reset released 4 to 7 samples into a slot and a second ADC B reset
+       from 11 ns after the run's first word reaches the port to 58 ns before it, in steps of 3 ns,
+       with the engine stopped
+     - one gap while the stop comes before that word leaves the data path, and from then on two,
+       the word closing the first. ``GAPS`` tells them apart, and the sweep must give both
+   * - dropped words
+     - a stall of ``phs_ready`` for 20 sample times, then a host restart
+     - ``GAP_WORD`` counts the dropped words
+
+In the sign-off run the 36 groups of restarts close 46 gaps, so ``GAPS`` wraps five times, and the
+sweep's trials gave one gap 14 times and two gaps 10 times. After the back-to-back cases the bench
+checks the indices, restart records and shadow bins against the engine reference, and at the end
+every word of every run against the data path reference.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the RTL of release 1.1
+     - with the 1.1 bench on ``rtl/``
+   * - bench, 12 runs (``--only lock,design,bench``)
+     - all pass, the runs 41 s in all on a shared machine
+     - 8 fail
+   * - mutants (``--only mutants``)
+     - 29 of 30 over all modules (one more proved equivalent), 20 of 20 in control logic; the
+       survivor is number 11 of release 1.0 (see Sample queue depth)
+     - not run
+   * - mutants, second draw (``--seed 2``)
+     - 28 of 30 over all modules, 20 of 20 in control logic
+     - not run
+   * - coverage (``--only coverage``)
+     - 99.3% of lines (817 of 823) and 99.0% of branches (380 of 384); the misses are those of
+       release 1.0 (the count of ``QUEUE_DROPS``, a decimator's clamp, a bin's saturation)
+     - not run
+
+On ``rtl/`` the three scenario runs and ``apb_errors,capture`` fail at the first read of 0x07C
+(``pslverr``), and ``resets``, ``core_reset_cycles``, ``adc_reset_burst`` and
+``backpressure,restart_gap`` on the slot grid. The other four place no run after their first
+restart at a pause, so the grid has nothing to compare. ``restart_gap`` alone reports 330 faults
+there, among them these::
+
+    restart gap: segment host restart starts at ADC A index 4047, off the slot grid of the runs before it (7 modulo 16)
+    restart gap: gap 0 (power-up) RESTART_GAP is 0000000000000000, expected 0000000000000009
+    restart gap: gap 0 (power-up): the run starts at ADC A index 3383, 94 samples after the first numbered (3289), not at a slot
+    restart gap: gap 2 (host restart) GAP_WORD is 0000000000000000, expected 0000000000000025
+    restart gap: gap 2 (host restart) GAP_MISSED is 0000000000000000, expected 000000000000000a
+    restart gap: 71 reads of STATE bit 7 or RESTART_GAP.OPEN are wrong
+
+The mutant check's first pass left one survivor in the new logic, the inverted closing term in the
+start of a new gap, which only a back-to-back case that an ADC A reset opens shows. The case of an
+ADC A reset followed by a host restart now catches it. A second draw (``--seed 2``) left the same
+term stuck at 0, which only a stop in the cycle of a closing word shows, and two byte strobes held
+at 1 (lane 3 of ``QUEUE_DROPS``, lane 1 of ``NCO_STEP``). The sweep and the one-lane writes now
+catch all three. Its other two survivors, a clock gate's clock pin and the scan input of the
+``pclk`` mux, are in logic of release 1.0 that no functional run reaches. The runs took 41 s in
+all, just over the 40 s beyond which the sign-off notes that the gate-level and mutant runs grow
+slow. Most of it is ``counter,long_fill`` (18 s), which took 22 s with the 1.0 bench on ``rtl/`` on
+the same loaded machine, and ``restart_gap`` adds about 1 s.
+
+Not covered in release 1.1:
+
+- The samples that FIFO A held at an ADC A reset are bounded only by its 16 words, since the
+  specification gives no smaller number. The runs saw 2 to 4.
+- ``GAP_WORD`` and ``GAP_MISSED`` stay far below 2^32, and every gap spans a few slots. Their wrap
+  and a gap longer than 2^32 slots are covered by the reference model's tests alone.
+- Whether the first gap after power-up is inexact when ADC A leaves reset before the core is not
+  checked. The other tests release ADC A first and do not read the gap registers.
+- A gap that a FIFO A overflow shortens is not run. ``apb_errors`` overflows FIFO A only at a
+  pause, and holds the runs after it to the grid.
+- The gate-level and four-state runs of the 1.1 bench were not made here.
