@@ -135,10 +135,11 @@ missing words, so the cross-correlator must realign the two blocks' streams afte
 it can see in ``RESTART_COUNT``.
 
 From release 1.1 on, every word lies in a slot of 16 samples of ADC A, numbered from the core reset,
-and every run of the data path starts at a slot (:doc:`spec`, Slot grid and restart gaps). The host
-reads the length of each gap in slots from ``RESTART_GAP`` once ``STATE`` bit 7 has gone back to 0, and
-the first gap after the core reset gives the slot of the first word. The cross-correlator numbers each
-block's words by slot and pairs equal slots, so it skips the other block's words that fall in a gap.
+and every run of the data path starts at a slot (:doc:`spec`, Slot grid and restart gaps). Once
+``RESTART_GAP.OPEN`` has gone back to 0 after a restart, the host reads ``GAP_WORD`` and ``GAP_MISSED``,
+which place the run after the gap: word w from ``GAP_WORD`` on lies in slot ``w + GAP_MISSED``, and the
+gap spans the change of ``GAP_MISSED`` since the gap before. The cross-correlator numbers each block's
+words by slot and pairs equal slots, so it skips the other block's words that fall in a gap.
 Two blocks whose ADC A samples the same clock and leaves reset in the same cycle number their slots
 alike. A gap in which ADC A was reset is marked ``INEXACT``, because the block cannot count the samples
 of the reset. The integrator then adds the reset's length in ADC A cycles, knows the gap to within one
