@@ -403,3 +403,19 @@ word), which is timed from the ADC clock at its pin and passes six delay cells o
 gains nothing from a shorter core tree. The worst core path keeps +0.842 ns here, in a decimator's
 accumulator. The whole sign-off's figures for this layout are in the run record "Sign-off after
 closure".
+
+Reset inputs in shift mode
+--------------------------
+
+The shift mode's worst setup path at ss is a reset input, from ``core_rst_n`` to the core's alive
+synchronizer, at +6.540 ns at sign-off against +8.394 ns at RTL freeze. Both SDCs bound the reset
+ports with a 12 ns maximum delay and leave out the clock latency, so the check reads only the buffer
+chain from the port, which crosses some 2.1 mm from the north edge beside the PLL keep-out to the
+synchronizers near the centre and the south edge. The setup repair of stage 6 sizes every cell for
+slack and area, and on a path with 9 ns of slack it takes the long-wire buffers down to ``clkbuf_1``
+or ``buf_2`` and puts a second buffer beside each to drive the wire. In the release build it did so
+to five of the eight buffers that placement had left, against three at RTL freeze, and the chain grew
+from 12 to 19 cells. Port budget, driver, the synchronizers' scan bypass and the clock latency take
+no part in the loss. The path has margin to spare. Holding the reset chains from stage 6 on, which was
+not tried, should keep most of the 9 ns of the placement in a later build. The trace is in the run
+record "Reset input path in shift mode".

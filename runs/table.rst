@@ -206,3 +206,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0 (router)
      - 588,142
+   * - :doc:`shift_reset_path`, the shift mode's reset input path traced
+     - fab705a (RTL e469096), against 63bf52a
+     - routed layout of release 1.0, path stage by stage (sign-off parasitics and own extraction)
+     - +6.540 (shift, ss, ``core_rst_n``), +8.466 at freeze on the own extraction
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 575,646
