@@ -419,3 +419,109 @@ from 12 to 19 cells. Port budget, driver, the synchronizers' scan bypass and the
 no part in the loss. The path has margin to spare. Holding the reset chains from stage 6 on, which was
 not tried, should keep most of the 9 ns of the placement in a later build. The trace is in the run
 record "Reset input path in shift mode".
+
+Clock network power
+-------------------
+
+``make clock-power`` (``flow/clock_power.mk``) splits the power of the routed layout on the workload
+into the parts of the clock network, by clock domain. ``scripts/clock_power.tcl`` reads the routed
+DEF in OpenROAD with the typical Liberty, the sign-off's typical parasitics and the activity that the
+sign-off's power check took from the workload run, and traces each clock from its port through
+buffers, inverters, clock muxes and clock gates to the registers. A clock mux passes only its
+functional clock, so the scan clock's own tree ends at the muxes. ``scripts/clock_power.py`` turns the
+cells' figures into the table. The clock pins' share of a register's internal power is what the
+register still draws when every other pin of it is held still. A net's switching is split between
+its wire and its pins by their capacitance. The target reads the layout and the sign-off's folder as
+they stand (``CLOCK_POWER_SIGNOFF``, by default ``build/signoff-full``) and takes about a minute. It
+stops when a pin has no activity in the workload's table, as it did on a table cut to half its pins.
+
+The timer drops the workload's activity on every pin behind the SRAM's read data while its read
+arcs are edge-triggered, so the target reads a copy of the SRAM Liberty with those arcs
+combinational. With it the cells' own total is 67.39 mW, against 67.35 mW in the sign-off's check.
+
+The figures below are from ``make clock-power BUILD=build/h5 LAYOUT_DIR=build/flow
+CLOCK_POWER_SIGNOFF=build/signoff-full`` on the release 1.0 layout (fab705a, RTL of e469096). All of
+them are estimates at the typical corner (tt_025C_1v80), and the block's total rests on the SRAM's
+typical-only Liberty and the sign-off's allowance of 6 mW for each macro, as the sign-off's 115.3 mW
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - ``core_clk``
+     - ``adc_a_clk``
+     - ``adc_b_clk``
+     - ``pclk``
+     - ``scan_clk``
+     - all
+     - share of block
+   * - clock gates, internal and leakage
+     - 3.877
+     - 0.112
+     - 0.099
+     - 0.026
+     - 0
+     - 4.114
+     - 3.6%
+   * - tree buffers and inverters, internal and leakage
+     - 2.750
+     - 0.072
+     - 0.079
+     - 0.020
+     - 0.035
+     - 2.956
+     - 2.6%
+   * - clock muxes, internal and leakage
+     - 0.009
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0
+     - 0.017
+     - 0.0%
+   * - clock nets' switching, wire
+     - 3.114
+     - 0.116
+     - 0.124
+     - 0.020
+     - 0.019
+     - 3.393
+     - 2.9%
+   * - clock nets' switching, pin loads
+     - 4.173
+     - 0.120
+     - 0.115
+     - 0.039
+     - 0.011
+     - 4.459
+     - 3.9%
+   * - register clock pins, internal
+     - 9.418
+     - 0.101
+     - 0.102
+     - 0.033
+     - 0
+     - 9.654
+     - 8.4%
+   * - clock network
+     - 23.341
+     - 0.523
+     - 0.523
+     - 0.140
+     - 0.065
+     - 24.592
+     - 21.3%
+
+The rest of the block is the registers' data side (2.07 mW, 1.8%), the SRAM macros by their Liberty
+(25.62 mW, 22.2%), the sign-off's allowance for the macros (48.00 mW, 41.6%) and the other cells
+(15.10 mW, 13.1%), 115.39 mW in all. The clock network holds 1,465 clock gates (the 186 gates and
+their 1,279 clones), 426 tree buffers and inverters (22 of them in the scan clock's tree) and four
+clock muxes, and clocks 7,140 registers and latches (6,530 in the core domain, 258 in each ADC
+domain and 94 in the APB domain). The clock ports' own nets add 0.02 mW, which no cell's power holds.
+
+The core domain takes 95% of the clock network. Its largest parts are the register clock pins
+(9.4 mW) and the switching of the tree's nets (6.5 mW on 24 pF at 82.5 MHz, 10 pF of it wire). The
+5,155 registers behind clock gates draw 2.87 mW at their clock pins and the 1,985 others 6.78 mW, so
+the ungated registers are where a gating change gains most. The workload runs ``scan_clk`` at
+20 MHz, and its tree costs 0.07 mW that a mission with the scan clock held would not spend.
