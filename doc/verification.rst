@@ -372,8 +372,9 @@ request outside the first cycle of RUN``, ``half changed while a swap is pending
 of 20 four-state runs with the modules started at random. With it, besides the runs of ``make units``,
 40 more Verilator runs from random registers (bench seeds 1 to 40) and 30 four-state runs with the
 modules started at random values (seeds 1 to 30) passed. A copy of the RTL without the reset of
-``keep_fill`` fails the four-state run from unknown registers with ``unknown core register control
-after core reset has acted`` at 155.5 ns, a fault that Verilator alone does not show.
+``keep_fill``, which passed the runs from all-zero registers, fails the four-state run from unknown
+registers with ``unknown core register control after core reset has acted`` at 155.5 ns, and 4 of
+the 12 Verilator runs with ``KEEP_FILL request outside the first cycle of RUN``.
 
 ``make units-bad`` copies the RTL, the SRAM model, the reference model and ``tests/units`` to its
 build folder and applies two planted faults: ``tests/cases/units_bad/nco_cosine_sign.patch`` (the
