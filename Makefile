@@ -13,18 +13,25 @@ PYTHON ?= python3
 -include tools/xcheck.mk
 -include tests/units/units.mk
 
-.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff
+.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco eco-signoff-own
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild to GDS and the hand-off views, own checks, and sign-off"
+	@echo "make signoff   full rebuild of release 1.0 and of its ECO (release 1.1) to GDS, the views, own checks and both sign-off runs"
 	@echo "make views     hand-off views of the routed block (make views-check checks them)"
 	@echo "make model     protocol models (outside CI)"
 
 # CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
 # through global placement with its checks, the bad cases of the units, the back-end checks, the hold report and
 # the view check, equivalence of the placed netlist, and the early sign-off of the placed layout
-ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv layout-signoff-early
+ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv \
+	layout-signoff-early ci-eco
+
+# Release 1.1 in CI: the patched copy's bench by sign-off on the ECO's configuration, and the slot grid's unit
+# testbench with its bad case
+ci-eco: eco-source
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
+	$(MAKE) --no-print-directory eco-unit eco-unit-bad
 
 ci-bench:
 	signoff run signoff/pcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -32,11 +39,20 @@ ci-bench:
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
-# Sign-off: the routed layout and its GDS, the project's own checks, then the whole sign-off run
-# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv
+# Sign-off of release 1.0 and of its ECO, release 1.1: each routed layout and its GDS, the project's own checks
+# on both, then the whole sign-off run of each configuration
+# SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: signoff-own
+SIGNOFF_ECO := signoff/pcmp_eco1.toml
+signoff: signoff-own eco-signoff-own
 	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
+	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco1
+
+# The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
+# views with their trial (eco-checks), and the frozen placement's exceptions against the layout
+eco-signoff-own: signoff-own
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory eco-import-equiv eco-checks eco-frozen-compare
 
 signoff-own: backend-gds backend-checks backend-hold-report views views-check xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt

@@ -1,0 +1,14 @@
+# The frozen placement's exceptions of the ECO: the start cells that it removed, generated from its routed
+# layout into the sign-off configuration's include, and compared with the committed list before sign-off
+
+ECO_REMOVED_LIST := signoff/pcmp_eco1_removed.toml
+eco_removed = $(PYTHON) scripts/eco_removed.py --removed $(ECO_ROUTE_DIR)/2_route.removed_cells.txt \
+	--start-def $(LAYOUT_DIR)/8_route.def --final-def $(ECO_ROUTE_DIR)/2_route.def
+
+.PHONY: eco-frozen-list eco-frozen-compare
+
+eco-frozen-list: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
+	$(eco_removed) --out $(ECO_REMOVED_LIST)
+
+eco-frozen-compare: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
+	$(eco_removed) --out $(ECO_ROUTE_DIR)/pcmp_eco1_removed.toml --compare $(ECO_REMOVED_LIST)
