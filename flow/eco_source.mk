@@ -78,3 +78,21 @@ eco-unit-bad: $(ECO_DESIGN)
 	@grep -q '^UNIT FAIL' $(ECO_UNIT_DIR)-bad/build/run.log \
 		|| { echo "eco-unit-bad: the bench passed the planted fault, see $(ECO_UNIT_DIR)-bad/build/run.log"; exit 1; }
 	@echo "eco-unit-bad: PASS (the bench failed on $(ECO_UNIT_BAD_PATCH))"
+
+# Registers and clock gates that the patch changes or adds, against release 1.0's synthesized netlist
+ECO_CHANGED := $(ECO_SYNTH_DIR)/changed_registers.txt
+ECO_CHANGED_SECONDS ?= 5
+ECO_CHANGED_JOBS ?= 4
+
+$(ECO_CHANGED): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB) eco/changed_registers.py
+	$(PYTHON) eco/changed_registers.py --seconds $(ECO_CHANGED_SECONDS) --jobs $(ECO_CHANGED_JOBS) \
+		--liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--liberty $(SRAM_LIB) $(SYNTH_NETLIST) $(SYNTH_REPORTS)/registers.tsv \
+		$(ECO_SYNTH_NETLIST) $(ECO_SYNTH_REPORTS)/registers.tsv > $@.new; \
+		status=$$?; [ $$status -le 1 ] || exit $$status
+	mv $@.new $@
+	@grep -c '^new' $@ | sed 's/$$/ new/'; grep -c '^changed' $@ | sed 's/$$/ changed/'; \
+		grep -c '^unproved' $@ | sed 's/$$/ unproved/'
+
+.PHONY: eco-changed
+eco-changed: $(ECO_CHANGED)
