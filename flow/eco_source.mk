@@ -81,11 +81,12 @@ eco-unit-bad: $(ECO_DESIGN)
 
 # Registers and clock gates that the patch changes or adds, against release 1.0's synthesized netlist
 ECO_CHANGED := $(ECO_SYNTH_DIR)/changed_registers.txt
-ECO_CHANGED_SECONDS ?= 5
+ECO_CHANGED_SECONDS ?= 120
 ECO_CHANGED_JOBS ?= 4
+ECO_CHANGED_BATCH ?= 10
 
 $(ECO_CHANGED): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB) eco/changed_registers.py
-	$(PYTHON) eco/changed_registers.py --seconds $(ECO_CHANGED_SECONDS) --jobs $(ECO_CHANGED_JOBS) \
+	$(PYTHON) eco/changed_registers.py --seconds $(ECO_CHANGED_SECONDS) --jobs $(ECO_CHANGED_JOBS) --batch $(ECO_CHANGED_BATCH) \
 		--liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 		--liberty $(SRAM_LIB) $(SYNTH_NETLIST) $(SYNTH_REPORTS)/registers.tsv \
 		$(ECO_SYNTH_NETLIST) $(ECO_SYNTH_REPORTS)/registers.tsv > $@.new; \
