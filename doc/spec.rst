@@ -425,7 +425,8 @@ after the core reset with its first pair in slot 3, for example, has M = 3.
 A gap is the run of slots without a word between the last word of one run and the first word of a
 later one. A gap opens at the core reset and at the stop (step 1) of every data path restart, and
 the first word of a run that starts after the opening closes it. Words discarded inside the data
-path by the stop fall in the gap. A stop while a gap is open adds to that gap, so a restart that
+path by the stop fall in the gap. A word leaves the data path 26 core cycles after its sixteenth pair
+enters the NCO, so at most two words are inside it at a time. A stop while a gap is open adds to that gap, so a restart that
 follows another before the first word after it (back to back) makes one gap with it, and restarts
 that join make one stop and one gap. The word that leaves the data path in the cycle of a stop was
 formed before it and belongs to the run that the stop ends. An engine restart alone stops nothing
@@ -439,8 +440,8 @@ the core reset spans M slots, which is the slot of the first word. Word w of the
 ``w + GAP_MISSED``. ``RESTART_GAP.OPEN`` and ``STATE`` bit 7 are 1 while a gap is open.
 
 Two cases show the rule. The block has run since the core reset with M = 3, so word 996 lies in slot
-999. A ``CONTROL.RESTART`` stops the data path while the words of slots 1,000 to 1,002 are inside it
-and slot 1,003 is filling. The restart ends, and the flush and the alignment drop samples up to the
+999. A ``CONTROL.RESTART`` stops the data path while the words of slots 1,000 and 1,001 are inside it
+and slot 1,002 is filling. The restart ends, and the flush and the alignment drop samples up to the
 end of slot 1,009, so that the new run's first pair is the first sample of slot 1,010. Its first
 word is word 997, so the new run has M = 1,010 - 997 = 13, and the gap spans 13 - 3 = 10 slots
 (1,000 to 1,009). If a second restart had stopped the data path while the words of slots 1,010 and
