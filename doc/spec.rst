@@ -468,7 +468,9 @@ because ADC A's samples are dropped and numbered meanwhile.
 
 Power-up is such a case too. The ADC resets normally end after the core reset, and each block
 numbers its samples from its own ADC A write side's start, which can differ by a sample between two
-blocks whose ADC A share one clock and one reset. The first gap is then marked inexact too. The
+blocks whose ADC A share one clock and one reset. The first gap is then marked inexact too, and it
+can be when ADC A leaves reset with the core, since the two reset synchronizers can release a cycle
+apart. The
 correlator measures that offset once, and the grid keeps it through every host restart and ADC B
 reset.
 
