@@ -427,6 +427,16 @@ proc load_centre {loads} {
 
 set scan_enable [$block findNet $SCAN_ENABLE_PORT]
 set enable_leaves [leaf_nets $scan_enable SCE sky130_fd_sc_hd__s*]
+
+# The nearest leaf of the scan enable tree with a load to spare. The tree's nets keep to the release's fanout, and
+# one import that took the nearest leaf alone put 28 loads on one of them.
+proc enable_leaf {point} {
+    set open_leaves [lmap net $::enable_leaves {
+        expr {[llength [$net getITerms]] - 1 < $::SCAN_ENABLE_FANOUT ? $net : [continue]}
+    }]
+    if {![llength $open_leaves]} { error "eco import: every leaf of the scan enable tree holds $::SCAN_ENABLE_FANOUT loads" }
+    return [nearest_net $open_leaves $point]
+}
 set gate_loads [dict create]
 set gate_trees [dict create]
 set clones {}
@@ -496,7 +506,7 @@ dict for {name tree} $gate_trees {
         touch $leaf
         lappend reconnected [list [$cell getName] $pin - [$leaf getName]]
         if {[dict get $roles $name] eq "gate"} {
-            set enable [nearest_net $enable_leaves [centre $cell]]
+            set enable [enable_leaf [centre $cell]]
             [$cell findITerm SCE] connect $enable
             touch $enable
         }
@@ -635,7 +645,8 @@ set chains [trace_chains]
 set lengths_before [lmap chain $chains { flop_count $chain }]
 puts "eco import: chains before [join $lengths_before { }]"
 
-# hops of a chain between two flops of one domain: index, both ends' centres and their distance
+# hops of a chain between two flops of one domain: index, both ends' centres, their distance and whether the
+# first flop is new
 proc chain_hops {chain} {
     set hops {}
     for {set index 0} {$index < [llength $chain] - 1} {incr index} {
@@ -644,10 +655,15 @@ proc chain_hops {chain} {
         if {$kind_a ne "flop" || $kind_b ne "flop" || [domain $a] ne [domain $b]} continue
         set from [centre $a]
         set to [centre $b]
-        lappend hops [list $index [domain $a] $from $to [distance $from $to]]
+        lappend hops [list $index [domain $a] $from $to [distance $from $to] [dict exists $::planned [$a getName]]]
     }
     return $hops
 }
+
+# A new flop that follows a flop of release 1.0 puts its scan input on that flop's output net, which then has to be
+# routed again. Behind another new flop it costs no released net, so a hop from a released flop is priced as this
+# much more wire, and the new flops of a chain tend to go in as a few runs.
+set SCAN_JOIN_COST 100.0
 
 proc best_hop {flop hops} {
     set domain [domain $flop]
@@ -655,9 +671,9 @@ proc best_hop {flop hops} {
     set best {}
     set best_cost 1e12
     foreach hop $hops {
-        lassign $hop index hop_domain from to length
+        lassign $hop index hop_domain from to length after_new
         if {$hop_domain ne $domain} continue
-        set cost [expr {[distance $from $point] + [distance $point $to] - $length}]
+        set cost [expr {[distance $from $point] + [distance $point $to] - $length + ($after_new ? 0 : $::SCAN_JOIN_COST)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $index
@@ -666,165 +682,75 @@ proc best_hop {flop hops} {
     return [list $best_cost $best]
 }
 
-# Each new flop goes between two flops of its own domain and edge where it adds the least wire. The chains are then
-# evened out by moving the flops at their ends to the next chain, which starts beside it, so that they end equal
-# within one flop with no long hop. The insertions are planned on the chain lists first and made afterwards.
+proc plan_insert {flop number index cost} {
+    dict set ::planned [$flop getName] [list $number $cost]
+    lset ::chains $number [linsert [lindex $::chains $number] [expr {$index + 1}] [list flop $flop]]
+    lset ::hops $number [chain_hops [lindex $::chains $number]]
+}
+
+# Each chain takes exactly as many new flops as keep the chains equal within one flop, so that no flop of release
+# 1.0 changes chain. The flops are given out nearest first: every pair of a new flop and a chain is priced by the
+# cheapest hop of the flop's domain in that chain, and a chain takes flops while it has room. Within a chain the
+# flops then go in one at a time, the cheapest first, each into the hop that costs least at that point.
 set new_flops {}
 foreach entry $eco_cells {
     lassign $entry name master role
     if {$role eq "register"} { lappend new_flops [$block findInst $name] }
 }
+set planned [dict create]
 set hops [lmap chain $chains { chain_hops $chain }]
 
-proc best_chain {flop {only -1}} {
-    set choice {}
-    set choice_cost 1e12
-    for {set number 0} {$number < $::SCAN_CHAINS} {incr number} {
-        if {$only >= 0 && $number != $only} continue
-        lassign [best_hop $flop [lindex $::hops $number]] cost index
-        if {$index ne "" && $cost < $choice_cost} {
-            set choice [list $number $index $cost]
-            set choice_cost $cost
-        }
-    }
-    return $choice
+set total [expr {[tcl::mathop::+ {*}$lengths_before] + [llength $new_flops]}]
+set base [expr {$total / $SCAN_CHAINS}]
+set longer [expr {$total % $SCAN_CHAINS}]
+set room {}
+foreach length $lengths_before {
+    if {$length > $base + 1} { error "eco import: a chain of $length flops is longer than the $base or [expr {$base + 1}] that all take" }
+    if {$length == $base + 1} { incr longer -1 }
+    lappend room [expr {max(0, $base - $length)}]
 }
+if {$longer < 0} { error "eco import: more chains than [expr {$total % $SCAN_CHAINS}] already hold [expr {$base + 1}] flops" }
+set took_longer [lrepeat $SCAN_CHAINS 0]
 
-proc plan_insert {flop number index cost} {
-    lset ::chains $number [linsert [lindex $::chains $number] [expr {$index + 1}] [list flop $flop]]
-    lset ::hops $number [chain_hops [lindex $::chains $number]]
-    dict set ::planned [$flop getName] [list $number $cost]
-}
-
-proc plan_remove {flop} {
-    lassign [dict get $::planned [$flop getName]] number
-    set chain [lindex $::chains $number]
-    set at [lsearch -exact -index 1 $chain $flop]
-    lset ::chains $number [lreplace $chain $at $at]
-    lset ::hops $number [chain_hops [lindex $::chains $number]]
-    dict unset ::planned [$flop getName]
-}
-
-set planned [dict create]
+set pairs {}
 foreach flop $new_flops {
-    set choice [best_chain $flop]
-    if {![llength $choice]} { error "eco import: no hop of the domain of [$flop getName] in any chain" }
-    plan_insert $flop {*}$choice
-}
-
-# A run of stages that moves keeps its own lockups. Where it joins its new chain, the two flops must share a
-# domain, the stage left behind at a cut must be a flop, and no synchronizer's first stage may end a chain.
-proc split_at {chain count from_end} {
-    set flops 0
-    set indices [expr {$from_end ? [lreverse [lsearch -all $chain *]] : [lsearch -all $chain *]}]
-    foreach index $indices {
-        if {[lindex [lindex $chain $index] 0] eq "flop"} { incr flops }
-        if {$flops == $count} { return $index }
-    }
-    error "eco import: a chain holds fewer than $count flops"
-}
-
-proc first_stage {inst} { return [string match $::SCAN_FIRST_STAGE_PATTERN [string map {\\ {}} [$inst getName]]] }
-
-proc joinable {left right} {
-    lassign $left left_kind left_inst
-    lassign $right right_kind right_inst
-    return [expr {$left_kind eq "flop" && $right_kind eq "flop" && [domain $left_inst] eq [domain $right_inst]}]
-}
-
-# Flops that cross each boundary to the next chain (or back, where negative), so that every chain ends with the
-# base length or one more. The flow at a boundary follows from the chains before it that take one more, so the
-# choice of those chains is searched for the fewest invalid cuts, then the fewest flops moved.
-proc cut_valid {number count} {
-    if {$count == 0} { return 1 }
-    set chain [lindex $::chains $number]
-    set next [lindex $::chains [expr {$number + 1}]]
-    if {$count > 0} {
-        if {$count >= [flop_count $chain]} { return 0 }
-        set cut [split_at $chain $count 1]
-        set moving [lrange $chain $cut end]
-        set kept [lindex $chain [expr {$cut - 1}]]
-        return [expr {[joinable [lindex $moving end] [lindex $next 0]] && [lindex $moving 0 0] eq "flop"
-            && [lindex $kept 0] eq "flop" && ![first_stage [lindex $kept 1]]}]
-    }
-    if {-$count >= [flop_count $next]} { return 0 }
-    set cut [split_at $next [expr {-$count}] 0]
-    set moving [lrange $next 0 $cut]
-    set rest [lindex $next [expr {$cut + 1}]]
-    return [expr {[joinable [lindex $chain end] [lindex $moving 0]] && [lindex $moving end 0] eq "flop"
-        && [lindex $rest 0] eq "flop" && ![first_stage [lindex $moving end 1]]}]
-}
-
-proc even_out {} {
-    set lengths [lmap chain $::chains { flop_count $chain }]
-    set total [tcl::mathop::+ {*}$lengths]
-    set base [expr {$total / $::SCAN_CHAINS}]
-    set extra [expr {$total % $::SCAN_CHAINS}]
-    set states [dict create 0 [list 0 0 {}]]
-    set prefix 0
-    for {set number 0} {$number < $::SCAN_CHAINS} {incr number} {
-        incr prefix [lindex $lengths $number]
-        set reached [dict create]
-        dict for {used entry} $states {
-            lassign $entry invalid moved path
-            foreach add {0 1} {
-                set now [expr {$used + $add}]
-                if {$now > $extra} continue
-                set flow [expr {$prefix - ($number + 1) * $base - $now}]
-                set now_invalid $invalid
-                if {$number < $::SCAN_CHAINS - 1 && ![cut_valid $number $flow]} { incr now_invalid }
-                set now_moved [expr {$moved + abs($flow)}]
-                if {[dict exists $reached $now]} {
-                    lassign [dict get $reached $now] old_invalid old_moved
-                    if {$old_invalid < $now_invalid || ($old_invalid == $now_invalid && $old_moved <= $now_moved)} continue
-                }
-                dict set reached $now [list $now_invalid $now_moved [concat $path [list $flow]]]
-            }
-        }
-        set states $reached
-    }
-    return [dict get $states $extra]
-}
-
-# Where no choice gives valid cuts, a new flop at a time goes to another chain instead, the one that removes the
-# most invalid cuts for the least wire.
-for {set round 0} {1} {incr round} {
-    lassign [even_out] invalid shifted flows
-    if {$invalid == 0} break
-    if {$round >= 20} { error "eco import: [lindex $invalid] cuts between chains stay invalid" }
-    set best_move {}
     for {set number 0} {$number < $SCAN_CHAINS} {incr number} {
-        set candidate {}
-        set candidate_extra 1e12
-        foreach flop $new_flops {
-            lassign [dict get $planned [$flop getName]] now now_cost
-            if {$now == $number} continue
-            set choice [best_chain $flop $number]
-            if {![llength $choice]} continue
-            set extra_wire [expr {[lindex $choice 2] - $now_cost}]
-            if {$extra_wire < $candidate_extra} {
-                set candidate [list $flop $choice $now $now_cost]
-                set candidate_extra $extra_wire
-            }
-        }
-        if {![llength $candidate]} continue
-        lassign $candidate flop choice now now_cost
-        set index [lsearch -exact -index 1 [lindex $chains $now] $flop]
-        plan_remove $flop
-        plan_insert $flop {*}[best_chain $flop $number]
-        set result [even_out]
-        plan_remove $flop
-        plan_insert $flop $now [expr {$index - 1}] $now_cost
-        set score [list [lindex $result 0] $candidate_extra]
-        if {![llength $best_move] || [lindex $score 0] < [lindex $best_move 0 0]
-                || ([lindex $score 0] == [lindex $best_move 0 0] && [lindex $score 1] < [lindex $best_move 0 1])} {
-            set best_move [list $score $flop $number]
-        }
+        lassign [best_hop $flop [lindex $hops $number]] cost index
+        if {$index ne ""} { lappend pairs [list $cost $number $flop] }
     }
-    lassign $best_move score flop number
-    plan_remove $flop
-    plan_insert $flop {*}[best_chain $flop $number]
-    puts "eco import: [$flop getName] planned in chain $number instead, [lindex $score 0] invalid cuts left"
+}
+set assigned [dict create]
+set given [lrepeat $SCAN_CHAINS {}]
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair cost number flop
+    if {[dict exists $assigned [$flop getName]]} continue
+    if {[lindex $room $number] > 0} {
+        lset room $number [expr {[lindex $room $number] - 1}]
+    } elseif {$longer > 0 && ![lindex $took_longer $number]} {
+        lset took_longer $number 1
+        incr longer -1
+    } else {
+        continue
+    }
+    dict set assigned [$flop getName] $number
+    lset given $number [concat [lindex $given $number] [list $flop]]
+}
+foreach flop $new_flops {
+    if {![dict exists $assigned [$flop getName]]} { error "eco import: no chain with room has a hop of the domain of [$flop getName]" }
+}
+
+for {set number 0} {$number < $SCAN_CHAINS} {incr number} {
+    set waiting [lindex $given $number]
+    while {[llength $waiting]} {
+        set choice {}
+        foreach flop $waiting {
+            lassign [best_hop $flop [lindex $hops $number]] cost index
+            if {![llength $choice] || $cost < [lindex $choice 0]} { set choice [list $cost $index $flop] }
+        }
+        lassign $choice cost index flop
+        plan_insert $flop $number $index $cost
+        set waiting [lsearch -all -inline -not -exact $waiting $flop]
+    }
 }
 
 # the insertions, from the end of each chain backwards, so that each new flop goes in front of a linked stage
@@ -840,81 +766,13 @@ for {set number 0} {$number < $SCAN_CHAINS} {incr number} {
         touch [$scan_data getNet]
         reconnect $scan_data [[$flop findITerm Q] getNet]
         touch [[$flop findITerm Q] getNet]
-        set enable [nearest_net $enable_leaves [centre $flop]]
+        set enable [enable_leaf [centre $flop]]
         [$flop findITerm SCE] connect $enable
         touch $enable
         lappend stitched [list [$flop getName] $number [[lindex $chain [expr {$index - 1}] 1] getName] [$after getName] \
             [format %.1f [lindex [dict get $planned [$flop getName]] 1]]]
     }
 }
-
-set moves {}
-set resweep {}
-for {set number 0} {$number < $SCAN_CHAINS - 1} {incr number} {
-    set count [lindex $flows $number]
-    if {$count == 0} continue
-    set chain [lindex $chains $number]
-    set next [lindex $chains [expr {$number + 1}]]
-    set out_buffer [$block findInst scan_out_buffer_$number]
-    if {$count > 0} {
-        # the last flops of this chain go to the head of the next
-        set cut [split_at $chain $count 1]
-        set moving [lrange $chain $cut end]
-        set kept [lindex $chain [expr {$cut - 1}]]
-        if {![joinable [lindex $moving end] [lindex $next 0]] || [lindex $moving 0 0] ne "flop"
-                || [lindex $kept 0] ne "flop" || [first_stage [lindex $kept 1]]} {
-            error "eco import: the last $count flops of chain $number cannot move to chain [expr {$number + 1}]:\
-                [lmap stage [list $kept [lindex $moving 0] [lindex $moving end] [lindex $next 0]] {
-                    list [lindex $stage 0] [[lindex $stage 1] getName] [domain [lindex $stage 1]] }]"
-        }
-        set first [lindex $moving 0 1]
-        set last [lindex $moving end 1]
-        set head [lindex $next 0 1]
-        set scan_in_net [[$head findITerm SCD] getNet]
-        foreach iterm [list [$out_buffer findITerm A] [$first findITerm SCD] [$head findITerm SCD]] {
-            set driver [driver_of [$iterm getNet]]
-            if {$driver ne "NULL"} { lappend resweep [[$driver getInst] getName] }
-            touch [$iterm getNet]
-        }
-        reconnect [$out_buffer findITerm A] [[[lindex $kept 1] findITerm Q] getNet]
-        reconnect [$first findITerm SCD] $scan_in_net
-        reconnect [$head findITerm SCD] [[$last findITerm Q] getNet]
-        lset chains $number [lrange $chain 0 [expr {$cut - 1}]]
-        lset chains [expr {$number + 1}] [concat $moving $next]
-    } else {
-        # the first flops of the next chain go to the end of this one
-        set count [expr {-$count}]
-        set cut [split_at $next $count 0]
-        set moving [lrange $next 0 $cut]
-        set rest [lindex $next [expr {$cut + 1}]]
-        if {![joinable [lindex $chain end] [lindex $moving 0]] || [lindex $moving end 0] ne "flop"
-                || [lindex $rest 0] ne "flop" || [first_stage [lindex $moving end 1]]} {
-            error "eco import: the first $count flops of chain [expr {$number + 1}] cannot move to chain $number"
-        }
-        set first [lindex $moving 0 1]
-        set last [lindex $moving end 1]
-        set rest [lindex $rest 1]
-        set scan_in_net [[$first findITerm SCD] getNet]
-        foreach iterm [list [$out_buffer findITerm A] [$first findITerm SCD] [$rest findITerm SCD]] {
-            set driver [driver_of [$iterm getNet]]
-            if {$driver ne "NULL"} { lappend resweep [[$driver getInst] getName] }
-            touch [$iterm getNet]
-        }
-        reconnect [$first findITerm SCD] [[[lindex $chain end 1] findITerm Q] getNet]
-        reconnect [$out_buffer findITerm A] [[$last findITerm Q] getNet]
-        reconnect [$rest findITerm SCD] $scan_in_net
-        lset chains $number [concat $chain $moving]
-        lset chains [expr {$number + 1}] [lrange $next [expr {$cut + 1}] end]
-    }
-    foreach stage $moving {
-        if {[lindex $stage 0] eq "flop"} { lappend moves [list [[lindex $stage 1] getName] $number [expr {$number + 1}] [lindex $flows $number]] }
-    }
-}
-
-# Hold buffers that fed a moved scan input are left without a load.
-set swept_before [llength $removed]
-sweep $resweep
-puts "eco import: [llength $moves] flops moved between chains, [expr {[llength $removed] - $swept_before}] scan path buffers removed"
 
 set chains [trace_chains]
 set lengths_after [lmap chain $chains { flop_count $chain }]
@@ -981,15 +839,8 @@ puts $handle "cell\tpin\told_net\tnew_net"
 foreach entry $reconnected { puts $handle [join $entry "\t"] }
 close $handle
 set handle [open $eco_dir/1_import.stitched.tsv w]
-puts $handle "flop\tchain\tafter\tbefore\tadded_um"
+puts $handle "flop\tchain\tafter\tbefore\tcost_um"
 foreach entry $stitched { puts $handle [join $entry "\t"] }
-close $handle
-set handle [open $eco_dir/1_import.chain_moves.tsv w]
-puts $handle "flop\tfrom_chain\tto_chain\tboundary_flow"
-foreach entry $moves {
-    lassign $entry name low high flow
-    puts $handle [join [expr {$flow > 0 ? [list $name $low $high $flow] : [list $name $high $low $flow]}] "\t"]
-}
 close $handle
 set handle [open $eco_dir/1_import.touched_nets.txt w]
 set touched_count 0
@@ -1027,7 +878,6 @@ foreach line [list \
     "start cells moved [llength $moved]" \
     "chains before [join $lengths_before { }]" \
     "chains after [join $lengths_after { }]" \
-    "flops moved between chains [llength $moves]" \
     "seconds [expr {[clock seconds] - $started}]"] {
     puts $summary $line
     puts "eco import: $line"

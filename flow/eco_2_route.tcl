@@ -442,6 +442,19 @@ step_done write
 
 extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 set after [report_scene_slacks $FLOW_DIR/2_route.slack]
+
+# the worst ends of each scene, for the run record
+set handle [open $FLOW_DIR/2_route.worst_ends.txt w]
+puts $handle [format "%-10s %-5s %8s  %s" scene check slack "end, start"]
+foreach scene [scene_names] {
+    foreach {check delay} {setup max hold min} {
+        foreach path [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
+            puts $handle [format "%-10s %-5s %8.3f  %s, %s" $scene $check [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+        }
+    }
+}
+close $handle
 step_done timing_after
 
 lassign [worst_slack $after setup] setup_wns setup_tns

@@ -397,6 +397,49 @@ PROOF_INPUTS = 15
 REUSE_LEVELS = 6
 
 
+# Patches at the changed registers
+# A changed register whose new next state differs from the old one only inside a few cubes of the free inputs
+# keeps its old cone: a multiplexer in front of it selects, inside each cube, the patched cone as it reduces there
+# (the cube's inputs held constant, constant and unobservable pins tied off, pass-through cells bypassed).
+
+PATCH_MIN_PATTERNS = 64
+PATCH_SPLIT_PATTERNS = 4
+MUX = ("sky130_fd_sc_hd__mux2_1", "A0", "A1", "S", "X")
+INVERTER = ("sky130_fd_sc_hd__inv_1", "A", "Y")
+TIE = ("sky130_fd_sc_hd__conb_1", "HI", "LO")
+AND_CELLS = {2: "sky130_fd_sc_hd__and2_1", 3: "sky130_fd_sc_hd__and3_1", 4: "sky130_fd_sc_hd__and4_1"}
+NOR_CELLS = {2: "sky130_fd_sc_hd__nor2_1", 3: "sky130_fd_sc_hd__nor3_1", 4: "sky130_fd_sc_hd__nor4_1"}
+GATE_PINS = ("A", "B", "C", "D")
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def check_value(key):
+    """A second, independent set of random patterns at the free inputs, for checking a patch."""
+    return random.Random(key + "/check").getrandbits(PATTERNS)
+
+
+def enclosing_cube(mask, keys, value_of):
+    """The literals that every pattern of the mask shares: {free input: 0 or 1}."""
+    cube = {}
+    for key in keys:
+        value = value_of(key)
+        if mask & value == mask:
+            cube[key] = 1
+        elif mask & ~value & MASK == mask:
+            cube[key] = 0
+    return cube
+
+
+def cube_value(cube, value_of):
+    value = MASK
+    for key, bit in cube.items():
+        value &= value_of(key) if bit else ~value_of(key) & MASK
+    return value
+
+
 def next_state(netlist, cells, values, name):
     master, pins = netlist.instances[name]
     cell = cells[master]
@@ -464,6 +507,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--no-patch", dest="patch", action="store_false",
+                        help="bring the cones of changed registers in whole, with no patch in front of their old cones")
     parser.add_argument("--no-reuse", dest="reuse", action="store_false",
                         help="bring every cone in whole, cut only at registers, gates, macros, ports and constants")
     parser.add_argument("--tcl", required=True, help="edit to write, as Tcl lists for the import stage")
@@ -628,7 +673,236 @@ def main():
 
     reused = set()
 
+    # Patches: for each data pin of a changed register, the cubes, the reduced cones and the cells that they need.
+    # A reduced cone is a tree of references: ("const", 0 or 1), ("net", patched net) for logic that the cube does
+    # not reach, taken as it is, and ("cell", key) for a cell made here, with its master, pins and output pin.
+    def cell_function(master, pin):
+        if (master, pin) not in functions:
+            functions[master, pin] = compile_function(cells[master].functions[pin])
+        return functions[master, pin]
+
+    def plain_cone(net):
+        found, stack, seen = set(), [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if leaf_key(patched, cells, current) is not None:
+                continue
+            name = patched.drivers[current][0]
+            found.add(name)
+            master, pins = patched.instances[name]
+            stack.extend(pins[p] for p in cells[master].inputs if p in pins)
+        return found
+
+    def reduce(root, cube, tag, made):
+        fixed = {key: MASK if bit else 0 for key, bit in cube.items()}
+        values = evaluate(patched, cells, [root], lambda key: fixed.get(key, leaf_value(key)), functions, {})
+        keys = set(cube)
+        memo = {}
+
+        def ref(net):
+            if net in memo:
+                return memo[net]
+            value = values[net]
+            if value in (0, MASK):
+                found = ("const", int(value == MASK))
+            elif not support(patched, cells, net, patched_support) & keys:
+                found = ("net", net)
+            else:
+                name, out = patched.drivers[net]
+                master, pins = patched.instances[name]
+                inputs = [p for p in cells[master].inputs if p in pins]
+                given = {p: values[pins[p]] for p in inputs}
+                function = cell_function(master, out)
+                live = [p for p in inputs if function({**given, p: ~given[p] & MASK}) != value]
+                same = [p for p in live if given[p] == value]
+                opposite = [p for p in live if given[p] == ~value & MASK]
+                if same:
+                    found = ref(pins[same[0]])
+                elif opposite:
+                    found = ("cell", f"{net}:{tag}:not")
+                    made[found[1]] = (INVERTER[0], {INVERTER[1]: ref(pins[opposite[0]])}, INVERTER[2],
+                                      f"{name}_{tag}_not", tag)
+                else:
+                    found = ("cell", f"{net}:{tag}")
+                    made[found[1]] = (master, {p: ref(pins[p]) if p in live else ("const", 0) for p in inputs}, out,
+                                      f"{name}_{out.lower()}_{tag}", tag)
+            memo[net] = found
+            return found
+
+        return ref(root)
+
+    leaf_nets = {}
+    for net in patched.drivers:
+        key = leaf_key(patched, cells, net)
+        if key is not None and not key.startswith(("<", "~")):
+            leaf_nets.setdefault(key, net)
+    nets_by_value = {}
+    for net, value in patched_values.items():
+        if net not in tainted:
+            nets_by_value.setdefault(value, net)
+    cube_tags = {}
+
+    def cube_tag(cube):
+        return cube_tags.setdefault(tuple(sorted(cube.items())), f"c{len(cube_tags)}")
+
+    def select(cube, tag, made):
+        """A net that is 1 exactly inside the cube: one that the patched netlist has, or a few gates made here."""
+        known = nets_by_value.get(cube_value(cube, leaf_value))
+        if known is not None:
+            return ("net", known)
+        if any(key not in leaf_nets for key in cube):
+            return None
+        terms = []
+        for bit, cell_kinds in ((0, NOR_CELLS), (1, AND_CELLS)):
+            literals = [("net", leaf_nets[key]) for key, value in sorted(cube.items()) if value == bit]
+            for start in range(0, len(literals), 4):
+                group = literals[start:start + 4]
+                if len(group) == 1 and bit:
+                    terms.append(group[0])
+                    continue
+                key = f"cube:{tag}:{bit}:{start}"
+                if len(group) == 1:
+                    made[key] = (INVERTER[0], {INVERTER[1]: group[0]}, INVERTER[2], f"cube_{tag}_{bit}_{start}", tag)
+                else:
+                    made[key] = (cell_kinds[len(group)], dict(zip(GATE_PINS, group)), "Y" if bit == 0 else "X",
+                                 f"cube_{tag}_{bit}_{start}", tag)
+                terms.append(("cell", key))
+        level = 0
+        while len(terms) > 1:
+            joined = []
+            for start in range(0, len(terms), 4):
+                group = terms[start:start + 4]
+                if len(group) == 1:
+                    joined.append(group[0])
+                    continue
+                key = f"cube:{tag}:and{level}:{start}"
+                made[key] = (AND_CELLS[len(group)], dict(zip(GATE_PINS, group)), "X", f"cube_{tag}_and{level}_{start}", tag)
+                joined.append(("cell", key))
+            terms = joined
+            level += 1
+        return terms[0]
+
+    def ref_value(found, made, net_value, memo):
+        if found[0] == "const":
+            return MASK if found[1] else 0
+        if found[0] in ("net", "old"):
+            return net_value(found)
+        if found[1] not in memo:
+            master, pins, out = made[found[1]][:3]
+            memo[found[1]] = cell_function(master, out)(
+                {p: ref_value(q, made, net_value, memo) for p, q in pins.items()})
+        return memo[found[1]]
+
+    def widen(cube, net, old):
+        """The cube without the literals that it does not need. A cube taken around a few rare patterns can hold a
+        literal by chance, so each literal is flipped in turn, with the others held and the rest random: where the
+        new and old next states still differ there, the literal goes."""
+        cube = dict(cube)
+        narrowed = True
+        while narrowed:
+            narrowed = False
+            for key in sorted(cube):
+                fixed = {other: MASK if bit else 0 for other, bit in cube.items()}
+                fixed[key] = 0 if cube[key] else MASK
+                value_of = lambda leaf: fixed.get(leaf, check_value(leaf))
+                new_value = evaluate(patched, cells, [net], value_of, functions, {})[net]
+                old_value = evaluate(database, cells, [old], value_of, functions, {})[old]
+                if new_value != old_value:
+                    del cube[key]
+                    narrowed = True
+                    break
+        return cube
+
+    patches = {}
+    check_patched, check_database = {}, {}
+    for index, name in enumerate(targets):
+        if not args.patch or name in new_set or kind(patched, name) not in ("flop", "gate"):
+            continue
+        master, pins = patched.instances[name]
+        for pin in data_pins(name):
+            net = pins.get(pin)
+            old = {database.instances[clone][1].get(pin) for clone in copies.get(name) or [name]}
+            if net is None or len(old) != 1 or None in old:
+                continue
+            old = old.pop()
+            differ = patched_values[net] ^ database_values.get(old, 0)
+            if popcount(differ) < PATCH_MIN_PATTERNS:
+                continue
+            # one cube around every differing pattern, or two, split on one input of the patched cone
+            keys = support(patched, cells, net, patched_support) | support(database, cells, old, database_support)
+            whole = enclosing_cube(differ, keys, leaf_value)
+            covers = [[whole]]
+            for key in sorted(support(patched, cells, net, patched_support) - set(whole)):
+                cover = []
+                for part in (differ & leaf_value(key), differ & ~leaf_value(key) & MASK):
+                    if popcount(part) < PATCH_SPLIT_PATTERNS:
+                        break
+                    cube = enclosing_cube(part, keys, leaf_value)
+                    cover.append(widen(cube, net, old) if popcount(part) < PATCH_MIN_PATTERNS else cube)
+                if len(cover) == 2:
+                    covers.append(cover)
+
+            def build(cover):
+                made = {}
+                arms = []
+                for cube in cover:
+                    tag = cube_tag(cube)
+                    chosen = select(cube, tag, made)
+                    if chosen is None:
+                        break
+                    arms.append((chosen, reduce(net, cube, tag, made), tag))
+                if len(arms) < len(cover):
+                    return None
+                pulled = set()
+                for entry in made.values():
+                    for found in entry[1].values():
+                        if found[0] == "net":
+                            pulled |= plain_cone(found[1])
+                for chosen, reduced, tag in arms:
+                    for found in (chosen, reduced):
+                        if found[0] == "net":
+                            pulled |= plain_cone(found[1])
+                return arms, made, cover, len(made) + len(arms) + len(pulled)
+
+            # the cheapest cover, its cubes widened where they need to be, and only where it costs under half the
+            # whole cone, since the old cone stays beside it
+            built = [found for found in map(build, covers) if found is not None]
+            if not built:
+                continue
+            best = min(built, key=lambda found: found[3])
+            widened = [widen(cube, net, old) for cube in best[2]]
+            if widened != best[2]:
+                best = build(widened)
+            if best is None or best[3] * 2 > len(plain_cone(net)):
+                continue
+            arms, made, cover, cost = best
+            top = ("old", old)
+            for number, (chosen, reduced, tag) in enumerate(reversed(arms)):
+                key = f"patch:{index}:{pin}:{number}"
+                made[key] = (MUX[0], {MUX[1]: top, MUX[2]: reduced, MUX[3]: chosen}, MUX[4],
+                             f"patch_{index}_{pin.lower()}_{number}", tag)
+                top = ("cell", key)
+            # the patch against the patched cone, on the patterns that found it and on a second set
+            sound = True
+            for pattern_value, patched_memo, database_memo in ((leaf_value, patched_values, database_values),
+                                                              (check_value, check_patched, check_database)):
+                def net_value(found):
+                    if found[0] == "old":
+                        return evaluate(database, cells, [found[1]], pattern_value, functions, database_memo)[found[1]]
+                    return evaluate(patched, cells, [found[1]], pattern_value, functions, patched_memo)[found[1]]
+                if ref_value(top, made, net_value, {}) != net_value(("net", net)):
+                    sound = False
+            if not sound:
+                print(f"eco_patch: the patch of {name}.{pin} fails on random patterns; its cone is brought in whole")
+                continue
+            patches[name, pin] = (old, top, made, cover)
+
     cone_cells = set()
+    extra_cells = {}
+    old_inputs = {}
     cone_of = {}
     inputs_of = {}
     leaves = {}
@@ -642,7 +916,13 @@ def main():
             net = pins.get(pin)
             if net is None:
                 continue
-            stack, seen = [net], set()
+            roots = [net]
+            if (name, pin) in patches:
+                old, top, made, cover = patches[name, pin]
+                roots = sorted({q[1] for entry in made.values() for q in entry[1].values() if q[0] == "net"})
+                extra_cells.update(made)
+                own |= {key for key in made}
+            stack, seen = list(roots), set()
             while stack:
                 current = stack.pop()
                 if current in seen:
@@ -663,6 +943,12 @@ def main():
                     leaves[current] = leaf_of(current)
                     own_inputs.add(current)
 
+            if (name, pin) in patches:
+                old_inputs[f"old:{old}"] = old
+                for clone in copies.get(name) or [name]:
+                    rewires.append((clone, pin, top[1]))
+                continue
+
             # A changed register's pin whose driver is the same signal in both keeps its wire.
             if name not in new_set and net in leaves:
                 leaf = leaves[net]
@@ -680,16 +966,19 @@ def main():
                 rewires.append((clone, pin, net))
         cone_of[name] = own
         inputs_of[name] = len(own_inputs)
-        cone_cells |= own
+        cone_cells |= {cell for cell in own if cell not in extra_cells}
 
-    # every cell that a new register or gate drives must lie in a cone
+    # every cell that a new register or gate drives must lie in a cone, or in one that a patch stands for
+    replaced = set()
+    for (name, pin) in patches:
+        replaced |= plain_cone(patched.instances[name][1][pin])
     for name in new:
         master, pins = patched.instances[name]
         for pin in patched.cell(cells, name).outputs:
             for load, load_pin in patched.loads.get(pins.get(pin), []):
                 if load == "port":
                     faults.append(f"{name} drives the port {load_pin}")
-                elif load not in cone_cells and load not in targets:
+                elif load not in cone_cells and load not in targets and load not in replaced:
                     faults.append(f"{name} drives {load}.{load_pin}, which lies in no cone of the list")
     if faults:
         sys.exit("eco_patch: " + "\neco_patch: ".join(sorted(set(faults))[:40]))
@@ -721,6 +1010,31 @@ def main():
         if net not in new_set and name in database_nets and not name.startswith(args.prefix):
             sys.exit(f"eco_patch: the new net name {name} is taken in the database")
 
+    # cells and nets of the patches, with a tie cell for each cube whose reduced cones hold constants
+    extra_names = {}
+    constants = defaultdict(set)
+    for key, (master, cell_pins, out, label, tag) in extra_cells.items():
+        extra_names[key] = f"{args.prefix}_{short(label)}"
+        net_names[key] = f"{args.prefix}_net_{short(label)}"
+        for found in cell_pins.values():
+            if found[0] == "const":
+                constants[tag].add(found[1])
+    tie_cells = {}
+    for tag, bits in sorted(constants.items()):
+        tie_cells[tag] = (f"{args.prefix}_tie_{tag}", sorted(bits))
+        for bit in bits:
+            net_names[f"tie:{tag}:{bit}"] = f"{args.prefix}_net_tie_{tag}_{'hi' if bit else 'lo'}"
+    for name in list(extra_names.values()) + [name for name, _ in tie_cells.values()]:
+        if name in taken:
+            sys.exit(f"eco_patch: the new cell name {name} is taken in the database")
+
+    def pin_key(found, tag):
+        if found[0] == "const":
+            return f"tie:{tag}:{found[1]}"
+        if found[0] == "old":
+            return f"old:{found[1]}"
+        return found[1]
+
     # checks of the inputs against the database's netlist
     missing = []
     inputs = {}
@@ -736,6 +1050,12 @@ def main():
         elif leaf[0] == "pin" and leaf[2] not in database.cell(cells, leaf[1]).outputs:
             missing.append(f"pin {leaf[1]}/{leaf[2]}")
         inputs[net] = leaf
+    for key, net in sorted(old_inputs.items()):
+        driver = database.drivers.get(net)
+        if driver is None:
+            missing.append(f"driver of {net}")
+        else:
+            inputs[key] = ("port", driver[1]) if driver[0] == "port" else ("pin", driver[0], driver[1])
     if missing:
         sys.exit("eco_patch: cone inputs missing in the database:\n  " + "\n  ".join(missing))
 
@@ -793,6 +1113,10 @@ def main():
                 handle.write(f"    {{{tcl_word(name)} {scan_master} register {tcl_word(name)}}}\n")
             else:
                 handle.write(f"    {{{tcl_word(name)} {master} gate {tcl_word(name)}}}\n")
+        for key, (master, cell_pins, out, label, tag) in sorted(extra_cells.items()):
+            handle.write(f"    {{{tcl_word(extra_names[key])} {master} cone {tag}}}\n")
+        for tag, (name, bits) in sorted(tie_cells.items()):
+            handle.write(f"    {{{tcl_word(name)} {TIE[0]} tie {tag}}}\n")
         handle.write("}\n")
         handle.write("\n# pins of the new cells: cell, pin, patched net\n")
         handle.write("set eco_pins {\n")
@@ -812,6 +1136,13 @@ def main():
         for name, pin, net in rewires:
             if name in new_set:
                 handle.write(f"    {{{tcl_word(name)} {pin} {tcl_word(net)}}}\n")
+        for key, (master, cell_pins, out, label, tag) in sorted(extra_cells.items()):
+            for pin, found in sorted(cell_pins.items()):
+                handle.write(f"    {{{tcl_word(extra_names[key])} {pin} {tcl_word(pin_key(found, tag))}}}\n")
+            handle.write(f"    {{{tcl_word(extra_names[key])} {out} {tcl_word(key)}}}\n")
+        for tag, (name, bits) in sorted(tie_cells.items()):
+            for bit in bits:
+                handle.write(f"    {{{tcl_word(name)} {TIE[1] if bit else TIE[2]} {tcl_word(f'tie:{tag}:{bit}')}}}\n")
         handle.write("}\n")
         handle.write("\n# data pins of existing registers and gates (all clones of a gate) that the cones now drive\n")
         handle.write("set eco_rewires {\n")
@@ -841,7 +1172,8 @@ def main():
     print(f"eco_patch: {len(changed)} changed and {len(new)} new registers and gates "
           f"({', '.join(f'{count} {name}' for name, count in sorted(kinds.items()))}), "
           f"{len(cone_cells)} cone cells, {len(inputs)} inputs from the database ({len(reused)} of them logic that it "
-          f"holds), {len(rewires)} pins rewired, {unchanged_pins} pins kept")
+          f"holds), {len(rewires)} pins rewired, {unchanged_pins} pins kept, {len(patches)} pins patched with "
+          f"{len(extra_cells) + len(tie_cells)} cells in front of their old cones")
     return 0
 
 
