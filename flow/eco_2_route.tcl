@@ -244,6 +244,96 @@ proc release_start_cells {} {
     }
 }
 
+# Both modes hold scan_en and scan_mode by case analysis, so the timer reads no slew on the nets that they hold,
+# while the sign-off reads these nets as switching. New scan flops hang on the held scan enable tree, so the slew
+# and load repair and the check of the limits run with every such port free, and its case values are set again
+# afterwards.
+proc free_case_ports {} {
+    set ::case_values [dict create]
+    foreach mode $::SCENE_MODES {
+        set_mode $mode
+        foreach port [all_inputs] {
+            set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+            if {$value ni {0 1}} continue
+            dict set ::case_values $mode [get_full_name $port] $value
+            unset_case_analysis $port
+        }
+    }
+    set_scene [lindex [scene_names] 0]
+}
+
+proc hold_case_ports {} {
+    dict for {mode ports} $::case_values {
+        set_mode $mode
+        dict for {port value} $ports { set_case_analysis $value [get_ports $port] }
+    }
+    set_scene [lindex [scene_names] 0]
+}
+
+# Nets that keep their released wire and connect only unchanged start cells are left to the slew and load repair as
+# they are, since they met every limit in release 1.0 and a margin would buffer those that met it narrowly.
+proc hold_released_nets {} {
+    set unchanged [dict create]
+    foreach inst [unchanged_start_cells] { dict set unchanged [$inst getName] 1 }
+    set ::held_nets {}
+    foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL" || [$net isDoNotTouch]} continue
+        set kept 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $unchanged [[$iterm getInst] getName]]} {
+                set kept 0
+                break
+            }
+        }
+        if {$kept} {
+            $net setDoNotTouch 1
+            lappend ::held_nets $net
+        }
+    }
+    puts "repair: [llength $::held_nets] released nets held"
+}
+
+proc release_held_nets {} {
+    foreach net $::held_nets { $net setDoNotTouch 0 }
+}
+
+# Pins over their slew or capacitance limit in each scene, and pins within LIMIT_CHECK_MARGIN percent of it among
+# the LIMIT_CHECK_COUNT worst, as {scene {slew N slew_near N capacitance N capacitance_near N}}. The pins over are
+# listed in 2_route.NAME.SCENE.limits.rpt.
+# The round on the extracted routes also runs where a pin comes within 8% of its limit, because at the sign-off's
+# worst pins the extraction read up to 6% under it on the first import and up to 7% on a later one.
+set LIMIT_CHECK_MARGIN 8
+set LIMIT_CHECK_COUNT 1000
+
+proc limit_misses {name} {
+    free_case_ports
+    set misses [dict create]
+    foreach scene [scene_names] {
+        set handle [open $::FLOW_DIR/2_route.$name.$scene.limits.rpt w]
+        foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
+            with_output_to_variable over { report_check_types -scenes $scene $option -violators -digits 4 }
+            with_output_to_variable worst { report_check_types -scenes $scene $option -max_count $::LIMIT_CHECK_COUNT -digits 4 }
+            puts $handle $over
+            dict set misses $scene $kind [regexp -all {\(VIOLATED\)} $over]
+            set near 0
+            set rows [regexp -all -inline -line {^\S+\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((?:MET|VIOLATED)\)$} $worst]
+            foreach {row limit value} $rows {
+                if {$value > $limit * (1.0 - $::LIMIT_CHECK_MARGIN / 100.0)} { incr near }
+            }
+            dict set misses $scene ${kind}_near $near
+        }
+        close $handle
+    }
+    hold_case_ports
+    return $misses
+}
+
+proc limit_total {misses kind} {
+    set total 0
+    dict for {scene counts} $misses { incr total [dict get $counts $kind] }
+    return $total
+}
+
 # One round: repairs in an incremental session, the new cells legalized around the LOCKED held cells, the wires of
 # every net whose pins moved or changed destroyed, and the routes updated; returns the overflow left.
 # The incremental route mends only the gcells of the nets it reroutes. Where it leaves overflow, every net is
@@ -252,7 +342,7 @@ proc release_start_cells {} {
 set changed_nets [dict create]
 set incremental_overflow 0
 
-proc repair_round {name} {
+proc repair_round {name slew_margin cap_margin} {
     set block [ord::get_db_block]
     hold_start_cells
     set pins_before [dict create]
@@ -261,7 +351,11 @@ proc repair_round {name} {
     foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
 
     global_route -start_incremental
-    repair_design
+    free_case_ports
+    hold_released_nets
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    release_held_nets
+    hold_case_ports
     set names_before [cell_names]
     repair_timing -setup -setup_margin $::SETUP_MARGIN
     report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv setup
@@ -333,8 +427,8 @@ proc route_in_detail {name} {
 }
 
 # Detailed routing starts only from a route without overflow whose timing is nearly met, as in release 1.0. A round
-# on the extracted routes is judged by its overflow alone, and its timing after the route.
-proc stop_unless_routable {overflow slacks name} {
+# on the extracted routes is judged by its overflow alone, and its timing and limits after the route.
+proc stop_unless_routable {overflow slacks name {allowed_overflow 0}} {
     set setup_wns inf
     set hold_wns inf
     if {$slacks ne ""} {
@@ -342,7 +436,7 @@ proc stop_unless_routable {overflow slacks name} {
         lassign [worst_slack $slacks hold] hold_wns
     }
     set faults {}
-    if {$overflow > 0} { lappend faults "$overflow congested gcell edges, see 2_route.$name.congestion.rpt" }
+    if {$overflow > $allowed_overflow} { lappend faults "$overflow congested gcell edges, see 2_route.$name.congestion.rpt" }
     if {$setup_wns < $::ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns at ${name}_route, under $::ROUTE_SETUP_LIMIT ns" }
     if {$hold_wns < $::ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns at ${name}_route, under $::ROUTE_HOLD_LIMIT ns" }
     if {[llength $faults]} {
@@ -351,24 +445,38 @@ proc stop_unless_routable {overflow slacks name} {
     }
 }
 
+# Slew and load repair keeps a share of each limit in hand, in percent. On the global routes the new nets read a
+# median 9% and up to 40% under the sign-off's extraction at the pins that missed on the first import.
+set GLOBAL_SLEW_MARGIN 20
+set GLOBAL_CAP_MARGIN 10
+set ROUTED_SLEW_MARGIN 10
+set ROUTED_CAP_MARGIN 0
+
 # first round on the global routes
 file delete $FLOW_DIR/2_route.repair_cells.tsv
-set overflow [repair_round global]
+set overflow [repair_round global $GLOBAL_SLEW_MARGIN $GLOBAL_CAP_MARGIN]
 set global [time_on_routes $FLOW_DIR/2_route.global.slack]
+set global_limits [limit_misses global]
 step_done global_timing
 stop_unless_routable $overflow $global global
 route_in_detail global
 
-# A second round repairs on the extracted routes where they miss, since the global routes' estimates of the new
-# nets can be optimistic where the router had to detour.
+# A second round repairs on the extracted routes where they miss timing or come near a slew or capacitance limit,
+# since the global routes' estimates of the new nets can be optimistic where the router had to detour.
+# Its global route may leave a few gcell edges over, where a rerouted net must cross a blocked gcell. The detailed
+# router starts from the first route's wires and cleared two such edges with no rule marker, and the rule check
+# after the route judges the layout.
+set ROUTED_OVERFLOW_LIMIT 5
 extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 set first_routed [report_scene_slacks $FLOW_DIR/2_route.first_routed.slack]
+set first_limits [limit_misses first_routed]
 step_done first_extraction
 set routed_rounds 0
-if {[lindex [worst_slack $first_routed setup] 0] < 0 || [lindex [worst_slack $first_routed hold] 0] < 0} {
+if {[lindex [worst_slack $first_routed setup] 0] < 0 || [lindex [worst_slack $first_routed hold] 0] < 0 ||
+        [limit_total $first_limits slew_near] > 0 || [limit_total $first_limits capacitance_near] > 0} {
     incr routed_rounds
-    set overflow [repair_round routed]
-    stop_unless_routable $overflow "" routed
+    set overflow [repair_round routed $ROUTED_SLEW_MARGIN $ROUTED_CAP_MARGIN]
+    stop_unless_routable $overflow "" routed $ROUTED_OVERFLOW_LIMIT
     route_in_detail routed
 }
 
@@ -442,6 +550,7 @@ step_done write
 
 extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 set after [report_scene_slacks $FLOW_DIR/2_route.slack]
+set limits [limit_misses routed]
 
 # the worst ends of each scene, for the run record
 set handle [open $FLOW_DIR/2_route.worst_ends.txt w]
@@ -479,6 +588,12 @@ puts $handle "repair_cells $repair_cells"
 puts $handle "import_unplaced_cells $unplaced"
 puts $handle "import_touched_nets [llength $touched]"
 puts $handle "stage_changed_nets [dict size $changed_nets]"
+foreach {figure misses} [list global $global_limits first_routed $first_limits routed $limits] {
+    foreach kind {slew capacitance} {
+        puts $handle "${figure}_${kind}_violations [limit_total $misses $kind]"
+        puts $handle "${figure}_${kind}_near_limit [limit_total $misses ${kind}_near]"
+    }
+}
 puts $handle "routed_repair_rounds $routed_rounds"
 puts $handle "renamed_cells $renamed"
 puts $handle "nets_rerouted $rerouted"
@@ -515,6 +630,12 @@ if {$antennas > 0} { lappend faults "$antennas antenna violations, see 2_route.a
 if {$moved_unchanged > 0} { lappend faults "$moved_unchanged held cells moved" }
 if {$setup_wns < $ROUTE_SETUP_LIMIT} { lappend faults "setup WNS $setup_wns ns, under $ROUTE_SETUP_LIMIT ns" }
 if {$hold_wns < $ROUTE_HOLD_LIMIT} { lappend faults "hold WNS $hold_wns ns, under $ROUTE_HOLD_LIMIT ns" }
+dict for {scene counts} $limits {
+    foreach kind {slew capacitance} {
+        set count [dict get $counts $kind]
+        if {$count > 0} { lappend faults "$count pins over their $kind limit in $scene, see 2_route.routed.$scene.limits.rpt" }
+    }
+}
 if {[llength $faults]} {
     file rename -force $FLOW_DIR/2_route.odb $FLOW_DIR/2_route.rejected.odb
     file delete $FLOW_DIR/2_route.def $FLOW_DIR/2_route.v
