@@ -11,7 +11,8 @@ ECO_IMPORT_STAGES ?= $(BUILD)/eco1/synth/pcmp/stages
 ECO_IMPORT_START := $(LAYOUT_DIR)/8_route.odb
 ECO_IMPORT_PREFIX := eco1
 ECO_IMPORT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-# --no-reuse brings every cone in whole
+# --no-patch brings the cones of changed registers in whole, --no-reuse cuts a cone only at registers, gates,
+# macros, ports and constants
 ECO_IMPORT_PATCH_FLAGS ?=
 
 .PHONY: eco-import eco-import-equiv
