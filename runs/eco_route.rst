@@ -380,7 +380,9 @@ brought in whole. The differences of the six read data bits lie in two cubes tha
 separate (the second page, and index 31 or ``STATE`` of every other page), those of ``err`` show on
 2 of the random patterns only, and the patches of the NCO's two cost more than half their cones.
 
-A whole run of the ECO's sign-off on this layout passed 28 checks, its goals among them, equivalence,
+The figures above are those of the stage of 1d8edce. The slew and load repair that the route stage
+gained in 39b05e1 adds cells and nets to them. A whole run of the ECO's sign-off on the layout of
+1d8edce passed 28 checks, its goals among them, equivalence,
 RTL comparison, gate-level simulation, routing, DRC and LVS. Three failed:
 
 .. list-table::
@@ -389,12 +391,11 @@ RTL comparison, gate-level simulation, routing, DRC and LVS. Three failed:
    * - check
      - finding
    * - frozen
-     - the committed list of removed start cells still names the 996 cells of the layout before, and
-       703 of them match no change, until make eco-frozen-list is run on this layout and the list
-       committed
+     - the committed list of removed start cells still named the 996 cells of the layout before, and
+       703 of them matched no change (the list was regenerated for this layout in fcf7678)
    * - electrical
      - 253 pins over the 0.5 ns slew at ss (580 on the layout before), the worst a scan enable leaf that
-       now drives 17 new flops and clones (0.71 ns)
+       now drives 17 new flops and clones (0.71 ns), which the slew repair of 39b05e1 takes up
    * - record
      - runs/signoff.csv has no row for pcmp_eco1
 
