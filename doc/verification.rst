@@ -597,11 +597,15 @@ Not covered
   change and on the even bank's twin in a copy of the RTL (``build/qu``).
 - ``scan_en`` is 0 in every run, and ``scan_mode`` is 1 only in the ``capture`` test. Shifting is
   covered by the scan shift check below.
-- The host interface unit bench's check of unknown outputs (``keep_fill`` among them) acts only in a
-  four-state simulation, and ``make units`` runs that bench in Verilator alone, so a lost reset of
-  ``keep_fill`` passes the units. It was caught once by running the bench in the four-state
-  simulator. The same bench fails from a random start state even on the present RTL, since its APB
-  monitor judges the outputs before the reset has acted, and the runner never starts it so.
+- The capture test of release 1.0's bench can see an extra ``scan_clk`` edge while the capture mode
+  ends, which duplicates a sample in some clock phases: 4 of 12 seeds of ``apb_errors,capture``
+  failed with it on either RTL. The runs that the sign-off makes pass by their timing. The fix is in
+  the bench of release 1.1 only, because ``tb/`` of release 1.0 is frozen.
+- A write to any address whose bits 6:2 equal 3 (0x08C, 0x10C or the unaligned 0x00D, for example)
+  while a swap is pending waits like a write of ``HALF``, ends without ``pslverr`` and toggles
+  ``HALF.ACTIVE``. The defect is in the core registers' decode of releases 1.0 and 1.1 and was
+  found in simulation of ``rtl/core_regs.sv``. No run of the bench makes such a write, and it is
+  not fixed, since the RTL of 1.0 is frozen and release 1.1 changes only what review case C7 needs.
 
 Own checks
 ----------
