@@ -604,7 +604,7 @@ Not covered
 - A write to any address whose bits 6:2 equal 3 (0x08C, 0x10C or the unaligned 0x00D, for example)
   while a swap is pending waits like a write of ``HALF``, ends without ``pslverr`` and toggles
   ``HALF.ACTIVE``. The defect is in the core registers' decode of releases 1.0 and 1.1 and was
-  found in simulation of ``rtl/core_regs.sv``. No run of the bench makes such a write, and it is
+  found in a simulation of ``rtl/core_regs.sv`` alone. The top-level bench does not catch it, and it is
   not fixed, since the RTL of 1.0 is frozen and release 1.1 changes only what review case C7 needs.
 
 Own checks
