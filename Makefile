@@ -13,12 +13,13 @@ PYTHON ?= python3
 -include tools/xcheck.mk
 -include tests/units/units.mk
 
-.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco eco-signoff-own
+.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco eco-signoff-own \
+	views views-check views-1.0 views-check-1.0
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
 	@echo "make signoff   full rebuild of release 1.0 and of its ECO (release 1.1) to GDS, the views, own checks and both sign-off runs"
-	@echo "make views     hand-off views of the routed block (make views-check checks them)"
+	@echo "make views     hand-off views of release 1.1 (make views-check checks them; views-1.0 for release 1.0)"
 	@echo "make model     protocol models (outside CI)"
 
 # CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
@@ -54,8 +55,15 @@ eco-signoff-own: signoff-own
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory eco-import-equiv eco-checks eco-frozen-compare
 
-signoff-own: backend-gds backend-checks backend-hold-report views views-check xcheck bench-four-state
+signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
+
+# Hand-off views: those of the current release, 1.1, from the ECO's layout into build/eco1/views, and those of
+# release 1.0 into build/views
+views: eco-views
+views-check: eco-views-check
+views-1.0: block-views
+views-check-1.0: block-views-check
 
 tables:
 	$(PYTHON) model/gen_tables.py

@@ -125,9 +125,9 @@ eco-checks: $(eco_route_files)
 		BENCH4_RTL=$(ECO_ROUTE_SOURCE)/rtl BENCH4_INCLUDE=$(ECO_ROUTE_SOURCE)/tb BENCH4_DIR=$(ECO_ROUTE_CHECKS)/bench_four_state
 	$(MAKE) --no-print-directory eco-views-check
 
-# Views of release 1.1, built and checked by release 1.0's recipes; make views keeps building 1.0's
+# Views of release 1.1, built and checked by the recipes that build release 1.0's
 eco-views: $(eco_route_files)
-	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) views
+	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) block-views
 
 eco-views-check: eco-views
-	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) views-check
+	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) block-views-check

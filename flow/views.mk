@@ -15,7 +15,7 @@ view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 
-.PHONY: views views-check views-check-bad views-trial
+.PHONY: block-views block-views-check views-check-bad views-trial
 
 # streamed layout and routed netlist, as the back end wrote them (the netlist without supply pins)
 # ROUTED_DB, ROUTED_GDS and ROUTED_NETLIST (flow/backend.mk) name the routed layout.
@@ -88,7 +88,7 @@ $(VIEWS_DIR)/pcmp_%.lib: $(ROUTED_DB) $(VIEWS_DIR)/pcmp_$$(call view_corner,$$*)
 		LOG_OUTPUTS='$(MODEL_LOG_OUTPUTS)' LOG_INPUTS='$(MODEL_LOG_INPUTS)' \
 		$(call pnr_stage,flow/10_timing_model.tcl,$(VIEWS_RUN)/timing_model_$*.log)
 
-views: $(VIEW_FILES:%=$(VIEWS_DIR)/%)
+block-views: $(VIEW_FILES:%=$(VIEWS_DIR)/%)
 
 # kept for reading after the run
 .PRECIOUS: $(VIEWS_RUN)/%.annotated.sdc $(VIEWS_RUN)/model_%.sdc $(TRIAL_DIR)/parent_%.sdc
@@ -133,7 +133,7 @@ views_files = $(foreach file,$(filter-out %.lib %.spef %.sdc,$(VIEW_FILES)),$(1)
 	--sdc-figures $(foreach set,$(VIEW_SETS),$(set)=$(2)/$(set).source.tsv,$(2)/$(set).handoff.tsv) \
 	--trial-faces $(3)/faces.tsv --trial-pins $(foreach set,$(VIEW_SETS),$(set)=$(3)/$(set).pins.tsv)
 
-views-check: scripts/check_views.py views-trial
+block-views-check: scripts/check_views.py views-trial
 	set -o pipefail; $(views_check) --views $(call views_files,$(VIEWS_DIR),$(VIEWS_RUN),$(TRIAL_DIR)) \
 		| tee $(VIEWS_DIR)/check.txt
 
