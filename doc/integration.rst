@@ -5,8 +5,10 @@ Integration notes
 reference oscillator. This page is for the chip integrator: what the block needs around it, what the
 hand-off views contain and how far they have been tried. Figures come from the signed-off layout of
 commit fab705a with the RTL of e469096 (run record "Sign-off after closure"), and the figures of the
-views from ``make views views-check``, which rebuilt and checked the views of that layout in the same
-``make signoff`` call.
+views from ``make views-1.0 views-check-1.0``, which rebuilt and checked the views of that layout in
+the same ``make signoff`` call. Release 1.1, the functional ECO of review case C7, keeps the outline,
+pins, pin order and the place of every cell of 1.0, so everything here holds for it too, and its
+views come from ``make views`` (see Hand-off views).
 
 Size and neighbours
 -------------------
@@ -148,8 +150,10 @@ slot, and finds the last slot by correlation, or resets ADC A of both blocks tog
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed layout (``8_route.odb`` and the GDS and netlist written
-with it) into ``build/views/``. Each mode and corner has its own constraints and timing model.
+``make views`` writes the views of release 1.1, from the ECO's routed layout (``2_route.odb`` and the
+GDS and netlist written with it), into ``build/eco1/views/``, and ``make views-1.0`` those of release
+1.0 (``8_route.odb``) into ``build/views/``. Both sets hold the same files. Each mode and corner has
+its own constraints and timing model.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +230,8 @@ copy are built with ``make -o`` on its ``8_route.odb``, ``8_route.gds`` and ``8_
 Integration trial
 -----------------
 
-``make views-check`` reads every view back and then runs a small integration trial.
+``make views-check`` (``make views-check-1.0`` for release 1.0) reads every view back and then runs a
+small integration trial.
 ``scripts/parent_trial.py`` writes a parent netlist with two blocks (``u_pcmp_a`` and ``u_pcmp_b``),
 each pin on a parent port of its own, a placement of the two blocks stacked upright 200 um apart, and
 the parent's constraints of each mode and corner, taken from the block's hand-off SDC. The router

@@ -21,8 +21,8 @@ macros, power and IR drop) are estimates.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/views``, and ``make
-views-check`` checks them and runs the integration trial of two instances in a parent. ``make
+``make views-1.0`` writes the hand-off views of the routed block into ``build/views``, and ``make
+views-check-1.0`` checks them and runs the integration trial of two instances in a parent. ``make
 signoff`` builds and checks them too, so a release build holds them. :doc:`integration` says how to
 use them.
 
