@@ -400,3 +400,256 @@ RTL comparison, gate-level simulation, routing, DRC and LVS. Three failed:
      - runs/signoff.csv has no row for pcmp_eco1
 
 The ECO document still says that the read cone is brought in afresh and the old one swept.
+
+Slew and load limits
+====================
+
+The first whole sign-off of the ECO configuration, on the layout of e4276a8, failed its electrical
+check with 580 pins over the 0.5 ns slew limit at ss in both modes. The route stage had reported no
+miss because it never looked at slew after its repair, and because both modes hold ``scan_en`` by
+case analysis, so its timer reads no slew at all on the scan enable tree. The sign-off reads that
+tree as switching nets.
+
+.. code-block:: text
+
+   slew/func/ss_100C_1v60 fail 580 pins over; worst eco1_41188_/B2 0.6339 ns (at most 0.5), load_slew28918/X 0.632 ns
+   capacitance/func/ss_100C_1v60 pass 0 pins over; worst u_mtau.hist0.macro/dout0[30] 18.45 fF (at most 27.56)
+
+Causes
+------
+
+We timed the trial's layout with its own parasitics, grouped the 580 pins by net and driver, and
+compared each net with release 1.0's layout and the import. The 580 pins lie on 103 nets, and every
+one of them is new or gained loads in the ECO. No net that the ECO left alone misses. Wire lengths
+and loads are on the ECO layout, with release 1.0's in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - nets
+     - pins over
+     - worst (ns)
+     - wire (um)
+     - wire load (fF)
+     - repair with release cells held
+   * - buffers of the stage's own slew repair, all new nets (``load_slew29342``, a ``buf_6``, drives
+       the grid gate and 14 of its clones over 745 um)
+     - 53
+     - 289
+     - 0.634
+     - 118 to 1,154
+     - 24 to 217
+     - a slew margin at global route, so that each buffer drives a shorter or lighter net
+   * - new cone cells, new nets (``eco1_40699_``, a ``clkbuf_4``, drives six cone cells over
+       475 um)
+     - 20
+     - 66
+     - 0.595
+     - 16 to 475
+     - 4 to 103
+     - sizing the new cell or buffering its net, at global route
+   * - new registers (``u_restart_gap.slot_number[3]``, ``[15]``, ``word_number[22]``)
+     - 3
+     - 20
+     - 0.523
+     - 96 to 139
+     - 22 to 27
+     - sizing the new flop
+   * - held registers whose Q now also feeds the new read cone (one new load each)
+     - 13
+     - 48
+     - 0.595
+     - 136 to 357 (2 to 86)
+     - 28 to 69 (0.5 to 17)
+     - a buffer for the new load beside the held driver
+   * - held logic and repair buffers of release 1.0 with one new load (``_39192_``, ``_38917_``,
+       ``_39110_``, ``_39318_``, ``rebuffer2484``)
+     - 5
+     - 19
+     - 0.620
+     - 110 to 156 (7 to 35)
+     - 23 to 32 (1 to 7)
+     - a buffer for the new load
+   * - held scan enable tree (``scan_en_tree_1_91``, ``_94``, ``_281`` and six of the tree's
+       buffers), with one to eight new scan flops each
+     - 9
+     - 138
+     - 0.580
+     - 141 to 337 (82 to 271)
+     - 33 to 86 (12 to 48)
+     - buffers for the new loads, repaired with ``scan_en`` free as release 1.0's tree was
+
+All of these belong in the repair at global route. What the global routes misjudge is left to a
+round on the extracted routes, as for setup and hold.
+
+Parasitics
+----------
+
+The stage's extraction is not the cause. On the sign-off's 580 pins it reads within a few percent of
+the sign-off, and its timer gives the sign-off's own slews from the sign-off's parasitics. The global
+routes are the weak estimate: the repair ended with no miss on the estimates of its incremental
+session, and 237 pins were over once the routes were updated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of the e4276a8 layout at func ss
+     - pins over
+     - on the sign-off's 580 pins
+   * - sign-off
+     - 580
+     -
+   * - stage's extraction, ``scan_en`` held as in its timer
+     - 492
+     - 138 on the scan enable tree read no slew. The other 442 read a median 2.3% over the sign-off
+       (5% to 95% of them from 7.5% under to 5.6% over), the 50 worst from 5.4% under to 6.1% over
+   * - stage's extraction, ``scan_en`` free
+     - 677
+     - 539 of the 580 over
+   * - stage's timer on the sign-off's parasitics
+     - 442
+     - every switching pin within 0.6%
+   * - global routes after the repair, as the stage times them
+     - 237
+     - a median 8.7% under the sign-off, 5% of them over 23.5% under, the worst 40% under
+
+The stage's extractor with the kit's max rules, which the sign-off uses, read a median 5.9% over the
+sign-off, so the stage keeps its own rules.
+
+Fix
+---
+
+The route stage of 39b05e1 makes these changes:
+
+* The slew and load repair runs with every port that case analysis holds (``scan_en`` and
+  ``scan_mode``) free, and the case values are set again before timing repair.
+* Nets that keep their released wire and connect only unchanged start cells are held during that
+  repair, since they met every limit in release 1.0.
+* On the global routes the repair keeps 20% of the slew limit and 10% of the load limit in hand. On
+  the extracted routes it keeps 10% of the slew limit.
+* After the first detailed route the stage counts the pins over each limit, and those within 8% of
+  it, in every scene with those ports free. A round on the extracted routes runs where any pin is
+  within 8%, as well as where setup or hold misses. That round may leave up to 5 gcell edges over
+  before its detailed route.
+* After its last round the stage stops on any pin over its slew or load limit at any corner, judged on
+  its own extraction. The counts of each round go to ``2_route.figures`` and the pins over to
+  ``2_route.ROUND.SCENE.limits.rpt``.
+
+We rebuilt with ``make eco-route eco-gds ECO_ROUTE_THREADS=4`` on the import of 1d8edce, ran
+``make eco-frozen-list`` (293 removed cells, fcf7678), and checked with ``signoff run
+signoff/pcmp_eco1.toml --only electrical,slack`` and ``--only frozen``.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 349 slew violations.
+   [INFO RSZ-0038] Inserted 339 buffers in 326 nets.
+   [INFO RSZ-0040] Inserted 322 buffers.
+   [INFO RSZ-0051] Resized 290 instances: 268 up, 0 up match, 22 down, 0 VT
+   first_routed_slew_violations 0
+   first_routed_slew_near_limit 48
+   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+   routed_slew_violations 0
+   PASS  electrical   19 of 19 items passed, 102 s
+
+Results
+-------
+
+The columns are the layout of the first sign-off, the layout of 1d8edce before this fix, and the same
+import routed by the stage of 39b05e1. Setup is func ss and hold the worst scene.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e4276a8
+     - 1d8edce
+     - 1d8edce, fixed
+   * - sign-off, pins over the slew limit at ss
+     - 580
+     - 253
+     - 0
+   * - sign-off, worst slew at ss (ns)
+     - 0.634
+     - 0.71
+     - 0.469
+   * - sign-off, pins over the load limit
+     - 0
+     - 0
+     - 0
+   * - stage's extraction, pins over the slew limit at func ss with ``scan_en`` free
+     - 677
+     - 315
+     - 0
+   * - setup, hold in the sign-off's timing (ns)
+     - +0.068, +0.097
+     - +0.065, +0.091
+     - +0.352, +0.094
+   * - setup, hold on the stage's extraction (ns)
+     - +0.101, +0.081
+     - +0.016, +0.059
+     - +0.389, +0.061
+   * - cells added (frozen check, target at most 2,500)
+     - 2,131
+     - 1,361
+     - 1,834
+   * - nets rerouted (frozen check, target at most 4,000)
+     - 5,556
+     - 3,023
+     - 3,588
+   * - buffers of the slew repair, first and second round
+     - 497, none
+     - 190, none
+     - 339, 4
+   * - setup repair, buffers and resized cells
+     - 2, 61
+     - 5, 77
+     - 322, 290
+   * - overflow, rule markers, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+     - 2, 0, 0
+   * - stage time
+     - 81 s
+     - 50 s
+     - 66 s on 4 threads
+
+Every check of make eco-checks passed on the fixed layout in 3 min 5 s. The core tree reads 3.338 ns
+of insertion and 0.436 ns of skew at ss, the worst clock network pin 0.426 ns, the hold buffers 383
+(0.46% of cell area), and the floorplan check passes with at most 19 loads a scan enable net. All 16
+chains shift as listed, and the four-state reset check, the 12 four-state bench runs and the 20 views
+with the two-instance trial pass. The frozen check passes, with the 293 removed cells as its only changes.
+
+The stage's check was seen to fail. A copy of the stage with no margin at global route and the case
+ports held during its repair ran its second round and stopped with 188 pins over at func ss and at
+shift ss, 172 of them scan enable pins of new flops and gate clones.
+
+.. code-block:: text
+
+   eco_route: 188 pins over their slew limit in func_ss, see 2_route.routed.func_ss.limits.rpt
+   eco_route: 188 pins over their slew limit in shift_ss, see 2_route.routed.shift_ss.limits.rpt
+
+Tries that did not hold
+-----------------------
+
+On the import of e4276a8, global margins of 0, 10 and 15% left 611, 151 and 85 pins over after the
+first route. Their second rounds added 174, 77 and 43 buffers, and their global routes left 10 to 13
+gcell edges over, so the stage stopped. With 20% the second round added 15 buffers and routed. With
+the released nets also held, the global route's setup fell to -0.145 ns and the stage stopped there.
+On the import of 1d8edce, splitting new nets over 400 or 250 um (``-max_wire_length``) cost setup at
+global route (-0.342 and -1.742 ns). A second round run only on pins over the limit did not run at
+all, and the sign-off then found one pin over, ``eco1_cube_c257_0_4/A`` at 0.506 ns, which the
+stage read at 0.499 ns. The second round that the 8% test starts left 2 gcell edges over after its
+whole global route, and the router cleared them with no marker, which is why that round may leave up
+to 5. Without the released nets held, the setup repair took 3 buffers and 90 resized cells in place
+of 322 and 290, but the global route left one gcell edge over and the stage stopped.
+
+What stays open
+---------------
+
+On the fixed layout the stage's extraction reads the 20 worst pins of the sign-off from 7.4% under to
+1.4% over it, and the 8% test rests on that and on the first import. The setup repair after the slew
+repair costs about 320 cells more than before, and the nets rerouted come within 412 of their
+target. The routed netlist has not been proved equal to the patched RTL, and a whole sign-off run
+has not been made on this layout. The stage was run on 4 threads, where make's default is 8. On the
+first import 4 threads gave the same repair as 8.

@@ -215,3 +215,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - not run
      - 575,646
+   * - :doc:`eco_route`, slew and load repair of the route stage on the import of 1d8edce
+     - 39b05e1 (RTL 3d4df35)
+     - repaired, routed in two rounds, filled, GDS, release 1.0's checks, sign-off electrical and slack
+     - +0.389 (func, ss, new slot counter), sign-off +0.352
+     - 0
+     - +0.061 (shift, ff, scan port), sign-off +0.094
+     - 2 in the second round's global route
+     - 0 (router); sign-off slew 0 pins
+     - 591,701
