@@ -45,13 +45,16 @@ ci-equiv: $(BUILD)/flow/4_place.v
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO := signoff/pcmp_eco1.toml
-signoff: signoff-own eco-signoff-own
+# The ECO's route stage times the nets it keeps on release 1.0's sign-off parasitics, so the ECO is built after
+# the first run.
+signoff: signoff-own
 	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
+	$(MAKE) --no-print-directory eco-signoff-own
 	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco1
 
 # The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
 # views with their trial (eco-checks), and the frozen placement's exceptions against the layout
-eco-signoff-own: signoff-own
+eco-signoff-own:
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory eco-import-equiv eco-checks eco-frozen-compare
 
