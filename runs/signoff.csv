@@ -15,3 +15,19 @@ pcmp,setup_slack_ns,0.842509
 pcmp,synth_cells,38285
 pcmp,timed_endpoints,35110
 pcmp,wire_length_um,2.78267e+06
+pcmp_eco1,bench_cycles,56724
+pcmp_eco1,bench_fifo_overflows,0
+pcmp_eco1,bench_throughput_pct,100
+pcmp_eco1,cell_area_um2,591701
+pcmp_eco1,core_area_um2,4.46269e+06
+pcmp_eco1,die_area_um2,4.55508e+06
+pcmp_eco1,excepted_endpoints,2982
+pcmp_eco1,exceptions,24
+pcmp_eco1,hold_slack_ns,0.093708
+pcmp_eco1,max_delays_ns,12
+pcmp_eco1,period_ns,12.121
+pcmp_eco1,power_mw,115.877
+pcmp_eco1,setup_slack_ns,0.351786
+pcmp_eco1,synth_cells,39119
+pcmp_eco1,timed_endpoints,36105
+pcmp_eco1,wire_length_um,2.87746e+06
