@@ -55,6 +55,7 @@ The registers whose next state changes are the new ones, the core registers' rea
 response (``u_regs.rdata``, ``u_regs.err``), the NCO's table valid and the enable of its clock
 gate. The read data's fan-in is the whole read multiplexer of the core registers, so the ECO brings
 that cone in afresh from the new netlist (about 700 cells by the unit's size) and sweeps the old one.
+The ECO as built did better than this estimate for 26 of the 32 read data bits (see The ECO below).
 
 Targets
 -------
@@ -80,3 +81,68 @@ The ECO's own targets follow from the estimate. They are goals of its sign-off c
    * - every target of release 1.0
      - as in the specification's limits
      - the ECO layout is signed off against the same limits
+
+The ECO
+-------
+
+The ECO runs as two stages of make on the routed database of release 1.0, as make rebuilds it
+(``build/flow/8_route.odb``), and takes the patched RTL through the same synthesis script as 1.0.
+
+1. ``make eco-source eco-synth`` copies ``rtl/``, ``tb/`` and ``design.json`` into
+   ``build/eco1/src``, applies ``eco/rtl.patch`` and ``eco/tb.patch``, and synthesizes the copy.
+   ``make eco-changed`` lists the registers and clock gates whose next state or enable differs from
+   1.0's, by comparing each data, clear, preset and enable pin of the two netlists (random values,
+   then every value or the solver). It finds 176 new and 35 changed, and proves the other 7,284
+   unchanged.
+2. ``make eco-import`` (``flow/eco_1_import.tcl``, ``scripts/eco_patch.py``) brings the fan-in cone
+   of every new and changed register into the database, cut at registers, gates, macros, ports and
+   constants, or at old logic that is proved equal. For 26 of the read data bits the new next state
+   differs from the old only where the second register page is read, so those bits keep their old
+   cone behind a multiplexer that selects the patched cone there. Dead gates are swept. New cells are
+   spread among the locked cells of 1.0 and legalized, each new flop goes into a scan chain hop near
+   it under a quota for each chain, so that the 16 chains stay equal within one flop and no released
+   flop changes chain, and the new clock gates are split into clones of six loads within 50 um on the
+   nearest gate-driving leaves of the core tree.
+3. ``make eco-route eco-gds`` (``flow/eco_2_route.tcl``) repairs slew, load, setup and hold with
+   every cell of 1.0 held in place and size, routes incrementally, repairs antennas, fills and streams
+   the GDS. A second repair round runs on the extracted routes when a pin misses or comes within 8%
+   of its slew limit, and the stage stops on overflow, rule or antenna violations, a moved start
+   cell, or a slew, load or timing miss.
+
+``make eco-import-equiv`` proves the imported netlist equal to the patched RTL, and ``make
+eco-checks`` runs release 1.0's own checks on the ECO's layout. The run record "ECO route of
+release 1.1" keeps the attempts, their figures and the causes found on the way.
+
+Result
+------
+
+The ECO's sign-off (``signoff run signoff/pcmp_eco1.toml --record``, layout of commit 39b05e1 on
+the import of 1d8edce and the RTL patch of 3d4df35) printed ``SIGNOFF PASS pcmp_eco1: 30 passed``.
+A rebuild of the ECO from a clean clone, at the pinned eight threads, gave a routed DEF byte for byte
+equal to the signed-off one. The figures against the ECO's own targets come from its frozen check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - cells added
+     - at most 2,500
+     - 1,834
+   * - start cells moved
+     - 0
+     - 0 (293 removed, the dead gates and buffers of the replaced cones)
+   * - cells resized
+     -
+     - 0
+   * - nets rerouted
+     - at most 4,000
+     - 3,588
+
+The synthesized netlist grew from 38,285 to 39,119 cells and from 7,134 to 7,305 registers, so
+the registers came out exactly as estimated (171) and the cells at about 830 against the estimate
+of 600. The first imports missed the target of rerouted nets with 5,556, because the whole read
+cone was replaced. Keeping the old cone of 26 read data bits behind a multiplexer, and stitching the
+new flops by quota, brought it to 3,023, and the slew repair that the sign-off then asked for added
+565 nets. The run record "ECO route of release 1.1" has each attempt.
