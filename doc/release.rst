@@ -1,5 +1,94 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 makes the gaps that a data path restart leaves in the east stream countable, which
+design review C7 had left open in 1.0. Every run of the data path starts at a slot of 16 samples of
+ADC A, words are numbered from the core reset, and the registers ``RESTART_GAP``, ``GAP_WORD`` and
+``GAP_MISSED`` place each run after a gap (:doc:`spec`, Slot grid and restart gaps). A review of
+the changed specification added the cases C15 to C21 (:doc:`design_review`). The change was made as
+a functional ECO on the routed database of release 1.0 (:doc:`eco`): the RTL and bench changes are
+the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy, and ``rtl/``,
+``tb/``, the flow's scripts and ``signoff/pcmp.toml`` still build and sign off release 1.0.
+
+The layout of release 1.1 is that of commit 39b05e1 (ECO import of 1d8edce, RTL patch of 3d4df35).
+Its sign-off configuration is ``signoff/pcmp_eco1.toml``, with the specification's limits of 1.0
+and the ECO's own goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, func at ss (ns)
+     - +0.843
+     - +0.352
+   * - setup, shift at ss (ns)
+     - +6.540
+     - +6.488
+   * - hold, worst (ns)
+     - +0.106
+     - +0.094 (shift, ff)
+   * - synthesized cells, registers
+     - 38,285, 7,134
+     - 39,119, 7,305
+   * - routed standard cells, area
+     - 56,966, 575,646 um2
+     - 58,511, 591,701 um2
+   * - utilization, routed
+     - 50.90%
+     - 48.39% in the sign-off's count
+   * - core tree at ss, insertion and skew (ns)
+     - 3.193, 0.317
+     - 3.338, 0.436
+   * - clock network slew at ss (ns)
+     - 0.322
+     - 0.426
+   * - hold buffers
+     - 0.47% of cell area
+     - 0.46%
+   * - static IR drop, worst rail (estimate)
+     - 0.86%
+     - 0.87%
+   * - power on the workload (estimate)
+     - 115.3 mW
+     - 115.9 mW
+   * - cells added, removed, moved; nets rerouted
+     -
+     - 1,834, 293, 0; 3,588
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 99.2% lines, 98.9% branches
+     - 29 of 30 and 20 of 20; 99.3% lines, 99.0% branches
+
+The verdict of 1.1 is that of ``signoff run signoff/pcmp_eco1.toml --record`` on the working
+build, recorded in ``runs/signoff.csv``. Every own check of the ECO (``make eco-checks``: trees,
+clock slew, hold buffers, hold by class, floorplan and scan targets, scan shift through all 16
+chains, the four-state reset check and bench, the views with their trial) passed on that layout,
+and ``make eco-import-equiv`` proved the imported netlist equal to the patched RTL. The utilization
+of 1.0 in this table is the flow's own figure, which counts taps and fill apart, and that of 1.1 is
+the sign-off's.
+
+Open in release 1.1:
+
+- Review case C17: an ADC A reset shifts the slot grid by a fraction of a slot until the next core
+  reset, and the integrator must measure the two blocks' grids again. Numbering ADC A's clock edges
+  in its own domain would keep the grid and is left for a later release.
+- A write to an address whose bits 6:2 equal 3 while a swap is pending toggles ``HALF.ACTIVE``
+  without ``pslverr``, in 1.0 and 1.1 (:doc:`verification`, Not covered).
+- The core tree's insertion and skew at ss (3.338 and 0.436 ns) meet the specification's 3.5 and
+  0.6 ns but no longer the tighter aims of 3.2 and 0.45 ns that 1.0 met, because the ECO's gate
+  clones hang on existing leaves of the tree.
+- C20: a word dropped by the output FIFO is not covered at the top level.
+- The limits of release 1.0 below still hold, but for C7.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``pcmp`` is commit dea76f8. It is the block signed off after closure: the RTL of
 commit e469096 (the restart records and the keep-fill start of review cases C1 and C2), the flow of
@@ -8,8 +97,8 @@ documents, testbenches and hand-off views as they stand at dea76f8. Later commit
 documents: this page, the release run's record, the README and notes in ``doc/verification.rst``
 and ``runs/``.
 
-Sign-off
---------
+Sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` from a clean clone of dea76f8, with ``build/`` a link to an empty folder, rebuilt
 the block from synthesis to GDS and the views, passed the project's own checks and printed
@@ -18,8 +107,8 @@ The run and its comparison with the README's target table are recorded in
 ``runs/release_1_0.rst``. Figures that rest on the SRAM's typical-only Liberty (paths through the
 macros, power and IR drop) are estimates.
 
-Views
------
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ``make views-1.0`` writes the hand-off views of the routed block into ``build/views``, and ``make
 views-check-1.0`` checks them and runs the integration trial of two instances in a parent. ``make
@@ -51,8 +140,8 @@ use them.
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. The views are not committed;
 they are rebuilt from the checkout and the installed tools.
 
-Known limits
-------------
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Review case C7: a data path restart leaves a gap in the east stream that no port or register
   counts, so the cross-correlator must realign after a restart (:doc:`design_review`).
