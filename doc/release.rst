@@ -41,9 +41,12 @@ and the ECO's own goals.
    * - routed standard cells, area
      - 56,966, 575,646 um2
      - 58,511, 591,701 um2
-   * - utilization, routed
-     - 50.90%
-     - 48.39% in the sign-off's count
+   * - logic cells (the sign-off's size check)
+     - 37,777
+     - 38,678
+   * - utilization, routed, in the sign-off's count
+     - 48.03%
+     - 48.39%
    * - core tree at ss, insertion and skew (ns)
      - 3.193, 0.317
      - 3.338, 0.436
@@ -70,9 +73,7 @@ The verdict of 1.1 is that of ``signoff run signoff/pcmp_eco1.toml --record`` on
 build, recorded in ``runs/signoff.csv``. Every own check of the ECO (``make eco-checks``: trees,
 clock slew, hold buffers, hold by class, floorplan and scan targets, scan shift through all 16
 chains, the four-state reset check and bench, the views with their trial) passed on that layout,
-and ``make eco-import-equiv`` proved the imported netlist equal to the patched RTL. The utilization
-of 1.0 in this table is the flow's own figure, which counts taps and fill apart, and that of 1.1 is
-the sign-off's.
+and ``make eco-import-equiv`` proved the imported netlist equal to the patched RTL.
 
 Open in release 1.1:
 
