@@ -12,3 +12,13 @@ eco-frozen-list: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
 
 eco-frozen-compare: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
 	$(eco_removed) --out $(ECO_ROUTE_DIR)/pcmp_eco1_removed.toml --compare $(ECO_REMOVED_LIST)
+
+# Picture of release 1.1's routed layout, for the README, drawn as release 1.0's is
+.PHONY: eco-picture
+$(ECO_ROUTE_DIR)/2_route.png: $(ECO_ROUTE_DIR)/2_route.def flow/image.tcl scripts/shrink_image.py
+	$(layout_views) IMAGE_DEF=$< IMAGE_WIDTH=3600 IMAGE_FILE=$(ECO_ROUTE_DIR)/2_route_large.png \
+		$(call draw_layout,flow/image.tcl,$(ECO_ROUTE_DIR)/2_route_image.log)
+	$(call shrink_image,scripts/shrink_image.py,$(ECO_ROUTE_DIR)/2_route_large.png,$@,$(LAYOUT_PICTURE_WIDTH))
+
+eco-picture: $(ECO_ROUTE_DIR)/2_route.png
+	cp $< $(LAYOUT_PICTURE)
