@@ -224,3 +224,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 2 in the second round's global route
      - 0 (router); sign-off slew 0 pins
      - 591,701
+   * - :doc:`eco_route`, whole sign-off of release 1.1 with ``--record`` (``signoff/pcmp_eco1.toml``)
+     - 39b05e1 (RTL 3d4df35)
+     - SIGNOFF PASS, 30 checks, DRC and LVS included
+     - +0.352 (func, ss)
+     - 0
+     - +0.094 (shift, ff)
+     - 0
+     - 0
+     - 591,701
