@@ -653,3 +653,50 @@ repair costs about 320 cells more than before, and the nets rerouted come within
 target. The routed netlist has not been proved equal to the patched RTL, and a whole sign-off run
 has not been made on this layout. The stage was run on 4 threads, where make's default is 8. On the
 first import 4 threads gave the same repair as 8.
+
+Sign-off of release 1.1
+-----------------------
+
+With the slew repair in place (layout of 39b05e1), the whole sign-off of the ECO's configuration
+ran on the working build with ``--record`` (``signoff run signoff/pcmp_eco1.toml --record --out
+build/signoff-eco1``) in 26 minutes and passed every check. Its figures are in ``runs/signoff.csv``
+under ``pcmp_eco1``. The frozen check counted 1,834 cells added, 293 removed, none moved or resized,
+and 3,588 nets rerouted.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  bench        19 of 19 items passed, 63 s
+   PASS  crossings    8 of 8 items passed, 133 s
+   PASS  antenna      1 of 1 items passed, 145 s
+   PASS  grid         7 of 7 items passed, 187 s
+   PASS  placement    4 of 4 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 232 s
+   PASS  electrical   19 of 19 items passed, 235 s
+   PASS  slack        45 of 45 items passed, 238 s
+   PASS  corners      12 of 12 items passed, 244 s
+   PASS  macros       7 of 7 items passed, 257 s
+   PASS  coverage     3 of 3 items passed, 284 s
+   PASS  constrained  19 of 19 items passed, 354 s
+   PASS  clocks       19 of 19 items passed, 354 s
+   PASS  sdc          26 of 26 items passed, 355 s
+   PASS  exceptions   3 of 3 items passed, 355 s
+   PASS  frozen       6 of 6 items passed, 368 s
+   PASS  routing      6 of 6 items passed, 536 s
+   PASS  power        7 of 7 items passed, 551 s
+   PASS  mutants      2 of 2 items passed, 590 s
+   PASS  ir           2 of 2 items passed, 618 s
+   PASS  gatesim      24 of 24 items passed, 712 s
+   PASS  rtl          7 of 7 items passed, 753 s
+   PASS  lvs          10 of 10 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pcmp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
