@@ -70,7 +70,9 @@ and the ECO's own goals.
      - 29 of 30 and 20 of 20; 99.3% lines, 99.0% branches
 
 The verdict of 1.1 is that of ``signoff run signoff/pcmp_eco1.toml --record`` on the working
-build, recorded in ``runs/signoff.csv``. Every own check of the ECO (``make eco-checks``: trees,
+build, recorded in ``runs/signoff.csv``. One ``make signoff`` from a clean clone then gave ``SIGNOFF
+PASS`` for both configurations, 30 checks for 1.0 and 31 for 1.1 with its record check
+(``runs/release_1_1.rst``). Every own check of the ECO (``make eco-checks``: trees,
 clock slew, hold buffers, hold by class, floorplan and scan targets, scan shift through all 16
 chains, the four-state reset check and bench, the views with their trial) passed on that layout,
 and ``make eco-import-equiv`` proved the imported netlist equal to the patched RTL.

@@ -29,7 +29,9 @@ own goals. `make views` builds the views of 1.1 (`make views-1.0` those of 1.0).
 `signoff run signoff/pcmp_eco1.toml --record` on the layout of commit 39b05e1 printed `SIGNOFF PASS
 pcmp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record`, and its figures are in
 `runs/signoff.csv`. A rebuild from a clean clone gave the same routed DEF byte for byte, for 1.0 and
-for the ECO, whose route stage read the parasitics of 1.0's sign-off run. The release notes are in `doc/release.rst`.
+for the ECO, whose route stage read the parasitics of 1.0's sign-off run. The release notes are in `doc/release.rst`. One `make signoff` in that clone
+then printed `SIGNOFF PASS pcmp: 30 passed` and `SIGNOFF PASS pcmp_eco1: 31 passed`, with every own
+check of both layouts passing (`runs/release_1_1.rst`).
 
 Release 1.0 is commit dea76f8. It is still built and signed off by `signoff/pcmp.toml` from `rtl/`,
 `tb/` and the flow's scripts, which the ECO leaves as they were (`runs/release_1_0.rst`).
@@ -79,9 +81,6 @@ the same own checks on its layout. The shift-mode reset path's loss of 1.85 ns i
 recovery (`doc/backend.rst`, `make clock-power`).
 
 Open:
-- `make signoff` from a clean clone runs both configurations in one call; its last full run in the
-  clean clone had not ended when these figures were written, so the verdicts above come from the
-  sign-off runs named in each section;
 - review case C17: an ADC A reset shifts the slot grid by a fraction of a slot, so the integrator
   measures the two blocks' grids again after one (`doc/spec.rst`, Slot grid and restart gaps);
 - a write to an address whose bits 6:2 equal 3 while a swap is pending toggles `HALF.ACTIVE`
