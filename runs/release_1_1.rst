@@ -28,4 +28,4 @@ before its second sign-off began, so that the record check had rows to compare w
 
 The ECO's sign-off passed 31 checks, one more than the working build's run with ``--record``,
 because its record check now had the rows of ``runs/signoff.csv`` to compare with and passed. The
-``make signoff`` call took 60 minutes. No figure of the README's table changed.
+``make signoff`` call took 58 minutes. No figure of the README's table changed.
