@@ -29,9 +29,11 @@ own goals. `make views` builds the views of 1.1 (`make views-1.0` those of 1.0).
 `signoff run signoff/pcmp_eco1.toml --record` on the layout of commit 39b05e1 printed `SIGNOFF PASS
 pcmp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record`, and its figures are in
 `runs/signoff.csv`. A rebuild from a clean clone gave the same routed DEF byte for byte, for 1.0 and
-for the ECO, whose route stage read the parasitics of 1.0's sign-off run. The release notes are in `doc/release.rst`. One `make signoff` in that clone
-then printed `SIGNOFF PASS pcmp: 30 passed` and `SIGNOFF PASS pcmp_eco1: 31 passed`, with every own
-check of both layouts passing (`runs/release_1_1.rst`).
+for the ECO, whose route stage read the parasitics of 1.0's sign-off run. One `make signoff` in that
+clone then printed `SIGNOFF PASS pcmp: 30 passed` and `SIGNOFF PASS pcmp_eco1: 31 passed`, with
+every own check of both layouts passing (`runs/release_1_1.rst`). The release notes are in
+`doc/release.rst`. The figures come from the layout of commit 39b05e1, and later commits change
+only documents, make's target names and the order of `make signoff`.
 
 Release 1.0 is commit dea76f8. It is still built and signed off by `signoff/pcmp.toml` from `rtl/`,
 `tb/` and the flow's scripts, which the ECO leaves as they were (`runs/release_1_0.rst`).
