@@ -33,7 +33,8 @@ for the ECO, whose route stage read the parasitics of 1.0's sign-off run. One `m
 clone then printed `SIGNOFF PASS pcmp: 30 passed` and `SIGNOFF PASS pcmp_eco1: 31 passed`, with
 every own check of both layouts passing (`runs/release_1_1.rst`). The release notes are in
 `doc/release.rst`. The figures come from the layout of commit 39b05e1, and later commits change
-only documents, make's target names and the order of `make signoff`.
+only documents, the generated list of removed start cells, make's target names and the order of
+`make signoff`.
 
 Release 1.0 is commit dea76f8. It is still built and signed off by `signoff/pcmp.toml` from `rtl/`,
 `tb/` and the flow's scripts, which the ECO leaves as they were (`runs/release_1_0.rst`).
