@@ -360,3 +360,70 @@ macro area (1.53 mm2), the outline (about 2,725 by 1,703 um at 46%), the tau end
 and decimator rates, the port budgets, the half-cycle SRAM read (an estimate on the typical-only
 Liberty), the read-add-write loop at about 6.4 ns at ss, and a first IR estimate of about 1% per
 rail. The output FIFO of 8 words just covers ``phs_ready`` low for 7 sample times.
+
+An audit of release 1.1's host interface checked every decoder on the APB path (the APB slave, the
+bridge, the core registers, the shadow reads through the engine, the read-out of the slot grid and the
+byte strobes) against the register table, by reading the RTL and by the unit testbench
+``eco/register_decode_tb.sv``. That bench reads and writes all 4,096 byte addresses in each engine
+state, with a swap held pending, in a core reset, around each reset's end and with a waiting access
+cut by either reset. It found the defect C22 and the three gaps in the interface C23 to C25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C22
+     - With a swap pending and ``ACTIVE`` at 0, a write of 0x08C with ``pwdata`` 1 waits until the
+       flip like a write of ``HALF``, ends without ``pslverr`` and sets ``ACTIVE`` to 1. This starts a
+       swap that the host never asked for, and the shadow half that it was about to read becomes
+       active and loses its bins. The decode of a change of half looks at address bits 6:2 alone, so
+       the same holds for all 63 other addresses below 0x800 with those bits at 3 (0x10C to 0x78C,
+       the unaligned 0x00D to 0x00F, 0x08D and so on). With no swap pending they end with
+       ``pslverr`` at once, as specified.
+     - serious
+     - Release 1.2 (functional ECO): a write waits for a swap only when it ends without error, so
+       these writes end at once with ``pslverr`` and change nothing. One term in the decode of the
+       core registers, no register added. The interface now says that an access that ends with
+       ``pslverr`` never waits. Releases 1.0 and 1.1 leave it open.
+     - decode sweep of the 1.2 bench (``register_decode``); unit testbench ``register_decode``
+       (every address with a swap held pending: 189 failures on release 1.1, three for each of the
+       63 addresses)
+   * - C23
+     - The interface refused a write of ``N`` while the engine runs and took it while the engine is
+       stopped and idle, but did not say what a write of ``N_LO`` gets just after ``CONTROL.RUN`` is
+       set and before ``STATE`` bit 0 follows, or during a restart with the engine stopped and its
+       queue empty (``STATE`` bit 2 alone, with an ADC in reset). The RTL refuses both with
+       ``pslverr``, and a testbench that read "runs or is busy" would expect the load.
+     - minor
+     - The interface now defines stopped and idle as ``CONTROL.RUN`` and ``STATE`` bits 0 to 2 all
+       at 0, as the RTL does, and a write of ``N`` at any other time ends with ``pslverr``.
+     - unit testbench ``register_decode`` (sweeps with ``RUN`` set before the engine runs, busy
+       after a stop, and a restart in progress)
+   * - C24
+     - A write of ``QUEUE_DROPS`` with ``pstrb`` 0101 in the cycle of a queue drop. The interface
+       said that the write takes the written value and that strobes apply byte by byte, but not
+       what the two bytes without a strobe hold. The RTL keeps them as they were before the drop, so
+       the drop is not counted, and a write with no strobe loses the drop.
+     - minor
+     - The interface now says that a byte whose strobe is low keeps its value from before the drop.
+     - unit testbench ``register_decode`` (writes of both counters in the cycle of a drop)
+   * - C25
+     - A read of 0x801, or a write of 0x800, while a swap is pending. The interface let shadow reads
+       wait for the swap and ended unaligned accesses and writes of the bins with ``pslverr``, without
+       saying which rule comes first. The RTL ends both at once with ``pslverr``.
+     - minor
+     - The interface now says that only an aligned read of a bin and a write of ``HALF`` that
+       changes ``ACTIVE`` wait, and that an access that ends with ``pslverr`` never waits.
+     - unit testbench ``register_decode`` (every address with a swap held pending)
+
+The audit found no other divergence. The shadow read path through the engine (bank chosen by bit 3 of
+the bin index, macro address ``{half, k[4:1], m - 8}``, word chosen by address bit 2, zero for a clear
+valid bit) was checked by reading only, since the unit testbench stands in for the engine's banks.
+The RTL also answers with ``pslverr`` a write that the core side carried out just before a core reset
+began, but the reset clears everything that the write changed, so the host cannot see it (found by
+reading, not simulated).

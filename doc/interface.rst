@@ -137,12 +137,14 @@ Registers
 
 Addresses are byte addresses of 32-bit words. Registers lie from 0x000 to 0x7FF, and the shadow bins
 from 0x800 to 0xFFF. An access to an address that holds no register, a write to a read-only register
-or to the bins, and a write of ``N`` while the engine runs end with ``pslverr`` and change nothing.
+or to the bins, and a write of ``N`` while the engine is not stopped and idle end with ``pslverr``
+and change nothing.
 An address that is not a multiple of 4 also ends with ``pslverr``. Every access that ends with
 ``pslverr`` reads 0. Writes apply ``pstrb`` byte by byte. Bits outside the named fields of a
 register read 0 and ignore writes. Register values are those after a core reset unless said
-otherwise. A write of a drop counter in the same cycle as a drop takes the written value,
-and a sticky status bit that is cleared in the same cycle as its event stays set.
+otherwise. A write of a drop counter in the same cycle as a drop takes the written value, and
+a byte whose strobe is low keeps its value from before the drop, so that drop is not counted. A
+sticky status bit that is cleared in the same cycle as its event stays set.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +306,10 @@ and a sticky status bit that is cleared in the same cycle as its event stays set
      -
      - bits 63:32 of shadow bin b
 
-A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those bits of n.
+A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those bits of n. The
+engine counts as stopped and idle when ``CONTROL.RUN`` is 0 and ``STATE`` bits 0 to 2 are all 0, so a
+write of ``N`` just after ``RUN`` is set, before ``STATE`` shows the engine running, or during a
+restart with the engine stopped (an ADC in reset, for example) ends with ``pslverr``.
 ``SWAP_*`` and ``RESTART_*`` change only at their events, which the host sees in ``HALF`` and
 ``STATE``. ``COUNT`` and ``N`` run while the engine takes samples, so their two words are read low
 word first. A restart can complete between the two reads of ``RESTART_N`` or ``RESTART_COUNT``, so
@@ -353,7 +358,12 @@ one request at a time. ``pslverr`` is given with ``pready`` for the errors liste
 access while the core is in reset.
 
 Shadow reads and a write of ``HALF`` that changes ``ACTIVE`` wait with ``pready`` low while a swap
-is pending. A read of a shadow bin takes a free read cycle of its bank (at most 16 cycles of waiting,
+is pending. Only an aligned read of a bin and a write of 0x00C with ``pstrb`` bit 0 set and a new
+``ACTIVE`` wait. An access that ends with ``pslverr`` never waits, so a read of 0x801, or a write of
+0x08C or of the unaligned 0x00D, ends at once with ``pslverr`` and changes nothing, whether a swap is
+pending or not. Releases 1.0 and 1.1 still let such a write wait and change ``ACTIVE`` (design
+review C22).
+A read of a shadow bin takes a free read cycle of its bank (at most 16 cycles of waiting,
 then one stall of the bank).
 
 Resets
@@ -462,5 +472,6 @@ Where requests meet
      - The fill counts are cleared as at any restart, and ``FILL_KEPT`` is not set by it.
    * - A write of ``NCO_STEP`` while pairs flow
      - The step changes between two pairs; which pair is first to use it is free.
-   * - A write of ``N`` while the engine runs or is busy
+   * - A write of ``N`` while the engine is not stopped and idle (``CONTROL.RUN`` or one of
+       ``STATE`` bits 0 to 2 set)
      - Ends with ``pslverr``; n is unchanged.
