@@ -146,3 +146,108 @@ of 600. The first imports missed the target of rerouted nets with 5,556, because
 cone was replaced. Keeping the old cone of 26 read data bits behind a multiplexer, and stitching the
 new flops by quota, brought it to 3,023, and the slew repair that the sign-off then asked for added
 565 nets. The run record "ECO route of release 1.1" has each attempt.
+
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 fixes the decode defect of design review C22. In releases 1.0 and 1.1 a write to any
+address below 0x800 whose bits 6:2 equal 3 (0x08C, 0x10C or the unaligned 0x00D, for example) is
+taken for a change of half while a swap is pending. It waits for the flip, ends without ``pslverr``
+and toggles ``HALF.ACTIVE``. In 1.2 a write waits for a swap only when it ends without error, so these
+writes end at once with ``pslverr`` and change nothing (:doc:`interface`, APB transfers). It is a
+second functional ECO, made on the routed database of release 1.1 in the same way as 1.1 was made on
+1.0's. The RTL change is ``eco/rtl2.patch``, applied after ``eco/rtl.patch`` to the copy of the
+sources. The RTL and bench of 1.0, both patches of 1.1 and ``design.json`` are not changed.
+
+Estimate
+--------
+
+We estimated the change from the RTL that it needs and from 1.1's netlists, before writing it. No
+register is added, so the frozen clock tree of 1.1 can stay as it is. The cone sizes were counted
+from the data or enable pin of each changed register back to registers, clock gates, macros, ports
+and constants, in 1.1's synthesized netlist (``build/eco1/synth/pcmp.v``) and in its routed netlist
+(``build/eco1/flow/2_route.v``), which also holds the buffers of the layout's repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - registers
+     - cells (estimate)
+   * - the wait for a swap, decoded only for a write without error (one term)
+     - 0
+     - 2
+   * - cones of the changed registers and of the response gate's enable, taken afresh by the import
+     - 0
+     - 63 synthesized, 229 routed
+   * - total
+     - 0
+     - 229 at most, 2 to 10 new if the import keeps the old logic that it proves equal
+
+The registers whose next state changes are those that see the end of a core-side access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or gate
+     - change
+     - cone (synthesized, routed)
+   * - ``u_regs.half_waiting``
+     - no longer set by a write that ends with an error
+     - 21, 60 cells
+   * - ``u_regs.err``
+     - set at once for such a write
+     - 44, 127 cells
+   * - enable of ``u_regs.u_response_gate`` (``access_done``)
+     - the response is taken at once for such a write
+     - 40, 104 cells
+   * - ``u_bridge.waiting``, ``u_bridge.ack``
+     - follow ``access_done``
+     - 42 and 41, 104 and 105 cells
+
+The cones overlap, and together hold 63 cells and 92 nets in the synthesized netlist and 229 cells
+and 258 nets in the routed one. ``u_regs.half_active`` keeps its next state. Its write term already
+needs a write without error, and its toggle at the end of a waiting write is unchanged, so the import
+should prove its cone (53 and 128 cells) equal and leave it in place. The read data flops keep their
+data pin and change only through the enable of their gate. This list is the estimate's, read from
+the RTL. The comparison of registers that the ECO runs on the patched copy's netlist gives the list
+that the import uses.
+
+Targets
+-------
+
+The ECO's own targets follow from the estimate. They are goals of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 300
+     - the whole routed cone of the changed registers (229 cells) if none of it is proved equal,
+       with room for the slew and timing repairs of the new cells
+   * - start cells moved
+     - 0
+     - the ECO places new cells around the existing ones, which stay locked
+   * - nets rerouted
+     - at most 600
+     - the 258 nets of the cones, those of the cells that the import removes, and the neighbours
+       that the router moves, about twice the cells added as in release 1.1
+   * - every target of release 1.1
+     - as in the specification's limits
+     - the ECO layout is signed off against the same limits
+
+Metal only
+----------
+
+The fix needs one new logic term: the wait for a swap is gated by the decode's error, for example with
+an ``and2b`` (or a ``nor2`` on the inverted term) placed in the net that sets ``u_regs.half_waiting``
+and holds the response. In a metal-only change this gate must already stand in the base layers near
+the core registers, and the change would reconnect about five nets on the metal and via layers. The
+layout of 1.0 and 1.1 has no spare cells, and sky130hd has no gate array cells that metal can turn
+into logic. The fill and tap cells in the free sites hold no transistors, and the decap cells only
+transistors wired as capacitors, so no metal change can make a gate of them. A metal-only fix would therefore have needed a spare-cell set
+placed at 1.0, for example a few ``nand2``, ``nor2``, ``inv``, ``mux2`` and ``a21oi`` cells and a flop
+near each group of the host interface, with their inputs tied off and their outputs unconnected.
