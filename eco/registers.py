@@ -40,6 +40,7 @@ def bus(name):
 
 def main():
     old_dir, new_dir, out = sys.argv[1:4]
+    start = sys.argv[4] if len(sys.argv) > 4 else "1.0"
     old, new = registers(old_dir), registers(new_dir)
     old_figures, new_figures = results(old_dir), results(new_dir)
     added = sorted(set(new) - set(old))
@@ -51,7 +52,7 @@ def main():
     (out / "registers_common.txt").write_text("".join(f"{name}\n" for name in common))
     (out / "registers_removed.txt").write_text("".join(f"{name}\n" for name in removed))
 
-    lines = ["figure\trelease 1.0\tpatched\tchange"]
+    lines = [f"figure\trelease {start}\tpatched\tchange"]
     for key in ("cells", "registers"):
         lines.append(f"{key}\t{old_figures[key]}\t{new_figures[key]}\t{new_figures[key] - old_figures[key]:+d}")
     lines.append(f"registers in both\t{len(common)}")
@@ -66,7 +67,7 @@ def main():
     text = "\n".join(lines) + "\n"
     (out / "registers.txt").write_text(text)
     sys.stdout.write(text)
-    # Every register of release 1.0 must still be there for the layout's ECO to keep its placement
+    # Every register of the start release must still be there for the layout's ECO to keep its placement
     return 1 if removed else 0
 
 

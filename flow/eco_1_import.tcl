@@ -1,4 +1,4 @@
-# Functional ECO: the patched cones brought into the routed database of release 1.0, placed among its held cells,
+# Functional ECO: the patched cones brought into the routed database of the release before, placed among its held cells,
 # the old logic swept, and the new flops stitched into the scan chains and clocked from the trees
 
 source flow/read_views.tcl
@@ -543,7 +543,7 @@ foreach entry $eco_pins {
 }
 puts "eco import: $copied cone inputs taken from a nearer copy in a buffer tree"
 
-# no cell of release 1.0 moved
+# no start cell moved
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -552,7 +552,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] now_x now_y
     if {$x != $now_x || $y != $now_y || $status ne [$inst getPlacementStatus]} { lappend moved $name }
 }
-if {[llength $moved]} { error "eco import: [llength $moved] cells of release 1.0 moved, such as [lrange $moved 0 9]" }
+if {[llength $moved]} { error "eco import: [llength $moved] start cells moved, such as [lrange $moved 0 9]" }
 
 # scan chains as stitched, traced through buffers
 # From each scan_in the chain passes through the flops' SCD pins and the lockup latches to its scan_out
@@ -660,7 +660,7 @@ proc chain_hops {chain} {
     return $hops
 }
 
-# A new flop that follows a flop of release 1.0 puts its scan input on that flop's output net, which then has to be
+# A new flop that follows a start flop puts its scan input on that flop's output net, which then has to be
 # routed again. Behind another new flop it costs no released net, so a hop from a released flop is priced as this
 # much more wire, and the new flops of a chain tend to go in as a few runs.
 set SCAN_JOIN_COST 100.0
@@ -688,8 +688,8 @@ proc plan_insert {flop number index cost} {
     lset ::hops $number [chain_hops [lindex $::chains $number]]
 }
 
-# Each chain takes exactly as many new flops as keep the chains equal within one flop, so that no flop of release
-# 1.0 changes chain. The flops are given out nearest first: every pair of a new flop and a chain is priced by the
+# Each chain takes exactly as many new flops as keep the chains equal within one flop, so that no start flop
+# changes chain. The flops are given out nearest first: every pair of a new flop and a chain is priced by the
 # cheapest hop of the flop's domain in that chain, and a chain takes flops while it has room. Within a chain the
 # flops then go in one at a time, the cheapest first, each into the hop that costs least at that point.
 set new_flops {}

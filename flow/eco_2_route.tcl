@@ -3,7 +3,7 @@
 source flow/6_scenes.tcl
 source flow/6_reports.tcl
 source flow/checks.tcl
-source $::env(START_DIR)/floorplan_plan.tcl
+source $::env(START_PLAN)
 set start_def $::env(START_DEF)
 set stage_start [clock milliseconds]
 set step_start $stage_start
@@ -159,7 +159,7 @@ foreach name $touched_names {
 }
 puts "import: [llength $touched] touched nets, $missing no longer in the design, [destroy_wires $touched] wires destroyed"
 
-# Nets into the macros' inputs keep below met4 but where they drop onto the pins, as in release 1.0.
+# Nets into the macros' inputs keep below met4 but where they drop onto the pins, as in the release flow.
 set macro_inputs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -271,7 +271,7 @@ proc hold_case_ports {} {
 }
 
 # Nets that keep their released wire and connect only unchanged start cells are left to the slew and load repair as
-# they are, since they met every limit in release 1.0 and a margin would buffer those that met it narrowly.
+# they are, since they met every limit in the start layout and a margin would buffer those that met it narrowly.
 proc hold_released_nets {} {
     set unchanged [dict create]
     foreach inst [unchanged_start_cells] { dict set unchanged [$inst getName] 1 }
@@ -426,7 +426,7 @@ proc route_in_detail {name} {
     step_done ${name}_detailed_route
 }
 
-# Detailed routing starts only from a route without overflow whose timing is nearly met, as in release 1.0. A round
+# Detailed routing starts only from a route without overflow whose timing is nearly met, as in the release flow. A round
 # on the extracted routes is judged by its overflow alone, and its timing and limits after the route.
 proc stop_unless_routable {overflow slacks name {allowed_overflow 0}} {
     set setup_wns inf
@@ -604,7 +604,7 @@ close $handle
 # Slack of every scene next to the release's own routed figures: before repair and at global route on the routes'
 # estimates and the release's parasitics, after the first detailed route and at the end on extraction
 set release [dict create]
-set handle [open $::env(START_DIR)/8_route.slack]
+set handle [open $::env(START_SLACK)]
 foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
     lassign $line scene check wns
     dict set release $scene $check $wns

@@ -1,15 +1,15 @@
-# Layout of release 1.1 as a functional ECO on the routed database of release 1.0
+# Layout of a functional ECO on the routed database of the release before (flow/eco.mk)
 
 # Import of the patched logic: its cones placed among the held cells of 1.0, the old cones swept, the new flops
 # in the chains and on the clock trees
-ECO_IMPORT_DIR ?= $(BUILD)/eco1/flow
-ECO_IMPORT_NETLIST ?= $(BUILD)/eco1/synth/pcmp.v
-ECO_IMPORT_CHANGED ?= $(BUILD)/eco1/synth/changed_registers.txt
-ECO_IMPORT_REGISTERS ?= $(BUILD)/eco1/synth/pcmp/registers.tsv
-ECO_IMPORT_DESIGN ?= $(BUILD)/eco1/src/design.json
-ECO_IMPORT_STAGES ?= $(BUILD)/eco1/synth/pcmp/stages
-ECO_IMPORT_START := $(LAYOUT_DIR)/8_route.odb
-ECO_IMPORT_PREFIX := eco1
+ECO_IMPORT_DIR ?= $(ECO_DIR)/flow
+ECO_IMPORT_NETLIST ?= $(ECO_DIR)/synth/pcmp.v
+ECO_IMPORT_CHANGED ?= $(ECO_DIR)/synth/changed_registers.txt
+ECO_IMPORT_REGISTERS ?= $(ECO_DIR)/synth/pcmp/registers.tsv
+ECO_IMPORT_DESIGN ?= $(ECO_DIR)/src/design.json
+ECO_IMPORT_STAGES ?= $(ECO_DIR)/synth/pcmp/stages
+ECO_IMPORT_START := $(ECO_START).odb
+ECO_IMPORT_PREFIX := $(ECO_NAME)
 ECO_IMPORT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 # --no-patch brings the cones of changed registers in whole, --no-reuse cuts a cone only at registers, gates,
 # macros, ports and constants
@@ -20,9 +20,9 @@ ECO_IMPORT_PATCH_FLAGS ?=
 # The edit, from the patched netlist and the routed database's own netlist. Registers whose next state differs
 # from the database's on random values are brought in with those of the list, or alone where there is no list.
 $(ECO_IMPORT_DIR)/1_import.edit.tcl: $(ECO_IMPORT_NETLIST) $(wildcard $(ECO_IMPORT_CHANGED)) $(ECO_IMPORT_REGISTERS) \
-		$(LAYOUT_DIR)/8_route.v $(ECO_IMPORT_LIBERTY) $(SRAM_LIB) scripts/eco_patch.py
+		$(ECO_START).v $(ECO_IMPORT_LIBERTY) $(SRAM_LIB) scripts/eco_patch.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/eco_patch.py --patched $(ECO_IMPORT_NETLIST) --database $(LAYOUT_DIR)/8_route.v \
+	$(PYTHON) scripts/eco_patch.py --patched $(ECO_IMPORT_NETLIST) --database $(ECO_START).v \
 		$(addprefix --changed ,$(wildcard $(ECO_IMPORT_CHANGED))) --registers $(ECO_IMPORT_REGISTERS) --liberty $(ECO_IMPORT_LIBERTY) \
 		--macro-liberty $(SRAM_LIB) --prefix $(ECO_IMPORT_PREFIX) $(ECO_IMPORT_PATCH_FLAGS) --tcl $@.tmp \
 		--cones $(ECO_IMPORT_DIR)/1_import.cones.tsv
@@ -32,7 +32,7 @@ $(ECO_IMPORT_DIR)/1_import.edit.tcl: $(ECO_IMPORT_NETLIST) $(wildcard $(ECO_IMPO
 $(ECO_IMPORT_REGISTERS): $(ECO_IMPORT_NETLIST)
 	@test -f $@ || { echo "$@ was not written with the patched netlist"; exit 1; }
 
-$(ECO_IMPORT_DIR)/1_import.key: $(LAYOUT_DIR)/8_route.key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl FORCE
+$(ECO_IMPORT_DIR)/1_import.key: $(ECO_START).key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl FORCE
 	@$(content_key)
 
 $(ECO_IMPORT_DIR)/1_import.odb: $(ECO_IMPORT_DIR)/1_import.key $(ECO_IMPORT_START)
@@ -51,25 +51,26 @@ eco-import-equiv: $(ECO_IMPORT_DIR)/1_import.v $(SRAM_LIB)
 	$(call equivalence,$(ECO_IMPORT_DIR)/1_import.v,$(ECO_IMPORT_DIR)/equiv/import,$(ECO_IMPORT_STAGES),,$(ECO_IMPORT_DESIGN))
 
 # Repair of the patched logic, incremental route, fill and GDS
-# The stage reads 1_import.odb, its list of touched nets and its scan chains from ECO_ROUTE_DIR, and the
-# released layout's cells, floorplan data, slack and sign-off parasitics from the runs of release 1.0.
-ECO_ROUTE_DIR ?= $(BUILD)/eco1/flow
-ECO_ROUTE_START_DIR := $(BUILD)/flow
-ECO_ROUTE_START_DEF := $(ECO_ROUTE_START_DIR)/8_route.def
-ECO_ROUTE_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+# The stage reads 1_import.odb, its list of touched nets and its scan chains from ECO_ROUTE_DIR, the floorplan
+# data of release 1.0, and the start layout's cells, slack and sign-off parasitics from the release before.
+ECO_ROUTE_DIR ?= $(ECO_DIR)/flow
+ECO_ROUTE_PLAN := $(BUILD)/flow/floorplan_plan.tcl
+ECO_ROUTE_START_DEF := $(ECO_START).def
+ECO_ROUTE_START_SLACK := $(ECO_START).slack
+ECO_ROUTE_SPEF_DIR ?= $(ECO_START_SPEF)
 ECO_ROUTE_SPEF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_ROUTE_SPEFS = $(if $(ECO_ROUTE_SPEF_DIR),$(ECO_ROUTE_SPEF_CORNERS:%=$(ECO_ROUTE_SPEF_DIR)/%.spef))
 ECO_ROUTE_HOOKS := tools/eco_route_hooks.tcl
 ECO_ROUTE_THREADS := 8
 
-eco_route_env = $(backend_env) FLOW_DIR=$(ECO_ROUTE_DIR) START_DIR=$(ECO_ROUTE_START_DIR) \
-	START_DEF=$(ECO_ROUTE_START_DEF) START_SPEF_DIR=$(ECO_ROUTE_SPEF_DIR) ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) \
-	PYTHON=$(PYTHON)
+eco_route_env = $(backend_env) FLOW_DIR=$(ECO_ROUTE_DIR) START_PLAN=$(ECO_ROUTE_PLAN) \
+	START_DEF=$(ECO_ROUTE_START_DEF) START_SLACK=$(ECO_ROUTE_START_SLACK) START_SPEF_DIR=$(ECO_ROUTE_SPEF_DIR) \
+	ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) PYTHON=$(PYTHON)
 
 .PHONY: eco-route eco-gds
 
 $(ECO_ROUTE_DIR)/2_route.key: $(ECO_ROUTE_DIR)/1_import.odb $(ECO_ROUTE_DIR)/1_import.touched_nets.txt \
-		$(ECO_ROUTE_START_DEF) $(ECO_ROUTE_START_DIR)/floorplan_plan.tcl $(ECO_ROUTE_START_DIR)/8_route.slack \
+		$(ECO_ROUTE_START_DEF) $(ECO_ROUTE_PLAN) $(ECO_ROUTE_START_SLACK) \
 		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
 		$$(SDC_HELPER) $$(backend_common) flow/checks.tcl flow/eco_2_route.tcl scripts/eco_spef.py FORCE
 	@$(content_key)
@@ -78,7 +79,8 @@ $(ECO_ROUTE_DIR)/2_route.odb: PNR_THREADS = $(ECO_ROUTE_THREADS)
 $(ECO_ROUTE_DIR)/2_route.odb: $(ECO_ROUTE_DIR)/2_route.key
 	$(eco_route_env) $(call pnr_stage,flow/eco_2_route.tcl,$(ECO_ROUTE_DIR)/2_route.log)
 
-$(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_DIR)/2_route.v: $(ECO_ROUTE_DIR)/2_route.odb
+$(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_DIR)/2_route.v $(ECO_ROUTE_DIR)/2_route.slack \
+		$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv: $(ECO_ROUTE_DIR)/2_route.odb
 	@test -f $@ || { echo "$@ was not written by the ECO route stage"; exit 1; }
 
 # streamed as release 1.0's layout is, with the same script and views
@@ -98,11 +100,10 @@ eco-gds: $(ECO_ROUTE_DIR)/2_route.gds
 # that build them would point at a release build in the wrong folder, and the checks' own outputs are cleared
 # first, so that each runs again on the layout of the day.
 ECO_ROUTE_CHECKS := $(ECO_ROUTE_DIR)/3_checks
-ECO_ROUTE_SOURCE ?= $(BUILD)/eco1/src
-ECO_ROUTE_SYNTH_NETLIST ?= $(BUILD)/eco1/synth/pcmp.v
-ECO_ROUTE_VIEWS ?= $(BUILD)/eco1/views
-ECO_ROUTE_HOLD_RECORDS := $(ECO_ROUTE_START_DIR)/6_clock.repair_cells.tsv $(ECO_ROUTE_START_DIR)/7_route.repair_cells.tsv \
-	$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv
+ECO_ROUTE_SOURCE ?= $(ECO_DIR)/src
+ECO_ROUTE_SYNTH_NETLIST ?= $(ECO_DIR)/synth/pcmp.v
+ECO_ROUTE_VIEWS ?= $(ECO_DIR)/views
+ECO_ROUTE_HOLD_RECORDS := $(ECO_START_REPAIRS) $(ECO_ROUTE_DIR)/2_route.repair_cells.tsv
 eco_route_files = $(addprefix $(ECO_ROUTE_DIR)/,2_route.odb 2_route.def 2_route.v 2_route.gds scan_chains.txt)
 eco_route_layout = ROUTED_DB=$(ECO_ROUTE_DIR)/2_route.odb ROUTED_DEF=$(ECO_ROUTE_DIR)/2_route.def \
 	ROUTED_NETLIST=$(ECO_ROUTE_DIR)/2_route.v ROUTED_GDS=$(ECO_ROUTE_DIR)/2_route.gds
@@ -125,7 +126,7 @@ eco-checks: $(eco_route_files)
 		BENCH4_RTL=$(ECO_ROUTE_SOURCE)/rtl BENCH4_INCLUDE=$(ECO_ROUTE_SOURCE)/tb BENCH4_DIR=$(ECO_ROUTE_CHECKS)/bench_four_state
 	$(MAKE) --no-print-directory eco-views-check
 
-# Views of release 1.1, built and checked by the recipes that build release 1.0's
+# Views of the ECO's release, built and checked by the recipes that build release 1.0's
 eco-views: $(eco_route_files)
 	$(eco_route_make) VIEWS_DIR=$(ECO_ROUTE_VIEWS) block-views
 

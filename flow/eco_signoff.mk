@@ -1,19 +1,19 @@
 # The frozen placement's exceptions of the ECO: the start cells that it removed, generated from its routed
 # layout into the sign-off configuration's include, and compared with the committed list before sign-off
 
-ECO_REMOVED_LIST := signoff/pcmp_eco1_removed.toml
+ECO_REMOVED_LIST := signoff/pcmp_$(ECO_NAME)_removed.toml
 eco_removed = $(PYTHON) scripts/eco_removed.py --removed $(ECO_ROUTE_DIR)/2_route.removed_cells.txt \
-	--start-def $(LAYOUT_DIR)/8_route.def --final-def $(ECO_ROUTE_DIR)/2_route.def
+	--start-def $(ECO_ROUTE_START_DEF) --final-def $(ECO_ROUTE_DIR)/2_route.def --start-release $(ECO_START_RELEASE)
 
 .PHONY: eco-frozen-list eco-frozen-compare
 
-eco-frozen-list: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
+eco-frozen-list: $(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_START_DEF)
 	$(eco_removed) --out $(ECO_REMOVED_LIST)
 
-eco-frozen-compare: $(ECO_ROUTE_DIR)/2_route.def $(LAYOUT_DIR)/8_route.def
-	$(eco_removed) --out $(ECO_ROUTE_DIR)/pcmp_eco1_removed.toml --compare $(ECO_REMOVED_LIST)
+eco-frozen-compare: $(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_START_DEF)
+	$(eco_removed) --out $(ECO_ROUTE_DIR)/pcmp_$(ECO_NAME)_removed.toml --compare $(ECO_REMOVED_LIST)
 
-# Picture of release 1.1's routed layout, for the README, drawn as release 1.0's is
+# Picture of the ECO's routed layout, for the README, drawn as release 1.0's is
 .PHONY: eco-picture
 $(ECO_ROUTE_DIR)/2_route.png: $(ECO_ROUTE_DIR)/2_route.def flow/image.tcl scripts/shrink_image.py
 	$(layout_views) IMAGE_DEF=$< IMAGE_WIDTH=3600 IMAGE_FILE=$(ECO_ROUTE_DIR)/2_route_large.png \

@@ -1,10 +1,8 @@
-# Release 1.1: the patched copy of the sources, its synthesis and its equivalence with the patched RTL
+# Functional ECO: the patched copy of the sources, its synthesis and its equivalence with the patched RTL
+# The release, its patches and its start are set in flow/eco.mk.
 
-ECO_DIR := $(BUILD)/eco1
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_TB_PATCH := eco/tb.patch
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_REPORTS := $(ECO_SYNTH_DIR)/pcmp
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/pcmp.v
@@ -21,25 +19,25 @@ eco_patch = patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --forward --no-backup-if
 eco-source:
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb design.json $(ECO_SOURCE)/
-	@if grep '^+++ ' $(ECO_RTL_PATCH) | grep -v '^+++ b/rtl/'; then \
-		echo "eco-source: $(ECO_RTL_PATCH) touches files outside rtl/"; exit 1; fi
-	$(call eco_patch,$(ECO_RTL_PATCH))
-	if [ -f $(ECO_TB_PATCH) ]; then $(call eco_patch,$(ECO_TB_PATCH)); fi
+	@for file in $(ECO_RTL_PATCHES); do \
+		if grep '^+++ ' $$file | grep -v '^+++ b/rtl/'; then echo "eco-source: $$file touches files outside rtl/"; exit 1; fi; \
+	done
+	$(foreach file,$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES),$(call eco_patch,$(file)) && ) true
 	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SOURCE) > $(ECO_DESIGN).new
 	mv $(ECO_DESIGN).new $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_RTL_PATCH) \
-		$(wildcard $(ECO_TB_PATCH)) eco/design.py
+$(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_RTL_PATCHES) \
+		$(ECO_TB_PATCHES) eco/design.py
 	$(MAKE) --no-print-directory eco-source
 
 # Synthesis
 # Same script, constraints and SRAM views as release 1.0. The registers are compared by name with
-# those of release 1.0, and every register of 1.0 must still be there.
+# those of the release before, and every register of that release must still be there.
 $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT) \
-		$(SYNTH_NETLIST) eco/registers.py
+		$(ECO_BASE_NETLIST) eco/registers.py
 	rm -f $@
 	$(call synthesize,pcmp,$(ECO_SYNTH_REPORTS),sdc=constraints/func.sdc netlist=$@.new design=$(ECO_DESIGN))
-	$(PYTHON) eco/registers.py $(SYNTH_REPORTS) $(ECO_SYNTH_REPORTS) $(ECO_SYNTH_DIR)
+	$(PYTHON) eco/registers.py $(ECO_BASE_REPORTS) $(ECO_SYNTH_REPORTS) $(ECO_SYNTH_DIR) $(ECO_START_RELEASE)
 	mv $@.new $@
 
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -79,16 +77,16 @@ eco-unit-bad: $(ECO_DESIGN)
 		|| { echo "eco-unit-bad: the bench passed the planted fault, see $(ECO_UNIT_DIR)-bad/build/run.log"; exit 1; }
 	@echo "eco-unit-bad: PASS (the bench failed on $(ECO_UNIT_BAD_PATCH))"
 
-# Registers and clock gates that the patch changes or adds, against release 1.0's synthesized netlist
+# Registers and clock gates that the patch changes or adds, against the synthesized netlist of the release before
 ECO_CHANGED := $(ECO_SYNTH_DIR)/changed_registers.txt
 ECO_CHANGED_SECONDS ?= 120
 ECO_CHANGED_JOBS ?= 4
 ECO_CHANGED_BATCH ?= 10
 
-$(ECO_CHANGED): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(SRAM_LIB) eco/changed_registers.py
+$(ECO_CHANGED): $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(SRAM_LIB) eco/changed_registers.py
 	$(PYTHON) eco/changed_registers.py --seconds $(ECO_CHANGED_SECONDS) --jobs $(ECO_CHANGED_JOBS) --batch $(ECO_CHANGED_BATCH) \
 		--liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		--liberty $(SRAM_LIB) $(SYNTH_NETLIST) $(SYNTH_REPORTS)/registers.tsv \
+		--liberty $(SRAM_LIB) $(ECO_BASE_NETLIST) $(ECO_BASE_REPORTS)/registers.tsv \
 		$(ECO_SYNTH_NETLIST) $(ECO_SYNTH_REPORTS)/registers.tsv > $@.new; \
 		status=$$?; [ $$status -le 1 ] || exit $$status
 	mv $@.new $@

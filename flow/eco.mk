@@ -1,0 +1,55 @@
+# Functional ECOs: each release's patches, build folder and start
+# ECO=1 (the default) is release 1.1, made on release 1.0's routed database; ECO=2 is release 1.2, made on 1.1's.
+# Every ECO runs the same stages with these settings, so `make eco-import ECO=2` is 1.2's import stage.
+
+ECO ?= 1
+ECO_NAME := eco$(ECO)
+ECO_DIR := $(BUILD)/$(ECO_NAME)
+ECO_RELEASE_1 := 1.1
+ECO_RELEASE_2 := 1.2
+ECO_RELEASE := $(ECO_RELEASE_$(ECO))
+ECO_START_RELEASE_1 := 1.0
+ECO_START_RELEASE_2 := 1.1
+ECO_START_RELEASE := $(ECO_START_RELEASE_$(ECO))
+ifeq ($(ECO_RELEASE),)
+$(error ECO=$(ECO) names no release)
+endif
+
+# Patches, applied in order to a copy of rtl/, tb/ and design.json
+ECO_RTL_PATCHES_1 := eco/rtl.patch
+ECO_TB_PATCHES_1 := eco/tb.patch
+ECO_RTL_PATCHES_2 := $(ECO_RTL_PATCHES_1) eco/rtl2.patch
+ECO_TB_PATCHES_2 := $(ECO_TB_PATCHES_1) eco/tb2.patch
+ECO_RTL_PATCHES := $(ECO_RTL_PATCHES_$(ECO))
+ECO_TB_PATCHES := $(ECO_TB_PATCHES_$(ECO))
+
+# The release that the ECO starts from: its synthesis, routed stage and sign-off parasitics
+ECO_BASE_SYNTH_1 := $(BUILD)/synth
+ECO_START_DIR_1 := $(BUILD)/flow
+ECO_START_STAGE_1 := 8_route
+ECO_START_SPEF_1 := $(BUILD)/signoff-full/parasitics
+ECO_BASE_SYNTH_2 := $(BUILD)/eco1/synth
+ECO_START_DIR_2 := $(BUILD)/eco1/flow
+ECO_START_STAGE_2 := 2_route
+ECO_START_SPEF_2 := $(BUILD)/signoff-eco1/parasitics
+
+ECO_BASE_NETLIST := $(ECO_BASE_SYNTH_$(ECO))/pcmp.v
+ECO_BASE_REPORTS := $(ECO_BASE_SYNTH_$(ECO))/pcmp
+ECO_START := $(ECO_START_DIR_$(ECO))/$(ECO_START_STAGE_$(ECO))
+ECO_START_SPEF := $(ECO_START_SPEF_$(ECO))
+
+# Hold and setup repair cells of every stage that the start went through
+ECO_START_REPAIRS_1 := $(BUILD)/flow/6_clock.repair_cells.tsv $(BUILD)/flow/7_route.repair_cells.tsv
+ECO_START_REPAIRS_2 := $(ECO_START_REPAIRS_1) $(BUILD)/eco1/flow/2_route.repair_cells.tsv
+ECO_START_REPAIRS := $(ECO_START_REPAIRS_$(ECO))
+
+# make eco2-STAGE brings release 1.1's files up to date, then runs STAGE for release 1.2
+ECO_FILES = $(ECO_DIR)/synth/pcmp.v $(addprefix $(ECO_DIR)/flow/,2_route.odb 2_route.def 2_route.v 2_route.slack \
+	2_route.repair_cells.tsv scan_chains.txt)
+
+.PHONY: eco-files
+eco-files: $(ECO_FILES)
+
+eco2-%:
+	$(MAKE) --no-print-directory ECO=1 eco-files
+	$(MAKE) --no-print-directory ECO=2 eco-$*
