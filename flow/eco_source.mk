@@ -95,3 +95,32 @@ $(ECO_CHANGED): $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(SRAM_LIB) eco/changed
 
 .PHONY: eco-changed
 eco-changed: $(ECO_CHANGED)
+
+# Unit testbench of the host interface's decode, in the simulator of the unit benches, on the patched copy
+DECODE_FILES := pcmp_clock_gate.sv pcmp_sync.sv pcmp_reset_sync.sv apb_slave.sv reg_bridge.sv core_regs.sv mtau_swap.sv
+ECO_DECODE_DIR := $(ECO_SOURCE)/decode
+
+# $(call eco_decode,RTL DIR,BUILD DIR): build and run, the log in BUILD DIR/run.log
+eco_decode = rm -rf $(2) && mkdir -p $(2) && \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+		--build-jobs 2 -Mdir $(2)/obj --top-module register_decode_tb -o register_decode_tb \
+		$(addprefix $(1)/,$(DECODE_FILES)) eco/register_decode_tb.sv \
+		-v $(ECO_CELLS)/primitives.v -v $(ECO_CELLS)/sky130_fd_sc_hd.v > $(2)/build.log 2>&1 && \
+	{ $(2)/obj/register_decode_tb > $(2)/run.log 2>&1; true; }
+
+.PHONY: eco-decode eco-decode-bad
+
+eco-decode: $(ECO_DESIGN)
+	$(call eco_decode,$(ECO_SOURCE)/rtl,$(ECO_DECODE_DIR))
+	@grep -v '^- ' $(ECO_DECODE_DIR)/run.log | head -20
+	@grep -q '^UNIT PASS register_decode' $(ECO_DECODE_DIR)/run.log && ! grep -q '^UNIT FAIL\|^ERROR' $(ECO_DECODE_DIR)/run.log
+
+# Passes only when the bench fails on release 1.1's decode (design review C22), built here from rtl/ and 1.1's patch
+eco-decode-bad:
+	rm -rf $(ECO_DECODE_DIR)-bad && mkdir -p $(ECO_DECODE_DIR)-bad/tree
+	cp -r rtl $(ECO_DECODE_DIR)-bad/tree/
+	$(foreach file,$(ECO_RTL_PATCHES_1),patch -s -d $(ECO_DECODE_DIR)-bad/tree -p1 --fuzz=0 < $(file) && ) true
+	$(call eco_decode,$(ECO_DECODE_DIR)-bad/tree/rtl,$(ECO_DECODE_DIR)-bad/build)
+	@grep -q '^UNIT FAIL register_decode' $(ECO_DECODE_DIR)-bad/build/run.log \
+		|| { echo "eco-decode-bad: the bench passed release 1.1's decode, see $(ECO_DECODE_DIR)-bad/build/run.log"; exit 1; }
+	@echo "eco-decode-bad: PASS (the bench failed on release 1.1's decode)"
