@@ -382,14 +382,17 @@ cut by either reset. It found the defect C22 and the three gaps in the interface
        flip like a write of ``HALF``, ends without ``pslverr`` and sets ``ACTIVE`` to 1. This starts a
        swap that the host never asked for, and the shadow half that it was about to read becomes
        active and loses its bins. The decode of a change of half looks at address bits 6:2 alone, so
-       the same holds for all 63 other addresses below 0x800 with those bits at 3 (0x10C to 0x78C,
-       the unaligned 0x00D to 0x00F, 0x08D and so on). With no swap pending they end with
-       ``pslverr`` at once, as specified.
+       the same holds for every one of the 63 addresses below 0x800 other than 0x00C with those bits
+       at 3 (0x08C to 0x78C in steps of 0x80, the unaligned 0x00D to 0x00F, 0x08D and so on),
+       whenever ``pstrb`` bit 0 is set and ``pwdata`` bit 0 differs from ``ACTIVE``. The write
+       toggles ``ACTIVE`` at the flip, which gives it the value of ``pwdata`` bit 0. With ``pwdata``
+       bit 0 equal to ``ACTIVE``, or with no swap pending, these writes end with ``pslverr`` at once,
+       as specified.
      - serious
      - Release 1.2 (functional ECO): a write waits for a swap only when it ends without error, so
        these writes end at once with ``pslverr`` and change nothing. One term in the decode of the
        core registers, no register added. The interface now says that an access that ends with
-       ``pslverr`` never waits. Releases 1.0 and 1.1 leave it open.
+       ``pslverr`` never waits for a swap. Releases 1.0 and 1.1 leave it open.
      - decode sweep of the 1.2 bench (``register_decode``); unit testbench ``register_decode``
        (every address with a swap held pending: 189 failures on release 1.1, three for each of the
        63 addresses)
@@ -418,7 +421,8 @@ cut by either reset. It found the defect C22 and the three gaps in the interface
        saying which rule comes first. The RTL ends both at once with ``pslverr``.
      - minor
      - The interface now says that only an aligned read of a bin and a write of ``HALF`` that
-       changes ``ACTIVE`` wait, and that an access that ends with ``pslverr`` never waits.
+       changes ``ACTIVE`` wait for a swap, and that an access that ends with ``pslverr`` never waits
+       for one.
      - unit testbench ``register_decode`` (every address with a swap held pending)
 
 The audit found no other divergence. The shadow read path through the engine (bank chosen by bit 3 of
@@ -427,3 +431,146 @@ valid bit) was checked by reading only, since the unit testbench stands in for t
 The RTL also answers with ``pslverr`` a write that the core side carried out just before a core reset
 began, but the reset clears everything that the write changed, so the host cannot see it (found by
 reading, not simulated).
+
+A fresh reading of the changed register text for release 1.2 found the cases C26 to C35. None of
+them needs a change of the RTL. Each was settled against the RTL of release 1.2 by reading it, by
+the unit testbench ``register_decode``, and where that was not enough by one-off simulations of the
+same modules with added accesses (``build/h4``), which are not part of the project's tests. The
+transfer times below come from one of these, at 50 and 82.5 MHz, with 1,500 transfers outside a core
+reset and 200 during one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C26
+     - The interface said that an access that ends with ``pslverr`` never waits. A write of 0x08C in
+       the first pclk cycle after ``presetn`` waits until the bridge is idle and then ends with
+       ``pslverr``, and an access in the first cycle after a core reset waits as the resets table
+       says and then ends with ``pslverr``. An aligned read of
+       0x800 that waits for a swap when ``core_rst_n`` falls ends with ``pslverr`` after its wait.
+     - minor
+     - The rule now says that such an access never waits for a swap. The interface adds that a
+       waiting read of a bin or write of ``HALF`` that a core reset cuts ends with ``pslverr`` and is
+       not carried out, and that an error access after either reset waits for the bridge like any
+       other.
+     - unit testbench ``register_decode`` (a waiting write of ``HALF`` and a waiting shadow read cut
+       by a core reset). An error access just after either reset is not covered by a test, and none
+       of the case is covered at the top level.
+   * - C27
+     - "Ends at once" had no bound. A testbench that writes 0x08C while a swap is pending cannot tell
+       an answer at once from a short wait, since every register access takes several pclk cycles
+       through the handshake, and the core reset's answer was called "at once" too.
+     - minor
+     - The interface now gives the times at the specified clocks: 8 pclk cycles from the setup phase
+       to the end of an access that the core answers in the cycle it arrives, up to 9 when the setup
+       phase follows the previous transfer with no idle cycle, and 4 during a core reset. An access that
+       ends with ``pslverr`` takes the same time with a swap pending, so it ends with
+       ``HALF.PENDING`` still 1 while the swap stays pending longer.
+     - unit testbench ``register_decode`` checks only a bound of 30 pclk cycles and that a waiting
+       access still waits after 80. The cycle counts were seen in a one-off simulation and are not
+       checked by a test.
+   * - C28
+     - "A new ``ACTIVE``" did not say what it is compared with. With ``ACTIVE`` at 0 and
+       ``SHADOW`` at 1 the host writes 1, which starts a swap. A write of 0 with ``pstrb`` 0001 while
+       that swap is pending differs from ``HALF.ACTIVE`` (1) and waits, and after the flip it starts
+       a swap back, which clears half 0's valid bits before the host has read the interval just
+       closed. Compared with the host's own view, it would be a repeated write that does nothing.
+     - minor
+     - The RTL compares ``pwdata`` bit 0 with ``HALF.ACTIVE`` as it reads when the write is carried
+       out. The interface now says so, in the rule and in the row of a repeated write, and the row of
+       a change of half names the write back as a second change.
+     - unit testbench ``register_decode`` (in the sweep with a swap pending, the write of 0x00C asks
+       for the half that was active before the pending change, and must wait and then change
+       ``ACTIVE``; the repeated write and the write with ``pstrb`` bit 0 clear must end without a
+       wait)
+   * - C29
+     - The sentence on releases 1.0 and 1.1 left out that the fault needs a pending swap, that the
+       write ends without ``pslverr``, and the set of addresses. It said "change", the verification
+       notes "toggles" and row C22 "sets ``ACTIVE`` to 1", which seem to differ for a write of 0x08C
+       with ``pwdata`` 0 while ``ACTIVE`` is 0.
+     - minor
+     - In 1.1 the waiting write toggles ``ACTIVE`` when the swap ends, and it waits only when
+       ``pwdata`` bit 0 differs from ``ACTIVE``, so the toggle gives ``pwdata`` bit 0 and the three
+       words agree. A write with ``pwdata`` 0 while ``ACTIVE`` is 0 ends with ``pslverr`` at once in
+       every release. The interface sentence, row C22 and the verification notes now give the pending
+       swap, the 63 addresses, the conditions on ``pstrb`` and ``pwdata`` and the missing
+       ``pslverr``.
+     - unit testbench ``register_decode`` on release 1.1 (189 failures, three for each of the 63
+       addresses) and on 1.2 (passes). The write with ``pwdata`` bit 0 equal to ``ACTIVE`` at these
+       addresses was settled by reading the RTL only.
+   * - C30
+     - The example "an ADC in reset" reads wider than the rule. After power-up the core reset ends
+       with ADC A still in reset, and no restart is in progress (``STATE`` bit 3 alone), so a write of
+       ``N_LO`` is taken. A testbench led by the example would expect ``pslverr`` whenever an ADC is in
+       reset.
+     - minor
+     - The example is now a restart that waits for an ADC domain to leave reset, and the interface
+       says that an ADC domain in reset with no restart in progress, as at power-up, does not lock n.
+     - unit testbench ``register_decode`` (the idle sweep draws ``STATE`` bits 3 and 4 before every
+       access and expects writes of ``N`` to be taken). That an ADC reset before both domains have
+       been out of reset together makes no restart was read in the restart logic, not simulated.
+   * - C31
+     - The specification's case of a stop, an ADC reset and a start has the host load n between the
+       ADC reset and the start. While the reset's restart is in progress (``STATE`` bit 2) the load
+       now ends with ``pslverr``, and when the start joins that restart the record holds the old n,
+       although the case reads as if the loaded n is recorded.
+     - minor
+     - The specification now has the host load n once ``STATE`` bit 2 is clear again, says that a
+       load during the restart ends with ``pslverr``, and that a joined restart records the n in
+       force when it began.
+     - unit testbench ``register_decode`` (writes of ``N`` in the sweep with a restart in progress).
+       The whole sequence is not covered at the top level.
+   * - C32
+     - The outcome of a write of ``N_LO`` that reaches the core in the cycle in which an ADC reset
+       begins a restart, with the engine stopped and idle, was not given. ``RESTART_N`` at step 3
+       holds the old n or the written one depending on which cycle's ``STATE`` applies.
+     - minor
+     - ``STATE`` of the cycle in which the write is carried out decides. Bit 2 is a register set in
+       the cycle after the restart begins, so the write is taken and the restart records it, and a
+       write one cycle later ends with ``pslverr``. The interface now states this, with the check
+       that a testbench can make without placing the cycle: ``pslverr`` exactly when n is unchanged,
+       and ``RESTART_N`` equal to n as read after the write.
+     - not covered by a test (the unit testbench drives ``STATE`` bit 2 as a level). Seen in a
+       one-off simulation of the core registers with the restart logic and the counters, with the
+       write two cycles before to two cycles after the first cycle of the reset.
+   * - C33
+     - A write of ``OUTPUT_DROPS`` in the core cycle of a drop, while ``phs_ready`` is low for more
+       than 7 sample times, loses that drop, even with ``pstrb`` 0000, which the byte rule makes look
+       like no write. The rows of a full output FIFO and a full sample queue said "dropped, counted
+       and flagged", and a correlator that adds the words that ``OUTPUT_DROPS`` counts comes out one
+       word short and matches ``GAP_WORD`` one word off.
+     - minor
+     - The exception now stands in both rows and in the phase stream text, with ``pstrb`` 0000
+       named. The interface says that the drop still sets its ``STATUS`` bit, and that a host whose
+       correlator relies on ``OUTPUT_DROPS`` must not write it while the output FIFO can be full.
+     - unit testbench ``register_decode`` (writes of both counters in the cycle of a drop, with every
+       strobe and with ``pstrb`` 0101, and the ``STATUS`` bits set by the same drops). The write with
+       ``pstrb`` 0000 was settled by reading only, and the correlator's count is not covered at the
+       top level.
+   * - C34
+     - "Changes nothing" was not said of every access that ends with ``pslverr``. With the engine
+       running, the host reads ``N_LO``, n then passes 2^32, and the host reads the unaligned 0x029.
+       Whether that read latches ``N_HI`` again was not said, nor for 0x041 and ``COUNT_HI``.
+     - minor
+     - The latches take a new value only on a read of ``N_LO`` or ``COUNT_LO`` that ends without
+       error, so the read of 0x029 leaves ``N_HI`` as it was. The interface now says that every
+       access that ends with ``pslverr`` reads 0 and changes nothing, the two latches included.
+     - unit testbench ``register_decode`` (the sweeps draw n and the count anew before every access
+       and check ``N_HI`` and ``COUNT_HI`` against the last aligned read of the low word). A copy of
+       the core registers that latched on an error read failed it with 10 failures.
+   * - C35
+     - ``N_HI`` reads the value latched by the last read of ``N_LO``, but the interface did not say
+       what it reads after a write. After a write of 5 to ``N_HI`` with no read of ``N_LO`` since,
+       ``N_HI`` reads the old latched value.
+     - minor
+     - A write of ``N_LO`` or ``N_HI`` does not change the latch, so the written bits read back only
+       after the next read of ``N_LO``. The interface now says so. The RTL is as intended and not
+       changed.
+     - not covered by a test (the sweeps always read ``N_LO`` before ``N_HI``). Seen in a one-off
+       simulation.

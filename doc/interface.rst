@@ -130,6 +130,7 @@ The east port is a valid/ready stream on ``core_clk``. A word is transferred in 
 and ``phs_data`` hold. Words leave at 5 MS/s on average. The cross-correlator may hold ``phs_ready``
 low for up to 7 sample times (1.4 us) without loss. Longer, the output FIFO of 8 words fills and new
 words are dropped and counted (``OUTPUT_DROPS``); the words already queued are kept and sent in order.
+A drop in the cycle of a host write of ``OUTPUT_DROPS`` is not counted (see Registers).
 Only a core reset clears the output FIFO, and ``phs_valid`` is 0 while ``core_rst_n`` is low.
 
 Registers
@@ -140,11 +141,13 @@ from 0x800 to 0xFFF. An access to an address that holds no register, a write to 
 or to the bins, and a write of ``N`` while the engine is not stopped and idle end with ``pslverr``
 and change nothing.
 An address that is not a multiple of 4 also ends with ``pslverr``. Every access that ends with
-``pslverr`` reads 0. Writes apply ``pstrb`` byte by byte. Bits outside the named fields of a
-register read 0 and ignore writes. Register values are those after a core reset unless said
-otherwise. A write of a drop counter in the same cycle as a drop takes the written value, and
-a byte whose strobe is low keeps its value from before the drop, so that drop is not counted. A
-sticky status bit that is cleared in the same cycle as its event stays set.
+``pslverr`` reads 0 and changes nothing, not even the high words that reads of ``N_LO`` and
+``COUNT_LO`` latch (a read of 0x029 leaves ``N_HI`` as it was). Writes apply ``pstrb`` byte by byte.
+Bits outside the named fields of a register read 0 and ignore writes. Register values are those
+after a core reset unless said otherwise. A write of a drop counter in the same cycle as a drop
+takes the bytes whose strobe is high, and every other byte keeps its value from before the drop, so
+that drop is not counted. This holds for a write with ``pstrb`` 0000 as well. The drop still sets
+its ``STATUS`` bit. A sticky status bit that is cleared in the same cycle as its event stays set.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +310,14 @@ sticky status bit that is cleared in the same cycle as its event stays set.
      - bits 63:32 of shadow bin b
 
 A write of ``N_LO`` or ``N_HI`` while the engine is stopped and idle sets those bits of n. The
-engine counts as stopped and idle when ``CONTROL.RUN`` is 0 and ``STATE`` bits 0 to 2 are all 0, so a
-write of ``N`` just after ``RUN`` is set, before ``STATE`` shows the engine running, or during a
-restart with the engine stopped (an ADC in reset, for example) ends with ``pslverr``.
+engine counts as stopped and idle when ``CONTROL.RUN`` is 0 and ``STATE`` bits 0 to 2 are all 0 in
+the core cycle in which the write is carried out. A write of ``N`` just after ``RUN`` is set, before
+``STATE`` shows the engine running, or during a restart with the engine stopped (a restart that
+waits for an ADC domain to leave reset, for example) therefore ends with ``pslverr``. An ADC domain
+in reset with no restart in progress does not lock n. This is the case at power-up, when the ADC
+resets end after the core reset (``STATE`` bit 3 or 4 set and bit 2 clear). A write of ``N_LO`` or
+``N_HI`` does not change the latch of ``N_HI``, so the bits written to ``N_HI`` read back only after
+the next read of ``N_LO``.
 ``SWAP_*`` and ``RESTART_*`` change only at their events, which the host sees in ``HALF`` and
 ``STATE``. ``COUNT`` and ``N`` run while the engine takes samples, so their two words are read low
 word first. A restart can complete between the two reads of ``RESTART_N`` or ``RESTART_COUNT``, so
@@ -347,22 +355,37 @@ restart (``STATUS`` bit 6) waits until ``RESTART_GAP.OPEN`` is 0, then reads ``R
 the difference of ``GAP_MISSED`` from the value read at the gap before. A change of ``GAPS`` by more
 than one shows a gap that closed unread. The correlator numbers the words it receives from the core
 reset, adds the words that ``OUTPUT_DROPS`` counts where they were dropped, and so finds word
-``GAP_WORD`` in its own count.
+``GAP_WORD`` in its own count. A drop in the cycle of a write of ``OUTPUT_DROPS`` is not counted, so
+a host whose correlator relies on the count must not write ``OUTPUT_DROPS`` while the output FIFO
+can be full.
 
 APB transfers
 -------------
 
 The slave completes every transfer with one cycle of ``pready``. A register access crosses to the
-core through a request and acknowledge handshake, so it takes several pclk cycles. The bridge holds
-one request at a time. ``pslverr`` is given with ``pready`` for the errors listed above and for every
-access while the core is in reset.
+core through a request and acknowledge handshake, and the bridge holds one request at a time. At
+the specified clocks an access that the core answers in the cycle it arrives takes 8 pclk cycles
+from its setup phase to its end, or up to 9 when its setup phase follows the previous transfer's end
+with no idle cycle. During a core reset an access takes 4 pclk cycles. ``pslverr`` is given with
+``pready`` for the errors listed above and for every access while the core is in reset.
 
-Shadow reads and a write of ``HALF`` that changes ``ACTIVE`` wait with ``pready`` low while a swap
-is pending. Only an aligned read of a bin and a write of 0x00C with ``pstrb`` bit 0 set and a new
-``ACTIVE`` wait. An access that ends with ``pslverr`` never waits, so a read of 0x801, or a write of
-0x08C or of the unaligned 0x00D, ends at once with ``pslverr`` and changes nothing, whether a swap is
-pending or not. Releases 1.0 and 1.1 still let such a write wait and change ``ACTIVE`` (design
-review C22).
+Two kinds of access wait for a swap: an aligned read of a bin, and a write of 0x00C with ``pstrb``
+bit 0 set and ``pwdata`` bit 0 different from ``HALF.ACTIVE`` as it reads at that time. While a swap
+is pending (``HALF.PENDING`` at 1) they wait with ``pready`` low until the flip. An access that ends
+with ``pslverr`` never waits for a swap. A read of 0x801, a write of 0x800, and a write of 0x08C or
+of the unaligned 0x00D take the time of any other register access and change nothing, whether a swap
+is pending or not, so while a swap stays pending longer than that they end with ``HALF.PENDING``
+still 1. A waiting read of a bin or write of ``HALF`` that a core reset cuts ends with ``pslverr``
+and is not carried out. An access that ends with ``pslverr`` just after ``presetn`` or a core reset
+waits for the bridge like any other access (see Resets).
+
+In releases 1.0 and 1.1, a write made while a swap is pending to any of the 63 addresses below
+0x800 other than 0x00C whose bits 6:2 are 3, with ``pstrb`` bit 0 set and ``pwdata`` bit 0
+different from ``ACTIVE``, waits for the flip like a write of ``HALF``, ends without ``pslverr`` and
+toggles ``ACTIVE``, which then equals ``pwdata`` bit 0 (design review C22). With ``pwdata`` bit 0
+equal to ``ACTIVE``, with ``pstrb`` bit 0 clear, or with no swap pending, such a write ends with
+``pslverr`` in every release.
+
 A read of a shadow bin takes a free read cycle of its bank (at most 16 cycles of waiting,
 then one stall of the bank).
 
@@ -422,9 +445,11 @@ Where requests meet
        swap is pending, when the read waits.
    * - A change of half while updates are queued or in flight
      - Queued and in-flight updates go to the old half. The view flips after the last of them is
-       written. A second change waits.
-   * - A repeated write of the current half
-     - Nothing happens.
+       written. A second change waits, and a write of the half that was active before the first
+       change is such a second change: after the flip it starts a swap back.
+   * - A write of ``HALF`` with ``pstrb`` bit 0 clear, or with ``pwdata`` bit 0 equal to
+       ``HALF.ACTIVE`` as it reads at that time
+     - Nothing happens, and the write does not wait, also while a swap is pending.
    * - Two updates of one bin in consecutive cycles
      - Each takes the earlier one's sum, in the order of the samples, then of the octaves.
    * - A read and a write of one SRAM address in one cycle
@@ -434,9 +459,11 @@ Where requests meet
    * - A host access during or just after ``presetn``
      - Waits with ``pready`` low until the bridge is idle.
    * - A full sample queue
-     - The new sample is dropped, counted and flagged. n does not advance.
+     - The new sample is dropped, counted and flagged. n does not advance. A write of
+       ``QUEUE_DROPS`` in the cycle of the drop replaces the count, and the drop is not counted.
    * - A full output FIFO
-     - The new word is dropped, counted and flagged; the engine still takes it.
+     - The new word is dropped, counted and flagged; the engine still takes it. A write of
+       ``OUTPUT_DROPS`` in the cycle of the drop replaces the count, and the drop is not counted.
    * - A full ADC FIFO
      - The new sample is dropped, counted and flagged; the host must restart the data path.
    * - A data path restart that begins before the first word after an earlier one (from release
@@ -475,3 +502,9 @@ Where requests meet
    * - A write of ``N`` while the engine is not stopped and idle (``CONTROL.RUN`` or one of
        ``STATE`` bits 0 to 2 set)
      - Ends with ``pslverr``; n is unchanged.
+   * - A write of ``N`` in the core cycle in which an ADC reset begins a restart, with the engine
+       stopped and idle
+     - The write is taken, since ``STATE`` bit 2 is set only from the next cycle, and the restart
+       records the written n at its step 3. A write one cycle later ends with ``pslverr``. Either
+       way the write ends with ``pslverr`` exactly when n is unchanged, and ``RESTART_N`` after the
+       restart equals n as it reads after the write.

@@ -385,11 +385,14 @@ Two cases show the rule at work (design review C9):
   no sample since and replaces it. Either way the first interval's record begins with one restart,
   at count 0 and the start's n.
 * Stop, ADC reset, start. In the middle of an interval the host stops the engine, an ADC reset
-  follows, and the host loads n and starts the engine again. The ADC reset's restart completes with
-  the engine stopped. Samples were taken since the last restart, so it counts. The start finds no
-  sample since, so it replaces that restart with its own n, and the record has gained one restart
-  where it would otherwise have gained two. A start that comes while the ADC domain is still in
-  reset joins that restart, with the same result.
+  follows, and the host loads n once ``STATE`` bit 2 is clear again and starts the engine. The ADC
+  reset's restart completes with the engine stopped. Samples were taken since the last restart, so
+  it counts. The start finds no sample since, so it replaces that restart with its own n, and the
+  record has gained one restart where it would otherwise have gained two. A load of n while the ADC
+  reset's restart is in progress ends with ``pslverr`` and leaves n as it was (:doc:`interface`,
+  Registers). A start that comes while the ADC domain is still in reset joins that restart, and the
+  record again gains one restart. That restart records the n in force when it began, so a host that
+  wants a new n for this case loads it before the ADC reset.
 
 Slot grid and restart gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -601,11 +601,15 @@ Not covered
   ends, which duplicates a sample in some clock phases: 4 of 12 seeds of ``apb_errors,capture``
   failed with it on either RTL. The runs that the sign-off makes pass by their timing. The fix is in
   the bench of release 1.1 only, because ``tb/`` of release 1.0 is frozen.
-- A write to any address whose bits 6:2 equal 3 (0x08C, 0x10C or the unaligned 0x00D, for example)
-  while a swap is pending waits like a write of ``HALF``, ends without ``pslverr`` and toggles
-  ``HALF.ACTIVE``. The defect is in the core registers' decode of releases 1.0 and 1.1 and was
-  found in a simulation of ``rtl/core_regs.sv`` alone. The top-level bench does not catch it, and it is
-  not fixed, since the RTL of 1.0 is frozen and release 1.1 changes only what review case C7 needs.
+- In releases 1.0 and 1.1, a write made while a swap is pending to any of the 63 addresses below
+  0x800 other than 0x00C whose bits 6:2 equal 3 (0x08C, 0x10C or the unaligned 0x00D, for example),
+  with ``pstrb`` bit 0 set and ``pwdata`` bit 0 different from ``HALF.ACTIVE``, waits like a write of
+  ``HALF``, ends without ``pslverr`` and toggles ``HALF.ACTIVE``, which then equals ``pwdata`` bit 0
+  (design review C22). The defect is in the core registers' decode. The top-level bench of 1.0 and
+  1.1 does not catch it. The unit testbench of the register decode (``eco/register_decode_tb.sv``)
+  fails on the RTL of 1.1 with 189 failures, three for each address, and passes on release 1.2,
+  which fixes the decode. The RTL of 1.0 is frozen, and release 1.1 changes only what review case C7
+  needs.
 
 Own checks
 ----------
