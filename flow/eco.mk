@@ -38,6 +38,10 @@ ECO_BASE_REPORTS := $(ECO_BASE_SYNTH_$(ECO))/pcmp
 ECO_START := $(ECO_START_DIR_$(ECO))/$(ECO_START_STAGE_$(ECO))
 ECO_START_SPEF := $(ECO_START_SPEF_$(ECO))
 
+# Settings of the import and route stages, for a release that has its own
+ECO_SETTINGS_2 := flow/eco_settings_1.2.tcl
+ECO_SETTINGS ?= $(ECO_SETTINGS_$(ECO))
+
 # Hold and setup repair cells of every stage that the start went through
 ECO_START_REPAIRS_1 := $(BUILD)/flow/6_clock.repair_cells.tsv $(BUILD)/flow/7_route.repair_cells.tsv
 ECO_START_REPAIRS_2 := $(ECO_START_REPAIRS_1) $(BUILD)/eco1/flow/2_route.repair_cells.tsv

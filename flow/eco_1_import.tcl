@@ -4,6 +4,11 @@
 source flow/read_views.tcl
 source flow/6_settings.tcl
 set eco_dir $::env(ECO_IMPORT_DIR)
+
+# the release's own settings, where it has any
+set SWEEP_DEAD 1
+if {$::env(ECO_SETTINGS) ne ""} { source $::env(ECO_SETTINGS) }
+
 read_db $::env(ECO_IMPORT_START)
 source $::env(ECO_IMPORT_EDIT)
 set block [ord::get_db_block]
@@ -298,8 +303,12 @@ proc sweep {names} {
         }
     }
 }
-sweep $sweep_from
-puts "eco import: [llength $removed] dead cells removed"
+if {$SWEEP_DEAD} {
+    sweep $sweep_from
+    puts "eco import: [llength $removed] dead cells removed"
+} else {
+    puts "eco import: dead cells kept in place"
+}
 
 # first places
 # Each new cell starts at the middle of the pins that it connects, taken again and again as its neighbours move.

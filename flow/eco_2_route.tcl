@@ -15,6 +15,10 @@ proc repair_eco_hold {margin} {
 }
 if {$::env(ECO_ROUTE_HOOKS) ne ""} { source $::env(ECO_ROUTE_HOOKS) }
 
+# the release's own settings, where it has any
+set ISOLATE_SLACK ""
+if {$::env(ECO_SETTINGS) ne ""} { source $::env(ECO_SETTINGS) }
+
 proc step_done {name} {
     set now [clock milliseconds]
     lappend ::step_times $name [expr {($now - $::step_start) / 1000.0}]
@@ -342,6 +346,90 @@ proc limit_total {misses kind} {
 set changed_nets [dict create]
 set incremental_overflow 0
 
+# New loads on a start net leave it where the net's old loads have less than ISOLATE_SLACK of setup slack, the new
+# loads have ISOLATE_ROOM more than those and lie over ISOLATE_DISTANCE from the driver. They move to the output of
+# an old buffer on the net (ISOLATE_COPIES) whose own loads have ISOLATE_SLACK, or else go behind one new buffer at
+# the driver, so that the old loads see no new wire. The new cones' own paths take the buffer's delay.
+set isolated_nets {}
+
+proc spare_copy {net_loads threshold} {
+    set best ""
+    set best_slack $threshold
+    foreach iterm $net_loads {
+        set inst [$iterm getInst]
+        if {![string match $::ISOLATE_COPIES [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        set loads [lmap term [[$output getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        set slack [worst_pin_slack $loads]
+        if {$slack >= $best_slack} {
+            set best [$output getNet]
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+
+proc worst_pin_slack {iterms} {
+    set worst 1e9
+    foreach iterm $iterms {
+        set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc isolate_new_loads {threshold} {
+    set block [ord::get_db_block]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set_scene [lindex [scene_names] 0]
+    foreach net [signal_nets] {
+        set driver ""
+        set old_loads {}
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set start [dict exists $::start_cells [string map {\\ ""} [$inst getName]]]
+            if {[$iterm isOutputSignal]} {
+                if {$start} { set driver $iterm }
+            } elseif {$start} {
+                lappend old_loads $iterm
+            } else {
+                lappend new_loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $old_loads] || ![llength $new_loads]} continue
+        set old_slack [worst_pin_slack $old_loads]
+        set new_slack [worst_pin_slack $new_loads]
+        if {$old_slack >= $threshold || $new_slack < $old_slack + $::ISOLATE_ROOM} continue
+        lassign [[$driver getInst] getLocation] x y
+        set far 0
+        foreach iterm $new_loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / $microns}]
+            if {$distance > $far} { set far $distance }
+        }
+        if {$far <= $::ISOLATE_DISTANCE} continue
+        set copy [spare_copy $old_loads $threshold]
+        if {$copy ne ""} {
+            foreach iterm $new_loads {
+                $iterm disconnect
+                $iterm connect $copy
+            }
+            lappend ::isolated_nets [list [$net getName] [format "old %.3f new %.3f far %.0f um" $old_slack $new_slack $far] \
+                [llength $new_loads] "to [$copy getName]"]
+            continue
+        }
+        set loads [lmap iterm $new_loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        set made [insert_buffer -buffer_cell $::ISOLATE_BUFFER -load_pins $loads \
+            -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name isolate -net_name isolate]
+        lappend ::isolated_nets [list [$net getName] [format "old %.3f new %.3f far %.0f um" $old_slack $new_slack $far] \
+            [llength $new_loads] [get_full_name $made]]
+    }
+    puts "repair: new loads of [llength $::isolated_nets] nets put behind a buffer"
+    foreach entry $::isolated_nets { puts "  isolated [join $entry { }]" }
+}
+
 proc repair_round {name slew_margin cap_margin} {
     set block [ord::get_db_block]
     hold_start_cells
@@ -351,6 +439,7 @@ proc repair_round {name slew_margin cap_margin} {
     foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
 
     global_route -start_incremental
+    if {$::ISOLATE_SLACK ne "" && $name eq "global"} { isolate_new_loads $::ISOLATE_SLACK }
     free_case_ports
     hold_released_nets
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -32,11 +32,11 @@ $(ECO_IMPORT_DIR)/1_import.edit.tcl: $(ECO_IMPORT_NETLIST) $(wildcard $(ECO_IMPO
 $(ECO_IMPORT_REGISTERS): $(ECO_IMPORT_NETLIST)
 	@test -f $@ || { echo "$@ was not written with the patched netlist"; exit 1; }
 
-$(ECO_IMPORT_DIR)/1_import.key: $(ECO_START).key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl FORCE
+$(ECO_IMPORT_DIR)/1_import.key: $(ECO_START).key $(ECO_IMPORT_DIR)/1_import.edit.tcl flow/eco_1_import.tcl $(ECO_SETTINGS) FORCE
 	@$(content_key)
 
 $(ECO_IMPORT_DIR)/1_import.odb: $(ECO_IMPORT_DIR)/1_import.key $(ECO_IMPORT_START)
-	$(layout_env) ECO_IMPORT_DIR=$(ECO_IMPORT_DIR) ECO_IMPORT_START=$(ECO_IMPORT_START) \
+	$(layout_env) ECO_IMPORT_DIR=$(ECO_IMPORT_DIR) ECO_IMPORT_START=$(ECO_IMPORT_START) ECO_SETTINGS=$(ECO_SETTINGS) \
 		ECO_IMPORT_EDIT=$(ECO_IMPORT_DIR)/1_import.edit.tcl $(call pnr_stage,flow/eco_1_import.tcl,$(ECO_IMPORT_DIR)/1_import.log)
 
 $(ECO_IMPORT_DIR)/1_import.def $(ECO_IMPORT_DIR)/1_import.v $(ECO_IMPORT_DIR)/scan_chains.txt \
@@ -65,13 +65,13 @@ ECO_ROUTE_THREADS := 8
 
 eco_route_env = $(backend_env) FLOW_DIR=$(ECO_ROUTE_DIR) START_PLAN=$(ECO_ROUTE_PLAN) \
 	START_DEF=$(ECO_ROUTE_START_DEF) START_SLACK=$(ECO_ROUTE_START_SLACK) START_SPEF_DIR=$(ECO_ROUTE_SPEF_DIR) \
-	ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) PYTHON=$(PYTHON)
+	ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) ECO_SETTINGS=$(ECO_SETTINGS) PYTHON=$(PYTHON)
 
 .PHONY: eco-route eco-gds
 
 $(ECO_ROUTE_DIR)/2_route.key: $(ECO_ROUTE_DIR)/1_import.odb $(ECO_ROUTE_DIR)/1_import.touched_nets.txt \
 		$(ECO_ROUTE_START_DEF) $(ECO_ROUTE_PLAN) $(ECO_ROUTE_START_SLACK) \
-		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
+		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $(ECO_SETTINGS) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
 		$$(SDC_HELPER) $$(backend_common) flow/checks.tcl flow/eco_2_route.tcl scripts/eco_spef.py FORCE
 	@$(content_key)
 
