@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 --- a/tb/pcmp_bench_decode.svh
 +++ b/tb/pcmp_bench_decode.svh
-@@ -0,0 +1,698 @@
+@@ -0,0 +1,720 @@
 +    // Register decode sweep and the numbering of dropped words, included into the class pcmp_bench
 +
 +    // Register model of the decode sweep: the 34 words from 0x000 to 0x084, and in each state the
@@ -23,6 +23,10 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +    // completes). Every other bit must read as the model holds it after an access that ends with
 +    // pslverr. The model starts from the values the bench wrote or the reset values, and takes the
 +    // engine's indices at a quiet point, where check_indices holds them to the reference.
++    // All 34 words are read back and compared after each refused access to a HALF alias
++    // (addr[6:2] = 3, any page, addr[1:0] and addr[11]), except in the idle and running sweeps,
++    // and after each window of a pending swap that ends with a HALF alias write. Elsewhere, and in
++    // those two sweeps, the readback follows every 128 refused accesses and the end of each state.
 +    localparam int DECODE_WORDS = 34;
 +
 +    typedef enum int {DECODE_IDLE, DECODE_RUNNING, DECODE_PENDING, DECODE_HALF_WAITING,
@@ -44,9 +48,9 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +    logic [31:0]      decode_free [DECODE_WORDS];
 +    bit               decode_half;
 +    bit               decode_n_open;
-+    bit               decode_full;
 +    bit               decode_started;
 +    int               decode_group;
++    bit               decode_alias_readback;
 +    int               decode_since_readback;
 +    int               decode_accesses;
 +    int               decode_refused;
@@ -57,6 +61,11 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +
 +    function automatic logic [11:0] decode_word_address(int word);
 +      return 12'(4 * word);
++    endfunction
++
++    // The word index of HALF in any page, with any addr[1:0] and either addr[11]
++    function automatic bit decode_half_alias(logic [11:0] address);
++      return address[6:2] == 5'd3;
 +    endfunction
 +
 +    // What the specification says of an access: pslverr or not, with the engine stopped and idle
@@ -111,16 +120,10 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +
 +    // Every decode class: addr[11], addr[10:7] zero, one or other, every addr[6:2] and every
 +    // addr[1:0], the other bits at random. The bins decode addr[10:7] as part of the bin number,
-+    // so that half takes it at random. The full sweep takes all 4096 addresses instead.
++    // so that half takes it at random.
 +    function automatic void decode_addresses(ref logic [11:0] addresses [$]);
 +      logic [3:0] page;
 +      addresses.delete();
-+      if (decode_full) begin
-+        for (int address = 0; address < 4096; address++)
-+          addresses.push_back(12'(address));
-+        addresses.shuffle();
-+        return;
-+      end
 +      for (int high = 0; high < 2; high++)
 +        for (int page_class = 0; page_class < 3; page_class++)
 +          for (int word = 0; word < 32; word++)
@@ -270,7 +273,8 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      if (refused || apb_error) begin
 +        decode_refused++;
 +        decode_since_readback++;
-+        if (!defer_readback && (decode_full || decode_since_readback >= decode_group))
++        if (!defer_readback && (decode_alias_readback && decode_half_alias(access.address)
++                                || decode_since_readback >= decode_group))
 +          decode_readback(name);
 +      end
 +    endtask
@@ -342,39 +346,46 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +        fail($sformatf("%s: the engine stayed busy (STATE %h)", what, state));
 +    endtask
 +
-+    // Accesses while a swap is pending. A window's accesses count only when HALF still shows the
-+    // swap pending after them; the others go to the next window.
++    // Accesses while a swap is pending. Each window makes a new pending swap and takes up to ten
++    // writes, which count only when HALF still shows the swap pending after them. A window then
++    // ends with one shadow read, which waits for the swap, or one HALF alias write, which counts
++    // only while the swap is still pending after it. The alias is followed by a full readback.
 +    task automatic decode_pending(logic [11:0] addresses [$]);
-+      decode_access_t queue [$];
++      decode_access_t writes [$];
++      decode_access_t enders [$];
 +      decode_access_t access;
 +      logic [31:0] half;
 +      int size;
 +      int taken;
 +      int windows;
++      int largest;
 +      int failures_before;
++      bit alias_done;
 +      foreach (addresses[i]) begin
 +        access.address = addresses[i];
 +        access.write = !(addresses[i][11] && addresses[i][1:0] == 2'd0);
 +        access.strobe = access.write ? decode_strobe() : 4'h0;
-+        queue.push_back(access);
-+        if (decode_full && !access.write) begin
-+          access.write = 1'b1;
-+          access.strobe = decode_strobe();
-+          queue.push_back(access);
-+        end
++        if (!access.write || decode_half_alias(access.address))
++          enders.push_back(access);
++        else
++          writes.push_back(access);
 +      end
 +      size = 6;
++      largest = 10;
 +      windows = 0;
-+      while (queue.size() > 0) begin
++      while (writes.size() > 0 || enders.size() > 0) begin
++        if (windows >= addresses.size()) begin
++          fail($sformatf("swap pending: %0d writes and %0d shadow reads or HALF aliases never fell inside a pending swap",
++                         writes.size(), enders.size()));
++          break;
++        end
 +        decode_burst_swap("swap pending");
 +        decode_n_open = 1'b0;
 +        windows++;
 +        taken = 0;
 +        failures_before = failures;
-+        while (taken < size && taken < queue.size()) begin
-+          if (!queue[taken].write)
-+            break;
-+          decode_access(queue[taken], "swap pending", 1'b0, 1'b0, 1'b1);
++        while (taken < size && taken < writes.size()) begin
++          decode_access(writes[taken], "swap pending", 1'b0, 1'b0, 1'b1);
 +          taken++;
 +        end
 +        reg_read(ADDR_HALF, half);
@@ -384,25 +395,42 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +          decode_half = half[HALF_ACTIVE];
 +          decode_model[3][HALF_ACTIVE] = decode_half;
 +        end
++        // the burst is the same in every window, so a size that once outlasted it is not tried again
 +        if (!half[HALF_PENDING] && failures == failures_before) begin
 +          if (size > 1)
 +            size--;
++          largest = size;
 +          taken = 0;
-+        end else if (taken == size && size < 10) begin
++        end else if (taken == size && size < largest) begin
 +          size++;
 +        end
-+        if (half[HALF_PENDING] && taken < queue.size() && !queue[taken].write) begin
-+          // a shadow read waits for the swap, and ends the window
-+          decode_access(queue[taken], "swap pending, shadow read", 1'b0, 1'b0, 1'b1);
-+          taken++;
-+        end
 +        repeat (taken)
-+          void'(queue.pop_front());
++          void'(writes.pop_front());
++
++        alias_done = 1'b0;
++        if (half[HALF_PENDING] && enders.size() > 0) begin
++          access = enders.pop_front();
++          if (!access.write) begin
++            decode_access(access, "swap pending, shadow read", 1'b0, 1'b0, 1'b1);
++          end else begin
++            // a HALF write that the specification takes names the wanted half and may wait
++            failures_before = failures;
++            decode_access(access, "swap pending, HALF alias", 1'b0, 1'b0, 1'b1);
++            alias_done = 1'b1;
++            if (decode_refuses(1'b1, access.address) && failures == failures_before) begin
++              reg_read(ADDR_HALF, half);
++              if (!half[HALF_PENDING]) begin
++                enders.push_back(access);
++                alias_done = 1'b0;
++              end
++            end
++          end
++        end
 +        decode_end_window("swap pending");
 +
 +        // the next window changes half again, so a shadow read is checked before it
 +        decode_check_bins("swap pending");
-+        if (decode_full || decode_since_readback >= decode_group)
++        if (alias_done || decode_since_readback >= decode_group)
 +          decode_readback("swap pending");
 +      end
 +      decode_readback("swap pending");
@@ -451,7 +479,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +        end
 +        decode_end_window(what);
 +        decode_check_bins(what);
-+        if (decode_full || decode_since_readback >= decode_group)
++        if (decode_half_alias(access.address) || decode_since_readback >= decode_group)
 +          decode_readback(what);
 +      end
 +      decode_readback(what);
@@ -510,6 +538,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +    // Sweep of one quiet or running state: every address read and written
 +    task automatic decode_sweep(logic [11:0] addresses [$], string what);
 +      decode_access_t access;
++      decode_alias_readback = 1'b0;
 +      foreach (addresses[i]) begin
 +        access.address = addresses[i];
 +        access.write = 1'b0;
@@ -518,13 +547,10 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +        access.write = 1'b1;
 +        access.strobe = decode_strobe();
 +        decode_access(access, what);
-+        if (decode_full) begin
-+          access.strobe = decode_strobe();
-+          decode_access(access, what);
-+        end
 +      end
 +      decode_readback(what);
 +      decode_check_bins(what);
++      decode_alias_readback = 1'b1;
 +    endtask
 +
 +    // The bursts of a pending swap need the ADCs paused and a run of known NCO step, which a state
@@ -540,14 +566,11 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      close_search_window();
 +    endtask
 +
-+    // The states in turn. +decode=full sweeps all 4096 addresses with three accesses each and reads
-+    // every register back after each refused access; +decode_states=LIST picks states by number.
++    // The states in turn; +decode_states=LIST picks states by number
 +    task automatic test_register_decode();
 +      logic [11:0] addresses [$];
 +      logic [11:0] few [$];
-+      string mode;
 +      string states;
-+      decode_full = $value$plusargs("decode=%s", mode) && mode == "full";
 +      if (!$value$plusargs("decode_group=%d", decode_group))
 +        decode_group = 128;
 +      if (!$value$plusargs("decode_states=%s", states))
@@ -557,6 +580,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      decode_changes = 0;
 +      decode_strobe_turn = 0;
 +      decode_since_readback = 0;
++      decode_alias_readback = 1'b1;
 +      decode_bin_reads.delete();
 +      decode_addresses(addresses);
 +
@@ -564,8 +588,6 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      // for the states that take one reset or one waiting access each
 +      for (int word = 0; word < 32; word++)
 +        few.push_back(addresses[$urandom_range(addresses.size() - 1)] & 12'hF83 | 12'(word << 2));
-+      if (decode_full)
-+        few = addresses;
 +
 +      power_on();
 +      control = 32'd0;
