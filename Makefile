@@ -13,13 +13,13 @@ PYTHON ?= python3
 -include tools/xcheck.mk
 -include tests/units/units.mk
 
-.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco eco-signoff-own \
-	views views-check views-1.0 views-check-1.0
+.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco ci-eco-release \
+	eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild of release 1.0 and of its ECO (release 1.1) to GDS, the views, own checks and both sign-off runs"
-	@echo "make views     hand-off views of release 1.1 (make views-check checks them; views-1.0 for release 1.0)"
+	@echo "make signoff   full rebuild of release 1.0 and of its ECOs (releases 1.1 and 1.2) to GDS, own checks and the sign-off runs"
+	@echo "make views     hand-off views of release 1.2 (make views-check checks them; views-1.0 and views-1.1 for the others)"
 	@echo "make model     protocol models (outside CI)"
 
 # CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
@@ -28,11 +28,15 @@ help:
 ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv \
 	layout-signoff-early ci-eco
 
-# Release 1.1 in CI: the patched copy's bench by sign-off on the ECO's configuration, and the slot grid's unit
-# testbench with its bad case
-ci-eco: eco-source
-	signoff run $(SIGNOFF_ECO) --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
-	$(MAKE) --no-print-directory eco-unit eco-unit-bad
+# Releases 1.1 and 1.2 in CI: each patched copy's bench by sign-off on the ECO's configuration, and the unit
+# testbenches with their bad cases
+ci-eco:
+	$(MAKE) --no-print-directory ECO=1 ci-eco-release
+	$(MAKE) --no-print-directory ECO=2 ci-eco-release
+
+ci-eco-release: eco-source
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench --out $(BUILD)/signoff-ci-$(ECO_NAME)
+	$(MAKE) --no-print-directory eco-unit eco-unit-bad $(if $(filter 2,$(ECO)),eco-decode eco-decode-bad)
 
 ci-bench:
 	signoff run signoff/pcmp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -40,17 +44,19 @@ ci-bench:
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
-# Sign-off of release 1.0 and of its ECO, release 1.1: each routed layout and its GDS, the project's own checks
-# on both, then the whole sign-off run of each configuration
+# Sign-off of release 1.0 and of its ECOs, releases 1.1 and 1.2: each routed layout and its GDS, the project's own
+# checks on each, then the whole sign-off run of each configuration
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO := signoff/pcmp_eco1.toml
-# The ECO's route stage times the nets it keeps on release 1.0's sign-off parasitics, so the ECO is built after
-# the first run.
+SIGNOFF_ECO := signoff/pcmp_$(ECO_NAME).toml
+# An ECO's route stage times the nets it keeps on the sign-off parasitics of the release before, so each ECO is
+# built after that release's sign-off run.
 signoff: signoff-own
 	signoff run signoff/pcmp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full
-	$(MAKE) --no-print-directory eco-signoff-own
-	signoff run $(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco1
+	$(MAKE) --no-print-directory ECO=1 eco-signoff-own
+	signoff run signoff/pcmp_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco1
+	$(MAKE) --no-print-directory ECO=2 eco-signoff-own
+	signoff run signoff/pcmp_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco2
 
 # The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
 # views with their trial (eco-checks), and the frozen placement's exceptions against the layout
@@ -61,10 +67,14 @@ eco-signoff-own:
 signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
-# Hand-off views: those of the current release, 1.1, from the ECO's layout into build/eco1/views, and those of
-# release 1.0 into build/views
-views: eco-views
-views-check: eco-views-check
+# Hand-off views: those of the current release, 1.2, from its layout into build/eco2/views, those of release 1.1
+# into build/eco1/views and those of release 1.0 into build/views
+views: eco2-views
+views-check: eco2-views-check
+views-1.1:
+	$(MAKE) --no-print-directory ECO=1 eco-views
+views-check-1.1:
+	$(MAKE) --no-print-directory ECO=1 eco-views-check
 views-1.0: block-views
 views-check-1.0: block-views-check
 
