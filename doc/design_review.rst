@@ -347,7 +347,9 @@ was finished.
      - minor
      - Word numbers include dropped words, and the correlator adds ``OUTPUT_DROPS`` where they
        occurred.
-     - not covered at the top level
+     - ``drop_numbering`` in the bench of release 1.2 (three stalls of ``phs_ready``, each followed by a
+       restart, checked against the bench's own count of dropped words); not covered at the top level
+       in release 1.1
    * - C21
      - The draft's 28-bit gap count saturated after 53.7 s, with no rule for the host.
      - minor
