@@ -31,3 +31,19 @@ pcmp_eco1,setup_slack_ns,0.351786
 pcmp_eco1,synth_cells,39119
 pcmp_eco1,timed_endpoints,36105
 pcmp_eco1,wire_length_um,2.87746e+06
+pcmp_eco2,bench_cycles,56724
+pcmp_eco2,bench_fifo_overflows,0
+pcmp_eco2,bench_throughput_pct,100
+pcmp_eco2,cell_area_um2,592092
+pcmp_eco2,core_area_um2,4.46269e+06
+pcmp_eco2,die_area_um2,4.55508e+06
+pcmp_eco2,excepted_endpoints,2982
+pcmp_eco2,exceptions,24
+pcmp_eco2,hold_slack_ns,0.093627
+pcmp_eco2,max_delays_ns,12
+pcmp_eco2,period_ns,12.121
+pcmp_eco2,power_mw,115.881
+pcmp_eco2,setup_slack_ns,0.34052
+pcmp_eco2,synth_cells,39010
+pcmp_eco2,timed_endpoints,36105
+pcmp_eco2,wire_length_um,2.88584e+06
