@@ -239,6 +239,76 @@ The ECO's own targets follow from the estimate. They are goals of its sign-off c
      - as in the specification's limits
      - the ECO layout is signed off against the same limits
 
+The ECO
+-------
+
+Release 1.2 runs the stages of release 1.1 with ``ECO=2`` (``flow/eco.mk``). They start from 1.1's
+routed database (``build/eco1/flow/2_route.odb``), its synthesized netlist and the parasitics of its
+sign-off run, apply all four patches to the copy under ``build/eco2/src`` and build into
+``build/eco2``. The settings that only 1.2 uses are in ``flow/eco_settings_1.2.tcl``.
+
+1. ``make ECO=2 eco-changed`` compares the patched netlist with 1.1's and finds the five registers
+   and gates of the estimate changed, with no register new or gone. The other 7,490 are proved
+   unchanged.
+2. ``make ECO=2 eco-import`` brings in their cones, 36 cells, and rewires 10 pins. The dead gates of
+   the old cones are kept in place, so no start cell is removed and the nets that fed them keep
+   their loads and wires.
+3. ``make ECO=2 eco-route eco-gds`` repairs and routes as for 1.1. Before the repair, the new loads of
+   21 start nets whose old loads have less than 1.0 ns of setup slack leave those nets: on 6 they
+   move to an old buffer on the net with slack to spare, and on 15 they go behind a new ``buf_2`` at
+   the driver. Without this the new cones' address decode loaded the nets of 1.1's slowest paths and
+   the route stage read +0.196 ns at func ss (run record "ECO route of release 1.2").
+
+``make ECO=2 eco-import-equiv`` proves the imported netlist equal to the patched RTL, and ``make
+ECO=2 eco-checks`` runs the own checks of releases 1.0 and 1.1 on 1.2's layout.
+
+Result
+------
+
+The ECO's sign-off (``signoff run signoff/pcmp_eco2.toml --record``, layout of commit f798355)
+printed ``SIGNOFF OPEN pcmp_eco2 (not signed off): 30 passed; open: goals``. The frozen check found
+the ports, pins, pin order, outline, placement and the clock tree of 1.1 unchanged. The 66 cells
+added are the 36 of the cones, 15 buffers that keep new loads off slow nets and 15 of the slew
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - cells added
+     - at most 300
+     - 66
+   * - start cells moved
+     - 0
+     - 0 (none removed)
+   * - nets rerouted
+     - at most 600
+     - 340
+   * - setup, func at ss
+     - no lower than release 1.1 (+0.352 ns)
+     - +0.3405 ns
+   * - hold, worst
+     - no lower than release 1.1 (+0.0937 ns)
+     - +0.093627 ns
+   * - core tree at ss, insertion and skew
+     - no worse than release 1.1 (3.338, 0.436 ns)
+     - 3.342, 0.439 ns
+   * - clock network slew at ss
+     - no worse than release 1.1 (0.426 ns)
+     - 0.429 ns
+   * - hold buffers
+     - no higher than release 1.1 (0.46%)
+     - 0.46%
+
+The estimate held for the registers (none added) and for the list of changed registers, and the
+import added 36 cells where the estimate allowed up to 229. The margins of 1.1 were not kept. The
+worst setup path is still 1.1's, from ``u_apb.addr[5]`` to ``u_restart_gap.slot_number[23]``, and
+no cell on it changed, but the sign-off's extraction gives its nets 3.8 fF more next to the new
+wires. The same holds for the clock tree's leaf nets and for the worst hold end. These four misses
+stand in ``signoff/pending`` with their figures, so release 1.2 is not signed off.
+
 Metal only
 ----------
 

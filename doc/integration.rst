@@ -150,10 +150,11 @@ slot, and finds the last slot by correlation, or resets ADC A of both blocks tog
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1, from the ECO's routed layout (``2_route.odb`` and the
-GDS and netlist written with it), into ``build/eco1/views/``, and ``make views-1.0`` those of release
-1.0 (``8_route.odb``) into ``build/views/``. Both sets hold the same files. Each mode and corner has
-its own constraints and timing model.
+``make views`` writes the views of release 1.2, from its ECO's routed layout (``2_route.odb`` and
+the GDS and netlist written with it), into ``build/eco2/views/``. ``make views-1.1`` writes those of
+release 1.1 into ``build/eco1/views/`` and ``make views-1.0`` those of release 1.0 (``8_route.odb``)
+into ``build/views/``. Every set holds the same files. Each mode and corner has its own constraints
+and timing model.
 
 .. list-table::
    :header-rows: 1

@@ -841,3 +841,116 @@ Not covered in release 1.1:
 - A gap that a FIFO A overflow shortens is not run. ``apb_errors`` overflows FIFO A only at a
   pause, and holds the runs after it to the grid.
 - The gate-level and four-state runs of the 1.1 bench were not made here.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the register decode (design review C22). Its testbench is release 1.1's with
+``eco/tb2.patch`` applied after ``eco/tb.patch``, in the copy under ``build/eco2/src``, and its
+configuration is ``signoff/pcmp_eco2.toml``. Two tests join existing runs, so the bench keeps twelve
+runs: ``register_decode`` joins ``apb_errors,capture`` and ``drop_numbering`` joins
+``backpressure,restart_gap``.
+
+The register decode sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``register_decode`` takes every access's expected ``pslverr`` and read data from :doc:`interface`,
+Registers, and keeps a model of the 34 register words. The model starts from the reset values and
+the bench's own writes, takes the engine's counts at quiet points (which ``check_indices`` holds to
+the engine reference), and masks in each state the bits that the specification lets change on their
+own. A refused write carries data with every bit of its register inverted, so a write that lands on
+``HALF`` by mistake always asks for the other half. The strobes rotate through all four lanes, one
+lane, two, none and random.
+
+The sweep covers each decode class of the address: both values of bit 11, bits 10:7 at zero, one
+and another value, every value of bits 6:2 and of bits 1:0. In the bin space, where bits 10:7 are
+part of the bin number, they are random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - accesses
+     - read back
+   * - idle, engine running
+     - every class, read and write (1,024 accesses each)
+     - every register after each 128 refused accesses and at the end
+   * - swap pending
+     - every class once, in windows of up to 10 writes that end with one shadow read or one
+       ``HALF`` alias write. Swaps come from bursts at n = 2^32, and a window counts only if a read
+       of ``HALF`` after it still shows ``PENDING``
+     - every register after each window that ends with a ``HALF`` alias write, and ``ACTIVE`` after
+       every window
+   * - a write of ``HALF`` waiting, a shadow read waiting
+     - the waiting access cut by ``presetn``, then one address for each value of bits 6:2
+     - after each refused ``HALF`` alias access
+   * - the first cycle after a core, ``presetn``, ADC A or ADC B reset
+     - one reset for each access, one address for each value of bits 6:2
+     - after each refused ``HALF`` alias access
+
+A read-back of all 34 registers takes about 7 us, longer than a pending swap lasts, so the
+swap-pending state cannot read back after every refused access. The idle and running sweeps read
+back periodically, since a read-back after each alias access there added about 150 us of simulated
+time to each. The pending state's shadow read does not prove that the swap was still pending when it
+began.
+
+``drop_numbering`` (review case C20) stops the ADC clocks and holds ``phs_ready`` low, offers
+16 x (8 + D) pairs and expects exactly 8 words and ``OUTPUT_DROPS`` up by D. After each of three such
+stalls a host restart follows, and ``GAP_WORD`` must equal the words received plus the dropped words
+that the bench counted itself, never the block's ``OUTPUT_DROPS``. ``GAP_MISSED`` must equal the slot
+minus that word number, and the kept words are compared with the data path reference. A planted
+fault in a scratch copy, a word counter that skips dropped words, failed it with six lines.
+
+The unit testbench ``register_decode`` (``eco/register_decode_tb.sv``, ``make ECO=2 eco-decode``)
+wires the APB slave, the bridge, the core registers, the reset synchronizers and the swap unit as the
+top level does, with stand-ins for the bin banks. It reads and writes all 4,096 addresses with random
+data and strobes in six engine states (idle, running, ``RUN`` set before the engine runs, busy after
+a stop, a restart in progress, a swap held pending), every address during a core reset, accesses on
+either side of each reset's end, resets that cut a waiting write of ``HALF`` or a waiting shadow
+read, writes in the cycle of an event, ``KEEP_FILL`` and repeated writes of ``HALF``. It takes about
+20 s to build and 2 s to run, and ``make ECO=2 eco-decode-bad`` passes only when it fails on release
+1.1's RTL. Both run in CI.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the RTL of release 1.2
+     - on the RTL of release 1.1
+   * - bench, 12 runs (``--only lock,design,bench``)
+     - all pass, 33.5 s in all (33.4 s with the 1.1 bench under the same load)
+     - ``apb_errors,capture,register_decode`` fails, the other 11 pass
+   * - unit testbench ``register_decode``
+     - passes, 57,909 accesses and 3,073 shadow reads
+     - 189 failures in 57,972 accesses, three for each of the 63 addresses of C22
+   * - mutants
+     - 29 of 30 over all modules, 20 of 20 in control logic; the survivor is number 11 of
+       release 1.0
+     - not run
+   * - coverage
+     - 99.27% of lines and 98.96% of branches
+     - not run
+   * - fault ``old_half_decode`` (the sign-off's ``faults`` check)
+     - the decode run fails on release 1.1's decode planted into the 1.2 copy
+     -
+
+On release 1.1's RTL the decode run gives 21 ``BENCH FAIL`` lines, among them these::
+
+    BENCH FAIL 1096413.0 ns: swap pending, HALF alias: write of 08d (strobes 0101) ended without pslverr
+    BENCH FAIL 1096773.0 ns: swap pending: HALF reads 00000200 once the swap is done, the wanted half is 1
+
+Six are alias writes that ended without ``pslverr``, six a wrong ``HALF`` after the swap, and seven
+the engine counts that the swap the host never asked for moved.
+
+Not covered in release 1.2:
+
+- An error access in the first cycle after either reset is swept at the top level for one address
+  of each value of bits 6:2 only, and the transfer times of C27 were measured in a scratch copy of
+  the unit testbench, not in a project test.
+- A write of ``N`` in the first cycle of a restart (C32) and the read-back of ``N_HI`` after a write
+  of it (C35) were checked in scratch testbenches only.
+- The ``+decode_states`` and ``+decode_group`` plusargs of ``register_decode`` select parts of the
+  sweep for debugging. No run uses them.
