@@ -233,3 +233,22 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 591,701
+   * - :doc:`eco_route_1_2`, release 1.2's route stage as release 1.1 ran it (run 1)
+     - a7a32b6, not kept
+     - repaired and routed; worst path through the new loads on 1.1's slowest nets
+     - +0.196 (func, ss)
+     - 0
+     - +0.061 (shift, ff)
+     - 3 in the incremental global route, 0 after
+     - 0
+     - not kept
+   * - :doc:`eco_route_1_2`, release 1.2 with new loads kept off the slow start nets and the dead gates
+       in place (run 6)
+     - f798355
+     - repaired, routed, filled, GDS, the own checks of 1.0 and 1.1
+     - +0.356 (func, ss), sign-off +0.3405
+     - 0
+     - +0.061 (shift, ff), sign-off +0.0936
+     - 5 in the incremental global route, 0 after
+     - 0
+     - 592,092
