@@ -437,7 +437,7 @@ reading, not simulated).
 A fresh reading of the changed register text for release 1.2 found the cases C26 to C35. None of
 them needs a change of the RTL. Each was settled against the RTL of release 1.2 by reading it, by
 the unit testbench ``register_decode``, and where that was not enough by one-off simulations of the
-same modules with added accesses (``build/h4``), which are not part of the project's tests. The
+same modules with added accesses, which are not part of the project's tests. The
 transfer times below come from one of these, at 50 and 82.5 MHz, with 1,500 transfers outside a core
 reset and 200 during one.
 
