@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 fixes the register decode defect of design review C22, which releases 1.0 and 1.1
+carry: a write to any of the 63 addresses below 0x800 other than 0x00C whose bits 6:2 equal 3 waited
+for a pending swap like a write of ``HALF``, ended without ``pslverr`` and toggled ``HALF.ACTIVE``.
+In 1.2 an access that ends with ``pslverr`` never waits for a swap and changes nothing. An audit of
+every decoder on the APB path, by reading and by a unit testbench over all 4,096 addresses in each
+state, found no other defect in the RTL. It and a fresh reading of the changed text made the
+interface precise in the cases C23 to C35 (:doc:`design_review`). The change is a second functional
+ECO, made on the routed database of release 1.1 by the same stages (:doc:`eco`): the patches
+``eco/rtl2.patch`` and ``eco/tb2.patch`` follow 1.1's in the copy under ``build/eco2/src``, and
+``rtl/``, ``tb/``, ``design.json``, 1.1's patches and ``signoff/pcmp_eco1.toml`` still build and sign
+off releases 1.0 and 1.1.
+
+The layout of release 1.2 is that of commit f798355. Its sign-off configuration is
+``signoff/pcmp_eco2.toml``, with the specification's limits, a ``[frozen]`` table against 1.1's
+routed DEF (ports, pins, pin order, outline, placement and clock tree), the ECO's own goals, 1.1's
+setup and hold figures as goals, and the old decode planted as a fault that the bench must catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN, 30 checks passed, goals open
+   * - setup, func at ss (ns)
+     - +0.3518
+     - +0.3405
+   * - setup, shift at ss (ns)
+     - +6.488
+     - +6.487
+   * - hold, worst (ns)
+     - +0.093708 (shift, ff)
+     - +0.093627 (shift, ff)
+   * - synthesized cells, registers
+     - 39,119, 7,305
+     - 39,010, 7,305
+   * - routed standard cells, area
+     - 58,511, 591,701 um2
+     - 58,577, 592,092 um2
+   * - logic cells (the sign-off's size check)
+     - 38,678
+     - 38,531
+   * - utilization, routed, in the sign-off's count
+     - 48.39%
+     - 48.40%
+   * - core tree at ss, insertion and skew (ns)
+     - 3.338, 0.436
+     - 3.342, 0.439
+   * - clock network slew at ss (ns)
+     - 0.426
+     - 0.429
+   * - hold buffers
+     - 0.46% of cell area
+     - 0.46%
+   * - static IR drop, worst rail (estimate)
+     - 0.87%
+     - 0.87%
+   * - power on the workload (estimate)
+     - 115.9 mW
+     - 115.9 mW
+   * - cells added, removed, moved; nets rerouted
+     - 1,834, 293, 0; 3,588
+     - 66, 0, 0; 340
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 99.3% lines, 99.0% branches
+     - 29 of 30 and 20 of 20; 99.27% lines, 98.96% branches
+
+The verdict of 1.2 is that of ``signoff run signoff/pcmp_eco2.toml --record`` on the working build,
+recorded in ``runs/signoff.csv``. One ``make signoff`` from a clean clone of f798355 then rebuilt all three releases, with routed
+DEFs byte for byte those of the working build, and gave ``SIGNOFF PASS`` for 1.0 (30 checks) and
+1.1 (31) and ``SIGNOFF OPEN`` for 1.2 (31 passed, goals open), with every own check of the three
+layouts passing (``runs/release_1_2.rst``). Every own check of releases 1.0 and 1.1 (``make ECO=2
+eco-checks``: trees, clock slew, hold buffers, hold by class, floorplan and scan targets, scan shift
+through all 16 chains, the four-state reset check and bench, the views with their trial) passed on
+that layout, and ``make ECO=2 eco-import-equiv`` proved the imported netlist equal to the patched
+RTL.
+
+Open in release 1.2:
+
+- Release 1.2 is not signed off. It gives away a little of 1.1's margins, all within the
+  specification's limits: setup at func ss by 11 ps, hold by 0.08 ps, the core tree's insertion and
+  skew by 4 and 3 ps, and the clock slew by 3 ps. No cell on those paths changed; the sign-off's
+  extraction gives their nets more capacitance next to the new wires. Three attempts kept the new
+  loads off the slow nets and took the route stage from +0.196 to +0.356 ns (run record "ECO route
+  of release 1.2"). The four misses stand in ``signoff/pending``.
+- Release 1.1's functional setup fell from +0.843 to +0.352 ns on the carry of its new 32-bit slot
+  counter (``u_restart_gap.slot_number``), whose cells were placed among held ones. 1.2 keeps 1.1's
+  placement, so the path stays.
+- The top-level decode sweep reads every register back after each refused access only for the
+  aliases of ``HALF`` in the reset and waiting states, and periodically elsewhere
+  (:doc:`verification`, Release 1.2).
+- Review case C17, the capture test of 1.0's frozen bench, mutant 11 and the limits of release 1.0
+  below hold as for 1.1. Review case C20 is now covered at the top level (``drop_numbering``).
+
 Release 1.1
 -----------
 

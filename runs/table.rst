@@ -252,3 +252,21 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 5 in the incremental global route, 0 after
      - 0
      - 592,092
+   * - :doc:`eco_route_1_2`, whole sign-off of release 1.2 with ``--record`` (``signoff/pcmp_eco2.toml``)
+     - f798355
+     - SIGNOFF OPEN, 30 checks pass, goals open (1.1's setup and hold margins)
+     - +0.3405 (func, ss)
+     - 0
+     - +0.0936 (shift, ff)
+     - 0
+     - 0
+     - 592,092
+   * - :doc:`release_1_2`, one ``make signoff`` of releases 1.0, 1.1 and 1.2 from a clean clone
+     - f798355
+     - SIGNOFF PASS (1.0, 1.1), SIGNOFF OPEN (1.2, goals), every own check passing
+     - as above, routed DEFs byte for byte
+     - 0
+     - as above
+     - 0
+     - 0
+     - 592,092

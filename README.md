@@ -10,63 +10,76 @@ core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner.
 
 ![Routed layout of pcmp](doc/layout.png)
 
-The picture is the routed and filled layout of release 1.1 (commit 39b05e1): the history macros
+The picture is the routed and filled layout of release 1.2 (commit f798355): the history macros
 along the north edge, turned by 90 degrees, the bin macros along the south edge, and the PLL
 keep-out at the top right.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 makes the gaps that a data path restart leaves in the east stream countable (review case
-C7, open in 1.0). Every run of the data path starts at a slot of 16 samples of ADC A, the words are
-numbered from the core reset, and `RESTART_GAP`, `GAP_WORD` and `GAP_MISSED` place each run after a
-gap (`doc/spec.rst`, Slot grid and restart gaps). It is a functional ECO on the routed database of
-release 1.0 (`doc/eco.rst`): the RTL and bench changes are the patches in `eco/`, which make applies
-to a copy under `build/eco1/src`, and the ECO's stages bring the patched logic into 1.0's routed
-layout with the outline, pins, pin order and every start cell's place kept. Its sign-off
-configuration is `signoff/pcmp_eco1.toml`, with the same locked limits, a `[frozen]` table and its
-own goals. `make views` builds the views of 1.1 (`make views-1.0` those of 1.0).
+Release 1.2 fixes a register decode defect of releases 1.0 and 1.1 (review case C22). A write to
+any address below 0x800 whose bits 6:2 equal 3 (0x08C or the unaligned 0x00D, for example) while a
+swap was pending waited like a write of `HALF`, ended without `pslverr` and toggled `HALF.ACTIVE`.
+In 1.2 an access that ends with `pslverr` never waits for a swap and changes nothing
+(`doc/interface.rst`, APB transfers). An audit of every decoder on the APB path found no other
+defect in the RTL, and made the interface's text precise where it was silent or loose (review
+cases C23 to C35). It
+is a second functional ECO, on the routed database of release 1.1 (`doc/eco.rst`): `eco/rtl2.patch`
+and `eco/tb2.patch` are applied after 1.1's patches to a copy under `build/eco2/src`, and the same
+ECO stages as 1.1's run with `ECO=2`. Its sign-off configuration is `signoff/pcmp_eco2.toml`, with
+the same locked limits, a `[frozen]` table against 1.1's routed DEF that also keeps the clock tree,
+the ECO's own goals, 1.1's setup and hold margins as goals, and the old decode as a planted fault.
+`make views` builds the views of 1.2 (`make views-1.1` and `make views-1.0` those of the others).
 
-`signoff run signoff/pcmp_eco1.toml --record` on the layout of commit 39b05e1 printed `SIGNOFF PASS
-pcmp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record`, and its figures are in
-`runs/signoff.csv`. A rebuild from a clean clone gave the same routed DEF byte for byte, for 1.0 and
-for the ECO, whose route stage read the parasitics of 1.0's sign-off run. One `make signoff` in that
-clone then printed `SIGNOFF PASS pcmp: 30 passed` and `SIGNOFF PASS pcmp_eco1: 31 passed`, with
-every own check of both layouts passing (`runs/release_1_1.rst`). The release notes are in
-`doc/release.rst`. The figures come from the layout of commit 39b05e1, and later commits change
-only documents, the generated list of removed start cells, make's target names and the order of
-`make signoff`.
+Release 1.2 is not signed off. `signoff run signoff/pcmp_eco2.toml --record` on the layout of commit
+f798355 printed `SIGNOFF OPEN pcmp_eco2 (not signed off): 30 passed; open: goals`. Every check of
+the specification's limits passed, and so did the ECO's targets of cells added, cells moved and nets
+rerouted, but the ECO gave away a little of 1.1's margins: setup at func ss +0.3405 ns against
++0.3518 ns, hold +0.093627 ns against +0.093708 ns, the core tree 3.342 and 0.439 ns against 3.338
+and 0.436 ns, and the clock slew 0.429 ns against 0.426 ns. No cell on those paths changed; the new
+wires beside them add capacitance, after three attempts to keep the new loads off the slow nets
+(`runs/eco_route_1_2.rst`). The four misses stand in `signoff/pending`. One `make signoff` from a
+clean clone of f798355 then rebuilt all three releases, the routed DEFs byte for byte, and printed
+`SIGNOFF PASS pcmp: 30 passed`, `SIGNOFF PASS pcmp_eco1: 31 passed` and `SIGNOFF OPEN pcmp_eco2 (not
+signed off): 31 passed; open: goals`, with every own check of the three layouts passing
+(`runs/release_1_2.rst`, 101 minutes). The release notes are in `doc/release.rst`. The figures come
+from the layout of commit f798355, and later commits change only documents, the sign-off record and
+the pending list.
 
-Release 1.0 is commit dea76f8. It is still built and signed off by `signoff/pcmp.toml` from `rtl/`,
-`tb/` and the flow's scripts, which the ECO leaves as they were (`runs/release_1_0.rst`).
+Release 1.1 (layout of commit 39b05e1) made the restart gaps countable (review case C7) as a
+functional ECO on release 1.0, and is still built and signed off by `signoff/pcmp_eco1.toml`
+(`runs/release_1_1.rst`). Release 1.0 is commit dea76f8, still built and signed off by
+`signoff/pcmp.toml` from `rtl/`, `tb/` and the flow's scripts (`runs/release_1_0.rst`).
 
 ## Targets and results
 
-The figures of release 1.1 come from the ECO's sign-off run with `--record` (layout of commit
-39b05e1) and from its own checks (`make eco-checks`) on the same layout, those of release 1.0 from
-its release run of dea76f8. There is one level, so the flat timing is the block's own. Figures
-through the SRAM macros rest on their typical-only Liberty and are estimates.
+The figures of release 1.2 come from its sign-off run with `--record` (layout of commit f798355)
+and its own checks (`make ECO=2 eco-checks`) on the same layout, those of 1.1 from its run of
+39b05e1, those of 1.0 from its release run of dea76f8. There is one level, so the flat timing is the
+block's own. Figures through the SRAM macros rest on their typical-only Liberty and are estimates.
 
-| target | specification | release 1.1 | release 1.0 | status |
-|---|---|---|---|---|
-| throughput, sustained workload | 100%, no FIFO overflow | 100, 0 overflows | 100, 0 | met |
-| bins against the reference model | exact | all 256 bins equal after each swap | same | met |
-| restart gaps against the ports | exact, but for an ADC A reset | `restart_gap` passes, 36 groups of restarts | not counted | met (1.1) |
-| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | same | met |
-| coverage | 90% lines and branches | 99.3%, 99.0% | 99.2%, 98.9% | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
-| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.352 ns (func), +6.488 ns (shift) | +0.843, +6.540 ns | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.094 ns (shift, ff) | +0.106 ns | met |
-| hold buffers | under 8% of cell area | 0.46% | 0.47% | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.338 ns, 0.436 ns at ss | 3.193, 0.317 ns | met |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.520 ns, 0.169 ns (ADC B at ss) | 2.520, 0.170 ns | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.426 ns at ss | 0.322 ns | met |
-| static IR drop | 3% per rail or less | 0.87% (estimate, 6 mW per macro) | 0.86% | met |
-| routing, antennas, LVS, DRC | clean | pass | pass | met |
-| RTL against the final netlist | proved | passes (random cycles on the points it cannot prove) | passes | met |
-| cells | about 37,000 | 38,678 logic cells at `TAPS_PER_BRANCH` = 3 | 37,777 | met |
-| outline | frozen at RTL freeze | die 2,692.38 x 1,691.84 um, unchanged | same | met |
-| ECO: cells added, start cells moved, nets rerouted | at most 2,500, 0, at most 4,000 | 1,834, 0, 3,588 | | met |
-| power on the workload | reported | 115.9 mW (estimate) | 115.3 mW | |
+| target | specification | release 1.2 | release 1.1 | release 1.0 | status |
+|---|---|---|---|---|---|
+| throughput, sustained workload | 100%, no FIFO overflow | 100, 0 overflows | 100, 0 | 100, 0 | met |
+| bins against the reference model | exact | all 256 bins equal after each swap | same | same | met |
+| restart gaps against the ports | exact, but for an ADC A reset | `restart_gap` and `drop_numbering` pass | `restart_gap` passes | not counted | met (1.1 on) |
+| register decode against the interface | exact | `register_decode` passes, top level and unit | fails | fails | met (1.2) |
+| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | same | same | met |
+| coverage | 90% lines and branches | 99.27%, 98.96% | 99.3%, 99.0% | 99.2%, 98.9% | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | same | same | met |
+| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.3405 ns (func), +6.487 ns (shift) | +0.352, +6.488 ns | +0.843, +6.540 ns | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.0936 ns (shift, ff) | +0.094 ns | +0.106 ns | met |
+| hold buffers | under 8% of cell area | 0.46% | 0.46% | 0.47% | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.342 ns, 0.439 ns at ss | 3.338, 0.436 ns | 3.193, 0.317 ns | met |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.520 ns, 0.169 ns (ADC B at ss) | same | 2.520, 0.170 ns | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.429 ns at ss | 0.426 ns | 0.322 ns | met |
+| static IR drop | 3% per rail or less | 0.87% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
+| routing, antennas, LVS, DRC | clean | pass | pass | pass | met |
+| RTL against the final netlist | proved | passes (random cycles on the points it cannot prove) | passes | passes | met |
+| cells | about 37,000 | 38,531 logic cells at `TAPS_PER_BRANCH` = 3 | 38,678 | 37,777 | met |
+| outline | frozen at RTL freeze | die 2,692.38 x 1,691.84 um, unchanged | same | same | met |
+| ECO: cells added, start cells moved, nets rerouted | 1.2: at most 300, 0, at most 600 | 66, 0, 340 | 1,834, 0, 3,588 (targets 2,500, 0, 4,000) | | met |
+| ECO: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | all four a little worse, see above | | | open |
+| power on the workload | reported | 115.9 mW (estimate) | 115.9 mW | 115.3 mW | |
 
 ## What is closed and what is open
 
@@ -78,20 +91,28 @@ placement, clock trees, routing, fill and GDS, the hold report by class, the han
 trial of two instances in a parent (`doc/integration.rst`), the project's own checks (floorplan
 and scan targets, tree insertion and skew, clock network slew, hold-buffer share, hold by class,
 cell count and utilization, scan shift through every chain, four-state reset check and four-state
-run of the bench, hand-off views), and the functional ECO of release 1.1 with its own sign-off and
-the same own checks on its layout. The shift-mode reset path's loss of 1.85 ns is traced
-(`runs/shift_reset_path.rst`), and the power of the clock network is given as a baseline for a later
-recovery (`doc/backend.rst`, `make clock-power`).
+run of the bench, hand-off views), the functional ECO of release 1.1 with its own sign-off, and the
+functional ECO of release 1.2 (the register decode, review case C22) with the audit of the APB
+decoders, its tests and the same own checks on its layout. The shift-mode reset path's loss of
+1.85 ns is traced (`runs/shift_reset_path.rst`), and the power of the clock network is given as a
+baseline for a later recovery (`doc/backend.rst`, `make clock-power`).
 
 Open:
+- release 1.2 is not signed off: it misses release 1.1's setup and hold margins by 11 ps and 0.08 ps,
+  and its core tree and clock slew are 3 to 4 ps over 1.1's, all within the specification's limits
+  (`signoff/pending`, `runs/eco_route_1_2.rst`);
+- release 1.1's functional setup fell from +0.843 to +0.352 ns on the carry of its new 32-bit slot
+  counter (`u_restart_gap.slot_number`), placed as new cells among held ones; 1.2 keeps that
+  placement;
 - review case C17: an ADC A reset shifts the slot grid by a fraction of a slot, so the integrator
   measures the two blocks' grids again after one (`doc/spec.rst`, Slot grid and restart gaps);
-- a write to an address whose bits 6:2 equal 3 while a swap is pending toggles `HALF.ACTIVE`
-  without `pslverr` (both releases, `doc/verification.rst`, Not covered);
 - the capture test of release 1.0's frozen bench can see an extra scan clock edge, fixed in the
-  bench of 1.1 only;
+  bench of 1.1 and 1.2 only;
 - one mutant survivor, the odd bank's full test in the sample queue, which no stimulus at the ports
   reaches (`doc/verification.rst`, Sample queue depth);
+- the top-level decode sweep reads every register back after each refused access only for the
+  `HALF` aliases in the reset and waiting states; elsewhere it reads back periodically
+  (`doc/verification.rst`, Release 1.2);
 - the history slots of octaves 11 to 30 at other positions than those of the keep-fill test are
   checked by the engine's unit testbench alone;
 - the timing models fold the clock latency into their arcs, so a parent's bound with
@@ -104,16 +125,18 @@ The test command is `make ci` (run by `.ci/run`). It runs the testbench, coverag
 through sign-off, the unit testbenches, the reference model's tests, synthesis, the layout flow
 through placement with the floorplan and scan check, the bad cases of the project's own checks, the
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and for
-release 1.1 the patched copy's bench through sign-off on the ECO's configuration and the slot grid's
-unit testbench with its bad case.
+releases 1.1 and 1.2 each patched copy's bench through sign-off on its ECO's configuration, the slot
+grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
+On a clean clone it took 13.5 minutes (commit f798355, with another build running beside it).
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | rebuilds release 1.0 and its ECO (release 1.1) to the routed layouts, GDS and hand-off views, runs the project's own checks on both and both sign-off runs |
-| `make views` | the hand-off views of release 1.1 into `build/eco1/views/` (`make views-check` checks them and runs the parent trial; `views-1.0` and `views-check-1.0` for release 1.0) |
-| `make eco-source eco-synth eco-import eco-route eco-gds` | the ECO's stages: the patched copy, its synthesis, the import into 1.0's routed database, repair, routing and GDS |
-| `make eco-checks` | release 1.0's own checks on the ECO's layout |
+| `make signoff` | rebuilds release 1.0 and its ECOs (releases 1.1 and 1.2) to the routed layouts, GDS and hand-off views, runs the project's own checks on each and the three sign-off runs |
+| `make views` | the hand-off views of release 1.2 into `build/eco2/views/` (`make views-check` checks them and runs the parent trial; `views-1.1`, `views-1.0` and their checks for the others) |
+| `make ECO=N eco-source eco-synth eco-import eco-route eco-gds` | an ECO's stages (N = 1 for release 1.1, 2 for 1.2): the patched copy, its synthesis, the import into the routed database of the release before, repair, routing and GDS; `make eco2-STAGE` brings 1.1's files up to date first |
+| `make ECO=N eco-checks` | the own checks of release 1.0 on the ECO's layout |
+| `make ECO=2 eco-decode` | the register decode's unit testbench on the 1.2 copy (`eco-decode-bad` runs it on 1.1's RTL, where it must fail) |
 | `make clock-power` | the clock network's power on the workload, by part and domain |
 | `make backend-hold-report` | hold slack by class of endpoint at every corner of both modes, on the routed layout |
 | `make units` | the unit testbenches of `tests/units/` |
@@ -138,7 +161,7 @@ the rest. `build/` is meant to be a link to a folder outside the checkout.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | synthesis rules, layout stages and their Python helpers, the pin order |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the specification's limits |
-| `eco/` | the RTL and bench patches of release 1.1 and their helper scripts |
+| `signoff/` | sign-off configurations of release 1.0 and of both ECOs, the specification's limits and the pending list |
+| `eco/` | the RTL and bench patches of releases 1.1 and 1.2, their helper scripts and the ECOs' unit testbenches |
 | `doc/` | specification, interface, floorplan, back end, protocol models, verification, review, integration, ECO, releases |
 | `runs/` | table of runs and their records |
