@@ -16,19 +16,18 @@ keep-out at the top right.
 
 ## Release 1.2
 
-Release 1.2 fixes a register decode defect of releases 1.0 and 1.1 (review case C22). A write to
-any address below 0x800 whose bits 6:2 equal 3 (0x08C or the unaligned 0x00D, for example) while a
-swap was pending waited like a write of `HALF`, ended without `pslverr` and toggled `HALF.ACTIVE`.
-In 1.2 an access that ends with `pslverr` never waits for a swap and changes nothing
-(`doc/interface.rst`, APB transfers). An audit of every decoder on the APB path found no other
-defect in the RTL, and made the interface's text precise where it was silent or loose (review
-cases C23 to C35). It
-is a second functional ECO, on the routed database of release 1.1 (`doc/eco.rst`): `eco/rtl2.patch`
-and `eco/tb2.patch` are applied after 1.1's patches to a copy under `build/eco2/src`, and the same
-ECO stages as 1.1's run with `ECO=2`. Its sign-off configuration is `signoff/pcmp_eco2.toml`, with
-the same locked limits, a `[frozen]` table against 1.1's routed DEF that also keeps the clock tree,
-the ECO's own goals, 1.1's setup and hold margins as goals, and the old decode as a planted fault.
-`make views` builds the views of 1.2 (`make views-1.1` and `make views-1.0` those of the others).
+Release 1.2 fixes a register decode defect of releases 1.0 and 1.1 (review case C22). A write to any
+address below 0x800 whose bits 6:2 equal 3 (0x08C or the unaligned 0x00D, for example) while a swap
+was pending waited like a write of `HALF`, ended without `pslverr` and toggled `HALF.ACTIVE`. In 1.2
+an access that ends with `pslverr` never waits for a swap and changes nothing (`doc/interface.rst`,
+APB transfers). An audit of every decoder on the APB path found no other defect in the RTL, and made
+the interface's text precise where it was silent or loose (review cases C23 to C35). It is a second
+functional ECO, on the routed database of release 1.1 (`doc/eco.rst`): `eco/rtl2.patch` and
+`eco/tb2.patch` are applied after 1.1's patches to a copy under `build/eco2/src`, and the same ECO
+stages as 1.1's run with `ECO=2`. Its sign-off configuration is `signoff/pcmp_eco2.toml`, with the
+same locked limits, a `[frozen]` table against 1.1's routed DEF that also keeps the clock tree, the
+ECO's own goals, 1.1's setup and hold margins as goals, and the old decode as a planted fault. `make
+views` builds the views of 1.2 (`make views-1.1` and `make views-1.0` those of the others).
 
 Release 1.2 is not signed off. `signoff run signoff/pcmp_eco2.toml --record` on the layout of commit
 f798355 printed `SIGNOFF OPEN pcmp_eco2 (not signed off): 30 passed; open: goals`. Every check of
