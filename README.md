@@ -126,7 +126,7 @@ through placement with the floorplan and scan check, the bad cases of the projec
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and for
 releases 1.1 and 1.2 each patched copy's bench through sign-off on its ECO's configuration, the slot
 grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
-On a clean clone it took 13.5 minutes (commit f798355, with another build running beside it).
+On a clean clone of commit 0294414 it took 13.5 minutes.
 
 | command | what it does |
 |---|---|
