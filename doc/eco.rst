@@ -321,3 +321,87 @@ into logic. The fill and tap cells in the free sites hold no transistors, and th
 transistors wired as capacitors, so no metal change can make a gate of them. A metal-only fix would therefore have needed a spare-cell set
 placed at 1.0, for example a few ``nand2``, ``nor2``, ``inv``, ``mux2`` and ``a21oi`` cells and a flop
 near each group of the host interface, with their inputs tied off and their outputs unconnected.
+
+Timing ECO of release 1.3
+=========================
+
+Release 1.3 wins back setup margin that releases 1.1 and 1.2 gave away. Its function is release
+1.2's: it applies no RTL patch beyond 1.2's, and its netlist must be proved equal to 1.2's RTL. It is
+made on the routed database of release 1.2, by the same stages with ``ECO=3`` and the settings in
+``flow/eco_settings_1.3.tcl``. The outline, pins, clock trees and the place of every cell of
+release 1.0 stay as they are.
+
+Cause
+-----
+
+The run record "Timing of release 1.2, the cause report of release 1.3" has the report
+(``make ECO=3 eco-timing-report``). Of the 46 setup ends under release 1.0's +0.843 ns at func ss,
+45 have a cell that 1.1 added on their worst path, and none has only new loads on 1.0 nets. The one
+other end is 1.0's own worst, +0.8425 ns, which the ECO does not touch. The worst path, from
+``u_apb.addr[5]`` to ``u_restart_gap.slot_number[23]`` at +0.3405 ns, has 8.0 ns of logic, launch
+and setup against its 12.0 ns bound. It also has 3.4 ns in 16 repair buffers and inverters, on hops
+of 4,713 um in all, where the straight line between its registers is 220 um. The placement of 1.1's
+cells limits it, not logic depth, so no RTL change is needed.
+
+Estimate
+--------
+
+This estimate is written before the change, from the cause report.
+
+- Cells that move: the logic cells, inverters and buffers that 1.1 and 1.2 added and whose worst
+  setup slack is under 1.5 ns, 359 by the report (184 logic cells, 83 inverters, 92 buffers). No cell
+  of 1.0 moves, and no register, clock gate or cell on a clock net moves. Each moving cell goes to
+  the weighted median of the pins it connects to. A connection weighs more the less slack it has, so
+  a cell with one critical input and one slow-to-matter input lies on the critical one. The detailed
+  placer then legalizes the cells in free sites, with every other cell locked.
+- Cells removed: the buffers among the moving cells that another moving cell drives, up to 92. The
+  slew and load repair then buffers again the nets that stay long.
+- Cells added: buffers of that repair and of the setup repair (margin 0.80 ns, on movable and new
+  cells only), and one hold buffer (below). At most 150.
+- Cells resized: by the setup repair, among the movable and new cells only, at most 150. No cell of
+  1.0 is resized.
+- Nets rerouted: the nets of the moved, removed and added cells, about three a cell, and the
+  neighbours that the detailed router moves. Release 1.2 rerouted 340 nets for 66 cells. At most
+  2,500.
+- Setup at func ss: the long hops of the slot counter's cone are most of the 3.4 ns of buffering on
+  the worst path. Placed on their critical connections, the 45 ends should pass +0.843 ns, and the
+  figure should then be 1.0's own +0.8425 ns. The goal is +0.70 ns. That leaves room for the
+  difference between the stage's global-route timing and the sign-off's extraction, and for nets
+  that stay long because a cell's inputs lie far apart.
+- Hold: release 1.2's worst end is ``scan_in[0]`` to the first flop of chain 0 at shift ff
+  (+0.093627 ns), and the next is +0.1041 ns. A hold repair margin of 0.10 ns pads only that end,
+  with one buffer, which should put the worst hold at +0.104 ns. The goal is release 1.1's
+  +0.093708 ns.
+- Clock trees: no clock cell or sink moves. The project's own checks hold the core tree at ss to
+  1.2's insertion and skew, and the clock network slew at ss to 1.2's worst.
+
+Goals
+-----
+
+``signoff/pcmp_eco3.toml`` holds these goals. Its frozen placement's exceptions are the cells that
+the stage was free to move or removed, generated into ``signoff/pcmp_eco3_removed.toml`` by ``make
+ECO=3 eco-frozen-list``. The script refuses any cell of release 1.0 in that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - setup, func at ss
+     - at least +0.70 ns (aim: release 1.0's +0.843 ns)
+   * - hold, worst
+     - at least release 1.1's +0.093708 ns
+   * - cells added
+     - at most 150
+   * - cells resized
+     - at most 150
+   * - cells moved
+     - at most 359, the count of the cells that may move
+   * - cells removed
+     - at most 92
+   * - nets rerouted
+     - at most 2,500
+   * - core tree at ss, insertion and skew (own check)
+     - no worse than release 1.2 (3.342, 0.439 ns)
+   * - clock network slew at ss (own check)
+     - no worse than release 1.2 (0.429 ns)
