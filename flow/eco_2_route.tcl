@@ -17,6 +17,18 @@ if {$::env(ECO_ROUTE_HOOKS) ne ""} { source $::env(ECO_ROUTE_HOOKS) }
 
 # the release's own settings, where it has any
 set ISOLATE_SLACK ""
+set MOVE_SLACK ""
+set MOVE_ROUNDS 100
+set MOVE_WEIGHT 20.0
+set MOVE_SPREAD 0.15
+set MOVE_DISTANCE 50.0
+set GLOBAL_BLOCKED_CROSSINGS 0
+set ROUTED_SETUP_MARGIN ""
+set REPAIR_HELD_MISSES 0
+set MOVE_FANOUT 40
+set MOVE_KEEP_NAMES {isolate* ANTENNA_* antbuf* antload*}
+set MOVE_KEEP_MASTERS {*__diode_* *__conb_* *__fill_* *__decap_* *__tapvpwrvgnd_* *dlclkp* *__dlx*}
+set MOVE_UNBUFFER {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*}
 if {$::env(ECO_SETTINGS) ne ""} { source $::env(ECO_SETTINGS) }
 
 proc step_done {name} {
@@ -222,12 +234,240 @@ end_incremental_route $FLOW_DIR/2_route.import.congestion.rpt
 set before [time_on_routes $FLOW_DIR/2_route.before_repair.slack]
 step_done timing_before
 
+# Re-placement of a timing ECO
+# Candidates are cells that the base release lacks, whose worst setup slack is under MOVE_SLACK: logic, inverters and
+# buffers, but no register, clock gate, cell on a clock net, tie cell, antenna diode or MOVE_KEEP_NAMES cell. They are
+# not held, so the repairs may size and buffer them. In a round of its own (place_movable_cells) the buffers among them
+# are removed, a trial puts each at the weighted mean of the pins it connects to (place_at_means), and those that the
+# trial takes MOVE_DISTANCE or further are placed so; the others keep their places. The round legalizes the moved
+# cells around the held ones and routes their nets again, before the repair rounds. With MOVE_DISTANCE empty there is
+# no such round, and the candidates are only free for the repairs.
+set moved_cells {}
+set unbuffered_cells {}
+
+proc iterm_slack {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    get_property $pin slack_max
+}
+
+proc cell_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set slack [iterm_slack $iterm]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
+proc matches_any {text patterns} {
+    foreach pattern $patterns { if {[string match $pattern $text]} { return 1 } }
+    return 0
+}
+
+proc select_movable_cells {base_cells} {
+    set ::movable [dict create]
+    set ::move_slack [dict create]
+    set kept [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[dict exists $base_cells $name] || ![dict exists $::start_cells $name]} continue
+        set master [$inst getMaster]
+        set reason ""
+        if {[$master isBlock] || [$master isSequential]} {
+            set reason sequential
+        } elseif {[matches_any [$master getName] $::MOVE_KEEP_MASTERS] || [matches_any $name $::MOVE_KEEP_NAMES]} {
+            set reason kept
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set reason clock }
+            }
+        }
+        if {$reason eq ""} {
+            set slack [cell_slack $inst]
+            if {$slack eq "" || $slack >= $::MOVE_SLACK} { set reason slack }
+        }
+        if {$reason ne ""} {
+            dict incr kept $reason
+            continue
+        }
+        dict set ::movable $name $inst
+    }
+    # slack of every signal pin on the movable cells' nets, before any change
+    foreach inst [dict values $::movable] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set key "[[$other getInst] getName]/[[$other getMTerm] getName]"
+                if {![dict exists $::move_slack $key]} { dict set ::move_slack $key [iterm_slack $other] }
+            }
+        }
+    }
+    puts "move: [dict size $::movable] added cells under $::MOVE_SLACK ns may move; kept: [dict get [dict merge {sequential 0 kept 0 clock 0 slack 0} $kept]]"
+    if {![dict size $::movable]} { error "move: no added cell under $::MOVE_SLACK ns of slack" }
+}
+
+proc pin_slack {iterm} {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    expr {[dict exists $::move_slack $key] ? [dict get $::move_slack $key] : ""}
+}
+
+# A connection whose slack is within about MOVE_SPREAD of the cell's worst weighs up to 1 + MOVE_WEIGHT, one with
+# more slack nearly 1, so that the critical path through the cell sets its place and the other inputs follow.
+proc connection_weight {slack worst} {
+    if {$slack eq "" || $worst eq "" || $slack >= $::MOVE_SLACK} { return 1.0 }
+    expr {1.0 + $::MOVE_WEIGHT * exp(-max(0.0, $slack - $worst) / $::MOVE_SPREAD)}
+}
+
+proc pin_place {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc weighted_mean {pairs} {
+    set total 0.0
+    set sum 0.0
+    foreach pair $pairs {
+        lassign $pair value weight
+        set total [expr {$total + $weight}]
+        set sum [expr {$sum + $value * $weight}]
+    }
+    expr {$sum / $total}
+}
+
+# One pass of MOVE_ROUNDS rounds: each cell of the list, in name order, to the weighted mean of its connections
+proc place_at_means {names} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    for {set round 0} {$round < $::MOVE_ROUNDS} {incr round} {
+        set travel 0.0
+        foreach name $names {
+            set inst [dict get $::movable $name]
+            # connections as {x y slack}: a load's place for an output, the driver's for an input
+            set connections {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set others [$net getITerms]
+                if {[llength $others] + [llength [$net getBTerms]] > $::MOVE_FANOUT} continue
+                set output [$iterm isOutputSignal]
+                foreach other $others {
+                    if {[$other getInst] eq $inst || [$other isOutputSignal] == $output} continue
+                    lassign [pin_place $other] x y
+                    lappend connections [list $x $y [pin_slack [expr {$output ? $other : $iterm}]]]
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend connections [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0}] [pin_slack $iterm]]
+                }
+            }
+            if {![llength $connections]} continue
+            set worst ""
+            foreach connection $connections {
+                set slack [lindex $connection 2]
+                if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+            }
+            set xs {}
+            set ys {}
+            foreach connection $connections {
+                lassign $connection x y slack
+                set weight [connection_weight $slack $worst]
+                lappend xs [list $x $weight]
+                lappend ys [list $y $weight]
+            }
+            set master [$inst getMaster]
+            set x [expr {round([weighted_mean $xs] - [$master getWidth] / 2.0)}]
+            set y [expr {round([weighted_mean $ys] - [$master getHeight] / 2.0)}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            lassign [$inst getLocation] old_x old_y
+            set travel [expr {$travel + abs($x - $old_x) + abs($y - $old_y)}]
+            $inst setLocation $x $y
+        }
+        if {$round % 20 == 0 || $round == $::MOVE_ROUNDS - 1} {
+            puts [format "move: round %d, %.0f um moved in all" $round [expr {$travel / double([$block getDbUnitsPerMicron])}]]
+        }
+    }
+}
+
+# Buffers among the movable cells that a movable cell drives are removed first, so that the trial sees the logic as
+# it connects: a buffer of a long net would hold its driver and loads where they are. The held cells' dont-touch is
+# lifted while the buffers go, since the removal only joins the nets of their input pins (RSZ-0097 refuses it
+# otherwise); no held cell moves or changes size. The movable cells are then placed at their means in a trial. Only
+# those that the trial takes MOVE_DISTANCE or further go on: they lie off their critical paths. The others go back to
+# their places, where the repairs may still size and buffer them, and the cells that go on are placed again.
+proc remove_movable_buffers {} {
+    set block [ord::get_db_block]
+    set names {}
+    dict for {name inst} $::movable {
+        if {![matches_any [[$inst getMaster] getName] $::MOVE_UNBUFFER]} continue
+        set input ""
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set input $iterm } }
+        if {$input eq "" || [$input getNet] eq "NULL"} continue
+        set driver ""
+        foreach other [[$input getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq "" || ![dict exists $::movable [string map {\\ ""} [$driver getName]]]} continue
+        lappend names [$inst getName]
+    }
+    set ::unbuffered_cells {}
+    if {![llength $names]} return
+    foreach name $names { if {[$block findInst $name] eq "NULL"} { error "move: no buffer $name" } }
+    foreach inst $::held { $inst setDoNotTouch 0 }
+    remove_buffers {*}$names
+    foreach inst $::held { $inst setDoNotTouch 1 }
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} continue
+        lappend ::unbuffered_cells $name
+        dict unset ::movable [string map {\\ ""} $name]
+    }
+    puts "move: [llength $::unbuffered_cells] of [llength $names] buffers between movable cells removed"
+}
+
+proc place_movable_cells {} {
+    set block [ord::get_db_block]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    remove_movable_buffers
+    set start [dict create]
+    dict for {name inst} $::movable { dict set start $name [$inst getLocation] }
+    place_at_means [lsort [dict keys $::movable]]
+    set movers [dict create]
+    dict for {name inst} $::movable {
+        lassign [dict get $start $name] x y
+        lassign [$inst getLocation] now_x now_y
+        if {(abs($now_x - $x) + abs($now_y - $y)) / $microns >= $::MOVE_DISTANCE} { dict set movers $name $inst }
+        $inst setLocation $x $y
+    }
+    puts "move: [dict size $movers] of [dict size $::movable] movable cells go on, further than $::MOVE_DISTANCE um in the trial"
+    if {![dict size $movers]} { error "move: no cell lies $::MOVE_DISTANCE um off its place in the trial" }
+    place_at_means [lsort [dict keys $movers]]
+    set ::moved_cells [lsort [dict keys $movers]]
+    puts "move: [dict size $movers] cells placed at the weighted means of their connections"
+}
+
+# A timing ECO may move the cells that releases after a base release added (MOVE_BASE_DEF), where their worst setup
+# slack is under MOVE_SLACK: they are then not held, and are placed again in a round of their own.
+set movable [dict create]
+if {$MOVE_SLACK ne ""} {
+    select_movable_cells [read_start_cells $::env(MOVE_BASE_DEF)]
+    step_done select_movable
+}
+
 # Repair of what the ECO needs
 # Every released cell is held in place and size while the repairs run and the new cells are legalized, so that
-# the repairs size only new cells and buffer the nets that need it, and no start cell moves.
+# the repairs size only new cells and buffer the nets that need it, and no start cell moves but the movable ones.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [string map {\\ ""} [$inst getName]]]} { lappend held $inst }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $start_cells $name] && ![dict exists $movable $name]} { lappend held $inst }
 }
 set held_state [dict create]
 foreach inst $held { dict set held_state [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]] }
@@ -276,12 +516,32 @@ proc hold_case_ports {} {
 
 # Nets that keep their released wire and connect only unchanged start cells are left to the slew and load repair as
 # they are, since they met every limit in the start layout and a margin would buffer those that met it narrowly.
+# With REPAIR_HELD_MISSES set, a kept net whose pins are over a slew or capacitance limit now is not held: an ECO
+# that changes the cells ahead of it (a timing ECO) can slow its input so that an unchanged net misses.
+proc missing_nets {} {
+    set nets [dict create]
+    foreach scene [scene_names] {
+        foreach option {-max_slew -max_capacitance} {
+            with_output_to_variable over { report_check_types -scenes $scene $option -violators -digits 4 }
+            foreach {row name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $over] {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+                if {$pin eq ""} continue
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+            }
+        }
+    }
+    return $nets
+}
+
 proc hold_released_nets {} {
     set unchanged [dict create]
     foreach inst [unchanged_start_cells] { dict set unchanged [$inst getName] 1 }
+    set missing [expr {$::REPAIR_HELD_MISSES ? [missing_nets] : [dict create]}]
     set ::held_nets {}
     foreach net [signal_nets] {
         if {[$net getWire] eq "NULL" || [$net isDoNotTouch]} continue
+        if {[dict exists $missing [string map {\\ ""} [$net getName]]]} continue
         set kept 1
         foreach iterm [$net getITerms] {
             if {![dict exists $unchanged [[$iterm getInst] getName]]} {
@@ -439,18 +699,23 @@ proc repair_round {name slew_margin cap_margin} {
     foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
 
     global_route -start_incremental
-    if {$::ISOLATE_SLACK ne "" && $name eq "global"} { isolate_new_loads $::ISOLATE_SLACK }
-    free_case_ports
-    hold_released_nets
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    release_held_nets
-    hold_case_ports
-    set names_before [cell_names]
-    repair_timing -setup -setup_margin $::SETUP_MARGIN
-    report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv setup
-    set names_before [cell_names]
-    repair_eco_hold $::HOLD_MARGIN
-    report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv hold
+    if {$name eq "move"} {
+        # the timing ECO's round: the movable cells placed again, with no repair
+        place_movable_cells
+    } else {
+        if {$::ISOLATE_SLACK ne "" && $name eq "global"} { isolate_new_loads $::ISOLATE_SLACK }
+        free_case_ports
+        hold_released_nets
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        release_held_nets
+        hold_case_ports
+        set names_before [cell_names]
+        repair_timing -setup -setup_margin [expr {$name eq "routed" ? $::ROUTED_SETUP_MARGIN : $::SETUP_MARGIN}]
+        report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv setup
+        set names_before [cell_names]
+        repair_eco_hold $::HOLD_MARGIN
+        report_new_cells $names_before $::FLOW_DIR/2_route.repair_cells.tsv hold
+    }
     step_done ${name}_repair
 
     detailed_placement
@@ -541,13 +806,36 @@ set GLOBAL_CAP_MARGIN 10
 set ROUTED_SLEW_MARGIN 10
 set ROUTED_CAP_MARGIN 0
 
-# first round on the global routes
+# The round on the extracted routes repairs setup to ROUTED_SETUP_MARGIN where a release sets one, else to the
+# first round's margin.
+if {$ROUTED_SETUP_MARGIN eq ""} { set ROUTED_SETUP_MARGIN $SETUP_MARGIN }
+
+# first round on the global routes, after the timing ECO's own round where it has one: the movable cells placed
+# again and legalized, and their nets routed globally, so that the repairs see the nets as they now run
 file delete $FLOW_DIR/2_route.repair_cells.tsv
+set moved_slacks ""
+if {[dict size $movable] && $MOVE_DISTANCE ne ""} {
+    set overflow [repair_round move 0 0]
+    set moved_slacks [time_on_routes $FLOW_DIR/2_route.moved.slack]
+    step_done moved_timing
+}
 set overflow [repair_round global $GLOBAL_SLEW_MARGIN $GLOBAL_CAP_MARGIN]
 set global [time_on_routes $FLOW_DIR/2_route.global.slack]
 set global_limits [limit_misses global]
 step_done global_timing
-stop_unless_routable $overflow $global global
+# A timing ECO moves cells into gcells whose edges the routes around them already fill. A gcell edge of no capacity
+# that one net must cross (capacity 0, usage 1 in the report) is no congestion that a global route can spread: up to
+# GLOBAL_BLOCKED_CROSSINGS of them are left to the detailed router, whose rule check after the route judges them. Any
+# other overflow stops the stage.
+set allowed 0
+if {$overflow > 0 && $GLOBAL_BLOCKED_CROSSINGS > 0} {
+    set handle [open $FLOW_DIR/2_route.global.congestion.rpt]
+    set crossings [regexp -all -line {^\s*comment: capacity:0 usage:1 congestion:1$} [read $handle]]
+    close $handle
+    if {$crossings == $overflow && $crossings <= $GLOBAL_BLOCKED_CROSSINGS} { set allowed $crossings }
+    puts "global route: $overflow gcell edges over, $crossings of them one net across an edge of no capacity"
+}
+stop_unless_routable $overflow $global global $allowed
 route_in_detail global
 
 # A second round repairs on the extracted routes where they miss timing or come near a slew or capacitance limit,
@@ -574,7 +862,8 @@ if {[lindex [worst_slack $first_routed setup] 0] < 0 || [lindex [worst_slack $fi
 set renamed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $held_state $name] || ![dict exists $start_cells [string map {\\ ""} $name]]} continue
+    set plain_name [string map {\\ ""} $name]
+    if {[dict exists $held_state $name] || [dict exists $movable $plain_name] || ![dict exists $start_cells $plain_name]} continue
     set fresh eco_$name
     while {[$block findInst $fresh] ne "NULL"} { set fresh eco_$fresh }
     $inst rename $fresh
@@ -596,6 +885,7 @@ set added 0
 set resized 0
 set moved 0
 set moved_unchanged 0
+set moved_names {}
 set present [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -611,6 +901,7 @@ foreach inst [$block getInsts] {
     if {$master ne $start_master} { incr resized }
     if {[list $x $y $orient] ne [list $now_x $now_y $now_orient]} {
         incr moved
+        lappend moved_names $name
         if {[dict exists $held_state [$inst getName]]} { incr moved_unchanged }
     }
 }
@@ -618,6 +909,13 @@ set removed {}
 foreach name [dict keys $start_cells] { if {![dict exists $present $name]} { lappend removed $name } }
 set handle [open $FLOW_DIR/2_route.removed_cells.txt w]
 foreach name [lsort $removed] { puts $handle $name }
+close $handle
+set handle [open $FLOW_DIR/2_route.moved_cells.txt w]
+foreach name [lsort $moved_names] { puts $handle $name }
+close $handle
+# the cells that the stage was free to move: the movable ones and the buffers removed among them
+set handle [open $FLOW_DIR/2_route.movable_cells.txt w]
+foreach name [lsort [concat [dict keys $movable] [lmap name $unbuffered_cells { string map {\\ ""} $name }]]] { puts $handle $name }
 close $handle
 set rerouted 0
 foreach net [signal_nets] {
@@ -672,6 +970,8 @@ puts $handle "cells_added $added"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "cells_resized $resized"
 puts $handle "cells_moved $moved"
+puts $handle "movable_cells [expr {[dict size $movable] + [llength $unbuffered_cells]}]"
+puts $handle "unbuffered_cells [llength $unbuffered_cells]"
 puts $handle "held_cells_moved $moved_unchanged"
 puts $handle "repair_cells $repair_cells"
 puts $handle "import_unplaced_cells $unplaced"

@@ -65,13 +65,13 @@ ECO_ROUTE_THREADS := 8
 
 eco_route_env = $(backend_env) FLOW_DIR=$(ECO_ROUTE_DIR) START_PLAN=$(ECO_ROUTE_PLAN) \
 	START_DEF=$(ECO_ROUTE_START_DEF) START_SLACK=$(ECO_ROUTE_START_SLACK) START_SPEF_DIR=$(ECO_ROUTE_SPEF_DIR) \
-	ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) ECO_SETTINGS=$(ECO_SETTINGS) PYTHON=$(PYTHON)
+	ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) ECO_SETTINGS=$(ECO_SETTINGS) MOVE_BASE_DEF=$(ECO_MOVE_BASE_DEF) PYTHON=$(PYTHON)
 
 .PHONY: eco-route eco-gds
 
 $(ECO_ROUTE_DIR)/2_route.key: $(ECO_ROUTE_DIR)/1_import.odb $(ECO_ROUTE_DIR)/1_import.touched_nets.txt \
 		$(ECO_ROUTE_START_DEF) $(ECO_ROUTE_PLAN) $(ECO_ROUTE_START_SLACK) \
-		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $(ECO_SETTINGS) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
+		$(ECO_ROUTE_SPEFS) $(ECO_ROUTE_HOOKS) $(ECO_SETTINGS) $(ECO_MOVE_BASE_DEF) $$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(FUNC_SDC) $$(SHIFT_SDC) \
 		$$(SDC_HELPER) $$(backend_common) flow/checks.tcl flow/eco_2_route.tcl scripts/eco_spef.py FORCE
 	@$(content_key)
 
@@ -80,7 +80,7 @@ $(ECO_ROUTE_DIR)/2_route.odb: $(ECO_ROUTE_DIR)/2_route.key
 	$(eco_route_env) $(call pnr_stage,flow/eco_2_route.tcl,$(ECO_ROUTE_DIR)/2_route.log)
 
 $(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_DIR)/2_route.v $(ECO_ROUTE_DIR)/2_route.slack \
-		$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv: $(ECO_ROUTE_DIR)/2_route.odb
+		$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv $(ECO_ROUTE_DIR)/2_route.movable_cells.txt: $(ECO_ROUTE_DIR)/2_route.odb
 	@test -f $@ || { echo "$@ was not written by the ECO route stage"; exit 1; }
 
 # streamed as release 1.0's layout is, with the same script and views
@@ -113,7 +113,7 @@ eco_route_make = $(MAKE) --no-print-directory $(addprefix -o ,$(eco_route_files)
 
 eco-checks: $(eco_route_files)
 	rm -rf $(ECO_ROUTE_CHECKS) $(ECO_ROUTE_DIR)/2_route.check && mkdir -p $(ECO_ROUTE_CHECKS)
-	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) HOLD_RECORDS="$(ECO_ROUTE_HOLD_RECORDS)" \
+	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) HOLD_RECORDS="$(ECO_ROUTE_HOLD_RECORDS)" $(ECO_CHECK_BOUNDS) \
 		backend-clock-trees backend-clock-slews backend-hold-buffers backend-hold-report
 	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_DIR) LAYOUT_NETLIST=$(ECO_ROUTE_SYNTH_NETLIST) \
 		LAYOUT_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.txt LAYOUT_CHAINS_STAGE=$(ECO_ROUTE_DIR)/scan_chains.txt \
