@@ -103,7 +103,10 @@ backend-clock-trees: $(LAYOUT_DIR)/9_clock_trees.tsv scripts/clock_trees.py
 # The SDCs limit every net's slew, clock paths included: each clock network pin is held to its mode's limit.
 $(LAYOUT_DIR)/9_clock_slews.tsv: $(LAYOUT_DIR)/9_clock_trees.tsv
 
-clock_slew_check = $(PYTHON) scripts/clock_slews.py --corners $(CLOCK_TREE_CORNERS)
+# CLOCK_SLEW_BOUND, where set, holds every clock network pin under the SDC's limit too (an ECO's own bound).
+CLOCK_SLEW_BOUND ?=
+clock_slew_check = $(PYTHON) scripts/clock_slews.py --corners $(CLOCK_TREE_CORNERS) \
+	$(if $(CLOCK_SLEW_BOUND),--bound $(CLOCK_SLEW_BOUND))
 
 backend-clock-slews: $(LAYOUT_DIR)/9_clock_slews.tsv scripts/clock_slews.py
 	set -o pipefail; $(clock_slew_check) --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --slews $< \
@@ -131,6 +134,7 @@ expect_failure = set +e; $(2) > $(LAYOUT_DIR)/$(1)_bad.txt 2>&1; status=$$?; set
 
 CLOCK_TREES_BAD := tests/cases/clock_trees_bad
 CLOCK_SLEWS_BAD := tests/cases/clock_slews_bad
+CLOCK_SLEWS_BOUND_BAD := tests/cases/clock_slews_bound_bad
 HOLD_BUFFERS_BAD := tests/cases/hold_buffers_bad
 
 backend-check-bad:
@@ -138,5 +142,8 @@ backend-check-bad:
 	@$(call expect_failure,clock_trees,$(clock_tree_check) --arrivals $(CLOCK_TREES_BAD)/arrivals.tsv,$(CLOCK_TREES_BAD))
 	@$(call expect_failure,clock_slews,$(clock_slew_check) --mode func=$(CLOCK_SLEWS_BAD)/func.sdc \
 		--mode shift=$(CLOCK_SLEWS_BAD)/shift.sdc --slews $(CLOCK_SLEWS_BAD)/slews.tsv,$(CLOCK_SLEWS_BAD))
+	@$(call expect_failure,clock_slews_bound,$(PYTHON) scripts/clock_slews.py --corners $(CLOCK_TREE_CORNERS) --bound 0.429 \
+		--mode func=$(CLOCK_SLEWS_BOUND_BAD)/func.sdc --mode shift=$(CLOCK_SLEWS_BOUND_BAD)/shift.sdc \
+		--slews $(CLOCK_SLEWS_BOUND_BAD)/slews.tsv,$(CLOCK_SLEWS_BOUND_BAD))
 	@$(call expect_failure,hold_buffers,$(hold_buffer_check) --def $(HOLD_BUFFERS_BAD)/pcmp_bad.def \
 		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/repair_cells.tsv,$(HOLD_BUFFERS_BAD))

@@ -57,6 +57,13 @@ ECO_SETTINGS ?= $(ECO_SETTINGS_$(ECO))
 ECO_MOVE_BASE_DEF_3 := $(BUILD)/flow/8_route.def
 ECO_MOVE_BASE_DEF := $(ECO_MOVE_BASE_DEF_$(ECO))
 
+# The own checks' bounds of an ECO that must not give away the release before's clock trees: release 1.3 holds the core
+# tree at ss and the clock network slew to release 1.2's figures (build/eco2/flow/3_checks, 9_clock_trees.tsv and
+# 9_clock_slews.tsv), the other trees to release 1.0's targets
+ECO_CHECK_BOUNDS_3 := CLOCK_TREE_TARGETS="core_clk:3.341645:0.439498 adc_a_clk:3.0:0.5 adc_b_clk:3.0:0.5 pclk:3.0:0.5" \
+	CLOCK_SLEW_BOUND=0.4289
+ECO_CHECK_BOUNDS := $(ECO_CHECK_BOUNDS_$(ECO))
+
 # Hold and setup repair cells of every stage that the start went through
 ECO_START_REPAIRS_1 := $(BUILD)/flow/6_clock.repair_cells.tsv $(BUILD)/flow/7_route.repair_cells.tsv
 ECO_START_REPAIRS_2 := $(ECO_START_REPAIRS_1) $(BUILD)/eco1/flow/2_route.repair_cells.tsv

@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--slews", required=True, help="clock network slews from the routed layout")
     parser.add_argument("--mode", action="append", required=True, help="MODE=SDC")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--bound", type=float,
+                        help="a bound in ns under the SDCs' limits, at every corner: the worst of a release before")
     args = parser.parse_args()
 
     faults = []
@@ -47,6 +49,8 @@ def main():
     for text in args.mode:
         mode, _, path = text.partition("=")
         limits[mode] = sdc_limit(path, faults)
+        if args.bound is not None and limits[mode] is not None:
+            limits[mode] = min(limits[mode], args.bound)
 
     worst = {}
     pins = defaultdict(int)
