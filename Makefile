@@ -14,12 +14,12 @@ PYTHON ?= python3
 -include tests/units/units.mk
 
 .PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco ci-eco-release \
-	eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1
+	eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1 views-1.2 views-check-1.2
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild of release 1.0 and of its ECOs (releases 1.1 and 1.2) to GDS, own checks and the sign-off runs"
-	@echo "make views     hand-off views of release 1.2 (make views-check checks them; views-1.0 and views-1.1 for the others)"
+	@echo "make signoff   full rebuild of release 1.0 and of its ECOs (releases 1.1, 1.2 and 1.3) to GDS, own checks and the sign-off runs"
+	@echo "make views     hand-off views of release 1.3 (make views-check checks them; views-1.0, views-1.1 and views-1.2 for the others)"
 	@echo "make model     protocol models (outside CI)"
 
 # CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
@@ -29,7 +29,8 @@ ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hol
 	layout-signoff-early ci-eco
 
 # Releases 1.1 and 1.2 in CI: each patched copy's bench by sign-off on the ECO's configuration, and the unit
-# testbenches with their bad cases
+# testbenches with their bad cases. Release 1.3 has 1.2's sources (flow/eco.mk), so its bench is 1.2's; what it adds
+# to the checks, the clock slew bound, has its bad case in backend-check-bad.
 ci-eco:
 	$(MAKE) --no-print-directory ECO=1 ci-eco-release
 	$(MAKE) --no-print-directory ECO=2 ci-eco-release
@@ -44,8 +45,8 @@ ci-bench:
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
-# Sign-off of release 1.0 and of its ECOs, releases 1.1 and 1.2: each routed layout and its GDS, the project's own
-# checks on each, then the whole sign-off run of each configuration
+# Sign-off of release 1.0 and of its ECOs, releases 1.1, 1.2 and 1.3: each routed layout and its GDS, the project's
+# own checks on each, then the whole sign-off run of each configuration
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO := signoff/pcmp_$(ECO_NAME).toml
@@ -57,6 +58,8 @@ signoff: signoff-own
 	signoff run signoff/pcmp_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco1
 	$(MAKE) --no-print-directory ECO=2 eco-signoff-own
 	signoff run signoff/pcmp_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco2
+	$(MAKE) --no-print-directory ECO=3 eco-signoff-own
+	signoff run signoff/pcmp_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco3
 
 # The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
 # views with their trial (eco-checks), and the frozen placement's exceptions against the layout
@@ -67,10 +70,12 @@ eco-signoff-own:
 signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
-# Hand-off views: those of the current release, 1.2, from its layout into build/eco2/views, those of release 1.1
-# into build/eco1/views and those of release 1.0 into build/views
-views: eco2-views
-views-check: eco2-views-check
+# Hand-off views: those of the current release, 1.3, from its layout into build/eco3/views, those of releases 1.2 and
+# 1.1 into build/eco2/views and build/eco1/views, and those of release 1.0 into build/views
+views: eco3-views
+views-check: eco3-views-check
+views-1.2: eco2-views
+views-check-1.2: eco2-views-check
 views-1.1:
 	$(MAKE) --no-print-directory ECO=1 eco-views
 views-check-1.1:
