@@ -46,7 +46,7 @@ ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
 # Sign-off of release 1.0 and of its ECOs, releases 1.1, 1.2 and 1.3: each routed layout and its GDS, the project's
-# own checks on each, then the whole sign-off run of each configuration
+# own checks on each, then the whole sign-off run of each configuration, and last 1.3's clock trees against 1.2's
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO := signoff/pcmp_$(ECO_NAME).toml
@@ -60,6 +60,7 @@ signoff: signoff-own
 	signoff run signoff/pcmp_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco2
 	$(MAKE) --no-print-directory ECO=3 eco-signoff-own
 	signoff run signoff/pcmp_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco3
+	$(MAKE) --no-print-directory ECO=3 eco-margins
 
 # The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
 # views with their trial (eco-checks), and the frozen placement's exceptions against the layout

@@ -57,9 +57,9 @@ ECO_SETTINGS ?= $(ECO_SETTINGS_$(ECO))
 ECO_MOVE_BASE_DEF_3 := $(BUILD)/flow/8_route.def
 ECO_MOVE_BASE_DEF := $(ECO_MOVE_BASE_DEF_$(ECO))
 
-# The own checks' bounds of an ECO that must not give away the release before's clock trees: release 1.3 holds the core
-# tree at ss and the clock network slew to release 1.2's figures (build/eco2/flow/3_checks, 9_clock_trees.tsv and
-# 9_clock_slews.tsv), the other trees to release 1.0's targets
+# The bounds of make eco-margins, for an ECO that must not give away the release before's clock trees: release 1.3
+# holds the core tree at ss and the clock network slew to release 1.2's figures (build/eco2/flow/3_checks,
+# 9_clock_trees.tsv and 9_clock_slews.tsv), the other trees to release 1.0's targets
 ECO_CHECK_BOUNDS_3 := CLOCK_TREE_TARGETS="core_clk:3.341645:0.439498 adc_a_clk:3.0:0.5 adc_b_clk:3.0:0.5 pclk:3.0:0.5" \
 	CLOCK_SLEW_BOUND=0.4289
 ECO_CHECK_BOUNDS := $(ECO_CHECK_BOUNDS_$(ECO))

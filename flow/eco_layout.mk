@@ -113,7 +113,7 @@ eco_route_make = $(MAKE) --no-print-directory $(addprefix -o ,$(eco_route_files)
 
 eco-checks: $(eco_route_files)
 	rm -rf $(ECO_ROUTE_CHECKS) $(ECO_ROUTE_DIR)/2_route.check && mkdir -p $(ECO_ROUTE_CHECKS)
-	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) HOLD_RECORDS="$(ECO_ROUTE_HOLD_RECORDS)" $(ECO_CHECK_BOUNDS) \
+	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) HOLD_RECORDS="$(ECO_ROUTE_HOLD_RECORDS)" \
 		backend-clock-trees backend-clock-slews backend-hold-buffers backend-hold-report
 	$(eco_route_make) LAYOUT_DIR=$(ECO_ROUTE_DIR) LAYOUT_NETLIST=$(ECO_ROUTE_SYNTH_NETLIST) \
 		LAYOUT_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.txt LAYOUT_CHAINS_STAGE=$(ECO_ROUTE_DIR)/scan_chains.txt \
@@ -125,6 +125,15 @@ eco-checks: $(eco_route_files)
 	$(MAKE) --no-print-directory bench-four-state BENCH4_DESIGN=$(ECO_ROUTE_SOURCE)/design.json \
 		BENCH4_RTL=$(ECO_ROUTE_SOURCE)/rtl BENCH4_INCLUDE=$(ECO_ROUTE_SOURCE)/tb BENCH4_DIR=$(ECO_ROUTE_CHECKS)/bench_four_state
 	$(MAKE) --no-print-directory eco-views-check
+
+# The clock trees against the release before's figures, for an ECO that must not give them away (ECO_CHECK_BOUNDS):
+# the same checks on the arrivals and slews that eco-checks wrote, with the bounds in place of the targets
+.PHONY: eco-margins
+eco-margins: $(ECO_ROUTE_CHECKS)/9_clock_trees.tsv $(ECO_ROUTE_CHECKS)/9_clock_slews.tsv
+	@test -n '$(ECO_CHECK_BOUNDS)' || { echo "eco-margins: ECO=$(ECO) sets no bounds"; exit 1; }
+	$(MAKE) --no-print-directory -k -o $(ECO_ROUTE_CHECKS)/9_clock_trees.tsv -o $(ECO_ROUTE_CHECKS)/9_clock_slews.tsv \
+		$(addprefix -o ,$(eco_route_files)) $(eco_route_layout) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) $(ECO_CHECK_BOUNDS) \
+		backend-clock-trees backend-clock-slews
 
 # Views of the ECO's release, built and checked by the recipes that build release 1.0's
 eco-views: $(eco_route_files)
