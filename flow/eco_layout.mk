@@ -80,7 +80,8 @@ $(ECO_ROUTE_DIR)/2_route.odb: $(ECO_ROUTE_DIR)/2_route.key
 	$(eco_route_env) $(call pnr_stage,flow/eco_2_route.tcl,$(ECO_ROUTE_DIR)/2_route.log)
 
 $(ECO_ROUTE_DIR)/2_route.def $(ECO_ROUTE_DIR)/2_route.v $(ECO_ROUTE_DIR)/2_route.slack \
-		$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv $(ECO_ROUTE_DIR)/2_route.movable_cells.txt: $(ECO_ROUTE_DIR)/2_route.odb
+		$(ECO_ROUTE_DIR)/2_route.repair_cells.tsv $(ECO_ROUTE_DIR)/2_route.movable_cells.txt \
+		$(ECO_ROUTE_DIR)/2_route.moved_cells.txt: $(ECO_ROUTE_DIR)/2_route.odb
 	@test -f $@ || { echo "$@ was not written by the ECO route stage"; exit 1; }
 
 # streamed as release 1.0's layout is, with the same script and views
