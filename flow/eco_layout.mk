@@ -130,10 +130,12 @@ eco-checks: $(eco_route_files)
 # The clock trees against the release before's figures, for an ECO that must not give them away (ECO_CHECK_BOUNDS):
 # the same checks on the arrivals and slews that eco-checks wrote, with the bounds in place of the targets
 .PHONY: eco-margins
+ECO_MARGINS := $(ECO_ROUTE_CHECKS)/margins
 eco-margins: $(ECO_ROUTE_CHECKS)/9_clock_trees.tsv $(ECO_ROUTE_CHECKS)/9_clock_slews.tsv
 	@test -n '$(ECO_CHECK_BOUNDS)' || { echo "eco-margins: ECO=$(ECO) sets no bounds"; exit 1; }
-	$(MAKE) --no-print-directory -k -o $(ECO_ROUTE_CHECKS)/9_clock_trees.tsv -o $(ECO_ROUTE_CHECKS)/9_clock_slews.tsv \
-		$(addprefix -o ,$(eco_route_files)) $(eco_route_layout) LAYOUT_DIR=$(ECO_ROUTE_CHECKS) $(ECO_CHECK_BOUNDS) \
+	rm -rf $(ECO_MARGINS) && mkdir -p $(ECO_MARGINS) && cp $^ $(ECO_MARGINS)/
+	$(MAKE) --no-print-directory -k -o $(ECO_MARGINS)/9_clock_trees.tsv -o $(ECO_MARGINS)/9_clock_slews.tsv \
+		$(addprefix -o ,$(eco_route_files)) $(eco_route_layout) LAYOUT_DIR=$(ECO_MARGINS) $(ECO_CHECK_BOUNDS) \
 		backend-clock-trees backend-clock-slews
 
 # Views of the ECO's release, built and checked by the recipes that build release 1.0's
