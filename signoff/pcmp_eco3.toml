@@ -137,5 +137,5 @@ min = 0.093708
 # Release 1.1's decode planted into the patched copy: the bench's register decode sweep must fail on it
 [[fault]]
 name = "old_half_decode"
-patch = "tests/cases/faults/old_half_decode.patch"
+patch = "tests/cases/faults/old_half_decode_1_3.patch"
 fails = "bench:run/test=apb_errors,capture,register_decode,seed=9"
