@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 wins back setup margin that releases 1.1 and 1.2 gave away, with 1.2's function. It is a
+timing ECO on the routed database of release 1.2 (:doc:`eco`, release 1.3): the stages of 1.1 and 1.2
+run with ``ECO=3`` on a copy of 1.2's sources, the import finds nothing to bring in, and the route
+stage places again the cells of 1.1 that lay off their critical paths. The cause report (run record
+"Timing of release 1.2, the cause report of release 1.3") found that 45 of the 46 setup ends under
+1.0's +0.843 ns pass through cells that 1.1 added, and that their placement, not logic depth, limits
+the worst path: 3.4 ns of its arrival lay in 16 repair buffers on hops of 4,713 um. No RTL changes,
+and the netlist is proved equal to 1.2's RTL.
+
+The route stage frees the 359 cells of 1.1 and 1.2 with under 1.5 ns of setup slack, removes the 69
+buffers among them, and places the 26 that lie 300 um or more off their critical connections at the
+slack-weighted means of those connections (run record "ECO route of release 1.3"). The repairs size
+and buffer the freed and new cells, and the hold repair pads the one end under 0.10 ns. The layout of
+release 1.3 is that of commit 5a0931b. Its sign-off configuration is ``signoff/pcmp_eco3.toml``, with
+the specification's limits, a ``[frozen]`` table against 1.2's routed DEF that keeps every cell of
+1.0 and the clock trees, the goals of the estimate, and release 1.1's decode planted into 1.3's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - release 1.0
+   * - verdict
+     - SIGNOFF OPEN, 30 checks passed, goals open
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, func at ss (ns)
+     - +0.3405
+     - +0.7775
+     - +0.843
+   * - setup, shift at ss (ns)
+     - +6.487
+     - +6.482
+     - +6.540
+   * - hold, worst (ns)
+     - +0.093627 (shift, ff)
+     - +0.106641 (func and shift, ff)
+     - +0.106
+   * - routed standard cells, area
+     - 58,577, 592,092 um2
+     - 58,555, 591,911 um2
+     - 
+   * - logic cells (the sign-off's size check)
+     - 38,531
+     - 38,531
+     - 37,777
+   * - utilization, routed, in the sign-off's count
+     - 48.40%
+     - 48.40%
+     - 
+   * - core tree at ss, insertion and skew (ns)
+     - 3.342, 0.439
+     - 3.346, 0.443
+     - 3.193, 0.317
+   * - clock network slew at ss (ns)
+     - 0.429
+     - 0.432
+     - 0.322
+   * - hold buffers
+     - 0.46%
+     - 0.46%
+     - 0.47%
+   * - static IR drop, worst rail (estimate)
+     - 0.87%
+     - 0.87%
+     - 0.86%
+   * - power on the workload (estimate)
+     - 115.9 mW
+     - 115.9 mW
+     - 115.3 mW
+   * - cells added, removed, resized, moved; nets rerouted
+     - 66, 0, 0, 0; 340
+     - 47, 69, 24, 33; 819
+     - 
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 99.27% lines, 98.96% branches
+     - the same
+     - 
+
+The verdict of 1.3 is that of ``signoff run signoff/pcmp_eco3.toml --record`` on the working build,
+recorded in ``runs/signoff.csv``. Every own check of releases 1.0 and 1.1 (``make ECO=3
+eco-checks``: trees and clock slew at the specification's targets, hold buffers, hold by class,
+floorplan and scan targets, scan shift through all 16 chains, the four-state reset check and bench,
+the views with their trial) passed on that layout, and ``make ECO=3 eco-import-equiv`` proved the
+imported netlist equal to 1.2's RTL. The clean-clone run is in ``runs/release_1_3.rst``.
+
+Open in release 1.3:
+
+- The clock trees did not keep 1.2's figures: the core tree at ss is 3.346 and 0.443 ns against
+  3.342 and 0.439 ns, and the clock slew 0.432 against 0.429 ns, all within the specification's
+  targets. No clock cell moved; the moved cells' new wires lie beside nets upstream of many leaves.
+  ``make ECO=3 eco-margins`` fails on them, and ``make signoff`` runs it last and so ends with its
+  failure. Both stand in ``signoff/pending``.
+- Setup is +0.7775 ns against the aim of 1.0's +0.843 ns. The worst end, ``u_apb.addr[5]`` to
+  ``u_dec_ai.weight[2][3]``, runs through cells of 1.1 that stayed in place.
+- The detailed router moved the wires of 451 nets whose pins did not change; the stage does not hold
+  them.
+- Release 1.2's four misses of 1.1's margins stand for 1.2, whose verdict is unchanged.
+- The decode sweep's read-back, review case C17, the capture test of 1.0's frozen bench, mutant 11
+  and the limits of release 1.0 below hold as for 1.2.
+
 Release 1.2
 -----------
 

@@ -954,3 +954,23 @@ Not covered in release 1.2:
   of it (C35) were checked in scratch testbenches only.
 - The ``+decode_states`` and ``+decode_group`` plusargs of ``register_decode`` select parts of the
   sweep for debugging. No run uses them.
+
+Release 1.3
+-----------
+
+Release 1.3 is a timing ECO and changes no RTL and no bench: its copy under ``build/eco3/src`` is
+built from the same four patches as 1.2's, and ``tb/``, ``eco/tb.patch``, ``eco/tb2.patch`` and the
+ECOs' unit testbenches are in the locked set. Its sign-off (``signoff/pcmp_eco3.toml``) runs the
+bench, coverage, mutants and the gate-level runs on 1.3's copy and routed netlist, with the figures
+of 1.2: 12 of 12 runs on the RTL, 24 of 24 at gate level, 99.27% of lines and 98.96% of branches,
+29 of 30 and 20 of 20 mutants. Release 1.1's decode is planted into 1.3's own copy
+(``tests/cases/faults/old_half_decode_1_3.patch``) and the decode sweep fails on it. A first sign-off
+run planted it with 1.2's patch, which names 1.2's copy, so the bench did not see it and the faults
+check failed (``SIGNOFF FAIL``, with the frozen list of all 359 free cells failing too). Its figures
+were equal to those of the passing run, which wrote them again into ``runs/signoff.csv``.
+
+What 1.3 changes is checked by the layout checks. ``make ECO=3 eco-import-equiv`` proves the imported
+netlist equal to 1.2's RTL, and the sign-off's ``equiv`` and ``rtl`` checks prove the routed netlist,
+with its moved, removed and resized cells, equal to the synthesis of 1.2's RTL and to the RTL.
+``scripts/clock_slews.py --bound``, which ``make ECO=3 eco-margins`` uses, was seen to fail on its
+planted case (``tests/cases/clock_slews_bound_bad``, part of ``make backend-check-bad`` in CI).

@@ -47,3 +47,19 @@ pcmp_eco2,setup_slack_ns,0.34052
 pcmp_eco2,synth_cells,39010
 pcmp_eco2,timed_endpoints,36105
 pcmp_eco2,wire_length_um,2.88584e+06
+pcmp_eco3,bench_cycles,56724
+pcmp_eco3,bench_fifo_overflows,0
+pcmp_eco3,bench_throughput_pct,100
+pcmp_eco3,cell_area_um2,591911
+pcmp_eco3,core_area_um2,4.46269e+06
+pcmp_eco3,die_area_um2,4.55508e+06
+pcmp_eco3,excepted_endpoints,2982
+pcmp_eco3,exceptions,24
+pcmp_eco3,hold_slack_ns,0.106641
+pcmp_eco3,max_delays_ns,12
+pcmp_eco3,period_ns,12.121
+pcmp_eco3,power_mw,115.904
+pcmp_eco3,setup_slack_ns,0.777498
+pcmp_eco3,synth_cells,39010
+pcmp_eco3,timed_endpoints,36105
+pcmp_eco3,wire_length_um,2.89569e+06

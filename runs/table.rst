@@ -270,3 +270,30 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 592,092
+   * - :doc:`eco_timing_1_3`, cause report: release 1.2's routed layout on its sign-off parasitics
+     - 0c17dc0
+     - timing report only: 46 ends under +0.843 ns, 45 through cells of 1.1
+     - +0.3405 (func, ss)
+     - 0
+     - not reported
+     - not routed
+     - not run
+     - 592,092
+   * - :doc:`eco_route_1_3`, release 1.3: cells of 1.1 placed again on their critical paths (run 8)
+     - 5a0931b
+     - repaired, routed, filled, GDS, the own checks of 1.0 and 1.1
+     - +0.722 (func, ss), sign-off +0.7775
+     - 0
+     - +0.105 (func and shift, ff), sign-off +0.1066
+     - 3 blocked crossings at global route, 2 after the route
+     - 0
+     - 591,911
+   * - :doc:`eco_route_1_3`, whole sign-off of release 1.3 with ``--record`` (``signoff/pcmp_eco3.toml``)
+     - 5a0931b
+     - SIGNOFF PASS, 31 checks, every goal met; eco-margins (1.2's clock trees) fails
+     - +0.7775 (func, ss)
+     - 0
+     - +0.1066 (func and shift, ff)
+     - 0
+     - 0
+     - 591,911
