@@ -90,7 +90,10 @@ recorded in ``runs/signoff.csv``. Every own check of releases 1.0 and 1.1 (``mak
 eco-checks``: trees and clock slew at the specification's targets, hold buffers, hold by class,
 floorplan and scan targets, scan shift through all 16 chains, the four-state reset check and bench,
 the views with their trial) passed on that layout, and ``make ECO=3 eco-import-equiv`` proved the
-imported netlist equal to 1.2's RTL. The clean-clone run is in ``runs/release_1_3.rst``.
+imported netlist equal to 1.2's RTL. One ``make signoff`` from a clean clone of 5a0931b rebuilt all
+four releases byte for byte and gave ``SIGNOFF PASS`` for 1.0, 1.1 and 1.3 (32 checks with the
+record check) and ``SIGNOFF OPEN`` for 1.2, with every own check passing, and then the failure of
+``make ECO=3 eco-margins`` (``runs/release_1_3.rst``).
 
 Open in release 1.3:
 

@@ -297,3 +297,13 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 591,911
+   * - :doc:`release_1_3`, one ``make signoff`` of releases 1.0 to 1.3 from a clean clone
+     - 5a0931b
+     - SIGNOFF PASS (1.0, 1.1, 1.3), SIGNOFF OPEN (1.2, goals), every own check passing; then
+       eco-margins fails on 1.2's clock trees
+     - as above, routed DEFs byte for byte
+     - 0
+     - as above
+     - 0
+     - 0
+     - 591,911

@@ -39,8 +39,12 @@ check that holds 1.3's clock trees to 1.2's figures (`make ECO=3 eco-margins`) f
 at ss is 3.346 and 0.443 ns against 3.342 and 0.439 ns, and the clock slew 0.432 against 0.429 ns,
 all within the specification's targets. No clock cell moved; the moved cells' new wires lie beside
 nets upstream of many leaves. Both misses stand in `signoff/pending` as open items of release 1.3,
-and `make signoff` ends with that check's failure. The clean-clone run of `make signoff` is recorded
-in `runs/release_1_3.rst`. The release notes are in `doc/release.rst`.
+and `make signoff` ends with that check's failure. One `make signoff` from a clean clone of 5a0931b
+rebuilt all four releases, the netlists and routed DEFs byte for byte, and printed `SIGNOFF PASS`
+for 1.0, 1.1 and 1.3 (`pcmp_eco3: 32 passed`) and `SIGNOFF OPEN` for 1.2, with every own check of the
+four layouts passing, then the failure of `eco-margins` (`runs/release_1_3.rst`, 157 minutes). The
+release notes are in `doc/release.rst`. The figures come from the layout of commit 5a0931b, and later
+commits change only documents, the sign-off record and the pending list.
 
 Release 1.2 (layout of commit f798355) fixed the register decode (review case C22) as a functional
 ECO on release 1.1 and is still built by `signoff/pcmp_eco2.toml`, whose verdict stays `SIGNOFF
