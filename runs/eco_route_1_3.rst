@@ -116,7 +116,7 @@ Wires of unchanged nets
 
 Of the 636 nets whose wires differ from 1.2's, 185 changed pins or cells. The other 451 kept their
 pins, and the detailed router moved their wires as it routed the changed nets beside them. The stage
-does not hold them. The closing notes name a way: in a scratch session from the DEF, make each held net
+does not hold them. ``signoff help closing`` (ECOs) names a way: in a scratch session from the DEF, make each held net
 special, route only the changed nets, and splice their wiring into the patched DEF. It was not tried
 for 1.3, so the count of rerouted nets includes these 451.
 
@@ -149,5 +149,5 @@ Attempts on the trees:
    every figure came out equal, so the option was taken out again.
 
 A third way, holding the clock nets' wires as special nets in a scratch session from the DEF and
-routing only the changed nets (the closing notes' method), was not tried. The two misses stand in
+routing only the changed nets (the method of ``signoff help closing``, ECOs), was not tried. The two misses stand in
 ``signoff/pending``.

@@ -20,7 +20,7 @@ another clean clone of 5a0931b beside this run, in 15.1 minutes.
    SIGNOFF PASS pcmp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS pcmp_eco1: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF OPEN pcmp_eco2 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
-   eqcheck job: exit 0 (equivalent)                      (1.3's import against 1.2's RTL)
+   import equivalence: exit 0 (equivalent)               (1.3's import against 1.2's RTL)
    clock_trees: every tree within its targets at every corner
    clock_slews: every clock network pin within its mode's limit at every corner
    hold_buffers: within the limit
