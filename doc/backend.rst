@@ -525,3 +525,106 @@ The core domain takes 95% of the clock network. Its largest parts are the regist
 5,155 registers behind clock gates draw 2.87 mW at their clock pins and the 1,985 others 6.78 mW, so
 the ungated registers are where a gating change gains most. The workload runs ``scan_clk`` at
 20 MHz, and its tree costs 0.07 mW that a mission with the scan clock held would not spend.
+
+Power of release 2.0
+--------------------
+
+Release 2.0 is a new implementation of release 1.3's function, from synthesis to GDS, that spends
+less clock and macro power. The cause report is the run record "Power of release 1.3, the cause
+report of release 2.0" (``make power-report`` on 1.3's layout and sign-off files). Of 1.3's 115.90 mW,
+the sign-off's allowance of 6 mW for each macro (48.00 mW) cannot move, so the savings below are
+counted against the 67.90 mW that the design controls. The aim is 10% of it, 6.8 mW. Every figure is
+an estimate at tt on the sign-off's workload, and those of the macros rest on their typical-only
+Liberty.
+
+The macro model charges 9.589 pJ at every edge of a port's clock, with or without chip select, so the
+one way to cut the macros' 25.3 mW is to stop the clock of a port that is not used. Each
+``pcmp_sram`` therefore gets two clock gates, one for each port, behind the ``pcmp_clock_gate``
+wrapper with its test enable on ``scan_en``. Port 1's gate opens in a cycle with chip select low.
+Port 0's gate opens in such a cycle and also in the cycle after a write. That edge leaves the port's
+input registers in the state of a cycle without access, as an ungated clock does, so that a later
+read on port 1 never meets a write that ended long ago (the bench's macro model treats a read on
+port 1 of the address that port 0 writes as a collision, and it holds port 0's state while the clock
+stands).
+
+The estimate takes each port's idle share from the cause report and subtracts the cycles after a
+write (half the toggle rate of ``csb0`` or ``web0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - saving (mW)
+     - cost (mW)
+     - risk
+     - in 2.0
+   * - clocks of the bin macros' ports (8 gates)
+     - 8.91
+     - 0.03
+     - the read data of port 1 leaves later by the gate's delay, about 0.2 ns at ss, inside the
+       half cycle that the engine's read has before its register
+     - yes
+   * - clocks of the history macros' ports (8 gates)
+     - 10.60
+     - 0.03
+     - as above, for the lag steps' near and far reads
+     - yes
+   * - fill counts of the scheduler, one gate a bank, open on ``fill_clear`` or ``octave_done``
+     - 0.60
+     - 0.09 (28 clones)
+     - none found; the gate is open in 4.8% of the cycles in the even bank and 2.4% in the odd one
+     - yes
+   * - ``sample_n`` of the scheduler, one gate a bank, open on ``n_load`` or ``sample_done``
+     - 0.27
+     - 0.04 (12 clones)
+     - the enable passes the queue's compare and the sample decode, 3 to 4 ns of logic at ss
+     - yes
+   * - CORDIC stages, a gate a stage behind the entry's load enable
+     - 1.16
+     - 0.24 (about 70 clones)
+     - the stages hold between vectors in place of settling to the same values, so they no longer
+       pair with 1.2's in the equivalence check; the enables are seven new control paths
+     - no
+   * - decimator, mixer and NCO pipeline registers, gated by ``in_valid``
+     - 1.28 (0.06 at the specified ADC rate)
+     - 0.52 (about 150 clones)
+     - as for the CORDIC, and a loss at the specified 80 MHz ADC rate, where ``in_valid`` is high in
+       97% of the cycles
+     - no
+   * - more loads for each gate clone, or a smaller gate cell
+     - up to 2 (not estimated in detail)
+     - none
+     - the 0.15 ns limit on register clock pins at tt already binds at six loads within 50 um
+     - no
+
+The levers taken save an estimated 20.39 mW and cost 0.19 mW, 20.2 mW in all, or 29.8% of the power
+that the design controls. That is well over the 5% below which a new implementation would not be
+worth its risk, so release 2.0 goes ahead. The workload's macro model also drives random data on the
+outputs of a port in each cycle without a read, about 35 million transitions a second on each
+``dout`` bit. A stopped clock holds those outputs, so the ``dout`` nets and their buffers should
+switch less as well. That gain comes from the model's idle outputs, not from the design, and the
+estimate leaves it out.
+
+The risks that the estimate does not price are these:
+
+- enable setup at the gate: a macro's gate takes the port's chip select as its enable, and must
+  have it settled before the rising edge, as the macro must. The gates stand next to the macros'
+  clock pins, so the enable's path is that of the chip select.
+- skew between gated and ungated registers: the macros' clocks pass a gate stage like the gated
+  registers around them. The registers that launch into the macros are mostly ungated, so the
+  macros' inputs gain setup and lose hold by the gate's delay.
+- hold at the shift mode's domain hops: the chains do not change, but the scheduler's 232 registers
+  now sit behind gates and reach their clock later.
+- tree insertion and skew: 16 gates at the macros and about 40 clones more, with 1.3's core tree at
+  3.346 ns and 0.443 ns against 3.5 and 0.6 ns.
+- the engine's read, which has half a cycle and is registered at once: the macro's falling edge moves
+  later by the gate's delay, and the register after it is clocked through its own gate as in 1.3.
+
+Each lever is judged on the placed and clocked database of 2.0, with a power estimate from the
+workload's activity, before routing.
+
+The goals of release 2.0 come from this estimate and stand in ``signoff/pcmp_2.toml``: ``power_mw``
+at most 95.7 mW (115.90 less the 20.2 mW of the levers taken), and ``setup_slack_ns`` at least +0.50 ns, the margin that 1.3 won back. The
+clock network's power from ``make clock-power`` is held to the estimate of 24.4 mW (1.3's 25.08 mW,
+less 0.87 mW at the scheduler's clock pins, plus 0.19 mW for the new gates and clones) by a check of
+our own.

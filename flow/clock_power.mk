@@ -36,3 +36,13 @@ clock-power: $(CLOCK_POWER_SRAM_LIB) scripts/clock_power.tcl scripts/clock_power
 		|| { tail -20 $(CLOCK_POWER_DIR)/clock_power.log; exit 1; }
 	$(PYTHON) scripts/clock_power.py --dir $(CLOCK_POWER_DIR) --limits signoff/pcmp.limits.toml \
 		--out $(CLOCK_POWER_DIR)/clock_power.txt
+
+# The same layout's power by unit, its ungated registers, its clock gates and its macros' accesses
+POWER_REPORT_NETLIST ?= $(CLOCK_POWER_DEF:.def=.v)
+
+.PHONY: power-report
+power-report: clock-power scripts/power_report.py
+	$(PYTHON) scripts/power_report.py --netlist $(POWER_REPORT_NETLIST) \
+		--instances $(CLOCK_POWER_SIGNOFF)/power/instances.tsv --cells $(CLOCK_POWER_DIR)/clock_power_cells.tsv \
+		--activity $(CLOCK_POWER_SIGNOFF)/activity/activity.tcl --sram-lib $(SRAM_LIB) > $(CLOCK_POWER_DIR)/power_report.txt
+	@head -14 $(CLOCK_POWER_DIR)/power_report.txt
