@@ -540,15 +540,16 @@ Liberty.
 The macro model charges 9.589 pJ at every edge of a port's clock, with or without chip select, so the
 one way to cut the macros' 25.3 mW is to stop the clock of a port that is not used. Each
 ``pcmp_sram`` therefore gets two clock gates, one for each port, behind the ``pcmp_clock_gate``
-wrapper with its test enable on ``scan_en``. Port 1's gate opens in a cycle with chip select low.
-Port 0's gate opens in such a cycle and also in the cycle after a write. That edge leaves the port's
-input registers in the state of a cycle without access, as an ungated clock does, so that a later
-read on port 1 never meets a write that ended long ago (the bench's macro model treats a read on
-port 1 of the address that port 0 writes as a collision, and it holds port 0's state while the clock
-stands).
+wrapper with its test enable on ``scan_en``. A port's gate opens in a cycle with its chip select low,
+in the cycle after such a cycle, and during the core reset. The macro enables a port's word line
+while the clock is low and the chip select that it registered is on, so a clock stopped right after
+an access would hold the word line on. The edge after the access leaves the port in the state of a
+cycle without access, as a free clock does. (The bench's macro model shows a related case: it holds
+port 0's registered write while the clock stands, and would treat a later read of that address on
+port 1 as a collision.)
 
-The estimate takes each port's idle share from the cause report and subtracts the cycles after a
-write (half the toggle rate of ``csb0`` or ``web0``):
+The estimate takes each port's idle share from the cause report and subtracts the cycles after an
+access (half the toggle rate of its chip select):
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +560,13 @@ write (half the toggle rate of ``csb0`` or ``web0``):
      - risk
      - in 2.0
    * - clocks of the bin macros' ports (8 gates)
-     - 8.91
+     - 8.65
      - 0.03
      - the read data of port 1 leaves later by the gate's delay, about 0.2 ns at ss, inside the
        half cycle that the engine's read has before its register
      - yes
    * - clocks of the history macros' ports (8 gates)
-     - 10.60
+     - 9.71
      - 0.03
      - as above, for the lag steps' near and far reads
      - yes
@@ -597,7 +598,7 @@ write (half the toggle rate of ``csb0`` or ``web0``):
      - the 0.15 ns limit on register clock pins at tt already binds at six loads within 50 um
      - no
 
-The levers taken save an estimated 20.39 mW and cost 0.19 mW, 20.2 mW in all, or 29.8% of the power
+The levers taken save an estimated 19.23 mW and cost 0.19 mW, 19.0 mW in all, or 28.0% of the power
 that the design controls. That is well over the 5% below which a new implementation would not be
 worth its risk, so release 2.0 goes ahead. The workload's macro model also drives random data on the
 outputs of a port in each cycle without a read, about 35 million transitions a second on each
@@ -624,7 +625,10 @@ Each lever is judged on the placed and clocked database of 2.0, with a power est
 workload's activity, before routing.
 
 The goals of release 2.0 come from this estimate and stand in ``signoff/pcmp_2.toml``: ``power_mw``
-at most 95.7 mW (115.90 less the 20.2 mW of the levers taken), and ``setup_slack_ns`` at least +0.50 ns, the margin that 1.3 won back. The
-clock network's power from ``make clock-power`` is held to the estimate of 24.4 mW (1.3's 25.08 mW,
-less 0.87 mW at the scheduler's clock pins, plus 0.19 mW for the new gates and clones) by a check of
-our own.
+at most 96.9 mW (115.90 less the 19.0 mW of the levers taken), and ``setup_slack_ns`` at least +0.50 ns, the margin that 1.3 won back. The
+clock network's power from ``make clock-power`` is held to the estimate of 24.5 mW (1.3's 25.08 mW,
+less 0.87 mW at the scheduler's clock pins, plus 0.19 mW for the new gates and clones and 0.05 mW for
+the sixteen registers that open the macros' gates after an access) by a check of our own. The
+estimate first held each port 1 gate open only with its chip select, and 20.2 mW. The review of the
+plan (design review P3) showed the word line that a stopped clock holds on, and the edge after each
+access costs 1.16 mW of the estimate.

@@ -576,3 +576,53 @@ reset and 200 during one.
        changed.
      - not covered by a test (the sweeps always read ``N_LO`` before ``N_HI``). Seen in a one-off
        simulation.
+
+Release 2.0's power plan (doc/backend.rst, "Power of release 2.0") was read before its RTL change by
+a reviewer with no part in it, who had the requirements, the specification, the plan and its cause
+report. The reading worked the gates' enables against the register bodies, the restart after an ADC
+reset, each sequence of port 0 and port 1 accesses against the bench's macro model, the four-state
+start, the shift mode and the power arithmetic, and found those sound. It found P1 and P2, and raised
+the question that became P3, which the macro generator's control logic settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The planned gates of ``sample_n`` and of the fill counts open only on ``n_load`` or
+       ``sample_done`` and on ``fill_clear`` or ``octave_done``, so they stay shut through a core
+       reset. In a simulation from random values where the reset synchronizer starts at 0, no flop
+       sees a falling reset, and a gated flop resets only if its gate opens. A scratch run of the
+       scheduler kept ``sample_n`` at 0x070a73ad7 and ``fill[0]`` at 8 through the reset (seed 1),
+       the banks then missed octaves of the first sample, and the bins differed from the model.
+     - serious
+     - Both enables also take ``!rst_n``, as every other gate on a reset register does.
+     - the bench's runs from random starts by sign-off; the four-state runs of the whole bench; the
+       planted fault ``scheduler_gate_reset`` in the sign-off configuration of 2.0
+   * - P2
+     - The plan gave a macro gate's enable the chip select's path. The history macros' chip selects
+       come from the arbiter's grant, the cone of the worst core setup paths of an earlier layout
+       (+0.778 ns), and now end at the gate's latch, whose clock is ahead of the macro's by the
+       gate's delay. That leaves about +0.58 ns less the latch's setup against the +0.50 ns goal.
+     - minor
+     - The enables of the 16 macro gates are timed as a group on the clocked database before routing,
+       and on the routed one.
+     - the run record of release 2.0 (the macro gates' enables at ss); an estimate, since the
+       macros' Liberty is typical only
+   * - P3
+     - The plan stopped port 1's clock right after a read, and port 0's after a read. The macro
+       generator's control logic (OpenRAM as installed) enables the word line with the inverted
+       clock and the registered chip select, so a clock stopped low after an access holds the
+       accessed row's word line and sense enable on until the port's next access. The bench's
+       macro model does not show this.
+     - serious
+     - Every port's gate opens in a cycle with its chip select low, in the cycle after it, and during
+       the core reset. The estimate falls from 20.2 to 19.0 mW and the power goal moves from 95.7 to
+       96.9 mW with it, before the change.
+     - not by a test: the models do not hold the word line. Settled by reading the generator's
+       control logic, not the macro's own netlist.

@@ -106,7 +106,7 @@ reason = "release 2.0 replaces release 1.3 at the same place in the chip"
 # Goals from the estimate in the back-end document (Power of release 2.0)
 [[goal]]
 figure = "power_mw"
-max = 95.7
+max = 96.9
 
 [[goal]]
 figure = "setup_slack_ns"
