@@ -147,3 +147,7 @@ backend-check-bad:
 		--slews $(CLOCK_SLEWS_BOUND_BAD)/slews.tsv,$(CLOCK_SLEWS_BOUND_BAD))
 	@$(call expect_failure,hold_buffers,$(hold_buffer_check) --def $(HOLD_BUFFERS_BAD)/pcmp_bad.def \
 		--lef $(HOLD_BUFFERS_BAD)/cells.lef --records $(HOLD_BUFFERS_BAD)/repair_cells.tsv,$(HOLD_BUFFERS_BAD))
+
+# The clocked database as DEF, for a power estimate before routing
+$(LAYOUT_DIR)/6_clock.def: $(LAYOUT_DIR)/6_clock.odb flow/write_def.tcl
+	DB=$< DEF=$@ $(call pnr_stage,flow/write_def.tcl,$(LAYOUT_DIR)/6_clock_def.log)

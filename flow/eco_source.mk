@@ -8,23 +8,25 @@ ECO_SYNTH_REPORTS := $(ECO_SYNTH_DIR)/pcmp
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/pcmp.v
 ECO_EQ_DIR := $(ECO_DIR)/eq
 
-# patch refuses any hunk whose context does not match exactly
-eco_patch = patch -d $(ECO_SOURCE) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $(1)
+# $(call source_patch,DIR,PATCH): patch refuses any hunk whose context does not match exactly
+source_patch = patch -d $(1) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $(2)
+
+# $(call copy_sources,DIR,RTL PATCHES,BENCH PATCHES): a fresh copy of rtl/, tb/ and design.json in DIR with the
+# patches applied in order, and its design.json naming the copy's files from the project root, as the synthesis
+# script and the sign-off command expect
+copy_sources = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb design.json $(1)/ && \
+	for file in $(2); do \
+		if grep '^+++ ' $$file | grep -v '^+++ b/rtl/'; then echo "$$file touches files outside rtl/"; exit 1; fi; \
+	done && \
+	$(foreach file,$(2) $(3),$(call source_patch,$(1),$(file)) && ) \
+	$(PYTHON) eco/design.py $(1)/design.json $(1) > $(1)/design.json.new && \
+	mv $(1)/design.json.new $(1)/design.json
 
 .PHONY: eco-source eco-synth eco-equiv
 
-# Sources
-# The copy starts afresh every time. Its design.json names the copy's files from the project root,
-# as the synthesis script and the sign-off command expect.
+# Sources, a copy that starts afresh every time
 eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	@for file in $(ECO_RTL_PATCHES); do \
-		if grep '^+++ ' $$file | grep -v '^+++ b/rtl/'; then echo "eco-source: $$file touches files outside rtl/"; exit 1; fi; \
-	done
-	$(foreach file,$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES),$(call eco_patch,$(file)) && ) true
-	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SOURCE) > $(ECO_DESIGN).new
-	mv $(ECO_DESIGN).new $(ECO_DESIGN)
+	$(call copy_sources,$(ECO_SOURCE),$(ECO_RTL_PATCHES),$(ECO_TB_PATCHES))
 
 $(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(ECO_RTL_PATCHES) \
 		$(ECO_TB_PATCHES) eco/design.py

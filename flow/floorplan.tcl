@@ -24,8 +24,9 @@ foreach layer $KEEPOUT_LAYERS {
     odb::dbObstruction_create $block [$tech findLayer $layer] $keep_x0 $keep_y0 $keep_x1 $keep_y1
 }
 
-# Rows that reach into the keep-out, or touch it with their rail, end at its west edge, since the tap and row
-# cutters only see macros.
+# Rows that reach into the keep-out, or touch it with their rail, end at its west edge, or KEEPOUT_ROW_GAP short of
+# it, since the tap and row cutters only see macros. A cell that stands flush with the keep-out can have a met1 pin
+# closer to the keep-out's obstruction than the spacing rule allows.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] < $keep_y0 || [$box xMax] <= $keep_x0} continue
@@ -34,7 +35,7 @@ foreach row [$block getRows] {
     lassign [$row getOrigin] row_x row_y
     set name [$row getName]
     set orient [$row getOrient]
-    set sites [expr {max(0, ($keep_x0 - $row_x) / $site_width)}]
+    set sites [expr {max(0, ($keep_x0 - round($KEEPOUT_ROW_GAP * $dbu) - $row_x) / $site_width)}]
     odb::dbRow_destroy $row
     if {$sites > 0} {
         odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width

@@ -7,7 +7,9 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SETTINGS := flow/settings.tcl flow/outline.tcl
+# a release's own settings, which win over the flow's (none for release 1.0)
+RELEASE_SETTINGS ?=
+LAYOUT_SETTINGS := flow/settings.tcl flow/outline.tcl $(RELEASE_SETTINGS)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 # the SDC's own helper, which it sources
@@ -16,7 +18,8 @@ LAYOUT_PICTURE := doc/layout.png
 LAYOUT_PICTURE_WIDTH := 800
 
 layout_views = FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) ROUTED_DB=$(ROUTED_DB)
+	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) ROUTED_DB=$(ROUTED_DB) \
+	RELEASE_SETTINGS=$(RELEASE_SETTINGS)
 layout_env = $(layout_views) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC)
 layout_python = $(PYTHON) scripts
 
@@ -128,8 +131,10 @@ layout-ci: $(LAYOUT_DIR)/4_place.check $(LAYOUT_DIR)/4_place.shift.ok layout-che
 	$(layout_python)/power_sources.py --def $(LAYOUT_DIR)/4_place.def --settings $(LAYOUT_SETTINGS) \
 		--compare flow/power_sources.toml
 
+# the sign-off configuration of the release that the flow builds
+SIGNOFF_CONFIG ?= signoff/pcmp.toml
 layout-signoff-early: $(LAYOUT_DIR)/4_place.def
-	signoff run signoff/pcmp.toml --early $< --out $(BUILD)/signoff-early-layout
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early-layout
 
 # The check must fail on a floorplan that breaks its targets, and name every fault planted in it: this target
 # passes only then.

@@ -2,6 +2,8 @@
 
 source flow/settings.tcl
 source flow/outline.tcl
+# a release's own settings, which win over the flow's
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} { source $::env(RELEASE_SETTINGS) }
 set FLOW_DIR $::env(FLOW_DIR)
 set PLATFORM_DIR $::env(PLATFORM_DIR)
 

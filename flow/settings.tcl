@@ -21,6 +21,7 @@ set CORE_MARGIN_Y 10.88
 set KEEPOUT_DIVISOR 3
 set KEEPOUT_HALO 20.0
 set KEEPOUT_LAYERS {met1 met2 met3 met4 met5}
+set KEEPOUT_ROW_GAP 0.0
 
 # floorplan: macros
 set HISTORY_PATTERN {hist([0-9]+)}

@@ -6,7 +6,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/pcmp.v
 SYNTH_SDC := $(SYNTH_DIR)/pcmp.sdc
 EQ_DIR := $(BUILD)/eq
 
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# the design's description; a patched copy of the sources names its own
+DESIGN_JSON ?= design.json
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_SOURCES := $(wildcard rtl/*.sv)
 
 # Run-time copies of the SRAM's views
@@ -35,9 +37,9 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
 # Whole design, functional constraints
-$(SYNTH_NETLIST): design.json $(DESIGN_FILES) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT)
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT)
 	rm -f $@
-	$(call synthesize,pcmp,$(SYNTH_REPORTS),sdc=constraints/func.sdc netlist=$@)
+	$(call synthesize,pcmp,$(SYNTH_REPORTS),sdc=constraints/func.sdc netlist=$@ design=$(DESIGN_JSON))
 
 $(SYNTH_SDC): constraints/func.sdc
 	cp $< $@
@@ -58,7 +60,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 
 equiv: $(EQ_NETLIST) $(SRAM_LIB)
-	$(call equivalence,$(EQ_NETLIST),$(EQ_DIR)/$(EQ_NAME),$(SYNTH_REPORTS)/stages)
+	$(call equivalence,$(EQ_NETLIST),$(EQ_DIR)/$(EQ_NAME),$(SYNTH_REPORTS)/stages,,$(filter-out design.json,$(DESIGN_JSON)))
 
 # A unit's netlist from synth-units against its own RTL
 equiv-unit-%: $(SYNTH_DIR)/units/%/results.txt

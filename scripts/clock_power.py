@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--dir", type=pathlib.Path, required=True, help="folder of the power run's tables")
     parser.add_argument("--limits", type=pathlib.Path, required=True, help="the specification's limits (TOML)")
     parser.add_argument("--out", type=pathlib.Path, help="also write the table here")
+    parser.add_argument("--bound", type=float, help="fail when the clock network draws more than this (mW)")
     arguments = parser.parse_args()
 
     cells = read_table(arguments.dir / "clock_power_cells.tsv")
@@ -133,11 +134,15 @@ def main():
     outside = sum(float(row["switching_w"]) for row in ports) * 1e3
     lines.append(f"cells' own total {cells_total * 1e3:.3f} mW, macro allowance {allowed * 1e3:.3f} mW; "
                  f"the port nets of the clocks add {outside:.4f} mW outside the total")
+    network = sum(row)
+    if arguments.bound is not None:
+        verdict = "over" if network > arguments.bound else "within"
+        lines.append(f"clock_power: clock network {network:.3f} mW, {verdict} the bound of {arguments.bound:.3f} mW")
     text = "\n".join(lines)
     print(text)
     if arguments.out:
         arguments.out.write_text(text + "\n")
-    return 0
+    return 1 if arguments.bound is not None and network > arguments.bound else 0
 
 
 if __name__ == "__main__":

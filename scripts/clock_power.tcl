@@ -4,8 +4,14 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) $::env(SRAM_LEF)] { read_lef $
 read_liberty $::env(LIBERTY)
 read_liberty $::env(SRAM_LIB)
 read_def $::env(DEF)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
-read_spef $::env(SPEF)
+# Extracted parasitics, or for a layout before routing, the wires that its placement implies
+if {$::env(SPEF) ne ""} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
+    read_spef $::env(SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
