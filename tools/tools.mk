@@ -11,11 +11,13 @@ synthesize = rm -rf $(2) && mkdir -p $(2) && \
 	gatesyn $(SYNTH_SCRIPT) top=$(1) out=$(2) sram_lib=$(SRAM_LIB) sram_lef=$(SRAM_LEF) \
 		threads=$(SYNTH_THREADS) $(3) 2>&1 | tee $(2)/synth.log
 
-# $(call equivalence,NETLIST,JOB DIR,STAGES DIR[,UNIT[,DESIGN]]): exit 0 only when eqcheck proves the netlist equal
-# to the RTL of the design, or of the unit named; DESIGN is a description other than design.json
+# $(call equivalence,NETLIST,JOB DIR,STAGES DIR[,UNIT[,DESIGN[,GATES]]]): exit 0 only when eqcheck proves the netlist
+# equal to the RTL of the design, or of the unit named; DESIGN is a description other than design.json, and GATES
+# (any word) lets a clock gate of the netlist stand for an enable of the RTL
 equivalence = mkdir -p $(dir $(2)) && set -o pipefail && \
 	$(PYTHON) $(EQUIV_SCRIPT) --netlist $(1) --job $(2) --sram-lib $(SRAM_LIB) \
-		$(if $(3),--stages $(3)) $(if $(4),--unit $(4)) $(if $(5),--design $(5)) --threads $(SYNTH_THREADS) --wall $(EQUIV_WALL_S) \
+		$(if $(3),--stages $(3)) $(if $(4),--unit $(4)) $(if $(5),--design $(5)) $(if $(6),--gates-as-enables) \
+		--threads $(SYNTH_THREADS) --wall $(EQUIV_WALL_S) \
 		2>&1 | tee $(2).log
 
 # $(call unit_table,UNITS,DIR): cells, registers, area and slow-corner slack of each unit

@@ -67,6 +67,9 @@ def main():
     parser.add_argument("--design", default="design.json",
                         help="design description; its file paths are relative to the project root")
     parser.add_argument("--unit", help="one unit alone, with its own clock inputs, in place of the design's top")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="a clock gate of the netlist may stand for an enable of the RTL, for a release that gates "
+                             "registers that the reference loads through an enable")
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free",
                         help="dont_care lets an x of the RTL match any value; it needs free registers (mode replace)")
     args = parser.parse_args()
@@ -170,6 +173,8 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.gates_as_enables:
+        lines.append("clock_gates: as_enables")
     if args.golden_x == "dont_care":
         lines.append("mode: replace")
     if hints:
