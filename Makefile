@@ -13,24 +13,26 @@ PYTHON ?= python3
 -include tools/xcheck.mk
 -include tests/units/units.mk
 
-.PHONY: help ci ci-bench ci-equiv signoff signoff-own tables vectors model-tests bench-signoff ci-eco ci-eco-release \
-	eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1 views-1.2 views-check-1.2
+.PHONY: help ci ci-bench ci-equiv signoff signoff-own signoff-margins tables vectors model-tests bench-signoff ci-eco \
+	ci-eco-release eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1 views-1.2 \
+	views-check-1.2 views-1.3 views-check-1.3
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild of release 1.0 and of its ECOs (releases 1.1, 1.2 and 1.3) to GDS, own checks and the sign-off runs"
-	@echo "make views     hand-off views of release 1.3 (make views-check checks them; views-1.0, views-1.1 and views-1.2 for the others)"
+	@echo "make signoff   full rebuild of releases 1.0 to 1.3 and 2.0 to GDS, own checks and the sign-off runs"
+	@echo "make views     hand-off views of release 2.0 (make views-check checks them; views-1.0 to views-1.3 for the others)"
 	@echo "make model     protocol models (outside CI)"
 
-# CI: the bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests, the flow
-# through global placement with its checks, the bad cases of the units, the back-end checks, the hold report and
-# the view check, equivalence of the placed netlist, and the early sign-off of the placed layout
-ci: ci-bench units units-bad model-tests layout-ci backend-check-bad backend-hold-report-bad views-check-bad ci-equiv \
-	layout-signoff-early ci-eco
+# CI: release 2.0's bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests,
+# 2.0's flow through global placement with its checks, the bad cases of the units, the back-end checks, the hold
+# report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, and its
+# scheduler bench with its bad case
+ci: r2-ci-bench units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
+	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad ci-eco
 
-# Releases 1.1 and 1.2 in CI: each patched copy's bench by sign-off on the ECO's configuration, and the unit
-# testbenches with their bad cases. Release 1.3 has 1.2's sources (flow/eco.mk), so its bench is 1.2's; what it adds
-# to the checks, the clock slew bound, has its bad case in backend-check-bad.
+# Releases 1.1 and 1.2 in CI, whose sources differ from 2.0's: each patched copy's bench by sign-off on the ECO's
+# configuration, and the unit testbenches with their bad cases. Release 1.3 has 1.2's sources (flow/eco.mk), so its
+# bench is 1.2's; what it adds to the checks, the clock slew bound, has its bad case in backend-check-bad.
 ci-eco:
 	$(MAKE) --no-print-directory ECO=1 ci-eco-release
 	$(MAKE) --no-print-directory ECO=2 ci-eco-release
@@ -45,8 +47,9 @@ ci-bench:
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
-# Sign-off of release 1.0 and of its ECOs, releases 1.1, 1.2 and 1.3: each routed layout and its GDS, the project's
-# own checks on each, then the whole sign-off run of each configuration, and last 1.3's clock trees against 1.2's
+# Sign-off of release 1.0, of its ECOs (releases 1.1, 1.2 and 1.3) and of release 2.0: each routed layout and its
+# GDS, the project's own checks on each, then the whole sign-off run of each configuration, and last the bounds that
+# a release holds against the one before, 1.3's clock trees against 1.2's and 2.0's clock network against its estimate
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO := signoff/pcmp_$(ECO_NAME).toml
@@ -60,7 +63,16 @@ signoff: signoff-own
 	signoff run signoff/pcmp_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco2
 	$(MAKE) --no-print-directory ECO=3 eco-signoff-own
 	signoff run signoff/pcmp_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco3
-	$(MAKE) --no-print-directory ECO=3 eco-margins
+	$(MAKE) --no-print-directory r2-signoff-own
+	signoff run signoff/pcmp_2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-r2
+	$(MAKE) --no-print-directory signoff-margins
+
+# Both bounds run, and the target fails if either does.
+signoff-margins:
+	@status=0; \
+	$(MAKE) --no-print-directory ECO=3 eco-margins || status=1; \
+	$(MAKE) --no-print-directory r2-clock-power-check r2-clock-power-check-bad || status=1; \
+	exit $$status
 
 # The ECO's own checks: equivalence of its import, the layout checks, scan shift, the four-state runs and the
 # views with their trial (eco-checks), and the frozen placement's exceptions against the layout
@@ -71,10 +83,12 @@ eco-signoff-own:
 signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
-# Hand-off views: those of the current release, 1.3, from its layout into build/eco3/views, those of releases 1.2 and
-# 1.1 into build/eco2/views and build/eco1/views, and those of release 1.0 into build/views
-views: eco3-views
-views-check: eco3-views-check
+# Hand-off views: those of the current release, 2.0, from its layout into build/r2/views, those of releases 1.3, 1.2
+# and 1.1 into build/eco3/views, build/eco2/views and build/eco1/views, and those of release 1.0 into build/views
+views: r2-block-views
+views-check: r2-block-views-check
+views-1.3: eco3-views
+views-check-1.3: eco3-views-check
 views-1.2: eco2-views
 views-check-1.2: eco2-views-check
 views-1.1:

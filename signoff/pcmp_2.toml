@@ -4,9 +4,13 @@
 include = ["signoff/pcmp.limits.toml", "flow/power_sources.toml"]
 design = "build/r2/src/design.json"
 
+# The routed layout; -D stage=6_clock gives the clocked one, for the power estimate before routing.
+[vars]
+stage = "8_route"
+
 [files]
 synth = "build/r2/synth/pcmp.v"
-def = "build/r2/flow/8_route.def"
+def = "build/r2/flow/$stage.def"
 gds = "build/r2/flow/8_route.gds"
 
 # Functional mode first, then scan shift; both at every corner
@@ -117,3 +121,23 @@ min = 0.50
 name = "old_half_decode"
 patch = "tests/cases/faults/old_half_decode_2_0.patch"
 fails = "bench:run/test=apb_errors,capture,register_decode,seed=9"
+
+# The scheduler's new gates without the core reset in their enables (design review P1). The top-level bench passes
+# with it, since none of its runs holds the core reset from the first cycle, so the scheduler's unit testbench must
+# fail on it.
+[[fault]]
+name = "scheduler_gate_reset"
+patch = "tests/cases/faults/scheduler_gate_reset_2_0.patch"
+command = "make r2-scheduler-reset-run"
+says = "r2-scheduler-reset: seed 1 failed"
+
+# A gate of each new kind with a load cycle missing from its enable: the bench must fail on each
+[[fault]]
+name = "sample_gate_late"
+patch = "tests/cases/faults/sample_gate_late_2_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "read_gate_late"
+patch = "tests/cases/faults/read_gate_late_2_0.patch"
+fails = "bench"
