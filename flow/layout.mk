@@ -127,7 +127,9 @@ layout-picture: $(LAYOUT_DIR)/5_legal.png
 	cp $< $(LAYOUT_PICTURE)
 
 # CI: through global placement, both modes' constraints, the floorplan check, and the check's own bad case
-layout-ci: $(LAYOUT_DIR)/4_place.check $(LAYOUT_DIR)/4_place.shift.ok layout-check-bad
+# LAYOUT_CI_STAGE names the placement that the floorplan check reads.
+LAYOUT_CI_STAGE ?= 4_place
+layout-ci: $(LAYOUT_DIR)/$(LAYOUT_CI_STAGE).check $(LAYOUT_DIR)/4_place.shift.ok layout-check-bad
 	$(layout_python)/power_sources.py --def $(LAYOUT_DIR)/4_place.def --settings $(LAYOUT_SETTINGS) \
 		--compare flow/power_sources.toml
 
