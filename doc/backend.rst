@@ -632,3 +632,12 @@ the sixteen registers that open the macros' gates after an access) by a check of
 estimate first held each port 1 gate open only with its chip select, and 20.2 mW. The review of the
 plan (design review P3) showed the word line that a stopped clock holds on, and the edge after each
 access costs 1.16 mW of the estimate.
+
+On release 2.0's routed layout (commit 60408e5) the sign-off gives 94.90 mW, 21.0 mW under 1.3's
+115.90 mW and 1.9 mW under the goal. The macros' Liberty power fell from 25.62 to 7.09 mW, 18.54 mW
+against the estimate's 18.36 mW, and the clock network from 25.08 to 24.33 mW by ``make
+clock-power``, within the bound of 24.5 mW. The other cells came out 1.72 mW lower, which the
+estimate did not count: the macros' read data switch a quarter as often, since the bench's macro
+model drives a random word on each clock edge without a read. On the clocked database before
+routing, with wires estimated from the placement, the same parts read 96.24 mW and 25.49 mW (run
+record "Flow of release 2.0").

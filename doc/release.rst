@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of release 1.3's function, from synthesis to GDS, that spends
+less clock and macro power, with the same outline, pins and pin order, so that its views drop in
+where 1.3's were. The cause report (run record "Power of release 1.3, the cause report of release
+2.0") found that the SRAM macros' clocks drew 25.3 mW of the 67.90 mW that the design controls, and
+that the Liberty charges a port's clock edge whether or not it is used, while the ports were idle in
+62 to 93% of the cycles. The estimate and the levers are in :doc:`backend` ("Power of release 2.0"),
+and the review of the plan in :doc:`design_review` (P1 to P3).
+
+Two RTL changes make the release. Each ``pcmp_sram`` gates the clock of each macro port with the
+port's chip select, and keeps it open in the cycle after an access and during the core reset, so
+that a port always stops in the state of a cycle without access. The scheduler's ``sample_n`` and
+fill counts move behind gates with their own enables and the reset. Nothing else changes: the clone
+policy, gate size and tree aims are those of release 1.0's flow, and the CORDIC, decimator, mixer
+and NCO pipelines stay ungated (the estimate gives the reasons).
+
+2.0's sources are release 1.2's patched copy with two more patches, ``eco/power_sram.patch`` and
+``eco/power_scheduler.patch`` (``flow/release2.mk``). We kept ``rtl/`` as release 1.0's, so that
+releases 1.0 to 1.3 rebuild from the same checkout byte for byte, and the ECO copies and their
+patches already give 1.2's sources. The first patch alone on 1.2's copy is also the reference of
+the equivalence check that takes the scheduler's gates as enables. 2.0 is built by release 1.0's
+flow into ``build/r2``: ``make r2-TARGET`` runs 1.0's target there, with 2.0's copy, the settings
+of ``flow/settings_2.0.tcl`` over the flow's own, and ``signoff/pcmp_2.toml`` as the sign-off
+configuration. The one setting of 2.0's own ends the rows 1.38 um short of the PLL keep-out: the
+first routed layout of 2.0 left three met1 spacing faults between CORDIC cells flush with the
+keep-out and its obstruction, which the router could not clear (run record "Flow of release 2.0").
+
+Its sign-off configuration is ``signoff/pcmp_2.toml``: the specification's limits, both modes at the
+three corners as for 1.3, a ``[frozen]`` table against 1.3's routed DEF that keeps ports, pins, pin
+order and outline, the goals of the estimate (``power_mw`` at most 96.9 mW, setup at least +0.50 ns),
+and four planted faults. ``make r2-clock-power-check`` holds the clock network to the estimate of
+24.5 mW, and fails on release 1.3's layout (``make r2-clock-power-check-bad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - power on the workload (estimates, tt)
+     - 115.90 mW
+     - 94.90 mW
+   * - SRAM macros by their Liberty
+     - 25.62 mW
+     - 7.09 mW
+   * - clock network (``make clock-power``)
+     - 25.08 mW
+     - 24.33 mW
+   * - the rest of the cells
+     - 17.25 mW
+     - 15.53 mW
+   * - setup at func ss
+     - +0.7775 ns
+     - +0.7171 ns
+   * - hold, worst of the corners and modes
+     - +0.1066 ns
+     - +0.0511 ns
+   * - core tree at ss
+     - 3.346 ns, 0.443 ns
+     - 3.029 ns, 0.342 ns
+   * - clock network slew at ss
+     - 0.432 ns
+     - 0.309 ns
+   * - hold buffers
+     - 0.46% of cell area
+     - 0.37% (277 cells)
+   * - standard cells placed, area
+     - 58,555, 591,911 um2
+     - 57,820, 594,252 um2
+   * - static IR drop
+     - 0.87%
+     - 0.66%
+
+Both power figures hold the sign-off's allowance of 6 mW for each macro (48 mW), and those of the
+macros rest on their typical-only Liberty. The saving, 21.0 mW, is 30.9% of the 67.90 mW that the
+design controlled in 1.3, against an estimate of 19.0 mW. The macros gave 18.54 mW of it, the
+scheduler's gates and the clock network 0.75 mW, and the other cells 1.72 mW. The macros' read
+data pins switch a quarter as often as in 1.3 (4.7e9 against 2.0e10 transitions a second in all),
+since the bench's macro model drives a random word on a port's output at each clock edge without a
+read and a stopped clock gives no such edge. How much of the 1.72 mW that gives was not measured.
+
+The verdict of 2.0 is that of ``signoff run signoff/pcmp_2.toml --record`` on the working build,
+``SIGNOFF OPEN pcmp_2``, 30 checks passed and the gate-level runs open. Every own check of release 1.0 passes on 2.0's layout (``make r2-signoff-own``):
+the trees and clock slews at every corner and mode, hold buffers at 0.37% of the cell area, the
+hold report by class, the floorplan and scan check, scan shift through all 16 chains, the
+four-state reset check and the four-state runs of the bench, and the 20 views with the parent
+trial. The scheduler's unit testbench passes on eight seeds and fails on each with its planted
+fault. No ``make signoff`` from a clean clone that includes 2.0 is recorded yet.
+
+Open in release 2.0:
+
+- The sign-off is ``SIGNOFF OPEN``: two gate-level items, the locked bench's restart-gap sweep
+  check from an all-ones start with seed 8, on both netlists (:doc:`verification`, Release 2.0).
+- The bench never holds the core reset from the first cycle, so the new gates' reset (review P1)
+  is covered by the scheduler's unit testbench alone, and the mutant draw reached neither scheduler
+  gate.
+- The word line held on by a stopped port clock (review P3) is settled by reading the macro
+  generator's logic, not by a test.
+- The macros' clock pins are not proved equal to 1.2's, since the check compares a macro at its pins
+  and the gates change them by design.
+- Hold is +0.0511 ns, below 1.3's +0.1066 ns, on a removal check at ff.
+- 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
+  legalizer moves out, so CI's floorplan check reads 2.0's legal placement.
+- The CORDIC, decimator, mixer and NCO pipelines stay ungated (about 1.7 mW on the workload, most
+  of it only at its ADC rate), and the clone policy is 1.0's.
+
 Release 1.3
 -----------
 

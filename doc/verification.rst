@@ -974,3 +974,55 @@ netlist equal to 1.2's RTL, and the sign-off's ``equiv`` and ``rtl`` checks prov
 with its moved, removed and resized cells, equal to the synthesis of 1.2's RTL and to the RTL.
 ``scripts/clock_slews.py --bound``, which ``make ECO=3 eco-margins`` uses, was seen to fail on its
 planted case (``tests/cases/clock_slews_bound_bad``, part of ``make backend-check-bad`` in CI).
+
+Release 2.0
+-----------
+
+Release 2.0 changes the RTL in two places and no bench: its copy under ``build/r2/src`` is built from
+1.2's four patches and the two power patches (``eco/power_sram.patch``, ``eco/power_scheduler.patch``).
+Its sign-off (``signoff/pcmp_2.toml``) runs the locked bench, coverage, mutants and the gate-level
+runs on 2.0's copy and netlists. The bench passes all 12 runs on the RTL (19 of 19 items), coverage
+and mutants pass, and 22 of the 24 gate-level runs pass.
+
+The two gate-level runs that fail are the same run from an all-ones start on the synthesized and on
+the final netlist (``+test=backpressure,restart_gap,drop_numbering +seed=8``), and the RTL fails it
+the same way when built alike. The bench's restart-gap sweep calibrates on its first trial and then
+moves a second ADC B reset across the cycle of a run's first word. In this run all 24 trials made
+one gap, and the bench's own check that the sweep passed that cycle failed. We traced the run in
+scratch copies of the bench, which are not part of the project's tests:
+
+- With a monitor on the ports, 1.3's and 2.0's RTL gave the same outputs, cycle for cycle, until
+  the bench's ``phs_ready`` first differed at 10,237 ns. The stimulus parted there, not the design.
+  The bench draws its stimulus from the simulator's random stream, which other parts of the
+  simulation draw from too, so a change of the design changes the stimulus that a seed gives. The
+  macro model's undefined reads are one such part, but a copy that gave the model a stream of its
+  own still parted at the same place, and we did not find the other.
+- Forty runs of the restart-gap test from all ones (``+seed=1`` to ``+seed=40``) failed the same
+  check once on 1.3's RTL (``+seed=35``) and once on 2.0's (``+seed=7``).
+
+So the sweep's check fails on some stimulus whatever the release, and 2.0's gating changed which
+stimulus a seed gives. The two items stand in ``signoff/pending`` as a miss of the locked bench.
+
+What the bench does not cover, and what covers it instead:
+
+- The sign-off's mutant draw reached three of the new gates' enables: port 0 of ``hist2`` held open
+  (set aside, since it equals an ungated port), ``accessed1`` of ``hist1`` held at 0 (set aside, since
+  the model has no word line), and ``accessed0`` of ``hist1`` held at 1 (caught). It reached neither
+  scheduler gate. Two planted faults in the sign-off configuration take a load cycle out of a gate's
+  enable, ``sample_done`` from the ``sample_n`` gate and the chip select from every port 1 gate, and
+  the bench fails on both.
+- A core reset held from the first cycle with random start values (design review P1) is in no run
+  of the bench. The planted fault that leaves the reset out of the scheduler's gates passed all 19
+  bench items in a sign-off faults run. The unit testbench ``tests/r2/scheduler_reset_tb.sv``
+  (``make r2-scheduler-reset``, eight seeds) covers it, fails on every seed with that fault
+  (``make r2-scheduler-reset-bad``), and is the fault's check in the sign-off configuration.
+- The word line that a stopped port clock would hold on (design review P3) is not in any model and
+  is covered by no test.
+
+``make r2-equiv-1.2`` proves 2.0's synthesized netlist equal to release 1.2's RTL with 2.0's SRAM
+wrapper, the scheduler's gates taken as enables (1,144 points, 62 s). The wrapper's own change, the
+gated clock pins of the macros, is not proved: the check compares a macro at its pins, where the
+clocks now differ by design. A first run against 1.2's RTL as it stands ended undecided for that
+reason, with the 16 macro clock pins among the differing points, and a second with the gates
+compared as cells left the scheduler's gated registers without partners. The sign-off's ``equiv``
+and ``rtl`` checks prove 2.0's netlists equal to 2.0's RTL.

@@ -15,6 +15,22 @@ pcmp,setup_slack_ns,0.842509
 pcmp,synth_cells,38285
 pcmp,timed_endpoints,35110
 pcmp,wire_length_um,2.78267e+06
+pcmp_2,bench_cycles,56724
+pcmp_2,bench_fifo_overflows,0
+pcmp_2,bench_throughput_pct,100
+pcmp_2,cell_area_um2,594252
+pcmp_2,core_area_um2,4.46269e+06
+pcmp_2,die_area_um2,4.55508e+06
+pcmp_2,excepted_endpoints,2986
+pcmp_2,exceptions,24
+pcmp_2,hold_slack_ns,0.051128
+pcmp_2,max_delays_ns,12
+pcmp_2,period_ns,12.121
+pcmp_2,power_mw,94.9032
+pcmp_2,setup_slack_ns,0.717133
+pcmp_2,synth_cells,38846
+pcmp_2,timed_endpoints,36071
+pcmp_2,wire_length_um,2.76671e+06
 pcmp_eco1,bench_cycles,56724
 pcmp_eco1,bench_fifo_overflows,0
 pcmp_eco1,bench_throughput_pct,100

@@ -307,3 +307,57 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 591,911
+   * - :doc:`power_2_0`, cause report of release 2.0: release 1.3's power by part, unit, gate and macro port
+     - 913501f
+     - power report only: 115.90 mW, 67.90 mW of it the design's own, 25.3 mW at the macros' clocks
+     - as 1.3
+     - 0
+     - as 1.3
+     - 0
+     - 0
+     - 591,911
+   * - :doc:`flow_2_0`, release 2.0, run 1: first patch, rows flush with the keep-out
+     - not committed
+     - routed, 3 router markers left, so no antenna pass
+     - +1.427 (func, ss)
+     - 0
+     - +0.063 (func, ff)
+     - 0
+     - 3
+     - 598,165
+   * - :doc:`flow_2_0`, release 2.0, run 2: rows 1.38 um short of the keep-out
+     - not committed
+     - routed clean
+     - +1.243 (func, ss)
+     - 0
+     - +0.082 (func, ff)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`flow_2_0`, release 2.0, run 3: the patch after the review
+     - 60408e5
+     - repaired, routed, filled, GDS, the own checks of 1.0
+     - +0.636 (func, ss), sign-off +0.7171
+     - 0
+     - +0.057 (func, ff), sign-off +0.0511
+     - 0
+     - 0
+     - 594,252
+   * - :doc:`flow_2_0`, first whole sign-off of release 2.0 (``signoff/pcmp_2.toml``)
+     - 60408e5
+     - SIGNOFF FAIL, 30 passed: gatesim (2 of 24 gate-level runs, the bench's sweep check) and record
+     - +0.7171 (func, ss)
+     - 0
+     - +0.0511 (func, ff)
+     - 0
+     - 0
+     - 594,252
+   * - :doc:`flow_2_0`, whole sign-off of release 2.0 with ``--record`` (``signoff/pcmp_2.toml``)
+     - 88267e9
+     - SIGNOFF OPEN, 30 checks passed, every goal met; gatesim open (2 of 24, pending)
+     - +0.7171 (func, ss)
+     - 0
+     - +0.0511 (func, ff)
+     - 0
+     - 0
+     - 594,252
