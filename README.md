@@ -38,15 +38,16 @@ same locked limits, a `[frozen]` table against 1.3's routed DEF for ports, pins,
 outline, the estimate's goals (power at most 96.9 mW, setup at least +0.50 ns) and four planted
 faults. `make views` builds 2.0's views (`views-1.3` to `views-1.0` those of the others).
 
-`signoff run signoff/pcmp_2.toml --record` on the layout of commit 60408e5 printed `SIGNOFF OPEN pcmp_2`: 30 checks passed and the gate-level runs are open. The
-power on the workload is 94.90 mW against 1.3's 115.90 mW, 21.0 mW or 30.9% less of what the design
-controls, with setup +0.7171 ns and hold +0.0511 ns. Both goals are met. The two gate-level items
-left open are the locked bench's own check on its restart-gap sweep, which fails from an all-ones
-start on both netlists with seed 8. Release 1.3's RTL fails the same check with another seed, and
-1.3's and 2.0's RTL gave the same port outputs until the bench's stimulus parted
-(`doc/verification.rst`, Release 2.0), so the items stand in `signoff/pending`. Every own check of
-release 1.0 passes on 2.0's layout, and its clock network, 24.33 mW, is within the estimate's 24.5 mW
-(`make r2-clock-power-check`). The release notes are in `doc/release.rst`. No `make signoff` of all five releases from a clean clone is recorded yet.
+`signoff run signoff/pcmp_2.toml --record` on the layout of commit 60408e5 printed `SIGNOFF OPEN
+pcmp_2`: 30 checks passed and the gate-level runs are open. The power on the workload is 94.90 mW
+against 1.3's 115.90 mW, 21.0 mW less, or 30.9% of the power that the design controls, with setup
++0.7171 ns and hold +0.0511 ns. Both goals are met. The two gate-level items left open are the locked
+bench's own check on its restart-gap sweep, which fails from an all-ones start on both netlists with
+seed 8. Release 1.3's RTL fails the same check with another seed, and 1.3's and 2.0's RTL gave the
+same port outputs until the bench's stimulus parted (`doc/verification.rst`, Release 2.0), so the
+items stand in `signoff/pending`. Every own check of release 1.0 passes on 2.0's layout, and its clock
+network, 24.33 mW, is within the estimate's 24.5 mW (`make r2-clock-power-check`). The release notes
+are in `doc/release.rst`. No `make signoff` of all five releases from a clean clone is recorded yet.
 
 | part (mW, tt, on the workload) | release 1.3 | release 2.0 |
 |---|---|---|
@@ -140,8 +141,8 @@ Open:
 - no `make signoff` of releases 1.0 to 1.3 and 2.0 from one clean clone is recorded yet;
 - release 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
   legalizer moves out; CI's floorplan check therefore reads 2.0's legal placement;
-- release 2.0 leaves the CORDIC, decimator, mixer and NCO pipelines ungated (about 1.7 mW on the
-  workload by the estimate) and keeps release 1.0's clone policy;
+- release 2.0 leaves the CORDIC, decimator, mixer and NCO pipelines ungated (an estimated 1.7 mW
+  net on the workload, under 0.5 mW at the specified ADC rate) and keeps release 1.0's clone policy;
 - release 1.3's clock trees are a little worse than 1.2's: the core tree at ss by 4 ps in insertion
   and skew, the clock slew by 3 ps, all within the specification's targets; `make ECO=3 eco-margins`
   fails on them, so `make signoff` ends with that failure (`signoff/pending`, `runs/eco_route_1_3.rst`);
