@@ -95,7 +95,9 @@ chip select off saves nothing in this model. Only a clock that does not toggle d
    hist3          clk1   0.239   1.582
 
 Access is the share of the workload's time with chip select low. The sixteen ports are idle in 62 to
-93% of the cycles and draw 25.3 mW by the Liberty, all of it at their clock pins.
+93% of the cycles and draw 25.3 mW by the Liberty, all of it at their clock pins. Write enable is low
+in 1.8% of the time on each history macro's port 0, the write of x(j), so that port reads in the rest
+of its accesses; the bin macros' port 0 only writes (``web0`` tied low).
 
 Registers that no gate drives
 -----------------------------
