@@ -90,7 +90,8 @@ passes on 2.0's layout (``make r2-signoff-own``): the trees and clock slews at e
 hold buffers at 0.37% of the cell area, the hold report by class, the floorplan and scan check, scan
 shift through all 16 chains, the four-state reset check and the four-state runs of the bench, and the
 20 views with the parent trial. The scheduler's unit testbench passes on eight seeds and fails on each
-with its planted fault. No ``make signoff`` from a clean clone that includes 2.0 is recorded yet.
+with its planted fault. One ``make signoff`` from a clean clone of 53bce2e rebuilt 2.0 byte for byte
+with 1.0 to 1.3 and gave each the same verdict (run record "Release run 2.0").
 
 Open in release 2.0:
 

@@ -361,3 +361,13 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 594,252
+   * - :doc:`release_2_0`, one ``make signoff`` of releases 1.0 to 1.3 and 2.0 from a clean clone
+     - 53bce2e
+     - SIGNOFF PASS (1.0, 1.1, 1.3), SIGNOFF OPEN (1.2, goals; 2.0, gatesim), every own check passing;
+       then eco-margins fails on 1.2's clock trees, and 2.0's clock network passes its bound
+     - as above, routed DEFs byte for byte
+     - 0
+     - as above
+     - 0
+     - 0
+     - 594,252

@@ -47,7 +47,12 @@ seed 8. Release 1.3's RTL fails the same check with another seed, and 1.3's and 
 same port outputs until the bench's stimulus parted (`doc/verification.rst`, Release 2.0), so the
 items stand in `signoff/pending`. Every own check of release 1.0 passes on 2.0's layout, and its clock
 network, 24.33 mW, is within the estimate's 24.5 mW (`make r2-clock-power-check`). The release notes
-are in `doc/release.rst`. No `make signoff` of all five releases from a clean clone is recorded yet.
+are in `doc/release.rst`. One `make signoff` from a clean clone of 53bce2e rebuilt all five releases,
+the netlists and routed DEFs byte for byte, and printed `SIGNOFF PASS` for 1.0, 1.1 and 1.3, `SIGNOFF
+OPEN` for 1.2 and 2.0 (`pcmp_2: 31 passed`), with every own check of the five layouts passing, then
+the failure of 1.3's `eco-margins` (`runs/release_2_0.rst`, 210 minutes). The figures come from the
+layout of commit 60408e5; later commits change only the CI's floorplan stage, documents, the sign-off
+record and the pending list.
 
 | part (mW, tt, on the workload) | release 1.3 | release 2.0 |
 |---|---|---|
@@ -138,7 +143,6 @@ Open:
   settled by reading the macro generator's control logic, not by a test;
 - release 2.0's hold, +0.0511 ns, is below 1.3's +0.1066 ns, a removal check at ff from FIFO B's
   write-side reset synchronizer; no goal asked for 1.3's figure;
-- no `make signoff` of releases 1.0 to 1.3 and 2.0 from one clean clone is recorded yet;
 - release 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
   legalizer moves out; CI's floorplan check therefore reads 2.0's legal placement;
 - release 2.0 leaves the CORDIC, decimator, mixer and NCO pipelines ungated (an estimated 1.7 mW
@@ -173,12 +177,13 @@ Open:
 The test command is `make ci` (run by `.ci/run`). It runs release 2.0's testbench, coverage and
 mutants through sign-off, the unit testbenches, the reference model's tests, 2.0's synthesis and
 layout flow through placement with the floorplan and scan check, the bad cases of the project's own
-checks, the equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed
-layout, the scheduler's unit testbench of 2.0 with its bad case, and for releases 1.1 and 1.2, whose
-sources differ from 2.0's, each patched copy's bench through sign-off on its ECO's configuration,
-the slot grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad
-case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the clock slew bound
-that its margin check uses. On a clean clone of commit 88267e9 it took 14.6 minutes, with a sign-off run beside it on the same machine.
+checks, the equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout,
+the scheduler's unit testbench of 2.0 with its bad case, and for releases 1.1 and 1.2, whose sources
+differ from 2.0's, each patched copy's bench through sign-off on its ECO's configuration, the slot
+grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
+Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the clock slew bound that its
+margin check uses. On a clean clone of commit 88267e9 it took 14.6 minutes, with a sign-off run beside
+it on the same machine.
 
 | command | what it does |
 |---|---|
