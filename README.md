@@ -182,8 +182,8 @@ the scheduler's unit testbench of 2.0 with its bad case, and for releases 1.1 an
 differ from 2.0's, each patched copy's bench through sign-off on its ECO's configuration, the slot
 grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
 Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the clock slew bound that its
-margin check uses. On a clean clone of commit 88267e9 it took 14.6 minutes, with a sign-off run beside
-it on the same machine.
+margin check uses. On clean clones it took 14.6 minutes at commit 88267e9, with a sign-off run beside
+it, and 19.2 minutes at 91464c7, whose later commits change only documents.
 
 | command | what it does |
 |---|---|
