@@ -28,7 +28,7 @@ help:
 # report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, and its
 # scheduler bench with its bad case
 ci: r2-ci-bench units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
-	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad ci-eco
+	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad ci-eco
 
 # Releases 1.1 and 1.2 in CI, whose sources differ from 2.0's: each patched copy's bench by sign-off on the ECO's
 # configuration, and the unit testbenches with their bad cases. Release 1.3 has 1.2's sources (flow/eco.mk), so its

@@ -37,10 +37,10 @@ r2-layout-ci: $(R2_DESIGN)
 r2-ci-bench: $(R2_DESIGN)
 	signoff run signoff/pcmp_2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-r2
 
-# 2.0's layout to GDS with release 1.0's own checks, its views, and its own unit testbench and equivalence with 1.2
+# 2.0's layout to GDS with release 1.0's own checks, its views, its own unit testbenches and equivalence with 1.2
 r2-signoff-own: $(R2_DESIGN)
 	$(r2_make) signoff-own
-	$(MAKE) --no-print-directory r2-scheduler-reset r2-scheduler-reset-bad r2-equiv-1.2
+	$(MAKE) --no-print-directory r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad r2-equiv-1.2
 
 # A power estimate of the clocked database, before routing, on the workload's activity
 # The sign-off's power check cannot finish before routing, since it extracts the routed wires, and fails there; its

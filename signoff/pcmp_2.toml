@@ -141,3 +141,12 @@ fails = "bench"
 name = "read_gate_late"
 patch = "tests/cases/faults/read_gate_late_2_0.patch"
 fails = "bench"
+
+# The macros' port gates without the cycle after an access (design review P3). The top-level bench's SRAM model has
+# no word line, so the wrapper's unit testbench, which asserts a clock edge in the cycle after every access, must
+# fail on it.
+[[fault]]
+name = "sram_gate_after_access"
+patch = "tests/cases/faults/sram_gate_after_access_2_0.patch"
+command = "make r2-sram-gate-run"
+says = "r2-sram-gate: seed 1 failed"
