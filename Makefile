@@ -80,7 +80,9 @@ eco-signoff-own:
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory eco-import-equiv eco-checks eco-frozen-compare
 
-signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state
+# The floorplan and scan check reads the routed DEF, as the ECOs' eco-checks do.
+signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state \
+		$(LAYOUT_DIR)/8_route.check
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
 # Hand-off views: those of the current release, 2.0, from its layout into build/r2/views, those of releases 1.3, 1.2
