@@ -1,4 +1,5 @@
-diff -ruN a/design.json b/design.json
+diff --git a/design.json b/design.json
+index 752c8e6..91ee5cc 100644
 --- a/design.json
 +++ b/design.json
 @@ -105,8 +105,8 @@
@@ -12,10 +13,12 @@ diff -ruN a/design.json b/design.json
      ],
      "timescale": "1ns/1ps"
    },
-diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
---- a/tb/pcmp_bench_decode.svh
+diff --git a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
+new file mode 100644
+index 0000000..65aa5b2
+--- /dev/null
 +++ b/tb/pcmp_bench_decode.svh
-@@ -0,0 +1,720 @@
+@@ -0,0 +1,729 @@
 +    // Register decode sweep and the numbering of dropped words, included into the class pcmp_bench
 +
 +    // Register model of the decode sweep: the 34 words from 0x000 to 0x084, and in each state the
@@ -109,10 +112,10 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      logic [3:0] strobe;
 +      case (decode_strobe_turn % 5)
 +        0: strobe = 4'hF;
-+        1: strobe = 4'(1 << $urandom_range(3));
-+        2: strobe = 4'(3 << (2 * $urandom_range(1)));
++        1: strobe = 4'(1 << test_random.range(3));
++        2: strobe = 4'(3 << (2 * test_random.range(1)));
 +        3: strobe = 4'h0;
-+        default: strobe = 4'($urandom_range(15));
++        default: strobe = 4'(test_random.range(15));
 +      endcase
 +      decode_strobe_turn++;
 +      return strobe;
@@ -130,11 +133,20 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +            for (int low = 0; low < 4; low++) begin
 +              if (high == 1 && page_class > 0)
 +                continue;
-+              page = (high == 1) ? 4'($urandom_range(15)) : (page_class == 0) ? 4'd0 : (page_class == 1) ? 4'd1
-+                     : 4'($urandom_range(15, 2));
++              page = (high == 1) ? 4'(test_random.range(15)) : (page_class == 0) ? 4'd0 : (page_class == 1) ? 4'd1
++                     : 4'(test_random.range(15, 2));
 +              addresses.push_back({1'(high), page, 5'(word), 2'(low)});
 +            end
-+      addresses.shuffle();
++      // Fisher-Yates on the bench's own stream: the queue's shuffle() draws from the simulator's
++      // shared stream, which the SRAM model's undefined reads move
++      for (int i = addresses.size() - 1; i > 0; i--) begin
++        int j;
++        logic [11:0] kept;
++        j = int'(test_random.range(i));
++        kept = addresses[i];
++        addresses[i] = addresses[j];
++        addresses[j] = kept;
++      end
 +    endfunction
 +
 +    // The states' free bits
@@ -451,7 +463,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +        decode_n_open = 1'b0;
 +        fork
 +          if (bin_read)
-+            apb_transfer(1'b0, ADDR_BINS + 12'(8 * $urandom_range(255)), 32'd0, 4'h0);
++            apb_transfer(1'b0, ADDR_BINS + 12'(8 * test_random.range(255)), 32'd0, 4'h0);
 +          else
 +            apb_transfer(1'b1, ADDR_HALF, {31'd0, !decode_half}, 4'hF);
 +          begin
@@ -465,7 +477,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +        if (!apb_aborted)
 +          fail($sformatf("%s: the waiting access ended before presetn", what));
 +        access.address = addresses[i];
-+        access.write = $urandom_range(1);
++        access.write = test_random.range(1);
 +        access.strobe = access.write ? decode_strobe() : 4'h0;
 +        if (!bin_read) begin
 +          // the waiting write completes on the core side and changes half again
@@ -493,7 +505,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      longint release_index;
 +      foreach (addresses[i]) begin
 +        access.address = addresses[i];
-+        access.write = $urandom_range(1);
++        access.write = test_random.range(1);
 +        access.strobe = access.write ? decode_strobe() : 4'h0;
 +        #(random_fraction(PCLK_PERIOD));
 +        case (state)
@@ -587,7 +599,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      // one address of every addr[6:2], with the page class, addr[11] and addr[1:0] at random,
 +      // for the states that take one reset or one waiting access each
 +      for (int word = 0; word < 32; word++)
-+        few.push_back(addresses[$urandom_range(addresses.size() - 1)] & 12'hF83 | 12'(word << 2));
++        few.push_back(addresses[test_random.range(addresses.size() - 1)] & 12'hF83 | 12'(word << 2));
 +
 +      power_on();
 +      control = 32'd0;
@@ -722,7 +734,7 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      dropped = 0;
 +      for (int stall = 0; stall < 3; stall++) begin
 +        int extra;
-+        extra = $urandom_range(6, 1);
++        extra = test_random.range(6, 1);
 +        drop_stall(OUTPUT_FIFO_WORDS + extra, $sformatf("stall %0d", stall));
 +        segments[segments.size() - 1].gap = extra;
 +        dropped += extra;
@@ -736,10 +748,11 @@ diff -ruN a/tb/pcmp_bench_decode.svh b/tb/pcmp_bench_decode.svh
 +      check_segments("drop numbering");
 +      check_gaps("drop numbering");
 +    endtask
-diff -ruN a/tb/pcmp_bench_pkg.sv b/tb/pcmp_bench_pkg.sv
+diff --git a/tb/pcmp_bench_pkg.sv b/tb/pcmp_bench_pkg.sv
+index fd5bd62..ddb405a 100644
 --- a/tb/pcmp_bench_pkg.sv
 +++ b/tb/pcmp_bench_pkg.sv
-@@ -904,6 +904,7 @@
+@@ -947,6 +947,7 @@ package pcmp_bench_pkg;
  
      `include "pcmp_bench_tests.svh"
      `include "pcmp_bench_gaps.svh"
@@ -747,7 +760,8 @@ diff -ruN a/tb/pcmp_bench_pkg.sv b/tb/pcmp_bench_pkg.sv
  
      // Run control
      task automatic main();
-diff -ruN a/tb/pcmp_bench_tests.svh b/tb/pcmp_bench_tests.svh
+diff --git a/tb/pcmp_bench_tests.svh b/tb/pcmp_bench_tests.svh
+index 2e6f87b..6deb854 100644
 --- a/tb/pcmp_bench_tests.svh
 +++ b/tb/pcmp_bench_tests.svh
 @@ -1482,6 +1482,8 @@

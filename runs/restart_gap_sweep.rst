@@ -104,3 +104,66 @@ on 1.3 and at 10,321.9 ns on 2.0. With the model's undefined reads taken from a 
 model's undefined reads are this draw. Release 2.0's verification notes said before that a copy with
 the model on a stream of its own still parted at the same place; that copy was not kept, and this run
 shows the statement to be wrong.
+
+The change (bench only)
+-----------------------
+
+In ``eco/tb.patch`` (releases 1.1 to 2.0) and ``eco/tb2.patch`` (1.2 to 2.0). ``tb/`` (release 1.0's
+bench) and the run list are unchanged.
+
+- ``gap_sweep_release`` finds the place in a ``do``-``while`` loop and fails if the place it read is
+  not 4 to 7.
+- The sweep holds ``phs_ready`` high (and puts the mode back after), and trial 0 fails if
+  ``phs_ready`` was low in any cycle from the slot's first sample until the gap's registers were
+  read.
+- Every trial computes its own slot start. 40 trials (from 24) apply the second reset from 35 ns
+  after the measured first word to 82 ns before it (from +11 to -58 ns), in 3 ns steps, nearly ten
+  core cycles. The check that both outcomes were seen stays.
+- New check: where a trial's first run left a word at the port, that word came within 37 ns (three
+  core cycles) of the time that trial 0 measured. Each ADC clock's phase against the core clock moves
+  a run's first word by up to a cycle, in trial 0 and in the trial alike. The review below measured
+  offsets from -11.0 to +22.0 ns in 13 RTL runs of its scratch copies.
+- The stimulus draws from three SplitMix64 streams of the bench's own, seeded from ``+seed`` and a
+  stream number: ``phs_ready``'s stalls; the fractions of a period; all other draws of the tests,
+  those of the register decode sweep included, whose address order was the queue's ``shuffle()``
+  and is now a Fisher-Yates shuffle on that stream. ``$urandom`` is left to the SRAM model, seeded
+  from ``+seed`` as before.
+
+With the changed bench, 1.3's and 2.0's RTL give identical port traces at ``+seed=8``
+(``build/seeds/trace/ports-new``).
+
+A reader with no part in the change read every hunk of the bench's diff against the bench of 60408e5
+(design review, bench change of the restart-gap sweep). It found no check, run, seed or range of
+stimulus removed or narrowed; it found the ``shuffle()`` draw and the first tolerance of 25 ns, which
+left 3 ns of margin on the run list's own seed 8. Both were changed before the runs below.
+
+Runs of the changed bench
+-------------------------
+
+``make bench-seeds`` (``flow/bench_seeds.mk``, ``scripts/bench_seeds.py``) builds the bench as the
+gate-level runs do and runs ``+test=backpressure,restart_gap,drop_numbering`` over many seeds.
+
+.. code-block:: text
+
+   bench-seeds-2.0    ones: 200 of 200 runs passed; random: 200 of 200
+                      sweep one-gap trials 15 to 26, two-gap trials 14 to 25
+   bench-seeds-1.3    ones: 200 of 200 runs passed; random: 200 of 200
+                      sweep one-gap trials 15 to 26, two-gap trials 14 to 25
+   bench-seeds-fault  gap_close_late on 2.0's RTL, seeds 1 to 50: ones 0 of 50 passed, random 0 of 50
+   bench-seeds-old    the bench of 60408e5 fails 2.0's whole run at +seed=8 and the restart-gap test at
+                      +seed=7, and 1.3's restart-gap test at +seed=35, each from all ones; on
+                      gap_close_late it passes 2 of 100 runs (+seed=2 and +seed=10 from all ones)
+
+The planted fault ``tests/cases/faults/gap_close_late_2_0.patch`` closes a gap one core cycle after
+the word that closes it leaves the data path, with the word's number latched as before, so that only
+a stop in the cycle of that word comes out differently: the gap closes and no new gap opens. In all
+100 runs of the changed bench on it, the first failure is ``RESTART_GAP`` of a sweep trial. It is a
+``[[fault]]`` of ``signoff/pcmp_2.toml`` and, with the copies' paths, of ``signoff/pcmp_eco1.toml``,
+``pcmp_eco2.toml`` and ``pcmp_eco3.toml``, failing the run list's own restart-gap run (seed 8).
+
+``make bench-seeds-netlists`` runs the seeds that failed before (7, 8 and 35), with the run list's
+restart-gap run and with the restart-gap test alone, from all ones and from random starts, on both
+of 2.0's netlists as the sign-off's gate-level runs built them (``build/signoff-r2/gatesim``, from
+the sign-off run of the changed bench): all 24 runs passed, with 15 to 19 of the 40 trials making
+two gaps. In that sign-off run all 24 gate-level runs of the run list passed, seed 8 from all ones
+included.

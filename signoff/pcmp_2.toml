@@ -142,6 +142,13 @@ name = "read_gate_late"
 patch = "tests/cases/faults/read_gate_late_2_0.patch"
 fails = "bench"
 
+# A gap that closes one core cycle after the word that closes it (the word's number latched as before): only a stop
+# in the cycle of that word comes out differently, so the bench's restart-gap sweep must fail on it
+[[fault]]
+name = "gap_close_late"
+patch = "tests/cases/faults/gap_close_late_2_0.patch"
+fails = "bench:run/test=backpressure,restart_gap,drop_numbering,seed=8"
+
 # The macros' port gates without the cycle after an access (design review P3). The top-level bench's SRAM model has
 # no word line, so the wrapper's unit testbench, which asserts a clock edge in the cycle after every access, must
 # fail on it.

@@ -116,3 +116,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 4000
+
+# A gap that closes one core cycle after the word that closes it (the word's number latched as before): only a stop
+# in the cycle of that word comes out differently, so the bench's restart-gap sweep must fail on it
+[[fault]]
+name = "gap_close_late"
+patch = "tests/cases/faults/gap_close_late_1_1.patch"
+fails = "bench:run/test=backpressure,restart_gap,seed=8"

@@ -131,3 +131,10 @@ min = 0.093708
 name = "old_half_decode"
 patch = "tests/cases/faults/old_half_decode.patch"
 fails = "bench:run/test=apb_errors,capture,register_decode,seed=9"
+
+# A gap that closes one core cycle after the word that closes it (the word's number latched as before): only a stop
+# in the cycle of that word comes out differently, so the bench's restart-gap sweep must fail on it
+[[fault]]
+name = "gap_close_late"
+patch = "tests/cases/faults/gap_close_late_1_2.patch"
+fails = "bench:run/test=backpressure,restart_gap,drop_numbering,seed=8"
