@@ -15,7 +15,7 @@ pcmp,setup_slack_ns,0.842509
 pcmp,synth_cells,38285
 pcmp,timed_endpoints,35110
 pcmp,wire_length_um,2.78267e+06
-pcmp_2,bench_cycles,56724
+pcmp_2,bench_cycles,56712
 pcmp_2,bench_fifo_overflows,0
 pcmp_2,bench_throughput_pct,100
 pcmp_2,cell_area_um2,594252
@@ -26,12 +26,12 @@ pcmp_2,exceptions,24
 pcmp_2,hold_slack_ns,0.051128
 pcmp_2,max_delays_ns,12
 pcmp_2,period_ns,12.121
-pcmp_2,power_mw,94.9032
+pcmp_2,power_mw,94.912
 pcmp_2,setup_slack_ns,0.717133
 pcmp_2,synth_cells,38846
 pcmp_2,timed_endpoints,36071
 pcmp_2,wire_length_um,2.76671e+06
-pcmp_eco1,bench_cycles,56724
+pcmp_eco1,bench_cycles,56712
 pcmp_eco1,bench_fifo_overflows,0
 pcmp_eco1,bench_throughput_pct,100
 pcmp_eco1,cell_area_um2,591701
@@ -42,12 +42,12 @@ pcmp_eco1,exceptions,24
 pcmp_eco1,hold_slack_ns,0.093708
 pcmp_eco1,max_delays_ns,12
 pcmp_eco1,period_ns,12.121
-pcmp_eco1,power_mw,115.877
+pcmp_eco1,power_mw,115.883
 pcmp_eco1,setup_slack_ns,0.351786
 pcmp_eco1,synth_cells,39119
 pcmp_eco1,timed_endpoints,36105
 pcmp_eco1,wire_length_um,2.87746e+06
-pcmp_eco2,bench_cycles,56724
+pcmp_eco2,bench_cycles,56712
 pcmp_eco2,bench_fifo_overflows,0
 pcmp_eco2,bench_throughput_pct,100
 pcmp_eco2,cell_area_um2,592092
@@ -58,12 +58,12 @@ pcmp_eco2,exceptions,24
 pcmp_eco2,hold_slack_ns,0.093627
 pcmp_eco2,max_delays_ns,12
 pcmp_eco2,period_ns,12.121
-pcmp_eco2,power_mw,115.881
+pcmp_eco2,power_mw,115.887
 pcmp_eco2,setup_slack_ns,0.34052
 pcmp_eco2,synth_cells,39010
 pcmp_eco2,timed_endpoints,36105
 pcmp_eco2,wire_length_um,2.88584e+06
-pcmp_eco3,bench_cycles,56724
+pcmp_eco3,bench_cycles,56712
 pcmp_eco3,bench_fifo_overflows,0
 pcmp_eco3,bench_throughput_pct,100
 pcmp_eco3,cell_area_um2,591911
@@ -74,7 +74,7 @@ pcmp_eco3,exceptions,24
 pcmp_eco3,hold_slack_ns,0.106641
 pcmp_eco3,max_delays_ns,12
 pcmp_eco3,period_ns,12.121
-pcmp_eco3,power_mw,115.904
+pcmp_eco3,power_mw,115.91
 pcmp_eco3,setup_slack_ns,0.777498
 pcmp_eco3,synth_cells,39010
 pcmp_eco3,timed_endpoints,36105
