@@ -24,11 +24,20 @@ help:
 	@echo "make model     protocol models (outside CI)"
 
 # CI: release 2.0's bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests,
-# 2.0's flow through global placement with its checks, the bad cases of the units, the back-end checks, the hold
-# report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, and its
-# scheduler bench with its bad case
-ci: r2-ci-bench units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
+# 2.0's flow through legal placement with its checks, the bad cases of the units, the back-end checks, the hold
+# report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, the unit
+# benches of its scheduler and SRAM wrapper with their bad cases, and releases 1.1 and 1.2.
+# 2.0's copy of the sources is made first; then the sign-off's bench run and the rest run side by side, the rest in
+# order, since they share no folder.
+CI_REST := units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
 	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad ci-eco
+.PHONY: ci-rest
+ci:
+	$(MAKE) --no-print-directory r2-source
+	$(MAKE) --no-print-directory -j2 r2-ci-bench ci-rest
+
+ci-rest:
+	$(MAKE) --no-print-directory -j1 $(CI_REST)
 
 # Releases 1.1 and 1.2 in CI, whose sources differ from 2.0's: each patched copy's bench by sign-off on the ECO's
 # configuration, and the unit testbenches with their bad cases. Release 1.3 has 1.2's sources (flow/eco.mk), so its

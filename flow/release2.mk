@@ -1,6 +1,6 @@
-# Release 2.0: release 1.2's sources with the power patch, built from synthesis to GDS by release 1.0's flow
+# Release 2.0: release 1.2's sources with the two power patches, built from synthesis to GDS by release 1.0's flow
 # make r2-TARGET runs release 1.0's TARGET on 2.0's copy into build/r2, so that `make r2-layout-ci` is 2.0's flow
-# through global placement and `make r2-signoff-own` its layout with every own check.
+# through legal placement and `make r2-signoff-own` its layout with every own check.
 
 R2_DIR := $(BUILD)/r2
 R2_SOURCE := $(R2_DIR)/src
