@@ -624,5 +624,56 @@ the question that became P3, which the macro generator's control logic settled.
      - Every port's gate opens in a cycle with its chip select low, in the cycle after it, and during
        the core reset. The estimate falls from 20.2 to 19.0 mW and the power goal moves from 95.7 to
        96.9 mW with it, before the change.
-     - not by a test: the models do not hold the word line. Settled by reading the generator's
-       control logic, not the macro's own netlist.
+     - the unit testbench of ``pcmp_sram`` (``make r2-sram-gate``, in CI), which asserts a rising
+       edge of each port's clock in the cycle after every access and while the core reset is held,
+       and fails on every seed on the planted fault ``sram_gate_after_access`` of 2.0's sign-off
+       configuration. The word line itself is in no model; the need for those edges rests on
+       reading the generator's control logic, not the macro's own netlist. A reading of every chip
+       select's driver, with scratch simulations from random starts, found each one inactive
+       throughout a core reset and at its last edge, so the reset term and the cycle after an access
+       cover the case of an access at the reset's end.
+
+The change of the top-level bench for the restart-gap sweep (run record "The restart-gap sweep") was
+read by a reader with no part in it, against the bench of commit 60408e5, for releases 1.1 and 1.2
+to 2.0. The reading went through every hunk, compared the run lists, checked the new random streams
+against a reference SplitMix64 and their ranges over 200,000 draws, and audited every loop of the
+bench with a timing control and a ``break`` in scratch builds and their generated C++. It found no
+check, run, seed or range of stimulus removed or narrowed, no loop of the changed bench that reads
+a stale local, and the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - id
+     - finding
+     - severity
+     - answer
+   * - B1
+     - The register decode sweep's address order came from the queue's ``shuffle()``, which draws
+       from the simulator's shared stream: one seed gave three orders on three starts.
+     - serious
+     - A Fisher-Yates shuffle on the bench's own test stream.
+   * - B2
+     - The new check of a first run's first word allowed 25 ns; the run list's seed 8 reached
+       +22.0 ns, and one run spread over about 1.75 core cycles.
+     - minor
+     - 37 ns, three core cycles, with the reason in the bench.
+   * - B3
+     - The fixed seeds of the run list now give other stimulus, so the planted faults and the mutant
+       draw, shown on the old stimulus, must be shown again.
+     - minor
+     - The sign-off runs of 1.1 to 2.0 run every planted fault and the mutant draw on the changed
+       bench (:doc:`release`).
+   * - B4
+     - Each gate-level start of a seed now replays the same stimulus, where the shared stream gave
+       each start other stimulus.
+     - note
+     - Intended: a seed gives the same stimulus on every release, netlist and start.
+   * - B5
+     - ``decode_pending`` reads two locals after a ``while`` loop left by ``break``; a reduced copy
+       of that loop's shape read them stale in scratch builds, the bench's own does not (its
+       generated C++ keeps them). Only a printed figure depends on them.
+     - note
+     - Left as it is, and listed.
+

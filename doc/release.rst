@@ -1,6 +1,54 @@
 Releases
 ========
 
+Bench change of releases 1.1 to 2.0
+-----------------------------------
+
+The top-level bench of releases 1.1 to 2.0 changed after 2.0's first sign-off, with no change of RTL
+or layout: release 2.0 is still the layout of commit 60408e5, and releases 1.0 to 1.3 keep theirs.
+Release 1.0's bench and every bench's run list are unchanged.
+
+The restart-gap sweep missed the cycle of a run's first word on some stimulus, in every release
+from 1.1: its slot start came from a place that the simulator read as 0 after a ``forever`` loop
+left by ``break``. The design was right in every trial traced. The sweep now finds the place in a
+checked ``do``-``while`` loop, computes each trial's own slot start, holds ``phs_ready`` high with a
+check, runs 40 trials over nearly ten core cycles, and checks that a first word which reached the
+port came when the calibration said. The stimulus draws from random streams of the bench's own, so
+that a seed gives the same stimulus on every release and netlist; before, the SRAM model's undefined
+reads moved it (run record "The restart-gap sweep", :doc:`verification`, Bench change for the
+restart-gap sweep). A gap closed one core cycle late (``gap_close_late``) is a new planted fault of
+1.1, 1.2, 1.3 and 2.0, and fails the changed bench on every seed tried. A reader with no part in the
+change found nothing removed or narrowed (:doc:`design_review`, B1 to B5).
+
+Verdicts with the changed bench, each from ``signoff run ... --record`` on the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - verdict before the change
+     - verdict with the changed bench
+   * - 1.1 (``signoff/pcmp_eco1.toml``)
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed, the planted fault ``gap_close_late`` among them
+   * - 1.2 (``signoff/pcmp_eco2.toml``)
+     - ``SIGNOFF OPEN``, 31 passed, goals open
+     - ``SIGNOFF OPEN``, 30 passed, goals open as listed (``signoff/pending``); both faults caught
+   * - 1.3 (``signoff/pcmp_eco3.toml``)
+     - ``SIGNOFF PASS``, 32 passed
+     - ``SIGNOFF PASS``, 31 passed, both faults caught
+   * - 2.0 (``signoff/pcmp_2.toml``)
+     - ``SIGNOFF OPEN``, 30 passed, gatesim open
+     - ``SIGNOFF PASS``, 31 passed, 24 of 24 gate-level runs, six faults caught
+
+A run with ``--record`` writes the record and does not compare with it (``record`` not applicable),
+which takes one passed check off each count; the new planted fault gives 1.1, which had none, its
+``faults`` check, and 2.0's ``gatesim`` now passes. Coverage and mutants of 1.1, 1.3 and 2.0 are the recorded figures
+(1.1 and 1.3: 99.27% of lines, 98.96% of branches; 2.0: 99.28% and 98.72%; each 29 of 30 and 20 of
+20). The workload's stimulus now comes from the bench's own streams, so its figures moved a little:
+``bench_cycles`` from 56,724 to 56,712, and the power of 1.1 to 2.0 by 0.01 mW or less (2.0: 94.91
+mW, 1.3: 115.91 mW).
+
 Release 2.0
 -----------
 
@@ -33,7 +81,7 @@ keep-out and its obstruction, which the router could not clear (run record "Flow
 Its sign-off configuration is ``signoff/pcmp_2.toml``: the specification's limits, both modes at the
 three corners as for 1.3, a ``[frozen]`` table against 1.3's routed DEF that keeps ports, pins, pin
 order and outline, the goals of the estimate (``power_mw`` at most 96.9 mW, setup at least +0.50 ns),
-and four planted faults. ``make r2-clock-power-check`` holds the clock network to the estimate of
+and six planted faults. ``make r2-clock-power-check`` holds the clock network to the estimate of
 24.5 mW, and fails on release 1.3's layout (``make r2-clock-power-check-bad``).
 
 .. list-table::
@@ -84,24 +132,31 @@ data pins switch a quarter as often as in 1.3 (4.7e9 against 2.0e10 transitions 
 since the bench's macro model drives a random word on a port's output at each clock edge without a
 read and a stopped clock gives no such edge. How much of the 1.72 mW that gives was not measured.
 
-The verdict of 2.0 is that of ``signoff run signoff/pcmp_2.toml --record`` on the working build,
-``SIGNOFF OPEN pcmp_2``, 30 checks passed and the gate-level runs open. Every own check of release 1.0
-passes on 2.0's layout (``make r2-signoff-own``): the trees and clock slews at every corner and mode,
-hold buffers at 0.37% of the cell area, the hold report by class, the floorplan and scan check, scan
-shift through all 16 chains, the four-state reset check and the four-state runs of the bench, and the
-20 views with the parent trial. The scheduler's unit testbench passes on eight seeds and fails on each
-with its planted fault. One ``make signoff`` from a clean clone of 53bce2e rebuilt 2.0 byte for byte
-with 1.0 to 1.3 and gave each the same verdict (run record "Release run 2.0").
+The verdict of 2.0 is that of ``signoff run signoff/pcmp_2.toml --record`` on the working build
+with the changed bench (Bench change of releases 1.1 to 2.0, above), ``SIGNOFF PASS pcmp_2``, 31
+checks passed, the 24 gate-level runs and the six planted faults among them. Its first sign-off,
+with the bench before the change, was ``SIGNOFF OPEN`` on two gate-level runs of the sweep. The
+power on the workload reads 94.91 mW in that run (94.90 mW before: the workload's stimulus now
+comes from the bench's own streams). Run again with ``--release``, the sign-off printed ``SIGNOFF PASS pcmp_2: 32 passed; not
+applicable: rebuilt, levels``, with the record compared and no release bar open (``rebuilt`` and
+``levels`` have nothing to judge: no committed views and one level). Every own check of release 1.0 passes
+on 2.0's layout (``make r2-signoff-own``): the trees and clock slews at every corner and mode, hold
+buffers at 0.37% of the cell area, the hold report by class, the floorplan and scan check on the
+routed DEF, scan shift through all 16 chains, the four-state reset check and the four-state runs of
+the bench, and the 20 views with the parent trial. The unit testbenches of the scheduler and of the
+SRAM wrapper pass on eight seeds each and fail on each seed with their planted faults. One ``make
+signoff`` from a clean clone of 53bce2e, with the bench before the change, rebuilt 2.0 byte for byte
+with 1.0 to 1.3 (run record "Release run 2.0"); none has run yet with the changed bench.
 
 Open in release 2.0:
 
-- The sign-off is ``SIGNOFF OPEN``: two gate-level items, the locked bench's restart-gap sweep
-  check from an all-ones start with seed 8, on both netlists (:doc:`verification`, Release 2.0).
+- No ``make signoff`` from a clean clone has run with the changed bench.
 - The bench never holds the core reset from the first cycle, so the new gates' reset (review P1)
   is covered by the scheduler's unit testbench alone, and the mutant draw reached neither scheduler
   gate.
-- The word line held on by a stopped port clock (review P3) is settled by reading the macro
-  generator's logic, not by a test.
+- The word line held on by a stopped port clock (review P3) is in no model: the SRAM wrapper's unit
+  testbench asserts the clock edges that it needs, and the need rests on reading the macro
+  generator's logic.
 - The macros' clock pins are not proved equal to 1.2's, since the check compares a macro at its pins
   and the gates change them by design.
 - Hold is +0.0511 ns, below 1.3's +0.1066 ns, on a removal check at ff.

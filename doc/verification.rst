@@ -978,30 +978,34 @@ planted case (``tests/cases/clock_slews_bound_bad``, part of ``make backend-chec
 Release 2.0
 -----------
 
-Release 2.0 changes the RTL in two places and no bench: its copy under ``build/r2/src`` is built from
-1.2's four patches and the two power patches (``eco/power_sram.patch``, ``eco/power_scheduler.patch``).
-Its sign-off (``signoff/pcmp_2.toml``) runs the locked bench, coverage, mutants and the gate-level
-runs on 2.0's copy and netlists. The bench passes all 12 runs on the RTL (19 of 19 items), coverage
-and mutants pass, and 22 of the 24 gate-level runs pass.
+Release 2.0 changes the RTL in two places: its copy under ``build/r2/src`` is built from 1.2's four
+patches and the two power patches (``eco/power_sram.patch``, ``eco/power_scheduler.patch``). Its
+sign-off (``signoff/pcmp_2.toml``) runs the bench, coverage, mutants and the gate-level runs on 2.0's
+copy and netlists.
 
-The two gate-level runs that fail are the same run from an all-ones start on the synthesized and on
-the final netlist (``+test=backpressure,restart_gap,drop_numbering +seed=8``), and the RTL fails it
-the same way when built alike. The bench's restart-gap sweep calibrates on its first trial and then
-moves a second ADC B reset across the cycle of a run's first word. In this run all 24 trials made
-one gap, and the bench's own check that the sweep passed that cycle failed. We traced the run in
-scratch copies of the bench, which are not part of the project's tests:
+With the bench as it stood at 60408e5, 22 of the 24 gate-level runs passed. The two that failed were
+the same run from an all-ones start on the synthesized and on the final netlist
+(``+test=backpressure,restart_gap,drop_numbering +seed=8``): all 24 trials of the restart-gap sweep
+made one gap, and the bench's own check that the sweep passed the cycle of a run's first word failed.
+The cause was in the bench, not in the design (run record "The restart-gap sweep", ``make
+sweep-trace``):
 
-- With a monitor on the ports, 1.3's and 2.0's RTL gave the same outputs, cycle for cycle, until
-  the bench's ``phs_ready`` first differed at 10,237 ns. The stimulus parted there, not the design.
-  The bench draws its stimulus from the simulator's random stream, which other parts of the
-  simulation draw from too, so a change of the design changes the stimulus that a seed gives. The
-  macro model's undefined reads are one such part, but a copy that gave the model a stream of its
-  own still parted at the same place, and we did not find the other.
-- Forty runs of the restart-gap test from all ones (``+seed=1`` to ``+seed=40``) failed the same
-  check once on 1.3's RTL (``+seed=35``) and once on 2.0's (``+seed=7``).
+- The design matched the interface's rule (interface, Where requests meet) in every trial of the
+  three failing runs and of a passing one.
+- The sweep computed each slot's start from a place that the simulator read as 0 after a ``forever``
+  loop left by ``break``, so the calibration trial's error differed from the later trials' whenever
+  their places in the slot differed, and the sweep's window missed the word.
+- A seed's stimulus moved between releases because the bench drew from ``$urandom``, one stream for
+  the whole simulation, from which the SRAM model's undefined reads also draw; 2.0's gated macro
+  clocks make far fewer of those. With the model on a stream of its own, 1.3's and 2.0's port traces
+  are identical over the whole run. An earlier reading of this section said that such a copy still
+  parted; that was wrong.
 
-So the sweep's check fails on some stimulus whatever the release, and 2.0's gating changed which
-stimulus a seed gives. The two items stand in ``signoff/pending`` as a miss of the locked bench.
+The bench changed for releases 1.1 to 2.0 (Bench change for the restart-gap sweep, below). With the
+changed bench the RTL passes all 12 runs (19 of 19 items), and all 24 gate-level runs pass on both
+netlists from three random starts and from all ones, in the sign-off run that gave ``SIGNOFF PASS
+pcmp_2``. Coverage (99.28% of lines, 98.72% of branches) and mutants (29 of 30, 20 of 20) are those
+of the first sign-off.
 
 What the bench does not cover, and what covers it instead:
 
@@ -1016,8 +1020,12 @@ What the bench does not cover, and what covers it instead:
   bench items in a sign-off faults run. The unit testbench ``tests/r2/scheduler_reset_tb.sv``
   (``make r2-scheduler-reset``, eight seeds) covers it, fails on every seed with that fault
   (``make r2-scheduler-reset-bad``), and is the fault's check in the sign-off configuration.
-- The word line that a stopped port clock would hold on (design review P3) is not in any model and
-  is covered by no test.
+- The word line that a stopped port clock would hold on (design review P3) is in no model. The unit
+  testbench ``tests/r2/sram_gate_tb.sv`` (``make r2-sram-gate``, eight seeds, in CI) asserts the
+  clock edges that it needs: one in every cycle with an access, in the cycle after every access and
+  while the core reset is held, on both ports. It fails on every seed with the planted fault
+  ``sram_gate_after_access``, the gates without the cycle after an access (``make
+  r2-sram-gate-bad``), and is that fault's check in the sign-off configuration.
 
 ``make r2-equiv-1.2`` proves 2.0's synthesized netlist equal to release 1.2's RTL with 2.0's SRAM
 wrapper, the scheduler's gates taken as enables (1,144 points, 62 s). The wrapper's own change, the
@@ -1026,3 +1034,33 @@ clocks now differ by design. A first run against 1.2's RTL as it stands ended un
 reason, with the 16 macro clock pins among the differing points, and a second with the gates
 compared as cells left the scheduler's gated registers without partners. The sign-off's ``equiv``
 and ``rtl`` checks prove 2.0's netlists equal to 2.0's RTL.
+
+Bench change for the restart-gap sweep
+--------------------------------------
+
+The bench of releases 1.1 to 2.0 (``eco/tb.patch``, ``eco/tb2.patch``) changed after 2.0's first
+sign-off; release 1.0's bench (``tb/``) and every bench's run list did not. The cause, the change and
+the runs are in the run record "The restart-gap sweep". In short:
+
+- The sweep finds the release's place in its slot in a ``do``-``while`` loop, checks it, holds
+  ``phs_ready`` high with a check, computes every trial's own slot start, and runs 40 trials from
+  35 ns after the measured first word to 82 ns before it (24 from +11 to -58 ns before). A new check
+  holds a first run's first word, where it reached the port, to within 37 ns of the calibration.
+- The stimulus draws from three streams of the bench's own (SplitMix64, seeded from ``+seed``), the
+  register decode sweep's address order included; the SRAM model alone draws from ``$urandom``.
+  1.3's and 2.0's RTL give identical port traces for a seed.
+- ``make bench-seeds``: the run with the sweep passes 200 seeds from all ones and 200 from random
+  starts on 1.3's and on 2.0's RTL; the planted fault ``gap_close_late`` (a gap closed one core cycle
+  late) fails all 100 runs of seeds 1 to 50 from both starts, each first in a sweep trial, where the
+  bench of 60408e5 let 2 of them pass. ``gap_close_late`` is a planted fault of the sign-off
+  configurations of 1.1, 1.2, 1.3 and 2.0.
+- A reader with no part in the change read its whole diff (:doc:`design_review`, B1 to B5): no check,
+  run, seed or range of stimulus was removed or narrowed. Its two findings, a shuffle on the shared
+  stream and a tight first tolerance, were fixed before the runs.
+
+The weaknesses that stay: the new check of the first word applies only to trials whose first run
+reached the port; a loop of the decode sweep reads two locals after a ``break`` that a reduced copy
+of its shape read stale in scratch builds (only a printed figure depends on them); and the bench's
+runs took 43 to 51 s together in the four sign-off runs of the changed bench, with other runs on the
+machine, over the 40 s that the sign-off's guide asks for, as before the change (54 s in 2.0's
+first sign-off).

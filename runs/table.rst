@@ -371,3 +371,32 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 594,252
+   * - :doc:`restart_gap_sweep`, the restart-gap sweep of the bench before the change, traced
+     - 0c712d5
+     - the design matches the interface in every trial of the three failing runs and a passing one;
+       the sweep's slot start read place 0 after a ``forever`` loop left by ``break``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+   * - :doc:`restart_gap_sweep`, the sign-offs with the changed bench, each with ``--record``, on the
+       layouts of 39b05e1 (1.1), f798355 (1.2), 5a0931b (1.3) and 60408e5 (2.0)
+     - 78496d4
+     - SIGNOFF PASS (1.1, 31; 1.3, 31; 2.0, 31, 24 of 24 gate-level runs), SIGNOFF OPEN (1.2, goals)
+     - +0.7171 (2.0, func, ss)
+     - 0
+     - +0.0511 (2.0, func, ff)
+     - 0
+     - 0
+     - 594,252 (2.0)
+   * - :doc:`restart_gap_sweep`, release 2.0's sign-off with ``--release`` (``signoff/pcmp_2.toml``)
+     - 78496d4, with the record rows of b442777
+     - SIGNOFF PASS, 32 passed (the record compared); not applicable: rebuilt, levels
+     - +0.7171 (func, ss)
+     - 0
+     - +0.0511 (func, ff)
+     - 0
+     - 0
+     - 594,252

@@ -35,24 +35,38 @@ with their own enables. 2.0's sources are release 1.2's patched copy with `eco/p
 The netlist is proved equal to release 1.2's RTL with 2.0's SRAM wrapper, the scheduler's gates
 taken as enables (`make r2-equiv-1.2`). Its sign-off configuration is `signoff/pcmp_2.toml`: the
 same locked limits, a `[frozen]` table against 1.3's routed DEF for ports, pins, pin order and
-outline, the estimate's goals (power at most 96.9 mW, setup at least +0.50 ns) and four planted
+outline, the estimate's goals (power at most 96.9 mW, setup at least +0.50 ns) and six planted
 faults. `make views` builds 2.0's views (`views-1.3` to `views-1.0` those of the others).
 
-`signoff run signoff/pcmp_2.toml --record` on the layout of commit 60408e5 printed `SIGNOFF OPEN
-pcmp_2`: 30 checks passed and the gate-level runs are open. The power on the workload is 94.90 mW
-against 1.3's 115.90 mW, 21.0 mW less, or 30.9% of the power that the design controls, with setup
-+0.7171 ns and hold +0.0511 ns. Both goals are met. The two gate-level items left open are the locked
-bench's own check on its restart-gap sweep, which fails from an all-ones start on both netlists with
-seed 8. Release 1.3's RTL fails the same check with another seed, and 1.3's and 2.0's RTL gave the
-same port outputs until the bench's stimulus parted (`doc/verification.rst`, Release 2.0), so the
-items stand in `signoff/pending`. Every own check of release 1.0 passes on 2.0's layout, and its clock
-network, 24.33 mW, is within the estimate's 24.5 mW (`make r2-clock-power-check`). The release notes
-are in `doc/release.rst`. One `make signoff` from a clean clone of 53bce2e rebuilt all five releases,
-the netlists and routed DEFs byte for byte, and printed `SIGNOFF PASS` for 1.0, 1.1 and 1.3, `SIGNOFF
-OPEN` for 1.2 and 2.0 (`pcmp_2: 31 passed`), with every own check of the five layouts passing, then
-the failure of 1.3's `eco-margins` (`runs/release_2_0.rst`, 210 minutes). The figures come from the
-layout of commit 60408e5; later commits change only the CI's floorplan stage, documents, the sign-off
-record and the pending list.
+`signoff run signoff/pcmp_2.toml --record` on the layout of commit 60408e5, with the changed bench
+below, printed `SIGNOFF PASS pcmp_2` (31 checks passed, the 24 gate-level runs and six planted
+faults among them), and with `--release` `SIGNOFF PASS pcmp_2: 32 passed`, no release bar open. The
+power on the workload is 94.91 mW against 1.3's 115.91 mW, 21.0 mW
+less, or 30.9% of the power that the design controls, with setup +0.7171 ns and hold +0.0511 ns. Both
+goals are met. Every own check of release 1.0 passes on 2.0's layout, and its clock network,
+24.33 mW, is within the estimate's 24.5 mW (`make r2-clock-power-check`). The release notes are in
+`doc/release.rst`. The figures come from the layout of commit 60408e5; later commits change the
+bench, the CI's floorplan stage, the own checks that `make signoff` runs, documents, the sign-off
+record and the pending list, and no RTL or layout.
+
+The first sign-off of 2.0 stayed open on one bench run from the all-ones start, on both netlists:
+the restart-gap sweep missed the cycle of a run's first word. The cause was in the bench
+(`runs/restart_gap_sweep.rst`, `make sweep-trace`): the design matched the interface's rule in every
+trial traced, and the sweep's slot start came from a place that the simulator read as 0 after a
+`forever` loop left by `break`, so the calibration trial's error differed from the later trials'.
+A seed's stimulus moved between 1.3 and 2.0 because the bench drew from `$urandom`, which the SRAM
+model's undefined reads also draw from, and 2.0's gated macro clocks make fewer of those. The bench
+of releases 1.1 to 2.0 changed (`eco/tb.patch`, `eco/tb2.patch`; release 1.0's `tb/` and the run
+lists did not): a checked loop, each trial's own slot start, `phs_ready` held high with a check, 40
+trials over nearly ten core cycles, a check of the first word against the calibration, and random
+streams of the bench's own. The sweep's run now passes 200 seeds from all ones and 200 from random
+starts on 1.3's and 2.0's RTL, and the failing seeds on both netlists (`make bench-seeds`,
+`make bench-seeds-netlists`); a gap closed one core cycle late fails it on every seed tried and is a
+planted fault of 1.1 to 2.0. A reader with no part in the change found nothing removed or narrowed
+(`doc/design_review.rst`, B1 to B5). With the changed bench, 1.1 and 1.3 stay `SIGNOFF PASS` and 1.2
+`SIGNOFF OPEN` on its four listed margins (`doc/release.rst`, Bench change of releases 1.1 to 2.0).
+The last `make signoff` from a clean clone, of 53bce2e with the bench before the change, is in
+`runs/release_2_0.rst`; one with the changed bench is not yet run.
 
 | part (mW, tt, on the workload) | release 1.3 | release 2.0 |
 |---|---|---|
@@ -66,8 +80,9 @@ record and the pending list.
 | block | 115.95 | 94.94 |
 
 The parts come from `make clock-power` on each layout with its sign-off run's files (1.3: layout of
-5a0931b; 2.0: layout of 60408e5), and their totals lie within 0.05 mW of the sign-off's 115.90 and
-94.90 mW. The macros' figures rest on their typical-only Liberty and are estimates.
+5a0931b; 2.0: layout of 60408e5) with the files of the sign-off runs before the bench change, and
+their totals lie within 0.05 mW of those runs' 115.90 and 94.90 mW; with the changed bench the
+sign-off reads 115.91 and 94.91 mW, and 2.0's clock network 24.332 mW (`make r2-clock-power-check`). The macros' figures rest on their typical-only Liberty and are estimates.
 
 Release 1.3 (layout of commit 5a0931b) won back setup margin as a timing ECO on release 1.2 and is
 still built and signed off by `signoff/pcmp_eco3.toml`, with its clock trees a little worse than
@@ -81,10 +96,11 @@ functional ECO on release 1.0, and is still built and signed off by `signoff/pcm
 
 ## Targets and results
 
-The figures of release 2.0 come from its sign-off run with `--record` (layout of commit 60408e5) and
-its own checks (`make r2-signoff-own`, `make r2-clock-power-check`) on the same layout, those of 1.3
-from its run with `--record` of 5a0931b, those of 1.0 from its release run of dea76f8 (1.1's and
-1.2's are in `doc/release.rst`). There is one level, so the flat timing is the block's own. Figures
+The figures of release 2.0 come from its sign-off run with `--record` and the changed bench of
+commit 78496d4 (layout of commit 60408e5) and its own checks (`make r2-signoff-own`, `make
+r2-clock-power-check`) on the same layout, those of 1.3 from its run with `--record` and the same
+bench (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
+`doc/release.rst`). There is one level, so the flat timing is the block's own. Figures
 through the SRAM macros rest on their typical-only Liberty and are estimates.
 
 | target | specification | release 2.0 | release 1.3 | release 1.0 | status |
@@ -93,7 +109,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
 | bins against the reference model | exact | all 256 bins equal after each swap | same | same | met |
 | restart gaps against the ports | exact, but for an ADC A reset | `restart_gap` and `drop_numbering` pass on the RTL | same | not counted | met (1.1 on) |
 | register decode against the interface | exact | `register_decode` passes | same | fails | met (1.2 on) |
-| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 22 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | open (2.0: the bench's sweep check from all ones) |
+| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
 | coverage | 90% lines and branches | 99.28%, 98.72% | 99.27%, 98.96% | 99.2%, 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
 | setup at ss_100C_1v60, 5% OCV | no negative slack | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
@@ -107,7 +123,7 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
 | RTL against the final netlist | proved | passes | passes | passes | met |
 | cells | about 37,000 | 38,388 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
 | outline | frozen at RTL freeze | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
-| power on the workload | 2.0: 96.9 mW or less (the estimate) | 94.90 mW (estimate) | 115.90 mW | 115.3 mW | met |
+| power on the workload | 2.0: 96.9 mW or less (the estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met |
 | 2.0: setup goal | +0.50 ns or more | +0.7171 ns | | | met |
 | 2.0: clock network power | 24.5 mW or less (the estimate) | 24.33 mW | 25.08 mW | 24.59 mW | met |
 | ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
@@ -128,19 +144,26 @@ functional ECO of release 1.2 (the register decode, review case C22) with the au
 decoders, its tests and the same own checks on its layout, and the timing ECO of release 1.3 (the
 slot counter's setup) with its cause report, estimate and sign-off. The shift-mode reset path's loss of
 1.85 ns is traced (`runs/shift_reset_path.rst`), and the power of the clock network is given as a
-baseline (`doc/backend.rst`, `make clock-power`). Release 2.0, the power recovery, is closed but for
-the two items below: its cause report, estimate, review, RTL patches, flow, sign-off with every goal
-met, own checks, equivalence with 1.2, views, and the scheduler's unit testbench with its bad case.
+baseline (`doc/backend.rst`, `make clock-power`). Release 2.0, the power recovery, is closed: its
+cause report, estimate, review, RTL patches, flow, sign-off with every goal met, own checks,
+equivalence with 1.2, views, and the unit testbenches of the scheduler and of the SRAM wrapper's
+gates (design review P3) with their bad cases. The restart-gap sweep's miss is traced to the bench
+and fixed there, with the bench's own random streams and the runs over 400 seeds a release.
 
 Open:
-- release 2.0 is not signed off: its sign-off is `SIGNOFF OPEN`, with two gate-level items pending,
-  the locked bench's restart-gap sweep check from an all-ones start (seed 8), which 1.3's RTL fails
-  with another seed (`doc/verification.rst`, Release 2.0);
+- no `make signoff` from a clean clone has run with the changed bench; the last one (53bce2e) ran
+  the bench before the change;
 - release 2.0's bench has no run that holds the core reset from the first cycle, so the new gates'
   reset (design review P1) is covered by the scheduler's unit testbench alone; the sign-off's mutant
   draw reached three of the new enables and neither scheduler gate, which two planted faults cover;
-- the word line that a stopped macro clock would hold on (design review P3) is in no model and is
-  settled by reading the macro generator's control logic, not by a test;
+- the word line that a stopped macro clock would hold on (design review P3) is in no model: the SRAM
+  wrapper's unit testbench asserts the clock edges that it needs, and the need rests on reading the
+  macro generator's control logic;
+- the changed bench's check of a first run's first word against the calibration applies only to
+  trials whose first run reached the port, and a loop of the decode sweep reads two locals after a
+  `break`, which a reduced copy of its shape read stale (only a printed figure depends on them);
+  the bench's runs take 43 to 51 s together in the sign-off, over the 40 s that the sign-off's guide
+  asks for, as before the change;
 - release 2.0's hold, +0.0511 ns, is below 1.3's +0.1066 ns, a removal check at ff from FIFO B's
   write-side reset synchronizer; no goal asked for 1.3's figure;
 - release 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
@@ -178,7 +201,7 @@ The test command is `make ci` (run by `.ci/run`). It runs release 2.0's testbenc
 mutants through sign-off, the unit testbenches, the reference model's tests, 2.0's synthesis and
 layout flow through placement with the floorplan and scan check, the bad cases of the project's own
 checks, the equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout,
-the scheduler's unit testbench of 2.0 with its bad case, and for releases 1.1 and 1.2, whose sources
+the unit testbenches of 2.0's scheduler and SRAM wrapper with their bad cases, and for releases 1.1 and 1.2, whose sources
 differ from 2.0's, each patched copy's bench through sign-off on its ECO's configuration, the slot
 grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
 Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the clock slew bound that its
@@ -193,7 +216,9 @@ it, and 19.2 minutes at 91464c7, whose later commits change only documents.
 | `make r2-TARGET` | release 1.0's TARGET on release 2.0's sources into `build/r2` (`r2-synth`, `r2-layout-place`, `r2-backend-gds`, `r2-signoff-own`) |
 | `make r2-equiv-1.2` | 2.0's netlist against release 1.2's RTL with 2.0's SRAM wrapper, the scheduler's gates as enables |
 | `make r2-power-clocked`, `make r2-clock-power-check` | 2.0's power on its clocked database before routing, and its routed clock network against the estimate |
-| `make r2-scheduler-reset` | the scheduler's unit testbench of 2.0 (`-bad`: on the planted fault, where it must fail) |
+| `make r2-scheduler-reset`, `make r2-sram-gate` | the unit testbenches of 2.0's scheduler and SRAM wrapper (`-bad`: on the planted fault, where each must fail) |
+| `make bench-seeds`, `make bench-seeds-netlists` | the bench's restart-gap run over 200 seeds from all ones and 200 from random starts on 1.3's and 2.0's RTL, on the planted late gap close, with the bench before the change, and at the seeds that failed on 2.0's netlists |
+| `make sweep-trace` | the restart-gap sweep of the bench before the change, trial by trial against the interface's rule |
 | `make power-report` | power by unit, the ungated registers, the clock gates and the macros' accesses (`CLOCK_POWER_DEF`, `CLOCK_POWER_SIGNOFF`) |
 | `make ECO=N eco-source eco-synth eco-import eco-route eco-gds` | an ECO's stages (N = 1 for release 1.1, 2 for 1.2, 3 for 1.3): the patched copy, its synthesis, the import into the routed database of the release before, repair, routing and GDS; `make eco2-STAGE` and `make eco3-STAGE` bring the releases before up to date first |
 | `make ECO=N eco-checks` | the own checks of release 1.0 on the ECO's layout |
