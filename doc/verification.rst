@@ -768,17 +768,18 @@ and each one after that word and before the next trigger must show it closed.
      - one gap each, ``INEXACT`` for the last two. The bench fails the case if a word of the first
        run reached the port before the second trigger
    * - a stop in the cycle of a closing word
-     - 24 trials of an ADC B reset released 4 to 7 samples into a slot and a second ADC B reset
-       from 11 ns after the run's first word reaches the port to 58 ns before it, in steps of 3 ns,
-       with the engine stopped
+     - 40 trials of an ADC B reset released 4 to 7 samples into a slot and a second ADC B reset
+       from 35 ns after the run's first word reaches the port to 82 ns before it, in steps of 3 ns,
+       with the engine stopped (24 trials from 11 ns after to 58 ns before, until the bench change
+       for the restart-gap sweep, below)
      - one gap while the stop comes before that word leaves the data path, and from then on two,
        the word closing the first. ``GAPS`` tells them apart, and the sweep must give both
    * - dropped words
      - a stall of ``phs_ready`` for 20 sample times, then a host restart
      - ``GAP_WORD`` counts the dropped words
 
-In the sign-off run the 36 groups of restarts close 46 gaps, so ``GAPS`` wraps five times, and the
-sweep's trials gave one gap 14 times and two gaps 10 times. After the back-to-back cases the bench
+In 1.1's sign-off run, with the bench of that release, the 36 groups of restarts close 46 gaps, so
+``GAPS`` wraps five times, and the sweep's trials gave one gap 14 times and two gaps 10 times. After the back-to-back cases the bench
 checks the indices, restart records and shadow bins against the engine reference, and at the end
 every word of every run against the data path reference.
 

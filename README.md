@@ -197,16 +197,17 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs release 2.0's testbench, coverage and
-mutants through sign-off, the unit testbenches, the reference model's tests, 2.0's synthesis and
-layout flow through placement with the floorplan and scan check, the bad cases of the project's own
-checks, the equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout,
-the unit testbenches of 2.0's scheduler and SRAM wrapper with their bad cases, and for releases 1.1 and 1.2, whose sources
-differ from 2.0's, each patched copy's bench through sign-off on its ECO's configuration, the slot
-grid's unit testbench and, for 1.2, the register decode's unit testbench, each with its bad case.
-Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the clock slew bound that its
-margin check uses. On clean clones it took 14.6 minutes at commit 88267e9, with a sign-off run beside
-it, and 19.2 minutes at 91464c7, whose later commits change only documents.
+The test command is `make ci` (run by `.ci/run`). It makes 2.0's copy of the sources, then runs two
+streams side by side: release 2.0's testbench, coverage and mutants through sign-off; and, in order,
+the unit testbenches, the reference model's tests, 2.0's synthesis and layout flow through legal
+placement with the floorplan and scan check, the bad cases of the project's own checks, the
+equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout, the unit
+testbenches of 2.0's scheduler and SRAM wrapper with their bad cases, and for releases 1.1 and 1.2,
+whose sources differ from 2.0's, each patched copy's bench through sign-off on its ECO's
+configuration, the slot grid's unit testbench and, for 1.2, the register decode's unit testbench,
+each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
+clock slew bound that its margin check uses. On a clean clone of 8ef70bb, with nothing else running,
+it took 14.6 minutes; later commits change only documents.
 
 | command | what it does |
 |---|---|
