@@ -98,6 +98,8 @@ sweep-trace: bench-seeds-old-sources $(R2_DESIGN)
 		--out $(SWEEP_TRACE_DIR)/ports-own-model-stream --seed 8 --own-model-stream
 	$(sweep_trace) --design $(BUILD)/eco3/src/design.json --portmon $(R2_DESIGN) \
 		--out $(SWEEP_TRACE_DIR)/ports-new --seed 8
+	$(sweep_trace) --design $(BUILD)/eco3/src/design.json --portmon $(R2_DESIGN) \
+		--out $(SWEEP_TRACE_DIR)/ports-new-decode --plusargs +test=apb_errors,capture,register_decode --seed 9
 	mkdir -p $(SWEEP_TRACE_DIR)/loop_local
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module loop_local \
 		-Mdir $(SWEEP_TRACE_DIR)/loop_local tests/cases/restart_gap_sweep/loop_local.sv \

@@ -129,8 +129,9 @@ bench) and the run list are unchanged.
   and is now a Fisher-Yates shuffle on that stream. ``$urandom`` is left to the SRAM model, seeded
   from ``+seed`` as before.
 
-With the changed bench, 1.3's and 2.0's RTL give identical port traces at ``+seed=8``
-(``build/seeds/trace/ports-new``).
+With the changed bench, 1.3's and 2.0's RTL give identical port traces in the run list's restart-gap
+run at ``+seed=8`` (3,261 lines) and in its register decode run at ``+seed=9`` (11,185 lines), from
+all ones (``make sweep-trace``, ``build/seeds/trace/ports-new*``).
 
 A reader with no part in the change read every hunk of the bench's diff against the bench of 60408e5
 (design review, bench change of the restart-gap sweep). It found no check, run, seed or range of
