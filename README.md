@@ -207,7 +207,8 @@ whose sources differ from 2.0's, each patched copy's bench through sign-off on i
 configuration, the slot grid's unit testbench and, for 1.2, the register decode's unit testbench,
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
 clock slew bound that its margin check uses. On a clean clone of 8ef70bb, with nothing else running,
-it took 14.6 minutes; later commits change only documents.
+it took 14.6 minutes; later commits change only documents and `make sweep-trace`, which CI does
+not run.
 
 | command | what it does |
 |---|---|
