@@ -2,6 +2,8 @@
 
 source flow/read_views.tcl
 source flow/6_settings.tcl
+# a release's own settings win over the back-end's too
+if {[info exists ::env(RELEASE_SETTINGS)]} { foreach file $::env(RELEASE_SETTINGS) { source $file } }
 read_liberty $::env(TYPICAL_LIB)
 read_liberty $::env(FAST_LIB)
 set corner_libs [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)]

@@ -7,7 +7,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-# a release's own settings, which win over the flow's (none for release 1.0)
+# a release's own settings files, which win over the flow's, the later winning (none for release 1.0)
 RELEASE_SETTINGS ?=
 LAYOUT_SETTINGS := flow/settings.tcl flow/outline.tcl $(RELEASE_SETTINGS)
 FUNC_SDC := constraints/func.sdc
@@ -19,7 +19,7 @@ LAYOUT_PICTURE_WIDTH := 800
 
 layout_views = FLOW_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) ROUTED_DB=$(ROUTED_DB) \
-	RELEASE_SETTINGS=$(RELEASE_SETTINGS)
+	RELEASE_SETTINGS="$(RELEASE_SETTINGS)"
 layout_env = $(layout_views) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(FUNC_SDC)
 layout_python = $(PYTHON) scripts
 
@@ -116,8 +116,9 @@ $(LAYOUT_DIR)/%.check: $(LAYOUT_DIR)/%.def $(LAYOUT_CHAINS_STAGE) scripts/check_
 		status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # feed points of the grid, for sign-off's IR analysis
+LAYOUT_POWER_SOURCES ?= flow/power_sources.toml
 layout-sources: $(LAYOUT_DIR)/4_place.def
-	$(layout_python)/power_sources.py --def $< --settings $(LAYOUT_SETTINGS) --out flow/power_sources.toml
+	$(layout_python)/power_sources.py --def $< --settings $(LAYOUT_SETTINGS) --out $(LAYOUT_POWER_SOURCES)
 
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -129,9 +130,10 @@ layout-picture: $(LAYOUT_DIR)/5_legal.png
 # CI: through global placement, both modes' constraints, the floorplan check, and the check's own bad case
 # LAYOUT_CI_STAGE names the placement that the floorplan check reads.
 LAYOUT_CI_STAGE ?= 4_place
-layout-ci: $(LAYOUT_DIR)/$(LAYOUT_CI_STAGE).check $(LAYOUT_DIR)/4_place.shift.ok layout-check-bad
+LAYOUT_CHECK_BAD ?= layout-check-bad
+layout-ci: $(LAYOUT_DIR)/$(LAYOUT_CI_STAGE).check $(LAYOUT_DIR)/4_place.shift.ok $(LAYOUT_CHECK_BAD)
 	$(layout_python)/power_sources.py --def $(LAYOUT_DIR)/4_place.def --settings $(LAYOUT_SETTINGS) \
-		--compare flow/power_sources.toml
+		--compare $(LAYOUT_POWER_SOURCES)
 
 # the sign-off configuration of the release that the flow builds
 SIGNOFF_CONFIG ?= signoff/pcmp.toml
@@ -153,10 +155,13 @@ layout-check-bad:
 	done < $(BAD_CASE)/expected.txt; \
 	echo "layout-check-bad: the check failed and named all $$(wc -l < $(BAD_CASE)/expected.txt) planted faults"
 
-# The outline is sized from the netlist once, and frozen with the RTL.
+# The outline is sized from the netlist once, and frozen with the RTL (a derivative names its own file and moment).
+LAYOUT_OUTLINE ?= flow/outline.tcl
+LAYOUT_OUTLINE_FROZEN ?= with the outline at RTL freeze
 layout-outline: $(LAYOUT_NETLIST) $(SRAM_LEF)
 	$(layout_python)/floorplan.py size --netlist $(LAYOUT_NETLIST) --lef $(SC_LEF) $(SRAM_LEF) \
-		--settings $(LAYOUT_SETTINGS) --out flow/outline.tcl
+		--settings $(filter-out $(LAYOUT_OUTLINE),$(LAYOUT_SETTINGS)) --out $(LAYOUT_OUTLINE) \
+		--frozen "$(LAYOUT_OUTLINE_FROZEN)"
 
 # picture of the routed layout, for the README
 $(LAYOUT_DIR)/8_route.png: $(LAYOUT_DIR)/8_route.def flow/image.tcl scripts/shrink_image.py

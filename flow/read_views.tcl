@@ -2,8 +2,8 @@
 
 source flow/settings.tcl
 source flow/outline.tcl
-# a release's own settings, which win over the flow's
-if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} { source $::env(RELEASE_SETTINGS) }
+# a release's own settings, which win over the flow's: one file or several, the later winning
+if {[info exists ::env(RELEASE_SETTINGS)]} { foreach file $::env(RELEASE_SETTINGS) { source $file } }
 set FLOW_DIR $::env(FLOW_DIR)
 set PLATFORM_DIR $::env(PLATFORM_DIR)
 

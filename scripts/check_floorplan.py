@@ -92,7 +92,10 @@ def check_keepout(report, design, settings, geometry):
     box = geometry.keepout
     faults = []
     core = geometry.core
-    side = (core[3] - core[1]) / settings["KEEPOUT_DIVISOR"] + settings["KEEPOUT_HALO"]
+    if settings.get("KEEPOUT_SIDE"):
+        side = settings["KEEPOUT_SIDE"] + settings["KEEPOUT_HALO"]
+    else:
+        side = (core[3] - core[1]) / settings["KEEPOUT_DIVISOR"] + settings["KEEPOUT_HALO"]
     if core[2] - box[0] < side - TOLERANCE or core[3] - box[1] < side - TOLERANCE:
         faults.append(f"keep-out {box} is smaller than {side:.2f} um from the core's corner")
     if abs(box[2] - design.die[2]) > TOLERANCE or abs(box[3] - design.die[3]) > TOLERANCE:
@@ -139,7 +142,8 @@ def named_spans(design, geometry, settings, sram_boxes):
     history = sorted(box for name, box in sram_boxes.items() if re.search(settings["HISTORY_PATTERN"], name))
     bins = sorted(box for name, box in sram_boxes.items() if re.search(settings["BIN_PATTERN"], name))
     if history:
-        spans["clock_entry"] = ("north", history[-1][2] + channel + margin, keepout[0] - margin)
+        entry = settings["CLOCK_ENTRY_OFFSET"] if settings.get("CLOCK_ENTRY_OFFSET") is not None else channel
+        spans["clock_entry"] = ("north", history[-1][2] + entry + margin, keepout[0] - margin)
     if len(bins) == 4:
         spans["apb_gap"] = ("south", bins[1][2] + margin, bins[2][0] - margin)
     return spans

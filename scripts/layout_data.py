@@ -233,6 +233,14 @@ SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 
 
+def keepout_square(settings):
+    """Side of the PLL's square: a share of the core height, or the fixed side that KEEPOUT_SIDE gives (release
+    3.0, whose PLL keeps its size on a smaller outline)."""
+    if settings.get("KEEPOUT_SIDE"):
+        return settings["KEEPOUT_SIDE"]
+    return settings["CORE_HEIGHT"] / settings["KEEPOUT_DIVISOR"]
+
+
 def outline(settings):
     """Die, core and keep-out boxes in microns from the frozen outline and the settings."""
     margin_x, margin_y = settings["CORE_MARGIN_X"], settings["CORE_MARGIN_Y"]
@@ -240,7 +248,7 @@ def outline(settings):
     core = (margin_x, margin_y, round(margin_x + width, 3), round(margin_y + height, 3))
     die = (0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
     # The square and its halo are counted from the core's corner and run out to the die's corner.
-    side = height / settings["KEEPOUT_DIVISOR"] + settings["KEEPOUT_HALO"]
+    side = keepout_square(settings) + settings["KEEPOUT_HALO"]
     left = snap_down(core[2] - side, SITE_WIDTH, core[0])
     bottom = snap_down(core[3] - side, ROW_HEIGHT, core[1])
     keepout = (round(left, 3), round(bottom, 3), die[2], die[3])
