@@ -284,3 +284,274 @@ on met1 to met4, straps on met4 and met5). ``make layout-check-bad`` shows the c
 floorplan with planted faults (``tests/cases/floorplan_bad``). ``make layout-place`` goes on to legal
 placement, the slow-corner slack per path group, the congestion of a trial global route and the
 picture.
+
+Release 3.0: the derivative outline
+-----------------------------------
+
+Release 3.0 is release 2.0's function for a die with less room: 2.0's copy of the sources, SDC, port
+budgets, pin edges and pin order, signals on met1 to met4 and the grid on met4 and met5, on an outline
+sized at 60% utilization in place of 46%. Its settings are ``flow/settings_3.0.tcl`` over 2.0's, and
+its frozen outline is ``flow/outline_3.0.tcl``. This section is the floorplan study that came before
+the layout, with its estimate at placement and global route; the figures of 2.0 beside it come from
+the same stages of 2.0's build.
+
+Outline
+~~~~~~~
+
+Utilization is defined as above: the synthesized cells and the macros over the core outside the
+keep-out. The PLL does not shrink with the block, so the keep-out keeps 2.0's square of s = 556.69
+with its 20 halo, and with W = 1.6 H
+
+    1.6 H\ :sup:`2` - (s + 20)\ :sup:`2` = (A\ :sub:`cells` + A\ :sub:`macros`) / 0.60
+
+``floorplan.py size`` solves this when the settings give ``KEEPOUT_SIDE``. 3.0's synthesized netlist
+is 2.0's byte for byte (``make r3-synth-compare``): 38,846 cells of 395,564 um\ :sup:`2` and the
+eight macros of 1,525,700 um\ :sup:`2`. H = 1,486.33 rounds to 546 rows and W to 5,166 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0
+     - 2.0
+   * - core
+     - 2,376.36 x 1,485.12, aspect 1.600
+     - 2,672.14 x 1,670.08
+   * - die
+     - 2,396.60 x 1,506.88 (3,611,389 um\ :sup:`2`)
+     - 2,692.38 x 1,691.84 (4,555,097 um\ :sup:`2`)
+   * - keep-out
+     - from (1,809.64, 916.64) to the die's corner, 576.84 x 579.36 inside the core
+     - from (2,105.42, 1,101.60), 576.84 x 579.36 inside the core
+   * - core outside the keep-out
+     - 3,194,982 um\ :sup:`2`, of which cells and macros take 60.13%
+     - 4,128,490 um\ :sup:`2`, 46.02%
+
+The keep-out is the same square as 2.0's, snapped outwards to the same grid, and not a third of the
+new height (495.04 + 20). The floorplan check holds the placed keep-out to the fixed side, and
+``make r3-keepout-check-bad`` shows it failing on 3.0's own placement with the keep-out drawn at a
+third of the new height (``tests/cases/floorplan_bad_3_0``). The outline was sized once, from the
+netlist above, and is frozen.
+
+Does 60% fit at 1.6:1?
+~~~~~~~~~~~~~~~~~~~~~~
+
+The binding dimension is the history row west of the keep-out. The turned macros are 397.5 wide, and
+each of the row's five channels (the west edge, three between macros and the east channel against
+the keep-out) needs at least 40, since every face of the macro carries pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - needs
+     - 3.0 has
+     - 2.0 had
+   * - history row, R90, west of the keep-out
+     - 4 x 397.5 + 5 x 40 = 1,790
+     - 1,799.52
+     - 2,095.30
+   * - bin row, R0, across the core
+     - 4 x 479.78 + 2 x 60 + 2 x 40 + the APB gap
+     - 2,376.36, which leaves an APB gap of 257.2
+     - 2,672.14, APB gap 400
+
+So 60% fits, with 9.5 to spare in the history row, but not with 2.0's 60 between history macros:
+that row would need 1,850, a core 2,426.84 wide and 1,516.80 high, and 56.8% utilization. No other
+arrangement of the eight macros found here fits 60% with more room (see Arrangement below), so 3.0
+takes the 1.6:1 outline at 60.13%.
+
+Channels
+~~~~~~~~
+
+The channel widths follow from the pins on each face of the macro and the nets that must cross the
+channel to reach the logic. Every pin of the eight macros is connected in 3.0's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - face of a history macro (R90)
+     - pins
+     - faces
+   * - east (the R0 south face)
+     - 74: ``din0`` and ``dout0`` (32 each), ``wmask0`` (4), ``addr1[0:3]``, ``addr0[0]``, ``clk0``
+     - a channel between macros, or the east channel
+   * - west (the R0 north face)
+     - 34: ``dout1`` (32), ``addr1[4]``, ``clk1``
+     - a channel between macros, or the west channel
+   * - south (the R0 west face)
+     - 9: ``addr0[1:7]``, ``csb0``, ``web0``
+     - the middle band
+   * - north (the R0 east face)
+     - 4: ``addr1[5:7]``, ``csb1``
+     - the 46.2 between the row and the core's north edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width (3.0)
+     - nets that cross
+     - width (2.0)
+   * - west edge to ``hist0``
+     - 40.00
+     - 34
+     - 40
+   * - between two history macros (three)
+     - 42.78 (93 sites)
+     - 108, of which 44 inputs held to met1 to met3
+     - 60
+   * - ``hist3`` to the keep-out
+     - 41.18
+     - 74, the ``core_clk`` and ``core_rst_n`` pins and the core clock's trunk
+     - 40, and a 245 corridor beside it
+   * - bin macros of a bank (two)
+     - 60
+     - 13 on the facing faces, and the south faces' nets that come round
+     - 60
+   * - APB gap
+     - 256.8
+     - 122 south pins at 1.94 pitch, and the inner bin macros' south faces' nets
+     - 400, pins at 3.2 pitch
+
+A channel between history macros offers 93 met2 tracks and 46 met4 tracks, less about 9 under the
+met4 straps, for 108 nets: 0.83 of its vertical tracks, against 0.59 in 2.0's 60. The 44 inputs
+(``din0``, ``wmask0``, the address bits and the clocks) are held below met4 by the flow, so they
+share the 93 met2 tracks. The estimate below shows the mouths of these channels as the busiest part
+of 3.0. The east channel takes the clock entry: its pins stand in the last 30% of the channel's
+north end (``CLOCK_ENTRY_OFFSET`` 0, where 2.0's entry began past the channel), and the trunk runs
+down it as 2.0's ran down the corridor. The floorplan check still holds both pins within 150 west of
+the keep-out on the north edge.
+
+Arrangement
+~~~~~~~~~~~
+
+Macros and pins keep 2.0's data flow: ADC pins west, the FIFOs and the front end along the west of the
+middle band, the CORDIC and the phase path east to the phase stream, the multi-tau engine between the
+two macro rows, and the APB slave over the APB gap. Other arrangements were costed on the same figures:
+
+- Mirroring every other history macro, so that like faces meet: the channels then carry 34, 148, 68,
+  148 and 74 nets, and with 40 as the least width the two channels of 148 get 44.75 each, 3.3 nets a
+  micron against 2.5. Worse.
+- Three history macros in the north row and the fourth elsewhere: the bin row has no room for a fifth
+  macro (2,119 of 2,376 are taken before the APB gap), and a macro in the middle band (520.7 high)
+  would cut the band that all the logic shares. Worse.
+- The bin macros turned as the history macros: the bin row would fit with a 400 APB gap, but the
+  middle band would fall from 520.7 to about 440, and each ``dout1``, which the read-add-write
+  pipeline registers half a cycle after the read, would face a channel instead of the logic.
+  Worse for the engine's read path.
+- The history row upright (R0): 4 x 479.78 alone is 1,919, more than the 1,799.52 west of the
+  keep-out. Does not fit.
+- Flipping the history macros north to south brings ``clk1`` (now 29.5 above the row's foot instead
+  of 450.3) down to the logic and sends ``clk0`` up: the macro gates' enables trade places, and 2.0's
+  sign-off had the two ports' enables of each history macro 0.1 to 1.0 ns apart, neither always the
+  worse. No gain.
+
+3.0 therefore keeps 2.0's arrangement with narrower history channels and a narrower APB gap. The
+middle band is 520.7 high (707 in 2.0) and the logic's placement density stays 0.5.
+
+Estimate at placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate ran 3.0's flow from the floorplan through global route (``make r3-global-route``), and
+the same figures of 2.0's build. Slacks are the flow's own, at ss in the functional mode for setup
+and over all scenes for hold, on wires estimated from the placement (placement and tree) or from the
+global routes. The trees, clock slews and hold buffers were read on the globally routed databases
+(``make r3-estimate``), the congestion from the global routes (``make r3-congestion-map``), and the
+power from the clocked databases on the sign-off's workload (``make r3-power-clocked``, as
+``r2-power-clocked`` for 2.0).
+
+The first run used 2.0's repair margin of 0.05 ns. It reached global route with no overflow but with
+setup at +0.325 ns, 0.53 ns under the tree stage's +0.853 ns (2.0 lost 0.18 ns there). The worst path
+was the enable of ``hist1``'s port 1 clock gate: the scheduler of bank 0 stands at (1,323, 840) and
+the gate at the north end of ``hist1``'s west face, about 1,400 of wire away, the last 500 up the
+channel between ``hist0`` and ``hist1``. Next came the decimator's products and ADC A's FIFO words
+from their pins, all within 0.2 ns. The global route's repair kept nothing: at a margin of 0.05 ns
+every end already met it, and the one try it made was taken back. The fix put into the second run is a repair margin of 0.60 ns for 3.0 (``SETUP_MARGIN`` in
+``flow/settings_3.0.tcl``, which the back-end stages now let a release's settings set): the sign-off
+goal is +0.50 ns, and the global route's wires, not the logic, decide which ends miss it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0
+     - 2.0
+   * - setup, global placement
+     - -0.039 ns (1 end, before repair)
+     - +0.371 ns
+   * - setup, legal placement
+     - -0.044 ns (3 ends)
+     - +0.366 ns
+   * - setup / hold, clock tree and repair
+     - +0.848 / +0.055 ns
+     - +0.858 / +0.055 ns
+   * - setup / hold, global route, first run (margin 0.05 ns)
+     - +0.325 / +0.095 ns
+     - +0.678 / +0.062 ns
+   * - setup / hold, global route (margin 0.60 ns)
+     - +1.458 / +0.107 ns
+     - (2.0 as above)
+   * - standard cell area after global route
+     - 599,540 um\ :sup:`2` (66.52% of the core outside the keep-out with the macros)
+     - 594,122 um\ :sup:`2` (51.35%)
+   * - overflow after global route
+     - 0
+     - 0
+   * - tightest place of the global route
+     - 121% of what detailed routing fills with ease, at (924.6, 1,007.4), the mouth of the channel
+       between ``hist1`` and ``hist2``; 2.2% of the die over 100%
+     - 114%, 0.4% of the die over 100%
+   * - gcell usage on met1 to met4 outside macros and keep-out (map below)
+     - mean 0.449; 5.18% of gcells over 0.7, 0.15% over 0.9, worst 1.00
+     - mean 0.360; 2.03% over 0.7, 0.01% over 0.9, worst 0.93
+   * - hold buffers, share of the cell area (limit 8%)
+     - 0.53% (423 buffers)
+     - 0.37% (277)
+   * - core tree at ss, insertion / skew (targets 3.5 / 0.6 ns)
+     - 2.073 / 0.370 ns
+     - 2.002 / 0.297 ns
+   * - ADC A, ADC B and APB trees at ss (targets 3.0 / 0.5 ns)
+     - 1.706 / 0.292, 1.517 / 0.242, 1.214 / 0.127 ns
+     - 1.502 / 0.165, 1.661 / 0.175, 1.164 / 0.136 ns
+   * - worst clock slew (SDC limit 0.5 ns)
+     - 0.225 ns, every tree within its targets at every corner
+     - 0.225 ns
+   * - power on the workload, clocked database (estimate)
+     - 95.45 mW, of which the clock network 24.94 mW
+     - 96.24 mW, clock network 25.49 mW (signed off at 94.91 mW)
+
+The congestion map is the global route's usage over the capacity of met1 to met4 in each gcell, on
+one scale for both (blue at 0, green at 0.5, yellow at 0.8, red at 1), with the macros and the
+keep-out in grey. 2.0 is on the left, 3.0 on the right, at the same scale:
+
+.. image:: congestion_2_0_3_0.png
+   :width: 100%
+
+3.0's logic fills the whole middle band at 0.5 to 0.8 where 2.0's left islands, and the busiest gcells
+are the mouths of the history channels, where their 108 nets turn into the band, and the strip along
+the macros' pin faces. No gcell is over its capacity.
+
+The IR drop was not run before routing: the sign-off's analysis takes its currents from the power
+check, which needs routed wires. The grid is 2.0's, fed at the straps' ends on the die's edges. The
+met4 straps are 11% shorter and the load per area is 1.29 times 2.0's (95 mW over 3.19 against 4.13
+mm\ :sup:`2`), and the drop of a strap fed at both ends goes with the load per length times the
+square of its length, so the estimate is 2.0's 0.661% times 1.29 x 0.79, about 0.67%, against the
+limit of 3%. The macros' fixed 6 mW each, half the block's power, stand where they stood relative to
+the straps.
+
+The power estimate reads 0.79 mW under 2.0's at the same stage, mostly in the clock network (0.55 mW)
+and the other cells' shorter wires. 2.0's sign-off came out 1.33 mW under its clocked figure; the same
+step puts 3.0 at 95.45 x 94.91 / 96.24 = 94.13 mW. That estimate, which lies under 2.0's 94.91 mW, is
+3.0's power goal. Figures through the macros rest on their typical-only Liberty.
+
+Go or no-go
+~~~~~~~~~~~
+
+Go. The outline is 1.6:1 at 60.13% with the PLL's square kept; the history row fits with 9.5 to spare
+and channels of 40 to 42.78; global route ends with no overflow and the worst gcell at its capacity;
+timing has +1.458 ns of setup and +0.107 ns of hold at global route with the repair margin of 0.60 ns;
+trees, clock slews and hold buffers are within their targets with room; power and IR are estimated
+at 94.13 mW and about 0.67%. The risks that the estimate does not settle are the detailed route of the
+history channels (121% at their mouths against 114% in 2.0) and the sign-off's setup, which the
+detailed routes and extraction decide.
