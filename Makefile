@@ -15,22 +15,25 @@ PYTHON ?= python3
 
 .PHONY: help ci ci-bench ci-equiv signoff signoff-own signoff-margins tables vectors model-tests bench-signoff ci-eco \
 	ci-eco-release eco-signoff-own views views-check views-1.0 views-check-1.0 views-1.1 views-check-1.1 views-1.2 \
-	views-check-1.2 views-1.3 views-check-1.3
+	views-check-1.2 views-1.3 views-check-1.3 views-3.0 views-check-3.0
 
 help:
 	@echo "make ci        checks of every landing (bench, flow to placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild of releases 1.0 to 1.3 and 2.0 to GDS, own checks and the sign-off runs"
-	@echo "make views     hand-off views of release 2.0 (make views-check checks them; views-1.0 to views-1.3 for the others)"
+	@echo "make signoff   full rebuild of releases 1.0 to 1.3, 2.0 and 3.0 to GDS, own checks and the sign-off runs"
+	@echo "make views     hand-off views of release 2.0 (make views-check checks them; views-1.0 to views-1.3 and"
+	@echo "               views-3.0 for the others)"
 	@echo "make model     protocol models (outside CI)"
 
 # CI: release 2.0's bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests,
 # 2.0's flow through legal placement with its checks, the bad cases of the units, the back-end checks, the hold
 # report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, the unit
-# benches of its scheduler and SRAM wrapper with their bad cases, and releases 1.1 and 1.2.
+# benches of its scheduler and SRAM wrapper with their bad cases, releases 1.1 and 1.2, and release 3.0's flow
+# through legal placement with its floorplan check and the check's keep-out bad case.
 # 2.0's copy of the sources is made first; then the sign-off's bench run and the rest run side by side, the rest in
 # order, since they share no folder.
 CI_REST := units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
-	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad ci-eco
+	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad ci-eco \
+	r3-layout-ci
 .PHONY: ci-rest
 ci:
 	$(MAKE) --no-print-directory r2-source
@@ -56,7 +59,7 @@ ci-bench:
 ci-equiv: $(BUILD)/flow/4_place.v
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/flow/4_place.v EQ_NAME=placed
 
-# Sign-off of release 1.0, of its ECOs (releases 1.1, 1.2 and 1.3) and of release 2.0: each routed layout and its
+# Sign-off of release 1.0, of its ECOs (releases 1.1, 1.2 and 1.3) and of releases 2.0 and 3.0: each routed layout and its
 # GDS, the project's own checks on each, then the whole sign-off run of each configuration, and last the bounds that
 # a release holds against the one before, 1.3's clock trees against 1.2's and 2.0's clock network against its estimate
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv
@@ -74,6 +77,8 @@ signoff: signoff-own
 	signoff run signoff/pcmp_eco3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco3
 	$(MAKE) --no-print-directory r2-signoff-own
 	signoff run signoff/pcmp_2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-r2
+	$(MAKE) --no-print-directory r3-signoff-own
+	signoff run signoff/pcmp_3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-r3
 	$(MAKE) --no-print-directory signoff-margins
 
 # Both bounds run, and the target fails if either does.
@@ -91,11 +96,12 @@ eco-signoff-own:
 
 # The floorplan and scan check reads the routed DEF, as the ECOs' eco-checks do.
 signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state \
-		$(LAYOUT_DIR)/8_route.check
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/flow/8_route.v SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
+		$(ROUTED_DEF:.def=.check)
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(ROUTED_NETLIST) SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
 
-# Hand-off views: those of the current release, 2.0, from its layout into build/r2/views, those of releases 1.3, 1.2
-# and 1.1 into build/eco3/views, build/eco2/views and build/eco1/views, and those of release 1.0 into build/views
+# Hand-off views: those of the current release, 2.0, from its layout into build/r2/views, those of its derivative on
+# the smaller outline, 3.0, into build/r3/views, those of releases 1.3, 1.2 and 1.1 into build/eco3/views,
+# build/eco2/views and build/eco1/views, and those of release 1.0 into build/views
 views: r2-block-views
 views-check: r2-block-views-check
 views-1.3: eco3-views
@@ -108,6 +114,8 @@ views-check-1.1:
 	$(MAKE) --no-print-directory ECO=1 eco-views-check
 views-1.0: block-views
 views-check-1.0: block-views-check
+views-3.0: r3-block-views
+views-check-3.0: r3-block-views-check
 
 tables:
 	$(PYTHON) model/gen_tables.py

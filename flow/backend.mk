@@ -38,7 +38,7 @@ $(LAYOUT_DIR)/6_clock.v: $(LAYOUT_DIR)/6_clock.odb
 
 # 7 the scan enable tree's slew repair, then global route, repair on the routes, antennas; stops on overflow or
 # timing far from met
-$(LAYOUT_DIR)/7_enable.key: $(LAYOUT_DIR)/6_clock.key flow/7_scan_enable.tcl FORCE
+$(LAYOUT_DIR)/7_enable.key: $(LAYOUT_DIR)/6_clock.key flow/7_scan_enable.tcl flow/scan_enable_tree.tcl FORCE
 	@$(content_key)
 
 $(LAYOUT_DIR)/7_enable.odb: $(LAYOUT_DIR)/7_enable.key $(LAYOUT_DIR)/6_clock.odb
@@ -62,21 +62,35 @@ $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.key $(LAYOUT_DIR)/7_route.odb
 $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.v: $(LAYOUT_DIR)/8_route.odb
 	@test -f $@ || { echo "$@ was not written by the detailed route stage"; exit 1; }
 
-$(LAYOUT_DIR)/8_route.gds: $(LAYOUT_DIR)/8_route.def scripts/stream_gds.py $$(CELL_GDS) $$(SRAM_GDS) $$(LAYOUT_TECH)
+# 8e ECO on the routed database, where a release asks for it: repair on the extracted routes and an incremental
+# route of the nets it touched. Such a release names 8_eco as its routed layout (ROUTED_DB and the rest below).
+$(LAYOUT_DIR)/8_eco.key: $(LAYOUT_DIR)/8_route.key flow/8_eco.tcl flow/scan_enable_tree.tcl FORCE
+	@$(content_key)
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/8_eco.key $(LAYOUT_DIR)/8_route.odb
+	$(backend_env) $(call pnr_stage,flow/8_eco.tcl,$(LAYOUT_DIR)/8_eco.log)
+
+$(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/8_eco.v: $(LAYOUT_DIR)/8_eco.odb
+	@test -f $@ || { echo "$@ was not written by the routed repair stage"; exit 1; }
+
+# GDS of a routed layout, 8_route or 8_eco
+$(LAYOUT_DIR)/8_%.gds: $(LAYOUT_DIR)/8_%.def scripts/stream_gds.py $$(CELL_GDS) $$(SRAM_GDS) $$(LAYOUT_TECH)
 	$(STREAM_PYTHON) scripts/stream_gds.py --def $< --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) \
 		--gds $(CELL_GDS) $(SRAM_GDS) --top pcmp --out $@.tmp
 	mv $@.tmp $@
 
-backend-clock: $(LAYOUT_DIR)/6_clock.odb
-backend-route: $(LAYOUT_DIR)/8_route.odb
-backend-gds: $(LAYOUT_DIR)/8_route.gds
-
-# 9 checks of the routed layout
 # The checks and the views read the routed layout named here, which another layout of the same floorplan can take.
 ROUTED_DB ?= $(LAYOUT_DIR)/8_route.odb
 ROUTED_DEF ?= $(LAYOUT_DIR)/8_route.def
 ROUTED_NETLIST ?= $(LAYOUT_DIR)/8_route.v
 ROUTED_GDS ?= $(LAYOUT_DIR)/8_route.gds
+ROUTED_AREA ?= $(LAYOUT_DIR)/8_route.area
+
+backend-clock: $(LAYOUT_DIR)/6_clock.odb
+backend-route: $(ROUTED_DB)
+backend-gds: $(ROUTED_GDS)
+
+# 9 checks of the routed layout
 
 # Insertion is the latest arrival of a clock's rising edge at a sink (registers, latches and macro clock pins,
 # late and derated), skew its spread over the sinks, both at every corner.
@@ -117,8 +131,8 @@ backend-hold-buffers: $(ROUTED_DEF) scripts/hold_buffers.py
 		| tee $(LAYOUT_DIR)/9_hold_buffers.txt
 
 # cell counts of the synthesized netlist and utilization of the routed layout
-backend-summary: $(LAYOUT_DIR)/8_route.odb scripts/design_summary.py
-	set -o pipefail; $(PYTHON) scripts/design_summary.py --netlist $(LAYOUT_NETLIST) --area $(LAYOUT_DIR)/8_route.area \
+backend-summary: $(ROUTED_DB) scripts/design_summary.py
+	set -o pipefail; $(PYTHON) scripts/design_summary.py --netlist $(LAYOUT_NETLIST) --area $(ROUTED_AREA) \
 		--macro $(SRAM) | tee $(LAYOUT_DIR)/9_summary.txt
 
 backend-checks: backend-clock-trees backend-clock-slews backend-hold-buffers backend-summary

@@ -2,7 +2,7 @@
 
 CLOCK_POWER_DIR ?= $(BUILD)/clock_power
 CLOCK_POWER_SIGNOFF ?= $(BUILD)/signoff-full
-CLOCK_POWER_DEF ?= $(LAYOUT_DIR)/8_route.def
+CLOCK_POWER_DEF ?= $(ROUTED_DEF)
 CLOCK_POWER_CORNER := tt_025C_1v80
 CLOCK_POWER_VOLTAGE := 1.8
 CLOCK_POWER_PORTS := core_clk adc_a_clk adc_b_clk pclk scan_clk

@@ -163,11 +163,11 @@ layout-outline: $(LAYOUT_NETLIST) $(SRAM_LEF)
 		--settings $(filter-out $(LAYOUT_OUTLINE),$(LAYOUT_SETTINGS)) --out $(LAYOUT_OUTLINE) \
 		--frozen "$(LAYOUT_OUTLINE_FROZEN)"
 
-# picture of the routed layout, for the README
-$(LAYOUT_DIR)/8_route.png: $(LAYOUT_DIR)/8_route.def flow/image.tcl scripts/shrink_image.py
-	$(layout_views) IMAGE_DEF=$< IMAGE_WIDTH=3600 IMAGE_FILE=$(LAYOUT_DIR)/8_route_large.png \
-		$(call draw_layout,flow/image.tcl,$(LAYOUT_DIR)/8_route_image.log)
-	$(call shrink_image,scripts/shrink_image.py,$(LAYOUT_DIR)/8_route_large.png,$@,$(LAYOUT_PICTURE_WIDTH))
+# picture of the routed layout (8_route, or 8_eco where a release has that stage), for the README
+$(LAYOUT_DIR)/8_%.png: $(LAYOUT_DIR)/8_%.def flow/image.tcl scripts/shrink_image.py
+	$(layout_views) IMAGE_DEF=$< IMAGE_WIDTH=3600 IMAGE_FILE=$(LAYOUT_DIR)/8_$*_large.png \
+		$(call draw_layout,flow/image.tcl,$(LAYOUT_DIR)/8_$*_image.log)
+	$(call shrink_image,scripts/shrink_image.py,$(LAYOUT_DIR)/8_$*_large.png,$@,$(LAYOUT_PICTURE_WIDTH))
 
-layout-picture-routed: $(LAYOUT_DIR)/8_route.png
+layout-picture-routed: $(ROUTED_DEF:.def=.png)
 	cp $< $(LAYOUT_PICTURE)
