@@ -8,8 +8,14 @@ R3_OUTLINE := flow/outline_3.0.tcl
 # 2.0's settings, then the derivative's, then its frozen outline
 R3_SETTINGS := flow/settings_2.0.tcl flow/settings_3.0.tcl $(R3_OUTLINE)
 
+# The routed layout is the routed repair stage's (8_eco): the detailed router took the scan enable branch to the
+# top of hist1's west channel round hist0, 1,450 um in place of the global route's 560, and left it at 0.76 ns
+# against the SDC's 0.5 ns (runs/flow_3_0.rst).
+R3_ROUTED = ROUTED_DB=$(R3_DIR)/flow/8_eco.odb ROUTED_DEF=$(R3_DIR)/flow/8_eco.def ROUTED_NETLIST=$(R3_DIR)/flow/8_eco.v \
+	ROUTED_GDS=$(R3_DIR)/flow/8_eco.gds ROUTED_AREA=$(R3_DIR)/flow/8_eco.area
+
 r3_make = $(MAKE) --no-print-directory BUILD=$(R3_DIR) DESIGN_JSON=$(R2_DESIGN) RELEASE_SETTINGS="$(R3_SETTINGS)" \
-	SIGNOFF_CONFIG=signoff/pcmp_3.toml LAYOUT_OUTLINE=$(R3_OUTLINE) \
+	SIGNOFF_CONFIG=signoff/pcmp_3.toml LAYOUT_OUTLINE=$(R3_OUTLINE) $(R3_ROUTED) \
 	LAYOUT_OUTLINE_FROZEN="with the derivative's outline, release 3.0" \
 	LAYOUT_POWER_SOURCES=flow/power_sources_3.0.toml LAYOUT_PICTURE=doc/layout_3_0.png \
 	LAYOUT_CHECK_BAD=keepout-check-bad \
@@ -29,7 +35,7 @@ r3-layout-ci: $(R2_DESIGN)
 r3-global-route: $(R2_DESIGN)
 	$(r3_make) $(R3_DIR)/flow/7_route.odb
 
-# The floorplan and scan check on a stage's DEF: make r3-check-5_legal, r3-check-8_route
+# The floorplan and scan check on a stage's DEF: make r3-check-5_legal, r3-check-8_eco
 r3-check-%: $(R2_DESIGN)
 	$(r3_make) $(R3_DIR)/flow/$*.check
 
@@ -42,7 +48,7 @@ r3-synth-compare: $(R2_DESIGN)
 
 # 3.0's final netlist against 2.0's RTL
 r3-equiv-2.0: $(R2_DESIGN)
-	$(r3_make) equiv EQ_NETLIST=$(R3_DIR)/flow/8_route.v EQ_NAME=routed_against_2_0
+	$(r3_make) equiv EQ_NETLIST=$(R3_DIR)/flow/8_eco.v EQ_NAME=routed_against_2_0
 
 # 3.0's layout to GDS with release 1.0's own checks and views, the keep-out bad case, and the final netlist's proof
 r3-signoff-own: $(R2_DESIGN)
@@ -97,8 +103,11 @@ r3-estimate: $(R2_DESIGN)
 	$(call route_estimate,$(r2_make),$(R2_DIR))
 	$(call route_estimate,$(r3_make),$(R3_DIR))
 
-# Congestion maps of 2.0's and 3.0's global routes side by side (doc/congestion_2_0_3_0.png, generated here)
+# Congestion maps of 2.0's and 3.0's global routes side by side (doc/congestion_2_0_3_0.png and
+# doc/congestion_vertical_2_0_3_0.png, generated here)
 R3_CONGESTION_PICTURE := doc/congestion_2_0_3_0.png
+# the same on the vertical layers alone, which carry the history channels' nets along them
+R3_CONGESTION_VERTICAL := doc/congestion_vertical_2_0_3_0.png
 .PHONY: r3-congestion-map
 r3-congestion-map: $(R2_DESIGN)
 	$(r2_make) $(R2_DIR)/flow/7_route.odb
@@ -108,9 +117,25 @@ r3-congestion-map: $(R2_DESIGN)
 	$(PYTHON) scripts/congestion_map.py --map 2.0 $(R2_DIR)/congestion.tsv $(R2_DIR)/flow/floorplan_plan.json \
 		--map 3.0 $(R3_DIR)/congestion.tsv $(R3_DIR)/flow/floorplan_plan.json --out $(R3_CONGESTION_PICTURE) \
 		| tee $(R3_DIR)/congestion.txt
+	$(PYTHON) scripts/congestion_map.py --map 2.0 $(R2_DIR)/congestion.tsv $(R2_DIR)/flow/floorplan_plan.json \
+		--map 3.0 $(R3_DIR)/congestion.tsv $(R3_DIR)/flow/floorplan_plan.json --layers met2 met4 \
+		--out $(R3_CONGESTION_VERTICAL) | tee -a $(R3_DIR)/congestion.txt
 
 # the table of one release's global route, with that release's settings
 .PHONY: congestion-table
 congestion-table:
 	$(layout_views) DB=$(CONGESTION_DB) OUT=$(CONGESTION_TABLE) \
 		$(call pnr_stage,scripts/congestion_map.tcl,$(CONGESTION_TABLE).log)
+
+# Setup at the enables of the macros' port gates, as for 2.0 (r2-gate-enables), on 3.0's routed layout and the
+# sign-off's parasitics; figures through the macros rest on their typical-only Liberty
+R3_GATE_ENABLES := $(R3_DIR)/gate_enables.txt
+.PHONY: r3-gate-enables
+r3-gate-enables:
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) LIBERTY=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+		DEF=$(R3_DIR)/flow/8_eco.def SPEF=$(BUILD)/signoff-r3/parasitics/ss_100C_1v60.spef SDC=$(FUNC_SDC) \
+		PINS='u_mtau.*.u_clock*_gate.gate/GATE' OUT=$(R3_GATE_ENABLES) \
+		$(LAYOUT_VIEWER) -no_init -no_splash -exit -threads 1 scripts/gate_enables.tcl > $(R3_DIR)/gate_enables.log 2>&1 \
+		|| { tail -20 $(R3_DIR)/gate_enables.log; exit 1; }
+	@grep '^gate_enables:' $(R3_DIR)/gate_enables.log
+	@head -6 $(R3_GATE_ENABLES)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Draws congestion maps side by side as one PNG: for each gcell the global route's usage over the capacity of
-met1 to met4 together, on one colour scale, with the macros and the keep-out in grey, from the tables of
-scripts/congestion_map.tcl and the floorplans' plans. Prints each map's figures."""
+the layers given (met1 to met4 together by default, or one direction's layers), on one colour scale, with the
+macros and the keep-out in grey, from the tables of scripts/congestion_map.tcl and the floorplans' plans. Prints
+each map's figures."""
 
 import argparse
 import json
@@ -15,7 +16,7 @@ GAP = 16            # pixels between maps
 GREY = (150, 150, 150)
 
 
-def read_table(path):
+def read_table(path, layers):
     cells = {}
     header = None
     with open(path) as handle:
@@ -29,6 +30,8 @@ def read_table(path):
             layer, x, y, capacity, usage = line.rstrip("\n").split("\t")
             if layer not in LAYERS:
                 raise ValueError(f"{path}: unknown layer {layer}")
+            if layer not in layers:
+                continue
             entry = cells.setdefault((int(x), int(y)), [0.0, 0.0])
             entry[0] += float(capacity)
             entry[1] += float(usage)
@@ -70,12 +73,13 @@ def write_png(path, width, height, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", nargs=3, action="append", required=True, metavar=("NAME", "TABLE", "PLAN"))
+    parser.add_argument("--layers", nargs="+", default=list(LAYERS), choices=LAYERS)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     maps = []
     for name, table, plan in args.map:
-        header, cells = read_table(table)
+        header, cells = read_table(table, set(args.layers))
         step_x, step_y = float(header["step_x_um"]), float(header["step_y_um"])
         nx, ny = int(header["nx"]), int(header["ny"])
         boxes = blocked_boxes(plan)
@@ -92,7 +96,7 @@ def main():
         if not ratios:
             raise SystemExit(f"congestion_map: {name} has no free gcell")
         over = {limit: sum(1 for r in ratios if r > limit) for limit in (0.5, 0.7, 0.9)}
-        print(f"{name}: {len(ratios)} free gcells, mean {sum(ratios) / len(ratios):.3f}, worst {max(ratios):.3f}, "
+        print(f"{name} ({' '.join(args.layers)}): {len(ratios)} free gcells, mean {sum(ratios) / len(ratios):.3f}, worst {max(ratios):.3f}, "
               + ", ".join(f"{100 * count / len(ratios):.2f}% over {limit:g}" for limit, count in over.items()))
         maps.append((nx, ny, grid))
 
