@@ -677,3 +677,146 @@ a stale local, and the items below.
      - note
      - Left as it is, and listed.
 
+Release 3.0's floorplan study
+-----------------------------
+
+The floorplan study of release 3.0 (:doc:`floorplan`, "Release 3.0: the derivative outline") was read
+by a reviewer with no part in it, against the requirements, the plan, the plan's review and 2.0's
+floorplan. The reading covered the three commits of the study, 3.0's settings and frozen outline, the
+floorplan, pin and check scripts, the congestion map scripts and the build results of 3.0 and 2.0
+(slack, area and figure files of every stage, the floorplan plans, the estimate folders, the
+congestion tables, the clocked power tables and 2.0's sign-off report). Nothing was rebuilt. The
+review ran its own read-only analyses. It recomputed the outline, the keep-out, the channels and
+the track counts, read the pin positions from the legal placement, summed the global route's
+congestion tables by layer and direction, summed the tree tables of the estimate and of the routed
+layout, and ran the project's clock power script in a copy outside the repository, on 3.0's clocked
+layout and on both releases' globally routed layouts, each with its own release's workload activity
+from the clocked power run. The IR drop was
+not run, and the keep-out's contents were taken from the floorplan check's report, not checked again.
+
+These figures were recomputed and found to hold: the sizing (H = 1,486.33, 546 rows and 5,166
+sites, 60.13% of 3,194,982 um\ :sup:`2`, where 547 rows would give 59.90%), the keep-out at 2.0's
+snapped size from (1,809.64, 916.64), the history row's need of 1,790 against 1,799.52, the channel
+widths in the floorplan plan (40.00, three of 42.78, 41.18, and an APB gap of 256.8), the 108 nets
+of a channel between history macros with their 44 inputs, the track count of 0.83 against 0.59, the
+dismissal of the upright history row and of the turned bin row, and every slack, area, tree, slew and
+hold buffer figure of the estimate table against the build files that it names. The clocked power of
+95.45 mW was reproduced exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 43 8 22
+
+   * - id
+     - read or run
+     - finding
+     - severity
+     - what should show it
+   * - D1
+     - The clock power script, run on 3.0's and 2.0's globally routed layouts with wires estimated
+       from the placement and the workload activity of each clocked run. The 1,721 and 1,623 pins
+       that the activity does not name (cells added after the tree stage, and antenna diodes) were
+       left to the timer's propagated activity. Area files of both stages.
+     - The power estimate and the goal taken from it rest on 3.0's clocked layout, which predates
+       the global route's repair. At the margin of 0.60 ns that repair resized 5,617 cells (5,477
+       up), and the stage added 18,898 um\ :sup:`2` of cells, where 2.0's added 4,558. On the globally routed
+       layouts the block comes to 96.33 mW for 3.0 and 96.27 mW for 2.0, so 3.0 is not under 2.0.
+       The study's own projection then gives 95.01 mW, above 2.0's signed-off 94.91 mW. The goal of
+       94.13 mW is likely to fail at sign-off, and even 2.0's figure is at risk.
+     - serious
+     - The power on the routed layout with extracted wires, by sign-off's power check or the clock
+       power script, set against 94.91 mW before any goal below it is written down.
+   * - D2
+     - The congestion tables of both global routes, summed by layer over the gcells that lie wholly
+       inside each channel between history macros. The congestion map scripts.
+     - The map adds usage and capacity of met1 to met4 together. A channel between history macros
+       runs north to south, and only met2 and met4 can carry its nets along it, so the map halves
+       what it shows there. In the channel between ``hist1`` and ``hist2`` the vertical layers are at
+       0.87 to 1.00 of their capacity in every gcell of its width over its lowest 150 (y = 973 to
+       1,118), and at 0.78 on average over its length, where the map shows about 0.65. In 2.0's
+       channels the worst row of gcells was at 0.74.
+       The budget of 0.83 of the tracks is thus used up in practice, and the claim that no gcell is
+       over its capacity holds only for the layers summed. Hold buffers, a later ECO or a change to
+       the scheduler's placement have no vertical track left at that channel's mouth.
+     - serious
+     - A map per routing direction (met2 and met4 apart from met1 and met3) of 3.0's global route,
+       and the router's violations and wire detours in the three channels on the routed layout.
+   * - D3
+     - The tree tables of both estimates and of both routed layouts, summed per clock at ss in the
+       functional mode.
+     - The estimate reads every tree about 1 ns short of the routed layout. The core tree is 2.073 ns
+       in the estimate and 3.175 ns on 3.0's routed layout (2.0 2.002 and 3.029 ns). ADC A's is 1.706
+       and 2.564 ns. Against the target of 3.5 ns the core tree has 0.33 ns left, not the room that
+       the decision claims, and 3.0's routed trees are longer than 2.0's (ADC A by 0.27 ns, core by
+       0.15 ns), although the die is smaller.
+     - serious
+     - The project's tree script on 3.0's routed layout at every corner, with the figures in the
+       study beside the estimate and the offset stated.
+   * - D4
+     - Slack files of both runs and of 2.0, the global route's log of the second run, 2.0's timing
+       of the macro gates' enables.
+     - The setup of +1.458 ns follows a repair that resized about a tenth of the cells at a margin of
+       0.60 ns. 2.0's +0.678 ns in the same row had the margin of 0.05 ns. Like for like before that
+       repair, 3.0 has +0.387 ns (first run +0.329) against 2.0's +0.678, so the outline costs about
+       0.3 ns, and the repair buys it back with area and power (D1). The worst path, the enable of
+       ``hist1``'s port 1 gate up the channel, is left as it was. The macros flipped north to south
+       were dismissed on 2.0's figures, although there the port 1 enable was the worse in three of
+       the four history macros (by 0.11, 0.34 and 1.00 ns).
+     - minor
+     - The setup at global route before repair, in the table beside 2.0's, and the enables of the 16
+       macro gates on 3.0's routed layout.
+   * - D5
+     - The study's arithmetic, recomputed.
+     - With 2.0's 60 between history macros the core would be 2,426.84 x 1,516.78 (1,516.80 is not a
+       whole number of rows), and utilization 57.4%, not 56.8%. In the mirrored history row the
+       channels carry 34, 148, 68, 148 and 34 nets (432 in all), not 74 in the east channel (472).
+       With 34 there, the east channel would be left to the clock entry and trunk. The conclusion is
+       unchanged, since the two channels of 148 still carry 3.3 nets a micron.
+     - minor
+     - The study's figures corrected.
+   * - D6
+     - The IR paragraph and 2.0's sign-off report.
+     - The IR drop was not run. The scaling uses the block's mean load per area (1.29 times 2.0's),
+       while half of it is the macros' fixed 6 mW each. The logic's own power now sits in a middle
+       band of 520.7 against 707, about 1.5 times 2.0's density, so the scale factor is low there.
+       The margin to 3% is wide, so no miss is expected. A static analysis of the grid can be run on
+       the placed or globally routed database with currents from the placement's power, which does
+       not need routed signal wires.
+     - minor
+     - The grid analysis on 3.0's routed layout, with the drop at the middle band and beside the
+       keep-out set against 2.0's 0.661%.
+   * - D7
+     - The pin positions of both legal placements against the macros in the floorplan plans.
+     - The pin stretches are shares of each edge, so the smaller die moves pins beside the macros.
+       ``adc_a_data[12]`` and ``[13]`` come out beside ``hist0`` (y = 974.8 and 987.7 above its foot
+       at 970.0), and ``phs_data[0]`` to ``[5]`` beside ``bin_odd_hi`` or within 5 of its top (from
+       y = 382.5). In 2.0 every ADC and phase stream pin was level with the middle band, as the pins
+       section says. The study calls the pins unchanged and does not look at this. Their wires run in
+       40-wide channels that also carry macro nets.
+     - minor
+     - The floorplan check's rule of 10 clear of macros applied across the edge to the macros' faces,
+       or the stretches chosen so that the pins stay level with the middle band.
+   * - D8
+     - 3.0's limits and sign-off configuration, and the working tree.
+     - 3.0's limits have no die area goal after the outline was frozen (the sized die of
+       3,611,389 um\ :sup:`2` gives 3,611,189 to 3,611,589) and no power goal. 3.0's sign-off
+       configuration, its power sources file and its layout picture, which the study's make targets
+       need, are not in the three commits, so the study cannot be rebuilt from them.
+     - minor
+     - A clean checkout of the commits that runs the study's targets, and the goals in 3.0's limits.
+   * - D9
+     - The detailed route stage files of 3.0.
+     - A detailed route of 3.0 already exists and the study does not cite it. The router ends with no
+       violation, setup +1.301 ns and hold +0.103 ns, which settles part of the risk that the
+       decision leaves open. The router also reports two nets that miss the layers or lengths
+       required of them. The tree figures of D3 come from that route.
+     - note
+     - The routed figures in the study, and the two nets named and checked against their layer rule.
+
+The decision to go is supported on the outline, the keep-out, the history row's fit and the hold
+budget. It is not supported on power (D1) and is weaker than stated on the history channels (D2) and
+the core tree (D3). Those three should be settled on the routed layout before the power goal is
+written into 3.0's limits.
+
+The runs that answer D1 to D9 on the routed layout, and what changed after them, are in the study
+(:doc:`floorplan`, Release 3.0, After the review) and the run record "Flow of release 3.0".

@@ -357,7 +357,8 @@ the keep-out) needs at least 40, since every face of the macro carries pins:
      - 2,672.14, APB gap 400
 
 So 60% fits, with 9.5 to spare in the history row, but not with 2.0's 60 between history macros:
-that row would need 1,850, a core 2,426.84 wide and 1,516.80 high, and 56.8% utilization. No other
+that row would need 1,850, a core 2,426.84 wide and 1,516.78 high (558 rows), and 57.4%
+utilization. No other
 arrangement of the eight macros found here fits 60% with more room (see Arrangement below), so 3.0
 takes the 1.6:1 outline at 60.13%.
 
@@ -431,7 +432,7 @@ middle band, the CORDIC and the phase path east to the phase stream, the multi-t
 two macro rows, and the APB slave over the APB gap. Other arrangements were costed on the same figures:
 
 - Mirroring every other history macro, so that like faces meet: the channels then carry 34, 148, 68,
-  148 and 74 nets, and with 40 as the least width the two channels of 148 get 44.75 each, 3.3 nets a
+  148 and 34 nets, and with 40 as the least width the two channels of 148 get 44.75 each, 3.3 nets a
   micron against 2.5. Worse.
 - Three history macros in the north row and the fourth elsewhere: the bin row has no room for a fifth
   macro (2,119 of 2,376 are taken before the APB gap), and a macro in the middle band (520.7 high)
@@ -541,17 +542,49 @@ limit of 3%. The macros' fixed 6 mW each, half the block's power, stand where th
 the straps.
 
 The power estimate reads 0.79 mW under 2.0's at the same stage, mostly in the clock network (0.55 mW)
-and the other cells' shorter wires. 2.0's sign-off came out 1.33 mW under its clocked figure; the same
-step puts 3.0 at 95.45 x 94.91 / 96.24 = 94.13 mW. That estimate, which lies under 2.0's 94.91 mW, is
-3.0's power goal. Figures through the macros rest on their typical-only Liberty.
+and the other cells' shorter wires. The clocked database comes before the global route's repair,
+though, which at the margin of 0.60 ns resized 5,617 cells and added 18,898 um\ :sup:`2` (2.0's
+added 4,558). On the globally routed databases the two releases read 96.33 and 96.27 mW (design review
+D1), and 2.0's step from there to its sign-off puts 3.0 at about 95.0 mW. 3.0's power goal is
+therefore 2.0's 94.91 mW, the lower of the two, and the estimate says that it is at risk. Figures
+through the macros rest on their typical-only Liberty.
 
 Go or no-go
 ~~~~~~~~~~~
 
 Go. The outline is 1.6:1 at 60.13% with the PLL's square kept; the history row fits with 9.5 to spare
-and channels of 40 to 42.78; global route ends with no overflow and the worst gcell at its capacity;
-timing has +1.458 ns of setup and +0.107 ns of hold at global route with the repair margin of 0.60 ns;
-trees, clock slews and hold buffers are within their targets with room; power and IR are estimated
-at 94.13 mW and about 0.67%. The risks that the estimate does not settle are the detailed route of the
-history channels (121% at their mouths against 114% in 2.0) and the sign-off's setup, which the
-detailed routes and extraction decide.
+and channels of 40 to 42.78; global route ends with no overflow; timing has +1.458 ns of setup and
++0.107 ns of hold at global route with the repair margin of 0.60 ns; trees, clock slews and hold
+buffers are within their targets. The risks that the estimate does not settle are the detailed route
+of the history channels, whose vertical layers are full at their mouths, and the power goal.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+The review (:doc:`design_review`, Release 3.0's floorplan study) found three serious points, and each
+was settled on the routed layout (run record "Flow of release 3.0"):
+
+- D1, power: the sign-off gives 95.38 mW against 2.0's 94.91 mW. The clock network is 0.38 mW lower and
+  the logic 0.69 mW higher, with 3.8% more wire than 2.0 and the repair's larger cells. The goal stays
+  at 94.91 mW and is a listed miss.
+- D2, the history channels: on the vertical layers alone (met2 and met4, below, 2.0 left and 3.0
+  right) the channel between ``hist1`` and ``hist2`` is full over its lowest 150 um, and 2.65% of 3.0's
+  free gcells are over 0.9 against 1.19% in 2.0. The detailed router took one net of the scan enable
+  tree round ``hist0`` for 1,555 um, which left it over the slew limit. The routed repair stage
+  (``flow/8_eco.tcl``) mends it, and 3.0's routed layout is that stage's.
+- D3, the trees: on the routed layout the core tree at ss is 3.175 ns of insertion and 0.312 ns of
+  skew (target 3.5 / 0.6 ns), ADC A's 2.564 / 0.221 ns, ADC B's 2.385 / 0.131 ns and the APB clock's
+  1.614 / 0.123 ns (targets 3.0 / 0.5 ns). The global route's reading was about 1 ns short in both
+  releases (2.0's routed core tree is 3.029 ns), so the core tree has 0.33 ns left.
+
+.. image:: congestion_vertical_2_0_3_0.png
+   :width: 100%
+
+Of the other points, the slack before the global route's repair (D4) was +0.387 ns against 2.0's
++0.678 ns. The arithmetic of D5 is corrected above. The IR drop (D6) is 0.79% at sign-off, over the
+scaled estimate of 0.67% and well under the limit of 3%. Moving the ADC and phase stream stretches
+clear of the macros (D7) cost 0.3 ns of setup before the repair on FIFO B's input paths, so the
+stretches stay 2.0's, and two ADC A pins and six phase stream pins stand beside a macro's channel.
+3.0's goals and the files that D8 names are in ``signoff/pcmp_3.toml`` and the layout's commits. Of the
+nets that the router leaves off their layer rule (D9), 3.0's routed layout has one and 2.0's three, and
+the sign-off's antenna check passes on both.
