@@ -287,6 +287,53 @@ is not a sign-off of a parent: the parent has no wires, parasitics, placement of
 clock tree, and both blocks see ideal clocks at their pins. It shows that the views read, link and
 constrain every pin, no more.
 
+Release 3.0 on the smaller outline
+----------------------------------
+
+Release 3.0 is release 2.0's function for a die with less room: the same ports, edges, pin order,
+budgets, modes and supplies, on an outline sized at 60% utilization (:doc:`floorplan`, Release 3.0).
+Its views come from ``make views-3.0`` into ``build/r3/views/``, from the routed repair stage's layout
+(``8_eco``), and hold the same files as 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 2.0
+   * - die, the abstract's size
+     - 2,396.60 x 1,506.88 um
+     - 2,692.38 x 1,691.84 um
+   * - core
+     - 2,376.36 x 1,485.12 um
+     - 2,672.14 x 1,670.08 um
+   * - PLL keep-out, to the die's corner
+     - from (1,809.64, 916.64), 587.0 x 590.2 um
+     - from (2,105.42, 1,101.60), 587.0 x 590.2 um
+   * - ADC A pins, west edge
+     - y = 790.5 to 987.7 um
+     - 887.1 to 1,109.4 um
+   * - ADC B pins, west edge
+     - y = 458.7 to 656.5 um
+     - 515.1 to 736.8 um
+   * - ``core_clk`` and ``core_rst_n``, north edge
+     - x = 1,794.7 and 1,797.9 um, 12 um west of the keep-out
+     - 2,044.9 and 2,078.5 um
+   * - phase stream pins, east edge
+     - y = 382.5 to 855.1 um
+     - 458.0 to 1,029.2 um
+   * - scan and APB pins, south edge
+     - x = 1,080.8 to 1,315.4 um
+     - 1,157.6 to 1,534.3 um
+
+The keep-out is the same square as 2.0's, so the PLL fits it as before, and it stands the same distance
+from the die's north-east corner. Every stretch of pins is the same share of its edge as in 2.0, so
+the pins move with the outline. The PLL's pins now meet the block 12 um west of the keep-out, where
+they entered 27 um west of it in 2.0, at the top of the 41-um channel between the last history macro
+and the keep-out. The grid is 2.0's, fed at the straps' ends on the die's edges
+(``flow/power_sources_3.0.toml``), and its static drop at sign-off is 0.79% (an estimate, with 6 mW
+for each macro). The trial of two instances in a parent passes on 3.0's views as on 2.0's.
+
 Known limits
 ------------
 

@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's function for a die with less room: 2.0's copy of the sources, SDC, port
+budgets, clocks, modes, ports, pin edges and pin order, on an outline of 1.6:1 sized at 60%
+utilization in place of 46%, with the PLL's keep-out kept at 2.0's size. The floorplan study, its
+estimate and its review are in :doc:`floorplan` (Release 3.0) and :doc:`design_review` (D1 to D9), and
+the runs in the run record "Flow of release 3.0".
+
+The outline was sized once from 3.0's synthesized netlist, which is 2.0's byte for byte: a core of
+2,376.36 x 1,485.12 um, 60.13% utilization, a die of 2,396.60 x 1,506.88 um (3,611,389 um\ :sup:`2`,
+79% of 2.0's). The macros keep 2.0's rows, the history row with 42.78-um channels between its macros,
+where 2.0 had 60, and the bin row with an APB gap of 256.8 um in place of 400. 3.0 is built by release
+1.0's flow into ``build/r3`` (``make r3-TARGET``, ``flow/release3.mk``) with 2.0's settings, then
+3.0's (``flow/settings_3.0.tcl``: the fixed keep-out side, the history gap, the APB gap, the clock
+entry inside the history row's east channel, and a setup repair margin of 0.60 ns), and its frozen
+outline (``flow/outline_3.0.tcl``). One stage is 3.0's alone: a repair on the routed database
+(``flow/8_eco.tcl``), since the detailed router took a net of the scan enable tree round a full history
+channel and left it over the slew limit. Releases 1.0 to 2.0 rebuild byte for byte with the changed
+scripts.
+
+Its sign-off configuration is ``signoff/pcmp_3.toml``: 3.0's locked limits, 2.0's copy of the sources
+and its six planted faults, a ``[frozen]`` table that keeps 2.0's ports and pin order, and the goals of
+the die area (within 200 um\ :sup:`2` of the sized die), setup (+0.50 ns at least) and power (2.0's
+94.91 mW at most). The own checks run in ``make r3-signoff-own``: 1.0's own checks on 3.0's routed
+layout with the floorplan check holding the fixed keep-out and 60%, the check's failing case with the
+keep-out at a third of the new height (``make r3-keepout-check-bad``), the synthesized netlist against
+2.0's, and the final netlist proved against 2.0's RTL (``make r3-equiv-2.0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+   * - die
+     - 2,692.38 x 1,691.84 um
+     - 2,396.60 x 1,506.88 um
+   * - setup at ss (func)
+     - +0.7171 ns
+     - +1.4688 ns
+   * - hold (worst scene)
+     - +0.0511 ns (func, ff)
+     - +0.0840 ns (shift, ff)
+   * - standard cell area
+     - 594,252 um\ :sup:`2`
+     - 599,704 um\ :sup:`2`
+   * - routed wire
+     - 2,766,711 um
+     - 2,872,070 um
+   * - core tree at ss, insertion / skew
+     - 3.029 / 0.342 ns
+     - 3.175 / 0.312 ns
+   * - ADC A tree at ss
+     - 2.292 / 0.129 ns
+     - 2.564 / 0.221 ns
+   * - clock network slew at ss
+     - 0.309 ns
+     - 0.322 ns
+   * - hold buffers, share of cell area
+     - 0.37%
+     - 0.53%
+   * - static IR drop (estimate)
+     - 0.66%
+     - 0.79%
+   * - power on the workload (estimate, tt)
+     - 94.91 mW
+     - 95.38 mW, 0.47 mW over the goal
+   * - clock network (``make clock-power``)
+     - 24.33 mW
+     - 23.95 mW
+
+The power is the one miss (``signoff/pending``). The smaller die saves clock power, but its full
+history channels send routes round them and the global route's repair sizes up the cells of the paths
+that reach the history row, so the logic draws 0.69 mW more than 2.0's. 2.0 remains the release for a
+die that has 2.0's room.
+
 Bench change of releases 1.1 to 2.0
 -----------------------------------
 

@@ -139,3 +139,11 @@ r3-gate-enables:
 		|| { tail -20 $(R3_DIR)/gate_enables.log; exit 1; }
 	@grep '^gate_enables:' $(R3_DIR)/gate_enables.log
 	@head -6 $(R3_GATE_ENABLES)
+
+# The clock network and the rest by part on 3.0's routed layout with its sign-off run's files, beside 2.0's
+# (make r2-clock-power-check); no bound of its own
+.PHONY: r3-clock-power
+r3-clock-power:
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_DEF=$(R3_DIR)/flow/8_eco.def \
+		CLOCK_POWER_SIGNOFF=$(BUILD)/signoff-r3 CLOCK_POWER_DIR=$(R3_DIR)/clock_power > /dev/null
+	@cat $(R3_DIR)/clock_power/clock_power.txt

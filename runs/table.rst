@@ -400,3 +400,40 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 594,252
+   * - :doc:`flow_3_0`, release 3.0, run 1: 2.0's repair margin of 0.05 ns
+     - 9734282
+     - global route
+     - +0.325 (func, ss)
+     - 0
+     - +0.095
+     - 0
+     - not run
+     - 603,302
+   * - :doc:`flow_3_0`, release 3.0, run 2: repair margin 0.60 ns, detailed route
+     - 9734282
+     - detailed route
+     - +1.458 at global route, +1.301 routed
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 599,691
+   * - :doc:`flow_3_0`, first whole sign-off of release 3.0, on run 2's detailed route
+     - 9734282
+     - SIGNOFF FAIL, 29 passed: electrical (one scan enable net at 0.758 ns) and goals (power 95.378 mW)
+     - +1.4688 (func, ss)
+     - 0
+     - +0.0840 (shift, ff)
+     - 0
+     - 0
+     - 599,691
+   * - :doc:`flow_3_0`, runs 3 to 6: pin stretches clear of the macros, margins 0.35 and 0.25 ns, repair
+       held to the failing paths
+     - 9734282 with each trial's settings, which were not kept
+     - global route
+     - +1.330, +0.976, +1.328, +0.090
+     - 0
+     - +0.062
+     - 0
+     - not run
+     - 598,856, 596,923, 598,996, 583,473

@@ -6,13 +6,46 @@ two 14-bit ADC streams at 80 MS/s, mixes both down with one 32-bit NCO, decimate
 unwrapped phase difference to the cross-correlator at 5 MS/s. A multi-tau engine squares the
 overlapping second differences of 32 octaves and 8 lags into 256 bins of 64 bits, held in eight
 sky130 SRAM macros, which the host reads over APB. It is one flat sky130hd block of 37,000 cells on a
-core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner.
+core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner. Release 3.0 is the
+same function on a smaller outline, a core of 2,376 by 1,485 um at 60% utilization, for a die with
+less room.
 
-![Routed layout of pcmp](doc/layout.png)
+<img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
-The picture is the routed and filled layout of release 2.0 (commit 60408e5): the history macros
-along the north edge, turned by 90 degrees, the bin macros along the south edge, and the PLL
-keep-out at the top right.
+The pictures are the routed and filled layouts of release 2.0 (commit 60408e5, left) and release
+3.0 (layout of commit 65595d0, right), at the same scale: the history macros along the north edge,
+turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
+the same square in both.
+
+## Release 3.0
+
+Release 3.0 is 2.0's function, clocks, modes, constraints, ports and pin order on an outline of
+1.6:1 sized at 60% utilization instead of 46%, with the PLL's keep-out at 2.0's size. The floorplan
+study (`doc/floorplan.rst`, Release 3.0) sized the core from 3.0's synthesized netlist, which is
+2.0's byte for byte (`make r3-synth-compare`): 2,376.36 x 1,485.12 um at 60.13%, die 2,396.60 x
+1,506.88 um. 60% fits at 1.6:1 because the turned history row needs 1,790 um of the 1,799.52 west of
+the keep-out with channels of 40 to 42.78 um (2.0's 60-um channels would allow only 57.4%). The
+study's estimate at placement and global route ended with go, and its review (`doc/design_review.rst`,
+D1 to D9) found that the power estimate came before the global route's repair, that the history
+channels' vertical layers are full at their mouths, and that the trees read 1 ns short before routing;
+each was settled on the routed layout. 3.0 is built by release 1.0's flow into `build/r3` (`make
+r3-TARGET`, `flow/release3.mk`, `flow/settings_3.0.tcl`, `flow/outline_3.0.tcl`), with a repair
+stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the detailed router
+took round a full channel (`runs/flow_3_0.rst`).
+
+`signoff run signoff/pcmp_3.toml --record` on the layout of commit 65595d0 passed every check but
+the power goal: 95.38 mW on the workload against 2.0's 94.91 mW, listed in `signoff/pending` with
+its cause, so the verdict is `SIGNOFF OPEN pcmp_3`. Setup is +1.4688 ns (goal +0.50 ns), hold
++0.0840 ns, the die 3,611,389 um² within its goal, IR drop 0.79% (estimate), and the 24 gate-level
+runs and six planted faults pass. The clock network draws 0.38 mW less than 2.0's; the logic draws
+0.69 mW more, with 3.8% more routed wire round the full history channels and the larger cells of the
+repair for the paths that reach the history row. Every own check passes (`make r3-signoff-own`):
+the floorplan check with the fixed keep-out and 60%, and its failing case with the keep-out at a
+third of the new height, trees, clock slew, hold buffers (0.53%), hold classes, scan shift through
+16 chains, the four-state runs, the 20 views with their parent trial, and the final netlist proved
+equal to 2.0's RTL. The integration notes give 3.0's outline, pins and keep-out
+(`doc/integration.rst`, Release 3.0 on the smaller outline). `--release` was not run, since the power
+goal is open.
 
 ## Release 2.0
 
@@ -103,31 +136,31 @@ bench (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's a
 `doc/release.rst`). There is one level, so the flat timing is the block's own. Figures
 through the SRAM macros rest on their typical-only Liberty and are estimates.
 
-| target | specification | release 2.0 | release 1.3 | release 1.0 | status |
-|---|---|---|---|---|---|
-| throughput, sustained workload | 100%, no FIFO overflow | 100, 0 overflows | 100, 0 | 100, 0 | met |
-| bins against the reference model | exact | all 256 bins equal after each swap | same | same | met |
-| restart gaps against the ports | exact, but for an ADC A reset | `restart_gap` and `drop_numbering` pass on the RTL | same | not counted | met (1.1 on) |
-| register decode against the interface | exact | `register_decode` passes | same | fails | met (1.2 on) |
-| bench runs on RTL and netlists | all pass | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
-| coverage | 90% lines and branches | 99.28%, 98.72% | 99.27%, 98.96% | 99.2%, 98.9% | met |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
-| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.0511 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
-| hold buffers | under 8% of cell area | 0.37% | 0.46% | 0.47% | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.029 ns, 0.342 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.292 ns, 0.129 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.309 ns at ss | 0.432 ns | 0.322 ns | met |
-| static IR drop | 3% per rail or less | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
-| routing, antennas, LVS, DRC | clean | pass | pass | pass | met |
-| RTL against the final netlist | proved | passes | passes | passes | met |
-| cells | about 37,000 | 38,388 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
-| outline | frozen at RTL freeze | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
-| power on the workload | 2.0: 96.9 mW or less (the estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met |
-| 2.0: setup goal | +0.50 ns or more | +0.7171 ns | | | met |
-| 2.0: clock network power | 24.5 mW or less (the estimate) | 24.33 mW | 25.08 mW | 24.59 mW | met |
-| ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
-| ECO 1.2: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | | | | open (1.2) |
+| target | specification | release 3.0 | release 2.0 | release 1.3 | release 1.0 | status |
+|---|---|---|---|---|---|---|
+| throughput, sustained workload | 100%, no FIFO overflow | 100, 0 | 100, 0 overflows | 100, 0 | 100, 0 | met |
+| bins against the reference model | exact | same | all 256 bins equal after each swap | same | same | met |
+| restart gaps against the ports | exact, but for an ADC A reset | same | `restart_gap` and `drop_numbering` pass on the RTL | same | not counted | met (1.1 on) |
+| register decode against the interface | exact | same | `register_decode` passes | same | fails | met (1.2 on) |
+| bench runs on RTL and netlists | all pass | 12, 24 of 24, 12 | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
+| coverage | 90% lines and branches | 99.28%, 98.72% | 99.28%, 98.72% | 99.27%, 98.96% | 99.2%, 98.9% | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
+| setup at ss_100C_1v60, 5% OCV | no negative slack | +1.4688 ns (func), +7.720 ns (shift) | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.0840 ns (shift, ff) | +0.0511 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
+| hold buffers | under 8% of cell area | 0.53% | 0.37% | 0.46% | 0.47% | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.175, 0.312 ns | 3.029 ns, 0.342 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.564, 0.221 ns (ADC A) | 2.292 ns, 0.129 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.322 ns | 0.309 ns at ss | 0.432 ns | 0.322 ns | met |
+| static IR drop | 3% per rail or less | 0.79% (estimate) | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
+| routing, antennas, LVS, DRC | clean | pass | pass | pass | pass | met |
+| RTL against the final netlist | proved | passes (2.0's RTL) | passes | passes | passes | met |
+| cells | about 37,000 | 38,388 (2.0's netlist) | 38,388 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
+| outline | frozen at RTL freeze; 3.0: 1.6:1 at 60% with 2.0's keep-out | die 2,396.60 x 1,506.88 um at 60.13%, 2.0's ports and order | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
+| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 95.38 mW (estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met (2.0), open (3.0) |
+| 2.0 and 3.0: setup goal | +0.50 ns or more | +1.4688 ns | +0.7171 ns | | | met |
+| 2.0: clock network power | 24.5 mW or less (the estimate) | 23.95 mW | 24.33 mW | 25.08 mW | 24.59 mW | met |
+| ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
+| ECO 1.2: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | | | | | open (1.2) |
 
 ## What is closed and what is open
 
@@ -149,8 +182,18 @@ cause report, estimate, review, RTL patches, flow, sign-off with every goal met,
 equivalence with 1.2, views, and the unit testbenches of the scheduler and of the SRAM wrapper's
 gates (design review P3) with their bad cases. The restart-gap sweep's miss is traced to the bench
 and fixed there, with the bench's own random streams and the runs over 400 seeds a release.
+Release 3.0, the derivative on the smaller outline, is closed but for its power goal: the floorplan
+study with its estimate and review, the flow with its routed repair stage, every own check, the
+views with their trial, the equivalence with 2.0's RTL, and every sign-off check but that goal.
 
 Open:
+- release 3.0's power on the workload, 95.38 mW, is 0.47 mW over its goal of 2.0's 94.91 mW
+  (`signoff/pending`, `runs/flow_3_0.rst`), so its verdict is `SIGNOFF OPEN` and its `--release`
+  run was not made; no flow setting tried took back the logic's extra 0.69 mW;
+- release 3.0's channels between history macros are full on their vertical layers at their mouths,
+  so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
+  macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
+  cost 0.3 ns of setup (design review D7);
 - no `make signoff` from a clean clone has run with the changed bench; the last one (53bce2e) ran
   the bench before the change;
 - release 2.0's bench has no run that holds the core reset from the first cycle, so the new gates'
@@ -206,15 +249,18 @@ testbenches of 2.0's scheduler and SRAM wrapper with their bad cases, and for re
 whose sources differ from 2.0's, each patched copy's bench through sign-off on its ECO's
 configuration, the slot grid's unit testbench and, for 1.2, the register decode's unit testbench,
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
-clock slew bound that its margin check uses. On a clean clone of 8ef70bb, with nothing else running,
-it took 14.6 minutes; later commits change only documents and `make sweep-trace`, which CI does
-not run.
+clock slew bound that its margin check uses. Last, CI runs release 3.0's flow through legal placement
+with its floorplan and scan check and the check's failing case with the keep-out at a third of the
+new height.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | rebuilds releases 1.0 to 1.3 and 2.0 to the routed layouts, GDS and hand-off views, runs the project's own checks on each and the five sign-off runs, then the bounds against the release before: 1.3's clock trees against 1.2's (`eco-margins`) and 2.0's clock network against its estimate |
-| `make views` | the hand-off views of release 2.0 into `build/r2/views/` (`make views-check` checks them and runs the parent trial; `views-1.3` to `views-1.0` and their checks for the others) |
+| `make signoff` | rebuilds releases 1.0 to 1.3, 2.0 and 3.0 to the routed layouts, GDS and hand-off views, runs the project's own checks on each and the six sign-off runs, then the bounds against the release before: 1.3's clock trees against 1.2's (`eco-margins`) and 2.0's clock network against its estimate |
+| `make views` | the hand-off views of release 2.0 into `build/r2/views/` (`make views-check` checks them and runs the parent trial; `views-3.0` and `views-1.3` to `views-1.0` and their checks for the others) |
+| `make r3-TARGET` | release 1.0's TARGET on 2.0's sources with 3.0's settings and outline into `build/r3` (`r3-layout-ci`, `r3-backend-gds`, `r3-signoff-own`) |
+| `make r3-global-route`, `make r3-estimate`, `make r3-congestion-map`, `make r3-power-clocked` | 3.0's floorplan study: the flow through global route, the trees, clock slews and hold buffers there for 2.0 and 3.0, the congestion maps, and the power of the clocked database |
+| `make r3-synth-compare`, `make r3-equiv-2.0`, `make r3-keepout-check-bad` | 3.0's synthesized netlist against 2.0's, its final netlist against 2.0's RTL, and the floorplan check's failing case |
 | `make r2-TARGET` | release 1.0's TARGET on release 2.0's sources into `build/r2` (`r2-synth`, `r2-layout-place`, `r2-backend-gds`, `r2-signoff-own`) |
 | `make r2-equiv-1.2` | 2.0's netlist against release 1.2's RTL with 2.0's SRAM wrapper, the scheduler's gates as enables |
 | `make r2-power-clocked`, `make r2-clock-power-check` | 2.0's power on its clocked database before routing, and its routed clock network against the estimate |
@@ -251,7 +297,7 @@ the rest. `build/` is meant to be a link to a folder outside the checkout.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | synthesis rules, layout stages and their Python helpers, the pin order |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of releases 1.0 to 1.3 and 2.0, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.3, 2.0 and 3.0, the specification's limits (3.0's without the base outline's area) and the pending list |
 | `eco/` | the RTL and bench patches of releases 1.1 and 1.2 (1.3 adds none) and 2.0's power patches, their helper scripts and the ECOs' unit testbenches |
 | `doc/` | specification, interface, floorplan, back end, protocol models, verification, review, integration, ECO, releases |
 | `runs/` | table of runs and their records |
