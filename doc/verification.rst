@@ -1036,6 +1036,18 @@ reason, with the 16 macro clock pins among the differing points, and a second wi
 compared as cells left the scheduler's gated registers without partners. The sign-off's ``equiv``
 and ``rtl`` checks prove 2.0's netlists equal to 2.0's RTL.
 
+Release 3.0
+-----------
+
+Release 3.0 is 2.0's copy of the sources on a smaller outline, so its RTL and bench are 2.0's, and its
+sign-off (``signoff/pcmp_3.toml``) names 2.0's copy as its design. The bench, coverage (99.283% of
+lines, 98.724% of branches) and mutants (29 of 30, 20 of 20) come out as 2.0's. What is 3.0's own is
+the layout: the 24 gate-level runs on its synthesized and routed netlists pass, and so do the
+four-state runs of the routed netlist, scan shift through its 16 chains, the final netlist's proof
+against 2.0's RTL (``make r3-equiv-2.0``), and 2.0's six planted faults, which its sign-off plants in
+2.0's copy. The bench's runs took 55 s together in its sign-off, with other runs on the machine, over
+the sign-off guide's 40 s as for 2.0.
+
 Bench change for the restart-gap sweep
 --------------------------------------
 

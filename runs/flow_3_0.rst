@@ -113,4 +113,12 @@ wrote the record rows: setup +1.4688 ns at func ss (``adc_b_data[0]`` to FIFO B'
 in the shift mode, hold +0.0840 ns (shift, ff, ``u_bridge.busy`` into its synchronizer), IR drop 0.79%,
 the 24 gate-level runs and the six planted faults, coverage 99.283% of lines and 98.724% of branches
 as for 2.0. Its verdict was ``SIGNOFF FAIL`` on the power goal alone, since the pending row was added
-while it ran; the run after it, with the row in place, is below.
+while it ran. The run after it, with the row in place (commit b1fce5a), compared the record:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 250 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN pcmp_3 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+
+``--release`` was not run, since a release run allows nothing open.

@@ -437,3 +437,13 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - not run
      - 598,856, 596,923, 598,996, 583,473
+   * - :doc:`flow_3_0`, release 3.0's sign-off with ``--record`` on the routed repair stage's layout,
+       then again with the power goal listed
+     - 65595d0; b1fce5a
+     - SIGNOFF FAIL, 30 passed (goals: power 95.377 mW); then SIGNOFF OPEN, 31 passed, open: goals
+     - +1.4688 (func, ss)
+     - 0
+     - +0.0840 (shift, ff)
+     - 0
+     - 0
+     - 599,704

@@ -34,8 +34,9 @@ stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the
 took round a full channel (`runs/flow_3_0.rst`).
 
 `signoff run signoff/pcmp_3.toml --record` on the layout of commit 65595d0 passed every check but
-the power goal: 95.38 mW on the workload against 2.0's 94.91 mW, listed in `signoff/pending` with
-its cause, so the verdict is `SIGNOFF OPEN pcmp_3`. Setup is +1.4688 ns (goal +0.50 ns), hold
+the power goal: 95.38 mW on the workload against 2.0's 94.91 mW. That miss is listed in
+`signoff/pending` with its cause, and the run after it (commit b1fce5a, the record compared)
+printed `SIGNOFF OPEN pcmp_3 (not signed off): 31 passed; open: goals`. Setup is +1.4688 ns (goal +0.50 ns), hold
 +0.0840 ns, the die 3,611,389 um² within its goal, IR drop 0.79% (estimate), and the 24 gate-level
 runs and six planted faults pass. The clock network draws 0.38 mW less than 2.0's; the logic draws
 0.69 mW more, with 3.8% more routed wire round the full history channels and the larger cells of the
