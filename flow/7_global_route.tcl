@@ -40,7 +40,9 @@ global_route -start_incremental
 repair_design
 file delete $FLOW_DIR/7_route.repair_cells.tsv
 set cells_before [cell_names]
-repair_timing -setup -setup_margin $SETUP_MARGIN
+# a release may aim the repair on the routes apart from the tree stage's
+set route_setup_margin [expr {[info exists ROUTE_SETUP_MARGIN] ? $ROUTE_SETUP_MARGIN : $SETUP_MARGIN}]
+repair_timing -setup -setup_margin $route_setup_margin
 report_new_cells $cells_before $FLOW_DIR/7_route.repair_cells.tsv setup
 set cells_before [cell_names]
 repair_timing -hold -hold_margin $HOLD_MARGIN

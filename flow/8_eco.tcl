@@ -1,5 +1,6 @@
-# ECO on the routed database: slew, load and fanout repair on the extracted routes, with scan_en switching, then
-# an incremental route of the nets that the repair touched, fill, and the routed design's figures
+# ECO on the routed database: slew, load and fanout repair on the extracted routes, with scan_en switching, and
+# setup repair where the release asks for it, then an incremental route of the nets that the repairs touched, fill,
+# and the routed design's figures
 # The detailed router can take a long way round a crowded channel where the global route went through it. No
 # repair before it sees that wire, so the nets that it leaves over a limit are mended here on their own wires.
 
@@ -41,11 +42,25 @@ extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 global_route -start_incremental
 repair_design
 
-# Only new and resized cells may move while they are legalized.
+# each mode's own value of scan_en again, for the setup repair and the figures
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports $SCAN_ENABLE_PORT]
+}
+set_scene [lindex $SCENE_MODES 0]_[lindex $SCENE_CORNERS 0]
+foreach inst [enable_tree $SCAN_ENABLE_PORT] { set_dont_touch [$inst getName] }
+
+# setup repair on the extracted routes, where a release aims at a margin there
+if {[info exists ROUTED_SETUP_MARGIN]} {
+    repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
+}
+
+# Only new, resized and moved cells may move while they are legalized.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -55,7 +70,7 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-puts "routed repair: [llength $changed] new or resized cells"
+puts "routed repair: [llength $changed] new, resized or moved cells"
 
 # the touched nets lose their wires, so that the incremental route takes them afresh
 set touched [dict create]
@@ -74,9 +89,6 @@ global_route -end_incremental
 detailed_route -output_drc $FLOW_DIR/8_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
-# the scan enable tree is held again, as the scan enable stage left it
-foreach inst [enable_tree $SCAN_ENABLE_PORT] { set_dont_touch [$inst getName] }
-
 report_utilization $FLOW_DIR/8_eco.area
 filler_placement $FILL_CELLS
 global_connect
@@ -88,12 +100,6 @@ write_db $FLOW_DIR/8_eco.odb
 write_def $FLOW_DIR/8_eco.def
 write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $FLOW_DIR/8_eco.v
 
-# each mode's own value of scan_en again, for the figures
-foreach {mode value} {func 0 shift 1} {
-    set_mode $mode
-    set_case_analysis $value [get_ports $SCAN_ENABLE_PORT]
-}
-set_scene [lindex $SCENE_MODES 0]_[lindex $SCENE_CORNERS 0]
 extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
 set slacks [report_scene_slacks $FLOW_DIR/8_eco.slack]
 report_figures $FLOW_DIR/8_eco.figures routed_repair $slacks - [drc_markers $FLOW_DIR/8_eco.check_drc.rpt]

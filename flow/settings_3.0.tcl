@@ -18,7 +18,11 @@ set APB_GAP 256.8
 # pins: the history row's east channel runs out to the keep-out, so the clock entry lies in that channel
 set CLOCK_ENTRY_OFFSET 0.0
 
-# timing repair after the tree and on the global routes: the smaller outline's channels lengthen the routes that
-# reach the history row, and global route took 0.53 ns off the tree stage's setup slack at a margin of 0.05 ns
-# (doc/floorplan.rst, Release 3.0), so the repairs aim at the sign-off goal of +0.50 ns with a little in hand
+# timing repair: the tree stage aims at +0.60 ns. On the global routes the repair sizes most cells of the design
+# once an end misses its aim by more than a little, which at +0.60 ns cost 0.69 mW of logic power over 2.0, so it
+# aims at +0.30 ns, under the +0.387 ns that the routes leave, and mends only the ends just over that. The routed
+# repair stage then repairs setup on the extracted routes to +0.40 ns, for the sign-off goal of +0.50 ns
+# (runs/flow_3_0.rst).
 set SETUP_MARGIN 0.60
+set ROUTE_SETUP_MARGIN 0.30
+set ROUTED_SETUP_MARGIN 0.40
