@@ -34,19 +34,19 @@ pcmp_2,wire_length_um,2.76671e+06
 pcmp_3,bench_cycles,56712
 pcmp_3,bench_fifo_overflows,0
 pcmp_3,bench_throughput_pct,100
-pcmp_3,cell_area_um2,599704
+pcmp_3,cell_area_um2,586041
 pcmp_3,core_area_um2,3.52918e+06
 pcmp_3,die_area_um2,3.61139e+06
 pcmp_3,excepted_endpoints,3000
 pcmp_3,exceptions,24
-pcmp_3,hold_slack_ns,0.084011
+pcmp_3,hold_slack_ns,0.080836
 pcmp_3,max_delays_ns,12
 pcmp_3,period_ns,12.121
-pcmp_3,power_mw,95.3769
-pcmp_3,setup_slack_ns,1.46881
+pcmp_3,power_mw,94.5412
+pcmp_3,setup_slack_ns,0.540808
 pcmp_3,synth_cells,38846
 pcmp_3,timed_endpoints,36269
-pcmp_3,wire_length_um,2.87207e+06
+pcmp_3,wire_length_um,2.87173e+06
 pcmp_eco1,bench_cycles,56712
 pcmp_eco1,bench_fifo_overflows,0
 pcmp_eco1,bench_throughput_pct,100
