@@ -564,18 +564,21 @@ After the review
 The review (:doc:`design_review`, Release 3.0's floorplan study) found three serious points, and each
 was settled on the routed layout (run record "Flow of release 3.0"):
 
-- D1, power: the sign-off gives 95.38 mW against 2.0's 94.91 mW. The clock network is 0.38 mW lower and
-  the logic 0.69 mW higher, with 3.8% more wire than 2.0 and the repair's larger cells. The goal stays
-  at 94.91 mW and is a listed miss.
+- D1, power: on the first routed layout the sign-off gave 95.38 mW against 2.0's 94.91 mW. The clock
+  network was 0.38 mW lower and the logic 0.69 mW higher, with the cells that the repair on the
+  global routes sized up at its margin of 0.60 ns and 3.8% more wire than 2.0. 3.0 now aims that
+  repair at +0.30 ns, under the +0.387 ns that the routes leave, and repairs setup on the extracted
+  routes in the routed repair stage. The release layout reads 94.54 mW at sign-off, under the goal of
+  94.91 mW, with setup at +0.54 ns.
 - D2, the history channels: on the vertical layers alone (met2 and met4, below, 2.0 left and 3.0
   right) the channel between ``hist1`` and ``hist2`` is full over its lowest 150 um, and 2.65% of 3.0's
   free gcells are over 0.9 against 1.19% in 2.0. The detailed router took one net of the scan enable
   tree round ``hist0`` for 1,555 um, which left it over the slew limit. The routed repair stage
   (``flow/8_eco.tcl``) mends it, and 3.0's routed layout is that stage's.
-- D3, the trees: on the routed layout the core tree at ss is 3.175 ns of insertion and 0.312 ns of
-  skew (target 3.5 / 0.6 ns), ADC A's 2.564 / 0.221 ns, ADC B's 2.385 / 0.131 ns and the APB clock's
-  1.614 / 0.123 ns (targets 3.0 / 0.5 ns). The global route's reading was about 1 ns short in both
-  releases (2.0's routed core tree is 3.029 ns), so the core tree has 0.33 ns left.
+- D3, the trees: on the routed layout the core tree at ss is 3.163 ns of insertion and 0.305 ns of
+  skew (target 3.5 / 0.6 ns), ADC A's 2.572 / 0.220 ns, ADC B's 2.386 / 0.135 ns and the APB clock's
+  1.610 / 0.122 ns (targets 3.0 / 0.5 ns). The global route's reading was about 1 ns short in both
+  releases (2.0's routed core tree is 3.029 ns), so the core tree has 0.34 ns left.
 
 .. image:: congestion_vertical_2_0_3_0.png
    :width: 100%

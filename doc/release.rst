@@ -16,11 +16,14 @@ The outline was sized once from 3.0's synthesized netlist, which is 2.0's byte f
 where 2.0 had 60, and the bin row with an APB gap of 256.8 um in place of 400. 3.0 is built by release
 1.0's flow into ``build/r3`` (``make r3-TARGET``, ``flow/release3.mk``) with 2.0's settings, then
 3.0's (``flow/settings_3.0.tcl``: the fixed keep-out side, the history gap, the APB gap, the clock
-entry inside the history row's east channel, and a setup repair margin of 0.60 ns), and its frozen
+entry inside the history row's east channel, and the aims of the setup repairs), and its frozen
 outline (``flow/outline_3.0.tcl``). One stage is 3.0's alone: a repair on the routed database
-(``flow/8_eco.tcl``), since the detailed router took a net of the scan enable tree round a full history
-channel and left it over the slew limit. Releases 1.0 to 2.0 rebuild byte for byte with the changed
-scripts.
+(``flow/8_eco.tcl``). The detailed router took a net of the scan enable tree round a full history
+channel and left it over the slew limit, and the stage mends such nets on their own wires and repairs
+setup on the extracted routes. The tree stage's setup repair aims at +0.60 ns, the one on the global
+routes at +0.30 ns, under the +0.387 ns that they leave, because at a higher aim it sized most cells
+of the design and cost 0.69 mW, and the routed repair stage aims at +0.40 ns. Releases 1.0 to 2.0
+rebuild byte for byte with the changed scripts.
 
 Its sign-off configuration is ``signoff/pcmp_3.toml``: 3.0's locked limits, 2.0's copy of the sources
 and its six planted faults, a ``[frozen]`` table that keeps 2.0's ports and pin order, and the goals of
@@ -41,42 +44,44 @@ keep-out at a third of the new height (``make r3-keepout-check-bad``), the synth
      - 2,396.60 x 1,506.88 um
    * - setup at ss (func)
      - +0.7171 ns
-     - +1.4688 ns
+     - +0.5408 ns
    * - hold (worst scene)
      - +0.0511 ns (func, ff)
-     - +0.0840 ns (shift, ff)
+     - +0.0808 ns (shift, ff)
    * - standard cell area
      - 594,252 um\ :sup:`2`
-     - 599,704 um\ :sup:`2`
+     - 586,041 um\ :sup:`2`
    * - routed wire
      - 2,766,711 um
-     - 2,872,070 um
+     - 2,871,729 um
    * - core tree at ss, insertion / skew
      - 3.029 / 0.342 ns
-     - 3.175 / 0.312 ns
+     - 3.163 / 0.305 ns
    * - ADC A tree at ss
      - 2.292 / 0.129 ns
-     - 2.564 / 0.221 ns
+     - 2.572 / 0.220 ns
    * - clock network slew at ss
      - 0.309 ns
-     - 0.322 ns
+     - 0.324 ns
    * - hold buffers, share of cell area
      - 0.37%
-     - 0.53%
+     - 0.50%
    * - static IR drop (estimate)
      - 0.66%
      - 0.79%
    * - power on the workload (estimate, tt)
      - 94.91 mW
-     - 95.38 mW, 0.47 mW over the goal
+     - 94.54 mW
    * - clock network (``make clock-power``)
      - 24.33 mW
-     - 23.95 mW
+     - 23.96 mW
 
-The power is the one miss (``signoff/pending``). The smaller die saves clock power, but its full
-history channels send routes round them and the global route's repair sizes up the cells of the paths
-that reach the history row, so the logic draws 0.69 mW more than 2.0's. 2.0 remains the release for a
-die that has 2.0's room.
+Every goal is met. On the first routed layout, with the repair on the global routes aimed at +0.60 ns,
+the power was 95.38 mW, 0.47 mW over the goal, because that repair had sized up most of the logic;
+aimed under the routes' own slack, with setup repaired on the extracted routes instead, the logic
+keeps 2.0's cell sizes and the smaller die's clock network saves the rest (run record "Flow of
+release 3.0"). ``signoff run signoff/pcmp_3.toml --record`` on the layout of commit 67b3501 gives
+``SIGNOFF PASS pcmp_3: 31 passed``. 2.0 remains the release for a die that has 2.0's room.
 
 Bench change of releases 1.1 to 2.0
 -----------------------------------

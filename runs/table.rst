@@ -447,3 +447,30 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 599,704
+   * - :doc:`flow_3_0`, release 3.0, run 7: the repair on the global routes aimed at +0.30 ns
+     - 65595d0 with the trial's setting
+     - detailed route and the routed repair stage; sign-off's slack and power checks
+     - +0.514 at global route, +0.335 routed, sign-off +0.4952
+     - 0
+     - +0.098, sign-off +0.0808
+     - 0
+     - 0
+     - 586,051
+   * - :doc:`flow_3_0`, release 3.0, run 8: as 7, with setup repaired on the extracted routes
+     - 67b3501
+     - the routed repair stage, the release layout
+     - +0.409 routed, sign-off +0.5408
+     - 0
+     - +0.098, sign-off +0.0808
+     - 0
+     - 0
+     - 586,041
+   * - :doc:`flow_3_0`, release 3.0's sign-off with ``--record`` on run 8's layout
+     - 67b3501
+     - SIGNOFF PASS, 31 passed, every goal met (power 94.541 mW, setup +0.5408 ns)
+     - +0.5408 (func, ss)
+     - 0
+     - +0.0808 (shift, ff)
+     - 0
+     - 0
+     - 586,041

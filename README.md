@@ -13,7 +13,7 @@ less room.
 <img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
 The pictures are the routed and filled layouts of release 2.0 (commit 60408e5, left) and release
-3.0 (layout of commit 65595d0, right), at the same scale: the history macros along the north edge,
+3.0 (layout of commit 67b3501, right), at the same scale: the history macros along the north edge,
 turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
 the same square in both.
 
@@ -33,20 +33,20 @@ r3-TARGET`, `flow/release3.mk`, `flow/settings_3.0.tcl`, `flow/outline_3.0.tcl`)
 stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the detailed router
 took round a full channel (`runs/flow_3_0.rst`).
 
-`signoff run signoff/pcmp_3.toml --record` on the layout of commit 65595d0 passed every check but
-the power goal: 95.38 mW on the workload against 2.0's 94.91 mW. That miss is listed in
-`signoff/pending` with its cause, and the run after it (commit b1fce5a, the record compared)
-printed `SIGNOFF OPEN pcmp_3 (not signed off): 31 passed; open: goals`. Setup is +1.4688 ns (goal +0.50 ns), hold
-+0.0840 ns, the die 3,611,389 um² within its goal, IR drop 0.79% (estimate), and the 24 gate-level
-runs and six planted faults pass. The clock network draws 0.38 mW less than 2.0's; the logic draws
-0.69 mW more, with 3.8% more routed wire round the full history channels and the larger cells of the
-repair for the paths that reach the history row. Every own check passes (`make r3-signoff-own`):
-the floorplan check with the fixed keep-out and 60%, and its failing case with the keep-out at a
-third of the new height, trees, clock slew, hold buffers (0.53%), hold classes, scan shift through
-16 chains, the four-state runs, the 20 views with their parent trial, and the final netlist proved
-equal to 2.0's RTL. The integration notes give 3.0's outline, pins and keep-out
-(`doc/integration.rst`, Release 3.0 on the smaller outline). `--release` was not run, since the power
-goal is open.
+`signoff run signoff/pcmp_3.toml --record` on the layout of commit 67b3501 printed
+`SIGNOFF PASS pcmp_3: 31 passed; not applicable: rebuilt, levels, record`. Setup is +0.5408 ns (goal +0.50 ns), hold +0.0808 ns, the power on the workload 94.54 mW
+(goal 2.0's 94.91 mW), the die 3,611,389 um² within its goal, IR drop 0.79% (estimate), and the
+24 gate-level runs and six planted faults pass. RELEASE3 The first routed layout had missed the
+power goal at 95.38 mW: the repair on the global routes, aimed at +0.60 ns, sized up most of the
+logic, and the smaller die's full history channels had sent one scan enable net round a macro. 3.0
+now aims that repair under the routes' own slack and repairs the rest on the extracted routes, in a
+repair stage on the routed database (`flow/8_eco.tcl`, `runs/flow_3_0.rst`). Every own check passes
+(`make r3-signoff-own`): the floorplan check with the fixed keep-out and 60%, and its failing case
+with the keep-out at a third of the new height, trees (core 3.163/0.305 ns at ss), clock slew
+(0.324 ns), hold buffers (0.50%), hold classes, scan shift through 16 chains, the four-state runs,
+the 20 views with their parent trial, and the final netlist proved equal to 2.0's RTL. The
+integration notes give 3.0's outline, pins and keep-out (`doc/integration.rst`, Release 3.0 on the
+smaller outline).
 
 ## Release 2.0
 
@@ -146,20 +146,20 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
 | bench runs on RTL and netlists | all pass | 12, 24 of 24, 12 | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
 | coverage | 90% lines and branches | 99.28%, 98.72% | 99.28%, 98.72% | 99.27%, 98.96% | 99.2%, 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
-| setup at ss_100C_1v60, 5% OCV | no negative slack | +1.4688 ns (func), +7.720 ns (shift) | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.0840 ns (shift, ff) | +0.0511 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
-| hold buffers | under 8% of cell area | 0.53% | 0.37% | 0.46% | 0.47% | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.175, 0.312 ns | 3.029 ns, 0.342 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.564, 0.221 ns (ADC A) | 2.292 ns, 0.129 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.322 ns | 0.309 ns at ss | 0.432 ns | 0.322 ns | met |
+| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.5408 ns (func), +7.734 ns (shift) | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.0808 ns (shift, ff) | +0.0511 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
+| hold buffers | under 8% of cell area | 0.50% | 0.37% | 0.46% | 0.47% | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.163, 0.305 ns | 3.029 ns, 0.342 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.572, 0.220 ns (ADC A) | 2.292 ns, 0.129 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.324 ns | 0.309 ns at ss | 0.432 ns | 0.322 ns | met |
 | static IR drop | 3% per rail or less | 0.79% (estimate) | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
 | routing, antennas, LVS, DRC | clean | pass | pass | pass | pass | met |
 | RTL against the final netlist | proved | passes (2.0's RTL) | passes | passes | passes | met |
 | cells | about 37,000 | 38,388 (2.0's netlist) | 38,388 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
 | outline | frozen at RTL freeze; 3.0: 1.6:1 at 60% with 2.0's keep-out | die 2,396.60 x 1,506.88 um at 60.13%, 2.0's ports and order | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
-| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 95.38 mW (estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met (2.0), open (3.0) |
-| 2.0 and 3.0: setup goal | +0.50 ns or more | +1.4688 ns | +0.7171 ns | | | met |
-| 2.0: clock network power | 24.5 mW or less (the estimate) | 23.95 mW | 24.33 mW | 25.08 mW | 24.59 mW | met |
+| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 94.54 mW (estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met |
+| 2.0 and 3.0: setup goal | +0.50 ns or more | +0.5408 ns | +0.7171 ns | | | met |
+| clock network power | 2.0: 24.5 mW or less (the estimate) | 23.96 mW | 24.33 mW | 25.08 mW | 24.59 mW | met |
 | ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
 | ECO 1.2: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | | | | | open (1.2) |
 
@@ -183,14 +183,13 @@ cause report, estimate, review, RTL patches, flow, sign-off with every goal met,
 equivalence with 1.2, views, and the unit testbenches of the scheduler and of the SRAM wrapper's
 gates (design review P3) with their bad cases. The restart-gap sweep's miss is traced to the bench
 and fixed there, with the bench's own random streams and the runs over 400 seeds a release.
-Release 3.0, the derivative on the smaller outline, is closed but for its power goal: the floorplan
-study with its estimate and review, the flow with its routed repair stage, every own check, the
-views with their trial, the equivalence with 2.0's RTL, and every sign-off check but that goal.
+Release 3.0, the derivative on the smaller outline, is closed: the floorplan study with its
+estimate and review, the flow with its routed repair stage, every own check, the views with their
+trial, the equivalence with 2.0's RTL, and its sign-off with every goal met.
 
 Open:
-- release 3.0's power on the workload, 95.38 mW, is 0.47 mW over its goal of 2.0's 94.91 mW
-  (`signoff/pending`, `runs/flow_3_0.rst`), so its verdict is `SIGNOFF OPEN` and its `--release`
-  run was not made; no flow setting tried took back the logic's extra 0.69 mW;
+- no `make signoff` from a clean clone has run on a commit with release 3.0: the one of this
+  release's work ran on c7ae267, before 3.0's flow (below);
 - release 3.0's channels between history macros are full on their vertical layers at their mouths,
   so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
   macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
