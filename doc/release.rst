@@ -228,11 +228,12 @@ routed DEF, scan shift through all 16 chains, the four-state reset check and the
 the bench, and the 20 views with the parent trial. The unit testbenches of the scheduler and of the
 SRAM wrapper pass on eight seeds each and fail on each seed with their planted faults. One ``make
 signoff`` from a clean clone of 53bce2e, with the bench before the change, rebuilt 2.0 byte for byte
-with 1.0 to 1.3 (run record "Release run 2.0"); none has run yet with the changed bench.
+with 1.0 to 1.3 (run record "Release run 2.0"). One from a clean clone of c7ae267, with the changed
+bench and 2.0's record rows, gave ``SIGNOFF PASS pcmp_2: 32 passed`` and rebuilt every release's
+netlists and routed DEFs byte for byte (run record "Release run 2.0 with the changed bench").
 
 Open in release 2.0:
 
-- No ``make signoff`` from a clean clone has run with the changed bench.
 - The bench never holds the core reset from the first cycle, so the new gates' reset (review P1)
   is covered by the scheduler's unit testbench alone, and the mutant draw reached neither scheduler
   gate.

@@ -474,3 +474,14 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 586,041
+   * - :doc:`release_2_0_bench`, one ``make signoff`` of releases 1.0 to 1.3 and 2.0 from a clean clone,
+       with the changed bench
+     - c7ae267
+     - SIGNOFF PASS (1.0, 1.1, 1.3, 2.0 with its record), SIGNOFF OPEN (1.2, goals), every own check
+       passing; then eco-margins fails on 1.3's clock trees, and 2.0's clock network passes its bound
+     - +0.7171 (2.0, func, ss), routed DEFs byte for byte
+     - 0
+     - +0.0511 (2.0, func, ff)
+     - 0
+     - 0
+     - 594,252 (2.0)

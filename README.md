@@ -99,8 +99,11 @@ starts on 1.3's and 2.0's RTL, and the failing seeds on both netlists (`make ben
 planted fault of 1.1 to 2.0. A reader with no part in the change found nothing removed or narrowed
 (`doc/design_review.rst`, B1 to B5). With the changed bench, 1.1 and 1.3 stay `SIGNOFF PASS` and 1.2
 `SIGNOFF OPEN` on its four listed margins (`doc/release.rst`, Bench change of releases 1.1 to 2.0).
-The last `make signoff` from a clean clone, of 53bce2e with the bench before the change, is in
-`runs/release_2_0.rst`; one with the changed bench is not yet run.
+One `make signoff` from a clean clone of c7ae267, with the changed bench and 2.0's record rows,
+took 252 minutes with other runs beside it and gave `SIGNOFF PASS` for 1.0, 1.1, 1.3 and 2.0 (2.0
+with its record, 32 passed), `SIGNOFF OPEN` for 1.2 on its listed goals, and then the listed failure
+of `eco-margins`; its netlists and routed DEFs are the working build's byte for byte
+(`runs/release_2_0_bench.rst`).
 
 | part (mW, tt, on the workload) | release 1.3 | release 2.0 |
 |---|---|---|
@@ -188,14 +191,12 @@ estimate and review, the flow with its routed repair stage, every own check, the
 trial, the equivalence with 2.0's RTL, and its sign-off with every goal met.
 
 Open:
-- no `make signoff` from a clean clone has run on a commit with release 3.0: the one of this
-  release's work ran on c7ae267, before 3.0's flow (below);
+- no `make signoff` from a clean clone has run on a commit with release 3.0: the last one ran on
+  c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`);
 - release 3.0's channels between history macros are full on their vertical layers at their mouths,
   so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
   macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
   cost 0.3 ns of setup (design review D7);
-- no `make signoff` from a clean clone has run with the changed bench; the last one (53bce2e) ran
-  the bench before the change;
 - release 2.0's bench has no run that holds the core reset from the first cycle, so the new gates'
   reset (design review P1) is covered by the scheduler's unit testbench alone; the sign-off's mutant
   draw reached three of the new enables and neither scheduler gate, which two planted faults cover;
@@ -251,8 +252,8 @@ configuration, the slot grid's unit testbench and, for 1.2, the register decode'
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
 clock slew bound that its margin check uses. Last, CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
-new height. On a clean clone of b1fce5a it passed in 20.7 minutes, with two sign-off runs and a
-`make signoff` running beside it; later commits change only documents.
+new height. On a clean clone of 67b3501 it passed in 23.1 minutes, with two sign-off runs and a
+`make signoff` running beside it; later commits change only documents and sign-off records.
 
 | command | what it does |
 |---|---|
