@@ -81,7 +81,8 @@ the power was 95.38 mW, 0.47 mW over the goal, because that repair had sized up 
 aimed under the routes' own slack, with setup repaired on the extracted routes instead, the logic
 keeps 2.0's cell sizes and the smaller die's clock network saves the rest (run record "Flow of
 release 3.0"). ``signoff run signoff/pcmp_3.toml --record`` on the layout of commit 67b3501 gives
-``SIGNOFF PASS pcmp_3: 31 passed``. 2.0 remains the release for a die that has 2.0's room.
+``SIGNOFF PASS pcmp_3: 31 passed``, and with ``--release`` ``SIGNOFF PASS pcmp_3: 32 passed``, the
+record compared. 2.0 remains the release for a die that has 2.0's room.
 
 Bench change of releases 1.1 to 2.0
 -----------------------------------

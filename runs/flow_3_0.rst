@@ -173,3 +173,7 @@ and the power goal is met by the logic's cell sizes. ``make r3-signoff-own`` pas
 layout (trees, clock slew 0.324 ns, hold buffers 0.50%, hold classes, floorplan and scan, scan shift,
 four-state runs, views and their trial, the keep-out's failing case, and the final netlist against
 2.0's RTL).
+
+``signoff run signoff/pcmp_3.toml --release`` on the same layout, with the record rows of b8f4442 in
+place, then printed ``SIGNOFF PASS pcmp_3: 32 passed; not applicable: rebuilt, levels`` (the record
+18 of 18), with no release bar open. It took 37 minutes with other runs on the machine.

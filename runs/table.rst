@@ -485,3 +485,12 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 594,252 (2.0)
+   * - :doc:`flow_3_0`, release 3.0's sign-off with ``--release``
+     - b8f4442
+     - SIGNOFF PASS, 32 passed (the record compared); not applicable: rebuilt, levels
+     - +0.5408 (func, ss)
+     - 0
+     - +0.0808 (shift, ff)
+     - 0
+     - 0
+     - 586,041

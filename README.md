@@ -34,10 +34,11 @@ stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the
 took round a full channel (`runs/flow_3_0.rst`).
 
 `signoff run signoff/pcmp_3.toml --record` on the layout of commit 67b3501 printed
-`SIGNOFF PASS pcmp_3: 31 passed; not applicable: rebuilt, levels, record`. Setup is +0.5408 ns (goal +0.50 ns), hold +0.0808 ns, the power on the workload 94.54 mW
-(goal 2.0's 94.91 mW), the die 3,611,389 um² within its goal, IR drop 0.79% (estimate), and the
-24 gate-level runs and six planted faults pass. RELEASE3 The first routed layout had missed the
-power goal at 95.38 mW: the repair on the global routes, aimed at +0.60 ns, sized up most of the
+`SIGNOFF PASS pcmp_3: 31 passed; not applicable: rebuilt, levels, record`. Setup is +0.5408 ns
+(goal +0.50 ns), hold +0.0808 ns, the power on the workload 94.54 mW (goal 2.0's 94.91 mW), the die
+3,611,389 um² within its goal, IR drop 0.79% (estimate), and the 24 gate-level runs and six planted
+faults pass. With `--release` it printed `SIGNOFF PASS pcmp_3: 32 passed` (the record compared),
+with no release bar open. The first routed layout had missed the power goal at 95.38 mW: the repair on the global routes, aimed at +0.60 ns, sized up most of the
 logic, and the smaller die's full history channels had sent one scan enable net round a macro. 3.0
 now aims that repair under the routes' own slack and repairs the rest on the extracted routes, in a
 repair stage on the routed database (`flow/8_eco.tcl`, `runs/flow_3_0.rst`). Every own check passes
@@ -133,7 +134,9 @@ functional ECO on release 1.0, and is still built and signed off by `signoff/pcm
 
 ## Targets and results
 
-The figures of release 2.0 come from its sign-off run with `--record` and the changed bench of
+The figures of release 3.0 come from its sign-off run with `--record` on the layout of commit
+67b3501 and its own checks (`make r3-signoff-own`) on the same layout. The figures of release 2.0
+come from its sign-off run with `--record` and the changed bench of
 commit 78496d4 (layout of commit 60408e5) and its own checks (`make r2-signoff-own`, `make
 r2-clock-power-check`) on the same layout, those of 1.3 from its run with `--record` and the same
 bench (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
