@@ -121,3 +121,28 @@ proc report_figures {path stage slacks overflow markers} {
     puts $handle [format "cell_area_um2 %.1f" $cells]
     close $handle
 }
+
+# Detailed route, fill, and a routed stage's database, DEF, netlist and figures (8_route, 8_eco)
+proc route_and_write {name stage} {
+    set dir $::FLOW_DIR
+    detailed_route -output_drc $dir/$name.drc.rpt -bottom_routing_layer $::MIN_ROUTING_LAYER \
+        -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+
+    # area before the fill, which would count as cells
+    report_utilization $dir/$name.area
+
+    filler_placement $::FILL_CELLS
+    global_connect
+    check_placement
+    check_antennas -report_file $dir/$name.antenna.rpt
+    drt::check_drc -output_file $dir/$name.check_drc.rpt
+
+    # The router's patches are lost once parasitics are extracted, so the layout is written first.
+    write_db $dir/$name.odb
+    write_def $dir/$name.def
+    write_verilog -remove_cells [concat [list $::TAP_CELL_NAME] $::FILL_CELLS] $dir/$name.v
+
+    extract_for_timing $::PLATFORM_DIR/rcx_patterns.rules
+    set slacks [report_scene_slacks $dir/$name.slack]
+    report_figures $dir/$name.figures $stage $slacks - [drc_markers $dir/$name.check_drc.rpt]
+}

@@ -86,20 +86,4 @@ dict for {name net} $touched {
 }
 puts "routed repair: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $FLOW_DIR/8_eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-
-report_utilization $FLOW_DIR/8_eco.area
-filler_placement $FILL_CELLS
-global_connect
-check_placement
-check_antennas -report_file $FLOW_DIR/8_eco.antenna.rpt
-drt::check_drc -output_file $FLOW_DIR/8_eco.check_drc.rpt
-
-write_db $FLOW_DIR/8_eco.odb
-write_def $FLOW_DIR/8_eco.def
-write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] $FLOW_DIR/8_eco.v
-
-extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
-set slacks [report_scene_slacks $FLOW_DIR/8_eco.slack]
-report_figures $FLOW_DIR/8_eco.figures routed_repair $slacks - [drc_markers $FLOW_DIR/8_eco.check_drc.rpt]
+route_and_write 8_eco routed_repair

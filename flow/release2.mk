@@ -47,16 +47,19 @@ r2-signoff-own: $(R2_DESIGN)
 # simulation of the workload on the clocked netlist comes first and writes the activity, which the estimate reads with
 # wires estimated from the placement.
 R2_CLOCKED_SIGNOFF := $(BUILD)/signoff-r2-clocked
+
+# $(call power_clocked,RELEASE MAKE,RELEASE DIR,CONFIGURATION,SIGNOFF DIR)
+power_clocked = $(1) $(2)/flow/6_clock.def && rm -rf $(4) && \
+	{ signoff run $(3) --only power -D stage=6_clock --out $(4) > $(2)/power_clocked.log; \
+		grep -q 'extraction found no routed net' $(2)/power_clocked.log \
+		|| { tail -5 $(2)/power_clocked.log; echo "power_clocked: the power run did not end as expected"; exit 1; }; } && \
+	test -s $(4)/activity/activity.tcl && \
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_DEF=$(2)/flow/6_clock.def CLOCK_POWER_SPEF= \
+		CLOCK_POWER_SIGNOFF=$(4) CLOCK_POWER_DIR=$(2)/power_clocked
+
 .PHONY: r2-power-clocked
 r2-power-clocked: $(R2_DESIGN)
-	$(r2_make) $(R2_DIR)/flow/6_clock.def
-	rm -rf $(R2_CLOCKED_SIGNOFF)
-	signoff run signoff/pcmp_2.toml --only power -D stage=6_clock --out $(R2_CLOCKED_SIGNOFF) > $(R2_DIR)/power_clocked.log; \
-		grep -q 'extraction found no routed net' $(R2_DIR)/power_clocked.log \
-		|| { tail -5 $(R2_DIR)/power_clocked.log; echo "r2-power-clocked: the power run did not end as expected"; exit 1; }
-	test -s $(R2_CLOCKED_SIGNOFF)/activity/activity.tcl
-	$(MAKE) --no-print-directory clock-power CLOCK_POWER_DEF=$(R2_DIR)/flow/6_clock.def CLOCK_POWER_SPEF= \
-		CLOCK_POWER_SIGNOFF=$(R2_CLOCKED_SIGNOFF) CLOCK_POWER_DIR=$(R2_DIR)/power_clocked
+	$(call power_clocked,$(r2_make),$(R2_DIR),signoff/pcmp_2.toml,$(R2_CLOCKED_SIGNOFF))
 
 # 2.0's synthesized netlist against release 1.2's RTL with 2.0's SRAM wrapper, with the scheduler's gates taken as
 # enables. The wrapper's gates change the macros' clock pins, which the check compares as they stand, so that part is

@@ -25,7 +25,7 @@ and sign-offs on the machine beside it for most of that time.
    r2-scheduler-reset-bad: PASS (every seed failed on tests/cases/faults/scheduler_gate_reset_2_0.patch)
    r2-sram-gate: PASS (8 seeds)
    r2-sram-gate-bad: PASS (every seed failed on tests/cases/faults/sram_gate_after_access_2_0.patch)
-   eqcheck job: exit 0 (equivalent)                                   (r2-equiv-1.2)
+   r2-equiv-1.2: the equivalence check ended with exit 0 (equivalent)
    SIGNOFF PASS pcmp_2: 32 passed; not applicable: rebuilt, levels
    FAIL core_clk at ss: insertion 3.346 ns over 3.34 ns                (eco-margins, release 1.3)
    FAIL core_clk at ss: skew 0.443 ns over 0.44 ns
