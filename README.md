@@ -31,7 +31,10 @@ channels' vertical layers are full at their mouths, and that the trees read 1 ns
 each was settled on the routed layout. 3.0 is built by release 1.0's flow into `build/r3` (`make
 r3-TARGET`, `flow/release3.mk`, `flow/settings_3.0.tcl`, `flow/outline_3.0.tcl`), with a repair
 stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the detailed router
-took round a full channel (`runs/flow_3_0.rst`).
+took round a full channel (`runs/flow_3_0.rst`). With 3.0's changes to the floorplan scripts and the
+back end, the routed DEFs and netlists of 1.0, 1.1 and 2.0 rebuilt byte for byte (against the clean
+run below); those of 1.2 and 1.3 are compared in that clean run only, which ran on c7ae267, before
+3.0's flow.
 
 `signoff run signoff/pcmp_3.toml --record` on the layout of commit 67b3501 printed
 `SIGNOFF PASS pcmp_3: 31 passed; not applicable: rebuilt, levels, record`. Setup is +0.5408 ns
