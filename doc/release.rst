@@ -23,9 +23,8 @@ channel and left it over the slew limit, and the stage mends such nets on their 
 setup on the extracted routes. The tree stage's setup repair aims at +0.60 ns, the one on the global
 routes at +0.30 ns, under the +0.387 ns that they leave, because at a higher aim it sized most cells
 of the design and cost 0.69 mW, and the routed repair stage aims at +0.40 ns. With the changed
-scripts, 1.0's, 1.1's and 2.0's routed DEFs and netlists rebuilt byte for byte against the clean run
-of c7ae267 (run record "Release run 2.0 with the changed bench"); 1.2's and 1.3's were compared in
-that run only.
+scripts, the netlists and routed DEFs of releases 1.0 to 2.0 rebuilt byte for byte against the clean
+run of c7ae267 (run record "Release run 2.0 with the changed bench").
 
 Its sign-off configuration is ``signoff/pcmp_3.toml``: 3.0's locked limits, 2.0's copy of the sources
 and its six planted faults, a ``[frozen]`` table that keeps 2.0's ports and pin order, and the goals of

@@ -45,6 +45,7 @@ over the sign-off guide's 40 s, as listed.
 The synthesized netlists, the imports and the routed DEFs and netlists of all five releases (20 files:
 ``synth/pcmp.v``, ``flow/5_legal.def``, ``flow/8_route.def`` and ``flow/8_route.v`` of 1.0 and 2.0, and
 ``synth/pcmp.v``, ``flow/1_import.v``, ``flow/2_route.def`` and ``flow/2_route.v`` of each ECO) are
-byte for byte those of the working build. The working build's 1.0 and 2.0 had been rebuilt with the
-flow of release 3.0's commits, so they also show that those commits leave 1.0's and 2.0's layouts as
-they were.
+byte for byte those of the working build. After the run, the working build's five releases were
+rebuilt with the flow of release 3.0's commits (1.0, 1.2, 1.3 and 2.0 at f931ba6, 1.1 one commit
+before, which only added a routine), and all 20 files came out byte for byte those of this run, so
+those commits leave the layouts of 1.0 to 2.0 as they were.

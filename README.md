@@ -32,9 +32,8 @@ each was settled on the routed layout. 3.0 is built by release 1.0's flow into `
 r3-TARGET`, `flow/release3.mk`, `flow/settings_3.0.tcl`, `flow/outline_3.0.tcl`), with a repair
 stage on the routed database (`flow/8_eco.tcl`) for one scan enable net that the detailed router
 took round a full channel (`runs/flow_3_0.rst`). With 3.0's changes to the floorplan scripts and the
-back end, the routed DEFs and netlists of 1.0, 1.1 and 2.0 rebuilt byte for byte (against the clean
-run below); those of 1.2 and 1.3 are compared in that clean run only, which ran on c7ae267, before
-3.0's flow.
+back end, the synthesized netlists, imports, routed DEFs and routed netlists of releases 1.0 to 2.0
+rebuilt byte for byte against the clean run below, which ran on c7ae267, before 3.0's flow.
 
 `signoff run signoff/pcmp_3.toml --record` on the layout of commit 67b3501 printed
 `SIGNOFF PASS pcmp_3: 31 passed; not applicable: rebuilt, levels, record`. Setup is +0.5408 ns
@@ -198,7 +197,8 @@ trial, the equivalence with 2.0's RTL, and its sign-off with every goal met.
 
 Open:
 - no `make signoff` from a clean clone has run on a commit with release 3.0: the last one ran on
-  c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`);
+  c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`), and 1.0 to 2.0 were rebuilt against it
+  in the working build;
 - release 3.0's channels between history macros are full on their vertical layers at their mouths,
   so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
   macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
