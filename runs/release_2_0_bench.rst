@@ -46,6 +46,6 @@ The synthesized netlists, the imports and the routed DEFs and netlists of all fi
 ``synth/pcmp.v``, ``flow/5_legal.def``, ``flow/8_route.def`` and ``flow/8_route.v`` of 1.0 and 2.0, and
 ``synth/pcmp.v``, ``flow/1_import.v``, ``flow/2_route.def`` and ``flow/2_route.v`` of each ECO) are
 byte for byte those of the working build. After the run, the working build's five releases were
-rebuilt with the flow of release 3.0's commits (1.0, 1.2, 1.3 and 2.0 at f931ba6, 1.1 one commit
-before, which only added a routine), and all 20 files came out byte for byte those of this run, so
+rebuilt with the flow of release 3.0's commits (1.0, 1.2, 1.3 and 2.0 with that of f931ba6, 1.1
+before its last change, which moved the detailed route's commands into a routine), and all 20 files came out byte for byte those of this run, so
 those commits leave the layouts of 1.0 to 2.0 as they were.
