@@ -258,8 +258,8 @@ configuration, the slot grid's unit testbench and, for 1.2, the register decode'
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
 clock slew bound that its margin check uses. Last, CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
-new height. On a clean clone of 67b3501 it passed in 23.1 minutes, with two sign-off runs and a
-`make signoff` running beside it; later commits change only documents and sign-off records.
+new height. On a clean clone of f931ba6 it passed in 14.7 minutes, with the rebuilds of the ECO
+releases beside it for part of that time; later commits change only documents.
 
 | command | what it does |
 |---|---|
