@@ -10,8 +10,8 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 # a release's own settings files, which win over the flow's, the later winning (none for release 1.0)
 RELEASE_SETTINGS ?=
 LAYOUT_SETTINGS := flow/settings.tcl flow/outline.tcl $(RELEASE_SETTINGS)
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 # the SDC's own helper, which it sources
 SDC_HELPER := /opt/signoff/sdc.tcl
 LAYOUT_PICTURE := doc/layout.png

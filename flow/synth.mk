@@ -11,6 +11,9 @@ DESIGN_JSON ?= design.json
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_SOURCES := $(wildcard rtl/*.sv)
 
+# the functional constraints; a release at other clocks names its own
+FUNC_SDC ?= constraints/func.sdc
+
 # Run-time copies of the SRAM's views
 # The Liberty loses the 0.04 ns limit on the address and mask pins, which no cell meets. The SDC holds every net to
 # its own limit instead. The LEF gains a gate area on every input pin, which the kit's abstract lacks, so that
@@ -37,11 +40,11 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
 # Whole design, functional constraints
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT)
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(DESIGN_FILES) $(FUNC_SDC) $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_SCRIPT)
 	rm -f $@
-	$(call synthesize,pcmp,$(SYNTH_REPORTS),sdc=constraints/func.sdc netlist=$@ design=$(DESIGN_JSON))
+	$(call synthesize,pcmp,$(SYNTH_REPORTS),sdc=$(FUNC_SDC) netlist=$@ design=$(DESIGN_JSON))
 
-$(SYNTH_SDC): constraints/func.sdc
+$(SYNTH_SDC): $(FUNC_SDC)
 	cp $< $@
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)

@@ -1,0 +1,51 @@
+# Release 4.0: release 2.0's function at 103.125 MHz for ADCs at 100 MS/s, on 2.0's outline. Its constraints are
+# release 1.0's with the periods, uncertainties and crossing bound of its limits (scripts/release_sdc.py). Until its
+# RTL is settled, make r4-TARGET runs release 1.0's TARGET on 2.0's copy of the sources (build/r2/src) into
+# build/r4 with 4.0's constraints, for the timing study in doc/speed_grade.rst.
+
+R4_DIR := $(BUILD)/r4
+R4_LIMITS := signoff/pcmp_4.limits.toml
+R4_FUNC_SDC := constraints/func_4.0.sdc
+R4_SHIFT_SDC := constraints/shift_4.0.sdc
+R4_SOURCE ?= $(R2_SOURCE)
+R4_DESIGN ?= $(R2_DESIGN)
+
+r4_make = $(MAKE) --no-print-directory BUILD=$(R4_DIR) DESIGN_JSON=$(R4_DESIGN) RELEASE_SETTINGS=flow/settings_2.0.tcl \
+	FUNC_SDC=$(R4_FUNC_SDC) SHIFT_SDC=$(R4_SHIFT_SDC) \
+	XCHECK_DESIGN=$(R4_DESIGN) XCHECK_RTL=$(R4_SOURCE)/rtl
+
+r4-%: $(R4_DESIGN)
+	$(r4_make) $*
+
+# 4.0's constraints, generated from 1.0's and 4.0's limits; r4-constraints-check fails where the committed files
+# differ from what the generator writes now
+.PHONY: r4-constraints r4-constraints-check r4-global-route r4-unit-slacks
+r4-constraints:
+	$(PYTHON) scripts/release_sdc.py constraints/func.sdc $(R4_LIMITS) $(R4_FUNC_SDC)
+	$(PYTHON) scripts/release_sdc.py constraints/shift.sdc $(R4_LIMITS) $(R4_SHIFT_SDC)
+
+r4-constraints-check:
+	mkdir -p $(R4_DIR)/constraints
+	$(PYTHON) scripts/release_sdc.py constraints/func.sdc $(R4_LIMITS) $(R4_DIR)/constraints/func_4.0.sdc
+	$(PYTHON) scripts/release_sdc.py constraints/shift.sdc $(R4_LIMITS) $(R4_DIR)/constraints/shift_4.0.sdc
+	diff -u $(R4_FUNC_SDC) $(R4_DIR)/constraints/func_4.0.sdc
+	diff -u $(R4_SHIFT_SDC) $(R4_DIR)/constraints/shift_4.0.sdc
+	@echo "r4-constraints-check: both SDCs are what the generator writes from $(R4_LIMITS)"
+
+# Through global route; the stage writes 7_route.rejected.odb and stops where timing is far from met
+r4-global-route: $(R4_DESIGN)
+	$(r4_make) $(R4_DIR)/flow/7_route.odb
+
+# Setup slack of every endpoint up to UNIT_SLACK_MAX in one scene, by unit (scripts/unit_slacks.py): make
+# r4-unit-slacks-5_legal on the placement's wires, r4-unit-slacks-7_route on the global routes
+UNIT_SCENE ?= func_ss
+UNIT_SLACK_MAX ?= 2.0
+unit_wires = $(if $(filter 7_% 8_%,$(1)),global_route,placement)
+.PHONY: unit-slacks-%
+unit-slacks-%:
+	$(backend_env) UNIT_STAGE=$* UNIT_WIRES=$(call unit_wires,$*) UNIT_SCENE=$(UNIT_SCENE) UNIT_SLACK_MAX=$(UNIT_SLACK_MAX) \
+		UNIT_OUT=$(LAYOUT_DIR)/$*.$(UNIT_SCENE).endpoints.tsv $(call pnr_stage,flow/unit_slacks.tcl,$(LAYOUT_DIR)/$*.unit_slacks.log)
+	$(PYTHON) scripts/unit_slacks.py $(LAYOUT_DIR)/$*.$(UNIT_SCENE).endpoints.tsv | tee $(LAYOUT_DIR)/$*.$(UNIT_SCENE).units.txt
+
+r4-unit-slacks-%: $(R4_DESIGN)
+	$(r4_make) unit-slacks-$*
