@@ -1,7 +1,7 @@
 # Release 4.0: release 2.0's function at 103.125 MHz for ADCs at 100 MS/s, on 2.0's outline. Its constraints are
 # release 1.0's with the periods, uncertainties and crossing bound of its limits (scripts/release_sdc.py). Until its
 # RTL is settled, make r4-TARGET runs release 1.0's TARGET on 2.0's copy of the sources (build/r2/src) into
-# build/r4 with 4.0's constraints, for the timing study in doc/speed_grade.rst.
+# build/r4 with 4.0's constraints, for the timing study ("Release 4.0: the 100 MS/s speed grade").
 
 R4_DIR := $(BUILD)/r4
 R4_LIMITS := signoff/pcmp_4.limits.toml
