@@ -820,3 +820,107 @@ written into 3.0's limits.
 
 The runs that answer D1 to D9 on the routed layout, and what changed after them, are in the study
 (:doc:`floorplan`, Release 3.0, After the review) and the run record "Flow of release 3.0".
+
+Release 4.0's timing study
+--------------------------
+
+The timing study of release 4.0 (:doc:`speed_grade`) was read by a reviewer with no part in it,
+against 4.0's limits, the generated constraints and their generator, the study's make targets and
+scripts, the trial configuration, the study build's stage files, endpoint and unit tables, and the
+trial sign-off's reports and per-endpoint timing, beside 2.0's build and sign-off. The reviewer
+regenerated both SDCs, read every endpoint of the sign-off's timing at the three corners, and ran
+one what-if timing session on the sign-off's database and parasitics with four delay cells swapped
+in memory. Nothing was rebuilt, and power and IR drop were not run. Its ids continue the S series of
+the plan's second reading.
+
+Found sound: both SDCs are what the generator writes, and none is easier than 4.0's limits; the
+trial sign-off's items and figures; every stage and unit figure against its file, the re-route's
+4 ps, the ADC path listing with its hold figures, 2.0's +1.41 ns, the loop's arithmetic, the trees,
+slews, hold buffers and utilization; the read margin into the history and bin registers; the frozen
+ports and pins; clock gate enables and macro pins in the unit table; hold positive in all six scenes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - id
+     - finding
+     - severity
+     - what answers it
+   * - S6
+     - Each ADC bit's words hang on two branches, and the setup-limited branch carries a second hold
+       chain, so the "1.3 ns at ss" came from the wrong branch. The +0.29 ns margin is less than one
+       delay cell, and a smaller hold margin can return at most 0.05 ns. Removing the branch cells in
+       a what-if gave +2.35 and +1.93 ns with hold unchanged.
+     - serious
+     - The ECO trial ``make r4-hold-trim`` (``flow/8_hold_trim.tcl``): 91 of 156 hold cells removed,
+       62 nets routed again, 0 violations; the sign-off's timing checks pass on it, the worst ADC path
+       at +1.779 ns and the block at +0.793 ns, hold unchanged. The study's text now describes the
+       branches and drops the smaller margin.
+   * - S7
+     - Power at 4.0's rate is neither measured nor stated in the study; scaled from 2.0's parts it is
+       about 120 mW, before the extra sizing (5,656 cells sized up on the global routes, 12,510 at
+       the tree). The bench fixes the ADC period, so the workload cannot run at 4.0's periods.
+     - serious
+     - The workload at 4.0's periods once the bench takes its periods as arguments, and the
+       sign-off's power and IR checks on the trial; the study's Power and IR drop section.
+   * - S8
+     - IR drop with 7.5 mW a macro was not run (2.0: 0.661%).
+     - minor
+     - The same run as S7.
+   * - S9
+     - The study leaves no margin for 4.0's RTL changes or spare cells, and the +0.30 ns aim is the
+       study's, not a setting of this build (its repairs aim at 0.05 ns). Like for like the core
+       starts at -0.859 ns after the tree's electrical repair where 2.0 had +0.174, and the loop's
+       +0.83 ns owes about 2 ns to sizing.
+     - serious
+     - The study's new section Margin for 4.0's RTL: the +0.50 ns goal of 2.0 and 3.0 is held by the
+       trimmed trial (+0.79 ns), with budgets for the five tightest paths. The loop's figure is
+       stated as this layout's. Spare cells: the study's own section.
+   * - S10
+     - The macro margins at 4.0 rest on typical views and some rows are not marked; what access time
+       at ss the margin tolerates is not said.
+     - minor
+     - The study's section The macros gives the tolerated figures (2.7 ns on the read, 1.1 ns on the
+       input setup) and marks the macro rows. A slow view of the macro is not made; it stays listed.
+   * - S11
+     - The tree stage's -8.260 ns is taken before its electrical repair, not "behind the clock
+       gates"; the FIFO B read side recovered through sizing of a 16-bit serial Gray-to-binary chain,
+       not through clock arrivals.
+     - minor
+     - Corrected in the study, with the figures after the electrical repair for both releases.
+   * - S12
+     - 2.0's +0.717 ns sign-off path is the square stage (its ADC path +0.731); the add takes
+       5.19 ns after the select's buffers; the trial's +0.049 ns is a removal check (hold proper
+       +0.114 ns); the APB row's path is a counter increment.
+     - minor
+     - Corrected in the study.
+   * - S13
+     - The make target's default cut of 2.0 ns drops rows that the tables show; crossings are spread
+       over the capture units; the shift mode is not tabulated.
+     - minor
+     - The cut is 10 ns by default and printed in each table; crossings are their own class; the
+       shift mode's worst path and its cause (the reset bound) are in the study. A hold class report
+       of the study build is not run.
+   * - S14
+     - The Gray-pointer argument from "9.5 < 9.697" leaves out skew and uncertainty.
+     - note
+     - The study quotes the measured crossings (1.44 ns at most).
+   * - S15
+     - The interface's figures in time change at 4.0's rate (6.25 MS/s, ``phs_ready`` low 1.12 us,
+       tau from 1.28 us to 5,154 s).
+     - minor
+     - The study's section What the rate changes at the ports; 4.0's interface and integration
+       notes, and a bench stall case at 4.0's rate, come with 4.0's RTL.
+   * - S16
+     - The thinnest hold is a removal check at +0.049 ns (ff), as in 2.0 (+0.051).
+     - note
+     - Listed; 4.0's layout must keep it.
+   * - S17
+     - The run record was not committed and has no table row; the study's figures are said to come
+       from a commit whose files are newer than the build; the trial sign-off used 2.0's design
+       description at 12.121 ns.
+     - minor
+     - The run record and its row are committed; the study build is rebuilt from a clean checkout
+       of the study's commit and compared byte for byte (run record); the power run uses a design
+       description at 4.0's periods.

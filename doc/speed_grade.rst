@@ -42,8 +42,11 @@ Clocks and constraints
 The port budgets are the neighbours' own delays and do not change with the rate: the ADC samples
 arrive 5.0 ns after their forwarded clock at the pin, the phase stream keeps 5.5 ns outside the
 block on each side, and the APB keeps 10 ns. The bound on every path between domains, and on the
-reset ports, falls from 12 ns to 9.5 ns, which is still under one period of the fastest clock
-(9.697 ns), so the bits of a Gray pointer still land in one destination cycle.
+reset ports, falls from 12 ns to 9.5 ns, the 4.0 limits' bound. The bound alone does not show that
+the bits of a Gray pointer land in one destination cycle, since the clocks' skews and uncertainty
+come on top of it, but the measured crossings do: at global route the longest path from a Gray
+register into its synchronizer is 1.44 ns (``u_fifo_a.overflow_gray[5]`` into
+``u_overflow_sync.stage1[5]``), under a fifth of the core period.
 
 The constraints are written once for the release. ``scripts/release_sdc.py`` takes release 1.0's
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` and the periods, uncertainties and crossing
@@ -108,16 +111,22 @@ with the same flow.
      - 60,617, 610,517 um\ :sup:`2`, 51.74%
 
 Synthesis at the faster clock builds 7.7% more cells (41,837 against 2.0's 38,846 and the plan's
-37,000) for 2.6% more cell area at placement. The register count is the same. The tree stage's
-repair mends the 671 endpoints, most of them behind the clock gates, and the repair on the global
-routes reaches +0.326 ns in the functional mode. That is over the aim of +0.30 ns at global route,
-with no overflow.
+37,000) for 2.6% more cell area at placement. The register count is the same. The figure of the
+tree stage before repair is taken before its slew and load repair. After that repair 37 endpoints
+still missed, by up to 0.859 ns (2.0: none, +0.174 ns), and the setup repair sized 12,510 cells up
+(2.0: 10,427). The repairs aim at 2.0's margins (0.05 ns at the tree and on the global routes), and
+the global route reaches +0.326 ns in the functional mode, over the study's aim of +0.30 ns, with no
+overflow. So the design meets 4.0's clocks, but through more sizing than 2.0 needed, which costs
+area and power (see Power below).
 
 Slack by unit
 -------------
 
-Worst setup slack in the functional mode at ss with OCV and uncertainty, by the unit of the endpoint
-(``make r4-unit-slacks-5_legal`` and ``r4-unit-slacks-7_route``):
+Worst setup slack in the functional mode at ss with OCV and uncertainty, by the unit of the endpoint,
+over every endpoint with up to 10 ns of slack (``make r4-unit-slacks-5_legal`` and
+``r4-unit-slacks-7_route``; the tables print their scene and cut). Paths between two clocks are a
+class of their own, since their bound is the 9.5 ns maximum delay and not a period. Rows whose worst
+endpoint is a macro pin rest on the macros' typical-only Liberty and are estimates (marked *).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +178,7 @@ Worst setup slack in the functional mode at ss with OCV and uncertainty, by the 
      - the 36-bit sample count's increment
    * - history arbiter
      - ``core_clk``
-     - +0.759
+     - +0.759 *
      - +0.732
      - scheduler slot into a history port's read enable
    * - engine queue, counters, control
@@ -185,8 +194,8 @@ Worst setup slack in the functional mode at ss with OCV and uncertainty, by the 
    * - APB and registers
      - ``core_clk`` / ``pclk``
      - +0.705 / +6.999
-     - +1.166 / +6.581
-     - counter read-back into ``rdata``
+     - +1.166 / +7.091
+     - a drop counter's increment
    * - FIFO A write side
      - ``adc_a_clk``
      - +2.678
@@ -207,12 +216,25 @@ Worst setup slack in the functional mode at ss with OCV and uncertainty, by the 
      - +1.742
      - +1.542
      - output register to ``phs_data``
+   * - crossing from ``pclk`` (bound 9.5 ns)
+     - ``core_clk``
+     - not split out
+     - +0.934
+     - APB address into a decimator weight, 1,308 endpoints
+   * - other crossings (bound 9.5 ns)
+     - all
+     - not split out
+     - +6.380 or more
+     - FIFO words and pointers, register response
 
-No unit misses at global route. Placement times ideal clocks, so the one miss there (the read side of
-FIFO B, where the synchronizer's last stage meets the binary count) becomes +2.271 ns once the
-tree's arrivals are known. Every core unit has at least +0.65 ns at global route. The two FIFO write
-sides are the block's worst paths, and they are not logic but the ADC port budget, as described
-below.
+No unit misses at global route. The one miss at placement is the read side of FIFO B, where the
+synchronized overflow count meets its 16-bit serial Gray-to-binary chain (9.35 ns of data path). The
+setup repair took that chain to about 6.4 ns, and it ends at +2.271 ns on the global routes. It is a
+candidate for a shorter form in 4.0's RTL, though not a need. Every core unit has at least +0.65 ns at
+global route. The two FIFO write sides are the block's worst paths, and they are not logic but the
+delay that the hold repair puts behind the ADC ports, as described below. In the shift mode the
+worst path at global route is ``core_rst_n`` into ``u_core_alive_sync`` at +4.985 ns, which fell
+from 2.0's +7.978 ns only because the reset bound fell from 12 to 9.5 ns.
 
 The engine's loop
 ~~~~~~~~~~~~~~~~~
@@ -232,9 +254,11 @@ routed trial with the sign-off's parasitics (below) it has +0.829 ns at ss:
    capture at u_sum_gate clone, uncertainty, setup             12.139  required
    slack                                                       +0.829
 
-The select's fan-out takes 2.0 ns and the 64-bit add 4.2 ns. The loop meets 9.697 ns, and would meet
-a period of 9.697 - 0.829 = 8.87 ns, about 112.8 MHz, so it does not bound this grade. The study
-does not change it.
+The select's fan-out takes 2.0 ns, and the operand mux and the 64-bit add 5.2 ns after it. With the
+sizing of this layout the loop would meet a period of 9.697 - 0.829 = 8.87 ns, about 112.8 MHz, so it
+does not bound this grade. The same path had +1.18 ns in 2.0 at a period 2.42 ns longer: about 2 ns
+of it came back through sizing, so 112.8 MHz is what this layout reaches, not what the loop's logic
+reaches as synthesized for 2.0. The study does not change the loop.
 
 The ADC ports
 ~~~~~~~~~~~~~
@@ -255,22 +279,54 @@ delay cells on every ADC data bit, and after it the write sides fall from +2.7 t
    uncertainty 0.300, setup 0.448                              11.388  required
    slack                                                       +0.345
 
-The same path reads +1.11 ns of hold at ff, +1.72 at tt and +3.27 at ss, and the worst hold of any
-``adc_a_data`` bit is +0.47 ns at ff and +1.35 at ss. The repair put more delay on these paths than
-hold needs at any corner, about 1.3 ns at ss. 2.0's routed layout has the same chains (up to six
-delay cells, and +1.41 ns of hold at ss on the worst ``adc_a_data`` bit), and its worst setup path,
-+0.717 ns at sign-off, is this one too. At 2.0's period it was not worth mending. At 4.0's it is the
-block's margin, and the first thing 4.0's layout should take back, by aiming the hold repair at these
-paths with a smaller margin, or by an ECO that removes delay cells where every corner keeps its hold.
-Neither changes the RTL or the ports.
+Each bit's 16 FIFO words hang on two branches behind a common chain, and the repair put a second
+chain on one branch. On ``adc_b_data[5]`` the words of that branch have +0.29 to +0.38 ns of setup at
+ss and about +1.05 ns of hold at ff, while the other branch has +2.1 ns of setup and +0.50 ns of hold.
+So the branch that limits setup has delay to spare at every corner: the word above has +1.11 ns of
+hold at ff, +1.72 at tt and +3.27 at ss, and it already had +3.19 ns at ss on the tree stage's own
+wires, so the excess comes from that stage's repair and not from routing. Its margin of +0.29 ns is
+less than one ``dlygate4sd3_1`` (1.16 to 1.24 ns at ss), so a rebuild that happened to pad one more
+cell on such a branch would fail setup. 2.0's routed layout has the same chains (up to six delay
+cells, and +1.41 ns of hold at ss on the worst ``adc_a_data`` bit), with +0.731 ns of setup.
+
+A smaller hold margin would not help, since the repair already aims at 0.05 ns. The delay has to be
+taken out where it is not needed, so the study tried an ECO on the routed trial
+(``flow/8_hold_trim.tcl``, ``make r4-hold-trim``). It follows each ADC data port through its buffers,
+inverters and delay cells to the first registers, and in rounds takes out, from each port's chain, the
+hold cell with the most to spare, as long as every scene (both modes, three corners) keeps 0.10 ns of
+hold beyond the cell's own delay on the worst path through it. The touched nets are then routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed trial
+     - hold cells behind the ADC ports
+     - worst ADC setup at ss
+     - worst setup at ss (where)
+     - worst hold
+   * - as routed (8_route)
+     - 156
+     - +0.294 ns
+     - +0.294 ns (``adc_b_data[5]``)
+     - +0.049 ns (ff, a reset removal)
+   * - after the trim (8_trim)
+     - 65 (91 removed, 62 nets routed again, 0 violations)
+     - +1.779 ns
+     - +0.793 ns (``phs_ready`` into the output wait count)
+     - +0.049 ns (ff, the same removal check)
+
+Both rows are the sign-off's timing checks on each layout (``signoff run signoff/pcmp_4_study.toml
+-D stage=8_trim --only ...``, all passed); hold proper, without the removal check, is +0.114 ns at ff
+in both. The trim takes the ADC ports from the block's worst paths to +1.78 ns, and the block's margin
+to +0.79 ns, where it lies in the phase stream's port budget and the engine's loop. The trim neither
+changes the RTL nor the ports, and 4.0's layout should take it up as a stage of its own.
 
 Routed trial and its timing sign-off
 ------------------------------------
 
 The study build was taken on through detailed routing (``make r4-backend-route``, 0 violations) and
-its GDS, to see how the estimate holds. The trial configuration ``signoff/pcmp_4_study.toml`` includes
-the specification's 4.0 limits, 4.0's SDCs and 2.0's ports, pins, pin order and outline as
-``[frozen]``:
+its GDS. The trial configuration ``signoff/pcmp_4_study.toml`` includes the specification's 4.0
+limits, 4.0's SDCs and 2.0's ports, pins, pin order and outline as ``[frozen]``:
 
 .. code-block:: text
 
@@ -287,6 +343,8 @@ the specification's 4.0 limits, 4.0's SDCs and 2.0's ports, pins, pin order and 
    PASS  sdc          26 of 26 items passed
    figures: period_ns=9.697 setup_slack_ns=0.29392 hold_slack_ns=0.048961
 
+The same checks, with placement and routing, passed on the trimmed layout (``-D stage=8_trim``).
+
 .. list-table::
    :header-rows: 1
 
@@ -296,11 +354,11 @@ the specification's 4.0 limits, 4.0's SDCs and 2.0's ports, pins, pin order and 
      - target
    * - setup at ss, functional / shift
      - +0.717 ns (sign-off record)
-     - +0.294 / +4.911 ns
+     - +0.294 / +4.911 ns, +0.793 ns after the trim
      - 0
    * - hold, worst corner
      - +0.051 ns (sign-off record)
-     - +0.049 ns (ff)
+     - +0.049 ns (ff, a removal check; hold proper +0.114 ns)
      - 0
    * - core tree at ss, insertion / skew
      - 3.029 / 0.342 ns
@@ -324,16 +382,73 @@ the specification's 4.0 limits, 4.0's SDCs and 2.0's ports, pins, pin order and 
      -
 
 The trees, clock slews and hold buffers are the project's own checks (``make r4-backend-checks``),
-and every one passes. Paths through the macros rest on their typical-only Liberty and are estimates,
-with 2.7 ns to spare on every read into the history and bin registers.
+and every one passes. 2.0's worst setup path at sign-off is in the square stage
+(``stage3_difference[31]`` into ``product23[14]``); its ADC paths had +0.731 ns.
+
+The macros
+~~~~~~~~~~
+
+Every path into or out of a macro rests on its typical-only Liberty, with the 10% derate on the
+macro's own delays, and so is an estimate. At 4.0's clocks the macro's read has 4.85 ns, half a core
+cycle, where 2.0 had 6.06 ns. On the routed trial the reads into the history and bin registers keep
++2.68 ns at ss (2.0: +3.64), and the setup of the macros' address and enable pins +1.10 ns (2.0:
++1.53), on a clock-to-output of 0.34 to 0.48 ns and an address setup of 0.10 ns in the typical view.
+So the macro at ss may be slower than its typical view by about 2.7 ns on its read and 1.1 ns on its
+input setup before these paths fail. The kit has no slow view to check that against.
+
+Margin for 4.0's RTL
+--------------------
+
+2.0 and 3.0 were signed off with +0.50 ns of setup as their goal. With the ADC trim the routed trial
+has +0.79 ns, so 4.0 can hold that goal, and the RTL changes of 4.0, spare cells among them, should
+keep to these budgets at ss on 2.0's floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack on the trimmed trial
+     - what bounds it
+   * - ``phs_ready`` into the phase stream's wait count
+     - +0.79 ns
+     - the 5.5 ns port budget
+   * - the engine's loop (forwarding select into the sum)
+     - +0.83 ns
+     - the architecture's loop, at this layout's sizing
+   * - square stage, stage 2 into the difference
+     - +0.87 ns
+     - logic depth of the 32-bit difference
+   * - scheduler slot into a history port's read enable
+     - +0.92 ns *
+     - fan-out to four macros across the history row
+   * - APB address into the core (crossing)
+     - +1.00 ns
+     - the 9.5 ns bound over the register decode
+
+Power and IR drop
+-----------------
+
+The power at 4.0's rate needs the workload at 4.0's periods, which the bench can run once its clock
+periods are arguments (:doc:`verification`). Until that run is in this section, 4.0's power is not
+measured. Scaled from 2.0's parts it would be about 25% higher, before the extra sizing.
+
+What the rate changes at the ports
+----------------------------------
+
+The ports, registers and latencies in cycles stay 2.0's, but the figures in time follow the clocks.
+At 100 MS/s a sample time of the phase stream is 160 ns in place of 200 ns, so the stream runs at
+6.25 MS/s on average, the cross-correlator may hold ``phs_ready`` low for up to 7 sample times
+(1.12 us, not 1.4 us) without loss, and tau runs from 1.28 us to about 5,154 s. 4.0's interface and
+integration notes must give these figures.
 
 Go or no-go
 -----------
 
 Go for 103.125 MHz. 2.0's RTL meets 4.0's clocks on 2.0's floorplan without a change: +0.326 ns at
-global route in the functional mode, over the aim of +0.30 ns, with no overflow, and +0.294 ns on the
-routed trial at sign-off. Every core unit keeps +0.65 ns or more at global route, and the engine's
-loop, which the architecture fixes, reaches about 112.8 MHz. No pipeline stage is needed, so the
-latencies that :doc:`interface` gives stay as they are, and the engine's protocol model is
-unchanged. The block's margin lies at the ADC ports, where the hold repair leaves about 1.3 ns more
-delay than hold needs at ss: 4.0's layout should take that back first.
+global route in the functional mode, over the aim of +0.30 ns, with no overflow, +0.294 ns on the
+routed trial at sign-off, and +0.793 ns once the hold delay that the ADC ports do not need is taken
+out. Every core unit keeps +0.65 ns or more at global route, and the engine's loop, which the
+architecture fixes, has +0.83 ns on the routed trial. No pipeline stage is needed, so the latencies
+that :doc:`interface` gives stay as they are in cycles, and the engine's protocol model is
+unchanged. The decision rests on timing. Power at the new rate, the IR drop and the spare cells are
+below, where their runs are in.

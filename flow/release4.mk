@@ -39,7 +39,7 @@ r4-global-route: $(R4_DESIGN)
 # Setup slack of every endpoint up to UNIT_SLACK_MAX in one scene, by unit (scripts/unit_slacks.py): make
 # r4-unit-slacks-5_legal on the placement's wires, r4-unit-slacks-7_route on the global routes
 UNIT_SCENE ?= func_ss
-UNIT_SLACK_MAX ?= 2.0
+UNIT_SLACK_MAX ?= 10.0
 unit_wires = $(if $(filter 7_% 8_%,$(1)),global_route,placement)
 .PHONY: unit-slacks-%
 unit-slacks-%:
@@ -49,3 +49,15 @@ unit-slacks-%:
 
 r4-unit-slacks-%: $(R4_DESIGN)
 	$(r4_make) unit-slacks-$*
+
+# Trial: the hold delay cells behind the ADC ports taken out of the routed study layout where every scene keeps
+# HOLD_TRIM_MARGIN beyond the cell's delay (flow/8_hold_trim.tcl), routed again into 8_trim
+.PHONY: hold-trim r4-hold-trim
+hold-trim: $(LAYOUT_DIR)/8_route.odb flow/8_hold_trim.tcl flow/settings_4.0_trim.tcl
+	$(backend_env) RELEASE_SETTINGS="$(RELEASE_SETTINGS) flow/settings_4.0_trim.tcl" \
+		$(call pnr_stage,flow/8_hold_trim.tcl,$(LAYOUT_DIR)/8_trim.log)
+	grep '^hold trim:' $(LAYOUT_DIR)/8_trim.log | cut -c1-200
+	cat $(LAYOUT_DIR)/8_trim.slack
+
+r4-hold-trim: $(R4_DESIGN)
+	$(r4_make) hold-trim

@@ -24,6 +24,7 @@ set scene $::env(UNIT_SCENE)
 set ends [find_timing_paths -scenes $scene -path_delay max -sort_by_slack -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $::env(UNIT_SLACK_MAX)]
 set table [open $::env(UNIT_OUT) w]
+puts $table "# scene $scene, every endpoint with setup slack up to $::env(UNIT_SLACK_MAX) ns, wires $::env(UNIT_WIRES)"
 puts $table [join {slack_ns endpoint startpoint launch capture arrival_ns required_ns stages} "\t"]
 foreach end $ends {
     set start [get_property $end startpoint]

@@ -27,7 +27,7 @@ UNITS = [
     ("phase stream port", r"^phs_"),
     ("APB port", r"^(paddr|psel|penable|pwrite|pwdata|pstrb|prdata|pready|pslverr)"),
     ("ADC ports", r"^adc_[ab]_data"),
-    ("scan port", r"^scan_"),
+    ("scan lockups and ports", r"^scan_"),
     ("top", r""),
 ]
 
@@ -46,13 +46,21 @@ def main():
     arguments = parser.parse_args()
 
     with open(arguments.table) as handle:
+        cut = handle.readline().strip()
+        if not cut.startswith("# scene "):
+            sys.exit(f"unit_slacks.py: {arguments.table} does not begin with its scene and cut")
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         sys.exit(f"unit_slacks.py: {arguments.table} has no endpoint")
 
+    # A path between two clocks is bounded by its maximum delay, not by a period, so crossings are a class of their own.
     worst = {}
     for row in rows:
-        key = (unit_of(row["endpoint"]), row["capture"])
+        launch, capture = row["launch"], row["capture"]
+        if launch not in ("-", capture) and capture != "-":
+            key = (f"crossing from {launch}", capture)
+        else:
+            key = (unit_of(row["endpoint"]), capture)
         slack = float(row["slack_ns"])
         entry = worst.setdefault(key, {"slack": slack, "row": row, "ends": 0, "failing": 0})
         entry["ends"] += 1
@@ -61,8 +69,10 @@ def main():
             entry["slack"], entry["row"] = slack, row
 
     order = [unit for unit, _ in UNITS]
+    rank = lambda unit: order.index(unit) if unit in order else len(order)
+    print(cut[2:])
     print(f"{'unit':30s} {'clock':10s} {'wns_ns':>8s} {'failing':>8s} {'ends':>6s}  worst path")
-    for (unit, clock), entry in sorted(worst.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
+    for (unit, clock), entry in sorted(worst.items(), key=lambda item: (rank(item[0][0]), item[0][0], item[0][1])):
         row = entry["row"]
         print(f"{unit:30s} {clock:10s} {entry['slack']:8.3f} {entry['failing']:8d} {entry['ends']:6d}  "
               f"{row['startpoint']} ({unit_of(row['startpoint']) if row['startpoint'] else '-'}) -> {row['endpoint']}")
