@@ -494,3 +494,30 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 586,041
+   * - :doc:`speed_grade_4_0`, release 4.0's study: 2.0's RTL at 103.125 MHz on 2.0's floorplan
+     - caf987b
+     - global route
+     - +0.326 (func, ss)
+     - 0
+     - +0.060 (func, ff)
+     - 0
+     - not routed
+     - 610,517
+   * - :doc:`speed_grade_4_0`, the study build routed, timing checks of the sign-off
+     - caf987b
+     - detailed route, SIGNOFF PARTIAL (9 timing checks passed)
+     - +0.222 routed, sign-off +0.2939 (ADC B port)
+     - 0
+     - sign-off +0.0490 (func, ff, removal)
+     - 0
+     - 0
+     - 610,653
+   * - :doc:`speed_grade_4_0`, hold cells behind the ADC ports trimmed on the routed trial
+     - 0a6551c
+     - routed ECO, SIGNOFF PARTIAL (11 checks passed)
+     - +0.735 routed, sign-off +0.7925 (``phs_ready``)
+     - 0
+     - sign-off +0.0490 (func, ff, removal)
+     - 0
+     - 0
+     - 609,890
