@@ -67,7 +67,10 @@ clocks (``flow/unit_slacks.tcl``) and gives the worst by unit and clock (``scrip
 On the global routes it routes the stage's database again, as the stage did, and its worst
 figure came out 4 ps from the stage's own (0.330 against 0.326 ns).
 
-The figures below come from the study build of commit caf987b. Those of 2.0 come from 2.0's build
+The figures below come from the study build of commit caf987b, and the trim below from that of
+0a6551c. A build of commit a8db1f4 from a clean checkout into an empty folder gave the synthesized
+netlist, the legal placement, the global route and the routed and trimmed DEFs and netlists byte for
+byte the same (``make r4-backend-route r4-hold-trim``, 3 minutes). Those of 2.0 come from 2.0's build
 with the same flow.
 
 .. list-table::

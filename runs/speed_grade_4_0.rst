@@ -114,6 +114,14 @@ slack, corners, exceptions, constrained, clocks, sdc, routing). Its worst setup 
 
 Worst hold is unchanged: +0.049 ns at ff on a reset removal check, +0.114 ns on hold proper.
 
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of a8db1f4 with ``build/`` linked to an empty folder ran ``make r4-backend-route`` and
+``make r4-hold-trim`` in 3 minutes (13:42 to 13:45). Its ``synth/pcmp.v``, ``flow/5_legal.def``,
+``flow/7_route.odb``, ``flow/8_route.def``, ``flow/8_route.v``, ``flow/8_trim.def``, ``flow/8_trim.v``
+and ``flow/8_trim.slack`` are byte for byte those of the working build.
+
 Not measured here
 ------------------
 
