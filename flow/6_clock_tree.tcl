@@ -160,6 +160,9 @@ report_cts -out_file $FLOW_DIR/6_clock.cts.rpt
 foreach buffer $trunk { unset_dont_touch [[[$buffer findITerm X] getNet] getName] }
 unset_dont_touch [$core_port getName]
 
+# spare cells, where the release places them after the tree; the repair's legalization takes them in
+if {$SPARE_CELLS && $SPARE_STAGE eq "clock_tree"} { source flow/spare_cells.tcl }
+
 # Port budgets follow the built tree, so both modes' constraints are read again.
 set ::clock_tree_built 1
 read_modes

@@ -26,7 +26,7 @@ backend_common = flow/read_views.tcl flow/reports.tcl flow/6_settings.tcl flow/6
 
 # 6 clock muxes, clock gate clones, the core clock's trunk, the trees, and repair at every corner in both modes
 $(LAYOUT_DIR)/6_clock.key: $(LAYOUT_DIR)/5_legal.key $$(TYPICAL_LIB) $$(FAST_LIB) $$(SHIFT_SDC) $$(backend_common) \
-		flow/6_clock_tree.tcl flow/6_gate_clones.tcl FORCE
+		flow/6_clock_tree.tcl flow/6_gate_clones.tcl flow/spare_cells.tcl FORCE
 	@$(content_key)
 
 $(LAYOUT_DIR)/6_clock.odb: $(LAYOUT_DIR)/6_clock.key $(LAYOUT_DIR)/5_legal.odb

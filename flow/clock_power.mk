@@ -11,6 +11,8 @@ CLOCK_POWER_SRAM_LIB = $(CLOCK_POWER_DIR)/$(SRAM).lib
 # the sign-off's parasitics; empty for a layout before routing, whose wires are estimated from its placement
 CLOCK_POWER_SPEF ?= $(CLOCK_POWER_SIGNOFF)/parasitics/$(CLOCK_POWER_CORNER).spef
 CLOCK_POWER_INPUTS = $(CLOCK_POWER_DEF) $(CLOCK_POWER_SPEF) $(CLOCK_POWER_SIGNOFF)/activity/activity.tcl
+# cells given a row each in clock_power_named.tsv, by a pattern of instance names (none unless set)
+CLOCK_POWER_NAMED ?=
 
 # The timer drops the workload's activity on every pin behind the SRAM's read data while the read arcs are
 # edge-triggered (the pins read an unknown activity of 0), so the power run takes a copy of the Liberty with
@@ -32,7 +34,7 @@ clock-power: $(CLOCK_POWER_SRAM_LIB) scripts/clock_power.tcl scripts/clock_power
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) LIBERTY=$(TYPICAL_LIB) SRAM_LIB=$(CLOCK_POWER_SRAM_LIB) \
 		DEF=$(CLOCK_POWER_DEF) SPEF=$(CLOCK_POWER_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC) \
 		ACTIVITY=$(CLOCK_POWER_SIGNOFF)/activity/activity.tcl CLOCK_PORTS="$(CLOCK_POWER_PORTS)" \
-		VOLTAGE=$(CLOCK_POWER_VOLTAGE) OUT_DIR=$(CLOCK_POWER_DIR) \
+		VOLTAGE=$(CLOCK_POWER_VOLTAGE) OUT_DIR=$(CLOCK_POWER_DIR) NAMED_CELLS='$(CLOCK_POWER_NAMED)' \
 		$(CLOCK_POWER_TOOL) -no_init -no_splash -exit -threads 1 scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/clock_power.log 2>&1 \
 		|| { tail -20 $(CLOCK_POWER_DIR)/clock_power.log; exit 1; }
 	$(PYTHON) scripts/clock_power.py --dir $(CLOCK_POWER_DIR) --limits signoff/pcmp.limits.toml \

@@ -88,8 +88,8 @@ $(LAYOUT_DIR)/4_place.shift.ok: $(LAYOUT_DIR)/4_place.shift.key $(LAYOUT_DIR)/4_
 	$(layout_env) MODE_SDC=$(SHIFT_SDC) $(call pnr_stage,flow/check_constraints.tcl,$(LAYOUT_DIR)/4_place.shift.log)
 	touch $@
 
-# 5 repair, legal placement, timing and congestion figures
-$(LAYOUT_DIR)/5_legal.key: $(LAYOUT_DIR)/4_place.key flow/legalize.tcl FORCE
+# 5 spare cells where a release asks for them, repair, legal placement, timing and congestion figures
+$(LAYOUT_DIR)/5_legal.key: $(LAYOUT_DIR)/4_place.key flow/legalize.tcl flow/spare_cells.tcl FORCE
 	@$(content_key)
 
 $(LAYOUT_DIR)/5_legal.odb: $(LAYOUT_DIR)/5_legal.key $(LAYOUT_DIR)/4_place.odb

@@ -1,4 +1,4 @@
-# Repair and legal placement, then the figures to judge the placement by
+# Spare cells where the release asks for them, repair and legal placement, then the figures to judge the placement by
 
 source flow/read_views.tcl
 source $FLOW_DIR/floorplan_plan.tcl
@@ -10,6 +10,8 @@ source flow/read_constraints.tcl
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
+
+if {$SPARE_CELLS && $SPARE_STAGE eq "legalize"} { source flow/spare_cells.tcl }
 
 estimate_parasitics -placement
 repair_design

@@ -78,3 +78,13 @@ set DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky13
 set TIE_CELL sky130_fd_sc_hd__conb_1
 set FIRST_PLACE_DENSITY 0.60
 set PLACE_DENSITY 0.50
+
+# placement: spare cells for metal-only ECOs, placed when a release sets SPARE_CELLS to 1 (doc/spare_cells.rst),
+# after global placement (SPARE_STAGE legalize) or after the clock tree (clock_tree). A region is
+# {name groups {register patterns}}, and a register joins the first region that matches it, so the history ports
+# come before the rest of the engine.
+set SPARE_CELLS 0
+set SPARE_STAGE legalize
+set SPARE_PREFIX spare_
+set SPARE_GROUP {sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__buf_4}
+set SPARE_REGIONS {{fifo 4 {u_fifo_a.* u_fifo_b.*}} {datapath 16 {u_nco.* u_mixer_* u_dec_* u_cordic.*}} {phase 3 {u_phase_diff.*}} {history 4 {u_mtau.g_history* u_mtau.u_arbiter*}} {engine 16 {u_mtau.*}} {host 5 {u_apb.* u_bridge.* u_regs.* u_restart_gap.*}}}

@@ -386,6 +386,28 @@ def check_scan(report, design, settings, chains_path):
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
 
+    # Spare flops stay out of the chains, but only while they are idle: every input on a tie cell, no output loaded.
+    # A spare that an ECO has put to use is held to the chains like any other flop.
+    spares = set()
+    for name in sorted(scan_flops):
+        if not name.startswith(settings["SPARE_PREFIX"]):
+            continue
+        master = design.components[name].master
+        busy = []
+        for pin, view in sorted(MACROS[master].pins.items()):
+            net = pins.get((name, pin))
+            if view.direction == "INPUT" and view.use not in ("POWER", "GROUND"):
+                driver = driver_of(net, design, directions) if net else None
+                if driver is None or driver[0] == "PIN" or design.components[driver[0]].master != settings["TIE_CELL"]:
+                    busy.append(f"{pin} is not tied")
+            elif view.direction == "OUTPUT" and net is not None and len(design.nets.get(net, [])) > 1:
+                busy.append(f"{pin} has a load")
+        if busy:
+            faults.append(f"spare {name} is not idle: {', '.join(busy)}")
+        else:
+            spares.add(name)
+    scan_flops -= spares
+
     chains = defaultdict(list)
     with open(chains_path) as handle:
         for line in handle:
@@ -462,7 +484,8 @@ def check_scan(report, design, settings, chains_path):
         faults.append(f"a scan_en net has {widest} loads, over {fanout}")
     report.result("scan", faults, f"{len(seen)} flops in {len(chains)} chains of "
                   f"{min(lengths.values(), default=0)} to {max(lengths.values(), default=0)}, {hops} domain hops, "
-                  f"{lockups} lockup latches, scan_en on {len(tree) - 1} buffers with at most {widest} loads a net")
+                  f"{lockups} lockup latches, scan_en on {len(tree) - 1} buffers with at most {widest} loads a net"
+                  + (f", {len(spares)} idle spare flops left out" if spares else ""))
 
 
 def check_layers(report, design, settings):

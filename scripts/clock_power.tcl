@@ -180,4 +180,15 @@ foreach port $::env(CLOCK_PORTS) {
     puts $ports [join [list $port $density $wire $pins $power] "\t"]
 }
 close $ports
+
+# Cells that a pattern names (the spare cells, say), one row each
+if {[info exists ::env(NAMED_CELLS)] && $::env(NAMED_CELLS) ne ""} {
+    set named [open $::env(OUT_DIR)/clock_power_named.tsv w]
+    puts $named [join {instance cell internal_w switching_w leakage_w} "\t"]
+    foreach cell [get_cells -quiet $::env(NAMED_CELLS)] {
+        puts $named [join [concat [list [get_full_name $cell] [get_property $cell ref_name]] \
+            [lrange [sta::instance_power $cell $scene] 0 2]] "\t"]
+    }
+    close $named
+}
 puts "clock_power: [dict size $network] cells on the clock network, [dict size $sinks] sinks, tables in $::env(OUT_DIR)"

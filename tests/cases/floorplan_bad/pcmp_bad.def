@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2740220 1721760 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 5913 BY 1 STEP 460 0 ;
 ROW ROW_624 unithd 10120 1708160 FS DO 4637 BY 1 STEP 460 0 ;
-COMPONENTS 46 ;
+COMPONENTS 49 ;
     - u_mtau.hist0.macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 50120 1190820 ) W ;
     - u_mtau.hist1.macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 507620 1190820 ) W ;
     - u_mtau.hist2.macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 965120 1190820 ) N ;
@@ -38,6 +38,9 @@ COMPONENTS 46 ;
     - u_core_regs.r15 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 940000 702720 ) FS ;
     - u_core_regs.plain sky130_fd_sc_hd__dfxtp_1 + PLACED ( 1000000 600000 ) N ;
     - u_stray sky130_fd_sc_hd__buf_2 + PLACED ( 2500000 1500000 ) N ;
+    - spare_engine_0_tie sky130_fd_sc_hd__conb_1 + PLACED ( 1000000 650000 ) N ;
+    - spare_engine_0_sdfrtp_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1002000 650000 ) N ;
+    - spare_engine_1_sdfrtp_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1020000 650000 ) N ;
     - scan_out_buffer_0 sky130_fd_sc_hd__buf_2 + PLACED ( 1200000 30000 ) N ;
     - scan_out_buffer_1 sky130_fd_sc_hd__buf_2 + PLACED ( 1203000 30000 ) N ;
     - scan_out_buffer_2 sky130_fd_sc_hd__buf_2 + PLACED ( 1206000 30000 ) N ;
@@ -220,12 +223,12 @@ SPECIALNETS 2 ;
       + ROUTED met5 1600 + SHAPE STRIPE ( 0 525450 ) ( 2740220 525450 )
       NEW met4 1600 + SHAPE STRIPE ( 44620 0 ) ( 44620 1118160 ) ;
 END SPECIALNETS
-NETS 57 ;
+NETS 59 ;
     - core_clk ( PIN core_clk ) ( u_core_clock_mux.mux A0 ) + USE SIGNAL ;
     - adc_a_clk ( PIN adc_a_clk ) ( u_adc_a_clock_mux.mux A0 ) + USE SIGNAL ;
     - scan_clk ( PIN scan_clk ) ( u_core_clock_mux.mux A1 ) ( u_adc_a_clock_mux.mux A1 ) + USE SIGNAL ;
     - scan_mode ( PIN scan_mode ) ( u_core_clock_mux.mux S ) ( u_adc_a_clock_mux.mux S ) + USE SIGNAL ;
-    - core_gclk ( u_core_clock_mux.mux X ) ( u_core_regs.a CLK ) ( u_core_regs.u_sync.stage1 CLK ) ( u_core_regs.r1 CLK ) ( u_core_regs.r2 CLK ) ( u_core_regs.r3 CLK ) ( u_core_regs.r4 CLK ) ( u_core_regs.r5 CLK ) ( u_core_regs.r6 CLK ) ( u_core_regs.r7 CLK ) ( u_core_regs.r8 CLK ) ( u_core_regs.r9 CLK ) ( u_core_regs.r10 CLK ) ( u_core_regs.r11 CLK ) ( u_core_regs.r12 CLK ) ( u_core_regs.r13 CLK ) ( u_core_regs.r14 CLK ) ( u_core_regs.r15 CLK ) ( u_core_regs.plain CLK ) + USE SIGNAL ;
+    - core_gclk ( u_core_clock_mux.mux X ) ( u_core_regs.a CLK ) ( u_core_regs.u_sync.stage1 CLK ) ( u_core_regs.r1 CLK ) ( u_core_regs.r2 CLK ) ( u_core_regs.r3 CLK ) ( u_core_regs.r4 CLK ) ( u_core_regs.r5 CLK ) ( u_core_regs.r6 CLK ) ( u_core_regs.r7 CLK ) ( u_core_regs.r8 CLK ) ( u_core_regs.r9 CLK ) ( u_core_regs.r10 CLK ) ( u_core_regs.r11 CLK ) ( u_core_regs.r12 CLK ) ( u_core_regs.r13 CLK ) ( u_core_regs.r14 CLK ) ( u_core_regs.r15 CLK ) ( u_core_regs.plain CLK ) ( spare_engine_1_sdfrtp_0 CLK ) + USE SIGNAL ;
     - adc_a_gclk ( u_adc_a_clock_mux.mux X ) ( u_fifo_a.c CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_core_regs.a SCE ) ( u_core_regs.u_sync.stage1 SCE ) ( u_fifo_a.c SCE ) ( u_core_regs.r1 SCE ) ( u_core_regs.r2 SCE ) ( u_core_regs.r3 SCE ) ( u_core_regs.r4 SCE ) ( u_core_regs.r5 SCE ) ( u_core_regs.r6 SCE ) ( u_core_regs.r7 SCE ) ( u_core_regs.r8 SCE ) ( u_core_regs.r9 SCE ) ( u_core_regs.r10 SCE ) ( u_core_regs.r11 SCE ) ( u_core_regs.r12 SCE ) ( u_core_regs.r13 SCE ) ( u_core_regs.r14 SCE ) ( u_core_regs.r15 SCE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_core_regs.a SCD ) + USE SIGNAL ;
@@ -278,5 +281,7 @@ NETS 57 ;
     - scan_in[15] ( PIN scan_in[15] ) ( u_core_regs.r15 SCD ) + USE SIGNAL ;
     - chain_15_1 ( u_core_regs.r15 Q ) ( scan_out_buffer_15 A ) + USE SIGNAL ;
     - scan_out[15] ( scan_out_buffer_15 X ) ( PIN scan_out[15] ) + USE SIGNAL ;
+    - spare_engine_0_low ( spare_engine_0_tie LO ) ( spare_engine_0_sdfrtp_0 D ) ( spare_engine_0_sdfrtp_0 SCD ) ( spare_engine_0_sdfrtp_0 SCE ) ( spare_engine_0_sdfrtp_0 CLK ) ( spare_engine_0_sdfrtp_0 RESET_B ) ( spare_engine_1_sdfrtp_0 D ) ( spare_engine_1_sdfrtp_0 SCD ) ( spare_engine_1_sdfrtp_0 SCE ) ( spare_engine_1_sdfrtp_0 RESET_B ) + USE SIGNAL ;
+    - spare_engine_1_used ( spare_engine_1_sdfrtp_0 Q ) ( u_stray A ) + USE SIGNAL ;
 END NETS
 END DESIGN
