@@ -61,3 +61,12 @@ hold-trim: $(LAYOUT_DIR)/8_route.odb flow/8_hold_trim.tcl flow/settings_4.0_trim
 
 r4-hold-trim: $(R4_DESIGN)
 	$(r4_make) hold-trim
+
+# Trial: the spare cells of the spare cell study (flow/settings_spare.tcl) at 4.0's clocks, into build/r4-spare;
+# make r4-spare-TARGET
+R4_SPARE_DIR := $(BUILD)/r4-spare
+r4_spare_make = $(MAKE) --no-print-directory BUILD=$(R4_SPARE_DIR) DESIGN_JSON=$(R4_DESIGN) \
+	RELEASE_SETTINGS="flow/settings_2.0.tcl flow/settings_spare.tcl" FUNC_SDC=$(R4_FUNC_SDC) SHIFT_SDC=$(R4_SHIFT_SDC)
+
+r4-spare-%: $(R4_DESIGN)
+	$(r4_spare_make) $*

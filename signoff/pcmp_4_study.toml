@@ -3,14 +3,16 @@
 include = ["signoff/pcmp_4.limits.toml", "flow/power_sources.toml"]
 design = "$design"
 
+# -D trial=r4-spare takes the trial with spare cells
 [vars]
 stage = "8_route"
+trial = "r4"
 design = "build/r2/src/design.json"
 
 [files]
-synth = "build/r4/synth/pcmp.v"
-def = "build/r4/flow/$stage.def"
-gds = "build/r4/flow/8_route.gds"
+synth = "build/$trial/synth/pcmp.v"
+def = "build/$trial/flow/$stage.def"
+gds = "build/$trial/flow/8_route.gds"
 
 # Functional mode first, then scan shift; both at every corner
 [[mode]]
