@@ -435,6 +435,54 @@ The power at 4.0's rate needs the workload at 4.0's periods, which the bench can
 periods are arguments (:doc:`verification`). Until that run is in this section, 4.0's power is not
 measured. Scaled from 2.0's parts it would be about 25% higher, before the extra sizing.
 
+Spare cells
+-----------
+
+A production block carries spare cells for metal-only ECOs, and none of the layouts so far has any.
+The scheme, its cost and the sign-off's view of it are in :doc:`spare_cells`: 48 groups of 13 cells
+(a scan flop, gates, an inverter pair, a mux, an XOR, a buffer and a tie cell), 5,044.8 um\ :sup:`2`
+spread by region in proportion to the control logic, every input tied low, every output open, made
+after the scan stitch so that no chain takes them. On 2.0's copy at 2.0's clocks the sign-off's
+structure, equivalence and electrical checks accept them with 2.0's configuration as it stands, and
+do not count the idle spares.
+
+The same scheme was built at 4.0's clocks (``make r4-spare-backend-route r4-spare-hold-trim``, into
+``build/r4-spare``), with the spares in after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - no spares
+     - with spares
+   * - setup at global route, functional mode at ss
+     - +0.326 ns
+     - +0.279 ns
+   * - routed, after the ADC trim, sign-off's ``slack``
+     - +0.793 ns
+     - +0.515 ns
+   * - hold, sign-off's ``slack``
+     - +0.049 ns
+     - +0.063 ns
+   * - hold cells trimmed behind the ADC ports
+     - 91 of 156
+     - 132
+   * - core tree at ss, insertion / skew
+     - 3.134 / 0.273 ns
+     - 3.065 / 0.265 ns
+   * - routed standard cells, utilization
+     - 60,670, 51.75%
+     - 62,090, 51.98%
+
+With spares the sign-off's ``electrical`` check fails on the trimmed layout: one net, from
+``_50253_`` (``a31oi_1``) into ``_50254_``, has a slew of 0.5315 ns at ss against the 0.5 ns limit
+(three pins). That is the kind of net that release 3.0's routed repair stage mends. The spares cost
+0.28 ns of the trimmed trial's setup here, and the 2.0 trials showed a shift of the tree builder's
+tree by 0.44 ns from the same scheme, so one build each cannot tell how much is the spares and how much
+is the flow's draw. With spares, the +0.50 ns goal is held by 15 ps: 4.0's layout must carry the
+spares from its first placement, with the ADC trim and the routed repair stage, and be judged on its
+own figures.
+
 What the rate changes at the ports
 ----------------------------------
 
@@ -453,5 +501,5 @@ routed trial at sign-off, and +0.793 ns once the hold delay that the ADC ports d
 out. Every core unit keeps +0.65 ns or more at global route, and the engine's loop, which the
 architecture fixes, has +0.83 ns on the routed trial. No pipeline stage is needed, so the latencies
 that :doc:`interface` gives stay as they are in cycles, and the engine's protocol model is
-unchanged. The decision rests on timing. Power at the new rate, the IR drop and the spare cells are
-below, where their runs are in.
+unchanged. With the study's spare cells in, the trimmed trial still has +0.515 ns. The decision
+rests on timing; power at the new rate and the IR drop are in their own section.
