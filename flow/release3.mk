@@ -80,6 +80,48 @@ R3_CLOCKED_SIGNOFF := $(BUILD)/signoff-r3-clocked
 r3-power-clocked: $(R2_DESIGN)
 	$(call power_clocked,$(r3_make),$(R3_DIR),signoff/pcmp_3.toml,$(R3_CLOCKED_SIGNOFF))
 
+# The estimate of the floorplan study on the globally routed database, for 3.0 and for 2.0 alike: the trees and
+# clock slews at every corner, and the hold buffers' share of the cell area, into build/r3/estimate and
+# build/r2/estimate (doc/floorplan.rst, Release 3.0). Wires are those of the global route, estimated.
+# $(call route_estimate,RELEASE MAKE,RELEASE DIR)
+route_estimate = $(1) $(2)/flow/7_route.odb && \
+	mkdir -p $(2)/estimate && cp $(2)/flow/floorplan_plan.tcl $(2)/estimate/ && \
+	DB=$(2)/flow/7_route.odb DEF=$(2)/estimate/7_route.def $(call pnr_stage,flow/write_def.tcl,$(2)/estimate/7_route_def.log) && \
+	$(1) LAYOUT_DIR=$(2)/estimate ROUTED_DB=$(2)/flow/7_route.odb ROUTED_DEF=$(2)/estimate/7_route.def \
+		HOLD_RECORDS="$(2)/flow/6_clock.repair_cells.tsv $(2)/flow/7_route.repair_cells.tsv" \
+		backend-clock-trees backend-clock-slews backend-hold-buffers
+
+.PHONY: r3-estimate
+r3-estimate: $(R2_DESIGN)
+	$(call route_estimate,$(r2_make),$(R2_DIR))
+	$(call route_estimate,$(r3_make),$(R3_DIR))
+
+# Congestion maps of 2.0's and 3.0's global routes side by side (doc/congestion_2_0_3_0.png and
+# doc/congestion_vertical_2_0_3_0.png, generated here). The committed pictures are those of the floorplan study,
+# drawn before 3.0's repair margins were settled; today's global route of 3.0 draws the same map within a few
+# gcells (mean use 0.448 against the study's 0.449).
+R3_CONGESTION_PICTURE := doc/congestion_2_0_3_0.png
+# the same on the vertical layers alone, which carry the history channels' nets along them
+R3_CONGESTION_VERTICAL := doc/congestion_vertical_2_0_3_0.png
+.PHONY: r3-congestion-map
+r3-congestion-map: $(R2_DESIGN)
+	$(r2_make) $(R2_DIR)/flow/7_route.odb
+	$(r3_make) $(R3_DIR)/flow/7_route.odb
+	$(r2_make) congestion-table CONGESTION_DB=$(R2_DIR)/flow/7_route.odb CONGESTION_TABLE=$(R2_DIR)/congestion.tsv
+	$(r3_make) congestion-table CONGESTION_DB=$(R3_DIR)/flow/7_route.odb CONGESTION_TABLE=$(R3_DIR)/congestion.tsv
+	$(PYTHON) scripts/congestion_map.py --map 2.0 $(R2_DIR)/congestion.tsv $(R2_DIR)/flow/floorplan_plan.json \
+		--map 3.0 $(R3_DIR)/congestion.tsv $(R3_DIR)/flow/floorplan_plan.json --out $(R3_CONGESTION_PICTURE) \
+		| tee $(R3_DIR)/congestion.txt
+	$(PYTHON) scripts/congestion_map.py --map 2.0 $(R2_DIR)/congestion.tsv $(R2_DIR)/flow/floorplan_plan.json \
+		--map 3.0 $(R3_DIR)/congestion.tsv $(R3_DIR)/flow/floorplan_plan.json --layers met2 met4 \
+		--out $(R3_CONGESTION_VERTICAL) | tee -a $(R3_DIR)/congestion.txt
+
+# the table of one release's global route, with that release's settings
+.PHONY: congestion-table
+congestion-table:
+	$(layout_views) DB=$(CONGESTION_DB) OUT=$(CONGESTION_TABLE) \
+		$(call pnr_stage,scripts/congestion_map.tcl,$(CONGESTION_TABLE).log)
+
 # Setup at the enables of the macros' port gates, as for 2.0 (r2-gate-enables), on 3.0's routed layout and the
 # sign-off's parasitics; figures through the macros rest on their typical-only Liberty
 R3_GATE_ENABLES := $(R3_DIR)/gate_enables.txt
