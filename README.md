@@ -8,7 +8,8 @@ overlapping second differences of 32 octaves and 8 lags into 256 bins of 64 bits
 sky130 SRAM macros, which the host reads over APB. It is one flat sky130hd block of 37,000 cells on a
 core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner. Release 3.0 is the
 same function on a smaller outline, a core of 2,376 by 1,485 um at 60% utilization, for a die with
-less room.
+less room. Release 4.0, a speed grade for ADCs at 100 MS/s with the core at 103.125 MHz on 2.0's
+outline, is at its timing study: 2.0's RTL meets 4.0's clocks without a change.
 
 <img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
@@ -16,6 +17,39 @@ The pictures are the routed and filled layouts of release 2.0 (commit 60408e5, l
 3.0 (layout of commit 67b3501, right), at the same scale: the history macros along the north edge,
 turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
 the same square in both.
+
+## Release 4.0: the timing study
+
+Release 4.0 will be 2.0's function, ports, pins and pin order at a core clock of 103.125 MHz (9.697
+ns) and ADC clocks of 100 MHz, on 2.0's outline. Its constraints are release 1.0's with the periods,
+uncertainties (3% of each period) and 9.5 ns crossing bound of 4.0's limits, written by
+`scripts/release_sdc.py` (`make r4-constraints`; CI checks them). The timing study ("Release 4.0:
+the 100 MS/s speed grade", `doc/speed_grade.rst`) built 2.0's sources at those clocks on 2.0's
+floorplan (`make r4-TARGET` into `build/r4`, figures of commits caf987b and 0a6551c, rebuilt byte for
+byte from a clean checkout of a8db1f4):
+
+| figure | 2.0's RTL at 103.125 MHz | 2.0 at 82.5 MHz |
+|---|---|---|
+| synthesized cells | 41,837 | 38,846 |
+| setup at global route, functional mode at ss | +0.326 ns (aim +0.30), no overflow | +0.678 ns |
+| worst core unit at global route | +0.655 ns (bin banks' read-add-write) | |
+| routed trial at sign-off (timing checks) | +0.294 ns (ADC ports), hold +0.049 ns | +0.717 ns, +0.051 ns |
+| after the ADC ports' hold cell trim (`make r4-hold-trim`) | +0.793 ns (`phs_ready` budget), hold +0.049 ns | |
+| the same with the spare cells | +0.515 ns; one net 31 ps over the slew limit | |
+| trees at ss (core, ADC A) | 3.134/0.273 ns, 2.338/0.172 ns | 3.029/0.342, 2.292/0.129 ns |
+
+The decision is go: every unit meets, the engine's loop has +0.83 ns on the routed trial, and no
+pipeline stage is needed, so the interface's latencies stay as they are in cycles. The block's worst
+paths were the ADC ports, whose delay cells from the tree stage's hold repair were about 1.3 ns
+longer at ss than hold needs; an ECO that takes them out where every scene keeps its hold
+(`flow/8_hold_trim.tcl`) moves the margin to the phase stream's port budget and the engine's loop.
+The study's review (`doc/design_review.rst`, S6 to S17) found that ADC margin, the unmeasured power,
+and the missing margin for 4.0's RTL serious; each has its run in the study.
+
+Spare cells for metal-only ECOs (`doc/spare_cells.rst`, `SPARE_CELLS` in `flow/settings.tcl`, off by
+default): 48 groups of 13 cells, 5,044.8 um² (0.85% of 2.0's routed cell area), tied low and kept out
+of scan. On 2.0's copy the sign-off's structure, equiv, rtl and electrical checks accept them as they
+stand, without counting the idle spares.
 
 ## Release 3.0
 
