@@ -1071,9 +1071,229 @@ the runs are in the run record "The restart-gap sweep". In short:
   run, seed or range of stimulus was removed or narrowed. Its two findings, a shuffle on the shared
   stream and a tight first tolerance, were fixed before the runs.
 
-The weaknesses that stay: the new check of the first word applies only to trials whose first run
-reached the port; a loop of the decode sweep reads two locals after a ``break`` that a reduced copy
-of its shape read stale in scratch builds (only a printed figure depends on them); and the bench's
-runs took 43 to 51 s together in the four sign-off runs of the changed bench, with other runs on the
-machine, over the 40 s that the sign-off's guide asks for, as before the change (54 s in 2.0's
-first sign-off).
+The weaknesses that stayed after this change: the new check of the first word applied only to
+trials whose first run reached the port; a loop of the decode sweep read two locals after a ``break``
+that a reduced copy of its shape read stale in scratch builds (only a printed figure depends on
+them); and the bench's runs took 43 to 51 s together in the four sign-off runs of the changed bench,
+with other runs on the machine, over the 40 s that the sign-off's guide asks for, as before the
+change (54 s in 2.0's first sign-off). The first two are fixed in the bench of the clock periods
+below; the run time is not.
+
+Clock periods of the bench
+--------------------------
+
+The bench of releases 1.1 to 3.0 takes the period of every clock as a run argument, so that the same
+runs can be made at the clocks of another speed grade. It is release 1.2's bench with
+``eco/tb3.patch`` applied after ``eco/tb2.patch`` (releases 1.2, 1.3 and 2.0, and 3.0 through 2.0's
+copy), and release 1.1's bench with ``eco/tb3_1_1.patch``, the same patch without the register decode
+sweep that 1.1 lacks. ``tb/`` and the run lists stay as they were. Each argument defaults to the
+specification's period, so the runs of ``design.json`` need no argument at today's clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - argument
+     - clock
+     - default
+   * - ``+period_ns``
+     - ``core_clk``
+     - 12.121 ns (the sign-off adds it to every run, from the first clock of ``design.json``)
+   * - ``+adc_a_period_ns``, ``+adc_b_period_ns``
+     - ``adc_a_clk``, ``adc_b_clk``
+     - 12.5 ns
+   * - ``+pclk_period_ns``
+     - ``pclk``
+     - 20.0 ns
+   * - ``+scan_period_ns``
+     - ``scan_clk``
+     - 50.0 ns
+
+Every run prints the periods that it applies (``clock periods: core 12.121 ns, ...``), and a period
+that is not positive fails the run. The simulator's step is 1 ps, so a half period is rounded to it:
+the sign-off reads 12.12 ns for the core clock at 12.121 ns and 9.698 ns at 9.697 ns.
+
+What the bench derives from the periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the bench assumes today's periods. Each time that it used to give in nanoseconds now
+comes from one clock, as below. A time that is not a whole number of periods keeps its value at the
+specification's clock and scales with the period of the clock that paces it (``core_time`` and
+``adc_time`` in ``pcmp_bench_pkg.sv``), so that every run at today's clocks keeps its timing to the
+picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - derived from
+     - at the specification's clocks
+   * - ADC sources, channel B's start delay
+     - each ADC's own period; the delay is 0.8% to 99.2% of channel A's period
+     - 12.5 ns; 0.1 to 12.4 ns
+   * - sample time (``flow_for``, the polls, the stalls of 7 and 20 sample times)
+     - 16 periods of the slower ADC clock
+     - 200 ns
+   * - minimum core reset and ``presetn``
+     - 8 ``pclk`` periods (interface, Resets)
+     - 160 ns
+   * - minimum ADC reset
+     - 8 periods of the slower ADC clock (interface, Resets)
+     - 100 ns
+   * - quiet point between the ADC edges, slot start of the sweep
+     - the two ADC periods; channel A's places the slots
+     -
+   * - waits before a poll (restart, drain, swap, the reads after a reset, the overflow counts), the
+       hold of an offered word through a restart, the stalls of the drop numbering
+     - the core period
+     - 500 to 2,000 ns
+   * - the sweep's window, step and tolerance, the time at which a gap is surely open and the margin
+       of a back-to-back case
+     - the core period
+     - +35 to -82 ns, 3 ns and 37 ns, 60 ns, 100 ns
+   * - ADC B held at power-up, the delays after a release and between overlapping resets
+     - channel A's period
+     - 0.5 to 1.2 us, 100 ns, 40 ns
+   * - time-out of the decode sweep's burst, wait for a gap to close after a core reset
+     - sample times
+     - 100 and 10 sample times
+   * - watchdog
+     - ``+limit_ns`` at the specification's clocks, times the largest ratio of a period to its
+       default, and never less
+     - 4 ms, and 6 ms for ``counter,long_fill``
+   * - APB time-out, the number of polls
+     - ``pclk`` cycles and reads, as before
+     - 4,000 cycles
+
+The workload's length is counted in pairs (32,768, from the reference model's scenario), and
+``throughput_pct`` is the words received after the drain, times 16, over the pairs offered, so its
+window follows the clocks. The assertions at the ports are clocked by ``core_clk`` and ``pclk``; the
+only fixed time in them is the 1 ps after a reset's edge. The stimulus is defined per sample index,
+so its tones are those of ``pcmp_tb_pkg.sv`` at 80 MS/s and the same samples at any rate.
+
+The bench assumes no latency that the interface does not give. The sweep calibrates the first word's
+time in its first trial as before, and no check uses the 26 core cycles of :doc:`spec` (Slot grid and
+restart gaps). The waits before a poll and the margins of the gap checks are bounds, not latencies
+that a result depends on: a data path or engine that is slower than they allow shows as a failure (a
+word after a drain, a read of the open flag that disagrees, a case that is not back to back), never as
+a pass. They scale with the core period, so a release with more pipeline stages has the same number
+of core cycles of margin.
+
+Two fixes of the bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decode sweep's loop over pending swaps was a ``while`` loop that holds a ``break``, and its
+summary line printed two of its locals. It is now a checked ``do``-``while`` loop, the form of the
+restart-gap sweep. ``tests/cases/restart_gap_sweep/loop_local.sv`` now holds both shapes, and the
+simulator reads 0 windows after the first and 5 after the second where 5 were made (``make
+sweep-trace`` prints them). Two more loops left by ``break`` had locals read after them, and they take
+the same form: the APB master's, whose count sets the lengths of the ``presetn`` and core reset
+sweeps, and the read of the gap registers, whose values ``check_gaps`` compares. The printed figures
+of all three were right in every run before the change, and they are the same after it.
+
+The first-word check held a trial's first run to the calibration only where that run's first word
+reached the port. In a trial that makes one gap the first run gives no word, and the interface leaves
+free when a stop still catches a word before it leaves the data path, since it gives no latency from
+the data path to the port. A one-gap outcome would contradict the interface only for a stop later
+than the tolerance after the calibrated time, and the window's first trial lies inside it (35 ns
+against 37 ns). The bench now also holds the second run of every trial, one gap or two, to the same
+tolerance: its slot start follows from its first pair, since channel A runs unbroken through the
+trial, and its first word must reach the port within three core cycles of the first trial's time. So
+every trial of the sweep has a first word checked, and a sweep whose trials lie elsewhere than the
+calibration says fails even when all of its trials make one gap, which was the case of the fault
+that the run record "The restart-gap sweep" traced.
+
+A summary line gives the range of the second runs' first words, and a line of the host's term count
+(``matches the model in all bins``) is printed only when no bin differs; the bad case below had shown
+it after failures.
+
+Trial at release 4.0's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is the speed grade for 100 MS/s ADCs: core 9.697 ns, ADC A and B 10.0 ns, ``pclk``
+20.0 ns and ``scan_clk`` 50.0 ns (``signoff/pcmp_4.limits.toml``). Release 2.0's function does not
+depend on the rate, so its RTL must pass the whole bench at those clocks. ``make r4-bench`` writes a
+copy of 2.0's ``design.json`` with 4.0's periods and every run's arguments for them
+(``build/r4/bench-4.0/design.json``, by ``scripts/bench_periods.py``, rule in
+``flow/release4.mk``), then runs ``signoff run signoff/pcmp_4_bench.toml --only design,bench --out
+build/signoff-bench-4``. The configuration includes 4.0's limits and names the SRAM by the kit's own
+views, since design and bench need no layout.
+
+The sign-off reads 9.698, 10.0, 10.0, 20.0 and 50.0 ns applied, all 12 runs pass (19 of 19 items),
+and the workload gives ``throughput_pct`` 100, ``fifo_overflows`` 0 and 60,237 core cycles. The sweep
+measured its first word 441.5 ns after the slot's first sample (547.7 ns at today's clocks) and made
+one gap in 19 trials and two in 21.
+
+Bad case: a core clock slower than the ADC clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the core clock at 10.3 ns against ADC clocks of 10.0 ns the core pops fewer pairs than the ADCs
+write, so the FIFOs must overflow and the sustained workload cannot keep up. ``make
+r4-bench-slow-core-bad`` runs the workload alone at those clocks (``-D clocks=slow-core``, the copy
+``build/r4/bench-slow-core/design.json``) and passes only when the sign-off fails, the bench check
+fails, the workload prints ``BENCH FAIL`` lines, ``FIGURE fifo_overflows`` is above 0 and ``FIGURE
+throughput_pct`` is under 100. It passed: the workload gave 1,989 of 2,048 words, 1,887 FIFO
+overflows and 97.12% throughput, near 10.0 over 10.3 ns, with every index and bin check of the
+scenario failing after the first lost pair.
+
+.. code-block:: text
+
+   BENCH FAIL 395111.0 ns: case workload: 1989 east-port words, expected 2048
+   r4-bench-slow-core-bad: PASS (the workload failed with 1887 FIFO overflows at 97.12% throughput)
+
+Both targets run in ``make ci``, after release 3.0's flow. They took 35 s and 25 s here on a machine
+shared with other jobs (54 s and 31 s on a busier one).
+
+Results of the changed bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each configuration of 1.1 to 3.0 ran ``signoff run CONFIG --only
+lock,design,bench,gatesim,coverage,mutants,faults`` with the changed bench. Every check passed, and
+every item's text (runs, coverage, mutants, the first failure of each planted fault) is the one of the
+last whole sign-off runs with the bench before the change. At today's clocks every run log, on the RTL
+and on both netlists, is the one of the bench before the change line for line, once the two added
+lines are taken out (run record "The bench's clock periods as run arguments").
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - bench, RTL
+     - gate-level runs
+     - coverage, lines and branches
+     - mutants, all and control
+     - planted faults
+   * - 1.1
+     - 12 of 12
+     - 24 of 24
+     - 99.27%, 98.96%
+     - 29 of 30, 20 of 20
+     - 1 of 1
+   * - 1.2
+     - 12 of 12
+     - 24 of 24
+     - 99.27%, 98.96%
+     - 29 of 30, 20 of 20
+     - 2 of 2
+   * - 1.3
+     - 12 of 12
+     - 24 of 24
+     - 99.27%, 98.96%
+     - 29 of 30, 20 of 20
+     - 2 of 2
+   * - 2.0
+     - 12 of 12
+     - 24 of 24
+     - 99.28%, 98.72%
+     - 29 of 30, 20 of 20
+     - 6 of 6
+   * - 3.0
+     - 12 of 12
+     - 24 of 24
+     - 99.28%, 98.72%
+     - 29 of 30, 20 of 20
+     - 6 of 6
+
+In every restart-gap run of these sign-offs (seed 8, on the RTL and on both netlists from all four
+starts) the sweep made one gap in 25 trials and two in 15, as before, and the second runs' first
+words lay from -0.4 to +23.7 ns of the first trial's time. The bench's runs took 29.5 to 58.1 s
+together, against 42.9 to 57.8 s in the runs before the change, with other jobs on the machine.

@@ -19,10 +19,12 @@ $(error ECO=$(ECO) names no release)
 endif
 
 # Patches, applied in order to a copy of rtl/, tb/ and design.json
+# The last bench patch of each chain takes the clock periods as run arguments (eco/tb3.patch on 1.2's bench, and the
+# same without the register decode sweep, eco/tb3_1_1.patch, on 1.1's).
 ECO_RTL_PATCHES_1 := eco/rtl.patch
-ECO_TB_PATCHES_1 := eco/tb.patch
+ECO_TB_PATCHES_1 := eco/tb.patch eco/tb3_1_1.patch
 ECO_RTL_PATCHES_2 := $(ECO_RTL_PATCHES_1) eco/rtl2.patch
-ECO_TB_PATCHES_2 := $(ECO_TB_PATCHES_1) eco/tb2.patch
+ECO_TB_PATCHES_2 := eco/tb.patch eco/tb2.patch eco/tb3.patch
 # release 1.3 changes no RTL and no bench
 ECO_RTL_PATCHES_3 := $(ECO_RTL_PATCHES_2)
 ECO_TB_PATCHES_3 := $(ECO_TB_PATCHES_2)

@@ -7,7 +7,7 @@ R2_SOURCE := $(R2_DIR)/src
 R2_DESIGN := $(R2_SOURCE)/design.json
 # the macros' port gates, then the scheduler's counter gates
 R2_RTL_PATCHES := eco/rtl.patch eco/rtl2.patch eco/power_sram.patch eco/power_scheduler.patch
-R2_TB_PATCHES := eco/tb.patch eco/tb2.patch
+R2_TB_PATCHES := eco/tb.patch eco/tb2.patch eco/tb3.patch
 
 .PHONY: r2-source
 r2-source:

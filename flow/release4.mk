@@ -70,3 +70,46 @@ r4_spare_make = $(MAKE) --no-print-directory BUILD=$(R4_SPARE_DIR) DESIGN_JSON=$
 
 r4-spare-%: $(R4_DESIGN)
 	$(r4_spare_make) $*
+
+# Release 4.0's clocks on the testbench: release 2.0's RTL, whose function does not depend on the rate, at the speed
+# grade's periods, and the bad case of a core clock slower than the ADC clocks
+# Each description is 2.0's (build/r2/src/design.json) with other clocks, written by scripts/bench_periods.py, and
+# signoff/pcmp_4_bench.toml names it by its clock set (-D clocks=NAME).
+R4_SIGNOFF_JOBS ?= 4
+# 4.0's periods are those of its limits; the bad case slows the core clock alone
+R4_CLOCKS_4.0 := --limits $(R4_LIMITS)
+# the workload alone, since only its figures tell why the run fails
+R4_CLOCKS_slow-core := --limits $(R4_LIMITS) --clock core_clk=10.3 --runs case=workload
+
+$(R4_DIR)/bench-%/design.json: $(R2_DESIGN) scripts/bench_periods.py flow/release4.mk $(R4_LIMITS)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/bench_periods.py $(R2_DESIGN) $(R4_CLOCKS_$*) > $@.new
+	mv $@.new $@
+
+.PHONY: r4-bench r4-bench-slow-core-bad
+
+# CI: every run of the bench at 4.0's periods
+r4-bench: $(R4_DIR)/bench-4.0/design.json
+	signoff run signoff/pcmp_4_bench.toml -j $(R4_SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff-bench-4
+
+# CI: a core clock of 10.3 ns against ADC clocks of 10.0 ns cannot drain the FIFOs. Passes only when the workload
+# fails with FIFO overflows and a throughput under 100%, both from its printed figures.
+R4_SLOW_OUT := $(BUILD)/signoff-bench-4-slow-core
+r4-bench-slow-core-bad: $(R4_DIR)/bench-slow-core/design.json
+	{ signoff run signoff/pcmp_4_bench.toml -D clocks=slow-core -j $(R4_SIGNOFF_JOBS) --only design,bench \
+		--out $(R4_SLOW_OUT); true; } | tee $(R4_DIR)/bench-slow-core/signoff.log
+	@log=$$(ls $(R4_SLOW_OUT)/bench/run.test=scenario,case=workload*.log | grep -v '\.cmd$$'); \
+	test "$$(echo "$$log" | wc -w)" = 1 || { echo "r4-bench-slow-core-bad: no single workload log in $(R4_SLOW_OUT)/bench"; exit 1; }; \
+	overflows=$$(sed -n 's/^FIGURE fifo_overflows \([0-9]*\)$$/\1/p' "$$log"); \
+	throughput=$$(sed -n 's/^FIGURE throughput_pct \([0-9.]*\)$$/\1/p' "$$log"); \
+	grep -q '^SIGNOFF FAIL' $(R4_DIR)/bench-slow-core/signoff.log \
+		|| { echo "r4-bench-slow-core-bad: the sign-off did not fail"; exit 1; }; \
+	grep -q '^FAIL  bench' $(R4_DIR)/bench-slow-core/signoff.log \
+		|| { echo "r4-bench-slow-core-bad: the bench check did not fail"; exit 1; }; \
+	grep -q '^BENCH FAIL' "$$log" || { echo "r4-bench-slow-core-bad: the workload printed no BENCH FAIL"; exit 1; }; \
+	test -n "$$overflows" && test -n "$$throughput" \
+		|| { echo "r4-bench-slow-core-bad: the workload printed no overflow or throughput figure"; exit 1; }; \
+	test "$$overflows" -gt 0 || { echo "r4-bench-slow-core-bad: no FIFO overflow ($$overflows)"; exit 1; }; \
+	awk -v value="$$throughput" 'BEGIN { exit !(value < 100.0) }' \
+		|| { echo "r4-bench-slow-core-bad: throughput $$throughput% is not under 100%"; exit 1; }; \
+	echo "r4-bench-slow-core-bad: PASS (the workload failed with $$overflows FIFO overflows at $$throughput% throughput)"

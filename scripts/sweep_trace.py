@@ -112,14 +112,16 @@ def instrument(design_path, out):
     end = text.rindex("endmodule")
     (tb / "pcmp_tb.sv").write_text(text[:end] + MONITOR.lstrip("\n") + text[end:])
     gaps = tb / "pcmp_bench_gaps.svh"
+    # the bench of eco/tb3.patch on takes the ADC period from the run's arguments
+    period = "ADC_PERIOD" if "ADC_PERIOD * real'(16 - place)" in gaps.read_text() else "adc_period"
     replace(gaps, "      for (int trial = 0; trial <= SWEEP_TRIALS; trial++) begin\n",
             "      vif.trace_on = 1;\n      for (int trial = 0; trial <= SWEEP_TRIALS; trial++) begin\n")
     replace(gaps, "        gap_group(name);\n        last = gap_list.size() - 1;\n",
             "        gap_group(name);\n        vif.trace_trial = trial;\n        last = gap_list.size() - 1;\n")
-    replace(gaps, "      vif.adc_b_rst_n_drive = 1'b1;\n      slot_start = $realtime + ADC_PERIOD * real'(16 - place);\n",
+    replace(gaps, f"      vif.adc_b_rst_n_drive = 1'b1;\n      slot_start = $realtime + {period} * real'(16 - place);\n",
             "      vif.adc_b_rst_n_drive = 1'b1;\n"
             "      $display(\"TB %0t release idxA %0d base %0d place %0d\", $realtime, vif.adc_index[0], base, place);\n"
-            "      slot_start = $realtime + ADC_PERIOD * real'(16 - place);\n"
+            f"      slot_start = $realtime + {period} * real'(16 - place);\n"
             "      $display(\"TB %0t slot_start %0.3f\", $realtime, slot_start);\n")
     replace(gaps, "          gap_low = vif.adc_index[0];\n          vif.adc_b_rst_n_drive = 1'b0;\n",
             "          gap_low = vif.adc_index[0];\n"
