@@ -862,12 +862,13 @@ ports and pins; clock gate enables and macro pins in the unit table; hold positi
        about 120 mW, before the extra sizing (5,656 cells sized up on the global routes, 12,510 at
        the tree). The bench fixes the ADC period, so the workload cannot run at 4.0's periods.
      - serious
-     - The workload at 4.0's periods once the bench takes its periods as arguments, and the
-       sign-off's power and IR checks on the trial; the study's Power and IR drop section.
+     - The bench took its periods as arguments, and the sign-off's power and IR checks ran on the
+       trimmed trial with the workload at 4.0's periods: 117.04 mW (estimate), 1.23 times 2.0's
+       94.91 mW, part by part in the study's Power and IR drop section.
    * - S8
      - IR drop with 7.5 mW a macro was not run (2.0: 0.661%).
      - minor
-     - The same run as S7.
+     - The same run as S7: 0.82% (14.8 mV, estimate), within 3%.
    * - S9
      - The study leaves no margin for 4.0's RTL changes or spare cells, and the +0.30 ns aim is the
        study's, not a setting of this build (its repairs aim at 0.05 ns). Like for like the core

@@ -431,9 +431,53 @@ keep to these budgets at ss on 2.0's floorplan:
 Power and IR drop
 -----------------
 
-The power at 4.0's rate needs the workload at 4.0's periods, which the bench can run once its clock
-periods are arguments (:doc:`verification`). Until that run is in this section, 4.0's power is not
-measured. Scaled from 2.0's parts it would be about 25% higher, before the extra sizing.
+With the bench's periods as run arguments (:doc:`verification`, Clock periods of the bench), the
+workload runs at 4.0's periods: ``build/r4/bench-4.0/design.json`` is 2.0's description with the
+clocks of the 4.0 limits (``make r4-bench`` passes all 19 bench items on it). The sign-off's power and
+IR checks ran on the trimmed trial with it (``signoff run signoff/pcmp_4_study.toml -D
+design=build/r4/bench-4.0/design.json -D stage=8_trim --only power,ir``; both passed, 7 and 2
+items), with 7.5 mW for each macro in the IR analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW, tt, on the workload)
+     - 2.0 at 82.5 MHz (sign-off record)
+     - 2.0's RTL at 103.125 MHz (trimmed trial)
+     - ratio
+   * - clock network
+     - 15.30
+     - 18.50
+     - 1.21
+   * - registers
+     - 10.94
+     - 13.39
+     - 1.22
+   * - logic
+     - 13.58
+     - 16.82
+     - 1.24
+   * - macros
+     - 55.09
+     - 68.33
+     - 1.24
+   * - leakage
+     - 0.076
+     - 0.076
+     - 1.00
+   * - total
+     - 94.91
+     - 117.04
+     - 1.23
+   * - static IR drop, worst rail
+     - 0.66% (11.9 mV)
+     - 0.82% (14.8 mV)
+     - limit 3%
+
+Power follows the clock (the rate rises by 1.25), a little less in the clock network and the
+registers. The extra sizing of 4.0's repairs does not show in the total. The macros' part rests on
+their typical-only Liberty and the sign-off's fixed allowance, so both power and IR drop are
+estimates. The 4.0 limits set no power goal.
 
 Spare cells
 -----------
@@ -501,5 +545,5 @@ routed trial at sign-off, and +0.793 ns once the hold delay that the ADC ports d
 out. Every core unit keeps +0.65 ns or more at global route, and the engine's loop, which the
 architecture fixes, has +0.83 ns on the routed trial. No pipeline stage is needed, so the latencies
 that :doc:`interface` gives stay as they are in cycles, and the engine's protocol model is
-unchanged. With the study's spare cells in, the trimmed trial still has +0.515 ns. The decision
-rests on timing; power at the new rate and the IR drop are in their own section.
+unchanged. With the study's spare cells in, the trimmed trial still has +0.515 ns. The power at the
+new rate is 117.04 mW (estimate, 1.23 times 2.0's) and the IR drop 0.82%, within its 3%.

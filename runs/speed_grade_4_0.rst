@@ -122,9 +122,23 @@ A clean clone of a8db1f4 with ``build/`` linked to an empty folder ran ``make r4
 ``flow/7_route.odb``, ``flow/8_route.def``, ``flow/8_route.v``, ``flow/8_trim.def``, ``flow/8_trim.v``
 and ``flow/8_trim.slack`` are byte for byte those of the working build.
 
-Not measured here
-------------------
+Power and IR drop at 4.0's periods
+----------------------------------
 
-Power on the workload at 4.0's periods and the IR drop with 7.5 mW a macro need the bench at 4.0's
-periods, and were measured after it (below, when present). The power, ir, drc, lvs and function
-checks of the sign-off were not run on the trial.
+After the bench took its periods as arguments (commit 8fe6bbf):
+
+.. code-block:: text
+
+   make build/r4/bench-4.0/design.json
+   signoff run signoff/pcmp_4_study.toml -j 4 -D design=build/r4/bench-4.0/design.json -D stage=8_trim --only power,ir
+   PASS  power        7 of 7 items passed, 248 s
+         note: the power of sky130_sram_1kbyte_1rw1r_32x256_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 340 s
+   figures: power_mw=117.04
+   ir_drop_pct 0.823, ir_drop_mv 14.812; clock 18.503, sequential 13.389, combinational 16.821, macros 68.326 mW
+
+Not run on the trial
+--------------------
+
+The function checks, drc and lvs of the sign-off were not run on the study's layouts, and no hold
+class report was made.

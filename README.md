@@ -37,6 +37,7 @@ byte from a clean checkout of a8db1f4):
 | after the ADC ports' hold cell trim (`make r4-hold-trim`) | +0.793 ns (`phs_ready` budget), hold +0.049 ns | |
 | the same with the spare cells | +0.515 ns; one net 31 ps over the slew limit | |
 | trees at ss (core, ADC A) | 3.134/0.273 ns, 2.338/0.172 ns | 3.029/0.342, 2.292/0.129 ns |
+| power on the workload at each release's periods, IR drop (estimates) | 117.04 mW, 0.82% (7.5 mW a macro) | 94.91 mW, 0.66% |
 
 The decision is go: every unit meets, the engine's loop has +0.83 ns on the routed trial, and no
 pipeline stage is needed, so the interface's latencies stay as they are in cycles. The block's worst
@@ -44,7 +45,8 @@ paths were the ADC ports, whose delay cells from the tree stage's hold repair we
 longer at ss than hold needs; an ECO that takes them out where every scene keeps its hold
 (`flow/8_hold_trim.tcl`) moves the margin to the phase stream's port budget and the engine's loop.
 The study's review (`doc/design_review.rst`, S6 to S17) found that ADC margin, the unmeasured power,
-and the missing margin for 4.0's RTL serious; each has its run in the study.
+and the missing margin for 4.0's RTL serious; each has its run in the study. Power was measured
+once the bench could run the workload at 4.0's periods (below).
 
 Spare cells for metal-only ECOs (`doc/spare_cells.rst`, `SPARE_CELLS` in `flow/settings.tcl`, off by
 default): 48 groups of 13 cells, 5,044.8 um² (0.85% of 2.0's routed cell area), tied low and kept out
