@@ -233,9 +233,29 @@ gates (design review P3) with their bad cases. The restart-gap sweep's miss is t
 and fixed there, with the bench's own random streams and the runs over 400 seeds a release.
 Release 3.0, the derivative on the smaller outline, is closed: the floorplan study with its
 estimate and review, the flow with its routed repair stage, every own check, the views with their
-trial, the equivalence with 2.0's RTL, and its sign-off with every goal met.
+trial, the equivalence with 2.0's RTL, and its sign-off with every goal met. The bench of 1.1 to 3.0
+takes every clock's period as a run argument, with the two listed weaknesses of the decode sweep's
+loop and the first-word check fixed (`runs/bench_periods.rst`). Release 4.0's timing study is closed
+with go: its constraints, the study build by unit, the ADC ports' hold cell trim, the margins and
+budgets for 4.0's RTL, power and IR drop at 4.0's periods, the spare cells, and its review.
 
 Open:
+- release 4.0's RTL, layout and sign-off are not begun; its interface and integration notes must
+  restate the figures in time at 4.0's rate (6.25 MS/s, `phs_ready` low 1.12 us, tau from 1.28 us),
+  and a bench case of the `phs_ready` stall at that rate is to come with it (design review S15);
+- at 4.0's clocks the macros' margins rest on their typical-only Liberty (2.7 ns on the read, 1.1 ns
+  on the input setup); no slow view of the macro exists here (design review S10);
+- the ADC ports' hold cell trim (`flow/8_hold_trim.tcl`) is a trial on the study's layout, not yet a
+  stage of a release's flow, and no hold class report was made on the study's layouts;
+- the spare cells: the sign-off's checks pass idle spares without counting them; placed after global
+  placement on 2.0 they moved the core tree by 0.44 ns (31 ps under its limit), placed after the tree
+  they cost 0.27 ns of setup (+0.4452 ns, under 2.0's +0.50 ns goal), and at 4.0's clocks the trimmed
+  trial with spares has +0.515 ns and one net 31 ps over the slew limit; no ECO has been routed to a
+  spare (`doc/spare_cells.rst`);
+- `make r2-power-clocked` reads release 1.0's SRAM views and does not make them, so in a build folder
+  without 1.0's synthesis it needs `make sram-views` first;
+- the bench's stimulus is defined per sample index, so every rate gets the same samples, and no run
+  has different periods for ADC A and ADC B;
 - no `make signoff` from a clean clone has run on a commit with release 3.0: the last one ran on
   c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`), and 1.0 to 2.0 were rebuilt against it
   in the working build;
