@@ -260,7 +260,7 @@ index bfe08c0..3c7eb67 100644
        if (late != 0)
          fail($sformatf("%s: %0d words reached the east port between the two triggers, so the case is not back to back", what, late));
 diff --git a/tb/pcmp_bench_pkg.sv b/tb/pcmp_bench_pkg.sv
-index ddb405a..3e224ec 100644
+index fd5bd62..688ceed 100644
 --- a/tb/pcmp_bench_pkg.sv
 +++ b/tb/pcmp_bench_pkg.sv
 @@ -3,6 +3,54 @@
@@ -473,7 +473,7 @@ index ddb405a..3e224ec 100644
        vif.core_rst_n_drive = 1'b1;
        vif.presetn_drive = 1'b1;
        clear_ledger();
-@@ -968,7 +1049,7 @@ package pcmp_bench_pkg;
+@@ -967,7 +1048,7 @@ package pcmp_bench_pkg;
        vif.adc_index[1] = 0;
        vif.adc_stop_at[0] = -1;
        vif.adc_stop_at[1] = -1;
@@ -482,7 +482,7 @@ index ddb405a..3e224ec 100644
        ready_mode = READY_HIGH;
        stall_left = 0;
        drain_left = 0;
-@@ -989,6 +1070,11 @@ package pcmp_bench_pkg;
+@@ -988,6 +1069,11 @@ package pcmp_bench_pkg;
          stream_monitor();
        join_none
        $display("test %s, seed %0d", test, seed);
@@ -495,7 +495,7 @@ index ddb405a..3e224ec 100644
        // The resets fall after the start, so that a two-state start with a reset already low
        // still sees the edge that its asynchronous reset waits for
 diff --git a/tb/pcmp_bench_tests.svh b/tb/pcmp_bench_tests.svh
-index 6deb854..d01f308 100644
+index 2e6f87b..d53870f 100644
 --- a/tb/pcmp_bench_tests.svh
 +++ b/tb/pcmp_bench_tests.svh
 @@ -5,14 +5,14 @@
@@ -780,7 +780,18 @@ index 6deb854..d01f308 100644
        if (channel == 0)
          vif.adc_a_rst_n_drive = 1'b1;
        else
-@@ -1131,7 +1131,7 @@
+@@ -1114,6 +1114,10 @@
+       logic [31:0] status;
+       logic [31:0] state;
+       int length;
++      int cut;
++      int attempts;
++      int polls;
++      bit done;
+ 
+       // The response is cut one pclk cycle before pready, when the acknowledge is already on its
+       // way through the synchronizer, so that the core has carried the write out. A write of
+@@ -1131,20 +1135,45 @@
          vif.adc_stop_at[1] = -1;
          vif.adc_run[1] = 1'b1;
          @(posedge vif.adc_b_clk);
@@ -788,20 +799,56 @@ index 6deb854..d01f308 100644
 +        #(adc_b_period / 2.0);
          vif.adc_b_rst_n_drive = 1'b0;
        end
-       fork
-@@ -1139,9 +1139,9 @@
-         begin
-           @(posedge vif.pclk);
-           repeat (length - 1) @(posedge vif.pclk);
+-      fork
+-        apb_transfer(1'b1, ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART), 4'hF);
+-        begin
+-          @(posedge vif.pclk);
+-          repeat (length - 1) @(posedge vif.pclk);
 -          #(PCLK_PERIOD / 4.0);
-+          #(pclk_period / 4.0);
-           vif.presetn_drive = 1'b0;
+-          vif.presetn_drive = 1'b0;
 -          #(PRESET_MIN);
-+          #(preset_min);
-           vif.presetn_drive = 1'b1;
+-          vif.presetn_drive = 1'b1;
++      // The interface fixes the access's length only at the specified clocks. At others the
++      // acknowledge's synchronizer can take the RESTART write a pclk cycle shorter than the CONTROL
++      // write, so a write that ends before the cut has asked for a plain restart: that restart is
++      // let finish and its sticky bit cleared, and the cut comes a cycle earlier.
++      cut = length - 1;
++      attempts = 0;
++      do begin
++        fork
++          apb_transfer(1'b1, ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART), 4'hF);
++          begin
++            @(posedge vif.pclk);
++            repeat (cut) @(posedge vif.pclk);
++            #(pclk_period / 4.0);
++            vif.presetn_drive = 1'b0;
++            #(preset_min);
++            vif.presetn_drive = 1'b1;
++          end
++        join
++        attempts++;
++        done = apb_aborted;
++        if (!done && attempts < 3 && cut > 1) begin
++          if (!joined) begin
++            polls = 0;
++            do begin
++              read_state(state);
++              polls++;
++            end while (state[STATE_RESTARTING] && polls < 800);
++            if (state[STATE_RESTARTING])
++              fail({"case ", name, ": the restart of a RESTART write that ended before the cut did not end"});
++            reg_write(ADDR_STATUS, 32'd1 << STATUS_RESTARTED);
++            reg_expect(ADDR_STATUS, 32'd1 << STATUS_RESTARTED, 32'd0,
++                       {"case ", name, ": STATUS bit 6 after the restart of a RESTART write that ended before the cut"});
++          end
++          cut--;
          end
-       join
-@@ -1159,7 +1159,7 @@
+-      join
++      end while (!done && attempts < 3 && cut > 0);
+       if (!apb_aborted)
+         fail({"case ", name, ": presetn did not take the response of the RESTART write away"});
+ 
+@@ -1159,7 +1188,7 @@
        reg_write(ADDR_CONTROL, control | (32'd1 << CONTROL_RESTART));
        if (joined) begin
          @(posedge vif.adc_b_clk);
@@ -810,7 +857,7 @@ index 6deb854..d01f308 100644
          vif.adc_b_rst_n_drive = 1'b1;
          vif.adc_stop_at[1] = vif.adc_index[1] + 2;
          wait (!vif.adc_run[1]);
-@@ -1190,7 +1190,7 @@
+@@ -1190,7 +1219,7 @@
        case_stream(16 * longint'(argument[47:40]), offset);
        polls = 0;
        while (words.size() < target && polls < 400) begin
@@ -819,7 +866,7 @@ index 6deb854..d01f308 100644
          polls++;
        end
        control[CONTROL_RUN] = 1'b0;
-@@ -1214,7 +1214,7 @@
+@@ -1214,7 +1243,7 @@
        case_stream(pairs, offset);
        polls = 0;
        while (words.size() < target && polls < 400) begin
@@ -828,7 +875,7 @@ index 6deb854..d01f308 100644
          polls++;
        end
        control[CONTROL_RUN] = 1'b0;
-@@ -1345,8 +1345,9 @@
+@@ -1345,8 +1374,9 @@
              end
            if (mismatches > 4)
              fail($sformatf("case %s check %0d: the host's count differs from the model in %0d bins", name, block, mismatches));

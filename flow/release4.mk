@@ -89,8 +89,18 @@ $(R4_DIR)/bench-%/design.json: $(R2_DESIGN) scripts/bench_periods.py flow/releas
 .PHONY: r4-bench r4-bench-slow-core-bad
 
 # CI: every run of the bench at 4.0's periods
+# A run that took another period than the description's (a misspelt argument falls back to its default) fails the
+# target: every run's log must show the periods of the 4.0 limits.
+# $(call periods_line,CLOCK SET): the line of applied periods that each run of that set prints
+periods_line = $(shell $(PYTHON) scripts/bench_periods.py $(R2_DESIGN) $(R4_CLOCKS_$(1)) --line)
 r4-bench: $(R4_DIR)/bench-4.0/design.json
 	signoff run signoff/pcmp_4_bench.toml -j $(R4_SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff-bench-4
+	@logs=$$(ls $(BUILD)/signoff-bench-4/bench/run.*.log | grep -v '\.cmd$$'); \
+	test "$$(echo "$$logs" | wc -w)" = "$$($(PYTHON) -c 'import json; print(len(json.load(open("$<"))["bench"]["plusargs"]))')" \
+		|| { echo "r4-bench: not one log for each run in $(BUILD)/signoff-bench-4/bench"; exit 1; }; \
+	for log in $$logs; do grep -qxF '$(call periods_line,4.0)' $$log \
+		|| { echo "r4-bench: $$log does not show '$(call periods_line,4.0)'"; exit 1; }; done; \
+	echo "r4-bench: every run applied $(call periods_line,4.0)"
 
 # CI: a core clock of 10.3 ns against ADC clocks of 10.0 ns cannot drain the FIFOs. Passes only when the workload
 # fails with FIFO overflows and a throughput under 100%, both from its printed figures.
@@ -107,9 +117,13 @@ r4-bench-slow-core-bad: $(R4_DIR)/bench-slow-core/design.json
 	grep -q '^FAIL  bench' $(R4_DIR)/bench-slow-core/signoff.log \
 		|| { echo "r4-bench-slow-core-bad: the bench check did not fail"; exit 1; }; \
 	grep -q '^BENCH FAIL' "$$log" || { echo "r4-bench-slow-core-bad: the workload printed no BENCH FAIL"; exit 1; }; \
+	grep -qxF '$(call periods_line,slow-core)' "$$log" \
+		|| { echo "r4-bench-slow-core-bad: the workload does not show '$(call periods_line,slow-core)'"; exit 1; }; \
 	test -n "$$overflows" && test -n "$$throughput" \
 		|| { echo "r4-bench-slow-core-bad: the workload printed no overflow or throughput figure"; exit 1; }; \
 	test "$$overflows" -gt 0 || { echo "r4-bench-slow-core-bad: no FIFO overflow ($$overflows)"; exit 1; }; \
 	awk -v value="$$throughput" 'BEGIN { exit !(value < 100.0) }' \
 		|| { echo "r4-bench-slow-core-bad: throughput $$throughput% is not under 100%"; exit 1; }; \
+	awk -v value="$$throughput" 'BEGIN { exit !(value > 96.5) }' \
+		|| { echo "r4-bench-slow-core-bad: throughput $$throughput% is far under 10.0 / 10.3 = 97.09%"; exit 1; }; \
 	echo "r4-bench-slow-core-bad: PASS (the workload failed with $$overflows FIFO overflows at $$throughput% throughput)"

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--limits", help="take every clock's period from a limits file; --clock may then override one")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
     parser.add_argument("--runs", default="", help="keep only the runs whose arguments hold one of these words")
+    parser.add_argument("--line", action="store_true", help="print the line of applied periods that every run must show")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -44,6 +45,12 @@ def main():
         periods[port] = float(value)
         if periods[port] <= 0.0:
             sys.exit(f"bench_periods.py: {port} needs a positive period, not {value}")
+
+    if args.line:
+        applied = {clock["port"]: periods.get(clock["port"], clock["period_ns"]) for clock in design["clocks"]}
+        print(f"clock periods: core {applied['core_clk']:.3f} ns, ADC A {applied['adc_a_clk']:.3f} ns, "
+              f"ADC B {applied['adc_b_clk']:.3f} ns, pclk {applied['pclk']:.3f} ns, scan_clk {applied['scan_clk']:.3f} ns")
+        return
 
     # Every clock of the description gets its period, and every run the arguments that apply them
     for clock in design["clocks"]:
