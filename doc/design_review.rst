@@ -677,6 +677,78 @@ a stale local, and the items below.
      - note
      - Left as it is, and listed.
 
+The change that makes every clock period a run argument of the bench of 1.1 to 3.0 (commit 8fe6bbf,
+run record "The bench's clock periods as run arguments") was read by a reader with no part in it. The
+reading applied the patches in scratch copies, compared every assertion, tolerance and window before
+and after at today's periods, ran the comparison of the 540 logs again, and ran the bench in scratch
+builds at 4.0's clocks over more seeds than the run list holds, with doubled periods, with a pclk of
+10 ns, with misspelt arguments, and with mutants of the sweep's slot start. It found nothing removed,
+narrowed or loosened at today's clocks, the logs' claim supported (108 of 108 for each release, the
+netlists' hashes unchanged), the rewritten loops equivalent to the old ones, every planted fault still
+failing at 4.0's clocks, and the items below. B5 is answered by the change: the decode sweep's loop
+is a checked ``do``-``while`` loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - id
+     - finding
+     - severity
+     - answer
+   * - B6
+     - The lost-response restart case cut ``presetn`` one pclk cycle before the length of an earlier
+       CONTROL write. The interface fixes that length only at the specified clocks, and at 4.0's the
+       RESTART write can be a cycle shorter, so 2.0's RTL failed on seeds 3, 4, 6 and 7 of 1 to 8 and
+       on 13 of 11 to 16; ``make r4-bench`` passed only on the run list's seed.
+     - serious
+     - A write that ends before the cut asks for a plain restart, which is let finish, and the cut
+       comes a cycle earlier, three attempts at most (commit d1c2b72). The scenario run passes seeds
+       1 to 16 at 4.0's clocks (the bench before the fix: 4 of 8), and at today's clocks the RTL logs
+       of 2.0 and 1.1 are those before the fix.
+   * - B7
+     - The check of the held gap registers reads three registers in turn and skips silently when the
+       first shows the gap closed; with 4.0's core and ADC clocks it fails at pclk periods of 23 to
+       28 ns, which no run applies.
+     - minor
+     - Listed. The interface's read rule (read RESTART_GAP again and compare only while it shows the
+       same open gap) is to go into the check with 4.0's bench.
+   * - B8
+     - With a pclk faster than the ADC clocks the reset sequence asks for a negative delay and the
+       simulator stops.
+     - minor
+     - Listed; it fails, not passes. No release has such clocks.
+   * - B9
+     - A misspelt period argument falls back to its default without notice.
+     - minor
+     - ``make r4-bench`` now requires every run's log to show the 4.0 limits' periods, and fails on a
+       run list with a wrong ADC A period (seen once). A hand run is not checked.
+   * - B10
+     - The slow-core bad case could pass for another reason, such as a core period not applied
+       (82.52% throughput, 11,449 overflows).
+     - minor
+     - The rule now requires the workload to show the 10.3 ns core and the throughput over 96.5%
+       (10.0 / 10.3 = 97.09%); both were seen to fail, on a 12.121 ns core.
+   * - B11
+     - The first-word fix holds each trial's second run to the calibration, so it catches an error
+       that trial 0 shares, but not a slot start that is wrong in the trials alone (mutants of +2, -2
+       and -3 samples passed).
+     - minor
+     - Listed; the check of each trial's own slot start against its second run is to go into 4.0's
+       bench.
+   * - B12
+     - Half periods are rounded to 1 ps, so the clocks run at 12.122 and 9.698 ns.
+     - note
+     - Listed; the sign-off accepts both within its 1%.
+   * - B13
+     - Both ADC resets take 8 periods of the slower ADC clock, where each needs 8 of its own.
+     - note
+     - Listed; no run has unequal ADC periods.
+   * - B14
+     - The run record names sign-off folders of another build.
+     - note
+     - The record says which build held them.
+
 Release 3.0's floorplan study
 -----------------------------
 

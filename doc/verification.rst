@@ -195,7 +195,10 @@ counts. Each is a case of its own, from its own power-on, in one of the scenario
      - Ones written to ``STATUS`` bits 5 to 0 must leave bit 6 set. Bit 6 is then cleared and
        ``CONTROL.RESTART`` written. ``presetn`` takes the response away one pclk cycle before
        ``pready``, when the acknowledge is already in the synchronizer, so the write has been
-       carried out, and ``STATUS`` bit 6 or ``STATE`` bit 2 must show it. The write is repeated at
+       carried out, and ``STATUS`` bit 6 or ``STATE`` bit 2 must show it. The length comes from a
+       CONTROL write just before, and the interface fixes it only at the specified clocks, so at
+       other clocks a RESTART write that ends before the cut is taken as a plain restart, let finish,
+       and cut a cycle earlier, three attempts at most. The write is repeated at
        once, which makes a second restart with no sample between, and the record must count one.
        The same with ADC B held in reset joins both writes to its restart (``STATE`` bit 2 set and
        ``STATUS`` bit 6 still clear after the first). A stop, an ADC A reset, a load of n and a

@@ -23,7 +23,7 @@ Each release's bench ran on its RTL and on both netlists from the three random s
 ones, first with the bench before the change, then with the changed bench, and the logs were
 compared with the simulator's own lines (``- ...``) taken out. The logs before the change of 2.0
 come from ``signoff run signoff/pcmp_2.toml --only lock,design,bench,gatesim --out
-build/signoff-old-r2``. Those of 1.1, 1.2, 1.3 and 3.0 are the working build's last whole sign-off
+build/signoff-old-r2``, in the build folder of a second checkout that held the change while it was made, as did the runs below named ``build/signoff-NAME``. Those of 1.1, 1.2, 1.3 and 3.0 are the working build's last whole sign-off
 runs of each release: every input of those runs that the bench and the gate-level runs read (the
 copies' RTL, bench and ``design.json``, the synthesized netlists and the routed DEFs) has the same
 SHA-256 as the files here, and 2.0's repeated run reproduced that build's 96 gate-level logs line
@@ -206,3 +206,36 @@ What failed or went unchecked
   sweep's slot start under either name of the ADC period, and it instruments the changed bench.
 - A period argument other than the five listed is not known to the bench, and the two ADC periods
   apart from each other were not run.
+
+After the review
+----------------
+
+The review (design review, B6 to B14) ran the scenario run at 4.0's clocks over more seeds and found
+that the lost-response restart case failed 2.0's RTL on seeds 3, 4, 6 and 7 of 1 to 8: it cut
+``presetn`` one pclk cycle before the length of an earlier CONTROL write, and at 4.0's clocks the
+RESTART write can be a cycle shorter. The case now retries (commit d1c2b72). A write that ends
+before the cut asks for a plain restart, which is let finish, with its sticky bit cleared, and the
+cut comes a cycle earlier, three attempts at most.
+
+.. code-block:: text
+
+   scripts/bench_seeds.py --design build/r4/bench-4.0/design.json --seeds 1-16 --starts ones
+       --plusargs "+test=scenario +case=restart,two_resets,restart_retry,slot_grid ..."
+   the bench before the fix (1 to 8):   ones: 4 of 8 runs passed
+                                        BENCH FAIL 760078.0 ns: case restart_retry: presetn did not take the response of the RESTART write away
+   the bench after the fix (1 to 16):   ones: 16 of 16 runs passed
+
+   signoff run signoff/pcmp_2.toml -j 4 --only lock,design,bench       12 RTL logs, 0 differ from the change's
+   signoff run signoff/pcmp_eco1.toml -j 4 --only lock,design,bench    12 RTL logs, 0 differ from the change's
+
+At today's clocks the first cut always takes the response away, so the new branch is not taken and
+the logs are the change's. The gate-level runs, coverage, mutants and planted faults were not run
+again after the fix.
+
+``make r4-bench`` now requires each run's log to show the periods of the 4.0 limits (``clock
+periods: core 9.697 ns, ADC A 10.000 ns, ADC B 10.000 ns, pclk 20.000 ns, scan_clk 50.000 ns``),
+and the slow-core bad case requires the 10.3 ns core in the workload's log and a throughput over
+96.5%, since 10.0 / 10.3 is 97.09%. Each new condition was seen to fail once: ``r4-bench`` with an
+expected ADC A period of 12.5 ns, and the bad case on a description whose core stayed at 12.121 ns,
+first on its periods line and then, with that line expected, on its throughput of 82.52%. B7, B8 and
+B11 are listed, not fixed.
