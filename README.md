@@ -146,7 +146,11 @@ of `eco-margins`; its netlists and routed DEFs are the working build's byte for 
 argument (`eco/tb3.patch`, `eco/tb3_1_1.patch`). At today's clocks every log on the RTL and both
 netlists is the one before the change but for two added lines, the five configurations pass their
 bench, gate-level runs, coverage, mutants and planted faults, and 2.0's RTL passes the whole bench at
-release 4.0's clocks (`make r4-bench`, `runs/bench_periods.rst`).
+release 4.0's clocks (`make r4-bench`, `runs/bench_periods.rst`). Its review (`doc/design_review.rst`,
+B6 to B14) found that the lost-response restart case failed 2.0's RTL at 4.0's clocks on some seeds,
+since it timed its cut from a CONTROL write whose length the interface fixes only at today's clocks;
+the case now retries its cut (d1c2b72), and the scenario run passes seeds 1 to 16 at 4.0's clocks with
+today's logs unchanged. The bench of commit d1c2b72 is the one for 4.0's work.
 
 | part (mW, tt, on the workload) | release 1.3 | release 2.0 |
 |---|---|---|
@@ -255,7 +259,10 @@ Open:
 - `make r2-power-clocked` reads release 1.0's SRAM views and does not make them, so in a build folder
   without 1.0's synthesis it needs `make sram-views` first;
 - the bench's stimulus is defined per sample index, so every rate gets the same samples, and no run
-  has different periods for ADC A and ADC B;
+  has different periods for ADC A and ADC B; its check of the held gap registers can skip at some
+  pclk periods with 4.0's core and ADC clocks, a pclk faster than the ADC clocks stops its reset
+  sequence, and the first-word check does not hold each trial's own slot start (design review B7,
+  B8, B11); after the fix of B6 the gate-level runs, coverage, mutants and faults were not run again;
 - no `make signoff` from a clean clone has run on a commit with release 3.0: the last one ran on
   c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`), and 1.0 to 2.0 were rebuilt against it
   in the working build;
