@@ -521,3 +521,14 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 609,890
+   * - :doc:`release_3_0`, one ``make signoff`` of releases 1.0 to 1.3, 2.0 and 3.0 from a clean clone
+     - 05e7d0d
+     - SIGNOFF PASS (1.0, 1.1, 1.3, 2.0, 3.0, each record compared), SIGNOFF OPEN (1.2, goals), every
+       own check passing; then eco-margins fails on 1.3's clock trees, and 2.0's clock network passes
+       its bound
+     - +0.5408 (3.0, func, ss), all 24 netlists and DEFs byte for byte
+     - 0
+     - +0.0808 (3.0, shift, ff)
+     - 0
+     - 0
+     - 586,041 (3.0)
