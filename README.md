@@ -87,6 +87,12 @@ the 20 views with their parent trial, and the final netlist proved equal to 2.0'
 integration notes give 3.0's outline, pins and keep-out (`doc/integration.rst`, Release 3.0 on the
 smaller outline).
 
+One `make signoff` from a clean clone of 05e7d0d, with build/ linked to an empty folder, took 234
+minutes and gave `SIGNOFF PASS` for 1.0, 1.1, 1.3, 2.0 and 3.0, each with its record compared (3.0
+shows 32 checks, where its `--record` run showed 31), `SIGNOFF OPEN` for 1.2 on its listed goals, and
+then the listed failure of `eco-margins`; every own check of the six layouts passed, and the 24
+netlists and DEFs of the six releases are the working build's byte for byte (`runs/release_3_0.rst`).
+
 ## Release 2.0
 
 Release 2.0 is a new implementation of release 1.3's function, from synthesis to GDS, that spends
@@ -263,9 +269,6 @@ Open:
   pclk periods with 4.0's core and ADC clocks, a pclk faster than the ADC clocks stops its reset
   sequence, and the first-word check does not hold each trial's own slot start (design review B7,
   B8, B11); after the fix of B6 the gate-level runs, coverage, mutants and faults were not run again;
-- no `make signoff` from a clean clone has run on a commit with release 3.0: the last one ran on
-  c7ae267, before 3.0's flow (`runs/release_2_0_bench.rst`), and 1.0 to 2.0 were rebuilt against it
-  in the working build;
 - release 3.0's channels between history macros are full on their vertical layers at their mouths,
   so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
   macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
@@ -324,8 +327,9 @@ configuration, the slot grid's unit testbench and, for 1.2, the register decode'
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
 clock slew bound that its margin check uses. Then CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
-new height, and last 2.0's bench at release 4.0's clocks (`make r4-bench`) with its bad case. On a clean clone of f931ba6 it passed in 14.7 minutes, with the rebuilds of the ECO
-releases beside it for part of that time; later commits change only documents.
+new height, release 4.0's constraints against their generator, and last 2.0's bench at release 4.0's
+clocks (`make r4-bench`) with its bad case. On a clean clone of 4cce712 it passed in 11.9 minutes
+(714 s), with a sign-off run beside it; later commits change only documents.
 
 | command | what it does |
 |---|---|
