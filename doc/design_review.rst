@@ -704,8 +704,9 @@ is a checked ``do``-``while`` loop.
      - serious
      - A write that ends before the cut asks for a plain restart, which is let finish, and the cut
        comes a cycle earlier, three attempts at most (commit d1c2b72). The scenario run passes seeds
-       1 to 16 at 4.0's clocks (the bench before the fix: 4 of 8), and at today's clocks the RTL logs
-       of 2.0 and 1.1 are those before the fix.
+       1 to 16 at 4.0's clocks (the bench before the fix: 4 of 8), at today's clocks the RTL logs of 2.0
+       and 1.1 are those before the fix, and 2.0's gate-level runs, coverage, mutants and planted
+       faults pass again.
    * - B7
      - The check of the held gap registers reads three registers in turn and skips silently when the
        first shows the gap closed; with 4.0's core and ADC clocks it fails at pclk periods of 23 to

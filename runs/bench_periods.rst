@@ -229,8 +229,11 @@ cut comes a cycle earlier, three attempts at most.
    signoff run signoff/pcmp_eco1.toml -j 4 --only lock,design,bench    12 RTL logs, 0 differ from the change's
 
 At today's clocks the first cut always takes the response away, so the new branch is not taken and
-the logs are the change's. The gate-level runs, coverage, mutants and planted faults were not run
-again after the fix.
+the logs are the change's. For 2.0 the sign-off's function checks ran again after the fix and passed
+(``signoff run signoff/pcmp_2.toml -j 4 --only lock,design,bench,gatesim,coverage,mutants,faults``:
+7 passed, gatesim 24 of 24, mutants 2 of 2, faults 6 of 6, ``bench_cycles=56712``). For 1.2, 1.3
+and 3.0 they were not run again; 3.0 shares 2.0's copy of the bench, and 1.2 and 1.3 take the same
+patch.
 
 ``make r4-bench`` now requires each run's log to show the periods of the 4.0 limits (``clock
 periods: core 9.697 ns, ADC A 10.000 ns, ADC B 10.000 ns, pclk 20.000 ns, scan_clk 50.000 ns``),

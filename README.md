@@ -268,7 +268,8 @@ Open:
   has different periods for ADC A and ADC B; its check of the held gap registers can skip at some
   pclk periods with 4.0's core and ADC clocks, a pclk faster than the ADC clocks stops its reset
   sequence, and the first-word check does not hold each trial's own slot start (design review B7,
-  B8, B11); after the fix of B6 the gate-level runs, coverage, mutants and faults were not run again;
+  B8, B11); after the fix of B6 the gate-level runs, coverage, mutants and faults ran again on 2.0
+  alone (all pass), and the other releases' bench logs were compared for 1.1 only;
 - release 3.0's channels between history macros are full on their vertical layers at their mouths,
   so an ECO there has no track to spare; two ADC A pins and six phase stream pins stand beside a
   macro's channel, and ADC B's lowest pin is 9.4 um above the bin row, since moving the stretches
