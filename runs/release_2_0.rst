@@ -31,7 +31,7 @@ turn:
    scan_shift: PASS, 16 chains shift as listed
    r2-scheduler-reset: PASS (8 seeds)
    r2-scheduler-reset-bad: PASS (every seed failed on tests/cases/faults/scheduler_gate_reset_2_0.patch)
-   eqcheck job: exit 0 (equivalent)                                   (r2-equiv-1.2)
+   the equivalence check: exit 0 (equivalent)                         (r2-equiv-1.2)
    SIGNOFF OPEN pcmp_2 (not signed off): 31 passed; open: gatesim; not applicable: rebuilt, levels
    FAIL core_clk at ss: insertion 3.346 ns over 3.34 ns                (eco-margins, release 1.3)
    FAIL core_clk at ss: skew 0.443 ns over 0.44 ns
