@@ -107,10 +107,12 @@ Clocks, resets and modes
 ------------------------
 
 Every clock enters at its own port and passes a clock mux inside the block that selects ``scan_clk``
-when ``scan_mode`` is 1. ``scan_mode`` and ``scan_en`` are static. Both must be held at 0 in
-functional operation and at 1 for scan shift. Capture (``scan_mode`` at 1, ``scan_en`` at 0) runs
-every domain on ``scan_clk`` and is not timed by the constraints. While ``scan_mode`` is 1 the reset
-ports have no effect, so after test every domain must be reset before functional use.
+when ``scan_mode`` is 1. Both ADC clocks must come from one source: their phases are free, their
+frequencies equal. A difference d fills one FIFO in 16 / (80 MHz x d), and it then overflows.
+``scan_mode`` and ``scan_en`` are static. Both must be held at 0 in functional operation and at 1 for
+scan shift. Capture (``scan_mode`` at 1, ``scan_en`` at 0) runs every domain on ``scan_clk`` and is not
+timed by the constraints. While ``scan_mode`` is 1 the reset ports have no effect, so after test every
+domain must be reset before functional use.
 
 Each reset is asynchronous and active low, is released through a synchronizer in its own domain and
 must last at least its minimum length with its clocks running:

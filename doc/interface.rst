@@ -20,7 +20,9 @@ Ports
      - in
      - 1
      -
-     - forwarded ADC clocks, 80 MHz
+     - forwarded ADC clocks, 80 MHz. Both ADC clocks must come from one source: their phases
+       are free, their frequencies equal. A difference d fills one FIFO in 16 / (80 MHz x d), and
+       it then overflows.
    * - ``adc_a_rst_n``, ``adc_b_rst_n``
      - in
      - 1
@@ -193,15 +195,16 @@ its ``STATUS`` bit. A sticky status bit that is cleared in the same cycle as its
      - ``STATE``
      - RO
      -
-     - bit 0 engine running, bit 1 engine busy (queue or bank pipelines not empty), bit 2 restart in
-       progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit 5 restart flag of the shadow half,
-       bit 6 ``FILL_KEPT``: a start has kept the fill counts since the core reset, bit 7 (from
-       release 1.1) a gap in the east stream is open
+     - bit 0 engine running (``RUN`` at 1 and no restart in progress), bit 1 engine busy (queue or bank
+       pipelines not empty), bit 2 restart in progress, bit 3 ADC A in reset, bit 4 ADC B in reset, bit
+       5 restart flag of the shadow half, bit 6 ``FILL_KEPT``: a start has kept the fill counts since
+       the core reset, bit 7 (from release 1.1) a gap in the east stream is open
    * - 0x018
      - ``FIFO_A_OVERFLOWS``
      - RO
      - 0
-     - 16-bit count of samples dropped by FIFO A, cleared by a reset of ADC A or of the core
+     - 16-bit count, modulo 2^16, of samples dropped by FIFO A, cleared by a reset of ADC A or of
+       the core
    * - 0x01C
      - ``FIFO_B_OVERFLOWS``
      - RO
@@ -282,10 +285,10 @@ its ``STATUS`` bit. A sticky status bit that is cleared in the same cycle as its
      - ``RESTART_GAP``
      - RO
      - 0
-     - from release 1.1: bits 2:0 ``GAPS``, the number of gaps in the east stream closed since the
-       core reset, modulo 8. Bit 3 ``INEXACT``: ADC A's domain was in reset during the last closed
-       gap, so the slot count lacks the samples of the reset. Bit 4 ``OPEN``: a gap is open, as
-       ``STATE`` bit 7 (:doc:`spec`, Slot grid and restart gaps)
+     - from release 1.1: bits 2:0 ``GAPS``, the number of gaps in the east stream closed since the core
+       reset, modulo 8. Bit 3 ``INEXACT``: ADC A's domain was in reset in a cycle of the last closed gap
+       after the core reset had ended, so the slot count lacks the samples of the reset. Bit 4 ``OPEN``:
+       a gap is open, as ``STATE`` bit 7 (:doc:`spec`, Slot grid and restart gaps)
    * - 0x080
      - ``GAP_WORD``
      - RO
@@ -470,7 +473,7 @@ Where requests meet
        1.1)
      - Both stops fall in one gap, and ``RESTART_GAP.GAPS`` goes up by one when it closes.
    * - A word that leaves the data path in the cycle of a stop (from release 1.1)
-     - The word belongs to the run that the stop ends, and the gap follows it.
+     - The word belongs to the run that the stop ends, the engine takes it, and the gap follows it.
    * - A stop in the cycle in which a word closes a gap (from release 1.1)
      - The gap closes with that word and its values are latched, and a new gap opens. The
        registers keep the closed gap's values until the new gap closes.

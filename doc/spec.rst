@@ -58,7 +58,8 @@ Pairing
 
 A pair is popped when both FIFOs hold a sample, at most once per core cycle, and both FIFOs are popped
 in the same cycle. The k-th pair after a flush of both FIFOs is therefore made of the k-th sample that
-each ADC wrote after the flush, whatever the phases of the two ADC clocks. Because the core runs 3%
+each ADC wrote after the flush, whatever the phases of the two ADC clocks. The first start after the
+core reset also flushes both FIFOs, once both ADC domains are out of reset. Because the core runs 3%
 faster than the ADCs, the FIFOs hold at most a few samples in normal operation.
 
 While the data path is stopped (see `Restarts`_), every sample that reaches a FIFO output is popped
@@ -71,9 +72,9 @@ NCO
 ~~~
 
 The phase accumulator ``p`` is 32 bits. It is cleared at a data path restart, and advances by the
-register ``NCO_STEP`` after each pair. Pair k is mixed with ``p = k * NCO_STEP mod 2^32``, where
-``NCO_STEP`` is the value in force when the pair is taken (it is written only while the data path is
-stopped if the host needs a known phase).
+register ``NCO_STEP`` after each pair. p advances by the ``NCO_STEP`` in force at each pair, so pair
+k is mixed with ``p = k * NCO_STEP mod 2^32`` while the step is constant (it is written only while the
+data path is stopped if the host needs a known phase).
 
 The table index is ``a = p[31:22]`` (10 bits), and the quarter-wave table holds 256 words
 
@@ -168,8 +169,8 @@ octaves are updated. Octave k sees the samples ``x_k(j) = u(j * 2^k)`` with its 
     ``d = x_k(j) - 2 x_k(j - m) + x_k(j - 2m)``, modulo 2^32 and read as signed,
 
 squares the full 32-bit ``d`` (at most 2^62, 63 bits unsigned) and adds the square to the 64-bit bin
-``(k, m)``. A bin saturates at 2^64 - 1, and the first saturation in a bank sets that bank's sticky
-status bit. Tau is ``m * 2^k * 0.2 us``, from 1.6 us (k = 0, m = 8) to 6,442 s (k = 31, m = 15).
+``(k, m)``. A bin saturates at 2^64 - 1, and every add that saturates sets that bank's sticky status
+bit. Tau is ``m * 2^k * 0.2 us``, from 1.6 us (k = 0, m = 8) to 6,442 s (k = 31, m = 15).
 
 Each octave keeps a 5-bit fill count ``f`` of its updates since the last restart, saturating at 30.
 Lag m adds to its bin only when ``f >= 2m``, with f counted before the current update, since only then
@@ -315,7 +316,8 @@ FIFO, which sees the space freed by its read side only through a two-stage synch
 before the flush, provided that its ADC clock runs meanwhile.
 
 n keeps counting, so a restart never adds a burst, and the bins keep their sums. The output FIFO keeps
-its words. An engine restart alone does steps 2 and 3 for the engine only, and the data path runs on.
+its words. An engine restart alone does steps 2 and 3 for the engine only, without waiting for the ADC
+domains, and the data path runs on.
 
 A restart stops queueing at once, and the samples that it drops advance neither n nor the 64-bit
 count, so the values latched at step 3 are those of the moment the restart began. The fill count of
@@ -416,8 +418,9 @@ first of a slot. The pairs popped before it are dropped, at most 15, which takes
 From then on every pair that the data path takes goes to the NCO. Pair numbers in the NCO and
 decimator rules above count from that first pair. A run is the sequence of words from one start to
 the next stop. Its word m is made of the pairs whose channel A samples make up slot ``s0 + m``, where
-``s0`` is the slot of the run's first pair. Channel B's sample is paired as before, so a restart can
-move channel B by one sample against channel A, never by a slot.
+``s0`` is the slot of the run's first pair. Channel B is paired as before, so its sample in a pair lies
+within a few sample times of channel A's (up to four after power-up or an ADC reset, one after a host
+restart), never a slot away.
 
 The block also numbers the words that leave the data path, from 0 at the core reset and modulo 2^32.
 A word that a full output FIFO then drops keeps its number, and is counted in ``OUTPUT_DROPS``.
@@ -460,14 +463,15 @@ by the samples dropped, but the host restarts the data path after an overflow in
 next run is numbered from the samples that really reached the core, so its words lie on the grid.
 
 The block cannot number the samples of an ADC A reset. While ``adc_a_rst_n`` is low ADC A writes
-nothing, the samples that FIFO A held are lost with its reset, and the write side starts again at the
-third rising edge of ``adc_a_clk`` after the reset ends. The slot count then misses those samples,
-and from that reset on, until the next core reset, the grid lies a fraction of a slot away from where
-it lay before, since the number of missing samples is seldom a multiple of 16. A gap during which
-ADC A's domain was in reset in any cycle (its restart's own gap, or a gap that an ADC A reset joins)
-has ``RESTART_GAP.INEXACT`` set. The integrator must then measure the two blocks' grids against each
-other again, by correlation, as it does after power-up. An ADC B reset alone is counted exactly,
-because ADC A's samples are dropped and numbered meanwhile.
+nothing, the samples that FIFO A held (at most four at the specified clocks) are lost with its reset,
+and the write side starts again at the third rising edge of ``adc_a_clk`` after the reset ends. The slot
+count then misses those samples, and from that reset on, until the next core reset, the grid lies a
+fraction of a slot away from where it lay before, since the number of missing samples is seldom a
+multiple of 16. A gap during which ADC A's domain was in reset in any cycle after the core reset has
+ended (its restart's own gap, or a gap that an ADC A reset joins) has ``RESTART_GAP.INEXACT`` set. The
+integrator must then measure the two blocks' grids against each other again, by correlation, as it does
+after power-up. An ADC B reset alone is counted exactly, because ADC A's samples are dropped and
+numbered meanwhile.
 
 Power-up is such a case too. The ADC resets normally end after the core reset, and each block
 numbers its samples from its own ADC A write side's start, which can differ by a sample between two
