@@ -28,13 +28,15 @@ help:
 # CI: release 2.0's bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests,
 # 2.0's flow through legal placement with its checks, the bad cases of the units, the back-end checks, the hold
 # report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, the unit
-# benches of its scheduler and SRAM wrapper with their bad cases, releases 1.1 and 1.2, and release 3.0's flow
+# benches of its scheduler, SRAM wrapper and restart clear with their bad cases and of its FIFO pairing, releases 1.1
+# and 1.2, and release 3.0's flow
 # through legal placement with its floorplan check and the check's keep-out bad case, release 4.0's constraints
 # against their generator, and 2.0's bench at 4.0's clocks with its bad case of a slow core clock.
 # 2.0's copy of the sources is made first; then the sign-off's bench run and the rest run side by side, the rest in
 # order, since they share no folder.
 CI_REST := units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
-	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad ci-eco \
+	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad \
+	r2-restart-clear r2-restart-clear-bad r2-fifo-pairing ci-eco \
 	r3-layout-ci r4-constraints-check r4-bench r4-bench-slow-core-bad
 .PHONY: ci-rest
 ci:
@@ -96,10 +98,13 @@ eco-signoff-own:
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory eco-import-equiv eco-checks eco-frozen-compare
 
-# The floorplan and scan check reads the routed DEF, as the ECOs' eco-checks do.
+# The floorplan and scan check reads the routed DEF, as the ECOs' eco-checks do. The shift with each reset port held
+# low runs only for the releases that set SCAN_SHIFT_RESETS (flow/scan_shift.mk).
 signoff-own: backend-gds backend-checks backend-hold-report views-1.0 views-check-1.0 xcheck bench-four-state \
 		$(ROUTED_DEF:.def=.check)
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(ROUTED_NETLIST) SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt
+	$(if $(SCAN_SHIFT_RESETS),$(MAKE) scan-shift-resets SCAN_SHIFT_NETLIST=$(ROUTED_NETLIST) \
+		SCAN_SHIFT_CHAINS=$(BUILD)/flow/scan_chains.txt)
 
 # Hand-off views: those of the current release, 2.0, from its layout into build/r2/views, those of its derivative on
 # the smaller outline, 3.0, into build/r3/views, those of releases 1.3, 1.2 and 1.1 into build/eco3/views,

@@ -114,8 +114,10 @@ scan shift. Capture (``scan_mode`` at 1, ``scan_en`` at 0) runs every domain on 
 timed by the constraints. While ``scan_mode`` is 1 the reset ports have no effect, so after test every
 domain must be reset before functional use.
 
-Each reset is asynchronous and active low, is released through a synchronizer in its own domain and
-must last at least its minimum length with its clocks running:
+Every reset is active low. The core reset and ``presetn`` are asynchronous and released through a
+synchronizer in each domain that they reset. The ADC resets are taken as levels through two-stage
+synchronizers in their ADC domain and in the core, so each acts two clock edges after it changes.
+Every reset must last at least its minimum length with its clocks running:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,10 @@ exceptions with ``-to`` or ``-through``, which is why there is a model per mode.
   parent must copy. ``scan_clk`` has no arc in this model.
 - The shift model times every data port on ``scan_clk``: setup and hold at ``scan_in`` and the
   functional inputs, clock-to-output at ``scan_out`` and the functional outputs. The functional clocks
-  have no arc in this model, since the clock muxes deselect them.
+  have no arc in this model, since the clock muxes deselect them. In the views of 2.0 and 3.0
+  ``presetn`` has none either, because ``scan_mode`` holds its synchronizer and it reaches no other
+  register. Their shift SDC, which is release 1.0's, still bounds it, and the views check
+  (``--idle-inputs shift:presetn``) requires that the shift models have no arc on it.
 
 For example, ``core_clk`` to ``phs_data[0]`` at 20 fF is 4.332, 2.447 and 1.687 ns at ss, tt and ff
 in the functional models, and ``scan_clk`` to ``scan_out[0]`` is 5.551, 3.041 and 2.063 ns in the

@@ -413,8 +413,9 @@ Resets
        read as zero. The history keeps its content too.
    * - ``adc_a_rst_n``
      - 8 cycles of 12.5 ns (100 ns)
-     - Flushes FIFO A on both sides and clears its overflow count. While it is low, the core drops
-       the samples of ADC B. When both ADC domains are out of reset, the data path restarts
+     - Stops ADC A's writes, and in the core drops what FIFO A holds and clears its overflow count,
+       each from the third edge of its domain's clock after the fall. While it is low, the core
+       drops the samples of ADC B. When both ADC domains are out of reset, the data path restarts
        (:doc:`spec`, Restarts). The bins keep their sums. From release 1.1 the samples of the
        reset and those that FIFO A held are not numbered, so the slot grid shifts, and the gap of
        the restart has ``RESTART_GAP.INEXACT`` set.
@@ -428,12 +429,12 @@ Resets
        the reset, the bridge starts no new request until the core side reports that it is idle, so a
        late acknowledge of the old request is never taken for a new one.
 
-No port accepts a transfer while the logic behind it is in reset: ``pready`` is 0 while ``presetn``
-is low and until the bridge is idle after it; an ADC sample is written only from the third rising
-edge of its clock after its reset ends; ``phs_valid`` is 0 during a core reset. A transfer attempted
-in the first cycle after a reset ends waits (APB) or is not taken (ADC) until the logic behind it
-has left reset. The eight-cycle minimum lengths cover the two-stage synchronizers of every domain
-that a reset reaches, and the bridge's handshake, with margin.
+No port accepts a transfer while the logic behind it is in reset: ``pready`` is 0 while ``presetn`` is
+low and until the bridge is idle after it; an ADC sample is written only from the third rising edge of
+its clock after its reset ends (the fifth after a core reset that ends later); ``phs_valid`` is 0 during
+a core reset. A transfer attempted in the first cycle after a reset ends waits (APB) or is not taken
+(ADC) until the logic behind it has left reset. The eight-cycle minimum lengths cover the two-stage
+synchronizers of every domain that a reset reaches, and the bridge's handshake, with margin.
 
 Where requests meet
 -------------------

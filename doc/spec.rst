@@ -313,7 +313,11 @@ A data path restart runs as follows:
 
 A data path restart lasts at least 8 core cycles from its start, so that the write side of each
 FIFO, which sees the space freed by its read side only through a two-stage synchronizer, has seen it
-before the flush, provided that its ADC clock runs meanwhile.
+before the flush, provided that its ADC clock runs meanwhile. Step 3 also waits until the read side
+of each FIFO holds at most two samples, so that pairing starts again with both FIFOs nearly empty.
+In normal operation they hold that few already. A FIFO that was full drains only by the 3% by which
+the core outruns its ADC, so a restart after an overflow lasts up to 470 core cycles (5.7 us) at
+the specified clocks.
 
 n keeps counting, so a restart never adds a burst, and the bins keep their sums. The output FIFO keeps
 its words. An engine restart alone does steps 2 and 3 for the engine only, without waiting for the ADC
@@ -330,8 +334,8 @@ joins it. An ADC reset during another restart, a start of the engine during a da
 restart. A trigger that comes in the cycle of step 3 or later makes a restart of its own.
 
 This matters for a ``CONTROL.RESTART`` whose response is lost to ``presetn``. The host can retry only
-after the 160 ns of that reset and once the bridge is idle, and a restart with the queue empty and
-both ADCs running has completed by then (8 core cycles, 97 ns). The retry is then a second restart,
+after the 160 ns of that reset and once the bridge is idle, and a restart with the queue empty,
+both ADCs running and no FIFO full has completed by then (8 core cycles, 97 ns). The retry is then a second restart,
 with a second gap in the data path. To avoid it the host clears ``STATUS`` bit 6 before the write and
 retries only when neither that bit nor ``STATE`` bit 2 shows a restart since (:doc:`interface`,
 Registers).
@@ -419,7 +423,7 @@ From then on every pair that the data path takes goes to the NCO. Pair numbers i
 decimator rules above count from that first pair. A run is the sequence of words from one start to
 the next stop. Its word m is made of the pairs whose channel A samples make up slot ``s0 + m``, where
 ``s0`` is the slot of the run's first pair. Channel B is paired as before, so its sample in a pair lies
-within a few sample times of channel A's (up to four after power-up or an ADC reset, one after a host
+within a few sample times of channel A's (up to two after power-up or an ADC reset, one after a host
 restart), never a slot away.
 
 The block also numbers the words that leave the data path, from 0 at the core reset and modulo 2^32.
@@ -462,16 +466,16 @@ The numbering holds through a FIFO A overflow. The words of a run after an overf
 by the samples dropped, but the host restarts the data path after an overflow in any case, and the
 next run is numbered from the samples that really reached the core, so its words lie on the grid.
 
-The block cannot number the samples of an ADC A reset. While ``adc_a_rst_n`` is low ADC A writes
-nothing, the samples that FIFO A held (at most four at the specified clocks) are lost with its reset,
-and the write side starts again at the third rising edge of ``adc_a_clk`` after the reset ends. The slot
-count then misses those samples, and from that reset on, until the next core reset, the grid lies a
-fraction of a slot away from where it lay before, since the number of missing samples is seldom a
-multiple of 16. A gap during which ADC A's domain was in reset in any cycle after the core reset has
-ended (its restart's own gap, or a gap that an ADC A reset joins) has ``RESTART_GAP.INEXACT`` set. The
-integrator must then measure the two blocks' grids against each other again, by correlation, as it does
-after power-up. An ADC B reset alone is counted exactly, because ADC A's samples are dropped and
-numbered meanwhile.
+The block cannot number the samples of an ADC A reset. ADC A writes twice more after ``adc_a_rst_n``
+falls and nothing from the third rising edge of ``adc_a_clk`` on. The samples that FIFO A held (at most
+three at the specified clocks) and those two are lost with its reset, and the write side starts again at
+the third rising edge after the reset ends. The slot count then misses those samples, and from that
+reset on, until the next core reset, the grid lies a fraction of a slot away from where it lay before,
+since the number of missing samples is seldom a multiple of 16. A gap during which ADC A's domain was in
+reset in any cycle after the core reset has ended (its restart's own gap, or a gap that an ADC A reset
+joins) has ``RESTART_GAP.INEXACT`` set. The integrator must then measure the two blocks' grids against
+each other again, by correlation, as it does after power-up. An ADC B reset alone is counted exactly,
+because ADC A's samples are dropped and numbered meanwhile.
 
 Power-up is such a case too. The ADC resets normally end after the core reset, and each block
 numbers its samples from its own ADC A write side's start, which can differ by a sample between two
@@ -685,9 +689,14 @@ Each domain's clock passes a clock mux (``pcmp_clock_mux``) that selects ``scan_
 with ``scan_en`` on the test enable. Every crossing between domains goes through a two-stage
 synchronizer (``pcmp_sync``) or a Gray-coded pointer into one.
 
-Each domain has its own active-low reset port, asserted asynchronously and released through a
-two-stage synchronizer (``pcmp_reset_sync``) in its own domain. In the shift mode every synchronized
-reset is held inactive. What each reset does alone, and its minimum length, is in
+Each domain has its own active-low reset port. The core reset and ``presetn`` are asserted
+asynchronously and released through a two-stage synchronizer (``pcmp_reset_sync``) in each domain
+that they reset, the core reset in the core and in both FIFO write sides. An ADC reset acts on no
+register asynchronously. It is a level that a two-stage synchronizer (``pcmp_sync``) takes into its
+ADC domain, where it stops the writes, and another into the core, where it stops the data path and
+drops what the FIFO holds. Only the core reset acts asynchronously on registers that another domain
+reads, and it resets those readers as well. In the shift mode the reset ports have no effect, and
+every synchronized reset is held inactive. What each reset does alone, and its minimum length, is in
 :doc:`interface`. Every clock that a reset reaches must run while it is asserted.
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,

@@ -651,6 +651,26 @@ The bad case lists faults that the script plants in a copy of the netlist: a swa
 flops in chain 3 and a flop left out of chain 9. ``scan-shift-bad`` passes only when the simulation
 ends and exactly those two chains fail.
 
+A reset port has no effect while ``scan_mode`` is 1 (:doc:`interface`, Ports), so the shift must
+also work with a reset port held low. The script's option ``--reset-low PORT`` holds one of
+``core_rst_n``, ``presetn``, ``adc_a_rst_n`` and ``adc_b_rst_n`` low from time zero for the whole
+shift. Given more than once, it runs the shift once for each port on the same build and fails if
+any run fails, naming the chains that broke with each port. ``scan-shift-resets`` runs it for all
+four ports. A reset synchronizer whose flops are cleared by the port itself holds them at 0, so
+every chain that holds one of them fails. The own checks of releases 2.0 and 3.0 run the target
+beside ``scan-shift`` on the routed netlist. Releases 1.0 to 1.3 keep synchronizers that clear
+their flops from the port in scan mode, so their own checks do not run it. The target has no bad
+case of its own. It was seen to fail on 2.0's routed netlist from before the repair of the reset
+synchronizers, in exactly the chains that hold their flops (below).
+
+The views check (``scripts/check_views.py``) requires every arc that a mode's hand-off SDC calls for.
+In the shift mode of 2.0 and 3.0 ``presetn`` reaches no register, so their shift models have no arc
+on it while release 1.0's shift constraints still bound it. Their make passes
+``--idle-inputs shift:presetn``, which drops the arcs for that input and instead fails if the model
+has any arc on it. On 2.0's repaired views the check fails without the option (``ports without the
+setup arcs that the constraints call for: presetn`` in the three shift models) and with
+``shift:core_rst_n`` in its place (``idle input core_rst_n has timing arcs``), and passes with it.
+
 ``xcheck`` runs ``tests/xcheck/pcmp_xcheck_tb.sv`` on the RTL in the four-state simulator (the rule
 is in ``tools/``). The bench starts with every reset low and the clocks running, releases the resets
 one after another, and from one ``pclk`` cycle after the last release samples ``phs_valid`` at every
@@ -674,6 +694,19 @@ that removes the reset of the output FIFO's waiting count, applied to a copy of 
      - 2 minutes
    * - ``scan-shift-bad``
      - chains 3 and 9 fail (400 and 18,091 wrong bits), the other 14 pass
+     - 2 minutes
+   * - ``scan-shift`` on 2.0's routed netlist of 5793f73, before the repair of the reset
+       synchronizers (16 chains of 458 flops)
+     - pass
+     - 2 minutes
+   * - ``scan-shift-resets`` on the same netlist
+     - fails with each port low: ``core_rst_n`` in chains 2, 5, 6 and 7, ``presetn`` in chain 0,
+       ``adc_a_rst_n`` in chains 5 and 7, ``adc_b_rst_n`` in chains 2 and 6. These are the chains
+       that hold the flops of the synchronizers that each port reaches, and the other chains pass.
+     - 2 minutes, one build and four runs of under 1 second
+   * - ``scan-shift-resets`` on a copy of that netlist with the reset pins of those 12 flops tied
+       high
+     - pass with each port low
      - 2 minutes
    * - ``xcheck``, seeds 1 to 3
      - pass, 866 core cycles checked, 33 words and 7 APB transfers
@@ -1030,6 +1063,12 @@ What the bench does not cover, and what covers it instead:
   while the core reset is held, on both ports. It fails on every seed with the planted fault
   ``sram_gate_after_access``, the gates without the cycle after an access (``make
   r2-sram-gate-bad``), and is that fault's check in the sign-off configuration.
+- A clear that reaches some of its sinks later than the stop register is in no run of the bench,
+  whose RTL has no wire delays. The unit testbench ``tests/r2/restart_clear_tb.sv`` (``make
+  r2-restart-clear``, eight seeds) gives those sinks the clear 1 ns late (Restarts with a late
+  clear, below). It fails on every seed with the planted fault ``adc_reset_async_alive``, the read
+  side's alive level taken from the ADC reset port without its synchronizer (``make
+  r2-restart-clear-bad``), and is that fault's check in the sign-off configuration.
 
 ``make r2-equiv-1.2`` proves 2.0's synthesized netlist equal to release 1.2's RTL with 2.0's SRAM
 wrapper, the scheduler's gates taken as enables (1,144 points, 62 s). The wrapper's own change, the
@@ -1038,6 +1077,229 @@ clocks now differ by design. A first run against 1.2's RTL as it stands ended un
 reason, with the 16 macro clock pins among the differing points, and a second with the gates
 compared as cells left the scheduler's gated registers without partners. The sign-off's ``equiv``
 and ``rtl`` checks prove 2.0's netlists equal to 2.0's RTL.
+
+Restart after a FIFO overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.0's bench adds the test ``overflow_restart`` in ``eco/tb4.patch``, which is applied after
+``eco/tb3.patch`` to 2.0's copy alone. Releases 1.1 to 1.3 keep their bench, and release 3.0 and the
+4.0 study take the test with 2.0's copy. It restarts the data path ten times after a FIFO overflow
+while both ADC clocks run, which is what the host must do after one (:doc:`interface`, Where requests
+meet). The sign-off takes at most twelve runs and 2.0's ``design.json`` has twelve, so the test
+follows ``adc_reset_burst`` in its run, ``+test=adc_reset_burst,overflow_restart +seed=4``, as
+``restart_gap`` joined the ``backpressure`` run in release 1.1. The part of that run that
+``adc_reset_burst`` prints is the same as in its own run before, line for line.
+
+After its power-on reset and a first run from a pause, the test writes ``CONTROL.RESTART`` once in
+normal operation, with both clocks running and the FIFOs nearly empty, and takes the timing of that
+run's words as its reference. Each of the ten rounds then draws its own case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - the bench drives
+     - the bench checks
+   * - stop
+     - ``adc_a_clk`` or ``adc_b_clk`` stops for 300 to 800 sample times
+     - The other FIFO's overflow count has moved and its ``STATUS`` bit is set, so the case is made.
+   * - both clocks
+     - the stopped clock starts again at a random phase, and both run for 20 to 200 of its periods
+     - Nothing, since the pairing is lost until the restart (:doc:`spec`, Pairing).
+   * - restart
+     - ``CONTROL.RESTART``, or a reset of the ADC whose clock stopped for 8 to 16 of its periods
+       (100 to 200 ns), with the engine stopped and its queue empty
+     -
+   * - run
+     - 24 sample times with both clocks running and ``phs_ready`` high
+     - The count of the FIFO whose clock stopped keeps its value from before the restart, or 0 after
+       its reset. The other count keeps its value from the end of the restart. ``STATUS`` bits 0 to
+       3 stay clear once cleared. The run's first pair and the timing of its words are checked as
+       below, and at the end every word of every run is compared with the data path reference and
+       the slot grid.
+
+The first pair is held to the rule of Pairing in :doc:`spec`. The bench logs the ADC edges from the
+start of each restart, and for every moment between the restart's trigger and its end it takes the
+first sample that each ADC writes after that moment, or the first that a write side takes after its
+reset (the third edge after the reset ends). The run's B index minus its A index must be one of the
+values that these moments give. A host restart leaves two values, one on each side of an edge, and an
+ADC reset five or six, because the flush can come before or after the reset ADC writes again. For an
+ADC reset the window opens two core cycles before the reset ends, because a flush keeps the samples
+that the pointer synchronizer has not yet passed, and the first of them can have been written that
+long before the release.
+
+The FIFOs hold at most a few samples in normal operation (:doc:`spec`, Pairing). For every word of a
+run the bench measures the time from the capture of the later sample of the word's sixteenth pair to
+the word at the east port. No word of a round may come more than three periods of channel A
+(37.5 ns) later than the latest word after the normal restart. Every time in the test follows the
+run's clock periods, as in the rest of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=overflow_restart``, seeds 1 to 8
+     - sign-off bench (``--only lock,design,bench``)
+   * - 2.0's copy as released
+     - Every seed fails, in all ten rounds of each. In 79 of the 80 rounds the words come 85 to 131 ns
+       later than after the normal restart, so the FIFOs hold about 7 to 10 samples more. An overflow
+       count rose after the restart in 10 rounds, the first pair broke the rule in 5, and words
+       differed from the reference in 10. Four runs started off the slot grid, and one round's run
+       was not placed at all (five more runs of that seed then lie off the grid, because the ADC A
+       reset of the unplaced round would have set it afresh).
+     - The run with ``overflow_restart`` fails. The other 11 runs pass, and their logs are those of
+       the bench before the change.
+   * - 2.0's copy with ``eco/repair_2_0.patch``
+     - Every seed passes, and seeds 9 to 24 pass too. The latest word of a round came at most 23 ns
+       later than after the normal restart.
+     - All 12 runs pass (19 of 19 items).
+
+On the copy as released the first failure of the sign-off run reads::
+
+    BENCH FAIL 500533.0 ns: round 0 (ADC A stopped for 800 sample times, 188 samples together, ADC A reset for 11 cycles): words of the run reach the port up to 474.6 ns after their last pair, 107.0 ns later than after a normal restart, so the FIFOs hold more than 3 samples
+
+Two bad cases were run once, at seed 1 on scratch copies of the bench with the repair, to see the
+test's own checks fail. With every stop cut to the two register reads that follow it, the check
+that the other FIFO overflowed failed in all ten rounds. With the edge log switched off, the count
+of words with a known latency failed after the normal restart and in all ten rounds.
+
+Not covered by the test:
+
+- The engine stays stopped through every round, so the test compares words and not bins. The bins of
+  a run come from its words, which the other runs check against the engine reference.
+- The count of the FIFO that overflowed is held only from the end of the restart, because it drops
+  samples until the restart has emptied it. A drop right after the flush shows only in the first
+  pair and the words, which caught it on the copy as released.
+- The two ADC clocks have the same period in every run. The run line was simulated once on each copy
+  with 4.0's clock arguments (not through ``make r4-bench``), and it failed as released and passed
+  with the repair.
+- The stop lasts the drawn number of sample times plus two register reads, about 0.5 us.
+- The gate-level runs, coverage, mutants and the planted faults were not run with the test. The
+  test alone took 5 to 10 s of wall time on a machine shared with other jobs. Its run took 6.5 s as
+  released and 6.1 s with the repair in the last two sign-off runs, where all runs took 59 and 49 s
+  together, against 1.3 s for ``adc_reset_burst`` alone and 47 s for all runs before the change.
+
+Restarts with a late clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data path's clear lasts a whole core cycle only when the stop that makes it comes from a core
+register. Before the repair of the ADC reset levels, each FIFO passed its read side's reset out as its
+alive level, so an ADC reset stopped the data path asynchronously to ``core_clk``. A reset that fell
+0.3 ns before a core edge made a clear of 0.3 ns, which the stop register took at that edge and a
+sink 1 ns further along the wire never saw. The restart then completed with no gap open and the slot
+grid still aligned, and the next run started inside a slot (:doc:`spec`, Restarts, and Slot grid and
+restart gaps).
+
+``tests/r2/restart_clear_tb.sv`` holds both FIFOs, the restart control, the flush as in ``pcmp``, the
+slot grid and the NCO, with a register each for the mixer stages, the decimators' pair count, the
+CORDIC and unwrap pipeline and the unwrap's start. Every sink of the clear but the stop register
+takes it through a 1 ns transport delay. The ADC clocks run at 80 MHz with random phases, the core at
+82.5 MHz, and the engine drains for 1 to 200 cycles after each restart begins. After power-up each
+seed makes 24 restarts: resets of ADC A, of ADC B and of both 0.3 ns before a core edge, a host
+restart, eight more fixed offsets from 0.05 to 12 ns and twelve random ones, each reset 100 to
+200 ns long. At the edge where the stop register sets, every sink must be cleared and a gap open, and
+they must stay so, with no word leaving, until the next run. Exactly one restart must complete. The
+next run's first pair must be the first sample of a slot by the bench's own count of FIFO A's pops
+and overflow steps. Its first word must close the gap with ``GAPS`` one up, ``GAP_WORD`` the bench's
+count of words, ``GAP_MISSED`` the run's first slot minus that count, and ``INEXACT`` set exactly
+when ADC A was reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make r2-restart-clear``, 2.0's copy with the repair, seeds 1 to 8
+     - pass, 24 restarts each (seeds 9 to 80 of the same build pass too)
+   * - the same bench with the FIFO and restart control ports of before the repair, on 2.0's copy
+       of 5793f73, seeds 1 to 8
+     - fails 6 to 8 of the 24 restarts on every seed, exactly those whose reset fell less than 1 ns
+       before the edge. NCO, stand-ins and slot grid are not cleared, no gap opens, a word of the
+       stopped run leaves after the stop, the next run starts inside a slot, and ``GAPS``,
+       ``GAP_WORD`` and ``GAP_MISSED`` keep the gap before.
+   * - ``make r2-restart-clear-bad``, seeds 1 to 8
+     - pass: every seed fails, on exactly the restarts whose reset fell less than 1 ns before the
+       edge (seeds 9 to 80 of the same build fail too)
+
+Four changes to the RTL, made one at a time in a copy, were each caught on seed 1: a closed gap's
+``INEXACT`` held at 0, ``GAP_MISSED`` one too high, a restart that never completes, and the gap
+record latched at the stop as well as at the close.
+
+FIFO pairing
+~~~~~~~~~~~~
+
+``tests/r2/fifo_pairing_tb.sv`` (``make r2-fifo-pairing``, twelve seeds) measures and bounds the
+figures of Pairing, Restarts and Slot grid and restart gaps in :doc:`spec` that the top-level bench
+sees only through the words. It holds both ``adc_fifo`` instances, the flush register of ``pcmp``,
+``mtau_restart`` with the engine stopped and idle, and ``restart_gap``. Both ADC clocks come from one
+reference with a random phase between them in each seed, and each ADC data word carries the index of
+its sample, so every pair shows which samples it holds. A seed runs 200 trials of each case:
+power-up and core resets, host restarts while pairs flow, ADC A and ADC B resets of 100 to 300 ns,
+and an overflow recovery (one ADC clock stopped for 300 to 800 samples, both running again for 20 to
+200, then a host restart or a reset of the ADC whose clock stopped). Reset edges are kept 50 ps from
+every clock edge. ``R2_PAIRING_ARGS`` passes plusargs to every run, ``+core_period=9.697
++adc_period=10.0`` for release 4.0's clocks. The target prints each figure's range over the seeds,
+and a figure outside its bound fails its seed with a ``BOUND`` line that names the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what is counted
+     - bound
+     - 2.0's clocks
+   * - offset
+     - channel B's index minus channel A's in the first pair that the slot grid passes
+     - 2 either way, 1 after a host restart
+     - -2 to 1 after power-up, -1 to 0 after core resets and host restarts, -2 to 0 after ADC A
+       resets, -1 to 1 after ADC B resets, -1 to 0 after the recoveries
+   * - restart length
+     - core cycles from ``restart_begin`` to ``restart_done``, both included
+     - 8 to 12 for a host restart, 470 at most in the recovery
+     - 8 for host restarts, 9 to 26 for ADC resets, 270 to 332 in the recoveries
+   * - held samples lost
+     - for an ADC A reset, the ADC A samples that the slot grid does not number, less the edges of
+       ``adc_a_clk`` while ``adc_a_rst_n`` is low and the two after it at which the write side does
+       not yet write
+     - 3 at most
+     - 0 to 3 (10 to 28 unnumbered, 8 to 24 edges in reset)
+   * - numbering shift
+     - the same count across a host restart or an ADC B reset
+     - 0
+     - 0
+   * - pairing breaks
+     - pairs of a run whose A index does not follow the last one's or whose offset differs from the
+       run's first, except while a clock is stopped
+     - 0
+     - 0
+   * - overflows
+     - samples dropped by full FIFOs in a trial, and in the recovery in the 1,000 samples after
+       ``restart_done``
+     - 0
+     - 0
+
+In the recoveries the read sides held at most two samples at the flush. At release 4.0's clocks
+every range is the same but for the figures that grow with a reset's length in ADC cycles (ADC reset
+restarts of 11 to 32 cycles). The figures come from ``make r2-fifo-pairing`` on the commit that adds
+the testbench.
+
+The held samples were first bounded together with the two edges after the reset, at four, and
+seeds 3, 4 and 5 failed with five. In the trace of seed 3, trial 196, FIFO A held three samples when
+the reset began (one waiting for its channel B partner, one visible to the read side and one still in
+the pointer synchronizer), and the write side did not write at the first two edges after the reset,
+as :doc:`spec` states. The bound now counts the held samples alone, at the three that the
+specification gives.
+
+Run once on 2.0's copy of 5793f73 (before the repair), with the instances' ports of that copy, every
+seed fails: up to five held samples lost (479 of 600 ADC A resets over the old bound), offsets of -2
+to 1 after host restarts in the recovery, pairing breaks in 144 recoveries and overflows after the
+restart in 210, whose restarts last 8 cycles and leave up to 12 samples to the flush. Eight changes
+made one at a time in copies were each caught: channel B's data five samples late, FIFO B never
+flushed, the 8-cycle minimum cut to 6, stale samples at a flush not numbered, a second restart 10
+cycles after the first, and core clocks of 12.45, 12.7 and 14.0 ns.
+
+The testbench leaves out the engine and the words, so no gap closes in it, and tries one ADC phase
+a seed, twelve in all.
 
 Release 3.0
 -----------

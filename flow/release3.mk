@@ -15,7 +15,7 @@ R3_ROUTED = ROUTED_DB=$(R3_DIR)/flow/8_eco.odb ROUTED_DEF=$(R3_DIR)/flow/8_eco.d
 	ROUTED_GDS=$(R3_DIR)/flow/8_eco.gds ROUTED_AREA=$(R3_DIR)/flow/8_eco.area
 
 r3_make = $(MAKE) --no-print-directory BUILD=$(R3_DIR) DESIGN_JSON=$(R2_DESIGN) RELEASE_SETTINGS="$(R3_SETTINGS)" \
-	SIGNOFF_CONFIG=signoff/pcmp_3.toml LAYOUT_OUTLINE=$(R3_OUTLINE) $(R3_ROUTED) \
+	SIGNOFF_CONFIG=signoff/pcmp_3.toml SCAN_SHIFT_RESETS=1 VIEWS_IDLE_INPUTS=shift:presetn LAYOUT_OUTLINE=$(R3_OUTLINE) $(R3_ROUTED) \
 	LAYOUT_OUTLINE_FROZEN="with the derivative's outline, release 3.0" \
 	LAYOUT_POWER_SOURCES=flow/power_sources_3.0.toml LAYOUT_PICTURE=doc/layout_3_0.png \
 	LAYOUT_CHECK_BAD=keepout-check-bad \

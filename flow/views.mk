@@ -122,9 +122,12 @@ views-trial: $(TRIAL_DIR)/faces.tsv $(VIEW_SETS:%=$(TRIAL_DIR)/%.pins.tsv)
 SPEF_NETS := core_clk adc_a_clk adc_a_data[0] adc_b_data[13] phs_valid phs_data[31] prdata[0] pclk
 CLOCKED_INPUTS := adc_a_data*:adc_a_clk adc_b_data*:adc_b_clk
 REPORT_PORTS := phs_data[0] phs_valid prdata[0] scan_out[0]
+# MODE:PORT for inputs that reach no register in a mode, which the release's make sets
+VIEWS_IDLE_INPUTS ?=
 views_check = $(PYTHON) scripts/check_views.py --settings $(LAYOUT_SETTINGS) --layers met1 met2 met3 met4 \
 	--clocked-inputs $(foreach input,$(CLOCKED_INPUTS),'$(input)') --nets $(foreach net,$(SPEF_NETS),'$(net)') \
-	--report-ports $(foreach port,$(REPORT_PORTS),'$(port)')
+	--report-ports $(foreach port,$(REPORT_PORTS),'$(port)') \
+	$(if $(VIEWS_IDLE_INPUTS),--idle-inputs $(VIEWS_IDLE_INPUTS))
 # $(call views_files,VIEWS,RUN,TRIAL)
 views_files = $(foreach file,$(filter-out %.lib %.spef %.sdc,$(VIEW_FILES)),$(1)/$(file)) \
 	--lib $(foreach set,$(VIEW_SETS),$(set)=$(1)/pcmp_$(set).lib) \

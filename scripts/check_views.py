@@ -566,11 +566,19 @@ def check_handoff_sdc(path, ports, faults):
     return {"need": need, "named": named | set(clock_ports.values())}
 
 
-def check_arcs(name, pins, expected, faults):
+def check_arcs(name, pins, expected, faults, idle=()):
     """Every arc that the mode's hand-off constraints call for is in the model."""
     kinds = {"setup": SETUP_ARCS, "hold": HOLD_ARCS, "output": CLOCK_TO_OUTPUT, "tree": TREE_ARCS}
     missing = {}
+    for port in idle:
+        group = pins.get(port)
+        if group is None:
+            faults.append(f"{name}: idle input {port} is not a pin of the model")
+        elif group.children("timing"):
+            faults.append(f"{name}: idle input {port} has timing arcs")
     for port, needs in expected["need"].items():
+        if port in idle:
+            continue
         group = pins.get(port)
         arcs = [(timing.attributes.get("timing_type"), timing.attributes.get("related_pin"))
                 for timing in (group.children("timing") if group else [])]
@@ -761,6 +769,8 @@ def main():
                         help="PATTERN:CLOCK, inputs that need setup and hold arcs in the functional models")
     parser.add_argument("--nets", nargs="+", default=[], help="nets that every SPEF must hold")
     parser.add_argument("--report-ports", nargs="+", default=[], help="outputs whose clock-to-output is printed")
+    parser.add_argument("--idle-inputs", nargs="+", default=[],
+                        help="MODE:PORT, inputs that reach no register in that mode and must have no arc there")
     args = parser.parse_args()
 
     faults = []
@@ -820,6 +830,12 @@ def main():
         if path in present:
             expected[key] = check_handoff_sdc(path, ports, faults)
     clocked = [tuple(text.rsplit(":", 1)) for text in args.clocked_inputs]
+    idle = {}
+    for text in args.idle_inputs:
+        mode, _, port = text.partition(":")
+        if not port:
+            faults.append(f"--idle-inputs {text}: not MODE:PORT")
+        idle.setdefault(mode, set()).add(port)
     models = {}
     model_pins = {}
     for key, path in libs.items():
@@ -831,7 +847,7 @@ def main():
             if model is not None:
                 models[key] = model
             if expected.get(key) and pins:
-                check_arcs(os.path.basename(path), pins, expected[key], faults)
+                check_arcs(os.path.basename(path), pins, expected[key], faults, idle.get(mode, set()))
             elif key not in sdcs:
                 faults.append(f"{os.path.basename(path)}: no hand-off SDC of its mode and corner")
     figures = {}

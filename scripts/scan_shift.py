@@ -10,6 +10,7 @@ import sys
 import time
 
 CHAINS = 16
+RESET_PORTS = ("core_rst_n", "presetn", "adc_a_rst_n", "adc_b_rst_n")
 # bits checked at each scan_out beyond the longest chain
 MARGIN = 64
 HALF_PERIOD_NS = 25
@@ -147,10 +148,30 @@ def write_bench(path, chains, cycles):
         "  int checked [CHAINS];",
         "  int cycle;",
         "",
-        "  // Shift mode only: every reset port inactive, functional clocks and inputs at 0",
+        "  // A reset port named by +reset_low is held low from time zero, the others inactive",
+        "  string reset_low = \"\";",
+        "  bit core_rst_n = 1'b1;",
+        "  bit presetn = 1'b1;",
+        "  bit adc_a_rst_n = 1'b1;",
+        "  bit adc_b_rst_n = 1'b1;",
+        "",
+        "  initial begin",
+        "    void'($value$plusargs(\"reset_low=%s\", reset_low));",
+        "    case (reset_low)",
+        "      \"\": ;",
+        "      \"core_rst_n\": core_rst_n = 1'b0;",
+        "      \"presetn\": presetn = 1'b0;",
+        "      \"adc_a_rst_n\": adc_a_rst_n = 1'b0;",
+        "      \"adc_b_rst_n\": adc_b_rst_n = 1'b0;",
+        "      default: $fatal(1, \"scan_shift: no reset port %s\", reset_low);",
+        "    endcase",
+        "    $display(\"scan_shift: reset port held low: %s\", reset_low == \"\" ? \"none\" : reset_low);",
+        "  end",
+        "",
+        "  // Shift mode only: functional clocks and inputs at 0",
         "  pcmp dut (",
         "    .adc_a_clk(1'b0), .adc_b_clk(1'b0), .core_clk(1'b0), .pclk(1'b0),",
-        "    .adc_a_rst_n(1'b1), .adc_b_rst_n(1'b1), .core_rst_n(1'b1), .presetn(1'b1),",
+        "    .adc_a_rst_n(adc_a_rst_n), .adc_b_rst_n(adc_b_rst_n), .core_rst_n(core_rst_n), .presetn(presetn),",
         "    .adc_a_data(14'd0), .adc_b_data(14'd0), .phs_ready(1'b0),",
         "    .psel(1'b0), .penable(1'b0), .pwrite(1'b0), .paddr(12'd0), .pwdata(32'd0), .pstrb(4'd0),",
         "    .phs_valid(), .phs_data(), .pready(), .pslverr(), .prdata(),",
@@ -240,6 +261,41 @@ def run(command, log, cwd=None):
     return result.returncode
 
 
+def simulate(args, objects, points, port):
+    """One shift run, with the reset port `port` held low or none; returns the chains that failed."""
+    sim_log = os.path.join(args.out, f"sim.{port}.log" if port else "sim.log")
+    command = [os.path.join(objects, "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+1"]
+    if port:
+        command.append(f"+reset_low={port}")
+    try:
+        with open(sim_log, "w") as handle:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        sys.exit(f"scan_shift: simulation timed out after {args.timeout} s")
+    with open(sim_log) as handle:
+        output = handle.read()
+
+    def point_name(match):
+        index = int(match.group(1))
+        return "scan_out" if index < 0 else f"{points[index][2]} {points[index][3]}"
+
+    output = re.sub(r"point (-?\d+)", point_name, output)
+    print(output, end="")
+    done = re.search(r"^scan_shift: done, (\d+) of (\d+) chains failed$", output, re.M)
+    if status != 0 or not done:
+        sys.exit(f"scan_shift: the simulation did not finish (exit {status}), see {sim_log}")
+    if not re.search(r"^scan_shift: reset port held low: " + (port or "none") + "$", output, re.M):
+        sys.exit(f"scan_shift: the simulation does not report {port or 'no'} reset port held low, see {sim_log}")
+    failed = sorted(int(chain) for chain, wrong in
+                    re.findall(r"^scan_shift: chain (\d+) length \d+: (\d+) of \d+ bits wrong$", output, re.M)
+                    if int(wrong) > 0)
+    unchecked = re.findall(r"^scan_shift: chain (\d+) length \d+: \d+ of 0 bits wrong$", output, re.M)
+    if len(re.findall(r"^scan_shift: chain \d+ length", output, re.M)) != CHAINS or unchecked:
+        sys.exit("scan_shift: not every chain was checked")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -249,10 +305,16 @@ def main():
     parser.add_argument("--out", required=True, help="build folder of this run")
     parser.add_argument("--plant", help="faults to plant in a copy of the netlist; the run then passes only when "
                                         "exactly the chains with faults fail")
+    parser.add_argument("--reset-low", action="append", choices=RESET_PORTS, metavar="PORT",
+                        help="hold this reset port low for the whole shift (one of " + ", ".join(RESET_PORTS)
+                             + "); given more than once, one run a port on the same build, and the check fails "
+                               "if any run fails")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    if args.plant and args.reset_low:
+        parser.error("--plant and --reset-low cannot be combined")
 
     started = time.time()
     chains = read_chains(args.chains)
@@ -290,42 +352,27 @@ def main():
         sys.exit(f"scan_shift: the simulator build failed, see {build_log}")
     built = time.time()
 
-    sim_log = os.path.join(args.out, "sim.log")
-    try:
-        with open(sim_log, "w") as handle:
-            status = subprocess.run([os.path.join(objects, "scan_shift"), "+verilator+rand+reset+2",
-                                     "+verilator+seed+1"], stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        sys.exit(f"scan_shift: simulation timed out after {args.timeout} s")
-    with open(sim_log) as handle:
-        output = handle.read()
-
-    def point_name(match):
-        index = int(match.group(1))
-        return "scan_out" if index < 0 else f"{points[index][2]} {points[index][3]}"
-
-    output = re.sub(r"point (-?\d+)", point_name, output)
-    print(output, end="")
-    done = re.search(r"^scan_shift: done, (\d+) of (\d+) chains failed$", output, re.M)
-    if status != 0 or not done:
-        sys.exit(f"scan_shift: the simulation did not finish (exit {status}), see {sim_log}")
-    failed = sorted(int(chain) for chain, wrong in
-                    re.findall(r"^scan_shift: chain (\d+) length \d+: (\d+) of \d+ bits wrong$", output, re.M)
-                    if int(wrong) > 0)
-    unchecked = re.findall(r"^scan_shift: chain (\d+) length \d+: \d+ of 0 bits wrong$", output, re.M)
-    if len(re.findall(r"^scan_shift: chain \d+ length", output, re.M)) != CHAINS or unchecked:
-        sys.exit("scan_shift: not every chain was checked")
+    # one simulation a run, all on the same build
+    results = []
+    for port in args.reset_low or [None]:
+        results.append((port, simulate(args, objects, points, port)))
     print(f"scan_shift: build {built - started:.0f} s, simulation {time.time() - built:.0f} s")
 
     if args.plant:
+        failed = results[0][1]
         if failed == expected_failures:
             print(f"scan_shift: planted faults found in chains {failed}, and no other chain failed")
             return
         sys.exit(f"scan_shift: planted faults in chains {expected_failures}, but chains {failed} failed")
-    if failed:
-        sys.exit(f"scan_shift: FAIL in chains {failed}")
-    print(f"scan_shift: PASS, {CHAINS} chains shift as listed")
+    if args.reset_low:
+        for port, failed in results:
+            print(f"scan_shift: with {port} held low: " + (f"FAIL in chains {failed}" if failed else "PASS"))
+    broken = [f"with {port} low in chains {failed}" if port else f"in chains {failed}"
+              for port, failed in results if failed]
+    if broken:
+        sys.exit("scan_shift: FAIL " + ", ".join(broken))
+    held = f" with each of {', '.join(args.reset_low)} held low" if args.reset_low else ""
+    print(f"scan_shift: PASS, {CHAINS} chains shift as listed{held}")
 
 
 if __name__ == "__main__":

@@ -55,18 +55,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow; scan_out is tied low in the RTL"
 
-# Resets: asserted at once, released through each domain's synchronizer
+# Resets: the core reset and presetn asserted at once and released through each domain's synchronizer, the ADC
+# resets taken as levels through two-stage synchronizers. The shift mode needs no entry: scan_mode holds every
+# reset synchronizer's clear and output released, and scan_en selects each level synchronizer's scan input, so
+# no reset port reaches a flop there.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset port reaches only the two-stage reset synchronizers (pcmp_reset_sync)"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "presetn"]
-modes = ["shift"]
-reason = "in the shift mode the synchronizers' outputs are held released; the ports still reach only their first stages"
+reason = "core_rst_n and presetn reach only the reset synchronizers (pcmp_reset_sync) of the domains that they reset, and core_rst_n the first stage of the bridge's core-alive synchronizer; each ADC reset reaches only the first stages of its two level synchronizers (pcmp_sync), in its ADC domain and in the core"
 
 # Gray-coded FIFO pointers and overflow counts, and the bridge's four-phase handshake levels, each into a
 # two-stage pcmp_sync in the other domain
