@@ -1,6 +1,69 @@
 Releases
 ========
 
+Repairs of releases 2.0 and 3.0
+-------------------------------
+
+Releases 2.0 and 3.0, and the 4.0 study, which all build 2.0's copy of the sources, carried three
+faults of the RTL, which ``eco/repair_2_0.patch`` mends in that copy (run record "Repair of release
+2.0's restarts and resets"):
+
+- A data path restart after a FIFO overflow ended after its 8-cycle minimum with the FIFOs still
+  nearly full, so one of them could overflow after the flush and pair the wrong samples. Step 3 now
+  also waits until each FIFO's read side holds at most two samples (:doc:`spec`, Restarts).
+- An ADC reset's asynchronous assertion reached core registers as data, so the one-cycle clear of
+  the data path could miss some of its registers. Each ADC reset is now a level that two-stage
+  synchronizers take into its ADC domain and into the core, and only the core reset acts
+  asynchronously (:doc:`spec`, Clocks, resets and modes).
+- A reset port held low during scan shift zeroed the chains through its reset synchronizer's flops.
+  The synchronizers' flops are no longer cleared while ``scan_mode`` is 1.
+
+Both layouts were built again from synthesis by their own flows with no setting changed, and the
+layouts and figures of 2.0 and 3.0 in this document's sections below are those from before the
+repair (2.0: layout of 60408e5; 3.0: layout of 67b3501). The repaired layouts' figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 3.0
+   * - synthesized cells
+     - 39,553
+     - 39,553
+   * - setup at func ss (goal +0.50 ns)
+     - +0.6177 ns
+     - +0.8272 ns
+   * - hold, worst scene
+     - +0.0504 ns
+     - +0.0688 ns
+   * - power on the workload (estimate)
+     - 95.23 mW (goal 96.9 mW)
+     - 95.18 mW (goal 94.91 mW, open)
+   * - core tree at ss
+     - 3.120 ns, 0.259 ns
+     - 3.097 ns, 0.301 ns
+   * - clock network slew at ss
+     - 0.316 ns
+     - 0.334 ns
+   * - hold buffers
+     - 0.39% (343 cells)
+     - +0.0688 nsBUF
+   * - cell area
+     - 608,203 um2
+     - 599,185 um2
+
+``signoff run signoff/pcmp_2.toml --record`` on the repaired layout printed ``SIGNOFF PASS pcmp_2:
+31 passed``, with seven planted faults caught, and with ``--release`` ``SIGNOFF PASS pcmp_2: 32
+passed``. ``signoff run signoff/pcmp_3.toml`` printed ``SIGNOFF OPEN pcmp_3: 31 passed; open: goals``
+with its record compared: 3.0's power of 95.18 mW misses its goal of 94.91 mW, which is 2.0's power
+before the repair, and the item is pending (``signoff/pending``). Every own check of both layouts
+passes (``make r2-signoff-own``, ``make r3-signoff-own``), the scan shift with each reset port held
+low among them. 2.0's clock network reads 24.17 mW, within its bound of 24.5 mW, and 3.0's 24.14 mW.
+
+Releases 1.0 to 1.3 are built from ``rtl/`` and the ECO patches, which did not change, so they keep
+all three faults.
+
 Release 3.0
 -----------
 

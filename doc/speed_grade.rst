@@ -547,3 +547,10 @@ architecture fixes, has +0.83 ns on the routed trial. No pipeline stage is neede
 that :doc:`interface` gives stay as they are in cycles, and the engine's protocol model is
 unchanged. With the study's spare cells in, the trimmed trial still has +0.515 ns. The power at the
 new rate is 117.04 mW (estimate, 1.23 times 2.0's) and the IR drop 0.82%, within its 3%.
+
+These figures are those of 2.0's RTL before its repair (:doc:`release`, Repairs of releases 2.0 and
+3.0). With the repair the same build reads +0.225 ns at global route, worst at the ADC ports, with the
+decimators the worst core unit at +0.426 ns, and +0.4895 ns after the hold cell trim, worst in
+a CORDIC stage, with hold at +0.052 ns. The decision stands, since every path meets at 103.125 MHz,
+but the trimmed trial is 11 ps under the +0.50 ns goal, and after the trim the ``scan_mode`` net is
+over the slew limit at the two ADC clock muxes (0.93 ns at ss), which 4.0's flow must buffer.

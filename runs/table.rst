@@ -532,3 +532,23 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 586,041 (3.0)
+   * - :doc:`repair_2_0`, release 2.0 laid out again with the repair of its RTL
+     - 3e1f59c
+     - detailed route, fill and GDS, SIGNOFF PASS (31 passed with
+       ``--record``, 32 with ``--release``), every own check passing
+     - +0.6177 (func, ss)
+     - 0
+     - +0.0504 (func, ff, removal)
+     - 0
+     - 0
+     - 608,203
+   * - :doc:`repair_2_0`, release 3.0 laid out again with the repair of 2.0's RTL
+     - 3e1f59c
+     - detailed route, routed repair and GDS, SIGNOFF OPEN (31
+       passed, open: goals, the power goal), every own check passing
+     - +0.8272 (func, ss)
+     - 0
+     - +0.0688 (func, ff, removal)
+     - 0
+     - 0
+     - 599,185

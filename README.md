@@ -8,15 +8,43 @@ overlapping second differences of 32 octaves and 8 lags into 256 bins of 64 bits
 sky130 SRAM macros, which the host reads over APB. It is one flat sky130hd block of 37,000 cells on a
 core of 2,672 by 1,670 um, with the PLL's keep-out in its north-east corner. Release 3.0 is the
 same function on a smaller outline, a core of 2,376 by 1,485 um at 60% utilization, for a die with
-less room. Release 4.0, a speed grade for ADCs at 100 MS/s with the core at 103.125 MHz on 2.0's
-outline, is at its timing study: 2.0's RTL meets 4.0's clocks without a change.
+less room. Both layouts carry the repair of 2.0's RTL below. Release 4.0, a speed grade for ADCs at
+100 MS/s with the core at 103.125 MHz on 2.0's outline, is at its timing study.
 
 <img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
-The pictures are the routed and filled layouts of release 2.0 (commit 60408e5, left) and release
-3.0 (layout of commit 67b3501, right), at the same scale: the history macros along the north edge,
+The pictures are the routed and filled layouts of release 2.0 (left) and release 3.0 (right), both
+of commit 3e1f59c, at the same scale: the history macros along the north edge,
 turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
 the same square in both.
+
+## The repair of release 2.0's RTL
+
+Release 2.0's RTL, which 3.0 and the 4.0 study build too, carried three faults, and
+`eco/repair_2_0.patch` mends them in 2.0's copy of the sources (`runs/repair_2_0.rst`, `doc/release.rst`):
+
+- A data path restart after a FIFO overflow ended after its 8-cycle minimum with the FIFOs nearly
+  full, so one could overflow after the flush and pair the wrong samples. Step 3 now waits until each
+  FIFO holds at most two samples, up to 470 core cycles after an overflow (`doc/spec.rst`, Restarts).
+- An ADC reset's asynchronous assertion reached core registers as data, so the one-cycle data path
+  clear could miss some of them. Each ADC reset is now a level that two-stage synchronizers take into
+  its ADC domain and into the core, and only the core reset acts asynchronously.
+- A reset port held low during scan shift broke the chains through the reset synchronizers. Their
+  flops are no longer cleared while `scan_mode` is 1.
+
+Each fault has a test that fails on 2.0's RTL before the repair and passes after it: the bench test
+`overflow_restart` (`eco/tb4.patch`), the unit testbenches of the restart clear and of the FIFO pairing
+(`make r2-restart-clear`, `make r2-fifo-pairing`, with the planted fault `adc_reset_async_alive`), and
+the routed netlist's scan shift with each reset port held low (`make scan-shift-resets`). The layouts of
+2.0 and 3.0 were built again from synthesis by their own flows, with no setting changed, and are the
+layouts of commit 3e1f59c. `signoff run signoff/pcmp_2.toml --record` on 2.0's layout printed `SIGNOFF
+PASS pcmp_2: 31 passed`, with seven planted faults caught and every goal met, and with `--release`
+`SIGNOFF PASS pcmp_2: 32 passed`, the record compared and no release bar open. 3.0's sign-off
+(`signoff/pcmp_3.toml`) passes every check but one goal, its power of 95.18 mW against 2.0's 94.91 mW
+before the repair (the repair adds 707 synthesized cells, and 2.0's repaired layout reads 95.23 mW); the
+item is pending (`signoff/pending`), so `signoff run signoff/pcmp_3.toml` prints `SIGNOFF OPEN pcmp_3:
+31 passed; open: goals` with its record compared. Releases 1.0 to 1.3 keep the three faults, since their
+layouts are built from `rtl/` and the ECO patches, which did not change.
 
 ## Release 4.0: the timing study
 
@@ -48,12 +76,22 @@ The study's review (`doc/design_review.rst`, S6 to S17) found that ADC margin, t
 and the missing margin for 4.0's RTL serious; each has its run in the study. Power was measured
 once the bench could run the workload at 4.0's periods (below).
 
+The figures above are those of 2.0's RTL before its repair. The same study build with the repair
+(`make r4-global-route`, `make r4-hold-trim`, then the sign-off's timing checks on `8_trim`) reads
++0.225 ns at global route, worst at the ADC ports, with the decimators the worst core unit at
++0.426 ns, and +0.4895 ns after the trim (a CORDIC stage), hold +0.052 ns. That is 11 ps under the
++0.50 ns goal of 2.0 and 3.0, and after the trim the `scan_mode` net is over the slew limit at the
+two ADC clock muxes (0.93 ns at ss), which 4.0's flow must buffer.
+
 Spare cells for metal-only ECOs (`doc/spare_cells.rst`, `SPARE_CELLS` in `flow/settings.tcl`, off by
 default): 48 groups of 13 cells, 5,044.8 um² (0.85% of 2.0's routed cell area), tied low and kept out
 of scan. On 2.0's copy the sign-off's structure, equiv, rtl and electrical checks accept them as they
 stand, without counting the idle spares.
 
 ## Release 3.0
+
+This section tells how 3.0 was closed, with the figures of its layout before the repair (commit
+67b3501). The repaired layout's figures are in the table of targets and results.
 
 Release 3.0 is 2.0's function, clocks, modes, constraints, ports and pin order on an outline of
 1.6:1 sized at 60% utilization instead of 46%, with the PLL's keep-out at 2.0's size. The floorplan
@@ -94,6 +132,9 @@ then the listed failure of `eco-margins`; every own check of the six layouts pas
 netlists and DEFs of the six releases are the working build's byte for byte (`runs/release_3_0.rst`).
 
 ## Release 2.0
+
+This section tells how 2.0 was closed, with the figures of its layout before the repair (commit
+60408e5). The repaired layout's figures are in the table of targets and results.
 
 Release 2.0 is a new implementation of release 1.3's function, from synthesis to GDS, that spends
 less clock and macro power, with the same outline, pins and pin order. The cause report
@@ -186,12 +227,10 @@ functional ECO on release 1.0, and is still built and signed off by `signoff/pcm
 
 ## Targets and results
 
-The figures of release 3.0 come from its sign-off run with `--record` on the layout of commit
-67b3501 and its own checks (`make r3-signoff-own`) on the same layout. The figures of release 2.0
-come from its sign-off run with `--record` and the changed bench of
-commit 78496d4 (layout of commit 60408e5) and its own checks (`make r2-signoff-own`, `make
-r2-clock-power-check`) on the same layout, those of 1.3 from its run with `--record` and the same
-bench (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
+The figures of releases 2.0 and 3.0 are those of their repaired layouts of commit 3e1f59c: their
+sign-off runs with `--record` and their own checks (`make r2-signoff-own`, `make
+r2-clock-power-check`, `make r3-signoff-own`, `make r3-clock-power`) on those layouts. Those of 1.3
+come from its run with `--record` and the bench of 78496d4 (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
 `doc/release.rst`). There is one level, so the flat timing is the block's own. Figures
 through the SRAM macros rest on their typical-only Liberty and are estimates.
 
@@ -200,24 +239,26 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
 | throughput, sustained workload | 100%, no FIFO overflow | 100, 0 | 100, 0 overflows | 100, 0 | 100, 0 | met |
 | bins against the reference model | exact | same | all 256 bins equal after each swap | same | same | met |
 | restart gaps against the ports | exact, but for an ADC A reset | same | `restart_gap` and `drop_numbering` pass on the RTL | same | not counted | met (1.1 on) |
+| restarts after a FIFO overflow, ADC resets near a core edge | the k-th pair of a run from the k-th samples after the flush, no overflow after it; every stage cleared and a gap opened | same | `overflow_restart`, `r2-restart-clear` and `r2-fifo-pairing` pass | not run, fault kept | not run, fault kept | met (2.0, 3.0) |
+| scan shift with a reset port held low | every chain unchanged | same | `scan-shift-resets` passes on the routed netlist | not run, fault kept | not run, fault kept | met (2.0, 3.0) |
 | register decode against the interface | exact | same | `register_decode` passes | same | fails | met (1.2 on) |
 | bench runs on RTL and netlists | all pass | 12, 24 of 24, 12 | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
-| coverage | 90% lines and branches | 99.28%, 98.72% | 99.28%, 98.72% | 99.27%, 98.96% | 99.2%, 98.9% | met |
+| coverage | 90% lines and branches | 99.29%, 98.74% | 99.29%, 98.74% | 99.27%, 98.96% | 99.2%, 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
-| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.5408 ns (func), +7.734 ns (shift) | +0.7171 ns (func), +7.996 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.0808 ns (shift, ff) | +0.0511 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
-| hold buffers | under 8% of cell area | 0.50% | 0.37% | 0.46% | 0.47% | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.163, 0.305 ns | 3.029 ns, 0.342 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.572, 0.220 ns (ADC A) | 2.292 ns, 0.129 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.324 ns | 0.309 ns at ss | 0.432 ns | 0.322 ns | met |
-| static IR drop | 3% per rail or less | 0.79% (estimate) | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
+| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.8272 ns (func), +8.245 ns (shift) | +0.6177 ns (func), +7.338 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.0688 ns (func, ff) | +0.0504 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
+| hold buffers | under 8% of cell area | 0.47% | 0.39% | 0.46% | 0.47% | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.097, 0.301 ns | 3.120 ns, 0.259 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.237, 0.115 ns (ADC A) | 2.591 ns, 0.219 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.334 ns | 0.316 ns at ss | 0.432 ns | 0.322 ns | met |
+| static IR drop | 3% per rail or less | 0.80% (estimate) | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
 | routing, antennas, LVS, DRC | clean | pass | pass | pass | pass | met |
 | RTL against the final netlist | proved | passes (2.0's RTL) | passes | passes | passes | met |
-| cells | about 37,000 | 38,388 (2.0's netlist) | 38,388 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
+| cells | about 37,000 | 39,048 (2.0's netlist) | 39,048 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
 | outline | frozen at RTL freeze; 3.0: 1.6:1 at 60% with 2.0's keep-out | die 2,396.60 x 1,506.88 um at 60.13%, 2.0's ports and order | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
-| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 94.54 mW (estimate) | 94.91 mW (estimate) | 115.91 mW | 115.3 mW | met |
-| 2.0 and 3.0: setup goal | +0.50 ns or more | +0.5408 ns | +0.7171 ns | | | met |
-| clock network power | 2.0: 24.5 mW or less (the estimate) | 23.96 mW | 24.33 mW | 25.08 mW | 24.59 mW | met |
+| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 95.18 mW (estimate) | 95.23 mW (estimate) | 115.91 mW | 115.3 mW | met (2.0), open (3.0) |
+| 2.0 and 3.0: setup goal | +0.50 ns or more | +0.8272 ns | +0.6177 ns | | | met |
+| clock network power | 2.0: 24.5 mW or less (the estimate) | 24.14 mW | 24.17 mW | 25.08 mW | 24.59 mW | met |
 | ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
 | ECO 1.2: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | | | | | open (1.2) |
 
@@ -247,9 +288,28 @@ trial, the equivalence with 2.0's RTL, and its sign-off with every goal met. The
 takes every clock's period as a run argument, with the two listed weaknesses of the decode sweep's
 loop and the first-word check fixed (`runs/bench_periods.rst`). Release 4.0's timing study is closed
 with go: its constraints, the study build by unit, the ADC ports' hold cell trim, the margins and
-budgets for 4.0's RTL, power and IR drop at 4.0's periods, the spare cells, and its review.
+budgets for 4.0's RTL, power and IR drop at 4.0's periods, the spare cells, and its review. The repair
+of 2.0's RTL is closed for 2.0: the three mends, their tests with a planted fault, the crossing
+entries, the new layout with every own check, and its sign-off.
 
 Open:
+- release 3.0's repaired layout misses its power goal, 95.18 mW against 2.0's 94.91 mW from before
+  the repair (2.0's repaired layout reads 95.23 mW), so its sign-off is `SIGNOFF OPEN` on that item
+  (`signoff/pending`);
+- releases 1.0 to 1.3 keep the three faults that the repair mends in 2.0's copy, since their layouts
+  are built from `rtl/` and the ECO patches;
+- 2.0's and 3.0's shift constraints are release 1.0's and still bound `presetn`, which reaches no
+  register in their shift mode, so the views check names it as an idle input by hand; the reset
+  comment of `constraints/func.sdc` describes 1.0's resets, while 2.0's ADC resets enter two-stage
+  synchronizers (the 12 ns bound and the missing hold hold for both);
+- the repair's tests model what no routed run measured: the restart clear's late sinks by a 1 ns
+  delay, and the FIFO pairing at one ADC phase a seed (twelve); the bench test `overflow_restart`
+  shares the run of `adc_reset_burst`, since the sign-off takes at most twelve runs, and uses equal
+  ADC periods;
+- the 4.0 study's build with the repair reads +0.225 ns at global route (ADC ports) and +0.4895 ns
+  after the hold cell trim (a CORDIC stage), 11 ps under the +0.50 ns goal of 2.0 and 3.0, and after
+  the trim the `scan_mode` net is over the slew limit at the two ADC clock muxes (0.93 ns at ss);
+  the study's other figures are those of the RTL before the repair;
 - release 4.0's RTL, layout and sign-off are not begun; its interface and integration notes must
   restate the figures in time at 4.0's rate (6.25 MS/s, `phs_ready` low 1.12 us, tau from 1.28 us),
   and a bench case of the `phs_ready` stall at that rate is to come with it (design review S15);
@@ -284,8 +344,8 @@ Open:
   asks for; its waits before a poll and the margins of its gap checks are bounds counted in core
   cycles, not calibrated, so a release with a much longer pipeline fails them
   (`runs/bench_periods.rst`);
-- release 2.0's hold, +0.0511 ns, is below 1.3's +0.1066 ns, a removal check at ff from FIFO B's
-  write-side reset synchronizer; no goal asked for 1.3's figure;
+- release 2.0's hold, +0.0504 ns, is below 1.3's +0.1066 ns, a removal check at ff at FIFO B's
+  overflow count; no goal asked for 1.3's figure;
 - release 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
   legalizer moves out; CI's floorplan check therefore reads 2.0's legal placement;
 - release 2.0 leaves the CORDIC, decimator, mixer and NCO pipelines ungated (an estimated 1.7 mW
@@ -322,15 +382,16 @@ streams side by side: release 2.0's testbench, coverage and mutants through sign
 the unit testbenches, the reference model's tests, 2.0's synthesis and layout flow through legal
 placement with the floorplan and scan check, the bad cases of the project's own checks, the
 equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout, the unit
-testbenches of 2.0's scheduler and SRAM wrapper with their bad cases, and for releases 1.1 and 1.2,
+testbenches of 2.0's scheduler, SRAM wrapper and restart clear with their bad cases and of its FIFO
+pairing, and for releases 1.1 and 1.2,
 whose sources differ from 2.0's, each patched copy's bench through sign-off on its ECO's
 configuration, the slot grid's unit testbench and, for 1.2, the register decode's unit testbench,
 each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only the bad case of the
 clock slew bound that its margin check uses. Then CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
 new height, release 4.0's constraints against their generator, and last 2.0's bench at release 4.0's
-clocks (`make r4-bench`) with its bad case. On a clean clone of 4cce712 it passed in 11.9 minutes
-(714 s), with a sign-off run beside it; later commits change only documents.
+clocks (`make r4-bench`) with its bad case. On a clean clone of 3e1f59c it passed in 30.5 minutes
+(1,829 s), with two sign-off runs beside it; later commits change only documents and records.
 
 | command | what it does |
 |---|---|
@@ -346,7 +407,9 @@ clocks (`make r4-bench`) with its bad case. On a clean clone of 4cce712 it passe
 | `make r2-TARGET` | release 1.0's TARGET on release 2.0's sources into `build/r2` (`r2-synth`, `r2-layout-place`, `r2-backend-gds`, `r2-signoff-own`) |
 | `make r2-equiv-1.2` | 2.0's netlist against release 1.2's RTL with 2.0's SRAM wrapper, the scheduler's gates as enables |
 | `make r2-power-clocked`, `make r2-clock-power-check` | 2.0's power on its clocked database before routing, and its routed clock network against the estimate |
-| `make r2-scheduler-reset`, `make r2-sram-gate` | the unit testbenches of 2.0's scheduler and SRAM wrapper (`-bad`: on the planted fault, where each must fail) |
+| `make r2-scheduler-reset`, `make r2-sram-gate`, `make r2-restart-clear` | the unit testbenches of 2.0's scheduler, SRAM wrapper and restart clear (`-bad`: on the planted fault, where each must fail) |
+| `make r2-fifo-pairing` | the unit testbench of 2.0's FIFO pairing, restarts and slot numbering, bounded by the specification's figures (`R2_PAIRING_ARGS` for other clocks) |
+| `make scan-shift-resets` | the scan shift with each reset port held low in turn (in 2.0's and 3.0's own checks) |
 | `make bench-seeds`, `make bench-seeds-netlists` | the bench's restart-gap run over 200 seeds from all ones and 200 from random starts on 1.3's and 2.0's RTL, on the planted late gap close, with the bench before the change, and at the seeds that failed on 2.0's netlists |
 | `make sweep-trace` | the restart-gap sweep of the bench before the change, trial by trial against the interface's rule |
 | `make r4-bench`, `make r4-bench-slow-core-bad` | 2.0's bench at release 4.0's clocks by sign-off (`signoff/pcmp_4_bench.toml`), and its bad case, a core clock slower than the ADC clocks, which passes only when the workload fails with FIFO overflows and under 100% throughput |
@@ -381,6 +444,6 @@ the rest. `build/` is meant to be a link to a folder outside the checkout.
 | `flow/`, `scripts/` | synthesis rules, layout stages and their Python helpers, the pin order |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations of releases 1.0 to 1.3, 2.0 and 3.0, the trial configurations of 4.0's study and of the spare cells, the specification's limits (3.0's without the base outline's area, 4.0's at its clocks) and the pending list |
-| `eco/` | the RTL and bench patches of releases 1.1 and 1.2 (1.3 adds none) and 2.0's power patches, their helper scripts and the ECOs' unit testbenches |
+| `eco/` | the RTL and bench patches of releases 1.1 and 1.2 (1.3 adds none), 2.0's power patches, its repair of the FIFO drain, ADC resets and reset synchronizers and its bench patches, their helper scripts and the ECOs' unit testbenches |
 | `doc/` | specification, interface, floorplan, back end, protocol models, verification, review, integration, ECO, releases |
 | `runs/` | table of runs and their records |
