@@ -334,11 +334,11 @@ joins it. An ADC reset during another restart, a start of the engine during a da
 restart. A trigger that comes in the cycle of step 3 or later makes a restart of its own.
 
 This matters for a ``CONTROL.RESTART`` whose response is lost to ``presetn``. The host can retry only
-after the 160 ns of that reset and once the bridge is idle, and a restart with the queue empty,
-both ADCs running and no FIFO full has completed by then (8 core cycles, 97 ns). The retry is then a second restart,
-with a second gap in the data path. To avoid it the host clears ``STATUS`` bit 6 before the write and
-retries only when neither that bit nor ``STATE`` bit 2 shows a restart since (:doc:`interface`,
-Registers).
+after the 160 ns of that reset and once the bridge is idle, and a restart with the queue empty, both
+ADCs running and no FIFO full has completed by then (8 core cycles, 97 ns). The retry is then a second
+restart, with a second gap in the data path. To avoid it the host clears ``STATUS`` bit 6 before the
+write and retries only when neither that bit nor ``STATE`` bit 2 shows a restart since
+(:doc:`interface`, Registers).
 
 A restart also completes while the engine is stopped (after an ADC reset, for example), and the start
 that follows is a second restart with no sample between the two. The record below folds the two into
@@ -690,13 +690,14 @@ with ``scan_en`` on the test enable. Every crossing between domains goes through
 synchronizer (``pcmp_sync``) or a Gray-coded pointer into one.
 
 Each domain has its own active-low reset port. The core reset and ``presetn`` are asserted
-asynchronously and released through a two-stage synchronizer (``pcmp_reset_sync``) in each domain
-that they reset, the core reset in the core and in both FIFO write sides. An ADC reset acts on no
-register asynchronously. It is a level that a two-stage synchronizer (``pcmp_sync``) takes into its
-ADC domain, where it stops the writes, and another into the core, where it stops the data path and
-drops what the FIFO holds. Only the core reset acts asynchronously on registers that another domain
-reads, and it resets those readers as well. In the shift mode the reset ports have no effect, and
-every synchronized reset is held inactive. What each reset does alone, and its minimum length, is in
+asynchronously and released through a two-stage synchronizer (``pcmp_reset_sync``) in each domain that
+they reset, the core reset in the core and in both FIFO write sides. An ADC reset acts on no register
+asynchronously. It is a level that a two-stage synchronizer (``pcmp_sync``) takes into its ADC domain,
+where it stops the writes, and another into the core, where it stops the data path and drops what the
+FIFO holds. Only the core reset clears registers whose multi-bit values another domain reads, the FIFOs'
+pointers and counts, and it clears their readers too. The levels that ``presetn`` clears reach the core
+through single-bit synchronizers. In the shift mode the reset ports have no effect, and every
+synchronized reset is held inactive. What each reset does alone, and its minimum length, is in
 :doc:`interface`. Every clock that a reset reaches must run while it is asserted.
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
