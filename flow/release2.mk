@@ -1,4 +1,5 @@
-# Release 2.0: release 1.2's sources with the two power patches, built from synthesis to GDS by release 1.0's flow
+# Release 2.0: release 1.2's sources with the two power patches and the repair, built from synthesis to GDS by release
+# 1.0's flow
 # make r2-TARGET runs release 1.0's TARGET on 2.0's copy into build/r2, so that `make r2-layout-ci` is 2.0's flow
 # through legal placement and `make r2-signoff-own` its layout with every own check.
 
