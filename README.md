@@ -390,8 +390,8 @@ each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only th
 clock slew bound that its margin check uses. Then CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
 new height, release 4.0's constraints against their generator, and last 2.0's bench at release 4.0's
-clocks (`make r4-bench`) with its bad case. On a clean clone of 3e1f59c it passed in 30.5 minutes
-(1,829 s), with two sign-off runs beside it; later commits change only documents and records.
+clocks (`make r4-bench`) with its bad case. On a clean clone of b15fe98 it passed in 23.7 minutes
+(1,419 s); later commits change only documents.
 
 | command | what it does |
 |---|---|
