@@ -14,7 +14,8 @@ faults of the RTL, which ``eco/repair_2_0.patch`` mends in that copy (run record
 - An ADC reset's asynchronous assertion reached core registers as data, so the one-cycle clear of
   the data path could miss some of its registers. Each ADC reset is now a level that two-stage
   synchronizers take into its ADC domain and into the core, and only the core reset acts
-  asynchronously (:doc:`spec`, Clocks, resets and modes).
+  asynchronously (:doc:`spec`, Clocks, resets and modes). The core's synchronizer has no reset, so
+  that the core's view of the ADC reset is true from the first cycle after a core reset.
 - A reset port held low during scan shift zeroed the chains through its reset synchronizer's flops.
   The synchronizers' flops are no longer cleared while ``scan_mode`` is 1.
 

@@ -687,14 +687,17 @@ Clocks, resets and modes
 Each domain's clock passes a clock mux (``pcmp_clock_mux``) that selects ``scan_clk`` when
 ``scan_mode`` is 1. Clock gates are ``pcmp_clock_gate`` wrappers around ``sky130_fd_sc_hd__sdlclkp``,
 with ``scan_en`` on the test enable. Every crossing between domains goes through a two-stage
-synchronizer (``pcmp_sync``) or a Gray-coded pointer into one.
+synchronizer (``pcmp_sync``, or ``pcmp_level_sync`` for the ADC resets' levels in the core) or a
+Gray-coded pointer into one.
 
 Each domain has its own active-low reset port. The core reset and ``presetn`` are asserted
 asynchronously and released through a two-stage synchronizer (``pcmp_reset_sync``) in each domain that
 they reset, the core reset in the core and in both FIFO write sides. An ADC reset acts on no register
 asynchronously. It is a level that a two-stage synchronizer (``pcmp_sync``) takes into its ADC domain,
 where it stops the writes, and another into the core, where it stops the data path and drops what the
-FIFO holds. Only the core reset clears registers whose multi-bit values another domain reads, the FIFOs'
+FIFO holds. The core's synchronizer (``pcmp_level_sync``) has no reset and samples the port during the
+core reset too, so that the core's view of each ADC reset is true from the first cycle after the core
+reset. Only the core reset clears registers whose multi-bit values another domain reads, the FIFOs'
 pointers and counts, and it clears their readers too. The levels that ``presetn`` clears reach the core
 through single-bit synchronizers. In the shift mode the reset ports have no effect, and every
 synchronized reset is held inactive. What each reset does alone, and its minimum length, is in

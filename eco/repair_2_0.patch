@@ -90,13 +90,14 @@
        .scan_en (scan_en),
        .gclk    (entry_clock)
      );
-@@ -127,6 +136,13 @@
+@@ -127,6 +136,14 @@
    end
  
    // Read side and pairing
-+  pcmp_sync u_rd_alive_sync (
++  // The core's view of the ADC reset has no reset of its own: it samples the port throughout the core
++  // reset, so that it is true from the first cycle after it.
++  pcmp_level_sync u_rd_alive_sync (
 +    .clk   (rd_clk),
-+    .rst_n (rd_rst_n),
 +    .d     (adc_rst_n),
 +    .q     (rd_alive)
 +  );
@@ -104,7 +105,7 @@
    pcmp_sync #(.WIDTH(5)) u_wr_pointer_sync (
      .clk   (rd_clk),
      .rst_n (rd_rst_n),
-@@ -137,7 +153,6 @@
+@@ -137,7 +154,6 @@
    // A flush marks the synchronized write pointer as the end of the stale samples. They are
    // dropped one a cycle rather than by loading the read pointer, because the read pointer
    // crosses into the write domain and must keep to one Gray step at a time.
@@ -112,7 +113,7 @@
    assign rd_address = 4'(pointer_binary(rd_gray));
    assign held = rd_gray != wr_gray_at_rd;
    assign stale = flushing && rd_gray != flush_end;
-@@ -145,7 +160,12 @@
+@@ -145,7 +161,12 @@
    assign rd_data = entry[rd_address];
    assign pair_take = run && rd_valid && other_valid;
    assign pop = stale || (rd_valid && (other_valid || !run));
@@ -126,7 +127,7 @@
  
    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
      if (!rd_rst_n) begin
-@@ -175,14 +195,18 @@
+@@ -175,14 +196,18 @@
      .q     (overflow_gray_at_rd)
    );
  
@@ -302,3 +303,29 @@
        stage1 <= 1'b0;
        stage2 <= 1'b0;
      end else begin
+--- a/rtl/pcmp_sync.sv
++++ b/rtl/pcmp_sync.sv
+@@ -25,3 +25,23 @@
+   assign q = stage2;
+ 
+ endmodule
++
++// Two-stage synchronizer of a level without a reset: it samples its input during the reset of its
++// own domain too, so that its output is true from the first cycle after that reset.
++module pcmp_level_sync (
++  input  logic clk,
++  input  logic d,
++  output logic q
++);
++
++  logic stage1;
++  logic stage2;
++
++  always_ff @(posedge clk) begin
++    stage1 <= d;
++    stage2 <= stage1;
++  end
++
++  assign q = stage2;
++
++endmodule

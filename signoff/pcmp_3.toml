@@ -63,7 +63,7 @@ reason = "scan flops, chains and lockup latches are added by the layout flow; sc
 scheme = "reset"
 from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "presetn"]
 modes = ["func"]
-reason = "core_rst_n and presetn reach only the reset synchronizers (pcmp_reset_sync) of the domains that they reset, and core_rst_n the first stage of the bridge's core-alive synchronizer; each ADC reset reaches only the first stages of its two level synchronizers (pcmp_sync), in its ADC domain and in the core"
+reason = "core_rst_n and presetn reach only the reset synchronizers (pcmp_reset_sync) of the domains that they reset, and core_rst_n the first stage of the bridge's core-alive synchronizer; each ADC reset reaches only the first stages of its two level synchronizers, a pcmp_sync in its ADC domain and a pcmp_level_sync (no reset) in the core"
 
 # Gray-coded FIFO pointers and overflow counts, and the bridge's four-phase handshake levels, each into a
 # two-stage pcmp_sync in the other domain
