@@ -1179,6 +1179,137 @@ Not covered by the test:
   released and 6.1 s with the repair in the last two sign-off runs, where all runs took 59 and 49 s
   together, against 1.3 s for ``adc_reset_burst`` alone and 47 s for all runs before the change.
 
+First gap after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.0's bench adds the test ``core_reset_gap`` in ``eco/tb5.patch``, which is applied after
+``eco/tb4.patch``. It joins the shortest run, ``+test=core_reset_cycles,core_reset_gap +seed=3``, so
+the bench keeps twelve runs, and the part of that run that ``core_reset_cycles`` prints is the same
+as in its own run before, line for line. The test holds the first gap after a core reset to
+:doc:`spec` (Slot grid and restart gaps). ADC A's domain is in reset in a cycle after the core reset
+has ended only when ADC A's reset ends after the core reset, so only then may that gap have
+``RESTART_GAP.INEXACT`` set.
+
+After its power-on reset and a first run from a pause, which decides ``TAPS_PER_BRANCH``, the test
+makes ten core resets in mid-traffic. Before each one the data path has run for 2 to 6 sample times
+with its gap closed, both ADC clocks running and ``phs_ready`` high, and the reset starts at a drawn
+point of that traffic. It ends away from the ADC edges, a drawn 0 to 31 periods of channel A after a
+point between them, so its end falls at any phase of ``core_clk``. Over seeds 1 to 8 the ends lay
+0.0 to 12.1 ns after a rising edge of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds
+     - core reset
+     - ADC resets
+     - ``RESTART_GAP`` once the gap has closed
+   * - 0 and 6
+     - 160 ns, and 180 to 800 ns, with ``presetn``
+     - both low with the core reset, released 3 or more periods of channel A before it ends, as at
+       power-up
+     - 0x01
+   * - 1, 5 and 2
+     - 160 ns twice, then 180 to 800 ns
+     - high throughout
+     - 0x01
+   * - 3, 8 and 7
+     - 160 ns twice, then 180 to 800 ns
+     - ADC A low with the core reset, released 1 or 2, 3 to 6, and 40 to 56 periods of its clock after
+       the core reset ends
+     - 0x09
+   * - 4 and 9
+     - 160 ns, then 180 to 800 ns
+     - ADC B low with the core reset, released 1 to 6, and 40 to 56 periods after it ends
+     - 0x01
+
+After each reset the host waits until ``RESTART_GAP.OPEN`` is 0, then reads ``RESTART_GAP``,
+``GAP_WORD``, ``GAP_MISSED`` and ``RESTART_GAP`` again (:doc:`interface`, Registers). The test
+checks:
+
+- ``RESTART_GAP`` reads 0x10 while the gap is open, and ``GAPS`` 1 with ``INEXACT`` as in the table
+  once it has closed. ``GAP_WORD`` is 0.
+- ``GAP_MISSED`` is the slot of the run's first pair. Channel A is numbered from the sample that its
+  write side takes first, at the fifth edge after the core reset ends or at the third after ADC A's
+  own reset ends if that comes later (:doc:`interface`, Resets). The first pair is searched among the
+  ADC indices and must lie a multiple of 16 samples after that sample. ``GAP_MISSED`` was 0 in every
+  round of seeds 1 to 8 but rounds 4 (0 or 1) and 9 (3 or 4), where channel A's samples are numbered
+  and dropped while ADC B is in reset.
+- ``STATE`` bits 0 to 6 read 0 in the first read after the reset and again after the gap has closed,
+  so no restart is in progress and neither ADC is in reset, and ``STATUS`` bit 6 stays clear, since a
+  core reset makes no restart (:doc:`spec`, Restart records). In rounds 7 and 9 a read of ``STATE``
+  while the ADC reset lasts shows its bit 3 or 4 alone, and ``RESTART_GAP``, ``GAP_WORD`` and
+  ``GAP_MISSED`` read 0x10, 0 and 0.
+- Every read of ``STATE`` bit 7 and ``RESTART_GAP.OPEN`` from the end of the reset until the first word
+  reaches the east port shows the gap open, and every later read shows it closed. Every word of the
+  run matches the data path reference.
+- Before the reset the data path ran with its gap closed (``RESTART_GAP.OPEN`` 0 and two words or
+  more at the port), and the read of ``STATE`` in rounds 7 and 9 ended before the ADC reset did, so
+  each case was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=core_reset_gap``, seeds 1 to 8
+     - sign-off bench (``--only lock,design,bench``)
+   * - 2.0's copy with ``eco/repair_2_0.patch`` of ad761be, whose core view of each ADC reset is a
+       ``pcmp_sync`` that the core reset clears
+     - Every seed fails, from all ones and from random starts, in rounds 0, 1, 2, 4, 5, 6 and 9 of
+       each. Each of those rounds reads ``RESTART_GAP`` 0x09 where 0x01 is expected, and no other
+       check fails. Rounds 3, 7 and 8 pass. At 4.0's clock periods (random starts) every seed fails
+       in the same rounds.
+     - The run with ``core_reset_gap`` fails in the same seven rounds (18 of 19 items). The other 11
+       runs pass.
+   * - 2.0's copy with ``eco/repair_2_0.patch``, whose core view of each ADC reset is a
+       ``pcmp_level_sync`` without a reset
+     - Every seed passes, from both starts and at 4.0's clock periods.
+     - All 12 runs pass (19 of 19 items). ``make r4-bench`` passes too.
+
+On the copy with the patch of ad761be the first failure of the sign-off run reads::
+
+    BENCH FAIL 106593.0 ns: core reset round 0 (160.0 ns, all four resets): gap 0 (core reset round 0 (160.0 ns, all four resets)) RESTART_GAP is 0000000000000009, expected 0000000000000001
+
+Seven bad cases were run once, at seed 1 on scratch copies with the repair, to see the test's own
+checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad case
+     - what failed
+   * - the closed gap's ``INEXACT`` held at 0 in ``restart_gap``
+     - ``RESTART_GAP`` (0x01 where 0x09 is expected) in rounds 3, 7 and 8
+   * - ``STATE`` bit 3 inverted in ``core_regs``
+     - both ``STATE`` checks after the reset in all ten rounds, and the read while ADC A is held in
+       round 7
+   * - ``GAPS`` cleared to 1 by the core reset
+     - ``RESTART_GAP`` while the gap is open (0x11) and once it has closed (0x02 or 0x0A) in every
+       round
+   * - the bench's first numbered sample of channel A one edge early
+     - the slot check in the seven rounds without a late ADC A reset, whose runs then started off
+       the grid
+   * - the ADC clocks paused instead of running before each reset
+     - the check that the data path ran with its gap closed, in round 0 (the run then ended at the
+       watchdog)
+   * - the read of ``STATE`` while the ADC reset lasts made in every round with a late ADC reset
+     - the check that the read ended before the ADC reset in rounds 3, 4 and 8, and its bits in
+       rounds 3 and 4
+   * - a ``CONTROL.RESTART`` written once the gap has closed
+     - ``STATUS`` bit 6 in every round
+
+Not covered by the test:
+
+- An ADC A reset that ends with the core reset or less than three periods of its clock before it.
+  The two reset synchronizers can release a cycle apart there, and the specification allows either
+  value of ``INEXACT``.
+- The engine is stopped in every round, so the test compares words and not bins.
+- The two ADC clocks have the same period in every run.
+- The gate-level runs, coverage, mutants and the planted faults were not run with the test. The test
+  alone simulates 76 to 80 us in 0.5 to 1.0 s of wall time. Its run took 1.2 s in the sign-off run
+  with the repair, where all runs took 59 s together, against 0.7 s for ``core_reset_cycles`` alone
+  and 75 s for all runs in the sign-off run before the change, on the same shared machine.
+
 Restarts with a late clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -9,7 +9,7 @@ R2_DESIGN := $(R2_SOURCE)/design.json
 # the macros' port gates, the scheduler's counter gates, then the repairs of the FIFO drain, the ADC reset levels
 # and the reset synchronizers' scan clear
 R2_RTL_PATCHES := eco/rtl.patch eco/rtl2.patch eco/power_sram.patch eco/power_scheduler.patch eco/repair_2_0.patch
-R2_TB_PATCHES := eco/tb.patch eco/tb2.patch eco/tb3.patch eco/tb4.patch
+R2_TB_PATCHES := eco/tb.patch eco/tb2.patch eco/tb3.patch eco/tb4.patch eco/tb5.patch
 
 .PHONY: r2-source
 r2-source:
