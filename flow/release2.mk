@@ -29,9 +29,7 @@ r2_make = $(MAKE) --no-print-directory BUILD=$(R2_DIR) DESIGN_JSON=$(R2_DESIGN) 
 r2-%: $(R2_DESIGN)
 	$(r2_make) $*
 
-# CI: 2.0's flow with the floorplan and scan check on its legal placement
-# 2.0's global placement leaves 11 cells up to 21 um inside the PLL keep-out's placement blockage, which the
-# legalizer moves to rows outside it, so the check, which allows no cell there, reads the legal placement.
+# CI: 2.0's flow with the floorplan and scan check on its legal placement, the one that the tree stage takes
 .PHONY: r2-layout-ci
 r2-layout-ci: $(R2_DESIGN)
 	$(r2_make) LAYOUT_CI_STAGE=5_legal layout-ci

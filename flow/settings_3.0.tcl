@@ -5,6 +5,9 @@
 # floorplan: outline
 set CORE_UTILIZATION 0.60
 
+# placement: 3.0 keeps the back end's density of 0.50, at which its layout is closed, over 2.0's 0.60
+set PLACE_DENSITY 0.50
+
 # floorplan: the PLL keeps its size, so the square is 2.0's side, not a share of the new height; the halo and the
 # snap outwards are as before
 set KEEPOUT_SIDE 556.69
