@@ -19,9 +19,12 @@ faults of the RTL, which ``eco/repair_2_0.patch`` mends in that copy (run record
 - A reset port held low during scan shift zeroed the chains through its reset synchronizer's flops.
   The synchronizers' flops are no longer cleared while ``scan_mode`` is 1.
 
-Both layouts were built again from synthesis by their own flows with no setting changed, and the
-layouts and figures of 2.0 and 3.0 in this document's sections below are those from before the
-repair (2.0: layout of 60408e5; 3.0: layout of 67b3501). The repaired layouts' figures are these:
+Both layouts were built again from synthesis by their own flows, 2.0 at a placement density of 0.60
+in place of 0.50 (``flow/settings_2.0.tcl``), since at 0.50 its clock network read 24.65 mW, over
+its bound of 24.5 mW; 3.0 keeps 0.50. The layouts and figures of 2.0 and 3.0 in this document's
+sections below are those from before the repair (2.0: layout of 60408e5; 3.0: layout of 67b3501).
+The repaired layouts' figures are these (run record "Release 2.0's core view of the ADC resets after a
+core reset"):
 
 .. list-table::
    :header-rows: 1
@@ -30,37 +33,38 @@ repair (2.0: layout of 60408e5; 3.0: layout of 67b3501). The repaired layouts' f
      - release 2.0
      - release 3.0
    * - synthesized cells
-     - 39,553
-     - 39,553
+     - 39,362
+     - 39,362
    * - setup at func ss (goal +0.50 ns)
-     - +0.6177 ns
-     - +0.8272 ns
+     - +1.2765 ns
+     - +0.6467 ns
    * - hold, worst scene
-     - +0.0504 ns
-     - +0.0688 ns
+     - +0.0421 ns
+     - +0.0730 ns
    * - power on the workload (estimate)
-     - 95.23 mW (goal 96.9 mW)
-     - 95.18 mW (goal 94.91 mW, open)
+     - 93.54 mW (goal 96.9 mW)
+     - 94.80 mW (goal 94.91 mW)
+   * - clock network (estimate)
+     - 23.00 mW (bound 24.5 mW)
+     - 23.78 mW
    * - core tree at ss
-     - 3.120 ns, 0.259 ns
-     - 3.097 ns, 0.301 ns
+     - 3.068 ns, 0.270 ns
+     - 2.942 ns, 0.268 ns
    * - clock network slew at ss
-     - 0.316 ns
-     - 0.334 ns
+     - 0.310 ns
+     - 0.320 ns
    * - hold buffers
-     - 0.39% (343 cells)
-     - +0.0688 nsBUF
+     - 0.33% (295 cells)
+     - 0.34% (231 cells)
    * - cell area
-     - 608,203 um2
-     - 599,185 um2
+     - 588,244 um2
+     - 588,773 um2
 
 ``signoff run signoff/pcmp_2.toml --record`` on the repaired layout printed ``SIGNOFF PASS pcmp_2:
-31 passed``, with seven planted faults caught, and with ``--release`` ``SIGNOFF PASS pcmp_2: 32
-passed``. ``signoff run signoff/pcmp_3.toml`` printed ``SIGNOFF OPEN pcmp_3: 31 passed; open: goals``
-with its record compared: 3.0's power of 95.18 mW misses its goal of 94.91 mW, which is 2.0's power
-before the repair, and the item is pending (``signoff/pending``). Every own check of both layouts
-passes (``make r2-signoff-own``, ``make r3-signoff-own``), the scan shift with each reset port held
-low among them. 2.0's clock network reads 24.17 mW, within its bound of 24.5 mW, and 3.0's 24.14 mW.
+31 passed``, with seven planted faults caught, and with ``--release`` ``SIGNOFF PASS pcmp_2: 32 passed``.
+``signoff run signoff/pcmp_3.toml --record`` printed ``SIGNOFF PASS pcmp_3: 31 passed`` and with
+``--release`` ``SIGNOFF PASS pcmp_3: 32 passed``. Every own check of both layouts passes (``make
+r2-signoff-own``, ``make r3-signoff-own``), the scan shift with each reset port held low among them.
 
 Releases 1.0 to 1.3 are built from ``rtl/`` and the ECO patches, which did not change, so they keep
 all three faults.
@@ -309,8 +313,9 @@ Open in release 2.0:
 - The macros' clock pins are not proved equal to 1.2's, since the check compares a macro at its pins
   and the gates change them by design.
 - Hold is +0.0511 ns, below 1.3's +0.1066 ns, on a removal check at ff.
-- 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
-  legalizer moves out, so CI's floorplan check reads 2.0's legal placement.
+- At the placement density of 0.50, 2.0's global placement left 11 cells inside the keep-out's
+  placement blockage, which the legalizer moved out. The layout of the repairs places at 0.60 and
+  leaves none there.
 - The CORDIC, decimator, mixer and NCO pipelines stay ungated (an estimated 1.7 mW net on the
   workload, under 0.5 mW at the specified ADC rate), and the clone policy is 1.0's.
 

@@ -1305,10 +1305,13 @@ Not covered by the test:
   value of ``INEXACT``.
 - The engine is stopped in every round, so the test compares words and not bins.
 - The two ADC clocks have the same period in every run.
-- The gate-level runs, coverage, mutants and the planted faults were not run with the test. The test
-  alone simulates 76 to 80 us in 0.5 to 1.0 s of wall time. Its run took 1.2 s in the sign-off run
-  with the repair, where all runs took 59 s together, against 0.7 s for ``core_reset_cycles`` alone
-  and 75 s for all runs in the sign-off run before the change, on the same shared machine.
+
+The test alone simulates 76 to 80 us in 0.5 to 1.0 s of wall time. Its run took 1.2 s in the
+sign-off run with the repair, where all runs took 59 s together, against 0.7 s for
+``core_reset_cycles`` alone and 75 s for all runs in the sign-off run before the change, on the same
+shared machine. The sign-off runs of 2.0 and 3.0 with it passed its run at gate level on both
+netlists from all four starts, with coverage, mutants and the seven planted faults as before (run
+record "Release 2.0's core view of the ADC resets after a core reset").
 
 Restarts with a late clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,10 @@ Release 2.0's RTL carried three faults, which release 3.0 and the 4.0 study shar
 RTL patches, and each has a test that fails on the RTL before the repair (2.0's copy at 5793f73) and
 passes after it. 2.0 and 3.0 were then laid out again from synthesis by their own flows, with no
 setting changed, and signed off again with the same locked limits. Releases 1.0 to 1.3 keep the
-faults, since their layouts are built from ``rtl/`` and the ECO patches, which did not change.
+faults, since their layouts are built from ``rtl/`` and the ECO patches, which did not change. The
+layouts and figures here are those of 3e1f59c; the core's synchronizer of each ADC reset has since
+lost its reset, and both releases were laid out again (run record "Release 2.0's core view of the
+ADC resets after a core reset").
 
 Faults and causes
 -----------------

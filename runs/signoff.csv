@@ -18,35 +18,35 @@ pcmp,wire_length_um,2.78267e+06
 pcmp_2,bench_cycles,56712
 pcmp_2,bench_fifo_overflows,0
 pcmp_2,bench_throughput_pct,100
-pcmp_2,cell_area_um2,608203
+pcmp_2,cell_area_um2,588244
 pcmp_2,core_area_um2,4.46269e+06
 pcmp_2,die_area_um2,4.55508e+06
-pcmp_2,excepted_endpoints,2990
+pcmp_2,excepted_endpoints,2952
 pcmp_2,exceptions,24
-pcmp_2,hold_slack_ns,0.050424
+pcmp_2,hold_slack_ns,0.042139
 pcmp_2,max_delays_ns,12
 pcmp_2,period_ns,12.121
-pcmp_2,power_mw,95.2309
-pcmp_2,setup_slack_ns,0.617697
-pcmp_2,synth_cells,39553
-pcmp_2,timed_endpoints,36110
-pcmp_2,wire_length_um,2.83402e+06
+pcmp_2,power_mw,93.5386
+pcmp_2,setup_slack_ns,1.27655
+pcmp_2,synth_cells,39362
+pcmp_2,timed_endpoints,36097
+pcmp_2,wire_length_um,2.69989e+06
 pcmp_3,bench_cycles,56712
 pcmp_3,bench_fifo_overflows,0
 pcmp_3,bench_throughput_pct,100
-pcmp_3,cell_area_um2,599185
+pcmp_3,cell_area_um2,588773
 pcmp_3,core_area_um2,3.52918e+06
 pcmp_3,die_area_um2,3.61139e+06
-pcmp_3,excepted_endpoints,3042
+pcmp_3,excepted_endpoints,2964
 pcmp_3,exceptions,24
-pcmp_3,hold_slack_ns,0.068808
+pcmp_3,hold_slack_ns,0.073029
 pcmp_3,max_delays_ns,12
 pcmp_3,period_ns,12.121
-pcmp_3,power_mw,95.1809
-pcmp_3,setup_slack_ns,0.827159
-pcmp_3,synth_cells,39553
-pcmp_3,timed_endpoints,36248
-pcmp_3,wire_length_um,2.88633e+06
+pcmp_3,power_mw,94.8024
+pcmp_3,setup_slack_ns,0.646648
+pcmp_3,synth_cells,39362
+pcmp_3,timed_endpoints,36173
+pcmp_3,wire_length_um,2.94197e+06
 pcmp_eco1,bench_cycles,56712
 pcmp_eco1,bench_fifo_overflows,0
 pcmp_eco1,bench_throughput_pct,100

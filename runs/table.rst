@@ -552,3 +552,34 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 599,185
+   * - :doc:`core_view_2_0`, release 2.0 laid out again with the core view of the ADC resets mended, at
+       the placement density of 0.50
+     - c33e5a0
+     - detailed route, fill and GDS, SIGNOFF PASS (31 passed with ``--record``); own clock network
+       check failed at 24.651 mW (bound 24.5 mW)
+     - +1.2165 (func, ss)
+     - 0
+     - +0.0494 (func, ff, removal)
+     - 0
+     - 0
+     - 596,939
+   * - :doc:`core_view_2_0`, release 2.0 at the placement density of 0.60
+     - 53bb5ba
+     - detailed route, fill and GDS, SIGNOFF PASS (31 passed with ``--record``, 32 with
+       ``--release``), every own check passing, clock network 23.00 mW
+     - +1.2765 (func, ss)
+     - 0
+     - +0.0421 (func, ff, removal)
+     - 0
+     - 0
+     - 588,244
+   * - :doc:`core_view_2_0`, release 3.0 laid out again with the core view of the ADC resets mended
+     - 53bb5ba
+     - detailed route, routed repair and GDS, SIGNOFF PASS (31 passed with ``--record``, 32 with
+       ``--release``), every own check passing
+     - +0.6467 (func, ss)
+     - 0
+     - +0.0730 (func, ff, removal)
+     - 0
+     - 0
+     - 588,773

@@ -14,7 +14,7 @@ less room. Both layouts carry the repair of 2.0's RTL below. Release 4.0, a spee
 <img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
 The pictures are the routed and filled layouts of release 2.0 (left) and release 3.0 (right), both
-of commit 3e1f59c, at the same scale: the history macros along the north edge,
+of commit 53bb5ba, at the same scale: the history macros along the north edge,
 turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
 the same square in both.
 
@@ -28,23 +28,26 @@ Release 2.0's RTL, which 3.0 and the 4.0 study build too, carried three faults, 
   FIFO holds at most two samples, up to 470 core cycles after an overflow (`doc/spec.rst`, Restarts).
 - An ADC reset's asynchronous assertion reached core registers as data, so the one-cycle data path
   clear could miss some of them. Each ADC reset is now a level that two-stage synchronizers take into
-  its ADC domain and into the core, and only the core reset acts asynchronously.
+  its ADC domain and into the core, and only the core reset acts asynchronously. The core's
+  synchronizer (`pcmp_level_sync`) has no reset, so that the core sees each ADC reset as it is from the
+  first cycle after a core reset, and the first gap after a core reset is marked `INEXACT` only when
+  ADC A's reset outlasts it (`runs/core_view_2_0.rst`).
 - A reset port held low during scan shift broke the chains through the reset synchronizers. Their
   flops are no longer cleared while `scan_mode` is 1.
 
-Each fault has a test that fails on 2.0's RTL before the repair and passes after it: the bench test
-`overflow_restart` (`eco/tb4.patch`), the unit testbenches of the restart clear and of the FIFO pairing
-(`make r2-restart-clear`, `make r2-fifo-pairing`, with the planted fault `adc_reset_async_alive`), and
-the routed netlist's scan shift with each reset port held low (`make scan-shift-resets`). The layouts of
-2.0 and 3.0 were built again from synthesis by their own flows, with no setting changed, and are the
-layouts of commit 3e1f59c. `signoff run signoff/pcmp_2.toml --record` on 2.0's layout printed `SIGNOFF
-PASS pcmp_2: 31 passed`, with seven planted faults caught and every goal met, and with `--release`
-`SIGNOFF PASS pcmp_2: 32 passed`, the record compared and no release bar open. 3.0's sign-off
-(`signoff/pcmp_3.toml`) passes every check but one goal, its power of 95.18 mW against 2.0's 94.91 mW
-before the repair (the repair adds 707 synthesized cells, and 2.0's repaired layout reads 95.23 mW); the
-item is pending (`signoff/pending`), so `signoff run signoff/pcmp_3.toml` prints `SIGNOFF OPEN pcmp_3:
-31 passed; open: goals` with its record compared. Releases 1.0 to 1.3 keep the three faults, since their
-layouts are built from `rtl/` and the ECO patches, which did not change.
+Each fault has a test that fails on 2.0's RTL before its mend and passes after it: the bench tests
+`overflow_restart` (`eco/tb4.patch`) and `core_reset_gap` (`eco/tb5.patch`), the unit testbenches of
+the restart clear and of the FIFO pairing (`make r2-restart-clear`, `make r2-fifo-pairing`, with the
+planted fault `adc_reset_async_alive`), and the routed netlist's scan shift with each reset port held
+low (`make scan-shift-resets`). The layouts of 2.0 and 3.0 were built again from synthesis by their own
+flows and are the layouts of commit 53bb5ba. 2.0 now places at a density of 0.60 (`flow/settings_2.0.tcl`), since at
+0.50 its routed clock network read 24.65 mW, over the bound of 24.5 mW; 3.0 keeps 0.50. `signoff run
+signoff/pcmp_2.toml --record` on 2.0's layout printed `SIGNOFF PASS pcmp_2: 31 passed`, with seven
+planted faults caught and every goal met, and with `--release` `SIGNOFF PASS pcmp_2: 32 passed`, the record
+compared. `signoff run signoff/pcmp_3.toml --record` printed `SIGNOFF PASS pcmp_3: 31 passed`, its
+power of 94.80 mW now within its goal of 94.91 mW, and with `--release` `SIGNOFF PASS pcmp_3: 32 passed`.
+Releases 1.0 to 1.3 keep the three faults, since their layouts are built from `rtl/` and the ECO
+patches, which did not change.
 
 ## Release 4.0: the timing study
 
@@ -227,7 +230,7 @@ functional ECO on release 1.0, and is still built and signed off by `signoff/pcm
 
 ## Targets and results
 
-The figures of releases 2.0 and 3.0 are those of their repaired layouts of commit 3e1f59c: their
+The figures of releases 2.0 and 3.0 are those of their repaired layouts of commit 53bb5ba: their
 sign-off runs with `--record` and their own checks (`make r2-signoff-own`, `make
 r2-clock-power-check`, `make r3-signoff-own`, `make r3-clock-power`) on those layouts. Those of 1.3
 come from its run with `--record` and the bench of 78496d4 (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
@@ -240,25 +243,26 @@ through the SRAM macros rest on their typical-only Liberty and are estimates.
 | bins against the reference model | exact | same | all 256 bins equal after each swap | same | same | met |
 | restart gaps against the ports | exact, but for an ADC A reset | same | `restart_gap` and `drop_numbering` pass on the RTL | same | not counted | met (1.1 on) |
 | restarts after a FIFO overflow, ADC resets near a core edge | the k-th pair of a run from the k-th samples after the flush, no overflow after it; every stage cleared and a gap opened | same | `overflow_restart`, `r2-restart-clear` and `r2-fifo-pairing` pass | not run, fault kept | not run, fault kept | met (2.0, 3.0) |
+| first gap after a core reset | `INEXACT` only if ADC A's reset outlasts the core reset | same | `core_reset_gap` passes (fails before the mend) | not run | not run | met (2.0, 3.0) |
 | scan shift with a reset port held low | every chain unchanged | same | `scan-shift-resets` passes on the routed netlist | not run, fault kept | not run, fault kept | met (2.0, 3.0) |
 | register decode against the interface | exact | same | `register_decode` passes | same | fails | met (1.2 on) |
 | bench runs on RTL and netlists | all pass | 12, 24 of 24, 12 | 12 of 12 on RTL, 24 of 24 at gate level, 12 of 12 in four states | 12, 24 of 24, 12 | same as 1.3 | met |
 | coverage | 90% lines and branches | 99.29%, 98.74% | 99.29%, 98.74% | 99.27%, 98.96% | 99.2%, 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same | met |
-| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.8272 ns (func), +8.245 ns (shift) | +0.6177 ns (func), +7.338 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
-| hold at ss, tt and ff, both modes | no negative slack | +0.0688 ns (func, ff) | +0.0504 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
-| hold buffers | under 8% of cell area | 0.47% | 0.39% | 0.46% | 0.47% | met |
-| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 3.097, 0.301 ns | 3.120 ns, 0.259 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
-| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.237, 0.115 ns (ADC A) | 2.591 ns, 0.219 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
-| clock network slew | 0.5 ns (the SDC's limit) | 0.334 ns | 0.316 ns at ss | 0.432 ns | 0.322 ns | met |
-| static IR drop | 3% per rail or less | 0.80% (estimate) | 0.66% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
+| setup at ss_100C_1v60, 5% OCV | no negative slack | +0.6467 ns (func), +8.561 ns (shift) | +1.2765 ns (func), +8.637 ns (shift) | +0.7775, +6.482 ns | +0.843, +6.540 ns | met |
+| hold at ss, tt and ff, both modes | no negative slack | +0.0730 ns (func, ff) | +0.0421 ns (func, ff) | +0.1066 ns | +0.106 ns | met |
+| hold buffers | under 8% of cell area | 0.34% | 0.33% | 0.46% | 0.47% | met |
+| core tree at every corner | insertion 3.5 ns or less, skew 0.6 ns or less | 2.942, 0.268 ns | 3.068 ns, 0.270 ns at ss | 3.346, 0.443 ns | 3.193, 0.317 ns | met |
+| ADC and APB trees at every corner | insertion 3.0 ns or less, skew 0.5 ns or less | 2.302, 0.142 ns (ADC A) | 2.153 ns, 0.139 ns (ADC A at ss) | 2.525, 0.168 ns | 2.520, 0.170 ns | met |
+| clock network slew | 0.5 ns (the SDC's limit) | 0.320 ns | 0.310 ns at ss | 0.432 ns | 0.322 ns | met |
+| static IR drop | 3% per rail or less | 0.80% (estimate) | 0.67% (estimate, 6 mW per macro) | 0.87% | 0.86% | met |
 | routing, antennas, LVS, DRC | clean | pass | pass | pass | pass | met |
 | RTL against the final netlist | proved | passes (2.0's RTL) | passes | passes | passes | met |
-| cells | about 37,000 | 39,048 (2.0's netlist) | 39,048 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
+| cells | about 37,000 | 38,878 (2.0's netlist) | 38,878 logic cells at `TAPS_PER_BRANCH` = 3 | 38,531 | 37,777 | met |
 | outline | frozen at RTL freeze; 3.0: 1.6:1 at 60% with 2.0's keep-out | die 2,396.60 x 1,506.88 um at 60.13%, 2.0's ports and order | die 2,692.38 x 1,691.84 um, 1.3's ports, pins and order | same | same | met |
-| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 95.18 mW (estimate) | 95.23 mW (estimate) | 115.91 mW | 115.3 mW | met (2.0), open (3.0) |
-| 2.0 and 3.0: setup goal | +0.50 ns or more | +0.8272 ns | +0.6177 ns | | | met |
-| clock network power | 2.0: 24.5 mW or less (the estimate) | 24.14 mW | 24.17 mW | 25.08 mW | 24.59 mW | met |
+| power on the workload | 2.0: 96.9 mW or less (the estimate); 3.0: 2.0's 94.91 mW or less | 94.80 mW (estimate) | 93.54 mW (estimate) | 115.91 mW | 115.3 mW | met |
+| 2.0 and 3.0: setup goal | +0.50 ns or more | +0.6467 ns | +1.2765 ns | | | met |
+| clock network power | 2.0: 24.5 mW or less (the estimate) | 23.78 mW | 23.00 mW | 25.08 mW | 24.59 mW | met |
 | ECO 1.3: release 1.2's clock trees kept | core tree and clock slew at ss no worse than 1.2's | | | 3.346/0.443 ns, 0.432 ns, a little worse | | open |
 | ECO 1.2: release 1.1's margins kept | setup, hold, core tree, clock slew no worse | | | | | open (1.2) |
 
@@ -289,13 +293,11 @@ takes every clock's period as a run argument, with the two listed weaknesses of 
 loop and the first-word check fixed (`runs/bench_periods.rst`). Release 4.0's timing study is closed
 with go: its constraints, the study build by unit, the ADC ports' hold cell trim, the margins and
 budgets for 4.0's RTL, power and IR drop at 4.0's periods, the spare cells, and its review. The repair
-of 2.0's RTL is closed for 2.0: the three mends, their tests with a planted fault, the crossing
-entries, the new layout with every own check, and its sign-off.
+of 2.0's RTL is closed for 2.0 and 3.0: the three mends and the core's view of the ADC resets after a
+core reset, their tests with a planted fault, the crossing entries, both new layouts with every own
+check, and both sign-offs with every goal met.
 
 Open:
-- release 3.0's repaired layout misses its power goal, 95.18 mW against 2.0's 94.91 mW from before
-  the repair (2.0's repaired layout reads 95.23 mW), so its sign-off is `SIGNOFF OPEN` on that item
-  (`signoff/pending`);
 - releases 1.0 to 1.3 keep the three faults that the repair mends in 2.0's copy, since their layouts
   are built from `rtl/` and the ECO patches;
 - 2.0's and 3.0's shift constraints are release 1.0's and still bound `presetn`, which reaches no
@@ -305,11 +307,15 @@ Open:
 - the repair's tests model what no routed run measured: the restart clear's late sinks by a 1 ns
   delay, and the FIFO pairing at one ADC phase a seed (twelve); the bench test `overflow_restart`
   shares the run of `adc_reset_burst`, since the sign-off takes at most twelve runs, and uses equal
-  ADC periods;
-- the 4.0 study's build with the repair reads +0.225 ns at global route (ADC ports) and +0.4895 ns
+  ADC periods; `core_reset_gap` has no case of an ADC A reset that ends less than three of its periods
+  before the core reset, where the specification allows either value of `INEXACT`, and it compares
+  words, not bins;
+- the 4.0 study's build with the repair (RTL of 3e1f59c, before the mend of the core's view of the ADC
+  resets, placed at 0.50) reads +0.225 ns at global route (ADC ports) and +0.4895 ns
   after the hold cell trim (a CORDIC stage), 11 ps under the +0.50 ns goal of 2.0 and 3.0, and after
   the trim the `scan_mode` net is over the slew limit at the two ADC clock muxes (0.93 ns at ss);
-  the study's other figures are those of the RTL before the repair;
+  the study's other figures are those of the RTL before the repair; the study and the spare cells'
+  trial take 2.0's settings, so their next build places at 0.60;
 - release 4.0's RTL, layout and sign-off are not begun; its interface and integration notes must
   restate the figures in time at 4.0's rate (6.25 MS/s, `phs_ready` low 1.12 us, tau from 1.28 us),
   and a bench case of the `phs_ready` stall at that rate is to come with it (design review S15);
@@ -344,10 +350,8 @@ Open:
   asks for; its waits before a poll and the margins of its gap checks are bounds counted in core
   cycles, not calibrated, so a release with a much longer pipeline fails them
   (`runs/bench_periods.rst`);
-- release 2.0's hold, +0.0504 ns, is below 1.3's +0.1066 ns, a removal check at ff at FIFO B's
+- release 2.0's hold, +0.0421 ns, is below 1.3's +0.1066 ns, a removal check at ff at FIFO B's
   overflow count; no goal asked for 1.3's figure;
-- release 2.0's global placement leaves 11 cells inside the keep-out's placement blockage, which the
-  legalizer moves out; CI's floorplan check therefore reads 2.0's legal placement;
 - release 2.0 leaves the CORDIC, decimator, mixer and NCO pipelines ungated (an estimated 1.7 mW
   net on the workload, under 0.5 mW at the specified ADC rate) and keeps release 1.0's clone policy;
 - release 1.3's clock trees are a little worse than 1.2's: the core tree at ss by 4 ps in insertion
@@ -390,8 +394,8 @@ each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only th
 clock slew bound that its margin check uses. Then CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
 new height, release 4.0's constraints against their generator, and last 2.0's bench at release 4.0's
-clocks (`make r4-bench`) with its bad case. On a clean clone of b15fe98 it passed in 23.7 minutes
-(1,419 s); later commits change only documents.
+clocks (`make r4-bench`) with its bad case. On a clean clone of 53bb5ba it passed in 19.2 minutes
+(1,152 s), with a sign-off run beside it; later commits change only documents and records.
 
 | command | what it does |
 |---|---|
