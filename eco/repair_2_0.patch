@@ -303,13 +303,9 @@
        stage1 <= 1'b0;
        stage2 <= 1'b0;
      end else begin
---- a/rtl/pcmp_sync.sv
-+++ b/rtl/pcmp_sync.sv
-@@ -25,3 +25,23 @@
-   assign q = stage2;
- 
- endmodule
-+
+--- /dev/null
++++ b/rtl/pcmp_level_sync.sv
+@@ -0,0 +1,19 @@
 +// Two-stage synchronizer of a level without a reset: it samples its input during the reset of its
 +// own domain too, so that its output is true from the first cycle after that reset.
 +module pcmp_level_sync (

@@ -127,8 +127,8 @@ R2_PAIRING_ARGS :=
 r2_pairing = rm -rf $(2) && mkdir -p $(2) && \
 	{ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 		--x-initial unique --x-assign unique --build-jobs 2 -Mdir $(2)/obj --top-module fifo_pairing_tb \
-		-o fifo_pairing_tb $(addprefix $(1)/,pcmp_clock_gate.sv pcmp_sync.sv pcmp_reset_sync.sv adc_fifo.sv \
-		restart_gap.sv mtau_restart.sv) $(R2_PAIRING_BENCH) \
+		-o fifo_pairing_tb $(addprefix $(1)/,pcmp_clock_gate.sv pcmp_sync.sv pcmp_level_sync.sv pcmp_reset_sync.sv \
+		adc_fifo.sv restart_gap.sv mtau_restart.sv) $(R2_PAIRING_BENCH) \
 		-v $(ECO_CELLS)/primitives.v -v $(ECO_CELLS)/sky130_fd_sc_hd.v > $(2)/build.log 2>&1 \
 		|| { tail -20 $(2)/build.log; exit 1; }; } && \
 	for seed in $(R2_PAIRING_SEEDS); do \

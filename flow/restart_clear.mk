@@ -3,8 +3,8 @@
 R2_RESTART_CLEAR_DIR := $(R2_DIR)/restart_clear
 R2_RESTART_CLEAR_SEEDS := 1 2 3 4 5 6 7 8
 R2_RESTART_CLEAR_BAD_PATCH := tests/cases/faults/adc_reset_async_alive_2_0.patch
-R2_RESTART_CLEAR_RTL := pcmp_tables_pkg.sv pcmp_clock_gate.sv pcmp_reset_sync.sv pcmp_sync.sv adc_fifo.sv \
-	mtau_restart.sv restart_gap.sv nco.sv
+R2_RESTART_CLEAR_RTL := pcmp_tables_pkg.sv pcmp_clock_gate.sv pcmp_reset_sync.sv pcmp_sync.sv pcmp_level_sync.sv \
+	adc_fifo.sv mtau_restart.sv restart_gap.sv nco.sv
 
 # $(call r2_restart_clear,RTL DIR,BUILD DIR): build, then one run a seed; the logs in BUILD DIR/run.SEED.log
 r2_restart_clear = rm -rf $(2) && mkdir -p $(2) && \
