@@ -25,18 +25,18 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make r4-global-route, r4-unit-slacks-7_route   release 4.0's timing study on 2.0's copy"
 
-# CI: release 2.0's bench, coverage and mutants by sign-off, the unit testbenches, the reference model's own tests,
-# 2.0's flow through legal placement with its checks, the bad cases of the units, the back-end checks, the hold
-# report and the view check, equivalence of 2.0's placed netlist, the early sign-off of its placed layout, the unit
-# benches of its scheduler, SRAM wrapper and restart clear with their bad cases and of its FIFO pairing, releases 1.1
-# and 1.2, and release 3.0's flow
-# through legal placement with its floorplan check and the check's keep-out bad case, release 4.0's constraints
-# against their generator, and 2.0's bench at 4.0's clocks with its bad case of a slow core clock.
+# CI: release 2.0's bench, coverage and mutants by sign-off, the check of one module per RTL file with its bad case,
+# the unit testbenches, the reference model's own tests, 2.0's flow through legal placement with its checks, the bad
+# cases of the units, the back-end checks, the hold report and the view check, equivalence of 2.0's placed netlist,
+# the early sign-off of its placed layout, the unit benches of its scheduler, SRAM wrapper and restart clear with
+# their bad cases and of its FIFO pairing, releases 1.1 and 1.2, and release 3.0's flow through legal placement with
+# its floorplan check and the check's keep-out bad case, release 4.0's constraints against their generator, and
+# 2.0's bench at 4.0's clocks with its bad case of a slow core clock.
 # 2.0's copy of the sources is made first; then the sign-off's bench run and the rest run side by side, the rest in
 # order, since they share no folder.
-CI_REST := units units-bad model-tests r2-layout-ci backend-check-bad backend-hold-report-bad views-check-bad \
-	r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad \
-	r2-restart-clear r2-restart-clear-bad r2-fifo-pairing ci-eco \
+CI_REST := one-module one-module-bad units units-bad model-tests r2-layout-ci backend-check-bad \
+	backend-hold-report-bad views-check-bad r2-ci-equiv r2-layout-signoff-early r2-scheduler-reset \
+	r2-scheduler-reset-bad r2-sram-gate r2-sram-gate-bad r2-restart-clear r2-restart-clear-bad r2-fifo-pairing ci-eco \
 	r3-layout-ci r4-constraints-check r4-bench r4-bench-slow-core-bad
 .PHONY: ci-rest
 ci:

@@ -13,14 +13,16 @@ source_patch = patch -d $(1) -p1 --fuzz=0 --batch --forward --no-backup-if-misma
 
 # $(call copy_sources,DIR,RTL PATCHES,BENCH PATCHES): a fresh copy of rtl/, tb/ and design.json in DIR with the
 # patches applied in order, and its design.json naming the copy's files from the project root, as the synthesis
-# script and the sign-off command expect
+# script and the sign-off command expect; the copy fails where a file of its rtl/ holds more than one module
+# (flow/one_module.mk)
 copy_sources = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb design.json $(1)/ && \
 	for file in $(2); do \
 		if grep '^+++ ' $$file | grep -v '^+++ b/rtl/'; then echo "$$file touches files outside rtl/"; exit 1; fi; \
 	done && \
 	$(foreach file,$(2) $(3),$(call source_patch,$(1),$(file)) && ) \
 	$(PYTHON) eco/design.py $(1)/design.json $(1) > $(1)/design.json.new && \
-	mv $(1)/design.json.new $(1)/design.json
+	mv $(1)/design.json.new $(1)/design.json && \
+	$(PYTHON) scripts/one_module.py $(1)/rtl
 
 .PHONY: eco-source eco-synth eco-equiv
 

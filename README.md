@@ -381,9 +381,11 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It makes 2.0's copy of the sources, then runs two
-streams side by side: release 2.0's testbench, coverage and mutants through sign-off; and, in order,
-the unit testbenches, the reference model's tests, 2.0's synthesis and layout flow through legal
+The test command is `make ci` (run by `.ci/run`). It makes 2.0's copy of the sources, which stops
+where a file of the copy's `rtl/` holds more than one module or package, as every patched copy does
+(`scripts/one_module.py`), then runs two streams side by side: release 2.0's testbench, coverage and
+mutants through sign-off; and, in order, the same check on `rtl/` and 2.0's copy with its bad case
+(`make one-module one-module-bad`), the unit testbenches, the reference model's tests, 2.0's synthesis and layout flow through legal
 placement with the floorplan and scan check, the bad cases of the project's own checks, the
 equivalence of 2.0's placed netlist with its RTL, the early sign-off of the placed layout, the unit
 testbenches of 2.0's scheduler, SRAM wrapper and restart clear with their bad cases and of its FIFO
