@@ -24,7 +24,9 @@ in place of 0.50 (``flow/settings_2.0.tcl``), since at 0.50 its clock network re
 its bound of 24.5 mW; 3.0 keeps 0.50. The layouts and figures of 2.0 and 3.0 in this document's
 sections below are those from before the repair (2.0: layout of 60408e5; 3.0: layout of 67b3501).
 The repaired layouts' figures are these (run record "Release 2.0's core view of the ADC resets after a
-core reset"):
+core reset"); the sources with the core's synchronizer in a file of its own build the same layouts
+byte for byte, and their sign-off gives the same figures (run record "Release 2.0's level
+synchronizer in a file of its own"):
 
 .. list-table::
    :header-rows: 1

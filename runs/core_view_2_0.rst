@@ -25,7 +25,8 @@ Mend
 ----
 
 ``eco/repair_2_0.patch`` now takes each ADC reset into the core through ``pcmp_level_sync``, a
-two-stage synchronizer without a reset, added to ``rtl/pcmp_sync.sv`` of 2.0's copy. It samples the
+two-stage synchronizer without a reset, added to ``rtl/pcmp_sync.sv`` of 2.0's copy (in a file of its
+own since ba35259, run record "Release 2.0's level synchronizer in a file of its own"). It samples the
 port throughout the core reset, which lasts 13 core cycles or more, so the core's view of each ADC
 reset is true from the first cycle after it, for every reader (``restart_gap``, ``mtau_restart``,
 ``STATE``, the read side's pops and the overflow counts). The synchronizer into each ADC domain keeps

@@ -583,3 +583,25 @@ corners. Figures through the SRAM macros rest on their typical-only Liberty and 
      - 0
      - 0
      - 588,773
+   * - :doc:`one_module_2_0`, release 2.0 built again from synthesis with ``pcmp_level_sync`` in a
+       file of its own; DEFs and netlists byte for byte those of 53bb5ba
+     - ba35259
+     - detailed route, fill and GDS, SIGNOFF PASS (31 passed with ``--record``, 32 with
+       ``--release``), every own check passing, clock network 23.00 mW
+     - +1.2765 (func, ss)
+     - 0
+     - +0.0421 (func, ff, removal)
+     - 0
+     - 0
+     - 588,244
+   * - :doc:`one_module_2_0`, release 3.0 built again from synthesis; synthesized netlist, DEFs and
+       netlists byte for byte those of 53bb5ba
+     - ba35259
+     - detailed route, routed repair and GDS, SIGNOFF PASS (31 passed with ``--record``, 32 with
+       ``--release``), every own check passing
+     - +0.6467 (func, ss)
+     - 0
+     - +0.0730 (func, ff, removal)
+     - 0
+     - 0
+     - 588,773

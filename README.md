@@ -14,9 +14,9 @@ less room. Both layouts carry the repair of 2.0's RTL below. Release 4.0, a spee
 <img src="doc/layout.png" alt="Routed layout of release 2.0" width="49%"> <img src="doc/layout_3_0.png" alt="Routed layout of release 3.0" width="44%">
 
 The pictures are the routed and filled layouts of release 2.0 (left) and release 3.0 (right), both
-of commit 53bb5ba, at the same scale: the history macros along the north edge,
-turned by 90 degrees, the bin macros along the south edge, and the PLL keep-out at the top right,
-the same square in both.
+of commit 53bb5ba, which the sources of ba35259 rebuild byte for byte, at the same scale: the
+history macros along the north edge, turned by 90 degrees, the bin macros along the south edge, and
+the PLL keep-out at the top right, the same square in both.
 
 ## The repair of release 2.0's RTL
 
@@ -40,7 +40,9 @@ Each fault has a test that fails on 2.0's RTL before its mend and passes after i
 the restart clear and of the FIFO pairing (`make r2-restart-clear`, `make r2-fifo-pairing`, with the
 planted fault `adc_reset_async_alive`), and the routed netlist's scan shift with each reset port held
 low (`make scan-shift-resets`). The layouts of 2.0 and 3.0 were built again from synthesis by their own
-flows and are the layouts of commit 53bb5ba. 2.0 now places at a density of 0.60 (`flow/settings_2.0.tcl`), since at
+flows and are the layouts of commit 53bb5ba; the sources of ba35259, where the core's synchronizer
+has a file of its own, synthesize to the same netlist and lay out to the same DEFs
+(`runs/one_module_2_0.rst`). 2.0 now places at a density of 0.60 (`flow/settings_2.0.tcl`), since at
 0.50 its routed clock network read 24.65 mW, over the bound of 24.5 mW; 3.0 keeps 0.50. `signoff run
 signoff/pcmp_2.toml --record` on 2.0's layout printed `SIGNOFF PASS pcmp_2: 31 passed`, with seven
 planted faults caught and every goal met, and with `--release` `SIGNOFF PASS pcmp_2: 32 passed`, the record
@@ -230,9 +232,10 @@ functional ECO on release 1.0, and is still built and signed off by `signoff/pcm
 
 ## Targets and results
 
-The figures of releases 2.0 and 3.0 are those of their repaired layouts of commit 53bb5ba: their
-sign-off runs with `--record` and their own checks (`make r2-signoff-own`, `make
-r2-clock-power-check`, `make r3-signoff-own`, `make r3-clock-power`) on those layouts. Those of 1.3
+The figures of releases 2.0 and 3.0 are those of their repaired layouts of commit 53bb5ba, built
+again byte for byte from the sources of ba35259: their sign-off runs with `--record` at b3b5a08 and
+their own checks (`make r2-signoff-own`, `make r2-clock-power-check`, `make r3-signoff-own`, `make
+r3-clock-power`) on those layouts. Those of 1.3
 come from its run with `--record` and the bench of 78496d4 (layout of 5a0931b), those of 1.0 from its release run of dea76f8 (1.1's and 1.2's are in
 `doc/release.rst`). There is one level, so the flat timing is the block's own. Figures
 through the SRAM macros rest on their typical-only Liberty and are estimates.
@@ -295,7 +298,8 @@ with go: its constraints, the study build by unit, the ADC ports' hold cell trim
 budgets for 4.0's RTL, power and IR drop at 4.0's periods, the spare cells, and its review. The repair
 of 2.0's RTL is closed for 2.0 and 3.0: the three mends and the core's view of the ADC resets after a
 core reset, their tests with a planted fault, the crossing entries, both new layouts with every own
-check, and both sign-offs with every goal met.
+check, and both sign-offs with every goal met. Every RTL file of `rtl/` and of each patched copy holds
+one module or package, which the copies and CI check (`scripts/one_module.py`).
 
 Open:
 - releases 1.0 to 1.3 keep the three faults that the repair mends in 2.0's copy, since their layouts
@@ -396,8 +400,8 @@ each with its bad case. Release 1.3 has 1.2's sources, so CI adds for it only th
 clock slew bound that its margin check uses. Then CI runs release 3.0's flow through legal placement
 with its floorplan and scan check and the check's failing case with the keep-out at a third of the
 new height, release 4.0's constraints against their generator, and last 2.0's bench at release 4.0's
-clocks (`make r4-bench`) with its bad case. On a clean clone of 53bb5ba it passed in 19.2 minutes
-(1,152 s), with a sign-off run beside it; later commits change only documents and records.
+clocks (`make r4-bench`) with its bad case. On a clean clone of b3b5a08 it passed in 25.8 minutes
+(1,547 s), with two sign-off runs beside it; later commits change only documents and records.
 
 | command | what it does |
 |---|---|
